@@ -1,0 +1,361 @@
+================================================================================
+Drywall-ULRX Doppler-split uplink receiver
+================================================================================
+
+.. sectnum::
+
+Design
+================================================================================
+
+Drywall-ULRX is the Doppler-split uplink receiver of a high-speed-rail NR
+baseband SoC. A train's onboard relay is heard by the forward and the rear
+site at once, so every uplink slot carries two opposite Doppler offsets. The
+receiver takes 30 kHz-SCS slots of up to six 100 MHz, four-antenna carriers
+from the chip's slot buffer, estimates both offsets once per slot and carrier,
+and returns one soft symbol and gain for every data resource element (RE).
+
+The block is built in ASAP7 at two levels. The partition ``ulrx_part`` is
+hardened once and placed eight times as ``u_part0`` to ``u_part7``. The top
+``ulrx`` holds the eight instances, the hub and the spine. The core clock
+``clk`` runs at 1.0 GHz at the SS corner (0.63 V, 100 C).
+
+A slot of one carrier crosses the block in two passes over the 128-bit
+ingress stream.
+
+1. Pass one carries the four DMRS symbols (l = 2, 5, 8, 11) of every
+   subcarrier. The hub de-spreads the pilots and deals them to the
+   partitions one subcarrier (four words) at a time, round-robin. Each
+   partition accumulates a 4x4 Hermitian correlation matrix over its
+   subcarriers and antennas and returns it. The hub sums the eight matrices,
+   solves jointly for the two offsets, and writes per-component LS weights,
+   per-symbol phase terms and leakage coefficients into a coefficient bank of
+   every partition.
+2. Pass two carries all 14 symbols. The hub deals tiles of 48 subcarriers,
+   each with one guard subcarrier on either side, round-robin to the
+   partitions. Each partition estimates both components' channels, cancels
+   each component's leakage from the two adjacent subcarriers, combines the
+   four antennas and returns soft symbols, which the hub merges onto the
+   64-bit egress stream with their carrier, symbol and subcarrier.
+
+The slot buffer sends pass one of carrier c+1 before pass two of carrier c,
+so the solver for the next carrier runs while the partitions equalize the
+current one. Each partition holds two coefficient banks for this reason.
+
+The ports, fields, registers and every case in which two requests meet on one
+address or resource are specified in the interface datasheet (*Drywall-ULRX
+interface*). This document gives the function, the numbers behind it, the
+floorplan and the clocking.
+
+Stream and resource grid
+================================================================================
+
+A 100 MHz carrier at 30 kHz SCS has 273 PRBs, so 3,276 subcarriers. A pass
+covers the whole band of its carrier, from subcarrier 0 upward, because the
+solver needs every subcarrier and the pilot sequence is indexed from
+subcarrier 0. The header word gives the number of PRBs (1 to 273), so a
+stimulus can use a narrower carrier.
+
+Every subcarrier of a DMRS symbol carries a pilot (a single-port DMRS with the
+other CDM group left empty). The pilot of subcarrier k in DMRS symbol l is
+the QPSK value of TS 38.211, section 5.2.1 (Gold sequence) and section
+6.4.1.1.1 (sequence generation), with pilot index n = k and
+
+    c_init = (2^17 (14 n_slot + l + 1)(2 N_ID + 1) + 2 N_ID) mod 2^31
+
+where N_ID is the header's ``dmrs_id`` and n_SCID is 0. De-spreading takes
+s = (1 - 2 c(2k)) + j (1 - 2 c(2k+1)) and forms
+
+    z = floor( y * conj(s) / 2 )
+
+separately on I and Q. The result always fits 16 bits, so no saturation is
+needed.
+
+The data REs of a slot are the 10 symbols l = 0, 1, 3, 4, 6, 7, 9, 10, 12, 13
+of every subcarrier.
+
+Throughput
+================================================================================
+
+The lane count and the solver budget follow from the slot rate. A slot of
+30 kHz SCS lasts 500 us, which is 500,000 cycles of ``clk``.
+
+The following table gives the load of six full carriers in one slot.
+
+======================================================  ============  ===========
+Item                                                    Figure        Slot share
+======================================================  ============  ===========
+tiles per carrier (68 full, one of 12 subcarriers)      69
+tiles per slot                                          414
+tiles per partition and slot                            51.75
+tile time at 2 lanes (goal)                             6,000 cycles  62 %
+ingress words, pass one (6 x 13,104 + headers)          78,630        16 %
+ingress words, pass two (6 x 45,864 + headers)          275,190       55 %
+egress words (6 x 32,760)                               196,560       39 %
+solver, per carrier (8 x 32 cycles plus derivation)     under 400     under 1 %
+======================================================  ============  ===========
+
+Lane budget
+--------------------------------------------------------------------------------
+
+A lane is one fully pipelined complex multiplier that starts one product a
+cycle. ``LANES`` is 2, so a tile must fit 12,000 lane-cycles. A tile has 50
+subcarriers with its guards and 48 x 10 = 480 data REs, so 1,920 RE and
+antenna pairs. The products per tile are counted in the following table, in
+the processing order of section 6.
+
+==========================================================  ===========
+Step                                                        Products
+==========================================================  ===========
+channel estimation, 2 components x 4 DMRS x 50 x 4 antennas  1,600
+leakage, one product per component and antenna               3,840
+combining per component, conj(h) times cleaned sample        3,840
+phase rotation of each component's sum                       960
+antenna cross term for the gain, 48 x 4                      192
+gain cross term per RE                                       480
+total                                                        10,912
+==========================================================  ===========
+
+The total is 91 % of the budget, so 2 lanes meet the 6,000-cycle goal with
+about 500 cycles for pipeline fill, reads and the tile hand-over. A third
+lane would not change the figure of merit, since the goal is tile cycles
+times lanes.
+
+The leakage step takes one product per component because the two adjacent
+subcarriers of a small frequency offset leak with opposite coefficients to
+first order (section 6.3). The cancellation of component i therefore uses the
+difference y[k+1] - y[k-1] once.
+
+Dealing and ingress
+--------------------------------------------------------------------------------
+
+Pass two sends each subcarrier once. A boundary subcarrier is written into
+both neighbouring partitions by one transfer, so the guards cost no ingress
+cycles. A tile reaches its partition in 14 x 50 = 700 words. Eight tiles take
+8 x 48 x 14 = 5,376 ingress cycles, which is less than the tile time, so the
+partitions and not the ingress set the pace of pass two.
+
+Pass one deals one subcarrier (four words) to each partition in turn, so a
+partition receives four words every 32 cycles at full ingress rate. Its
+correlation accumulator has its own complex multiplier for the 24
+off-diagonal products of a subcarrier and a pair of real squarers for the 16
+diagonal terms, so pass one runs at the ingress rate.
+
+Joint offset solver
+================================================================================
+
+Correlation matrix
+--------------------------------------------------------------------------------
+
+For DMRS index m = 0 to 3 (symbol l_m = 2 + 3m) each partition forms
+
+    R[m][n] = sum over its subcarriers k and antennas a of z[k][m][a] * conj(z[k][n][a])
+
+exactly, in integers. The hub adds the eight matrices.
+
+Model and lags
+--------------------------------------------------------------------------------
+
+Component i rotates by Omega_i per symbol, so its DMRS samples at one
+subcarrier and antenna are h_i exp(j Omega_i l_m). With u_i = exp(j 3
+Omega_i), the phase step between adjacent DMRS symbols, the expected matrix
+is Toeplitz. The solver works on its normalized lags
+
+    rho_d = (12 / (4 - d)) * sum over m of R[m + d][m],   d = 0 .. 3
+
+which for two components are 12 (P_1 u_1^d + P_2 u_2^d), with noise in
+rho_0 alone. The weights 3, 4, 6 and 12 are exact integers.
+
+Iteration
+--------------------------------------------------------------------------------
+
+Each iteration takes the two current offsets and returns two new ones. It
+has a fixed schedule of at most 32 cycles, and eight iterations are run per
+slot and carrier. Its steps are:
+
+1. phasors u_i^d for d = 1 to 3 and both components;
+2. the Gram matrix [[4, s], [conj(s), 4]] of the Vandermonde columns, with
+   s = sum over d of conj(u_1^d) u_2^d, its determinant 16 - |s|^2 and one
+   real reciprocal;
+3. the LS amplitudes of both components on the lags, through the 2x2
+   inverse;
+4. for each component, the lags with the other component's fitted part
+   removed, their lag-one product, and the angle of that product as the new
+   phase step (an alternating projection update of the joint LS cost);
+5. the LS cost of the fit, kept with the offsets of the lowest cost seen.
+
+The bit-exact formats, the schedule with each step's cycle count and the
+reciprocal are given in the solver section of the unit notes
+(*Solver and coefficient generator*).
+
+Starting offsets and the determinant floor
+--------------------------------------------------------------------------------
+
+Every solve starts from the same two distinct offsets, plus and minus
+``START_OFFSET`` (section 5.5 of the unit notes), never from an earlier
+result. A solve that starts from equal offsets would stay equal, because the
+update is symmetric in the two components.
+
+The determinant reaches zero when the offsets coincide (a train at a
+platform) and again when they differ by 1 / (3 T_symbol), about 9.33 kHz.
+After the last iteration, a determinant below ``DET_FLOOR`` (at least 2.0 on
+the scale where 16 is the largest) sends the carrier to a one-offset model:
+one phase step from the lags, second-component weights, phases and leakage of
+zero, and the fallback bit of that carrier set in ``FALLBACK``. The
+reciprocal's input is clamped to the floor in every iteration, so the
+schedule stays 32 cycles. The floor of 2.0 bounds every LS weight below 4,
+which fits the weights' Q3.13 format.
+
+Coefficients
+--------------------------------------------------------------------------------
+
+From the final offsets the coefficient generator derives, for bank b of
+every partition, the 52 entries listed in the interface datasheet:
+
+- LS weights w_i[m], row i of G^-1 A^H with A[m][i] = exp(j Omega_i l_m),
+  so that h_i = sum over m of w_i[m] z[m] is the channel of component i at
+  symbol 0;
+- phase terms phi_i[l] = exp(j Omega_i l) for l = 0 to 13;
+- the cross terms psi[l] = phi_1[l] conj(phi_2[l]);
+- the leakage coefficients c_i (section 6.3).
+
+Partition datapath
+================================================================================
+
+Tile store
+--------------------------------------------------------------------------------
+
+A tile holds 50 subcarriers (local index 0 and 49 are the guards) of 14
+words. Bank A (macros A0 to A2) and bank B (B0 to B2) alternate, so one tile
+is received while the other is processed. Local subcarrier k is stored in
+macro k mod 3 of its bank at address (k div 3) x 14 + l, so the three
+subcarriers k - 1, k and k + 1 are read in one cycle.
+
+Channel estimation
+--------------------------------------------------------------------------------
+
+For each of the 50 subcarriers, antenna and component,
+h_i[k][a] = sum over m of w_i[m] z[k][m][a]. The estimates of the tile are
+kept in words 0 to 99 of the component's 256x64 macro.
+
+Leakage cancellation
+--------------------------------------------------------------------------------
+
+A component with normalized offset epsilon (the offset over the SCS) leaks
+into subcarrier k from k + 1 and k - 1 with coefficients close to +epsilon
+and -epsilon. For each data RE and antenna, component i's cleaned sample is
+
+    v_i[a] = y[k][a] - c_i (y[k + 1][a] - y[k - 1][a])
+
+The band's outer edges take the missing neighbour as zero, since the dealer
+sends a zero guard there.
+
+Combiner
+--------------------------------------------------------------------------------
+
+The per-component sums are rotated back to symbol 0 and added:
+
+    q = sum over i of conj(phi_i[l]) sum over a of conj(h_i[k][a]) v_i[a]
+
+Without leakage this equals maximal-ratio combining on the effective channel
+g[a] = h_1[a] phi_1[l] + h_2[a] phi_2[l]. The gain is that channel's power,
+
+    gain = G_1 + G_2 + 2 Re(psi[l] X[k]),  G_i = sum |h_i[a]|^2,
+    X[k] = sum over a of h_1[k][a] conj(h_2[k][a])
+
+and the soft symbol is q / gain. Formats are in the interface datasheet and
+the partition section of the unit notes (*Partition datapath*).
+
+Correlation accumulator and memory BIST
+--------------------------------------------------------------------------------
+
+The correlation accumulator is described in section 4.1. The MBIST engine
+runs March C- on all eight macros of the partition at once, at speed, when
+``bist_sel`` is high and ``bist_start`` pulses.
+
+Clocks, resets and modes
+================================================================================
+
+The block has two clocks and three modes.
+
+=========  ===================  ==========  =================================
+Clock      Function             Period      Note
+=========  ===================  ==========  =================================
+``clk``    core, partitions     1.0 ns      10 ns in ``shift``
+``hclk``   AHB-Lite fabric      2.5 ns      asynchronous to ``clk``
+=========  ===================  ==========  =================================
+
+=========  ===========================  =====================================
+Mode       SDC                          Case analysis
+=========  ===========================  =====================================
+func       functional                   scan_en 0, test_mode 0, BIST select 0
+shift      scan shift at 100 MHz        scan_en 1, test_mode 1
+mbist      memory BIST at speed         scan_en 0, test_mode 0, BIST select 1
+=========  ===========================  =====================================
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps in every mode. OCV is
+5 % early and late. Hold closes at SS and FF.
+
+Core reset
+--------------------------------------------------------------------------------
+
+``rst_n`` is synchronized on both edges by a two-flop synchronizer. One clock
+later ``in_ready`` and ``out_valid`` are forced low by flops of their own.
+The core logic is reset from the following cycle, and the partitions see a
+registered, synchronous ``rst_n`` through the spine pipeline. Every core flop
+but the synchronizer's has a synchronous reset, because no ASAP7 scan flop has
+an asynchronous one. The port therefore changes only on ``clk`` edges, so the
+slot buffer sees a clean handshake.
+
+``rst_n`` must stay low for at least 16 ``clk`` cycles, which covers the
+synchronizer, the port gate, the spine stages and the crossing handshake. A
+core reset alone drops the pass in progress, clears the coefficient banks'
+valid tags and the solver, and answers every AHB-Lite access to a core
+register with ERROR until it ends. After it the parser drops words until the
+next ``in_first``.
+
+Fabric reset
+--------------------------------------------------------------------------------
+
+``hresetn`` resets the fabric domain. AHB-Lite releases it synchronously to
+``hclk``, so it is used as a synchronous reset without a synchronizer, and a
+transfer at the first ``hclk`` edge after release is taken. It must stay low
+for at least 4 ``hclk`` cycles. A fabric reset alone leaves the core running;
+a core register write that was in flight may or may not take effect.
+
+Floorplan
+================================================================================
+
+Partition
+--------------------------------------------------------------------------------
+
+The partition is a rectangle of about 110 x 233 um with all ports on its
+north edge, in orientation R0. Its macros stand upright in three columns with
+their M4 pins facing a logic strip: A0, A1 and the component-1 estimate macro
+on the west, B0, B1 and the component-2 estimate macro on the east, and A2
+and B2 back to back in the centre. It routes on M1 to M6, with rails on M1 and
+M2, straps on M5 and M6, and its supply pins on the M6 straps.
+
+Top
+--------------------------------------------------------------------------------
+
+The top is an L in a 4:3 bounding box of about 740 x 555 um, with the
+northeast quarter notched for the slot buffer. A horizontal spine runs the
+full width at the level of the inner corner. ``u_part5`` to ``u_part7`` sit
+north of the spine in orientation MX, and ``u_part0``, ``u_part1``, the hub,
+``u_part2``, ``u_part3`` and ``u_part4`` sit south of it in R0, so every
+partition faces the spine with its port edge. The hub sits just west of the
+inner corner. Ingress pins are on the notch's west edge, egress pins on its
+south edge and the AHB-Lite pins on the west edge. The top routes signals on
+M1 to M7, and M8 and M9 carry power alone.
+
+Power
+================================================================================
+
+Supply enters from bumps on a 50 um pitch, alternating VDD and VSS, with none
+over the notch. The static drop limit of 3 % per rail at 1.25 times peak
+power is 2.4 % at peak power, shared as 0.7 % in the partition and 1.7 % at
+the top. The power figure is composed from windows of the sustained workload
+run of the testbench: the back-to-back tile window for the partitions and the
+solver window for the top. Every SRAM counts at the estimated full-access
+power of 3.0 mW per 256x128 and 1.8 mW per 256x64, so a partition carries
+6 x 3.0 + 2 x 1.8 = 21.6 mW of SRAM power and the block 172.8 mW.
