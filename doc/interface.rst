@@ -99,15 +99,24 @@ Order of passes
 The slot buffer sends pass one of carrier c+1 before pass two of carrier c.
 The block accepts any order, with these outcomes:
 
-- A pass one is accepted once the solver is free. Its coefficients are
-  written to a bank as soon as a bank is free (section 6.3). While a solved
-  carrier waits for a bank, the next pass one waits at ``in_ready``.
-- A pass two is dealt with the bank whose tag equals its (carrier, slot). If
-  no bank holds that tag, or the tagged pass one is still being solved and
-  no later bank can take it, the pass is consumed at full rate, nothing is
-  dealt, and ``ORPHAN_PASSES`` counts it.
-- A pass two that matches a solved carrier waits at ``in_ready`` until that
-  carrier's coefficients are written into every partition.
+- A pass one is accepted once the solver is free. The solver counts as busy
+  from the pass-one header until its coefficients are written into a bank or
+  the pass is dropped. While a solved carrier waits for a bank, the next pass
+  one waits at ``in_ready``.
+- A bank is free, solved (its tag written, waiting for its pass two) or in
+  use (its pass two being dealt or its tiles in the partitions). An in-use
+  bank becomes free when its pass two has been dealt and every tile of it has
+  returned its last soft symbol, and its tag is cleared then.
+- A solved carrier takes, in this order of preference, a solved bank of the
+  same carrier (a repeated or newer pass one replaces the older one), a free
+  bank, or, when no bank is in use and so none will become free, the older
+  solved bank. Otherwise it waits for an in-use bank to become free, which
+  depends only on egress.
+- A pass two is dealt with the bank whose tag equals its (carrier, slot). A
+  pass two whose tag belongs to the carrier in the solver, or to a solved
+  carrier waiting for a bank, waits at ``in_ready`` until its coefficients are
+  written into every partition. Any other pass two is consumed at full rate,
+  nothing is dealt, and ``ORPHAN_PASSES`` counts it.
 
 Length errors
 --------------------------------------------------------------------------------
@@ -119,7 +128,10 @@ is taken as the next header). A pass one with an error is not solved and its
 tag is not written, so its pass two becomes an orphan. A pass two with an
 error has its open tiles closed with zero words, so every partition ends its
 tile and its soft symbols still leave with their tags, and no further tile of
-that pass is dealt. After a core reset the parser drops words until the next
+that pass is dealt. A pass one with an error has every open share closed by
+one zero word with ``tile_last``, and the matrices that come back are
+discarded. A partition also restarts its accumulator at every pass-one
+``tile_first``. After a core reset the parser drops words until the next
 ``in_first`` as well.
 
 Egress stream
@@ -140,7 +152,8 @@ Every egress word carries its carrier, symbol and subcarrier on
 ``out_carrier``, ``out_symbol`` and ``out_subcarrier``. The order of words
 between partitions is free: the merger takes words from the partitions
 round-robin. Within one tile the words come in order of subcarrier and then
-symbol. ``out_last`` marks the last word of a carrier's pass two, which is
+symbol. A zero gain gives a soft symbol of zero, and a quotient outside the Q3.12
+range saturates. ``out_last`` marks the last word of a carrier's pass two, which is
 the word that completes its last outstanding tile. Each carrier's pass two
 yields 10 x 12 x ``num_prb`` words.
 
@@ -154,11 +167,15 @@ address and a write to a read-only register get a two-cycle ERROR response.
 Registers in the fabric domain answer with zero wait states. Every other
 register lives in the core domain in one copy. An access to one is carried to
 the core as a request with a four-phase handshake, and ``ahb_hreadyout`` stays
-low for the round trip, about 8 ``hclk`` cycles. While the core is in reset
-such an access gets ERROR. After a core reset ends, the core side ignores a
-request that was already raised until it has seen the request low, so an
-access in flight across a core reset is answered with ERROR and has no
-effect.
+low for the round trip, about 8 ``hclk`` cycles. An access gets ERROR when
+the core-in-reset flag (``FABRIC_STATUS`` bit 0, the core reset synchronized
+to ``hclk``) is high at its start or while it waits. The flag follows
+``rst_n`` with a lag of two to three ``hclk`` cycles on each edge, so an
+access in the first cycles after a core reset ends can still get ERROR. An
+access that the core completed before its reset took effect is answered OKAY,
+and the reset then restores the reset values. After a core reset ends, the
+core side ignores a request that was already raised until it has seen the
+request low.
 
 Register map
 --------------------------------------------------------------------------------
@@ -171,8 +188,10 @@ Offset   Name                Domain  Access  Content
 =======  ==================  ======  ======  ========================================
 0x000    ``ID``              fabric  RO      0x554C_0100
 0x004    ``FABRIC_STATUS``   fabric  RO      bit 0 core in reset, bit 1 request busy
-0x010    ``CONTROL``         core    RW      bit 0 leakage cancellation enable (1)
-0x014    ``DET_FLOOR``       core    RW      determinant floor, bits 15:0 (unit notes)
+0x010    ``CONTROL``         core    RW      bit 0 leakage cancellation enable (1),
+                                             taken at the next solve
+0x014    ``DET_FLOOR``       core    RW      determinant floor, bits 15:0, Q5.11,
+                                             taken as 2.0 when below it
 0x018    ``STATUS``          core    RO      bit 0 pass open, bit 1 tiles outstanding,
                                              bit 2 coefficients pending, bit 3 solver
                                              busy, bit 4 BIST running
@@ -203,7 +222,8 @@ Memory BIST start
 
 A write of 1 to bit 0 of ``BIST_CONTROL`` starts memory BIST only when the
 block is idle: no pass open, no tile outstanding in any partition, no solved
-carrier waiting for its pass two or a bank, and the solver idle. Otherwise,
+carrier waiting for its pass two or a bank, the solver idle in the sense of
+section 3.3, and BIST not running. Otherwise,
 and while the core is in reset, the write gets ERROR and changes nothing. An
 accepted start clears the done and fail bits in the same transfer, holds
 ``in_ready`` low until BIST is done, and clears both banks' tags, since March
@@ -219,8 +239,9 @@ The outcome is fixed wherever two requests meet on one register or resource.
 - A read of ``HEADER_ERRORS`` or ``ORPHAN_PASSES`` in the cycle in which the
   core counts an error returns the old value, and the count that cycle is
   kept, so no error is lost.
-- A write of ``DET_FLOOR`` or ``CONTROL`` takes effect from the next solve or
-  the next tile. A solve or tile in progress keeps the old value.
+- A write of ``DET_FLOOR`` or ``CONTROL`` takes effect from the next solve.
+  A solve in progress keeps the old value, and so do the coefficient banks
+  already written.
 - A BIST start against traffic or reset is covered in section 5.2.
 
 Partition ports
@@ -277,13 +298,14 @@ R[0][0] to R[3][3], and words 4 to 15 hold the real and then the imaginary
 part of R[1][0], R[2][0], R[3][0], R[2][1], R[3][1] and R[3][2], each a
 signed integer sign-extended to 64 bits. ``sym_last`` marks word 15.
 
-In pass two, tile t of the pass goes to partition t mod 8 as 14 words for
+In pass two, tile t of the pass goes to partition (p0 + t) mod 8 as 14 words for
 each of its local subcarriers 0 to n + 1, where n is 48 or the remainder of
 the last tile. Local subcarrier 0 is global subcarrier 48t - 1, and local
 subcarrier n + 1 is global 48t + n. The dealer sends 14 zero words for a
 guard that lies outside the band. ``tile_first`` and ``tile_bank`` mark the
 first word, and ``tile_last`` the last. The partition takes n from the word
-count.
+count. The start partition p0 is the one after the partition of the last
+tile dealt, in any earlier pass two since reset, and 0 after reset.
 
 Coefficient transfers
 --------------------------------------------------------------------------------

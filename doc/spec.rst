@@ -55,20 +55,21 @@ solver needs every subcarrier and the pilot sequence is indexed from
 subcarrier 0. The header word gives the number of PRBs (1 to 273), so a
 stimulus can use a narrower carrier.
 
-Every subcarrier of a DMRS symbol carries a pilot (a single-port DMRS with the
-other CDM group left empty). The pilot of subcarrier k in DMRS symbol l is
-the QPSK value of TS 38.211, section 5.2.1 (Gold sequence) and section
-6.4.1.1.1 (sequence generation), with pilot index n = k and
+Every subcarrier of a DMRS symbol carries a pilot. This full-occupancy
+layout is the block's own and differs from the comb mapping of TS 38.211,
+section 6.4.1.1.3. The pilot values are the QPSK sequence of TS 38.211,
+section 5.2.1 (pseudo-random sequence), with pilot index n = k for subcarrier
+k and the initialization of section 6.4.1.1.1.1,
 
     c_init = (2^17 (14 n_slot + l + 1)(2 N_ID + 1) + 2 N_ID) mod 2^31
 
 where N_ID is the header's ``dmrs_id`` and n_SCID is 0. De-spreading takes
 s = (1 - 2 c(2k)) + j (1 - 2 c(2k+1)) and forms
 
-    z = floor( y * conj(s) / 2 )
+    z = sat16( floor( y * conj(s) / 2 ) )
 
-separately on I and Q. The result always fits 16 bits, so no saturation is
-needed.
+separately on I and Q. Only y = (-32768, -32768) against s = -1 - j, and
+the like, reaches +32768, which saturates to +32767.
 
 The data REs of a slot are the 10 symbols l = 0, 1, 3, 4, 6, 7, 9, 10, 12, 13
 of every subcarrier.
@@ -86,7 +87,7 @@ Item                                                    Figure        Slot share
 ======================================================  ============  ===========
 tiles per carrier (68 full, one of 12 subcarriers)      69
 tiles per slot                                          414
-tiles per partition and slot                            51.75
+tiles per partition and slot, round-robin              51.75
 tile time at 2 lanes (goal)                             6,000 cycles  62 %
 ingress words, pass one (6 x 13,104 + headers)          78,630        16 %
 ingress words, pass two (6 x 45,864 + headers)          275,190       55 %
@@ -128,7 +129,9 @@ difference y[k+1] - y[k-1] once.
 Dealing and ingress
 --------------------------------------------------------------------------------
 
-Pass two sends each subcarrier once. A boundary subcarrier is written into
+The dealer's round-robin pointer runs on across passes and carriers, so
+every partition takes 51.75 tiles of a full slot on average and no partition
+takes more than 52. Pass two sends each subcarrier once. A boundary subcarrier is written into
 both neighbouring partitions by one transfer, so the guards cost no ingress
 cycles. A tile reaches its partition in 14 x 50 = 700 words. Eight tiles take
 8 x 48 x 14 = 5,376 ingress cycles, which is less than the tile time, so the
@@ -197,8 +200,10 @@ update is symmetric in the two components.
 
 The determinant reaches zero when the offsets coincide (a train at a
 platform) and again when they differ by 1 / (3 T_symbol), about 9.33 kHz.
-After the last iteration, a determinant below ``DET_FLOOR`` (at least 2.0 on
-the scale where 16 is the largest) sends the carrier to a one-offset model:
+The coefficients are derived from the offsets of the lowest cost, and the
+floor is tested on those same offsets. A determinant below ``DET_FLOOR``
+(taken as 2.0 when the register holds less, on the scale where 16 is the
+largest) sends the carrier to a one-offset model:
 one phase step from the lags, second-component weights, phases and leakage of
 zero, and the fallback bit of that carrier set in ``FALLBACK``. The
 reciprocal's input is clamped to the floor in every iteration, so the
@@ -319,8 +324,13 @@ Fabric reset
 ``hresetn`` resets the fabric domain. AHB-Lite releases it synchronously to
 ``hclk``, so it is used as a synchronous reset without a synchronizer, and a
 transfer at the first ``hclk`` edge after release is taken. It must stay low
-for at least 4 ``hclk`` cycles. A fabric reset alone leaves the core running;
-a core register write that was in flight may or may not take effect.
+for at least 4 ``hclk`` cycles. A fabric reset alone leaves the core running.
+A core register access that was in flight may or may not take effect, and a
+read of a clear-on-read register that took effect loses its count. After a
+fabric reset the slave raises no new request until it sees the core's
+acknowledge low, so a late acknowledge of the old request is never taken as
+the answer to a new one. A transfer in that time waits with
+``ahb_hreadyout`` low.
 
 Floorplan
 ================================================================================

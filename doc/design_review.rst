@@ -1,0 +1,147 @@
+================================================================================
+Drywall-ULRX design review
+================================================================================
+
+.. sectnum::
+
+Method
+================================================================================
+
+The plan was reviewed against the requirements alone, by reviewers who had
+no part in it, and faults were accepted only with a concrete failing case.
+The first review covered ordinary operation, limits and mode changes, and the
+budgets (DR1 to DR12). A second review of the plan found six more cases
+(DR13 to DR18). The revised plan, which is the specification and the
+interface datasheet, was reviewed again in the same way (section 4).
+
+Each row names the bench run, model case or flow run that covers it. A run
+named ``test=NAME`` is a run of the top-level testbench, and its outcome is
+listed in the testbench notes.
+
+First review
+================================================================================
+
+The findings of the first review and their fixes are listed below.
+
+=====  ==============================================  ========  ==============================================  ===============================
+Id     Failing case                                    Severity  Fix                                             Covered by
+=====  ==============================================  ========  ==============================================  ===============================
+DR1    Egress merged in tile order makes each          serious   Egress order is free between partitions. The    ``test=workload``: tile time
+       partition wait for the one before, so a slot              merger takes words round-robin and every word   within the goal with all eight
+       needs about 2.1 M cycles against 500,000.                 carries carrier, symbol and subcarrier.         partitions busy, checked by tag
+DR2    Leakage at a tile's first and last subcarrier   serious   Every tile carries one guard subcarrier on      ``test=edges``: every RE checked,
+       needs the neighbouring tiles' subcarriers,                each side, written into both partitions by one  boundaries, the 12-subcarrier
+       4.2 % of subcarriers would be wrong.                      transfer. Band edges take zero.                 tile and both band edges
+DR3    Bank reuse on timing alone: with ``out_ready``  serious   A bank is rewritten only after every partition  ``test=stall``: ``out_ready``
+       low for 3,000 cycles, carrier c+2's                       has returned the last soft symbol of the        low across a carrier boundary
+       coefficients overwrite c's bank under its                 carrier that used it.
+       last tiles.
+DR4    The Gram matrix is singular for equal offsets   serious   Determinant floor, reciprocal input clamped,    Model table and
+       or a difference of about 9.3 kHz, and near                32-cycle schedule kept, fallback to one offset  ``test=solver`` at 0, 6.5 Hz,
+       them the weights overflow by 8 bits.                      with a status bit.                              the floor +-1 LSB, 2,268 and
+                                                                                                                 9,343 Hz
+DR5    After a core reset or a truncated pass a data   serious   ``in_first`` marks the header. The parser       ``test=resets``,
+       word is decoded as a header, and a word                   drops words to the next ``in_first`` and        ``test=truncate``
+       offered at the reset edge is lost.                        closes the open tile. ``in_ready`` is low
+                                                                 in reset.
+DR6    Register copies on the two sides of the         serious   One copy of each core register, reached by a    ``test=resets``,
+       crossing diverge after one domain's reset, and            crossing request. ERROR while the core is in    ``test=registers``
+       BIST start during traffic corrupts tiles.                 reset and for a BIST start that is not idle.
+DR7    An AHB-Lite transfer at the first ``hclk``      serious   ``hresetn`` is used directly as a synchronous   ``test=resets``: write and read
+       edge after release is lost in a synchronizer.             reset.                                          at the first edge after release
+DR8    Three 84 um macros in one column need 252 um,   serious   Three upright macro columns, A2 and B2 back to  Partition floorplan run and
+       more than the 233 um partition height.                    back in the centre.                             the floorplan check script
+DR9    With the hub east of the corner, about 1,860    serious   Hub just west of the inner corner under the     Top global route with the
+       signals cross the 35 um spine section, 97 %               70 um spine. About 910 signals cross the        congestion map at the corner
+       of its M4 and M6 tracks.                                  corner.
+DR10   Two coefficient banks in flops are 8,192        serious   Banks in words 192 to 255 of the two 256x64     First synthesis counts and the
+       flops and overflow the scan plan.                         macros. Chains of at most 1,000 flops.          scan shift simulation
+DR11   The stated peak never occurs in one window,     serious   Peak composed from windows of the sustained     Power and IR runs with the
+       and averaging understates partition power by              run. Window limits printed as FIGURE lines.     workload's windows
+       about 1.6 times.
+DR12   One correlation multiplier needs 125 % of the   minor     Own complex multiplier for the off-diagonal     ``test=workload``: pass one
+       cycles, so pass one runs at 80 % of ingress               terms and squarers for the diagonal.            without partition stalls
+       rate.
+=====  ==============================================  ========  ==============================================  ===============================
+
+Second review
+================================================================================
+
+The second review found the following cases, each of which held for the plan
+as first written. The fixes are now in the specification and the interface
+datasheet.
+
+=====  ==============================================  ========  ==============================================  ===============================
+Id     Failing case                                    Severity  Fix                                             Covered by
+=====  ==============================================  ========  ==============================================  ===============================
+DR13   Cancelling before combining takes 4 products    serious   Opposite leakage coefficients to first order,   Lane budget in the
+       per antenna and RE, so a tile needs 14,080                so one product per component on the             specification, the model's EVM
+       products, 7,040 cycles at 2 lanes.                        difference y[k+1] - y[k-1]. The tile needs      table and ``FIGURE
+                                                                 10,912 products.                                tile_cycles``
+DR14   A core reset during P1(1) of P1(0), P1(1),      serious   Each bank has a valid tag (carrier, slot),      ``test=truncate``: orphan pass
+       P2(0), P1(2), P2(1) leaves P2(0) with stale               cleared by reset and by a failed pass one. A    two after a core reset
+       coefficients, or stalls ingress for good.                 pass two without a matching tag is consumed
+                                                                 and counted.
+DR15   The asynchronous reset pulls ``in_ready`` low   serious   ``rst_n`` is synchronized on both edges, the    ``test=resets``: reset at every
+       between clock edges, so the running slot                  ports are forced low by flops first and the     phase, ports change on clock
+       buffer samples a changing signal.                         logic is reset a cycle later.                   edges only
+DR16   BIST can start between passes while partitions  serious   BIST start is refused unless no pass is open,   ``test=registers``: start
+       still hold tiles and coefficients, and a new              no tile is outstanding, no coefficients wait    refused in each busy state
+       pass can arrive during the test.                          and the solver is idle. ``in_ready`` stays low
+                                                                 until BIST is done.
+DR17   A solve that starts from equal offsets stays    serious   Every solve starts from the same two distinct   Model stop-and-depart table and
+       equal, so a train leaving a platform keeps                offsets, never from an earlier result.          ``test=solver``
+       the one-offset fallback.
+DR18   A tile carries no coefficient bank, so P1(5),   serious   ``tile_bank`` on the tile port, taken at        ``test=banks``
+       P2(4), P2(5) equalizes carrier 5 with carrier             ``tile_first`` and kept for the tile.
+       4's coefficients.
+=====  ==============================================  ========  ==============================================  ===============================
+
+Review of the revised plan
+================================================================================
+
+The specification and the interface datasheet were reviewed again by a
+reviewer who read only them and the requirements. The findings and their
+fixes are listed below.
+
+=====  ==============================================  ========  ==============================================  ===============================
+Id     Failing case                                    Severity  Fix                                             Covered by
+=====  ==============================================  ========  ==============================================  ===============================
+DR19   P1(0), P1(1), P1(2), P2(2): both banks are      serious   Bank states free, solved and in use. A solved   ``test=banks``: three pass ones
+       solved, carrier 2 waits for a bank and P2(2)              carrier takes a solved bank of its own carrier,  ahead, and a dropped pass two
+       waits for carrier 2, so ingress stops for                 a free bank, or the older solved bank when no
+       good. A dropped pass two holds its bank                   bank is in use. Tags are cleared on release.
+       forever.
+DR20   BIST started between the end of a pass one and  serious   The solver counts as busy from the pass-one     ``test=registers``: start
+       the solve: March C- and the coefficient writes            header until its bank is written or the pass    refused right after a pass one
+       share the estimate macros.                                is dropped.
+DR21   A fabric reset shorter than the crossing round  serious   After a fabric reset the slave raises no new    ``test=resets``: fabric reset
+       trip lets a late acknowledge answer the next              request until it sees the acknowledge low.      at every cycle of a core access
+       request with the wrong data.                              Lost clear-on-read counts are stated.
+DR22   The fallback tests the last iteration's         serious   The floor is tested on the offsets used for     Model DR4 table,
+       determinant while the coefficients use the                the coefficients, and ``DET_FLOOR`` below 2.0   ``test=solver``
+       lowest-cost offsets, so weights can wrap                  is taken as 2.0.
+       past Q3.13. A low ``DET_FLOOR`` does the same.
+DR23   The plan cited the comb DMRS mapping of TS      serious   The full-occupancy pilot layout is stated as    Model pilot table and every
+       38.211 but de-spread every subcarrier with                the block's own, with index n = k.              bench run
+       index k.
+DR24   A truncated pass one leaves the partitions'     minor     The hub closes every open share with a zero     ``test=truncate``
+       shares open, so the next matrix holds words               word and ``tile_last`` and discards the
+       of the broken pass.                                       matrices, and a partition restarts its
+                                                                 accumulator at every pass-one ``tile_first``.
+DR25   A ``CONTROL`` write cannot reach tiles already  minor     ``CONTROL`` is taken at the next solve.         ``test=registers``
+       dealt with a written bank.
+DR26   y = (-32768, -32768) against s = -1 - j         minor     z saturates to 16 bits.                         Model and ``test=edges`` with a
+       de-spreads to +32768, which wraps.                                                                        full-scale pilot word
+DR27   An access in flight across a core reset can     minor     The ERROR window is defined by the              ``test=resets``
+       return OKAY, and the window in ``hclk`` cycles            synchronized core-in-reset flag, and an access
+       was not stated.                                           completed before the reset is answered OKAY.
+DR28   A second BIST start while BIST runs is          minor     A start while BIST runs gets ERROR.             ``test=mbist``
+       accepted and its outcome is undefined.
+DR29   A zero gain (a zero-closed tile, or h_1 = h_2   minor     A zero gain gives a zero soft symbol, and a     ``test=truncate``
+       with psi = -1) makes the soft symbol 0/0.                 quotient outside Q3.12 saturates.
+DR30   Dealing from partition 0 in every pass gives    minor     The round-robin pointer runs on across passes.  ``test=workload``
+       partitions 0 to 4 nine tiles of every 69, 65 %            The lane table counts the 384 squares of
+       of a slot. The lane table left out the squares            G_1 and G_2 (unit notes).
+       for G_1 and G_2.
+=====  ==============================================  ========  ==============================================  ===============================
