@@ -1,0 +1,433 @@
+================================================================================
+Hub, spine and fabric
+================================================================================
+
+.. sectnum::
+
+Design
+================================================================================
+
+The top ``ulrx`` holds the core reset logic, the fabric domain, the hub, the
+spine and the eight partitions. The hub parses the ingress stream, de-spreads
+the pilots, deals shares and tiles, sums the correlation matrices, runs the
+solver and the coefficient generator, manages the two coefficient banks and
+merges the results onto the egress stream. The units are listed below, one
+module each.
+
+==========================  =====================================================
+Module                      Function
+==========================  =====================================================
+``ulrx``                    top, scan ports, eight ``ulrx_part`` instances
+``ulrx_reset``              core reset synchronizer and port gates
+``ulrx_fabric``             AHB-Lite slave, fabric side of the crossing
+``ulrx_hub``                hub units and the ingress and egress slices
+``ulrx_parser``             header checks, pass state, pilot de-spreading
+``ulrx_gold``               Gold sequence generators of the four DMRS symbols
+``ulrx_dealer``             pass-one shares and pass-two tiles, tile records
+``ulrx_merger``             round-robin result merger and egress tags
+``ulrx_record_fifo``        record FIFO of the tiles dealt to one partition
+``ulrx_corr_sum``           sum of the eight correlation matrices
+``ulrx_bank_manager``       solve sequence, bank tags, pass-two matching
+``ulrx_mbist_seq``          memory BIST start and result collection
+``ulrx_core_regs``          core registers, core side of the crossing
+``ulrx_spine``              register slices between hub and partitions
+``ulrx_spine_stage``        valid/ready register slice
+``ulrx_spine_fanout``       shared-word register slice with one valid per port
+``ulrx_sync``               two-flop synchronizer
+==========================  =====================================================
+
+The module tree is as follows.
+
+.. code-block:: text
+
+   ulrx
+     u_reset        ulrx_reset (u_reset_sync)
+     u_fabric       ulrx_fabric (u_reset_status_sync, u_acknowledge_sync)
+     u_hub          ulrx_hub
+       u_ingress_stage, u_egress_stage      ulrx_spine_stage
+       u_parser                             ulrx_parser (u_gold)
+       u_dealer                             ulrx_dealer
+       u_merger                             ulrx_merger (gen_record[0..7])
+       u_corr_sum                           ulrx_corr_sum
+       u_solver                             ulrx_solver
+       u_bank_manager                       ulrx_bank_manager
+       u_coef_gen                           ulrx_coef_gen
+       u_mbist_seq                          ulrx_mbist_seq
+       u_core_regs                          ulrx_core_regs (u_request_sync)
+     u_spine        ulrx_spine (u_tile_stage, u_coef_stage, gen_result[0..7])
+     u_part0 .. u_part7                     ulrx_part
+
+Ingress
+================================================================================
+
+Ingress slice
+--------------------------------------------------------------------------------
+
+Every ingress word enters a full-rate register slice, so ``in_ready`` is the
+AND of four flops: the ingress port gate, the core reset, the slice's empty
+skid register and the inverted BIST run flag. A word is therefore still taken
+in the cycle in which the parser first stalls, and ``in_ready`` falls one
+cycle later.
+
+Parser states
+--------------------------------------------------------------------------------
+
+The parser works on the word at the head of the ingress slice. Its states are
+listed below.
+
+=========  ======================================================================
+State      Action
+=========  ======================================================================
+DROP       drops every word until one with ``in_first``; entered after reset,
+           after each pass and after an error
+HEADER     checks the header and opens the pass, waits, or drops it
+SETUP      forms the four generator states (14 cycles) and waits for the dealer
+BODY       passes each RE word to the dealer, de-spread where it is a DMRS word
+CUT        hands the dealer a cut mark after a length error
+=========  ======================================================================
+
+A header with ``carrier`` above 5, ``num_prb`` of 0 or above 273, or
+``in_last`` set is a header error. It is counted and the parser returns to
+DROP. A pass one is opened only while the solve sequence is idle
+(section 5.1). A pass two is opened when a bank tag matches, waits in HEADER
+when the bank manager asks it to, and is otherwise an orphan (section 5.3).
+An orphan is counted in ``ORPHAN_PASSES`` and consumed at full rate through
+BODY, without dealing.
+
+In BODY the parser counts subcarrier and symbol and compares them with the
+header. The errors and their handling are given in the following table. Each
+is counted once in ``HEADER_ERRORS``.
+
+=============================  ===============================================
+Case                           Handling
+=============================  ===============================================
+``in_first`` inside a pass     word kept, cut mark to the dealer, then HEADER
+``in_last`` early              word dealt, cut mark to the dealer, then DROP
+``in_last`` missing            last expected word dealt, then DROP
+=============================  ===============================================
+
+A length error in a pass one also marks that solve as failed. The header
+word that cut a pass is evaluated in the following cycle, so a cut and a bad
+header are counted in separate cycles.
+
+Pilot de-spreading
+--------------------------------------------------------------------------------
+
+``ulrx_gold`` follows TS 38.211 section 5.2.1 with Nc = 1600. The state x1
+after 1600 steps is a constant. The state x2 after 1600 steps is a GF(2)
+31x31 matrix applied to c_init, and the matrix is computed at elaboration by
+a constant function. Since c_init is 2^17 (14 n_slot + l + 1)(2 N_ID + 1) +
+2 N_ID mod 2^31, only the low 14 bits of the product are needed. SETUP forms
+the product for l = 2 by shift and add over nine cycles and adds
+3 (2 N_ID + 1) for each later DMRS symbol, loading one x2 state per cycle.
+
+The four x2 registers rotate at every DMRS word, so the head register belongs
+to the current symbol and steps by two as it leaves the head. The common x1
+steps by two at the last DMRS word of a subcarrier. The head gives
+c(2k) and c(2k + 1) of subcarrier k, and the de-spread sample is
+floor(y conj(s) / 2) per antenna on I and Q. The only result outside 16 bits
+is +32768, for y = -32768 - 32768j with s = -1 - j and its mirror cases,
+and it is saturated to 32767. In pass two only symbols 2, 5, 8 and 11 are
+de-spread, and data symbols pass unchanged.
+
+``model/pilot.py`` holds the same sequence, de-spreading and header layout.
+Its self-test compares the fast-forward with a direct 1600-step run of both
+registers.
+
+Dealer
+================================================================================
+
+The dealer sends one word a cycle to the shared tile slice of the spine, with
+one valid, first and last bit per partition. A word to two partitions is one
+transfer.
+
+Pass one
+--------------------------------------------------------------------------------
+
+Subcarrier k goes to partition k mod 8 as four words. ``tile_first`` is set
+on word 0 of the subcarriers 0 to 7, and ``tile_last`` on word 3 of each
+partition's last subcarrier. After a cut the dealer fills the current
+subcarrier with zero words and sends one zero subcarrier to each partition,
+each with ``tile_last``, so all eight partitions return a matrix. Zero words
+add nothing to a correlation matrix.
+
+Pass two
+--------------------------------------------------------------------------------
+
+A pass two starts with 14 zero words, the lower guard of tile 0. Each real
+subcarrier g then goes to the partition of tile floor(g / 48). Subcarrier
+48t + 47 is also local subcarrier 0 of tile t + 1 and carries its
+``tile_first``, and subcarrier 48t (t > 0) is also local subcarrier 49 of
+tile t - 1 and carries its ``tile_last``. After the last subcarrier 14 zero
+words close the last tile as its upper guard. A pass of N subcarriers takes
+14 (N + 2) dealer cycles.
+
+A cut pass two is closed as if its header had named fewer PRBs. The dealer
+fills the rest of the current PRB with zero words and then sends the upper
+guard. When the cut falls inside subcarrier 48t + 47, which has already
+opened tile t + 1, one more zero PRB is sent so that tile t + 1 holds 12
+subcarriers. No tile is opened after a cut otherwise.
+
+Tile records
+--------------------------------------------------------------------------------
+
+When the last word of a tile enters the spine, the dealer pushes a record to
+that partition's FIFO: carrier, first global subcarrier 48t, bank, and a
+flag for the last tile of the pass. The FIFO holds 4 records. A tile is
+opened only while its partition's FIFO has room, and a partition never has
+more than one open tile, so the open tile always has its place.
+``TILE_COUNT`` counts the records.
+
+Solve sequence and banks
+================================================================================
+
+Solve sequence
+--------------------------------------------------------------------------------
+
+``ulrx_bank_manager`` runs one solve at a time through the states below.
+
+===========  ====================================================================
+State        Action
+===========  ====================================================================
+IDLE         takes the next pass-one header
+COLLECT      pass one dealt, correlation words summed until 128 have arrived
+SOLVE        ``ulrx_solver`` started with ``DET_FLOOR`` as it was at the start
+WAIT_BANK    solver results held, waiting for a bank that may be rewritten
+WRITE        ``ulrx_coef_gen`` writes the 52 entries to every partition
+SETTLE       waits until every partition has taken the last entry, then tags
+===========  ====================================================================
+
+A failed pass one leaves COLLECT for IDLE once all 128 words have arrived,
+without a solve. The solver's ``done`` and the generator's ``done`` are taken
+as one-cycle pulses. ``CONTROL`` bit 0 is sampled when the generator starts.
+The next pass one waits at ``in_ready`` in HEADER until the sequence is back
+in IDLE.
+
+Correlation sum
+--------------------------------------------------------------------------------
+
+The merger passes every correlation word to ``ulrx_corr_sum`` with its
+partition number. A counter per partition gives the word index. Each 48-bit
+sum is kept as two 24-bit halves; the low half is read, added and written in
+one cycle, and the high half follows one cycle later with the carry, so two
+words to the same sum in consecutive cycles are both counted. The first word
+of each sum is written rather than added, and the sums are valid after the
+128th word. They are held until the next pass one opens.
+
+Banks
+--------------------------------------------------------------------------------
+
+Each bank has a tag (carrier, slot) with a valid bit, a used bit (a pass two
+has been dealt with it), a dealing bit and a count of its tiles outstanding
+in the partitions. A bank may be rewritten when it is not dealing, has no
+tile outstanding, and is either invalid or used. Bank 0 is taken when both
+may be rewritten. A bank tag is cleared by a core reset, by a BIST start, by
+a failed pass one of the same carrier and slot, when the bank is chosen for
+rewriting, and when a newer bank takes the same tag.
+
+Pass-two matching
+--------------------------------------------------------------------------------
+
+A pass-two header is handled as follows, in order of priority.
+
+1. A valid tag equals its carrier and slot: the pass is dealt with that bank.
+2. Its carrier and slot are those of the solve in progress (not failed), and
+   either the sequence is in WRITE or SETTLE or some bank is invalid or used:
+   the header waits at ``in_ready``.
+3. Otherwise the pass is an orphan.
+
+Rule 2 waits only while a bank can come free without more ingress, so the
+stream never stops for good on a pass two. A pass-one header that arrives
+while a solved carrier waits for a bank waits as the interface datasheet
+states, and only a pass two or a core reset can release it.
+
+Egress
+================================================================================
+
+Merger
+--------------------------------------------------------------------------------
+
+The merger takes one result word a cycle from the partitions, round-robin
+from the partition after the one last served. Correlation words go to the
+correlation sum. Soft symbols pass a second register stage, where they are
+tagged from the head record of their partition and two counters per
+partition: the local subcarrier offset and the data symbol index 0 to 9,
+which maps to l = i + floor(i / 2). The egress tags are as follows.
+
+==================  =============================================================
+Tag                 Value
+==================  =============================================================
+``out_carrier``     record carrier
+``out_subcarrier``  record first subcarrier plus the offset
+``out_symbol``      0, 1, 3, 4, 6, 7, 9, 10, 12, 13 in turn
+``out_last``        ``sym_last`` of the tile whose record has the last flag
+==================  =============================================================
+
+``sym_last`` of a tile pops the record and ends one outstanding tile of the
+record's bank. The egress slice is full rate, so ``out_valid`` is the AND of
+the egress port gate and the slice's valid flop, and ``out_ready`` reaches
+only the slice.
+
+Tags and closed passes
+--------------------------------------------------------------------------------
+
+The tiles of a cut pass two leave with their tags like any other, and the
+last closed tile carries ``out_last``. A pass two cut before its first RE
+word still sends tile 0 as one zero PRB, because its lower guard has already
+opened it.
+
+Spine
+================================================================================
+
+The spine holds one register slice each way between the hub and the
+partitions, and the partitions' registered reset. Its slices are listed
+below.
+
+=================  ==========  ==========================================  =======
+Bus                Direction   Slice                                       Rate
+=================  ==========  ==========================================  =======
+tiles              to parts    one shared word with skid, valid per port   full
+coefficients       to parts    one shared word with skid, valid per port   full
+results            to hub      one register per partition                  half
+BIST select        to parts    one flop                                    n/a
+BIST done, fail    to hub      one flop per bit                            n/a
+``rst_n``          to parts    one flop per partition                      n/a
+=================  ==========  ==========================================  =======
+
+A shared word stays in the slice until every addressed partition has taken
+it. The slice's ready is the inverse of its skid flag, so no ready path runs
+from a partition to the hub in one cycle. The result slices take a word only
+when empty, which gives one word every two cycles per partition against an
+average of one in twelve.
+
+Memory BIST
+================================================================================
+
+A write of 1 to ``BIST_CONTROL`` bit 0 is accepted when no pass is open, the
+dealer is idle, no tile record is held, the solve sequence is idle and no
+bank holds a tag without its pass two. An accepted start clears both tags,
+the done flag and the fail bits in the access cycle. The sequencer raises
+``bist_sel``, pulses ``bist_start`` one cycle later, ignores ``bist_done``
+for 15 cycles while the old done flags drain through the spine, and then
+waits until all eight partitions report done. It then stores the 64 fail
+bits, sets done and drops ``bist_sel``. ``in_ready`` is low while BIST runs.
+
+Registers and crossing
+================================================================================
+
+Fabric slave
+--------------------------------------------------------------------------------
+
+``ulrx_fabric`` runs on ``hclk`` with ``hresetn`` as a synchronous reset.
+It decodes the address phase. ``ID`` and ``FABRIC_STATUS`` answer in the
+next cycle with ``ahb_hreadyout`` high. An illegal size, an unaligned or
+unmapped address, or a write to a read-only register gives ERROR in two
+cycles: ``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high. Every
+other access is a core request.
+
+Crossing
+--------------------------------------------------------------------------------
+
+A core request uses a four-phase handshake. In the first data-phase cycle
+the slave waits until its synchronized acknowledge is low, then raises
+``request`` and holds the address, write flag and write data until the
+request falls. The core side synchronizes ``request`` with ``ulrx_sync``,
+serves it in one cycle and raises ``acknowledge`` with the read data and an
+error flag. The slave ends the transfer when its synchronized acknowledge is
+high and drops the request, and the core drops the acknowledge when it sees
+the request low.
+
+The round trip is listed below in cycles of each clock.
+
+=========================================================  =============
+Step                                                       Cycles
+=========================================================  =============
+address phase to ``request`` high                          1 hclk
+``request`` through the core synchronizer                  2 to 3 clk
+access and ``acknowledge`` high                            1 clk
+``acknowledge`` through the fabric synchronizer            2 to 3 hclk
+data phase ends                                            1 hclk
+=========================================================  =============
+
+``ahb_hreadyout`` is therefore low for 4 to 6 ``hclk`` cycles of a core
+access, and a following core access waits about 3 more while the handshake
+returns to zero. The synchronizers on both sides have their reset tied
+inactive, so each always shows the other side's present value.
+
+While the synchronized core-in-reset status is high, a core access ends with
+ERROR and its request is dropped. After a core reset the core side serves a
+request only after it has seen it low, so a request raised before or during
+the reset is never served. A BIST start that is refused ends with ERROR.
+
+Minimum reset lengths
+--------------------------------------------------------------------------------
+
+The core reset passes two synchronizer flops, the port gate and the core
+reset flop, and reaches the partitions one flop later. The core-in-reset
+status is high for as long as ``rst_n`` was low, and the fabric samples it
+through a two-flop synchronizer. To be seen it must stay high for one
+``hclk`` period plus the synchronizer's settling cycle, 7.5 ns, which is 8
+``clk`` cycles. Adding the 5 cycles of the reset pipeline and 3 cycles for
+the partitions' own registered reset gives 16 ``clk`` cycles, the
+specified minimum.
+
+``hresetn`` drops ``request`` at its first edge. The core must see the low
+request, which takes 3 ``clk`` cycles, before the slave may raise a new one,
+so that no aborted request is served. The specified 4 ``hclk`` cycles
+(10 ns) cover this with margin.
+
+Reset timing at the ports
+--------------------------------------------------------------------------------
+
+``in_ready`` and ``out_valid`` fall at the third ``clk`` edge after
+``rst_n`` falls, the core is reset from the fourth edge and the partitions
+from the fifth. After ``rst_n`` rises, ``in_ready`` rises at the fourth
+``clk`` edge, give or take one edge of synchronizer uncertainty. A core
+access gets ERROR until the fabric has seen the core leave reset, about
+4 ``clk`` plus 3 ``hclk`` cycles after ``rst_n`` rises.
+
+Register implementation
+--------------------------------------------------------------------------------
+
+The registers of the interface datasheet are implemented as follows.
+
+=====================  =======================================================
+Register               Implementation
+=====================  =======================================================
+``CONTROL``            one flop, reset 1
+``DET_FLOOR``          16 flops, reset ``DET_FLOOR_DEFAULT`` (0x1000)
+``STATUS``             live bits (table below)
+``SOLVE_RESULT``       written when the solver finishes
+``SOLVE_OFFSETS``      written when the solver finishes, read by the generator
+``FALLBACK``           bit c written at each solve of carrier c
+``SOLVE_CYCLES``       solver's ``iteration_cycles`` and ``loop_cycles``
+``HEADER_ERRORS``      16-bit counter, stops at 0xFFFF, read clears
+``ORPHAN_PASSES``      16-bit counter, stops at 0xFFFF, read clears
+``TILE_COUNT``         16-bit counter of tile records, wraps
+``BIST_CONTROL``       run, done and OR of the fail bits
+``BIST_FAIL_LO/HI``    64 fail bits stored at the end of a run
+=====================  =======================================================
+
+The ``STATUS`` bits are driven as listed below.
+
+=====  ======================  ================================================
+Bit    Name                    Source
+=====  ======================  ================================================
+0      pass open               parser not in DROP
+1      tiles outstanding       any tile record held
+2      coefficients pending    WAIT_BANK, WRITE, SETTLE, or a tag not yet used
+3      solver busy             COLLECT or SOLVE
+4      BIST running            sequencer running
+=====  ======================  ================================================
+
+A read of a read-clear counter in the cycle of an increment returns the old
+value and leaves the counter at 1.
+
+Verification
+================================================================================
+
+``tests/unit/hub/check_gold.py`` runs ``ulrx_gold`` in Verilator for four
+slot and identity pairs and compares every pilot bit with ``model/pilot.py``.
+It was seen to fail when the model was given the wrong slot
+(``--slot-offset 1``). The top-level behaviour is checked by the project's
+testbench.

@@ -1,0 +1,119 @@
+// =============================================================================
+// ulrx_corr_sum.sv : sum of the partitions' correlation matrices
+// =============================================================================
+
+module ulrx_corr_sum
+  import ulrx_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  clear,
+  input  logic                  word_valid,
+  input  logic [2:0]            word_partition,
+  input  logic [47:0]           word_data,
+  output logic [15:0][47:0]     sums,
+  output logic                  complete
+);
+
+  localparam int TOTAL_WORDS = PARTITIONS * CORR_WORDS;
+
+  // ---------------------------------------------------------------------------
+  // Word index per partition
+  // ---------------------------------------------------------------------------
+  logic [PARTITIONS-1:0][3:0] word_index;
+  logic                       low_valid;
+  logic [3:0]                 low_index;
+  logic [47:0]                low_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      word_index <= '0;
+      low_valid  <= 1'b0;
+    end else begin
+      low_valid <= word_valid;
+      if (word_valid) begin
+        word_index[word_partition] <= word_index[word_partition] + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_valid) begin
+      low_index <= word_index[word_partition];
+      low_word  <= word_data;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Low and high halves
+  // ---------------------------------------------------------------------------
+  // Each half is read, added and written back in one cycle, and the high half
+  // follows one cycle later with the carry, so back-to-back words to one sum
+  // never see a stale half.
+  logic [15:0][23:0] sum_low;
+  logic [15:0][23:0] sum_high;
+  logic [15:0]       low_written;
+  logic [15:0]       high_written;
+  logic [23:0]       low_sum;
+  logic [23:0]       high_sum;
+  logic [24:0]       low_result;
+  logic              high_valid;
+  logic [3:0]        high_index;
+  logic [23:0]       high_word;
+  logic              high_carry;
+  logic [7:0]        words_summed;
+
+  // The first word of each sum is written rather than added, so the sums need
+  // no reset of their own.
+  assign low_sum    = low_written[low_index] ? sum_low[low_index] : '0;
+  assign high_sum   = high_written[high_index] ? sum_high[high_index] : '0;
+  assign low_result = {1'b0, low_sum} + {1'b0, low_word[23:0]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      low_written  <= '0;
+      high_written <= '0;
+      high_valid   <= 1'b0;
+    end else begin
+      high_valid <= low_valid;
+      if (low_valid) begin
+        low_written[low_index] <= 1'b1;
+      end
+      if (high_valid) begin
+        high_written[high_index] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (low_valid) begin
+      sum_low[low_index] <= low_result[23:0];
+    end
+    if (high_valid) begin
+      sum_high[high_index] <= high_sum + high_word + 24'(high_carry);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (low_valid) begin
+      high_index <= low_index;
+      high_word  <= low_word[47:24];
+      high_carry <= low_result[24];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      words_summed <= '0;
+    end else if (high_valid) begin
+      words_summed <= words_summed + 8'd1;
+    end
+  end
+
+  assign complete = words_summed == 8'(TOTAL_WORDS);
+
+  for (genvar i = 0; i < 16; i++) begin : gen_sum
+    assign sums[i] = {sum_high[i], sum_low[i]};
+  end
+
+endmodule

@@ -1,0 +1,73 @@
+// =============================================================================
+// ulrx_spine_stage.sv : full-throughput valid/ready register slice
+// =============================================================================
+
+module ulrx_spine_stage #(
+  parameter int WIDTH = 64,
+  parameter bit SKID  = 1'b1
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  logic             skid_valid;
+  logic [WIDTH-1:0] skid_data;
+  logic             main_free;
+
+  // Without the skid register the slice takes a word only when empty, so it
+  // passes one word every two cycles with both directions still registered.
+  assign in_ready  = SKID ? !skid_valid : !out_valid;
+  assign main_free = !out_valid || out_ready;
+
+  // ---------------------------------------------------------------------------
+  // Main register
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else if (main_free) begin
+      out_valid <= skid_valid || (in_valid && in_ready);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (main_free) begin
+      if (skid_valid) begin
+        out_data <= skid_data;
+      end else if (in_valid && in_ready) begin
+        out_data <= in_data;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Skid register
+  // ---------------------------------------------------------------------------
+  if (SKID) begin : gen_skid
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        skid_valid <= 1'b0;
+      end else if (main_free) begin
+        skid_valid <= 1'b0;
+      end else if (in_valid && !skid_valid) begin
+        skid_valid <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!main_free && in_valid && !skid_valid) begin
+        skid_data <= in_data;
+      end
+    end
+  end else begin : gen_single
+    assign skid_valid = 1'b0;
+    assign skid_data  = '0;
+  end
+
+endmodule

@@ -1,0 +1,54 @@
+# =============================================================================
+# ulrx_part.toml : sign-off configuration of the partition
+# =============================================================================
+
+include = "signoff/ulrx_part.limits.toml"
+design  = "designs/ulrx_part.json"
+
+[files]
+synth = "build/ulrx_part/synth.v"
+odb   = "build/ulrx_part/final.odb"
+gds   = "build/ulrx_part/final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["flow/ulrx_part/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/ulrx_part/constraints/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["flow/ulrx_part/constraints/mbist.sdc"]
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are stitched after global placement"
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+[power]
+workload = "test=workload"
+from_ns  = "tile_window_start_ns"
+to_ns    = "tile_window_end_ns"

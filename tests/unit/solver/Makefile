@@ -1,0 +1,24 @@
+# =============================================================================
+# Makefile : solver unit bench
+# =============================================================================
+
+ROOT    := $(abspath ../../..)
+BUILD   := $(ROOT)/build/solver
+SOURCES := $(addprefix $(ROOT)/rtl/, ulrx_pkg.sv ulrx_cordic.sv ulrx_solver_mult.sv \
+             ulrx_reciprocal.sv ulrx_solver.sv ulrx_coef_gen.sv)
+
+.PHONY: run vectors clean
+
+run: $(BUILD)/Vtb_solver
+	cd $(ROOT) && $(BUILD)/Vtb_solver | tee $(BUILD)/run.log
+	grep -q "^PASS solver unit bench" $(BUILD)/run.log
+
+vectors:
+	python3 make_vectors.py
+
+$(BUILD)/Vtb_solver: $(SOURCES) tb_solver.sv
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTH --top-module tb_solver \
+	  --Mdir $(BUILD) -o Vtb_solver $(SOURCES) tb_solver.sv
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,230 @@
+// =============================================================================
+// tb_solver.sv : solver and coefficient generator against model vectors
+// =============================================================================
+
+module tb_solver;
+
+  logic               clk = 1'b0;
+  logic               rst_n;
+  logic               start;
+  logic [15:0][47:0]  corr_sum;
+  logic [15:0]        det_floor;
+  logic               busy;
+  logic               done;
+  logic signed [15:0] omega_1;
+  logic signed [15:0] omega_2;
+  logic               fallback;
+  logic [7:0]         iteration_cycles;
+  logic [15:0]        loop_cycles;
+
+  always #1 clk = ~clk;
+
+  ulrx_solver dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .start            (start),
+    .corr_sum         (corr_sum),
+    .det_floor        (det_floor),
+    .busy             (busy),
+    .done             (done),
+    .omega_1          (omega_1),
+    .omega_2          (omega_2),
+    .fallback         (fallback),
+    .iteration_cycles (iteration_cycles),
+    .loop_cycles      (loop_cycles)
+  );
+
+  logic               coef_start;
+  logic signed [15:0] coef_omega_1;
+  logic signed [15:0] coef_omega_2;
+  logic               coef_fallback;
+  logic               coef_leak;
+  logic               coef_busy;
+  logic               coef_valid;
+  logic               coef_ready;
+  logic [6:0]         coef_addr;
+  logic [31:0]        coef_data;
+  logic               coef_done;
+
+  ulrx_coef_gen coef (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .start       (coef_start),
+    .omega_1     (coef_omega_1),
+    .omega_2     (coef_omega_2),
+    .fallback    (coef_fallback),
+    .leak_enable (coef_leak),
+    .busy        (coef_busy),
+    .coef_valid  (coef_valid),
+    .coef_ready  (coef_ready),
+    .coef_addr   (coef_addr),
+    .coef_data   (coef_data),
+    .done        (coef_done)
+  );
+
+  int errors = 0;
+  int solves = 0;
+  int fallbacks = 0;
+  int entries_checked = 0;
+
+  // ---------------------------------------------------------------------------
+  // Solver vectors
+  // ---------------------------------------------------------------------------
+  task automatic run_solves(input string path);
+    int          file;
+    string       line;
+    logic [47:0] words [16];
+    logic [15:0] floor_value;
+    logic [15:0] expect_1;
+    logic [15:0] expect_2;
+    int          expect_fallback;
+    logic [15:0] expect_det;
+    int          cycles;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $display("FAIL cannot open %s", path);
+      $finish;
+    end
+    while ($fgets(line, file) > 0) begin
+      if (line.len() < 10 || line[0] == "#") continue;
+      void'($sscanf(line, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %d %h",
+                    words[0], words[1], words[2], words[3], words[4], words[5], words[6],
+                    words[7], words[8], words[9], words[10], words[11], words[12], words[13],
+                    words[14], words[15], floor_value, expect_1, expect_2, expect_fallback,
+                    expect_det));
+      for (int i = 0; i < 16; i++) corr_sum[i] = words[i];
+      det_floor = floor_value;
+      @(negedge clk);
+      start = 1'b1;
+      @(negedge clk);
+      start = 1'b0;
+      cycles = 1;
+      while (!done) begin
+        @(negedge clk);
+        cycles++;
+        if (cycles > 1000) begin
+          $display("FAIL solve %0d never finished", solves);
+          $finish;
+        end
+      end
+      if (omega_1 !== expect_1 || omega_2 !== expect_2 || fallback !== expect_fallback[0]) begin
+        $display("FAIL solve %0d: rtl %0d %0d %0d model %0d %0d %0d", solves, omega_1, omega_2,
+                 fallback, $signed(expect_1), $signed(expect_2), expect_fallback);
+        errors++;
+      end
+      fallbacks += expect_fallback;
+      solves++;
+      @(negedge clk);
+    end
+    $fclose(file);
+    $display("solves %0d (fallbacks %0d), solve time %0d cycles", solves, fallbacks, cycles);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Coefficient vectors, with a ready pattern that stalls
+  // ---------------------------------------------------------------------------
+  logic [31:0] pending;
+  logic        pending_valid;
+
+  always_ff @(posedge clk) begin
+    if (coef_valid && !coef_ready) begin
+      pending       <= coef_data;
+      pending_valid <= 1'b1;
+    end else begin
+      pending_valid <= 1'b0;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (pending_valid && coef_valid && coef_data !== pending) begin
+      $display("FAIL coefficient data changed while stalled");
+      errors++;
+    end
+  end
+
+  task automatic run_coefficients(input string path);
+    int          file;
+    string       line;
+    string       rest;
+    logic [15:0] o1;
+    logic [15:0] o2;
+    int          fb;
+    int          le;
+    logic [31:0] expect_data [52];
+    int          address;
+    int          offset;
+    int          sets;
+    sets = 0;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $display("FAIL cannot open %s", path);
+      $finish;
+    end
+    while ($fgets(line, file) > 0) begin
+      if (line.len() < 10 || line[0] == "#") continue;
+      void'($sscanf(line, "%h %h %d %d", o1, o2, fb, le));
+      offset = 14;
+      for (int i = 0; i < 52; i++) begin
+        rest = line.substr(offset + 9 * i, offset + 9 * i + 7);
+        expect_data[i] = rest.atohex();
+      end
+      coef_omega_1  = o1;
+      coef_omega_2  = o2;
+      coef_fallback = fb[0];
+      coef_leak     = le[0];
+      @(negedge clk);
+      coef_start = 1'b1;
+      @(negedge clk);
+      coef_start = 1'b0;
+      address = 0;
+      while (address < 52) begin
+        coef_ready = ($urandom_range(0, 3) != 0);
+        @(posedge clk);
+        if (coef_valid && coef_ready) begin
+          if (coef_addr !== 7'(address) || coef_data !== expect_data[address]) begin
+            $display("FAIL coefficients set %0d entry %0d: rtl %0d %08h model %08h", sets,
+                     address, coef_addr, coef_data, expect_data[address]);
+            errors++;
+          end
+          address++;
+          entries_checked++;
+        end
+        @(negedge clk);
+      end
+      coef_ready = 1'b0;
+      while (coef_busy) @(negedge clk);
+      sets++;
+    end
+    $fclose(file);
+    $display("coefficient sets %0d, entries %0d", sets, entries_checked);
+  endtask
+
+  string cases = "tests/cases/solver_unit";
+
+  initial begin
+    void'($value$plusargs("cases=%s", cases));
+    rst_n      = 1'b0;
+    start      = 1'b0;
+    coef_start = 1'b0;
+    coef_ready = 1'b0;
+    corr_sum   = '0;
+    det_floor  = '0;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    run_solves({cases, "/solve.txt"});
+    $display("FIGURE iteration_cycles %0d", iteration_cycles);
+    $display("FIGURE loop_cycles %0d", loop_cycles);
+    if (iteration_cycles > 8'd32) begin
+      $display("FAIL iteration exceeds 32 cycles");
+      errors++;
+    end
+    run_coefficients({cases, "/coef.txt"});
+    if (errors == 0 && solves >= 20 && fallbacks > 0) begin
+      $display("PASS solver unit bench");
+    end else begin
+      $display("FAIL solver unit bench, %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
