@@ -60,6 +60,8 @@ module ulrx_part
   logic         tile_word_last;
   logic         tile_word_bank;
   logic [127:0] tile_word_data;
+  logic         tile_taken;
+  logic         tile_fits;
   logic         tile_consume;
   logic         tile_hold;
   logic         store_consume;
@@ -68,9 +70,8 @@ module ulrx_part
   logic         correlator_ready_next;
   logic         store_free;
   logic         store_free_next;
-  logic         share_open;
-  logic         share_open_next;
 
+  assign tile_taken         = tile_valid && tile_ready;
   assign store_consume      = tile_word_valid && tile_word_pass && store_free;
   assign correlator_consume = tile_word_valid && !tile_word_pass && correlator_ready;
   assign tile_consume       = store_consume || correlator_consume;
@@ -80,7 +81,7 @@ module ulrx_part
     if (!reset_n) begin
       tile_word_valid <= 1'b0;
     end else if (!tile_hold) begin
-      tile_word_valid <= tile_valid && tile_ready;
+      tile_word_valid <= tile_taken;
     end
   end
 
@@ -101,23 +102,16 @@ module ulrx_part
     tile_word_data  <= tile_data;
   end
 
-  always_comb begin
-    share_open_next = share_open;
-    if (correlator_consume && tile_word_first) begin
-      share_open_next = 1'b1;
-    end
-    if (correlator_consume && tile_word_last) begin
-      share_open_next = 1'b0;
-    end
-  end
+  // tile_ready falls after a word that the next cycle cannot consume. That
+  // word's own pass names the unit, so a pass-one share keeps the ingress
+  // rate while both tile banks are full.
+  assign tile_fits = tile_pass ? store_free_next : correlator_ready_next;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      share_open <= 1'b0;
       tile_ready <= 1'b0;
     end else begin
-      share_open <= share_open_next;
-      tile_ready <= !tile_hold && (share_open_next ? correlator_ready_next : store_free_next);
+      tile_ready <= !tile_hold && (!tile_taken || tile_fits);
     end
   end
 

@@ -36,16 +36,18 @@ Ports
 
 The ports and their protocols are those of the interface datasheet (Partition
 ports). Every input is captured by a flop and every output is driven by one,
-and ``rst_n`` is itself registered before it resets the logic. Because the
-ready and valid signals only cross flops, each port behaves as follows.
+and ``rst_n`` is itself registered before it resets the logic. Because every
+ready signal is a flop, each port behaves as follows.
 
 ==============  ===========================================================
 Port            Behaviour
 ==============  ===========================================================
-tile            ``tile_ready`` is a flop. A word taken in the cycle in which
-                the partition stops accepting waits in the port register,
-                and ``tile_ready`` stays low while it waits. Words can be
-                taken in every cycle.
+tile            ``tile_ready`` is a flop. It falls after a word that cannot
+                be consumed in the next cycle, judged by the word's own
+                ``tile_pass``: a pass-one word needs room in the correlation
+                accumulator and a pass-two word a free tile bank. That word
+                waits in the port register, and ``tile_ready`` stays low
+                while it waits. Words can be taken in every cycle.
 coefficients    ``coef_ready`` is high in at most every other cycle, so an
                 entry always finds the port register empty. An entry then
                 waits there until its macro port is free (section 6).
@@ -228,11 +230,17 @@ squares of the diagonal, all exactly. The accumulators are 44 bits, which
 holds 410 subcarriers of full-scale samples. A subcarrier takes 28 cycles,
 so a share runs at the ingress rate of one subcarrier every 32 cycles.
 
+A share is taken at this rate whether or not both tile banks are full,
+because a pass-one word needs only room in the accumulator (section 2).
+Every word passes through the one port register in order, so no word of a
+share is lost or reordered.
+
 After the share's ``tile_last`` the 16 words are returned, sign-extended to
 64 bits, in the order of the interface datasheet, with words 4 to 15 as
 Re R[1][0], Im R[1][0], Re R[2][0] and so on. The words wait while a tile's
-soft-symbol run is open, and a share that starts before they have left waits
-at the tile port.
+soft-symbol run is open. The accumulator takes no word from the share's
+``tile_last`` until its 16 words have left, so the first word of a later
+share waits in the port register and cannot clear the accumulators early.
 
 Memory BIST
 ================================================================================
@@ -283,13 +291,20 @@ Unit bench
 the Verilator bench ``partition_tb.sv`` and runs it three times: the full
 run, a BIST run with one stuck bit in B1, and a run on a copy of the vectors
 with one soft symbol altered, which must fail. It takes about 20 s, most of
-it the build.
+it the build. The build goes to ``build/partition/unit`` unless
+``PARTITION_BUILD`` names another directory.
 
 The full run sends a pass-one share, two tiles, a second share and five more
 tiles, one of them partial with a zero guard at the band edge, one with weak
 pilots and one empty. It writes bank 1 while tile 0 is being estimated and
 holds ``sym_ready`` low and the tile port idle at random in the second half.
-The results of the last run are given below.
+Pass-one words are sent as the dealer sends them, four every 32 cycles, and
+a share's first word comes 32 cycles after the previous tile's last. The
+second share therefore starts while tile 0 is in the equalizer and tile 1
+fills the other bank, and tile 2's first word then waits in the port register
+for a free bank. The bench checks that both happen and that the words of the
+shares wait no more than 4 cycles in all at ``tile_ready``. The results of the
+last run are given below.
 
 =============================================  ==================================
 Check                                          Result
@@ -298,11 +313,17 @@ MBIST, fault-free                              fail bits 00000000, pass
 MBIST, bit 77 of B1 stuck at 1                 fail bits 00010000, pass
 soft symbols, bit for bit with the model       2,570 of 2,570
 correlation words, bit for bit                 32 of 32, none inside a tile run
+share started with both tile banks full        1 share, its words waited 0 cycles
+tile first words held for a free bank          22,772 cycles in all, no loss
 tile time, back-to-back, ``sym_ready`` high    5,494 cycles (goal 6,000)
-lanes stalled on the result queue              7,177 cycles, no loss
+lanes stalled on the result queue              7,101 cycles, no loss
 coefficient entries held by the port           6 cycles
 one altered expected symbol                    fails, as it must
 =============================================  ==================================
+
+On the previous revision, whose ``tile_ready`` followed the tile store
+outside a share, the same bench fails, because the second share's words
+waited 4,764 cycles for tile 0 to end.
 
 The vectors reach 617 saturated estimates, 5,092 saturated cleaned samples,
 817 saturated soft-symbol parts and 100 REs of zero gain. No case reaches a
@@ -316,19 +337,19 @@ The size was measured with yosys 0.69 ``read_slang`` and ``synth -top
 ulrx_part -flatten -booth``, then ``dfflibmap`` and ``abc`` on the ASAP7 RVT
 SS libraries, with the macros and the clock gate as black boxes from their
 Liberty files. The figures are listed below. The plain ``synth -top
-ulrx_part -flatten`` of the same RTL gives 70,838 generic gates, which is not
+ulrx_part -flatten`` of the same RTL gives 70,795 generic gates, which is not
 a cell count of the kit.
 
 ====================================  ===============================
 Figure                                Value
 ====================================  ===============================
-cells, mapped                         54,684 (area 6,831 um2)
-flops                                 7,217
+cells, mapped                         54,708 (area 6,823 um2)
+flops                                 7,216
 clock gates                           68
 macros                                6 x 256x128, 2 x 256x64
 ====================================  ===============================
 
-The flops fill the eight scan chains to at most 903 each. In a per-module
+The flops fill the eight scan chains to at most 902 each. In a per-module
 synthesis of an earlier revision, the two 16 x 24 lane multipliers took
 about 30 % of the gates and the correlation accumulator about 23 %. The
 count is above the plan of 27,000 cells, mostly because of the 24-bit

@@ -12,6 +12,8 @@ module partition_tb;
   localparam int COEF_ENTRIES = 52;
   localparam int TIMEOUT      = 400000;
   localparam int STALL_TILE   = 3;
+  localparam int SHARE_PERIOD = 32;
+  localparam int SHARE_WAITS  = 4;
 
   // ---------------------------------------------------------------------------
   // Vectors
@@ -96,6 +98,9 @@ module partition_tb;
 
   int stall_cycles;
   int coef_waits;
+  int share_waits;
+  int full_shares;
+  int first_holds;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -105,9 +110,41 @@ module partition_tb;
     if (dut.coef_word_valid && !dut.coef_taken) begin
       coef_waits <= coef_waits + 1;
     end
+    if (tile_valid && !tile_ready && !tile_entry[131]) begin
+      share_waits <= share_waits + 1;
+    end
+    if (dut.correlator_consume && dut.tile_word_first && dut.bank_full[0] && dut.bank_full[1]) begin
+      full_shares <= full_shares + 1;
+    end
+    if (dut.tile_hold && dut.tile_word_first && dut.tile_word_pass) begin
+      first_holds <= first_holds + 1;
+    end
   end
 
-  assign tile_valid = traffic && !tile_gap && stream_index < int'(counts[0]);
+  // Pass-one pacing
+  // A partition's share comes at the ingress rate, one subcarrier of four
+  // words every 32 cycles, and its first word comes 32 cycles after the
+  // previous tile, as the dealer sends it. No share word may wait at
+  // tile_ready then.
+  int share_word;
+  int subcarrier_due;
+  bit share_pace;
+
+  assign share_pace = !tile_entry[131] && share_word % 4 == 0 && cycle < subcarrier_due;
+
+  always @(posedge clk) begin
+    if (tile_valid && tile_ready && !tile_entry[131]) begin
+      share_word <= tile_entry[130] ? 1 : share_word + 1;
+      if (tile_entry[130] || share_word % 4 == 0) begin
+        subcarrier_due <= cycle + SHARE_PERIOD;
+      end
+    end
+    if (tile_valid && tile_ready && tile_entry[131] && tile_entry[129]) begin
+      subcarrier_due <= cycle + SHARE_PERIOD;
+    end
+  end
+
+  assign tile_valid = traffic && !tile_gap && !share_pace && stream_index < int'(counts[0]);
   assign tile_entry = stream[stream_index];
   assign coef_valid = traffic && coef_index < coef_limit;
   assign coef_bank  = coef_index >= COEF_ENTRIES;
@@ -213,21 +250,26 @@ module partition_tb;
     expected_fail = 8'h00;
     void'($value$plusargs("expect_fail=%h", expected_fail));
 
-    errors       = 0;
-    traffic      = 1'b0;
-    stall_output = 1'b0;
-    tile_gap     = 1'b0;
-    stream_index = 0;
-    coef_index   = 0;
-    coef_limit   = COEF_ENTRIES;
-    cycle        = 0;
-    stall_cycles = 0;
-    coef_waits   = 0;
-    tile_cycles  = 0;
-    in_tile      = 1'b0;
-    bist_sel     = 1'b0;
-    bist_start   = 1'b0;
-    rst_n        = 1'b0;
+    errors         = 0;
+    traffic        = 1'b0;
+    stall_output   = 1'b0;
+    tile_gap       = 1'b0;
+    stream_index   = 0;
+    coef_index     = 0;
+    coef_limit     = COEF_ENTRIES;
+    cycle          = 0;
+    stall_cycles   = 0;
+    coef_waits     = 0;
+    share_waits    = 0;
+    full_shares    = 0;
+    first_holds    = 0;
+    share_word     = 0;
+    subcarrier_due = 0;
+    tile_cycles    = 0;
+    in_tile        = 1'b0;
+    bist_sel       = 1'b0;
+    bist_start     = 1'b0;
+    rst_n          = 1'b0;
     repeat (4) @(posedge clk);
     rst_n <= 1'b1;
     repeat (4) @(posedge clk);
@@ -268,6 +310,16 @@ module partition_tb;
     $display("equalizer stalled %0d cycles on the result queue, coefficient entries waited %0d cycles for the port", stall_cycles, coef_waits);
     if (stall_cycles == 0 || coef_waits == 0) begin
       $display("ERROR the run did not reach a queue stall and a port conflict");
+      errors++;
+    end
+    $display("shares started with both tile banks full %0d, pass-one words waited %0d cycles at tile_ready", full_shares, share_waits);
+    $display("tile first words held in the port register %0d cycles", first_holds);
+    if (full_shares == 0 || first_holds == 0) begin
+      $display("ERROR no share met two full tile banks, or no tile waited for a bank");
+      errors++;
+    end
+    if (share_waits > SHARE_WAITS) begin
+      $display("ERROR pass-one words waited %0d cycles at tile_ready, more than %0d", share_waits, SHARE_WAITS);
       errors++;
     end
     if (errors == 0) begin

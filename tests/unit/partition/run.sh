@@ -6,7 +6,7 @@
 set -e
 
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
-BUILD=$ROOT/build/partition/unit
+BUILD=${PARTITION_BUILD:-$ROOT/build/partition/unit}
 
 cd "$ROOT"
 python3 tests/unit/partition/make_vectors.py
