@@ -1,0 +1,12 @@
+# ==============================================================================
+# macros.tcl : macro placement stage
+# ==============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage 1_floorplan
+
+source $project/flow/$level/macros.tcl
+check_macros
+
+save_stage 2_macros

@@ -1,0 +1,152 @@
+# ==============================================================================
+# setup.tcl : libraries, stage loading and flow checks
+# ==============================================================================
+
+set level    $::env(LEVEL)
+set project  $::env(PROJECT_DIR)
+set build    $project/build/$level
+set platform $::env(FLOW_HOME)/platforms/asap7
+set libdir   $platform/lib/NLDM
+
+# ------------------------------------------------------------------------------
+# Physical libraries
+# ------------------------------------------------------------------------------
+proc read_physical {} {
+  global platform build level
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $platform/lef/fakeram_256x128.lef
+  read_lef $platform/lef/fakeram_256x64.lef
+  if {$level eq "ulrx"} {
+    read_lef $build/../ulrx_part/abstract/ulrx_part.lef
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Timing libraries, slow corner
+# ------------------------------------------------------------------------------
+proc read_timing {} {
+  global libdir build level platform
+  source $platform/liberty_suppressions.tcl
+  foreach vt {LVT RVT SLVT} {
+    foreach family {AO INVBUF OA SIMPLE} {
+      read_liberty [glob $libdir/asap7sc7p5t_${family}_${vt}_SS_nldm_2*.lib.gz]
+    }
+    read_liberty $libdir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  }
+  read_liberty $libdir/fakeram_256x128.lib
+  read_liberty $libdir/fakeram_256x64.lib
+  if {$level eq "ulrx"} {
+    read_liberty $build/../ulrx_part/abstract/ulrx_part.lib
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Stage databases
+# ------------------------------------------------------------------------------
+proc load_stage {stage} {
+  global build
+  read_db $build/$stage.odb
+  read_timing
+}
+
+proc save_stage {stage} {
+  global build
+  write_db $build/$stage.odb
+}
+
+# Repair may use every Vt, and the Vt check holds the SLVT share
+proc restrict_cells {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+}
+
+proc set_wire_parasitics {} {
+  global platform
+  source $platform/setRC.tcl
+}
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+# A name that matches nothing is only a warning in OpenSTA. The functional SDC
+# is read with its messages captured, and any such warning stops the flow.
+proc read_constraints {{sdc ""}} {
+  global project level
+  if {$sdc eq ""} {
+    set sdc $project/flow/$level/constraints/func.sdc
+  }
+  utl::teeStringBegin
+  read_sdc $sdc
+  set messages [utl::teeStringEnd]
+  set misses [regexp -all -inline -line {^\[WARNING STA-\d+\].*} $messages]
+  if {[llength $misses]} {
+    utl::error FLW 1 "[llength $misses] warnings while reading $sdc: [join $misses {; }]"
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Flow checks
+# ------------------------------------------------------------------------------
+proc check_unconstrained {} {
+  utl::teeStringBegin
+  check_setup -unconstrained_endpoints -no_clock -multiple_clock -generated_clocks -loops
+  set report [string trim [utl::teeStringEnd]]
+  if {$report ne ""} {
+    utl::error FLW 2 "check_setup is not clean"
+  }
+}
+
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set die   [$block getDieArea]
+  set grid  [[ord::get_db_tech] getManufacturingGrid]
+  set bad   {}
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend bad "$name is not fixed"
+    }
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||
+        [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      lappend bad "$name is outside the die"
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid || $y % $grid} {
+      lappend bad "$name is off the manufacturing grid"
+    }
+    foreach {other other_box} $boxes {
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend bad "$name overlaps $other"
+      }
+    }
+    lappend boxes $name $box
+  }
+  if {[llength $bad]} {
+    utl::error FLW 3 "illegal macros: [join $bad {; }]"
+  }
+}
+
+proc check_supplies {} {
+  set block [ord::get_db_block]
+  set open {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+      if {[$iterm getNet] eq "NULL"} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open]} {
+    utl::error FLW 4 "[llength $open] supply pins unconnected, first [lindex $open 0]"
+  }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net
+  }
+}

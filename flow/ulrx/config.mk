@@ -1,0 +1,40 @@
+# ==============================================================================
+# config.mk : top-level synthesis settings for ORFS
+# ==============================================================================
+
+PROJECT_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+ULRX_RTL    ?= $(PROJECT_DIR)/rtl/ulrx_pkg.sv \
+               $(filter-out %/ulrx_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+
+export PLATFORM           = asap7
+export DESIGN_NAME        = ulrx
+export VERILOG_FILES      = $(ULRX_RTL)
+export SDC_FILE           = $(PROJECT_DIR)/flow/ulrx/constraints/func.sdc
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_SCRIPT       = $(PROJECT_DIR)/flow/scripts/synth.tcl
+export CORNER             = WC
+export ASAP7_USE_VT       = LVT RVT SLVT
+
+# The partitions are hardened once and placed as blocks. A blackbox has no
+# size for the keep threshold, so every module of the top keeps its hierarchy.
+export SYNTH_BLACKBOXES         = ulrx_part
+export SYNTH_MINIMUM_KEEP_SIZE  =
+
+# The stock adder map and the delay script of ABC give slower logic at the
+# slow corner than ABC's area script on plain gates.
+export ADDER_MAP_FILE     =
+export ABC_AREA           = 1
+export SYNTH_ARGS         = -noabc
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+export ADDITIONAL_LEFS    = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                            $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS    = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                            $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib

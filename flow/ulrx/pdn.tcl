@@ -1,0 +1,45 @@
+# ==============================================================================
+# pdn.tcl : top power grid from the bumps to the partitions
+# ==============================================================================
+
+source [file join [file dirname [info script]] plan.tcl]
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------------------
+# Top grid
+# ------------------------------------------------------------------------------
+# M7 straps run north-south at a whole fraction of the slot pitch, starting
+# at the first slot's edge, so they cross every partition's M6 pins alike.
+# M8 and M9 carry power alone and take the bumps. The cut pitches keep the
+# via arrays between M6 and M7 and between M8 and M9 inside the spacing rules.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 1.35
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch $strap_pitch -offset [expr {$margin + 1.0}]
+add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.6   -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.6   -pitch 25.0 -offset 5.0
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# ------------------------------------------------------------------------------
+# Partitions
+# ------------------------------------------------------------------------------
+# The partitions' supply pins are their M6 straps, joined from the M7 straps
+define_pdn_grid -name partitions -macro -cells ulrx_part -voltage_domains CORE \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+pdngen

@@ -1,0 +1,35 @@
+# ==============================================================================
+# config.mk : partition synthesis settings for ORFS
+# ==============================================================================
+
+PROJECT_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+ULRX_RTL    ?= $(PROJECT_DIR)/rtl/ulrx_pkg.sv \
+               $(filter-out %/ulrx_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+
+export PLATFORM           = asap7
+export DESIGN_NAME        = ulrx_part
+export VERILOG_FILES      = $(ULRX_RTL)
+export SDC_FILE           = $(PROJECT_DIR)/flow/ulrx_part/constraints/func.sdc
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_SCRIPT       = $(PROJECT_DIR)/flow/scripts/synth.tcl
+export CORNER             = WC
+export ASAP7_USE_VT       = LVT RVT SLVT
+
+# The stock adder map and the delay script of ABC give slower logic at the
+# slow corner than ABC's area script on plain gates.
+export ADDER_MAP_FILE     =
+export ABC_AREA           = 1
+export SYNTH_ARGS         = -noabc
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+export ADDITIONAL_LEFS    = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                            $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS    = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                            $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib

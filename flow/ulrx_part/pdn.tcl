@@ -1,0 +1,37 @@
+# ==============================================================================
+# pdn.tcl : partition power grid
+# ==============================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------------------
+# Standard-cell grid
+# ------------------------------------------------------------------------------
+# Rails on M1 and M2, straps on M5 and M6, supply pins on the M6 straps. The
+# M5 straps are kept sparse, since the tile buses run north-south on M5 from
+# the ports to the macro columns.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 1.35
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# ------------------------------------------------------------------------------
+# Macro grid
+# ------------------------------------------------------------------------------
+# The macros' supply pins are M4 stripes across their width, reached by the
+# M5 straps that cross them.
+define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeram_256x64} \
+  -voltage_domains CORE -halo {2.16 1.08 2.16 1.08}
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
