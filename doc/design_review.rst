@@ -125,8 +125,8 @@ DR22   The fallback tests the last iteration's         serious   The floor is te
 DR23   The plan cited the comb DMRS mapping of TS      serious   The full-occupancy pilot layout is stated as    Model pilot table and every
        38.211 but de-spread every subcarrier with                the block's own, with index n = k.              bench run
        index k.
-DR24   A truncated pass one leaves the partitions'     minor     The hub closes every open share with a zero     ``test=truncate``
-       shares open, so the next matrix holds words               word and ``tile_last`` and discards the
+DR24   A truncated pass one leaves the partitions'     minor     The hub closes every share with a zero          ``test=truncate``
+       shares open, so the next matrix holds words               subcarrier and ``tile_last`` and discards the
        of the broken pass.                                       matrices, and a partition restarts its
                                                                  accumulator at every pass-one ``tile_first``.
 DR25   A ``CONTROL`` write cannot reach tiles already  minor     ``CONTROL`` is taken at the next solve.         ``test=registers``

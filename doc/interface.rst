@@ -128,9 +128,9 @@ is taken as the next header). A pass one with an error is not solved and its
 tag is not written, so its pass two becomes an orphan. A pass two with an
 error has its open tiles closed with zero words, so every partition ends its
 tile and its soft symbols still leave with their tags, and no further tile of
-that pass is dealt. A pass one with an error has every open share closed by
-one zero word with ``tile_last``, and the matrices that come back are
-discarded. A partition also restarts its accumulator at every pass-one
+that pass is dealt. A pass one with an error has every share closed by one
+zero subcarrier (four zero words, the last with ``tile_last``), and the
+matrices that come back are discarded. A partition also restarts its accumulator at every pass-one
 ``tile_first``. After a core reset the parser drops words until the next
 ``in_first`` as well.
 

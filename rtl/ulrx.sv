@@ -121,6 +121,7 @@ module ulrx
   ulrx_hub u_hub (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .in_port_enable  (in_port_enable),
     .out_port_enable (out_port_enable),
     .in_valid        (in_valid),
@@ -195,6 +196,7 @@ module ulrx
   ulrx_spine u_spine (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .tile_valid      (tile_valid),
     .tile_ready      (tile_ready),
     .tile_pass       (tile_pass),

@@ -10,6 +10,7 @@ module ulrx_bank_manager
 
   input  logic               pass_one_open,
   input  logic               pass_one_failed,
+  input  logic               pass_one_closed,
   input  logic [2:0]         match_carrier,
   input  logic [4:0]         match_slot,
   output logic               match_hit,
@@ -22,6 +23,7 @@ module ulrx_bank_manager
   input  logic               record_bank,
   input  logic               tile_done,
   input  logic               tile_done_bank,
+  output logic [1:0]         last_tile,
   input  logic               bist_clear,
 
   input  logic               corr_complete,
@@ -47,6 +49,7 @@ module ulrx_bank_manager
 
   output logic               solve_idle,
   output logic               solver_busy,
+  output logic               tiles_outstanding,
   output logic               coefficients_pending,
   output logic [2:0]         result_carrier,
   output logic [4:0]         result_slot,
@@ -72,29 +75,37 @@ module ulrx_bank_manager
   logic [7:0] solve_tag;
 
   // ---------------------------------------------------------------------------
-  // Banks
+  // Bank states
   // ---------------------------------------------------------------------------
-  logic [1:0]      tag_valid;
+  // A bank is free, solved (tag written, waiting for its pass two) or in use
+  // (pass two dealing or tiles outstanding). The bank being written is none
+  // of these until its tag is set.
+  logic [1:0]      solved;
   logic [1:0][7:0] tag;
-  logic [1:0]      used;
   logic [1:0]      dealing;
   logic [1:0][5:0] outstanding;
-  logic [1:0]      releasable;
+  logic [1:0]      in_use;
+  logic [1:0]      writing;
+  logic [1:0]      free;
+  logic [1:0]      same_carrier;
   logic [1:0]      hit;
+  logic            newest;
   logic [7:0]      header_tag;
-  logic            pending_match;
-  logic            bank_will_free;
-  logic            write_bank_next;
   logic            settle_done;
+  logic            bank_found;
+  logic            bank_chosen;
+  logic            write_bank_next;
 
-  assign write_bank_next = !releasable[0];
-  assign settle_done     = state == SETTLE && coef_drained && !coef_busy;
-
-  assign header_tag = {match_carrier, match_slot};
+  assign settle_done = state == SETTLE && coef_drained && !coef_busy;
+  assign header_tag  = {match_carrier, match_slot};
 
   for (genvar b = 0; b < 2; b++) begin : gen_bank
-    assign releasable[b] = !dealing[b] && outstanding[b] == '0 && (!tag_valid[b] || used[b]);
-    assign hit[b]        = tag_valid[b] && tag[b] == header_tag;
+    assign in_use[b]       = dealing[b] || outstanding[b] != '0;
+    assign writing[b]      = (state == WRITE || state == SETTLE) && write_bank == 1'(b);
+    assign free[b]         = !solved[b] && !in_use[b] && !writing[b];
+    assign same_carrier[b] = solved[b] && tag[b][7:5] == solve_tag[7:5];
+    assign hit[b]          = solved[b] && tag[b] == header_tag;
+    assign last_tile[b]    = !dealing[b] && outstanding[b] == 6'd1;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -109,59 +120,83 @@ module ulrx_bank_manager
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         dealing[b] <= 1'b0;
-        used[b]    <= 1'b0;
-      end else begin
-        if (pass_two_open && match_bank == 1'(b)) begin
-          dealing[b] <= 1'b1;
-          used[b]    <= 1'b1;
-        end else if (pass_two_done && dealer_bank == 1'(b)) begin
-          dealing[b] <= 1'b0;
-        end
-        if (settle_done && write_bank == 1'(b)) begin
-          used[b] <= 1'b0;
-        end
+      end else if (pass_two_open && match_bank == 1'(b)) begin
+        dealing[b] <= 1'b1;
+      end else if (pass_two_done && dealer_bank == 1'(b)) begin
+        dealing[b] <= 1'b0;
       end
     end
 
-    // A bank's tag goes when the bank is rewritten, when BIST overwrites the
-    // macros, when a pass one of the same carrier and slot fails, and when a
-    // newer bank takes the same tag.
+    // A solved bank leaves that state when its pass two opens, when it is
+    // chosen for rewriting, when BIST overwrites the macros and when a pass
+    // one of the same carrier and slot fails.
     always_ff @(posedge clk) begin
       if (!rst_n || bist_clear) begin
-        tag_valid[b] <= 1'b0;
-      end else if (state == WAIT_BANK && write_bank_next == 1'(b) && releasable != '0) begin
-        tag_valid[b] <= 1'b0;
-      end else if (settle_done) begin
-        if (write_bank == 1'(b)) begin
-          tag_valid[b] <= 1'b1;
-          tag[b]       <= solve_tag;
-        end else if (tag[b] == solve_tag) begin
-          tag_valid[b] <= 1'b0;
-        end
+        solved[b] <= 1'b0;
+      end else if (pass_two_open && match_bank == 1'(b)) begin
+        solved[b] <= 1'b0;
+      end else if (bank_chosen && write_bank_next == 1'(b)) begin
+        solved[b] <= 1'b0;
+      end else if (settle_done && write_bank == 1'(b)) begin
+        solved[b] <= 1'b1;
       end else if (pass_one_failed && tag[b] == solve_tag) begin
-        tag_valid[b] <= 1'b0;
+        solved[b] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (settle_done && write_bank == 1'(b)) begin
+        tag[b] <= solve_tag;
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      newest <= 1'b0;
+    end else if (settle_done) begin
+      newest <= write_bank;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Bank choice
+  // ---------------------------------------------------------------------------
+  // A solved carrier replaces a solved bank of its own carrier, else takes a
+  // free bank, else the older solved bank when no bank is in use. Otherwise
+  // it waits for an in-use bank, which frees on egress alone.
+  always_comb begin
+    bank_found      = 1'b1;
+    write_bank_next = 1'b0;
+    if (same_carrier != '0) begin
+      write_bank_next = same_carrier[1];
+    end else if (free != '0) begin
+      write_bank_next = !free[0];
+    end else if (in_use == '0) begin
+      write_bank_next = !newest;
+    end else begin
+      bank_found = 1'b0;
+    end
+  end
+
+  // A pass two that opens on a solved bank in the same cycle keeps it, and
+  // the choice is made again in the next cycle.
+  assign bank_chosen = state == WAIT_BANK && bank_found && !pass_two_open;
+
   // ---------------------------------------------------------------------------
   // Pass-two matching
   // ---------------------------------------------------------------------------
-  // A pass two whose carrier is still being solved waits only while a bank
-  // can come free without further ingress. Otherwise it is an orphan, so the
-  // stream never stalls for good.
-  assign match_hit      = hit != '0;
-  assign match_bank     = !hit[0];
-  assign pending_match  = solve_tag == header_tag
-                       && ((state == COLLECT && !failed)
-                        || state == SOLVE
-                        || state == WAIT_BANK
-                        || state == WRITE
-                        || state == SETTLE);
-  assign bank_will_free = state == WRITE
-                       || state == SETTLE
-                       || (tag_valid & ~used) != 2'b11;
-  assign match_wait     = !match_hit && pending_match && bank_will_free;
+  // A pass two of the carrier in the solve sequence waits for its bank. The
+  // sequence never waits on ingress, so the stream cannot stop for good.
+  assign match_hit  = hit != '0;
+  assign match_bank = !hit[0];
+  assign match_wait = !match_hit
+                   && solve_tag == header_tag
+                   && ((state == COLLECT && !failed)
+                    || state == SOLVE
+                    || state == WAIT_BANK
+                    || state == WRITE
+                    || state == SETTLE);
 
   // ---------------------------------------------------------------------------
   // Solve sequence
@@ -201,7 +236,7 @@ module ulrx_bank_manager
         end
 
         WAIT_BANK: begin
-          if (releasable != '0) begin
+          if (bank_chosen) begin
             state      <= WRITE;
             write_bank <= write_bank_next;
             coef_start <= 1'b1;
@@ -229,14 +264,10 @@ module ulrx_bank_manager
 
   assign corr_clear = state == IDLE && pass_one_open;
 
+  // CONTROL and DET_FLOOR are taken with the last word of the pass one.
   always_ff @(posedge clk) begin
-    if (state == COLLECT && corr_complete) begin
+    if (pass_one_closed) begin
       solver_det_floor <= det_floor;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (state == WAIT_BANK) begin
       coef_leak_enable <= leak_enable;
     end
   end
@@ -267,10 +298,11 @@ module ulrx_bank_manager
   end
 
   assign solve_idle           = state == IDLE;
-  assign solver_busy          = state == COLLECT || state == SOLVE;
+  assign solver_busy          = state != IDLE;
+  assign tiles_outstanding    = in_use != '0;
   assign coefficients_pending = state == WAIT_BANK
                              || state == WRITE
                              || state == SETTLE
-                             || (tag_valid & ~used) != '0;
+                             || solved != '0;
 
 endmodule

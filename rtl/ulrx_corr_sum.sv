@@ -7,6 +7,7 @@ module ulrx_corr_sum
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  clear,
   input  logic                  word_valid,
   input  logic [2:0]            word_partition,
@@ -37,11 +38,10 @@ module ulrx_corr_sum
     end
   end
 
+  // Pipeline registers load every cycle and are qualified by their valid.
   always_ff @(posedge clk) begin
-    if (word_valid) begin
-      low_index <= word_index[word_partition];
-      low_word  <= word_data;
-    end
+    low_index <= word_index[word_partition];
+    low_word  <= word_data;
   end
 
   // ---------------------------------------------------------------------------
@@ -57,6 +57,7 @@ module ulrx_corr_sum
   logic [23:0]       low_sum;
   logic [23:0]       high_sum;
   logic [24:0]       low_result;
+  logic [23:0]       high_result;
   logic              high_valid;
   logic [3:0]        high_index;
   logic [23:0]       high_word;
@@ -65,9 +66,10 @@ module ulrx_corr_sum
 
   // The first word of each sum is written rather than added, so the sums need
   // no reset of their own.
-  assign low_sum    = low_written[low_index] ? sum_low[low_index] : '0;
-  assign high_sum   = high_written[high_index] ? sum_high[high_index] : '0;
-  assign low_result = {1'b0, low_sum} + {1'b0, low_word[23:0]};
+  assign low_sum     = low_written[low_index] ? sum_low[low_index] : '0;
+  assign high_sum    = high_written[high_index] ? sum_high[high_index] : '0;
+  assign low_result  = {1'b0, low_sum} + {1'b0, low_word[23:0]};
+  assign high_result = high_sum + high_word + 24'(high_carry);
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -86,22 +88,51 @@ module ulrx_corr_sum
   end
 
   always_ff @(posedge clk) begin
-    if (low_valid) begin
-      sum_low[low_index] <= low_result[23:0];
-    end
-    if (high_valid) begin
-      sum_high[high_index] <= high_sum + high_word + 24'(high_carry);
-    end
+    high_index <= low_index;
+    high_word  <= low_word[47:24];
+    high_carry <= low_result[24];
   end
 
-  always_ff @(posedge clk) begin
-    if (low_valid) begin
-      high_index <= low_index;
-      high_word  <= low_word[47:24];
-      high_carry <= low_result[24];
+  // ---------------------------------------------------------------------------
+  // Sum registers
+  // ---------------------------------------------------------------------------
+  for (genvar i = 0; i < 16; i++) begin : gen_sum
+    logic low_clk;
+    logic high_clk;
+
+    ulrx_icg u_low_gate (
+      .clk         (clk),
+      .enable      (low_valid && low_index == 4'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (low_clk)
+    );
+
+    ulrx_icg u_high_gate (
+      .clk         (clk),
+      .enable      (high_valid && high_index == 4'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (high_clk)
+    );
+
+    logic [23:0] low_value;
+    logic [23:0] high_value;
+
+    always_ff @(posedge low_clk) begin
+      low_value <= low_result[23:0];
     end
+
+    always_ff @(posedge high_clk) begin
+      high_value <= high_result;
+    end
+
+    assign sum_low[i]  = low_value;
+    assign sum_high[i] = high_value;
+    assign sums[i]     = {high_value, low_value};
   end
 
+  // ---------------------------------------------------------------------------
+  // Completion
+  // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       words_summed <= '0;
@@ -111,9 +142,5 @@ module ulrx_corr_sum
   end
 
   assign complete = words_summed == 8'(TOTAL_WORDS);
-
-  for (genvar i = 0; i < 16; i++) begin : gen_sum
-    assign sums[i] = {sum_high[i], sum_low[i]};
-  end
 
 endmodule

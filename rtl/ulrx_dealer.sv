@@ -34,7 +34,6 @@ module ulrx_dealer
   output logic [2:0]            record_partition,
   output logic [2:0]            record_carrier,
   output logic [11:0]           record_first,
-  output logic                  record_last,
   output logic                  record_bank
 );
 
@@ -166,7 +165,6 @@ module ulrx_dealer
   assign record_push      = emit && symbol_end && (shares_previous || state == TWO_TRAIL);
   assign record_partition = state == TWO_TRAIL ? partition : previous_partition;
   assign record_first     = state == TWO_TRAIL ? first_subcarrier : previous_first;
-  assign record_last      = state == TWO_TRAIL;
   assign record_carrier   = carrier;
   assign record_bank      = bank;
   assign pass_two_done    = emit && symbol_end && state == TWO_TRAIL;
@@ -209,6 +207,19 @@ module ulrx_dealer
   end
 
   // ---------------------------------------------------------------------------
+  // Round-robin pointer
+  // ---------------------------------------------------------------------------
+  // The pointer runs on across pass twos, so each starts at the partition
+  // after the last tile dealt.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      partition <= '0;
+    end else if (emit && symbol_end && (state == TWO_TRAIL || shares_next)) begin
+      partition <= next_partition;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Position
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
@@ -222,7 +233,6 @@ module ulrx_dealer
       prb              <= '0;
       prb_subcarrier   <= '0;
       tile_offset      <= '0;
-      partition        <= '0;
       first_subcarrier <= '0;
       previous_first   <= '0;
       last_prb         <= pass_prb - 9'd1;
@@ -248,7 +258,6 @@ module ulrx_dealer
           end
           if (tile_end) begin
             tile_offset      <= '0;
-            partition        <= next_partition;
             previous_first   <= first_subcarrier;
             first_subcarrier <= first_subcarrier + 12'd48;
           end else begin

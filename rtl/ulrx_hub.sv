@@ -7,6 +7,7 @@ module ulrx_hub
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   input  logic                        in_port_enable,
   input  logic                        out_port_enable,
 
@@ -79,6 +80,7 @@ module ulrx_hub
   ) u_ingress_stage (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (in_valid && in_ready),
     .in_ready  (ingress_ready),
     .in_data   ({in_first, in_last, in_data}),
@@ -103,6 +105,7 @@ module ulrx_hub
   logic         solve_idle;
   logic         pass_one_open;
   logic         pass_one_failed;
+  logic         pass_one_closed;
   logic [2:0]   match_carrier;
   logic [4:0]   match_slot;
   logic         match_hit;
@@ -116,6 +119,7 @@ module ulrx_hub
   ulrx_parser u_parser (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .hold            (bist_running),
     .word_valid      (word_valid),
     .word_ready      (word_ready),
@@ -135,6 +139,7 @@ module ulrx_hub
     .solve_idle      (solve_idle),
     .pass_one_open   (pass_one_open),
     .pass_one_failed (pass_one_failed),
+    .pass_one_closed (pass_one_closed),
     .match_carrier   (match_carrier),
     .match_slot      (match_slot),
     .match_hit       (match_hit),
@@ -155,7 +160,6 @@ module ulrx_hub
   logic [2:0]            record_partition;
   logic [2:0]            record_carrier;
   logic [11:0]           record_first;
-  logic                  record_last;
   logic                  record_bank;
 
   ulrx_dealer u_dealer (
@@ -184,7 +188,6 @@ module ulrx_hub
     .record_partition (record_partition),
     .record_carrier   (record_carrier),
     .record_first     (record_first),
-    .record_last      (record_last),
     .record_bank      (record_bank)
   );
 
@@ -192,6 +195,7 @@ module ulrx_hub
   // Merger
   // ---------------------------------------------------------------------------
   logic        tiles_outstanding;
+  logic [1:0]  last_tile;
   logic        corr_valid;
   logic [2:0]  corr_partition;
   logic [47:0] corr_data;
@@ -208,6 +212,7 @@ module ulrx_hub
   ulrx_merger u_merger (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .sym_valid         (sym_valid),
     .sym_ready         (sym_ready),
     .sym_kind          (sym_kind),
@@ -217,10 +222,9 @@ module ulrx_hub
     .record_partition  (record_partition),
     .record_carrier    (record_carrier),
     .record_first      (record_first),
-    .record_last       (record_last),
     .record_bank       (record_bank),
     .record_space      (record_space),
-    .tiles_outstanding (tiles_outstanding),
+    .last_tile         (last_tile),
     .corr_valid        (corr_valid),
     .corr_partition    (corr_partition),
     .corr_data         (corr_data),
@@ -247,6 +251,7 @@ module ulrx_hub
   ) u_egress_stage (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (egress_valid),
     .in_ready  (egress_ready),
     .in_data   ({egress_last, egress_carrier, egress_symbol, egress_subcarrier, egress_data}),
@@ -273,6 +278,7 @@ module ulrx_hub
   ulrx_corr_sum u_corr_sum (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .clear          (corr_clear),
     .word_valid     (corr_valid),
     .word_partition (corr_partition),
@@ -323,6 +329,7 @@ module ulrx_hub
     .rst_n                   (rst_n),
     .pass_one_open           (pass_one_open),
     .pass_one_failed         (pass_one_failed),
+    .pass_one_closed         (pass_one_closed),
     .match_carrier           (match_carrier),
     .match_slot              (match_slot),
     .match_hit               (match_hit),
@@ -335,6 +342,7 @@ module ulrx_hub
     .record_bank             (record_bank),
     .tile_done               (tile_done),
     .tile_done_bank          (tile_done_bank),
+    .last_tile               (last_tile),
     .bist_clear              (bist_clear),
     .corr_complete           (corr_complete),
     .corr_clear              (corr_clear),
@@ -356,6 +364,7 @@ module ulrx_hub
     .write_bank              (write_bank),
     .solve_idle              (solve_idle),
     .solver_busy             (solver_busy),
+    .tiles_outstanding       (tiles_outstanding),
     .coefficients_pending    (coefficients_pending),
     .result_carrier          (result_carrier),
     .result_slot             (result_slot),

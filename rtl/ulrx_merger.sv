@@ -7,6 +7,7 @@ module ulrx_merger
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   input  logic [PARTITIONS-1:0]       sym_valid,
   output logic [PARTITIONS-1:0]       sym_ready,
@@ -18,10 +19,9 @@ module ulrx_merger
   input  logic [2:0]                  record_partition,
   input  logic [2:0]                  record_carrier,
   input  logic [11:0]                 record_first,
-  input  logic                        record_last,
   input  logic                        record_bank,
   output logic [PARTITIONS-1:0]       record_space,
-  output logic                        tiles_outstanding,
+  input  logic [1:0]                  last_tile,
 
   output logic                        corr_valid,
   output logic [2:0]                  corr_partition,
@@ -39,25 +39,26 @@ module ulrx_merger
   output logic                        tile_done_bank
 );
 
-  localparam int RECORD_BITS = 17;
+  // A record holds the bank, the carrier and the tile's first subcarrier,
+  // which is a multiple of 48, so its four low bits are not kept.
+  localparam int RECORD_BITS = 12;
 
   // ---------------------------------------------------------------------------
   // Arbitration
   // ---------------------------------------------------------------------------
-  logic        first_valid;
-  logic [2:0]  first_partition;
-  logic        first_kind;
-  logic        first_last;
-  logic [63:0] first_data;
-  logic        first_free;
-  logic        second_valid;
-  logic        second_free;
+  logic        held_valid;
+  logic [2:0]  held_partition;
+  logic        held_kind;
+  logic        held_last;
+  logic [63:0] held_data;
+  logic        held_free;
   logic [2:0]  next_priority;
   logic        grant_any;
   logic [2:0]  grant_partition;
+  logic        leave;
 
-  assign second_free = !second_valid || egress_ready;
-  assign first_free  = !first_valid || first_kind || second_free;
+  assign leave     = held_valid && !held_kind && egress_ready;
+  assign held_free = !held_valid || held_kind || egress_ready;
 
   always_comb begin
     grant_any       = 1'b0;
@@ -72,83 +73,65 @@ module ulrx_merger
     end
   end
 
-  assign sym_ready = first_free && grant_any ? PARTITIONS'(1) << grant_partition : '0;
+  assign sym_ready = held_free && grant_any ? PARTITIONS'(1) << grant_partition : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      first_valid   <= 1'b0;
+      held_valid    <= 1'b0;
       next_priority <= '0;
-    end else if (first_free) begin
-      first_valid <= grant_any;
+    end else if (held_free) begin
+      held_valid <= grant_any;
       if (grant_any) begin
         next_priority <= grant_partition + 3'd1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (first_free && grant_any) begin
-      first_partition <= grant_partition;
-      first_kind      <= sym_kind[grant_partition];
-      first_last      <= sym_last[grant_partition];
-      first_data      <= sym_data[grant_partition];
-    end
+  logic held_clk;
+
+  ulrx_icg u_held_gate (
+    .clk         (clk),
+    .enable      (held_free && grant_any),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_partition <= grant_partition;
+    held_kind      <= sym_kind[grant_partition];
+    held_last      <= sym_last[grant_partition];
+    held_data      <= sym_data[grant_partition];
   end
 
   // ---------------------------------------------------------------------------
   // Correlation words
   // ---------------------------------------------------------------------------
-  assign corr_valid     = first_valid && first_kind;
-  assign corr_partition = first_partition;
-  assign corr_data      = first_data[47:0];
-
-  // ---------------------------------------------------------------------------
-  // Soft symbols
-  // ---------------------------------------------------------------------------
-  logic [2:0]  second_partition;
-  logic        second_last;
-  logic [63:0] second_data;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      second_valid <= 1'b0;
-    end else if (second_free) begin
-      second_valid <= first_valid && !first_kind;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (second_free && first_valid && !first_kind) begin
-      second_partition <= first_partition;
-      second_last      <= first_last;
-      second_data      <= first_data;
-    end
-  end
+  assign corr_valid     = held_valid && held_kind;
+  assign corr_partition = held_partition;
+  assign corr_data      = held_data[47:0];
 
   // ---------------------------------------------------------------------------
   // Tile records and tags
   // ---------------------------------------------------------------------------
   logic [PARTITIONS-1:0][RECORD_BITS-1:0] heads;
-  logic [PARTITIONS-1:0]                  empty;
   logic [PARTITIONS-1:0][5:0]             offset;
   logic [PARTITIONS-1:0][3:0]             data_symbol;
   logic [RECORD_BITS-1:0]                 head;
-  logic                                   leave;
-
-  assign leave = second_valid && egress_ready;
+  logic [3:0]                             symbol_index;
 
   for (genvar p = 0; p < PARTITIONS; p++) begin : gen_record
     ulrx_record_fifo #(
       .WIDTH (RECORD_BITS),
-      .DEPTH (4)
+      .DEPTH (3)
     ) u_record (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .push      (record_push && record_partition == 3'(p)),
-      .push_data ({record_bank, record_last, record_carrier, record_first}),
-      .pop       (leave && second_last && second_partition == 3'(p)),
+      .push_data ({record_bank, record_carrier, record_first[11:4]}),
+      .pop       (leave && held_last && held_partition == 3'(p)),
       .head      (heads[p]),
-      .empty     (empty[p]),
+      .empty     (),
       .space     (record_space[p])
     );
 
@@ -156,8 +139,8 @@ module ulrx_merger
       if (!rst_n) begin
         offset[p]      <= '0;
         data_symbol[p] <= '0;
-      end else if (leave && second_partition == 3'(p)) begin
-        if (second_last) begin
+      end else if (leave && held_partition == 3'(p)) begin
+        if (held_last) begin
           offset[p]      <= '0;
           data_symbol[p] <= '0;
         end else if (data_symbol[p] == 4'd9) begin
@@ -170,18 +153,18 @@ module ulrx_merger
     end
   end
 
-  assign head              = heads[second_partition];
-  assign tiles_outstanding = empty != '1;
+  assign head         = heads[held_partition];
+  assign symbol_index = data_symbol[held_partition];
 
   // Data symbols 0 to 9 are l = 0, 1, 3, 4, 6, 7, 9, 10, 12, 13.
-  assign egress_valid      = second_valid;
-  assign egress_data       = second_data;
-  assign egress_carrier    = head[14:12];
-  assign egress_last       = second_last && head[15];
-  assign egress_subcarrier = head[11:0] + 12'(offset[second_partition]);
-  assign egress_symbol     = data_symbol[second_partition] + {1'b0, data_symbol[second_partition][3:1]};
+  assign egress_valid      = held_valid && !held_kind;
+  assign egress_data       = held_data;
+  assign egress_carrier    = head[10:8];
+  assign egress_subcarrier = {head[7:0], 4'd0} + 12'(offset[held_partition]);
+  assign egress_symbol     = symbol_index + {1'b0, symbol_index[3:1]};
+  assign egress_last       = held_last && last_tile[head[11]];
 
-  assign tile_done      = leave && second_last;
-  assign tile_done_bank = head[16];
+  assign tile_done      = leave && held_last;
+  assign tile_done_bank = head[11];
 
 endmodule

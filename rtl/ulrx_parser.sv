@@ -7,6 +7,7 @@ module ulrx_parser
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         hold,
 
   input  logic         word_valid,
@@ -30,6 +31,7 @@ module ulrx_parser
   input  logic         solve_idle,
   output logic         pass_one_open,
   output logic         pass_one_failed,
+  output logic         pass_one_closed,
   output logic [2:0]   match_carrier,
   output logic [4:0]   match_slot,
   input  logic         match_hit,
@@ -219,8 +221,9 @@ module ulrx_parser
     endcase
   end
 
-  assign header_error = header_fault || length_error;
-  assign gold_advance = take_body && !orphan && dmrs_word;
+  assign header_error    = header_fault || length_error;
+  assign pass_one_closed = take_body && position_last && !orphan && !pass_two;
+  assign gold_advance    = take_body && !orphan && dmrs_word;
 
   // ---------------------------------------------------------------------------
   // State
@@ -325,10 +328,17 @@ module ulrx_parser
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (deal_free && take_body && !orphan) begin
-      deal_data <= dmrs_word ? despread_data : word_data;
-    end
+  logic deal_clk;
+
+  ulrx_icg u_deal_gate (
+    .clk         (clk),
+    .enable      (deal_free && take_body && !orphan),
+    .test_enable (scan_en),
+    .gated_clk   (deal_clk)
+  );
+
+  always_ff @(posedge deal_clk) begin
+    deal_data <= dmrs_word ? despread_data : word_data;
   end
 
 endmodule

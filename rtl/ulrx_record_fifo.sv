@@ -3,11 +3,12 @@
 // =============================================================================
 
 module ulrx_record_fifo #(
-  parameter int WIDTH = 17,
-  parameter int DEPTH = 4
+  parameter int WIDTH = 12,
+  parameter int DEPTH = 3
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -17,15 +18,20 @@ module ulrx_record_fifo #(
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS   = $clog2(DEPTH + 1);
 
-  logic [WIDTH-1:0]        entries [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] entries;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
-  logic [POINTER_BITS:0]   count;
+  logic [COUNT_BITS-1:0]   count;
 
   assign head  = entries[read_pointer];
   assign empty = count == '0;
-  assign space = count != (POINTER_BITS + 1)'(DEPTH);
+  assign space = count != COUNT_BITS'(DEPTH);
+
+  function automatic logic [POINTER_BITS-1:0] next_pointer(input logic [POINTER_BITS-1:0] pointer);
+    return pointer == POINTER_BITS'(DEPTH - 1) ? '0 : pointer + 1'b1;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -34,19 +40,35 @@ module ulrx_record_fifo #(
       count         <= '0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer + 1'b1;
+        write_pointer <= next_pointer(write_pointer);
       end
       if (pop) begin
-        read_pointer <= read_pointer + 1'b1;
+        read_pointer <= next_pointer(read_pointer);
       end
-      count <= count + (POINTER_BITS + 1)'(push) - (POINTER_BITS + 1)'(pop);
+      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= push_data;
+  // ---------------------------------------------------------------------------
+  // Entries
+  // ---------------------------------------------------------------------------
+  for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
+    logic entry_clk;
+
+    ulrx_icg u_entry_gate (
+      .clk         (clk),
+      .enable      (push && write_pointer == POINTER_BITS'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [WIDTH-1:0] entry;
+
+    always_ff @(posedge entry_clk) begin
+      entry <= push_data;
     end
+
+    assign entries[i] = entry;
   end
 
 endmodule

@@ -7,6 +7,7 @@ module ulrx_spine
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            scan_en,
 
   // ---------------------------------------------------------------------------
   // Hub side
@@ -86,6 +87,7 @@ module ulrx_spine
   ) u_tile_stage (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (tile_valid),
     .in_ready  (tile_ready),
     .in_data   ({tile_pass, tile_bank, tile_first, tile_last, tile_data}),
@@ -104,6 +106,7 @@ module ulrx_spine
   ) u_coef_stage (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  ({PARTITIONS{coef_valid}}),
     .in_ready  (coef_ready),
     .in_data   ({coef_bank, coef_addr, coef_data}),
@@ -125,6 +128,7 @@ module ulrx_spine
     ) u_result_stage (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .in_valid  (part_sym_valid[p]),
       .in_ready  (part_sym_ready[p]),
       .in_data   ({part_sym_kind[p], part_sym_last[p], part_sym_data[p]}),

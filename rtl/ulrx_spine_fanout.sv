@@ -8,6 +8,7 @@ module ulrx_spine_fanout #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [PORTS-1:0] in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -47,14 +48,17 @@ module ulrx_spine_fanout #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (main_free) begin
-      if (skid_full) begin
-        out_data <= skid_data;
-      end else if (in_any) begin
-        out_data <= in_data;
-      end
-    end
+  logic main_clk;
+
+  ulrx_icg u_main_gate (
+    .clk         (clk),
+    .enable      (main_free && (skid_full || in_any)),
+    .test_enable (scan_en),
+    .gated_clk   (main_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    out_data <= skid_full ? skid_data : in_data;
   end
 
   // ---------------------------------------------------------------------------
@@ -70,10 +74,17 @@ module ulrx_spine_fanout #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!main_free && in_any && !skid_full) begin
-      skid_data <= in_data;
-    end
+  logic skid_clk;
+
+  ulrx_icg u_skid_gate (
+    .clk         (clk),
+    .enable      (!main_free && in_any && !skid_full),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= in_data;
   end
 
 endmodule

@@ -8,6 +8,7 @@ module ulrx_spine_stage #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -36,14 +37,17 @@ module ulrx_spine_stage #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (main_free) begin
-      if (skid_valid) begin
-        out_data <= skid_data;
-      end else if (in_valid && in_ready) begin
-        out_data <= in_data;
-      end
-    end
+  logic main_clk;
+
+  ulrx_icg u_main_gate (
+    .clk         (clk),
+    .enable      (main_free && (skid_valid || (in_valid && in_ready))),
+    .test_enable (scan_en),
+    .gated_clk   (main_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    out_data <= skid_valid ? skid_data : in_data;
   end
 
   // ---------------------------------------------------------------------------
@@ -60,10 +64,17 @@ module ulrx_spine_stage #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (!main_free && in_valid && !skid_valid) begin
-        skid_data <= in_data;
-      end
+    logic skid_clk;
+
+    ulrx_icg u_skid_gate (
+      .clk         (clk),
+      .enable      (!main_free && in_valid && !skid_valid),
+      .test_enable (scan_en),
+      .gated_clk   (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+      skid_data <= in_data;
     end
   end else begin : gen_single
     assign skid_valid = 1'b0;

@@ -26,6 +26,27 @@ name = "mbist"
 sdc  = ["flow/ulrx_part/constraints/mbist.sdc"]
 
 # -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+# Every partition input is captured, and every output launched, by a flop
+# within 300 ps of its pin, which leaves the spine 700 ps of the period.
+[[timing.port]]
+name      = "*"
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 7.0]
+output_ns = [0.0, 7.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# -----------------------------------------------------------------------------
 # Macros
 # -----------------------------------------------------------------------------
 [[macro]]

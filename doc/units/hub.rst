@@ -89,8 +89,9 @@ CUT        hands the dealer a cut mark after a length error
 A header with ``carrier`` above 5, ``num_prb`` of 0 or above 273, or
 ``in_last`` set is a header error. It is counted and the parser returns to
 DROP. A pass one is opened only while the solve sequence is idle
-(section 5.1). A pass two is opened when a bank tag matches, waits in HEADER
-when the bank manager asks it to, and is otherwise an orphan (section 5.3).
+(section 4.1). A pass two is opened when a solved bank's tag matches, waits
+in HEADER when the bank manager asks it to, and is otherwise an orphan
+(section 4.4).
 An orphan is counted in ``ORPHAN_PASSES`` and consumed at full rate through
 BODY, without dealing.
 
@@ -106,7 +107,9 @@ Case                           Handling
 ``in_last`` missing            last expected word dealt, then DROP
 =============================  ===============================================
 
-A length error in a pass one also marks that solve as failed. The header
+A length error in a pass one also marks that solve as failed. The last word
+of a pass one that ends without error samples ``CONTROL`` bit 0 and
+``DET_FLOOR`` for its solve. The header
 word that cut a pass is evaluated in the following cycle, so a cut and a bad
 header are counted in separate cycles.
 
@@ -147,12 +150,22 @@ Pass one
 Subcarrier k goes to partition k mod 8 as four words. ``tile_first`` is set
 on word 0 of the subcarriers 0 to 7, and ``tile_last`` on word 3 of each
 partition's last subcarrier. After a cut the dealer fills the current
-subcarrier with zero words and sends one zero subcarrier to each partition,
-each with ``tile_last``, so all eight partitions return a matrix. Zero words
-add nothing to a correlation matrix.
+subcarrier with zero words and sends one zero subcarrier of four words to
+each partition, the last with ``tile_last``, so all eight partitions return
+a matrix, which the solve sequence discards. Zero words add nothing to a
+correlation matrix.
+
+The interface datasheet closes a share with one zero word. The dealer sends
+four, because the partition's correlation accumulator ends a share only on a
+whole subcarrier, and a share that ended on a partial one would never return
+its matrix.
 
 Pass two
 --------------------------------------------------------------------------------
+
+Tile t of a pass two goes to partition (p0 + t) mod 8. The start partition
+p0 is the one after the last tile dealt in any earlier pass two, and 0 after
+a core reset, so the round-robin pointer runs on across passes and carriers.
 
 A pass two starts with 14 zero words, the lower guard of tile 0. Each real
 subcarrier g then goes to the partition of tile floor(g / 48). Subcarrier
@@ -172,11 +185,13 @@ Tile records
 --------------------------------------------------------------------------------
 
 When the last word of a tile enters the spine, the dealer pushes a record to
-that partition's FIFO: carrier, first global subcarrier 48t, bank, and a
-flag for the last tile of the pass. The FIFO holds 4 records. A tile is
-opened only while its partition's FIFO has room, and a partition never has
-more than one open tile, so the open tile always has its place.
-``TILE_COUNT`` counts the records.
+that partition's FIFO: bank, carrier and bits 11:4 of the first global
+subcarrier 48t, whose low four bits are always zero. The FIFO holds 3
+records, which covers the tile being equalized, the tile waiting in the
+other tile-store bank and the next tile being dealt. A tile is opened only
+while its partition's FIFO has room, and a partition never has more than one
+open tile, so the open tile always has its place. ``TILE_COUNT`` counts the
+records.
 
 Solve sequence and banks
 ================================================================================
@@ -191,55 +206,78 @@ State        Action
 ===========  ====================================================================
 IDLE         takes the next pass-one header
 COLLECT      pass one dealt, correlation words summed until 128 have arrived
-SOLVE        ``ulrx_solver`` started with ``DET_FLOOR`` as it was at the start
-WAIT_BANK    solver results held, waiting for a bank that may be rewritten
+SOLVE        ``ulrx_solver`` started with the sampled ``DET_FLOOR``
+WAIT_BANK    solver results held, waiting for a bank by the rule of section 4.3
 WRITE        ``ulrx_coef_gen`` writes the 52 entries to every partition
 SETTLE       waits until every partition has taken the last entry, then tags
 ===========  ====================================================================
 
 A failed pass one leaves COLLECT for IDLE once all 128 words have arrived,
-without a solve. The solver's ``done`` and the generator's ``done`` are taken
-as one-cycle pulses. ``CONTROL`` bit 0 is sampled when the generator starts.
-The next pass one waits at ``in_ready`` in HEADER until the sequence is back
-in IDLE.
+without a solve or a tag. The solver's ``done`` and the generator's ``done``
+are taken as one-cycle pulses. ``CONTROL`` bit 0 and ``DET_FLOOR`` are
+sampled at the last word of the pass one, so a write after that word
+reaches the next solve only, as in the reference model. The solver counts as
+busy (``STATUS`` bit 3) in every state but IDLE, so from the pass-one header
+until its bank is written or the failed pass is dropped. The next pass one
+waits at ``in_ready`` in HEADER until the sequence is back in IDLE.
 
 Correlation sum
 --------------------------------------------------------------------------------
 
 The merger passes every correlation word to ``ulrx_corr_sum`` with its
 partition number. A counter per partition gives the word index. Each 48-bit
-sum is kept as two 24-bit halves; the low half is read, added and written in
+sum is kept as two 24-bit halves. The low half is read, added and written in
 one cycle, and the high half follows one cycle later with the carry, so two
-words to the same sum in consecutive cycles are both counted. The first word
-of each sum is written rather than added, and the sums are valid after the
-128th word. They are held until the next pass one opens.
+words to the same sum in consecutive cycles are both counted. Each half of
+each sum is a plain register behind its own ``ulrx_icg``, enabled by the
+write of that index, so the 768 sum flops need no hold multiplexers. The
+first word of each sum is written rather than added, and the sums are valid
+after the 128th word. They are held until the next pass one opens.
 
 Banks
 --------------------------------------------------------------------------------
 
-Each bank has a tag (carrier, slot) with a valid bit, a used bit (a pass two
-has been dealt with it), a dealing bit and a count of its tiles outstanding
-in the partitions. A bank may be rewritten when it is not dealing, has no
-tile outstanding, and is either invalid or used. Bank 0 is taken when both
-may be rewritten. A bank tag is cleared by a core reset, by a BIST start, by
-a failed pass one of the same carrier and slot, when the bank is chosen for
-rewriting, and when a newer bank takes the same tag.
+Each bank is free, solved or in use, and the bank being written is none of
+these until SETTLE ends. The states are tracked as listed below.
+
+=========  ==================================================================
+State      Condition
+=========  ==================================================================
+solved     tag (carrier, slot) written by SETTLE, pass two not yet opened
+in use     dealing flag (pass-two header to its last record) or tiles
+           outstanding (records pushed minus last soft symbols returned)
+free       neither, and not being written
+=========  ==================================================================
+
+In WAIT_BANK the solved carrier takes, in this order, a solved bank of the
+same carrier, a free bank (bank 0 first), or, when no bank is in use, the
+older solved bank. Otherwise it waits for an in-use bank to become free,
+which depends only on egress. A bank chosen for rewriting loses its solved
+state at once, so a pass two of its old tag becomes an orphan. A pass two
+that opens on a solved bank in the cycle in which that bank would be chosen
+keeps it, and the choice is made again in the next cycle.
+
+A solved bank also returns to free on a BIST start, on a core reset, and
+when a pass one of the same carrier and slot fails. The tag of an in-use
+bank is no longer matched, and the bank becomes free when its last tile has
+returned its last soft symbol.
 
 Pass-two matching
 --------------------------------------------------------------------------------
 
 A pass-two header is handled as follows, in order of priority.
 
-1. A valid tag equals its carrier and slot: the pass is dealt with that bank.
-2. Its carrier and slot are those of the solve in progress (not failed), and
-   either the sequence is in WRITE or SETTLE or some bank is invalid or used:
-   the header waits at ``in_ready``.
+1. A solved bank's tag equals its carrier and slot: the pass is dealt with
+   that bank, which is now in use.
+2. Its carrier and slot are those of the solve sequence, which is in COLLECT
+   (not failed), SOLVE, WAIT_BANK, WRITE or SETTLE: the header waits at
+   ``in_ready`` until the bank is written.
 3. Otherwise the pass is an orphan.
 
-Rule 2 waits only while a bank can come free without more ingress, so the
-stream never stops for good on a pass two. A pass-one header that arrives
-while a solved carrier waits for a bank waits as the interface datasheet
-states, and only a pass two or a core reset can release it.
+A waiting header never stops the stream for good, because the solve
+sequence waits only on the partitions and on egress. With P1(0), P1(1),
+P1(2), P2(2) both banks are solved when carrier 2 is solved and none is in
+use, so carrier 2 takes the older bank (carrier 0's) and P2(2) is dealt.
 
 Egress
 ================================================================================
@@ -247,12 +285,13 @@ Egress
 Merger
 --------------------------------------------------------------------------------
 
-The merger takes one result word a cycle from the partitions, round-robin
-from the partition after the one last served. Correlation words go to the
-correlation sum. Soft symbols pass a second register stage, where they are
-tagged from the head record of their partition and two counters per
-partition: the local subcarrier offset and the data symbol index 0 to 9,
-which maps to l = i + floor(i / 2). The egress tags are as follows.
+The merger takes one result word a cycle from the partitions into one
+register, round-robin from the partition after the one last served.
+Correlation words go from it to the correlation sum in the next cycle. Soft
+symbols are tagged there from the head record of their partition and two
+counters per partition: the local subcarrier offset and the data symbol
+index 0 to 9, which maps to l = i + floor(i / 2). The egress tags are as
+follows.
 
 ==================  =============================================================
 Tag                 Value
@@ -260,21 +299,24 @@ Tag                 Value
 ``out_carrier``     record carrier
 ``out_subcarrier``  record first subcarrier plus the offset
 ``out_symbol``      0, 1, 3, 4, 6, 7, 9, 10, 12, 13 in turn
-``out_last``        ``sym_last`` of the tile whose record has the last flag
+``out_last``        ``sym_last`` of a tile whose bank is no longer dealing and
+                    has exactly one tile outstanding
 ==================  =============================================================
 
 ``sym_last`` of a tile pops the record and ends one outstanding tile of the
-record's bank. The egress slice is full rate, so ``out_valid`` is the AND of
-the egress port gate and the slice's valid flop, and ``out_ready`` reaches
-only the slice.
+record's bank. Since one bank serves exactly one pass two at a time,
+``out_last`` marks the word that completes the carrier's last outstanding
+tile, whichever partition returns it. The egress slice is full rate, so
+``out_valid`` is the AND of the egress port gate and the slice's valid flop,
+and ``out_ready`` reaches only the slice.
 
 Tags and closed passes
 --------------------------------------------------------------------------------
 
-The tiles of a cut pass two leave with their tags like any other, and the
-last closed tile carries ``out_last``. A pass two cut before its first RE
-word still sends tile 0 as one zero PRB, because its lower guard has already
-opened it.
+The tiles of a cut pass two leave with their tags like any other, and the word
+that completes the last of them carries ``out_last``. A pass two cut before
+its first RE word still sends tile 0 as one zero PRB, because its lower guard
+has already opened it.
 
 Spine
 ================================================================================
@@ -300,12 +342,18 @@ from a partition to the hub in one cycle. The result slices take a word only
 when empty, which gives one word every two cycles per partition against an
 average of one in twelve.
 
+The data registers of every slice, in the spine and in the hub's ingress and
+egress slices, load through an ``ulrx_icg`` whose enable is the register's
+load condition, and the record FIFO entries and the parser's and merger's
+word registers do the same. The clock gates' test enable is ``scan_en``.
+
 Memory BIST
 ================================================================================
 
 A write of 1 to ``BIST_CONTROL`` bit 0 is accepted when no pass is open, the
-dealer is idle, no tile record is held, the solve sequence is idle and no
-bank holds a tag without its pass two. An accepted start clears both tags,
+dealer is idle, no bank is in use, the solve sequence is idle, no bank is
+solved and BIST is not running. Any other start, a second one while BIST
+runs included, gets ERROR. An accepted start returns both banks to free,
 the done flag and the fail bits in the access cycle. The sequencer raises
 ``bist_sel``, pulses ``bist_start`` one cycle later, ignores ``bist_done``
 for 15 cycles while the old done flags drain through the spine, and then
@@ -414,9 +462,9 @@ The ``STATUS`` bits are driven as listed below.
 Bit    Name                    Source
 =====  ======================  ================================================
 0      pass open               parser not in DROP
-1      tiles outstanding       any tile record held
-2      coefficients pending    WAIT_BANK, WRITE, SETTLE, or a tag not yet used
-3      solver busy             COLLECT or SOLVE
+1      tiles outstanding       any bank in use
+2      coefficients pending    WAIT_BANK, WRITE, SETTLE, or any bank solved
+3      solver busy             solve sequence not in IDLE
 4      BIST running            sequencer running
 =====  ======================  ================================================
 
@@ -429,5 +477,38 @@ Verification
 ``tests/unit/hub/check_gold.py`` runs ``ulrx_gold`` in Verilator for four
 slot and identity pairs and compares every pilot bit with ``model/pilot.py``.
 It was seen to fail when the model was given the wrong slot
-(``--slot-offset 1``). The top-level behaviour is checked by the project's
-testbench.
+(``--slot-offset 1``).
+
+``tests/unit/hub/check_banks.py`` runs ``bank_tb`` on ``ulrx_bank_manager``
+in Verilator. It checks the bank chosen for P1(0), P1(1), P1(2) with no bank
+in use (0, 1, then the older bank 0), the replacement of a solved bank of the
+same carrier, a third solve that waits beside an in-use bank while its pass
+two waits and the other pass two is dealt, ``last_tile`` on the last of three
+returned tiles, and the ``STATUS`` busy and outstanding sources. It was seen
+to fail with ``--wrong-expectation``, which expects bank 1 for P1(2).
+
+The top-level behaviour is checked by the project's testbench. Its eleven
+runs were built with Verilator 5.046 as the sign-off bench builds them, with
+this hub and the solver and coefficient generator of the previous committed
+revision, and all eleven passed. The workload run gave ``tile_cycles``
+5,497, no pass-one word held at ``in_ready``, and a solver window of 240 ns
+ending at the last busy poll. Gate-level runs, coverage, mutants and the
+flow were not run on this revision.
+
+The cell counts below come from Yosys with ``read_slang``, ``synth``, ``dfflibmap``
+and ``abc`` on the ASAP7 RVT SS libraries, with the partition, the solver and
+the coefficient generator as black boxes. They are mapped cells, not placed
+instances, and include the 148 clock gates. They are listed by module
+below.
+
+=========================  ========
+Module                     Cells
+=========================  ========
+``ulrx_merger``            1,962
+``ulrx_corr_sum``          2,147
+``ulrx_parser``            3,054
+``ulrx_spine``             1,805
+ingress and egress slices  1,096
+rest of hub and fabric     2,696
+total                      12,760
+=========================  ========
