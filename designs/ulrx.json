@@ -91,6 +91,7 @@
  "spec": "doc/spec.rst",
  "model": "model/ulrx_model.py",
  "macros": [
+  "ulrx_part",
   "fakeram_256x128",
   "fakeram_256x64"
  ],

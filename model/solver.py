@@ -30,6 +30,8 @@ ONE_Q14           = 1 << 14
 THIRD             = 21845           # 2^16 / 3
 LEAK_SCALE        = 15308           # 2^15 x (4096 / 4384) / 2
 VECTOR_TOP        = 15              # vectoring input magnitude below 2^15
+FIT_BITS          = 35
+DET_MAX           = 0x7FFF          # just below 16.0 in Q5.11
 SINE_POINTS       = 128             # table points per quarter turn
 SINE_ONE          = 1 << 16         # table scale
 TWO_PI_Q8         = 1608            # round(2 pi 2^8)
@@ -97,7 +99,8 @@ def cscale(a, k):
 
 
 def bit_length(value):
-    return abs(value).bit_length()
+    """Bit length of a two's complement value without its sign (-1 counts as 0)."""
+    return (value if value >= 0 else ~value).bit_length()
 
 
 # -----------------------------------------------------------------------------
@@ -199,6 +202,14 @@ def re_conj(a, b):
     return a[0] * b[0] + a[1] * b[1]
 
 
+def sat(value, bits=WORD_BITS):
+    return clamp(value, -(1 << (bits - 1)), (1 << (bits - 1)) - 1)
+
+
+def csat(a, bits=WORD_BITS):
+    return (sat(a[0], bits), sat(a[1], bits))
+
+
 def magnitude_shift(values, top):
     length = max(bit_length(v) for v in values)
     return max(0, length - top)
@@ -214,9 +225,9 @@ def iterate(rho, theta_1, theta_2, det_floor):
     det_3 = clamp((6 * ONE_Q14 - 4 * e[0][0] - 2 * e[1][0]) >> 3, 0, 65535)
     det_4 = clamp((12 * ONE_Q14 - 6 * e[0][0] - 4 * e[1][0] - 2 * e[2][0]) >> 3, 0, 65535)
     kappa_p = (78 * ONE_Q14 - 48 * e[0][0] - 30 * e[1][0]) >> 5          # Q9
-    det = max(det_3, det_floor)                                          # Q5.11
+    det = min(max(det_3, det_floor), DET_MAX)                            # Q5.11
     bend = max(0, ((14 * det) >> 2) - kappa_p)                           # Q9
-    det_square = (det * det) >> 14                                       # Q8
+    det_square = (det * det) >> 15                                       # Q7
 
     # rotated lags and their projections
     y = [[rotate(rho[d], -d * theta) for d in (1, 2, 3)] for theta in (theta_1, theta_2)]
@@ -228,23 +239,23 @@ def iterate(rho, theta_1, theta_2, det_floor):
     cross_2 = (0, 0)
     cross_1 = (0, 0)
     for d in range(3):
-        cross_2 = cadd(cross_2, cmul(conj(s3), y[0][d]))
-        cross_1 = cadd(cross_1, cmul(s3, y[1][d]))
-    n1 = cwrap(shr(csub(cscale(b[0], 3), shr(cross_1, 15)), 3), WORD_BITS)
-    n2 = cwrap(shr(csub(cscale(b[1], 3), shr(cross_2, 15)), 3), WORD_BITS)
+        cross_2 = cadd(cross_2, shr(cmul(conj(s3), y[0][d]), 15))
+        cross_1 = cadd(cross_1, shr(cmul(s3, y[1][d]), 15))
+    n1 = csat(shr(csub(cscale(b[0], 3), cross_1), 2))
+    n2 = csat(shr(csub(cscale(b[1], 3), cross_2), 2))
 
     # slope and curvature terms
     w = cwrap(shr(cmul(n2, t), 16), WORD_BITS)
-    along_1 = wrap(im_conj(n1, beta[0]) >> 18, WORD_BITS)
-    along_2 = wrap(im_conj(n2, beta[1]) >> 18, WORD_BITS)
-    mixed = wrap(im_conj(n1, w) >> 17, WORD_BITS)
-    power_1 = wrap(re_conj(n1, n1) >> 17, WORD_BITS)
-    power_2 = wrap(re_conj(n2, n2) >> 17, WORD_BITS)
+    along_1 = wrap(im_conj(n1, beta[0]) >> 15, WORD_BITS)
+    along_2 = wrap(im_conj(n2, beta[1]) >> 15, WORD_BITS)
+    mixed = wrap(im_conj(n1, w) >> 16, WORD_BITS)
+    power_1 = wrap(re_conj(n1, n1) >> 16, WORD_BITS)
+    power_2 = wrap(re_conj(n2, n2) >> 16, WORD_BITS)
     slope_1 = det_square * along_1 - det * mixed
     slope_2 = det_square * along_2 + det * mixed
     curve_1 = bend * power_1
     curve_2 = bend * power_2
-    fit = wrap((re_conj(n1, b[0]) + re_conj(n2, b[1])) >> 19, WORD_BITS)
+    fit = wrap((re_conj(n1, b[0]) + re_conj(n2, b[1])) >> 2, FIT_BITS)
 
     steps = []
     for slope, curve, theta in ((slope_1, curve_1, theta_1), (slope_2, curve_2, theta_2)):
@@ -388,8 +399,8 @@ def coefficients(omega_1, omega_2, fallback, leak_enable=1):
             a_1, a_2 = conj(phi_1[l]), conj(phi_2[l])
             n_1 = csub(cscale(a_1, 4), shr(cmul(s_q, a_2), 11))
             n_2 = csub(cscale(a_2, 4), shr(cmul(conj(s_q), a_1), 11))
-            w_1.append(tuple(clamp(v, -32768, 32767) for v in shr(cscale(n_1, r), 17)))
-            w_2.append(tuple(clamp(v, -32768, 32767) for v in shr(cscale(n_2, r), 17)))
+            w_1.append(tuple(clamp(v, -32768, 32767) for v in shr(cscale(shr(n_1, 2), r), 15)))
+            w_2.append(tuple(clamp(v, -32768, 32767) for v in shr(cscale(shr(n_2, 2), r), 15)))
 
     if leak_enable:
         c_1, c_2 = (leak(omega_1), 0), (0 if fallback else leak(omega_2), 0)
@@ -524,7 +535,29 @@ def main():
             slot_index, offset, hz_from_omega(result["omega_1"]), hz_from_omega(result["omega_2"]),
             result["det"], result["fallback"]))
 
-    print("\n4. Float equalizer EVM with the generated coefficients (100 PRB, 16QAM, 40 dB)")
+    print("\n4. Fixed point against the float reference, 40 random slots")
+    rng = np.random.default_rng(2027)
+    errors = []
+    agree = 0
+    for run in range(40):
+        f1, f2 = rng.uniform(-4600, 4600, 2)
+        _, corr = _corr(int(rng.integers(4, 60)), f1, f2, rng.uniform(5, 30), 300 + run)
+        result = solve(corr)
+        reference = solve_float(corr)
+        agree += int(result["fallback"] == reference["fallback"])
+        if result["fallback"] or reference["fallback"]:
+            continue
+        fixed = (hz_from_omega(result["omega_1"]), hz_from_omega(result["omega_2"]))
+        errors.append(max(abs(fixed[0] - reference["omega_hz"][0]),
+                          abs(fixed[1] - reference["omega_hz"][1])))
+    errors = np.sort(errors)
+    print("  fallback decisions equal   %d of 40" % agree)
+    print("  two-offset solves          %d" % len(errors))
+    print("  offset error, median       %.1f Hz" % np.median(errors))
+    print("  offset error, 90th pct     %.1f Hz" % errors[int(0.9 * (len(errors) - 1))])
+    print("  within 20 Hz               %d" % np.sum(errors <= 20.0))
+
+    print("\n5. Float equalizer EVM with the generated coefficients (100 PRB, 16QAM, 40 dB)")
     print("  offsets Hz     offsets used        ICI  leakage off  leakage on")
     for f1, f2, ici, solved in ((1600.0, 1600.0, True, False), (1600.0, -1600.0, True, False),
                                 (1600.0, -1600.0, True, True), (1600.0, -1600.0, False, True)):

@@ -20,130 +20,427 @@ module ulrx_coef_gen
   output logic               done
 );
 
-  localparam int                 LATENCY    = 9;           // fold register and 8 groups
-  localparam logic signed [21:0] UNIT       = 22'sd79594;  // 2^17 over the CORDIC gain
-  localparam logic signed [15:0] LEAK_SCALE = 16'sd15308;  // 2^15 x (4096 / 4384) / 2
+  // ---------------------------------------------------------------------------
+  // Program steps
+  // ---------------------------------------------------------------------------
+  // A phasor issued at step k uses the multiplier at k + 1 and k + 2 and is
+  // ready at k + 6. Weight m takes the period of 10 steps from WEIGHT_FIRST +
+  // 10 m and finishes in the next period, so the multiplier is busy in all
+  // ten slots of a period.
+  localparam int                 GATHER_FIRST = 2;
+  localparam int                 GATHER_LAST  = 8;
+  localparam int                 SQUARE_STEP  = 15;
+  localparam int                 WEIGHT_FIRST = 10;
+  localparam int                 WEIGHT_LAST  = 99;
+  localparam int                 STREAM_FIRST = 96;
+  localparam int                 STREAM_LAST  = 178;
+  localparam int                 LEAK_STEP    = 181;
+  localparam int                 LEAK_ENTRY   = 185;
+  localparam int                 LAST_STEP    = 187;
+  localparam logic signed [17:0] LEAK_SCALE   = 18'sd15308;   // 2^15 x (4096 / 4384) / 2
+  localparam logic signed [17:0] TWO_PI_Q8    = 18'sd1608;    // round(2 pi 2^8)
 
-  typedef enum logic [1:0] {IDLE, GATHER, WEIGHT, STREAM} phase_t;
-
-  phase_t             phase;
-  logic [4:0]         count;
+  logic               running;
+  logic [7:0]         step;
+  logic               hold;
+  logic               advance;
   logic signed [15:0] step_1;
   logic signed [15:0] step_2;
+  logic signed [15:0] step_cross;
   logic               one_offset;
   logic               leak_on;
 
-  // ---------------------------------------------------------------------------
-  // CORDIC
-  // ---------------------------------------------------------------------------
-  logic               advance;
-  logic signed [15:0] angle;
-  logic signed [21:0] cordic_x;
-  logic signed [21:0] cordic_y;
-  logic signed [15:0] cordic_z;
+  assign hold    = coef_valid && !coef_ready;
+  assign advance = running && !hold;
 
-  ulrx_cordic #(.STAGES(15), .WIDTH(22), .PER_CYCLE(2)) u_cordic (
-    .clk       (clk),
-    .advance   (advance),
-    .vectoring (1'b0),
-    .x_in      (UNIT),
-    .y_in      (22'sd0),
-    .z_in      (angle),
-    .x_out     (cordic_x),
-    .y_out     (cordic_y),
-    .z_out     (cordic_z)
+  // ---------------------------------------------------------------------------
+  // Quarter-wave sine table, round(sin(i pi / 256) 2^16)
+  // ---------------------------------------------------------------------------
+  function automatic logic [16:0] sine_entry(input logic [7:0] i);
+    case (i)
+      8'd0:   sine_entry = 17'd0;
+      8'd1:   sine_entry = 17'd804;
+      8'd2:   sine_entry = 17'd1608;
+      8'd3:   sine_entry = 17'd2412;
+      8'd4:   sine_entry = 17'd3216;
+      8'd5:   sine_entry = 17'd4019;
+      8'd6:   sine_entry = 17'd4821;
+      8'd7:   sine_entry = 17'd5623;
+      8'd8:   sine_entry = 17'd6424;
+      8'd9:   sine_entry = 17'd7224;
+      8'd10:  sine_entry = 17'd8022;
+      8'd11:  sine_entry = 17'd8820;
+      8'd12:  sine_entry = 17'd9616;
+      8'd13:  sine_entry = 17'd10411;
+      8'd14:  sine_entry = 17'd11204;
+      8'd15:  sine_entry = 17'd11996;
+      8'd16:  sine_entry = 17'd12785;
+      8'd17:  sine_entry = 17'd13573;
+      8'd18:  sine_entry = 17'd14359;
+      8'd19:  sine_entry = 17'd15143;
+      8'd20:  sine_entry = 17'd15924;
+      8'd21:  sine_entry = 17'd16703;
+      8'd22:  sine_entry = 17'd17479;
+      8'd23:  sine_entry = 17'd18253;
+      8'd24:  sine_entry = 17'd19024;
+      8'd25:  sine_entry = 17'd19792;
+      8'd26:  sine_entry = 17'd20557;
+      8'd27:  sine_entry = 17'd21320;
+      8'd28:  sine_entry = 17'd22078;
+      8'd29:  sine_entry = 17'd22834;
+      8'd30:  sine_entry = 17'd23586;
+      8'd31:  sine_entry = 17'd24335;
+      8'd32:  sine_entry = 17'd25080;
+      8'd33:  sine_entry = 17'd25821;
+      8'd34:  sine_entry = 17'd26558;
+      8'd35:  sine_entry = 17'd27291;
+      8'd36:  sine_entry = 17'd28020;
+      8'd37:  sine_entry = 17'd28745;
+      8'd38:  sine_entry = 17'd29466;
+      8'd39:  sine_entry = 17'd30182;
+      8'd40:  sine_entry = 17'd30893;
+      8'd41:  sine_entry = 17'd31600;
+      8'd42:  sine_entry = 17'd32303;
+      8'd43:  sine_entry = 17'd33000;
+      8'd44:  sine_entry = 17'd33692;
+      8'd45:  sine_entry = 17'd34380;
+      8'd46:  sine_entry = 17'd35062;
+      8'd47:  sine_entry = 17'd35738;
+      8'd48:  sine_entry = 17'd36410;
+      8'd49:  sine_entry = 17'd37076;
+      8'd50:  sine_entry = 17'd37736;
+      8'd51:  sine_entry = 17'd38391;
+      8'd52:  sine_entry = 17'd39040;
+      8'd53:  sine_entry = 17'd39683;
+      8'd54:  sine_entry = 17'd40320;
+      8'd55:  sine_entry = 17'd40951;
+      8'd56:  sine_entry = 17'd41576;
+      8'd57:  sine_entry = 17'd42194;
+      8'd58:  sine_entry = 17'd42806;
+      8'd59:  sine_entry = 17'd43412;
+      8'd60:  sine_entry = 17'd44011;
+      8'd61:  sine_entry = 17'd44604;
+      8'd62:  sine_entry = 17'd45190;
+      8'd63:  sine_entry = 17'd45769;
+      8'd64:  sine_entry = 17'd46341;
+      8'd65:  sine_entry = 17'd46906;
+      8'd66:  sine_entry = 17'd47464;
+      8'd67:  sine_entry = 17'd48015;
+      8'd68:  sine_entry = 17'd48559;
+      8'd69:  sine_entry = 17'd49095;
+      8'd70:  sine_entry = 17'd49624;
+      8'd71:  sine_entry = 17'd50146;
+      8'd72:  sine_entry = 17'd50660;
+      8'd73:  sine_entry = 17'd51166;
+      8'd74:  sine_entry = 17'd51665;
+      8'd75:  sine_entry = 17'd52156;
+      8'd76:  sine_entry = 17'd52639;
+      8'd77:  sine_entry = 17'd53114;
+      8'd78:  sine_entry = 17'd53581;
+      8'd79:  sine_entry = 17'd54040;
+      8'd80:  sine_entry = 17'd54491;
+      8'd81:  sine_entry = 17'd54934;
+      8'd82:  sine_entry = 17'd55368;
+      8'd83:  sine_entry = 17'd55794;
+      8'd84:  sine_entry = 17'd56212;
+      8'd85:  sine_entry = 17'd56621;
+      8'd86:  sine_entry = 17'd57022;
+      8'd87:  sine_entry = 17'd57414;
+      8'd88:  sine_entry = 17'd57798;
+      8'd89:  sine_entry = 17'd58172;
+      8'd90:  sine_entry = 17'd58538;
+      8'd91:  sine_entry = 17'd58896;
+      8'd92:  sine_entry = 17'd59244;
+      8'd93:  sine_entry = 17'd59583;
+      8'd94:  sine_entry = 17'd59914;
+      8'd95:  sine_entry = 17'd60235;
+      8'd96:  sine_entry = 17'd60547;
+      8'd97:  sine_entry = 17'd60851;
+      8'd98:  sine_entry = 17'd61145;
+      8'd99:  sine_entry = 17'd61429;
+      8'd100: sine_entry = 17'd61705;
+      8'd101: sine_entry = 17'd61971;
+      8'd102: sine_entry = 17'd62228;
+      8'd103: sine_entry = 17'd62476;
+      8'd104: sine_entry = 17'd62714;
+      8'd105: sine_entry = 17'd62943;
+      8'd106: sine_entry = 17'd63162;
+      8'd107: sine_entry = 17'd63372;
+      8'd108: sine_entry = 17'd63572;
+      8'd109: sine_entry = 17'd63763;
+      8'd110: sine_entry = 17'd63944;
+      8'd111: sine_entry = 17'd64115;
+      8'd112: sine_entry = 17'd64277;
+      8'd113: sine_entry = 17'd64429;
+      8'd114: sine_entry = 17'd64571;
+      8'd115: sine_entry = 17'd64704;
+      8'd116: sine_entry = 17'd64827;
+      8'd117: sine_entry = 17'd64940;
+      8'd118: sine_entry = 17'd65043;
+      8'd119: sine_entry = 17'd65137;
+      8'd120: sine_entry = 17'd65220;
+      8'd121: sine_entry = 17'd65294;
+      8'd122: sine_entry = 17'd65358;
+      8'd123: sine_entry = 17'd65413;
+      8'd124: sine_entry = 17'd65457;
+      8'd125: sine_entry = 17'd65492;
+      8'd126: sine_entry = 17'd65516;
+      8'd127: sine_entry = 17'd65531;
+      8'd128: sine_entry = 17'd65536;
+      default: sine_entry = 17'd0;
+    endcase
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Multiplier
+  // ---------------------------------------------------------------------------
+  // One product of the shared dot-product unit is used; the other three have
+  // zero operands and are removed by synthesis.
+  logic signed [17:0] mult_a;
+  logic signed [17:0] mult_b;
+  logic signed [36:0] product;
+
+  ulrx_solver_mult u_mult (
+    .clk        (clk),
+    .enable     (advance),
+    .a_0        (mult_a),
+    .b_0        (mult_b),
+    .a_1        (18'sd0),
+    .b_1        (18'sd0),
+    .subtract_a (1'b0),
+    .a_2        (18'sd0),
+    .b_2        (18'sd0),
+    .a_3        (18'sd0),
+    .b_3        (18'sd0),
+    .subtract_b (1'b0),
+    .sum_a      (product),
+    .sum_b      ()
   );
 
-  function automatic logic signed [15:0] to_q15(input logic signed [21:0] value);
-    logic signed [21:0] rounded;
-    rounded = (value + 22'sd2) >>> 2;
-    if (rounded > 22'sd32767) begin
+  // ---------------------------------------------------------------------------
+  // Phase sequence
+  // ---------------------------------------------------------------------------
+  // Gathering walks (Omega_1 - Omega_2) l over the DMRS symbols l = 2, 5, 8,
+  // 11. Each weight takes Omega_1 l_m and Omega_2 l_m from its own pair of
+  // registers. Streaming walks Omega_1 l, Omega_2 l and (Omega_1 - Omega_2) l
+  // over l = 0 to 13.
+  logic               issue;
+  logic               in_weights;
+  logic [3:0]         slot;
+  logic [3:0]         period;
+  logic               second;
+  logic               weight_issue;
+  logic [5:0]         item;
+  logic [5:0]         next_item;
+  logic signed [15:0] phase;
+  logic signed [15:0] stride;
+  logic signed [15:0] dmrs_phase_1;        // Omega_1 l_m
+  logic signed [15:0] dmrs_phase_2;        // Omega_2 l_m
+  logic signed [15:0] issue_phase;
+
+  assign in_weights   = step >= 8'(WEIGHT_FIRST) && step <= 8'(WEIGHT_LAST);
+  assign second       = period[2];
+  assign weight_issue = in_weights && period < 4'd8 && (slot == 4'd0 || slot == 4'd2);
+  assign issue        = advance
+                     && ((!step[0] && step >= 8'(GATHER_FIRST) && step <= 8'(GATHER_LAST))
+                      || weight_issue
+                      || (!step[0] && step >= 8'(STREAM_FIRST) && step <= 8'(STREAM_LAST)));
+  assign next_item    = item + 6'd1;
+
+  // slot 0 issues the phasor multiplied with s, slot 2 the weight's own one
+  always_comb begin
+    issue_phase = phase;
+    if (weight_issue) begin
+      issue_phase = (second ^ slot[1]) ? dmrs_phase_1 : dmrs_phase_2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && step == 8'd0) begin
+      item         <= '0;
+      phase        <= step_cross <<< 1;
+      stride       <= step_cross + (step_cross <<< 1);
+      dmrs_phase_1 <= step_1 <<< 1;
+      dmrs_phase_2 <= step_2 <<< 1;
+    end else if (issue && weight_issue) begin
+      if (slot == 4'd2 && period == 4'd3) begin
+        dmrs_phase_1 <= step_1 <<< 1;
+        dmrs_phase_2 <= step_2 <<< 1;
+      end else if (slot == 4'd2) begin
+        dmrs_phase_1 <= dmrs_phase_1 + step_1 + (step_1 <<< 1);
+        dmrs_phase_2 <= dmrs_phase_2 + step_2 + (step_2 <<< 1);
+      end
+    end else if (issue) begin
+      item <= next_item;
+      case (next_item)
+        6'd4: begin
+          phase  <= '0;
+          stride <= step_1;
+        end
+        6'd18: begin
+          phase  <= '0;
+          stride <= step_2;
+        end
+        6'd32: begin
+          phase  <= '0;
+          stride <= step_cross;
+        end
+        default: phase <= phase + stride;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      if (step == 8'(WEIGHT_FIRST - 1)) begin
+        slot   <= '0;
+        period <= '0;
+      end else if (slot == 4'd9) begin
+        slot   <= '0;
+        period <= period + 4'd1;
+      end else begin
+        slot <= slot + 4'd1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Phasor pipeline
+  // ---------------------------------------------------------------------------
+  // The table gives sin a and cos a at the nearest of 128 points a quarter
+  // turn, and one product each corrects them to the exact phase:
+  // cos(a + d) = cos a - d sin a, sin(a + d) = sin a + d cos a.
+  logic [6:1]         stage;
+  logic [1:0]         quadrant [1:5];
+  logic [7:0]         index;
+  logic [7:0]         index_hold;
+  logic signed [6:0]  offset;
+  logic signed [17:0] offset_scaled;
+  logic [16:0]        sine_hold;
+  logic [16:0]        sine_keep;
+  logic [16:0]        cosine_hold;
+  logic [16:0]        table_value;
+  logic signed [17:0] x_hold;
+  logic signed [17:0] y_hold;
+  logic signed [15:0] result_re;
+  logic signed [15:0] result_im;
+
+  assign index       = 8'((15'(issue_phase[13:0]) + 15'd64) >> 7);
+  assign offset      = issue_phase[6:0];
+  assign table_value = sine_entry(stage[1] ? 8'd128 - index_hold : index);
+
+  function automatic logic signed [15:0] to_q15(input logic signed [17:0] value,
+                                               input logic              negate);
+    logic signed [18:0] rounded;
+    if (negate) begin
+      rounded = (19'(~value) + 19'sd2) >>> 1;
+    end else begin
+      rounded = (19'(value) + 19'sd1) >>> 1;
+    end
+    if (rounded > 19'sd32767) begin
       to_q15 = 16'sh7FFF;
-    end else if (rounded < -22'sd32768) begin
+    end else if (rounded < -19'sd32768) begin
       to_q15 = 16'sh8000;
     end else begin
       to_q15 = 16'(rounded);
     end
   endfunction
 
-  logic signed [15:0] phasor_re;
-  logic signed [15:0] phasor_im;
-
-  assign phasor_re = to_q15(cordic_x);
-  assign phasor_im = to_q15(cordic_y);
-
-  // ---------------------------------------------------------------------------
-  // Phasors at the DMRS times
-  // ---------------------------------------------------------------------------
-  function automatic logic signed [15:0] at_dmrs(input logic signed [15:0] step, input logic [1:0] m);
-    case (m)
-      2'd0:    at_dmrs = step <<< 1;
-      2'd1:    at_dmrs = (step <<< 2) + step;
-      2'd2:    at_dmrs = step <<< 3;
-      default: at_dmrs = (step <<< 3) + (step <<< 1) + step;
-    endcase
-  endfunction
-
-  logic signed [15:0] cross_re  [0:3];     // psi at l_m
-  logic signed [15:0] cross_im  [0:3];
-  logic signed [15:0] dmrs_1_re [0:3];     // phi_1 at l_m
-  logic signed [15:0] dmrs_1_im [0:3];
-  logic signed [15:0] dmrs_2_re [0:3];
-  logic signed [15:0] dmrs_2_im [0:3];
-
-  logic [4:0] gathered;
-
-  assign gathered = count - 5'(LATENCY);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage <= '0;
+    end else if (advance) begin
+      stage <= {stage[5:1], issue};
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (phase == GATHER && count >= 5'(LATENCY)) begin
-      case (gathered[3:2])
-        2'd0: begin
-          cross_re[gathered[1:0]] <= phasor_re;
-          cross_im[gathered[1:0]] <= phasor_im;
-        end
-        2'd1: begin
-          dmrs_1_re[gathered[1:0]] <= phasor_re;
-          dmrs_1_im[gathered[1:0]] <= phasor_im;
-        end
-        default: begin
-          dmrs_2_re[gathered[1:0]] <= phasor_re;
-          dmrs_2_im[gathered[1:0]] <= phasor_im;
-        end
-      endcase
+    if (advance) begin
+      if (issue) begin
+        sine_hold     <= table_value;
+        index_hold    <= index;
+        offset_scaled <= 18'(offset) * TWO_PI_Q8;
+        quadrant[1]   <= issue_phase[15:14];
+      end
+      if (stage[1]) begin
+        cosine_hold <= table_value;
+      end
+      if (stage[2]) begin
+        sine_keep <= sine_hold;
+      end
+      if (stage[3]) begin
+        x_hold <= 18'(cosine_hold) - 18'(product >>> 24);
+      end
+      if (stage[4]) begin
+        y_hold <= 18'(sine_keep) + 18'(product >>> 24);
+      end
+      if (stage[5]) begin
+        result_re <= to_q15(quadrant[5][0] ? y_hold : x_hold, quadrant[5] == 2'd1 || quadrant[5] == 2'd2);
+        result_im <= to_q15(quadrant[5][0] ? x_hold : y_hold, quadrant[5][1]);
+      end
+      for (int k = 2; k <= 5; k++) begin
+        quadrant[k] <= quadrant[k-1];
+      end
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Gram determinant and its reciprocal
+  // Gram sum
   // ---------------------------------------------------------------------------
-  logic signed [18:0] gram_re;
+  logic signed [18:0] gram_re;             // s = sum of conj(psi[l_m])
   logic signed [18:0] gram_im;
-  logic signed [14:0] gram_q_re;           // s, Q.11
-  logic signed [14:0] gram_q_im;
-  logic signed [29:0] gram_square_re;
-  logic signed [29:0] gram_square_im;
+  logic signed [17:0] gram_q_re;           // s, Q.11
+  logic signed [17:0] gram_q_im;
+
+  assign gram_q_re = 18'(gram_re >>> 4);
+  assign gram_q_im = 18'(gram_im >>> 4);
+
+  always_ff @(posedge clk) begin
+    if (advance && stage[6] && step <= 8'(GATHER_LAST + 6)) begin
+      gram_re <= (step == 8'(GATHER_FIRST + 6)) ? 19'(result_re) : gram_re + 19'(result_re);
+      gram_im <= (step == 8'(GATHER_FIRST + 6)) ? -19'(result_im) : gram_im - 19'(result_im);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Gram determinant, its reciprocal and the leakage coefficients
+  // ---------------------------------------------------------------------------
+  logic signed [30:0] square_hold;
+  logic signed [20:0] magnitude;
+  logic signed [22:0] leak_full;
   logic [15:0]        det;
   logic [16:0]        recip_out;
   logic signed [17:0] recip;
+  logic [15:0]        leak_1;
+  logic [15:0]        leak_2;
+  logic signed [32:0] det_full;
 
-  assign gram_re = 19'(cross_re[0]) + 19'(cross_re[1]) + 19'(cross_re[2]) + 19'(cross_re[3]);
-  assign gram_im = -(19'(cross_im[0]) + 19'(cross_im[1]) + 19'(cross_im[2]) + 19'(cross_im[3]));
-
-  ulrx_solver_mult #(15, 15) u_square_re (.clk(clk), .a(gram_q_re), .b(gram_q_re), .product(gram_square_re));
-  ulrx_solver_mult #(15, 15) u_square_im (.clk(clk), .a(gram_q_im), .b(gram_q_im), .product(gram_square_im));
-
-  logic signed [31:0] det_full;
-
-  assign det_full = 32'sd32768 - ((32'(gram_square_re) + 32'(gram_square_im)) >>> 11);
+  assign det_full  = 33'sd32768 - 33'(magnitude);
+  assign leak_full = 23'((product + 37'sd16384) >>> 15);
 
   always_ff @(posedge clk) begin
-    if (phase == WEIGHT && count == 5'd0) begin
-      gram_q_re <= 15'(gram_re >>> 4);
-      gram_q_im <= 15'(gram_im >>> 4);
-    end
-    if (phase == WEIGHT && count == 5'd3) begin
-      det <= (det_full < 32'sd4096) ? 16'd4096 : 16'(det_full);
+    if (advance) begin
+      if (step == 8'(SQUARE_STEP + 2)) begin
+        square_hold <= 31'(product);
+      end
+      if (step == 8'(SQUARE_STEP + 3)) begin
+        magnitude <= 21'((32'(square_hold) + 32'(product)) >>> 11);
+      end
+      if (step == 8'(SQUARE_STEP + 4)) begin
+        if (det_full < 33'sd4096) begin
+          det <= 16'd4096;
+        end else if (det_full > 33'sd65535) begin
+          det <= 16'hFFFF;
+        end else begin
+          det <= 16'(det_full);
+        end
+      end
+      if (step == 8'(LEAK_STEP + 2)) begin
+        leak_1 <= 16'(leak_full);
+      end
+      if (step == 8'(LEAK_STEP + 3)) begin
+        leak_2 <= 16'(leak_full);
+      end
     end
   end
 
@@ -156,251 +453,236 @@ module ulrx_coef_gen
   assign recip = {1'b0, recip_out};
 
   // ---------------------------------------------------------------------------
-  // Weights, one a cycle from count 4
+  // Weights
   // ---------------------------------------------------------------------------
-  // Index k below 4 is w_1[k], from 4 up w_2[k-4].
-  logic [2:0]         issue_index;
-  logic [2:0]         result_index;
-  logic signed [15:0] mix_a_re;
-  logic signed [15:0] mix_a_im;
-  logic signed [16:0] mix_b_re;
-  logic signed [16:0] mix_b_im;
+  // Weight m below 4 is w_1[m] = (4 conj(phi_1) - s conj(phi_2)) r, from 4 up
+  // w_2[m - 4] = (4 conj(phi_2) - conj(s) conj(phi_1)) r, at l = l_m. In its
+  // own period a weight issues its two phasors (slots 0 and 2), keeps the
+  // other one (slot 6) and its own one (slot 8) and multiplies the other one
+  // with s (slots 7 to 9 and 0). The next period forms n (slots 1 and 3),
+  // multiplies it with r (slots 5 and 6) and writes the entry (slot 9).
+  logic signed [15:0] own_re;
+  logic signed [15:0] own_im;
+  logic signed [15:0] other_re;
+  logic signed [15:0] other_im;
+  logic               pattern;
+  logic               finishing;
+  logic signed [33:0] mix_re;
+  logic signed [33:0] mix_im;
+  logic signed [19:0] adjugate_re;
+  logic signed [19:0] adjugate_im;
+  logic signed [15:0] weight_re;
+  logic signed [15:0] weight_im;
+  logic signed [33:0] mix_product;
+  logic signed [15:0] weight_value;
+  logic [16:0]        one_re;
+  logic [16:0]        one_im;
 
-  assign issue_index  = 3'(count - 5'd4);
-  assign result_index = 3'(count - 5'd6);
+  assign finishing   = in_weights && period != 4'd0;
+  assign mix_product = 34'(product);
+  assign one_re      = 17'(own_re) >>> 4;
+  assign one_im      = (-17'(own_im)) >>> 4;
 
-  always_comb begin
-    if (!issue_index[2]) begin
-      mix_a_re = 16'(gram_q_re);
-      mix_a_im = 16'(gram_q_im);
-      mix_b_re = 17'(dmrs_2_re[issue_index[1:0]]);
-      mix_b_im = -17'(dmrs_2_im[issue_index[1:0]]);
-    end else begin
-      mix_a_re = 16'(gram_q_re);
-      mix_a_im = -16'(gram_q_im);
-      mix_b_re = 17'(dmrs_1_re[issue_index[1:0]]);
-      mix_b_im = -17'(dmrs_1_im[issue_index[1:0]]);
-    end
-  end
-
-  logic signed [32:0] mix_rr;
-  logic signed [32:0] mix_ii;
-  logic signed [32:0] mix_ri;
-  logic signed [32:0] mix_ir;
-
-  ulrx_solver_mult #(16, 17) u_mix_rr (.clk(clk), .a(mix_a_re), .b(mix_b_re), .product(mix_rr));
-  ulrx_solver_mult #(16, 17) u_mix_ii (.clk(clk), .a(mix_a_im), .b(mix_b_im), .product(mix_ii));
-  ulrx_solver_mult #(16, 17) u_mix_ri (.clk(clk), .a(mix_a_re), .b(mix_b_im), .product(mix_ri));
-  ulrx_solver_mult #(16, 17) u_mix_ir (.clk(clk), .a(mix_a_im), .b(mix_b_re), .product(mix_ir));
-
-  logic signed [16:0] own_re;
-  logic signed [16:0] own_im;
-  logic signed [22:0] adjugate_re;
-  logic signed [22:0] adjugate_im;
-
-  always_comb begin
-    if (!result_index[2]) begin
-      own_re = 17'(dmrs_1_re[result_index[1:0]]);
-      own_im = -17'(dmrs_1_im[result_index[1:0]]);
-    end else begin
-      own_re = 17'(dmrs_2_re[result_index[1:0]]);
-      own_im = -17'(dmrs_2_im[result_index[1:0]]);
-    end
-    adjugate_re = 23'(own_re) * 4 - 23'((34'(mix_rr) - 34'(mix_ii)) >>> 11);
-    adjugate_im = 23'(own_im) * 4 - 23'((34'(mix_ri) + 34'(mix_ir)) >>> 11);
-  end
-
-  logic signed [40:0] weight_re_full;
-  logic signed [40:0] weight_im_full;
-  logic [2:0]         weight_index;
-
-  ulrx_solver_mult #(23, 18) u_weight_re (.clk(clk), .a(adjugate_re), .b(recip), .product(weight_re_full));
-  ulrx_solver_mult #(23, 18) u_weight_im (.clk(clk), .a(adjugate_im), .b(recip), .product(weight_im_full));
-
-  assign weight_index = 3'(count - 5'd8);
-
-  function automatic logic signed [15:0] saturate(input logic signed [40:0] value);
-    if (value > 41'sd32767) begin
+  function automatic logic signed [15:0] saturate(input logic signed [36:0] value);
+    if (value > 37'sd32767) begin
       saturate = 16'sh7FFF;
-    end else if (value < -41'sd32768) begin
+    end else if (value < -37'sd32768) begin
       saturate = 16'sh8000;
     end else begin
       saturate = 16'(value);
     end
   endfunction
 
-  logic [31:0] weight [0:7];
-  logic [16:0] fallback_re;
-  logic [16:0] fallback_im;
-
-  assign fallback_re = 17'(dmrs_1_re[weight_index[1:0]]) >>> 4;
-  assign fallback_im = (-17'(dmrs_1_im[weight_index[1:0]])) >>> 4;
+  assign weight_value = saturate(product >>> 15);
 
   always_ff @(posedge clk) begin
-    if (phase == WEIGHT && count >= 5'd8) begin
-      if (one_offset) begin
-        weight[weight_index] <= weight_index[2] ? 32'd0 : {fallback_im[15:0], fallback_re[15:0]};
-      end else begin
-        weight[weight_index] <= {saturate(weight_im_full >>> 17), saturate(weight_re_full >>> 17)};
-      end
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Leakage coefficients
-  // ---------------------------------------------------------------------------
-  logic signed [31:0] leak_1_full;
-  logic signed [31:0] leak_2_full;
-  logic [31:0]        leak_1;
-  logic [31:0]        leak_2;
-
-  ulrx_solver_mult #(16, 16) u_leak_1 (.clk(clk), .a(step_1), .b(LEAK_SCALE), .product(leak_1_full));
-  ulrx_solver_mult #(16, 16) u_leak_2 (.clk(clk), .a(step_2), .b(LEAK_SCALE), .product(leak_2_full));
-
-  assign leak_1 = leak_on ? {16'd0, 16'((leak_1_full + 32'sd16384) >>> 15)} : 32'd0;
-  assign leak_2 = leak_on ? {16'd0, 16'((leak_2_full + 32'sd16384) >>> 15)} : 32'd0;
-
-  // ---------------------------------------------------------------------------
-  // Streaming of entries 0 to 51
-  // ---------------------------------------------------------------------------
-  logic [6:0]         issue_addr;
-  logic [6:0]         next_addr;
-  logic signed [15:0] accumulated;
-  logic [LATENCY-1:0] pipe_valid;
-  logic               load;
-  logic               take_pipe;
-  logic               issue;
-  logic               from_pipe;
-
-  assign from_pipe = next_addr >= 7'(COEF_PHASE_1) && next_addr < 7'(COEF_LEAK_1);
-
-  assign load      = !coef_valid || coef_ready;
-  assign take_pipe = (phase == STREAM) && load && from_pipe && pipe_valid[LATENCY-1];
-  assign issue     = (phase == STREAM) && advance && issue_addr < 7'(COEF_LEAK_1);
-
-  always_comb begin
-    if (phase == STREAM) begin
-      advance = !pipe_valid[LATENCY-1] || take_pipe;
-    end else begin
-      advance = 1'b1;
-    end
-  end
-
-  logic signed [15:0] stream_step;
-
-  always_comb begin
-    if (issue_addr < 7'(COEF_PHASE_2)) begin
-      stream_step = step_1;
-    end else if (issue_addr < 7'(COEF_CROSS)) begin
-      stream_step = step_2;
-    end else begin
-      stream_step = step_1 - step_2;
-    end
-  end
-
-  always_comb begin
-    angle = accumulated;
-    if (phase == GATHER) begin
-      case (count[3:2])
-        2'd0:    angle = at_dmrs(step_1 - step_2, count[1:0]);
-        2'd1:    angle = at_dmrs(step_1, count[1:0]);
-        default: angle = at_dmrs(step_2, count[1:0]);
+    if (advance && in_weights) begin
+      case (slot)
+        4'd0: begin
+          if (finishing) begin
+            mix_re <= pattern ? mix_re - mix_product : mix_re + mix_product;
+          end
+        end
+        4'd1: begin
+          if (finishing) begin
+            mix_im      <= -mix_product;
+            adjugate_re <= (20'(own_re) <<< 2) - 20'(mix_re >>> 11);
+          end
+        end
+        4'd2: begin
+          if (finishing) begin
+            mix_im <= pattern ? mix_im - mix_product : mix_im + mix_product;
+          end
+        end
+        4'd3: begin
+          if (finishing) begin
+            adjugate_im <= -(20'(own_im) <<< 2) - 20'(mix_im >>> 11);
+          end
+        end
+        4'd6: begin
+          other_re <= result_re;
+          other_im <= result_im;
+        end
+        4'd7: begin
+          if (finishing) begin
+            if (!one_offset) begin
+              weight_re <= weight_value;
+            end else begin
+              weight_re <= pattern ? 16'sd0 : 16'(one_re);
+            end
+          end
+        end
+        4'd8: begin
+          own_re <= result_re;
+          own_im <= result_im;
+          if (finishing) begin
+            if (!one_offset) begin
+              weight_im <= weight_value;
+            end else begin
+              weight_im <= pattern ? 16'sd0 : 16'(one_im);
+            end
+          end
+        end
+        4'd9: begin
+          mix_re  <= mix_product;
+          pattern <= second;
+        end
+        default: ;
       endcase
     end
   end
 
-  logic [31:0] stream_data;
-
+  // ---------------------------------------------------------------------------
+  // Multiplier operands
+  // ---------------------------------------------------------------------------
   always_comb begin
-    if (next_addr < 7'(COEF_PHASE_1)) begin
-      stream_data = weight[next_addr[2:0]];
-    end else if (next_addr < 7'(COEF_PHASE_2)) begin
-      stream_data = {phasor_im, phasor_re};
-    end else if (next_addr < 7'(COEF_LEAK_1)) begin
-      stream_data = one_offset ? 32'd0 : {phasor_im, phasor_re};
-    end else if (next_addr == 7'(COEF_LEAK_1)) begin
-      stream_data = leak_1;
-    end else begin
-      stream_data = leak_2;
+    mult_a = '0;
+    mult_b = '0;
+    if (stage[1]) begin
+      mult_a = 18'(sine_hold);
+      mult_b = offset_scaled;
+    end else if (stage[2]) begin
+      mult_a = 18'(cosine_hold);
+      mult_b = offset_scaled;
+    end else if (step == 8'(SQUARE_STEP)) begin
+      mult_a = 18'(gram_q_re);
+      mult_b = gram_q_re;
+    end else if (step == 8'(SQUARE_STEP + 1)) begin
+      mult_a = 18'(gram_q_im);
+      mult_b = gram_q_im;
+    end else if (step == 8'(LEAK_STEP)) begin
+      mult_a = 18'(step_1);
+      mult_b = LEAK_SCALE;
+    end else if (step == 8'(LEAK_STEP + 1)) begin
+      mult_a = 18'(step_2);
+      mult_b = LEAK_SCALE;
+    end else if (in_weights) begin
+      case (slot)
+        4'd0: begin
+          mult_a = 18'(other_re);
+          mult_b = gram_q_im;
+        end
+        4'd5: begin
+          mult_a = 18'(adjugate_re >>> 2);
+          mult_b = recip;
+        end
+        4'd6: begin
+          mult_a = 18'(adjugate_im >>> 2);
+          mult_b = recip;
+        end
+        4'd7: begin
+          mult_a = 18'(other_re);
+          mult_b = gram_q_re;
+        end
+        4'd8: begin
+          mult_a = 18'(other_im);
+          mult_b = gram_q_im;
+        end
+        4'd9: begin
+          mult_a = 18'(other_im);
+          mult_b = gram_q_re;
+        end
+        default: ;
+      endcase
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Sequencer
+  // Entries 0 to 51
+  // ---------------------------------------------------------------------------
+  logic        produce;
+  logic [31:0] entry;
+  logic [6:0]  next_addr;
+
+  always_comb begin
+    produce = 1'b0;
+    entry   = '0;
+    if (finishing && slot == 4'd9) begin
+      produce = 1'b1;
+    end
+    if (stage[6] && step >= 8'(STREAM_FIRST)) begin
+      produce = 1'b1;
+    end
+    if (step == 8'(LEAK_ENTRY) || step == 8'(LEAK_ENTRY + 1)) begin
+      produce = 1'b1;
+    end
+
+    if (next_addr < 7'(COEF_PHASE_1)) begin
+      entry = {weight_im, weight_re};
+    end else if (next_addr < 7'(COEF_PHASE_2) || (next_addr < 7'(COEF_LEAK_1) && !one_offset)) begin
+      entry = {result_im, result_re};
+    end else if (next_addr == 7'(COEF_LEAK_1) && leak_on) begin
+      entry = {16'd0, leak_1};
+    end else if (next_addr == 7'(COEF_LEAK_2) && leak_on) begin
+      entry = {16'd0, leak_2};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Sequencer and output register
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      phase      <= IDLE;
-      count      <= '0;
+      running    <= 1'b0;
+      step       <= '0;
       busy       <= 1'b0;
       done       <= 1'b0;
       coef_valid <= 1'b0;
       coef_addr  <= '0;
       coef_data  <= '0;
-      pipe_valid <= '0;
-      issue_addr <= '0;
       next_addr  <= '0;
     end else begin
       done <= 1'b0;
-      case (phase)
-        IDLE: begin
-          if (start) begin
-            phase      <= GATHER;
-            count      <= '0;
-            busy       <= 1'b1;
-            step_1     <= omega_1;
-            step_2     <= fallback ? 16'sd0 : omega_2;
-            one_offset <= fallback;
-            leak_on    <= leak_enable;
+      if (!running) begin
+        if (start) begin
+          running    <= 1'b1;
+          busy       <= 1'b1;
+          step       <= '0;
+          next_addr  <= '0;
+          step_1     <= omega_1;
+          step_2     <= fallback ? 16'sd0 : omega_2;
+          step_cross <= fallback ? omega_1 : omega_1 - omega_2;
+          one_offset <= fallback;
+          leak_on    <= leak_enable;
+        end
+      end else begin
+        if (!hold) begin
+          coef_valid <= produce;
+          if (produce) begin
+            coef_addr <= next_addr;
+            coef_data <= entry;
+            next_addr <= next_addr + 7'd1;
+          end
+          if (step != 8'(LAST_STEP)) begin
+            step <= step + 8'd1;
           end
         end
-        GATHER: begin
-          count <= count + 5'd1;
-          if (count == 5'(LATENCY + 11)) begin
-            phase <= WEIGHT;
-            count <= '0;
-          end
+        if (coef_valid && coef_ready && coef_addr == 7'(COEF_LEAK_2)) begin
+          running <= 1'b0;
+          busy    <= 1'b0;
+          done    <= 1'b1;
         end
-        WEIGHT: begin
-          count <= count + 5'd1;
-          if (count == 5'd15) begin
-            phase       <= STREAM;
-            pipe_valid  <= '0;
-            issue_addr  <= 7'(COEF_PHASE_1);
-            next_addr   <= '0;
-            accumulated <= '0;
-          end
-        end
-        STREAM: begin
-          if (advance) begin
-            pipe_valid <= {pipe_valid[LATENCY-2:0], issue};
-          end
-          if (issue) begin
-            issue_addr <= issue_addr + 7'd1;
-            if (issue_addr == 7'(COEF_PHASE_2 - 1) || issue_addr == 7'(COEF_CROSS - 1)) begin
-              accumulated <= '0;
-            end else begin
-              accumulated <= accumulated + stream_step;
-            end
-          end
-          if (load) begin
-            if (next_addr < 7'(COEF_ENTRIES) && (take_pipe || !from_pipe)) begin
-              coef_valid <= 1'b1;
-              coef_addr  <= next_addr;
-              coef_data  <= stream_data;
-              next_addr  <= next_addr + 7'd1;
-            end else begin
-              coef_valid <= 1'b0;
-            end
-            if (coef_valid && coef_addr == 7'(COEF_LEAK_2)) begin
-              phase <= IDLE;
-              busy  <= 1'b0;
-              done  <= 1'b1;
-            end
-          end
-        end
-        default: phase <= IDLE;
-      endcase
+      end
     end
   end
 

@@ -4,11 +4,10 @@
 
 module ulrx_cordic #(
   parameter int STAGES    = 12,
-  parameter int WIDTH     = 20,
+  parameter int WIDTH     = 18,
   parameter int PER_CYCLE = 2
 ) (
   input  logic                    clk,
-  input  logic                    advance,
   input  logic                    vectoring,
   input  logic signed [WIDTH-1:0] x_in,
   input  logic signed [WIDTH-1:0] y_in,
@@ -52,6 +51,8 @@ module ulrx_cordic #(
   // ---------------------------------------------------------------------------
   // Half-turn fold
   // ---------------------------------------------------------------------------
+  // The fold inverts x and y bitwise (-x - 1 rather than -x), so it adds no
+  // carry chain in front of the first group.
   logic fold;
 
   always_comb begin
@@ -62,14 +63,10 @@ module ulrx_cordic #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      x_stage[0] <= fold ? -x_in : x_in;
-      y_stage[0] <= fold ? -y_in : y_in;
-      z_stage[0] <= fold ? z_in + 16'sh8000 : z_in;
-      mode[0]    <= vectoring;
-    end
-  end
+  assign x_stage[0] = fold ? ~x_in : x_in;
+  assign y_stage[0] = fold ? ~y_in : y_in;
+  assign z_stage[0] = fold ? {~z_in[15], z_in[14:0]} : z_in;
+  assign mode[0]    = vectoring;
 
   // ---------------------------------------------------------------------------
   // Micro-rotations, PER_CYCLE between registers
@@ -105,12 +102,10 @@ module ulrx_cordic #(
     end
 
     always_ff @(posedge clk) begin
-      if (advance) begin
-        x_stage[g+1] <= x_next;
-        y_stage[g+1] <= y_next;
-        z_stage[g+1] <= z_next;
-        mode[g+1]    <= mode[g];
-      end
+      x_stage[g+1] <= x_next;
+      y_stage[g+1] <= y_next;
+      z_stage[g+1] <= z_next;
+      mode[g+1]    <= mode[g];
     end
   end
 

@@ -19,21 +19,26 @@ module ulrx_solver
   output logic [15:0]         loop_cycles
 );
 
-  localparam logic signed [15:0] START_THETA   = 16'sd10533;     // 3 x START_OFFSET (3511)
-  localparam logic signed [19:0] UNIT          = 20'sd9949;      // 2^14 over the CORDIC gain
-  localparam logic signed [15:0] THIRD         = 16'sd21845;
-  localparam int                 LAST_CYCLE    = 29;
-  localparam logic [15:0]        FLOOR_MIN     = 16'h1000;       // 2.0, keeps every weight below 4
+  localparam logic signed [15:0] START_THETA = 16'sd10533;     // 3 x START_OFFSET (3511)
+  localparam logic signed [17:0] UNIT        = 18'sd9949;      // 2^14 over the CORDIC gain
+  localparam logic signed [17:0] THIRD       = 18'sd21845;
+  localparam logic [15:0]        FLOOR_MIN   = 16'h1000;       // 2.0, keeps every weight below 4
+  localparam logic [15:0]        DET_MAX     = 16'h7FFF;       // just below 16.0
+  localparam int                 LAST_CYCLE  = 31;
+  localparam int                 LAST_LAG    = 8;
 
   typedef enum logic [1:0] {IDLE, PREPARE, ITERATE, FINISH} phase_t;
 
   phase_t      phase;
-  logic [1:0]  prepare_count;
+  logic [3:0]  prepare_count;
   logic [1:0]  finish_count;
   logic [4:0]  cycle;
   logic [2:0]  iteration;
   logic [15:0] loop_count;
   logic [15:0] floor_hold;
+
+  logic signed [15:0] result_theta_1;
+  logic signed [15:0] result_theta_2;
 
   // ---------------------------------------------------------------------------
   // Sequencer
@@ -65,8 +70,8 @@ module ulrx_solver
           end
         end
         PREPARE: begin
-          prepare_count <= prepare_count + 2'd1;
-          if (prepare_count == 2'd3) begin
+          prepare_count <= prepare_count + 4'd1;
+          if (prepare_count == 4'(LAST_LAG)) begin
             phase      <= ITERATE;
             cycle      <= '0;
             iteration  <= '0;
@@ -75,15 +80,13 @@ module ulrx_solver
         end
         ITERATE: begin
           loop_count <= loop_count + 16'd1;
+          cycle      <= cycle + 5'd1;
           if (cycle == 5'(LAST_CYCLE)) begin
-            cycle     <= '0;
             iteration <= iteration + 3'd1;
             if (iteration == 3'(ITERATIONS - 1)) begin
               phase        <= FINISH;
               finish_count <= '0;
             end
-          end else begin
-            cycle <= cycle + 5'd1;
           end
         end
         FINISH: begin
@@ -113,773 +116,695 @@ module ulrx_solver
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Lags and block normalization
-  // ---------------------------------------------------------------------------
-  function automatic logic signed [53:0] word(input int i);
-    word = 54'(signed'(corr_sum[i]));
-  endfunction
-
-  function automatic logic [5:0] bit_length(input logic [53:0] value);
-    bit_length = '0;
-    for (int i = 0; i < 54; i++) begin
-      if (value[i]) begin
-        bit_length = 6'(i + 1);
-      end
-    end
-  endfunction
-
-  logic signed [53:0] lag_raw [0:6];       // rho_0, then re and im of rho_1 to rho_3
-  logic [5:0]         lag_shift;
-  logic signed [17:0] rho_re  [1:3];
-  logic signed [17:0] rho_im  [1:3];
-
-  logic [53:0] lag_zero_magnitude;
-  logic [5:0]  lag_zero_length;
-
-  assign lag_zero_magnitude = lag_raw[0][53] ? 54'(-lag_raw[0]) : 54'(lag_raw[0]);
-  assign lag_zero_length    = bit_length(lag_zero_magnitude);
-
   always_ff @(posedge clk) begin
-    if (phase == PREPARE && prepare_count == 2'd0) begin
-      lag_raw[0] <= 54'sd3 * (word(0) + word(1) + word(2) + word(3));
-      lag_raw[1] <= 54'sd4 * (word(4) + word(10) + word(14));
-      lag_raw[2] <= 54'sd4 * (word(5) + word(11) + word(15));
-      lag_raw[3] <= 54'sd6 * (word(6) + word(12));
-      lag_raw[4] <= 54'sd6 * (word(7) + word(13));
-      lag_raw[5] <= 54'sd12 * word(8);
-      lag_raw[6] <= 54'sd12 * word(9);
+    if (phase == IDLE && start) begin
       floor_hold <= (det_floor < FLOOR_MIN) ? FLOOR_MIN : det_floor;
     end
-    if (phase == PREPARE && prepare_count == 2'd1) begin
-      lag_shift <= (lag_zero_length > 6'd15) ? lag_zero_length - 6'd15 : 6'd0;
-    end
-    if (phase == PREPARE && prepare_count == 2'd2) begin
-      for (int d = 1; d <= 3; d++) begin
-        rho_re[d] <= 18'(lag_raw[2*d-1] >>> lag_shift);
-        rho_im[d] <= 18'(lag_raw[2*d] >>> lag_shift);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lags, one component a cycle
+  // ---------------------------------------------------------------------------
+  // Cycle j of the preparation adds the words of lag component j (0 is rho_0,
+  // then re and im of rho_1 to rho_3), cycle j + 1 applies its weight and
+  // cycle j + 2 shifts it by the amount that rho_0 sets.
+  function automatic logic signed [49:0] word(input int i);
+    word = 50'(signed'(corr_sum[i]));
+  endfunction
+
+  function automatic logic [5:0] length_54(input logic signed [53:0] value);
+    logic [53:0] magnitude;
+    magnitude = value[53] ? ~value : value;
+    length_54 = '0;
+    for (int i = 0; i < 54; i++) begin
+      if (magnitude[i]) begin
+        length_54 = 6'(i + 1);
       end
     end
+  endfunction
+
+  logic signed [49:0] lag_sum;
+  logic signed [53:0] lag_scaled;
+  logic [2:0]         lag_kind;
+  logic [5:0]         lag_shift;
+  logic signed [17:0] rho_re [1:3];
+  logic signed [17:0] rho_im [1:3];
+  logic [5:0]         lag_length;
+  logic signed [49:0] lag_word [0:3];
+  logic [1:0]         lag_low;
+  logic [1:0]         lag_high;
+
+  logic signed [17:0] lag_normalized;
+
+  assign lag_length     = length_54(lag_scaled);
+  assign lag_normalized = 18'(lag_scaled >>> lag_shift);
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      lag_word[k] = '0;
+    end
+    case (prepare_count)
+      4'd0: begin
+        lag_word[0] = word(0);
+        lag_word[1] = word(1);
+        lag_word[2] = word(2);
+        lag_word[3] = word(3);
+      end
+      4'd1: begin
+        lag_word[0] = word(4);
+        lag_word[1] = word(10);
+        lag_word[2] = word(14);
+      end
+      4'd2: begin
+        lag_word[0] = word(5);
+        lag_word[1] = word(11);
+        lag_word[2] = word(15);
+      end
+      4'd3: begin
+        lag_word[0] = word(6);
+        lag_word[1] = word(12);
+      end
+      4'd4: begin
+        lag_word[0] = word(7);
+        lag_word[1] = word(13);
+      end
+      4'd5:    lag_word[0] = word(8);
+      default: lag_word[0] = word(9);
+    endcase
+  end
+
+  // weights 3, 4, 6 and 12 as two shifted copies
+  always_comb begin
+    case (lag_kind)
+      3'd0: begin
+        lag_low  = 2'd0;
+        lag_high = 2'd1;
+      end
+      3'd1, 3'd2: begin
+        lag_low  = 2'd1;
+        lag_high = 2'd1;
+      end
+      3'd3, 3'd4: begin
+        lag_low  = 2'd1;
+        lag_high = 2'd2;
+      end
+      default: begin
+        lag_low  = 2'd2;
+        lag_high = 2'd3;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == PREPARE) begin
+      lag_sum    <= lag_word[0] + lag_word[1] + lag_word[2] + lag_word[3];
+      lag_kind   <= 3'(prepare_count);
+      lag_scaled <= (54'(lag_sum) <<< lag_low) + (54'(lag_sum) <<< lag_high);
+
+      case (prepare_count)
+        4'd2:    lag_shift <= (lag_length > 6'd15) ? lag_length - 6'd15 : 6'd0;
+        4'd3:    rho_re[1] <= lag_normalized;
+        4'd4:    rho_im[1] <= lag_normalized;
+        4'd5:    rho_re[2] <= lag_normalized;
+        4'd6:    rho_im[2] <= lag_normalized;
+        4'd7:    rho_re[3] <= lag_normalized;
+        4'd8:    rho_im[3] <= lag_normalized;
+        default: ;
+      endcase
+    end
   end
 
   // ---------------------------------------------------------------------------
-  // Offsets and their multiples
+  // Offsets and CORDIC angles
   // ---------------------------------------------------------------------------
+  // One angle register walks through Delta, 2 Delta, 3 Delta, then -d theta_1
+  // and -d theta_2, adding its step every cycle.
   logic signed [15:0] theta_1;
   logic signed [15:0] theta_2;
-  logic signed [15:0] delta;
-  logic signed [15:0] delta_2;
-  logic signed [15:0] delta_3;
-  logic signed [15:0] twice_1;
-  logic signed [15:0] twice_2;
+  logic signed [15:0] angle;
+  logic signed [15:0] angle_step;
 
-  assign delta   = theta_2 - theta_1;
-  assign delta_2 = delta <<< 1;
-  assign delta_3 = delta + delta_2;
-  assign twice_1 = theta_1 <<< 1;
-  assign twice_2 = theta_2 <<< 1;
+  logic               cordic_vector;
+  logic signed [17:0] cordic_x;
+  logic signed [17:0] cordic_y;
+  logic signed [15:0] cordic_z;
+  logic signed [17:0] cordic_x_out;
+  logic signed [17:0] cordic_y_out;
+  logic signed [15:0] cordic_z_out;
 
-  // ---------------------------------------------------------------------------
-  // CORDIC lanes
-  // ---------------------------------------------------------------------------
-  logic               lane_a_vector;
-  logic signed [19:0] lane_a_x;
-  logic signed [19:0] lane_a_y;
-  logic signed [15:0] lane_a_z;
-  logic signed [19:0] lane_a_x_out;
-  logic signed [19:0] lane_a_y_out;
-  logic signed [15:0] lane_a_z_out;
-  logic               lane_b_vector;
-  logic signed [19:0] lane_b_x;
-  logic signed [19:0] lane_b_y;
-  logic signed [15:0] lane_b_z;
-  logic signed [19:0] lane_b_x_out;
-  logic signed [19:0] lane_b_y_out;
-  logic signed [15:0] lane_b_z_out;
-
-  logic signed [19:0] vector_1_x;
-  logic signed [19:0] vector_1_y;
-  logic signed [19:0] vector_2_x;
-  logic signed [19:0] vector_2_y;
-
-  always_comb begin
-    lane_a_vector = 1'b0;
-    lane_a_x      = '0;
-    lane_a_y      = '0;
-    lane_a_z      = '0;
-    if (phase == PREPARE && prepare_count == 2'd3) begin
-      lane_a_vector = 1'b1;
-      lane_a_x      = 20'(rho_re[1]);
-      lane_a_y      = 20'(rho_im[1]);
-    end else if (at_cycle[0]) begin
-      lane_a_x = UNIT;
-      lane_a_z = delta;
-    end else if (at_cycle[1]) begin
-      lane_a_x = UNIT;
-      lane_a_z = delta_3;
+  always_ff @(posedge clk) begin
+    if (phase == PREPARE) begin
+      theta_1    <= START_THETA;
+      theta_2    <= -START_THETA;
+      angle      <= -(START_THETA <<< 1);
+      angle_step <= -(START_THETA <<< 1);
     end else if (at_cycle[2]) begin
-      lane_a_x = 20'(rho_re[1]);
-      lane_a_y = 20'(rho_im[1]);
-      lane_a_z = -theta_1;
-    end else if (at_cycle[3]) begin
-      lane_a_x = 20'(rho_re[2]);
-      lane_a_y = 20'(rho_im[2]);
-      lane_a_z = -twice_1;
-    end else if (at_cycle[4]) begin
-      lane_a_x = 20'(rho_re[3]);
-      lane_a_y = 20'(rho_im[3]);
-      lane_a_z = -(twice_1 + theta_1);
-    end else if (at_cycle[22]) begin
-      lane_a_vector = 1'b1;
-      lane_a_x      = vector_1_x;
-      lane_a_y      = vector_1_y;
-      lane_a_z      = theta_1;
+      angle      <= -theta_1;
+      angle_step <= -theta_1;
+    end else if (at_cycle[5]) begin
+      angle      <= -theta_2;
+      angle_step <= -theta_2;
+    end else if (at_cycle[30]) begin
+      theta_1 <= cordic_z_out;
+    end else if (at_cycle[31]) begin
+      theta_2    <= cordic_z_out;
+      angle      <= cordic_z_out - theta_1;
+      angle_step <= cordic_z_out - theta_1;
+    end else begin
+      angle <= angle + angle_step;
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // CORDIC
+  // ---------------------------------------------------------------------------
+  logic signed [17:0] vector_x;
+  logic signed [17:0] vector_y;
+
   always_comb begin
-    lane_b_vector = 1'b0;
-    lane_b_x      = '0;
-    lane_b_y      = '0;
-    lane_b_z      = '0;
-    if (at_cycle[0]) begin
-      lane_b_x = UNIT;
-      lane_b_z = delta_2;
-    end else if (at_cycle[1]) begin
-      lane_b_x = 20'(rho_re[1]);
-      lane_b_y = 20'(rho_im[1]);
-      lane_b_z = -theta_2;
-    end else if (at_cycle[2]) begin
-      lane_b_x = 20'(rho_re[2]);
-      lane_b_y = 20'(rho_im[2]);
-      lane_b_z = -twice_2;
-    end else if (at_cycle[3]) begin
-      lane_b_x = 20'(rho_re[3]);
-      lane_b_y = 20'(rho_im[3]);
-      lane_b_z = -(twice_2 + theta_2);
-    end else if (at_cycle[22]) begin
-      lane_b_vector = 1'b1;
-      lane_b_x      = vector_2_x;
-      lane_b_y      = vector_2_y;
-      lane_b_z      = theta_2;
+    cordic_vector = 1'b0;
+    cordic_x      = '0;
+    cordic_y      = '0;
+    cordic_z      = angle;
+    if (at_cycle[0] || at_cycle[1] || at_cycle[2]) begin
+      cordic_x = UNIT;
+    end else if (at_cycle[3] || at_cycle[6]) begin
+      cordic_x = rho_re[1];
+      cordic_y = rho_im[1];
+    end else if (at_cycle[4] || at_cycle[7]) begin
+      cordic_x = rho_re[2];
+      cordic_y = rho_im[2];
+    end else if (at_cycle[5] || at_cycle[8]) begin
+      cordic_x = rho_re[3];
+      cordic_y = rho_im[3];
+    end else if (at_cycle[10]) begin
+      cordic_vector = 1'b1;
+      cordic_x      = rho_re[1];
+      cordic_y      = rho_im[1];
+      cordic_z      = '0;
+    end else if (at_cycle[24]) begin
+      cordic_vector = 1'b1;
+      cordic_x      = vector_x;
+      cordic_y      = vector_y;
+      cordic_z      = theta_1;
+    end else if (at_cycle[25]) begin
+      cordic_vector = 1'b1;
+      cordic_x      = vector_x;
+      cordic_y      = vector_y;
+      cordic_z      = theta_2;
     end
   end
 
-  ulrx_cordic #(.STAGES(12), .WIDTH(20), .PER_CYCLE(2)) u_lane_a (
+  ulrx_cordic #(.STAGES(12), .WIDTH(18), .PER_CYCLE(2)) u_cordic (
     .clk       (clk),
-    .advance   (1'b1),
-    .vectoring (lane_a_vector),
-    .x_in      (lane_a_x),
-    .y_in      (lane_a_y),
-    .z_in      (lane_a_z),
-    .x_out     (lane_a_x_out),
-    .y_out     (lane_a_y_out),
-    .z_out     (lane_a_z_out)
+    .vectoring (cordic_vector),
+    .x_in      (cordic_x),
+    .y_in      (cordic_y),
+    .z_in      (cordic_z),
+    .x_out     (cordic_x_out),
+    .y_out     (cordic_y_out),
+    .z_out     (cordic_z_out)
   );
 
-  ulrx_cordic #(.STAGES(12), .WIDTH(20), .PER_CYCLE(2)) u_lane_b (
-    .clk       (clk),
-    .advance   (1'b1),
-    .vectoring (lane_b_vector),
-    .x_in      (lane_b_x),
-    .y_in      (lane_b_y),
-    .z_in      (lane_b_z),
-    .x_out     (lane_b_x_out),
-    .y_out     (lane_b_y_out),
-    .z_out     (lane_b_z_out)
-  );
-
-  // ---------------------------------------------------------------------------
-  // Lane results
-  // ---------------------------------------------------------------------------
-  logic signed [19:0] phase_re [1:3];      // exp(j k delta), Q2.14
-  logic signed [19:0] phase_im [1:3];
-  logic signed [19:0] turn_1_re [1:3];     // rho_d rotated by -d theta_1
-  logic signed [19:0] turn_1_im [1:3];
-  logic signed [19:0] turn_2_re [1:3];
-  logic signed [19:0] turn_2_im [1:3];
   logic signed [15:0] single_theta;
 
   always_ff @(posedge clk) begin
-    if (at_cycle[6] && iteration == 3'd0) begin
-      single_theta <= lane_a_z_out;
-    end
-    if (at_cycle[7]) begin
-      phase_re[1] <= lane_a_x_out;
-      phase_im[1] <= lane_a_y_out;
-      phase_re[2] <= lane_b_x_out;
-      phase_im[2] <= lane_b_y_out;
-    end
-    if (at_cycle[8]) begin
-      phase_re[3]  <= lane_a_x_out;
-      phase_im[3]  <= lane_a_y_out;
-      turn_2_re[1] <= lane_b_x_out;
-      turn_2_im[1] <= lane_b_y_out;
-    end
-    if (at_cycle[9]) begin
-      turn_1_re[1] <= lane_a_x_out;
-      turn_1_im[1] <= lane_a_y_out;
-      turn_2_re[2] <= lane_b_x_out;
-      turn_2_im[2] <= lane_b_y_out;
-    end
-    if (at_cycle[10]) begin
-      turn_1_re[2] <= lane_a_x_out;
-      turn_1_im[2] <= lane_a_y_out;
-      turn_2_re[3] <= lane_b_x_out;
-      turn_2_im[3] <= lane_b_y_out;
-    end
-    if (at_cycle[11]) begin
-      turn_1_re[3] <= lane_a_x_out;
-      turn_1_im[3] <= lane_a_y_out;
+    if (at_cycle[16] && iteration == 3'd0) begin
+      single_theta <= cordic_z_out;
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Gram terms of the offset difference
+  // Terms of the offset difference
   // ---------------------------------------------------------------------------
-  logic signed [17:0] sum_re;              // s3 = sum of exp(j d delta), d = 1 to 3
+  logic signed [17:0] sum_re;              // s3 = sum of exp(j d Delta), Q2.14
   logic signed [17:0] sum_im;
-  logic signed [18:0] moment_re;           // t = sum of d exp(j d delta)
-  logic signed [18:0] moment_im;
+  logic signed [17:0] moment_re;           // t = sum of d exp(j d Delta)
+  logic signed [17:0] moment_im;
   logic [15:0]        det_fit;             // 9 - |s3|^2, Q5.11
   logic [15:0]        det_gram;            // 16 - |1 + s3|^2, Q5.11
+  logic signed [19:0] curvature_part;      // 78 - 48 cos Delta - 30 cos 2 Delta, Q9
+  logic [15:0]        det;                 // clamped fit determinant D, Q5.11
+  logic signed [17:0] bend;                // 14 D - curvature_part, Q9
 
-  function automatic logic [15:0] to_q11(input logic signed [25:0] value);
-    logic signed [25:0] scaled;
+  function automatic logic [15:0] to_q11(input logic signed [22:0] value);
+    logic signed [22:0] scaled;
     scaled = value >>> 3;
     if (scaled < 0) begin
       to_q11 = '0;
-    end else if (scaled > 26'sd65535) begin
+    end else if (scaled > 23'sd65535) begin
       to_q11 = 16'hFFFF;
     end else begin
       to_q11 = 16'(scaled);
     end
   endfunction
 
-  logic signed [25:0] det_fit_full;
-  logic signed [25:0] det_gram_full;
+  // The sums run over the CORDIC outputs of cycles 6 to 8. At cycle 7 the sum
+  // holds exp(j Delta); at cycle 8 the terms 6 cos Delta + 4 cos 2 Delta are
+  // 8 Re(s) - 2 Re(t) of the two terms summed so far.
+  logic signed [22:0] det_fit_full;
+  logic signed [22:0] det_gram_full;
+  logic signed [25:0] curvature_full;
+  logic [15:0]        det_floored;
+  logic signed [19:0] bend_full;
 
-  assign det_fit_full  = 26'sd98304 - 26'(phase_re[1]) * 4 - 26'(phase_re[2]) * 2;
-  assign det_gram_full = 26'sd196608 - 26'(phase_re[1]) * 6 - 26'(phase_re[2]) * 4
-                       - 26'(phase_re[3]) * 2;
+  assign det_fit_full   = 23'sd98304 - (23'(sum_re) <<< 2) - (23'(cordic_x_out) <<< 1);
+  assign det_gram_full  = 23'sd196608 - (23'(sum_re) <<< 3) + (23'(moment_re) <<< 1)
+                        - (23'(cordic_x_out) <<< 1);
+  assign curvature_full = 26'sd1277952 - 26'(sum_re) * 48 - 26'(cordic_x_out) * 30;
+  assign det_floored    = (det_fit > floor_hold) ? det_fit : floor_hold;
+  assign bend_full      = 20'((21'(det) * 14) >>> 2) - curvature_part;
 
   always_ff @(posedge clk) begin
-    if (at_cycle[9]) begin
-      sum_re    <= 18'(phase_re[1] + phase_re[2] + phase_re[3]);
-      sum_im    <= 18'(phase_im[1] + phase_im[2] + phase_im[3]);
-      moment_re <= 19'(22'(phase_re[1]) + 22'(phase_re[2]) * 2 + 22'(phase_re[3]) * 3);
-      moment_im <= 19'(22'(phase_im[1]) + 22'(phase_im[2]) * 2 + 22'(phase_im[3]) * 3);
-      det_fit   <= to_q11(det_fit_full);
+    if (at_cycle[6]) begin
+      sum_re    <= cordic_x_out;
+      sum_im    <= cordic_y_out;
+      moment_re <= cordic_x_out;
+      moment_im <= cordic_y_out;
+    end
+    if (at_cycle[7]) begin
+      sum_re         <= sum_re + cordic_x_out;
+      sum_im         <= sum_im + cordic_y_out;
+      moment_re      <= moment_re + (cordic_x_out <<< 1);
+      moment_im      <= moment_im + (cordic_y_out <<< 1);
+      det_fit        <= to_q11(det_fit_full);
+      curvature_part <= 20'(curvature_full >>> 5);
+    end
+    if (at_cycle[8]) begin
+      sum_re    <= sum_re + cordic_x_out;
+      sum_im    <= sum_im + cordic_y_out;
+      moment_re <= moment_re + cordic_x_out + (cordic_x_out <<< 1);
+      moment_im <= moment_im + cordic_y_out + (cordic_y_out <<< 1);
       det_gram  <= to_q11(det_gram_full);
+      det       <= (det_floored > DET_MAX) ? DET_MAX : det_floored;
+    end
+    if (at_cycle[9]) begin
+      bend <= (bend_full < 0) ? '0 : 18'(bend_full);
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Reciprocal of the clamped determinant
+  // Projections of the rotated lags
   // ---------------------------------------------------------------------------
-  logic [15:0]        recip_in;
-  logic [16:0]        recip_out;
-  logic signed [17:0] recip;
+  logic signed [19:0] project_re;          // running sum of rotated lags
+  logic signed [19:0] project_im;
+  logic signed [20:0] weighted_re;         // running sum of d times rotated lags
+  logic signed [20:0] weighted_im;
+  logic signed [17:0] project_1_re;        // b_1, half the sum
+  logic signed [17:0] project_1_im;
+  logic signed [17:0] weighted_1_re;       // beta_1, a quarter of the sum
+  logic signed [17:0] weighted_1_im;
+  logic signed [17:0] project_2_re;
+  logic signed [17:0] project_2_im;
+  logic signed [17:0] weighted_2_re;
+  logic signed [17:0] weighted_2_im;
 
-  assign recip_in = (det_fit > floor_hold) ? det_fit : floor_hold;
-  assign recip    = {1'b0, recip_out};
+  logic signed [20:0] lag_weighted_re;
+  logic signed [20:0] lag_weighted_im;
 
-  ulrx_reciprocal u_reciprocal (
+  always_comb begin
+    if (at_cycle[9] || at_cycle[12]) begin
+      lag_weighted_re = 21'(cordic_x_out);
+      lag_weighted_im = 21'(cordic_y_out);
+    end else if (at_cycle[10] || at_cycle[13]) begin
+      lag_weighted_re = 21'(cordic_x_out) <<< 1;
+      lag_weighted_im = 21'(cordic_y_out) <<< 1;
+    end else begin
+      lag_weighted_re = 21'(cordic_x_out) + (21'(cordic_x_out) <<< 1);
+      lag_weighted_im = 21'(cordic_y_out) + (21'(cordic_y_out) <<< 1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (at_cycle[9] || at_cycle[12]) begin
+      project_re  <= 20'(cordic_x_out);
+      project_im  <= 20'(cordic_y_out);
+      weighted_re <= lag_weighted_re;
+      weighted_im <= lag_weighted_im;
+    end else if (at_cycle[10] || at_cycle[11] || at_cycle[13] || at_cycle[14]) begin
+      project_re  <= project_re + 20'(cordic_x_out);
+      project_im  <= project_im + 20'(cordic_y_out);
+      weighted_re <= weighted_re + lag_weighted_re;
+      weighted_im <= weighted_im + lag_weighted_im;
+    end
+    if (at_cycle[12]) begin
+      project_1_re  <= 18'(project_re >>> 1);
+      project_1_im  <= 18'(project_im >>> 1);
+      weighted_1_re <= 18'(weighted_re >>> 2);
+      weighted_1_im <= 18'(weighted_im >>> 2);
+    end
+  end
+
+  assign project_2_re  = 18'(project_re >>> 1);
+  assign project_2_im  = 18'(project_im >>> 1);
+  assign weighted_2_re = 18'(weighted_re >>> 2);
+  assign weighted_2_im = 18'(weighted_im >>> 2);
+
+  // ---------------------------------------------------------------------------
+  // Dot-product unit
+  // ---------------------------------------------------------------------------
+  logic signed [17:0] dot_a [0:3];
+  logic signed [17:0] dot_b [0:3];
+  logic               subtract_a;
+  logic               subtract_b;
+  logic signed [36:0] sum_a;
+  logic signed [36:0] sum_b;
+
+  ulrx_solver_mult u_dot (
     .clk        (clk),
-    .value      (recip_in),
-    .reciprocal (recip_out)
+    .enable     (1'b1),
+    .a_0        (dot_a[0]),
+    .b_0        (dot_b[0]),
+    .a_1        (dot_a[1]),
+    .b_1        (dot_b[1]),
+    .subtract_a (subtract_a),
+    .a_2        (dot_a[2]),
+    .b_2        (dot_b[2]),
+    .a_3        (dot_a[3]),
+    .b_3        (dot_b[3]),
+    .subtract_b (subtract_b),
+    .sum_a      (sum_a),
+    .sum_b      (sum_b)
   );
 
   // ---------------------------------------------------------------------------
-  // Curvature of the fit
+  // Adjugate rows n_1 = 3 b_1 - s3 b_2 and n_2 = 3 b_2 - conj(s3) b_1
   // ---------------------------------------------------------------------------
-  logic signed [37:0] moment_square_re;
-  logic signed [37:0] moment_square_im;
-  logic signed [36:0] cross_re;
-  logic signed [36:0] cross_im;
-  logic signed [35:0] recip_square;
-  logic signed [36:0] moment_recip_re;
-  logic signed [36:0] moment_recip_im;
-  logic signed [41:0] recip_curvature;
-  logic signed [43:0] curvature_recip;
+  logic signed [23:0] cross_1_re;          // sum of s3 times rotated lags of theta_2
+  logic signed [23:0] cross_1_im;
+  logic signed [23:0] cross_2_re;          // sum of conj(s3) times rotated lags of theta_1
+  logic signed [23:0] cross_2_im;
+  logic signed [17:0] adjugate_1_re;
+  logic signed [17:0] adjugate_1_im;
+  logic signed [17:0] adjugate_2_re;
+  logic signed [17:0] adjugate_2_im;
+  logic signed [23:0] product_re;
+  logic signed [23:0] product_im;
 
-  logic signed [23:0] curvature_part;      // 108 + 3 |t|^2 - 12 Re(s3 conj t), Q.14
-  logic signed [24:0] curvature;           // kappa, Q.14
-  logic signed [17:0] recip_2;             // r^2, Q1.15
-  logic signed [25:0] curvature_2;         // kappa r^2, Q.14
-  logic signed [18:0] gain_re;             // g = r t, Q.14
-  logic signed [18:0] gain_im;
-
-  // Four multipliers serve the curvature terms at cycles 10, 12, 13 and 16.
-  logic signed [24:0] pool_a [0:3];
-  logic signed [18:0] pool_b [0:3];
-  logic signed [43:0] pool   [0:3];
-
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      pool_a[k] = '0;
-      pool_b[k] = '0;
-    end
-    if (at_cycle[10]) begin
-      pool_a[0] = 25'(moment_re);
-      pool_b[0] = moment_re;
-      pool_a[1] = 25'(moment_im);
-      pool_b[1] = moment_im;
-      pool_a[2] = 25'(sum_re);
-      pool_b[2] = moment_re;
-      pool_a[3] = 25'(sum_im);
-      pool_b[3] = moment_im;
-    end else if (at_cycle[12]) begin
-      pool_a[0] = 25'(recip);
-      pool_b[0] = 19'(recip);
-      pool_a[1] = 25'(moment_re);
-      pool_b[1] = 19'(recip);
-      pool_a[2] = 25'(moment_im);
-      pool_b[2] = 19'(recip);
-    end else if (at_cycle[13]) begin
-      pool_a[0] = 25'(curvature_part);
-      pool_b[0] = 19'(recip);
-    end else if (at_cycle[16]) begin
-      pool_a[0] = curvature;
-      pool_b[0] = 19'(recip_2);
-    end
-  end
-
-  for (genvar k = 0; k < 4; k++) begin : curvature_pool
-    ulrx_solver_mult #(25, 19) u_mult (.clk(clk), .a(pool_a[k]), .b(pool_b[k]), .product(pool[k]));
-  end
-
-  assign moment_square_re = 38'(pool[0]);
-  assign moment_square_im = 38'(pool[1]);
-  assign cross_re         = 37'(pool[2]);
-  assign cross_im         = 37'(pool[3]);
-  assign recip_square     = 36'(pool[0]);
-  assign moment_recip_re  = 37'(pool[1]);
-  assign moment_recip_im  = 37'(pool[2]);
-  assign recip_curvature  = 42'(pool[0]);
-  assign curvature_recip  = 44'(pool[0]);
-
-  logic signed [38:0] moment_power;
-  logic signed [37:0] cross_sum;
-  logic signed [27:0] curvature_wide;
-  logic signed [41:0] curvature_full;
-
-  assign moment_power   = (39'(moment_square_re) + 39'(moment_square_im)) >>> 14;
-  assign cross_sum      = (38'(cross_re) + 38'(cross_im)) >>> 14;
-  assign curvature_wide = 28'sd1769472 + 28'(moment_power) * 3 - 28'(cross_sum) * 12;
-  assign curvature_full = 42'sd229376 - (recip_curvature >>> 15);
-
-  always_ff @(posedge clk) begin
-    if (at_cycle[12]) begin
-      curvature_part <= 24'(curvature_wide);
-    end
-    if (at_cycle[14]) begin
-      recip_2 <= 18'(recip_square >>> 15);
-      gain_re <= 19'(moment_recip_re >>> 15);
-      gain_im <= 19'(moment_recip_im >>> 15);
-    end
-    if (at_cycle[15]) begin
-      curvature <= (curvature_full < 0) ? '0 : 25'(curvature_full);
-    end
-    if (at_cycle[18]) begin
-      curvature_2 <= 26'(curvature_recip >>> 15);
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Projections of the lags
-  // ---------------------------------------------------------------------------
-  logic signed [21:0] project_1_re;        // b_i = sum of rotated lags
-  logic signed [21:0] project_1_im;
-  logic signed [21:0] project_2_re;
-  logic signed [21:0] project_2_im;
-  logic signed [22:0] weighted_1_re;       // beta_i = sum of d times rotated lags
-  logic signed [22:0] weighted_1_im;
-  logic signed [22:0] weighted_2_re;
-  logic signed [22:0] weighted_2_im;
+  assign product_re = 24'(sum_a >>> 15);
+  assign product_im = 24'(sum_b >>> 15);
 
   always_ff @(posedge clk) begin
     if (at_cycle[11]) begin
-      project_2_re  <= 22'(turn_2_re[1]) + 22'(turn_2_re[2]) + 22'(turn_2_re[3]);
-      project_2_im  <= 22'(turn_2_im[1]) + 22'(turn_2_im[2]) + 22'(turn_2_im[3]);
-      weighted_2_re <= 23'(turn_2_re[1]) + 23'(turn_2_re[2]) * 2 + 23'(turn_2_re[3]) * 3;
-      weighted_2_im <= 23'(turn_2_im[1]) + 23'(turn_2_im[2]) * 2 + 23'(turn_2_im[3]) * 3;
+      cross_2_re <= product_re;
+      cross_2_im <= product_im;
+    end else if (at_cycle[12] || at_cycle[13]) begin
+      cross_2_re <= cross_2_re + product_re;
+      cross_2_im <= cross_2_im + product_im;
     end
-    if (at_cycle[12]) begin
-      project_1_re  <= 22'(turn_1_re[1]) + 22'(turn_1_re[2]) + 22'(turn_1_re[3]);
-      project_1_im  <= 22'(turn_1_im[1]) + 22'(turn_1_im[2]) + 22'(turn_1_im[3]);
-      weighted_1_re <= 23'(turn_1_re[1]) + 23'(turn_1_re[2]) * 2 + 23'(turn_1_re[3]) * 3;
-      weighted_1_im <= 23'(turn_1_im[1]) + 23'(turn_1_im[2]) * 2 + 23'(turn_1_im[3]) * 3;
+    if (at_cycle[14]) begin
+      cross_1_re <= product_re;
+      cross_1_im <= product_im;
+    end else if (at_cycle[15] || at_cycle[16]) begin
+      cross_1_re <= cross_1_re + product_re;
+      cross_1_im <= cross_1_im + product_im;
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // LS amplitudes through the 2x2 inverse
-  // ---------------------------------------------------------------------------
-  logic signed [17:0] mix_a_re;
-  logic signed [17:0] mix_a_im;
-  logic signed [21:0] mix_b_re;
-  logic signed [21:0] mix_b_im;
-
-  always_comb begin
-    if (at_cycle[13]) begin
-      mix_a_re = sum_re;
-      mix_a_im = -sum_im;
-      mix_b_re = project_1_re;
-      mix_b_im = project_1_im;
+  function automatic logic signed [17:0] adjugate(input logic signed [17:0] project,
+                                                  input logic signed [23:0] products);
+    logic signed [24:0] difference;
+    difference = (25'(project) + (25'(project) <<< 1) - 25'(products)) >>> 2;
+    if (difference > 25'sd131071) begin
+      adjugate = 18'sd131071;
+    end else if (difference < -25'sd131072) begin
+      adjugate = -18'sd131072;
     end else begin
-      mix_a_re = sum_re;
-      mix_a_im = sum_im;
-      mix_b_re = project_2_re;
-      mix_b_im = project_2_im;
+      adjugate = 18'(difference);
     end
-  end
+  endfunction
 
-  // One complex multiplier serves cycles 12 and 13 (s3 b_2, conj(s3) b_1),
-  // 15 and 16 (n_1 conj(g), n_2 g) and 19 (the two Newton slopes).
-  logic signed [24:0] unit_a_re;
-  logic signed [24:0] unit_a_im;
-  logic signed [25:0] unit_b_re;
-  logic signed [25:0] unit_b_im;
-  logic signed [24:0] unit_c_re;
-  logic signed [24:0] unit_c_im;
-  logic signed [25:0] unit_d_re;
-  logic signed [25:0] unit_d_im;
-  logic signed [50:0] unit_rr;
-  logic signed [50:0] unit_ii;
-  logic signed [50:0] unit_ri;
-  logic signed [50:0] unit_ir;
+  // Cycle 15 forms n_2 and cycle 17 n_1 through the same adders.
+  logic signed [17:0] adjugate_re;
+  logic signed [17:0] adjugate_im;
 
-  ulrx_solver_mult #(25, 26) u_unit_rr (.clk(clk), .a(unit_a_re), .b(unit_b_re), .product(unit_rr));
-  ulrx_solver_mult #(25, 26) u_unit_ii (.clk(clk), .a(unit_a_im), .b(unit_b_im), .product(unit_ii));
-  ulrx_solver_mult #(25, 26) u_unit_ri (.clk(clk), .a(unit_c_re), .b(unit_d_im), .product(unit_ri));
-  ulrx_solver_mult #(25, 26) u_unit_ir (.clk(clk), .a(unit_c_im), .b(unit_d_re), .product(unit_ir));
-
-  logic signed [39:0] mix_rr;
-  logic signed [39:0] mix_ii;
-  logic signed [39:0] mix_ri;
-  logic signed [39:0] mix_ir;
-
-  assign mix_rr = 40'(unit_rr);
-  assign mix_ii = 40'(unit_ii);
-  assign mix_ri = 40'(unit_ri);
-  assign mix_ir = 40'(unit_ir);
-
-  logic signed [40:0] mix_re;
-  logic signed [40:0] mix_im;
-  logic signed [21:0] own_re;
-  logic signed [21:0] own_im;
-  logic signed [27:0] numerator_re;
-  logic signed [27:0] numerator_im;
-
-  assign mix_re       = (41'(mix_rr) - 41'(mix_ii)) >>> 14;
-  assign mix_im       = (41'(mix_ri) + 41'(mix_ir)) >>> 14;
-  assign own_re       = at_cycle[14] ? project_1_re : project_2_re;
-  assign own_im       = at_cycle[14] ? project_1_im : project_2_im;
-  assign numerator_re = 28'(own_re) * 3 - 28'(mix_re);
-  assign numerator_im = 28'(own_im) * 3 - 28'(mix_im);
-
-  logic signed [24:0] adjugate_1_re;       // n_i = row i of adj(G) b
-  logic signed [24:0] adjugate_1_im;
-  logic signed [24:0] adjugate_2_re;
-  logic signed [24:0] adjugate_2_im;
+  assign adjugate_re = adjugate(at_cycle[15] ? project_2_re : project_1_re,
+                                at_cycle[15] ? cross_2_re : cross_1_re);
+  assign adjugate_im = adjugate(at_cycle[15] ? project_2_im : project_1_im,
+                                at_cycle[15] ? cross_2_im : cross_1_im);
 
   always_ff @(posedge clk) begin
-    if (at_cycle[14]) begin
-      adjugate_1_re <= 25'(numerator_re);
-      adjugate_1_im <= 25'(numerator_im);
-    end
     if (at_cycle[15]) begin
-      adjugate_2_re <= 25'(numerator_re);
-      adjugate_2_im <= 25'(numerator_im);
+      adjugate_2_re <= adjugate_re;
+      adjugate_2_im <= adjugate_im;
+    end
+    if (at_cycle[17]) begin
+      adjugate_1_re <= adjugate_re;
+      adjugate_1_im <= adjugate_im;
     end
   end
 
-  // Cycle 15 serves component 1 and cycle 16 component 2.
-  logic signed [24:0] adjugate_re;
-  logic signed [24:0] adjugate_im;
-  logic signed [18:0] gain_sel_re;
-  logic signed [18:0] gain_sel_im;
+  // ---------------------------------------------------------------------------
+  // Slope and curvature terms
+  // ---------------------------------------------------------------------------
+  logic signed [17:0] det_square;          // D^2, Q7
+  logic signed [17:0] along_2;             // Im(conj(n_2) beta_2)
+  logic signed [17:0] mixed;               // Im(conj(n_1) n_2 t)
+  logic signed [17:0] power_1;             // |n_i|^2
+  logic signed [17:0] power_2;
+  logic signed [34:0] fit;
+  logic signed [17:0] fit_high;
+  logic signed [17:0] fit_low;
+  logic signed [17:0] best_high;
+  logic signed [17:0] best_low;
+  logic signed [34:0] best_fit;
+  logic [15:0]        best_det;
+
+  logic signed [17:0] spread_re;           // w = n_2 t, straight from the unit
+  logic signed [17:0] spread_im;
+  logic signed [17:0] along_1;
+
+  assign spread_re = 18'(sum_a >>> 16);
+  assign spread_im = 18'(sum_b >>> 16);
+  assign along_1   = 18'(sum_a >>> 15);
+  assign fit_high  = 18'(fit >>> 17);
+  assign fit_low   = {1'b0, fit[16:0]};
+  assign best_high = 18'(best_fit >>> 17);
+  assign best_low  = {1'b0, best_fit[16:0]};
 
   always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      dot_a[k] = '0;
+      dot_b[k] = '0;
+    end
+    subtract_a = 1'b0;
+    subtract_b = 1'b0;
+
+    // conj(s3) times the rotated lags of theta_1
+    if (at_cycle[9] || at_cycle[10] || at_cycle[11]) begin
+      dot_a[0] = sum_re;
+      dot_b[0] = cordic_x_out;
+      dot_a[1] = sum_im;
+      dot_b[1] = cordic_y_out;
+      dot_a[2] = sum_re;
+      dot_b[2] = cordic_y_out;
+      dot_a[3] = sum_im;
+      dot_b[3] = cordic_x_out;
+      subtract_b = 1'b1;
+    end
+
+    // s3 times the rotated lags of theta_2
+    if (at_cycle[12] || at_cycle[13] || at_cycle[14]) begin
+      dot_a[0] = sum_re;
+      dot_b[0] = cordic_x_out;
+      dot_a[1] = sum_im;
+      dot_b[1] = cordic_y_out;
+      dot_a[2] = sum_re;
+      dot_b[2] = cordic_y_out;
+      dot_a[3] = sum_im;
+      dot_b[3] = cordic_x_out;
+      subtract_a = 1'b1;
+    end
+
+    // D^2
+    if (at_cycle[15]) begin
+      dot_a[2] = 18'(det);
+      dot_b[2] = 18'(det);
+    end
+
+    // w = n_2 t
     if (at_cycle[16]) begin
-      adjugate_re = adjugate_2_re;
-      adjugate_im = adjugate_2_im;
-      gain_sel_re = gain_re;
-      gain_sel_im = gain_im;
-    end else begin
-      adjugate_re = adjugate_1_re;
-      adjugate_im = adjugate_1_im;
-      gain_sel_re = gain_re;
-      gain_sel_im = -gain_im;
+      dot_a[0] = adjugate_2_re;
+      dot_b[0] = moment_re;
+      dot_a[1] = adjugate_2_im;
+      dot_b[1] = moment_im;
+      dot_a[2] = adjugate_2_re;
+      dot_b[2] = moment_im;
+      dot_a[3] = adjugate_2_im;
+      dot_b[3] = moment_re;
+      subtract_a = 1'b1;
+    end
+
+    // Im(conj(n_2) beta_2) and |n_2|^2
+    if (at_cycle[17]) begin
+      dot_a[0] = adjugate_2_re;
+      dot_b[0] = weighted_2_im;
+      dot_a[1] = adjugate_2_im;
+      dot_b[1] = weighted_2_re;
+      dot_a[2] = adjugate_2_re;
+      dot_b[2] = adjugate_2_re;
+      dot_a[3] = adjugate_2_im;
+      dot_b[3] = adjugate_2_im;
+      subtract_a = 1'b1;
+    end
+
+    // Im(conj(n_1) w) and |n_1|^2
+    if (at_cycle[18]) begin
+      dot_a[0] = adjugate_1_re;
+      dot_b[0] = spread_im;
+      dot_a[1] = adjugate_1_im;
+      dot_b[1] = spread_re;
+      dot_a[2] = adjugate_1_re;
+      dot_b[2] = adjugate_1_re;
+      dot_a[3] = adjugate_1_im;
+      dot_b[3] = adjugate_1_im;
+      subtract_a = 1'b1;
+    end
+
+    // Im(conj(n_1) beta_1)
+    if (at_cycle[19]) begin
+      dot_a[0] = adjugate_1_re;
+      dot_b[0] = weighted_1_im;
+      dot_a[1] = adjugate_1_im;
+      dot_b[1] = weighted_1_re;
+      subtract_a = 1'b1;
+    end
+
+    // Re(conj(n_1) b_1) and Re(conj(n_2) b_2)
+    if (at_cycle[20]) begin
+      dot_a[0] = adjugate_1_re;
+      dot_b[0] = project_1_re;
+      dot_a[1] = adjugate_1_im;
+      dot_b[1] = project_1_im;
+      dot_a[2] = adjugate_2_re;
+      dot_b[2] = project_2_re;
+      dot_a[3] = adjugate_2_im;
+      dot_b[3] = project_2_im;
+    end
+
+    // slope and curvature of component 1, then of component 2
+    if (at_cycle[21]) begin
+      dot_a[0] = det_square;
+      dot_b[0] = along_1;
+      dot_a[1] = 18'(det);
+      dot_b[1] = mixed;
+      dot_a[2] = bend;
+      dot_b[2] = power_1;
+      subtract_a = 1'b1;
+    end
+    if (at_cycle[22]) begin
+      dot_a[0] = det_square;
+      dot_b[0] = along_2;
+      dot_a[1] = 18'(det);
+      dot_b[1] = mixed;
+      dot_a[2] = bend;
+      dot_b[2] = power_2;
+    end
+
+    // fit best_D - best_fit D, high and low parts
+    if (at_cycle[23]) begin
+      dot_a[0] = fit_high;
+      dot_b[0] = 18'(best_det);
+      dot_a[1] = best_high;
+      dot_b[1] = 18'(det);
+      dot_a[2] = fit_low;
+      dot_b[2] = 18'(best_det);
+      dot_a[3] = best_low;
+      dot_b[3] = 18'(det);
+      subtract_a = 1'b1;
+      subtract_b = 1'b1;
+    end
+
+    // Omega = theta / 3
+    if (phase == FINISH && finish_count == 2'd1) begin
+      dot_a[0] = 18'(result_theta_1);
+      dot_b[0] = THIRD;
+      dot_a[2] = 18'(result_theta_2);
+      dot_b[2] = THIRD;
     end
   end
-
-  logic signed [42:0] amplitude_re_full;
-  logic signed [42:0] amplitude_im_full;
-  logic signed [49:0] power_re_full;
-  logic signed [49:0] power_im_full;
-  logic signed [43:0] leak_rr;
-  logic signed [43:0] leak_ii;
-  logic signed [43:0] leak_ri;
-  logic signed [43:0] leak_ir;
-
-  ulrx_solver_mult #(25, 25) u_power_re (.clk(clk), .a(adjugate_re), .b(adjugate_re), .product(power_re_full));
-  ulrx_solver_mult #(25, 25) u_power_im (.clk(clk), .a(adjugate_im), .b(adjugate_im), .product(power_im_full));
-
-  assign leak_rr = 44'(unit_rr);
-  assign leak_ii = 44'(unit_ii);
-  assign leak_ri = 44'(unit_ri);
-  assign leak_ir = 44'(unit_ir);
-
-  logic signed [24:0] amplitude_1_re;      // c_i = n_i r
-  logic signed [24:0] amplitude_1_im;
-  logic signed [24:0] amplitude_2_re;
-  logic signed [24:0] amplitude_2_im;
-  logic signed [34:0] power_1;             // |n_i|^2 / 2^16
-  logic signed [34:0] power_2;
-  logic signed [25:0] residue_1_re;        // v_i = beta_i - n_j g
-  logic signed [25:0] residue_1_im;
-  logic signed [25:0] residue_2_re;
-  logic signed [25:0] residue_2_im;
-
-  logic signed [44:0] leak_re;
-  logic signed [44:0] leak_im;
-  logic signed [50:0] power_sum;
-
-  assign leak_re   = (45'(leak_rr) - 45'(leak_ii)) >>> 14;
-  assign leak_im   = (45'(leak_ri) + 45'(leak_ir)) >>> 14;
-  assign power_sum = (51'(power_re_full) + 51'(power_im_full)) >>> 16;
 
   always_ff @(posedge clk) begin
     if (at_cycle[17]) begin
-      amplitude_1_re <= 25'(amplitude_re_full >>> 15);
-      amplitude_1_im <= 25'(amplitude_im_full >>> 15);
-      power_1        <= 35'(power_sum);
-      residue_2_re   <= 26'(45'(weighted_2_re) - leak_re);
-      residue_2_im   <= 26'(45'(weighted_2_im) - leak_im);
+      det_square <= 18'(sum_b >>> 15);
     end
-    if (at_cycle[18]) begin
-      amplitude_2_re <= 25'(amplitude_re_full >>> 15);
-      amplitude_2_im <= 25'(amplitude_im_full >>> 15);
-      power_2        <= 35'(power_sum);
-      residue_1_re   <= 26'(45'(weighted_1_re) - leak_re);
-      residue_1_im   <= 26'(45'(weighted_1_im) - leak_im);
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Fit power and best offsets
-  // ---------------------------------------------------------------------------
-  logic signed [24:0] fit_a_re;
-  logic signed [24:0] fit_a_im;
-  logic signed [21:0] fit_b_re;
-  logic signed [21:0] fit_b_im;
-  logic signed [46:0] fit_re;
-  logic signed [46:0] fit_im;
-
-  always_comb begin
     if (at_cycle[19]) begin
-      fit_a_re = amplitude_2_re;
-      fit_a_im = amplitude_2_im;
-      fit_b_re = project_2_re;
-      fit_b_im = project_2_im;
-    end else begin
-      fit_a_re = amplitude_1_re;
-      fit_a_im = amplitude_1_im;
-      fit_b_re = project_1_re;
-      fit_b_im = project_1_im;
+      along_2 <= 18'(sum_a >>> 15);
+      power_2 <= 18'(sum_b >>> 16);
     end
-  end
-
-  // Cycles 15 and 16 form c_i = n_i r, cycles 18 and 19 the fit power.
-  logic signed [24:0] pair_a_re;
-  logic signed [24:0] pair_a_im;
-  logic signed [21:0] pair_b_re;
-  logic signed [21:0] pair_b_im;
-  logic signed [46:0] pair_re;
-  logic signed [46:0] pair_im;
-
-  always_comb begin
-    if (at_cycle[15] || at_cycle[16]) begin
-      pair_a_re = adjugate_re;
-      pair_a_im = adjugate_im;
-      pair_b_re = 22'(recip);
-      pair_b_im = 22'(recip);
-    end else begin
-      pair_a_re = fit_a_re;
-      pair_a_im = fit_a_im;
-      pair_b_re = fit_b_re;
-      pair_b_im = fit_b_im;
-    end
-  end
-
-  ulrx_solver_mult #(25, 22) u_pair_re (.clk(clk), .a(pair_a_re), .b(pair_b_re), .product(pair_re));
-  ulrx_solver_mult #(25, 22) u_pair_im (.clk(clk), .a(pair_a_im), .b(pair_b_im), .product(pair_im));
-
-  assign fit_re            = pair_re;
-  assign fit_im            = pair_im;
-  assign amplitude_re_full = 43'(pair_re);
-  assign amplitude_im_full = 43'(pair_im);
-
-  logic signed [49:0] fit_1;
-  logic signed [49:0] fit_total;
-  logic signed [49:0] best_fit;
-  logic signed [15:0] best_theta_1;
-  logic signed [15:0] best_theta_2;
-  logic [15:0]        best_det;
-
-  assign fit_total = fit_1 + 50'(fit_re) + 50'(fit_im);
-
-  always_ff @(posedge clk) begin
     if (at_cycle[20]) begin
-      fit_1 <= 50'(fit_re) + 50'(fit_im);
+      mixed   <= 18'(sum_a >>> 16);
+      power_1 <= 18'(sum_b >>> 16);
     end
-    if (at_cycle[21] && (iteration == 3'd0 || fit_total > best_fit)) begin
-      best_fit     <= fit_total;
-      best_theta_1 <= theta_1;
-      best_theta_2 <= theta_2;
-      best_det     <= det_gram;
+    if (at_cycle[22]) begin
+      fit <= 35'((38'(sum_a) + 38'(sum_b)) >>> 2);
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Shared complex multiplier inputs
+  // Normalization of the vectoring input
   // ---------------------------------------------------------------------------
-  always_comb begin
-    if (at_cycle[19]) begin
-      unit_a_re = amplitude_1_re;
-      unit_b_re = residue_1_im;
-      unit_a_im = amplitude_1_im;
-      unit_b_im = residue_1_re;
-      unit_c_re = amplitude_2_re;
-      unit_d_im = residue_2_im;
-      unit_c_im = amplitude_2_im;
-      unit_d_re = residue_2_re;
-    end else if (at_cycle[15] || at_cycle[16]) begin
-      unit_a_re = adjugate_re;
-      unit_b_re = 26'(gain_sel_re);
-      unit_a_im = adjugate_im;
-      unit_b_im = 26'(gain_sel_im);
-      unit_c_re = adjugate_re;
-      unit_d_im = 26'(gain_sel_im);
-      unit_c_im = adjugate_im;
-      unit_d_re = 26'(gain_sel_re);
-    end else begin
-      unit_a_re = 25'(mix_a_re);
-      unit_b_re = 26'(mix_b_re);
-      unit_a_im = 25'(mix_a_im);
-      unit_b_im = 26'(mix_b_im);
-      unit_c_re = 25'(mix_a_re);
-      unit_d_im = 26'(mix_b_im);
-      unit_c_im = 25'(mix_a_im);
-      unit_d_re = 26'(mix_b_re);
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Newton step of each offset
-  // ---------------------------------------------------------------------------
-  logic signed [50:0] slope_1_a;
-  logic signed [50:0] slope_1_b;
-  logic signed [50:0] slope_2_a;
-  logic signed [50:0] slope_2_b;
-  logic signed [60:0] bend_1;
-  logic signed [60:0] bend_2;
-
-  assign slope_1_a = unit_rr;
-  assign slope_1_b = unit_ii;
-  assign slope_2_a = unit_ri;
-  assign slope_2_b = unit_ir;
-
-
-  // Component 1 takes kappa r^2 straight from the pool at cycle 18, a cycle
-  // before its register, so one multiplier serves both components.
-  logic signed [25:0] bend_a;
-  logic signed [34:0] bend_b;
-  logic signed [60:0] bend;
-
-  assign bend_a = at_cycle[18] ? 26'(curvature_recip >>> 15) : curvature_2;
-  assign bend_b = at_cycle[18] ? power_1 : power_2;
-
-  ulrx_solver_mult #(26, 35) u_bend (.clk(clk), .a(bend_a), .b(bend_b), .product(bend));
-
-  always_ff @(posedge clk) begin
-    if (at_cycle[20]) begin
-      bend_1 <= bend;
-    end
-  end
-
-  assign bend_2 = bend;
-
-  logic signed [35:0] slope_1;
-  logic signed [35:0] slope_2;
-  logic signed [46:0] bend_1_scaled;
-  logic signed [46:0] bend_2_scaled;
-
-  assign slope_1       = 36'((52'(slope_1_a) - 52'(slope_1_b)) >>> 16);
-  assign slope_2       = 36'((52'(slope_2_a) - 52'(slope_2_b)) >>> 16);
-  assign bend_1_scaled = 47'(bend_1 >>> 14);
-  assign bend_2_scaled = 47'(bend_2 >>> 14);
-
-  function automatic logic [5:0] magnitude_length(input logic signed [46:0] value);
-    logic [46:0] magnitude;
-    magnitude = value[46] ? 47'(-value) : 47'(value);
-    magnitude_length = '0;
-    for (int i = 0; i < 47; i++) begin
+  function automatic logic [5:0] length_37(input logic signed [36:0] value);
+    logic [36:0] magnitude;
+    magnitude = value[36] ? ~value : value;
+    length_37 = '0;
+    for (int i = 0; i < 37; i++) begin
       if (magnitude[i]) begin
-        magnitude_length = 6'(i + 1);
+        length_37 = 6'(i + 1);
       end
     end
   endfunction
 
-  logic [5:0] top_1;
-  logic [5:0] top_2;
-  logic [5:0] scale_1;
-  logic [5:0] scale_2;
+  logic signed [36:0] norm_slope;
+  logic signed [36:0] norm_curve;
+  logic [5:0]         norm_top;
+  logic [5:0]         norm_shift;
 
-  always_comb begin
-    top_1   = magnitude_length(47'(slope_1));
-    top_2   = magnitude_length(47'(slope_2));
-    if (magnitude_length(bend_1_scaled) > top_1) begin
-      top_1 = magnitude_length(bend_1_scaled);
-    end
-    if (magnitude_length(bend_2_scaled) > top_2) begin
-      top_2 = magnitude_length(bend_2_scaled);
-    end
-    scale_1 = (top_1 > 6'd17) ? top_1 - 6'd17 : 6'd0;
-    scale_2 = (top_2 > 6'd17) ? top_2 - 6'd17 : 6'd0;
-  end
+  assign norm_slope = sum_a;
+  assign norm_curve = sum_b;
+
+  logic [5:0] slope_length;
+  logic [5:0] curve_length;
+
+  assign slope_length = length_37(norm_slope);
+  assign curve_length = length_37(norm_curve);
+  assign norm_top     = (curve_length > slope_length) ? curve_length : slope_length;
+  assign norm_shift   = (norm_top > 6'd15) ? norm_top - 6'd15 : 6'd0;
 
   always_ff @(posedge clk) begin
-    if (at_cycle[21]) begin
-      vector_1_x <= 20'(bend_1_scaled >>> scale_1);
-      vector_1_y <= 20'(47'(slope_1) >>> scale_1);
-      vector_2_x <= 20'(bend_2_scaled >>> scale_2);
-      vector_2_y <= 20'(47'(slope_2) >>> scale_2);
+    if (at_cycle[23] || at_cycle[24]) begin
+      vector_x <= 18'(norm_curve >>> norm_shift);
+      vector_y <= 18'(norm_slope >>> norm_shift);
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Best offsets
+  // ---------------------------------------------------------------------------
+  logic               better;
+  logic signed [15:0] best_theta_1;
+  logic signed [15:0] best_theta_2;
+  logic [15:0]        best_gram;
+
   always_ff @(posedge clk) begin
-    if (phase == PREPARE) begin
-      theta_1 <= START_THETA;
-      theta_2 <= -START_THETA;
-    end else if (at_cycle[LAST_CYCLE]) begin
-      theta_1 <= lane_a_z_out;
-      theta_2 <= lane_b_z_out;
+    if (at_cycle[25]) begin
+      better <= ((55'(sum_a) <<< 17) + 55'(sum_b)) > 55'sd0;
+    end
+    if (at_cycle[26] && (iteration == 3'd0 || better)) begin
+      best_fit     <= fit;
+      best_det     <= det;
+      best_theta_1 <= theta_1;
+      best_theta_2 <= theta_2;
+      best_gram    <= det_gram;
     end
   end
 
   // ---------------------------------------------------------------------------
   // Result and fallback
   // ---------------------------------------------------------------------------
-  logic               fallback_next;
-  logic signed [15:0] result_theta_1;
-  logic signed [15:0] result_theta_2;
-  logic signed [31:0] omega_1_full;
-  logic signed [31:0] omega_2_full;
+  logic fallback_next;
 
-  assign fallback_next = best_det < floor_hold;
+  assign fallback_next = best_gram < floor_hold;
 
   always_ff @(posedge clk) begin
     if (phase == FINISH && finish_count == 2'd0) begin
@@ -888,17 +813,14 @@ module ulrx_solver
     end
   end
 
-  ulrx_solver_mult #(16, 16) u_omega_1 (.clk(clk), .a(result_theta_1), .b(THIRD), .product(omega_1_full));
-  ulrx_solver_mult #(16, 16) u_omega_2 (.clk(clk), .a(result_theta_2), .b(THIRD), .product(omega_2_full));
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       omega_1  <= '0;
       omega_2  <= '0;
       fallback <= 1'b0;
     end else if (phase == FINISH && finish_count == 2'd3) begin
-      omega_1  <= 16'((omega_1_full + 32'sd32768) >>> 16);
-      omega_2  <= 16'((omega_2_full + 32'sd32768) >>> 16);
+      omega_1  <= 16'((sum_a + 37'sd32768) >>> 16);
+      omega_2  <= 16'((sum_b + 37'sd32768) >>> 16);
       fallback <= fallback_next;
     end
   end

@@ -14,28 +14,35 @@ coefficient entries of the interface datasheet (*Drywall-ULRX interface*,
 Coefficient transfers). Both are bit-exact to the model ``model/solver.py``,
 which also holds a float reference of the same algorithm.
 
-A solve runs in 249 cycles from ``start`` to ``done``: 5 cycles to form and
-normalize the lags, 8 iterations of 30 cycles and 4 cycles for the result.
-The coefficient generator needs about 40 cycles before its first entry and
-then offers one entry a cycle while ``coef_ready`` is high.
+A solve runs in 270 cycles from ``start`` to ``done``: 10 cycles to form and
+normalize the lags, 8 iterations of 32 cycles and 4 cycles for the result.
+The coefficient generator takes 189 cycles from ``start`` to ``done`` when
+``coef_ready`` stays high, so a solve and its coefficients take 459 cycles.
 
-The solver has the following submodules, each in its own file.
+Both modules are built around a few shared arithmetic units that a fixed
+schedule reuses every cycle. They are listed below, each in its own file.
 
 =====================  =========================================================
 Module                 Function
 =====================  =========================================================
 ``ulrx_cordic``        pipelined CORDIC, rotation and vectoring, two stages a cycle
+``ulrx_solver_mult``   four 18 x 18 multipliers giving two sums of two products
 ``ulrx_reciprocal``    reciprocal of a Q5.11 value, table and interpolation
-``ulrx_solver_mult``   signed multiplier in two register stages
 =====================  =========================================================
+
+The solver has one ``ulrx_cordic`` and one ``ulrx_solver_mult``. The
+coefficient generator has one ``ulrx_solver_mult``, of which it uses a single
+product (synthesis removes the other three), one ``ulrx_reciprocal`` and a
+sine table.
 
 Formats
 ================================================================================
 
 Values are two's complement integers. A phase or offset is a 16-bit value on
 which 2^16 is one full turn, so an offset of f Hz is the phase step
-round(f x T_symbol x 2^16) with T_symbol = 0.5 ms / 14. The formats at the
-unit's boundary are listed in the following table.
+round(f x T_symbol x 2^16) with T_symbol = 0.5 ms / 14. Every multiplier
+operand is at most 18 bits wide. The formats at the unit's boundary and in
+the iteration are listed in the following table.
 
 ================================  ============  ====================================
 Quantity                          Format        Note
@@ -44,9 +51,11 @@ Quantity                          Format        Note
 ``omega_1``, ``omega_2``          16-bit        phase step per symbol
 theta_i = 3 Omega_i               16-bit        step between DMRS symbols
 determinant, ``det_floor``        Q5.11         unsigned, 16.0 is 16'h8000
-reciprocal r                      Q1.15         unsigned, at most 1.0
 lags rho_d after normalization    18-bit        rho_0 below 2^15
-CORDIC data path                  20-bit        angle 16-bit
+CORDIC data path                  18-bit        angle 16-bit
+exp(j d Delta), s3, t             Q2.14         18-bit
+b_i, beta_i, n_i                  18-bit        n_i saturated
+coefficient entries               Q3.13, Q1.15  interface datasheet
 ================================  ============  ====================================
 
 Lags
@@ -61,13 +70,17 @@ and R[3][2]. The lags are
     rho_2 = 6 (R20 + R31),  rho_3 = 12 R30
 
 in 54-bit arithmetic. All lags are shifted right by the same amount, the bit
-length of the magnitude of rho_0 less 15 (at least 0), and kept to 18 bits.
-Since no lag exceeds 4 rho_0 in magnitude, none overflows.
+length of rho_0 less 15 (at least 0), and kept to 18 bits. A bit length here
+and in section 4.2 is that of the value with its sign bits removed, so a
+negative value v counts as -v - 1 and no negation is needed. Since no lag
+exceeds 4 rho_0 in magnitude, none overflows.
+
+The lags are formed one component a cycle through one adder of four words,
+one adder for the weight and one shifter, so ``corr_sum`` must stay stable
+from ``start`` until ``done``. The hub holds it for the whole solve.
 
 The noise power of the slot lies in rho_0 alone. The fit therefore uses the
-lags d = 1 to 3, and rho_0 only sets the normalization. A fit that includes
-rho_0 is biased by the noise: with a noise power of a tenth of the signal
-power the float model moved a +-1,600 Hz pair by about 25 Hz.
+lags d = 1 to 3, and rho_0 only sets the normalization.
 
 Iteration
 ================================================================================
@@ -83,79 +96,109 @@ ones. With Delta = theta_2 - theta_1 its steps are:
    which cancels in every later ratio. The unit vector is 9949, which is
    2^14 / K, so the Delta phasors are Q2.14.
 2. The Gram terms s3 = sum of exp(j d Delta) and t = sum of d exp(j d Delta)
-   for d = 1 to 3, the fit determinant ``9 - |s3|^2`` and the Gram determinant
-   ``16 - |s|^2 = 12 - 6 cos Delta - 4 cos 2 Delta - 2 cos 3 Delta``. Both need
-   additions only.
-3. The reciprocal r of the fit determinant, its input clamped to
-   ``DET_FLOOR`` (section 6).
-4. The projections b_i (sum of the rotated lags) and beta_i (the same sum
-   weighted by d).
-5. The LS amplitudes through the 2x2 inverse: n_1 = 3 b_1 - s3 b_2,
-   n_2 = 3 b_2 - conj(s3) b_1, and c_i = n_i r.
-6. The fit power c_1 conj(b_1) + c_2 conj(b_2) (real part). The offsets with
-   the largest fit power, which is the lowest LS cost, are kept.
-7. A Newton step of each offset on the LS cost. The slope is
-   Im(conj(c_i) v_i) with v_1 = beta_1 - c_2 t and v_2 = beta_2 - c_1 conj(t),
-   and the curvature is ``kappa |c_i|^2``, where
-   ``kappa = 14 - r (108 + 3 |t|^2 - 12 Re(s3 conj(t)))`` depends on Delta
-   alone. A vectoring CORDIC started at
-   theta_i takes the angle of (curvature, slope), so the new theta_i is
-   theta_i plus a step of at most a quarter turn and no division is needed.
+   for d = 1 to 3, the fit determinant ``9 - |s3|^2 = 6 - 4 cos Delta - 2 cos
+   2 Delta``, the Gram determinant ``16 - |s|^2 = 12 - 6 cos Delta - 4 cos 2
+   Delta - 2 cos 3 Delta`` and ``kappa_p = 108 + 3 |t|^2 - 12 Re(s3 conj(t))
+   = 78 - 48 cos Delta - 30 cos 2 Delta``. All need additions only.
+3. The clamped determinant D, the fit determinant raised to ``DET_FLOOR``
+   (section 6) and held below 16.0.
+4. The projections b_i (half the sum of the rotated lags) and beta_i (a
+   quarter of the same sum weighted by d).
+5. The rows of the adjugate, n_1 = 3 b_1 - s3 b_2 and n_2 = 3 b_2 - conj(s3)
+   b_1, a quarter of each, saturated to 18 bits. The LS amplitudes are
+   c_i = n_i / D.
+6. The fit power F = Re(conj(n_1) b_1) + Re(conj(n_2) b_2), whose ratio F / D
+   is the fit of the LS amplitudes. The offsets with the largest F / D, which
+   is the lowest LS cost, are kept. Two fits are compared by cross products,
+   F D_best against F_best D, so no division is needed.
+7. A Newton step of each offset on the LS cost, taken as the angle of
+   (curvature, slope) by a vectoring CORDIC started at theta_i. The new
+   theta_i is theta_i plus a step of at most a quarter turn.
+
+The slope of component i is Im(conj(c_i) v_i) with v_1 = beta_1 - c_2 t and
+v_2 = beta_2 - c_1 conj(t), and its curvature is ``kappa |c_i|^2`` with
+``kappa = 14 - kappa_p / D``. Both are multiplied by D^3 before the angle is
+taken, which leaves the angle unchanged and removes the reciprocal from the
+iteration::
+
+    slope_1 D^3 = D^2 Im(conj(n_1) beta_1) - D Im(conj(n_1) n_2 t)
+    slope_2 D^3 = D^2 Im(conj(n_2) beta_2) + D Im(conj(n_1) n_2 t)
+    curvature_i D^3 = max(0, 14 D - kappa_p) |n_i|^2
 
 The slope is the gradient of the LS cost along theta_i, and the curvature is
 that of the Gauss-Newton model with the other offset held. The plain update
 of the specification, the angle of the lag-one product of the cleaned lags,
-was tried first in the float model. It moves each offset by about 1 % of its
-error per iteration when both start wrong, so eight iterations left a
-+-1,600 Hz pair near the starting offsets. With the Newton step most
-synthetic cases reach the LS optimum of the lags within the eight
-iterations.
+moves each offset by about 1 % of its error per iteration when both start
+wrong, so eight iterations left a +-1,600 Hz pair near the starting offsets.
+With the Newton step most synthetic cases reach the LS optimum of the lags
+within the eight iterations.
+
+Scaling
+--------------------------------------------------------------------------------
+
+The shifts below keep every multiplier operand within 18 bits and give the
+slope and the curvature the same scale. Products are exact and the shift is
+applied to the sum.
+
+=====================================  ==============  =========================
+Term                                   Shift           Kept as
+=====================================  ==============  =========================
+D^2                                    15              Q7, 18 bits
+kappa_p, 14 D - kappa_p                5 from Q14      Q9, 18 bits
+sum of s3 times each rotated lag       15 each         added to 3 b_i
+w = n_2 t                              16              18 bits
+Im(conj(n_i) beta_i)                   15              18 bits
+Im(conj(n_1) w), abs(n_i)^2            16              18 bits
+F                                      2               35 bits
+=====================================  ==============  =========================
+
+The 18-bit terms after n_i wrap rather than saturate, which costs no logic in
+the cycle that feeds them back into the multipliers. Over the model's random
+slots the largest of them, ``|n_i|^2``, stayed below half of its range. The
+vectoring input is shifted right until both values are below 2^15 in
+magnitude.
 
 Schedule
 --------------------------------------------------------------------------------
 
-The iteration is one fixed schedule of 30 cycles, and the next iteration
-starts in the cycle after the new offsets are written. Two CORDIC lanes of 12
-stages and the module's 16 multipliers are shared between the steps. One complex
-multiplier serves s3 b_2, conj(s3) b_1, both n_j t r products and both
-slopes, a pair serves the amplitudes c_i and the fit power, and a pool of
-four serves the curvature terms. A CORDIC result appears 7 cycles
-after its input and a product 2 cycles after its operands. The steps and
-their cycles are listed below, cycle 0 being the first of the iteration.
+The iteration is one fixed schedule of 32 cycles, and the next iteration
+starts in the cycle after the new offsets are written. One CORDIC of 12
+stages and one unit of four multipliers are shared between the steps. A
+CORDIC result appears 6 cycles after its input, because the half-turn fold
+inverts x and y bitwise and shares the first register stage with two
+micro-rotations. A sum of products appears 2 cycles after its operands. The
+steps and their cycles are listed below, cycle 0 being the first of the
+iteration.
 
 =====================================================  ==========  ======
 Step                                                   Cycles      Count
 =====================================================  ==========  ======
-rotations issued, 5 on lane A and 4 on lane B          0 to 4      5
-CORDIC latency of the last rotation                    5 to 11     7
-Gram terms and determinants                            9           1
-reciprocal, table and interpolation                    10 to 11    2
-curvature products, kappa and r^2                      10 to 18    9
-projections b_i and beta_i                             11 to 12    2
-s3 b_2 and conj(s3) b_1, then n_1 and n_2              12 to 15    4
-c_i, n_j t r products and v_i                          15 to 18    4
-fit power and best offsets                             18 to 21    4
-Newton slope and curvature products                    18 to 20    3
-normalization of the vectoring input                   21          1
-vectoring CORDIC, new offsets written                  22 to 29    8
-total                                                  0 to 29     30
+rotations of the unit vector by d Delta                0 to 2      3
+rotations of the lags by -d theta_1, then -d theta_2   3 to 8      6
+s3, t, determinants and kappa_p from the CORDIC        6 to 9      4
+conj(s3) times the rotated lags of theta_1, b_1        9 to 11     3
+s3 times the rotated lags of theta_2, b_2              12 to 14    3
+n_2, then D^2 on the multipliers                       15          1
+w = n_2 t                                              16          1
+n_1, Im(conj(n_2) beta_2) and abs(n_2)^2               17          1
+Im(conj(n_1) w) and abs(n_1)^2                         18          1
+Im(conj(n_1) beta_1)                                   19          1
+fit power terms                                        20          1
+slope and curvature of component 1, then 2             21 to 22    2
+normalization of the vectoring input                   23 to 24    2
+F D_best and F_best D                                  23          1
+vectoring CORDIC issued                                24 to 25    2
+best offsets kept                                      25 to 26    2
+new theta_1 and theta_2 written                        30 to 31    2
+total                                                  0 to 31     32
 =====================================================  ==========  ======
 
-Steps on different operands overlap, so the counts add to more than 30. The
-path that sets the length is rotations, projections, n_i, c_i, v_i, slope,
-normalization and vectoring. ``iteration_cycles`` reports the measured
-length (30) and ``loop_cycles`` the eight iterations (240).
-
-Reciprocal
-================================================================================
-
-The reciprocal takes a Q5.11 value x, raised to 1.0 if smaller, and returns
-1/x in Q1.15. The value is normalized to a mantissa in [1, 2), the top 6 bits
-of the fraction address a table of round(2^15 / (1 + i/64)) for i = 0 to 64,
-and the next 8 bits interpolate linearly between two entries. The result is
-shifted right by the exponent. The error is below 1.4 LSB of Q1.15 over [2, 16].
-The table is written out in ``rtl/ulrx_reciprocal.sv`` and generated in the
-model as ``RECIP_TABLE``.
+Steps on different operands overlap, so the counts add to more than 32. The
+path that sets the length is the rotations, the products with s3, n_1,
+Im(conj(n_1) w), the slope, the normalization and the vectoring. In
+iteration 0 the CORDIC also takes the angle of rho_1 in cycle 10, for the
+one-offset model of section 6. ``iteration_cycles`` reports the measured
+length (32) and ``loop_cycles`` the eight iterations (256).
 
 Starting offsets
 ================================================================================
@@ -175,13 +218,13 @@ below.
 =====  ==========  =================  ==========  ========
 Slot   True (Hz)   Recovered (Hz)     Det Q5.11   Fallback
 =====  ==========  =================  ==========  ========
-0      +-0         458 / -460         13022       0
-1      +-0         1170 / -62         20253       0
-2      +-200       -566 / 594         18639       0
-3      +-600       758 / -654         24015       0
-4      +-1000      1414 / -1350       31808       0
-5      +-1400      1456 / -1424       31411       0
-6      +-1800      1768 / -1768       30396       0
+0      +-0         463 / -463         13190       0
+1      +-0         463 / -464         13225       0
+2      +-200       476 / -477         13812       0
+3      +-600       761 / -657         24129       0
+4      +-1000      1410 / -1350       31827       0
+5      +-1400      1453 / -1422       31425       0
+6      +-1800      1768 / -1767       30399       0
 =====  ==========  =================  ==========  ========
 
 Determinant floor and fallback
@@ -191,33 +234,38 @@ After the last iteration the Gram determinant at the kept offsets, the
 offsets that the coefficients use, is compared with ``DET_FLOOR``. Below it
 the carrier falls back to one offset: ``omega_1`` is one third of the angle
 of rho_1, ``omega_2`` is 0 and ``fallback`` is 1. A ``DET_FLOOR`` below 2.0
-is taken as 2.0, so every weight stays below 4 and fits Q3.13. The
-reciprocal's input is clamped to the floor in every iteration, so the
-schedule does not change.
+is taken as 2.0, so every weight stays below 4 and fits Q3.13. In every
+iteration the fit determinant is raised to the floor as D, so the schedule
+does not change. D is also held below 16.0, which matters only for a floor
+above 16.0, where every solve falls back.
 
 The default stays at the package value ``DET_FLOOR_DEFAULT`` = 16'h1000
-(2.0). The model shows that a higher floor would not make equal offsets fall
-back: for equal or nearly equal offsets the Newton steps stop at a spurious
-pair about 900 Hz apart, with a determinant near 6.3, while a real pair 900
-Hz apart has the same determinant. The review cases give the following
-results in the model (100 PRB, 20 dB).
+(2.0). For equal or nearly equal offsets the Newton steps stop at a spurious
+pair about 900 Hz apart with a determinant near 6.3, the same determinant as
+a real pair 900 Hz apart, so no floor separates the two. The review cases
+give the following results in the model (100 PRB, 20 dB).
 
 =====================  ==========  =====  ========  ===================
 Case                   Det Q5.11   Floor  Fallback  Recovered (Hz)
 =====================  ==========  =====  ========  ===================
-difference 0 Hz        12987       4096   0         458 / -458
-difference 6.5 Hz      12987       4096   0         458 / -458
-difference 2,268 Hz    31220       4096   0         1467 / -1470
-difference 9,343 Hz    27842       4096   0         -817 / 817
+difference 0 Hz        13190       4096   0         463 / -463
+difference 6.5 Hz      13190       4096   0         463 / -463
+difference 2,268 Hz    31229       4096   0         1464 / -1470
+difference 9,343 Hz    27867       4096   0         -818 / 817
 floor one LSB below    31019       31018  0         1500 / -1500
-floor one LSB above    31019       31020   1        11 / 0
+floor one LSB above    31019       31020  1         11 / 0
 =====================  ==========  =====  ========  ===================
 
 The floor comparison itself behaves as specified, one LSB either side. The
 cases of 0 Hz, 6.5 Hz and 9,343 Hz do not fall back, so the fallback does
 not yet protect a train at a platform. A one-offset test on the fit, which
-compares the two-offset fit power with the single-offset fit of rho_1, would
-catch them and is not implemented.
+compares the two-offset fit with that of a single offset from rho_1, would
+catch them. A float check on 14 slots gave a ratio of the two-offset fit to
+the best one-offset fit between 0.999 and 1.0003 for a single tone and for
+the 0 Hz and 6.5 Hz cases, 0.07 for the 9,343 Hz case, and 1.007 to 1.76 for
+pairs of +-1.6 kHz with the second component down to a tenth of the power of
+the first. A threshold near 1.003 would separate them, but the margin is
+small and was not checked in fixed point, so the test is not implemented.
 
 Coefficient generator
 ================================================================================
@@ -240,18 +288,57 @@ Address    Value                                                      Format
 50, 51     c_1, c_2, real                                             Q1.15
 =========  =========================================================  ========
 
-Every phasor comes from a 15-stage CORDIC of 22 bits that rotates 79594
-(2^17 / K) by the phase, rounded to Q1.15 and saturated, so exp(j0) is
-32767. The cross term psi[l] is rotated from (Omega_1 - Omega_2) l directly
-rather than multiplied from phi_1 and phi_2.
+Every phasor comes from a quarter-wave table of 129 points,
+round(sin(i pi / 256) 2^16), and one first-order correction. For a phase p
+the point i nearest to p within its quarter turn gives sin a and cos a, the
+offset d = p - 128 i (-64 to 63) is turned into radians as d x 1608 / 2^24,
+and cos(a + d) = cos a - d sin a and sin(a + d) = sin a + d cos a. The
+result is mapped to the quarter of p, rounded to Q1.15 and saturated, so
+exp(j0) is 32767. Its error is below 1.8 LSB over every phase. The cross
+term psi[l] is taken from (Omega_1 - Omega_2) l directly rather than
+multiplied from phi_1 and phi_2.
 
 The weights use the Gram sum s = sum over m of conj(psi[l_m]) in Q.11. The
-determinant is ``16 - |s|^2`` in Q5.11, raised to 2.0, and its reciprocal r comes
-from the same table as the solver's. Then
-w_1[m] = (4 conj(phi_1[l_m]) - s conj(phi_2[l_m])) r and
-w_2[m] = (4 conj(phi_2[l_m]) - conj(s) conj(phi_1[l_m])) r, saturated to
-16 bits. In a fallback w_1[m] is conj(phi_1[l_m]) / 4 and entries 4 to 7 and
-22 to 49 and c_2 are zero.
+determinant is ``16 - |s|^2`` in Q5.11, raised to 2.0, and r is its
+reciprocal. With n_1 = 4 conj(phi_1[l_m]) - s conj(phi_2[l_m]) and
+n_2 = 4 conj(phi_2[l_m]) - conj(s) conj(phi_1[l_m]), the weights are
+w_i[m] = (n_i / 4) r / 2^15, saturated to 16 bits. In a fallback w_1[m] is
+conj(phi_1[l_m]) / 16 and entries 4 to 7 and 22 to 49 and c_2 are zero.
+
+Schedule
+--------------------------------------------------------------------------------
+
+The generator is a sequencer over one multiplier, the sine table and the
+reciprocal. A phasor takes the table at its issue step and the next one, and
+the multiplier in the two steps after it, so a phasor can be issued every
+second step and is ready 6 steps after its issue. The phasors at the DMRS
+symbols are not stored. Each weight computes its two phasors again, so a
+weight occupies the multiplier in all ten steps of a period: two phasors,
+four products with s and, in the next period, two products of n_i with r.
+A cycle in which ``coef_valid`` is high and ``coef_ready`` low holds every
+register of the generator, so a stalled entry stays on the port and the
+schedule resumes where it stopped. The steps are listed below.
+
+=====================================================  ==========
+Step                                                   Steps
+=====================================================  ==========
+phasors psi[l_m] issued, s summed                      2 to 14
+squares of s, determinant and reciprocal               15 to 21
+weight m: phasors, products with s                     10 + 10 m
+weight m: n_i, products with r, entry m written        20 + 10 m
+phasors of entries 8 to 49 issued                      96 to 178
+entries 8 to 49 written                                102 to 184
+leakage products, entries 50 and 51 written            181 to 186
+=====================================================  ==========
+
+The reciprocal takes a Q5.11 value x, raised to 1.0 if smaller, and returns
+1/x in Q1.15. The value is normalized to a mantissa in [1, 2), the top 6 bits
+of the fraction address a table of round(2^15 / (1 + i/64)) for i = 0 to 64,
+and the next 8 bits interpolate linearly between two entries. The result is
+shifted right by the exponent. The error is below 1.4 LSB of Q1.15 over [2, 16].
+The table is written out in ``rtl/ulrx_reciprocal.sv`` and generated in the
+model as ``RECIP_TABLE``. The sine table is written out in
+``rtl/ulrx_coef_gen.sv`` and generated in the model as ``SINE_TABLE``.
 
 Leakage coefficients
 --------------------------------------------------------------------------------
@@ -276,8 +363,8 @@ True offsets (Hz)   Used (Hz)        ICI  Leakage off  Leakage on
 ==================  ===============  ===  ===========  ==========
 +1600 / +1600       +1600, fallback  yes  -19.4 dB     -22.2 dB
 +1600 / -1600       +1600 / -1600    yes  -23.2 dB     -21.6 dB
-+1600 / -1600       +1485 / -1512    yes  -21.2 dB     -20.3 dB
-+1600 / -1600       +1513 / -1535    no   -28.2 dB     -25.1 dB
++1600 / -1600       +1484 / -1512    yes  -21.1 dB     -20.3 dB
++1600 / -1600       +1515 / -1531    no   -27.9 dB     -25.0 dB
 ==================  ===============  ===  ===========  ==========
 
 With one offset the cancellation gains 2.8 dB, and the opposite sign loses
@@ -287,6 +374,28 @@ sample also carries the other component with the wrong leakage. This float
 equalizer is only a check of the coefficients. The bit-exact equalizer is
 the partition's.
 
+Accuracy
+================================================================================
+
+The model compares the fixed-point solve with its float reference on 40
+random slots (offsets within +-4.6 kHz, 4 to 59 PRB, 5 to 30 dB). Both take
+the same fallback decision in all 40. The results are listed below beside
+those of the earlier fixed-point design, which used 20-bit CORDIC lanes and
+multiplier operands up to 26 bits, on the same slots.
+
+==============================  ===========  ===========
+Offset error against float      This design  Earlier
+==============================  ===========  ===========
+median                          9.4 Hz       6.0 Hz
+90th percentile                 546 Hz       480 Hz
+solves within 20 Hz             23 of 40     25 of 40
+==============================  ===========  ===========
+
+The large errors are solves in which the fixed-point and the float iterations
+end at different local optima after eight iterations, as they did before. On
+the +-1,600 Hz case of 273 PRB at 20 dB the solver returns +1,563 / -1,573 Hz
+against +1,562 / -1,570 Hz in float.
+
 Verification
 ================================================================================
 
@@ -294,32 +403,71 @@ The unit bench in ``tests/unit/solver`` runs both modules under Verilator
 against vectors that ``tests/unit/solver/make_vectors.py`` writes from the
 model into ``tests/cases/solver_unit``. It checks 28 solves, among them the
 review cases, both floor cases, a floor below 2.0, a fallback and a set of
-full-range words, and 16 coefficient sets with random stalls on
-``coef_ready``. The run builds in about 20 s. Its result lines are:
+full-range words, and 16 coefficient sets. The first set runs with
+``coef_ready`` held high and the others with random stalls. The run builds in
+about 20 s. Its result lines are:
 
 .. code-block:: text
 
-   solves 28 (fallbacks 1), solve time 249 cycles
-   FIGURE iteration_cycles 30
-   FIGURE loop_cycles 240
+   solves 28 (fallbacks 1), solve time 270 cycles
+   FIGURE iteration_cycles 32
+   FIGURE loop_cycles 256
+   coefficient set time 189 cycles with coef_ready high
    coefficient sets 16, entries 832
    PASS solver unit bench
 
 A vector set with one offset and one coefficient changed by one LSB made the
 bench report both mismatches and FAIL.
 
-Both modules were synthesized with the generic ``synth`` of yosys. The
-counts are listed below, with those of ``synth -booth`` beside them.
+Size
+================================================================================
 
-=================  ============  ============  ==============
-Module             Cells         Flops         Cells, Booth
-=================  ============  ============  ==============
-``ulrx_solver``    82,541        4,485         76,739
-``ulrx_coef_gen``  27,467        2,014         25,849
-=================  ============  ============  ==============
+Both modules were synthesized alone with yosys: ``read_slang`` of the package
+and the module's files, ``synth -top <module> -flatten -booth``, then
+``dfflibmap`` and ``abc`` against the ASAP7 RVT SS libraries (AO, OA,
+SIMPLE, INVBUF and SEQ). The generic counts are those after ``synth``, the
+mapped counts those after ``abc``. The counts are listed below beside those
+of the earlier design, which had two CORDIC lanes, 16 multipliers in the
+solver and 10 in the generator, in the same flow.
 
-The multipliers hold most of the cells, and both modules together are far
-above the hub's share. Sharing the solver's multipliers between steps brought
-it down from 126,267 cells. No mapping to ASAP7 cells was run. No timing analysis was run, so the
-two CORDIC stages a cycle, the 54-bit lag shift and the normalization cycle
-are not yet checked at 1 GHz.
+=================  ========  ========  ======  ===============  ==============
+Module             Generic   Mapped    Flops   Earlier mapped   Earlier flops
+=================  ========  ========  ======  ===============  ==============
+``ulrx_solver``    25,310    22,031    1,784   64,877           4,489
+``ulrx_coef_gen``  8,223     7,614     818     22,269           2,018
+total              33,533    29,645    2,602   87,146           6,507
+=================  ========  ========  ======  ===============  ==============
+
+Without ``-booth`` the generic counts are 26,123 and 8,294 cells, against
+82,541 and 27,467 for the earlier design. In the solver the four multipliers
+take about 6,900 mapped cells, the CORDIC about 3,900 and the lag
+preparation about 1,700. The rest is the registers of the schedule, most of
+them with an enable that ASAP7 maps to a flop and a multiplexer, and the
+operand multiplexers of the shared units. In the generator the multiplier
+takes about 1,800 cells and the reciprocal about 800.
+
+Timing
+================================================================================
+
+No placed timing analysis was run. A first check with OpenSTA on the mapped
+netlists of the modules alone, before any sizing or buffering, at a period of
+1,000 ps at the SS corner, gave the worst register-to-register arrivals
+listed below.
+
+======================================  ============  ============================
+Path                                    Arrival (ps)  Cause
+======================================  ============  ============================
+``ulrx_cordic``, two micro-rotations    2,352         two 18-bit ripple adds in
+                                                      series, fanout up to 23
+``ulrx_solver_mult``, first stage       1,475         18 x 9 product and its adder
+``ulrx_solver``, decode to multiplier   4,704         cycle decode with fanout 182
+                                                      into the operand multiplexers
+======================================  ============  ============================
+
+The figures are pessimistic, since nothing was sized or buffered, but two
+micro-rotations a cycle and an operand multiplexer in front of an 18 x 9
+product exceed the budget of 12 to 15 gate levels. The earlier design had
+the same structure. One micro-rotation a cycle, or an operand register in
+front of the multipliers, adds 6 cycles to each CORDIC pass or 1 cycle to
+each product, and the 32-cycle iteration holds two dependent CORDIC passes
+and five dependent products.

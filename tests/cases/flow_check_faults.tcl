@@ -4,7 +4,7 @@
 
 source [file join $::env(PROJECT_DIR) flow scripts setup.tcl]
 
-load_stage 7_repair
+load_stage 9_repair
 
 proc expect_error {label body} {
   if {[catch {uplevel 1 $body} message]} {

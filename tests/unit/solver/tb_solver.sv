@@ -154,6 +154,7 @@ module tb_solver;
     int          address;
     int          offset;
     int          sets;
+    int          cycles;
     sets = 0;
     file = $fopen(path, "r");
     if (file == 0) begin
@@ -177,9 +178,11 @@ module tb_solver;
       @(negedge clk);
       coef_start = 1'b0;
       address = 0;
+      cycles  = 1;
       while (address < 52) begin
-        coef_ready = ($urandom_range(0, 3) != 0);
+        coef_ready = (sets == 0) || ($urandom_range(0, 3) != 0);
         @(posedge clk);
+        cycles++;
         if (coef_valid && coef_ready) begin
           if (coef_addr !== 7'(address) || coef_data !== expect_data[address]) begin
             $display("FAIL coefficients set %0d entry %0d: rtl %0d %08h model %08h", sets,
@@ -193,6 +196,9 @@ module tb_solver;
       end
       coef_ready = 1'b0;
       while (coef_busy) @(negedge clk);
+      if (sets == 0) begin
+        $display("coefficient set time %0d cycles with coef_ready high", cycles);
+      end
       sets++;
     end
     $fclose(file);
