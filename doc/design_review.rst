@@ -107,9 +107,9 @@ fixes are listed below.
 =====  ==============================================  ========  ==============================================  ===============================
 Id     Failing case                                    Severity  Fix                                             Covered by
 =====  ==============================================  ========  ==============================================  ===============================
-DR19   P1(0), P1(1), P1(2), P2(2): both banks are      serious   Bank states free, solved and in use. A solved   ``test=banks``: three pass ones
-       solved, carrier 2 waits for a bank and P2(2)              carrier takes a solved bank of its own carrier,  ahead, and a dropped pass two
-       waits for carrier 2, so ingress stops for                 a free bank, or the older solved bank when no
+DR19   P1(0), P1(1), P1(2), P2(2): both banks are      serious   Bank states free, solved and in use. A solved   Bank manager unit check
+       solved, carrier 2 waits for a bank and P2(2)              carrier takes its own carrier's solved bank,    (tests/unit/hub) and
+       waits for carrier 2, so ingress stops for                 a free bank, or the older solved bank when no   ``test=banks``
        good. A dropped pass two holds its bank                   bank is in use. Tags are cleared on release.
        forever.
 DR20   BIST started between the end of a pass one and  serious   The solver counts as busy from the pass-one     ``test=registers``: start
@@ -144,4 +144,26 @@ DR30   Dealing from partition 0 in every pass gives    minor     The round-robin
        partitions 0 to 4 nine tiles of every 69, 65 %            The lane table counts the 384 squares of
        of a slot. The lane table left out the squares            G_1 and G_2 (unit notes).
        for G_1 and G_2.
+=====  ==============================================  ========  ==============================================  ===============================
+
+Open findings from the implementation
+================================================================================
+
+The model and the first syntheses found the following faults, which are not
+fixed yet.
+
+=====  ==============================================  ========  ==============================================  ===============================
+Id     Failing case                                    Severity  State                                           Covered by
+=====  ==============================================  ========  ==============================================  ===============================
+DR31   Two opposite offsets of equal power at +-1.6    serious   Open. Cancellation needs each component's own   Model float EVM check (solver
+       kHz: the per-component cancellation subtracts             neighbours, which the one-product form cannot   unit notes, Accuracy)
+       c_i times both components' neighbours, and                separate. ``CONTROL`` bit 0 turns it off.
+       the EVM is 1.5 dB worse than without it.
+DR32   Offsets 0 Hz, 6.5 Hz and 9,343 Hz apart settle  serious   Open. The determinant floor cannot catch a      Model DR4 table, ``test=solver``
+       on a false pair about 900 Hz apart with a                 false pair. A one-offset test on the ratio of   (checks the model's outcome)
+       determinant near 6.3, so the fallback bit of              the two-offset to the one-offset fit separated
+       DR4 is not set.                                           the cases in float by a small margin only.
+DR33   The partition synthesizes to about 55,000       serious   Open. The outline is derived again from the     Synthesis and placement records
+       mapped cells and the top's own logic to about             real area, and the top's bounding box is kept   in runs/
+       42,000, against 27,000 and 14,000 planned.                at 4:3.
 =====  ==============================================  ========  ==============================================  ===============================

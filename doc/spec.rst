@@ -87,12 +87,12 @@ Item                                                    Figure        Slot share
 ======================================================  ============  ===========
 tiles per carrier (68 full, one of 12 subcarriers)      69
 tiles per slot                                          414
-tiles per partition and slot, round-robin              51.75
+tiles per partition and slot, round-robin               51.75
 tile time at 2 lanes (goal)                             6,000 cycles  62 %
 ingress words, pass one (6 x 13,104 + headers)          78,630        16 %
 ingress words, pass two (6 x 45,864 + headers)          275,190       55 %
 egress words (6 x 32,760)                               196,560       39 %
-solver, per carrier (8 x 32 cycles plus derivation)     under 400     under 1 %
+solver, per carrier (8 x 32 cycles plus derivation)     459           under 1 %
 ======================================================  ============  ===========
 
 Lane budget
@@ -107,16 +107,18 @@ the processing order of section 6.
 ==========================================================  ===========
 Step                                                        Products
 ==========================================================  ===========
-channel estimation, 2 components x 4 DMRS x 50 x 4 antennas  1,600
-leakage, one product per component and antenna               3,840
-combining per component, conj(h) times cleaned sample        3,840
-phase rotation of each component's sum                       960
-antenna cross term for the gain, 48 x 4                      192
-gain cross term per RE                                       480
-total                                                        10,912
+channel estimation, 2 components x 4 DMRS x 50 x 4          1,600
+leakage, one product per component and antenna              3,840
+combining per component, conj(h) times cleaned sample       3,840
+phase rotation of each component's sum                      960
+antenna cross term for the gain, 48 x 4                     192
+gain cross term per RE                                      480
+total                                                       10,912
 ==========================================================  ===========
 
-The total is 91 % of the budget, so 2 lanes meet the 6,000-cycle goal with
+The powers G_1 and G_2 of section 6.4 take 384 real squares a tile, which a
+squarer of their own computes during estimation, outside the lanes. The
+total is 91 % of the budget, so 2 lanes meet the 6,000-cycle goal with
 about 500 cycles for pipeline fill, reads and the tile hand-over. A third
 lane would not change the figure of merit, since the goal is tile cycles
 times lanes.
@@ -173,28 +175,36 @@ Iteration
 
 Each iteration takes the two current offsets and returns two new ones. It
 has a fixed schedule of at most 32 cycles, and eight iterations are run per
-slot and carrier. Its steps are:
+slot and carrier. The fit uses the lags 1 to 3 only, because the noise power
+sits in rho_0. The steps are:
 
-1. phasors u_i^d for d = 1 to 3 and both components;
-2. the Gram matrix [[4, s], [conj(s), 4]] of the Vandermonde columns, with
-   s = sum over d of conj(u_1^d) u_2^d, its determinant 16 - |s|^2 and one
-   real reciprocal;
-3. the LS amplitudes of both components on the lags, through the 2x2
-   inverse;
-4. for each component, the lags with the other component's fitted part
-   removed, their lag-one product, and the angle of that product as the new
-   phase step (an alternating projection update of the joint LS cost);
-5. the LS cost of the fit, kept with the offsets of the lowest cost seen.
+1. phasors of the offset difference and rotations of the lags by each
+   offset, on one CORDIC;
+2. the Gram terms of the Vandermonde columns, the determinant ``16 - |s|^2`` of
+   the four DMRS times, and the fit determinant clamped to the floor;
+3. the LS amplitudes of both components through the 2x2 inverse, kept as the
+   rows of the adjugate so that no division is needed;
+4. the fit power, whose ratio to the determinant is the LS cost update; the
+   offsets of the lowest cost seen are kept;
+5. a Newton step of each offset on the LS cost, as the angle of curvature
+   and slope, on the same CORDIC.
+
+Each offset update feeds the next phasors, so the iterations are not
+pipelined against each other. A plain update by the angle of the lag-one
+product of the cleaned lags was tried first in the model and moved each
+offset by about 1 % of its error per iteration, so it was replaced by the
+Newton step. A solve takes 270 cycles (32 cycles an iteration) and the
+coefficient generator 189 more, so a carrier's coefficients are ready 459
+cycles after its summed matrix.
 
 The bit-exact formats, the schedule with each step's cycle count and the
-reciprocal are given in the solver section of the unit notes
-(*Solver and coefficient generator*).
+accuracy are given in the unit notes (*Solver and coefficient generator*).
 
 Starting offsets and the determinant floor
 --------------------------------------------------------------------------------
 
 Every solve starts from the same two distinct offsets, plus and minus
-``START_OFFSET`` (section 5.5 of the unit notes), never from an earlier
+``START_OFFSET`` (1,500 Hz, unit notes section 5), never from an earlier
 result. A solve that starts from equal offsets would stay equal, because the
 update is symmetric in the two components.
 
@@ -254,6 +264,15 @@ and -epsilon. For each data RE and antenna, component i's cleaned sample is
 The band's outer edges take the missing neighbour as zero, since the dealer
 sends a zero guard there.
 
+The model's float check of this step (unit notes *Solver and coefficient
+generator*, Accuracy) shows the limit of the per-component form. With one
+offset, cancellation improves the EVM from -19.4 dB to -22.2 dB. With two
+opposite offsets of equal power the difference y[k+1] - y[k-1] carries both
+components, whose coefficients have opposite signs, and the EVM is about
+1.5 dB worse with cancellation than without. ``CONTROL`` bit 0 turns the
+cancellation off. This is an open fault of the design (design review,
+DR31).
+
 Combiner
 --------------------------------------------------------------------------------
 
@@ -264,7 +283,7 @@ The per-component sums are rotated back to symbol 0 and added:
 Without leakage this equals maximal-ratio combining on the effective channel
 g[a] = h_1[a] phi_1[l] + h_2[a] phi_2[l]. The gain is that channel's power,
 
-    gain = G_1 + G_2 + 2 Re(psi[l] X[k]),  G_i = sum |h_i[a]|^2,
+    gain = G_1 + G_2 + 2 Re(psi[l] X[k]),  G_i = sum of h_i[a] conj(h_i[a]),
     X[k] = sum over a of h_1[k][a] conj(h_2[k][a])
 
 and the soft symbol is q / gain. Formats are in the interface datasheet and
