@@ -66,6 +66,7 @@
    "+test=workload",
    "+test=resets",
    "+test=resets +seed=2",
+   "+test=egress_resets",
    "+test=stall",
    "+test=truncate",
    "+test=edges",

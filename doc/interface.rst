@@ -164,7 +164,8 @@ The slave follows AHB-Lite. Only 32-bit transfers (``ahb_hsize`` of 2) to
 word-aligned addresses are supported. Every other transfer, an unmapped
 address and a write to a read-only register get a two-cycle ERROR response.
 
-Registers in the fabric domain answer with zero wait states. Every other
+Registers in the fabric domain answer with zero wait states. ``ahb_hrdata``
+holds its value while ``ahb_hreadyout`` is low. Every other
 register lives in the core domain in one copy. An access to one is carried to
 the core as a request with a four-phase handshake, and ``ahb_hreadyout`` stays
 low for the round trip, about 8 ``hclk`` cycles. An access gets ERROR when

@@ -4,10 +4,12 @@
 # =============================================================================
 
 import argparse
+import math
 import os
 import sys
 
 import channel
+import pilot
 import ulrx_model as model
 from pilot import header_word
 from ulrx_model import (REG_BIST_CONTROL, REG_BIST_FAIL_HI, REG_BIST_FAIL_LO, REG_CONTROL, REG_DET_FLOOR,
@@ -26,6 +28,9 @@ STATUS_TILES        = 0x02
 STATUS_COEFFICIENTS = 0x04
 
 EXTRA_WORDS = 3
+
+EGRESS_RESET_WORDS  = 10
+EGRESS_RESET_DELAYS = 24
 
 
 # -----------------------------------------------------------------------------
@@ -148,8 +153,10 @@ class Case:
     def wait_idle(self):
         self.event(model.EV_WAIT_IDLE)
 
-    def reset_core(self, hold_stream=False, probe=False, cycles=0):
-        self.event(model.EV_RESET_CORE, a0=int(hold_stream) | (int(probe) << 1), a1=cycles)
+    def reset_core(self, hold_stream=False, probe=False, cycles=0, egress_words=None, delay=0):
+        after_egress = egress_words is not None
+        self.event(model.EV_RESET_CORE, a0=int(hold_stream) | (int(probe) << 1) | (int(after_egress) << 2),
+                   a1=cycles, a2=((egress_words or 0) << 16) | delay)
 
     def reset_fabric(self):
         self.event(model.EV_RESET_FABRIC)
@@ -226,7 +233,7 @@ class Case:
             lines += len(content)
 
         expected_words = sum(len(group["words"]) for group in groups)
-        print(f"{self.name:10s} {len(self.stream):6d} stream words {expected_words:6d} expected words "
+        print(f"{self.name:13s} {len(self.stream):6d} stream words {expected_words:6d} expected words "
               f"{len(groups):3d} passes {lines:6d} file lines")
         return lines, block
 
@@ -249,8 +256,8 @@ def case_workload():
     case.pass_two(2, data)
 
     case.drain()
-    case.read_model(REG_SOLVE_RESULT, REG_SOLVE_OFFSETS, REG_FALLBACK, REG_HEADER_ERRORS, REG_ORPHAN_PASSES,
-                    REG_TILE_COUNT)
+    case.read_model(REG_SOLVE_RESULT, REG_SOLVE_OFFSETS, REG_FALLBACK, REG_SOLVE_CYCLES, REG_HEADER_ERRORS,
+                    REG_ORPHAN_PASSES, REG_TILE_COUNT)
     return case
 
 
@@ -307,6 +314,25 @@ def case_resets():
     case.drain()
     case.read_model(REG_HEADER_ERRORS, REG_ORPHAN_PASSES, REG_TILE_COUNT, REG_SOLVE_RESULT, REG_CONTROL,
                     REG_DET_FLOOR)
+    return case
+
+
+def case_egress_resets():
+    case = Case("egress_resets")
+    case.traffic(gap=0, stall=0)
+
+    # Core resets while partition 0 returns the soft symbols of a one-tile
+    # pass, one at each clk cycle of a lane's result period
+    single = make_slot(1, 1300.0, -700.0, seed=202, slot=7, dmrs_id=40)
+    for delay in range(EGRESS_RESET_DELAYS):
+        case.pair(delay % 6, single)
+        case.reset_core(egress_words=EGRESS_RESET_WORDS, delay=delay)
+
+    # Every word of a pass after the sweep
+    case.traffic(gap=5, stall=5)
+    case.pair(0, single)
+    case.drain()
+    case.read_model(REG_HEADER_ERRORS, REG_ORPHAN_PASSES, REG_TILE_COUNT, REG_SOLVE_RESULT)
     return case
 
 
@@ -408,6 +434,71 @@ def floor_boundary(data):
     return low
 
 
+def quarter_scale(data):
+    """The slot with every sample divided by four, for small correlation sums."""
+    def scaled(word):
+        result = 0
+        for lane in range(8):
+            value = model.signed16((word >> (16 * lane)) & 0xFFFF) >> 2
+            result |= (value & 0xFFFF) << (16 * lane)
+        return result
+
+    return dict(data, pass_one=[scaled(word) for word in data["pass_one"]],
+                pass_two=[scaled(word) for word in data["pass_two"]])
+
+
+def normalization_boundary(data, above, subcarrier=11, index=1):
+    """The slot with one DMRS word rebuilt so that rho_0 lies one step below
+    the solver's lag normalization boundary (above=False) or on it."""
+    header = model.parse_header(header_word(0, data["slot"], 0, data["num_prb"], data["dmrs_id"]))
+    symbol = model.DMRS_SYMBOLS[index]
+    words = data["pass_one"]
+
+    # rho_0 is 3 times the sum of the diagonals, which is the power of every
+    # de-spread sample
+    rest = 0
+    for m, dmrs_symbol in enumerate(model.DMRS_SYMBOLS):
+        column = [words[4 * k + m] for k in range(header["subcarriers"])]
+        for k, value in enumerate(model.despread_dmrs(header, dmrs_symbol, column)):
+            if (k, m) != (subcarrier, index):
+                rest += sum(i * i + q * q for i, q in model.antennas(value))
+    length = 1
+    while (1 << length) // 3 < rest + rest // 4:
+        length += 1
+    target = -(-(1 << length) // 3) if above else ((1 << length) - 1) // 3
+    need = target - rest
+
+    # Three antennas take even shares and the fourth the exact rest
+    share = need // 4
+    even = math.isqrt(share // 2)
+    samples = [(even, math.isqrt(share - even * even))] * 2
+    for step in range(2000):
+        third = (even - step, math.isqrt(share - (even - step) ** 2))
+        left = need - sum(i * i + q * q for i, q in samples + [third])
+        i = math.isqrt(left // 2)
+        while i * i <= left:
+            q = math.isqrt(left - i * i)
+            if q * q == left - i * i:
+                samples = samples + [third, (i, q)]
+                break
+            i += 1
+        if len(samples) == 4:
+            break
+    if len(samples) != 4 or any(i + q > 32767 for i, q in samples):
+        raise ValueError("no normalization boundary for this slot")
+
+    # y = z s de-spreads to exactly z
+    s_i, s_q = pilot.pilot(header["slot"], symbol, header["dmrs_id"], header["subcarriers"])[subcarrier]
+    word = 0
+    for antenna, (z_i, z_q) in enumerate(samples):
+        y_i = z_i * s_i - z_q * s_q
+        y_q = z_i * s_q + z_q * s_i
+        word |= ((y_i & 0xFFFF) | ((y_q & 0xFFFF) << 16)) << (32 * antenna)
+    pass_one = list(words)
+    pass_one[4 * subcarrier + index] = word
+    return dict(data, pass_one=pass_one)
+
+
 def case_solver():
     case = Case("solver")
     case.traffic(gap=5, stall=5)
@@ -428,22 +519,29 @@ def case_solver():
     # The three floor cases share one slot, so they meet one determinant
     boundary = None
     floor_data = make_slot(1, 600.0, -600.0, seed=650, slot=3, dmrs_id=21)
+    runs = []
     for number, (name, f1, f2, floor_step) in enumerate(solves):
-        carrier = number % 6
-        slot = number // 6 + 1
         if floor_step is None:
-            data = make_slot(1, f1, f2, seed=600 + number, slot=slot, dmrs_id=number * 11)
+            runs.append((make_slot(1, f1, f2, seed=600 + number, slot=number // 6 + 1, dmrs_id=number * 11), None))
         else:
-            data = floor_data
-            slot = data["slot"]
             if boundary is None:
-                boundary = floor_boundary(data)
-            case.write(REG_DET_FLOOR, boundary + floor_step)
+                boundary = floor_boundary(floor_data)
+            runs.append((floor_data, boundary + floor_step))
+
+    # rho_0 one step below the normalization boundary and on it, so that an
+    # error in any diagonal sum changes the lag shift and the offsets
+    small = quarter_scale(make_slot(1, 600.0, -450.0, seed=660, slot=2, dmrs_id=3))
+    runs.append((normalization_boundary(small, above=False), None))
+    runs.append((normalization_boundary(small, above=True), None))
+
+    for number, (data, floor) in enumerate(runs):
+        carrier = number % 6
+        if floor is not None:
+            case.write(REG_DET_FLOOR, floor)
         case.pass_one(carrier, data)
-        case.wait_solve(carrier, slot)
-        case.read_model(REG_SOLVE_RESULT, REG_SOLVE_OFFSETS, REG_FALLBACK)
-        case.read(REG_SOLVE_CYCLES, no_data=True)
-        if floor_step is not None:
+        case.wait_solve(carrier, data["slot"])
+        case.read_model(REG_SOLVE_RESULT, REG_SOLVE_OFFSETS, REG_FALLBACK, REG_SOLVE_CYCLES)
+        if floor is not None:
             case.write(REG_DET_FLOOR, model.DET_FLOOR_DEFAULT)
         case.pass_two(carrier, data)
     case.drain()
@@ -571,19 +669,27 @@ def case_mbist():
     case.pair(0, data)
     case.drain()
     case.read_model(REG_TILE_COUNT, REG_ORPHAN_PASSES)
+
+    # A second run starts while the partitions still show the first one done
+    case.wait_idle()
+    case.bist()
+    case.pair(1, data)
+    case.drain()
+    case.read_model(REG_TILE_COUNT, REG_ORPHAN_PASSES)
     return case
 
 
 CASES = {
-    "workload":  case_workload,
-    "resets":    case_resets,
-    "stall":     case_stall,
-    "truncate":  case_truncate,
-    "edges":     case_edges,
-    "solver":    case_solver,
-    "banks":     case_banks,
-    "registers": case_registers,
-    "mbist":     case_mbist,
+    "workload":      case_workload,
+    "resets":        case_resets,
+    "egress_resets": case_egress_resets,
+    "stall":         case_stall,
+    "truncate":      case_truncate,
+    "edges":         case_edges,
+    "solver":        case_solver,
+    "banks":         case_banks,
+    "registers":     case_registers,
+    "mbist":         case_mbist,
 }
 
 

@@ -18,6 +18,10 @@ BANKS            = 2
 CONTROL_RESET     = 0x1
 DET_FLOOR_DEFAULT = 0x1000
 
+# SOLVE_CYCLES after a solve: 32 cycles an iteration, 8 iterations a loop
+ITERATION_CYCLES  = 32
+SOLVE_CYCLES      = (solver.ITERATIONS * ITERATION_CYCLES << 8) | ITERATION_CYCLES
+
 # -----------------------------------------------------------------------------
 # Register map (byte offsets)
 # -----------------------------------------------------------------------------
@@ -214,6 +218,7 @@ class Block:
         self.solve_result = 0
         self.solve_offsets = 0
         self.fallback = 0
+        self.solve_cycles = 0
         self.header_errors = 0
         self.orphan_passes = 0
         self.tiles_dealt = 0
@@ -235,6 +240,8 @@ class Block:
             return self.solve_offsets
         if address == REG_FALLBACK:
             return self.fallback
+        if address == REG_SOLVE_CYCLES:
+            return self.solve_cycles
         if address == REG_HEADER_ERRORS:
             value = self.header_errors
             self.header_errors = 0
@@ -299,6 +306,7 @@ class Block:
                 raise ValueError("stimulus holds more solved carriers than banks")
             self.solve_result = header["carrier"] | (header["slot"] << 4) | (solved["fallback"] << 12)
             self.solve_offsets = (solved["omega_1"] & 0xFFFF) | ((solved["omega_2"] & 0xFFFF) << 16)
+            self.solve_cycles = SOLVE_CYCLES
             if solved["fallback"]:
                 self.fallback |= 1 << header["carrier"]
             else:

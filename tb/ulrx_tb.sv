@@ -499,6 +499,15 @@ module ulrx_tb;
       report_error("AHB-Lite slave not idle while hresetn is low");
   end
 
+  // Read data holds through every wait state
+  logic [31:0] hrdata_before = '0;
+
+  always @(negedge hclk) begin
+    if (bench_ready && ahb_hreadyout !== 1'b1 && ahb_hrdata !== hrdata_before)
+      report_error($sformatf("ahb_hrdata changed from 0x%08h to 0x%08h in a wait state", hrdata_before, ahb_hrdata));
+    hrdata_before = ahb_hrdata;
+  end
+
   // ---------------------------------------------------------------------------
   // AHB-Lite master
   // ---------------------------------------------------------------------------
@@ -1077,6 +1086,17 @@ module ulrx_tb;
       report_error($sformatf("DET_FLOOR after core reset: %s 0x%08h", response_name(response), read_data));
   endtask
 
+  // A core reset a number of clk cycles after a count of egress words
+  task automatic egress_reset(int words, int delay, int cycles);
+    longint target;
+
+    target = egress_taken + words;
+    while (egress_taken < target)
+      @(posedge clk);
+    repeat (delay) @(posedge clk);
+    core_reset(cycles, stream_position);
+  endtask
+
   // A reset in each hclk cycle of one crossing round trip to a core register
   task automatic reset_sweep();
     logic [31:0] read_data;
@@ -1318,9 +1338,14 @@ module ulrx_tb;
 
       // Bit 0 of the mode holds the stream through the reset and offers the
       // next word from the release on. Bit 1 probes the registers in reset.
+      // Bit 2 holds the stream until a count of egress words and clk cycles
+      // has passed, so the reset meets a partition returning soft symbols.
       EV_RESET_CORE: begin
         mid_traffic = !argument_0[0];
-        if (argument_0[1])
+        if (argument_0[2])
+          egress_reset(argument_2[31:16], argument_2[15:0],
+                       argument_1 == 0 ? MINIMUM_CORE_RESET : argument_1);
+        else if (argument_0[1])
           probe_core_reset(stream_position);
         else if (mid_traffic)
           fork

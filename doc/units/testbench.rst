@@ -49,8 +49,9 @@ File               Content per line
 An event runs before the ingress word at its stream position is offered. The
 actions are AHB-Lite reads and writes with an expected response and value,
 waits for a solve, for the egress to drain or for the block to go idle,
-``out_ready`` held low for a number of cycles, the resets, memory BIST, the
-crossing sweep of section 4.2 and the traffic settings.
+``out_ready`` held low for a number of cycles, the resets, a core reset a
+given number of ``clk`` cycles after a count of egress words, memory BIST,
+the crossing sweep of section 4.2 and the traffic settings.
 
 The slots come from the channel model at 30 dB SNR with inter-carrier
 interference. Runs that do not test the coefficients reuse one slot for
@@ -73,6 +74,8 @@ The following checks run in every run.
 - ``ahb_hreadyout`` is high and ``ahb_hresp`` low from the second ``hclk``
   edge with ``hresetn`` low.
 - Every ERROR response takes two cycles.
+- ``ahb_hrdata`` changes only at an ``hclk`` edge after which
+  ``ahb_hreadyout`` is high, so it holds through every wait state.
 - A watchdog ends the run with ``BENCH FAIL`` after 100,000 ``clk`` cycles
   without an ingress word, an egress word or a finished event, and after
   5 ms of simulated time.
@@ -95,6 +98,15 @@ taken at that edge, complete with OKAY and read back. With both resets, a core
 register write at the first edge after ``hresetn`` rises gets ERROR because
 the core is still in reset, and ``ID`` reads correctly.
 
+The egress sweep of ``test=egress_resets`` resets the core while a partition
+returns soft symbols. A pair of passes of one PRB puts one tile into
+partition 0, since the dealer starts at partition 0 after every core reset.
+The core reset starts 0 to 23 ``clk`` cycles after the tenth egress word of
+the tile, one delay per pair, with ``out_ready`` held high. The 24 delays
+span a lane's result period of about 23 cycles (``tile_cycles`` over 240
+soft symbols a lane). The words before each reset are checked, and the pair
+after the sweep must leave every word right.
+
 Runs
 ================================================================================
 
@@ -105,9 +117,9 @@ plusargs. The review cases are those of the design review.
 Run                            Drives                           Checks                           Covers
 =============================  ===============================  ===============================  ============
 ``test=workload``              3 carriers of 96 PRBs in the     every RE, ``out_last``,          DR1, DR11,
-                               slot buffer's order (P1 of       registers, pass one at the       DR12, DR13
-                               c+1 before P2 of c), gaps 1 %,   ingress rate, and the figures
-                               stalls 2 %, ``STATUS`` polled    of section 5
+                               slot buffer's order (P1 of       registers, ``SOLVE_CYCLES``,     DR12, DR13
+                               c+1 before P2 of c), gaps 1 %,   pass one at the ingress rate,
+                               stalls 2 %, ``STATUS`` polled    and the figures of section 5
 ``test=resets``                ``hresetn`` alone, ``rst_n``     port checks in reset, dropped    DR5, DR6,
                                alone in pass one and in pass    words to the next ``in_first``,  DR7, DR14,
                                two, both together, a header     orphans, counters after each     DR15
@@ -117,6 +129,10 @@ Run                            Drives                           Checks          
                                AHB-Lite reads
 ``test=resets`` with           the same with other phases of    as above                         as above
 ``+seed=2``                    ``hclk`` and of the resets
+``test=egress_resets``         the egress sweep: 24 pairs of    port checks in reset, the        DR15
+                               one PRB, each cut by a core      words before each reset, every
+                               reset 0 to 23 cycles after its   RE of the pair after the sweep
+                               tenth egress word
 ``test=stall``                 ``out_ready`` low for 8,000      every RE of carrier 0 with its   DR3
                                cycles at the end of P2(0),      own coefficients
                                while P1(2) is solved
@@ -129,11 +145,14 @@ Run                            Drives                           Checks          
                                PRBs, full-scale samples,        12, 24 and 36 subcarriers,
                                slots and DMRS identities up     pilot sequence
                                to 19 and 65,535
-``test=solver``                12 slots of one PRB: offset      ``SOLVE_RESULT``,                DR4, DR17
+``test=solver``                14 slots of one PRB: offset      ``SOLVE_RESULT``,                DR4, DR17
                                differences 0, 6.5, 2,268 and    ``SOLVE_OFFSETS``,
-                               9,343 Hz, the determinant        ``FALLBACK`` after each solve,
-                               boundary minus one LSB, at it    every RE with the fallback
-                               and plus one, stop and depart    coefficients
+                               9,343 Hz, the determinant        ``FALLBACK`` and
+                               boundary minus one LSB, at it    ``SOLVE_CYCLES`` after each
+                               and plus one, stop and depart,   solve, every RE with the
+                               rho_0 one step below the lag     fallback coefficients
+                               normalization boundary and on
+                               it with quarter-scale samples
 ``test=banks``                 P1(3), P2(3), P1(4), P1(5),      every RE of carriers 4 and 5     DR18
                                P2(4), P2(5)                     with their own coefficients
 ``test=registers``             every register, bad sizes and    reset values, read and write,    DR6, DR16
@@ -142,11 +161,22 @@ Run                            Drives                           Checks          
                                                                 and accepted, tags cleared by
                                                                 BIST
 ``test=mbist``                 memory BIST while idle, then     done, no fail bit, ``in_ready``  requirement
-                               traffic                          low during BIST                  8
+                               traffic, twice, the second run   low during BIST                  8
+                               started with the partitions
+                               still showing the first done
 ``test=mbist`` with            a stuck bit in one macro         exactly that macro's fail bit    requirement
 ``+stuck_macro`` and                                                                             8
 ``+stuck_bit``
 =============================  ===============================  ===============================  ============
+
+``SOLVE_CYCLES`` must read 32 in bits 7:0 and 256 in bits 23:8 after every
+solve, the values of the solver unit notes, and zero before the first one.
+
+The last two slots of ``test=solver`` have one DMRS word rebuilt so that
+rho_0 lies one step below the boundary of the solver's lag normalization and
+then on it. An error of either sign in any diagonal sum of the correlation
+matrix then changes the lag shift and with it ``SOLVE_OFFSETS`` and the soft
+symbols.
 
 Workload figures
 ================================================================================
@@ -184,37 +214,99 @@ be free and for the dealer's first transfer.
 Results
 ================================================================================
 
-The bench was built with Verilator 5.046 (``--binary --timing``) from every
-file in ``rtl/``, the macro models in ``tb/models/`` and ``tb/ulrx_tb.sv``,
-and each run was started with ``+period_ns=1.0``. The outcome against the RTL
-of this revision is listed below. Gate-level runs, coverage and mutants were
-not run.
+The bench was run by the sign-off tool (design and bench groups) against the
+RTL of this revision. It builds with Verilator 5.046 (``--binary
+--timing``) from the design's files, the macro models in ``tb/models/`` and
+``tb/ulrx_tb.sv``, and starts each run with ``+period_ns=1.0``. The outcome
+is listed below.
 
 =============================  ========  ==============================================================
 Run                            Outcome   Figures or cause
 =============================  ========  ==============================================================
-``test=workload``              FAIL      ``tile_cycles`` 5,496, ``iteration_cycles`` 30, every RE
-                                         right; 91 cycles of pass one held at ``in_ready`` (P1(2),
-                                         partition 0)
+``test=workload``              PASS      ``tile_cycles`` 5,496, ``iteration_cycles`` 32, loop 256 cycles,
+                                         every RE right, no pass-one word held at ``in_ready``
 ``test=resets``                PASS      sweep answers for ``rst_n`` alone 10 OKAY and 2 ERROR
 ``test=resets`` seed 2         PASS
+``test=egress_resets``         PASS      268 words before the 24 resets and 120 after, all right
 ``test=stall``                 PASS
-``test=truncate``              FAIL      counters right; ``out_last`` on the closed tile with 248
-                                         words of its pass left
-``test=edges``                 FAIL      every RE right; ``out_last`` on the partial last tile with
-                                         739 words of the pass left
-``test=solver``                PASS      fallback seen only at the raised floors
-``test=banks``                 FAIL      every RE right; ``out_last`` with 282 words left
-``test=registers``             FAIL      ``STATUS`` bit 1 reads 0 while a tile is outstanding
-``test=mbist``                 PASS
+``test=truncate``              PASS
+``test=edges``                 PASS
+``test=solver``                PASS      ``SOLVE_CYCLES`` 0x0001_0020 after all 14 solves
+``test=banks``                 PASS
+``test=registers``             PASS
+``test=mbist``                 PASS      no fail bit in either run
 ``test=mbist`` stuck bit       PASS      fail bit 43 alone (``u_part5``, macro B0)
 =============================  ========  ==============================================================
 
-The eleven runs took 10 to 24 s of wall time together, depending on the load of
-the machine, with the Verilator build excluded. The failing runs stand in
-``tb/pending``.
+The twelve runs took 39.5 s of run time together on a loaded machine, with
+the Verilator build excluded (workload 9.8 s, each ``test=resets`` run
+5.0 s, ``test=egress_resets`` 2.9 s). The egress sweep first sat in
+``test=resets``, where both seeds repeated it and the total reached 42 s, so
+it has a run of its own.
 
 The interface datasheet does not fix where a tile closed by a length error
 ends, so the words of such a tile are checked for their tags and order
 alone. The model fills the tile to its full size with zero words, and the
 RTL closes it near the cut (24 of 48 subcarriers in ``test=truncate``).
+
+Mutants
+--------------------------------------------------------------------------------
+
+The mutant runs of the sign-off tool were repeated at both levels with the
+present bench, on the default draw. The counts are listed below, with the
+runs before this revision of the bench for comparison.
+
+==============  ====================  ====================
+Level           Before                After
+==============  ====================  ====================
+``ulrx``        26 of 30, 17 of 20    28 of 30, 19 of 20
+``ulrx_part``   28 of 30, 18 of 20    29 of 30, 20 of 20
+==============  ====================  ====================
+
+Each survivor of the earlier runs was repeated from its command file. The
+following checks were added for them, and each was seen to fail on its
+mutant.
+
+- ``SOLVE_CYCLES`` compared with 32 and 256 after every solve. An
+  iteration count that was loaded in every cycle of iteration 0 read 1.
+- ``ahb_hrdata`` held through wait states. A read data bit forced high while
+  a core access waited for its acknowledge changed the bus in wait states
+  and nowhere else, since the acknowledge loads the right value.
+- A second BIST run. A BIST select that fell while the blanking counter ran
+  shows only when the partitions still hold done from an earlier run.
+- The two slots at the lag normalization boundary. A flipped bit of a
+  diagonal accumulator, or a stuck bit of the diagonal result word, changes
+  rho_0 by a multiple of the bit's weight, and only the lag shift depends
+  on rho_0.
+- The egress sweep. A lane's soft-symbol start pulse that kept its value
+  through a core reset started a division of stale data at the release, and
+  the next pass then left a stray word.
+
+Three mutants of the top level and one of the partition level survive. None
+of them changes a port of ``ulrx`` in a way that the documents fix.
+
+- The Gold generators advancing during an orphan pass. The generator state
+  reaches only the dealer's data register, whose clock is enabled for the
+  body words of a pass that is not an orphan, and every such pass reloads
+  both generators and the ``c_init`` product at its header. The dealer
+  starts only when the reload is ready.
+- An estimate macro enabled in every idle cycle. The extra enables are reads
+  of a coefficient word, since the write enable is unchanged. The equalizer
+  captures the macro output only in the cycle after its own read of the same
+  macro, so no output uses the extra reads.
+- The core side's seen-low flag inverted. The flag guards a request that is
+  already high when the core leaves reset. The fabric drops its request when
+  it sees ``FABRIC_STATUS`` bit 0 high, 2 to 3 ``hclk`` cycles after the core
+  enters reset, and raises a new one only after the flag falls 2 to 3
+  ``hclk`` cycles after the core has left it. With the minimum reset of 16
+  ``clk`` cycles no request is high at the release. What remains is one
+  extra ``clk`` cycle in every crossing, within the round trip of about 8
+  ``hclk`` cycles that the interface datasheet gives.
+- The partition's in-tile flag held low, which lets a correlation matrix
+  leave inside a tile. The hub's merger routes correlation words by
+  ``sym_kind`` and counts tags on soft symbols alone, so only the timing of
+  the egress words changes. The order rule of the partition's result port
+  is visible at the partition's ports only, which this bench does not see.
+
+Coverage and gate-level runs were not repeated for this revision of the
+bench.

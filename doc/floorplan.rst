@@ -1,0 +1,86 @@
+================================================================================
+Drywall-ULRX floorplan
+================================================================================
+
+1. Partition outline
+================================================================================
+
+The partition is a rectangle with every port on its north edge and its eight
+macros upright in three columns, as the specification describes. Its size
+follows from the synthesized netlist and the top's 4:3 box, and the flow
+derives it again at every floorplan (``flow/ulrx_part/floorplan.tcl``).
+
+The area to place is the cell area with every flop counted at the size of
+its scan twin (SDFH), the macro area and the well taps. The core is sized
+so that this area fills 54 % of it.
+
+The top's M7 straps run north-south at one pitch over the whole die. The
+partition is 14 strap pitches wide, and the channel between two slots and
+the top's west and east margins are one pitch each, so that every slot
+origin and every partition edge lies on the strap pattern. The pitch is a
+whole number of placement sites and at most 12 um, the channel limit. The
+flow takes the narrowest partition whose two rows, the 70 um spine and two
+10 um margins fit the height of the top's 4:3 box.
+
+The following table gives the outline derived from the current netlist.
+
+==============================  ===================  ==========================
+Item                            Value                Note
+==============================  ===================  ==========================
+cell area, scan flops counted   9,479.8 um2          69,256 cells, 7,216 flops
+macro area                      9,831.4 um2          six 256x128, two 256x64
+strap pitch, channel            9.504 um             176 sites
+partition die                   133.056 x 278.37 um  37,039 um2
+partition core                  132.624 x 277.29 um  0.216 and 0.54 um margins
+==============================  ===================  ==========================
+
+2. Top outline
+================================================================================
+
+The top is the L of the specification in a 4:3 bounding box. The south row
+holds ``u_part0``, ``u_part1``, the hub slot, ``u_part2``, ``u_part3`` and
+``u_part4`` in orientation R0. The north row holds ``u_part5`` to ``u_part7``
+over the west half in orientation MX. Every partition faces the spine with
+its port edge.
+
+The width is two margins, six slots and five channels, 91 strap pitches in
+all. The height is three quarters of the width on whole rows. The rows
+take 10 um margins at the north and south edges, and the spine takes the
+rest of the height, at least 70 um west of the inner corner. East of the
+corner the spine is half as tall, so the corner lies at half the height and
+half the width, and the notch is the northeast quarter.
+
+The following table gives the top's outline for the partition of section 1.
+
+==============================  ===================  ==========================
+Item                            Value                Note
+==============================  ===================  ==========================
+bounding box                    864.864 x 648.81 um  1.3330 to 1
+inner corner                    432.432, 324.54 um
+slot pitch                      142.56 um            15 strap pitches
+spine, west and east            71.55 and 35.78 um
+L area                          420,909 um2          box 561,133 um2
+==============================  ===================  ==========================
+
+3. Scan
+================================================================================
+
+Synthesis maps every register to DFFHQN. The stage after the floorplan
+swaps each for SDFH of the same drive and Vt and ties its SE to
+``scan_en``, so that placement and timing count the scan flops. Each clock
+domain gets its own chains, stitched by location after global placement,
+with at most 1,000 flops a chain and no chain ending on a synchronizer's
+first stage. SDFH has an inverting output alone, so each flop inverts the
+shifted data.
+
+The following table gives the chains of each level.
+
+=========  ========  ======================  ==================================
+Level      Clock     Ports                   Flops
+=========  ========  ======================  ==================================
+ulrx_part  clk       scan_in/out 0 to 7      all of the partition's
+ulrx       clk       scan_in/out 64 to 71    the hub's and the spine's
+ulrx       hclk      scan_in/out 72          the fabric registers
+=========  ========  ======================  ==================================
+
+Ports 0 to 63 of the top pass through to the partitions' chains.
