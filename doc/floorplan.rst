@@ -27,11 +27,11 @@ The following table gives the outline derived from the current netlist.
 ==============================  ===================  ==========================
 Item                            Value                Note
 ==============================  ===================  ==========================
-cell area, scan flops counted   9,479.8 um2          69,256 cells, 7,216 flops
+cell area, scan flops counted   10,090.6 um2         75,626 cells, 7,234 flops
 macro area                      9,831.4 um2          six 256x128, two 256x64
-strap pitch, channel            9.504 um             176 sites
-partition die                   133.056 x 278.37 um  37,039 um2
-partition core                  132.624 x 277.29 um  0.216 and 0.54 um margins
+strap pitch, channel            9.666 um             179 sites
+partition die                   135.324 x 282.15 um  38,182 um2
+partition core                  134.892 x 281.07 um  0.216 and 0.54 um margins
 ==============================  ===================  ==========================
 
 2. Top outline
@@ -55,11 +55,11 @@ The following table gives the top's outline for the partition of section 1.
 ==============================  ===================  ==========================
 Item                            Value                Note
 ==============================  ===================  ==========================
-bounding box                    864.864 x 648.81 um  1.3330 to 1
-inner corner                    432.432, 324.54 um
-slot pitch                      142.56 um            15 strap pitches
-spine, west and east            71.55 and 35.78 um
-L area                          420,909 um2          box 561,133 um2
+bounding box                    879.606 x 659.88 um  1.3330 to 1
+inner corner                    439.83, 329.94 um
+slot pitch                      144.99 um            15 strap pitches
+spine, west and east            75.06 and 37.53 um
+L area                          435,335 um2          box 580,434 um2
 ==============================  ===================  ==========================
 
 3. Scan

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage 7_repair
+load_stage 9_repair
 set timing_model 1
 read_constraints
 set_wire_parasitics

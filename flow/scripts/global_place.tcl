@@ -1,13 +1,19 @@
 # ==============================================================================
-# global_place.tcl : timing-driven global placement
+# global_place.tcl : global placement with the flow checks
 # ==============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage 5_pins
+load_stage 6_pins
 read_constraints
 set_wire_parasitics
 restrict_cells
+
+# CI stops here on an unconstrained endpoint or an illegal macro. An
+# unmatched constraint stops read_constraints, and an open supply the pdn
+# stage.
+check_unconstrained
+check_macros
 
 # Partitions route on M1 to M6, the top on M1 to M7; M1 is left to the cells
 set top_layer [dict get {ulrx_part M6 ulrx M7} $level]
@@ -18,10 +24,14 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 # close together without crowding the pins of the macros.
 set density [dict get {ulrx_part 0.60 ulrx 0.60} $level]
 
+# CI places without timing, which takes a fraction of the time and checks
+# the same database
+set timing_driven [expr {[info exists ::env(TIMING_DRIVEN)] ? $::env(TIMING_DRIVEN) : 1}]
+
 global_placement \
   -density $density \
-  -timing_driven \
+  {*}[expr {$timing_driven ? "-timing_driven" : ""}] \
   -pad_left 1 \
   -pad_right 1
 
-save_stage 6_global_place
+save_stage 7_global_place

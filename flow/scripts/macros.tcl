@@ -4,9 +4,9 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage 1_floorplan
+load_stage 2_scan
 
 source $project/flow/$level/macros.tcl
 check_macros
 
-save_stage 2_macros
+save_stage 3_macros

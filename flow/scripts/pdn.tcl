@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage 3_taps
+load_stage 4_taps
 
 source $project/flow/$level/pdn.tcl
 if {$level eq "ulrx"} {
@@ -13,4 +13,4 @@ if {$level eq "ulrx"} {
 
 check_supplies
 
-save_stage 4_pdn
+save_stage 5_pdn

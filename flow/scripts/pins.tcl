@@ -4,8 +4,8 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage 4_pdn
+load_stage 5_pdn
 
 source $project/flow/$level/pins.tcl
 
-save_stage 5_pins
+save_stage 6_pins

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage 6_global_place
+load_stage 8_scan_chains
 read_constraints
 set_wire_parasitics
 restrict_cells
@@ -45,11 +45,30 @@ utl::redirectFileBegin $reports/area.txt
 report_design_area
 report_cell_usage
 utl::redirectFileEnd
+
+# Fill of each fence, its group's cells over the fence area
+foreach region [[ord::get_db_block] getRegions] {
+  set fence_area 0.0
+  foreach box [$region getBoundaries] {
+    set fence_area [expr {$fence_area + [ord::dbu_to_microns [$box getDX]] * [ord::dbu_to_microns [$box getDY]]}]
+  }
+  set cell_area 0.0
+  set cells 0
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      set master [$inst getMaster]
+      set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+      incr cells
+    }
+  }
+  utl::info FLW 50 [format "fence %s: %d cells, %.0f of %.0f um2, %.1f %%" [$region getName] \
+    $cells $cell_area $fence_area [expr {100.0 * $cell_area / $fence_area}]]
+}
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 report_design_area
 
-save_stage 7_repair
-file copy -force $build/7_repair.odb $build/placed.odb
+save_stage 9_repair
+file copy -force $build/9_repair.odb $build/placed.odb
 write_verilog $build/placed.v

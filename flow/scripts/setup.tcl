@@ -4,7 +4,7 @@
 
 set level    $::env(LEVEL)
 set project  $::env(PROJECT_DIR)
-set build    $project/build/$level
+set build    [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "$project/build/$level"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set libdir   $platform/lib/NLDM
 
@@ -59,7 +59,7 @@ proc save_stage {stage} {
 
 # Repair may use every Vt, and the Vt check holds the SLVT share
 proc restrict_cells {} {
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}
 }
 
 proc set_wire_parasitics {} {

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage 2_macros
+load_stage 3_macros
 
 # Taps every 24 um keep each cell within 12 um of a tap in its own row and
 # within 24 um in the row that shares its other well, under the 30 um rule.
@@ -19,4 +19,4 @@ tapcell \
   -halo_width_x $halo_x \
   -halo_width_y $halo_y
 
-save_stage 3_taps
+save_stage 4_taps

@@ -25,11 +25,17 @@ export ASAP7_USE_VT       = LVT RVT SLVT
 export SYNTH_BLACKBOXES         = ulrx_part
 export SYNTH_MINIMUM_KEEP_SIZE  =
 
-# The stock adder map and the delay script of ABC give slower logic at the
-# slow corner than ABC's area script on plain gates.
+# The solver's quarter-wave sine table (256 x 17 bits) is a constant case
+# table that Yosys counts as a memory, though it maps to gates
+export SYNTH_MEMORY_MAX_BITS    = 8192
+
+# ABC's generic optimization ahead of mapping (no -noabc) and its area
+# script for the mapping, with the stock Kogge-Stone carry map. The solver's
+# multipliers came out 418 ps short without wires (runs/top_place_2.rst),
+# as the partition's did with these settings.
 export ADDER_MAP_FILE     =
 export ABC_AREA           = 1
-export SYNTH_ARGS         = -noabc
+export SYNTH_ARGS         =
 
 # ------------------------------------------------------------------------------
 # Macros

@@ -14,17 +14,22 @@ export SDC_FILE           = $(PROJECT_DIR)/flow/ulrx_part/constraints/func.sdc
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
-export SYNTH_HDL_FRONTEND = slang
-export SYNTH_HIERARCHICAL = 1
-export SYNTH_SCRIPT       = $(PROJECT_DIR)/flow/scripts/synth.tcl
-export CORNER             = WC
-export ASAP7_USE_VT       = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND    = slang
+export SYNTH_SCRIPT          = $(PROJECT_DIR)/flow/scripts/synth.tcl
+export CORNER                = WC
+export ASAP7_USE_VT          = LVT RVT SLVT
 
-# The stock adder map and the delay script of ABC give slower logic at the
-# slow corner than ABC's area script on plain gates.
-export ADDER_MAP_FILE     =
-export ABC_AREA           = 1
-export SYNTH_ARGS         = -noabc
+# Flat synthesis with Yosys's own Brent-Kung carry logic, no generic ABC
+# pass ahead of mapping (-noabc) and ABC's area script for the mapping.
+# The generic pass turns the parallel carry trees into ripple chains, and
+# the stock Kogge-Stone map doubles the adders' cells. SYNTH_OPERATIONS_ARGS
+# must be set to leave the stock map out, and -booth mapped none of this
+# RTL's multipliers. See runs/part_synth_2.rst.
+export SYNTH_HIERARCHICAL    = 0
+export SYNTH_OPERATIONS_ARGS = -booth
+export SYNTH_ARGS            = -noabc
+export ADDER_MAP_FILE        =
+export ABC_AREA              = 1
 
 # ------------------------------------------------------------------------------
 # Macros

@@ -43,3 +43,18 @@ x, y = west.getLocation()
 west.setLocation(x + x_before - west.getBBox().xMin(), y + y_before - west.getBBox().yMin())
 west.setPlacementStatus("FIRM")
 odb.write_db(db, f"{outdir}/macro_rotated.odb")
+
+# One scan chain cut in the middle, its second half left without a scan input
+db, block = load(placed)
+chain = block.findBTerm("scan_in[0]").getNet()
+flop = None
+for step in range(100):
+    loads = [iterm for iterm in chain.getITerms() if iterm.getMTerm().getName() == "SI"]
+    if not loads:
+        break
+    flop = loads[0].getInst()
+    chain = flop.findITerm("QN").getNet()
+cut_pin = flop.findITerm("SI")
+cut_pin.disconnect()
+cut_pin.connect(odb.dbNet.create(block, "scan_cut"))
+odb.write_db(db, f"{outdir}/chain_cut.odb")

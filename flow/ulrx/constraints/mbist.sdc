@@ -84,7 +84,9 @@ set_output_delay {*}$core_outside -min 0   $scan_out
 # ------------------------------------------------------------------------------
 # rst_n is asynchronous and enters only the core reset synchronizer, so its
 # path to the first stage is bounded by one clk period and has no hold check.
+# The port takes an arrival on clk, so that the bound applies to it.
 set reset_sync [get_pins u_reset/u_reset_sync/first_stage_reg/D]
+set_input_delay {*}$core_outside 0 [get_ports rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to $reset_sync
 set_false_path -hold -from [get_ports rst_n] -to $reset_sync
 

@@ -1,0 +1,113 @@
+# ==============================================================================
+# shift.sdc : top constraints, scan shift mode
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Clocks clk and hclk
+# ------------------------------------------------------------------------------
+create_clock -name clk  -period 10000 [get_ports clk]
+create_clock -name hclk -period 10000 [get_ports hclk]
+set_clock_uncertainty -setup 30 [get_clocks {clk hclk}]
+set_clock_uncertainty -hold  8  [get_clocks {clk hclk}]
+
+# Shift mode holds every scan flop on its scan input and the clock gates
+# open. The BIST select flops shift with their chain, so they take no case.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# ------------------------------------------------------------------------------
+# On-chip variation
+# ------------------------------------------------------------------------------
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The fakeram macros have a typical view only, so they carry twice the derate
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_*]
+set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram_*]
+
+# ------------------------------------------------------------------------------
+# Drivers and loads
+# ------------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ------------------------------------------------------------------------------
+# Ingress and egress on clk
+# ------------------------------------------------------------------------------
+set core_outside [at_mean_arrival clk]
+
+set ingress_in  [get_ports {in_valid in_first in_last in_data[*]}]
+set ingress_out [get_ports in_ready]
+set egress_in   [get_ports out_ready]
+set egress_out  [get_ports {out_valid out_last out_data[*] out_carrier[*] out_symbol[*] out_subcarrier[*]}]
+
+# Every port keeps the functional split of 70 % outside as 7,000 ps of the
+# 10,000 ps shift period
+set_input_delay  {*}$core_outside -max 7000 [concat $ingress_in $egress_in]
+set_input_delay  {*}$core_outside -min 0    [concat $ingress_in $egress_in]
+set_output_delay {*}$core_outside -max 7000 [concat $ingress_out $egress_out]
+set_output_delay {*}$core_outside -min 0    [concat $ingress_out $egress_out]
+
+# ------------------------------------------------------------------------------
+# AHB-Lite on hclk
+# ------------------------------------------------------------------------------
+set fabric_outside [at_mean_arrival hclk]
+
+set ahb_in  [get_ports {hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set ahb_out [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
+
+set_input_delay  {*}$fabric_outside -max 7000 $ahb_in
+set_input_delay  {*}$fabric_outside -min 0    $ahb_in
+set_output_delay {*}$fabric_outside -max 7000 $ahb_out
+set_output_delay {*}$fabric_outside -min 0    $ahb_out
+
+# ------------------------------------------------------------------------------
+# Scan ports
+# ------------------------------------------------------------------------------
+set scan_in  [get_ports scan_in[*]]
+set scan_out [get_ports scan_out[*]]
+
+set_input_delay  {*}$core_outside -max 7000 $scan_in
+set_input_delay  {*}$core_outside -min 0    $scan_in
+set_output_delay {*}$core_outside -max 7000 $scan_out
+set_output_delay {*}$core_outside -min 0    $scan_out
+
+# ------------------------------------------------------------------------------
+# Asynchronous reset and crossings
+# ------------------------------------------------------------------------------
+# rst_n is asynchronous and enters only the core reset synchronizer, so its
+# path to the first stage is bounded by one clk period and has no hold check.
+# The port takes an arrival on clk, so that the bound applies to it.
+set reset_sync [get_pins u_reset/u_reset_sync/first_stage_reg/D]
+set_input_delay {*}$core_outside 0 [get_ports rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n] -to $reset_sync
+set_false_path -hold -from [get_ports rst_n] -to $reset_sync
+
+# The request toggle reaches the core through its synchronizer. One clk
+# period bounds the wire to the first stage; hold across the two unrelated
+# clocks is not checked.
+set core_sync [get_pins u_hub/u_core_regs/u_request_sync/first_stage_reg/D]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks hclk] -to $core_sync
+set_false_path -hold -from [get_clocks hclk] -to $core_sync
+
+# The acknowledge and the core reset status reach the fabric through their
+# synchronizers, bounded by one hclk period in the same way.
+set fabric_sync [get_pins {u_fabric/u_acknowledge_sync/first_stage_reg/D u_fabric/u_reset_status_sync/first_stage_reg/D}]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to $fabric_sync
+set_false_path -hold -from [get_clocks clk] -to $fabric_sync
+
+# The request's address, data and direction are held from before the
+# request toggles until the acknowledge returns, so the core reads them
+# settled. Their paths into clk are bounded by one clk period.
+set request_regs [get_cells {u_fabric/request_write_reg u_fabric/request_address*_reg u_fabric/request_data*_reg}]
+set_max_delay 10000 -ignore_clock_latency -from $request_regs -to [get_clocks clk]
+set_false_path -hold -from $request_regs -to [get_clocks clk]
+
+# The response is held from before the acknowledge until the next request,
+# so the fabric reads it settled. Its paths into hclk are bounded by one hclk
+# period.
+set response_regs [get_cells {u_hub/u_core_regs/response_data*_reg u_hub/u_core_regs/response_error_reg}]
+set_max_delay 10000 -ignore_clock_latency -from $response_regs -to [get_clocks hclk]
+set_false_path -hold -from $response_regs -to [get_clocks hclk]
