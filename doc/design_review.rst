@@ -163,7 +163,7 @@ DR32   Offsets 0 Hz, 6.5 Hz and 9,343 Hz apart settle  serious   Open. The deter
        on a false pair about 900 Hz apart with a                 false pair. A one-offset test on the ratio of   (checks the model's outcome)
        determinant near 6.3, so the fallback bit of              the two-offset to the one-offset fit separated
        DR4 is not set.                                           the cases in float by a small margin only.
-DR33   The partition synthesizes to about 55,000       serious   Open. The outline is derived again from the     Synthesis and placement records
-       mapped cells and the top's own logic to about             real area, and the top's bounding box is kept   in runs/
-       42,000, against 27,000 and 14,000 planned.                at 4:3.
+DR33   The partition synthesizes to 75,626 cells and   serious   Open. The outline is derived again from the     Synthesis and placement records
+       the top's own logic to 62,220, against 27,000             real area, and the top's bounding box is kept   in runs/
+       and 14,000 planned.                                       at 4:3. The top is over its ceiling.
 =====  ==============================================  ========  ==============================================  ===============================

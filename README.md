@@ -14,9 +14,10 @@ lanes. The design has 64 SRAM macros.
 
 ![Placed partition](runs/ulrx_part_placed.png)
 
-The design is **not signed off**. It has been taken through placement at the
-partition level; clock trees, routing, GDS and the full sign-off run are not
-done yet.
+The design is **not signed off**. The partition has been taken through
+placement and repair with scan; the top has its floorplan, grid, bumps and
+pins but does not place yet. Clock trees, routing, GDS and the full sign-off
+run are not done.
 
 ## Targets and results
 
@@ -28,19 +29,24 @@ are estimates.
 |---|---|---|---|
 | Tile time x lanes (partition goal) | at most 12,000 | 5,496 x 2 = 10,992 | `signoff --only bench`, run `test=workload` |
 | Solver iteration (top goal) | at most 32 cycles | 32 | same run, `SOLVE_CYCLES` register |
-| Bench runs, both levels | all pass | 11 of 11 | `signoff --only lock,design,bench` |
-| Mutants, top | 26 of 30, 14 of 20 | pass (7 survivors listed) | `signoff --only mutants` |
-| Partition cells (synthesis, planned 54,000) | at most 81,000 | 54,708 mapped by Yosys and ABC; 116,271 from the flow's synthesis | unit notes *Partition datapath*; runs/part_place_1.rst |
-| Top's own cells (planned 28,000) | at most 42,000 | about 42,400 mapped (hub 12,760, solver and coefficients 29,645) | unit notes of the hub and solver |
-| Partition setup at placement, SS, func | WNS no worse than -50 ps | -1.5 ps (ideal clocks, no scan) | runs/part_place_1.rst |
-| Top setup at placement | WNS no worse than -50 ps | not run | |
-| SLVT share | at most 35 % | 0.1 % (partition) | runs/part_place_1.rst |
+| Bench runs, both levels | all pass | 12 of 12 | `signoff --only lock,design,bench` |
+| Mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | `signoff --only mutants` |
+| Mutants, partition | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | `signoff --only mutants` |
+| Partition cells (synthesis, planned 54,000) | at most 81,000 | 75,626 | runs/part_synth_2.rst |
+| Top's own cells (planned 28,000) | at most 42,000 | 62,220 (solver and coefficients 47,785) | runs/top_place_2.rst |
+| Partition setup after placement and repair, SS, func, with scan | WNS no worse than -50 ps | -45.1 ps (ideal clocks) | runs/part_place_3.rst |
+| Top setup after placement | WNS no worse than -50 ps | not placed: GPL-0305 in the hub fence | runs/top_place_2.rst |
+| Partition outline at 54 % | top box 4:3 | 135.3 x 282.2 um, 52.9 % at the floorplan | doc/floorplan.rst |
+| Top bounding box | 4:3, L-shaped | 879.6 x 659.9 um (1.333), L of 435,335 um2 | doc/floorplan.rst |
+| Channels between partitions | at most 12 um | 9.67 um | doc/floorplan.rst |
+| Scan chains, partition | at most 1,000 flops | 8 chains, longest 905 | `make check-floorplan` |
+| SLVT share | at most 35 % | 5.6 % (partition) | runs/part_place_3.rst |
 | Static IR drop, setup and hold in every mode, DRC, LVS | specification | not run | |
 
 ## Status
 
-Open items are listed in `signoff/pending` and `tb/pending`, and the design
-review table (doc/design_review.rst) lists the open faults DR31 to DR33:
+Open items are listed in `signoff/pending`, and the design review table
+(doc/design_review.rst) lists the open faults DR31 to DR33:
 leakage cancellation makes the EVM worse with two opposite offsets of equal
 power, coinciding offsets do not reach the one-offset fallback, and both
 levels are larger than planned.
@@ -52,8 +58,11 @@ The test command, which CI runs, is:
     make ci
 
 It runs `signoff` on the function checks of both levels (lock, design, bench
-and mutants), the partition flow through global placement with its constraint
-and supply checks, `signoff --early` on both levels, and the floorplan check.
+and mutants), the partition flow through global placement and legalization
+with its constraint and supply checks, the floorplan check, and `signoff
+--early` on the placed partition and on the top's synthesized netlist. The
+floorplan check and the Vt script were each seen to fail on faulty inputs
+with `make check-floorplan-selftest`, which runs outside CI.
 Other targets are `make place-part`, `make place-top`, `make check-floorplan`
 and `make vt-mix`. Outputs go to `build/`.
 
