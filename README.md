@@ -63,7 +63,7 @@ with its constraint and supply checks, the floorplan check, and `signoff
 --early` on the placed partition and on the top's synthesized netlist. The
 floorplan check and the Vt script were each seen to fail on faulty inputs
 with `make check-floorplan-selftest`, which runs outside CI.
-Other targets are `make place-part`, `make place-top`, `make check-floorplan`
+A clean run takes about 38 minutes (runs/ci_1.rst). Other targets are `make place-part`, `make place-top`, `make check-floorplan`
 and `make vt-mix`. Outputs go to `build/`.
 
 The project needs these tools installed: `signoff` (the sign-off command),
