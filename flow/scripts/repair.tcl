@@ -5,6 +5,14 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 load_stage 8_scan_chains
+
+# The top's blockages over its channels and margins only steer global
+# placement. They are made soft here, since the legalizer counts the taps
+# and endcaps under them as out of rows (DPL-0004).
+foreach blockage [[ord::get_db_block] getBlockages] {
+  $blockage setSoft
+}
+
 read_constraints
 set_wire_parasitics
 restrict_cells

@@ -36,24 +36,46 @@ foreach {name slot row orient} $slots {
 }
 
 # ------------------------------------------------------------------------------
-# Hub fence
+# Hub slot
 # ------------------------------------------------------------------------------
 # The hub's cells stay in the south slot just west of the inner corner, under
 # the full-height spine, so only the three eastern buses cross the corner.
-set hub_x1 [ord::microns_to_dbu [expr {$margin + 2 * $slot_pitch}]]
-set hub_y1 [ord::microns_to_dbu $south_y]
-set hub_x2 [ord::microns_to_dbu [expr {$margin + 2 * $slot_pitch + $part_w}]]
-set hub_y2 [ord::microns_to_dbu [expr {$south_y + $part_h}]]
+# Placement blockages cover the margins and channels of both rows, which
+# leaves the hub slot and the spine to the top's own cells. A fence region
+# does not work on the L: the placer charges the notch, which has no rows,
+# to the region as fixed area (runs/top_place_2.rst).
+set hub_x [expr {$margin + 2 * $slot_pitch}]
+set rows [list \
+  south $south_y [expr {$south_y + $part_h}] $width \
+  north $north_y [expr {$north_y + $part_h}] $corner_x]
 
-set region [odb::dbRegion_create $block hub]
-odb::dbBox_create $region $hub_x1 $hub_y1 $hub_x2 $hub_y2
-set group [odb::dbGroup_create $region hub]
-
-set hub_cells 0
-foreach inst [$block getInsts] {
-  if {[string match u_hub* [$inst getName]] && ![[$inst getMaster] isBlock]} {
-    $group addInst $inst
-    incr hub_cells
-  }
+proc block_area {x1 y1 x2 y2} {
+  if {$x2 - $x1 < 1e-6 || $y2 - $y1 < 1e-6} return
+  set block [ord::get_db_block]
+  odb::dbBlockage_create $block [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] \
+    [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]
+  utl::info FLW 24 [format "placement blockage %8.3f %8.3f %8.3f %8.3f" $x1 $y1 $x2 $y2]
 }
-utl::info FLW 24 "$hub_cells hub cells fenced in slot 2 of the south row"
+
+# Margins outside the rows
+block_area 0.0 0.0 $width $south_y
+block_area 0.0 [expr {$north_y + $part_h}] $corner_x $height
+
+# Gaps between the slots of each row, from the west edge to the row's end
+foreach {row y1 y2 row_end} $rows {
+  set taken {}
+  foreach {name slot slot_row orient} $slots {
+    if {$slot_row eq $row} {
+      lappend taken [expr {$margin + $slot * $slot_pitch}]
+    }
+  }
+  if {$row eq "south"} {
+    lappend taken $hub_x
+  }
+  set x 0.0
+  foreach x_slot [lsort -real $taken] {
+    block_area $x $y1 $x_slot $y2
+    set x [expr {$x_slot + $part_w}]
+  }
+  block_area $x $y1 $row_end $y2
+}

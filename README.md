@@ -12,12 +12,13 @@ AHB-Lite registers) and eight instances of the hardened partition
 leakage cancellation and a four-antenna combiner on two complex-multiplier
 lanes. The design has 64 SRAM macros.
 
-![Placed partition](runs/ulrx_part_placed.png)
+![Placed top: eight partitions, the hub slot west of the notch and the spine](runs/ulrx_placed.png)
 
-The design is **not signed off**. The partition has been taken through
-placement and repair with scan; the top has its floorplan, grid, bumps and
-pins but does not place yet. Clock trees, routing, GDS and the full sign-off
-run are not done.
+The design is **not signed off**. Both levels have been taken through
+placement and repair with scan flops and stitched chains. The partition is
+within the placement timing target; the top misses setup by 589 ps in the
+solver's multiplier unit and is over its size ceiling. Clock trees, routing,
+GDS and the full sign-off run are not done.
 
 ## Targets and results
 
@@ -35,7 +36,7 @@ are estimates.
 | Partition cells (synthesis, planned 54,000) | at most 81,000 | 75,626 | runs/part_synth_2.rst |
 | Top's own cells (planned 28,000) | at most 42,000 | 62,220 (solver and coefficients 47,785) | runs/top_place_2.rst |
 | Partition setup after placement and repair, SS, func, with scan | WNS no worse than -50 ps | -45.1 ps (ideal clocks) | runs/part_place_3.rst |
-| Top setup after placement | WNS no worse than -50 ps | not placed: GPL-0305 in the hub fence | runs/top_place_2.rst |
+| Top setup after placement and repair, SS, func | WNS no worse than -50 ps | -588.8 ps (ideal clocks), worst in the solver | runs/top_place_3.rst |
 | Partition outline at 54 % | top box 4:3 | 135.3 x 282.2 um, 52.9 % at the floorplan | doc/floorplan.rst |
 | Top bounding box | 4:3, L-shaped | 879.6 x 659.9 um (1.333), L of 435,335 um2 | doc/floorplan.rst |
 | Channels between partitions | at most 12 um | 9.67 um | doc/floorplan.rst |
