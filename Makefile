@@ -41,13 +41,75 @@ orfs_synth   = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 timed = start=$$(date +%s); $(2); \
         echo "$(1) $$(( $$(date +%s) - start )) s" >> $(BUILD)/$(3)/times.txt
 
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+# A stage is redone when the content of its inputs changes, not their dates.
+# Each stage depends on a stamp holding the hash of its scripts, constraints
+# or sources, and the stamp is rewritten only when that hash changes.
+stamp = $(BUILD)/$(1)/stamps/$(2).sha
+
+define stamp_rule
+$(call stamp,$(1),$(2)): FORCE
+	@mkdir -p $$(@D)
+	@sum=$$$$(cat $(3) | sha256sum | cut -c1-64); \
+	  if [ "$$$$(cat $$@ 2>/dev/null)" != "$$$$sum" ]; then echo "$$$$sum" > $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+PART_RTL = rtl/ulrx_pkg.sv $(filter-out rtl/ulrx_pkg.sv,$(sort $(wildcard rtl/ulrx_part*.sv) \
+             rtl/ulrx_sram_256x128.sv rtl/ulrx_sram_256x64.sv rtl/ulrx_icg.sv))
+TOP_RTL  = rtl/ulrx_pkg.sv $(filter-out rtl/ulrx_pkg.sv,$(sort $(RTL)))
+SETUP    = flow/scripts/setup.tcl
+
+stage_inputs.synth          = flow/scripts/synth.tcl
+stage_inputs.floorplan      = $(SETUP) flow/scripts/floorplan.tcl flow/scripts/slots.tcl
+stage_inputs.scan_swap      = $(SETUP) flow/scripts/scan_swap.tcl
+stage_inputs.macros         = $(SETUP) flow/scripts/macros.tcl
+stage_inputs.taps           = $(SETUP) flow/scripts/taps.tcl
+stage_inputs.pdn            = $(SETUP) flow/scripts/pdn.tcl
+stage_inputs.pins           = $(SETUP) flow/scripts/pins.tcl
+stage_inputs.global_place   = $(SETUP) flow/scripts/global_place.tcl
+stage_inputs.scan_chains    = $(SETUP) flow/scripts/scan_chains.tcl
+stage_inputs.legalize       = $(SETUP) flow/scripts/legalize.tcl
+stage_inputs.repair         = $(SETUP) flow/scripts/repair.tcl
+stage_inputs.cts            = $(SETUP) flow/scripts/cts.tcl
+stage_inputs.modes_shift    = $(SETUP) flow/scripts/modes.tcl
+stage_inputs.modes_mbist    = $(SETUP) flow/scripts/modes.tcl
+stage_inputs.global_route   = $(SETUP) flow/scripts/global_route.tcl
+stage_inputs.detail_route   = $(SETUP) flow/scripts/detail_route.tcl
+stage_inputs.final          = $(SETUP) flow/scripts/final.tcl
+stage_inputs.views          = $(SETUP) flow/scripts/views.tcl
+
+level_inputs.ulrx_part.synth        = $(PART_RTL) flow/ulrx_part/config.mk
+level_inputs.ulrx.synth             = $(TOP_RTL) flow/ulrx/config.mk
+level_inputs.floorplan              = flow/$(1)/floorplan.tcl flow/$(1)/constraints/func.sdc
+level_inputs.macros                 = flow/$(1)/macros.tcl
+level_inputs.pdn                    = flow/$(1)/pdn.tcl
+level_inputs.pins                   = flow/$(1)/pins.tcl
+level_inputs.cts                    = flow/$(1)/constraints/func.sdc
+level_inputs.modes_shift            = flow/$(1)/constraints/shift.sdc
+level_inputs.modes_mbist            = flow/$(1)/constraints/mbist.sdc
+level_inputs.global_route           = flow/$(1)/constraints/func.sdc
+level_inputs.final                  = flow/$(1)/constraints/func.sdc
+level_inputs.views                  = flow/$(1)/constraints/func.sdc
+
+STAGES = synth floorplan scan_swap macros taps pdn pins global_place scan_chains legalize \
+         repair cts modes_shift modes_mbist global_route detail_route final views
+
+$(foreach level,ulrx_part ulrx,$(foreach step,$(STAGES), \
+  $(eval $(call stamp_rule,$(level),$(step),$(stage_inputs.$(step)) \
+    $(level_inputs.$(level).$(step)) $(call level_inputs.$(step),$(level))))))
+
 .PHONY: synth-part synth-top
 synth-part: $(BUILD)/ulrx_part/synth.v
 synth-top:  $(BUILD)/ulrx/synth.v
 
 # ORFS keeps its netlist while the RTL is older, whatever the settings, so
 # its synthesis results are removed first.
-$(BUILD)/%/synth.v: $(RTL) flow/%/config.mk flow/scripts/synth.tcl
+$(BUILD)/%/synth.v: $(call stamp,%,synth)
 	mkdir -p $(BUILD)/$*/logs
 	rm -f $(call orfs_results,$*)/1_1_yosys_canonicalize.rtlil $(call orfs_results,$*)/1_2_yosys.v
 	$(call timed,synth,$(call orfs_synth,$*) > $(BUILD)/$*/logs/synth.log 2>&1,$*)
@@ -62,39 +124,107 @@ stage = mkdir -p $(BUILD)/$(1)/logs; \
         $(call timed,$(2),LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(OPENROAD) flow/scripts/$(2).tcl \
           > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; exit 1; },$(1))
 
-$(BUILD)/%/1_floorplan.odb: $(BUILD)/%/synth.v flow/scripts/floorplan.tcl flow/scripts/setup.tcl \
-                            flow/scripts/slots.tcl flow/%/floorplan.tcl flow/%/constraints/func.sdc
+$(BUILD)/%/1_floorplan.odb: $(BUILD)/%/synth.v $(call stamp,%,floorplan)
 	$(call stage,$*,floorplan)
 
-$(BUILD)/%/2_scan.odb: $(BUILD)/%/1_floorplan.odb flow/scripts/scan_swap.tcl
+$(BUILD)/%/2_scan.odb: $(BUILD)/%/1_floorplan.odb $(call stamp,%,scan_swap)
 	$(call stage,$*,scan_swap)
 
-$(BUILD)/%/3_macros.odb: $(BUILD)/%/2_scan.odb flow/scripts/macros.tcl flow/%/macros.tcl
+$(BUILD)/%/3_macros.odb: $(BUILD)/%/2_scan.odb $(call stamp,%,macros)
 	$(call stage,$*,macros)
 
-$(BUILD)/%/4_taps.odb: $(BUILD)/%/3_macros.odb flow/scripts/taps.tcl
+$(BUILD)/%/4_taps.odb: $(BUILD)/%/3_macros.odb $(call stamp,%,taps)
 	$(call stage,$*,taps)
 
-$(BUILD)/%/5_pdn.odb: $(BUILD)/%/4_taps.odb flow/scripts/pdn.tcl flow/%/pdn.tcl
+$(BUILD)/%/5_pdn.odb: $(BUILD)/%/4_taps.odb $(call stamp,%,pdn)
 	$(call stage,$*,pdn)
 
-$(BUILD)/%/6_pins.odb: $(BUILD)/%/5_pdn.odb flow/scripts/pins.tcl flow/%/pins.tcl
+$(BUILD)/%/6_pins.odb: $(BUILD)/%/5_pdn.odb $(call stamp,%,pins)
 	$(call stage,$*,pins)
 
-$(BUILD)/%/7_global_place.odb: $(BUILD)/%/6_pins.odb flow/scripts/global_place.tcl
+$(BUILD)/%/7_global_place.odb: $(BUILD)/%/6_pins.odb $(call stamp,%,global_place)
 	$(call stage,$*,global_place)
 
-$(BUILD)/%/8_scan_chains.odb: $(BUILD)/%/7_global_place.odb flow/scripts/scan_chains.tcl
+$(BUILD)/%/8_scan_chains.odb: $(BUILD)/%/7_global_place.odb $(call stamp,%,scan_chains)
 	$(call stage,$*,scan_chains)
 
-$(BUILD)/%/8_legal.odb: $(BUILD)/%/8_scan_chains.odb flow/scripts/legalize.tcl
+$(BUILD)/%/8_legal.odb: $(BUILD)/%/8_scan_chains.odb $(call stamp,%,legalize)
 	$(call stage,$*,legalize)
 
-$(BUILD)/%/9_repair.odb: $(BUILD)/%/8_scan_chains.odb flow/scripts/repair.tcl
+$(BUILD)/%/9_repair.odb: $(BUILD)/%/8_scan_chains.odb $(call stamp,%,repair)
 	$(call stage,$*,repair)
 
 .PHONY: place-part
 place-part: $(BUILD)/ulrx_part/9_repair.odb
+
+# ------------------------------------------------------------------------------
+# Clock tree, routing and the final database
+# ------------------------------------------------------------------------------
+# A stage run with extra settings, logged under its own name
+stage_as = mkdir -p $(BUILD)/$(1)/logs; \
+           $(call timed,$(2),LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(4) $(OPENROAD) flow/scripts/$(3).tcl \
+             > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; exit 1; },$(1))
+
+$(BUILD)/%/10_cts.odb: $(BUILD)/%/9_repair.odb $(call stamp,%,cts)
+	$(call stage,$*,cts)
+
+$(BUILD)/%/10_shift.odb: $(BUILD)/%/10_cts.odb $(call stamp,%,modes_shift)
+	$(call stage_as,$*,modes_shift,modes,MODE=shift FROM_STAGE=10_cts TO_STAGE=10_shift)
+
+$(BUILD)/%/10_modes.odb: $(BUILD)/%/10_shift.odb $(call stamp,%,modes_mbist)
+	$(call stage_as,$*,modes_mbist,modes,MODE=mbist FROM_STAGE=10_shift TO_STAGE=10_modes)
+
+$(BUILD)/%/11_global_route.odb: $(BUILD)/%/10_modes.odb $(call stamp,%,global_route)
+	$(call stage,$*,global_route)
+
+$(BUILD)/%/12_route.odb: $(BUILD)/%/11_global_route.odb $(call stamp,%,detail_route)
+	$(call stage,$*,detail_route)
+
+$(BUILD)/%/final.odb: $(BUILD)/%/12_route.odb $(call stamp,%,final)
+	$(call stage,$*,final)
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+# The layer file's LEF paths count from the DEF's folder, so it is written
+# beside the DEF. The fakeram macros have no layout, hence the empty cells.
+klayout_lefs = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+               $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, asap7sc7p5t_28_L_1x_220121a.lef \
+                 asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+                 fakeram_256x128.lef fakeram_256x64.lef)
+cell_gds     = $(addprefix $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_, L_220121a.gds R_220121a.gds SL_220121a.gds)
+
+$(BUILD)/ulrx_part/final.gds: $(BUILD)/ulrx_part/final.odb
+	$(call gds,ulrx_part,$(klayout_lefs),$(cell_gds))
+
+$(BUILD)/ulrx/final.gds: $(BUILD)/ulrx/final.odb $(BUILD)/ulrx_part/final.gds
+	$(call gds,ulrx,$(klayout_lefs) $(BUILD)/ulrx_part/views/ulrx_part.lef,$(cell_gds) $(BUILD)/ulrx_part/final.gds)
+
+gds = $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+        --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+        --output $(BUILD)/$(1)/klayout.lyt --lef-files $(2) --reference-dir $(BUILD)/$(1) \
+        > $(BUILD)/$(1)/logs/gds.log 2>&1; \
+      GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/final.def \
+        -rd in_files="$(3)" -rd seal_file="" -rd out_file=$@ \
+        -rd tech_file=$(BUILD)/$(1)/klayout.lyt -rd layer_map="" \
+        -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD)/$(1)/logs/gds.log 2>&1 \
+        || { tail -n 20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Partition views
+# ------------------------------------------------------------------------------
+views_dir = $(BUILD)/ulrx_part/views
+
+$(views_dir)/ulrx_part_%.lib: $(BUILD)/ulrx_part/final.odb $(call stamp,ulrx_part,views)
+	$(call stage_as,ulrx_part,views_$*,views,CORNER=$*)
+
+$(views_dir)/ulrx_part.lef: $(views_dir)/ulrx_part_slow.lib
+
+.PHONY: route-part views-part final-part
+route-part: $(BUILD)/ulrx_part/12_route.odb
+final-part: $(BUILD)/ulrx_part/final.odb $(BUILD)/ulrx_part/final.gds
+views-part: $(views_dir)/ulrx_part.lef $(views_dir)/ulrx_part_slow.lib \
+            $(views_dir)/ulrx_part_fast.lib $(views_dir)/ulrx_part_typical.lib
 
 # ------------------------------------------------------------------------------
 # CI flow
@@ -119,14 +249,15 @@ ci-flow:
 $(BUILD)/ulrx_part/abstract/ulrx_part.lef: $(BUILD)/ulrx_part/9_repair.odb flow/scripts/abstract.tcl
 	$(call stage,ulrx_part,abstract)
 
-.PHONY: abstract-part place-top views-part
+.PHONY: abstract-part place-top
 abstract-part: $(BUILD)/ulrx_part/abstract/ulrx_part.lef
 place-top: $(BUILD)/ulrx/9_repair.odb
-$(BUILD)/ulrx/1_floorplan.odb: $(BUILD)/ulrx_part/abstract/ulrx_part.lef
 
-views-part:
-	@echo "views-part: the hand-off views follow the routed partition, which this flow does not reach yet"
-	@exit 1
+# The top is built against the routed partition's views. EARLY=1 builds it
+# against the abstract of the placed partition instead.
+part_views = $(if $(EARLY),$(BUILD)/ulrx_part/abstract/ulrx_part.lef, \
+               $(views_dir)/ulrx_part.lef $(views_dir)/ulrx_part_slow.lib $(views_dir)/ulrx_part_fast.lib)
+$(BUILD)/ulrx/1_floorplan.odb: $(part_views)
 
 # ------------------------------------------------------------------------------
 # Floorplan and Vt checks
@@ -176,6 +307,30 @@ picture = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE=$(2) $(OPENROAD) flow/scripts
 pictures: $(BUILD)/ulrx_part/9_repair.odb $(BUILD)/ulrx/9_repair.odb
 	$(call picture,ulrx_part,9_repair,ulrx_part_placed.png,300)
 	$(call picture,ulrx,9_repair,ulrx_placed.png,600,$(BUILD)/ulrx_part/abstract/ulrx_part.lef)
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+# Both levels from their sources to GDS, then the sign-off command at each
+# level and the project's own checks. Every step runs, and the target fails
+# unless each level says SIGNOFF PASS and every own check passes.
+.PHONY: route-top final-top signoff
+route-top: $(BUILD)/ulrx/12_route.odb
+final-top: $(BUILD)/ulrx/final.odb $(BUILD)/ulrx/final.gds
+
+signoff_misses = $(BUILD)/signoff_misses.txt
+verdict        = signoff run signoff/$(1).toml > $(BUILD)/signoff_$(1).log 2>&1; \
+                 tail -n 1 $(BUILD)/signoff_$(1).log; \
+                 tail -n 1 $(BUILD)/signoff_$(1).log | grep -q "SIGNOFF PASS" || echo "$(1)" >> $(signoff_misses)
+
+signoff:
+	rm -f $(signoff_misses)
+	$(MAKE) final-part views-part
+	$(call verdict,ulrx_part)
+	$(MAKE) final-top
+	$(call verdict,ulrx)
+	$(MAKE) own-checks || echo "own checks" >> $(signoff_misses)
+	@if [ -s $(signoff_misses) ]; then echo "not signed off:"; cat $(signoff_misses); exit 1; fi
 
 # ------------------------------------------------------------------------------
 # Clean

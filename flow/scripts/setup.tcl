@@ -20,26 +20,63 @@ proc read_physical {} {
   read_lef $platform/lef/fakeram_256x128.lef
   read_lef $platform/lef/fakeram_256x64.lef
   if {$level eq "ulrx"} {
-    read_lef $build/../ulrx_part/abstract/ulrx_part.lef
+    set routed $build/../ulrx_part/views/ulrx_part.lef
+    read_lef [expr {[file exists $routed] ? $routed : "$build/../ulrx_part/abstract/ulrx_part.lef"}]
   }
 }
 
 # ------------------------------------------------------------------------------
-# Timing libraries, slow corner
+# Timing libraries
 # ------------------------------------------------------------------------------
-proc read_timing {} {
-  global libdir build level platform
-  source $platform/liberty_suppressions.tcl
+# Placement works at the slow corner alone. From the clock tree on, the slow
+# and fast corners are loaded together, so that hold is repaired at FF.
+proc corner_libraries {corner} {
+  global libdir build level
+  set tag [dict get {slow SS fast FF typical TT} $corner]
+  set libs {}
   foreach vt {LVT RVT SLVT} {
-    foreach family {AO INVBUF OA SIMPLE} {
-      read_liberty [glob $libdir/asap7sc7p5t_${family}_${vt}_SS_nldm_2*.lib.gz]
+    foreach family {AO OA SIMPLE} {
+      lappend libs $libdir/asap7sc7p5t_${family}_${vt}_${tag}_nldm_211120.lib.gz
     }
-    read_liberty $libdir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    lappend libs $libdir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    lappend libs $libdir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
   }
-  read_liberty $libdir/fakeram_256x128.lib
-  read_liberty $libdir/fakeram_256x64.lib
+
+  # The fakeram macros have a typical view only
+  lappend libs $libdir/fakeram_256x128.lib $libdir/fakeram_256x64.lib
+
   if {$level eq "ulrx"} {
-    read_liberty $build/../ulrx_part/abstract/ulrx_part.lib
+    lappend libs [partition_view $corner]
+  }
+  return $libs
+}
+
+# The routed partition's view of the corner, else the early placed abstract
+proc partition_view {corner} {
+  global build
+  set routed $build/../ulrx_part/views/ulrx_part_$corner.lib
+  if {[file exists $routed]} {
+    return $routed
+  }
+  return $build/../ulrx_part/abstract/ulrx_part.lib
+}
+
+proc read_timing {} {
+  global platform
+  source $platform/liberty_suppressions.tcl
+  foreach lib [corner_libraries slow] {
+    read_liberty $lib
+  }
+}
+
+proc read_timing_corners {} {
+  global platform
+  source $platform/liberty_suppressions.tcl
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach lib [corner_libraries $corner] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -50,6 +87,12 @@ proc load_stage {stage} {
   global build
   read_db $build/$stage.odb
   read_timing
+}
+
+proc load_stage_corners {stage} {
+  global build
+  read_db $build/$stage.odb
+  read_timing_corners
 }
 
 proc save_stage {stage} {

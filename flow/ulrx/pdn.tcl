@@ -24,8 +24,15 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 1.35
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch $strap_pitch -offset [expr {$margin + 1.0}]
-add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.6   -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.6   -pitch 25.0 -offset 5.0
+# Each VDD and VSS pair of M8 and M9 straps is centred on a row or column of
+# bumps (25 um plus multiples of 50 um from the die's corner), so that every
+# 16 um pad lies over a strap of its own net 1.6 um from its centre. The
+# offsets count from the core's corner, 4 sites and 2 rows inside the die.
+set pair_centre  2.4
+set m9_offset    [expr {25.0 - $pair_centre - 4 * 0.054}]
+set m8_offset    [expr {25.0 - $pair_centre - 2 * 0.27}]
+add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.6   -pitch 25.0 -offset $m8_offset
+add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.6   -pitch 25.0 -offset $m9_offset
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

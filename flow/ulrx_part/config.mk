@@ -4,7 +4,9 @@
 
 PROJECT_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
 ULRX_RTL    ?= $(PROJECT_DIR)/rtl/ulrx_pkg.sv \
-               $(filter-out %/ulrx_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+               $(sort $(wildcard $(PROJECT_DIR)/rtl/ulrx_part*.sv) \
+                 $(PROJECT_DIR)/rtl/ulrx_sram_256x128.sv $(PROJECT_DIR)/rtl/ulrx_sram_256x64.sv \
+                 $(PROJECT_DIR)/rtl/ulrx_icg.sv)
 
 export PLATFORM           = asap7
 export DESIGN_NAME        = ulrx_part

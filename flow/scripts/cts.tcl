@@ -1,0 +1,157 @@
+# ==============================================================================
+# cts.tcl : clock tree, then setup and hold repair
+# ==============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage_corners 9_repair
+read_constraints
+set_wire_parasitics
+restrict_cells
+
+# The platform's clock wire estimate is 51 ohm/um. The tree is routed on M5
+# and above, which has 19.
+set_wire_rc -clock -layer M5
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ------------------------------------------------------------------------------
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well ahead of the flops. Their clock pins are taken off the clock net here
+# and hung on the nearest leaf buffer of the register tree afterwards.
+set block [ord::get_db_block]
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![string match fakeram_* [[$inst getMaster] getName]]} continue
+  set iterm [$inst findITerm clk]
+  set net   [$iterm getNet]
+  lappend sram_clocks $iterm [$net getName]
+  $iterm disconnect
+}
+utl::info FLW 60 "[expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off the tree"
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+repair_clock_inverters
+
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set root_buffer   BUFx16f_ASAP7_75t_L
+
+clock_tree_synthesis \
+  -root_buf $root_buffer \
+  -buf_list $clock_buffers \
+  -sink_clustering_enable \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins onto leaf buffers
+# ------------------------------------------------------------------------------
+# A leaf buffer is one of the tree's buffers whose output drives a flop's
+# clock pin and which the clock port reaches through buffers alone. Leaves
+# behind a clock gate are left out, since an SRAM on one would stop with
+# the gate. Each SRAM takes the leaf nearest its clock pin.
+proc ungated {inst} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [[$inst findITerm A] getNet]
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match {BUF*} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set inst $driver
+  }
+  return 0
+}
+
+proc leaf_buffers {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $::clock_buffers} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set drives_flop 0
+    foreach sink [$net getITerms] {
+      if {[[$sink getMTerm] getName] eq "CLK"} {
+        set drives_flop 1
+        break
+      }
+    }
+    if {$drives_flop && [ungated $inst]} {
+      lappend leaves $inst
+    }
+  }
+  return $leaves
+}
+
+set leaves [leaf_buffers]
+if {![llength $leaves]} {
+  utl::error FLW 62 "no ungated leaf buffer for the SRAM clock pins"
+}
+foreach {iterm net_name} $sram_clocks {
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 1e30
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  $iterm connect [[$best findITerm Y] getNet]
+  utl::info FLW 61 [format "%s on %s, %.1f um away" [[$iterm getInst] getName] [$best getName] \
+    [ord::dbu_to_microns $best_distance]]
+}
+
+# ------------------------------------------------------------------------------
+# Constraints again, with the tree
+# ------------------------------------------------------------------------------
+# The port budgets now count from the registers' mean clock arrival
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+detailed_placement
+estimate_parasitics -placement
+
+set reports $build/reports
+file mkdir $reports
+report_clock_skew -digits 1
+report_clock_latency -digits 1 > $reports/cts_latency.txt
+
+# ------------------------------------------------------------------------------
+# Setup and hold repair at SS and FF
+# ------------------------------------------------------------------------------
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 15 -max_buffer_percent 20
+
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Checks and reports
+# ------------------------------------------------------------------------------
+check_unconstrained
+check_supplies
+
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout capacitance slew} -digits 1 > $reports/cts_setup_paths.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/cts_hold_paths.txt
+report_design_area
+
+save_stage 10_cts

@@ -1,0 +1,21 @@
+# ==============================================================================
+# detail_route.tcl : detailed routing
+# ==============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage_corners 11_global_route
+
+set top_layer [dict get {ulrx_part M6 ulrx M7} $level]
+set reports $build/reports
+file mkdir $reports
+
+set_thread_count $::env(NUM_CORES)
+detailed_route \
+  -bottom_routing_layer M2 \
+  -top_routing_layer $top_layer \
+  -output_drc $reports/route_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+
+save_stage 12_route

@@ -1,0 +1,67 @@
+# ==============================================================================
+# global_route.tcl : global routing and repair on routed estimates
+# ==============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage_corners 10_modes
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_wire_parasitics
+restrict_cells
+
+set top_layer [dict get {ulrx_part M6 ulrx M7} $level]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+
+set reports $build/reports
+file mkdir $reports
+
+# ------------------------------------------------------------------------------
+# Route
+# ------------------------------------------------------------------------------
+pin_access
+global_route \
+  -congestion_iterations 30 \
+  -congestion_report_file $reports/congestion.rpt \
+  -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+
+# ------------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ------------------------------------------------------------------------------
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+
+estimate_parasitics -global_routing
+
+# ------------------------------------------------------------------------------
+# Checks and reports
+# ------------------------------------------------------------------------------
+check_placement -verbose
+global_connect
+check_unconstrained
+
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout capacitance slew} -digits 1 > $reports/grt_setup_paths.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/grt_hold_paths.txt
+report_design_area
+
+save_stage 11_global_route

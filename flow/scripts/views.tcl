@@ -1,0 +1,30 @@
+# ==============================================================================
+# views.tcl : partition timing view of one corner, and its LEF
+# ==============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# One corner a session: with several loaded, the fast view would take the
+# slow corner's clock-to-output and hide hold misses at the top.
+set corner $::env(CORNER)
+
+read_db $build/final.odb
+source $platform/liberty_suppressions.tcl
+foreach lib [corner_libraries $corner] {
+  read_liberty $lib
+}
+
+# The SDC leaves out the clock port's driving cell when timing_model is set,
+# since write_timing_model would count it into every arc.
+set ::timing_model 1
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+read_spef $build/final.spef
+
+file mkdir $build/views
+write_timing_model -library_name ulrx_part $build/views/ulrx_part_$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build/views/ulrx_part.lef
+}
