@@ -167,3 +167,60 @@ DR33   The partition synthesizes to 75,626 cells and   serious   Open. The outli
        the top's own logic to 62,220, against 27,000             real area, and the top's bounding box is kept   in runs/
        and 14,000 planned.                                       at 4:3. The top is over its ceiling.
 =====  ==============================================  ========  ==============================================  ===============================
+
+Review of the solver update rule and the new outlines
+================================================================================
+
+After the solver's update rule was changed to a Newton step on lags 1 to 3
+and the outlines were derived again from the first syntheses, the
+specification and the floorplan derivation were reviewed by a reviewer who
+read only them and the requirements. The reviewer rebuilt the update rule in
+floating point and worked the cases below. None of these faults is fixed
+yet. A corrected algorithm is being worked out in the model before the RTL
+changes, so every row below stays open.
+
+=====  ==============================================  ========  ==============================================  ===============================
+Id     Failing case                                    Severity  Proposed fix                                    Covered by
+=====  ==============================================  ========  ==============================================  ===============================
+DR34   Equal-power offsets near +-1,167 Hz: complex    serious   Fit real, non-negative amplitudes (the powers   Open. Model sweep to be added
+       amplitudes fit all three lags for any pair                12 P_i) from Re(V^H V) p = Re(V^H rho), and
+       (psi, -psi), so the cost is zero along a line             reject a negative p_i.
+       and the solve stays at +-1,500 Hz (error 333
+       Hz). Every value from 950 to 1,325 Hz ends
+       more than 50 Hz off.
+DR35   From the fixed +-1,500 Hz start only 475 to     serious   Choose the start from a coarse cost grid (250   Open. Model sweep to be added
+       925 Hz and 1,350 to 1,925 Hz converge; 58 of              Hz steps) before the loop, then take the full
+       101 equal-power offsets from 0 to 2,500 Hz                2x2 Newton step with a step limit.
+       end more than 50 Hz off. The per-offset step
+       ignores the Hessian's cross term.
+DR36   Both offsets at 0 Hz: inside the clamp the      serious   Compare costs by cross-multiplication, which    Open. Replaces DR32's analysis
+       computed cost rises toward the signal energy,             needs no reciprocal, and limit the step size
+       so the solve keeps +-632 Hz (determinant 10.2)            rather than clamp the cost.
+       and never reaches the fallback.
+DR37   One offset alone, or a second component at -20  serious   Also fall back when the smaller fitted          Open. Replaces DR32's analysis
+       dB: the cost is zero for any second offset, the           amplitude is below a set fraction of the
+       determinant stays above the floor and the                 larger one.
+       fallback never fires. The noise of the second
+       estimate adds 4.1 dB.
+DR38   The floor is stated on the four-symbol          minor     State which determinant is clamped and at       Open
+       determinant (at most 16) while the clamp acts             what value.
+       on the lag fit's (at most 9).
+DR39   The constant entries phi_1[0], phi_2[0] and     minor     The model and RTL saturate these to 32,767;     Model and every bench run
+       psi[0] are 1 + 0j, which Q1.15 cannot hold.               the interface datasheet is to state it.
+DR40   The specification still gives the plan's       minor     The floorplan derivation is the one source of   Open
+       outlines (110 x 233 um, 740 x 555 um).                    the outlines; the specification is to refer to
+                                                                 it.
+DR41   The partition core is filled to 52.5 % by       minor     A strap pitch of 177 sites (9.558 um) gives     Open. Floorplan check reports
+       cells and macros (52.9 % with taps), under the            53.9 to 54.3 %.                                 the utilization
+       54 % starting utilization.
+DR42   The lane table counts 384 squares for G_1 and   minor     768 real squares, which still fit the 800       Open
+       G_2, while 48 x 4 x 2 magnitudes need 768.                estimation cycles with one squarer.
+=====  ==============================================  ========  ==============================================  ===============================
+
+The reviewer also found the partition 2.8 times the requirement's size
+estimate (DR33) and could not check the 32-cycle iteration from the
+specification alone, since the schedule is given in the solver's unit
+notes. The floorplan figures, the inner-corner crossing (655 signals against
+820 M4 and M6 tracks at 60 %), the 275 partition ports on a 135.3 um edge,
+the macro columns, the IR split and the coefficient deadline were recomputed
+without a fault.
