@@ -17,7 +17,11 @@ module ulrx_coef_gen
   input  logic               coef_ready,
   output logic [6:0]         coef_addr,
   output logic [31:0]        coef_data,
-  output logic               done
+  output logic               done,
+  output logic               mult_enable,
+  output logic signed [17:0] mult_a,
+  output logic signed [17:0] mult_b,
+  input  logic signed [36:0] mult_product
 );
 
   // ---------------------------------------------------------------------------
@@ -194,28 +198,12 @@ module ulrx_coef_gen
   // ---------------------------------------------------------------------------
   // Multiplier
   // ---------------------------------------------------------------------------
-  // One product of the shared dot-product unit is used; the other three have
-  // zero operands and are removed by synthesis.
-  logic signed [17:0] mult_a;
-  logic signed [17:0] mult_b;
+  // Product 0 of the solver's dot-product unit, lent while the solver is
+  // idle. A product is ready two enabled cycles after its operands.
   logic signed [36:0] product;
 
-  ulrx_solver_mult u_mult (
-    .clk        (clk),
-    .enable     (advance),
-    .a_0        (mult_a),
-    .b_0        (mult_b),
-    .a_1        (18'sd0),
-    .b_1        (18'sd0),
-    .subtract_a (1'b0),
-    .a_2        (18'sd0),
-    .b_2        (18'sd0),
-    .a_3        (18'sd0),
-    .b_3        (18'sd0),
-    .subtract_b (1'b0),
-    .sum_a      (product),
-    .sum_b      ()
-  );
+  assign mult_enable = advance;
+  assign product     = mult_product;
 
   // ---------------------------------------------------------------------------
   // Phase sequence
@@ -555,57 +543,92 @@ module ulrx_coef_gen
   // ---------------------------------------------------------------------------
   // Multiplier operands
   // ---------------------------------------------------------------------------
+  // The selects are registered from the next step, slot and phasor stage, so
+  // only a one-hot AND-OR sits in front of the multiplier. A phasor product
+  // takes priority over the step and weight products, as in the schedule.
+  logic [7:0] step_next;
+  logic [3:0] slot_next;
+  logic [2:1] stage_next;
+  logic       running_next;
+  logic       weights_next;
+  logic       phasor_next;
+  logic       pick_square_re;
+  logic       pick_square_im;
+  logic       pick_leak_1;
+  logic       pick_leak_2;
+  logic       pick_slot [0:9];
+
   always_comb begin
-    mult_a = '0;
-    mult_b = '0;
-    if (stage[1]) begin
-      mult_a = 18'(sine_hold);
-      mult_b = offset_scaled;
-    end else if (stage[2]) begin
-      mult_a = 18'(cosine_hold);
-      mult_b = offset_scaled;
-    end else if (step == 8'(SQUARE_STEP)) begin
-      mult_a = 18'(gram_q_re);
-      mult_b = gram_q_re;
-    end else if (step == 8'(SQUARE_STEP + 1)) begin
-      mult_a = 18'(gram_q_im);
-      mult_b = gram_q_im;
-    end else if (step == 8'(LEAK_STEP)) begin
-      mult_a = 18'(step_1);
-      mult_b = LEAK_SCALE;
-    end else if (step == 8'(LEAK_STEP + 1)) begin
-      mult_a = 18'(step_2);
-      mult_b = LEAK_SCALE;
-    end else if (in_weights) begin
-      case (slot)
-        4'd0: begin
-          mult_a = 18'(other_re);
-          mult_b = gram_q_im;
-        end
-        4'd5: begin
-          mult_a = 18'(adjugate_re >>> 2);
-          mult_b = recip;
-        end
-        4'd6: begin
-          mult_a = 18'(adjugate_im >>> 2);
-          mult_b = recip;
-        end
-        4'd7: begin
-          mult_a = 18'(other_re);
-          mult_b = gram_q_re;
-        end
-        4'd8: begin
-          mult_a = 18'(other_im);
-          mult_b = gram_q_im;
-        end
-        4'd9: begin
-          mult_a = 18'(other_im);
-          mult_b = gram_q_re;
-        end
-        default: ;
-      endcase
+    running_next = running;
+    step_next    = step;
+    slot_next    = slot;
+    stage_next   = stage[2:1];
+    if (!running) begin
+      running_next = start;
+      step_next    = '0;
+    end else if (!hold) begin
+      if (step != 8'(LAST_STEP)) begin
+        step_next = step + 8'd1;
+      end
+      if (coef_valid && coef_ready && coef_addr == 7'(COEF_LEAK_2)) begin
+        running_next = 1'b0;
+      end
+    end
+    if (advance) begin
+      stage_next = {stage[1], issue};
+      if (step == 8'(WEIGHT_FIRST - 1) || slot == 4'd9) begin
+        slot_next = '0;
+      end else begin
+        slot_next = slot + 4'd1;
+      end
     end
   end
+
+  assign weights_next = step_next >= 8'(WEIGHT_FIRST) && step_next <= 8'(WEIGHT_LAST);
+  assign phasor_next  = stage_next[1] || stage_next[2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_square_re <= 1'b0;
+      pick_square_im <= 1'b0;
+      pick_leak_1    <= 1'b0;
+      pick_leak_2    <= 1'b0;
+      for (int k = 0; k < 10; k++) begin
+        pick_slot[k] <= 1'b0;
+      end
+    end else begin
+      pick_square_re <= running_next && !phasor_next && step_next == 8'(SQUARE_STEP);
+      pick_square_im <= running_next && !phasor_next && step_next == 8'(SQUARE_STEP + 1);
+      pick_leak_1    <= running_next && !phasor_next && step_next == 8'(LEAK_STEP);
+      pick_leak_2    <= running_next && !phasor_next && step_next == 8'(LEAK_STEP + 1);
+      for (int k = 0; k < 10; k++) begin
+        pick_slot[k] <= running_next && !phasor_next && weights_next && slot_next == 4'(k)
+                     && step_next != 8'(SQUARE_STEP) && step_next != 8'(SQUARE_STEP + 1);
+      end
+    end
+  end
+
+  function automatic logic signed [17:0] pick18(input logic select, input logic signed [17:0] value);
+    pick18 = select ? value : '0;
+  endfunction
+
+  assign mult_a = pick18(stage[1], 18'(sine_hold))
+                | pick18(stage[2], 18'(cosine_hold))
+                | pick18(pick_square_re, gram_q_re)
+                | pick18(pick_square_im, gram_q_im)
+                | pick18(pick_leak_1, 18'(step_1))
+                | pick18(pick_leak_2, 18'(step_2))
+                | pick18(pick_slot[0] || pick_slot[7], 18'(other_re))
+                | pick18(pick_slot[5], 18'(adjugate_re >>> 2))
+                | pick18(pick_slot[6], 18'(adjugate_im >>> 2))
+                | pick18(pick_slot[8] || pick_slot[9], 18'(other_im));
+  assign mult_b = pick18(stage[1] || stage[2], offset_scaled)
+                | pick18(pick_square_re, gram_q_re)
+                | pick18(pick_square_im, gram_q_im)
+                | pick18(pick_leak_1 || pick_leak_2, LEAK_SCALE)
+                | pick18(pick_slot[0] || pick_slot[8], gram_q_im)
+                | pick18(pick_slot[5] || pick_slot[6], recip)
+                | pick18(pick_slot[7] || pick_slot[9], gram_q_re);
 
   // ---------------------------------------------------------------------------
   // Entries 0 to 51

@@ -49,10 +49,10 @@ module ulrx_cordic #(
   logic                    mode    [0:GROUPS];
 
   // ---------------------------------------------------------------------------
-  // Half-turn fold
+  // Half-turn fold and input register
   // ---------------------------------------------------------------------------
   // The fold inverts x and y bitwise (-x - 1 rather than -x), so it adds no
-  // carry chain in front of the first group.
+  // carry chain in front of the input register.
   logic fold;
 
   always_comb begin
@@ -63,10 +63,12 @@ module ulrx_cordic #(
     end
   end
 
-  assign x_stage[0] = fold ? ~x_in : x_in;
-  assign y_stage[0] = fold ? ~y_in : y_in;
-  assign z_stage[0] = fold ? {~z_in[15], z_in[14:0]} : z_in;
-  assign mode[0]    = vectoring;
+  always_ff @(posedge clk) begin
+    x_stage[0] <= fold ? ~x_in : x_in;
+    y_stage[0] <= fold ? ~y_in : y_in;
+    z_stage[0] <= fold ? {~z_in[15], z_in[14:0]} : z_in;
+    mode[0]    <= vectoring;
+  end
 
   // ---------------------------------------------------------------------------
   // Micro-rotations, PER_CYCLE between registers

@@ -274,6 +274,10 @@ module ulrx_hub
   logic                solver_fallback;
   logic [7:0]          solver_iteration_cycles;
   logic [15:0]         solver_loop_cycles;
+  logic                coef_mult_enable;
+  logic signed [17:0]  coef_mult_a;
+  logic signed [17:0]  coef_mult_b;
+  logic signed [36:0]  coef_mult_product;
 
   ulrx_corr_sum u_corr_sum (
     .clk            (clk),
@@ -299,7 +303,11 @@ module ulrx_hub
     .omega_2          (solver_omega_2),
     .fallback         (solver_fallback),
     .iteration_cycles (solver_iteration_cycles),
-    .loop_cycles      (solver_loop_cycles)
+    .loop_cycles      (solver_loop_cycles),
+    .shared_enable    (coef_mult_enable),
+    .shared_a         (coef_mult_a),
+    .shared_b         (coef_mult_b),
+    .shared_product   (coef_mult_product)
   );
 
   // ---------------------------------------------------------------------------
@@ -377,19 +385,23 @@ module ulrx_hub
   );
 
   ulrx_coef_gen u_coef_gen (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .start       (coef_start),
-    .omega_1     (result_omega_1),
-    .omega_2     (result_omega_2),
-    .fallback    (result_fallback),
-    .leak_enable (coef_leak_enable),
-    .busy        (coef_busy),
-    .coef_valid  (coef_valid),
-    .coef_ready  (coef_ready),
-    .coef_addr   (coef_addr),
-    .coef_data   (coef_data),
-    .done        (coef_done)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .start        (coef_start),
+    .omega_1      (result_omega_1),
+    .omega_2      (result_omega_2),
+    .fallback     (result_fallback),
+    .leak_enable  (coef_leak_enable),
+    .busy         (coef_busy),
+    .coef_valid   (coef_valid),
+    .coef_ready   (coef_ready),
+    .coef_addr    (coef_addr),
+    .coef_data    (coef_data),
+    .done         (coef_done),
+    .mult_enable  (coef_mult_enable),
+    .mult_a       (coef_mult_a),
+    .mult_b       (coef_mult_b),
+    .mult_product (coef_mult_product)
   );
 
   assign coef_bank = write_bank;

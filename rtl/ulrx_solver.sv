@@ -16,7 +16,11 @@ module ulrx_solver
   output logic signed [15:0]  omega_2,
   output logic                fallback,
   output logic [7:0]          iteration_cycles,
-  output logic [15:0]         loop_cycles
+  output logic [15:0]         loop_cycles,
+  input  logic                shared_enable,
+  input  logic signed [17:0]  shared_a,
+  input  logic signed [17:0]  shared_b,
+  output logic signed [36:0]  shared_product
 );
 
   localparam logic signed [15:0] START_THETA = 16'sd10533;     // 3 x START_OFFSET (3511)
@@ -32,9 +36,8 @@ module ulrx_solver
   phase_t      phase;
   logic [3:0]  prepare_count;
   logic [1:0]  finish_count;
-  logic [4:0]  cycle;
   logic [2:0]  iteration;
-  logic [15:0] loop_count;
+  logic [8:0]  loop_count;
   logic [15:0] floor_hold;
 
   logic signed [15:0] result_theta_1;
@@ -43,10 +46,25 @@ module ulrx_solver
   // ---------------------------------------------------------------------------
   // Sequencer
   // ---------------------------------------------------------------------------
-  logic at_cycle [0:31];
+  // The iteration cycle is a registered one-hot ring, and every multiplexer
+  // select below is a register loaded from the ring one cycle ahead, so no
+  // counter decode sits in front of the shared units.
+  logic [31:0] at_cycle;
+  logic [31:0] ring_next;
+  logic        iteration_begin;
+  logic        last_iteration;
 
-  for (genvar c = 0; c < 32; c++) begin : decode
-    assign at_cycle[c] = (phase == ITERATE) && (cycle == 5'(c));
+  assign last_iteration  = iteration == 3'(ITERATIONS - 1);
+  assign iteration_begin = (phase == PREPARE && prepare_count == 4'(LAST_LAG))
+                        || (at_cycle[LAST_CYCLE] && !last_iteration);
+  assign ring_next       = {at_cycle[30:0], iteration_begin};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      at_cycle <= '0;
+    end else begin
+      at_cycle <= ring_next;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -54,7 +72,6 @@ module ulrx_solver
       phase         <= IDLE;
       prepare_count <= '0;
       finish_count  <= '0;
-      cycle         <= '0;
       iteration     <= '0;
       loop_count    <= '0;
       busy          <= 1'b0;
@@ -73,17 +90,15 @@ module ulrx_solver
           prepare_count <= prepare_count + 4'd1;
           if (prepare_count == 4'(LAST_LAG)) begin
             phase      <= ITERATE;
-            cycle      <= '0;
             iteration  <= '0;
             loop_count <= '0;
           end
         end
         ITERATE: begin
-          loop_count <= loop_count + 16'd1;
-          cycle      <= cycle + 5'd1;
-          if (cycle == 5'(LAST_CYCLE)) begin
+          loop_count <= loop_count + 9'd1;
+          if (at_cycle[LAST_CYCLE]) begin
             iteration <= iteration + 3'd1;
-            if (iteration == 3'(ITERATIONS - 1)) begin
+            if (last_iteration) begin
               phase        <= FINISH;
               finish_count <= '0;
             end
@@ -108,10 +123,10 @@ module ulrx_solver
       loop_cycles      <= '0;
     end else if (at_cycle[LAST_CYCLE]) begin
       if (iteration == 3'd0) begin
-        iteration_cycles <= 8'(loop_count + 16'd1);
+        iteration_cycles <= 8'(loop_count + 9'd1);
       end
-      if (iteration == 3'(ITERATIONS - 1)) begin
-        loop_cycles <= loop_count + 16'd1;
+      if (last_iteration) begin
+        loop_cycles <= 16'(loop_count + 9'd1);
       end
     end
   end
@@ -215,12 +230,16 @@ module ulrx_solver
     endcase
   end
 
+  // The sum and its weighting run freely, since each feeds only the next
+  // cycle of the preparation.
+  always_ff @(posedge clk) begin
+    lag_sum    <= lag_word[0] + lag_word[1] + lag_word[2] + lag_word[3];
+    lag_kind   <= 3'(prepare_count);
+    lag_scaled <= (54'(lag_sum) <<< lag_low) + (54'(lag_sum) <<< lag_high);
+  end
+
   always_ff @(posedge clk) begin
     if (phase == PREPARE) begin
-      lag_sum    <= lag_word[0] + lag_word[1] + lag_word[2] + lag_word[3];
-      lag_kind   <= 3'(prepare_count);
-      lag_scaled <= (54'(lag_sum) <<< lag_low) + (54'(lag_sum) <<< lag_high);
-
       case (prepare_count)
         4'd2:    lag_shift <= (lag_length > 6'd15) ? lag_length - 6'd15 : 6'd0;
         4'd3:    rho_re[1] <= lag_normalized;
@@ -237,12 +256,17 @@ module ulrx_solver
   // ---------------------------------------------------------------------------
   // Offsets and CORDIC angles
   // ---------------------------------------------------------------------------
-  // One angle register walks through Delta, 2 Delta, 3 Delta, then -d theta_1
-  // and -d theta_2, adding its step every cycle.
+  // One angle register walks through Delta, 2 Delta, 3 Delta, then -3 theta_1
+  // to -theta_1 and -3 theta_2 to -theta_2, adding its step every cycle. The
+  // lags go in the order 3, 2, 1 so that the sum of d times the rotated lags
+  // is the sum of the running sums. The CORDIC registers its input, so it is
+  // given the angle's next value a cycle ahead of its use.
   logic signed [15:0] theta_1;
   logic signed [15:0] theta_2;
   logic signed [15:0] angle;
   logic signed [15:0] angle_step;
+  logic signed [15:0] angle_next;
+  logic signed [15:0] difference_next;
 
   logic               cordic_vector;
   logic signed [17:0] cordic_x;
@@ -252,66 +276,97 @@ module ulrx_solver
   logic signed [17:0] cordic_y_out;
   logic signed [15:0] cordic_z_out;
 
+  assign difference_next = cordic_z_out - theta_1;
+
+  always_comb begin
+    if (phase == PREPARE) begin
+      angle_next = -(START_THETA <<< 1);
+    end else if (at_cycle[2]) begin
+      angle_next = -(theta_1 + (theta_1 <<< 1));
+    end else if (at_cycle[5]) begin
+      angle_next = -(theta_2 + (theta_2 <<< 1));
+    end else if (at_cycle[31]) begin
+      angle_next = difference_next;
+    end else begin
+      angle_next = angle + angle_step;
+    end
+  end
+
   always_ff @(posedge clk) begin
+    angle <= angle_next;
     if (phase == PREPARE) begin
       theta_1    <= START_THETA;
       theta_2    <= -START_THETA;
-      angle      <= -(START_THETA <<< 1);
       angle_step <= -(START_THETA <<< 1);
     end else if (at_cycle[2]) begin
-      angle      <= -theta_1;
-      angle_step <= -theta_1;
+      angle_step <= theta_1;
     end else if (at_cycle[5]) begin
-      angle      <= -theta_2;
-      angle_step <= -theta_2;
+      angle_step <= theta_2;
     end else if (at_cycle[30]) begin
       theta_1 <= cordic_z_out;
     end else if (at_cycle[31]) begin
       theta_2    <= cordic_z_out;
-      angle      <= cordic_z_out - theta_1;
-      angle_step <= cordic_z_out - theta_1;
-    end else begin
-      angle <= angle + angle_step;
+      angle_step <= difference_next;
     end
   end
 
   // ---------------------------------------------------------------------------
   // CORDIC
   // ---------------------------------------------------------------------------
+  // Input selects, each active in the cycle before the old issue cycle
+  logic pick_unit;                         // Delta rotations, cycles 31, 0, 1
+  logic pick_lag_3;                        // rho_3, cycles 2 and 5
+  logic pick_lag_2;                        // rho_2, cycles 3 and 6
+  logic pick_lag_1;                        // rho_1, cycles 4 and 7
+  logic pick_single;                       // angle of rho_1, cycle 9
+  logic pick_vector;                       // Newton steps, cycles 23 and 24
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_unit   <= 1'b0;
+      pick_lag_1  <= 1'b0;
+      pick_lag_2  <= 1'b0;
+      pick_lag_3  <= 1'b0;
+      pick_single <= 1'b0;
+      pick_vector <= 1'b0;
+    end else begin
+      pick_unit   <= (phase == PREPARE && prepare_count == 4'(LAST_LAG - 1))
+                  || ring_next[0] || ring_next[1] || ring_next[31];
+      pick_lag_3  <= ring_next[2] || ring_next[5];
+      pick_lag_2  <= ring_next[3] || ring_next[6];
+      pick_lag_1  <= ring_next[4] || ring_next[7];
+      pick_single <= ring_next[9];
+      pick_vector <= ring_next[23] || ring_next[24];
+    end
+  end
+
   logic signed [17:0] vector_x;
   logic signed [17:0] vector_y;
 
+  function automatic logic signed [17:0] pick18(input logic select, input logic signed [17:0] value);
+    pick18 = select ? value : '0;
+  endfunction
+
+  assign cordic_vector = pick_single || pick_vector;
+  assign cordic_x      = pick18(pick_unit, UNIT)
+                       | pick18(pick_lag_1 || pick_single, rho_re[1])
+                       | pick18(pick_lag_2, rho_re[2])
+                       | pick18(pick_lag_3, rho_re[3])
+                       | pick18(pick_vector, vector_x);
+  assign cordic_y      = pick18(pick_lag_1 || pick_single, rho_im[1])
+                       | pick18(pick_lag_2, rho_im[2])
+                       | pick18(pick_lag_3, rho_im[3])
+                       | pick18(pick_vector, vector_y);
+
   always_comb begin
-    cordic_vector = 1'b0;
-    cordic_x      = '0;
-    cordic_y      = '0;
-    cordic_z      = angle;
-    if (at_cycle[0] || at_cycle[1] || at_cycle[2]) begin
-      cordic_x = UNIT;
-    end else if (at_cycle[3] || at_cycle[6]) begin
-      cordic_x = rho_re[1];
-      cordic_y = rho_im[1];
-    end else if (at_cycle[4] || at_cycle[7]) begin
-      cordic_x = rho_re[2];
-      cordic_y = rho_im[2];
-    end else if (at_cycle[5] || at_cycle[8]) begin
-      cordic_x = rho_re[3];
-      cordic_y = rho_im[3];
-    end else if (at_cycle[10]) begin
-      cordic_vector = 1'b1;
-      cordic_x      = rho_re[1];
-      cordic_y      = rho_im[1];
-      cordic_z      = '0;
+    if (pick_single) begin
+      cordic_z = '0;
+    end else if (at_cycle[23]) begin
+      cordic_z = theta_1;
     end else if (at_cycle[24]) begin
-      cordic_vector = 1'b1;
-      cordic_x      = vector_x;
-      cordic_y      = vector_y;
-      cordic_z      = theta_1;
-    end else if (at_cycle[25]) begin
-      cordic_vector = 1'b1;
-      cordic_x      = vector_x;
-      cordic_y      = vector_y;
-      cordic_z      = theta_2;
+      cordic_z = theta_2;
+    end else begin
+      cordic_z = angle_next;
     end
   end
 
@@ -419,37 +474,26 @@ module ulrx_solver
   logic signed [17:0] weighted_2_re;
   logic signed [17:0] weighted_2_im;
 
-  logic signed [20:0] lag_weighted_re;
-  logic signed [20:0] lag_weighted_im;
-
-  always_comb begin
-    if (at_cycle[9] || at_cycle[12]) begin
-      lag_weighted_re = 21'(cordic_x_out);
-      lag_weighted_im = 21'(cordic_y_out);
-    end else if (at_cycle[10] || at_cycle[13]) begin
-      lag_weighted_re = 21'(cordic_x_out) <<< 1;
-      lag_weighted_im = 21'(cordic_y_out) <<< 1;
-    end else begin
-      lag_weighted_re = 21'(cordic_x_out) + (21'(cordic_x_out) <<< 1);
-      lag_weighted_im = 21'(cordic_y_out) + (21'(cordic_y_out) <<< 1);
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (at_cycle[9] || at_cycle[12]) begin
-      project_re  <= 20'(cordic_x_out);
-      project_im  <= 20'(cordic_y_out);
-      weighted_re <= lag_weighted_re;
-      weighted_im <= lag_weighted_im;
+      project_re <= 20'(cordic_x_out);
+      project_im <= 20'(cordic_y_out);
     end else if (at_cycle[10] || at_cycle[11] || at_cycle[13] || at_cycle[14]) begin
-      project_re  <= project_re + 20'(cordic_x_out);
-      project_im  <= project_im + 20'(cordic_y_out);
-      weighted_re <= weighted_re + lag_weighted_re;
-      weighted_im <= weighted_im + lag_weighted_im;
+      project_re <= project_re + 20'(cordic_x_out);
+      project_im <= project_im + 20'(cordic_y_out);
+    end
+    if (at_cycle[10] || at_cycle[13]) begin
+      weighted_re <= 21'(project_re);
+      weighted_im <= 21'(project_im);
+    end else if (at_cycle[11] || at_cycle[12] || at_cycle[14] || at_cycle[15]) begin
+      weighted_re <= weighted_re + 21'(project_re);
+      weighted_im <= weighted_im + 21'(project_im);
     end
     if (at_cycle[12]) begin
-      project_1_re  <= 18'(project_re >>> 1);
-      project_1_im  <= 18'(project_im >>> 1);
+      project_1_re <= 18'(project_re >>> 1);
+      project_1_im <= 18'(project_im >>> 1);
+    end
+    if (at_cycle[13]) begin
       weighted_1_re <= 18'(weighted_re >>> 2);
       weighted_1_im <= 18'(weighted_im >>> 2);
     end
@@ -470,9 +514,11 @@ module ulrx_solver
   logic signed [36:0] sum_a;
   logic signed [36:0] sum_b;
 
+  // The coefficient generator uses product 0 while the solver is idle, since
+  // a solve and a coefficient transfer never overlap in the hub.
   ulrx_solver_mult u_dot (
     .clk        (clk),
-    .enable     (1'b1),
+    .enable     (busy || shared_enable),
     .a_0        (dot_a[0]),
     .b_0        (dot_b[0]),
     .a_1        (dot_a[1]),
@@ -486,6 +532,8 @@ module ulrx_solver
     .sum_a      (sum_a),
     .sum_b      (sum_b)
   );
+
+  assign shared_product = sum_a;
 
   // ---------------------------------------------------------------------------
   // Adjugate rows n_1 = 3 b_1 - s3 b_2 and n_2 = 3 b_2 - conj(s3) b_1
@@ -521,10 +569,21 @@ module ulrx_solver
     end
   end
 
+  // 3 b - products as one carry-save step and one carry-propagate add
   function automatic logic signed [17:0] adjugate(input logic signed [17:0] project,
                                                   input logic signed [23:0] products);
+    logic signed [24:0] single;
+    logic signed [24:0] double;
+    logic signed [24:0] negated;
+    logic signed [24:0] partial;
+    logic signed [24:0] carries;
     logic signed [24:0] difference;
-    difference = (25'(project) + (25'(project) <<< 1) - 25'(products)) >>> 2;
+    single     = 25'(project);
+    double     = 25'(project) <<< 1;
+    negated    = ~25'(products);
+    partial    = single ^ double ^ negated;
+    carries    = ((single & double) | (single & negated) | (double & negated)) <<< 1;
+    difference = (partial + carries + 25'sd1) >>> 2;
     if (difference > 25'sd131071) begin
       adjugate = 18'sd131071;
     end else if (difference < -25'sd131072) begin
@@ -582,147 +641,120 @@ module ulrx_solver
   assign best_high = 18'(best_fit >>> 17);
   assign best_low  = {1'b0, best_fit[16:0]};
 
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      dot_a[k] = '0;
-      dot_b[k] = '0;
-    end
-    subtract_a = 1'b0;
-    subtract_b = 1'b0;
+  // Operand selects, registered from the ring one cycle ahead
+  logic pick_cross;                        // s3 or conj(s3) times rotated lags, 9 to 14
+  logic pick_square;                       // D^2, 15
+  logic pick_spread;                       // n_2 t, 16
+  logic pick_along_2;                      // n_2 beta_2 and abs(n_2)^2, 17
+  logic pick_mixed;                        // n_1 w and abs(n_1)^2, 18
+  logic pick_along_1;                      // n_1 beta_1, 19
+  logic pick_fit;                          // fit power terms, 20
+  logic pick_slope;                        // slope and curvature, 21 and 22
+  logic pick_slope_1;                      // 21
+  logic pick_compare;                      // fit comparison, 23
+  logic pick_third;                        // theta / 3, second finish cycle
+  logic pick_shared;                       // coefficient generator, solver idle
+  logic minus_a;
+  logic minus_b;
 
-    // conj(s3) times the rotated lags of theta_1
-    if (at_cycle[9] || at_cycle[10] || at_cycle[11]) begin
-      dot_a[0] = sum_re;
-      dot_b[0] = cordic_x_out;
-      dot_a[1] = sum_im;
-      dot_b[1] = cordic_y_out;
-      dot_a[2] = sum_re;
-      dot_b[2] = cordic_y_out;
-      dot_a[3] = sum_im;
-      dot_b[3] = cordic_x_out;
-      subtract_b = 1'b1;
-    end
-
-    // s3 times the rotated lags of theta_2
-    if (at_cycle[12] || at_cycle[13] || at_cycle[14]) begin
-      dot_a[0] = sum_re;
-      dot_b[0] = cordic_x_out;
-      dot_a[1] = sum_im;
-      dot_b[1] = cordic_y_out;
-      dot_a[2] = sum_re;
-      dot_b[2] = cordic_y_out;
-      dot_a[3] = sum_im;
-      dot_b[3] = cordic_x_out;
-      subtract_a = 1'b1;
-    end
-
-    // D^2
-    if (at_cycle[15]) begin
-      dot_a[2] = 18'(det);
-      dot_b[2] = 18'(det);
-    end
-
-    // w = n_2 t
-    if (at_cycle[16]) begin
-      dot_a[0] = adjugate_2_re;
-      dot_b[0] = moment_re;
-      dot_a[1] = adjugate_2_im;
-      dot_b[1] = moment_im;
-      dot_a[2] = adjugate_2_re;
-      dot_b[2] = moment_im;
-      dot_a[3] = adjugate_2_im;
-      dot_b[3] = moment_re;
-      subtract_a = 1'b1;
-    end
-
-    // Im(conj(n_2) beta_2) and |n_2|^2
-    if (at_cycle[17]) begin
-      dot_a[0] = adjugate_2_re;
-      dot_b[0] = weighted_2_im;
-      dot_a[1] = adjugate_2_im;
-      dot_b[1] = weighted_2_re;
-      dot_a[2] = adjugate_2_re;
-      dot_b[2] = adjugate_2_re;
-      dot_a[3] = adjugate_2_im;
-      dot_b[3] = adjugate_2_im;
-      subtract_a = 1'b1;
-    end
-
-    // Im(conj(n_1) w) and |n_1|^2
-    if (at_cycle[18]) begin
-      dot_a[0] = adjugate_1_re;
-      dot_b[0] = spread_im;
-      dot_a[1] = adjugate_1_im;
-      dot_b[1] = spread_re;
-      dot_a[2] = adjugate_1_re;
-      dot_b[2] = adjugate_1_re;
-      dot_a[3] = adjugate_1_im;
-      dot_b[3] = adjugate_1_im;
-      subtract_a = 1'b1;
-    end
-
-    // Im(conj(n_1) beta_1)
-    if (at_cycle[19]) begin
-      dot_a[0] = adjugate_1_re;
-      dot_b[0] = weighted_1_im;
-      dot_a[1] = adjugate_1_im;
-      dot_b[1] = weighted_1_re;
-      subtract_a = 1'b1;
-    end
-
-    // Re(conj(n_1) b_1) and Re(conj(n_2) b_2)
-    if (at_cycle[20]) begin
-      dot_a[0] = adjugate_1_re;
-      dot_b[0] = project_1_re;
-      dot_a[1] = adjugate_1_im;
-      dot_b[1] = project_1_im;
-      dot_a[2] = adjugate_2_re;
-      dot_b[2] = project_2_re;
-      dot_a[3] = adjugate_2_im;
-      dot_b[3] = project_2_im;
-    end
-
-    // slope and curvature of component 1, then of component 2
-    if (at_cycle[21]) begin
-      dot_a[0] = det_square;
-      dot_b[0] = along_1;
-      dot_a[1] = 18'(det);
-      dot_b[1] = mixed;
-      dot_a[2] = bend;
-      dot_b[2] = power_1;
-      subtract_a = 1'b1;
-    end
-    if (at_cycle[22]) begin
-      dot_a[0] = det_square;
-      dot_b[0] = along_2;
-      dot_a[1] = 18'(det);
-      dot_b[1] = mixed;
-      dot_a[2] = bend;
-      dot_b[2] = power_2;
-    end
-
-    // fit best_D - best_fit D, high and low parts
-    if (at_cycle[23]) begin
-      dot_a[0] = fit_high;
-      dot_b[0] = 18'(best_det);
-      dot_a[1] = best_high;
-      dot_b[1] = 18'(det);
-      dot_a[2] = fit_low;
-      dot_b[2] = 18'(best_det);
-      dot_a[3] = best_low;
-      dot_b[3] = 18'(det);
-      subtract_a = 1'b1;
-      subtract_b = 1'b1;
-    end
-
-    // Omega = theta / 3
-    if (phase == FINISH && finish_count == 2'd1) begin
-      dot_a[0] = 18'(result_theta_1);
-      dot_b[0] = THIRD;
-      dot_a[2] = 18'(result_theta_2);
-      dot_b[2] = THIRD;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_cross   <= 1'b0;
+      pick_square  <= 1'b0;
+      pick_spread  <= 1'b0;
+      pick_along_2 <= 1'b0;
+      pick_mixed   <= 1'b0;
+      pick_along_1 <= 1'b0;
+      pick_fit     <= 1'b0;
+      pick_slope   <= 1'b0;
+      pick_slope_1 <= 1'b0;
+      pick_compare <= 1'b0;
+      pick_third   <= 1'b0;
+      pick_shared  <= 1'b1;
+      minus_a      <= 1'b0;
+      minus_b      <= 1'b0;
+    end else begin
+      pick_cross   <= |ring_next[14:9];
+      pick_square  <= ring_next[15];
+      pick_spread  <= ring_next[16];
+      pick_along_2 <= ring_next[17];
+      pick_mixed   <= ring_next[18];
+      pick_along_1 <= ring_next[19];
+      pick_fit     <= ring_next[20];
+      pick_slope   <= ring_next[21] || ring_next[22];
+      pick_slope_1 <= ring_next[21];
+      pick_compare <= ring_next[23];
+      pick_third   <= phase == FINISH && finish_count == 2'd0;
+      pick_shared  <= (phase == IDLE && !start) || (phase == FINISH && finish_count == 2'd3);
+      minus_a      <= (|ring_next[14:12]) || (|ring_next[19:16]) || ring_next[21] || ring_next[23];
+      minus_b      <= (|ring_next[11:9]) || ring_next[23];
     end
   end
+
+  assign subtract_a = minus_a;
+  assign subtract_b = minus_b;
+
+  // products 0 and 1 give sum_a, products 2 and 3 sum_b
+  assign dot_a[0] = pick18(pick_cross, sum_re)
+                  | pick18(pick_spread || pick_along_2, adjugate_2_re)
+                  | pick18(pick_mixed || pick_along_1 || pick_fit, adjugate_1_re)
+                  | pick18(pick_slope, det_square)
+                  | pick18(pick_compare, fit_high)
+                  | pick18(pick_third, 18'(result_theta_1))
+                  | pick18(pick_shared, shared_a);
+  assign dot_b[0] = pick18(pick_cross, cordic_x_out)
+                  | pick18(pick_spread, moment_re)
+                  | pick18(pick_along_2, weighted_2_im)
+                  | pick18(pick_mixed, spread_im)
+                  | pick18(pick_along_1, weighted_1_im)
+                  | pick18(pick_fit, project_1_re)
+                  | pick18(pick_slope_1, along_1)
+                  | pick18(pick_slope && !pick_slope_1, along_2)
+                  | pick18(pick_compare, 18'(best_det))
+                  | pick18(pick_third, THIRD)
+                  | pick18(pick_shared, shared_b);
+  assign dot_a[1] = pick18(pick_cross, sum_im)
+                  | pick18(pick_spread || pick_along_2, adjugate_2_im)
+                  | pick18(pick_mixed || pick_along_1 || pick_fit, adjugate_1_im)
+                  | pick18(pick_slope, 18'(det))
+                  | pick18(pick_compare, best_high);
+  assign dot_b[1] = pick18(pick_cross, cordic_y_out)
+                  | pick18(pick_spread, moment_im)
+                  | pick18(pick_along_2, weighted_2_re)
+                  | pick18(pick_mixed, spread_re)
+                  | pick18(pick_along_1, weighted_1_re)
+                  | pick18(pick_fit, project_1_im)
+                  | pick18(pick_slope, mixed)
+                  | pick18(pick_compare, 18'(det));
+  assign dot_a[2] = pick18(pick_cross, sum_re)
+                  | pick18(pick_square, 18'(det))
+                  | pick18(pick_spread || pick_along_2, adjugate_2_re)
+                  | pick18(pick_mixed, adjugate_1_re)
+                  | pick18(pick_fit, adjugate_2_re)
+                  | pick18(pick_slope, bend)
+                  | pick18(pick_compare, fit_low)
+                  | pick18(pick_third, 18'(result_theta_2));
+  assign dot_b[2] = pick18(pick_cross, cordic_y_out)
+                  | pick18(pick_square, 18'(det))
+                  | pick18(pick_spread, moment_im)
+                  | pick18(pick_along_2, adjugate_2_re)
+                  | pick18(pick_mixed, adjugate_1_re)
+                  | pick18(pick_fit, project_2_re)
+                  | pick18(pick_slope_1, power_1)
+                  | pick18(pick_slope && !pick_slope_1, power_2)
+                  | pick18(pick_compare, 18'(best_det))
+                  | pick18(pick_third, THIRD);
+  assign dot_a[3] = pick18(pick_cross, sum_im)
+                  | pick18(pick_spread || pick_along_2, adjugate_2_im)
+                  | pick18(pick_mixed, adjugate_1_im)
+                  | pick18(pick_fit, adjugate_2_im)
+                  | pick18(pick_compare, best_low);
+  assign dot_b[3] = pick18(pick_cross, cordic_x_out)
+                  | pick18(pick_spread, moment_re)
+                  | pick18(pick_along_2, adjugate_2_im)
+                  | pick18(pick_mixed, adjugate_1_im)
+                  | pick18(pick_fit, project_2_im)
+                  | pick18(pick_compare, 18'(det));
 
   always_ff @(posedge clk) begin
     if (at_cycle[17]) begin
@@ -744,39 +776,48 @@ module ulrx_solver
   // ---------------------------------------------------------------------------
   // Normalization of the vectoring input
   // ---------------------------------------------------------------------------
-  function automatic logic [5:0] length_37(input logic signed [36:0] value);
-    logic [36:0] magnitude;
-    magnitude = value[36] ? ~value : value;
-    length_37 = '0;
-    for (int i = 0; i < 37; i++) begin
-      if (magnitude[i]) begin
-        length_37 = 6'(i + 1);
-      end
-    end
-  endfunction
-
+  // The larger bit length of curvature and slope is that of the OR of their
+  // magnitudes, so one leading-one search serves both.
   logic signed [36:0] norm_slope;
   logic signed [36:0] norm_curve;
+  logic [36:0]        norm_bits;
   logic [5:0]         norm_top;
   logic [5:0]         norm_shift;
 
   assign norm_slope = sum_a;
   assign norm_curve = sum_b;
+  assign norm_bits  = (norm_slope[36] ? ~norm_slope : norm_slope)
+                    | (norm_curve[36] ? ~norm_curve : norm_curve);
 
-  logic [5:0] slope_length;
-  logic [5:0] curve_length;
+  // leading one, a tree of 64 leaves
+  logic [63:0]      lead_valid [0:6];
+  logic [63:0][5:0] lead_position [0:6];
 
-  assign slope_length = length_37(norm_slope);
-  assign curve_length = length_37(norm_curve);
-  assign norm_top     = (curve_length > slope_length) ? curve_length : slope_length;
-  assign norm_shift   = (norm_top > 6'd15) ? norm_top - 6'd15 : 6'd0;
-
-  always_ff @(posedge clk) begin
-    if (at_cycle[23] || at_cycle[24]) begin
-      vector_x <= 18'(norm_curve >>> norm_shift);
-      vector_y <= 18'(norm_slope >>> norm_shift);
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      lead_valid[0][i]    = i < 37 ? norm_bits[i] : 1'b0;
+      lead_position[0][i] = '0;
     end
+    for (int level = 1; level <= 6; level++) begin
+      for (int i = 0; i < 64; i++) begin
+        lead_valid[level][i]    = 1'b0;
+        lead_position[level][i] = '0;
+      end
+      for (int i = 0; i < (64 >> level); i++) begin
+        lead_valid[level][i] = lead_valid[level-1][2*i+1] | lead_valid[level-1][2*i];
+        if (lead_valid[level-1][2*i+1]) begin
+          lead_position[level][i] = lead_position[level-1][2*i+1] | 6'(1 << (level - 1));
+        end else begin
+          lead_position[level][i] = lead_position[level-1][2*i];
+        end
+      end
+    end
+    norm_top = lead_valid[6][0] ? lead_position[6][0] + 6'd1 : 6'd0;
   end
+
+  assign norm_shift = (norm_top > 6'd15) ? norm_top - 6'd15 : 6'd0;
+  assign vector_x   = 18'(norm_curve >>> norm_shift);
+  assign vector_y   = 18'(norm_slope >>> norm_shift);
 
   // ---------------------------------------------------------------------------
   // Best offsets

@@ -25,15 +25,32 @@ schedule reuses every cycle. They are listed below, each in its own file.
 =====================  =========================================================
 Module                 Function
 =====================  =========================================================
-``ulrx_cordic``        pipelined CORDIC, rotation and vectoring, two stages a cycle
-``ulrx_solver_mult``   four 18 x 18 multipliers giving two sums of two products
+``ulrx_cordic``        pipelined CORDIC, rotation and vectoring, registered
+                       input, two stages a cycle
+``ulrx_solver_mult``   four 18 x 18 radix-4 Booth multipliers in carry-save
+                       form giving two sums of two products
 ``ulrx_reciprocal``    reciprocal of a Q5.11 value, table and interpolation
 =====================  =========================================================
 
 The solver has one ``ulrx_cordic`` and one ``ulrx_solver_mult``. The
-coefficient generator has one ``ulrx_solver_mult``, of which it uses a single
-product (synthesis removes the other three), one ``ulrx_reciprocal`` and a
-sine table.
+coefficient generator has no multiplier of its own. It uses product 0 of the
+solver's unit while the solver is idle, through the ports listed below, and
+has one ``ulrx_reciprocal`` and a sine table. The hub starts a solve only
+from its idle state, which it reaches after the coefficients of the previous
+solve are written, so the two modules never need the unit in the same cycle.
+
+==================  =========  ====  ===============================================
+Solver port         Direction  Bits  Function
+==================  =========  ====  ===============================================
+``shared_enable``   in         1     advances the unit while the solver is idle
+``shared_a``        in         18    first operand of product 0
+``shared_b``        in         18    second operand of product 0
+``shared_product``  out        37    product 0, two enabled cycles after its operands
+==================  =========  ====  ===============================================
+
+The generator's ports ``mult_enable``, ``mult_a``, ``mult_b`` and
+``mult_product`` are joined to them in ``ulrx_hub``. While the solver is busy
+the unit advances every cycle and the shared operands are not used.
 
 Formats
 ================================================================================
@@ -163,11 +180,14 @@ Schedule
 
 The iteration is one fixed schedule of 32 cycles, and the next iteration
 starts in the cycle after the new offsets are written. One CORDIC of 12
-stages and one unit of four multipliers are shared between the steps. A
-CORDIC result appears 6 cycles after its input, because the half-turn fold
-inverts x and y bitwise and shares the first register stage with two
-micro-rotations. A sum of products appears 2 cycles after its operands. The
-steps and their cycles are listed below, cycle 0 being the first of the
+stages and one unit of four multipliers are shared between the steps. The
+CORDIC registers its folded input, so the operands of a rotation are
+selected in the cycle before its issue cycle in the table below, and its
+result appears 6 cycles after the issue cycle. A sum of products appears 2
+cycles after its operands. The lags of each offset are rotated in the order
+d = 3, 2, 1, so beta_i, the sum of d times the rotated lags, is the sum of
+the running sums of b_i and takes one adder with no multiple of 3. The steps
+and their cycles are listed below, cycle 0 being the first of the
 iteration.
 
 =====================================================  ==========  ======
@@ -177,7 +197,9 @@ rotations of the unit vector by d Delta                0 to 2      3
 rotations of the lags by -d theta_1, then -d theta_2   3 to 8      6
 s3, t, determinants and kappa_p from the CORDIC        6 to 9      4
 conj(s3) times the rotated lags of theta_1, b_1        9 to 11     3
+beta_1 from the running sums of b_1                    10 to 12    3
 s3 times the rotated lags of theta_2, b_2              12 to 14    3
+beta_2 from the running sums of b_2                    13 to 15    3
 n_2, then D^2 on the multipliers                       15          1
 w = n_2 t                                              16          1
 n_1, Im(conj(n_2) beta_2) and abs(n_2)^2               17          1
@@ -199,6 +221,13 @@ Im(conj(n_1) w), the slope, the normalization and the vectoring. In
 iteration 0 the CORDIC also takes the angle of rho_1 in cycle 10, for the
 one-offset model of section 6. ``iteration_cycles`` reports the measured
 length (32) and ``loop_cycles`` the eight iterations (256).
+
+The iteration cycle is a ring of 32 flops holding one set bit. Every operand
+select of the CORDIC and of the multipliers is a flop loaded from the ring
+one cycle ahead, so only a one-hot AND-OR of registered selects sits in
+front of the shared units. The normalization takes the larger bit length of
+curvature and slope as the bit length of the OR of their magnitudes, found
+by a tree of 64 leaves, and feeds the CORDIC's input register directly.
 
 Starting offsets
 ================================================================================
@@ -316,8 +345,11 @@ symbols are not stored. Each weight computes its two phasors again, so a
 weight occupies the multiplier in all ten steps of a period: two phasors,
 four products with s and, in the next period, two products of n_i with r.
 A cycle in which ``coef_valid`` is high and ``coef_ready`` low holds every
-register of the generator, so a stalled entry stays on the port and the
-schedule resumes where it stopped. The steps are listed below.
+register of the generator and, through ``mult_enable``, the borrowed
+multiplier, so a stalled entry stays on the port and the schedule resumes
+where it stopped. The multiplier's operand selects are flops loaded from the
+next step, slot and phasor stage, with a phasor product taking priority over
+a step or weight product in the same step. The steps are listed below.
 
 =====================================================  ==========
 Step                                                   Steps
@@ -404,11 +436,16 @@ against vectors that ``tests/unit/solver/make_vectors.py`` writes from the
 model into ``tests/cases/solver_unit``. It checks 28 solves, among them the
 review cases, both floor cases, a floor below 2.0, a fallback and a set of
 full-range words, and 16 coefficient sets. The first set runs with
-``coef_ready`` held high and the others with random stalls. The run builds in
-about 20 s. Its result lines are:
+``coef_ready`` held high and the others with random stalls. The generator
+borrows the solver's multiplier as in the hub, so the stalls also hold the
+multiplier. Before it, ``tb_solver_mult`` compares ``ulrx_solver_mult`` with
+direct products on 200,000 random operand sets, four in ten operands
+being -2^17, 2^17 - 1, 0 or -1, with random subtraction. The run builds in
+about 30 s. Its result lines are:
 
 .. code-block:: text
 
+   PASS solver multiplier, 200000 vectors
    solves 28 (fallbacks 1), solve time 270 cycles
    FIGURE iteration_cycles 32
    FIGURE loop_cycles 256
@@ -417,57 +454,114 @@ about 20 s. Its result lines are:
    PASS solver unit bench
 
 A vector set with one offset and one coefficient changed by one LSB made the
-bench report both mismatches and FAIL.
+bench report both mismatches and FAIL. A copy of the multiplier with bit 13
+of its sign constant set made ``tb_solver_mult`` report mismatches.
 
 Size
 ================================================================================
 
-Both modules were synthesized alone with yosys: ``read_slang`` of the package
-and the module's files, ``synth -top <module> -flatten -booth``, then
-``dfflibmap`` and ``abc`` against the ASAP7 RVT SS libraries (AO, OA,
-SIMPLE, INVBUF and SEQ). The generic counts are those after ``synth``, the
-mapped counts those after ``abc``. The counts are listed below beside those
-of the earlier design, which had two CORDIC lanes, 16 multipliers in the
-solver and 10 in the generator, in the same flow.
+The counts below come from the top's synthesis (``make synth-top``), which
+keeps every module of the hub as its own hierarchy and maps with the ORFS
+area script to the ASAP7 LVT cells. They include the buffers that ABC adds.
+The previous design is the committed revision before the multiplier was
+shared, synthesized the same way.
 
-=================  ========  ========  ======  ===============  ==============
-Module             Generic   Mapped    Flops   Earlier mapped   Earlier flops
-=================  ========  ========  ======  ===============  ==============
-``ulrx_solver``    25,310    22,031    1,784   64,877           4,489
-``ulrx_coef_gen``  8,223     7,614     818     22,269           2,018
-total              33,533    29,645    2,602   87,146           6,507
-=================  ========  ========  ======  ===============  ==============
+=============================  ================  ================
+Module                         Before (flops)    After (flops)
+=============================  ================  ================
+``ulrx_solver``                14,863 (1,175)    14,349 (1,170)
+``ulrx_solver_mult``, solver   9,826 (292)       7,771 (352)
+``ulrx_cordic``                5,391 (317)       5,543 (370)
+``ulrx_coef_gen``              6,446 (677)       6,264 (687)
+``ulrx_solver_mult``, gen.     10,039 (292)      none
+``ulrx_reciprocal``            1,220 (52)        1,220 (52)
+total                          47,785 (2,805)    35,147 (2,631)
+=============================  ================  ================
 
-Without ``-booth`` the generic counts are 26,123 and 8,294 cells, against
-82,541 and 27,467 for the earlier design. In the solver the four multipliers
-take about 6,900 mapped cells, the CORDIC about 3,900 and the lag
-preparation about 1,700. The rest is the registers of the schedule, most of
-them with an enable that ASAP7 maps to a flop and a multiplexer, and the
-operand multiplexers of the shared units. In the generator the multiplier
-takes about 1,800 cells and the reciprocal about 800.
+The generator's own multiplier unit kept all four products, because the
+hierarchy stops synthesis from removing the three with zero operands, and it
+is gone now that the solver's unit is shared. The solver's unit is smaller
+because each product is formed as nine radix-4 Booth rows reduced in carry
+save, with one carry chain for each sum in place of ten. It has 60 more
+flops, which hold the sum and carry words between its stages. The CORDIC
+has 53 more, its input register.
+
+The after-counts split by kind of cell as listed below. Flops are counted as
+cells, and each flop with an enable also takes a multiplexer in the AND-OR
+column, since no ASAP7 flop has an enable.
+
+=====================  ======  =========  ======  ============  ==========
+Module                 Flops   XOR, MAJ   AND-OR  NAND, NOR     INV, BUF
+=====================  ======  =========  ======  ============  ==========
+``ulrx_solver``        1,170   1,645      4,437   4,228         2,869
+``ulrx_solver_mult``   352     1,913      1,837   2,221         1,448
+``ulrx_cordic``        370     1,113      1,111   1,913         1,036
+``ulrx_coef_gen``      687     583        1,904   1,849         1,241
+``ulrx_reciprocal``    52      112        402     425           229
+=====================  ======  =========  ======  ============  ==========
+
+The solver's 1,170 flops hold the lag preparation (113), the normalized lags
+(108), the offsets and angles (80), the Delta terms and determinants (158),
+the projections and their copies (152), the adjugate rows and their sums
+(168), the slope and curvature terms (90), the fit and the best offsets
+(135), the result (65) and the sequencer with its ring and selects (101).
+The generator's 687 flops are 228 in the phasor pipeline and its phase
+walks, 301 in the weights, the Gram sum and the determinant, 32 in the
+leakage coefficients and 126 in the entry port, the offsets and the
+sequencer.
+
+Together the two modules are 35,147 cells, which is above the share of about
+25,000 that the top's ceiling of 42,000 cells leaves them. Reaching it needs
+a different structure rather than a smaller one. Two ways that were not
+taken are a single adder and register file in place of the solver's
+scattered accumulators and operand copies, and phasors from the CORDIC in
+place of the generator's sine table and correction products, which would
+change the coefficients' accuracy.
 
 Timing
 ================================================================================
 
-No placed timing analysis was run. A first check with OpenSTA on the mapped
-netlists of the modules alone, before any sizing or buffering, at a period of
-1,000 ps at the SS corner, gave the worst register-to-register arrivals
-listed below.
+No placed timing analysis was run on this design. The solver was checked
+alone as follows. Yosys mapped it as the top's synthesis does (``synth
+-flatten`` with the Kogge-Stone carry map, ``dfflibmap``, and ``abc`` with the
+ORFS area script and the ASAP7 LVT SS libraries). OpenROAD then buffered and
+sized the netlist on an empty floorplan without wires (``repair_design``, then
+``repair_timing`` aiming at 200 ps of margin), at a period of 1,000 ps with
+30 ps of setup uncertainty. The same check of the previous design and of
+this one gave the worst slack by register group listed below.
 
-======================================  ============  ============================
-Path                                    Arrival (ps)  Cause
-======================================  ============  ============================
-``ulrx_cordic``, two micro-rotations    2,352         two 18-bit ripple adds in
-                                                      series, fanout up to 23
-``ulrx_solver_mult``, first stage       1,475         18 x 9 product and its adder
-``ulrx_solver``, decode to multiplier   4,704         cycle decode with fanout 182
-                                                      into the operand multiplexers
-======================================  ============  ============================
+=====================================  ===========  ===========
+Register group                         Before (ps)  After (ps)
+=====================================  ===========  ===========
+``u_cordic`` stage registers           -140         +45
+``u_dot`` first stage                  -138         +175
+``u_dot`` sums                         -43          +143
+adjugate rows n_1, n_2                 -107         +60
+lag preparation                        -53          +49
+curvature term kappa_p                 -91          +56
+sum of d times the rotated lags        -112         +133
+worst of the solver                    -140         +45
+endpoints below zero                   301          0
+=====================================  ===========  ===========
 
-The figures are pessimistic, since nothing was sized or buffered, but two
-micro-rotations a cycle and an operand multiplexer in front of an 18 x 9
-product exceed the budget of 12 to 15 gate levels. The earlier design had
-the same structure. One micro-rotation a cycle, or an operand register in
-front of the multipliers, adds 6 cycles to each CORDIC pass or 1 cycle to
-each product, and the 32-cycle iteration holds two dependent CORDIC passes
-and five dependent products.
+The gain comes from four changes. The cycle decode of the operand multiplexers
+is replaced by registered one-hot selects, which removes a decode with fanout
+of about 180 from the front of every shared unit. The CORDIC registers its
+folded input, loaded a cycle ahead from the angle's next value and from the
+normalization, so its first stage holds two micro-rotations and nothing else,
+and the iteration keeps 32 cycles. The multiplier reduces each product's nine
+Booth rows to a sum and a carry word in its first stage and adds the four
+words of a dot product in its second, so the first stage has no carry chain
+and the second has one. The normalization finds its shift with one leading-one
+tree.
+
+Without wires the remaining margin is about 45 ps, in two micro-rotations of
+the CORDIC, the lag preparation and the adjugate rows. Small changes elsewhere
+in the RTL moved these figures by up to about 20 ps, since ABC maps the module
+as a whole. The check does not model placement. For the previous design it
+gave -138 ps at the multiplier's first stage, where the placed top gave -589
+ps, most of the difference in the buffer chains of the decode. One
+micro-rotation a cycle would add 6 cycles to each CORDIC pass, and the
+32-cycle iteration holds two dependent passes, so the CORDIC keeps two. Yosys
+merges identical flops, so the selects could not be replicated in the RTL.
+Their fanout, up to about 150, is left to the buffering of the flow.

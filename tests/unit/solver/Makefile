@@ -3,13 +3,15 @@
 # =============================================================================
 
 ROOT    := $(abspath ../../..)
-BUILD   := $(ROOT)/build/solver
+BUILD   ?= $(ROOT)/build/solver
 SOURCES := $(addprefix $(ROOT)/rtl/, ulrx_pkg.sv ulrx_cordic.sv ulrx_solver_mult.sv \
              ulrx_reciprocal.sv ulrx_solver.sv ulrx_coef_gen.sv)
 
 .PHONY: run vectors clean
 
-run: $(BUILD)/Vtb_solver
+run: $(BUILD)/Vtb_solver $(BUILD)/Vtb_solver_mult
+	$(BUILD)/Vtb_solver_mult | tee $(BUILD)/mult.log
+	grep -q "^PASS solver multiplier" $(BUILD)/mult.log
 	cd $(ROOT) && $(BUILD)/Vtb_solver | tee $(BUILD)/run.log
 	grep -q "^PASS solver unit bench" $(BUILD)/run.log
 
@@ -19,6 +21,10 @@ vectors:
 $(BUILD)/Vtb_solver: $(SOURCES) tb_solver.sv
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTH --top-module tb_solver \
 	  --Mdir $(BUILD) -o Vtb_solver $(SOURCES) tb_solver.sv
+
+$(BUILD)/Vtb_solver_mult: $(ROOT)/rtl/ulrx_solver_mult.sv tb_solver_mult.sv
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTH --top-module tb_solver_mult \
+	  --Mdir $(BUILD)/mult -o ../Vtb_solver_mult $(ROOT)/rtl/ulrx_solver_mult.sv tb_solver_mult.sv
 
 clean:
 	rm -rf $(BUILD)

@@ -16,6 +16,10 @@ module tb_solver;
   logic               fallback;
   logic [7:0]         iteration_cycles;
   logic [15:0]        loop_cycles;
+  logic               mult_enable;
+  logic signed [17:0] mult_a;
+  logic signed [17:0] mult_b;
+  logic signed [36:0] mult_product;
 
   always #1 clk = ~clk;
 
@@ -31,7 +35,11 @@ module tb_solver;
     .omega_2          (omega_2),
     .fallback         (fallback),
     .iteration_cycles (iteration_cycles),
-    .loop_cycles      (loop_cycles)
+    .loop_cycles      (loop_cycles),
+    .shared_enable    (mult_enable),
+    .shared_a         (mult_a),
+    .shared_b         (mult_b),
+    .shared_product   (mult_product)
   );
 
   logic               coef_start;
@@ -47,19 +55,23 @@ module tb_solver;
   logic               coef_done;
 
   ulrx_coef_gen coef (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .start       (coef_start),
-    .omega_1     (coef_omega_1),
-    .omega_2     (coef_omega_2),
-    .fallback    (coef_fallback),
-    .leak_enable (coef_leak),
-    .busy        (coef_busy),
-    .coef_valid  (coef_valid),
-    .coef_ready  (coef_ready),
-    .coef_addr   (coef_addr),
-    .coef_data   (coef_data),
-    .done        (coef_done)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .start        (coef_start),
+    .omega_1      (coef_omega_1),
+    .omega_2      (coef_omega_2),
+    .fallback     (coef_fallback),
+    .leak_enable  (coef_leak),
+    .busy         (coef_busy),
+    .coef_valid   (coef_valid),
+    .coef_ready   (coef_ready),
+    .coef_addr    (coef_addr),
+    .coef_data    (coef_data),
+    .done         (coef_done),
+    .mult_enable  (mult_enable),
+    .mult_a       (mult_a),
+    .mult_b       (mult_b),
+    .mult_product (mult_product)
   );
 
   int errors = 0;
