@@ -37,6 +37,9 @@ orfs_synth   = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                  DONT_USE_CELLS="$(DONT_USE_CELLS)" \
                  NUM_CORES=$(NUM_CORES) $(call orfs_results,$(1))/1_2_yosys.v
 
+views_dir  = $(BUILD)/ulrx_part/views
+part_views = $(views_dir)/ulrx_part.lef $(views_dir)/ulrx_part_slow.lib $(views_dir)/ulrx_part_fast.lib
+
 # Stage timer: runs a recipe line and appends its wall time to times.txt
 timed = start=$$(date +%s); $(2); \
         echo "$(1) $$(( $$(date +%s) - start )) s" >> $(BUILD)/$(3)/times.txt
@@ -75,6 +78,8 @@ stage_inputs.global_place   = $(SETUP) flow/scripts/global_place.tcl
 stage_inputs.scan_chains    = $(SETUP) flow/scripts/scan_chains.tcl
 stage_inputs.legalize       = $(SETUP) flow/scripts/legalize.tcl
 stage_inputs.repair         = $(SETUP) flow/scripts/repair.tcl
+stage_inputs.abstract       = $(SETUP) flow/scripts/abstract.tcl flow/ulrx_part/constraints/func.sdc
+stage_inputs.refresh        = $(SETUP) flow/scripts/refresh.tcl flow/scripts/picture.tcl
 stage_inputs.cts            = $(SETUP) flow/scripts/cts.tcl
 stage_inputs.modes_shift    = $(SETUP) flow/scripts/modes.tcl
 stage_inputs.modes_mbist    = $(SETUP) flow/scripts/modes.tcl
@@ -97,7 +102,7 @@ level_inputs.final                  = flow/$(1)/constraints/func.sdc
 level_inputs.views                  = flow/$(1)/constraints/func.sdc
 
 STAGES = synth floorplan scan_swap macros taps pdn pins global_place scan_chains legalize \
-         repair cts modes_shift modes_mbist global_route detail_route final views
+         repair abstract refresh cts modes_shift modes_mbist global_route detail_route final views
 
 $(foreach level,ulrx_part ulrx,$(foreach step,$(STAGES), \
   $(eval $(call stamp_rule,$(level),$(step),$(stage_inputs.$(step)) \
@@ -165,8 +170,16 @@ stage_as = mkdir -p $(BUILD)/$(1)/logs; \
            $(call timed,$(2),LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(4) $(OPENROAD) flow/scripts/$(3).tcl \
              > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; exit 1; },$(1))
 
-$(BUILD)/%/10_cts.odb: $(BUILD)/%/9_repair.odb $(call stamp,%,cts)
-	$(call stage,$*,cts)
+# The top's placed database is read again with the partition's routed LEF
+$(BUILD)/ulrx/9_refresh.odb: $(BUILD)/ulrx/9_repair.odb $(call stamp,ulrx,refresh) $(part_views)
+	$(call stage_as,ulrx,refresh_def,picture,STAGE=9_repair)
+	$(call stage,ulrx,refresh)
+
+$(BUILD)/ulrx_part/10_cts.odb: $(BUILD)/ulrx_part/9_repair.odb $(call stamp,ulrx_part,cts)
+	$(call stage,ulrx_part,cts)
+
+$(BUILD)/ulrx/10_cts.odb: $(BUILD)/ulrx/9_refresh.odb $(call stamp,ulrx,cts)
+	$(call stage,ulrx,cts)
 
 $(BUILD)/%/10_shift.odb: $(BUILD)/%/10_cts.odb $(call stamp,%,modes_shift)
 	$(call stage_as,$*,modes_shift,modes,MODE=shift FROM_STAGE=10_cts TO_STAGE=10_shift)
@@ -213,8 +226,6 @@ gds = $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 # ------------------------------------------------------------------------------
 # Partition views
 # ------------------------------------------------------------------------------
-views_dir = $(BUILD)/ulrx_part/views
-
 $(views_dir)/ulrx_part_%.lib: $(BUILD)/ulrx_part/final.odb $(call stamp,ulrx_part,views)
 	$(call stage_as,ulrx_part,views_$*,views,CORNER=$*)
 
@@ -246,18 +257,16 @@ ci-flow:
 # ------------------------------------------------------------------------------
 # Until the partition is routed, the top is placed against an abstract and a
 # timing model of the placed partition.
-$(BUILD)/ulrx_part/abstract/ulrx_part.lef: $(BUILD)/ulrx_part/9_repair.odb flow/scripts/abstract.tcl
+$(BUILD)/ulrx_part/abstract/ulrx_part.lef: $(BUILD)/ulrx_part/10_modes.odb $(call stamp,ulrx_part,abstract)
 	$(call stage,ulrx_part,abstract)
 
 .PHONY: abstract-part place-top
 abstract-part: $(BUILD)/ulrx_part/abstract/ulrx_part.lef
 place-top: $(BUILD)/ulrx/9_repair.odb
 
-# The top is built against the routed partition's views. EARLY=1 builds it
-# against the abstract of the placed partition instead.
-part_views = $(if $(EARLY),$(BUILD)/ulrx_part/abstract/ulrx_part.lef, \
-               $(views_dir)/ulrx_part.lef $(views_dir)/ulrx_part_slow.lib $(views_dir)/ulrx_part_fast.lib)
-$(BUILD)/ulrx/1_floorplan.odb: $(part_views)
+# The top is placed against the abstract of the partition after its clock
+# tree, and read again with the routed partition's LEF before its own tree.
+$(BUILD)/ulrx/1_floorplan.odb: $(BUILD)/ulrx_part/abstract/ulrx_part.lef
 
 # ------------------------------------------------------------------------------
 # Floorplan and Vt checks
@@ -307,6 +316,50 @@ picture = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE=$(2) $(OPENROAD) flow/scripts
 pictures: $(BUILD)/ulrx_part/9_repair.odb $(BUILD)/ulrx/9_repair.odb
 	$(call picture,ulrx_part,9_repair,ulrx_part_placed.png,300)
 	$(call picture,ulrx,9_repair,ulrx_placed.png,600,$(BUILD)/ulrx_part/abstract/ulrx_part.lef)
+
+# ------------------------------------------------------------------------------
+# Scan shift and four-state reset simulations
+# ------------------------------------------------------------------------------
+# The flow's final netlists by default. SCAN_NETLIST=placed runs the scan
+# check on the placed netlists, which already hold the stitched chains.
+SCAN_NETLIST ?= final
+scan_part     = $(BUILD)/ulrx_part/$(SCAN_NETLIST).v
+scan_top      = $(BUILD)/ulrx/$(SCAN_NETLIST).v
+scan_faults   = $(BUILD)/simscripts/scan_faults
+reset_fault   = $(BUILD)/simscripts/reset_x_fault
+
+.PHONY: scan-shift scan-shift-selftest reset-x reset-x-selftest
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py --part $(scan_part) --top $(scan_top) --work $(BUILD)/simscripts/scan
+
+# Each faulty copy of the partition netlist must fail, for its own reason
+scan-shift-selftest:
+	$(PYTHON) tests/cases/scan_chain_faults.py $(scan_part) $(scan_faults)
+	for case in "chain_cut:reaches the constant" "chain_short:flops on no chain" \
+	            "chain_cross:traces back to scan_in"; do \
+	  fault=$${case%%:*}; \
+	  if $(PYTHON) scripts/scan_shift.py --part $(scan_faults)/$$fault.v \
+	       --work $(scan_faults)/$$fault > $(scan_faults)/$$fault.log; then \
+	    echo "selftest: $$fault was not caught"; exit 1; \
+	  fi; \
+	  grep -q "$${case#*:}" $(scan_faults)/$$fault.log || \
+	    { echo "selftest: $$fault failed for another reason"; tail -n 12 $(scan_faults)/$$fault.log; exit 1; }; \
+	  echo "selftest: $$fault caught"; \
+	done
+
+reset-x:
+	$(PYTHON) scripts/reset_x.py --work $(BUILD)/simscripts/reset_x
+
+# The partition's BIST done flag without its reset must be found unknown
+reset-x-selftest:
+	$(PYTHON) tests/cases/reset_x_faults.py $(reset_fault)
+	if $(PYTHON) scripts/reset_x.py --replace $(reset_fault)/ulrx_part_mbist.sv \
+	     --work $(reset_fault) > $(reset_fault)/run.log; then \
+	  echo "selftest: the unreset flop was not caught"; exit 1; \
+	fi
+	grep -q "u_part0 bist_done unknown" $(reset_fault)/run.log || \
+	  { echo "selftest: the fault failed for another reason"; tail -n 12 $(reset_fault)/run.log; exit 1; }
+	echo "selftest: the unreset flop was caught"
 
 # ------------------------------------------------------------------------------
 # Sign-off

@@ -84,3 +84,51 @@ ulrx       hclk      scan_in/out 72          the fabric registers
 =========  ========  ======================  ==================================
 
 Ports 0 to 63 of the top pass through to the partitions' chains.
+
+4. Clock trees
+================================================================================
+
+Each level builds its own ``clk`` and ``hclk`` trees from LVT buffers
+(BUFx4, BUFx8 and BUFx12f, with a BUFx16f root) after placement and repair.
+The tree is estimated on M5, whose resistance is 19 ohm/um against the
+platform's default clock estimate of 51 ohm/um.
+
+In the partition, the tree builder would give the eight SRAMs a macro tree
+of their own, clocked well ahead of the flops. Their clock pins are taken
+off the clock net before the tree is built, and each is then connected to
+the ungated leaf buffer of the register tree nearest its pin. A leaf behind
+a clock gate is never used, since the SRAM would stop with the gate.
+
+At the top, the tree reaches the hub's and the spine's registers, the
+fabric's registers on ``hclk`` and the clock pins of the eight partitions.
+The partition's timing view gives its insertion delay as a clock tree path,
+and the tree builder balances each partition's clock pin against it.
+
+After the tree, the constraints are read again with ``clock_tree_built``
+set, so that every port budget counts from the registers' mean clock
+arrival. Setup and hold are then repaired with the slow and fast corners
+loaded together (15 ps hold margin). The functional constraints hold
+``scan_en`` and the BIST select at 0, so two further sessions repair hold
+in shift mode and setup and hold in memory BIST mode, each with its own
+constraints.
+
+5. Routing and hand-off
+================================================================================
+
+The partition routes signals on M2 to M6 and its clocks on M4 to M6. The top
+routes signals on M2 to M7 and its clocks on M4 to M7; over the partitions
+only M7 is free. Global routing uses a 0.25 capacity adjustment on every
+layer, and setup and hold are repaired again on its parasitics before
+detailed routing. The final stage fills the rows with filler cells alone,
+since decap cells placed after routing can break spacing to the wires, and
+extracts the parasitics.
+
+The top is placed against an abstract of the partition taken after its
+clock tree. Once the partition is routed, the placed top is written as DEF
+and read into a fresh database with the routed partition's LEF, whose
+obstructions cover every routing layer, before the top's own clock tree.
+
+The partition's hand-off views are written by make from the final database:
+the LEF abstract, a Liberty timing view for each of the slow, fast and
+typical corners (each in an OpenROAD session of its own, from constraints
+without a driving cell on the clock), the netlist, the SPEF and the GDS.

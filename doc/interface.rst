@@ -154,7 +154,8 @@ between partitions is free: the merger takes words from the partitions
 round-robin. Within one tile the words come in order of subcarrier and then
 symbol. A zero gain gives a soft symbol of zero, and a quotient outside the Q3.12
 range saturates. ``out_last`` marks the last word of a carrier's pass two, which is
-the word that completes its last outstanding tile. Each carrier's pass two
+the word that completes its last outstanding tile, and is low whenever
+``out_valid`` is low. Each carrier's pass two
 yields 10 x 12 x ``num_prb`` words.
 
 Configuration interface

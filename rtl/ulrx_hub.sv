@@ -243,8 +243,12 @@ module ulrx_hub
   // Egress slice
   // ---------------------------------------------------------------------------
   logic egress_out_valid;
+  logic egress_out_last;
 
+  // The slice's data register has no reset, so out_last is qualified by
+  // out_valid to be known from the first cycle after reset.
   assign out_valid = out_port_enable && egress_out_valid;
+  assign out_last  = out_valid && egress_out_last;
 
   ulrx_spine_stage #(
     .WIDTH (84)
@@ -257,7 +261,7 @@ module ulrx_hub
     .in_data   ({egress_last, egress_carrier, egress_symbol, egress_subcarrier, egress_data}),
     .out_valid (egress_out_valid),
     .out_ready (out_ready && out_port_enable),
-    .out_data  ({out_last, out_carrier, out_symbol, out_subcarrier, out_data})
+    .out_data  ({egress_out_last, out_carrier, out_symbol, out_subcarrier, out_data})
   );
 
   // ---------------------------------------------------------------------------

@@ -1,13 +1,19 @@
 # ==============================================================================
-# abstract.tcl : early LEF and timing model of the placed partition
+# abstract.tcl : early LEF and timing model of the partition
 # ==============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage 9_repair
-set timing_model 1
+# Taken after the clock tree and the test-mode repair, so that the top is
+# placed against the partition's real insertion delay while the partition
+# is routed. Slow corner alone, in a session of its own.
+load_stage 10_modes
+set ::timing_model 1
+set ::clock_tree_built 1
 read_constraints
+set_propagated_clock [all_clocks]
 set_wire_parasitics
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 file mkdir $build/abstract

@@ -4,7 +4,8 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage_corners 9_repair
+# The top continues from its database read again with the routed partition
+load_stage_corners [dict get {ulrx_part 9_repair ulrx 9_refresh} $level]
 read_constraints
 set_wire_parasitics
 restrict_cells
