@@ -22,6 +22,7 @@ FLAG_WORKLOAD = 0x1
 
 ACCESS_ERROR   = 0x1
 ACCESS_NO_DATA = 0x2
+ACCESS_NOW     = 0x4
 
 STATUS_PASS_OPEN    = 0x01
 STATUS_TILES        = 0x02
@@ -127,12 +128,15 @@ class Case:
     def traffic(self, gap, stall, background=False, poll=False):
         self.event(model.EV_TRAFFIC, a0=gap, a1=stall, a2=int(background) | (int(poll) << 1))
 
-    def write(self, address, value, error=False, size=2):
-        self.event(model.EV_WRITE, address=address, value=value, mask=0xFFFFFFFF, error=error, size=size)
+    # An access "now" has its address phase in the cycle after the previous
+    # transfer ends, while that transfer's acknowledge is still crossing back
+    def write(self, address, value, error=False, size=2, now=False):
+        self.event(model.EV_WRITE, address=address, value=value, mask=0xFFFFFFFF, error=error, size=size,
+                   now=now)
 
-    def read(self, address, value=None, mask=0xFFFFFFFF, error=False, size=2, no_data=False):
+    def read(self, address, value=None, mask=0xFFFFFFFF, error=False, size=2, no_data=False, now=False):
         self.event(model.EV_READ, address=address, value=value, mask=mask, error=error, size=size,
-                   no_data=no_data, model=value is None and not error and not no_data)
+                   no_data=no_data, now=now, model=value is None and not error and not no_data)
 
     def read_model(self, *addresses):
         for address in addresses:
@@ -206,7 +210,8 @@ class Case:
             a1 = event.get("a1", 0)
             a2 = event.get("a2", 0)
             if event["action"] in (model.EV_READ, model.EV_WRITE):
-                flags = (ACCESS_ERROR if event["error"] else 0) | (ACCESS_NO_DATA if event.get("no_data") else 0)
+                flags = ((ACCESS_ERROR if event["error"] else 0) | (ACCESS_NO_DATA if event.get("no_data") else 0)
+                         | (ACCESS_NOW if event.get("now") else 0))
                 a0 = (flags << 24) | (event["size"] << 16) | event["address"]
                 a1 = event["value"] if event["value"] is not None else 0
                 a2 = event["mask"]
@@ -264,9 +269,9 @@ def case_workload():
 def case_resets():
     case = Case("resets")
     case.traffic(gap=10, stall=10, background=True)
-    data = make_slot(4, 900.0, -650.0, seed=201, slot=3, dmrs_id=77)
-    words_one = 4 * 48
-    words_two = 14 * 48
+    data = make_slot(1, 900.0, -650.0, seed=201, slot=3, dmrs_id=77)
+    words_one = 4 * 12
+    words_two = 14 * 12
 
     # Fabric reset alone in mid-traffic
     case.pass_one(0, data)
@@ -346,7 +351,7 @@ def case_stall():
     case.pass_one(0, first)
     case.pass_one(1, second)
     case.pass_two(0, first, length=14 * 96 - 40, last=False)
-    case.stall_out(8000)
+    case.stall_out(3000)
     case.rest(first["pass_two"], 14 * 96 - 40, 14 * 96)
     case.pass_one(2, third)
     case.pass_two(1, second)
@@ -362,13 +367,15 @@ def case_truncate():
     case = Case("truncate")
     case.traffic(gap=10, stall=10)
     data = make_slot(8, 1200.0, -800.0, seed=401, slot=2, dmrs_id=5)
+    small = make_slot(1, 500.0, -1300.0, seed=402, slot=2, dmrs_id=6)
     words_one = 4 * 96
     words_two = 14 * 96
 
-    # Early, late and cut passes, a bad header and orphans
+    # Early, late and cut passes, a bad header and orphans. The early end of
+    # P2(0) falls inside the subcarrier that tiles 0 and 1 share.
     case.pass_one(0, data)
     case.pass_one(1, data, length=200)
-    case.pass_two(0, data, length=14 * 70 + 5)
+    case.pass_two(0, data, length=14 * 47 + 5)
     case.pass_two(1, data)
     case.pass_one(0, data, header_carrier=6, length=20)
     case.pass_one(2, data, length=words_one + 3)
@@ -377,6 +384,12 @@ def case_truncate():
     case.pass_one(4, data)
     case.pass_two(3, data)
     case.pass_two(4, data, length=words_two + 3)
+
+    # A pass two cut while the dealer still sends its lead subcarrier, then
+    # an orphan cut by a bad header
+    case.pass_one(5, small)
+    case.pass_two(5, small, length=1, last=False)
+    case.pass_two(5, small, length=30, last=False)
     case.pass_one(5, data, num_prb=0, length=8)
     case.drain()
     case.read_model(REG_HEADER_ERRORS, REG_HEADER_ERRORS, REG_ORPHAN_PASSES, REG_ORPHAN_PASSES, REG_TILE_COUNT)
@@ -384,6 +397,10 @@ def case_truncate():
     # Orphans after a core reset in P1(1) of P1(0), P1(1), P2(0), P1(2), P2(1)
     later = dict(data, slot=5)
     case.pass_one(0, later)
+
+    # A repeated P1(0) that ends early drops the bank of the first one. The
+    # core reset then clears every bank, so no port shows the drop.
+    case.pass_one(0, later, length=20)
     case.pass_one(1, later, length=words_one // 2, last=False)
     case.reset_core()
     case.rest(later["pass_one"], words_one // 2, words_one)
@@ -409,6 +426,11 @@ def case_edges():
             data["pass_two"][index] = 0x8000_8000_7FFF_7FFF_8000_7FFF_7FFF_8000
         data["pass_one"][1] = 0x8000_8000_8000_8000_8000_8000_8000_8000
         case.pair(carrier, data)
+
+    # Samples at 1/256 scale, where rounding takes the combined gain below
+    # zero and the divider meets a zero gain
+    tiny = scaled_slot(make_slot(1, 800.0, -500.0, seed=504, slot=9, dmrs_id=12), 8)
+    case.pair(4, tiny)
     case.drain()
     case.read_model(REG_SOLVE_RESULT, REG_SOLVE_OFFSETS, REG_FALLBACK, REG_TILE_COUNT, REG_HEADER_ERRORS)
     return case
@@ -434,17 +456,22 @@ def floor_boundary(data):
     return low
 
 
-def quarter_scale(data):
-    """The slot with every sample divided by four, for small correlation sums."""
+def scaled_slot(data, shift):
+    """The slot with every sample shifted right by `shift` bits."""
     def scaled(word):
         result = 0
         for lane in range(8):
-            value = model.signed16((word >> (16 * lane)) & 0xFFFF) >> 2
+            value = model.signed16((word >> (16 * lane)) & 0xFFFF) >> shift
             result |= (value & 0xFFFF) << (16 * lane)
         return result
 
     return dict(data, pass_one=[scaled(word) for word in data["pass_one"]],
                 pass_two=[scaled(word) for word in data["pass_two"]])
+
+
+def quarter_scale(data):
+    """The slot with every sample divided by four, for small correlation sums."""
+    return scaled_slot(data, 2)
 
 
 def normalization_boundary(data, above, subcarrier=11, index=1):
@@ -569,9 +596,9 @@ def case_banks():
 def case_registers():
     case = Case("registers")
     case.traffic(gap=5, stall=5)
-    data = make_slot(4, 1100.0, -700.0, seed=801, slot=6, dmrs_id=9)
-    words_one = 4 * 48
-    words_two = 14 * 48
+    data = make_slot(1, 1100.0, -700.0, seed=801, slot=6, dmrs_id=9)
+    words_one = 4 * 12
+    words_two = 14 * 12
 
     # Reset values
     case.read(REG_ID, model.ULRX_ID)
@@ -583,15 +610,15 @@ def case_registers():
                     REG_BIST_FAIL_HI):
         case.read(address, 0)
 
-    # Read and write
+    # Read and write, back to back
     case.write(REG_CONTROL, 0)
-    case.read(REG_CONTROL, 0)
-    case.write(REG_CONTROL, 0xFFFF_FFFF)
-    case.read(REG_CONTROL, 1, mask=0x1)
-    case.write(REG_DET_FLOOR, 0xABCD)
-    case.read(REG_DET_FLOOR, 0xABCD, mask=0xFFFF)
-    case.write(REG_DET_FLOOR, model.DET_FLOOR_DEFAULT)
-    case.read(REG_DET_FLOOR, model.DET_FLOOR_DEFAULT, mask=0xFFFF)
+    case.read(REG_CONTROL, 0, now=True)
+    case.write(REG_CONTROL, 0xFFFF_FFFF, now=True)
+    case.read(REG_CONTROL, 1, mask=0x1, now=True)
+    case.write(REG_DET_FLOOR, 0xABCD, now=True)
+    case.read(REG_DET_FLOOR, 0xABCD, mask=0xFFFF, now=True)
+    case.write(REG_DET_FLOOR, model.DET_FLOOR_DEFAULT, now=True)
+    case.read(REG_DET_FLOOR, model.DET_FLOOR_DEFAULT, mask=0xFFFF, now=True)
 
     # ERROR responses
     for address in (REG_ID, REG_FABRIC_STATUS, REG_STATUS, REG_SOLVE_RESULT, REG_SOLVE_OFFSETS, REG_FALLBACK,
@@ -627,7 +654,7 @@ def case_registers():
 
     # Refused while tiles are outstanding after in_last of a pass two
     case.pass_two(0, data, length=words_two - 20, last=False)
-    case.stall_out(4000)
+    case.stall_out(1500)
     case.rest(data["pass_two"], words_two - 20, words_two)
     case.read(REG_STATUS, STATUS_TILES, mask=STATUS_TILES)
     case.write(REG_BIST_CONTROL, 1, error=True)
@@ -653,7 +680,14 @@ def case_registers():
     case.wait_idle()
     case.bist()
     case.pass_two(2, data)
-    case.pair(3, data)
+
+    # Two solved carriers with no bank in use, the second written while the
+    # first still waits for its pass two
+    case.pass_one(3, data)
+    case.pass_one(4, data)
+    case.wait_solve(4, data["slot"])
+    case.pass_two(3, data)
+    case.pass_two(4, data)
     case.drain()
     case.read_model(REG_ORPHAN_PASSES, REG_ORPHAN_PASSES, REG_HEADER_ERRORS, REG_TILE_COUNT, REG_SOLVE_RESULT,
                     REG_SOLVE_OFFSETS, REG_FALLBACK)

@@ -88,3 +88,21 @@ reason = "scan flops and chains are stitched after global placement"
 workload = "test=workload"
 from_ns  = "solver_window_start_ns"
 to_ns    = "solver_window_end_ns"
+
+# -----------------------------------------------------------------------------
+# Coverage
+# -----------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "ulrx_bank_manager"
+text   = ["default: begin"]
+reason = "the solve state register holds only the six listed codes, so its default is never taken"
+
+[[coverage.exclude]]
+module = "ulrx_parser"
+text   = ["default: begin"]
+reason = "the parser state register holds only the five listed codes, so its default is never taken"
+
+[[coverage.exclude]]
+module = "ulrx_part"
+text   = ["tile_word_first ? tile_word_bank"]
+reason = "a pass-two tile is 14 words for each of at least three subcarriers, so its first word is never its last"

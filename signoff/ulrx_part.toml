@@ -73,3 +73,11 @@ reason = "scan flops and chains are stitched after global placement"
 workload = "test=workload"
 from_ns  = "tile_window_start_ns"
 to_ns    = "tile_window_end_ns"
+
+# -----------------------------------------------------------------------------
+# Coverage
+# -----------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "ulrx_part"
+text   = ["tile_word_first ? tile_word_bank"]
+reason = "a pass-two tile is 14 words for each of at least three subcarriers, so its first word is never its last"

@@ -40,6 +40,7 @@ module ulrx_tb;
   // Access flags, bits 31:24 of the first argument
   localparam int ACC_ERROR   = 1;
   localparam int ACC_NO_DATA = 2;
+  localparam int ACC_NOW     = 4;
 
   // AHB-Lite responses as the master task returns them
   localparam int RESP_OKAY    = 0;
@@ -52,7 +53,7 @@ module ulrx_tb;
 
   localparam int MINIMUM_CORE_RESET   = 16;
   localparam int MINIMUM_FABRIC_RESET = 4;
-  localparam int WATCHDOG_CYCLES      = 100000;
+  localparam int WATCHDOG_CYCLES      = 20000;
 
   // ---------------------------------------------------------------------------
   // Design under test
@@ -432,8 +433,8 @@ module ulrx_tb;
 
   // Hard limit on simulated time
   initial begin
-    #5000000.0;
-    report_error("watchdog: run exceeded 5 ms of simulated time");
+    #1000000.0;
+    report_error("watchdog: run exceeded 1 ms of simulated time");
     finish_bench();
   end
 
@@ -656,7 +657,7 @@ module ulrx_tb;
     size     = argument[18:16];
     flags    = argument[31:24];
     expected = (flags & ACC_ERROR) != 0 ? RESP_ERROR : RESP_OKAY;
-    ahb_transfer(write, address, value, size, 1'b0, read_data, response);
+    ahb_transfer(write, address, value, size, (flags & ACC_NOW) != 0, read_data, response);
     kind = write ? "write" : "read";
     if (response != expected)
       report_error($sformatf("%s 0x%03h size %0d: %s, expected %s", kind, address, size,

@@ -51,11 +51,17 @@ actions are AHB-Lite reads and writes with an expected response and value,
 waits for a solve, for the egress to drain or for the block to go idle,
 ``out_ready`` held low for a number of cycles, the resets, a core reset a
 given number of ``clk`` cycles after a count of egress words, memory BIST,
-the crossing sweep of section 4.2 and the traffic settings.
+the crossing sweep of section 4.2 and the traffic settings. An access
+normally starts one ``hclk`` cycle after the previous one ends. An access
+marked to start at once has its address phase in the first cycle after the
+previous transfer, while that transfer's acknowledge is still crossing back
+to the fabric.
 
 The slots come from the channel model at 30 dB SNR with inter-carrier
 interference. Runs that do not test the coefficients reuse one slot for
-several carriers to keep the files small.
+several carriers to keep the files small, and runs that do not depend on the
+tile size use slots of one PRB, whose tiles take about a quarter of the
+processing time of a full tile.
 
 Checks in every run
 ================================================================================
@@ -76,9 +82,11 @@ The following checks run in every run.
 - Every ERROR response takes two cycles.
 - ``ahb_hrdata`` changes only at an ``hclk`` edge after which
   ``ahb_hreadyout`` is high, so it holds through every wait state.
-- A watchdog ends the run with ``BENCH FAIL`` after 100,000 ``clk`` cycles
+- A watchdog ends the run with ``BENCH FAIL`` after 20,000 ``clk`` cycles
   without an ingress word, an egress word or a finished event, and after
-  5 ms of simulated time.
+  1 ms of simulated time. Every run passes with the limit at 6,000 cycles,
+  and the lower limit ends a hung mutant run after a fifth of the time it
+  took before.
 
 Resets
 --------------------------------------------------------------------------------
@@ -120,31 +128,36 @@ Run                            Drives                           Checks          
                                slot buffer's order (P1 of       registers, ``SOLVE_CYCLES``,     DR12, DR13
                                c+1 before P2 of c), gaps 1 %,   pass one at the ingress rate,
                                stalls 2 %, ``STATUS`` polled    and the figures of section 5
-``test=resets``                ``hresetn`` alone, ``rst_n``     port checks in reset, dropped    DR5, DR6,
-                               alone in pass one and in pass    words to the next ``in_first``,  DR7, DR14,
-                               two, both together, a header     orphans, counters after each     DR15
-                               offered from the release on,     reset, registers in reset, the
-                               accesses in core reset, the      crossing sweep
-                               crossing sweep, background
-                               AHB-Lite reads
+``test=resets``                slots of one PRB: ``hresetn``    port checks in reset, dropped    DR5, DR6,
+                               alone, ``rst_n`` alone in pass   words to the next ``in_first``,  DR7, DR14,
+                               one and in pass two, both        orphans, counters after each     DR15
+                               together, a header offered from  reset, registers in reset, the
+                               the release on, accesses in      crossing sweep
+                               core reset, the crossing sweep,
+                               background AHB-Lite reads
 ``test=resets`` with           the same with other phases of    as above                         as above
 ``+seed=2``                    ``hclk`` and of the resets
 ``test=egress_resets``         the egress sweep: 24 pairs of    port checks in reset, the        DR15
                                one PRB, each cut by a core      words before each reset, every
                                reset 0 to 23 cycles after its   RE of the pair after the sweep
                                tenth egress word
-``test=stall``                 ``out_ready`` low for 8,000      every RE of carrier 0 with its   DR3
+``test=stall``                 ``out_ready`` low for 3,000      every RE of carrier 0 with its   DR3
                                cycles at the end of P2(0),      own coefficients
                                while P1(2) is solved
 ``test=truncate``              early, late and cut passes of    ``HEADER_ERRORS``,               DR5, DR14
-                               both kinds, bad headers,         ``ORPHAN_PASSES`` and their
-                               orphans, and P1(0), P1(1),       clearing, ``TILE_COUNT``, open
-                               P2(0), P1(2), P2(1) with a core  tiles closed with zero words
-                               reset in P1(1)
+                               both kinds, an early end inside  ``ORPHAN_PASSES`` and their
+                               a shared subcarrier, a pass two  clearing, ``TILE_COUNT``, open
+                               cut after its first word, an     tiles closed with zero words
+                               orphan cut by a bad header,
+                               bad headers, and P1(0), P1(0)
+                               ended early, P1(1), P2(0),
+                               P1(2), P2(1) with a core reset
+                               in P1(1)
 ``test=edges``                 4 carriers of 9, 1, 2 and 11     every RE, band edges, tiles of   DR2
                                PRBs, full-scale samples,        12, 24 and 36 subcarriers,
-                               slots and DMRS identities up     pilot sequence
-                               to 19 and 65,535
+                               slots and DMRS identities up     pilot sequence, gains clamped
+                               to 19 and 65,535, then one PRB   to zero
+                               at 1/256 scale
 ``test=solver``                14 slots of one PRB: offset      ``SOLVE_RESULT``,                DR4, DR17
                                differences 0, 6.5, 2,268 and    ``SOLVE_OFFSETS``,
                                9,343 Hz, the determinant        ``FALLBACK`` and
@@ -155,11 +168,13 @@ Run                            Drives                           Checks          
                                it with quarter-scale samples
 ``test=banks``                 P1(3), P2(3), P1(4), P1(5),      every RE of carriers 4 and 5     DR18
                                P2(4), P2(5)                     with their own coefficients
-``test=registers``             every register, bad sizes and    reset values, read and write,    DR6, DR16
-                               addresses, BIST starts in each   RC clearing, ERROR responses,
-                               busy state, leakage off          ``STATUS`` bits, BIST refused
-                                                                and accepted, tags cleared by
-                                                                BIST
+``test=registers``             slots of one PRB: every          reset values, read and write,    DR6, DR16
+                               register, back-to-back           RC clearing, ERROR responses,
+                               accesses, bad sizes and          ``STATUS`` bits, BIST refused
+                               addresses, BIST starts in each   and accepted, tags cleared by
+                               busy state, leakage off, two     BIST, every RE of both carriers
+                               carriers solved before either
+                               pass two
 ``test=mbist``                 memory BIST while idle, then     done, no fail bit, ``in_ready``  requirement
                                traffic, twice, the second run   low during BIST                  8
                                started with the partitions
@@ -171,6 +186,15 @@ Run                            Drives                           Checks          
 
 ``SOLVE_CYCLES`` must read 32 in bits 7:0 and 256 in bits 23:8 after every
 solve, the values of the solver unit notes, and zero before the first one.
+
+The second P1(0) of the later slot in ``test=truncate`` ends early. It
+drops the bank that the first P1(0) solved, and the core reset that follows
+clears every bank, so the bench cannot see the outcome of that drop. The
+reference model keeps the older bank, and the interface datasheet decides
+neither way. The run covers the path and checks that nothing else changes.
+
+At 1/256 scale the combined gain of many REs rounds below zero and is
+clamped, and the divider meets a zero gain.
 
 The last two slots of ``test=solver`` have one DMRS word rebuilt so that
 rho_0 lies one step below the boundary of the solver's lag normalization and
@@ -238,33 +262,137 @@ Run                            Outcome   Figures or cause
 ``test=mbist`` stuck bit       PASS      fail bit 43 alone (``u_part5``, macro B0)
 =============================  ========  ==============================================================
 
-The twelve runs took 39.5 s of run time together on a loaded machine, with
-the Verilator build excluded (workload 9.8 s, each ``test=resets`` run
-5.0 s, ``test=egress_resets`` 2.9 s). The egress sweep first sat in
-``test=resets``, where both seeds repeated it and the total reached 42 s, so
-it has a run of its own.
+The runs of this revision simulate 271,787 ``clk`` cycles together, against
+341,122 before. Slots of one PRB in ``test=resets`` and ``test=registers``
+and the shorter egress stalls of ``test=stall`` and ``test=registers`` took
+out more than the stimulus added for coverage. The cycles of each run are
+listed below.
+
+======================  ==========  ==========
+Run                     Before      After
+======================  ==========  ==========
+``test=workload``       70,444      70,444
+``test=resets``         38,629      15,999
+``test=resets`` seed 2  38,603      15,968
+``test=egress_resets``  35,104      35,104
+``test=stall``          22,609      17,609
+``test=truncate``       30,274      30,464
+``test=edges``          20,604      22,059
+``test=solver``         17,284      17,284
+``test=banks``          15,554      15,554
+``test=registers``      37,999      17,284
+``test=mbist``          11,289      11,289
+``test=mbist`` stuck    2,729       2,729
+======================  ==========  ==========
+
+The twelve runs took 23.7 s of run time together with a load average of
+about 10 on the 15-core machine, with the Verilator build excluded
+(workload 7.4 s, ``test=egress_resets`` and ``test=truncate`` 2.5 s each).
+The same runs before this revision took 29.1 s on a lighter load, and
+39.5 s on a loaded machine.
 
 The interface datasheet does not fix where a tile closed by a length error
 ends, so the words of such a tile are checked for their tags and order
 alone. The model fills the tile to its full size with zero words, and the
-RTL closes it near the cut (24 of 48 subcarriers in ``test=truncate``).
+RTL closes it at the end of the PRB of the cut, or of the next PRB when the
+shared subcarrier has already opened the next tile. In ``test=truncate``
+P2(0) ends inside subcarrier 47, so tile 1 closes after 12 of its 48
+subcarriers.
+
+Coverage
+--------------------------------------------------------------------------------
+
+The coverage check of the sign-off tool was run at both levels with the
+present bench (lock, design, bench and coverage groups). It counts the lines
+and branches of the RTL over all twelve runs, with the instances of a module
+counted as one. Neither level has emitted Verilog, so no toggle figure
+applies. The figures are listed below, with those of the bench before this
+revision. Both levels need 90 % of each.
+
+==============  =========================  =========================
+Level           Before                     After
+==============  =========================  =========================
+``ulrx``        lines 97.2 % (2,270 of     lines 97.5 % (2,267 of
+                2,336), branches 94.6 %    2,325), branches 95.3 %
+                (1,159 of 1,225)           (1,145 of 1,201)
+``ulrx_part``   lines 100 % (749 of 749),  lines 100 % (749 of 749),
+                branches 99.1 % (346 of    branches 99.7 % (346 of
+                349)                       347)
+==============  =========================  =========================
+
+The solver's RTL changed between the two runs of ``ulrx``, which moves its
+totals. Outside the solver, coefficient generator, CORDIC and reciprocal,
+ten branches of the top level were open before and two are open now. Five
+of the other eight are reached by the new stimulus and three are left out
+as unreachable.
+
+The stimulus added for coverage reaches the following paths, each of which
+was seen in the counts of its own run.
+
+- A pass two that ends inside the subcarrier that two tiles share, which
+  makes the dealer close the next tile after one more PRB.
+- A pass two cut by a header while the dealer still sends its lead
+  subcarrier, so the parser waits in its cut state with a word undelivered.
+- An orphan pass two cut by a header, which the parser takes at once.
+- A repeated pass one with an early end, which drops the bank of the solved
+  pass one of the same carrier and slot.
+- Combined gains below zero, clamped to zero, at 1/256 scale.
+- A core register access whose address phase follows the previous transfer
+  at once, while the previous acknowledge is still high at the fabric.
+- A second carrier written into a bank while the first waits in the other
+  bank and no bank is in use.
+
+Three entries of ``[[coverage.exclude]]`` leave out points that no input
+can reach. They are listed below. An entry matches whole lines, so the
+parser's entry also takes the default of its word decode, which is reached
+and does nothing, and the partition's entry takes both arms of its select.
+
+=====================  ========================================  =================================================
+Module                 Point                                     Reason
+=====================  ========================================  =================================================
+``ulrx_bank_manager``  default of the solve state                the state register holds the six listed codes
+``ulrx_parser``        default of the parser state               the state register holds the five listed codes
+``ulrx_part``          bank tag taken from a word that is both   a pass-two tile is 14 words for each of at least
+                       the first and the last of a tile          three subcarriers (interface datasheet, tile
+                                                                 transfers)
+=====================  ========================================  =================================================
+
+The points below outside the solver are reachable and stay open. The
+solver, coefficient generator, CORDIC and reciprocal hold the rest of the
+open points of ``ulrx``, which are listed in the coverage report.
+
+- The parser in its header state with the ingress held by BIST. A header
+  reaches the parser in the cycle in which a BIST start is accepted. The
+  window is one or two cycles wide, and a sweep over it would need a BIST
+  run of about 4,000 cycles for every step.
+- A word held at the partition's tile port. It takes a third tile for one
+  partition while both of its tile banks are full, which is 17 tiles with
+  the egress stalled.
 
 Mutants
 --------------------------------------------------------------------------------
 
 The mutant runs of the sign-off tool were repeated at both levels with the
 present bench, on the default draw. The counts are listed below, with the
-runs before this revision of the bench for comparison.
+two earlier revisions of the bench for comparison.
 
-==============  ====================  ====================
-Level           Before                After
-==============  ====================  ====================
-``ulrx``        26 of 30, 17 of 20    28 of 30, 19 of 20
-``ulrx_part``   28 of 30, 18 of 20    29 of 30, 20 of 20
-==============  ====================  ====================
+==============  ====================  ====================  ====================
+Level           First bench           Previous revision     This revision
+==============  ====================  ====================  ====================
+``ulrx``        26 of 30, 17 of 20    28 of 30, 19 of 20    28 of 30, 19 of 20
+``ulrx_part``   28 of 30, 18 of 20    29 of 30, 20 of 20    29 of 30, 20 of 20
+==============  ====================  ====================  ====================
 
-Each survivor of the earlier runs was repeated from its command file. The
-following checks were added for them, and each was seen to fail on its
+The survivors are the four described below. With three threads the mutant
+check took 945 s at the top level and 401 s at the partition level, build
+included, before the watchdog limit was lowered. With the lower limit a
+hung run of ``test=mbist`` ends after 29 us of simulated time and 3.1 s of
+run time, where it took 11 s to 14 s before. The last runs, with two
+threads for the top and one for the partition beside it, took 1,207 s and
+844 s.
+
+Each survivor of the earlier revisions was repeated from its command file.
+The following checks were added for them, and each was seen to fail on its
 mutant.
 
 - ``SOLVE_CYCLES`` compared with 32 and 256 after every solve. An
@@ -308,5 +436,185 @@ of them changes a port of ``ulrx`` in a way that the documents fix.
   the egress words changes. The order rule of the partition's result port
   is visible at the partition's ports only, which this bench does not see.
 
-Coverage and gate-level runs were not repeated for this revision of the
-bench.
+Gate-level runs were not repeated for this revision of the bench.
+
+Scan shift simulation
+================================================================================
+
+``scripts/scan_shift.py`` shifts a pseudo-random pattern through every scan
+chain of the partition netlist, and of the top netlist with the partition
+netlist below its eight instances, and checks that each ``scan_out`` returns
+its own chain's pattern after exactly the chain's length. It prints one line
+per chain and ends with ``SCAN SHIFT PASS`` or ``SCAN SHIFT FAIL``. A missing
+netlist, a Liberty cell that cannot be modelled, a tool error or a time-out
+ends it with ``SCAN SHIFT FAIL`` as well.
+
+Chain lengths are traced in the netlist itself. Each ``scan_out`` bit is
+followed back through buffers, inverters, scan flops (from ``QN`` to
+``SI``) and, at the top, through the partition instances to a ``scan_in``
+bit, which must carry the same index. ASAP7's scan flop ``SDFH`` has ``QN``
+alone, so every flop inverts the shifted bit and a chain returns its pattern
+inverted when it holds an odd number of flops and inverters. The trace fails
+a chain that ends at a constant, an undriven net, a logic cell or another
+chain's ``scan_in``. Every scan flop of the netlist must lie on exactly one
+chain, so a chain that skips a flop fails even though it shifts cleanly,
+and every flop must be a scan flop. No chain may hold more than 1,000 flops.
+
+The bench (``tests/scan/``) holds ``scan_en`` and ``test_mode`` high, both
+resets and every functional input low, and runs ``clk`` and ``hclk`` together
+at 10 ns. For N flops in the longest chain it shifts 2N + 128 cycles, with an
+independent random sequence on each chain so that two crossed chains cannot
+pass. ``scan_in`` changes 1 ns after the falling edge and ``scan_out`` is
+sampled 1 ns before the rising edge. The script then finds, for every chain,
+the delay and polarity at which its output repeats its input over the whole
+run, and compares them with the trace.
+
+The cell models are written at each run into ``build/simscripts/scan/cells.v``
+by ``scripts/cell_models.py``, from the pin, function and flop attributes of
+the typical-corner ASAP7 Liberty files of the Vt flavours in use. The Liberty
+describes the clock gate ``ICG`` by a state table alone, so its model is a
+latch written in the generator, open while ``CLK`` is low. Tap cells become
+empty modules, and the macros use the models in ``tb/models/``. The netlists
+are simulated with Verilator 5.046 (``--binary --timing``) on two threads.
+
+Results on the placed netlists
+--------------------------------------------------------------------------------
+
+The flow's final netlists do not exist yet, so the check was run on
+``build/ulrx_part/placed.v`` and ``build/ulrx/placed.v``, which hold the
+chains stitched after global placement and the buffers of repair. The
+results are listed in the following table.
+
+=============  ======  ===================================================  ======  =====  =====
+Level          Chains  Flops per chain                                      Result  Build  Run
+=============  ======  ===================================================  ======  =====  =====
+``ulrx_part``  8       904, and 905 on chains 3 and 7 (inverting)           PASS    105 s  0.4 s
+``ulrx``       73      as the partition on chains 0 to 63, 810 on chains    PASS    606 s  9.4 s
+                       64 to 71 (hub, spine and reset block), 88 on chain
+                       72 (fabric, ``hclk``)
+=============  ======  ===================================================  ======  =====  =====
+
+Every one of the 7,234 scan flops of the partition and the 64,440 of the
+top lies on exactly one chain, and no plain flop is left. The chains that
+the trace finds are those that the scan stage reports. The whole run
+(``make scan-shift``) took 737 s on two threads of a shared machine, most
+of it in Verilator's build of the top. The C++ is compiled without
+optimization, because the simulation itself takes seconds. Compiled at
+``-Os`` the top's build took 1,167 s.
+
+The faulty copies below are made by ``tests/cases/scan_chain_faults.py``
+from the placed partition netlist. Each was run through the partition level
+of the check and failed it as listed.
+
+=================  ===================================  ================================================
+Fault              Change                               Outcome
+=================  ===================================  ================================================
+``chain_cut``      ``SI`` of a flop in mid-chain tied   chain 5 untraced (a constant 541 flops before
+                   to 0                                 ``scan_out[5]``), its output stuck at 1, FAIL
+``chain_short``    one flop bypassed                    chain 5 shifts 903 flops as traced, but the
+                                                        bypassed flop lies on no chain, FAIL
+``chain_cross``    drivers of ``scan_out[0]`` and       each output traced to and repeating the other
+                   ``scan_out[2]`` swapped              chain's ``scan_in``, FAIL
+=================  ===================================  ================================================
+
+The three runs (``make scan-shift-selftest``) took 355 s together.
+
+The check covers shifting alone. Capture with ``scan_en`` low, the timing
+of the shift paths (the simulation has no delays), the function of
+``test_mode`` and the hold of the chains at 100 MHz are not checked here.
+The clock gates are covered only in that a flop behind a gate that blocks
+the clock in shift would break its chain.
+
+Four-state reset simulation
+================================================================================
+
+``scripts/reset_x.py`` checks in Icarus Verilog, with its four-state values,
+that no control output of ``ulrx`` is unknown after reset. Every flop starts
+at X and nothing is initialised. The script ends with ``RESET X PASS`` or
+``RESET X FAIL``, and a missing tool, a parse error, a time-out or a bench
+that ends without its summary ends it with ``RESET X FAIL`` as well.
+
+Icarus cannot read every construct of the RTL, so Yosys elaborates
+``rtl/*.sv`` (with ``ulrx_pkg.sv`` first) with its slang front end, keeps the
+hierarchy and the register names, and writes plain Verilog into
+``build/simscripts/reset_x/``. The macro and clock-gate models of
+``tb/models/`` are read as black boxes there and simulated as they are.
+The conversion turns every ``if`` and ``case`` into multiplexers, so an
+unknown select gives an unknown result where an RTL ``if`` would take its
+``else`` branch. The check is therefore more pessimistic than an RTL
+simulation, as a gate-level one is. The script fails if the converted
+design gives any register an initial value.
+
+The bench (``tests/reset_x/reset_x_tb.sv``) runs ``clk`` at 1.0 ns and
+``hclk`` at 2.5 ns, holds every input idle (``in_valid`` and ``ahb_hsel``
+low, ``out_ready`` high, ``scan_en`` and ``test_mode`` low), and applies the
+resets at the minimum lengths of the specification in the following order.
+
+1. Both resets from power-up, ``rst_n`` for 16 ``clk`` cycles and
+   ``hresetn`` for 4 ``hclk`` cycles, followed by 300 idle ``clk`` cycles.
+2. ``rst_n`` alone in mid-idle, at an arbitrary phase of ``clk``, followed
+   by 200 idle cycles.
+3. ``hresetn`` alone in mid-idle, just after an ``hclk`` edge, followed by
+   100 idle ``hclk`` cycles.
+
+Each domain is checked at every falling edge of its clock from its first
+release on, through every later reset of either domain. The signals checked
+are listed in the following table.
+
+===================  ===========================================================
+Domain               Signals
+===================  ===========================================================
+``clk``, ports       ``in_ready``, ``out_valid``, ``out_last``
+``clk``, partitions  ``tile_ready``, ``coef_ready``, ``sym_valid``, ``sym_kind``,
+                     ``sym_last``, ``bist_done`` and ``bist_fail`` of each of
+                     the eight instances, and the spine's ``part_rst_n``,
+                     ``part_tile_valid``, ``part_coef_valid``,
+                     ``part_sym_ready``, ``part_bist_sel`` and
+                     ``part_bist_start``
+``clk``, hub         the reset block's port enables and core reset, the
+                     states and valid flags of the parser, dealer, merger,
+                     bank manager, solver, coefficient generator, MBIST
+                     sequencer and core registers, and the valid flags of
+                     the ingress, egress, tile and coefficient stages
+``hclk``             ``ahb_hreadyout``, ``ahb_hresp``, and the slave's
+                     ``state``, ``request`` and ``issued``
+===================  ===========================================================
+
+Data outputs (``out_data``, ``out_carrier``, ``out_symbol``,
+``out_subcarrier``, ``ahb_hrdata`` and the partitions' ``sym_data``) may stay
+unknown while their valid is low. They are not checked, and the script
+prints whether each is known at the end.
+
+Results
+--------------------------------------------------------------------------------
+
+The check was run on the RTL of this revision. It made 79,160 checks in 776
+``clk`` and 312 ``hclk`` cycles and took 18 s (5 s for the conversion). It
+ends with ``RESET X FAIL``, because ``out_last`` is unknown in every checked
+cycle, from the first check after the power-up release (16.0 ns) to the end,
+through the reset of ``rst_n`` alone. Every other signal of the table was
+known in every check.
+
+``out_last`` leaves the hub as a bit of the egress stage's data register
+(``u_hub.u_egress_stage``, an ``ulrx_spine_stage``), which has no reset and
+is clocked only when a word enters. It therefore stays unknown until the
+first egress word, while ``out_valid`` is low. No consumer should take it
+then, but ``out_last`` counts as a control output here, so the result stands
+as an open design finding. The RTL was not changed.
+
+At the end ``out_data``, ``out_carrier``, ``out_symbol``, ``out_subcarrier``
+and ``u_part0``'s ``sym_data`` are unknown and ``ahb_hrdata`` is known, none
+of them checked.
+
+The self-test (``make reset-x-selftest``) copies ``rtl/ulrx_part_mbist.sv``
+with the reset of its ``done`` flag removed, by
+``tests/cases/reset_x_faults.py``, and runs the check on it. ``bist_done`` of
+all eight partitions was reported unknown from 16.0 ns on, besides
+``out_last``, and the run ended with ``RESET X FAIL`` in 19 s.
+
+The check covers idle inputs alone. Resets in mid-traffic, an access in the
+first cycle after a reset and resets in each cycle of a crossing are
+covered by the top-level bench (``test=resets`` and ``test=egress_resets``).
+Resets shorter than the minimum, the partition on its own and the netlists
+are not simulated in four states.
+

@@ -1,0 +1,6 @@
+# ==============================================================================
+# shift.sdc : slow clock with scan held off, wrong for shift
+# ==============================================================================
+
+create_clock -name clk -period 10000 [get_ports clk]
+set_case_analysis 0 [get_ports {scan_en test_mode bist_sel}]
