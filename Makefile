@@ -72,7 +72,7 @@ stage_inputs.floorplan      = $(SETUP) flow/scripts/floorplan.tcl flow/scripts/s
 stage_inputs.scan_swap      = $(SETUP) flow/scripts/scan_swap.tcl
 stage_inputs.macros         = $(SETUP) flow/scripts/macros.tcl
 stage_inputs.taps           = $(SETUP) flow/scripts/taps.tcl
-stage_inputs.pdn            = $(SETUP) flow/scripts/pdn.tcl
+stage_inputs.pdn            = $(SETUP) flow/scripts/pdn.tcl flow/scripts/bumps.tcl
 stage_inputs.pins           = $(SETUP) flow/scripts/pins.tcl
 stage_inputs.global_place   = $(SETUP) flow/scripts/global_place.tcl
 stage_inputs.scan_chains    = $(SETUP) flow/scripts/scan_chains.tcl
@@ -90,6 +90,7 @@ stage_inputs.views          = $(SETUP) flow/scripts/views.tcl
 
 level_inputs.ulrx_part.synth        = $(PART_RTL) flow/ulrx_part/config.mk
 level_inputs.ulrx.synth             = $(TOP_RTL) flow/ulrx/config.mk
+level_inputs.ulrx.floorplan         = $(BUILD)/ulrx_part/abstract/ulrx_part.lef
 level_inputs.floorplan              = flow/$(1)/floorplan.tcl flow/$(1)/constraints/func.sdc
 level_inputs.macros                 = flow/$(1)/macros.tcl
 level_inputs.pdn                    = flow/$(1)/pdn.tcl
@@ -262,11 +263,12 @@ $(BUILD)/ulrx_part/abstract/ulrx_part.lef: $(BUILD)/ulrx_part/10_modes.odb $(cal
 
 .PHONY: abstract-part place-top
 abstract-part: $(BUILD)/ulrx_part/abstract/ulrx_part.lef
-place-top: $(BUILD)/ulrx/9_repair.odb
+place-top: abstract-part $(BUILD)/ulrx/9_repair.odb
 
 # The top is placed against the abstract of the partition after its clock
 # tree, and read again with the routed partition's LEF before its own tree.
-$(BUILD)/ulrx/1_floorplan.odb: $(BUILD)/ulrx_part/abstract/ulrx_part.lef
+# Its floorplan follows the abstract's content through its stamp, and
+# abstract-part must have been made first.
 
 # ------------------------------------------------------------------------------
 # Floorplan and Vt checks
@@ -362,6 +364,130 @@ reset-x-selftest:
 	echo "selftest: the unreset flop was caught"
 
 # ------------------------------------------------------------------------------
+# Project checks beyond signoff
+# ------------------------------------------------------------------------------
+# Each -selftest target feeds its check faulty inputs, and each of them must
+# fail for its own reason.
+CHECKS_OUT     := $(BUILD)/physscripts
+SELFTEST_OUT   := $(CHECKS_OUT)/selftest
+flat_timing     = $(PYTHON) scripts/flat_timing.py --jobs 2
+instance_ir     = openroad -python -exit -threads 1 scripts/instance_ir.py
+check_targets   = openroad -python -exit -threads 1 scripts/check_targets.py
+
+# Case name, command, pattern that the output must show
+expect_fail = if $(2) > $(SELFTEST_OUT)/$(1).txt 2>&1; then \
+                echo "selftest: $(1) was not caught"; exit 1; \
+              fi; \
+              grep -q -E '$(3)' $(SELFTEST_OUT)/$(1).txt || \
+                { echo "selftest: $(1) failed for another reason"; tail -n 5 $(SELFTEST_OUT)/$(1).txt; exit 1; }; \
+              echo "selftest: $(1) caught"
+
+.PHONY: own-checks own-checks-selftest flat-timing flat-timing-selftest instance-ir instance-ir-selftest
+.PHONY: check-targets check-targets-selftest bump-map bump-map-selftest
+
+# Every check runs, and the target fails if any of them failed. The instance
+# IR check reads both levels' sign-off runs, so it follows them.
+own_check = $(MAKE) --no-print-directory $(1) || echo "$(1)" >> $(CHECKS_OUT)/own_misses.txt
+own-checks:
+	mkdir -p $(CHECKS_OUT)
+	rm -f $(CHECKS_OUT)/own_misses.txt
+	$(call own_check,scan-shift)
+	$(call own_check,reset-x)
+	$(call own_check,flat-timing)
+	$(call own_check,check-targets)
+	$(call own_check,instance-ir)
+	@if [ -s $(CHECKS_OUT)/own_misses.txt ]; then echo "own checks failed:"; cat $(CHECKS_OUT)/own_misses.txt; exit 1; fi
+
+own-checks-selftest: flat-timing-selftest check-targets-selftest instance-ir-selftest bump-map-selftest \
+                     scan-shift-selftest reset-x-selftest
+
+# The final stage writes final.v and final.spef beside final.odb
+flat-timing: $(BUILD)/ulrx/final.odb $(BUILD)/ulrx_part/final.odb
+	$(flat_timing) --out $(CHECKS_OUT)/flat_timing
+
+flat_stub = $(flat_timing) --top-netlist tests/cases/flat_timing/linked_top.v \
+              --part-netlist tests/cases/flat_timing/part_stub.v --sdc-dir tests/cases/flat_timing \
+              --out $(SELFTEST_OUT)/flat
+stub_spef = --top-spef $(SELFTEST_OUT)/stub/linked_top.spef --part-spef $(SELFTEST_OUT)/stub/part_stub.spef
+
+flat-timing-selftest:
+	mkdir -p $(SELFTEST_OUT)
+	$(PYTHON) tests/cases/flat_timing/stub_spef.py $(SELFTEST_OUT)/stub
+	$(flat_stub) $(stub_spef) --modes mbist
+	$(call expect_fail,flat_slack,$(flat_stub) $(stub_spef) --modes func,^func +slow .*setup slack negative)
+	$(call expect_fail,flat_case,$(flat_stub) $(stub_spef) --modes shift,is 0. not 1. in shift)
+	$(call expect_fail,flat_annotation,$(flat_stub) --top-spef tests/cases/flat_timing/clock_only.spef \
+	  --part-spef tests/cases/flat_timing/clock_only.spef --modes mbist,unannotated)
+	$(call expect_fail,flat_link,$(flat_stub) $(stub_spef) \
+	  --top-netlist tests/cases/flat_timing/unlinked_top.v --modes mbist,spine_stage_ASAP7_75t_L not found)
+	$(call expect_fail,flat_missing,$(flat_stub) --top-spef $(SELFTEST_OUT)/none.spef \
+	  --part-spef $(SELFTEST_OUT)/none.spef --modes mbist,missing .*none.spef)
+	$(call expect_fail,flat_dry,$(flat_stub) --no-spef --modes mbist,dry run without parasitics)
+
+instance-ir: $(BUILD)/ulrx/final.odb
+	$(instance_ir) --top-odb $<
+
+instance-ir-selftest: $(BUILD)/ulrx/9_repair.odb
+	mkdir -p $(SELFTEST_OUT)/ir
+	openroad -python -exit -threads 1 tests/cases/instance_ir_cases.py $< $(SELFTEST_OUT)/ir
+	$(instance_ir) --top-odb $< --top-report $(SELFTEST_OUT)/ir/good/top/report.json \
+	  --part-report $(SELFTEST_OUT)/ir/good/part/report.json --top-ir $(SELFTEST_OUT)/ir/good/top/ir
+	$(call expect_fail,ir_over,$(instance_ir) --top-odb $< --top-report $(SELFTEST_OUT)/ir/over/top/report.json \
+	  --part-report $(SELFTEST_OUT)/ir/over/part/report.json --top-ir $(SELFTEST_OUT)/ir/over/top/ir,u_part6 +VDD .*FAIL)
+	$(call expect_fail,ir_garbled,$(instance_ir) --top-odb $< --top-report $(SELFTEST_OUT)/ir/garbled/top/report.json \
+	  --part-report $(SELFTEST_OUT)/ir/garbled/part/report.json --top-ir $(SELFTEST_OUT)/ir/garbled/top/ir,cannot read)
+	$(call expect_fail,ir_no_vss,$(instance_ir) --top-odb $< --top-report $(SELFTEST_OUT)/ir/no_vss/top/report.json \
+	  --part-report $(SELFTEST_OUT)/ir/no_vss/part/report.json --top-ir $(SELFTEST_OUT)/ir/no_vss/top/ir,VSS.voltage.csv)
+
+check-targets: $(BUILD)/ulrx_part/4_taps.odb $(BUILD)/ulrx_part/final.odb $(BUILD)/ulrx/final.odb
+	$(check_targets)
+
+# Faulty copies of the placed databases and of the bump map
+targets_placed = --part-start $(BUILD)/ulrx_part/4_taps.odb --part-final $(BUILD)/ulrx_part/9_repair.odb \
+                 --top $(BUILD)/ulrx/9_repair.odb --part-netlist $(BUILD)/ulrx_part/placed.v \
+                 --top-netlist $(BUILD)/ulrx/placed.v
+
+check-targets-selftest: $(BUILD)/ulrx_part/4_taps.odb $(BUILD)/ulrx/9_repair.odb $(BUILD)/ulrx_part/9_repair.odb
+	mkdir -p $(SELFTEST_OUT)/targets
+	openroad -python -exit -threads 1 tests/cases/targets_faults.py $(BUILD)/ulrx_part/4_taps.odb \
+	  $(BUILD)/ulrx/9_repair.odb doc/bump_map.csv $(SELFTEST_OUT)/targets
+	$(call expect_fail,part_dense,$(check_targets) $(targets_placed) \
+	  --part-start $(SELFTEST_OUT)/targets/part_dense.odb,FAIL +partition start)
+	$(call expect_fail,top_channel,$(check_targets) $(targets_placed) \
+	  --top $(SELFTEST_OUT)/targets/top_channel.odb,FAIL +channels)
+	$(call expect_fail,top_flipped,$(check_targets) $(targets_placed) \
+	  --top $(SELFTEST_OUT)/targets/top_flipped.odb,FAIL +facing)
+	$(call expect_fail,vt_over,$(check_targets) $(targets_placed) \
+	  --part-netlist tests/cases/vt_mix_over.v,FAIL +vt ulrx_part)
+	$(call expect_fail,clock_slew,$(check_targets) $(targets_placed) \
+	  --sdc tests/cases/clock_slew_limited.sdc,FAIL +clock slew)
+	$(call expect_fail,bumps_notch,$(check_targets) $(targets_placed) \
+	  --bumps $(SELFTEST_OUT)/targets/bumps_notch.csv,FAIL +bumps .*centred over the notch)
+	$(call expect_fail,bumps_same_net,$(check_targets) $(targets_placed) \
+	  --bumps $(SELFTEST_OUT)/targets/bumps_same_net.csv,FAIL +bumps .*both VDD)
+	$(call expect_fail,bumps_hole,$(check_targets) $(targets_placed) \
+	  --bumps $(SELFTEST_OUT)/targets/bumps_hole.csv,FAIL +bumps .*missing from sites)
+	$(call expect_fail,bumps_no_title,$(check_targets) $(targets_placed) \
+	  --bumps $(SELFTEST_OUT)/targets/bumps_no_title.csv,FAIL +bumps .*naming its generator)
+
+# The committed bump map is written again only on request; sign-off compares
+# it with the one that the top's grid stage writes.
+bump-map: $(BUILD)/ulrx/5_pdn.odb
+	mkdir -p $(CHECKS_OUT)
+	BUMP_DB=$< BUMP_MAP=doc/bump_map.csv $(OPENROAD) scripts/bump_map.tcl > $(CHECKS_OUT)/bump_map.log 2>&1 || \
+	  { tail -n 5 $(CHECKS_OUT)/bump_map.log; exit 1; }
+	$(PYTHON) scripts/power_sources.py $(BUILD)/ulrx/bumps.csv signoff/ulrx.sources.toml
+
+# The committed map matches a fresh one, and a database without the L is refused
+bump-map-selftest: $(BUILD)/ulrx/5_pdn.odb $(BUILD)/ulrx_part/5_pdn.odb
+	mkdir -p $(SELFTEST_OUT)
+	BUMP_DB=$(BUILD)/ulrx/5_pdn.odb BUMP_MAP=$(SELFTEST_OUT)/bump_map.csv $(OPENROAD) scripts/bump_map.tcl \
+	  > $(SELFTEST_OUT)/bump_map.log 2>&1
+	diff doc/bump_map.csv $(SELFTEST_OUT)/bump_map.csv
+	$(call expect_fail,bump_map_part,BUMP_DB=$(BUILD)/ulrx_part/5_pdn.odb \
+	  BUMP_MAP=$(SELFTEST_OUT)/bump_map_part.csv $(OPENROAD) scripts/bump_map.tcl,not an L)
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 # Both levels from their sources to GDS, then the sign-off command at each
@@ -378,7 +504,7 @@ verdict        = signoff run signoff/$(1).toml > $(BUILD)/signoff_$(1).log 2>&1;
 
 signoff:
 	rm -f $(signoff_misses)
-	$(MAKE) final-part views-part
+	$(MAKE) final-part views-part abstract-part
 	$(call verdict,ulrx_part)
 	$(MAKE) final-top
 	$(call verdict,ulrx)

@@ -25,14 +25,19 @@ proc strap_centres {net_name} {
   return $centres
 }
 
+# A bump is kept only where its whole 16 um pad lies on the die and clear
+# of the notch
+set pad_half 8.0
+
 proc inside_die {x y} {
   set die [[ord::get_db_block] getDieArea]
   set corner_x [ord::dbu_to_microns $::corner_x_dbu]
   set corner_y [ord::dbu_to_microns $::corner_y_dbu]
   set width  [ord::dbu_to_microns [$die xMax]]
   set height [ord::dbu_to_microns [$die yMax]]
-  if {$x <= 0 || $y <= 0 || $x >= $width || $y >= $height} { return 0 }
-  if {$x >= $corner_x && $y >= $corner_y} { return 0 }
+  set half   $::pad_half
+  if {$x - $half < 0 || $y - $half < 0 || $x + $half > $width || $y + $half > $height} { return 0 }
+  if {$x + $half > $corner_x && $y + $half > $corner_y} { return 0 }
   return 1
 }
 

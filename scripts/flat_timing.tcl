@@ -1,0 +1,142 @@
+# ==============================================================================
+# flat_timing.tcl : one mode and corner of flat timing
+# ==============================================================================
+
+# Run by scripts/flat_timing.py, one sta session for each mode and corner,
+# because a session with several corners mixes their clock latencies.
+set mode      $::env(FLAT_MODE)
+set corner    $::env(FLAT_CORNER)
+set result    $::env(FLAT_RESULT)
+set top_v     $::env(FLAT_TOP_NETLIST)
+set part_v    $::env(FLAT_PART_NETLIST)
+set top_spef  $::env(FLAT_TOP_SPEF)
+set part_spef $::env(FLAT_PART_SPEF)
+set sdc_dir   $::env(FLAT_SDC_DIR)
+
+set instances {u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7}
+set libdir    $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set process   [dict get {slow SS fast FF} $corner]
+
+set out [open $result w]
+
+proc record {args} {
+  puts $::out [join $args " "]
+  flush $::out
+}
+
+proc need {path} {
+  if {![file readable $path]} {
+    record error "missing $path"
+    error "missing $path"
+  }
+  return $path
+}
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+suppress_msg 1212
+
+# The fakeram views are typical only, and the SDC derates them twice as much
+foreach vt {LVT RVT SLVT} {
+  read_liberty [need $libdir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz]
+  read_liberty [need $libdir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz]
+  read_liberty [need $libdir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz]
+  read_liberty [need $libdir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz]
+  read_liberty [need $libdir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib]
+}
+read_liberty [need $libdir/fakeram_256x128.lib]
+read_liberty [need $libdir/fakeram_256x64.lib]
+
+# ------------------------------------------------------------------------------
+# Netlists
+# ------------------------------------------------------------------------------
+# Every instance of the partition shares one module, so one netlist serves
+# all eight
+read_verilog [need $part_v]
+read_verilog [need $top_v]
+if {![link_design ulrx]} {
+  record error "link of ulrx failed"
+  error "link failed"
+}
+
+foreach instance $instances {
+  set cell [get_cells -quiet $instance]
+  if {[llength $cell] != 1 || [get_property $cell ref_name] ne "ulrx_part"} {
+    record error "$instance is not an instance of ulrx_part"
+    error "missing $instance"
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+# ASAP7 has one RC set, so both corners read the same files
+if {$top_spef eq ""} {
+  record parasitics none
+} else {
+  read_spef [need $top_spef]
+  foreach instance $instances {
+    read_spef -path $instance [need $part_spef]
+  }
+  with_output_to_variable annotation { report_parasitic_annotation }
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
+      ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    record error "report_parasitic_annotation gave no counts"
+    error "unreadable annotation report"
+  }
+  record parasitics $unannotated $partial
+}
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+# The top's SDC covers the partitions' internals, since theirs holds only
+# port delays and case analysis on ports that the top drives. The clocks are
+# propagated before the SDC asks for the mean clock arrival.
+set ::clock_tree_built 1
+set sdc [need $sdc_dir/$mode.sdc]
+if {[catch {read_sdc $sdc} message]} {
+  record error "sdc: $message"
+  error $message
+}
+set_propagated_clock [all_clocks]
+record clocks [llength [all_clocks]] registers [llength [all_registers]]
+
+# ------------------------------------------------------------------------------
+# Slack
+# ------------------------------------------------------------------------------
+record setup [worst_slack -max] [total_negative_slack -max]
+record hold  [worst_slack -min] [total_negative_slack -min]
+
+# ------------------------------------------------------------------------------
+# Partition test and BIST inputs held by the top's case analysis
+# ------------------------------------------------------------------------------
+set held [dict get {
+  func  {scan_en 0 test_mode 0 bist_sel 0}
+  mbist {scan_en 0 test_mode 0 bist_sel 1}
+  shift {scan_en 1 test_mode 1}
+} $mode]
+foreach instance $instances {
+  dict for {port value} $held {
+    foreach load [get_pins -quiet -of_objects [get_nets $instance/$port]] {
+      if {[get_property $load is_hierarchical] || [get_property $load direction] ne "input"} continue
+      set logic [sta::pin_sim_logic_value $load]
+      if {$logic ne $value} {
+        record error "[get_full_name $load] on $instance/$port is $logic, not $value, in $mode"
+        break
+      }
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Worst paths for the log
+# ------------------------------------------------------------------------------
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+report_checks -path_delay max -fields {slew cap input_pins} -digits 1
+report_checks -path_delay min -fields {slew cap input_pins} -digits 1
+
+record done
+close $out
