@@ -478,6 +478,13 @@ bump-map: $(BUILD)/ulrx/5_pdn.odb
 	  { tail -n 5 $(CHECKS_OUT)/bump_map.log; exit 1; }
 	$(PYTHON) scripts/power_sources.py $(BUILD)/ulrx/bumps.csv signoff/ulrx.sources.toml
 
+# A fresh map beside the committed one, which sign-off compares
+.PHONY: bump-map-check
+bump-map-check: $(BUILD)/ulrx/5_pdn.odb
+	mkdir -p $(CHECKS_OUT)
+	BUMP_DB=$< BUMP_MAP=$(CHECKS_OUT)/bump_map_check.csv $(OPENROAD) scripts/bump_map.tcl \
+	  > $(CHECKS_OUT)/bump_map_check.log 2>&1 || { tail -n 5 $(CHECKS_OUT)/bump_map_check.log; exit 1; }
+
 # The committed map matches a fresh one, and a database without the L is refused
 bump-map-selftest: $(BUILD)/ulrx/5_pdn.odb $(BUILD)/ulrx_part/5_pdn.odb
 	mkdir -p $(SELFTEST_OUT)
@@ -506,7 +513,7 @@ signoff:
 	rm -f $(signoff_misses)
 	$(MAKE) final-part views-part abstract-part
 	$(call verdict,ulrx_part)
-	$(MAKE) final-top
+	$(MAKE) final-top bump-map-check
 	$(call verdict,ulrx)
 	$(MAKE) own-checks || echo "own checks" >> $(signoff_misses)
 	@if [ -s $(signoff_misses) ]; then echo "not signed off:"; cat $(signoff_misses); exit 1; fi

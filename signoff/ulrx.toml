@@ -2,7 +2,7 @@
 # ulrx.toml : sign-off configuration of the top
 # =============================================================================
 
-include  = "signoff/ulrx.limits.toml"
+include  = ["signoff/ulrx.limits.toml", "signoff/ulrx.sources.toml"]
 design   = "designs/ulrx.json"
 patience = 4
 
@@ -84,6 +84,9 @@ reason = "scan flops and chains are stitched after global placement"
 # -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------
+# The supply enters at the bumps' landing points on M9, three points along
+# the strap under each 16 um pad (signoff/ulrx.sources.toml, generated from
+# the bump map).
 [power]
 workload = "test=workload"
 from_ns  = "solver_window_start_ns"
@@ -106,3 +109,11 @@ reason = "the parser state register holds only the five listed codes, so its def
 module = "ulrx_part"
 text   = ["tile_word_first ? tile_word_bank"]
 reason = "a pass-two tile is 14 words for each of at least three subcarriers, so its first word is never its last"
+
+# -----------------------------------------------------------------------------
+# Generated files
+# -----------------------------------------------------------------------------
+# The committed bump map equals the one that the grid stage writes
+[[rebuilt]]
+committed = "doc/bump_map.csv"
+built     = "build/physscripts/bump_map_check.csv"

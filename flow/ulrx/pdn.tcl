@@ -26,7 +26,7 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offs
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch $strap_pitch -offset [expr {$margin + 1.0}]
 # Each VDD and VSS pair of M8 and M9 straps is centred on a row or column of
 # bumps (25 um plus multiples of 50 um from the die's corner), so that every
-# 16 um pad lies over a strap of its own net 1.6 um from its centre. The
+# 16 um pad lies over a strap of its own net within 2.4 um of its centre. The
 # offsets count from the core's corner, 4 sites and 2 rows inside the die.
 set pair_centre  2.4
 set m9_offset    [expr {25.0 - $pair_centre - 4 * 0.054}]
