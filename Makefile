@@ -78,15 +78,15 @@ stage_inputs.global_place   = $(SETUP) flow/scripts/global_place.tcl
 stage_inputs.scan_chains    = $(SETUP) flow/scripts/scan_chains.tcl
 stage_inputs.legalize       = $(SETUP) flow/scripts/legalize.tcl
 stage_inputs.repair         = $(SETUP) flow/scripts/repair.tcl
-stage_inputs.abstract       = $(SETUP) flow/scripts/abstract.tcl flow/ulrx_part/constraints/func.sdc
-stage_inputs.refresh        = $(SETUP) flow/scripts/refresh.tcl flow/scripts/picture.tcl
+stage_inputs.abstract       = $(SETUP) flow/scripts/abstract.tcl flow/scripts/partition_lef.tcl \
+                              flow/ulrx_part/constraints/func.sdc
 stage_inputs.cts            = $(SETUP) flow/scripts/cts.tcl
 stage_inputs.modes_shift    = $(SETUP) flow/scripts/modes.tcl
 stage_inputs.modes_mbist    = $(SETUP) flow/scripts/modes.tcl
 stage_inputs.global_route   = $(SETUP) flow/scripts/global_route.tcl
 stage_inputs.detail_route   = $(SETUP) flow/scripts/detail_route.tcl
 stage_inputs.final          = $(SETUP) flow/scripts/final.tcl
-stage_inputs.views          = $(SETUP) flow/scripts/views.tcl
+stage_inputs.views          = $(SETUP) flow/scripts/views.tcl flow/scripts/partition_lef.tcl
 
 level_inputs.ulrx_part.synth        = $(PART_RTL) flow/ulrx_part/config.mk
 level_inputs.ulrx.synth             = $(TOP_RTL) flow/ulrx/config.mk
@@ -103,7 +103,7 @@ level_inputs.final                  = flow/$(1)/constraints/func.sdc
 level_inputs.views                  = flow/$(1)/constraints/func.sdc
 
 STAGES = synth floorplan scan_swap macros taps pdn pins global_place scan_chains legalize \
-         repair abstract refresh cts modes_shift modes_mbist global_route detail_route final views
+         repair abstract cts modes_shift modes_mbist global_route detail_route final views
 
 $(foreach level,ulrx_part ulrx,$(foreach step,$(STAGES), \
   $(eval $(call stamp_rule,$(level),$(step),$(stage_inputs.$(step)) \
@@ -171,16 +171,8 @@ stage_as = mkdir -p $(BUILD)/$(1)/logs; \
            $(call timed,$(2),LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(4) $(OPENROAD) flow/scripts/$(3).tcl \
              > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; exit 1; },$(1))
 
-# The top's placed database is read again with the partition's routed LEF
-$(BUILD)/ulrx/9_refresh.odb: $(BUILD)/ulrx/9_repair.odb $(call stamp,ulrx,refresh) $(part_views)
-	$(call stage_as,ulrx,refresh_def,picture,STAGE=9_repair)
-	$(call stage,ulrx,refresh)
-
-$(BUILD)/ulrx_part/10_cts.odb: $(BUILD)/ulrx_part/9_repair.odb $(call stamp,ulrx_part,cts)
-	$(call stage,ulrx_part,cts)
-
-$(BUILD)/ulrx/10_cts.odb: $(BUILD)/ulrx/9_refresh.odb $(call stamp,ulrx,cts)
-	$(call stage,ulrx,cts)
+$(BUILD)/%/10_cts.odb: $(BUILD)/%/9_repair.odb $(call stamp,%,cts)
+	$(call stage,$*,cts)
 
 $(BUILD)/%/10_shift.odb: $(BUILD)/%/10_cts.odb $(call stamp,%,modes_shift)
 	$(call stage_as,$*,modes_shift,modes,MODE=shift FROM_STAGE=10_cts TO_STAGE=10_shift)
@@ -265,10 +257,10 @@ $(BUILD)/ulrx_part/abstract/ulrx_part.lef: $(BUILD)/ulrx_part/10_modes.odb $(cal
 abstract-part: $(BUILD)/ulrx_part/abstract/ulrx_part.lef
 place-top: abstract-part $(BUILD)/ulrx/9_repair.odb
 
-# The top is placed against the abstract of the partition after its clock
-# tree, and read again with the routed partition's LEF before its own tree.
-# Its floorplan follows the abstract's content through its stamp, and
-# abstract-part must have been made first.
+# The top is placed and routed against the abstract of the partition after
+# its clock tree, whose LEF the routed view must equal. The top's floorplan
+# follows the abstract's content through its stamp, and abstract-part must
+# have been made first.
 
 # ------------------------------------------------------------------------------
 # Floorplan and Vt checks

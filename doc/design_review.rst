@@ -207,9 +207,9 @@ DR38   The floor is stated on the four-symbol          minor     State which det
        on the lag fit's (at most 9).
 DR39   The constant entries phi_1[0], phi_2[0] and     minor     The model and RTL saturate these to 32,767;     Model and every bench run
        psi[0] are 1 + 0j, which Q1.15 cannot hold.               the interface datasheet is to state it.
-DR40   The specification still gives the plan's       minor     The floorplan derivation is the one source of   Open
-       outlines (110 x 233 um, 740 x 555 um).                    the outlines; the specification is to refer to
-                                                                 it.
+DR40   The specification still gives the plan's       minor     Fixed. The floorplan derivation is the one      Specification, Floorplan
+       outlines (110 x 233 um, 740 x 555 um).                    source of the outlines, and the specification
+                                                                 refers to it.
 DR41   The partition core is filled to 52.5 % by       minor     A strap pitch of 177 sites (9.558 um) gives     Open. Floorplan check reports
        cells and macros (52.9 % with taps), under the            53.9 to 54.3 %.                                 the utilization
        54 % starting utilization.

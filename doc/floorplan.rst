@@ -123,10 +123,12 @@ detailed routing. The final stage fills the rows with filler cells alone,
 since decap cells placed after routing can break spacing to the wires, and
 extracts the parasitics.
 
-The top is placed against an abstract of the partition taken after its
-clock tree. Once the partition is routed, the placed top is written as DEF
-and read into a fresh database with the routed partition's LEF, whose
-obstructions cover every routing layer, before the top's own clock tree.
+The top is placed, clocked and routed against an abstract of the partition
+taken after its clock tree, so that both levels are routed at the same time.
+The abstract obstructs M1 to M6 over the partition's whole core, as the
+routed partition's LEF does, and the view stage fails unless the two LEFs
+are equal. The top's final timing and sign-off use the routed partition's
+timing views.
 
 The partition's hand-off views are written by make from the final database:
 the LEF abstract, a Liberty timing view for each of the slow, fast and

@@ -357,8 +357,10 @@ Floorplan
 Partition
 --------------------------------------------------------------------------------
 
-The partition is a rectangle of about 110 x 233 um with all ports on its
-north edge, in orientation R0. Its macros stand upright in three columns with
+The partition is a rectangle with all ports on its north edge, in
+orientation R0. Its outline is derived from the synthesized netlist in the
+floorplan notes (*Drywall-ULRX floorplan*, section 1), which are the one
+source of the outline's figures. Its macros stand upright in three columns with
 their M4 pins facing a logic strip: A0, A1 and the component-1 estimate macro
 on the west, B0, B1 and the component-2 estimate macro on the east, and A2
 and B2 back to back in the centre. It routes on M1 to M6, with rails on M1 and
@@ -367,8 +369,9 @@ M2, straps on M5 and M6, and its supply pins on the M6 straps.
 Top
 --------------------------------------------------------------------------------
 
-The top is an L in a 4:3 bounding box of about 740 x 555 um, with the
-northeast quarter notched for the slot buffer. A horizontal spine runs the
+The top is an L in a 4:3 bounding box, with the northeast quarter notched
+for the slot buffer. Its outline follows from the partition's in the
+floorplan notes (*Drywall-ULRX floorplan*, section 2). A horizontal spine runs the
 full width at the level of the inner corner. ``u_part5`` to ``u_part7`` sit
 north of the spine in orientation MX, and ``u_part0``, ``u_part1``, the hub,
 ``u_part2``, ``u_part3`` and ``u_part4`` sit south of it in R0, so every
@@ -381,7 +384,9 @@ Power
 ================================================================================
 
 Supply enters from bumps on a 50 um pitch, alternating VDD and VSS, with none
-over the notch. The static drop limit of 3 % per rail at 1.25 times peak
+over the notch. A bump is placed only where its 16 um pad lies wholly on the
+die and clear of the notch, which leaves 165 bumps. The bump map is a
+generated file of the repository (``doc/bump_map.csv``). The static drop limit of 3 % per rail at 1.25 times peak
 power is 2.4 % at peak power, shared as 0.7 % in the partition and 1.7 % at
 the top. The power figure is composed from windows of the sustained workload
 run of the testbench: the back-to-back tile window for the partitions and the

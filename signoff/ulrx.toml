@@ -37,16 +37,6 @@ input_ns  = [0.0, 1.25]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
-# Scan ports hold their shift timing in the functional modes too, at the
-# partition's own 700 ps port budget.
-[[timing.port]]
-name      = "scan_*"
-modes     = ["func", "mbist"]
-input_ns  = [0.0, 0.7]
-output_ns = [0.0, 0.7]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 10
-
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]

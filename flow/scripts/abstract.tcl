@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] partition_lef.tcl]
 
 # Taken after the clock tree and the test-mode repair, so that the top is
 # placed against the partition's real insertion delay while the partition
@@ -17,5 +18,5 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 file mkdir $build/abstract
-write_abstract_lef -bloat_occupied_layers $build/abstract/ulrx_part.lef
+write_partition_lef $build/abstract/ulrx_part.lef
 write_timing_model -library_name ulrx_part $build/abstract/ulrx_part.lib

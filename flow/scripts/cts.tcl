@@ -4,8 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-# The top continues from its database read again with the routed partition
-load_stage_corners [dict get {ulrx_part 9_repair ulrx 9_refresh} $level]
+load_stage_corners 9_repair
 read_constraints
 set_wire_parasitics
 restrict_cells

@@ -1,13 +1,13 @@
 # ==============================================================================
-# modes.tcl : hold repair in shift, setup and hold in mbist
+# modes.tcl : hold repair in the shift and mbist modes
 # ==============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
 
 # The functional constraints hold scan_en and the BIST select at 0, so the
-# stage before repaired neither the scan paths nor the BIST paths to the
-# SRAMs. Each test mode is read in a session of its own, since a port delay
-# with a reference pin cannot be replaced within one session.
+# stage before repaired the hold of neither the scan paths nor the BIST
+# paths to the SRAMs. Each test mode is read in a session of its own, since
+# a port delay with a reference pin cannot be replaced within one session.
 set mode $::env(MODE)
 set from $::env(FROM_STAGE)
 
@@ -23,9 +23,9 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-if {$mode eq "mbist"} {
-  repair_timing -setup -setup_margin 10 -repair_tns 100
-}
+# Setup is not repaired here. The memory BIST paths share the functional
+# mode's worst paths, whose full repair with both corners took an hour after
+# the tree, and the stage after global routing repairs those in func.
 repair_timing -hold -hold_margin 15 -max_buffer_percent 10
 
 detailed_placement

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] partition_lef.tcl]
 
 # One corner a session: with several loaded, the fast view would take the
 # slow corner's clock-to-output and hide hold misses at the top.
@@ -25,6 +26,16 @@ read_spef $build/final.spef
 file mkdir $build/views
 write_timing_model -library_name ulrx_part $build/views/ulrx_part_$corner.lib
 
+# The top was placed and routed against the abstract of the partition after
+# its clock tree, so the routed LEF must equal that abstract.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build/views/ulrx_part.lef
+  write_partition_lef $build/views/ulrx_part.lef
+  set routed   [open $build/views/ulrx_part.lef]
+  set abstract [open $build/abstract/ulrx_part.lef]
+  set same [expr {[read $routed] eq [read $abstract]}]
+  close $routed
+  close $abstract
+  if {!$same} {
+    utl::error FLW 71 "the routed partition's LEF differs from the abstract the top was built against"
+  }
 }

@@ -66,13 +66,24 @@ set_output_delay {*}$fabric_outside -min 0    $ahb_out
 # ------------------------------------------------------------------------------
 # Scan ports
 # ------------------------------------------------------------------------------
-set scan_in  [get_ports scan_in[*]]
-set scan_out [get_ports scan_out[*]]
+# Chains 0 to 71 run on clk and chain 72 on hclk
+set core_chains     {}
+for {set chain 0} {$chain < 72} {incr chain} {
+  lappend core_chains $chain
+}
+set scan_in_core    [get_ports [lmap chain $core_chains {format "scan_in\[%d\]" $chain}]]
+set scan_out_core   [get_ports [lmap chain $core_chains {format "scan_out\[%d\]" $chain}]]
+set scan_in_fabric  [get_ports {scan_in[72]}]
+set scan_out_fabric [get_ports {scan_out[72]}]
 
-set_input_delay  {*}$core_outside -max 7000 $scan_in
-set_input_delay  {*}$core_outside -min 0    $scan_in
-set_output_delay {*}$core_outside -max 7000 $scan_out
-set_output_delay {*}$core_outside -min 0    $scan_out
+set_input_delay  {*}$core_outside   -max 7000 $scan_in_core
+set_input_delay  {*}$core_outside   -min 0    $scan_in_core
+set_output_delay {*}$core_outside   -max 7000 $scan_out_core
+set_output_delay {*}$core_outside   -min 0    $scan_out_core
+set_input_delay  {*}$fabric_outside -max 7000 $scan_in_fabric
+set_input_delay  {*}$fabric_outside -min 0    $scan_in_fabric
+set_output_delay {*}$fabric_outside -max 7000 $scan_out_fabric
+set_output_delay {*}$fabric_outside -min 0    $scan_out_fabric
 
 # ------------------------------------------------------------------------------
 # Asynchronous reset and crossings
