@@ -37,6 +37,17 @@ input_ns  = [0.0, 1.25]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
+# Scan data enters a flop only while scan_en is high, which func and mbist
+# hold low, so the scan ports take a budget of 100 ps in those modes. Their
+# shift timing is judged in shift mode.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]

@@ -72,7 +72,7 @@ set_output_delay {*}$fabric_outside -min 0    $ahb_out
 # Scan ports
 # ------------------------------------------------------------------------------
 # Scan data enters a flop only while scan_en is high, which this mode holds
-# low, so the scan ports carry nothing here and take no outside budget.
+# low, so the scan ports carry nothing here and take a 100 ps budget.
 # Their timing is judged in shift mode. Chains 0 to 71 run on clk and
 # chain 72 on hclk.
 set core_chains     {}
@@ -84,10 +84,14 @@ set scan_out_core   [get_ports [lmap chain $core_chains {format "scan_out\[%d\]"
 set scan_in_fabric  [get_ports {scan_in[72]}]
 set scan_out_fabric [get_ports {scan_out[72]}]
 
-set_input_delay  {*}$core_outside   0 $scan_in_core
-set_output_delay {*}$core_outside   0 $scan_out_core
-set_input_delay  {*}$fabric_outside 0 $scan_in_fabric
-set_output_delay {*}$fabric_outside 0 $scan_out_fabric
+set_input_delay  {*}$core_outside   -max 100 $scan_in_core
+set_input_delay  {*}$core_outside   -min 0   $scan_in_core
+set_output_delay {*}$core_outside   -max 100 $scan_out_core
+set_output_delay {*}$core_outside   -min 0   $scan_out_core
+set_input_delay  {*}$fabric_outside -max 100 $scan_in_fabric
+set_input_delay  {*}$fabric_outside -min 0   $scan_in_fabric
+set_output_delay {*}$fabric_outside -max 100 $scan_out_fabric
+set_output_delay {*}$fabric_outside -min 0   $scan_out_fabric
 
 # ------------------------------------------------------------------------------
 # Asynchronous reset and crossings
