@@ -132,7 +132,11 @@ report_clock_latency -digits 1 > $reports/cts_latency.txt
 # ------------------------------------------------------------------------------
 # Setup and hold repair at SS and FF
 # ------------------------------------------------------------------------------
-repair_timing -setup -setup_margin 10 -repair_tns 100
+# The top's failing endpoints are in the solver, whose stages are longer
+# than the period and which sizing cannot close, so its repair stops at the
+# worst path of each endpoint group instead of working the whole TNS.
+set setup_effort [dict get {ulrx_part {-repair_tns 100} ulrx {-repair_tns 0 -skip_last_gasp}} $level]
+repair_timing -setup -setup_margin 10 {*}$setup_effort
 repair_timing -hold -hold_margin 15 -max_buffer_percent 20
 
 detailed_placement
