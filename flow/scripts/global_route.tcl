@@ -41,9 +41,13 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
 # With both corners loaded, full TNS repair of the partition took an hour
-# after the tree. Here it works on the worst fifth of the failing endpoints.
+# after the tree. Here it works on the worst fifth of the partition's
+# failing endpoints. The top's are the solver's, which sizing cannot close,
+# so the top repairs hold alone.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 20 -skip_last_gasp
+if {$level eq "ulrx_part"} {
+  repair_timing -setup -setup_margin 5 -repair_tns 20 -skip_last_gasp
+}
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 global_route -start_incremental
 detailed_placement
