@@ -11,9 +11,8 @@ set reports $build/reports
 file mkdir $reports
 
 set_thread_count $::env(NUM_CORES)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer $top_layer \
   -output_drc $reports/route_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1

@@ -40,14 +40,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
-# With both corners loaded, full TNS repair of the partition took an hour
-# after the tree. Here it works on the worst fifth of the partition's
-# failing endpoints. The top's are the solver's, which sizing cannot close,
-# so the top repairs hold alone.
+# Setup is not repaired here. With both corners loaded, repair of the
+# worst fifth of the partition's failing endpoints took 80 minutes and
+# moved its worst slack from -119.8 to -119.2 ps, and the top's failing
+# endpoints are the solver's, which sizing cannot close.
 estimate_parasitics -global_routing
-if {$level eq "ulrx_part"} {
-  repair_timing -setup -setup_margin 5 -repair_tns 20 -skip_last_gasp
-}
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 global_route -start_incremental
 detailed_placement
