@@ -69,10 +69,13 @@ reason = "scan flops and chains are stitched after global placement"
 # -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------
+# Every SRAM counts at its estimated full-access power, since the fakeram
+# views carry no power of their own. These figures are estimates.
 [power]
 workload = "test=workload"
 from_ns  = "tile_window_start_ns"
 to_ns    = "tile_window_end_ns"
+macro_mw = { fakeram_256x128 = 3.0, fakeram_256x64 = 1.8 }
 
 # -----------------------------------------------------------------------------
 # Coverage
