@@ -73,7 +73,7 @@ stage_inputs.scan_swap      = $(SETUP) flow/scripts/scan_swap.tcl
 stage_inputs.macros         = $(SETUP) flow/scripts/macros.tcl
 stage_inputs.taps           = $(SETUP) flow/scripts/taps.tcl
 stage_inputs.pdn            = $(SETUP) flow/scripts/pdn.tcl flow/scripts/bumps.tcl
-stage_inputs.pins           = $(SETUP) flow/scripts/pins.tcl
+stage_inputs.pins           = $(SETUP) flow/scripts/pins.tcl flow/scripts/pin_tracks.tcl
 stage_inputs.global_place   = $(SETUP) flow/scripts/global_place.tcl
 stage_inputs.scan_chains    = $(SETUP) flow/scripts/scan_chains.tcl
 stage_inputs.legalize       = $(SETUP) flow/scripts/legalize.tcl
@@ -84,7 +84,7 @@ stage_inputs.cts            = $(SETUP) flow/scripts/cts.tcl
 stage_inputs.modes_shift    = $(SETUP) flow/scripts/modes.tcl
 stage_inputs.modes_mbist    = $(SETUP) flow/scripts/modes.tcl
 stage_inputs.global_route   = $(SETUP) flow/scripts/global_route.tcl
-stage_inputs.detail_route   = $(SETUP) flow/scripts/detail_route.tcl
+stage_inputs.detail_route   = $(SETUP) flow/scripts/detail_route.tcl flow/scripts/pin_tracks.tcl
 stage_inputs.final          = $(SETUP) flow/scripts/final.tcl
 stage_inputs.views          = $(SETUP) flow/scripts/views.tcl flow/scripts/partition_lef.tcl
 

@@ -6,6 +6,13 @@ source [file join [file dirname [info script]] setup.tcl]
 
 load_stage_corners 11_global_route
 
+# Top pins onto tracks inside the die; the pin stage does the same, so this
+# changes nothing in a database placed since.
+if {$level eq "ulrx"} {
+  source $project/flow/scripts/pin_tracks.tcl
+  snap_top_pins
+}
+
 set top_layer [dict get {ulrx_part M6 ulrx M7} $level]
 set reports $build/reports
 file mkdir $reports

@@ -46,3 +46,9 @@ set y [place_group [get_ports {hclk hresetn}] M4 west $y $pitch]
 set y [place_group [get_ports ahb_*] M4 west [expr {$y + 1.0}] $pitch]
 set y [place_group [get_ports {scan_en test_mode}] M4 west [expr {$y + 1.0}] $pitch]
 set y [place_group [get_ports {scan_in[*] scan_out[*]}] M4 west [expr {$y + 0.5}] $pitch]
+
+# ------------------------------------------------------------------------------
+# Pins onto tracks inside the die
+# ------------------------------------------------------------------------------
+source $project/flow/scripts/pin_tracks.tcl
+snap_top_pins
