@@ -9,8 +9,13 @@ load_stage_corners 12_route
 # ------------------------------------------------------------------------------
 # Fill
 # ------------------------------------------------------------------------------
-# Fillers only: decap cells placed after routing can break spacing to wires
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fillers only: decap cells placed after routing can break spacing to wires.
+# Each Vt's implant layer needs fillers of its own Vt.
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 check_supplies
