@@ -7,3 +7,9 @@ top_place_2,ulrx,global placement,not timed,not timed,not timed,not routed,not r
 ci_flow_1,ulrx_part,global placement,not timed,not timed,not timed,not routed,not routed,not placed,make ci-flow passed in 329 s on 3 threads; placement not timing-driven
 part_place_3,ulrx_part,repair after global placement,-45.1,-8404.4,-0.7,not routed,not routed,21188,flat -noabc synthesis with Brent-Kung carries (75626 cells); scan flops and 8 stitched chains; ideal clocks
 top_place_3,ulrx,repair after global placement,-588.8,-294680.8,-5.8,not routed,not routed,316179,placement blockages instead of the hub fence; repair with the blockages made soft; 62220 cells; worst in the solver u_dot; hub slot 9.2 %
+part_cts_1,ulrx_part,clock tree and repair at SS and FF,-99.5,-8024.3,-12.8,not routed,not routed,22057,SRAM clocks on ungated leaves; setup repair with both corners 65 min; shift and mbist hold repaired
+top_place_4,ulrx,repair after global placement,-319.6,not read,-4.4,not routed,not routed,314463,registered solver selects and shared multiplier (52843 cells with 5284 buffers); worst in the CORDIC and lag sums; slack read again with scan budgets of 100 ps
+top_cts_1,ulrx,clock tree and repair at SS and FF,-263.4,-129874.5,14.7,not routed,not routed,315349,tree balanced to the partition abstract's insertion delay; 8048 hold buffers; setup repair limited to the worst paths
+part_grt_1,ulrx_part,global route and repair,-119.2,-17984.8,10.0,0,not routed,22102,no overflow; setup repair on a fifth of the endpoints for 80 min moved WNS by 0.6 ps; stage stopped at its reports by an edit of the running script
+part_grt_2,ulrx_part,global route and hold repair,-119.8,-28115.9,10.0,0,not routed,22074,no overflow (24 % of resources); 692911 um of wire; hold repair only
+top_grt_1,ulrx,global route,-316.5,-184763.4,10.1,0,not routed,315393,no overflow (8.4 % of resources); hold repair only

@@ -41,12 +41,9 @@ write_spef $build/final.spef
 
 set reports $build/reports
 file mkdir $reports
-foreach corner {slow fast} {
-  puts "corner $corner"
-  report_worst_slack -max -digits 1 -corner $corner
-  report_tns -digits 1 -corner $corner
-  report_worst_slack -min -digits 1 -corner $corner
-}
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
   -fields {fanout capacitance slew} -digits 1 -corner slow > $reports/final_setup_paths.txt
 report_checks -path_delay min -group_path_count 20 -digits 1 -corner fast > $reports/final_hold_paths.txt

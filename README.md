@@ -14,11 +14,9 @@ lanes. The design has 64 SRAM macros.
 
 ![Placed top: eight partitions, the hub slot west of the notch and the spine](runs/ulrx_placed.png)
 
-The design is **not signed off**. Both levels have been taken through
-placement and repair with scan flops and stitched chains. The partition is
-within the placement timing target; the top misses setup by 589 ps in the
-solver's multiplier unit and is over its size ceiling. Clock trees, routing,
-GDS and the full sign-off run are not done.
+The design is **not signed off**. RTL freeze has not been declared: the
+review of the solver's update rule found four serious faults (design review
+DR34 to DR37), which need an RTL change. STATUS_PLACEHOLDER
 
 ## Targets and results
 
@@ -26,31 +24,12 @@ The table gives each target with the latest measured figure and the run that
 produced it. Figures on the fakeram macros rest on their typical-only view and
 are estimates.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Tile time x lanes (partition goal) | at most 12,000 | 5,496 x 2 = 10,992 | `signoff --only bench`, run `test=workload` |
-| Solver iteration (top goal) | at most 32 cycles | 32 | same run, `SOLVE_CYCLES` register |
-| Bench runs, both levels | all pass | 12 of 12 | `signoff --only lock,design,bench` |
-| Mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | `signoff --only mutants` |
-| Mutants, partition | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | `signoff --only mutants` |
-| Partition cells (synthesis, planned 54,000) | at most 81,000 | 75,626 | runs/part_synth_2.rst |
-| Top's own cells (planned 28,000) | at most 42,000 | 62,220 (solver and coefficients 47,785) | runs/top_place_2.rst |
-| Partition setup after placement and repair, SS, func, with scan | WNS no worse than -50 ps | -45.1 ps (ideal clocks) | runs/part_place_3.rst |
-| Top setup after placement and repair, SS, func | WNS no worse than -50 ps | -588.8 ps (ideal clocks), worst in the solver | runs/top_place_3.rst |
-| Partition outline at 54 % | top box 4:3 | 135.3 x 282.2 um, 52.9 % at the floorplan | doc/floorplan.rst |
-| Top bounding box | 4:3, L-shaped | 879.6 x 659.9 um (1.333), L of 435,335 um2 | doc/floorplan.rst |
-| Channels between partitions | at most 12 um | 9.67 um | doc/floorplan.rst |
-| Scan chains, partition | at most 1,000 flops | 8 chains, longest 905 | `make check-floorplan` |
-| SLVT share | at most 35 % | 5.6 % (partition) | runs/part_place_3.rst |
-| Static IR drop, setup and hold in every mode, DRC, LVS | specification | not run | |
+TABLE_PLACEHOLDER
 
 ## Status
 
 Open items are listed in `signoff/pending`, and the design review table
-(doc/design_review.rst) lists the open faults DR31 to DR33:
-leakage cancellation makes the EVM worse with two opposite offsets of equal
-power, coinciding offsets do not reach the one-offset fallback, and both
-levels are larger than planned.
+(doc/design_review.rst) lists the open faults DR31 to DR42.
 
 ## Using the repository
 
@@ -58,30 +37,42 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff` on the function checks of both levels (lock, design, bench
-and mutants), the partition flow through global placement and legalization
-with its constraint and supply checks, the floorplan check, and `signoff
---early` on the placed partition and on the top's synthesized netlist. The
-floorplan check and the Vt script were each seen to fail on faulty inputs
-with `make check-floorplan-selftest`, which runs outside CI.
-A clean run takes about 38 minutes (runs/ci_1.rst). Other targets are `make place-part`, `make place-top`, `make check-floorplan`
-and `make vt-mix`. Outputs go to `build/`.
+It runs `signoff` on the function checks of both levels (lock, design, bench,
+mutants and coverage), the partition flow through global placement and
+legalization with its constraint and supply checks, the floorplan check, and
+`signoff --early` on the placed partition and on the top's synthesized
+netlist, with the independent steps in four concurrent chains on 12 threads.
+CI_TIME_PLACEHOLDER
+
+`make signoff` rebuilds both levels from their sources to GDS (synthesis,
+floorplan, scan, macros, taps, grid, pins, placement, scan chains, repair,
+clock tree, test-mode hold repair, global and detailed routing, fill,
+extraction, GDS and the partition's views), runs `signoff` on the partition
+and then on the top, and runs the project's own checks (`make own-checks`):
+the scan shift simulation through every chain, the four-state reset
+simulation, flat timing across both levels, per-instance IR, and the
+utilization, channel, Vt, clock-slew and bump targets. Each own check has a
+`-selftest` target that feeds it faulty inputs (`make own-checks-selftest`).
+Other targets are `make place-part`, `make place-top`, `make route-part`,
+`make final-part`, `make views-part`, `make final-top`, `make bump-map` and
+`make check-floorplan`. Every stage is redone when the content of its inputs
+changes. Outputs go to `build/`.
 
 The project needs these tools installed: `signoff` (the sign-off command),
 OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`, `PDK_ROOT`),
-OpenROAD, Yosys with its built-in slang front end, Verilator 5, Icarus
-Verilog, KLayout, and Python 3 with numpy (`requirements.txt`).
+OpenROAD and OpenSTA, Yosys with its built-in slang front end, Verilator 5,
+Icarus Verilog, KLayout, and Python 3 with numpy (`requirements.txt`).
 
 ## Contents
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface datasheet, design review, unit notes |
+| `doc/` | specification, interface datasheet, design review, floorplan, sign-off scripts, unit notes, bump map |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-accurate reference model and the case generator |
 | `tb/` | top-level testbench and the macro models |
-| `tests/` | generated cases and unit benches |
+| `tests/` | generated cases, unit benches, scan and reset benches, faulty inputs for the own checks |
 | `flow/` | constraints by mode, synthesis settings and OpenROAD stages |
-| `scripts/` | floorplan, Vt and CI scripts |
-| `signoff/` | sign-off configuration, locked limits and pending items |
+| `scripts/` | own checks, CI and generators |
+| `signoff/` | sign-off configuration, locked limits, supply sources and pending items |
 | `runs/` | run table, run records and layout pictures |
