@@ -11,12 +11,17 @@ from collections import Counter
 CELL = re.compile(r"^\s*(\w+_ASAP7_75t_(L|R|SL|SRAM))\s+\\?\S+\s*\(", re.MULTILINE)
 FLAVOURS = {"L": "LVT", "R": "RVT", "SL": "SLVT", "SRAM": "SRAM"}
 
+# Fillers, taps and decaps carry no logic, so they are not counted
+PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+
 
 def count_flavours(path):
     with open(path) as netlist:
         text = netlist.read()
     counts = Counter()
     for match in CELL.finditer(text):
+        if PHYSICAL.match(match.group(1)):
+            continue
         counts[FLAVOURS[match.group(2)]] += 1
     return counts
 
