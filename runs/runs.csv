@@ -13,3 +13,6 @@ top_cts_1,ulrx,clock tree and repair at SS and FF,-263.4,-129874.5,14.7,not rout
 part_grt_1,ulrx_part,global route and repair,-119.2,-17984.8,10.0,0,not routed,22102,no overflow; setup repair on a fifth of the endpoints for 80 min moved WNS by 0.6 ps; stage stopped at its reports by an edit of the running script
 part_grt_2,ulrx_part,global route and hold repair,-119.8,-28115.9,10.0,0,not routed,22074,no overflow (24 % of resources); 692911 um of wire; hold repair only
 top_grt_1,ulrx,global route,-316.5,-184763.4,10.1,0,not routed,315393,no overflow (8.4 % of resources); hold repair only
+part_route_1,ulrx_part,detailed route and final,-97.1,not read,-2.4,0,4,22074,64 iterations in 8591 s; 4 M4 markers at stacked SRAM pins; slack from signoff_1
+top_route_1,ulrx,detailed route,not timed,not timed,not timed,0,20137,not routed,stopped in the second iteration for lack of memory while the partition routed
+signoff_1,ulrx_part,whole sign-off,-97.1,-10420,-2.4,0,0,22074,first whole run; fails slack, electrical (scan_en unbuffered), structure (test_mode) and gatesim (stuck-bit run)

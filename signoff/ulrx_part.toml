@@ -67,6 +67,17 @@ stage  = "layout"
 reason = "scan flops and chains are stitched after global placement"
 
 # -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+# The partition's clock gates take scan_en as their test enable and no flop
+# has an asynchronous reset to bypass, so test_mode, kept on the port list of
+# the plan's test group, is read nowhere inside the partition.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "test port of the plan's port list with no use inside the partition"
+
+# -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------
 # Every SRAM counts at its estimated full-access power, since the fakeram

@@ -16,7 +16,11 @@ lanes. The design has 64 SRAM macros.
 
 The design is **not signed off**. RTL freeze has not been declared: the
 review of the solver's update rule found four serious faults (design review
-DR34 to DR37), which need an RTL change. STATUS_PLACEHOLDER
+DR34 to DR37), which need an RTL change. The partition is routed and
+has had its first whole sign-off run, which misses setup by 97 ps, leaves
+`scan_en` unbuffered and has one failing gate-level run. The top is placed,
+clocked and globally routed; its detailed routing was stopped for lack of
+memory, so it has no GDS and no sign-off run yet.
 
 ## Targets and results
 
@@ -24,7 +28,27 @@ The table gives each target with the latest measured figure and the run that
 produced it. Figures on the fakeram macros rest on their typical-only view and
 are estimates.
 
-TABLE_PLACEHOLDER
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Tile time x lanes (partition goal) | at most 12,000 | 5,496 x 2 = 10,992 | `signoff --only bench`, run `test=workload` |
+| Solver iteration (top goal) | at most 32 cycles | 32 | same run |
+| Bench runs, both levels | all pass | 12 of 12 | runs/signoff_1.rst |
+| Coverage, partition and top | 90 % of lines and branches | 100 % and 99.7 %; 97.5 % and 95.3 % | `signoff --only coverage` |
+| Mutants, both levels | 26 of 30 and 14 of 20 | partition 29 and 20, top 28 and 19 | `signoff --only mutants` |
+| Partition cells (synthesis, planned 54,000) | at most 81,000 | 75,626 | runs/signoff_1.rst |
+| Top's own cells (planned 28,000) | at most 42,000 | 52,843 with 5,284 buffers | runs/top_place_4.rst |
+| Partition setup, routed, SS | not negative | -97.1 ps (func and mbist) | runs/signoff_1.rst |
+| Partition hold, routed, FF | not negative | -2.4 ps (2 endpoints) | runs/signoff_1.rst |
+| Partition DRC and LVS | clean | DRC pass (82 of 406 windows), LVS pass, 4 router markers | runs/signoff_1.rst, runs/route_1.rst |
+| Top setup after global routing, SS | not negative | -316.5 ps in the solver | runs/route_1.rst |
+| Partition outline at 54 % | top box 4:3 | 135.3 x 282.2 um, 52.9 % at the floorplan | doc/floorplan.rst |
+| Top bounding box | 4:3, L-shaped | 879.6 x 659.9 um (1.333), L of 435,335 um2 | doc/floorplan.rst |
+| Channels between partitions | at most 12 um | 9.67 um | doc/floorplan.rst |
+| Bumps | 50 um pitch, none over the notch | 165, pads clear of the notch | doc/bump_map.csv |
+| Scan shift, partition final netlist | every chain | 8 chains of 904 and 905 pass | `scripts/scan_shift.py` |
+| Four-state reset | no unknown control output | pass (79,160 checks) | `make reset-x` |
+| SLVT share | at most 35 % | partition 8.4 % (routed), top 4.4 % (placed) | `scripts/vt_mix.py` |
+| Static IR drop, flat timing, per-instance IR | specification | not run (top not routed) | signoff/pending |
 
 ## Status
 
@@ -42,7 +66,8 @@ mutants and coverage), the partition flow through global placement and
 legalization with its constraint and supply checks, the floorplan check, and
 `signoff --early` on the placed partition and on the top's synthesized
 netlist, with the independent steps in four concurrent chains on 12 threads.
-CI_TIME_PLACEHOLDER
+Its steps were each run this session (runs/ci_1.rst records the last
+whole run from a clean clone, before the steps ran side by side).
 
 `make signoff` rebuilds both levels from their sources to GDS (synthesis,
 floorplan, scan, macros, taps, grid, pins, placement, scan chains, repair,
