@@ -25,6 +25,11 @@ gatesim        fail      22 of 24; the stuck-bit BIST run on both netlists
 placement      pass
 macros, grid   pass
 lvs            pass
+rtl            fail      2,461 registers' next states differ in the proof
+routing        fail      4 M4 spacing markers at stacked SRAMs
+power          pass      78.1 mW in the tile window (estimate)
+ir             fail      VDD 0.772 %, VSS 0.842 % against 0.7 %
+goals          pass      5,496 x 2 lane-cycles
 drc            pass      82 of 406 windows drawn
 parasitics     pass
 corners        pass
@@ -62,5 +67,28 @@ path in a netlist where generate names are flattened. ``test_mode`` is now
 listed under ``[[allow]]`` with its reason; the structure check was not run
 again.
 
-Power and static IR had not finished when this record was written; see the
-pending list for their state.
+The power of one partition in the back-to-back tile window (41,999 to
+64,715 ns of the workload run) is 78.1 mW, with each SRAM at its
+full-access estimate, so the figure and the drop are estimates. The drop
+exceeds the partition's 0.7 % share on both rails, worst at the clock
+buffers by the north port edge, which the M6 supply pins feed only from the
+straps' ends.
+
+::
+
+    fail drop/VDD: 0.772 % (at most 0.7), 5.4 mV at clkbuf_4_12_0_tile_port_clk (32.454, 280.53)
+    fail drop/VSS: 0.84229 % (at most 0.7), 5.9 mV at clkbuf_4_12_0_tile_port_clk (32.454, 280.8)
+    fail registers: 2461 of 7075 registers' next states differ from the RTL: u_equalizer.cross_current[0], ...
+    note: 168 registers of the RTL have no partner: u_equalizer.state[0], u_equalizer.subcarriers[1], ...
+
+The netlist-against-RTL proof found 168 RTL registers without a partner,
+among them the equalizer's state register, and next-state differences in
+the registers that depend on them. Equivalence between the synthesized and
+the final netlist passed, and the gate-level runs pass but one, so the
+likely cause is state re-encoding in synthesis; that has not been confirmed.
+
+The run wrote its figures to ``runs/signoff.csv``. Its verdict line:
+
+::
+
+    SIGNOFF FAIL ulrx_part (not signed off): 21 passed; failed: gatesim, rtl, structure, routing, ir, slack, electrical

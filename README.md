@@ -48,7 +48,8 @@ are estimates.
 | Scan shift, partition final netlist | every chain | 8 chains of 904 and 905 pass | `scripts/scan_shift.py` |
 | Four-state reset | no unknown control output | pass (79,160 checks) | `make reset-x` |
 | SLVT share | at most 35 % | partition 8.4 % (routed), top 4.4 % (placed) | `scripts/vt_mix.py` |
-| Static IR drop, flat timing, per-instance IR | specification | not run (top not routed) | signoff/pending |
+| Partition static IR at peak power (78.1 mW, estimate) | 0.7 % a rail | VDD 0.772 %, VSS 0.842 % | runs/signoff_1.rst |
+| Top IR, flat timing, per-instance IR | specification | not run (top not routed) | signoff/pending |
 
 ## Status
 
