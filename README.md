@@ -67,8 +67,7 @@ mutants and coverage), the partition flow through global placement and
 legalization with its constraint and supply checks, the floorplan check, and
 `signoff --early` on the placed partition and on the top's synthesized
 netlist, with the independent steps in four concurrent chains on 12 threads.
-Its steps were each run this session (runs/ci_1.rst records the last
-whole run from a clean clone, before the steps ran side by side).
+A clean run took 14.5 minutes (runs/ci_2.rst).
 
 `make signoff` rebuilds both levels from their sources to GDS (synthesis,
 floorplan, scan, macros, taps, grid, pins, placement, scan chains, repair,
