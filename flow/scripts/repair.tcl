@@ -18,10 +18,64 @@ set_wire_parasitics
 restrict_cells
 
 # ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+# Every port meets a buffer first. The chains join the scan outputs to flops
+# after global placement, and repair_design skips the nets of scan_en,
+# test_mode and bist_sel while case analysis holds them, so those ports get
+# their buffer here and their case analysis is lifted for the repair.
+proc port_unbuffered {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The port moves to a new net that holds only the buffer
+proc buffer_port {bterm} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set name   [string map {[ _ ] _} [$bterm getName]]
+  set inner  [$bterm getNet]
+  set outer  [odb::dbNet_create $block port_net_$name]
+  set buffer [odb::dbInst_create $block $master port_buffer_$name]
+
+  $bterm disconnect
+  $bterm connect $outer
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $outer
+  }
+
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}
+
+set held_ports [get_ports -quiet {scan_en test_mode bist_sel}]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {![regexp {^(scan_en|test_mode|bist_sel|scan_out\[\d+\])$} [$bterm getName]]} continue
+  if {[port_unbuffered $bterm]} {
+    buffer_port $bterm
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
+unset_case_analysis $held_ports
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 $held_ports
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100
