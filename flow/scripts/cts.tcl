@@ -55,8 +55,11 @@ clock_tree_synthesis \
 proc ungated {inst} {
   for {set depth 0} {$depth < 32} {incr depth} {
     set net [[$inst findITerm A] getNet]
-    if {[llength [$net getBTerms]]} {
-      return 1
+    if {$net eq "NULL"} {
+      return 0
+    }
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq "clk"}]
     }
     set driver ""
     foreach iterm [$net getITerms] {
@@ -122,6 +125,75 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# SRAM clock taps by slack
+# ------------------------------------------------------------------------------
+# Registers behind clock gates can be clocked up to 100 ps ahead of the
+# SRAMs' leaves, and a read into one loses that much. Each SRAM
+# whose read paths are short of time moves to an earlier buffer of the
+# register tree, by half the difference between its write-side and read-side
+# slack, which its write side can give. A far tap costs 0.5 ps a micron in
+# the choice, for its wire.
+proc worst_slack {pins} {
+  set worst 1e30
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc nearest_tap {taps target x y} {
+  set best ""
+  set best_cost 1e30
+  foreach tap $taps {
+    set tap_arrival [get_property [get_pins [$tap getName]/Y] arrival_max_rise]
+    lassign [$tap getLocation] tx ty
+    set distance [ord::dbu_to_microns [expr {abs($tx - $x) + abs($ty - $y)}]]
+    set cost [expr {abs($tap_arrival - $target) + 0.5 * $distance}]
+    if {$cost < $best_cost} {
+      set best $tap
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+proc tree_buffers {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    if {[ungated $inst]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+set read_margin 20.0
+set taps        [tree_buffers]
+foreach {iterm net_name} $sram_clocks {
+  set sram      [[$iterm getInst] getName]
+  set read_pins [get_pins $sram/rd_out*]
+  set in_pins   [concat [get_pins $sram/addr_in*] [get_pins $sram/wd_in*] \
+                   [get_pins $sram/we_in] [get_pins $sram/ce_in]]
+  set read_slack  [worst_slack $read_pins]
+  set write_slack [worst_slack $in_pins]
+  if {$read_slack >= $read_margin || $write_slack <= $read_slack} continue
+
+  set arrival [get_property [get_pins $sram/clk] arrival_max_rise]
+  set target  [expr {$arrival - ($write_slack - $read_slack) / 2.0}]
+  lassign [$iterm getAvgXY] found x y
+  set best [nearest_tap $taps $target $x $y]
+  $iterm disconnect
+  $iterm connect [[$best findITerm Y] getNet]
+  utl::info FLW 63 [format "%s read slack %.1f, write slack %.1f: clock %.1f ps, target %.1f, tap %s" \
+    $sram $read_slack $write_slack $arrival $target [$best getName]]
+}
 estimate_parasitics -placement
 
 set reports $build/reports

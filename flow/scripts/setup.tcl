@@ -43,12 +43,35 @@ proc corner_libraries {corner} {
   }
 
   # The fakeram macros have a typical view only
-  lappend libs $libdir/fakeram_256x128.lib $libdir/fakeram_256x64.lib
+  foreach macro {fakeram_256x128 fakeram_256x64} {
+    lappend libs [macro_view $macro $corner]
+  }
 
   if {$level eq "ulrx"} {
     lappend libs [partition_view $corner]
   }
   return $libs
+}
+
+# OpenSTA keeps one library of each name and skips a second reading, which
+# left the fast corner without the macros' arcs. Corners other than the slow
+# one read a copy of the view under a library name of their own.
+proc macro_view {macro corner} {
+  global libdir build
+  set view $libdir/$macro.lib
+  if {$corner eq "slow"} {
+    return $view
+  }
+  set copy $build/libs/${macro}_$corner.lib
+  file mkdir $build/libs
+  set in [open $view]
+  set text [read $in]
+  close $in
+  regsub {library\s*\(\s*\w+\s*\)} $text "library(${macro}_$corner)" text
+  set out [open $copy w]
+  puts -nonewline $out $text
+  close $out
+  return $copy
 }
 
 # The routed partition's view of the corner, else the early placed abstract

@@ -7,7 +7,9 @@
 # (MY, pins east); east column B0, B1, estimate 2 (R0, pins west); A2 and B2
 # back to back in the centre. Columns sit flush with the south edge and the
 # outer columns flush with the side edges, so no short row is left beside a
-# macro without a tap.
+# macro without a tap. Stacked macros stand four rows apart, since the
+# lowest data pin of a macro is too close to the macro below it when they
+# abut (M4 spacing).
 set block  [ord::get_db_block]
 set core   [$block getCoreArea]
 set left   [ord::dbu_to_microns [$core xMin]]
@@ -18,6 +20,7 @@ set grid   0.054
 set tile_height     84.0
 set estimate_height 42.0
 set macro_width     16.72
+set stack_gap       1.08
 
 # ------------------------------------------------------------------------------
 # Macros by master, and their role from the instance path
@@ -82,8 +85,8 @@ set west_x   $left
 set east_x   [expr {$right - $macro_width}]
 set centre_x [snap [expr {($left + $right) / 2}]]
 set row_1    $bottom
-set row_2    [expr {$bottom + $tile_height}]
-set row_3    [expr {$bottom + 2 * $tile_height}]
+set row_2    [expr {$bottom + $tile_height + $stack_gap}]
+set row_3    [expr {$bottom + 2 * ($tile_height + $stack_gap)}]
 
 set placement [list \
   A0 $west_x                            $row_1  MY \
