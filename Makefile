@@ -312,6 +312,20 @@ pictures: $(BUILD)/ulrx_part/9_repair.odb $(BUILD)/ulrx/9_repair.odb
 	$(call picture,ulrx,9_repair,ulrx_placed.png,600,$(BUILD)/ulrx_part/abstract/ulrx_part.lef)
 
 # ------------------------------------------------------------------------------
+# IR maps for the grid plan
+# ------------------------------------------------------------------------------
+# Drawn from the pin voltages of each level's sign-off IR run, one picture a
+# supply net, red at the worst drop of that net.
+ir_map = $(PYTHON) scripts/ir_map.py $(BUILD)/signoff/$(1)/ir/$(2).voltage.csv runs/$(1)_ir_$(2).png $(3)
+
+.PHONY: ir-maps
+ir-maps:
+	$(call ir_map,ulrx_part,VDD,--bin 1.0 --zoom 2)
+	$(call ir_map,ulrx_part,VSS,--ground --bin 1.0 --zoom 2)
+	$(call ir_map,ulrx,VDD,--bin 4.0 --zoom 1)
+	$(call ir_map,ulrx,VSS,--ground --bin 4.0 --zoom 1)
+
+# ------------------------------------------------------------------------------
 # Scan shift and four-state reset simulations
 # ------------------------------------------------------------------------------
 # The flow's final netlists by default. SCAN_NETLIST=placed runs the scan

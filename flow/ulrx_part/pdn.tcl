@@ -21,10 +21,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 1.35
 
-# The regular M6 pattern ends 3.8 um below the north edge, where the port
-# registers and their clock buffers draw the most current. One more pair
-# of straps closes that gap.
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 279.9 \
+# The regular M6 pattern can end up to 5 um below the north edge, where the
+# port registers and their clock buffers draw the most current. One more
+# pair of straps, 0.5 um inside the core's top, closes that gap.
+set core_area   [[ord::get_db_block] getCoreArea]
+set core_height [ord::dbu_to_microns [expr {[$core_area yMax] - [$core_area yMin]}]]
+set north_pair  [expr {round(($core_height - 0.672 - 0.5) / 0.054) * 0.054}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset $north_pair \
   -number_of_straps 1
 
 add_pdn_connect -grid core -layers {M1 M2}
