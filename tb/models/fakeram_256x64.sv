@@ -2,7 +2,7 @@
 // fakeram_256x64.sv : bench model of the 256x64 macro with stuck bit
 // =============================================================================
 
-// A model whose instance path contains the +stuck_macro string reads bit
+// A model whose instance path holds the +stuck_macro path reads bit
 // +stuck_bit of every word as +stuck_value.
 
 module fakeram_256x64 (
@@ -19,10 +19,51 @@ module fakeram_256x64 (
   int           stuck_bit;
   int           stuck_value;
 
-  function automatic bit path_contains(string path, string pattern);
-    for (int i = 0; i + pattern.len() <= path.len(); i++) begin
-      if (path.substr(i, i + pattern.len() - 1) == pattern) begin
-        return 1'b1;
+  function automatic int part_end(string path, int start);
+    int position;
+    position = start;
+    while (position < path.len() && path[position] != ".")
+      position++;
+    return position;
+  endfunction
+
+  function automatic bit ends_with(string text, string tail);
+    if (tail.len() > text.len())
+      return 1'b0;
+    return text.substr(text.len() - tail.len(), text.len() - 1) == tail;
+  endfunction
+
+  // A gate-level simulation joins the hierarchy below the netlist's top into
+  // one cell name and may prefix it (u_tile_store becomes u_u_tile_store), so
+  // each part of the pattern between dots need only end its part of the path.
+  // The parts must still follow one another, so g_bank[1] never matches
+  // g_bank[0] and u_part5 never matches u_part15.
+  function automatic bit path_matches(string path, string pattern);
+    int  path_start;
+    int  path_stop;
+    int  pattern_start;
+    int  pattern_stop;
+    bit  matched;
+
+    if (pattern.len() == 0)
+      return 1'b0;
+
+    for (int start = 0; start < path.len(); start++) begin
+      if (start == 0 || path[start - 1] == ".") begin
+        path_start    = start;
+        pattern_start = 0;
+        matched       = 1'b1;
+        while (matched && pattern_start < pattern.len()) begin
+          path_stop     = part_end(path, path_start);
+          pattern_stop  = part_end(pattern, pattern_start);
+          matched       = path_start < path.len()
+                          && ends_with(path.substr(path_start, path_stop - 1),
+                                       pattern.substr(pattern_start, pattern_stop - 1));
+          path_start    = path_stop + 1;
+          pattern_start = pattern_stop + 1;
+        end
+        if (matched)
+          return 1'b1;
       end
     end
     return 1'b0;
@@ -34,7 +75,7 @@ module fakeram_256x64 (
     stuck_bit   = 0;
     stuck_value = 0;
     if ($value$plusargs("stuck_macro=%s", pattern)) begin
-      stuck = path_contains($sformatf("%m"), pattern);
+      stuck = path_matches($sformatf("%m"), pattern);
       void'($value$plusargs("stuck_bit=%d", stuck_bit));
       void'($value$plusargs("stuck_value=%d", stuck_value));
       if (stuck) begin
