@@ -215,10 +215,11 @@ DR41   The partition core is filled to 52.5 % by       minor     A strap pitch o
        54 % starting utilization.
 DR42   The lane table counts 384 squares for G_1 and   minor     768 real squares, which still fit the 800       Open
        G_2, while 48 x 4 x 2 magnitudes need 768.                estimation cycles with one squarer.
-DR43   A pass one that fails while an earlier solved   minor     Open. The datasheet is to state the outcome,    Open. ``test=truncate`` reaches
-       pass one of the same carrier and slot waits:              and the RTL or the model is to follow it.       the path but cannot observe it
-       the RTL drops the solved bank, the model keeps
-       it, and the interface datasheet says neither.
+DR43   A pass one that fails while an earlier solved   minor     Fixed. The interface datasheet states the       ``test=truncate``: P2(3) after
+       pass one of the same carrier and slot waits:              RTL's outcome. A failed pass one frees a        a failed repeat of P1(3) is an
+       the RTL drops the solved bank, the model keeps            solved bank of its own carrier and slot, whose  orphan, and P2(4) after a
+       it, and the interface datasheet says neither.             pass two becomes an orphan, and the model       failed P1(4) of another slot is
+                                                                 follows it.                                     dealt
 DR44   The select of the tile-word bank on the first   minor     Open. Excluded from coverage with its reason;   Coverage report
        word of a pass-two tile can never take its                the select is to be removed with the next
        first arm, since such a word is never the last.           partition RTL change.

@@ -125,7 +125,10 @@ A pass whose ``in_last`` comes early or late, or that is cut by a new
 ``in_first``, is a length error and ``HEADER_ERRORS`` counts it. The parser
 then drops words until the next ``in_first`` (an ``in_first`` that cut a pass
 is taken as the next header). A pass one with an error is not solved and its
-tag is not written, so its pass two becomes an orphan. A pass two with an
+tag is not written, so its pass two becomes an orphan. It also frees a solved
+bank whose tag equals its own (carrier, slot), so the pass two of that earlier
+pass one becomes an orphan as well. Solved banks of other tags, the same
+carrier's other slots included, and banks in use are kept. A pass two with an
 error has its open tiles closed with zero words, so every partition ends its
 tile and its soft symbols still leave with their tags, and no further tile of
 that pass is dealt. A pass one with an error has every share closed by one

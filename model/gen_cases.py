@@ -394,13 +394,23 @@ def case_truncate():
     case.drain()
     case.read_model(REG_HEADER_ERRORS, REG_HEADER_ERRORS, REG_ORPHAN_PASSES, REG_ORPHAN_PASSES, REG_TILE_COUNT)
 
+    # A repeated P1(3) that ends early drops the solved bank of the first
+    # one, so P2(3) is an orphan. A failed P1(4) of another slot keeps the
+    # solved bank of carrier 4, which P2(4) then uses.
+    repeated = make_slot(1, 900.0, -1500.0, seed=403, slot=7, dmrs_id=7)
+    kept = make_slot(1, -400.0, 1800.0, seed=404, slot=7, dmrs_id=8)
+    case.pass_one(4, kept)
+    case.pass_one(3, repeated)
+    case.pass_one(3, repeated, length=30)
+    case.pass_two(3, repeated)
+    case.pass_one(4, dict(kept, slot=6), length=30)
+    case.pass_two(4, kept)
+    case.drain()
+    case.read_model(REG_HEADER_ERRORS, REG_ORPHAN_PASSES, REG_TILE_COUNT)
+
     # Orphans after a core reset in P1(1) of P1(0), P1(1), P2(0), P1(2), P2(1)
     later = dict(data, slot=5)
     case.pass_one(0, later)
-
-    # A repeated P1(0) that ends early drops the bank of the first one. The
-    # core reset then clears every bank, so no port shows the drop.
-    case.pass_one(0, later, length=20)
     case.pass_one(1, later, length=words_one // 2, last=False)
     case.reset_core()
     case.rest(later["pass_one"], words_one // 2, words_one)

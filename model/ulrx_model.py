@@ -294,7 +294,10 @@ class Block:
         if error:
             self.header_errors += 1
         if header["pass"] == 0:
+            # A failed pass one also drops a solved bank of its own carrier
+            # and slot, whose pass two then becomes an orphan
             if error:
+                self.tags.pop((header["carrier"], header["slot"]), None)
                 return
             solved = solve_pass_one(header, entry["words"], self.det_floor, self.control & 1)
             solved["carrier"] = header["carrier"]
