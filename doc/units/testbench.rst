@@ -149,10 +149,12 @@ Run                            Drives                           Checks          
                                a shared subcarrier, a pass two  clearing, ``TILE_COUNT``, open
                                cut after its first word, an     tiles closed with zero words
                                orphan cut by a bad header,
-                               bad headers, and P1(0), P1(0)
-                               ended early, P1(1), P2(0),
+                               bad headers, P1(1), P2(0),
                                P1(2), P2(1) with a core reset
-                               in P1(1)
+                               in P1(1), then P1(4), P1(3),
+                               P1(3) ended early, P2(3), P1(4)
+                               of another slot ended early,
+                               P2(4)
 ``test=edges``                 4 carriers of 9, 1, 2 and 11     every RE, band edges, tiles of   DR2
                                PRBs, full-scale samples,        12, 24 and 36 subcarriers,
                                slots and DMRS identities up     pilot sequence, gains clamped
@@ -187,11 +189,11 @@ Run                            Drives                           Checks          
 ``SOLVE_CYCLES`` must read 32 in bits 7:0 and 256 in bits 23:8 after every
 solve, the values of the solver unit notes, and zero before the first one.
 
-The second P1(0) of the later slot in ``test=truncate`` ends early. It
-drops the bank that the first P1(0) solved, and the core reset that follows
-clears every bank, so the bench cannot see the outcome of that drop. The
-reference model keeps the older bank, and the interface datasheet decides
-neither way. The run covers the path and checks that nothing else changes.
+In ``test=truncate`` the second P1(3) ends early and frees the bank that
+the first P1(3) solved, as the interface datasheet states, so P2(3) is an
+orphan. It is counted in ``ORPHAN_PASSES`` and none of its words leave the
+block. The early end of P1(4) in another slot keeps carrier 4's bank, and
+every word of P2(4) is checked against it.
 
 At 1/256 scale the combined gain of many REs rounds below zero and is
 clamped, and the divider meets a zero gain.
@@ -276,7 +278,7 @@ Run                     Before      After
 ``test=resets`` seed 2  38,603      15,968
 ``test=egress_resets``  35,104      35,104
 ``test=stall``          22,609      17,609
-``test=truncate``       30,274      30,464
+``test=truncate``       30,274      34,039
 ``test=edges``          20,604      22,059
 ``test=solver``         17,284      17,284
 ``test=banks``          15,554      15,554
