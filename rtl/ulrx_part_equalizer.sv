@@ -91,12 +91,14 @@ module ulrx_part_equalizer
   logic [4:0] period_row;
   logic [1:0] period_phase;
   logic       last_period;
+  logic       estimate_closing;
   logic       estimate_done;
   logic       equalize_done;
 
   assign coef_base     = {2'b11, coef_bank, 5'b0};
-  assign last_period   = period == subcarriers + 6'd2;
-  assign estimate_done = state == ESTIMATE && last_period && cycle == 5'd7;
+  assign last_period      = period == subcarriers + 6'd2;
+  assign estimate_closing = state == ESTIMATE && last_period && cycle == 5'd6;
+  assign estimate_done    = state == ESTIMATE && last_period && cycle == 5'd7;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -211,17 +213,19 @@ module ulrx_part_equalizer
 
   assign stall = (re_start[0] || re_start[1]) && 5'(queue_count) + inflight >= 5'(QUEUE_DEPTH);
 
+  // Each lane starts at step 16 so that the tile store read for its first RE
+  // is two cycles ahead of step 0, lane 0 in the last cycle of estimation.
   for (genvar j = 0; j < 2; j++) begin : g_lane_counter
     logic start;
 
-    assign start = state == ESTIMATE && estimate_done && j == 0 || state == EQUALIZE && j == 1 && start_delay == 4'd9 && !stall;
+    assign start = estimate_closing && j == 0 || state == EQUALIZE && j == 1 && start_delay == 4'd8 && !stall;
 
     always_ff @(posedge clk) begin
       if (!rst_n || state == IDLE) begin
         lane_active[j] <= 1'b0;
       end else if (start) begin
         lane_active[j]     <= 1'b1;
-        lane_step[j]       <= 5'd17;
+        lane_step[j]       <= 5'd16;
         lane_re[j]         <= -9'sd1;
         lane_group[j]      <= 3'd4;
         lane_subcarrier[j] <= 6'd0;
@@ -272,10 +276,11 @@ module ulrx_part_equalizer
   // ---------------------------------------------------------------------------
   logic       store_capture_z;
   logic       store_capture_lane [2];
+  logic       delta_capture_lane [2];
   logic [1:0] lane_store_read;
 
   for (genvar j = 0; j < 2; j++) begin : g_store_read
-    assign lane_store_read[j] = lane_active[j] && !stall && lane_step[j] == 5'd17 && lane_re[j] + 9'sd1 < $signed({1'b0, total_res});
+    assign lane_store_read[j] = lane_active[j] && !stall && lane_step[j] == 5'd16 && lane_re[j] + 9'sd1 < $signed({1'b0, total_res});
   end
 
   always_comb begin
@@ -305,6 +310,27 @@ module ulrx_part_equalizer
     store_capture_z       <= estimating && cycle[1:0] == 2'b00 && cycle < 5'd16;
     store_capture_lane[0] <= lane_store_read[0];
     store_capture_lane[1] <= lane_store_read[1];
+    delta_capture_lane[0] <= store_capture_lane[0];
+    delta_capture_lane[1] <= store_capture_lane[1];
+  end
+
+  // The neighbour words are registered before the difference, as the macro
+  // read and a 17-bit subtraction do not fit one cycle. Lane reads are at
+  // least 9 cycles apart, so the lanes share the register.
+  logic         neighbour_clk;
+  logic [127:0] neighbour_prev;
+  logic [127:0] neighbour_next;
+
+  ulrx_icg u_neighbour_gate (
+    .clk         (clk),
+    .enable      (store_capture_lane[0] || store_capture_lane[1]),
+    .test_enable (scan_en),
+    .gated_clk   (neighbour_clk)
+  );
+
+  always_ff @(posedge neighbour_clk) begin
+    neighbour_prev <= store_prev;
+    neighbour_next <= store_next;
   end
 
   logic [127:0]       sample_word [2];
@@ -313,6 +339,7 @@ module ulrx_part_equalizer
 
   for (genvar j = 0; j < 2; j++) begin : g_sample
     logic sample_clk;
+    logic delta_clk;
 
     ulrx_icg u_sample_gate (
       .clk         (clk),
@@ -321,15 +348,25 @@ module ulrx_part_equalizer
       .gated_clk   (sample_clk)
     );
 
+    ulrx_icg u_delta_gate (
+      .clk         (clk),
+      .enable      (delta_capture_lane[j]),
+      .test_enable (scan_en),
+      .gated_clk   (delta_clk)
+    );
+
     logic [127:0] word;
     logic [16:0]  delta_re [4];
     logic [16:0]  delta_im [4];
 
     always_ff @(posedge sample_clk) begin
       word <= store_center;
+    end
+
+    always_ff @(posedge delta_clk) begin
       for (int a = 0; a < 4; a++) begin
-        delta_re[a] <= $signed(store_next[32 * a +: 16]) - $signed(store_prev[32 * a +: 16]);
-        delta_im[a] <= $signed(store_next[32 * a + 16 +: 16]) - $signed(store_prev[32 * a + 16 +: 16]);
+        delta_re[a] <= $signed(neighbour_next[32 * a +: 16]) - $signed(neighbour_prev[32 * a +: 16]);
+        delta_im[a] <= $signed(neighbour_next[32 * a + 16 +: 16]) - $signed(neighbour_prev[32 * a + 16 +: 16]);
       end
     end
 

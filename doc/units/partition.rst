@@ -137,8 +137,12 @@ Step        Lane operation
 18          gain term
 ==========  ===============================================================
 
-A lane reads the tile store for its next RE at step 17 and the phase terms
-of its RE at steps 7 and 8. Lane 0 loads the estimates, X and G of a
+A lane reads the tile store for its next RE at step 16. The words of k - 1
+and k + 1 are registered at step 17 and their difference d at step 18, since
+a macro read and a 17-bit subtraction do not fit one cycle. A lane starts its
+program at step 16, lane 0 in the last cycle of estimation, so the first RE's
+read is also two cycles ahead of its step 0. A lane reads the phase terms of
+its RE at steps 7 and 8. Lane 0 loads the estimates, X and G of a
 subcarrier at steps 3 to 13 of its first RE there, after lane 1's last use of
 the previous subcarrier. Each RE's q and gain go to its lane's divider, which
 takes 17 cycles.
