@@ -95,7 +95,7 @@ module ulrx_part_equalizer
   logic       estimate_done;
   logic       equalize_done;
 
-  assign coef_base     = {2'b11, coef_bank, 5'b0};
+  assign coef_base        = {2'b11, coef_bank, 5'b0};
   assign last_period      = period == subcarriers + 6'd2;
   assign estimate_closing = state == ESTIMATE && last_period && cycle == 5'd6;
   assign estimate_done    = state == ESTIMATE && last_period && cycle == 5'd7;
@@ -190,6 +190,7 @@ module ulrx_part_equalizer
   // ---------------------------------------------------------------------------
   logic              stall;
   logic              lane_active [2];
+  logic              lane_more [2];
   logic [4:0]        lane_step [2];
   logic signed [8:0] lane_re [2];
   logic [2:0]        lane_group [2];
@@ -227,6 +228,7 @@ module ulrx_part_equalizer
         lane_active[j]     <= 1'b1;
         lane_step[j]       <= 5'd16;
         lane_re[j]         <= -9'sd1;
+        lane_more[j]       <= total_res != 8'd0;
         lane_group[j]      <= 3'd4;
         lane_subcarrier[j] <= 6'd0;
         next_group[j]      <= 3'd0;
@@ -239,6 +241,7 @@ module ulrx_part_equalizer
         if (lane_step[j] == 5'd18) begin
           lane_step[j]  <= 5'd0;
           lane_re[j]    <= lane_re[j] + 9'sd1;
+          lane_more[j]  <= lane_re[j] + 9'sd2 < $signed({1'b0, total_res});
           lane_group[j] <= next_group[j];
           if (next_group[j] == 3'd0) begin
             lane_subcarrier[j] <= lane_subcarrier[j] + 6'd1;
@@ -279,8 +282,11 @@ module ulrx_part_equalizer
   logic       delta_capture_lane [2];
   logic [1:0] lane_store_read;
 
+  // The read request feeds the tile store addresses, so it avoids the RE
+  // count compare and the stall. A stall holds the lanes only while one is at
+  // step 0, and the other lane is then at step 9 or 10, never at step 16.
   for (genvar j = 0; j < 2; j++) begin : g_store_read
-    assign lane_store_read[j] = lane_active[j] && !stall && lane_step[j] == 5'd16 && lane_re[j] + 9'sd1 < $signed({1'b0, total_res});
+    assign lane_store_read[j] = lane_active[j] && lane_step[j] == 5'd16 && lane_more[j];
   end
 
   always_comb begin
