@@ -219,9 +219,9 @@ DR43   A pass one that fails while an earlier solved   minor     Open. The datas
        pass one of the same carrier and slot waits:              and the RTL or the model is to follow it.       the path but cannot observe it
        the RTL drops the solved bank, the model keeps
        it, and the interface datasheet says neither.
-DR44   The select of the tile-word bank on the first   minor     Open. Excluded from coverage with its reason;   Coverage report
-       word of a pass-two tile can never take its                the select is to be removed with the next
-       first arm, since such a word is never the last.           partition RTL change.
+DR44   The select of the tile-word bank on the first   minor     Fixed. The select is removed, and a closing     ``test=banks`` and the coverage
+       word of a pass-two tile can never take its                tile takes its bank from the register loaded    run, with no exclusion left
+       first arm, since such a word is never the last.           at its first word.
 =====  ==============================================  ========  ==============================================  ===============================
 
 The reviewer also found the partition 2.8 times the requirement's size

@@ -166,7 +166,7 @@ module ulrx_part
     end
     if (tile_closed) begin
       bank_subcarriers[write_bank] <= slot_now - 6'd1;
-      bank_coef[write_bank]        <= tile_word_first ? tile_word_bank : tile_coef;
+      bank_coef[write_bank]        <= tile_coef;
     end
   end
 

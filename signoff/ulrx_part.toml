@@ -87,11 +87,3 @@ workload = "test=workload"
 from_ns  = "tile_window_start_ns"
 to_ns    = "tile_window_end_ns"
 macro_mw = { fakeram_256x128 = 3.0, fakeram_256x64 = 1.8 }
-
-# -----------------------------------------------------------------------------
-# Coverage
-# -----------------------------------------------------------------------------
-[[coverage.exclude]]
-module = "ulrx_part"
-text   = ["tile_word_first ? tile_word_bank"]
-reason = "a pass-two tile is 14 words for each of at least three subcarriers, so its first word is never its last"
