@@ -106,11 +106,6 @@ module = "ulrx_parser"
 text   = ["default: begin"]
 reason = "the parser state register holds only the five listed codes, so its default is never taken"
 
-[[coverage.exclude]]
-module = "ulrx_part"
-text   = ["tile_word_first ? tile_word_bank"]
-reason = "a pass-two tile is 14 words for each of at least three subcarriers, so its first word is never its last"
-
 # -----------------------------------------------------------------------------
 # Generated files
 # -----------------------------------------------------------------------------
