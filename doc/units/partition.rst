@@ -274,15 +274,18 @@ Bench models
 the macros with a plain write and a read data that holds while ``ce_in`` is
 low. ``tb/models/ICGx1_ASAP7_75t_R.sv`` models the clock gate for
 simulation. A stuck bit is selected by the plusargs below, and it applies to
-the read data of every model whose instance path contains the given string,
-so a string that includes the partition instance picks exactly one macro of
-the 64.
+the read data of every model whose instance path matches the given names,
+so names that include the partition instance pick exactly one macro of the
+64.
 
 ========================  =====================================================
 Plusarg                   Meaning
 ========================  =====================================================
-``+stuck_macro=STRING``   substring of the instance path, for example
-                          ``u_part3.u_tile_store.g_bank[1].g_macro[1]``
+``+stuck_macro=STRING``   dot-separated names, each ending one name of the
+                          instance path in the same order, for example
+                          ``u_part3.u_tile_store.g_bank[1].g_macro[1]``, which
+                          also finds the flattened netlist's macro
+                          ``u_u_tile_store.g_bank[1].g_macro[1].u_sram.u_macro``
 ``+stuck_bit=N``          bit of the read data
 ``+stuck_value=V``        0 or 1
 ========================  =====================================================
