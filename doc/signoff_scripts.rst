@@ -161,29 +161,29 @@ timing cases use two-flop netlists that load in seconds.
 
 The following table lists the faulty inputs.
 
-=================  =============================================  ==============
-Check              Faulty input                                   Reason shown
-=================  =============================================  ==============
-flat timing        two-flop partitions at a 20 ps clock           setup slack
-flat timing        scan held at 0 in the shift mode               case analysis
-flat timing        SPEF of the clock net alone                    unannotated
-flat timing        top with a cell that no library holds          not found
-flat timing        SPEF files that do not exist                   missing
-flat timing        run without SPEF                               dry run
-instance IR        u_part6 at 2.0 % on VDD, partition at 0.6 %    sum over 2.4 %
-instance IR        a voltage that is not a number                 cannot read
-instance IR        no ``VSS.voltage.csv``                         missing file
-floorplan          partition core at three quarters height        utilization
-floorplan          ``u_part1`` moved 5 um east                    channel
-floorplan          ``u_part6`` in R0                              facing
-Vt                 ``tests/cases/vt_mix_over.v``                  SLVT share
-clock slew         an SDC with ``set_max_transition -clock_path`` clock slew
-bump map           a bump centred over the notch                  notch
-bump map           two neighbours on VDD                          alternation
-bump map           one site without a bump                        missing bump
-bump map           no generator line                              title
-bump map           the partition's database as the top            not an L
-=================  =============================================  ==============
+=================  ==============================================  ==============
+Check              Faulty input                                    Reason shown
+=================  ==============================================  ==============
+flat timing        two-flop partitions at a 20 ps clock            setup slack
+flat timing        scan held at 0 in the shift mode                case analysis
+flat timing        SPEF of the clock net alone                     unannotated
+flat timing        top with a cell that no library holds           not found
+flat timing        SPEF files that do not exist                    missing
+flat timing        run without SPEF                                dry run
+instance IR        u_part6 at 2.0 % on VDD, partition at 0.6 %     sum over 2.4 %
+instance IR        a voltage that is not a number                  cannot read
+instance IR        no ``VSS.voltage.csv``                          missing file
+floorplan          partition core at three quarters height         utilization
+floorplan          ``u_part1`` moved 5 um east                     channel
+floorplan          ``u_part6`` in R0                               facing
+Vt                 ``tests/cases/vt_mix_over.v``                   SLVT share
+clock slew         an SDC with ``set_max_transition -clock_path``  clock slew
+bump map           a bump centred over the notch                   notch
+bump map           two neighbours on VDD                           alternation
+bump map           one site without a bump                         missing bump
+bump map           no generator line                               title
+bump map           the partition's database as the top             not an L
+=================  ==============================================  ==============
 
 The two-flop netlists also pass cleanly in the memory BIST mode, which shows
 that a correct input passes, and ``bump-map-selftest`` compares the committed

@@ -28,20 +28,20 @@ generic pass, so the synthesis settings were changed again
 
 The following table compares this run with the first placement.
 
-=============================  ===============  ===============  ==================
-Item                           part_place_1     this run         Note
-=============================  ===============  ===============  ==================
-cells before placement         130,214          73,047           with buffers
-outline                        196.78 x 233.28  133.056 x 278.37 um
-utilization at the taps        53 %             52.9 %           target 54 +- 2 %
-scan flops, chains             none             7,216 in 8       902 or 903 a chain
-WNS, setup, SS, func           -1.5 ps          -73.3 ps         bound -50 ps
+=============================  ===============  ================  ==================
+Item                           part_place_1     this run          Note
+=============================  ===============  ================  ==================
+cells before placement         130,214          73,047            with buffers
+outline                        196.78 x 233.28  133.056 x 278.37  um
+utilization at the taps        53 %             52.9 %            target 54 +- 2 %
+scan flops, chains             none             7,216 in 8        902 or 903 a chain
+WNS, setup, SS, func           -1.5 ps          -73.3 ps          bound -50 ps
 TNS, setup                     -3.3 ps          -30,022.1 ps
-worst hold                     -14.1 ps         -7.6 ps          ideal clocks
-design area                    24,456 um2       20,378 um2       55 % of the core
+worst hold                     -14.1 ps         -7.6 ps           ideal clocks
+design area                    24,456 um2       20,378 um2        55 % of the core
 repair buffers                 6,983            14,538
-SLVT share                     0.1 %            2.3 %            limit 35 %
-=============================  ===============  ===============  ==================
+SLVT share                     0.1 %            2.3 %             limit 35 %
+=============================  ===============  ================  ==================
 
 ``make check-floorplan`` passed on this run (utilization, keep-outs, ports,
 orientation, layers and the eight chains). The stage times were 219 s for

@@ -30,21 +30,21 @@ slew and 120 ps of delay.
 
 The following table compares the three placements of the partition.
 
-=============================  ===============  ===============  ===============
-Item                           part_place_1     part_place_2     this run
-=============================  ===============  ===============  ===============
-cells, buffers and ties aside  130,214 (all)    69,256           75,626
-outline, um                    196.78 x 233.28  133.056 x 278.37 135.324 x 282.15
-utilization at the taps        53 %             52.9 %           52.9 %
-scan flops, chains             none             7,216 in 8       7,234 in 8
-longest chain                                   903              905
-WNS, setup, SS, func           -1.5 ps          -73.3 ps         -45.1 ps
-TNS, setup                     -3.3 ps          -30,022.1 ps     -8,404.4 ps
-worst hold, ideal clocks       -14.1 ps         -7.6 ps          -0.7 ps
-design area                    24,456 um2       20,378 um2       21,188 um2
-repair buffers                 6,983            14,538           16,355
-SLVT share                     0.1 %            2.3 %            5.6 %
-=============================  ===============  ===============  ===============
+=============================  ===============  ================  ================
+Item                           part_place_1     part_place_2      this run
+=============================  ===============  ================  ================
+cells, buffers and ties aside  130,214 (all)    69,256            75,626
+outline, um                    196.78 x 233.28  133.056 x 278.37  135.324 x 282.15
+utilization at the taps        53 %             52.9 %            52.9 %
+scan flops, chains             none             7,216 in 8        7,234 in 8
+longest chain                                   903               905
+WNS, setup, SS, func           -1.5 ps          -73.3 ps          -45.1 ps
+TNS, setup                     -3.3 ps          -30,022.1 ps      -8,404.4 ps
+worst hold, ideal clocks       -14.1 ps         -7.6 ps           -0.7 ps
+design area                    24,456 um2       20,378 um2        21,188 um2
+repair buffers                 6,983            14,538            16,355
+SLVT share                     0.1 %            2.3 %             5.6 %
+=============================  ===============  ================  ================
 
 The size ceiling is 81,000 cells, and the slack bound for placement
 -50 ps. ``make check-floorplan`` passed (utilization, keep-outs, 275 ports

@@ -42,13 +42,13 @@ the machine's 47 GB. With 1 GB left, the top's router was stopped during
 its second iteration so that the partition could finish. The figures of
 each router's iterations are given in the following table.
 
-=========  ===================  ===================
-Iteration  partition            top
-=========  ===================  ===================
-0          16,020 (32 min)      20,137 (about 50 min)
-1          1,696 (47 min)       stopped
-2          874 at 90 % (17 min) not run
-=========  ===================  ===================
+=========  ====================  =====================
+Iteration  partition             top
+=========  ====================  =====================
+0          16,020 (32 min)       20,137 (about 50 min)
+1          1,696 (47 min)        stopped
+2          874 at 90 % (17 min)  not run
+=========  ====================  =====================
 
 The partition's router ended after 64 iterations with four markers, all
 M4 spacing between the rdata[0] pin of a stacked SRAM and the obstruction of
