@@ -149,8 +149,8 @@ DR30   Dealing from partition 0 in every pass gives    minor     The round-robin
 Open findings from the implementation
 ================================================================================
 
-The model and the first syntheses found the following faults, which are not
-fixed yet.
+The model and the first syntheses found the following faults. DR32 is met by
+the corrected solve of the next section.
 
 =====  ==============================================  ========  ==============================================  ===============================
 Id     Failing case                                    Severity  State                                           Covered by
@@ -159,10 +159,10 @@ DR31   Two opposite offsets of equal power at +-1.6    serious   Open. Cancellat
        kHz: the per-component cancellation subtracts             neighbours, which the one-product form cannot   unit notes, Accuracy)
        c_i times both components' neighbours, and                separate. ``CONTROL`` bit 0 turns it off.
        the EVM is 1.5 dB worse than without it.
-DR32   Offsets 0 Hz, 6.5 Hz and 9,343 Hz apart settle  serious   Open. The determinant floor cannot catch a      Model DR4 table, ``test=solver``
-       on a false pair about 900 Hz apart with a                 false pair. A one-offset test on the ratio of   (checks the model's outcome)
-       determinant near 6.3, so the fallback bit of              the two-offset to the one-offset fit separated
-       DR4 is not set.                                           the cases in float by a small margin only.
+DR32   Offsets 0 Hz, 6.5 Hz and 9,343 Hz apart settle  serious   Met by the corrected solve (DR36, DR37). All    Model section 2, ``test=solver``
+       on a false pair about 900 Hz apart with a                 three fall back in the model, by the amplitude  (checks the model's outcome)
+       determinant near 6.3, so the fallback bit of              test, by the determinant or for want of a fit.
+       DR4 is not set.                                           The RTL follows in the same change.
 DR33   The partition synthesizes to 75,626 cells and   serious   Open. The outline is derived again from the     Synthesis and placement records
        the top's own logic to 62,220, against 27,000             real area, and the top's bounding box is kept   in runs/
        and 14,000 planned.                                       at 4:3. The top is over its ceiling.
@@ -175,39 +175,43 @@ After the solver's update rule was changed to a Newton step on lags 1 to 3
 and the outlines were derived again from the first syntheses, the
 specification and the floorplan derivation were reviewed by a reviewer who
 read only them and the requirements. The reviewer rebuilt the update rule in
-floating point and worked the cases below. None of these faults is fixed
-yet. A corrected algorithm is being worked out in the model before the RTL
-changes, so every row below stays open.
+floating point and worked the cases below. The solver rows DR34 to DR37 are
+met by the corrected solve of the specification (Joint offset solver), which
+fits real amplitudes, starts from a grid, takes a joint Newton step with a
+step limit, compares fits without a clamp and adds an amplitude test. The
+model cases named below are those of ``python3 model/solver.py``.
 
 =====  ==============================================  ========  ==============================================  ===============================
-Id     Failing case                                    Severity  Proposed fix                                    Covered by
+Id     Failing case                                    Severity  Fix                                             Covered by
 =====  ==============================================  ========  ==============================================  ===============================
-DR34   Equal-power offsets near +-1,167 Hz: complex    serious   Fit real, non-negative amplitudes (the powers   Open. Model sweep to be added
-       amplitudes fit all three lags for any pair                12 P_i) from Re(V^H V) p = Re(V^H rho), and
-       (psi, -psi), so the cost is zero along a line             reject a negative p_i.
-       and the solve stays at +-1,500 Hz (error 333
-       Hz). Every value from 950 to 1,325 Hz ends
+DR34   Equal-power offsets near +-1,167 Hz: complex    serious   Real, non-negative amplitudes from the real     Model sections 2 and 3:
+       amplitudes fit all three lags for any pair                normal equations, and a pair or iterate with    +-1,167 Hz ends at +1,167 /
+       (psi, -psi), so the cost is zero along a line             an amplitude of 0 or less is neither a start    -1,167 Hz on the exact matrix,
+       and the solve stays at +-1,500 Hz (error 333              nor kept.                                       +1,163 / -1,162 Hz at 273 PRB.
+       Hz). Every value from 950 to 1,325 Hz ends                                                                RTL against the model: open
        more than 50 Hz off.
-DR35   From the fixed +-1,500 Hz start only 475 to     serious   Choose the start from a coarse cost grid (250   Open. Model sweep to be added
-       925 Hz and 1,350 to 1,925 Hz converge; 58 of              Hz steps) before the loop, then take the full
-       101 equal-power offsets from 0 to 2,500 Hz                2x2 Newton step with a step limit.
-       end more than 50 Hz off. The per-offset step
-       ignores the Hessian's cross term.
-DR36   Both offsets at 0 Hz: inside the clamp the      serious   Compare costs by cross-multiplication, which    Open. Replaces DR32's analysis
-       computed cost rises toward the signal energy,             needs no reciprocal, and limit the step size
-       so the solve keeps +-632 Hz (determinant 10.2)            rather than clamp the cost.
-       and never reaches the fallback.
-DR37   One offset alone, or a second component at -20  serious   Also fall back when the smaller fitted          Open. Replaces DR32's analysis
-       dB: the cost is zero for any second offset, the           amplitude is below a set fraction of the
-       determinant stays above the floor and the                 larger one.
-       fallback never fires. The noise of the second
+DR35   From the fixed +-1,500 Hz start only 475 to     serious   The start is the best pair of a 32-phase grid   Model section 3: 2 of 91
+       925 Hz and 1,350 to 1,925 Hz converge; 58 of              (292 Hz steps, 496 pairs). The step is the      equal-power rows from +-250 to
+       101 equal-power offsets from 0 to 2,500 Hz                full 2x2 Gauss-Newton step, limited to 1/32     +-2,500 Hz miss by more than
+       end more than 50 Hz off. The per-offset step              turn of theta by a common shift.                50 Hz (+-250 and +-275 Hz,
+       ignores the Hessian's cross term.                                                                         near the floor). +1,600 / -800
+                                                                                                                 and +-2,269 Hz end exact.
+                                                                                                                 RTL against the model: open
+DR36   Both offsets at 0 Hz: inside the clamp the      serious   D is never clamped. Fits are compared by        Model section 2: both at 0 Hz
+       computed cost rises toward the signal energy,             cross products, and the loop's step is          and 6.5 Hz apart fall back
+       so the solve keeps +-632 Hz (determinant 10.2)            limited instead. The fallback is decided as     (amplitude ratio, no fit).
+       and never reaches the fallback.                           in DR37.                                        RTL against the model: open
+DR37   One offset alone, or a second component at -20  serious   Also fall back when the smaller amplitude is    Model section 2: one offset
+       dB: the cost is zero for any second offset,               below -15 dB of the larger (``AMP_RATIO``,      alone and -20 dB fall back
+       the determinant stays above the floor and the             a package constant), at the offset of the       (determinant or ratio).
+       fallback never fires. The noise of the second             larger one.                                     RTL against the model: open
        estimate adds 4.1 dB.
-DR38   The floor is stated on the four-symbol          minor     State which determinant is clamped and at       Open
-       determinant (at most 16) while the clamp acts             what value.
+DR38   The floor is stated on the four-symbol          minor     Only det4 is compared with the floor. The fit   Specification, Fallback to one
+       determinant (at most 16) while the clamp acts             determinant D is never clamped.                 offset
        on the lag fit's (at most 9).
 DR39   The constant entries phi_1[0], phi_2[0] and     minor     The model and RTL saturate these to 32,767;     Model and every bench run
        psi[0] are 1 + 0j, which Q1.15 cannot hold.               the interface datasheet is to state it.
-DR40   The specification still gives the plan's       minor     Fixed. The floorplan derivation is the one      Specification, Floorplan
+DR40   The specification still gives the plan's        minor     Fixed. The floorplan derivation is the one      Specification, Floorplan
        outlines (110 x 233 um, 740 x 555 um).                    source of the outlines, and the specification
                                                                  refers to it.
 DR41   The partition core is filled to 52.5 % by       minor     A strap pitch of 177 sites (9.558 um) gives     Open. Floorplan check reports
@@ -221,7 +225,8 @@ DR43   A pass one that fails while an earlier solved   minor     Open. The datas
        it, and the interface datasheet says neither.
 DR44   The select of the tile-word bank on the first   minor     Open. Excluded from coverage with its reason;   Coverage report
        word of a pass-two tile can never take its                the select is to be removed with the next
-       first arm, since such a word is never the last.           partition RTL change.
+       first arm, since such a word is never the                 partition RTL change.
+       last.
 =====  ==============================================  ========  ==============================================  ===============================
 
 The reviewer also found the partition 2.8 times the requirement's size

@@ -92,7 +92,7 @@ tile time at 2 lanes (goal)                             6,000 cycles  62 %
 ingress words, pass one (6 x 13,104 + headers)          78,630        16 %
 ingress words, pass two (6 x 45,864 + headers)          275,190       55 %
 egress words (6 x 32,760)                               196,560       39 %
-solver, per carrier (8 x 32 cycles plus derivation)     459           under 1 %
+solver and coefficients, per carrier                    2,479         under 1 %
 ======================================================  ============  ===========
 
 Lane budget
@@ -163,62 +163,100 @@ Model and lags
 Component i rotates by Omega_i per symbol, so its DMRS samples at one
 subcarrier and antenna are h_i exp(j Omega_i l_m). With u_i = exp(j 3
 Omega_i), the phase step between adjacent DMRS symbols, the expected matrix
-is Toeplitz. The solver works on its normalized lags
+is Toeplitz. The solver works on its lags
 
-    rho_d = (12 / (4 - d)) * sum over m of R[m + d][m],   d = 0 .. 3
+    rho_d = (12 / (4 - d)) * sum over m of R[m + d][m],   d = 1 .. 3
 
-which for two components are 12 (P_1 u_1^d + P_2 u_2^d), with noise in
-rho_0 alone. The weights 3, 4, 6 and 12 are exact integers.
+which for two components are 12 (P_1 u_1^d + P_2 u_2^d). The weights 4, 6
+and 12 are exact integers. The noise power of the slot lies in the lag
+rho_0 alone, so rho_0 is not formed. The three lags are shifted by one
+common amount that brings their largest real or imaginary part below 2^14.
+
+The solve fits the model rho_d = p_1 u_1^d + p_2 u_2^d with real,
+non-negative amplitudes p_i, which are the powers 12 P_i. For two phases
+theta_i = 3 Omega_i the LS amplitudes solve the real 2x2 normal equations
+Re(V^H V) p = Re(V^H rho), with V[d][i] = u_i^d. The cost is the part of the
+lag energy that the fit leaves, so the best offsets are those of the largest
+fit power F / D, where D = 9 - c^2 is the determinant of the normal equations
+and c = cos Delta + cos 2 Delta + cos 3 Delta for Delta = theta_2 - theta_1.
+A complex amplitude would fit every equal-power pair (psi, -psi) exactly at
++-1,167 Hz, which is why the amplitudes are real.
+
+Start grid
+--------------------------------------------------------------------------------
+
+The solve starts from the data, not from fixed offsets. The fit power is
+evaluated on every pair of the 32 phases theta_k = k x 2^11 (a grid step of
+1/32 turn of theta, 292 Hz of offset), which is 496 pairs. A pair whose
+amplitudes are not both positive is skipped. The pair with the largest fit
+power, the first in (k, l) order on a tie, gives the starting phases. When no
+pair has two positive amplitudes the solve falls back to one offset (cause
+"no fit") but still runs its iterations, so its time does not depend on the
+data.
 
 Iteration
 --------------------------------------------------------------------------------
 
-Each iteration takes the two current offsets and returns two new ones. It
-has a fixed schedule of at most 32 cycles, and eight iterations are run per
-slot and carrier. The fit uses the lags 1 to 3 only, because the noise power
-sits in rho_0. The steps are:
+Each iteration takes the two current phases and returns two new ones. It has
+a fixed schedule of 32 cycles, and eight iterations are run per slot and
+carrier. Each phase update feeds the next phasors, so the iterations are not
+pipelined against each other. The steps are:
 
-1. phasors of the offset difference and rotations of the lags by each
-   offset, on one CORDIC;
-2. the Gram terms of the Vandermonde columns, the determinant ``16 - |s|^2`` of
-   the four DMRS times, and the fit determinant clamped to the floor;
-3. the LS amplitudes of both components through the 2x2 inverse, kept as the
-   rows of the adjugate so that no division is needed;
-4. the fit power, whose ratio to the determinant is the LS cost update; the
-   offsets of the lowest cost seen are kept;
-5. a Newton step of each offset on the LS cost, as the angle of curvature
-   and slope, on the same CORDIC.
+1. the phasor of Delta / 2, from which the Gram terms c, the sum of d sin d
+   Delta, D and the four-symbol determinant ``det4 = 16 - |s|^2`` follow as
+   polynomials in cos Delta, so that no difference of nearly equal numbers
+   is formed;
+2. the phasors of d theta_i for d = 1 to 3 and the projections of the lags
+   onto them, b_i = Re(sum of rho_d exp(-j d theta_i)) and beta_i =
+   Im(sum of d rho_d exp(-j d theta_i));
+3. the amplitudes times D, n_1 = 3 b_1 - c b_2 and n_2 = 3 b_2 - c b_1, and
+   the fit power F = b_1 n_1 + b_2 n_2;
+4. the full 2x2 Gauss-Newton step on both phases, with the amplitudes
+   eliminated and the cross term of the Hessian included;
+5. a step limit of 1/32 turn of theta (292 Hz), applied by shifting both
+   steps right by the same amount, so the step keeps its direction;
+6. the keep rule: an iterate with two positive amplitudes replaces the kept
+   one unless its fit power F / D is lower by more than 2^-10. Fits are
+   compared by cross products, so no division is needed, and D is never
+   clamped.
 
-Each offset update feeds the next phasors, so the iterations are not
-pipelined against each other. A plain update by the angle of the lag-one
-product of the cleaned lags was tried first in the model and moved each
-offset by about 1 % of its error per iteration, so it was replaced by the
-Newton step. A solve takes 270 cycles (32 cycles an iteration) and the
-coefficient generator 189 more, so a carrier's coefficients are ready 459
-cycles after its summed matrix.
+The phasors come from a quarter-wave sine table with a first-order
+correction, the same form as the coefficient generator's, rather than from
+a CORDIC, which keeps the iteration's dependency chain within 32 cycles at
+1 GHz. A solve takes 2,290 cycles, of which 2,010 are the start
+grid and 256 the iterations. With the coefficient generator's 189 cycles a
+carrier's coefficients are ready 2,479 cycles after its summed matrix, well
+within the 51,750 cycles before pass two needs them.
 
 The bit-exact formats, the schedule with each step's cycle count and the
 accuracy are given in the unit notes (*Solver and coefficient generator*).
 
-Starting offsets and the determinant floor
+Fallback to one offset
 --------------------------------------------------------------------------------
 
-Every solve starts from the same two distinct offsets, plus and minus
-``START_OFFSET`` (1,500 Hz, unit notes section 5), never from an earlier
-result. A solve that starts from equal offsets would stay equal, because the
-update is symmetric in the two components.
+At the kept phases the solve falls back to a one-offset model in three
+cases, tested in this order:
+
+=============  ==================================================  ==================================
+Cause          Test at the kept phases                             Offset used
+=============  ==================================================  ==================================
+no fit         no grid pair or no iterate had two positive         one third of the angle of rho_1
+               amplitudes
+det            det4 below ``DET_FLOOR`` (taken as 2.0 when the     one third of the angle of rho_1
+               register holds less, on the scale where 16 is
+               the largest)
+ratio          smaller amplitude below ``AMP_RATIO`` / 2^16 of     phase of the larger amplitude
+               the larger, 2,072 / 65,536 (-15 dB in power)
+=============  ==================================================  ==================================
 
 The determinant reaches zero when the offsets coincide (a train at a
 platform) and again when they differ by 1 / (3 T_symbol), about 9.33 kHz.
-The coefficients are derived from the offsets of the lowest cost, and the
-floor is tested on those same offsets. A determinant below ``DET_FLOOR``
-(taken as 2.0 when the register holds less, on the scale where 16 is the
-largest) sends the carrier to a one-offset model:
-one phase step from the lags, second-component weights, phases and leakage of
-zero, and the fallback bit of that carrier set in ``FALLBACK``. The
-reciprocal's input is clamped to the floor in every iteration, so the
-schedule stays 32 cycles. The floor of 2.0 bounds every LS weight below 4,
-which fits the weights' Q3.13 format.
+The floor of 2.0 bounds every LS weight below 4, which fits the weights'
+Q3.13 format. The amplitude test catches one offset alone and a weak second
+component, whose second estimate would only add noise, as well as
+coinciding offsets, where the iteration can stop on a separated pair with a
+negligible second amplitude. In a fallback the second component's weights,
+phases and leakage are zero and the carrier's bit in ``FALLBACK`` is set.
 
 Coefficients
 --------------------------------------------------------------------------------

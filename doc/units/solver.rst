@@ -12,32 +12,35 @@ carrier and returns the two Doppler offsets as phase steps per symbol. The
 coefficient generator ``ulrx_coef_gen`` turns the offsets into the 52
 coefficient entries of the interface datasheet (*Drywall-ULRX interface*,
 Coefficient transfers). Both are bit-exact to the model ``model/solver.py``,
-which also holds a float reference of the same algorithm.
+which also holds a float reference of the solve.
 
-A solve runs in 270 cycles from ``start`` to ``done``: 10 cycles to form and
-normalize the lags, 8 iterations of 32 cycles and 4 cycles for the result.
-The coefficient generator takes 189 cycles from ``start`` to ``done`` when
-``coef_ready`` stays high, so a solve and its coefficients take 459 cycles.
+A solve runs in 2,290 cycles from ``start`` to ``done``: 14 cycles to form
+and normalize the lags, 2,012 cycles for the start grid, 8 iterations of 32
+cycles and 8 cycles for the result. The coefficient generator takes 189
+cycles from ``start`` to ``done`` when ``coef_ready`` stays high, so a solve
+and its coefficients take 2,479 cycles.
 
 Both modules are built around a few shared arithmetic units that a fixed
 schedule reuses every cycle. They are listed below, each in its own file.
 
-=====================  =========================================================
-Module                 Function
-=====================  =========================================================
-``ulrx_cordic``        pipelined CORDIC, rotation and vectoring, registered
-                       input, two stages a cycle
-``ulrx_solver_mult``   four 18 x 18 radix-4 Booth multipliers in carry-save
-                       form giving two sums of two products
-``ulrx_reciprocal``    reciprocal of a Q5.11 value, table and interpolation
-=====================  =========================================================
+=========================  =====================================================
+Module                     Function
+=========================  =====================================================
+``ulrx_solver_mult``       four 18 x 18 radix-4 Booth multipliers in carry-save
+                           form giving two sums of two products
+``ulrx_solver_phasor``     exp(j angle) in Q1.15 from a quarter-wave table and
+                           a first-order correction, one issue a cycle
+``ulrx_reciprocal``        reciprocal of a Q5.11 value or of a normalized
+                           mantissa, table and interpolation
+``ulrx_cordic``            angle of a vector, one micro-rotation a cycle
+=========================  =====================================================
 
-The solver has one ``ulrx_cordic`` and one ``ulrx_solver_mult``. The
-coefficient generator has no multiplier of its own. It uses product 0 of the
-solver's unit while the solver is idle, through the ports listed below, and
-has one ``ulrx_reciprocal`` and a sine table. The hub starts a solve only
-from its idle state, which it reaches after the coefficients of the previous
-solve are written, so the two modules never need the unit in the same cycle.
+The solver has one of each. The coefficient generator has no multiplier of
+its own. It uses product 0 of the solver's unit while the solver is idle,
+through the ports listed below, and has one ``ulrx_reciprocal`` and a sine
+table. The hub starts a solve only from its idle state, which it reaches
+after the coefficients of the previous solve are written, so the two modules
+never need the unit in the same cycle.
 
 ==================  =========  ====  ===============================================
 Solver port         Direction  Bits  Function
@@ -57,23 +60,56 @@ Formats
 
 Values are two's complement integers. A phase or offset is a 16-bit value on
 which 2^16 is one full turn, so an offset of f Hz is the phase step
-round(f x T_symbol x 2^16) with T_symbol = 0.5 ms / 14. Every multiplier
-operand is at most 18 bits wide. The formats at the unit's boundary and in
-the iteration are listed in the following table.
+round(f x T_symbol x 2^16) with T_symbol = 0.5 ms / 14. The solve works on
+theta_i = 3 Omega_i, the phase step between DMRS symbols. Every multiplier
+operand is at most 18 bits wide. A shift written ``>> n`` is arithmetic and
+rounds toward minus infinity. The formats at the unit's boundary and in the
+solve are listed in the following table, with the largest magnitude that the
+model's report run met (``python3 model/solver.py``, section 6 of its
+output). No value overflowed.
 
-================================  ============  ====================================
-Quantity                          Format        Note
-================================  ============  ====================================
-``corr_sum`` words                48-bit int    word order of section 3
-``omega_1``, ``omega_2``          16-bit        phase step per symbol
-theta_i = 3 Omega_i               16-bit        step between DMRS symbols
-determinant, ``det_floor``        Q5.11         unsigned, 16.0 is 16'h8000
-lags rho_d after normalization    18-bit        rho_0 below 2^15
-CORDIC data path                  18-bit        angle 16-bit
-exp(j d Delta), s3, t             Q2.14         18-bit
-b_i, beta_i, n_i                  18-bit        n_i saturated
-coefficient entries               Q3.13, Q1.15  interface datasheet
-================================  ============  ====================================
+============================  ====  ========================================  ============
+Value                         Bits  Definition                                Largest seen
+============================  ====  ========================================  ============
+``corr_sum`` words            48    word order of section 3
+``omega_1``, ``omega_2``      16    phase step per symbol
+theta_i, Delta                16    2^16 a turn
+rho_d, re and im              15    lags 1 to 3, below 2^14                   16,371
+phasor, re and im             16    Q1.15, saturated to 32,767                32,768
+grid b_k                      18    section 4                                 44,141
+grid cb_k, cb_l               18    section 4                                 60,388
+grid n_k, n_l                 20    section 4, sign only                      132,423
+grid power                    18    section 4                                 44,851
+u, t, sin Delta, t^2, t^3     16    Q14, u unsigned up to 2.0                 32,768
+u^2 normalized                17    unsigned, below 2^17                      131,056
+A, t^2 + 2t + 2               18    Q14                                       114,688
+12t^2 + 4t - 2                18    Q13                                       114,688
+P, c                          17    Q14                                       49,152
+s1, uA                        18    Q14                                       87,687
+D                             18    9 - c^2 = 4 u A P, Q13                    73,724
+det4                          16    16 - abs(s)^2, Q5.11 unsigned             32,768
+w                             17    unsigned                                  30,404
+b_i, beta_i                   18    iteration step 3                          22,069
+n_i                           18    amplitude times D                         16,551
+e_i                           17    gradient term, normalized below 2^16      65,503
+e_1 + e_2, e_1 - e_2          18                                              130,073
+numerator                     18    iteration step 6                          61,252
+pivot u^2 abs(n_i)            35    unsigned                                  1.8 x 10^9
+mantissa, reciprocal          16    unsigned, 2^15 to 2^16 and 2^30 over it   65,468
+raw step                      36    numerator times reciprocal                1.6 x 10^9
+F                             18    (b_1 n_1 + b_2 n_2) >> 15                 11,232
+``det_floor``                 16    Q5.11 unsigned, 16.0 is 16'h8000
+coefficient entries           32    Q3.13 and Q1.15, interface datasheet
+============================  ====  ========================================  ============
+
+The bounds behind these widths hold for any input. The lags are below 2^14
+per part, so a phasor projection is below 3 x 2^14.5 and b_i, beta_i and n_i
+stay below 2^16.7. F and the grid power are below the lag energy. u is at
+most 2.0 and every polynomial in t is bounded on [-1, 1]. The gradient terms
+are normalized before use, so the numerators stay below 116,690 with the
+tables as generated. The model checks every value against its width as it is
+formed, and a run with the lags normalized below 2^17 instead of 2^14
+reports overflows in six values, so the check fires on a bad input.
 
 Lags
 ================================================================================
@@ -83,21 +119,53 @@ in words 0 to 3, then the real and the imaginary part of R[1][0] in words 4
 and 5, of R[2][0] in words 6 and 7, and so on for R[3][0], R[2][1], R[3][1]
 and R[3][2]. The lags are
 
-    rho_0 = 3 (R00 + R11 + R22 + R33),  rho_1 = 4 (R10 + R21 + R32),
-    rho_2 = 6 (R20 + R31),  rho_3 = 12 R30
+    rho_1 = 4 (R10 + R21 + R32),  rho_2 = 6 (R20 + R31),  rho_3 = 12 R30
 
-in 54-bit arithmetic. All lags are shifted right by the same amount, the bit
-length of rho_0 less 15 (at least 0), and kept to 18 bits. A bit length here
-and in section 4.2 is that of the value with its sign bits removed, so a
-negative value v counts as -v - 1 and no negation is needed. Since no lag
-exceeds 4 rho_0 in magnitude, none overflows.
+in 54-bit arithmetic. The diagonal words are not used. All six parts are
+shifted by one amount, their largest bit length less 14, to the right when it
+is positive and to the left otherwise, and kept to 15 bits. A bit length here
+and below is that of the value with its sign bits removed, so a negative
+value v counts as -v - 1 and no negation is needed.
 
-The lags are formed one component a cycle through one adder of four words,
-one adder for the weight and one shifter, so ``corr_sum`` must stay stable
-from ``start`` until ``done``. The hub holds it for the whole solve.
+The lags are formed in two passes of one part a cycle. The first pass finds
+the largest bit length and the second forms each part again and shifts it,
+so the 54-bit parts are never stored. Each part takes a cycle to select its
+words, one for the weighted sum and one for the length or the shift, so
+``corr_sum`` must stay stable from ``start`` until ``done``. The hub holds it
+for the whole solve.
 
-The noise power of the slot lies in rho_0 alone. The fit therefore uses the
-lags d = 1 to 3, and rho_0 only sets the normalization.
+The one-offset phase theta_s, the angle of rho_1, is taken once by
+``ulrx_cordic`` while the grid runs. It has 16 micro-rotations on 21-bit
+lanes (3 guard bits) with a 19-bit angle (3 guard bits), rounded to 16 bits.
+
+Start grid
+================================================================================
+
+For the 32 grid phases theta_k = 2048 k the projections are
+
+    b_k = (sum over d of Re(rho_d) COS[dk mod 32] + Im(rho_d) SIN[dk mod 32]) >> 14
+
+with COS[j] and SIN[j] = round(2^14 cos(2 pi j / 32)) and the same for the
+sine. For every pair k < l, with m = l - k,
+
+    cb_k = (C_m b_k) >> 16,  cb_l = (C_m b_l) >> 16,
+    n_k = 3 b_k - 2 cb_l,  n_l = 3 b_l - 2 cb_k,
+    power = (3 b_k^2 + 3 b_l^2 - 4 cb_k b_l) >> 17,  fit = power x INVD_m
+
+where C_m = round(2^15 (cos(2 pi m/32) + cos(4 pi m/32) + cos(6 pi m/32)))
+and INVD_m = round(2^17 / (9 - (C_m / 2^15)^2)), both exact in the model's
+tables. A pair with n_k <= 0 or n_l <= 0 is skipped. The largest fit wins,
+the earlier pair on a tie, and the start is theta_1 = 2048 k and theta_2 =
+2048 l.
+
+The pairs run in (k, l) order through a pipeline of 14 cycles that takes a
+new pair every 4 cycles. Each pair forms b_l again from the lags (three sums
+of two products) rather than reading it from a store, so only b_k is held;
+b_0 is the sum of the real parts, since COS[0] is exactly 2^14. The
+multiplier unit's two sums a cycle are all used: the projections of b_l in
+the first two cycles of a pair, then C_m b_k, C_m b_l, b_k^2 + b_l^2, cb_k
+b_l and power x INVD_m. The grid takes 1 + 496 x 4 + 12 = 1,997 cycles, and
+the start phases one more. The lags and the grid together are 2,012 cycles.
 
 Iteration
 ================================================================================
@@ -105,196 +173,155 @@ Iteration
 Steps
 --------------------------------------------------------------------------------
 
-An iteration takes the current steps theta_1 and theta_2 and returns new
-ones. With Delta = theta_2 - theta_1 its steps are:
+An iteration takes the phases theta_1 and theta_2 and returns new ones. With
+Delta = theta_2 - theta_1, Q14 values and ONE = 2^14, its steps are:
 
-1. CORDIC rotations of the unit vector by Delta, 2 Delta and 3 Delta, and of
-   each lag rho_d by -d theta_i. Every rotation carries the CORDIC gain K,
-   which cancels in every later ratio. The unit vector is 9949, which is
-   2^14 / K, so the Delta phasors are Q2.14.
-2. The Gram terms s3 = sum of exp(j d Delta) and t = sum of d exp(j d Delta)
-   for d = 1 to 3, the fit determinant ``9 - |s3|^2 = 6 - 4 cos Delta - 2 cos
-   2 Delta``, the Gram determinant ``16 - |s|^2 = 12 - 6 cos Delta - 4 cos 2
-   Delta - 2 cos 3 Delta`` and ``kappa_p = 108 + 3 |t|^2 - 12 Re(s3 conj(t))
-   = 78 - 48 cos Delta - 30 cos 2 Delta``. All need additions only.
-3. The clamped determinant D, the fit determinant raised to ``DET_FLOOR``
-   (section 6) and held below 16.0.
-4. The projections b_i (half the sum of the rotated lags) and beta_i (a
-   quarter of the same sum weighted by d).
-5. The rows of the adjugate, n_1 = 3 b_1 - s3 b_2 and n_2 = 3 b_2 - conj(s3)
-   b_1, a quarter of each, saturated to 18 bits. The LS amplitudes are
-   c_i = n_i / D.
-6. The fit power F = Re(conj(n_1) b_1) + Re(conj(n_2) b_2), whose ratio F / D
-   is the fit of the LS amplitudes. The offsets with the largest F / D, which
-   is the lowest LS cost, are kept. Two fits are compared by cross products,
-   F D_best against F_best D, so no division is needed.
-7. A Newton step of each offset on the LS cost, taken as the angle of
-   (curvature, slope) by a vectoring CORDIC started at theta_i. The new
-   theta_i is theta_i plus a step of at most a quarter turn.
+1. The phasor (ch, sh) of Delta >> 1. Then u = (sh sh) >> 15, which is
+   1 - cos Delta, t = ONE - u, and sin Delta = (sh ch) >> 15.
+2. t^2 = (t t) >> 14, t^3 = (t^2 t) >> 14, and u^2 shifted right by its bit
+   length less 17 (at least 0). The Gram terms follow as products of
+   polynomials, with no difference of nearly equal numbers::
 
-The slope of component i is Im(conj(c_i) v_i) with v_1 = beta_1 - c_2 t and
-v_2 = beta_2 - c_1 conj(t), and its curvature is ``kappa |c_i|^2`` with
-``kappa = 14 - kappa_p / D``. Both are multiplied by D^3 before the angle is
-taken, which leaves the angle unchanged and removes the reciprocal from the
-iteration::
+       A  = 2t^2 + 3t + 2            P  = 2t^3 + t^2 - t + 1
+       c  = ((2t + 1)(2t^2 - 1)) >> 14                 (sum cos d Delta)
+       s1 = (sin Delta ((12t^2 + 4t - 2) >> 1)) >> 13  (sum d sin d Delta)
+       D  = (((u A) >> 14) P) >> 13                    (9 - c^2, Q13)
+       det4 = (u (t^2 + 2t + 2)) >> 14                 (16 - |s|^2, Q5.11)
 
-    slope_1 D^3 = D^2 Im(conj(n_1) beta_1) - D Im(conj(n_1) n_2 t)
-    slope_2 D^3 = D^2 Im(conj(n_2) beta_2) + D Im(conj(n_1) n_2 t)
-    curvature_i D^3 = max(0, 14 D - kappa_p) |n_i|^2
+3. The phasors of d theta_i for d = 1 to 3 and the projections
 
-The slope is the gradient of the LS cost along theta_i, and the curvature is
-that of the Gauss-Newton model with the other offset held. The plain update
-of the specification, the angle of the lag-one product of the cleaned lags,
-moves each offset by about 1 % of its error per iteration when both start
-wrong, so eight iterations left a +-1,600 Hz pair near the starting offsets.
-With the Newton step most synthetic cases reach the LS optimum of the lags
-within the eight iterations.
+       b_i    = (sum over d of Re(rho_d) cos + Im(rho_d) sin) >> 16
+       beta_i = (sum over d of d (Im(rho_d) cos - Re(rho_d) sin)) >> 17
 
-Scaling
---------------------------------------------------------------------------------
+   which are half of Re(sum rho_d exp(-j d theta_i)) and a quarter of
+   Im(sum d rho_d exp(-j d theta_i)).
+4. n_1 = (3 b_1 ONE - c b_2) >> 16 and n_2 = (3 b_2 ONE - c b_1) >> 16,
+   which are D times the real amplitudes, and F = (b_1 n_1 + b_2 n_2) >> 15,
+   D times the fit power.
+5. The gradient terms g_1 = D beta_1 - s1 n_2 and g_2 = D beta_2 + s1 n_1,
+   both shifted right by their larger bit length less 16 (at least 0) as e_1
+   and e_2. The cost gradient along theta_i is -2 n_i e_i / D^2.
+6. The Newton step. With the weights alpha = ALPHA[j] and w = (u BETA[j]) >>
+   16 from two 64-entry tables indexed by j, the bit length of abs(Delta)
+   less 9 (Delta or -Delta - 1 shifted right by 9),
 
-The shifts below keep every multiplier operand within 18 bits and give the
-slope and the curvature the same scale. Products are exact and the shift is
-applied to the sum.
+       numerator_1 = (alpha (e_1 + e_2) + w (e_1 - e_2)) >> 16
+       numerator_2 = (alpha (e_1 + e_2) - w (e_1 - e_2)) >> 16
+       step_i = numerator_i / (u^2 n_i), scaled as below
 
-=====================================  ==============  =========================
-Term                                   Shift           Kept as
-=====================================  ==============  =========================
-D^2                                    15              Q7, 18 bits
-kappa_p, 14 D - kappa_p                5 from Q14      Q9, 18 bits
-sum of s3 times each rotated lag       15 each         added to 3 b_i
-w = n_2 t                              16              18 bits
-Im(conj(n_i) beta_i)                   15              18 bits
-Im(conj(n_1) w), abs(n_i)^2            16              18 bits
-F                                      2               35 bits
-=====================================  ==============  =========================
+   The pivot u^2 abs(n_i) (normalized u^2 times abs(n_i)) is normalized to a
+   mantissa of 2^15 to 2^16 - 1 with exponent x_i, and the reciprocal unit
+   returns 2^30 / mantissa. The raw step is the numerator, negated when n_i
+   is negative, times that reciprocal. It is shifted left by the shift of
+   the gradient terms less the shift of u^2 less x_i less 4 (right when this
+   is negative) and saturated to +-2^20. A zero pivot gives +-2^20 by the
+   numerator's sign.
+7. The step limit: both steps are shifted right by the same amount, the
+   larger bit length less 11 (at least 0), so each fits 12 bits and the step
+   keeps its direction. The limit is 1/32 turn of theta (292 Hz).
+8. The keep rule: an iterate with n_1 > 0 and n_2 > 0 replaces the kept one
+   unless F D_kept < F_kept D - ((F_kept D) >> 10). The first such iterate is
+   always kept.
+9. theta_i = theta_i + step_i.
 
-The 18-bit terms after n_i wrap rather than saturate, which costs no logic in
-the cycle that feeds them back into the multipliers. Over the model's random
-slots the largest of them, ``|n_i|^2``, stayed below half of its range. The
-vectoring input is shifted right until both values are below 2^15 in
-magnitude.
+The weight tables hold alpha = round(A/B x 4 x 2^16 / 2 pi) and beta =
+round(P/C x 16 x 2^16 / 2 pi) at the middle of each bin of abs(Delta), with
+B = 2t^2 + 10t + 9 and C = 2t^4 + 6t^3 + 17t^2 + 16t + 8. They come from the
+Hessian of the cost with both amplitudes eliminated, H = diag(p) [[k, m],
+[m, k]] diag(p), whose sum and difference factor as K + M = 8 u^3 B P and
+K - M = 8 u^2 A C for K = k D and M = m D. A, B, C and P are positive on the
+whole range, so the step never divides by a rounded difference. The tables
+set only the step length, since the step is zero exactly where e_1 = e_2 =
+0. The later iterate wins a near tie in the keep rule, because near the
+optimum the fits differ by less than their rounding.
 
 Schedule
 --------------------------------------------------------------------------------
 
 The iteration is one fixed schedule of 32 cycles, and the next iteration
-starts in the cycle after the new offsets are written. One CORDIC of 12
-stages and one unit of four multipliers are shared between the steps. The
-CORDIC registers its folded input, so the operands of a rotation are
-selected in the cycle before its issue cycle in the table below, and its
-result appears 6 cycles after the issue cycle. A sum of products appears 2
-cycles after its operands. The lags of each offset are rotated in the order
-d = 3, 2, 1, so beta_i, the sum of d times the rotated lags, is the sum of
-the running sums of b_i and takes one adder with no multiple of 3. The steps
-and their cycles are listed below, cycle 0 being the first of the
-iteration.
+starts in the cycle after the new phases are written. The phasor unit takes a
+new angle every cycle and returns its phasor 4 cycles later. A sum of
+products appears 2 cycles after its operands, and the reciprocal 2 cycles
+after its mantissa. Every other step is one register stage. Cycle 0 is the
+first of the iteration, in which the phasor of Delta >> 1 reads the table,
+its angle having been written in the previous iteration's cycle 31. The
+steps and their cycles are listed below.
 
-=====================================================  ==========  ======
-Step                                                   Cycles      Count
-=====================================================  ==========  ======
-rotations of the unit vector by d Delta                0 to 2      3
-rotations of the lags by -d theta_1, then -d theta_2   3 to 8      6
-s3, t, determinants and kappa_p from the CORDIC        6 to 9      4
-conj(s3) times the rotated lags of theta_1, b_1        9 to 11     3
-beta_1 from the running sums of b_1                    10 to 12    3
-s3 times the rotated lags of theta_2, b_2              12 to 14    3
-beta_2 from the running sums of b_2                    13 to 15    3
-n_2, then D^2 on the multipliers                       15          1
-w = n_2 t                                              16          1
-n_1, Im(conj(n_2) beta_2) and abs(n_2)^2               17          1
-Im(conj(n_1) w) and abs(n_1)^2                         18          1
-Im(conj(n_1) beta_1)                                   19          1
-fit power terms                                        20          1
-slope and curvature of component 1, then 2             21 to 22    2
-normalization of the vectoring input                   23 to 24    2
-F D_best and F_best D                                  23          1
-vectoring CORDIC issued                                24 to 25    2
-best offsets kept                                      25 to 26    2
-new theta_1 and theta_2 written                        30 to 31    2
-total                                                  0 to 31     32
-=====================================================  ==========  ======
+==============================================================  ============  =========
+Step                                                            Cycles        Products
+==============================================================  ============  =========
+phasor of Delta >> 1, then of d theta_1 and d theta_2           0 to 6 issue
+step weight tables read                                         0
+sh sh and sh ch                                                 4             2
+u, t and sin Delta                                              6
+projections of theta_1, d = 1, 2, 3                             5, 6, 8       6 sums
+t t and u u                                                     7             2
+polynomials, u^2 normalized                                     9
+projections of theta_2, d = 1, 2, 3                             9, 12, 13     6 sums
+t^3, s1, c and uA                                               10 to 11      4
+b_1 and beta_1, then b_2 and beta_2                             10, 15
+P                                                               13
+D and w                                                         14            2
+det4                                                            15            1
+n_1 and n_2                                                     16            2
+abs(n_i)                                                        18
+g_1 and g_2                                                     18            2 sums
+pivots u^2 abs(n_i)                                             19            2
+F                                                               20            1 sum
+bit length of g_i, then e_i, then e_1 + e_2 and e_1 - e_2       20 to 22
+bit length of the pivots, then mantissas                        21 to 22
+F D_kept and F_kept D, keep rule, kept values written           22 to 25      2
+numerators                                                      23            2 sums
+reciprocals                                                     23, 24
+raw steps                                                       25, 26        2
+step shift and saturation                                       28
+step bit lengths, then step limit                               29 to 30
+new theta_i and Delta >> 1 written                              31
+==============================================================  ============  =========
 
-Steps on different operands overlap, so the counts add to more than 32. The
-path that sets the length is the rotations, the products with s3, n_1,
-Im(conj(n_1) w), the slope, the normalization and the vectoring. In
-iteration 0 the CORDIC also takes the angle of rho_1 in cycle 10, for the
-one-offset model of section 6. ``iteration_cycles`` reports the measured
-length (32) and ``loop_cycles`` the eight iterations (256).
+The multiplier unit is busy with two sums in every cycle from 4 to 14 and in
+20 of the other 21 cycles has at most two, 36 sums in all. The path that sets
+the length runs from the half-angle phasor through u, t^2, the polynomials,
+c, n_i, g_i, its normalization, the numerators, the second reciprocal and raw
+step, the step shift and limit to the new phases, with no spare cycle.
+``iteration_cycles`` reports the measured length (32) and ``loop_cycles`` the
+eight iterations (256).
 
-The iteration cycle is a ring of 32 flops holding one set bit. Every operand
-select of the CORDIC and of the multipliers is a flop loaded from the ring
-one cycle ahead, so only a one-hot AND-OR of registered selects sits in
-front of the shared units. The normalization takes the larger bit length of
-curvature and slope as the bit length of the OR of their magnitudes, found
-by a tree of 64 leaves, and feeds the CORDIC's input register directly.
+Result
+--------------------------------------------------------------------------------
 
-Starting offsets
-================================================================================
+After the last iteration the kept values give the outcome in the order of the
+following table. The amplitude test compares min(n_1, n_2) x 2^16 with
+``AMP_RATIO`` x max(n_1, n_2), where ``AMP_RATIO`` is the package constant
+2,072 (10^-1.5 x 2^16, -15 dB in power, since the amplitudes are the powers
+12 P_i).
 
-Every solve starts from theta_1 = +3 START_OFFSET and theta_2 = -3
-START_OFFSET, never from an earlier result. START_OFFSET is 3511, which is
-1,500 Hz. Starts of 100 Hz to 1,500 Hz were compared in the float model.
-Small starts lost separated pairs above 3 kHz, and 1,500 Hz recovered the
-+-1,600 Hz, 3,000/-500 Hz and +-2,500 Hz cases. No start recovered every
-case: +-4,000 Hz is lost at 1,500 Hz.
+=========  ===============================================  =====================================
+Cause      Test                                             ``omega_1``, ``omega_2``
+=========  ===============================================  =====================================
+no fit     no grid pair, or no iterate with n_1 > 0 and     theta_s / 3, 0
+           n_2 > 0
+det        det4 of the kept iterate below the floor         theta_s / 3, 0
+ratio      min(n) x 2^16 < ``AMP_RATIO`` x max(n)           theta of the larger n_i / 3, 0
+none       two offsets                                      theta_1 / 3, theta_2 / 3
+=========  ===============================================  =====================================
 
-The stop-and-depart sequence of the model shows that a solve after equal
-offsets separates again, because no state is carried from one solve to the
-next. The model's results, each slot a separate solve at 20 dB, are listed
-below.
+The floor is ``det_floor``, taken as 2.0 when it holds less. ``fallback`` is
+1 for every cause. A phase is turned into an offset as (theta x 21845 +
+32768) >> 16. ``omega_2`` is then zero in every fallback.
 
-=====  ==========  =================  ==========  ========
-Slot   True (Hz)   Recovered (Hz)     Det Q5.11   Fallback
-=====  ==========  =================  ==========  ========
-0      +-0         463 / -463         13190       0
-1      +-0         463 / -464         13225       0
-2      +-200       476 / -477         13812       0
-3      +-600       761 / -657         24129       0
-4      +-1000      1410 / -1350       31827       0
-5      +-1400      1453 / -1422       31425       0
-6      +-1800      1768 / -1767       30399       0
-=====  ==========  =================  ==========  ========
+The default floor stays at the package value ``DET_FLOOR_DEFAULT`` =
+16'h1000 (2.0). With no clamp of D in the loop the kept determinant does not
+depend on the floor, so the floor comparison is exact to one LSB either
+side. The model's determinant cases (section 7) fall back for coinciding
+offsets, 6.5 Hz and 9,343 Hz apart, one offset alone and a second component
+at -20 dB, some by the determinant and some by the amplitude test, because
+the iteration pulls an unused phase onto the used one or leaves it with a
+negligible amplitude. Both tests are needed.
 
-Determinant floor and fallback
-================================================================================
-
-After the last iteration the Gram determinant at the kept offsets, the
-offsets that the coefficients use, is compared with ``DET_FLOOR``. Below it
-the carrier falls back to one offset: ``omega_1`` is one third of the angle
-of rho_1, ``omega_2`` is 0 and ``fallback`` is 1. A ``DET_FLOOR`` below 2.0
-is taken as 2.0, so every weight stays below 4 and fits Q3.13. In every
-iteration the fit determinant is raised to the floor as D, so the schedule
-does not change. D is also held below 16.0, which matters only for a floor
-above 16.0, where every solve falls back.
-
-The default stays at the package value ``DET_FLOOR_DEFAULT`` = 16'h1000
-(2.0). For equal or nearly equal offsets the Newton steps stop at a spurious
-pair about 900 Hz apart with a determinant near 6.3, the same determinant as
-a real pair 900 Hz apart, so no floor separates the two. The review cases
-give the following results in the model (100 PRB, 20 dB).
-
-=====================  ==========  =====  ========  ===================
-Case                   Det Q5.11   Floor  Fallback  Recovered (Hz)
-=====================  ==========  =====  ========  ===================
-difference 0 Hz        13190       4096   0         463 / -463
-difference 6.5 Hz      13190       4096   0         463 / -463
-difference 2,268 Hz    31229       4096   0         1464 / -1470
-difference 9,343 Hz    27867       4096   0         -818 / 817
-floor one LSB below    31019       31018  0         1500 / -1500
-floor one LSB above    31019       31020  1         11 / 0
-=====================  ==========  =====  ========  ===================
-
-The floor comparison itself behaves as specified, one LSB either side. The
-cases of 0 Hz, 6.5 Hz and 9,343 Hz do not fall back, so the fallback does
-not yet protect a train at a platform. A one-offset test on the fit, which
-compares the two-offset fit with that of a single offset from rho_1, would
-catch them. A float check on 14 slots gave a ratio of the two-offset fit to
-the best one-offset fit between 0.999 and 1.0003 for a single tone and for
-the 0 Hz and 6.5 Hz cases, 0.07 for the 9,343 Hz case, and 1.007 to 1.76 for
-pairs of +-1.6 kHz with the second component down to a tenth of the power of
-the first. A threshold near 1.003 would separate them, but the margin is
-small and was not checked in fixed point, so the test is not implemented.
+Pairs closer than the floor allows (below about 480 Hz apart) can end on a
+separated pair just above the floor rather than falling back. The floor thus
+limits the kept offsets, not the true ones.
 
 Coefficient generator
 ================================================================================
@@ -409,27 +436,67 @@ the partition's.
 Accuracy
 ================================================================================
 
-The model compares the fixed-point solve with its float reference on 40
-random slots (offsets within +-4.6 kHz, 4 to 59 PRB, 5 to 30 dB). Both take
-the same fallback decision in all 40. The results are listed below beside
-those of the earlier fixed-point design, which used 20-bit CORDIC lanes and
-multiplier operands up to 26 bits, on the same slots.
+The model's report (``python3 model/solver.py``) runs the solve on exact
+two-offset matrices, without noise or the cross term of the two channels, and
+on slots of the synthetic channel ``model/channel.py`` at 20 dB, 273 PRB for
+the review cases and 100 PRB for the three determinant cases (+-1,134 Hz,
+6.5 Hz and 9,343 Hz apart). The offsets in Hz and the cause of each fallback
+are listed below. An exact matrix ends within 1 Hz of the true offsets in 76 of
+the 91 equal-power pairs from +-250 to +-2,500 Hz (25 Hz steps), with a
+median error of 0.3 Hz. Two rows miss by more than 50 Hz, +-250 Hz (93 Hz)
+and +-275 Hz (75 Hz), both just above the floor.
 
-==============================  ===========  ===========
-Offset error against float      This design  Earlier
-==============================  ===========  ===========
-median                          9.4 Hz       6.0 Hz
-90th percentile                 546 Hz       480 Hz
-solves within 20 Hz             23 of 40     25 of 40
-==============================  ===========  ===========
+==============================  =============  ========  =============  ========
+Case                            Exact matrix   Fallback  Slot           Fallback
+==============================  =============  ========  =============  ========
++-1,167 Hz (360 km/h, 3.5 GHz)  +1167 / -1167            +1163 / -1162
++1,600 / -800 Hz                +1600 / -800             +1596 / -796
++-2,269 Hz (500 km/h, 4.9 GHz)  +2269 / -2269            +2266 / -2267
++-1,134 Hz (2,268 Hz apart)     +1134 / -1134            +1104 / -1105
++1,600 Hz alone                 +1600          det       +1598          ratio
+second component at -20 dB      +1588          det       +1586          det
+both at 0 Hz                    0              ratio     0              ratio
+6.5 Hz apart                    0              no fit    0              ratio
+9,343 Hz apart                  -4666          det       +4664          ratio
+==============================  =============  ========  =============  ========
 
-The large errors are solves in which the fixed-point and the float iterations
-end at different local optima after eight iterations, as they did before. On
-the +-1,600 Hz case of 273 PRB at 20 dB the solver returns +1,563 / -1,573 Hz
-against +1,562 / -1,570 Hz in float.
+On 40 random slots (offsets within +-4 kHz and at least 1 kHz apart, 8 to
+273 PRB, 0 to 30 dB) the fixed-point solve and the float reference take the
+same fallback decision in all 40, and their offsets differ by 0.2 Hz in
+median and 0.4 Hz at the 90th percentile. Against the true offsets the
+errors are 38 Hz in median and 108 Hz at the 90th percentile. Most of that
+error is a bias of the lag model, which keeps the cross term h_1 conj(h_2)
+of the two components' channels in the Toeplitz averages. It does not
+average out over the 24 taps and 4 antennas of the channel model, and the
+float reference ends at the same offsets. A fit to the whole 4 x 4 matrix
+would remove most of it but was not designed.
+
+The float equalizer of the model (100 PRB, 16QAM, 30 dB, leakage cancellation
+off) gives the EVM listed below with the coefficients of the solved offsets,
+with one-offset coefficients at the first solved offset, and with leakage
+cancellation on. Cancelling the second component lowers the EVM by 16 to
+21 dB.
+
+=============  ===============  ============  ============  ============
+True (Hz)      Solved (Hz)      Two offsets   One offset    Leakage on
+=============  ===============  ============  ============  ============
++1600 / -1600  +1612 / -1609    -22.7 dB      -3.1 dB       -21.3 dB
++1600 / -800   +1582 / -786     -25.0 dB      -3.7 dB       -23.5 dB
++1167 / -1167  +1138 / -1146    -24.7 dB      -3.8 dB       -23.5 dB
++2269 / -2269  +2274 / -2272    -19.4 dB      -3.6 dB       -18.1 dB
+=============  ===============  ============  ============  ============
+
+At 8 PRB and -10 dB no solve gives usable offsets and none falls back. A test
+of the fit power against the noise in rho_0 would be needed there and was
+not designed.
 
 Verification
 ================================================================================
+
+The bench runs, counts and timing figures in this section and the next two
+were measured on the RTL of the previous algorithm, which started from fixed
+offsets of +-1,500 Hz and stepped each offset alone. They are kept until the
+RTL of the algorithm above replaces it.
 
 The unit bench in ``tests/unit/solver`` runs both modules under Verilator
 against vectors that ``tests/unit/solver/make_vectors.py`` writes from the
