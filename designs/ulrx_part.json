@@ -35,7 +35,6 @@
    "rtl/ulrx.sv",
    "rtl/ulrx_bank_manager.sv",
    "rtl/ulrx_coef_gen.sv",
-   "rtl/ulrx_cordic.sv",
    "rtl/ulrx_core_regs.sv",
    "rtl/ulrx_corr_sum.sv",
    "rtl/ulrx_dealer.sv",
@@ -50,6 +49,8 @@
    "rtl/ulrx_reset.sv",
    "rtl/ulrx_solver.sv",
    "rtl/ulrx_solver_mult.sv",
+   "rtl/ulrx_solver_operands.sv",
+   "rtl/ulrx_solver_phasor.sv",
    "rtl/ulrx_spine.sv",
    "rtl/ulrx_spine_fanout.sv",
    "rtl/ulrx_spine_stage.sv",

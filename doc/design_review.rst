@@ -150,7 +150,7 @@ Open findings from the implementation
 ================================================================================
 
 The model and the first syntheses found the following faults. DR32 is met by
-the corrected solve of the next section.
+the corrected solve of the next section, and DR45 follows from it.
 
 =====  ==============================================  ========  ==============================================  ===============================
 Id     Failing case                                    Severity  State                                           Covered by
@@ -162,10 +162,14 @@ DR31   Two opposite offsets of equal power at +-1.6    serious   Open. Cancellat
 DR32   Offsets 0 Hz, 6.5 Hz and 9,343 Hz apart settle  serious   Met by the corrected solve (DR36, DR37). All    Model section 2, ``test=solver``
        on a false pair about 900 Hz apart with a                 three fall back in the model, by the amplitude  (checks the model's outcome)
        determinant near 6.3, so the fallback bit of              test, by the determinant or for want of a fit.
-       DR4 is not set.                                           The RTL follows in the same change.
+       DR4 is not set.
 DR33   The partition synthesizes to 75,626 cells and   serious   Open. The outline is derived again from the     Synthesis and placement records
        the top's own logic to 62,220, against 27,000             real area, and the top's bounding box is kept   in runs/
        and 14,000 planned.                                       at 4:3. The top is over its ceiling.
+DR45   The corrected solve does not use rho_0, so the  minor     Open. The diagonal accumulation is to be        Top-level mutants in the
+       partitions' diagonal squarers and sums and                removed from the partition and the hub with     diagonal logic survive
+       the hub's four diagonal sums serve no                     their next change, or used for a noise test
+       function, and no test can observe them.                   of the fit at low SNR.
 =====  ==============================================  ========  ==============================================  ===============================
 
 Review of the solver update rule and the new outlines
@@ -188,24 +192,24 @@ DR34   Equal-power offsets near +-1,167 Hz: complex    serious   Real, non-negat
        amplitudes fit all three lags for any pair                normal equations, and a pair or iterate with    +-1,167 Hz ends at +1,167 /
        (psi, -psi), so the cost is zero along a line             an amplitude of 0 or less is neither a start    -1,167 Hz on the exact matrix,
        and the solve stays at +-1,500 Hz (error 333              nor kept.                                       +1,163 / -1,162 Hz at 273 PRB.
-       Hz). Every value from 950 to 1,325 Hz ends                                                                RTL against the model: open
-       more than 50 Hz off.
+       Hz). Every value from 950 to 1,325 Hz ends                                                                Unit bench: the RTL matches the
+       more than 50 Hz off.                                                                                      model on 74 solves
 DR35   From the fixed +-1,500 Hz start only 475 to     serious   The start is the best pair of a 32-phase grid   Model section 3: 2 of 91
        925 Hz and 1,350 to 1,925 Hz converge; 58 of              (292 Hz steps, 496 pairs). The step is the      equal-power rows from +-250 to
        101 equal-power offsets from 0 to 2,500 Hz                full 2x2 Gauss-Newton step, limited to 1/32     +-2,500 Hz miss by more than
        end more than 50 Hz off. The per-offset step              turn of theta by a common shift.                50 Hz (+-250 and +-275 Hz,
        ignores the Hessian's cross term.                                                                         near the floor). +1,600 / -800
-                                                                                                                 and +-2,269 Hz end exact.
-                                                                                                                 RTL against the model: open
+                                                                                                                 and +-2,269 Hz end exact. Unit
+                                                                                                                 bench and ``test=solver``
 DR36   Both offsets at 0 Hz: inside the clamp the      serious   D is never clamped. Fits are compared by        Model section 2: both at 0 Hz
        computed cost rises toward the signal energy,             cross products, and the loop's step is          and 6.5 Hz apart fall back
        so the solve keeps +-632 Hz (determinant 10.2)            limited instead. The fallback is decided as     (amplitude ratio, no fit).
-       and never reaches the fallback.                           in DR37.                                        RTL against the model: open
+       and never reaches the fallback.                           in DR37.                                        Unit bench and ``test=solver``
 DR37   One offset alone, or a second component at -20  serious   Also fall back when the smaller amplitude is    Model section 2: one offset
        dB: the cost is zero for any second offset,               below -15 dB of the larger (``AMP_RATIO``,      alone and -20 dB fall back
-       the determinant stays above the floor and the             a package constant), at the offset of the       (determinant or ratio).
-       fallback never fires. The noise of the second             larger one.                                     RTL against the model: open
-       estimate adds 4.1 dB.
+       the determinant stays above the floor and the             a package constant), at the offset of the       (determinant or ratio). Unit
+       fallback never fires. The noise of the second             larger one.                                     bench and ``test=solver``, one
+       estimate adds 4.1 dB.                                                                                     runs of each
 DR38   The floor is stated on the four-symbol          minor     Only det4 is compared with the floor. The fit   Specification, Fallback to one
        determinant (at most 16) while the clamp acts             determinant D is never clamped.                 offset
        on the lag fit's (at most 9).

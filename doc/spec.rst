@@ -92,7 +92,7 @@ tile time at 2 lanes (goal)                             6,000 cycles  62 %
 ingress words, pass one (6 x 13,104 + headers)          78,630        16 %
 ingress words, pass two (6 x 45,864 + headers)          275,190       55 %
 egress words (6 x 32,760)                               196,560       39 %
-solver and coefficients, per carrier                    2,479         under 1 %
+solver and coefficients, per carrier                    2,697         under 1 %
 ======================================================  ============  ===========
 
 Lane budget
@@ -223,10 +223,10 @@ pipelined against each other. The steps are:
 The phasors come from a quarter-wave sine table with a first-order
 correction, the same form as the coefficient generator's, rather than from
 a CORDIC, which keeps the iteration's dependency chain within 32 cycles at
-1 GHz. A solve takes 2,290 cycles, of which 2,010 are the start
-grid and 256 the iterations. With the coefficient generator's 189 cycles a
-carrier's coefficients are ready 2,479 cycles after its summed matrix, well
-within the 51,750 cycles before pass two needs them.
+1 GHz. A solve takes 2,508 cycles, of which 1,996 are the start grid and
+256 the iterations. With the coefficient generator's 189 cycles a carrier's
+coefficients are ready 2,697 cycles after its summed matrix, well within the
+51,750 cycles before pass two needs them.
 
 The bit-exact formats, the schedule with each step's cycle count and the
 accuracy are given in the unit notes (*Solver and coefficient generator*).

@@ -4,12 +4,10 @@
 # =============================================================================
 
 import argparse
-import math
 import os
 import sys
 
 import channel
-import pilot
 import ulrx_model as model
 from pilot import header_word
 from ulrx_model import (REG_BIST_CONTROL, REG_BIST_FAIL_HI, REG_BIST_FAIL_LO, REG_CONTROL, REG_DET_FLOOR,
@@ -46,8 +44,9 @@ def re_word(y_i, y_q, k, symbol):
     return word
 
 
-def make_slot(num_prb, f1_hz, f2_hz, seed, slot=0, dmrs_id=0, snr_db=30.0):
-    generated = channel.make_slot(num_prb, f1_hz, f2_hz, snr_db, seed, slot=slot, dmrs_id=dmrs_id, ici=True)
+def make_slot(num_prb, f1_hz, f2_hz, seed, slot=0, dmrs_id=0, snr_db=30.0, power_2=1.0):
+    generated = channel.make_slot(num_prb, f1_hz, f2_hz, snr_db, seed, slot=slot, dmrs_id=dmrs_id, ici=True,
+                                  power_2=power_2)
     y_i = generated["y_i"]
     y_q = generated["y_q"]
     subcarriers = 12 * num_prb
@@ -474,58 +473,6 @@ def quarter_scale(data):
     return scaled_slot(data, 2)
 
 
-def normalization_boundary(data, above, subcarrier=11, index=1):
-    """The slot with one DMRS word rebuilt so that rho_0 lies one step below
-    the solver's lag normalization boundary (above=False) or on it."""
-    header = model.parse_header(header_word(0, data["slot"], 0, data["num_prb"], data["dmrs_id"]))
-    symbol = model.DMRS_SYMBOLS[index]
-    words = data["pass_one"]
-
-    # rho_0 is 3 times the sum of the diagonals, which is the power of every
-    # de-spread sample
-    rest = 0
-    for m, dmrs_symbol in enumerate(model.DMRS_SYMBOLS):
-        column = [words[4 * k + m] for k in range(header["subcarriers"])]
-        for k, value in enumerate(model.despread_dmrs(header, dmrs_symbol, column)):
-            if (k, m) != (subcarrier, index):
-                rest += sum(i * i + q * q for i, q in model.antennas(value))
-    length = 1
-    while (1 << length) // 3 < rest + rest // 4:
-        length += 1
-    target = -(-(1 << length) // 3) if above else ((1 << length) - 1) // 3
-    need = target - rest
-
-    # Three antennas take even shares and the fourth the exact rest
-    share = need // 4
-    even = math.isqrt(share // 2)
-    samples = [(even, math.isqrt(share - even * even))] * 2
-    for step in range(2000):
-        third = (even - step, math.isqrt(share - (even - step) ** 2))
-        left = need - sum(i * i + q * q for i, q in samples + [third])
-        i = math.isqrt(left // 2)
-        while i * i <= left:
-            q = math.isqrt(left - i * i)
-            if q * q == left - i * i:
-                samples = samples + [third, (i, q)]
-                break
-            i += 1
-        if len(samples) == 4:
-            break
-    if len(samples) != 4 or any(i + q > 32767 for i, q in samples):
-        raise ValueError("no normalization boundary for this slot")
-
-    # y = z s de-spreads to exactly z
-    s_i, s_q = pilot.pilot(header["slot"], symbol, header["dmrs_id"], header["subcarriers"])[subcarrier]
-    word = 0
-    for antenna, (z_i, z_q) in enumerate(samples):
-        y_i = z_i * s_i - z_q * s_q
-        y_q = z_i * s_q + z_q * s_i
-        word |= ((y_i & 0xFFFF) | ((y_q & 0xFFFF) << 16)) << (32 * antenna)
-    pass_one = list(words)
-    pass_one[4 * subcarrier + index] = word
-    return dict(data, pass_one=pass_one)
-
-
 def case_solver():
     case = Case("solver")
     case.traffic(gap=5, stall=5)
@@ -555,11 +502,16 @@ def case_solver():
                 boundary = floor_boundary(floor_data)
             runs.append((floor_data, boundary + floor_step))
 
-    # rho_0 one step below the normalization boundary and on it, so that an
-    # error in any diagonal sum changes the lag shift and the offsets
+    # Small correlation sums, whose lags are shifted right by a few bits, and
+    # tiny ones, whose lags are shifted left
     small = quarter_scale(make_slot(1, 600.0, -450.0, seed=660, slot=2, dmrs_id=3))
-    runs.append((normalization_boundary(small, above=False), None))
-    runs.append((normalization_boundary(small, above=True), None))
+    runs.append((small, None))
+    runs.append((scaled_slot(small, 9), None))
+
+    # One offset alone and a second component 20 dB down, which fall back by
+    # the determinant to the one-offset phase of rho_1
+    runs.append((make_slot(1, 1600.0, -1600.0, seed=901, slot=5, dmrs_id=7, power_2=0.0), None))
+    runs.append((make_slot(1, 900.0, -900.0, seed=900, slot=5, dmrs_id=7, power_2=0.01), None))
 
     for number, (data, floor) in enumerate(runs):
         carrier = number % 6

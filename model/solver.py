@@ -3,6 +3,7 @@
 # =============================================================================
 
 import math
+import sys
 
 import numpy as np
 
@@ -14,46 +15,123 @@ SCS_HZ            = 30000.0
 SYMBOL_S          = 0.5e-3 / 14
 USEFUL_RATIO      = 4096 / 4384     # T_useful / T_symbol
 ITERATIONS        = 8
+ITERATION_CYCLES  = 32
 DMRS_TIMES        = (2, 5, 8, 11)
 SYMBOLS           = 14
 
 DET_FLOOR_MIN     = 0x1000          # 2.0 in Q5.11
 DET_FLOOR_DEFAULT = 0x1000          # 2.0 in Q5.11
-START_OFFSET      = 3511            # 1,500 Hz as a phase step per symbol
+AMP_RATIO         = 2072            # 10^(-15/10) x 2^16, smaller over larger amplitude
+KEEP_SLACK        = 10              # a later iterate is kept unless 2^-10 worse
+STEP_BITS         = 12              # joint step limit, each step within 12 bits signed
+STEP_CAP          = 1 << 20         # saturation of a step before the limit
 
-LAG_BITS          = 18
-LAG_TOP           = 15              # rho_0 is normalized below 2^15
-WORD_BITS         = 18              # data path and multiplier operands
-CORDIC_BITS       = 18
-CORDIC_STAGES     = 12
-ONE_Q14           = 1 << 14
+LAG_TOP           = 14              # largest lag 1 to 3 component below 2^14
+ONE               = 1 << 14         # 1.0 in Q14
 THIRD             = 21845           # 2^16 / 3
 LEAK_SCALE        = 15308           # 2^15 x (4096 / 4384) / 2
-VECTOR_TOP        = 15              # vectoring input magnitude below 2^15
-FIT_BITS          = 35
-DET_MAX           = 0x7FFF          # just below 16.0 in Q5.11
 SINE_POINTS       = 128             # table points per quarter turn
 SINE_ONE          = 1 << 16         # table scale
 TWO_PI_Q8         = 1608            # round(2 pi 2^8)
 
+GRID_POINTS       = 32              # start grid, theta_k = 2048 k
+GRID_STEP         = TURN // GRID_POINTS
+HESSIAN_POINTS    = 64              # step weights over |Delta|, 512 phase units a bin
+HESSIAN_SHIFT     = 9
 
-def cordic_angles(stages):
-    return [round(math.atan(2.0 ** -k) * TURN / (2 * math.pi)) for k in range(stages)]
-
-
-def cordic_gain(stages):
-    gain = 1.0
-    for k in range(stages):
-        gain *= math.sqrt(1.0 + 2.0 ** (-2 * k))
-    return gain
-
-
-ANGLES      = cordic_angles(CORDIC_STAGES)
-UNIT_Q14    = round(ONE_Q14 / cordic_gain(CORDIC_STAGES))        # 9949
 SINE_TABLE  = [round(math.sin(i * math.pi / (2 * SINE_POINTS)) * SINE_ONE)
                for i in range(SINE_POINTS + 1)]
-
 RECIP_TABLE = [round(32768 / (1 + i / 64)) for i in range(65)]
+
+COS_GRID = [round(math.cos(2 * math.pi * j / GRID_POINTS) * ONE) for j in range(GRID_POINTS)]
+SIN_GRID = [round(math.sin(2 * math.pi * j / GRID_POINTS) * ONE) for j in range(GRID_POINTS)]
+
+
+def _grid_c(m):
+    return sum(math.cos(2 * math.pi * d * m / GRID_POINTS) for d in (1, 2, 3))
+
+
+C_GRID    = [round(_grid_c(m) * (1 << 15)) for m in range(GRID_POINTS)]
+INVD_GRID = [0] + [round((1 << 17) / (9 - _grid_c(m) ** 2)) for m in range(1, GRID_POINTS)]
+
+
+# The Newton step's weights A/B and P/C at the middle of each bin of |Delta|,
+# scaled from radians to phase units. They set only the step length, since
+# the step is zero exactly where the gradient is.
+def _hessian_weights(i):
+    t = math.cos((i + 0.5) * math.pi / HESSIAN_POINTS)
+    a = 2 * t * t + 3 * t + 2
+    b = 2 * t * t + 10 * t + 9
+    p = 2 * t ** 3 + t * t - t + 1
+    c = 2 * t ** 4 + 6 * t ** 3 + 17 * t * t + 16 * t + 8
+    scale = TURN / (2 * math.pi)
+    return round(a / b * scale * 4), round(p / c * scale * 16)
+
+
+ALPHA_TABLE = [_hessian_weights(i)[0] for i in range(HESSIAN_POINTS)]
+BETA_TABLE  = [_hessian_weights(i)[1] for i in range(HESSIAN_POINTS)]
+
+
+# -----------------------------------------------------------------------------
+# Value ranges
+# -----------------------------------------------------------------------------
+# Every named value is checked against its format as it is formed, and the
+# largest magnitude is kept for the report.
+FORMATS = {
+    # name            bits  signed
+    "rho":           (15,   True),
+    "grid_b":        (18,   True),
+    "grid_cb":       (18,   True),
+    "grid_n":        (20,   True),
+    "grid_power":    (18,   True),
+    "phasor":        (16,   True),
+    "u":             (16,   False),
+    "t":             (16,   True),
+    "sine":          (16,   True),
+    "t_2":           (16,   True),
+    "t_3":           (16,   True),
+    "u_2_norm":      (17,   False),
+    "a_poly":        (18,   True),
+    "p_poly":        (17,   True),
+    "s_poly":        (18,   True),
+    "d4_poly":       (18,   True),
+    "s1":            (18,   True),
+    "c":             (17,   True),
+    "u_a":           (18,   True),
+    "det":           (18,   True),
+    "w_minus":       (17,   False),
+    "b":             (18,   True),
+    "beta":          (18,   True),
+    "n":             (18,   True),
+    "e":             (17,   True),
+    "e_sum":         (18,   True),
+    "e_difference":  (18,   True),
+    "numerator":     (18,   True),
+    "pivot":         (35,   False),
+    "mantissa":      (16,   False),
+    "reciprocal":    (16,   False),
+    "raw_step":      (36,   True),
+    "fit":           (18,   True),
+    "det4":          (16,   False),
+}
+
+seen = {name: 0 for name in FORMATS}
+overflow = {name: 0 for name in FORMATS}
+
+
+def fmt(name, value):
+    bits, signed = FORMATS[name]
+    seen[name] = max(seen[name], abs(value))
+    top = (1 << (bits - 1)) if signed else (1 << bits)
+    if (signed and not -top <= value < top) or (not signed and not 0 <= value < top):
+        overflow[name] += 1
+    return value
+
+
+def reset_ranges():
+    for name in FORMATS:
+        seen[name] = 0
+        overflow[name] = 0
 
 
 # -----------------------------------------------------------------------------
@@ -70,8 +148,14 @@ def clamp(value, low, high):
     return max(low, min(high, value))
 
 
-def cmul(a, b):
-    return (a[0] * b[0] - a[1] * b[1], a[0] * b[1] + a[1] * b[0])
+def bit_length(value):
+    """Bit length of a two's complement value without its sign (-1 counts as 0)."""
+    return (value if value >= 0 else ~value).bit_length()
+
+
+def shift(value, amount):
+    """Right shift by amount, or left shift by -amount."""
+    return value >> amount if amount >= 0 else value << -amount
 
 
 def conj(a):
@@ -82,10 +166,6 @@ def shr(a, n):
     return (a[0] >> n, a[1] >> n)
 
 
-def cwrap(a, bits):
-    return (wrap(a[0], bits), wrap(a[1], bits))
-
-
 def cadd(a, b):
     return (a[0] + b[0], a[1] + b[1])
 
@@ -94,67 +174,53 @@ def csub(a, b):
     return (a[0] - b[0], a[1] - b[1])
 
 
+def cmul(a, b):
+    return (a[0] * b[0] - a[1] * b[1], a[0] * b[1] + a[1] * b[0])
+
+
 def cscale(a, k):
     return (a[0] * k, a[1] * k)
 
 
-def bit_length(value):
-    """Bit length of a two's complement value without its sign (-1 counts as 0)."""
-    return (value if value >= 0 else ~value).bit_length()
-
-
 # -----------------------------------------------------------------------------
-# CORDIC
+# Phasor
 # -----------------------------------------------------------------------------
-# Rotation turns (x, y) by z; vectoring turns (x, y) onto the x axis and adds
-# its angle to z. Both carry the gain of the stages and fold the input by a
-# half turn first, so the stages see at most a quarter turn. The fold inverts
-# x and y bitwise (-x - 1) so that it costs no carry chain.
+# exp(j angle) in Q1.15 from a quarter-wave sine table and one first-order
+# correction. The solver and the coefficient generator use the same one.
 
-def cordic(x, y, z, vectoring, stages=CORDIC_STAGES, bits=CORDIC_BITS, angles=ANGLES):
-    z = wrap(z, 16)
-    x, y = wrap(x, bits), wrap(y, bits)
-    if vectoring:
-        fold = x < 0
-    else:
-        fold = ((z >> 15) & 1) != ((z >> 14) & 1)
-    if fold:
-        x, y, z = ~x, ~y, wrap(z + 32768, 16)
-    for k in range(stages):
-        up = (y < 0) if vectoring else (z >= 0)
-        dx, dy = y >> k, x >> k
-        if up:
-            x, y, z = x - dx, y + dy, z - angles[k]
-        else:
-            x, y, z = x + dx, y - dy, z + angles[k]
-        x, y, z = wrap(x, bits), wrap(y, bits), wrap(z, 16)
-    return x, y, z
-
-
-def rotate(vector, angle):
-    x, y, _ = cordic(vector[0], vector[1], angle, False)
-    return (x, y)
-
-
-def vector_angle(vector, start=0):
-    return cordic(vector[0], vector[1], start, True)[2]
+def phasor(angle):
+    angle &= 0xFFFF
+    quadrant = angle >> 14
+    within = angle & 0x3FFF
+    index = (within + SINE_POINTS // 2) >> 7
+    offset = within - (index << 7)                                       # -64 to 63
+    sine = SINE_TABLE[index]
+    cosine = SINE_TABLE[SINE_POINTS - index]
+    step = offset * TWO_PI_Q8
+    x = cosine - ((step * sine) >> 24)
+    y = sine + ((step * cosine) >> 24)
+    x, y = ((x, y), (-y, x), (-x, -y), (y, -x))[quadrant]
+    return (clamp((x + 1) >> 1, -32768, 32767), clamp((y + 1) >> 1, -32768, 32767))
 
 
 # -----------------------------------------------------------------------------
 # Reciprocal
 # -----------------------------------------------------------------------------
-# 1/x for x in Q5.11 (at least 1.0), as Q1.15: a 64-entry table over the
-# mantissa with linear interpolation on the next 8 bits.
+# 2^30 / m for a mantissa m of 2^15 to 2^16 - 1: the top 6 fraction bits
+# address a table, the next 8 interpolate between two entries.
 
-def reciprocal(x):
-    x = clamp(x, 2048, 65535)
-    pos = x.bit_length() - 1
-    mantissa = (x << 15) >> pos
+def reciprocal_mantissa(mantissa):
     index = (mantissa >> 9) & 63
     fraction = (mantissa >> 1) & 255
     step = RECIP_TABLE[index] - RECIP_TABLE[index + 1]
-    value = RECIP_TABLE[index] - ((step * fraction) >> 8)
-    return value >> (pos - 11)
+    return RECIP_TABLE[index] - ((step * fraction) >> 8)
+
+
+def reciprocal(x):
+    """1/x for x in Q5.11, raised to 1.0, as Q1.15."""
+    x = clamp(x, 2048, 65535)
+    pos = x.bit_length() - 1
+    return reciprocal_mantissa((x << 15) >> pos) >> (pos - 11)
 
 
 def omega_from_theta(theta):
@@ -170,205 +236,299 @@ def omega_from_hz(hz):
 
 
 # -----------------------------------------------------------------------------
+# Vector angle
+# -----------------------------------------------------------------------------
+# Successive approximation on the phasor: bit k of the angle is set when the
+# vector turned back by the angle so far plus 2^k still has a non-negative
+# imaginary part. The result is the angle rounded down, within about one
+# LSB.
+
+def vector_angle(vector):
+    theta = 0
+    for k in range(15, -1, -1):
+        trial = theta | (1 << k)
+        cosine, sine = phasor(trial)
+        if vector[1] * cosine - vector[0] * sine >= 0:
+            theta = trial
+    return wrap(theta, 16)
+
+
+# -----------------------------------------------------------------------------
 # Lags
 # -----------------------------------------------------------------------------
+# Lags 1 to 3 in 54-bit arithmetic, all shifted by the amount that brings the
+# largest component below 2^14 (a left shift for small lags). rho_0 holds the
+# noise power and is not used.
 
 def lags(corr_sum):
     r = [int(v) for v in corr_sum]
-    diag = r[0] + r[1] + r[2] + r[3]
     r10, r20, r30, r21, r31, r32 = [(r[4 + 2 * i], r[5 + 2 * i]) for i in range(6)]
-    lag1 = cadd(cadd(r10, r21), r32)
-    lag2 = cadd(r20, r31)
-    raw = [(3 * diag, 0), cscale(lag1, 4), cscale(lag2, 6), cscale(r30, 12)]
-    shift = max(0, bit_length(raw[0][0]) - LAG_TOP)
-    return [cwrap(shr(v, shift), LAG_BITS) for v in raw], shift
+    raw = [cscale(cadd(cadd(r10, r21), r32), 4), cscale(cadd(r20, r31), 6), cscale(r30, 12)]
+    largest = max(bit_length(v) for lag in raw for v in lag)
+    amount = largest - LAG_TOP
+    rho = [(shift(v[0], amount), shift(v[1], amount)) for v in raw]
+    for lag in rho:
+        fmt("rho", lag[0])
+        fmt("rho", lag[1])
+    return rho, amount
+
+
+# -----------------------------------------------------------------------------
+# Start grid
+# -----------------------------------------------------------------------------
+# The LS fit with real, non-negative amplitudes at every pair of 32 grid
+# phases. The pair of the largest fit, the first in (k, l) order on a tie,
+# is the start.
+
+def grid_projection(rho, k):
+    total = 0
+    for d in (1, 2, 3):
+        j = (d * k) % GRID_POINTS
+        total += rho[d - 1][0] * COS_GRID[j] + rho[d - 1][1] * SIN_GRID[j]
+    return fmt("grid_b", total >> 14)
+
+
+def grid_start(rho):
+    b = [grid_projection(rho, k) for k in range(GRID_POINTS)]
+    best = None
+    for k in range(GRID_POINTS):
+        for l in range(k + 1, GRID_POINTS):
+            m = l - k
+            cb_k = fmt("grid_cb", (C_GRID[m] * b[k]) >> 16)
+            cb_l = fmt("grid_cb", (C_GRID[m] * b[l]) >> 16)
+            n_k = fmt("grid_n", 3 * b[k] - 2 * cb_l)
+            n_l = fmt("grid_n", 3 * b[l] - 2 * cb_k)
+            squares = b[k] * b[k] + b[l] * b[l]
+            power = fmt("grid_power", (3 * squares - 4 * cb_k * b[l]) >> 17)
+            fit = power * INVD_GRID[m]
+            if n_k <= 0 or n_l <= 0:
+                continue
+            if best is None or fit > best[0]:
+                best = (fit, k, l)
+    if best is None:
+        return None
+    return best[1], best[2]
 
 
 # -----------------------------------------------------------------------------
 # One iteration
 # -----------------------------------------------------------------------------
-# The Newton step of each offset is the angle of (curvature, slope). Both are
-# multiplied by D^3, D being the clamped fit determinant, which removes every
-# division: slope_i D^3 = D^2 Im(conj(n_i) beta_i) -+ D Im(conj(n_1) n_2 t) and
-# curvature_i D^3 = (14 D - kappa_p) |n_i|^2, where kappa_p = 108 + 3 |t|^2 -
-# 12 Re(s3 conj(t)) = 78 - 48 cos(Delta) - 30 cos(2 Delta). The fit power
-# sum Re(conj(n_i) b_i) / D is compared across iterations by cross products.
 
-def im_conj(a, b):
-    return a[0] * b[1] - a[1] * b[0]
-
-
-def re_conj(a, b):
-    return a[0] * b[0] + a[1] * b[1]
-
-
-def sat(value, bits=WORD_BITS):
-    return clamp(value, -(1 << (bits - 1)), (1 << (bits - 1)) - 1)
-
-
-def csat(a, bits=WORD_BITS):
-    return (sat(a[0], bits), sat(a[1], bits))
-
-
-def magnitude_shift(values, top):
-    length = max(bit_length(v) for v in values)
-    return max(0, length - top)
-
-
-def iterate(rho, theta_1, theta_2, det_floor):
+def iterate(rho, theta_1, theta_2):
     delta = wrap(theta_2 - theta_1, 16)
 
-    # phase terms of the offset difference, Q2.14
-    e = [rotate((UNIT_Q14, 0), k * delta) for k in (1, 2, 3)]
-    s3 = cadd(cadd(e[0], e[1]), e[2])
-    t = cwrap(cadd(cadd(e[0], cscale(e[1], 2)), cscale(e[2], 3)), WORD_BITS)
-    det_3 = clamp((6 * ONE_Q14 - 4 * e[0][0] - 2 * e[1][0]) >> 3, 0, 65535)
-    det_4 = clamp((12 * ONE_Q14 - 6 * e[0][0] - 4 * e[1][0] - 2 * e[2][0]) >> 3, 0, 65535)
-    kappa_p = (78 * ONE_Q14 - 48 * e[0][0] - 30 * e[1][0]) >> 5          # Q9
-    det = min(max(det_3, det_floor), DET_MAX)                            # Q5.11
-    bend = max(0, ((14 * det) >> 2) - kappa_p)                           # Q9
-    det_square = (det * det) >> 15                                       # Q7
+    # half-angle phasor of the offset difference
+    cos_half, sin_half = phasor(delta >> 1)
+    u = fmt("u", (sin_half * sin_half) >> 15)                      # 1 - cos Delta, Q14
+    t = fmt("t", ONE - u)                                           # cos Delta
+    sine = fmt("sine", (sin_half * cos_half) >> 15)                # sin Delta
 
-    # rotated lags and their projections
-    y = [[rotate(rho[d], -d * theta) for d in (1, 2, 3)] for theta in (theta_1, theta_2)]
-    b = [cwrap(shr(cadd(cadd(v[0], v[1]), v[2]), 1), WORD_BITS) for v in y]
-    beta = [cwrap(shr(cadd(cadd(v[0], cscale(v[1], 2)), cscale(v[2], 3)), 2), WORD_BITS)
-            for v in y]
+    # polynomials in t, Q14
+    t_2 = fmt("t_2", (t * t) >> 14)
+    u_2 = u * u
+    u_2_shift = max(0, u_2.bit_length() - 17)
+    u_2_norm = fmt("u_2_norm", u_2 >> u_2_shift)
+    a_poly = fmt("a_poly", 2 * t_2 + 3 * t + 2 * ONE)
+    s_poly = fmt("s_poly", (12 * t_2 + 4 * t - 2 * ONE) >> 1)      # Q13
+    d4_poly = fmt("d4_poly", t_2 + 2 * t + 2 * ONE)
+    t_3 = fmt("t_3", (t_2 * t) >> 14)
+    s1 = fmt("s1", (sine * s_poly) >> 13)
+    c = fmt("c", ((2 * t + ONE) * (2 * t_2 - ONE)) >> 14)
+    u_a = fmt("u_a", (u * a_poly) >> 14)
+    det4 = fmt("det4", (u * d4_poly) >> 14)                        # 16 - |s|^2, Q5.11
+    p_poly = fmt("p_poly", 2 * t_3 + t_2 - t + ONE)
+    det = fmt("det", (u_a * p_poly) >> 13)                         # 9 - c^2, Q13
 
-    # adjugate rows n_1 = 3 b_1 - s3 b_2 and n_2 = 3 b_2 - conj(s3) b_1
-    cross_2 = (0, 0)
-    cross_1 = (0, 0)
-    for d in range(3):
-        cross_2 = cadd(cross_2, shr(cmul(conj(s3), y[0][d]), 15))
-        cross_1 = cadd(cross_1, shr(cmul(s3, y[1][d]), 15))
-    n1 = csat(shr(csub(cscale(b[0], 3), cross_1), 2))
-    n2 = csat(shr(csub(cscale(b[1], 3), cross_2), 2))
+    # step weights by |Delta|
+    index = (delta if delta >= 0 else ~delta) >> HESSIAN_SHIFT
+    w_plus = ALPHA_TABLE[index]
+    w_minus = fmt("w_minus", (u * BETA_TABLE[index]) >> 16)
 
-    # slope and curvature terms
-    w = cwrap(shr(cmul(n2, t), 16), WORD_BITS)
-    along_1 = wrap(im_conj(n1, beta[0]) >> 15, WORD_BITS)
-    along_2 = wrap(im_conj(n2, beta[1]) >> 15, WORD_BITS)
-    mixed = wrap(im_conj(n1, w) >> 16, WORD_BITS)
-    power_1 = wrap(re_conj(n1, n1) >> 16, WORD_BITS)
-    power_2 = wrap(re_conj(n2, n2) >> 16, WORD_BITS)
-    slope_1 = det_square * along_1 - det * mixed
-    slope_2 = det_square * along_2 + det * mixed
-    curve_1 = bend * power_1
-    curve_2 = bend * power_2
-    fit = wrap((re_conj(n1, b[0]) + re_conj(n2, b[1])) >> 2, FIT_BITS)
+    # projections of the lags rotated by -d theta_i
+    b = []
+    beta = []
+    for theta in (theta_1, theta_2):
+        real = []
+        imag = []
+        for d in (1, 2, 3):
+            cosine, sine_d = phasor(d * theta)
+            fmt("phasor", cosine)
+            fmt("phasor", sine_d)
+            real.append(rho[d - 1][0] * cosine + rho[d - 1][1] * sine_d)
+            imag.append(rho[d - 1][1] * cosine - rho[d - 1][0] * sine_d)
+        b.append(fmt("b", (real[0] + real[1] + real[2]) >> 16))
+        beta.append(fmt("beta", (imag[0] + 2 * imag[1] + 3 * imag[2]) >> 17))
 
+    # amplitudes times D, gradient terms and fit
+    n = [fmt("n", (3 * b[0] * ONE - c * b[1]) >> 16),
+         fmt("n", (3 * b[1] * ONE - c * b[0]) >> 16)]
+    gradient = [det * beta[0] - s1 * n[1], det * beta[1] + s1 * n[0]]
+    e_shift = max(0, max(bit_length(v) for v in gradient) - 16)
+    e = [fmt("e", v >> e_shift) for v in gradient]
+    fit = fmt("fit", (b[0] * n[0] + b[1] * n[1]) >> 15)
+    e_sum = fmt("e_sum", e[0] + e[1])
+    e_difference = fmt("e_difference", e[0] - e[1])
+    numerator = [fmt("numerator", (w_plus * e_sum + w_minus * e_difference) >> 16),
+                 fmt("numerator", (w_plus * e_sum - w_minus * e_difference) >> 16)]
+
+    # Newton steps through the reciprocal of u^2 |n_i|
     steps = []
-    for slope, curve, theta in ((slope_1, curve_1, theta_1), (slope_2, curve_2, theta_2)):
-        shift = magnitude_shift((slope, curve), VECTOR_TOP)
-        steps.append(vector_angle((curve >> shift, slope >> shift), theta))
+    for i in range(2):
+        signed = -numerator[i] if n[i] < 0 else numerator[i]
+        pivot = fmt("pivot", u_2_norm * abs(n[i]))
+        if pivot == 0:
+            steps.append(STEP_CAP if signed >= 0 else -STEP_CAP)
+            continue
+        exponent = pivot.bit_length() - 16
+        mantissa = fmt("mantissa", shift(pivot, exponent))
+        inverse = fmt("reciprocal", reciprocal_mantissa(mantissa))
+        raw = fmt("raw_step", signed * inverse)
+        amount = e_shift - u_2_shift - exponent - 4
+        if amount > 0 and bit_length(raw) + amount > 21:
+            value = STEP_CAP if raw >= 0 else -STEP_CAP
+        else:
+            value = clamp(shift(raw, -amount), -STEP_CAP, STEP_CAP)
+        steps.append(value)
 
-    trace = dict(theta_1=theta_1, theta_2=theta_2, det=det_4, det_3=det_3, fit=fit,
-                 fit_det=det, n1=n1, n2=n2)
-    return steps[0], steps[1], fit, det, det_4, trace
+    # joint limit by a power of two, so the step keeps its direction
+    limit_shift = max(0, max(bit_length(v) for v in steps) - (STEP_BITS - 1))
+    steps = [v >> limit_shift for v in steps]
+
+    record = dict(theta_1=theta_1, theta_2=theta_2, fit=fit, det=det, det4=det4, n=n, steps=steps)
+    return wrap(theta_1 + steps[0], 16), wrap(theta_2 + steps[1], 16), record
 
 
 # -----------------------------------------------------------------------------
 # Solve
 # -----------------------------------------------------------------------------
 
+def keeps(new, best):
+    """A later iterate replaces the kept one unless its fit is clearly lower."""
+    return new >= best - (best >> KEEP_SLACK)
+
+
 def solve(corr_sum, det_floor=DET_FLOOR_DEFAULT):
     det_floor = max(det_floor, DET_FLOOR_MIN)
-    rho, shift = lags(corr_sum)
-    single = vector_angle(rho[1])
-    theta_1 = 3 * START_OFFSET
-    theta_2 = -3 * START_OFFSET
+    rho, amount = lags(corr_sum)
+    single = vector_angle(rho[0])
+    start = grid_start(rho)
+    theta_1, theta_2 = (0, 0) if start is None else (wrap(start[0] * GRID_STEP, 16),
+                                                       wrap(start[1] * GRID_STEP, 16))
     best = None
     trace = []
     for _ in range(ITERATIONS):
-        new_1, new_2, fit, fit_det, det, step = iterate(rho, theta_1, theta_2, det_floor)
-        trace.append(step)
-        # fit / fit_det above best_fit / best_det, both determinants positive
-        if best is None or fit * best[1] > best[0] * fit_det:
-            best = (fit, fit_det, theta_1, theta_2, det)
-        theta_1, theta_2 = new_1, new_2
-    _, _, theta_1, theta_2, det = best
-    fallback = int(det < det_floor)
-    if fallback:
-        omega_1, omega_2 = omega_from_theta(single), 0
+        theta_1, theta_2, record = iterate(rho, theta_1, theta_2)
+        trace.append(record)
+        n = record["n"]
+        if n[0] > 0 and n[1] > 0:
+            if best is None or keeps(record["fit"] * best["det"], best["fit"] * record["det"]):
+                best = record
+
+    cause = ""
+    if start is None or best is None:
+        cause = "no fit"
+    elif best["det4"] < det_floor:
+        cause = "det"
+    elif min(best["n"]) << 16 < AMP_RATIO * max(best["n"]):
+        cause = "ratio"
+
+    if cause == "":
+        omega = (omega_from_theta(best["theta_1"]), omega_from_theta(best["theta_2"]))
+    elif cause == "ratio":
+        strong = best["theta_1"] if best["n"][0] >= best["n"][1] else best["theta_2"]
+        omega = (omega_from_theta(strong), 0)
     else:
-        omega_1, omega_2 = omega_from_theta(theta_1), omega_from_theta(theta_2)
-    return dict(omega_1=omega_1, omega_2=omega_2, fallback=fallback, det=det,
-                shift=shift, rho=rho, trace=trace)
+        omega = (omega_from_theta(single), 0)
+    return dict(omega_1=omega[0], omega_2=omega[1], fallback=int(cause != ""), cause=cause,
+                det=best["det4"] if best else 0, start=start, rho=rho, shift=amount,
+                single=single, trace=trace)
 
 
 def floor_next_to(corr_sum, below):
-    """A floor one LSB above (below=True) or under the determinant it yields."""
-    offset = 1 if below else -1
-    floor = DET_FLOOR_DEFAULT
-    for _ in range(64):
-        target = max(solve(corr_sum, floor)["det"] + offset, DET_FLOOR_MIN)
-        if target == floor:
-            return floor
-        floor = target
-    raise ValueError("no floor next to the determinant")
+    """A floor one LSB above the kept determinant (below=True) or equal to it."""
+    det = solve(corr_sum)["det"]
+    floor = det + 1 if below else det
+    if floor <= DET_FLOOR_MIN:
+        raise ValueError("determinant too small for a floor case")
+    return floor
 
 
 # -----------------------------------------------------------------------------
 # Float reference of the same algorithm
 # -----------------------------------------------------------------------------
+# Exact Gauss-Newton weights, a step scaled to exactly the limit, and the
+# same grid, keep rule and fallback tests.
+
+D_INDEX = np.arange(1, 4)
+
 
 def solve_float(corr_sum, det_floor=DET_FLOOR_DEFAULT):
     r = [float(v) for v in corr_sum]
-    c = [complex(r[4 + 2 * i], r[5 + 2 * i]) for i in range(6)]
-    rho = np.array([3 * sum(r[:4]), 4 * (c[0] + c[3] + c[5]), 6 * (c[1] + c[4]), 12 * c[2]])
-    d = np.arange(1, 4)
-    floor = det_floor / 2048.0
-    theta = np.array([1.0, -1.0]) * 3 * START_OFFSET * 2 * np.pi / TURN
+    pairs = [complex(r[4 + 2 * i], r[5 + 2 * i]) for i in range(6)]
+    lag = np.array([4 * (pairs[0] + pairs[3] + pairs[5]), 6 * (pairs[1] + pairs[4]), 12 * pairs[2]])
+    floor = max(det_floor, DET_FLOOR_MIN) / 2048.0
+
+    def geometry(delta):
+        cosine = np.cos(D_INDEX * delta)
+        return cosine.sum(), (D_INDEX * np.sin(D_INDEX * delta)).sum(), (D_INDEX ** 2 * cosine).sum()
+
+    # grid
+    grid = 2 * np.pi * np.arange(GRID_POINTS) / GRID_POINTS
+    b = np.array([(lag * np.exp(-1j * D_INDEX * t)).sum().real for t in grid])
+    start = None
+    for k in range(GRID_POINTS):
+        for l in range(k + 1, GRID_POINTS):
+            c = geometry(grid[l] - grid[k])[0]
+            n_k, n_l = 3 * b[k] - c * b[l], 3 * b[l] - c * b[k]
+            if n_k <= 0 or n_l <= 0:
+                continue
+            fit = (b[k] * n_k + b[l] * n_l) / (9 - c * c)
+            if start is None or fit > start[0]:
+                start = (fit, k, l)
+
     best = None
-    for _ in range(ITERATIONS):
-        u = np.exp(1j * np.outer(theta, d))
-        delta = theta[1] - theta[0]
-        s3 = np.sum(np.exp(1j * d * delta))
-        t = np.sum(d * np.exp(1j * d * delta))
-        det_3 = 9 - abs(s3) ** 2
-        det_4 = 16 - abs(1 + s3) ** 2
-        inv = 1.0 / max(det_3, floor)
-        b = np.conj(u) @ rho[1:]
-        beta = (np.conj(u) * d) @ rho[1:]
-        n = np.array([3 * b[0] - s3 * b[1], 3 * b[1] - np.conj(s3) * b[0]])
-        amp = n * inv
-        fit = np.real(np.sum(np.conj(amp) * b))
-        if best is None or fit > best[0]:
-            best = (fit, theta.copy(), det_4)
-        kappa = 14 - inv * (108 + 3 * abs(t) ** 2 - 12 * np.real(s3 * np.conj(t)))
-        cross = np.array([amp[1] * t, amp[0] * np.conj(t)])
-        numerator = np.imag(np.conj(amp) * (beta - cross))
-        denominator = kappa * abs(amp) ** 2
-        theta = np.angle(np.exp(1j * (theta + np.arctan2(numerator, denominator))))
-    _, theta, det = best
-    fallback = det < floor
-    if fallback:
-        omega = [np.angle(rho[1]) / 3, 0.0]
-    else:
-        omega = list(theta / 3)
-    return dict(omega_hz=[w / (2 * np.pi * SYMBOL_S) for w in omega], fallback=int(fallback),
-                det=det)
+    if start is not None:
+        theta = np.array([grid[start[1]], grid[start[2]]])
+        for _ in range(ITERATIONS):
+            rotated = [lag * np.exp(-1j * D_INDEX * t) for t in theta]
+            b_i = np.array([y.sum().real for y in rotated])
+            beta = np.array([(D_INDEX * y).sum().imag for y in rotated])
+            c, s1, c2 = geometry(theta[1] - theta[0])
+            det = 9 - c * c
+            n = np.array([3 * b_i[0] - c * b_i[1], 3 * b_i[1] - c * b_i[0]])
+            fit = b_i @ n
+            if n.min() > 0 and (best is None or fit * best[1] >= best[0] * det * (1 - 2.0 ** -KEEP_SLACK)):
+                best = (fit, det, theta.copy(), n.copy())
+            square = s1 * s1
+            k_term = 14 * det - 3 * square
+            m_term = c2 * det - c * square
+            e = np.array([det * beta[0] - s1 * n[1], det * beta[1] + s1 * n[0]])
+            numerator = det * np.array([k_term * e[0] - m_term * e[1], k_term * e[1] - m_term * e[0]])
+            with np.errstate(all="ignore"):
+                step = numerator / ((k_term - m_term) * (k_term + m_term) * n)
+            step[~np.isfinite(step)] = 0.0
+            limit = 2 * np.pi * 2048 / TURN
+            if np.max(np.abs(step)) > limit:
+                step *= limit / np.max(np.abs(step))
+            theta = (theta + step + np.pi) % (2 * np.pi) - np.pi
+
+    single = np.angle(lag[0]) / 3
+    if best is None:
+        return dict(omega_hz=[single / (2 * np.pi * SYMBOL_S), 0.0], fallback=1, cause="no fit")
+    _, _, theta, n = best
+    delta = theta[1] - theta[0]
+    det4 = 12 - 6 * np.cos(delta) - 4 * np.cos(2 * delta) - 2 * np.cos(3 * delta)
+    if det4 < floor:
+        return dict(omega_hz=[single / (2 * np.pi * SYMBOL_S), 0.0], fallback=1, cause="det")
+    if n.min() * TURN < AMP_RATIO * n.max():
+        strong = theta[int(np.argmax(n))] / 3
+        return dict(omega_hz=[strong / (2 * np.pi * SYMBOL_S), 0.0], fallback=1, cause="ratio")
+    return dict(omega_hz=list(theta / 3 / (2 * np.pi * SYMBOL_S)), fallback=0, cause="")
 
 
 # -----------------------------------------------------------------------------
 # Coefficient generator
 # -----------------------------------------------------------------------------
-
-def phasor(angle):
-    """exp(j angle) in Q1.15 from a quarter-wave sine table and one correction."""
-    angle &= 0xFFFF
-    quadrant = angle >> 14
-    within = angle & 0x3FFF
-    index = (within + SINE_POINTS // 2) >> 7
-    offset = within - (index << 7)                                       # -64 to 63
-    sine = SINE_TABLE[index]
-    cosine = SINE_TABLE[SINE_POINTS - index]
-    step = offset * TWO_PI_Q8
-    x = cosine - ((step * sine) >> 24)
-    y = sine + ((step * cosine) >> 24)
-    x, y = ((x, y), (-y, x), (-x, -y), (y, -x))[quadrant]
-    return (clamp((x + 1) >> 1, -32768, 32767), clamp((y + 1) >> 1, -32768, 32767))
-
 
 def leak(omega):
     return wrap((omega * LEAK_SCALE + 16384) >> 15, 16)
@@ -479,102 +639,151 @@ def equalizer_evm(slot_data, entries):
 # Report
 # -----------------------------------------------------------------------------
 
-def _hz(theta):
-    return theta / 3 / TURN / SYMBOL_S
-
-
-def _corr(num_prb, f1, f2, snr_db, seed, **options):
+def _slot_corr(num_prb, f1, f2, snr_db, seed, **options):
     import channel
     slot = channel.make_slot(num_prb, f1, f2, snr_db, seed, **options)
     return slot, correlation(channel.despread_dmrs(slot))
 
 
+def ideal_corr(f1, f2, power_2=1.0):
+    """Correlation words of an exact two-offset matrix, without noise or cross term."""
+    u = [np.exp(2j * np.pi * f * 3 * SYMBOL_S) for f in (f1, f2)]
+    scale = float(1 << 36)
+    words = [int(scale * (1 + power_2))] * 4
+    for m, n in ((1, 0), (2, 0), (3, 0), (2, 1), (3, 1), (3, 2)):
+        value = scale * (u[0] ** (m - n) + power_2 * u[1] ** (m - n))
+        words.extend([int(round(value.real)), int(round(value.imag))])
+    return words
+
+
+def offsets_hz(result):
+    return (hz_from_omega(result["omega_1"]), hz_from_omega(result["omega_2"]))
+
+
+def pair_error(found, f1, f2):
+    return min(max(abs(found[0] - f1), abs(found[1] - f2)), max(abs(found[0] - f2), abs(found[1] - f1)))
+
+
+def _mark(result):
+    return {"": "", "det": "det", "ratio": "ratio", "no fit": "no fit"}[result["cause"]]
+
+
 def main():
-    print("Solver model, START_OFFSET %d (%.0f Hz), DET_FLOOR %d (%.2f)"
-          % (START_OFFSET, hz_from_omega(START_OFFSET), DET_FLOOR_DEFAULT, DET_FLOOR_DEFAULT / 2048))
+    reset_ranges()
+    print("Solver model: grid of %d phases, %d iterations, DET_FLOOR %.2f, AMP_RATIO %d (-15 dB)"
+          % (GRID_POINTS, ITERATIONS, DET_FLOOR_DEFAULT / 2048, AMP_RATIO))
 
-    print("\n1. Offsets per iteration, +-1600 Hz, 273 PRB, 20 dB")
-    slot, corr = _corr(273, 1600.0, -1600.0, 20, 1)
+    print("\n1. Iterations on the synthetic channel, +-1600 Hz, 273 PRB, 20 dB")
+    _, corr = _slot_corr(273, 1600.0, -1600.0, 20, 1)
     result = solve(corr)
-    reference = solve_float(corr)
-    print("  iteration  offset_1 Hz  offset_2 Hz  det Q5.11  fit")
+    print("  start %+.0f / %+.0f Hz (grid pair %d, %d)" % (
+        hz_from_omega(omega_from_theta(result["start"][0] * GRID_STEP)),
+        hz_from_omega(omega_from_theta(wrap(result["start"][1] * GRID_STEP, 16))), *result["start"]))
+    print("  iteration  offset_1 Hz  offset_2 Hz  det4 Q5.11  fit     step_1  step_2")
     for k, step in enumerate(result["trace"]):
-        print("  %9d  %11.1f  %11.1f  %9d  %d" % (k, _hz(step["theta_1"]), _hz(step["theta_2"]),
-                                                  step["det"], step["fit"]))
-    print("  true       %11.1f  %11.1f" % (1600.0, -1600.0))
-    print("  result     %11.1f  %11.1f  fallback %d" % (hz_from_omega(result["omega_1"]),
-                                                        hz_from_omega(result["omega_2"]), result["fallback"]))
-    print("  float      %11.1f  %11.1f  fallback %d" % (reference["omega_hz"][0],
-                                                        reference["omega_hz"][1], reference["fallback"]))
+        print("  %9d  %11.1f  %11.1f  %10d  %6d  %6d  %6d" % (
+            k, hz_from_omega(omega_from_theta(step["theta_1"])), hz_from_omega(omega_from_theta(step["theta_2"])),
+            step["det4"], step["fit"], step["steps"][0], step["steps"][1]))
+    reference = solve_float(corr)
+    print("  result     %11.1f  %11.1f  fallback %d" % (*offsets_hz(result), result["fallback"]))
+    print("  float      %11.1f  %11.1f  fallback %d" % (*reference["omega_hz"], reference["fallback"]))
 
-    print("\n2. Review cases (offset difference, 100 PRB, 20 dB)")
-    print("  case                 det Q5.11  floor  fallback  offset_1 Hz  offset_2 Hz  float Hz")
-    rows = [("0 Hz", 0.0), ("6.5 Hz", 6.5), ("2268 Hz", 2268.0), ("9343 Hz", 9343.0)]
-    for name, difference in rows:
-        _, corr = _corr(100, difference / 2, -difference / 2, 20, 5)
-        result = solve(corr)
-        reference = solve_float(corr)
-        print("  %-19s  %9d  %5d  %8d  %11.1f  %11.1f  %.0f/%.0f" % (
-            name, result["det"], DET_FLOOR_DEFAULT, result["fallback"],
-            hz_from_omega(result["omega_1"]), hz_from_omega(result["omega_2"]),
-            reference["omega_hz"][0], reference["omega_hz"][1]))
-    _, corr = _corr(24, 150.0, -150.0, 20, 12)
-    for name, below in (("floor plus one LSB", False), ("floor minus one LSB", True)):
-        floor = floor_next_to(corr, below)
+    print("\n2. Determinant cases (offset difference, 100 PRB, 20 dB) and review cases")
+    print("   (exact two-offset matrix, then 273 PRB at 20 dB)")
+    print("  case                      true Hz          det4   cause   result Hz        slot result Hz   cause")
+    cases = [("difference 0 Hz",          0.0,     0.0,     1.0),
+             ("difference 6.5 Hz",        3.25,    -3.25,   1.0),
+             ("difference 2,268 Hz",      1134.0,  -1134.0, 1.0),
+             ("difference 9,343 Hz",      4671.5,  -4671.5, 1.0),
+             ("equal power +-1,167 Hz",   1167.0,  -1167.0, 1.0),
+             ("+1,600 / -800 Hz",         1600.0,  -800.0,  1.0),
+             ("+-2,269 Hz",               2269.0,  -2269.0, 1.0),
+             ("+1,600 Hz alone",          1600.0,  -1600.0, 0.0),
+             ("second at -20 dB",         1600.0,  -1600.0, 0.01),
+             ("both at 0 Hz",             0.0,     0.0,     1.0)]
+    for name, f1, f2, power_2 in cases:
+        ideal = solve(ideal_corr(f1, f2, power_2))
+        slot_result = solve(_slot_corr(273 if not name.startswith("difference") else 100,
+                                       f1, f2, 20, 5, power_2=power_2)[1])
+        print("  %-24s  %+6.0f/%+6.0f  %6d  %-6s  %+6.0f/%+6.0f  %+6.0f/%+6.0f  %s" % (
+            name, f1, f2, ideal["det"], _mark(ideal), *offsets_hz(ideal), *offsets_hz(slot_result),
+            _mark(slot_result)))
+    _, corr = _slot_corr(24, 600.0, -600.0, 20, 12)
+    kept = solve(corr)["det"]
+    for name, floor in (("floor one LSB below det4", kept - 1), ("floor equal to det4", kept),
+                        ("floor one LSB above det4", kept + 1)):
         result = solve(corr, floor)
-        print("  %-19s  %9d  %5d  %8d  %11.1f  %11.1f" % (
-            name, result["det"], floor, result["fallback"],
-            hz_from_omega(result["omega_1"]), hz_from_omega(result["omega_2"])))
+        print("  %-24s  floor %5d    %6d  %-6s  %+6.0f/%+6.0f" % (
+            name, floor, result["det"], _mark(result), *offsets_hz(result)))
 
-    print("\n3. Stop and depart, one solve per slot (100 PRB, 20 dB)")
-    print("  slot  true Hz     offset_1 Hz  offset_2 Hz  det Q5.11  fallback")
-    for slot_index, offset in enumerate((0.0, 0.0, 200.0, 600.0, 1000.0, 1400.0, 1800.0)):
-        _, corr = _corr(100, offset, -offset, 20, 20 + slot_index)
-        result = solve(corr)
-        print("  %4d  +-%-8.0f  %11.1f  %11.1f  %9d  %8d" % (
-            slot_index, offset, hz_from_omega(result["omega_1"]), hz_from_omega(result["omega_2"]),
-            result["det"], result["fallback"]))
-
-    print("\n4. Fixed point against the float reference, 40 random slots")
-    rng = np.random.default_rng(2027)
+    print("\n3. Equal-power sweep on exact matrices, +-250 to +-2,500 Hz in 25 Hz steps")
+    misses = []
     errors = []
+    for f in range(250, 2501, 25):
+        result = solve(ideal_corr(f, -f))
+        error = pair_error(offsets_hz(result), f, -f)
+        errors.append(error)
+        if result["fallback"] or error > 50:
+            misses.append("%d Hz (%s%.0f Hz off)" % (f, "fallback, " if result["fallback"] else "", error))
+    print("  rows %d, fallback or more than 50 Hz off: %d" % (len(errors), len(misses)))
+    for text in misses:
+        print("    " + text)
+    print("  median error %.1f Hz, rows within 1 Hz %d" % (np.median(errors), sum(e <= 1 for e in errors)))
+
+    print("\n4. Fixed point against the float reference, 40 random slots (offsets within")
+    print("   +-4 kHz and 1 kHz apart, 8 to 273 PRB, 0 to 30 dB)")
+    rng = np.random.default_rng(2027)
     agree = 0
+    differences = []
+    truth = []
     for run in range(40):
-        f1, f2 = rng.uniform(-4600, 4600, 2)
-        _, corr = _corr(int(rng.integers(4, 60)), f1, f2, rng.uniform(5, 30), 300 + run)
+        while True:
+            f1, f2 = rng.uniform(-4000, 4000, 2)
+            if abs(f1 - f2) >= 1000:
+                break
+        _, corr = _slot_corr(int(rng.integers(8, 274)), f1, f2, rng.uniform(0, 30), 300 + run)
         result = solve(corr)
         reference = solve_float(corr)
         agree += int(result["fallback"] == reference["fallback"])
         if result["fallback"] or reference["fallback"]:
             continue
-        fixed = (hz_from_omega(result["omega_1"]), hz_from_omega(result["omega_2"]))
-        errors.append(max(abs(fixed[0] - reference["omega_hz"][0]),
-                          abs(fixed[1] - reference["omega_hz"][1])))
-    errors = np.sort(errors)
+        found = offsets_hz(result)
+        differences.append(pair_error(found, *reference["omega_hz"]))
+        truth.append(pair_error(found, f1, f2))
     print("  fallback decisions equal   %d of 40" % agree)
-    print("  two-offset solves          %d" % len(errors))
-    print("  offset error, median       %.1f Hz" % np.median(errors))
-    print("  offset error, 90th pct     %.1f Hz" % errors[int(0.9 * (len(errors) - 1))])
-    print("  within 20 Hz               %d" % np.sum(errors <= 20.0))
+    print("  two-offset solves          %d" % len(differences))
+    print("  against float, median/p90  %.1f / %.1f Hz" % (np.median(differences), np.percentile(differences, 90)))
+    print("  against truth, median/p90  %.1f / %.1f Hz" % (np.median(truth), np.percentile(truth, 90)))
 
-    print("\n5. Float equalizer EVM with the generated coefficients (100 PRB, 16QAM, 40 dB)")
-    print("  offsets Hz     offsets used        ICI  leakage off  leakage on")
-    for f1, f2, ici, solved in ((1600.0, 1600.0, True, False), (1600.0, -1600.0, True, False),
-                                (1600.0, -1600.0, True, True), (1600.0, -1600.0, False, True)):
-        slot, corr = _corr(100, f1, f2, 40, 3, modulation=4, ici=ici)
-        if solved:
-            result = solve(corr)
-            omega_1, omega_2, fallback = result["omega_1"], result["omega_2"], result["fallback"]
-        else:
-            omega_1, omega_2 = omega_from_hz(f1), omega_from_hz(f2)
-            fallback = int(f1 == f2)
-        values = []
-        for enable in (0, 1):
-            entries = coefficients(omega_1, omega_2, fallback, enable)
-            values.append(equalizer_evm(slot, entries))
-        print("  %+5.0f/%+5.0f    %+6.0f/%+6.0f %s  %3s  %8.1f dB  %8.1f dB" % (
-            f1, f2, hz_from_omega(omega_1), hz_from_omega(omega_2),
-            "fallback" if fallback else "        ", "yes" if ici else "no", values[0], values[1]))
+    print("\n5. Float equalizer EVM with the generated coefficients (100 PRB, 16QAM, 30 dB)")
+    print("  true Hz         solved Hz              two offsets   one offset   leakage on")
+    for f1, f2 in ((1600.0, -1600.0), (1600.0, -800.0), (1167.0, -1167.0), (2269.0, -2269.0)):
+        slot, corr = _slot_corr(100, f1, f2, 30, 3, modulation=4)
+        result = solve(corr)
+        values = [equalizer_evm(slot, coefficients(result["omega_1"], result["omega_2"], result["fallback"], 0)),
+                  equalizer_evm(slot, coefficients(result["omega_1"], 0, 1, 0)),
+                  equalizer_evm(slot, coefficients(result["omega_1"], result["omega_2"], result["fallback"], 1))]
+        print("  %+5.0f/%+5.0f    %+6.0f/%+6.0f %-8s  %8.1f dB  %8.1f dB  %8.1f dB" % (
+            f1, f2, *offsets_hz(result), "fallback" if result["fallback"] else "", *values))
+
+    print("\n6. Largest magnitude of each format over this run")
+    print("  value          bits  sign  largest      limit        overflows")
+    for name, (bits, signed) in FORMATS.items():
+        limit = (1 << (bits - 1)) if signed else (1 << bits)
+        print("  %-14s %4d  %-4s  %11d  %11d  %9d" % (name, bits, "s" if signed else "u", seen[name], limit,
+                                                      overflow[name]))
+    global LAG_TOP
+    keep, saved = LAG_TOP, dict(overflow)
+    LAG_TOP = 17
+    for name in overflow:
+        overflow[name] = 0
+    solve(ideal_corr(1600.0, -800.0))
+    bad = sorted(name for name, count in overflow.items() if count)
+    LAG_TOP = keep
+    overflow.update(saved)
+    print("  check on lags normalized below 2^17: %s" % ("overflows in " + ", ".join(bad) if bad else "none found"))
+    if any(saved.values()) or not bad:
+        sys.exit("format check failed")
 
 
 if __name__ == "__main__":

@@ -21,7 +21,9 @@ module ulrx_coef_gen
   output logic               mult_enable,
   output logic signed [17:0] mult_a,
   output logic signed [17:0] mult_b,
-  input  logic signed [36:0] mult_product
+  input  logic signed [36:0] mult_product,
+  output logic [15:0]        recip_value,
+  input  logic [16:0]        recip_result
 );
 
   // ---------------------------------------------------------------------------
@@ -397,7 +399,6 @@ module ulrx_coef_gen
   logic signed [20:0] magnitude;
   logic signed [22:0] leak_full;
   logic [15:0]        det;
-  logic [16:0]        recip_out;
   logic signed [17:0] recip;
   logic [15:0]        leak_1;
   logic [15:0]        leak_2;
@@ -432,13 +433,10 @@ module ulrx_coef_gen
     end
   end
 
-  ulrx_reciprocal u_reciprocal (
-    .clk        (clk),
-    .value      (det),
-    .reciprocal (recip_out)
-  );
-
-  assign recip = {1'b0, recip_out};
+  // The solver's reciprocal unit returns 1/det three cycles after det, well
+  // before the weights use it.
+  assign recip_value = det;
+  assign recip       = {1'b0, recip_result};
 
   // ---------------------------------------------------------------------------
   // Weights

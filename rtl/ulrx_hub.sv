@@ -282,6 +282,8 @@ module ulrx_hub
   logic signed [17:0]  coef_mult_a;
   logic signed [17:0]  coef_mult_b;
   logic signed [36:0]  coef_mult_product;
+  logic [15:0]         coef_recip_value;
+  logic [16:0]         coef_recip_result;
 
   ulrx_corr_sum u_corr_sum (
     .clk            (clk),
@@ -311,7 +313,9 @@ module ulrx_hub
     .shared_enable    (coef_mult_enable),
     .shared_a         (coef_mult_a),
     .shared_b         (coef_mult_b),
-    .shared_product   (coef_mult_product)
+    .shared_product   (coef_mult_product),
+    .shared_value     (coef_recip_value),
+    .shared_recip     (coef_recip_result)
   );
 
   // ---------------------------------------------------------------------------
@@ -405,7 +409,9 @@ module ulrx_hub
     .mult_enable  (coef_mult_enable),
     .mult_a       (coef_mult_a),
     .mult_b       (coef_mult_b),
-    .mult_product (coef_mult_product)
+    .mult_product (coef_mult_product),
+    .recip_value  (coef_recip_value),
+    .recip_result (coef_recip_result)
   );
 
   assign coef_bank = write_bank;

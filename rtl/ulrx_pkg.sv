@@ -81,4 +81,8 @@ package ulrx_pkg;
   // The determinant is unsigned Q5.11, so 16.0 is 16'h8000.
   localparam logic [15:0] DET_FLOOR_DEFAULT = 16'h1000;
 
+  // A solve falls back to one offset when the smaller amplitude is below
+  // AMP_RATIO / 2^16 of the larger, 10^-1.5 (-15 dB in power).
+  localparam logic [15:0] AMP_RATIO         = 16'd2072;
+
 endpackage

@@ -1,11 +1,13 @@
 // =============================================================================
-// ulrx_reciprocal.sv : table reciprocal of a Q5.11 determinant
+// ulrx_reciprocal.sv : table reciprocal of a normalized mantissa
 // =============================================================================
 
 module ulrx_reciprocal (
   input  logic        clk,
-  input  logic [15:0] value,
-  output logic [16:0] reciprocal
+  input  logic [15:0] mantissa,
+  input  logic [2:0]  exponent,
+  output logic [16:0] reciprocal,
+  output logic [15:0] inverse
 );
 
   // ---------------------------------------------------------------------------
@@ -82,32 +84,84 @@ module ulrx_reciprocal (
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Normalize and look up
+  // Differences of neighbouring entries
   // ---------------------------------------------------------------------------
-  logic [15:0] clamped;
-  logic [2:0]  exponent;
-  logic [15:0] mantissa;
+  // Written by model/solver_tables.py from the model's RECIP_TABLE
+  function automatic logic [9:0] step_entry(input logic [5:0] i);
+    case (i)
+      6'd0:   step_entry = 10'd504;
+      6'd1:   step_entry = 10'd489;
+      6'd2:   step_entry = 10'd474;
+      6'd3:   step_entry = 10'd461;
+      6'd4:   step_entry = 10'd446;
+      6'd5:   step_entry = 10'd435;
+      6'd6:   step_entry = 10'd422;
+      6'd7:   step_entry = 10'd410;
+      6'd8:   step_entry = 10'd399;
+      6'd9:   step_entry = 10'd388;
+      6'd10:  step_entry = 10'd378;
+      6'd11:  step_entry = 10'd368;
+      6'd12:  step_entry = 10'd358;
+      6'd13:  step_entry = 10'd349;
+      6'd14:  step_entry = 10'd341;
+      6'd15:  step_entry = 10'd332;
+      6'd16:  step_entry = 10'd323;
+      6'd17:  step_entry = 10'd316;
+      6'd18:  step_entry = 10'd308;
+      6'd19:  step_entry = 10'd301;
+      6'd20:  step_entry = 10'd294;
+      6'd21:  step_entry = 10'd287;
+      6'd22:  step_entry = 10'd280;
+      6'd23:  step_entry = 10'd274;
+      6'd24:  step_entry = 10'd267;
+      6'd25:  step_entry = 10'd262;
+      6'd26:  step_entry = 10'd256;
+      6'd27:  step_entry = 10'd251;
+      6'd28:  step_entry = 10'd245;
+      6'd29:  step_entry = 10'd240;
+      6'd30:  step_entry = 10'd235;
+      6'd31:  step_entry = 10'd230;
+      6'd32:  step_entry = 10'd225;
+      6'd33:  step_entry = 10'd220;
+      6'd34:  step_entry = 10'd217;
+      6'd35:  step_entry = 10'd211;
+      6'd36:  step_entry = 10'd208;
+      6'd37:  step_entry = 10'd204;
+      6'd38:  step_entry = 10'd199;
+      6'd39:  step_entry = 10'd196;
+      6'd40:  step_entry = 10'd192;
+      6'd41:  step_entry = 10'd189;
+      6'd42:  step_entry = 10'd184;
+      6'd43:  step_entry = 10'd182;
+      6'd44:  step_entry = 10'd178;
+      6'd45:  step_entry = 10'd175;
+      6'd46:  step_entry = 10'd172;
+      6'd47:  step_entry = 10'd168;
+      6'd48:  step_entry = 10'd166;
+      6'd49:  step_entry = 10'd163;
+      6'd50:  step_entry = 10'd160;
+      6'd51:  step_entry = 10'd157;
+      6'd52:  step_entry = 10'd155;
+      6'd53:  step_entry = 10'd152;
+      6'd54:  step_entry = 10'd149;
+      6'd55:  step_entry = 10'd147;
+      6'd56:  step_entry = 10'd144;
+      6'd57:  step_entry = 10'd142;
+      6'd58:  step_entry = 10'd140;
+      6'd59:  step_entry = 10'd137;
+      6'd60:  step_entry = 10'd136;
+      6'd61:  step_entry = 10'd133;
+      6'd62:  step_entry = 10'd131;
+      6'd63:  step_entry = 10'd129;
+      default: step_entry = '0;
+    endcase
+  endfunction
 
-  always_comb begin
-    clamped = (value < 16'd2048) ? 16'd2048 : value;
-    if (clamped[15]) begin
-      exponent = 3'd4;
-      mantissa = clamped;
-    end else if (clamped[14]) begin
-      exponent = 3'd3;
-      mantissa = {clamped[14:0], 1'b0};
-    end else if (clamped[13]) begin
-      exponent = 3'd2;
-      mantissa = {clamped[13:0], 2'b0};
-    end else if (clamped[12]) begin
-      exponent = 3'd1;
-      mantissa = {clamped[12:0], 3'b0};
-    end else begin
-      exponent = 3'd0;
-      mantissa = {clamped[11:0], 4'b0};
-    end
-  end
-
+  // ---------------------------------------------------------------------------
+  // Look up
+  // ---------------------------------------------------------------------------
+  // The mantissa is 2^15 to 2^16 - 1, so its top six fraction bits address
+  // the table and the next eight interpolate.
   logic [15:0] base;
   logic [9:0]  step;
   logic [7:0]  fraction;
@@ -115,7 +169,7 @@ module ulrx_reciprocal (
 
   always_ff @(posedge clk) begin
     base          <= table_entry({1'b0, mantissa[14:9]});
-    step          <= 10'(table_entry({1'b0, mantissa[14:9]}) - table_entry({1'b0, mantissa[14:9]} + 7'd1));
+    step          <= step_entry(mantissa[14:9]);
     fraction      <= mantissa[8:1];
     exponent_hold <= exponent;
   end
@@ -129,8 +183,10 @@ module ulrx_reciprocal (
   assign correction   = step * fraction;
   assign interpolated = base - 16'(correction >> 8);
 
+  // For a mantissa of 2^15 to 2^16 - 1 the interpolated value is 2^30 over it
   always_ff @(posedge clk) begin
     reciprocal <= 17'(interpolated) >> exponent_hold;
+    inverse    <= interpolated;
   end
 
 endmodule

@@ -20,43 +20,51 @@ module ulrx_solver
   input  logic                shared_enable,
   input  logic signed [17:0]  shared_a,
   input  logic signed [17:0]  shared_b,
-  output logic signed [36:0]  shared_product
+  output logic signed [36:0]  shared_product,
+  input  logic [15:0]         shared_value,
+  output logic [16:0]         shared_recip
 );
 
-  localparam logic signed [15:0] START_THETA = 16'sd10533;     // 3 x START_OFFSET (3511)
-  localparam logic signed [17:0] UNIT        = 18'sd9949;      // 2^14 over the CORDIC gain
-  localparam logic signed [17:0] THIRD       = 18'sd21845;
   localparam logic [15:0]        FLOOR_MIN   = 16'h1000;       // 2.0, keeps every weight below 4
-  localparam logic [15:0]        DET_MAX     = 16'h7FFF;       // just below 16.0
+  localparam logic signed [17:0] ONE         = 18'sd16384;     // 1.0 in Q14
+  localparam logic signed [17:0] THREE_ONE   = 18'sd49152;
+  localparam logic signed [17:0] THIRD       = 18'sd21845;
+  localparam logic signed [21:0] STEP_CAP    = 22'sd1048576;
   localparam int                 LAST_CYCLE  = 31;
-  localparam int                 LAST_LAG    = 8;
+  localparam int                 LAST_GRID   = 1995;
+  localparam int                 LAST_PAIR   = 495;
+  localparam int                 LAST_ANGLE  = 127;
+  localparam int                 LAST_RESULT = 5;
 
-  typedef enum logic [1:0] {IDLE, PREPARE, ITERATE, FINISH} phase_t;
+  typedef enum logic [2:0] {IDLE, LAGS, GRID, ITERATE, ANGLE, RESULT} phase_t;
 
   phase_t      phase;
-  logic [3:0]  prepare_count;
-  logic [1:0]  finish_count;
+  logic [10:0] count;
   logic [2:0]  iteration;
   logic [8:0]  loop_count;
   logic [15:0] floor_hold;
 
-  logic signed [15:0] result_theta_1;
-  logic signed [15:0] result_theta_2;
+  // sums of the multiplier unit, lanes a and b
+  logic signed [36:0] sum_a;
+  logic signed [36:0] sum_b;
 
   // ---------------------------------------------------------------------------
   // Sequencer
   // ---------------------------------------------------------------------------
-  // The iteration cycle is a registered one-hot ring, and every multiplexer
+  // The grid takes counts 0 to 1995 of its phase, the last of which loads the
+  // start phases. The iteration cycle is a registered one-hot ring, and every multiplexer
   // select below is a register loaded from the ring one cycle ahead, so no
   // counter decode sits in front of the shared units.
   logic [31:0] at_cycle;
   logic [31:0] ring_next;
+  logic        grid_last;
   logic        iteration_begin;
   logic        last_iteration;
+  logic        lags_done;
 
+  assign grid_last       = phase == GRID && count == 11'(LAST_GRID);
   assign last_iteration  = iteration == 3'(ITERATIONS - 1);
-  assign iteration_begin = (phase == PREPARE && prepare_count == 4'(LAST_LAG))
-                        || (at_cycle[LAST_CYCLE] && !last_iteration);
+  assign iteration_begin = grid_last || (at_cycle[LAST_CYCLE] && !last_iteration);
   assign ring_next       = {at_cycle[30:0], iteration_begin};
 
   always_ff @(posedge clk) begin
@@ -69,44 +77,54 @@ module ulrx_solver
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      phase         <= IDLE;
-      prepare_count <= '0;
-      finish_count  <= '0;
-      iteration     <= '0;
-      loop_count    <= '0;
-      busy          <= 1'b0;
-      done          <= 1'b0;
+      phase      <= IDLE;
+      count      <= '0;
+      iteration  <= '0;
+      loop_count <= '0;
+      busy       <= 1'b0;
+      done       <= 1'b0;
     end else begin
-      done <= 1'b0;
+      done  <= 1'b0;
+      count <= count + 11'd1;
       case (phase)
         IDLE: begin
+          count <= '0;
           if (start) begin
-            phase         <= PREPARE;
-            prepare_count <= '0;
-            busy          <= 1'b1;
+            phase <= LAGS;
+            busy  <= 1'b1;
           end
         end
-        PREPARE: begin
-          prepare_count <= prepare_count + 4'd1;
-          if (prepare_count == 4'(LAST_LAG)) begin
+        LAGS: begin
+          if (lags_done) begin
+            phase <= GRID;
+            count <= '0;
+          end
+        end
+        GRID: begin
+          if (grid_last) begin
             phase      <= ITERATE;
             iteration  <= '0;
             loop_count <= '0;
           end
         end
         ITERATE: begin
+          count      <= '0;
           loop_count <= loop_count + 9'd1;
           if (at_cycle[LAST_CYCLE]) begin
             iteration <= iteration + 3'd1;
             if (last_iteration) begin
-              phase        <= FINISH;
-              finish_count <= '0;
+              phase <= ANGLE;
             end
           end
         end
-        FINISH: begin
-          finish_count <= finish_count + 2'd1;
-          if (finish_count == 2'd3) begin
+        ANGLE: begin
+          if (count == 11'(LAST_ANGLE)) begin
+            phase <= RESULT;
+            count <= '0;
+          end
+        end
+        RESULT: begin
+          if (count == 11'(LAST_RESULT)) begin
             phase <= IDLE;
             busy  <= 1'b0;
             done  <= 1'b1;
@@ -138,384 +156,1138 @@ module ulrx_solver
   end
 
   // ---------------------------------------------------------------------------
-  // Lags, one component a cycle
+  // Bit lengths
   // ---------------------------------------------------------------------------
-  // Cycle j of the preparation adds the words of lag component j (0 is rho_0,
-  // then re and im of rho_1 to rho_3), cycle j + 1 applies its weight and
-  // cycle j + 2 shifts it by the amount that rho_0 sets.
-  function automatic logic signed [49:0] word(input int i);
-    word = 50'(signed'(corr_sum[i]));
-  endfunction
-
-  function automatic logic [5:0] length_54(input logic signed [53:0] value);
-    logic [53:0] magnitude;
-    magnitude = value[53] ? ~value : value;
-    length_54 = '0;
-    for (int i = 0; i < 54; i++) begin
-      if (magnitude[i]) begin
-        length_54 = 6'(i + 1);
+  // Bit length of a value without its sign bits, by a tree of 64 leaves. A
+  // negative value v is looked at as -v - 1, so no negation is needed.
+  function automatic logic [6:0] length_64(input logic [63:0] bits);
+    logic [63:0]      valid    [0:6];
+    logic [63:0][5:0] position [0:6];
+    for (int i = 0; i < 64; i++) begin
+      valid[0][i]    = bits[i];
+      position[0][i] = '0;
+    end
+    for (int level = 1; level <= 6; level++) begin
+      for (int i = 0; i < 64; i++) begin
+        valid[level][i]    = 1'b0;
+        position[level][i] = '0;
+      end
+      for (int i = 0; i < (64 >> level); i++) begin
+        valid[level][i] = valid[level-1][2*i+1] | valid[level-1][2*i];
+        if (valid[level-1][2*i+1]) begin
+          position[level][i] = position[level-1][2*i+1] | 6'(1 << (level - 1));
+        end else begin
+          position[level][i] = position[level-1][2*i];
+        end
       end
     end
+    length_64 = valid[6][0] ? 7'(position[6][0]) + 7'd1 : 7'd0;
   endfunction
 
-  logic signed [49:0] lag_sum;
-  logic signed [53:0] lag_scaled;
-  logic [2:0]         lag_kind;
-  logic [5:0]         lag_shift;
-  logic signed [17:0] rho_re [1:3];
-  logic signed [17:0] rho_im [1:3];
-  logic [5:0]         lag_length;
-  logic signed [49:0] lag_word [0:3];
-  logic [1:0]         lag_low;
-  logic [1:0]         lag_high;
+  function automatic logic [6:0] signed_length(input logic signed [63:0] value);
+    signed_length = length_64(value[63] ? ~value : value);
+  endfunction
 
-  logic signed [17:0] lag_normalized;
+  // ---------------------------------------------------------------------------
+  // Lags 1 to 3, one term at a time
+  // ---------------------------------------------------------------------------
+  // Parts 0 to 5 are the real and imaginary parts of rho_1, rho_2 and rho_3,
+  // each a sum of shifted words: 4 x for rho_1, 4 x + 2 x for rho_2 and
+  // 8 x + 4 x for rho_3. A term takes three cycles: its shifted word is
+  // loaded, then added to the accumulator in a low and a high half of 27
+  // bits. After the last term of a part one cycle takes its bit length
+  // (first pass) or shifts it by the common amount (second pass), and one
+  // cycle between the passes forms that amount.
+  function automatic logic signed [47:0] word(input int i);
+    word = signed'(corr_sum[i]);
+  endfunction
 
-  assign lag_length     = length_54(lag_scaled);
-  assign lag_normalized = 18'(lag_scaled >>> lag_shift);
+  logic [2:0]         lag_part;
+  logic [1:0]         lag_term;
+  logic [1:0]         lag_sub;
+  logic               lag_pass;
+  logic               lag_between;
+  logic               lag_last_term;
+  logic [3:0]         term_word;
+  logic [1:0]         term_shift;
+  logic signed [53:0] lag_operand;
+  logic [53:0]        lag_sum;
+  logic               lag_carry;
+  logic [27:0]        lag_low;
+  logic [6:0]         lag_length;
+  logic [6:0]         lag_largest;
+  logic signed [7:0]  lag_amount;
+  logic signed [14:0] lag_normalized;
+  logic signed [14:0] rho_re [1:3];
+  logic signed [14:0] rho_im [1:3];
 
+  // word and shift of term t of part p
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      lag_word[k] = '0;
-    end
-    case (prepare_count)
-      4'd0: begin
-        lag_word[0] = word(0);
-        lag_word[1] = word(1);
-        lag_word[2] = word(2);
-        lag_word[3] = word(3);
+    term_shift    = 2'd2;
+    lag_last_term = 1'b0;
+    case (lag_part)
+      3'd0, 3'd1: begin
+        term_word     = 4'(lag_part) + 4'd4 + (lag_term == 2'd1 ? 4'd6 : 4'd0) + (lag_term == 2'd2 ? 4'd10 : 4'd0);
+        lag_last_term = lag_term == 2'd2;
       end
-      4'd1: begin
-        lag_word[0] = word(4);
-        lag_word[1] = word(10);
-        lag_word[2] = word(14);
-      end
-      4'd2: begin
-        lag_word[0] = word(5);
-        lag_word[1] = word(11);
-        lag_word[2] = word(15);
-      end
-      4'd3: begin
-        lag_word[0] = word(6);
-        lag_word[1] = word(12);
-      end
-      4'd4: begin
-        lag_word[0] = word(7);
-        lag_word[1] = word(13);
-      end
-      4'd5:    lag_word[0] = word(8);
-      default: lag_word[0] = word(9);
-    endcase
-  end
-
-  // weights 3, 4, 6 and 12 as two shifted copies
-  always_comb begin
-    case (lag_kind)
-      3'd0: begin
-        lag_low  = 2'd0;
-        lag_high = 2'd1;
-      end
-      3'd1, 3'd2: begin
-        lag_low  = 2'd1;
-        lag_high = 2'd1;
-      end
-      3'd3, 3'd4: begin
-        lag_low  = 2'd1;
-        lag_high = 2'd2;
+      3'd2, 3'd3: begin
+        term_word     = 4'(lag_part) + 4'd4 + (lag_term[1] ? 4'd6 : 4'd0);
+        term_shift    = lag_term[0] ? 2'd1 : 2'd2;
+        lag_last_term = lag_term == 2'd3;
       end
       default: begin
-        lag_low  = 2'd2;
-        lag_high = 2'd3;
+        term_word     = 4'(lag_part) + 4'd4;
+        term_shift    = lag_term[0] ? 2'd2 : 2'd3;
+        lag_last_term = lag_term == 2'd1;
       end
     endcase
   end
 
-  // The sum and its weighting run freely, since each feeds only the next
-  // cycle of the preparation.
-  always_ff @(posedge clk) begin
-    lag_sum    <= lag_word[0] + lag_word[1] + lag_word[2] + lag_word[3];
-    lag_kind   <= 3'(prepare_count);
-    lag_scaled <= (54'(lag_sum) <<< lag_low) + (54'(lag_sum) <<< lag_high);
-  end
+  assign lags_done = lag_pass && lag_part == 3'd5 && lag_sub == 2'd3;
 
   always_ff @(posedge clk) begin
-    if (phase == PREPARE) begin
-      case (prepare_count)
-        4'd2:    lag_shift <= (lag_length > 6'd15) ? lag_length - 6'd15 : 6'd0;
-        4'd3:    rho_re[1] <= lag_normalized;
-        4'd4:    rho_im[1] <= lag_normalized;
-        4'd5:    rho_re[2] <= lag_normalized;
-        4'd6:    rho_im[2] <= lag_normalized;
-        4'd7:    rho_re[3] <= lag_normalized;
-        4'd8:    rho_im[3] <= lag_normalized;
-        default: ;
+    if (phase != LAGS) begin
+      lag_part    <= '0;
+      lag_term    <= '0;
+      lag_sub     <= '0;
+      lag_pass    <= 1'b0;
+      lag_between <= 1'b0;
+    end else if (lag_between) begin
+      lag_between <= 1'b0;
+      lag_pass    <= 1'b1;
+    end else if (lag_sub != 2'd2) begin
+      lag_sub <= lag_sub + 2'd1;
+    end else if (!lag_last_term) begin
+      lag_sub  <= '0;
+      lag_term <= lag_term + 2'd1;
+    end else begin
+      lag_sub <= 2'd3;
+    end
+    if (phase == LAGS && lag_sub == 2'd3) begin
+      lag_sub  <= '0;
+      lag_term <= '0;
+      lag_part <= (lag_part == 3'd5) ? 3'd0 : lag_part + 3'd1;
+      if (lag_part == 3'd5 && !lag_pass) begin
+        lag_between <= 1'b1;
+      end
+    end
+  end
+
+  // The high half takes the carry of the low half from the cycle before
+  assign lag_low = 28'(lag_sum[26:0]) + 28'(lag_operand[26:0]);
+
+  always_ff @(posedge clk) begin
+    if (phase == LAGS && lag_sub == 2'd0) begin
+      lag_operand <= 54'(word(int'(term_word))) <<< term_shift;
+    end
+    if (phase != LAGS || lag_sub == 2'd3) begin
+      lag_sum <= '0;
+    end else if (lag_sub == 2'd1) begin
+      lag_sum[26:0] <= lag_low[26:0];
+      lag_carry     <= lag_low[27];
+    end else if (lag_sub == 2'd2) begin
+      lag_sum[53:27] <= lag_sum[53:27] + lag_operand[53:27] + 27'(lag_carry);
+    end
+  end
+
+  // The shift is taken on the value moved up by 14, so a left shift of up to
+  // 14 and a right shift of up to 40 are one right shift.
+  logic signed [67:0] lag_raised;
+
+  assign lag_raised     = 68'(signed'(lag_sum)) <<< 14;
+  assign lag_normalized = 15'(lag_raised >>> 7'(lag_amount + 8'sd14));
+  assign lag_length     = signed_length(64'(signed'(lag_sum)));
+
+  always_ff @(posedge clk) begin
+    if (phase == IDLE) begin
+      lag_largest <= '0;
+    end else if (phase == LAGS && lag_sub == 2'd3 && !lag_pass && lag_length > lag_largest) begin
+      lag_largest <= lag_length;
+    end
+    if (lag_between) begin
+      lag_amount <= 8'(lag_largest) - 8'sd14;
+    end
+    if (phase == LAGS && lag_sub == 2'd3 && lag_pass) begin
+      case (lag_part)
+        3'd0:    rho_re[1] <= lag_normalized;
+        3'd1:    rho_im[1] <= lag_normalized;
+        3'd2:    rho_re[2] <= lag_normalized;
+        3'd3:    rho_im[2] <= lag_normalized;
+        3'd4:    rho_re[3] <= lag_normalized;
+        default: rho_im[3] <= lag_normalized;
       endcase
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Offsets and CORDIC angles
+  // One-offset phase, the angle of rho_1
   // ---------------------------------------------------------------------------
-  // One angle register walks through Delta, 2 Delta, 3 Delta, then -3 theta_1
-  // to -theta_1 and -3 theta_2 to -theta_2, adding its step every cycle. The
-  // lags go in the order 3, 2, 1 so that the sum of d times the rotated lags
-  // is the sum of the running sums. The CORDIC registers its input, so it is
-  // given the angle's next value a cycle ahead of its use.
+  // Found after the iterations by successive approximation, 8 cycles a bit
+  // from bit 15 down: the trial angle goes to the phasor unit at count 0 of
+  // the bit, Im(rho_1 exp(-j trial)) to the multiplier at count 5, and the
+  // bit is kept at count 7 when that is not negative.
+  logic signed [15:0] single_theta;
+  logic [15:0]        angle_trial;
+
+  assign angle_trial = single_theta | (16'd1 << (4'd15 - 4'(count[6:3])));
+
+  always_ff @(posedge clk) begin
+    if (phase == ITERATE) begin
+      single_theta <= '0;
+    end else if (phase == ANGLE && count[2:0] == 3'd7 && !sum_b[36]) begin
+      single_theta <= angle_trial;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Start grid tables
+  // ---------------------------------------------------------------------------
+  // Written by model/solver_tables.py from the model's COS_GRID, C_GRID and
+  // INVD_GRID. The sine of grid point j is the cosine of j - 8.
+  function automatic logic signed [17:0] grid_cosine(input logic [4:0] i);
+    case (i)
+      5'd0:   grid_cosine = 18'sd16384;
+      5'd1:   grid_cosine = 18'sd16069;
+      5'd2:   grid_cosine = 18'sd15137;
+      5'd3:   grid_cosine = 18'sd13623;
+      5'd4:   grid_cosine = 18'sd11585;
+      5'd5:   grid_cosine = 18'sd9102;
+      5'd6:   grid_cosine = 18'sd6270;
+      5'd7:   grid_cosine = 18'sd3196;
+      5'd8:   grid_cosine = 18'sd0;
+      5'd9:   grid_cosine = -18'sd3196;
+      5'd10:  grid_cosine = -18'sd6270;
+      5'd11:  grid_cosine = -18'sd9102;
+      5'd12:  grid_cosine = -18'sd11585;
+      5'd13:  grid_cosine = -18'sd13623;
+      5'd14:  grid_cosine = -18'sd15137;
+      5'd15:  grid_cosine = -18'sd16069;
+      5'd16:  grid_cosine = -18'sd16384;
+      5'd17:  grid_cosine = -18'sd16069;
+      5'd18:  grid_cosine = -18'sd15137;
+      5'd19:  grid_cosine = -18'sd13623;
+      5'd20:  grid_cosine = -18'sd11585;
+      5'd21:  grid_cosine = -18'sd9102;
+      5'd22:  grid_cosine = -18'sd6270;
+      5'd23:  grid_cosine = -18'sd3196;
+      5'd24:  grid_cosine = 18'sd0;
+      5'd25:  grid_cosine = 18'sd3196;
+      5'd26:  grid_cosine = 18'sd6270;
+      5'd27:  grid_cosine = 18'sd9102;
+      5'd28:  grid_cosine = 18'sd11585;
+      5'd29:  grid_cosine = 18'sd13623;
+      5'd30:  grid_cosine = 18'sd15137;
+      5'd31:  grid_cosine = 18'sd16069;
+      default: grid_cosine = '0;
+    endcase
+  endfunction
+
+  function automatic logic signed [17:0] grid_c(input logic [4:0] i);
+    case (i)
+      5'd0:   grid_c = 18'sd98304;
+      5'd1:   grid_c = 18'sd89658;
+      5'd2:   grid_c = 18'sd65984;
+      5'd3:   grid_c = 18'sd33393;
+      5'd4:   grid_c = 18'sd0;
+      5'd5:   grid_c = -18'sd26473;
+      5'd6:   grid_c = -18'sd40904;
+      5'd7:   grid_c = -18'sd42086;
+      5'd8:   grid_c = -18'sd32768;
+      5'd9:   grid_c = -18'sd18461;
+      5'd10:  grid_c = -18'sd5437;
+      5'd11:  grid_c = 18'sd1394;
+      5'd12:  grid_c = 18'sd0;
+      5'd13:  grid_c = -18'sd8313;
+      5'd14:  grid_c = -18'sd19643;
+      5'd15:  grid_c = -18'sd29110;
+      5'd16:  grid_c = -18'sd32768;
+      5'd17:  grid_c = -18'sd29110;
+      5'd18:  grid_c = -18'sd19643;
+      5'd19:  grid_c = -18'sd8313;
+      5'd20:  grid_c = 18'sd0;
+      5'd21:  grid_c = 18'sd1394;
+      5'd22:  grid_c = -18'sd5437;
+      5'd23:  grid_c = -18'sd18461;
+      5'd24:  grid_c = -18'sd32768;
+      5'd25:  grid_c = -18'sd42086;
+      5'd26:  grid_c = -18'sd40904;
+      5'd27:  grid_c = -18'sd26473;
+      5'd28:  grid_c = 18'sd0;
+      5'd29:  grid_c = 18'sd33393;
+      5'd30:  grid_c = 18'sd65984;
+      5'd31:  grid_c = 18'sd89658;
+      default: grid_c = '0;
+    endcase
+  endfunction
+
+  function automatic logic signed [17:0] grid_inverse(input logic [4:0] i);
+    case (i)
+      5'd0:   grid_inverse = 18'sd0;
+      5'd1:   grid_inverse = 18'sd86598;
+      5'd2:   grid_inverse = 18'sd26505;
+      5'd3:   grid_inverse = 18'sd16463;
+      5'd4:   grid_inverse = 18'sd14564;
+      5'd5:   grid_inverse = 18'sd15702;
+      5'd6:   grid_inverse = 18'sd17613;
+      5'd7:   grid_inverse = 18'sd17832;
+      5'd8:   grid_inverse = 18'sd16384;
+      5'd9:   grid_inverse = 18'sd15096;
+      5'd10:  grid_inverse = 18'sd14608;
+      5'd11:  grid_inverse = 18'sd14566;
+      5'd12:  grid_inverse = 18'sd14564;
+      5'd13:  grid_inverse = 18'sd14668;
+      5'd14:  grid_inverse = 18'sd15169;
+      5'd15:  grid_inverse = 18'sd15963;
+      5'd16:  grid_inverse = 18'sd16384;
+      5'd17:  grid_inverse = 18'sd15963;
+      5'd18:  grid_inverse = 18'sd15169;
+      5'd19:  grid_inverse = 18'sd14668;
+      5'd20:  grid_inverse = 18'sd14564;
+      5'd21:  grid_inverse = 18'sd14566;
+      5'd22:  grid_inverse = 18'sd14608;
+      5'd23:  grid_inverse = 18'sd15096;
+      5'd24:  grid_inverse = 18'sd16384;
+      5'd25:  grid_inverse = 18'sd17832;
+      5'd26:  grid_inverse = 18'sd17613;
+      5'd27:  grid_inverse = 18'sd15702;
+      5'd28:  grid_inverse = 18'sd14564;
+      5'd29:  grid_inverse = 18'sd16463;
+      5'd30:  grid_inverse = 18'sd26505;
+      5'd31:  grid_inverse = 18'sd86598;
+      default: grid_inverse = '0;
+    endcase
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Start grid
+  // ---------------------------------------------------------------------------
+  // Pair p = (k, l) enters every 4 cycles and leaves 14 cycles later, so a
+  // frame of 4 cycles holds four pairs at different steps. Slot s of the
+  // frame is step s, s + 4, s + 8 and s + 12 of the pairs entered in this
+  // frame and the three before it:
+  //   slot 0: Re rho_1 and rho_2 projections of b_l; n_k and n_l
+  //   slot 1: Re rho_3 projection and C_m b_k; power; fit and the best pair
+  //   slot 2: C_m b_l and b_k^2 + b_l^2; partial b_l
+  //   slot 3: cb_k b_l and power x INVD_m; b_l and cb_k
+  // Values that outlive a frame move down a register chain once a frame.
+  logic [3:0]         slot;
+  logic [3:0]         slot_next;
+  logic               grid_setup;
+  logic [4:0]         next_k;
+  logic [4:0]         next_l;
+  logic [4:0]         pair_k;
+  logic [4:0]         pair_l;
+  logic [4:0]         pair_m;
+  logic               pair_valid;
+  logic [8:0]         pairs_left;
+  logic [4:0]         follow_k;
+  logic [4:0]         follow_l;
+  logic [4:0]         table_l;
+
+  logic signed [17:0] b_outer;
+  logic signed [17:0] b_next;
+  logic signed [17:0] b_inner;
+  logic signed [17:0] b_inner_late;
+  logic signed [17:0] cb_k;
+  logic signed [17:0] cb_k_late;
+  logic signed [17:0] b_k_1;
+  logic signed [17:0] b_k_2;
+  logic [4:0]         m_1;
+  logic [4:0]         m_2;
+  logic [4:0]         m_3;
+  logic [9:0]         kl_1;
+  logic [9:0]         kl_2;
+  logic [9:0]         kl_3;
+  logic               valid_1;
+  logic               valid_2;
+  logic               positive_1;
+  logic               positive_2;
+  logic signed [36:0] grid_partial;
+  logic signed [36:0] grid_squares;
+  logic signed [17:0] grid_power;
+  logic signed [17:0] grid_cb_l;
+  logic signed [19:0] grid_n_k;
+  logic signed [19:0] grid_n_l;
+
+  logic signed [17:0] grid_cos_a;
+  logic signed [17:0] grid_sin_a;
+  logic signed [17:0] grid_cos_b;
+  logic signed [17:0] grid_sin_b;
+  logic signed [17:0] grid_late;
+
+  logic               found;
+  logic signed [36:0] best_grid;
+  logic [4:0]         best_k;
+  logic [4:0]         best_l;
+
+
+  assign grid_setup = phase == GRID && count == 11'd0;
+  assign slot_next  = grid_setup ? 4'b0001 : {slot[2:0], slot[3]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || phase != GRID || grid_last) begin
+      slot <= '0;
+    end else begin
+      slot <= slot_next;
+    end
+  end
+
+  // next pair in (k, l) order
+  always_comb begin
+    if (next_l == 5'd31) begin
+      follow_k = next_k + 5'd1;
+      follow_l = next_k + 5'd2;
+    end else begin
+      follow_k = next_k;
+      follow_l = next_l + 5'd1;
+    end
+  end
+
+  // b_0 is the sum of the real parts, since COS[0] is exactly 2^14
+  always_ff @(posedge clk) begin
+    if (lags_done) begin
+      next_k     <= 5'd0;
+      next_l     <= 5'd1;
+      pairs_left <= 9'(LAST_PAIR + 1);
+      b_outer    <= 18'(rho_re[1]) + 18'(rho_re[2]) + 18'(rho_re[3]);
+    end
+    if (grid_setup || slot[3]) begin
+      pair_k     <= next_k;
+      pair_l     <= next_l;
+      pair_m     <= next_l - next_k;
+      pair_valid <= pairs_left != 9'd0;
+      if (pairs_left != 9'd0) begin
+        pairs_left <= pairs_left - 9'd1;
+        next_k     <= follow_k;
+        next_l     <= follow_l;
+      end
+    end
+    if (slot[3] && next_k != pair_k) begin
+      b_outer <= b_next;
+    end
+  end
+
+  // operand registers, loaded the cycle before their use
+  always_ff @(posedge clk) begin
+    if (grid_setup || slot[3]) begin
+      grid_cos_a <= grid_cosine(next_l);
+      grid_sin_a <= grid_cosine(next_l - 5'd8);
+      grid_cos_b <= grid_cosine(next_l <<< 1);
+      grid_sin_b <= grid_cosine((next_l <<< 1) - 5'd8);
+    end
+    if (slot[0]) begin
+      grid_cos_a <= grid_cosine(table_l);
+      grid_sin_a <= grid_cosine(table_l - 5'd8);
+      grid_cos_b <= grid_c(pair_m);
+    end
+    if (slot[1]) begin
+      grid_late <= grid_c(m_1);
+    end
+    if (slot[2]) begin
+      grid_late <= grid_inverse(m_3);
+    end
+  end
+
+  assign table_l = pair_l + (pair_l <<< 1);
+
+  // chains, moved once a frame in slot 1
+  always_ff @(posedge clk) begin
+    if (grid_setup) begin
+      valid_1 <= 1'b0;
+      valid_2 <= 1'b0;
+    end else if (slot[1]) begin
+      b_k_1   <= b_outer;
+      b_k_2   <= b_k_1;
+      m_1     <= pair_m;
+      m_2     <= m_1;
+      m_3     <= m_2;
+      kl_1    <= {pair_k, pair_l};
+      kl_2    <= kl_1;
+      kl_3    <= kl_2;
+      valid_1 <= pair_valid;
+      valid_2 <= valid_1;
+    end
+  end
+
+  // slot 2: partial b_l; slot 3: b_l and cb_k, their copies for step 8
+  always_ff @(posedge clk) begin
+    if (slot[2]) begin
+      grid_partial <= sum_a + sum_b;
+    end
+    if (slot[3]) begin
+      b_inner      <= 18'((grid_partial + sum_a) >>> 14);
+      cb_k         <= 18'(sum_b >>> 16);
+      b_inner_late <= b_inner;
+      cb_k_late    <= cb_k;
+      if (pair_l == pair_k + 5'd1) begin
+        b_next <= 18'((grid_partial + sum_a) >>> 14);
+      end
+    end
+  end
+
+  // slot 0: amplitude signs of the pair entered two frames ago
+  assign grid_cb_l = 18'(sum_a >>> 16);
+  assign grid_n_k  = 20'(b_k_2) + 20'(b_k_2 <<< 1) - 20'(grid_cb_l <<< 1);
+  assign grid_n_l  = 20'(b_inner_late) + 20'(b_inner_late <<< 1) - 20'(cb_k_late <<< 1);
+
+  always_ff @(posedge clk) begin
+    if (grid_setup) begin
+      positive_1 <= 1'b0;
+      positive_2 <= 1'b0;
+    end else if (slot[0]) begin
+      grid_squares <= sum_b;
+      positive_1   <= valid_2 && grid_n_k > 20'sd0 && grid_n_l > 20'sd0;
+      positive_2   <= positive_1;
+    end
+  end
+
+  // slot 1: power of the pair entered two frames ago, fit of the one before
+  always_ff @(posedge clk) begin
+    if (grid_setup) begin
+      found     <= 1'b0;
+      best_grid <= '0;
+      best_k    <= '0;
+      best_l    <= '0;
+    end else if (slot[1]) begin
+      grid_power <= 18'(((grid_squares <<< 1) + grid_squares - (sum_a <<< 2)) >>> 17);
+      if (positive_2 && (!found || sum_b > best_grid)) begin
+        found     <= 1'b1;
+        best_grid <= sum_b;
+        best_k    <= kl_3[9:5];
+        best_l    <= kl_3[4:0];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Step weight tables
+  // ---------------------------------------------------------------------------
+  // Written by model/solver_tables.py from the model's ALPHA_TABLE and
+  // BETA_TABLE, indexed by abs(Delta) >> 9.
+  function automatic logic signed [17:0] alpha_entry(input logic [5:0] i);
+    case (i)
+      6'd0:   alpha_entry = 18'sd13906;
+      6'd1:   alpha_entry = 18'sd13895;
+      6'd2:   alpha_entry = 18'sd13872;
+      6'd3:   alpha_entry = 18'sd13839;
+      6'd4:   alpha_entry = 18'sd13794;
+      6'd5:   alpha_entry = 18'sd13739;
+      6'd6:   alpha_entry = 18'sd13672;
+      6'd7:   alpha_entry = 18'sd13595;
+      6'd8:   alpha_entry = 18'sd13506;
+      6'd9:   alpha_entry = 18'sd13407;
+      6'd10:  alpha_entry = 18'sd13298;
+      6'd11:  alpha_entry = 18'sd13178;
+      6'd12:  alpha_entry = 18'sd13048;
+      6'd13:  alpha_entry = 18'sd12908;
+      6'd14:  alpha_entry = 18'sd12758;
+      6'd15:  alpha_entry = 18'sd12599;
+      6'd16:  alpha_entry = 18'sd12431;
+      6'd17:  alpha_entry = 18'sd12255;
+      6'd18:  alpha_entry = 18'sd12070;
+      6'd19:  alpha_entry = 18'sd11878;
+      6'd20:  alpha_entry = 18'sd11680;
+      6'd21:  alpha_entry = 18'sd11475;
+      6'd22:  alpha_entry = 18'sd11265;
+      6'd23:  alpha_entry = 18'sd11051;
+      6'd24:  alpha_entry = 18'sd10833;
+      6'd25:  alpha_entry = 18'sd10615;
+      6'd26:  alpha_entry = 18'sd10395;
+      6'd27:  alpha_entry = 18'sd10177;
+      6'd28:  alpha_entry = 18'sd9963;
+      6'd29:  alpha_entry = 18'sd9754;
+      6'd30:  alpha_entry = 18'sd9552;
+      6'd31:  alpha_entry = 18'sd9362;
+      6'd32:  alpha_entry = 18'sd9185;
+      6'd33:  alpha_entry = 18'sd9025;
+      6'd34:  alpha_entry = 18'sd8887;
+      6'd35:  alpha_entry = 18'sd8775;
+      6'd36:  alpha_entry = 18'sd8693;
+      6'd37:  alpha_entry = 18'sd8648;
+      6'd38:  alpha_entry = 18'sd8646;
+      6'd39:  alpha_entry = 18'sd8693;
+      6'd40:  alpha_entry = 18'sd8799;
+      6'd41:  alpha_entry = 18'sd8972;
+      6'd42:  alpha_entry = 18'sd9222;
+      6'd43:  alpha_entry = 18'sd9559;
+      6'd44:  alpha_entry = 18'sd9997;
+      6'd45:  alpha_entry = 18'sd10548;
+      6'd46:  alpha_entry = 18'sd11226;
+      6'd47:  alpha_entry = 18'sd12047;
+      6'd48:  alpha_entry = 18'sd13027;
+      6'd49:  alpha_entry = 18'sd14181;
+      6'd50:  alpha_entry = 18'sd15524;
+      6'd51:  alpha_entry = 18'sd17069;
+      6'd52:  alpha_entry = 18'sd18826;
+      6'd53:  alpha_entry = 18'sd20797;
+      6'd54:  alpha_entry = 18'sd22975;
+      6'd55:  alpha_entry = 18'sd25340;
+      6'd56:  alpha_entry = 18'sd27853;
+      6'd57:  alpha_entry = 18'sd30452;
+      6'd58:  alpha_entry = 18'sd33050;
+      6'd59:  alpha_entry = 18'sd35535;
+      6'd60:  alpha_entry = 18'sd37772;
+      6'd61:  alpha_entry = 18'sd39620;
+      6'd62:  alpha_entry = 18'sd40943;
+      6'd63:  alpha_entry = 18'sd41634;
+      default: alpha_entry = '0;
+    endcase
+  endfunction
+
+  function automatic logic signed [17:0] beta_entry(input logic [5:0] i);
+    case (i)
+      6'd0:   beta_entry = 18'sd10215;
+      6'd1:   beta_entry = 18'sd10196;
+      6'd2:   beta_entry = 18'sd10157;
+      6'd3:   beta_entry = 18'sd10100;
+      6'd4:   beta_entry = 18'sd10024;
+      6'd5:   beta_entry = 18'sd9930;
+      6'd6:   beta_entry = 18'sd9819;
+      6'd7:   beta_entry = 18'sd9691;
+      6'd8:   beta_entry = 18'sd9548;
+      6'd9:   beta_entry = 18'sd9391;
+      6'd10:  beta_entry = 18'sd9222;
+      6'd11:  beta_entry = 18'sd9044;
+      6'd12:  beta_entry = 18'sd8859;
+      6'd13:  beta_entry = 18'sd8672;
+      6'd14:  beta_entry = 18'sd8486;
+      6'd15:  beta_entry = 18'sd8309;
+      6'd16:  beta_entry = 18'sd8146;
+      6'd17:  beta_entry = 18'sd8006;
+      6'd18:  beta_entry = 18'sd7900;
+      6'd19:  beta_entry = 18'sd7840;
+      6'd20:  beta_entry = 18'sd7841;
+      6'd21:  beta_entry = 18'sd7919;
+      6'd22:  beta_entry = 18'sd8097;
+      6'd23:  beta_entry = 18'sd8397;
+      6'd24:  beta_entry = 18'sd8849;
+      6'd25:  beta_entry = 18'sd9483;
+      6'd26:  beta_entry = 18'sd10336;
+      6'd27:  beta_entry = 18'sd11449;
+      6'd28:  beta_entry = 18'sd12864;
+      6'd29:  beta_entry = 18'sd14628;
+      6'd30:  beta_entry = 18'sd16788;
+      6'd31:  beta_entry = 18'sd19385;
+      6'd32:  beta_entry = 18'sd22458;
+      6'd33:  beta_entry = 18'sd26030;
+      6'd34:  beta_entry = 18'sd30101;
+      6'd35:  beta_entry = 18'sd34645;
+      6'd36:  beta_entry = 18'sd39595;
+      6'd37:  beta_entry = 18'sd44838;
+      6'd38:  beta_entry = 18'sd50213;
+      6'd39:  beta_entry = 18'sd55511;
+      6'd40:  beta_entry = 18'sd60494;
+      6'd41:  beta_entry = 18'sd64914;
+      6'd42:  beta_entry = 18'sd68542;
+      6'd43:  beta_entry = 18'sd71201;
+      6'd44:  beta_entry = 18'sd72784;
+      6'd45:  beta_entry = 18'sd73271;
+      6'd46:  beta_entry = 18'sd72718;
+      6'd47:  beta_entry = 18'sd71248;
+      6'd48:  beta_entry = 18'sd69025;
+      6'd49:  beta_entry = 18'sd66233;
+      6'd50:  beta_entry = 18'sd63055;
+      6'd51:  beta_entry = 18'sd59658;
+      6'd52:  beta_entry = 18'sd56188;
+      6'd53:  beta_entry = 18'sd52764;
+      6'd54:  beta_entry = 18'sd49481;
+      6'd55:  beta_entry = 18'sd46411;
+      6'd56:  beta_entry = 18'sd43607;
+      6'd57:  beta_entry = 18'sd41106;
+      6'd58:  beta_entry = 18'sd38933;
+      6'd59:  beta_entry = 18'sd37107;
+      6'd60:  beta_entry = 18'sd35638;
+      6'd61:  beta_entry = 18'sd34532;
+      6'd62:  beta_entry = 18'sd33793;
+      6'd63:  beta_entry = 18'sd33423;
+      default: beta_entry = '0;
+    endcase
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Phases and phasors
+  // ---------------------------------------------------------------------------
+  // The phasor unit reads its table in cycles 0, 1, 2, 4, 5, 8 and 9 for the
+  // angles Delta >> 1, theta_1, 2 theta_1, 3 theta_1, theta_2, 2 theta_2 and
+  // 3 theta_2, and each phasor is used in the cycle it appears, 4 later.
   logic signed [15:0] theta_1;
   logic signed [15:0] theta_2;
-  logic signed [15:0] angle;
-  logic signed [15:0] angle_step;
-  logic signed [15:0] angle_next;
-  logic signed [15:0] difference_next;
+  logic signed [15:0] delta;
+  logic [15:0]        phasor_angle;
+  logic signed [15:0] phasor_cos;
+  logic signed [15:0] phasor_sin;
+  logic signed [11:0] limited_1;
+  logic signed [11:0] limited_2;
+  logic signed [15:0] delta_next;
+  logic [14:0]        delta_magnitude;
 
-  logic               cordic_vector;
-  logic signed [17:0] cordic_x;
-  logic signed [17:0] cordic_y;
-  logic signed [15:0] cordic_z;
-  logic signed [17:0] cordic_x_out;
-  logic signed [17:0] cordic_y_out;
-  logic signed [15:0] cordic_z_out;
-
-  assign difference_next = cordic_z_out - theta_1;
-
-  always_comb begin
-    if (phase == PREPARE) begin
-      angle_next = -(START_THETA <<< 1);
-    end else if (at_cycle[2]) begin
-      angle_next = -(theta_1 + (theta_1 <<< 1));
-    end else if (at_cycle[5]) begin
-      angle_next = -(theta_2 + (theta_2 <<< 1));
-    end else if (at_cycle[31]) begin
-      angle_next = difference_next;
-    end else begin
-      angle_next = angle + angle_step;
-    end
-  end
+  assign delta_next      = delta + 16'(limited_2) - 16'(limited_1);
+  assign delta_magnitude = delta[15] ? ~delta[14:0] : delta[14:0];
 
   always_ff @(posedge clk) begin
-    angle <= angle_next;
-    if (phase == PREPARE) begin
-      theta_1    <= START_THETA;
-      theta_2    <= -START_THETA;
-      angle_step <= -(START_THETA <<< 1);
-    end else if (at_cycle[2]) begin
-      angle_step <= theta_1;
-    end else if (at_cycle[5]) begin
-      angle_step <= theta_2;
-    end else if (at_cycle[30]) begin
-      theta_1 <= cordic_z_out;
-    end else if (at_cycle[31]) begin
-      theta_2    <= cordic_z_out;
-      angle_step <= difference_next;
+    if (grid_last) begin
+      theta_1      <= signed'({best_k, 11'd0});
+      theta_2      <= signed'({best_l, 11'd0});
+      delta        <= signed'({best_l - best_k, 11'd0});
+      phasor_angle <= 16'(signed'({best_l - best_k, 11'd0}) >>> 1);
     end
-  end
-
-  // ---------------------------------------------------------------------------
-  // CORDIC
-  // ---------------------------------------------------------------------------
-  // Input selects, each active in the cycle before the old issue cycle
-  logic pick_unit;                         // Delta rotations, cycles 31, 0, 1
-  logic pick_lag_3;                        // rho_3, cycles 2 and 5
-  logic pick_lag_2;                        // rho_2, cycles 3 and 6
-  logic pick_lag_1;                        // rho_1, cycles 4 and 7
-  logic pick_single;                       // angle of rho_1, cycle 9
-  logic pick_vector;                       // Newton steps, cycles 23 and 24
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pick_unit   <= 1'b0;
-      pick_lag_1  <= 1'b0;
-      pick_lag_2  <= 1'b0;
-      pick_lag_3  <= 1'b0;
-      pick_single <= 1'b0;
-      pick_vector <= 1'b0;
-    end else begin
-      pick_unit   <= (phase == PREPARE && prepare_count == 4'(LAST_LAG - 1))
-                  || ring_next[0] || ring_next[1] || ring_next[31];
-      pick_lag_3  <= ring_next[2] || ring_next[5];
-      pick_lag_2  <= ring_next[3] || ring_next[6];
-      pick_lag_1  <= ring_next[4] || ring_next[7];
-      pick_single <= ring_next[9];
-      pick_vector <= ring_next[23] || ring_next[24];
+    if (at_cycle[0]) begin
+      phasor_angle <= theta_1;
     end
-  end
-
-  logic signed [17:0] vector_x;
-  logic signed [17:0] vector_y;
-
-  function automatic logic signed [17:0] pick18(input logic select, input logic signed [17:0] value);
-    pick18 = select ? value : '0;
-  endfunction
-
-  assign cordic_vector = pick_single || pick_vector;
-  assign cordic_x      = pick18(pick_unit, UNIT)
-                       | pick18(pick_lag_1 || pick_single, rho_re[1])
-                       | pick18(pick_lag_2, rho_re[2])
-                       | pick18(pick_lag_3, rho_re[3])
-                       | pick18(pick_vector, vector_x);
-  assign cordic_y      = pick18(pick_lag_1 || pick_single, rho_im[1])
-                       | pick18(pick_lag_2, rho_im[2])
-                       | pick18(pick_lag_3, rho_im[3])
-                       | pick18(pick_vector, vector_y);
-
-  always_comb begin
-    if (pick_single) begin
-      cordic_z = '0;
-    end else if (at_cycle[23]) begin
-      cordic_z = theta_1;
-    end else if (at_cycle[24]) begin
-      cordic_z = theta_2;
-    end else begin
-      cordic_z = angle_next;
+    if (at_cycle[1]) begin
+      phasor_angle <= theta_1 <<< 1;
     end
-  end
-
-  ulrx_cordic #(.STAGES(12), .WIDTH(18), .PER_CYCLE(2)) u_cordic (
-    .clk       (clk),
-    .vectoring (cordic_vector),
-    .x_in      (cordic_x),
-    .y_in      (cordic_y),
-    .z_in      (cordic_z),
-    .x_out     (cordic_x_out),
-    .y_out     (cordic_y_out),
-    .z_out     (cordic_z_out)
-  );
-
-  logic signed [15:0] single_theta;
-
-  always_ff @(posedge clk) begin
-    if (at_cycle[16] && iteration == 3'd0) begin
-      single_theta <= cordic_z_out;
+    if (at_cycle[3]) begin
+      phasor_angle <= theta_1 + (theta_1 <<< 1);
     end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Terms of the offset difference
-  // ---------------------------------------------------------------------------
-  logic signed [17:0] sum_re;              // s3 = sum of exp(j d Delta), Q2.14
-  logic signed [17:0] sum_im;
-  logic signed [17:0] moment_re;           // t = sum of d exp(j d Delta)
-  logic signed [17:0] moment_im;
-  logic [15:0]        det_fit;             // 9 - |s3|^2, Q5.11
-  logic [15:0]        det_gram;            // 16 - |1 + s3|^2, Q5.11
-  logic signed [19:0] curvature_part;      // 78 - 48 cos Delta - 30 cos 2 Delta, Q9
-  logic [15:0]        det;                 // clamped fit determinant D, Q5.11
-  logic signed [17:0] bend;                // 14 D - curvature_part, Q9
-
-  function automatic logic [15:0] to_q11(input logic signed [22:0] value);
-    logic signed [22:0] scaled;
-    scaled = value >>> 3;
-    if (scaled < 0) begin
-      to_q11 = '0;
-    end else if (scaled > 23'sd65535) begin
-      to_q11 = 16'hFFFF;
-    end else begin
-      to_q11 = 16'(scaled);
-    end
-  endfunction
-
-  // The sums run over the CORDIC outputs of cycles 6 to 8. At cycle 7 the sum
-  // holds exp(j Delta); at cycle 8 the terms 6 cos Delta + 4 cos 2 Delta are
-  // 8 Re(s) - 2 Re(t) of the two terms summed so far.
-  logic signed [22:0] det_fit_full;
-  logic signed [22:0] det_gram_full;
-  logic signed [25:0] curvature_full;
-  logic [15:0]        det_floored;
-  logic signed [19:0] bend_full;
-
-  assign det_fit_full   = 23'sd98304 - (23'(sum_re) <<< 2) - (23'(cordic_x_out) <<< 1);
-  assign det_gram_full  = 23'sd196608 - (23'(sum_re) <<< 3) + (23'(moment_re) <<< 1)
-                        - (23'(cordic_x_out) <<< 1);
-  assign curvature_full = 26'sd1277952 - 26'(sum_re) * 48 - 26'(cordic_x_out) * 30;
-  assign det_floored    = (det_fit > floor_hold) ? det_fit : floor_hold;
-  assign bend_full      = 20'((21'(det) * 14) >>> 2) - curvature_part;
-
-  always_ff @(posedge clk) begin
-    if (at_cycle[6]) begin
-      sum_re    <= cordic_x_out;
-      sum_im    <= cordic_y_out;
-      moment_re <= cordic_x_out;
-      moment_im <= cordic_y_out;
+    if (at_cycle[4]) begin
+      phasor_angle <= theta_2;
     end
     if (at_cycle[7]) begin
-      sum_re         <= sum_re + cordic_x_out;
-      sum_im         <= sum_im + cordic_y_out;
-      moment_re      <= moment_re + (cordic_x_out <<< 1);
-      moment_im      <= moment_im + (cordic_y_out <<< 1);
-      det_fit        <= to_q11(det_fit_full);
-      curvature_part <= 20'(curvature_full >>> 5);
+      phasor_angle <= theta_2 <<< 1;
     end
     if (at_cycle[8]) begin
-      sum_re    <= sum_re + cordic_x_out;
-      sum_im    <= sum_im + cordic_y_out;
-      moment_re <= moment_re + cordic_x_out + (cordic_x_out <<< 1);
-      moment_im <= moment_im + cordic_y_out + (cordic_y_out <<< 1);
-      det_gram  <= to_q11(det_gram_full);
-      det       <= (det_floored > DET_MAX) ? DET_MAX : det_floored;
+      phasor_angle <= theta_2 + (theta_2 <<< 1);
+    end
+    if (phase == ANGLE && count[2:0] == 3'd0) begin
+      phasor_angle <= angle_trial;
+    end
+    if (at_cycle[31]) begin
+      theta_1      <= theta_1 + 16'(limited_1);
+      theta_2      <= theta_2 + 16'(limited_2);
+      delta        <= delta_next;
+      phasor_angle <= 16'(delta_next >>> 1);
+    end
+  end
+
+  ulrx_solver_phasor u_phasor (
+    .clk    (clk),
+    .angle  (phasor_angle),
+    .cosine (phasor_cos),
+    .sine   (phasor_sin)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Terms of the offset difference, Q14
+  // ---------------------------------------------------------------------------
+  logic signed [17:0] alpha;
+  logic signed [17:0] beta_weight;
+  logic signed [17:0] u;
+  logic signed [17:0] t;
+  logic signed [17:0] sine;
+  logic signed [17:0] t_2;
+  logic signed [17:0] t_2_now;
+  logic signed [17:0] u_2_norm;
+  logic [4:0]         u_2_shift;
+  logic [6:0]         u_2_length;
+  logic signed [17:0] a_poly;
+  logic signed [17:0] s_poly;
+  logic signed [17:0] d4_poly;
+  logic signed [17:0] t_plus;
+  logic signed [17:0] t_2_minus;
+  logic signed [17:0] p_poly;
+  logic signed [17:0] u_a;
+  logic signed [17:0] c;
+  logic signed [17:0] s1;
+  logic signed [17:0] det;
+  logic [15:0]        det4;
+  logic signed [17:0] w_minus;
+
+  assign t_2_now    = 18'(sum_a >>> 14);
+  assign u_2_length = length_64(64'(sum_b[31:0]));
+
+  always_ff @(posedge clk) begin
+    if (at_cycle[0]) begin
+      alpha       <= alpha_entry(delta_magnitude[14:9]);
+      beta_weight <= beta_entry(delta_magnitude[14:9]);
+    end
+    if (at_cycle[6]) begin
+      u    <= 18'(sum_a >>> 15);
+      t    <= ONE - 18'(sum_a >>> 15);
+      sine <= 18'(sum_b >>> 15);
     end
     if (at_cycle[9]) begin
-      bend <= (bend_full < 0) ? '0 : 18'(bend_full);
+      t_2       <= t_2_now;
+      u_2_shift <= (u_2_length > 7'd17) ? 5'(u_2_length - 7'd17) : 5'd0;
+      u_2_norm  <= 18'(sum_b[31:0] >> ((u_2_length > 7'd17) ? 5'(u_2_length - 7'd17) : 5'd0));
+      a_poly    <= (t_2_now <<< 1) + t + (t <<< 1) + (ONE <<< 1);
+      s_poly    <= 18'(((20'(t_2_now) <<< 3) + (20'(t_2_now) <<< 2) + (20'(t) <<< 2)
+                        - (20'(ONE) <<< 1)) >>> 1);
+      d4_poly   <= t_2_now + (t <<< 1) + (ONE <<< 1);
+      t_plus    <= (t <<< 1) + ONE;
+      t_2_minus <= (t_2_now <<< 1) - ONE;
+    end
+    if (at_cycle[12]) begin
+      p_poly <= 18'(sum_a >>> 14) + 18'(sum_a >>> 14) + t_2 - t + ONE;
+      u_a    <= 18'(sum_b >>> 14);
+    end
+    if (at_cycle[13]) begin
+      c  <= 18'(sum_a >>> 14);
+      s1 <= 18'(sum_b >>> 13);
+    end
+    if (at_cycle[16]) begin
+      det     <= 18'(sum_a >>> 13);
+      w_minus <= 18'(sum_b >>> 16);
+    end
+    if (at_cycle[17]) begin
+      det4 <= 16'(sum_a >>> 14);
     end
   end
 
   // ---------------------------------------------------------------------------
   // Projections of the rotated lags
   // ---------------------------------------------------------------------------
-  logic signed [19:0] project_re;          // running sum of rotated lags
-  logic signed [19:0] project_im;
-  logic signed [20:0] weighted_re;         // running sum of d times rotated lags
-  logic signed [20:0] weighted_im;
-  logic signed [17:0] project_1_re;        // b_1, half the sum
-  logic signed [17:0] project_1_im;
-  logic signed [17:0] weighted_1_re;       // beta_1, a quarter of the sum
-  logic signed [17:0] weighted_1_im;
-  logic signed [17:0] project_2_re;
-  logic signed [17:0] project_2_im;
-  logic signed [17:0] weighted_2_re;
-  logic signed [17:0] weighted_2_im;
+  // The products of cycles 5, 6 and 8 (theta_1) and 9, 12 and 13 (theta_2)
+  // arrive two cycles later. The imaginary sums are weighted by d.
+  logic signed [36:0] real_sum;
+  logic signed [36:0] imag_sum;
+  logic signed [17:0] b_1;
+  logic signed [17:0] b_2;
+  logic signed [17:0] beta_1;
+  logic signed [17:0] beta_2;
+  logic signed [36:0] real_total;
+  logic signed [38:0] imag_total;
+
+  assign real_total = real_sum + sum_a;
+  assign imag_total = 39'(imag_sum) + 39'(sum_b) + (39'(sum_b) <<< 1);
 
   always_ff @(posedge clk) begin
-    if (at_cycle[9] || at_cycle[12]) begin
-      project_re <= 20'(cordic_x_out);
-      project_im <= 20'(cordic_y_out);
-    end else if (at_cycle[10] || at_cycle[11] || at_cycle[13] || at_cycle[14]) begin
-      project_re <= project_re + 20'(cordic_x_out);
-      project_im <= project_im + 20'(cordic_y_out);
+    if (at_cycle[7] || at_cycle[11]) begin
+      real_sum <= sum_a;
+      imag_sum <= sum_b;
     end
-    if (at_cycle[10] || at_cycle[13]) begin
-      weighted_re <= 21'(project_re);
-      weighted_im <= 21'(project_im);
-    end else if (at_cycle[11] || at_cycle[12] || at_cycle[14] || at_cycle[15]) begin
-      weighted_re <= weighted_re + 21'(project_re);
-      weighted_im <= weighted_im + 21'(project_im);
+    if (at_cycle[8] || at_cycle[14]) begin
+      real_sum <= real_sum + sum_a;
+      imag_sum <= imag_sum + (sum_b <<< 1);
     end
-    if (at_cycle[12]) begin
-      project_1_re <= 18'(project_re >>> 1);
-      project_1_im <= 18'(project_im >>> 1);
+    if (at_cycle[10]) begin
+      b_1    <= 18'(real_total >>> 16);
+      beta_1 <= 18'(imag_total >>> 17);
     end
-    if (at_cycle[13]) begin
-      weighted_1_re <= 18'(weighted_re >>> 2);
-      weighted_1_im <= 18'(weighted_im >>> 2);
+    if (at_cycle[15]) begin
+      b_2    <= 18'(real_total >>> 16);
+      beta_2 <= 18'(imag_total >>> 17);
     end
   end
 
-  assign project_2_re  = 18'(project_re >>> 1);
-  assign project_2_im  = 18'(project_im >>> 1);
-  assign weighted_2_re = 18'(weighted_re >>> 2);
-  assign weighted_2_im = 18'(weighted_im >>> 2);
+  // ---------------------------------------------------------------------------
+  // Amplitudes, gradient terms and fit
+  // ---------------------------------------------------------------------------
+  logic signed [17:0] n_1_now;
+  logic signed [17:0] n_2_now;
+  logic signed [17:0] n_1;
+  logic signed [17:0] n_2;
+  logic signed [17:0] n_abs_1;
+  logic signed [17:0] n_abs_2;
+  logic signed [36:0] gradient_1;
+  logic signed [36:0] gradient_2;
+  logic [6:0]         gradient_length;
+  logic [4:0]         e_shift;
+  logic signed [16:0] e_1;
+  logic signed [16:0] e_2;
+  logic signed [17:0] e_sum;
+  logic signed [17:0] e_difference;
+  logic signed [17:0] fit_now;
+  logic signed [17:0] fit;
+
+  assign n_1_now         = 18'(sum_a >>> 16);
+  assign n_2_now         = 18'(sum_b >>> 16);
+  // The larger bit length of the two is that of the OR of their magnitudes
+  logic [36:0] gradient_bits;
+
+  assign gradient_bits   = (sum_a[36] ? ~sum_a : sum_a) | (sum_b[36] ? ~sum_b : sum_b);
+  assign gradient_length = length_64(64'(gradient_bits));
+  assign fit_now         = 18'(sum_a >>> 15);
+
+  always_ff @(posedge clk) begin
+    if (at_cycle[18]) begin
+      n_1     <= n_1_now;
+      n_2     <= n_2_now;
+      n_abs_1 <= n_1_now[17] ? -n_1_now : n_1_now;
+      n_abs_2 <= n_2_now[17] ? -n_2_now : n_2_now;
+    end
+    if (at_cycle[20]) begin
+      gradient_1 <= sum_a;
+      gradient_2 <= sum_b;
+      e_shift    <= (gradient_length > 7'd16) ? 5'(gradient_length - 7'd16) : 5'd0;
+    end
+    if (at_cycle[21]) begin
+      e_1 <= 17'(gradient_1 >>> e_shift);
+      e_2 <= 17'(gradient_2 >>> e_shift);
+    end
+    if (at_cycle[22]) begin
+      e_sum        <= 18'(e_1) + 18'(e_2);
+      e_difference <= 18'(e_1) - 18'(e_2);
+      fit          <= fit_now;
+    end
+  end
 
   // ---------------------------------------------------------------------------
-  // Dot-product unit
+  // Pivots u^2 abs(n_i), normalized for the reciprocal
   // ---------------------------------------------------------------------------
+  // The pivots arrive in cycles 21 and 22 and share one leading-one search
+  // and one shifter, each a cycle behind the other. The mantissa register
+  // feeds the reciprocal in cycles 23 and 24.
+  logic [34:0]       pivot;
+  logic [6:0]        pivot_length;
+  logic [15:0]       mantissa;
+  logic              pivot_zero_1;
+  logic              pivot_zero_2;
+  logic signed [7:0] amount_1;
+  logic signed [7:0] amount_2;
+  logic signed [7:0] amount_now;
+  logic [15:0]       inverse;
+  logic [34:0]       pivot_in;
+  logic [50:0]       pivot_raised;
+
+  assign pivot_in     = at_cycle[21] ? sum_a[34:0] : sum_b[34:0];
+  assign pivot_raised = 51'(pivot) << 16;
+  assign amount_now   = 8'(e_shift) - 8'(u_2_shift) - 8'(pivot_length) + 8'sd12;
+
+  // While the solver is idle the unit serves the coefficient generator. Its
+  // Q5.11 determinant, raised to 1.0, is normalized here, so the unit always
+  // sees a mantissa, and its result is shifted back by the exponent.
+  logic [15:0] shared_clamped;
+  logic [15:0] shared_mantissa;
+  logic [2:0]  shared_exponent;
+  logic [2:0]  exponent;
+
+  always_comb begin
+    shared_clamped = (shared_value < 16'd2048) ? 16'd2048 : shared_value;
+    if (shared_clamped[15]) begin
+      shared_exponent = 3'd4;
+      shared_mantissa = shared_clamped;
+    end else if (shared_clamped[14]) begin
+      shared_exponent = 3'd3;
+      shared_mantissa = {shared_clamped[14:0], 1'b0};
+    end else if (shared_clamped[13]) begin
+      shared_exponent = 3'd2;
+      shared_mantissa = {shared_clamped[13:0], 2'b0};
+    end else if (shared_clamped[12]) begin
+      shared_exponent = 3'd1;
+      shared_mantissa = {shared_clamped[12:0], 3'b0};
+    end else begin
+      shared_exponent = 3'd0;
+      shared_mantissa = {shared_clamped[11:0], 4'b0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (at_cycle[21] || at_cycle[22]) begin
+      pivot        <= pivot_in;
+      pivot_length <= length_64(64'(pivot_in));
+    end
+    if (!busy) begin
+      mantissa <= shared_mantissa;
+      exponent <= shared_exponent;
+    end else if (at_cycle[22] || at_cycle[23]) begin
+      mantissa <= 16'(pivot_raised >> pivot_length);
+    end
+    if (at_cycle[22]) begin
+      pivot_zero_1 <= pivot_length == 7'd0;
+      amount_1     <= amount_now;
+    end
+    if (at_cycle[23]) begin
+      pivot_zero_2 <= pivot_length == 7'd0;
+      amount_2     <= amount_now;
+    end
+  end
+
+  ulrx_reciprocal u_reciprocal (
+    .clk        (clk),
+    .mantissa   (mantissa),
+    .exponent   (exponent),
+    .reciprocal (shared_recip),
+    .inverse    (inverse)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Newton steps and their limit
+  // ---------------------------------------------------------------------------
+  // A raw step is the numerator times the reciprocal, negated with n_i by the
+  // multiplier's subtraction, and is scaled by 2^amount. The shift distance
+  // and the overflow mask are set up the cycle before the raw step arrives:
+  // the step saturates at +-2^20 when any raw bit above position 20 - amount
+  // differs from the sign, and the shift is one right shift of the value
+  // moved up by 40.
+  logic signed [17:0] numerator_2;
+  logic               sign_up_1;
+  logic               sign_up_2;
+  logic signed [21:0] step_1;
+  logic signed [21:0] step_2;
+  logic [4:0]         limit_shift;
+  logic [6:0]         step_length;
+  logic [6:0]         scale_distance;
+  logic [36:0]        scale_mask;
+  logic               scale_zero;
+  logic               scale_up;
+  logic               scale_wide;
+  logic signed [7:0]  scale_amount;
+  logic               scale_overflow;
+  logic signed [76:0] scale_shifted;
+  logic signed [21:0] scaled_step;
+
+  // bits 20 - amount and up, for an amount of at most 20
+  function automatic logic [36:0] overflow_mask(input logic signed [7:0] amount);
+    logic [7:0] lowest;
+    lowest        = 8'(8'sd20 - amount);
+    overflow_mask = (lowest > 8'd36) ? '0 : ~37'd0 << lowest[5:0];
+  endfunction
+
+  assign scale_amount   = at_cycle[26] ? amount_1 : amount_2;
+  // Beyond a left shift of 20 every nonzero raw step saturates, -1 included
+  assign scale_overflow = scale_wide ? sum_a != 37'sd0 : |((sum_a[36] ? ~sum_a : sum_a) & scale_mask);
+  assign scale_shifted  = (77'(sum_a) <<< 40) >>> scale_distance;
+
+  always_comb begin
+    if (scale_zero) begin
+      scaled_step = scale_up ? STEP_CAP : -STEP_CAP;
+    end else if (scale_overflow) begin
+      scaled_step = sum_a[36] ? -STEP_CAP : STEP_CAP;
+    end else begin
+      scaled_step = 22'(scale_shifted);
+    end
+  end
+
+  // The larger bit length of the two steps is that of the OR of their
+  // magnitudes.
+  logic [21:0] step_bits;
+
+  assign step_bits   = (step_1[21] ? ~step_1 : step_1) | (step_2[21] ? ~step_2 : step_2);
+  assign step_length = length_64(64'(step_bits));
+
+  // A zero pivot steps by +-2^20 with the sign of the numerator after the
+  // negation by n_i.
+  always_ff @(posedge clk) begin
+    if (at_cycle[25]) begin
+      numerator_2 <= 18'(sum_b >>> 16);
+      sign_up_1   <= n_1[17] ? (sum_a >>> 16) <= 37'sd0 : (sum_a >>> 16) >= 37'sd0;
+      sign_up_2   <= n_2[17] ? (sum_b >>> 16) <= 37'sd0 : (sum_b >>> 16) >= 37'sd0;
+    end
+    if (at_cycle[26] || at_cycle[27]) begin
+      scale_distance <= (scale_amount > 8'sd40) ? 7'd0 : 7'(8'sd40 - scale_amount);
+      scale_mask     <= overflow_mask(scale_amount);
+      scale_wide     <= scale_amount > 8'sd20;
+      scale_zero     <= at_cycle[26] ? pivot_zero_1 : pivot_zero_2;
+      scale_up       <= at_cycle[26] ? sign_up_1 : sign_up_2;
+    end
+    if (at_cycle[27]) begin
+      step_1 <= scaled_step;
+    end
+    if (at_cycle[28]) begin
+      step_2 <= scaled_step;
+    end
+    if (at_cycle[29]) begin
+      limit_shift <= (step_length > 7'd11) ? 5'(step_length - 7'd11) : 5'd0;
+    end
+    if (at_cycle[30]) begin
+      limited_1 <= 12'(step_1 >>> limit_shift);
+      limited_2 <= 12'(step_2 >>> limit_shift);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Keep rule
+  // ---------------------------------------------------------------------------
+  // F D_kept against F_kept D, both products from the multiplier. The later
+  // iterate is kept unless its fit is lower by more than 2^-10.
+  logic               have_best;
+  logic               better;
+  logic signed [15:0] kept_theta_1;
+  logic signed [15:0] kept_theta_2;
+  logic signed [17:0] kept_fit;
+  logic signed [17:0] kept_det;
+  logic [15:0]        kept_det4;
+  logic signed [17:0] kept_n_1;
+  logic signed [17:0] kept_n_2;
+
+  always_ff @(posedge clk) begin
+    if (grid_last) begin
+      have_best <= 1'b0;
+    end
+    if (at_cycle[24]) begin
+      better <= 39'(sum_a) - 39'(sum_b) + 39'(sum_b >>> 10) >= 39'sd0;
+    end
+    if (at_cycle[25] && n_1 > 18'sd0 && n_2 > 18'sd0 && (better || !have_best)) begin
+      have_best    <= 1'b1;
+      kept_theta_1 <= theta_1;
+      kept_theta_2 <= theta_2;
+      kept_fit     <= fit;
+      kept_det     <= det;
+      kept_det4    <= det4;
+      kept_n_1     <= n_1;
+      kept_n_2     <= n_2;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Result and fallback
+  // ---------------------------------------------------------------------------
+  // Count 0 orders the kept amplitudes, count 1 tests the floor and the
+  // amplitude ratio, count 2 picks the phases, counts 3 to 4 divide them by
+  // three on the multiplier and count 5 writes the offsets.
+  logic signed [17:0] smaller;
+  logic signed [17:0] larger;
+  logic signed [15:0] larger_theta;
+  logic               below_floor;
+  logic               below_ratio;
+  logic               fallback_next;
+  logic signed [15:0] result_theta_1;
+  logic signed [15:0] result_theta_2;
+  logic signed [36:0] ratio_margin;
+
+  assign ratio_margin = (37'(smaller) <<< 16) - 37'(larger) * 37'(AMP_RATIO);
+
+  always_ff @(posedge clk) begin
+    if (phase == RESULT && count == 11'd0) begin
+      smaller      <= (kept_n_1 >= kept_n_2) ? kept_n_2 : kept_n_1;
+      larger       <= (kept_n_1 >= kept_n_2) ? kept_n_1 : kept_n_2;
+      larger_theta <= (kept_n_1 >= kept_n_2) ? kept_theta_1 : kept_theta_2;
+      below_floor  <= kept_det4 < floor_hold;
+    end
+    if (phase == RESULT && count == 11'd1) begin
+      below_ratio <= ratio_margin < 37'sd0;
+    end
+    if (phase == RESULT && count == 11'd2) begin
+      if (!found || !have_best || below_floor) begin
+        result_theta_1 <= single_theta;
+        result_theta_2 <= '0;
+        fallback_next  <= 1'b1;
+      end else if (below_ratio) begin
+        result_theta_1 <= larger_theta;
+        result_theta_2 <= '0;
+        fallback_next  <= 1'b1;
+      end else begin
+        result_theta_1 <= kept_theta_1;
+        result_theta_2 <= kept_theta_2;
+        fallback_next  <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      omega_1  <= '0;
+      omega_2  <= '0;
+      fallback <= 1'b0;
+    end else if (phase == RESULT && count == 11'(LAST_RESULT)) begin
+      omega_1  <= 16'(sum_a >>> 16);
+      omega_2  <= 16'(sum_b >>> 16);
+      fallback <= fallback_next;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Multiplier unit
+  // ---------------------------------------------------------------------------
+  // Lane a is a_0 b_0 +- a_1 b_1 and lane b is a_2 b_2 +- a_3 b_3, both two
+  // cycles after their operands. The coefficient generator uses product 0
+  // while the solver is idle.
   logic signed [17:0] dot_a [0:3];
   logic signed [17:0] dot_b [0:3];
   logic               subtract_a;
   logic               subtract_b;
-  logic signed [36:0] sum_a;
-  logic signed [36:0] sum_b;
 
-  // The coefficient generator uses product 0 while the solver is idle, since
-  // a solve and a coefficient transfer never overlap in the hub.
   ulrx_solver_mult u_dot (
     .clk        (clk),
     .enable     (busy || shared_enable),
@@ -535,335 +1307,219 @@ module ulrx_solver
 
   assign shared_product = sum_a;
 
-  // ---------------------------------------------------------------------------
-  // Adjugate rows n_1 = 3 b_1 - s3 b_2 and n_2 = 3 b_2 - conj(s3) b_1
-  // ---------------------------------------------------------------------------
-  logic signed [23:0] cross_1_re;          // sum of s3 times rotated lags of theta_2
-  logic signed [23:0] cross_1_im;
-  logic signed [23:0] cross_2_re;          // sum of conj(s3) times rotated lags of theta_1
-  logic signed [23:0] cross_2_im;
-  logic signed [17:0] adjugate_1_re;
-  logic signed [17:0] adjugate_1_im;
-  logic signed [17:0] adjugate_2_re;
-  logic signed [17:0] adjugate_2_im;
-  logic signed [23:0] product_re;
-  logic signed [23:0] product_im;
-
-  assign product_re = 24'(sum_a >>> 15);
-  assign product_im = 24'(sum_b >>> 15);
-
-  always_ff @(posedge clk) begin
-    if (at_cycle[11]) begin
-      cross_2_re <= product_re;
-      cross_2_im <= product_im;
-    end else if (at_cycle[12] || at_cycle[13]) begin
-      cross_2_re <= cross_2_re + product_re;
-      cross_2_im <= cross_2_im + product_im;
-    end
-    if (at_cycle[14]) begin
-      cross_1_re <= product_re;
-      cross_1_im <= product_im;
-    end else if (at_cycle[15] || at_cycle[16]) begin
-      cross_1_re <= cross_1_re + product_re;
-      cross_1_im <= cross_1_im + product_im;
-    end
-  end
-
-  // 3 b - products as one carry-save step and one carry-propagate add
-  function automatic logic signed [17:0] adjugate(input logic signed [17:0] project,
-                                                  input logic signed [23:0] products);
-    logic signed [24:0] single;
-    logic signed [24:0] double;
-    logic signed [24:0] negated;
-    logic signed [24:0] partial;
-    logic signed [24:0] carries;
-    logic signed [24:0] difference;
-    single     = 25'(project);
-    double     = 25'(project) <<< 1;
-    negated    = ~25'(products);
-    partial    = single ^ double ^ negated;
-    carries    = ((single & double) | (single & negated) | (double & negated)) <<< 1;
-    difference = (partial + carries + 25'sd1) >>> 2;
-    if (difference > 25'sd131071) begin
-      adjugate = 18'sd131071;
-    end else if (difference < -25'sd131072) begin
-      adjugate = -18'sd131072;
-    end else begin
-      adjugate = 18'(difference);
-    end
-  endfunction
-
-  // Cycle 15 forms n_2 and cycle 17 n_1 through the same adders.
-  logic signed [17:0] adjugate_re;
-  logic signed [17:0] adjugate_im;
-
-  assign adjugate_re = adjugate(at_cycle[15] ? project_2_re : project_1_re,
-                                at_cycle[15] ? cross_2_re : cross_1_re);
-  assign adjugate_im = adjugate(at_cycle[15] ? project_2_im : project_1_im,
-                                at_cycle[15] ? cross_2_im : cross_1_im);
-
-  always_ff @(posedge clk) begin
-    if (at_cycle[15]) begin
-      adjugate_2_re <= adjugate_re;
-      adjugate_2_im <= adjugate_im;
-    end
-    if (at_cycle[17]) begin
-      adjugate_1_re <= adjugate_re;
-      adjugate_1_im <= adjugate_im;
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Slope and curvature terms
-  // ---------------------------------------------------------------------------
-  logic signed [17:0] det_square;          // D^2, Q7
-  logic signed [17:0] along_2;             // Im(conj(n_2) beta_2)
-  logic signed [17:0] mixed;               // Im(conj(n_1) n_2 t)
-  logic signed [17:0] power_1;             // |n_i|^2
-  logic signed [17:0] power_2;
-  logic signed [34:0] fit;
-  logic signed [17:0] fit_high;
-  logic signed [17:0] fit_low;
-  logic signed [17:0] best_high;
-  logic signed [17:0] best_low;
-  logic signed [34:0] best_fit;
-  logic [15:0]        best_det;
-
-  logic signed [17:0] spread_re;           // w = n_2 t, straight from the unit
-  logic signed [17:0] spread_im;
-  logic signed [17:0] along_1;
-
-  assign spread_re = 18'(sum_a >>> 16);
-  assign spread_im = 18'(sum_b >>> 16);
-  assign along_1   = 18'(sum_a >>> 15);
-  assign fit_high  = 18'(fit >>> 17);
-  assign fit_low   = {1'b0, fit[16:0]};
-  assign best_high = 18'(best_fit >>> 17);
-  assign best_low  = {1'b0, best_fit[16:0]};
-
-  // Operand selects, registered from the ring one cycle ahead
-  logic pick_cross;                        // s3 or conj(s3) times rotated lags, 9 to 14
-  logic pick_square;                       // D^2, 15
-  logic pick_spread;                       // n_2 t, 16
-  logic pick_along_2;                      // n_2 beta_2 and abs(n_2)^2, 17
-  logic pick_mixed;                        // n_1 w and abs(n_1)^2, 18
-  logic pick_along_1;                      // n_1 beta_1, 19
-  logic pick_fit;                          // fit power terms, 20
-  logic pick_slope;                        // slope and curvature, 21 and 22
-  logic pick_slope_1;                      // 21
-  logic pick_compare;                      // fit comparison, 23
-  logic pick_third;                        // theta / 3, second finish cycle
+  // Operand selects, registered from the ring and the grid slot one cycle
+  // ahead of their use
   logic pick_shared;                       // coefficient generator, solver idle
+  logic pick_grid_0;                       // Re rho_1 and rho_2 projections
+  logic pick_grid_1;                       // Re rho_3 projection, C_m b_k
+  logic pick_grid_2;                       // C_m b_l, b_k^2 + b_l^2
+  logic pick_grid_3;                       // cb_k b_l, power x INVD_m
+  logic pick_half;                         // sh sh and sh ch, 4
+  logic pick_lag_1;                        // rho_1 projections, 5 and 9
+  logic pick_lag_2;                        // rho_2 projections, 6 and 12
+  logic pick_lag_3;                        // rho_3 projections, 8 and 13
+  logic pick_square;                       // t t and u u, 7
+  logic pick_cube;                         // t^2 t and u A, 10
+  logic pick_gram;                         // c and s1, 11
+  logic pick_det;                          // uA P and u beta, 14
+  logic pick_det4;                         // u (t^2 + 2t + 2), 15
+  logic pick_amplitude;                    // n_1 and n_2, 16
+  logic pick_gradient;                     // g_1 and g_2, 18
+  logic pick_pivot;                        // u^2 abs(n_1), 19
+  logic pick_pivot_2;                      // u^2 abs(n_2), 20
+  logic pick_fit;                          // F, 20
+  logic pick_compare;                      // F D_kept and F_kept D, 22
+  logic pick_numerator;                    // numerators, 23
+  logic pick_raw_1;                        // raw step 1, 25
+  logic pick_raw_2;                        // raw step 2, 26
+  logic pick_third;                        // theta / 3, result count 3
+  logic pick_b_1;                          // unions of the selects above
+  logic pick_grid_01;
+  logic pick_grid_23;
+  logic pick_lag;
+  logic pick_raw;
+  logic pick_t;
+  logic pick_u;
   logic minus_a;
   logic minus_b;
+  logic angle_pick;
+
+  assign angle_pick = phase == ANGLE && count[2:0] == 3'd4;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pick_cross   <= 1'b0;
-      pick_square  <= 1'b0;
-      pick_spread  <= 1'b0;
-      pick_along_2 <= 1'b0;
-      pick_mixed   <= 1'b0;
-      pick_along_1 <= 1'b0;
-      pick_fit     <= 1'b0;
-      pick_slope   <= 1'b0;
-      pick_slope_1 <= 1'b0;
-      pick_compare <= 1'b0;
-      pick_third   <= 1'b0;
-      pick_shared  <= 1'b1;
-      minus_a      <= 1'b0;
-      minus_b      <= 1'b0;
+      pick_shared    <= 1'b1;
+      pick_grid_0    <= 1'b0;
+      pick_grid_1    <= 1'b0;
+      pick_grid_2    <= 1'b0;
+      pick_grid_3    <= 1'b0;
+      pick_half      <= 1'b0;
+      pick_lag_1     <= 1'b0;
+      pick_lag_2     <= 1'b0;
+      pick_lag_3     <= 1'b0;
+      pick_square    <= 1'b0;
+      pick_cube      <= 1'b0;
+      pick_gram      <= 1'b0;
+      pick_det       <= 1'b0;
+      pick_det4      <= 1'b0;
+      pick_amplitude <= 1'b0;
+      pick_gradient  <= 1'b0;
+      pick_pivot     <= 1'b0;
+      pick_pivot_2   <= 1'b0;
+      pick_fit       <= 1'b0;
+      pick_compare   <= 1'b0;
+      pick_numerator <= 1'b0;
+      pick_raw_1     <= 1'b0;
+      pick_raw_2     <= 1'b0;
+      pick_third     <= 1'b0;
+      pick_b_1       <= 1'b0;
+      pick_grid_01   <= 1'b0;
+      pick_grid_23   <= 1'b0;
+      pick_lag       <= 1'b0;
+      pick_raw       <= 1'b0;
+      pick_t         <= 1'b0;
+      pick_u         <= 1'b0;
     end else begin
-      pick_cross   <= |ring_next[14:9];
-      pick_square  <= ring_next[15];
-      pick_spread  <= ring_next[16];
-      pick_along_2 <= ring_next[17];
-      pick_mixed   <= ring_next[18];
-      pick_along_1 <= ring_next[19];
-      pick_fit     <= ring_next[20];
-      pick_slope   <= ring_next[21] || ring_next[22];
-      pick_slope_1 <= ring_next[21];
-      pick_compare <= ring_next[23];
-      pick_third   <= phase == FINISH && finish_count == 2'd0;
-      pick_shared  <= (phase == IDLE && !start) || (phase == FINISH && finish_count == 2'd3);
-      minus_a      <= (|ring_next[14:12]) || (|ring_next[19:16]) || ring_next[21] || ring_next[23];
-      minus_b      <= (|ring_next[11:9]) || ring_next[23];
+      pick_shared    <= (phase == IDLE && !start) || (phase == RESULT && count == 11'(LAST_RESULT));
+      pick_grid_0    <= phase == GRID && !grid_last && slot_next[0];
+      pick_grid_1    <= phase == GRID && !grid_last && slot_next[1];
+      pick_grid_2    <= phase == GRID && !grid_last && slot_next[2];
+      pick_grid_3    <= phase == GRID && !grid_last && slot_next[3];
+      pick_half      <= ring_next[4];
+      pick_lag_1     <= ring_next[5] || ring_next[9] || angle_pick;
+      pick_lag_2     <= ring_next[6] || ring_next[12];
+      pick_lag_3     <= ring_next[8] || ring_next[13];
+      pick_square    <= ring_next[7];
+      pick_cube      <= ring_next[10];
+      pick_gram      <= ring_next[11];
+      pick_det       <= ring_next[14];
+      pick_det4      <= ring_next[15];
+      pick_amplitude <= ring_next[16];
+      pick_gradient  <= ring_next[18];
+      pick_pivot     <= ring_next[19];
+      pick_pivot_2   <= ring_next[20];
+      pick_fit       <= ring_next[20];
+      pick_compare   <= ring_next[22];
+      pick_numerator <= ring_next[23];
+      pick_raw_1     <= ring_next[25];
+      pick_raw_2     <= ring_next[26];
+      pick_third     <= phase == RESULT && count == 11'd2;
+      pick_b_1       <= ring_next[16] || ring_next[20];
+      pick_grid_01   <= phase == GRID && !grid_last && (slot_next[0] || slot_next[1]);
+      pick_grid_23   <= phase == GRID && !grid_last && (slot_next[2] || slot_next[3]);
+      pick_lag       <= ring_next[5] || ring_next[6] || ring_next[8] || ring_next[9] || ring_next[12]
+                     || ring_next[13] || angle_pick;
+      pick_raw       <= ring_next[25] || ring_next[26];
+      pick_t         <= ring_next[7] || ring_next[10];
+      pick_u         <= ring_next[7] || ring_next[10] || ring_next[14];
+    end
+  end
+
+  // The subtractions of the projections, n_i, g_1, the second numerator and
+  // a negative n_i in the raw steps
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      minus_a <= 1'b0;
+      minus_b <= 1'b0;
+    end else begin
+      minus_a <= ring_next[16] || ring_next[18]
+              || (ring_next[25] && n_1[17]) || (ring_next[26] && n_2[17]);
+      minus_b <= ring_next[5] || ring_next[6] || ring_next[8] || ring_next[9] || ring_next[12]
+              || ring_next[13] || ring_next[16] || ring_next[23] || angle_pick;
     end
   end
 
   assign subtract_a = minus_a;
   assign subtract_b = minus_b;
 
-  // products 0 and 1 give sum_a, products 2 and 3 sum_b
-  assign dot_a[0] = pick18(pick_cross, sum_re)
-                  | pick18(pick_spread || pick_along_2, adjugate_2_re)
-                  | pick18(pick_mixed || pick_along_1 || pick_fit, adjugate_1_re)
-                  | pick18(pick_slope, det_square)
-                  | pick18(pick_compare, fit_high)
-                  | pick18(pick_third, 18'(result_theta_1))
-                  | pick18(pick_shared, shared_a);
-  assign dot_b[0] = pick18(pick_cross, cordic_x_out)
-                  | pick18(pick_spread, moment_re)
-                  | pick18(pick_along_2, weighted_2_im)
-                  | pick18(pick_mixed, spread_im)
-                  | pick18(pick_along_1, weighted_1_im)
-                  | pick18(pick_fit, project_1_re)
-                  | pick18(pick_slope_1, along_1)
-                  | pick18(pick_slope && !pick_slope_1, along_2)
-                  | pick18(pick_compare, 18'(best_det))
-                  | pick18(pick_third, THIRD)
-                  | pick18(pick_shared, shared_b);
-  assign dot_a[1] = pick18(pick_cross, sum_im)
-                  | pick18(pick_spread || pick_along_2, adjugate_2_im)
-                  | pick18(pick_mixed || pick_along_1 || pick_fit, adjugate_1_im)
-                  | pick18(pick_slope, 18'(det))
-                  | pick18(pick_compare, best_high);
-  assign dot_b[1] = pick18(pick_cross, cordic_y_out)
-                  | pick18(pick_spread, moment_im)
-                  | pick18(pick_along_2, weighted_2_re)
-                  | pick18(pick_mixed, spread_re)
-                  | pick18(pick_along_1, weighted_1_re)
-                  | pick18(pick_fit, project_1_im)
-                  | pick18(pick_slope, mixed)
-                  | pick18(pick_compare, 18'(det));
-  assign dot_a[2] = pick18(pick_cross, sum_re)
-                  | pick18(pick_square, 18'(det))
-                  | pick18(pick_spread || pick_along_2, adjugate_2_re)
-                  | pick18(pick_mixed, adjugate_1_re)
-                  | pick18(pick_fit, adjugate_2_re)
-                  | pick18(pick_slope, bend)
-                  | pick18(pick_compare, fit_low)
-                  | pick18(pick_third, 18'(result_theta_2));
-  assign dot_b[2] = pick18(pick_cross, cordic_y_out)
-                  | pick18(pick_square, 18'(det))
-                  | pick18(pick_spread, moment_im)
-                  | pick18(pick_along_2, adjugate_2_re)
-                  | pick18(pick_mixed, adjugate_1_re)
-                  | pick18(pick_fit, project_2_re)
-                  | pick18(pick_slope_1, power_1)
-                  | pick18(pick_slope && !pick_slope_1, power_2)
-                  | pick18(pick_compare, 18'(best_det))
-                  | pick18(pick_third, THIRD);
-  assign dot_a[3] = pick18(pick_cross, sum_im)
-                  | pick18(pick_spread || pick_along_2, adjugate_2_im)
-                  | pick18(pick_mixed, adjugate_1_im)
-                  | pick18(pick_fit, adjugate_2_im)
-                  | pick18(pick_compare, best_low);
-  assign dot_b[3] = pick18(pick_cross, cordic_x_out)
-                  | pick18(pick_spread, moment_re)
-                  | pick18(pick_along_2, adjugate_2_im)
-                  | pick18(pick_mixed, adjugate_1_im)
-                  | pick18(pick_fit, project_2_im)
-                  | pick18(pick_compare, 18'(det));
-
-  always_ff @(posedge clk) begin
-    if (at_cycle[17]) begin
-      det_square <= 18'(sum_b >>> 15);
-    end
-    if (at_cycle[19]) begin
-      along_2 <= 18'(sum_a >>> 15);
-      power_2 <= 18'(sum_b >>> 16);
-    end
-    if (at_cycle[20]) begin
-      mixed   <= 18'(sum_a >>> 16);
-      power_1 <= 18'(sum_b >>> 16);
-    end
-    if (at_cycle[22]) begin
-      fit <= 35'((38'(sum_a) + 38'(sum_b)) >>> 2);
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Normalization of the vectoring input
-  // ---------------------------------------------------------------------------
-  // The larger bit length of curvature and slope is that of the OR of their
-  // magnitudes, so one leading-one search serves both.
-  logic signed [36:0] norm_slope;
-  logic signed [36:0] norm_curve;
-  logic [36:0]        norm_bits;
-  logic [5:0]         norm_top;
-  logic [5:0]         norm_shift;
-
-  assign norm_slope = sum_a;
-  assign norm_curve = sum_b;
-  assign norm_bits  = (norm_slope[36] ? ~norm_slope : norm_slope)
-                    | (norm_curve[36] ? ~norm_curve : norm_curve);
-
-  // leading one, a tree of 64 leaves
-  logic [63:0]      lead_valid [0:6];
-  logic [63:0][5:0] lead_position [0:6];
-
-  always_comb begin
-    for (int i = 0; i < 64; i++) begin
-      lead_valid[0][i]    = i < 37 ? norm_bits[i] : 1'b0;
-      lead_position[0][i] = '0;
-    end
-    for (int level = 1; level <= 6; level++) begin
-      for (int i = 0; i < 64; i++) begin
-        lead_valid[level][i]    = 1'b0;
-        lead_position[level][i] = '0;
-      end
-      for (int i = 0; i < (64 >> level); i++) begin
-        lead_valid[level][i] = lead_valid[level-1][2*i+1] | lead_valid[level-1][2*i];
-        if (lead_valid[level-1][2*i+1]) begin
-          lead_position[level][i] = lead_position[level-1][2*i+1] | 6'(1 << (level - 1));
-        end else begin
-          lead_position[level][i] = lead_position[level-1][2*i];
-        end
-      end
-    end
-    norm_top = lead_valid[6][0] ? lead_position[6][0] + 6'd1 : 6'd0;
-  end
-
-  assign norm_shift = (norm_top > 6'd15) ? norm_top - 6'd15 : 6'd0;
-  assign vector_x   = 18'(norm_curve >>> norm_shift);
-  assign vector_y   = 18'(norm_slope >>> norm_shift);
-
-  // ---------------------------------------------------------------------------
-  // Best offsets
-  // ---------------------------------------------------------------------------
-  logic               better;
-  logic signed [15:0] best_theta_1;
-  logic signed [15:0] best_theta_2;
-  logic [15:0]        best_gram;
-
-  always_ff @(posedge clk) begin
-    if (at_cycle[25]) begin
-      better <= ((55'(sum_a) <<< 17) + 55'(sum_b)) > 55'sd0;
-    end
-    if (at_cycle[26] && (iteration == 3'd0 || better)) begin
-      best_fit     <= fit;
-      best_det     <= det;
-      best_theta_1 <= theta_1;
-      best_theta_2 <= theta_2;
-      best_gram    <= det_gram;
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Result and fallback
-  // ---------------------------------------------------------------------------
-  logic fallback_next;
-
-  assign fallback_next = best_gram < floor_hold;
-
-  always_ff @(posedge clk) begin
-    if (phase == FINISH && finish_count == 2'd0) begin
-      result_theta_1 <= fallback_next ? single_theta : best_theta_1;
-      result_theta_2 <= fallback_next ? 16'sd0 : best_theta_2;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      omega_1  <= '0;
-      omega_2  <= '0;
-      fallback <= 1'b0;
-    end else if (phase == FINISH && finish_count == 2'd3) begin
-      omega_1  <= 16'((sum_a + 37'sd32768) >>> 16);
-      omega_2  <= 16'((sum_b + 37'sd32768) >>> 16);
-      fallback <= fallback_next;
-    end
-  end
+  ulrx_solver_operands u_operands (
+    .pick_amplitude (pick_amplitude),
+    .pick_b_1       (pick_b_1),
+    .pick_compare   (pick_compare),
+    .pick_cube      (pick_cube),
+    .pick_det       (pick_det),
+    .pick_det4      (pick_det4),
+    .pick_fit       (pick_fit),
+    .pick_gradient  (pick_gradient),
+    .pick_gram      (pick_gram),
+    .pick_grid_0    (pick_grid_0),
+    .pick_grid_1    (pick_grid_1),
+    .pick_grid_2    (pick_grid_2),
+    .pick_grid_3    (pick_grid_3),
+    .pick_grid_01   (pick_grid_01),
+    .pick_grid_23   (pick_grid_23),
+    .pick_half      (pick_half),
+    .pick_lag_1     (pick_lag_1),
+    .pick_lag_2     (pick_lag_2),
+    .pick_lag_3     (pick_lag_3),
+    .pick_lag       (pick_lag),
+    .pick_numerator (pick_numerator),
+    .pick_pivot     (pick_pivot),
+    .pick_pivot_2   (pick_pivot_2),
+    .pick_raw_1     (pick_raw_1),
+    .pick_raw_2     (pick_raw_2),
+    .pick_raw       (pick_raw),
+    .pick_shared    (pick_shared),
+    .pick_square    (pick_square),
+    .pick_t         (pick_t),
+    .pick_u         (pick_u),
+    .pick_third     (pick_third),
+    .a_poly         (a_poly),
+    .alpha          (alpha),
+    .b_1            (b_1),
+    .b_2            (b_2),
+    .b_inner        (b_inner),
+    .b_k_2          (b_k_2),
+    .b_outer        (b_outer),
+    .beta_1         (beta_1),
+    .beta_2         (beta_2),
+    .beta_weight    (beta_weight),
+    .c              (c),
+    .cb_k           (cb_k),
+    .d4_poly        (d4_poly),
+    .det            (det),
+    .e_difference   (e_difference),
+    .e_sum          (e_sum),
+    .fit_now        (fit_now),
+    .grid_cos_a     (grid_cos_a),
+    .grid_cos_b     (grid_cos_b),
+    .grid_late      (grid_late),
+    .grid_power     (grid_power),
+    .grid_sin_a     (grid_sin_a),
+    .grid_sin_b     (grid_sin_b),
+    .inverse        (inverse),
+    .kept_det       (kept_det),
+    .kept_fit       (kept_fit),
+    .n_1            (n_1),
+    .n_1_now        (n_1_now),
+    .n_2            (n_2),
+    .n_2_now        (n_2_now),
+    .n_abs_1        (n_abs_1),
+    .n_abs_2        (n_abs_2),
+    .numerator_2    (numerator_2),
+    .p_poly         (p_poly),
+    .phasor_cos     (phasor_cos),
+    .phasor_sin     (phasor_sin),
+    .result_theta_1 (result_theta_1),
+    .result_theta_2 (result_theta_2),
+    .rho_im         (rho_im),
+    .rho_re         (rho_re),
+    .s1             (s1),
+    .s_poly         (s_poly),
+    .shared_a       (shared_a),
+    .shared_b       (shared_b),
+    .sine           (sine),
+    .sum_a          (sum_a),
+    .t              (t),
+    .t_2            (t_2),
+    .t_2_minus      (t_2_minus),
+    .t_plus         (t_plus),
+    .u              (u),
+    .u_2_norm       (u_2_norm),
+    .u_a            (u_a),
+    .w_minus        (w_minus),
+    .dot_a          (dot_a),
+    .dot_b          (dot_b)
+  );
 
 endmodule

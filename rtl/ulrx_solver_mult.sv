@@ -27,8 +27,17 @@ module ulrx_solver_mult (
   // The second operand is recoded into nine radix-4 Booth digits of -2 to 2.
   // A negative row is the inverted multiple plus one at its lowest weight,
   // and each row's sign bit is kept inverted, with the constant
-  // SIGN_CONSTANT carrying the difference of minus 2^18 per row.
+  // SIGN_CONSTANT carrying the difference of minus 2^18 per row. A product to
+  // be subtracted takes every digit with the opposite sign, so the
+  // subtraction costs no logic in the second stage. A zero digit made
+  // negative gives a row of ones, its one and a cleared sign bit, which add
+  // to the same value as a zero row.
+  //
+  // The one of row k - 1 sits in the free bits below row k, so the first
+  // stage reduces nine rows in four carry-save levels. The one of row 8 and
+  // the sign constants of both products join in the second stage.
   localparam logic [36:0] SIGN_CONSTANT = 37'h1A_AAAC_0000;
+  localparam logic [36:0] PAIR_CONSTANT = 37'(SIGN_CONSTANT << 1);
 
   typedef logic [36:0] word_t;
 
@@ -43,57 +52,57 @@ module ulrx_solver_mult (
 
   function automatic void reduce(input  logic signed [17:0] a,
                                  input  logic signed [17:0] b,
+                                 input  logic               minus,
                                  output word_t              sum,
-                                 output word_t              carry);
+                                 output word_t              carry,
+                                 output logic               last_negative);
     logic [18:0] multiple;
     logic [19:0] shifted;
     logic [18:0] digit_bits;
     logic        one;
     logic        two;
     logic        negative;
-    word_t       level_0 [0:9];
-    word_t       level_1 [0:6];
-    word_t       level_2 [0:4];
-    word_t       level_3 [0:3];
-    word_t       level_4 [0:2];
+    logic        previous;
+    word_t       level_0 [0:8];
+    word_t       level_1 [0:5];
+    word_t       level_2 [0:3];
+    word_t       level_3 [0:2];
 
     // rows
     multiple   = {a[17], a};
     shifted    = {multiple, 1'b0};
     digit_bits = {b, 1'b0};
-    level_0[9] = SIGN_CONSTANT;
+    previous   = 1'b0;
     for (int k = 0; k < 9; k++) begin
       one      = digit_bits[2*k+1] ^ digit_bits[2*k];
       two      = (digit_bits[2*k+2] & !digit_bits[2*k+1] & !digit_bits[2*k])
                | (!digit_bits[2*k+2] & digit_bits[2*k+1] & digit_bits[2*k]);
-      negative = digit_bits[2*k+2] & !(digit_bits[2*k+1] & digit_bits[2*k]);
+      negative = (digit_bits[2*k+2] & !(digit_bits[2*k+1] & digit_bits[2*k])) ^ minus;
       level_0[k] = '0;
       for (int i = 0; i < 18; i++) begin
         level_0[k][2*k+i] = ((one & multiple[i]) | (two & shifted[i])) ^ negative;
       end
       level_0[k][2*k+18] = !(((one & multiple[18]) | (two & shifted[18])) ^ negative);
-      level_0[9][2*k]    = negative;
+      if (k > 0) begin
+        level_0[k][2*k-2] = previous;
+      end
+      previous = negative;
     end
+    last_negative = previous;
 
-    // 10, 7, 5, 4, 3, 2 words
+    // 9, 6, 4, 3, 2 words
     for (int k = 0; k < 3; k++) begin
       compress(level_0[3*k], level_0[3*k+1], level_0[3*k+2], level_1[2*k], level_1[2*k+1]);
     end
-    level_1[6] = level_0[9];
 
     for (int k = 0; k < 2; k++) begin
       compress(level_1[3*k], level_1[3*k+1], level_1[3*k+2], level_2[2*k], level_2[2*k+1]);
     end
-    level_2[4] = level_1[6];
 
     compress(level_2[0], level_2[1], level_2[2], level_3[0], level_3[1]);
     level_3[2] = level_2[3];
-    level_3[3] = level_2[4];
 
-    compress(level_3[0], level_3[1], level_3[2], level_4[0], level_4[1]);
-    level_4[2] = level_3[3];
-
-    compress(level_4[0], level_4[1], level_4[2], sum, carry);
+    compress(level_3[0], level_3[1], level_3[2], sum, carry);
   endfunction
 
   logic signed [17:0] left  [0:3];
@@ -108,57 +117,63 @@ module ulrx_solver_mult (
   assign left[3]  = a_3;
   assign right[3] = b_3;
 
-  word_t reduced_sum   [0:3];
-  word_t reduced_carry [0:3];
-  word_t saved_sum     [0:3];
-  word_t saved_carry   [0:3];
-  logic  minus_a;
-  logic  minus_b;
+  word_t reduced_sum      [0:3];
+  word_t reduced_carry    [0:3];
+  logic  reduced_negative [0:3];
+  word_t saved_sum        [0:3];
+  word_t saved_carry      [0:3];
+  logic  saved_negative   [0:3];
 
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      reduce(left[k], right[k], reduced_sum[k], reduced_carry[k]);
-    end
+    reduce(left[0], right[0], 1'b0, reduced_sum[0], reduced_carry[0], reduced_negative[0]);
+    reduce(left[1], right[1], subtract_a, reduced_sum[1], reduced_carry[1], reduced_negative[1]);
+    reduce(left[2], right[2], 1'b0, reduced_sum[2], reduced_carry[2], reduced_negative[2]);
+    reduce(left[3], right[3], subtract_b, reduced_sum[3], reduced_carry[3], reduced_negative[3]);
   end
 
   always_ff @(posedge clk) begin
     if (enable) begin
       for (int k = 0; k < 4; k++) begin
-        saved_sum[k]   <= reduced_sum[k];
-        saved_carry[k] <= reduced_carry[k];
+        saved_sum[k]      <= reduced_sum[k];
+        saved_carry[k]    <= reduced_carry[k];
+        saved_negative[k] <= reduced_negative[k];
       end
-      minus_a <= subtract_a;
-      minus_b <= subtract_b;
     end
   end
 
   // ---------------------------------------------------------------------------
   // Sums
   // ---------------------------------------------------------------------------
-  // The second product is subtracted as its inverted words plus two. The two
-  // ones enter at the free low bits of the two carry words.
+  // The two last-row ones add to a two-bit value at bit 16, where the pair's
+  // constant has no bits.
   function automatic word_t combine(input word_t sum_0,
                                     input word_t carry_0,
                                     input word_t sum_1,
                                     input word_t carry_1,
-                                    input logic  minus);
-    word_t flip;
-    word_t partial_sum;
-    word_t partial_carry;
-    word_t final_sum;
-    word_t final_carry;
-    flip = {37{minus}};
-    compress(sum_0, carry_0, sum_1 ^ flip, partial_sum, partial_carry);
-    partial_carry[0] = minus;
-    compress(partial_sum, partial_carry, carry_1 ^ flip, final_sum, final_carry);
-    final_carry[0] = minus;
-    combine = final_sum + final_carry;
+                                    input logic  negative_0,
+                                    input logic  negative_1);
+    word_t extra;
+    word_t first_sum;
+    word_t first_carry;
+    word_t second_sum;
+    word_t second_carry;
+    word_t third_sum;
+    word_t third_carry;
+    extra     = PAIR_CONSTANT;
+    extra[16] = negative_0 ^ negative_1;
+    extra[17] = negative_0 & negative_1;
+    compress(sum_0, carry_0, extra, first_sum, first_carry);
+    compress(first_sum, first_carry, sum_1, second_sum, second_carry);
+    compress(second_sum, second_carry, carry_1, third_sum, third_carry);
+    combine = third_sum + third_carry;
   endfunction
 
   always_ff @(posedge clk) begin
     if (enable) begin
-      sum_a <= combine(saved_sum[0], saved_carry[0], saved_sum[1], saved_carry[1], minus_a);
-      sum_b <= combine(saved_sum[2], saved_carry[2], saved_sum[3], saved_carry[3], minus_b);
+      sum_a <= combine(saved_sum[0], saved_carry[0], saved_sum[1], saved_carry[1], saved_negative[0],
+                       saved_negative[1]);
+      sum_b <= combine(saved_sum[2], saved_carry[2], saved_sum[3], saved_carry[3], saved_negative[2],
+                       saved_negative[3]);
     end
   end
 

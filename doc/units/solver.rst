@@ -14,11 +14,12 @@ coefficient entries of the interface datasheet (*Drywall-ULRX interface*,
 Coefficient transfers). Both are bit-exact to the model ``model/solver.py``,
 which also holds a float reference of the solve.
 
-A solve runs in 2,290 cycles from ``start`` to ``done``: 14 cycles to form
-and normalize the lags, 2,012 cycles for the start grid, 8 iterations of 32
-cycles and 8 cycles for the result. The coefficient generator takes 189
-cycles from ``start`` to ``done`` when ``coef_ready`` stays high, so a solve
-and its coefficients take 2,479 cycles.
+A solve runs in 2,508 cycles from ``start`` to ``done``: the cycle that takes
+``start``, 121 cycles to form and normalize the lags, 1,996 cycles for the
+start grid, 8 iterations of 32 cycles, 128 cycles for the one-offset phase
+and 6 cycles for the result. The coefficient generator takes 189 cycles from
+``start`` to ``done`` when ``coef_ready`` stays high, so a solve and its
+coefficients take 2,697 cycles.
 
 Both modules are built around a few shared arithmetic units that a fixed
 schedule reuses every cycle. They are listed below, each in its own file.
@@ -28,32 +29,40 @@ Module                     Function
 =========================  =====================================================
 ``ulrx_solver_mult``       four 18 x 18 radix-4 Booth multipliers in carry-save
                            form giving two sums of two products
+``ulrx_solver_operands``   operand selects of the multiplier unit
 ``ulrx_solver_phasor``     exp(j angle) in Q1.15 from a quarter-wave table and
                            a first-order correction, one issue a cycle
-``ulrx_reciprocal``        reciprocal of a Q5.11 value or of a normalized
-                           mantissa, table and interpolation
-``ulrx_cordic``            angle of a vector, one micro-rotation a cycle
+``ulrx_reciprocal``        reciprocal of a normalized mantissa, table and
+                           interpolation
 =========================  =====================================================
 
-The solver has one of each. The coefficient generator has no multiplier of
-its own. It uses product 0 of the solver's unit while the solver is idle,
-through the ports listed below, and has one ``ulrx_reciprocal`` and a sine
-table. The hub starts a solve only from its idle state, which it reaches
-after the coefficients of the previous solve are written, so the two modules
-never need the unit in the same cycle.
+The solver has one of each. The operand selects are a module of their own
+so that synthesis maps them as a plain AND-OR of registered selects in front
+of the multiplier. The coefficient generator has no multiplier and no
+reciprocal of its own. It uses product 0 of the solver's multiplier unit and
+the solver's reciprocal unit while the solver is idle, through the ports
+listed below. The hub starts a solve only from its idle state, which it
+reaches after the coefficients of the previous solve are written, so the two
+modules never need a unit in the same cycle.
 
 ==================  =========  ====  ===============================================
 Solver port         Direction  Bits  Function
 ==================  =========  ====  ===============================================
-``shared_enable``   in         1     advances the unit while the solver is idle
+``shared_enable``   in         1     advances the multiplier while the solver is idle
 ``shared_a``        in         18    first operand of product 0
 ``shared_b``        in         18    second operand of product 0
 ``shared_product``  out        37    product 0, two enabled cycles after its operands
+``shared_value``    in         16    Q5.11 value, raised to 1.0, for the reciprocal
+``shared_recip``    out        17    its reciprocal in Q1.15, three cycles later
 ==================  =========  ====  ===============================================
 
-The generator's ports ``mult_enable``, ``mult_a``, ``mult_b`` and
-``mult_product`` are joined to them in ``ulrx_hub``. While the solver is busy
-the unit advances every cycle and the shared operands are not used.
+The generator's ports ``mult_enable``, ``mult_a``, ``mult_b``,
+``mult_product``, ``recip_value`` and ``recip_result`` are joined to them in
+``ulrx_hub``. While the solver is busy the units serve the solver alone and
+the shared inputs are not used. An idle solver normalizes ``shared_value``
+into the reciprocal's mantissa register every cycle. The generator holds its
+determinant from step 19 and first uses the reciprocal in step 25, so the
+extra cycle of the normalization costs it nothing.
 
 Formats
 ================================================================================
@@ -127,16 +136,26 @@ is positive and to the left otherwise, and kept to 15 bits. A bit length here
 and below is that of the value with its sign bits removed, so a negative
 value v counts as -v - 1 and no negation is needed.
 
-The lags are formed in two passes of one part a cycle. The first pass finds
-the largest bit length and the second forms each part again and shifts it,
-so the 54-bit parts are never stored. Each part takes a cycle to select its
-words, one for the weighted sum and one for the length or the shift, so
-``corr_sum`` must stay stable from ``start`` until ``done``. The hub holds it
-for the whole solve.
+The lags are formed in two passes over the six parts, one term at a time,
+so the 54-bit parts are never stored. A part is a sum of shifted words, 4 x
+for each word of rho_1, 4 x + 2 x for each word of rho_2 and 8 x + 4 x for
+rho_3, so parts have 3, 3, 4, 4, 2 and 2 terms. A term takes three cycles:
+its shifted word is loaded, then added to the accumulator in a low and a
+high half of 27 bits, the high half taking the carry of the low one. One
+cycle after the last term of a part takes its bit length in the first pass
+or shifts it by the common amount in the second, and one cycle between the
+passes forms that amount. A pass is 60 cycles and the lag phase 121.
+``corr_sum`` must stay stable from ``start`` until ``done``, and the hub
+holds it for the whole solve.
 
-The one-offset phase theta_s, the angle of rho_1, is taken once by
-``ulrx_cordic`` while the grid runs. It has 16 micro-rotations on 21-bit
-lanes (3 guard bits) with a 19-bit angle (3 guard bits), rounded to 16 bits.
+The one-offset phase theta_s, the angle of rho_1, is found after the
+iterations by successive approximation on the phasor unit and the
+multiplier. From bit 15 down, bit k is set when Im(rho_1 exp(-j t)) is not
+negative for the trial angle t, the phase so far with bit k set. A bit takes
+8 cycles: the trial angle goes to the phasor unit in the first, the
+imaginary part to the multiplier when its phasor appears, and the bit is
+decided two cycles later. The result is the angle rounded down, within 1.3
+LSB of the exact angle over 20,000 random vectors in the model.
 
 Start grid
 ================================================================================
@@ -160,12 +179,24 @@ the earlier pair on a tie, and the start is theta_1 = 2048 k and theta_2 =
 
 The pairs run in (k, l) order through a pipeline of 14 cycles that takes a
 new pair every 4 cycles. Each pair forms b_l again from the lags (three sums
-of two products) rather than reading it from a store, so only b_k is held;
+of two products) rather than reading it from a store, so only b_k is held.
 b_0 is the sum of the real parts, since COS[0] is exactly 2^14. The
-multiplier unit's two sums a cycle are all used: the projections of b_l in
-the first two cycles of a pair, then C_m b_k, C_m b_l, b_k^2 + b_l^2, cb_k
-b_l and power x INVD_m. The grid takes 1 + 496 x 4 + 12 = 1,997 cycles, and
-the start phases one more. The lags and the grid together are 2,012 cycles.
+multiplier unit's two sums a cycle are all used, in the slots of a frame of
+4 cycles listed below. Each slot serves the pairs entered 0, 4, 8 and 12
+cycles earlier.
+
+====  ====================================================  ===============================
+Slot  Sums on the multiplier                                Other steps
+====  ====================================================  ===============================
+0     Re projections of rho_1 and rho_2 for b_l             signs of n_k and n_l
+1     Re projection of rho_3, C_m b_k                       power, fit compared with the best
+2     C_m b_l, b_k^2 + b_l^2                                partial sum of b_l
+3     cb_k b_l, power x INVD_m                              b_l and cb_k
+====  ====================================================  ===============================
+
+Pair p enters in count 1 + 4p of the grid phase, after one count that loads
+the first pair. The last pair's fit is compared in count 1,994, and count
+1,995 writes the start phases, so the grid phase is 1,996 cycles.
 
 Iteration
 ================================================================================
@@ -250,7 +281,8 @@ steps and their cycles are listed below.
 ==============================================================  ============  =========
 Step                                                            Cycles        Products
 ==============================================================  ============  =========
-phasor of Delta >> 1, then of d theta_1 and d theta_2           0 to 6 issue
+phasor of Delta >> 1, theta_1, 2 theta_1, 3 theta_1, theta_2,   0, 1, 2, 4,
+2 theta_2 and 3 theta_2, table read                             5, 8, 9
 step weight tables read                                         0
 sh sh and sh ch                                                 4             2
 u, t and sin Delta                                              6
@@ -258,29 +290,29 @@ projections of theta_1, d = 1, 2, 3                             5, 6, 8       6 
 t t and u u                                                     7             2
 polynomials, u^2 normalized                                     9
 projections of theta_2, d = 1, 2, 3                             9, 12, 13     6 sums
-t^3, s1, c and uA                                               10 to 11      4
+t^2 t and u A, then c and s1                                    10, 11        4
 b_1 and beta_1, then b_2 and beta_2                             10, 15
-P                                                               13
+P and uA                                                        12
 D and w                                                         14            2
 det4                                                            15            1
 n_1 and n_2                                                     16            2
 abs(n_i)                                                        18
 g_1 and g_2                                                     18            2 sums
-pivots u^2 abs(n_i)                                             19            2
+pivots u^2 abs(n_1), then u^2 abs(n_2)                          19, 20        2
 F                                                               20            1 sum
 bit length of g_i, then e_i, then e_1 + e_2 and e_1 - e_2       20 to 22
-bit length of the pivots, then mantissas                        21 to 22
+bit length, then mantissa, of pivot 1, then of pivot 2          21 to 23
 F D_kept and F_kept D, keep rule, kept values written           22 to 25      2
 numerators                                                      23            2 sums
 reciprocals                                                     23, 24
 raw steps                                                       25, 26        2
-step shift and saturation                                       28
-step bit lengths, then step limit                               29 to 30
+step 1, then step 2 shifted and saturated                       27, 28
+step bit lengths, then step limit                               29, 30
 new theta_i and Delta >> 1 written                              31
 ==============================================================  ============  =========
 
-The multiplier unit is busy with two sums in every cycle from 4 to 14 and in
-20 of the other 21 cycles has at most two, 36 sums in all. The path that sets
+The multiplier unit gives 36 sums an iteration, two in every cycle from 4 to
+14, and none in cycles 0 to 3, 17, 21, 24 and 27 to 31. The path that sets
 the length runs from the half-angle phasor through u, t^2, the polynomials,
 c, n_i, g_i, its normalization, the numerators, the second reciprocal and raw
 step, the step shift and limit to the new phases, with no spare cycle.
@@ -493,142 +525,130 @@ not designed.
 Verification
 ================================================================================
 
-The bench runs, counts and timing figures in this section and the next two
-were measured on the RTL of the previous algorithm, which started from fixed
-offsets of +-1,500 Hz and stepped each offset alone. They are kept until the
-RTL of the algorithm above replaces it.
-
 The unit bench in ``tests/unit/solver`` runs both modules under Verilator
 against vectors that ``tests/unit/solver/make_vectors.py`` writes from the
-model into ``tests/cases/solver_unit``. It checks 28 solves, among them the
-review cases, both floor cases, a floor below 2.0, a fallback and a set of
-full-range words, and 16 coefficient sets. The first set runs with
-``coef_ready`` held high and the others with random stalls. The generator
-borrows the solver's multiplier as in the hub, so the stalls also hold the
-multiplier. Before it, ``tb_solver_mult`` compares ``ulrx_solver_mult`` with
-direct products on 200,000 random operand sets, four in ten operands
-being -2^17, 2^17 - 1, 0 or -1, with random subtraction. The run builds in
-about 30 s. Its result lines are:
+model into ``tests/cases/solver_unit``. It checks 74 solves and 16
+coefficient sets. The solves are the review and determinant cases on exact
+matrices and on slots, the floor on the kept determinant and one LSB above
+it, a floor below 2.0, 20 random slots, 10 random exact matrices (some with
+random floors), 10 exact matrices of close offsets, 10 sets of random words
+of 2 to 47 bits, full-range words, small lags that are shifted left, a zero
+matrix and a lag on 2^30 and one step below it. 26 of them fall back: 15 by
+the determinant, 9 by the amplitude ratio and 2 for want of a fit. The first
+coefficient set runs with ``coef_ready`` held high and the others with
+random stalls. The generator borrows the solver's multiplier and reciprocal
+as in the hub, so the stalls also hold the multiplier. Before it,
+``tb_solver_mult`` compares ``ulrx_solver_mult`` with direct products on
+200,000 random operand sets, four in ten operands being -2^17, 2^17 - 1, 0
+or -1, with random subtraction. The run builds in about a minute. Its result
+lines are:
 
 .. code-block:: text
 
    PASS solver multiplier, 200000 vectors
-   solves 28 (fallbacks 1), solve time 270 cycles
+   solves 74 (fallbacks 26), solve time 2508 cycles
    FIGURE iteration_cycles 32
    FIGURE loop_cycles 256
    coefficient set time 189 cycles with coef_ready high
    coefficient sets 16, entries 832
    PASS solver unit bench
 
-A vector set with one offset and one coefficient changed by one LSB made the
-bench report both mismatches and FAIL. A copy of the multiplier with bit 13
-of its sign constant set made ``tb_solver_mult`` report mismatches.
+During the work on this RTL a throwaway generator of the same kinds of
+vectors gave 480 more solves, all equal to the model. A copy of the vectors
+with the expected ``omega_1`` of solve 5 raised by one LSB made the bench
+report that solve and FAIL. On the previous RTL, a coefficient changed by one
+LSB made the bench FAIL in the same way, and a copy of the multiplier with
+bit 13 of its sign constant set made ``tb_solver_mult`` report mismatches.
+
+The top-level case ``solver`` (``model/gen_cases.py``) runs the determinant
+cases, the floor one LSB either side, stopped and departing trains, small and
+tiny correlation sums, one offset alone and a second component 20 dB down,
+the last two falling back by the determinant to the one-offset phase.
 
 Size
 ================================================================================
 
 The counts below come from the top's synthesis (``make synth-top``), which
 keeps every module of the hub as its own hierarchy and maps with the ORFS
-area script to the ASAP7 LVT cells. They include the buffers that ABC adds.
-The previous design is the committed revision before the multiplier was
-shared, synthesized the same way.
+area script to the ASAP7 LVT cells. They include the buffers that ABC adds,
+listed beside them. The previous design is the solver of the fixed start and
+per-offset steps, synthesized the same way.
 
-=============================  ================  ================
-Module                         Before (flops)    After (flops)
-=============================  ================  ================
-``ulrx_solver``                14,863 (1,175)    14,349 (1,170)
-``ulrx_solver_mult``, solver   9,826 (292)       7,771 (352)
-``ulrx_cordic``                5,391 (317)       5,543 (370)
-``ulrx_coef_gen``              6,446 (677)       6,264 (687)
-``ulrx_solver_mult``, gen.     10,039 (292)      none
-``ulrx_reciprocal``            1,220 (52)        1,220 (52)
-total                          47,785 (2,805)    35,147 (2,631)
-=============================  ================  ================
+===============================  ================  ========================
+Module                           Previous design   This design (buffers)
+===============================  ================  ========================
+``ulrx_solver``                  14,349            19,022 (1,375)
+``ulrx_solver_mult``             7,771             7,442 (288)
+``ulrx_solver_operands``         in the solver     1,834 (145)
+``ulrx_solver_phasor``           none              3,711 (172)
+``ulrx_cordic``                  5,543             none
+``ulrx_reciprocal``, solver      none              1,053 (50)
+``ulrx_coef_gen``                6,264             6,438 (326)
+``ulrx_reciprocal``, generator   1,220             none
+total                            35,147            39,500 (2,356)
+top, all own logic               52,843            57,158
+===============================  ================  ========================
 
-The generator's own multiplier unit kept all four products, because the
-hierarchy stops synthesis from removing the three with zero operands, and it
-is gone now that the solver's unit is shared. The solver's unit is smaller
-because each product is formed as nine radix-4 Booth rows reduced in carry
-save, with one carry chain for each sum in place of ten. It has 60 more
-flops, which hold the sum and carry words between its stages. The CORDIC
-has 53 more, its input register.
+The solve itself needs more logic than before: the start grid (about 440
+flops of pipeline and a sixth of the operand selects), the normalizations of
+the gradient terms, the pivots and the steps, the step limit and the keep
+rule. Part of it is paid by the phasor unit, which is smaller than the
+two-stage CORDIC it replaces in the loop, by the one-offset phase found on
+the phasor unit and the multiplier in place of a CORDIC of its own, by the
+reciprocal that the generator now borrows from the solver, and by the lags
+formed one term at a time on one 27-bit adder. The top stays 4,315 cells
+above the previous count and 15,158 above its ceiling of 42,000.
 
-The after-counts split by kind of cell as listed below. Flops are counted as
-cells, and each flop with an enable also takes a multiplexer in the AND-OR
-column, since no ASAP7 flop has an enable.
+Savings not yet taken are listed below, with estimates from the unit's own
+synthesis rather than from a run.
 
-=====================  ======  =========  ======  ============  ==========
-Module                 Flops   XOR, MAJ   AND-OR  NAND, NOR     INV, BUF
-=====================  ======  =========  ======  ============  ==========
-``ulrx_solver``        1,170   1,645      4,437   4,228         2,869
-``ulrx_solver_mult``   352     1,913      1,837   2,221         1,448
-``ulrx_cordic``        370     1,113      1,111   1,913         1,036
-``ulrx_coef_gen``      687     583        1,904   1,849         1,241
-``ulrx_reciprocal``    52      112        402     425           229
-=====================  ======  =========  ======  ============  ==========
-
-The solver's 1,170 flops hold the lag preparation (113), the normalized lags
-(108), the offsets and angles (80), the Delta terms and determinants (158),
-the projections and their copies (152), the adjugate rows and their sums
-(168), the slope and curvature terms (90), the fit and the best offsets
-(135), the result (65) and the sequencer with its ring and selects (101).
-The generator's 687 flops are 228 in the phasor pipeline and its phase
-walks, 301 in the weights, the Gram sum and the determinant, 32 in the
-leakage coefficients and 126 in the entry port, the offsets and the
-sequencer.
-
-Together the two modules are 35,147 cells, which is above the share of about
-25,000 that the top's ceiling of 42,000 cells leaves them. Reaching it needs
-a different structure rather than a smaller one. Two ways that were not
-taken are a single adder and register file in place of the solver's
-scattered accumulators and operand copies, and phasors from the CORDIC in
-place of the generator's sine table and correction products, which would
-change the coefficients' accuracy.
+- The partitions' diagonal squarers and the hub's four diagonal sums no
+  longer serve any function (design review, DR45). In the hub alone they are
+  about a quarter of ``ulrx_corr_sum``'s 3,250 cells.
+- The generator's sine table and correction products could use the solver's
+  phasor unit, if that unit took the generator's stalls.
+- The five leading-one searches (lags, u^2, gradient, pivots, steps) could
+  share two, at a cost in the pivot path's timing.
 
 Timing
 ================================================================================
 
-No placed timing analysis was run on this design. The solver was checked
-alone as follows. Yosys mapped it as the top's synthesis does (``synth
--flatten`` with the Kogge-Stone carry map, ``dfflibmap``, and ``abc`` with the
-ORFS area script and the ASAP7 LVT SS libraries). OpenROAD then buffered and
-sized the netlist on an empty floorplan without wires (``repair_design``, then
-``repair_timing`` aiming at 200 ps of margin), at a period of 1,000 ps with
-30 ps of setup uncertainty. The same check of the previous design and of
-this one gave the worst slack by register group listed below.
+No placed timing analysis was run on this design. The solver was mapped
+alone by ``scripts/unit_timing.sh``, as the top's synthesis maps it: Yosys
+with ``read_slang --keep-hierarchy`` so that each module is mapped on its
+own, ``synth`` with the Kogge-Stone carry map, ``dfflibmap`` and ``abc`` with
+the ORFS area script on the ASAP7 LVT SS libraries, with the top's list of
+cells not to use. OpenSTA then reported the worst arrival at every register
+group, ideal clock, no wires, no derate and no uncertainty, with no sizing
+or buffering after ABC. The worst groups of each module are listed below.
 
-=====================================  ===========  ===========
-Register group                         Before (ps)  After (ps)
-=====================================  ===========  ===========
-``u_cordic`` stage registers           -140         +45
-``u_dot`` first stage                  -138         +175
-``u_dot`` sums                         -43          +143
-adjugate rows n_1, n_2                 -107         +60
-lag preparation                        -53          +49
-curvature term kappa_p                 -91          +56
-sum of d times the rotated lags        -112         +133
-worst of the solver                    -140         +45
-endpoints below zero                   301          0
-=====================================  ===========  ===========
+===============================================  ============
+Register group                                   Arrival (ps)
+===============================================  ============
+``u_dot`` first stage, from the selects          771 to 854
+``u_reciprocal`` output, Q5.11 and mantissa      780 to 830
+``ulrx_solver`` own, worst (A, the polynomials)  632
+``u_phasor``, worst (the cosine table)           620
+``ulrx_solver`` step shift and saturation        604
+``ulrx_solver`` lag accumulator                  603
+===============================================  ============
 
-The gain comes from four changes. The cycle decode of the operand multiplexers
-is replaced by registered one-hot selects, which removes a decode with fanout
-of about 180 from the front of every shared unit. The CORDIC registers its
-folded input, loaded a cycle ahead from the angle's next value and from the
-normalization, so its first stage holds two micro-rotations and nothing else,
-and the iteration keeps 32 cycles. The multiplier reduces each product's nine
-Booth rows to a sum and a carry word in its first stage and adds the four
-words of a dot product in its second, so the first stage has no carry chain
-and the second has one. The normalization finds its shift with one leading-one
-tree.
+The goal of about 700 ps in this check, which leaves room for wires, fanout
+buffers and the 5 % derate of the placed top, is met everywhere except in two
+places. The multiplier's first stage starts at the operand selects, whose
+registers Yosys merges with the iteration ring's identical flops, so a select
+drives both its operands and the ring's register enables and reaches the
+AND-OR through a buffer tree of about 230 ps. The reciprocal's second stage
+forms the product of the step and the fraction with its own carry chain
+before the subtraction. With the previous list of cells, which allowed the
+weak xp cells, the same RTL gave 687 to 733 ps for the first and 690 ps for
+the second, so the figures move by up to 100 ps with the mapping.
 
-Without wires the remaining margin is about 45 ps, in two micro-rotations of
-the CORDIC, the lag preparation and the adjugate rows. Small changes elsewhere
-in the RTL moved these figures by up to about 20 ps, since ABC maps the module
-as a whole. The check does not model placement. For the previous design it
-gave -138 ps at the multiplier's first stage, where the placed top gave -589
-ps, most of the difference in the buffer chains of the decode. One
-micro-rotation a cycle would add 6 cycles to each CORDIC pass, and the
-32-cycle iteration holds two dependent passes, so the CORDIC keeps two. Yosys
-merges identical flops, so the selects could not be replicated in the RTL.
-Their fanout, up to about 150, is left to the buffering of the flow.
+The other changes against the previous design are the ones that took the
+CORDIC and the 48-bit lag sums off the critical list. The loop has no CORDIC,
+since its phasors come from a table and two small correction products in
+four stages. The lags are added 27 bits at a time. The multiplier forms a
+subtracted product by negating its Booth digits, which removes two levels of
+inversion and a fanout of 74 from its second stage, and it carries the ones
+of the last Booth row and the sign constants to the second stage, which has
+room for them, so its first stage has four carry-save levels instead of five.

@@ -4,8 +4,8 @@
 
 ROOT    := $(abspath ../../..)
 BUILD   ?= $(ROOT)/build/solver
-SOURCES := $(addprefix $(ROOT)/rtl/, ulrx_pkg.sv ulrx_cordic.sv ulrx_solver_mult.sv \
-             ulrx_reciprocal.sv ulrx_solver.sv ulrx_coef_gen.sv)
+SOURCES := $(addprefix $(ROOT)/rtl/, ulrx_pkg.sv ulrx_solver_mult.sv ulrx_solver_operands.sv \
+             ulrx_solver_phasor.sv ulrx_reciprocal.sv ulrx_solver.sv ulrx_coef_gen.sv)
 
 .PHONY: run vectors clean
 

@@ -27,12 +27,19 @@ def corr_for(num_prb, f1, f2, snr_db, seed, power_2=1.0):
 def solve_cases():
     rng = np.random.default_rng(2026)
     cases = []
-    for name, hz in (("difference 0 Hz", 0.0), ("difference 6.5 Hz", 6.5),
-                     ("difference 2268 Hz", 2268.0), ("difference 9343 Hz", 9343.0)):
-        cases.append((name, corr_for(24, hz / 2, -hz / 2, 20, 11), solver.DET_FLOOR_DEFAULT))
-    corr = corr_for(24, 150.0, -150.0, 20, 12)
-    cases.append(("floor minus one LSB", corr, solver.floor_next_to(corr, True)))
-    cases.append(("floor plus one LSB", corr, solver.floor_next_to(corr, False)))
+    for name, f1, f2, power_2 in (("difference 0 Hz", 0.0, 0.0, 1.0),
+                                  ("difference 6.5 Hz", 3.25, -3.25, 1.0),
+                                  ("difference 2268 Hz", 1134.0, -1134.0, 1.0),
+                                  ("difference 9343 Hz", 4671.5, -4671.5, 1.0),
+                                  ("equal power 1167 Hz", 1167.0, -1167.0, 1.0),
+                                  ("1600 and -800 Hz", 1600.0, -800.0, 1.0),
+                                  ("one offset alone", 1600.0, -1600.0, 0.0),
+                                  ("second at -20 dB", 1600.0, -1600.0, 0.01)):
+        cases.append((name + ", exact", solver.ideal_corr(f1, f2, power_2), solver.DET_FLOOR_DEFAULT))
+        cases.append((name, corr_for(24, f1, f2, 20, 11, power_2), solver.DET_FLOOR_DEFAULT))
+    corr = corr_for(24, 600.0, -600.0, 20, 12)
+    cases.append(("floor one LSB above", corr, solver.floor_next_to(corr, True)))
+    cases.append(("floor on the determinant", corr, solver.floor_next_to(corr, False)))
     for run in range(RANDOM_RUNS):
         f1 = rng.uniform(-4600, 4600)
         f2 = rng.uniform(-4600, 4600)
@@ -41,10 +48,34 @@ def solve_cases():
         prb = int(rng.integers(1, 60))
         cases.append((f"random {run}", corr_for(prb, f1, f2, snr, 100 + run, power),
                       solver.DET_FLOOR_DEFAULT))
+    for run in range(RANDOM_RUNS // 2):
+        f1, f2 = rng.uniform(-4600, 4600, 2)
+        cases.append((f"exact {run}", solver.ideal_corr(f1, f2, rng.uniform(0.0, 1.0)),
+                      int(rng.integers(0, 0x8000)) if run % 3 == 0 else solver.DET_FLOOR_DEFAULT))
+    for run in range(RANDOM_RUNS // 2):
+        f1, f2 = rng.uniform(-300, 300, 2)
+        cases.append((f"exact close {run}", solver.ideal_corr(f1, f2, rng.uniform(0.0, 1.0)),
+                      solver.DET_FLOOR_DEFAULT))
+    for run in range(RANDOM_RUNS // 2):
+        bits = int(rng.integers(2, 47))
+        cases.append((f"random bits {run}", [int(v) for v in rng.integers(-(1 << bits), 1 << bits, 16)],
+                      solver.DET_FLOOR_DEFAULT))
     cases.append(("floor below 2.0", corr_for(24, 100.0, -120.0, 25, 13), 0x0800))
     full = [int(v) for v in rng.integers(-(1 << 40), 1 << 40, 16)]
     full[0:4] = [int(v) for v in rng.integers(1 << 44, 1 << 46, 4)]
     cases.append(("wide words", full, solver.DET_FLOOR_DEFAULT))
+    cases.append(("small lags, left shift", [1 << 20] * 4 + [int(v) for v in rng.integers(-500, 500, 12)],
+                  solver.DET_FLOOR_DEFAULT))
+    cases.append(("zero matrix", [0] * 16, solver.DET_FLOOR_DEFAULT))
+
+    # Re(rho_1) = 4 R10 on 2^30 and one step of 4 below it, so the lag shift
+    # differs by one between the two
+    for name, value in (("lag on 2^30", 1 << 28), ("lag below 2^30", (1 << 28) - 1)):
+        words = [1 << 40] * 4 + [0] * 12
+        words[4] = value
+        words[9] = -(1 << 20)
+        words[12] = 3 << 24
+        cases.append((name, words, solver.DET_FLOOR_DEFAULT))
     return cases
 
 
@@ -59,8 +90,8 @@ def main():
             words = " ".join(f"{v & ((1 << 48) - 1):012x}" for v in corr)
             out.write(f"{words} {floor:04x} {result['omega_1'] & 0xFFFF:04x} "
                       f"{result['omega_2'] & 0xFFFF:04x} {result['fallback']} {result['det']:04x}\n")
-            print(f"{name:22s} omega {result['omega_1']:6d} {result['omega_2']:6d} "
-                  f"det {result['det']:5d} floor {floor:5d} fallback {result['fallback']}")
+            print(f"{name:30s} omega {result['omega_1']:6d} {result['omega_2']:6d} "
+                  f"det {result['det']:5d} floor {floor:5d} fallback {result['fallback']} {result['cause']}")
     if fallbacks == 0:
         raise SystemExit("vector set holds no fallback")
 

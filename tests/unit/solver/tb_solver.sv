@@ -20,6 +20,8 @@ module tb_solver;
   logic signed [17:0] mult_a;
   logic signed [17:0] mult_b;
   logic signed [36:0] mult_product;
+  logic [15:0]        recip_value;
+  logic [16:0]        recip_result;
 
   always #1 clk = ~clk;
 
@@ -39,7 +41,9 @@ module tb_solver;
     .shared_enable    (mult_enable),
     .shared_a         (mult_a),
     .shared_b         (mult_b),
-    .shared_product   (mult_product)
+    .shared_product   (mult_product),
+    .shared_value     (recip_value),
+    .shared_recip     (recip_result)
   );
 
   logic               coef_start;
@@ -71,7 +75,9 @@ module tb_solver;
     .mult_enable  (mult_enable),
     .mult_a       (mult_a),
     .mult_b       (mult_b),
-    .mult_product (mult_product)
+    .mult_product (mult_product),
+    .recip_value  (recip_value),
+    .recip_result (recip_result)
   );
 
   int errors = 0;
@@ -114,7 +120,7 @@ module tb_solver;
       while (!done) begin
         @(negedge clk);
         cycles++;
-        if (cycles > 1000) begin
+        if (cycles > 4000) begin
           $display("FAIL solve %0d never finished", solves);
           $finish;
         end
