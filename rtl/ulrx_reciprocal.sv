@@ -177,11 +177,14 @@ module ulrx_reciprocal (
   // ---------------------------------------------------------------------------
   // Interpolate and scale
   // ---------------------------------------------------------------------------
-  logic [17:0] correction;
+  // base - ((step x fraction) >> 8) is formed as (base 2^8 + 255 - step x
+  // fraction) >> 8, the same integer, so the product's rows and the base
+  // share one carry-save tree and one carry chain.
+  logic [23:0] scaled;
   logic [15:0] interpolated;
 
-  assign correction   = step * fraction;
-  assign interpolated = base - 16'(correction >> 8);
+  assign scaled       = (24'(base) << 8) + 24'd255 - 24'(step) * 24'(fraction);
+  assign interpolated = 16'(scaled >> 8);
 
   // For a mantissa of 2^15 to 2^16 - 1 the interpolated value is 2^30 over it
   always_ff @(posedge clk) begin

@@ -227,7 +227,11 @@ module ulrx_solver
     lag_last_term = 1'b0;
     case (lag_part)
       3'd0, 3'd1: begin
-        term_word     = 4'(lag_part) + 4'd4 + (lag_term == 2'd1 ? 4'd6 : 4'd0) + (lag_term == 2'd2 ? 4'd10 : 4'd0);
+        case (lag_term)
+          2'd0:    term_word = 4'(lag_part) + 4'd4;
+          2'd1:    term_word = 4'(lag_part) + 4'd10;
+          default: term_word = 4'(lag_part) + 4'd14;
+        endcase
         lag_last_term = lag_term == 2'd2;
       end
       3'd2, 3'd3: begin
@@ -1309,37 +1313,58 @@ module ulrx_solver
 
   // Operand selects, registered from the ring and the grid slot one cycle
   // ahead of their use
+  // Each lane has its own copy of a select, one qualified by busy and one by
+  // the phase, so that synthesis keeps them apart from each other and from
+  // the ring, and each drives half the operands.
+  logic pick_amplitude_a;                  // n_1 and n_2, 16
+  logic pick_amplitude_b;
+  logic pick_b_1_a;                        // unions of the selects above
+  logic pick_compare_a;                    // F D_kept and F_kept D, 22
+  logic pick_compare_b;
+  logic pick_cube_a;                       // t^2 t and u A, 10
+  logic pick_cube_b;
+  logic pick_det_a;                        // uA P and u beta, 14
+  logic pick_det_b;
+  logic pick_det4_a;                       // u (t^2 + 2t + 2), 15
+  logic pick_fit_a;                        // F, 20
+  logic pick_gradient_a;                   // g_1 and g_2, 18
+  logic pick_gradient_b;
+  logic pick_gram_a;                       // c and s1, 11
+  logic pick_gram_b;
+  logic pick_grid_0_a;                     // Re rho_1 and rho_2 projections
+  logic pick_grid_0_b;
+  logic pick_grid_1_a;                     // Re rho_3 projection, C_m b_k
+  logic pick_grid_1_b;
+  logic pick_grid_2_a;                     // C_m b_l, b_k^2 + b_l^2
+  logic pick_grid_2_b;
+  logic pick_grid_3_a;                     // cb_k b_l, power x INVD_m
+  logic pick_grid_3_b;
+  logic pick_grid_01_a;
+  logic pick_grid_23_a;
+  logic pick_half_a;                       // sh sh and sh ch, 4
+  logic pick_half_b;
+  logic pick_lag_1_a;                      // rho_1 projections, 5 and 9
+  logic pick_lag_1_b;
+  logic pick_lag_2_a;                      // rho_2 projections, 6 and 12
+  logic pick_lag_2_b;
+  logic pick_lag_3_a;                      // rho_3 projections, 8 and 13
+  logic pick_lag_3_b;
+  logic pick_lag_a;
+  logic pick_lag_b;
+  logic pick_numerator_a;                  // numerators, 23
+  logic pick_numerator_b;
+  logic pick_pivot_a;                      // u^2 abs(n_1), 19
+  logic pick_pivot_2_b;
+  logic pick_raw_1_a;                      // raw step 1, 25
+  logic pick_raw_2_a;                      // raw step 2, 26
+  logic pick_raw_a;
   logic pick_shared;                       // coefficient generator, solver idle
-  logic pick_grid_0;                       // Re rho_1 and rho_2 projections
-  logic pick_grid_1;                       // Re rho_3 projection, C_m b_k
-  logic pick_grid_2;                       // C_m b_l, b_k^2 + b_l^2
-  logic pick_grid_3;                       // cb_k b_l, power x INVD_m
-  logic pick_half;                         // sh sh and sh ch, 4
-  logic pick_lag_1;                        // rho_1 projections, 5 and 9
-  logic pick_lag_2;                        // rho_2 projections, 6 and 12
-  logic pick_lag_3;                        // rho_3 projections, 8 and 13
-  logic pick_square;                       // t t and u u, 7
-  logic pick_cube;                         // t^2 t and u A, 10
-  logic pick_gram;                         // c and s1, 11
-  logic pick_det;                          // uA P and u beta, 14
-  logic pick_det4;                         // u (t^2 + 2t + 2), 15
-  logic pick_amplitude;                    // n_1 and n_2, 16
-  logic pick_gradient;                     // g_1 and g_2, 18
-  logic pick_pivot;                        // u^2 abs(n_1), 19
-  logic pick_pivot_2;                      // u^2 abs(n_2), 20
-  logic pick_fit;                          // F, 20
-  logic pick_compare;                      // F D_kept and F_kept D, 22
-  logic pick_numerator;                    // numerators, 23
-  logic pick_raw_1;                        // raw step 1, 25
-  logic pick_raw_2;                        // raw step 2, 26
-  logic pick_third;                        // theta / 3, result count 3
-  logic pick_b_1;                          // unions of the selects above
-  logic pick_grid_01;
-  logic pick_grid_23;
-  logic pick_lag;
-  logic pick_raw;
-  logic pick_t;
-  logic pick_u;
+  logic pick_square_a;                     // t t and u u, 7
+  logic pick_square_b;
+  logic pick_t_a;
+  logic pick_u_b;
+  logic pick_third_a;                      // theta / 3, result count 3
+  logic pick_third_b;
   logic minus_a;
   logic minus_b;
   logic angle_pick;
@@ -1348,70 +1373,107 @@ module ulrx_solver
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pick_shared    <= 1'b1;
-      pick_grid_0    <= 1'b0;
-      pick_grid_1    <= 1'b0;
-      pick_grid_2    <= 1'b0;
-      pick_grid_3    <= 1'b0;
-      pick_half      <= 1'b0;
-      pick_lag_1     <= 1'b0;
-      pick_lag_2     <= 1'b0;
-      pick_lag_3     <= 1'b0;
-      pick_square    <= 1'b0;
-      pick_cube      <= 1'b0;
-      pick_gram      <= 1'b0;
-      pick_det       <= 1'b0;
-      pick_det4      <= 1'b0;
-      pick_amplitude <= 1'b0;
-      pick_gradient  <= 1'b0;
-      pick_pivot     <= 1'b0;
-      pick_pivot_2   <= 1'b0;
-      pick_fit       <= 1'b0;
-      pick_compare   <= 1'b0;
-      pick_numerator <= 1'b0;
-      pick_raw_1     <= 1'b0;
-      pick_raw_2     <= 1'b0;
-      pick_third     <= 1'b0;
-      pick_b_1       <= 1'b0;
-      pick_grid_01   <= 1'b0;
-      pick_grid_23   <= 1'b0;
-      pick_lag       <= 1'b0;
-      pick_raw       <= 1'b0;
-      pick_t         <= 1'b0;
-      pick_u         <= 1'b0;
+      pick_amplitude_a <= 1'b0;
+      pick_amplitude_b <= 1'b0;
+      pick_b_1_a       <= 1'b0;
+      pick_compare_a   <= 1'b0;
+      pick_compare_b   <= 1'b0;
+      pick_cube_a      <= 1'b0;
+      pick_cube_b      <= 1'b0;
+      pick_det_a       <= 1'b0;
+      pick_det_b       <= 1'b0;
+      pick_det4_a      <= 1'b0;
+      pick_fit_a       <= 1'b0;
+      pick_gradient_a  <= 1'b0;
+      pick_gradient_b  <= 1'b0;
+      pick_gram_a      <= 1'b0;
+      pick_gram_b      <= 1'b0;
+      pick_grid_0_a    <= 1'b0;
+      pick_grid_0_b    <= 1'b0;
+      pick_grid_1_a    <= 1'b0;
+      pick_grid_1_b    <= 1'b0;
+      pick_grid_2_a    <= 1'b0;
+      pick_grid_2_b    <= 1'b0;
+      pick_grid_3_a    <= 1'b0;
+      pick_grid_3_b    <= 1'b0;
+      pick_grid_01_a   <= 1'b0;
+      pick_grid_23_a   <= 1'b0;
+      pick_half_a      <= 1'b0;
+      pick_half_b      <= 1'b0;
+      pick_lag_1_a     <= 1'b0;
+      pick_lag_1_b     <= 1'b0;
+      pick_lag_2_a     <= 1'b0;
+      pick_lag_2_b     <= 1'b0;
+      pick_lag_3_a     <= 1'b0;
+      pick_lag_3_b     <= 1'b0;
+      pick_lag_a       <= 1'b0;
+      pick_lag_b       <= 1'b0;
+      pick_numerator_a <= 1'b0;
+      pick_numerator_b <= 1'b0;
+      pick_pivot_a     <= 1'b0;
+      pick_pivot_2_b   <= 1'b0;
+      pick_raw_1_a     <= 1'b0;
+      pick_raw_2_a     <= 1'b0;
+      pick_raw_a       <= 1'b0;
+      pick_shared      <= 1'b1;
+      pick_square_a    <= 1'b0;
+      pick_square_b    <= 1'b0;
+      pick_t_a         <= 1'b0;
+      pick_u_b         <= 1'b0;
+      pick_third_a     <= 1'b0;
+      pick_third_b     <= 1'b0;
     end else begin
-      pick_shared    <= (phase == IDLE && !start) || (phase == RESULT && count == 11'(LAST_RESULT));
-      pick_grid_0    <= phase == GRID && !grid_last && slot_next[0];
-      pick_grid_1    <= phase == GRID && !grid_last && slot_next[1];
-      pick_grid_2    <= phase == GRID && !grid_last && slot_next[2];
-      pick_grid_3    <= phase == GRID && !grid_last && slot_next[3];
-      pick_half      <= ring_next[4];
-      pick_lag_1     <= ring_next[5] || ring_next[9] || angle_pick;
-      pick_lag_2     <= ring_next[6] || ring_next[12];
-      pick_lag_3     <= ring_next[8] || ring_next[13];
-      pick_square    <= ring_next[7];
-      pick_cube      <= ring_next[10];
-      pick_gram      <= ring_next[11];
-      pick_det       <= ring_next[14];
-      pick_det4      <= ring_next[15];
-      pick_amplitude <= ring_next[16];
-      pick_gradient  <= ring_next[18];
-      pick_pivot     <= ring_next[19];
-      pick_pivot_2   <= ring_next[20];
-      pick_fit       <= ring_next[20];
-      pick_compare   <= ring_next[22];
-      pick_numerator <= ring_next[23];
-      pick_raw_1     <= ring_next[25];
-      pick_raw_2     <= ring_next[26];
-      pick_third     <= phase == RESULT && count == 11'd2;
-      pick_b_1       <= ring_next[16] || ring_next[20];
-      pick_grid_01   <= phase == GRID && !grid_last && (slot_next[0] || slot_next[1]);
-      pick_grid_23   <= phase == GRID && !grid_last && (slot_next[2] || slot_next[3]);
-      pick_lag       <= ring_next[5] || ring_next[6] || ring_next[8] || ring_next[9] || ring_next[12]
-                     || ring_next[13] || angle_pick;
-      pick_raw       <= ring_next[25] || ring_next[26];
-      pick_t         <= ring_next[7] || ring_next[10];
-      pick_u         <= ring_next[7] || ring_next[10] || ring_next[14];
+      pick_amplitude_a <= ring_next[16] && busy;
+      pick_amplitude_b <= ring_next[16] && phase != IDLE;
+      pick_b_1_a       <= (ring_next[16] || ring_next[20]) && busy;
+      pick_compare_a   <= ring_next[22] && busy;
+      pick_compare_b   <= ring_next[22] && phase != IDLE;
+      pick_cube_a      <= ring_next[10] && busy;
+      pick_cube_b      <= ring_next[10] && phase != IDLE;
+      pick_det_a       <= ring_next[14] && busy;
+      pick_det_b       <= ring_next[14] && phase != IDLE;
+      pick_det4_a      <= ring_next[15] && busy;
+      pick_fit_a       <= ring_next[20] && busy;
+      pick_gradient_a  <= ring_next[18] && busy;
+      pick_gradient_b  <= ring_next[18] && phase != IDLE;
+      pick_gram_a      <= ring_next[11] && busy;
+      pick_gram_b      <= ring_next[11] && phase != IDLE;
+      pick_grid_0_a    <= (phase == GRID && !grid_last && slot_next[0]) && busy;
+      pick_grid_0_b    <= (phase == GRID && !grid_last && slot_next[0]) && phase != IDLE;
+      pick_grid_1_a    <= (phase == GRID && !grid_last && slot_next[1]) && busy;
+      pick_grid_1_b    <= (phase == GRID && !grid_last && slot_next[1]) && phase != IDLE;
+      pick_grid_2_a    <= (phase == GRID && !grid_last && slot_next[2]) && busy;
+      pick_grid_2_b    <= (phase == GRID && !grid_last && slot_next[2]) && phase != IDLE;
+      pick_grid_3_a    <= (phase == GRID && !grid_last && slot_next[3]) && busy;
+      pick_grid_3_b    <= (phase == GRID && !grid_last && slot_next[3]) && phase != IDLE;
+      pick_grid_01_a   <= (phase == GRID && !grid_last && (slot_next[0] || slot_next[1])) && busy;
+      pick_grid_23_a   <= (phase == GRID && !grid_last && (slot_next[2] || slot_next[3])) && busy;
+      pick_half_a      <= ring_next[4] && busy;
+      pick_half_b      <= ring_next[4] && phase != IDLE;
+      pick_lag_1_a     <= (ring_next[5] || ring_next[9] || angle_pick) && busy;
+      pick_lag_1_b     <= (ring_next[5] || ring_next[9] || angle_pick) && phase != IDLE;
+      pick_lag_2_a     <= (ring_next[6] || ring_next[12]) && busy;
+      pick_lag_2_b     <= (ring_next[6] || ring_next[12]) && phase != IDLE;
+      pick_lag_3_a     <= (ring_next[8] || ring_next[13]) && busy;
+      pick_lag_3_b     <= (ring_next[8] || ring_next[13]) && phase != IDLE;
+      pick_lag_a       <= (ring_next[5] || ring_next[6] || ring_next[8] || ring_next[9]
+                           || ring_next[12] || ring_next[13] || angle_pick) && busy;
+      pick_lag_b       <= (ring_next[5] || ring_next[6] || ring_next[8] || ring_next[9]
+                           || ring_next[12] || ring_next[13] || angle_pick) && phase != IDLE;
+      pick_numerator_a <= ring_next[23] && busy;
+      pick_numerator_b <= ring_next[23] && phase != IDLE;
+      pick_pivot_a     <= ring_next[19] && busy;
+      pick_pivot_2_b   <= ring_next[20] && phase != IDLE;
+      pick_raw_1_a     <= ring_next[25] && busy;
+      pick_raw_2_a     <= ring_next[26] && busy;
+      pick_raw_a       <= (ring_next[25] || ring_next[26]) && busy;
+      pick_shared      <= (phase == IDLE && !start) || (phase == RESULT && count == 11'(LAST_RESULT));
+      pick_square_a    <= ring_next[7] && busy;
+      pick_square_b    <= ring_next[7] && phase != IDLE;
+      pick_t_a         <= (ring_next[7] || ring_next[10]) && busy;
+      pick_u_b         <= (ring_next[7] || ring_next[10] || ring_next[14]) && phase != IDLE;
+      pick_third_a     <= (phase == RESULT && count == 11'd2) && busy;
+      pick_third_b     <= (phase == RESULT && count == 11'd2) && phase != IDLE;
     end
   end
 
@@ -1433,93 +1495,111 @@ module ulrx_solver
   assign subtract_b = minus_b;
 
   ulrx_solver_operands u_operands (
-    .pick_amplitude (pick_amplitude),
-    .pick_b_1       (pick_b_1),
-    .pick_compare   (pick_compare),
-    .pick_cube      (pick_cube),
-    .pick_det       (pick_det),
-    .pick_det4      (pick_det4),
-    .pick_fit       (pick_fit),
-    .pick_gradient  (pick_gradient),
-    .pick_gram      (pick_gram),
-    .pick_grid_0    (pick_grid_0),
-    .pick_grid_1    (pick_grid_1),
-    .pick_grid_2    (pick_grid_2),
-    .pick_grid_3    (pick_grid_3),
-    .pick_grid_01   (pick_grid_01),
-    .pick_grid_23   (pick_grid_23),
-    .pick_half      (pick_half),
-    .pick_lag_1     (pick_lag_1),
-    .pick_lag_2     (pick_lag_2),
-    .pick_lag_3     (pick_lag_3),
-    .pick_lag       (pick_lag),
-    .pick_numerator (pick_numerator),
-    .pick_pivot     (pick_pivot),
-    .pick_pivot_2   (pick_pivot_2),
-    .pick_raw_1     (pick_raw_1),
-    .pick_raw_2     (pick_raw_2),
-    .pick_raw       (pick_raw),
-    .pick_shared    (pick_shared),
-    .pick_square    (pick_square),
-    .pick_t         (pick_t),
-    .pick_u         (pick_u),
-    .pick_third     (pick_third),
-    .a_poly         (a_poly),
-    .alpha          (alpha),
-    .b_1            (b_1),
-    .b_2            (b_2),
-    .b_inner        (b_inner),
-    .b_k_2          (b_k_2),
-    .b_outer        (b_outer),
-    .beta_1         (beta_1),
-    .beta_2         (beta_2),
-    .beta_weight    (beta_weight),
-    .c              (c),
-    .cb_k           (cb_k),
-    .d4_poly        (d4_poly),
-    .det            (det),
-    .e_difference   (e_difference),
-    .e_sum          (e_sum),
-    .fit_now        (fit_now),
-    .grid_cos_a     (grid_cos_a),
-    .grid_cos_b     (grid_cos_b),
-    .grid_late      (grid_late),
-    .grid_power     (grid_power),
-    .grid_sin_a     (grid_sin_a),
-    .grid_sin_b     (grid_sin_b),
-    .inverse        (inverse),
-    .kept_det       (kept_det),
-    .kept_fit       (kept_fit),
-    .n_1            (n_1),
-    .n_1_now        (n_1_now),
-    .n_2            (n_2),
-    .n_2_now        (n_2_now),
-    .n_abs_1        (n_abs_1),
-    .n_abs_2        (n_abs_2),
-    .numerator_2    (numerator_2),
-    .p_poly         (p_poly),
-    .phasor_cos     (phasor_cos),
-    .phasor_sin     (phasor_sin),
-    .result_theta_1 (result_theta_1),
-    .result_theta_2 (result_theta_2),
-    .rho_im         (rho_im),
-    .rho_re         (rho_re),
-    .s1             (s1),
-    .s_poly         (s_poly),
-    .shared_a       (shared_a),
-    .shared_b       (shared_b),
-    .sine           (sine),
-    .sum_a          (sum_a),
-    .t              (t),
-    .t_2            (t_2),
-    .t_2_minus      (t_2_minus),
-    .t_plus         (t_plus),
-    .u              (u),
-    .u_2_norm       (u_2_norm),
-    .u_a            (u_a),
-    .w_minus        (w_minus),
-    .dot_a          (dot_a),
-    .dot_b          (dot_b)
+    .pick_amplitude_a (pick_amplitude_a),
+    .pick_amplitude_b (pick_amplitude_b),
+    .pick_b_1_a       (pick_b_1_a),
+    .pick_compare_a   (pick_compare_a),
+    .pick_compare_b   (pick_compare_b),
+    .pick_cube_a      (pick_cube_a),
+    .pick_cube_b      (pick_cube_b),
+    .pick_det_a       (pick_det_a),
+    .pick_det_b       (pick_det_b),
+    .pick_det4_a      (pick_det4_a),
+    .pick_fit_a       (pick_fit_a),
+    .pick_gradient_a  (pick_gradient_a),
+    .pick_gradient_b  (pick_gradient_b),
+    .pick_gram_a      (pick_gram_a),
+    .pick_gram_b      (pick_gram_b),
+    .pick_grid_0_a    (pick_grid_0_a),
+    .pick_grid_0_b    (pick_grid_0_b),
+    .pick_grid_1_a    (pick_grid_1_a),
+    .pick_grid_1_b    (pick_grid_1_b),
+    .pick_grid_2_a    (pick_grid_2_a),
+    .pick_grid_2_b    (pick_grid_2_b),
+    .pick_grid_3_a    (pick_grid_3_a),
+    .pick_grid_3_b    (pick_grid_3_b),
+    .pick_grid_01_a   (pick_grid_01_a),
+    .pick_grid_23_a   (pick_grid_23_a),
+    .pick_half_a      (pick_half_a),
+    .pick_half_b      (pick_half_b),
+    .pick_lag_1_a     (pick_lag_1_a),
+    .pick_lag_1_b     (pick_lag_1_b),
+    .pick_lag_2_a     (pick_lag_2_a),
+    .pick_lag_2_b     (pick_lag_2_b),
+    .pick_lag_3_a     (pick_lag_3_a),
+    .pick_lag_3_b     (pick_lag_3_b),
+    .pick_lag_a       (pick_lag_a),
+    .pick_lag_b       (pick_lag_b),
+    .pick_numerator_a (pick_numerator_a),
+    .pick_numerator_b (pick_numerator_b),
+    .pick_pivot_a     (pick_pivot_a),
+    .pick_pivot_2_b   (pick_pivot_2_b),
+    .pick_raw_1_a     (pick_raw_1_a),
+    .pick_raw_2_a     (pick_raw_2_a),
+    .pick_raw_a       (pick_raw_a),
+    .pick_shared      (pick_shared),
+    .pick_square_a    (pick_square_a),
+    .pick_square_b    (pick_square_b),
+    .pick_t_a         (pick_t_a),
+    .pick_u_b         (pick_u_b),
+    .pick_third_a     (pick_third_a),
+    .pick_third_b     (pick_third_b),
+    .a_poly           (a_poly),
+    .alpha            (alpha),
+    .b_1              (b_1),
+    .b_2              (b_2),
+    .b_inner          (b_inner),
+    .b_k_2            (b_k_2),
+    .b_outer          (b_outer),
+    .beta_1           (beta_1),
+    .beta_2           (beta_2),
+    .beta_weight      (beta_weight),
+    .c                (c),
+    .cb_k             (cb_k),
+    .d4_poly          (d4_poly),
+    .det              (det),
+    .e_difference     (e_difference),
+    .e_sum            (e_sum),
+    .fit_now          (fit_now),
+    .grid_cos_a       (grid_cos_a),
+    .grid_cos_b       (grid_cos_b),
+    .grid_late        (grid_late),
+    .grid_power       (grid_power),
+    .grid_sin_a       (grid_sin_a),
+    .grid_sin_b       (grid_sin_b),
+    .inverse          (inverse),
+    .kept_det         (kept_det),
+    .kept_fit         (kept_fit),
+    .n_1              (n_1),
+    .n_1_now          (n_1_now),
+    .n_2              (n_2),
+    .n_2_now          (n_2_now),
+    .n_abs_1          (n_abs_1),
+    .n_abs_2          (n_abs_2),
+    .numerator_2      (numerator_2),
+    .p_poly           (p_poly),
+    .phasor_cos       (phasor_cos),
+    .phasor_sin       (phasor_sin),
+    .result_theta_1   (result_theta_1),
+    .result_theta_2   (result_theta_2),
+    .rho_im           (rho_im),
+    .rho_re           (rho_re),
+    .s1               (s1),
+    .s_poly           (s_poly),
+    .shared_a         (shared_a),
+    .shared_b         (shared_b),
+    .sine             (sine),
+    .sum_a            (sum_a),
+    .t                (t),
+    .t_2              (t_2),
+    .t_2_minus        (t_2_minus),
+    .t_plus           (t_plus),
+    .u                (u),
+    .u_2_norm         (u_2_norm),
+    .u_a              (u_a),
+    .w_minus          (w_minus),
+    .dot_a            (dot_a),
+    .dot_b            (dot_b)
   );
 
 endmodule

@@ -34,8 +34,9 @@ module ulrx_solver_mult (
   // to the same value as a zero row.
   //
   // The one of row k - 1 sits in the free bits below row k, so the first
-  // stage reduces nine rows in four carry-save levels. The one of row 8 and
-  // the sign constants of both products join in the second stage.
+  // stage reduces nine rows to three words in three carry-save levels. The
+  // one of row 8 and the sign constants of both products join in the second
+  // stage, which reduces seven words to two before its carry chain.
   localparam logic [36:0] SIGN_CONSTANT = 37'h1A_AAAC_0000;
   localparam logic [36:0] PAIR_CONSTANT = 37'(SIGN_CONSTANT << 1);
 
@@ -55,6 +56,7 @@ module ulrx_solver_mult (
                                  input  logic               minus,
                                  output word_t              sum,
                                  output word_t              carry,
+                                 output word_t              rest,
                                  output logic               last_negative);
     logic [18:0] multiple;
     logic [19:0] shifted;
@@ -66,7 +68,6 @@ module ulrx_solver_mult (
     word_t       level_0 [0:8];
     word_t       level_1 [0:5];
     word_t       level_2 [0:3];
-    word_t       level_3 [0:2];
 
     // rows
     multiple   = {a[17], a};
@@ -90,7 +91,7 @@ module ulrx_solver_mult (
     end
     last_negative = previous;
 
-    // 9, 6, 4, 3, 2 words
+    // 9, 6, 4, 3 words
     for (int k = 0; k < 3; k++) begin
       compress(level_0[3*k], level_0[3*k+1], level_0[3*k+2], level_1[2*k], level_1[2*k+1]);
     end
@@ -99,10 +100,8 @@ module ulrx_solver_mult (
       compress(level_1[3*k], level_1[3*k+1], level_1[3*k+2], level_2[2*k], level_2[2*k+1]);
     end
 
-    compress(level_2[0], level_2[1], level_2[2], level_3[0], level_3[1]);
-    level_3[2] = level_2[3];
-
-    compress(level_3[0], level_3[1], level_3[2], sum, carry);
+    compress(level_2[0], level_2[1], level_2[2], sum, carry);
+    rest = level_2[3];
   endfunction
 
   logic signed [17:0] left  [0:3];
@@ -119,16 +118,22 @@ module ulrx_solver_mult (
 
   word_t reduced_sum      [0:3];
   word_t reduced_carry    [0:3];
+  word_t reduced_rest     [0:3];
   logic  reduced_negative [0:3];
   word_t saved_sum        [0:3];
   word_t saved_carry      [0:3];
+  word_t saved_rest       [0:3];
   logic  saved_negative   [0:3];
 
   always_comb begin
-    reduce(left[0], right[0], 1'b0, reduced_sum[0], reduced_carry[0], reduced_negative[0]);
-    reduce(left[1], right[1], subtract_a, reduced_sum[1], reduced_carry[1], reduced_negative[1]);
-    reduce(left[2], right[2], 1'b0, reduced_sum[2], reduced_carry[2], reduced_negative[2]);
-    reduce(left[3], right[3], subtract_b, reduced_sum[3], reduced_carry[3], reduced_negative[3]);
+    reduce(left[0], right[0], 1'b0, reduced_sum[0], reduced_carry[0], reduced_rest[0],
+           reduced_negative[0]);
+    reduce(left[1], right[1], subtract_a, reduced_sum[1], reduced_carry[1], reduced_rest[1],
+           reduced_negative[1]);
+    reduce(left[2], right[2], 1'b0, reduced_sum[2], reduced_carry[2], reduced_rest[2],
+           reduced_negative[2]);
+    reduce(left[3], right[3], subtract_b, reduced_sum[3], reduced_carry[3], reduced_rest[3],
+           reduced_negative[3]);
   end
 
   always_ff @(posedge clk) begin
@@ -136,6 +141,7 @@ module ulrx_solver_mult (
       for (int k = 0; k < 4; k++) begin
         saved_sum[k]      <= reduced_sum[k];
         saved_carry[k]    <= reduced_carry[k];
+        saved_rest[k]     <= reduced_rest[k];
         saved_negative[k] <= reduced_negative[k];
       end
     end
@@ -148,8 +154,10 @@ module ulrx_solver_mult (
   // constant has no bits.
   function automatic word_t combine(input word_t sum_0,
                                     input word_t carry_0,
+                                    input word_t rest_0,
                                     input word_t sum_1,
                                     input word_t carry_1,
+                                    input word_t rest_1,
                                     input logic  negative_0,
                                     input logic  negative_1);
     word_t extra;
@@ -159,21 +167,29 @@ module ulrx_solver_mult (
     word_t second_carry;
     word_t third_sum;
     word_t third_carry;
+    word_t fourth_sum;
+    word_t fourth_carry;
+    word_t fifth_sum;
+    word_t fifth_carry;
     extra     = PAIR_CONSTANT;
     extra[16] = negative_0 ^ negative_1;
     extra[17] = negative_0 & negative_1;
-    compress(sum_0, carry_0, extra, first_sum, first_carry);
-    compress(first_sum, first_carry, sum_1, second_sum, second_carry);
-    compress(second_sum, second_carry, carry_1, third_sum, third_carry);
-    combine = third_sum + third_carry;
+
+    // 7, 5, 4, 3, 2 words
+    compress(sum_0, carry_0, rest_0, first_sum, first_carry);
+    compress(sum_1, carry_1, rest_1, second_sum, second_carry);
+    compress(first_sum, first_carry, second_sum, third_sum, third_carry);
+    compress(third_sum, third_carry, second_carry, fourth_sum, fourth_carry);
+    compress(fourth_sum, fourth_carry, extra, fifth_sum, fifth_carry);
+    combine = fifth_sum + fifth_carry;
   endfunction
 
   always_ff @(posedge clk) begin
     if (enable) begin
-      sum_a <= combine(saved_sum[0], saved_carry[0], saved_sum[1], saved_carry[1], saved_negative[0],
-                       saved_negative[1]);
-      sum_b <= combine(saved_sum[2], saved_carry[2], saved_sum[3], saved_carry[3], saved_negative[2],
-                       saved_negative[3]);
+      sum_a <= combine(saved_sum[0], saved_carry[0], saved_rest[0], saved_sum[1], saved_carry[1],
+                       saved_rest[1], saved_negative[0], saved_negative[1]);
+      sum_b <= combine(saved_sum[2], saved_carry[2], saved_rest[2], saved_sum[3], saved_carry[3],
+                       saved_rest[3], saved_negative[2], saved_negative[3]);
     end
   end
 

@@ -4,39 +4,58 @@
 
 // The selects and most values are registers of the solver. The selection is a
 // module of its own so that synthesis maps it as a plain AND-OR in front of
-// the multiplier, apart from the register enables of the solver.
+// the multiplier, apart from the register enables of the solver. Each lane
+// has its own copy of the selects, which halves their fanout.
 module ulrx_solver_operands (
-  input  logic               pick_amplitude,
-  input  logic               pick_b_1,
-  input  logic               pick_compare,
-  input  logic               pick_cube,
-  input  logic               pick_det,
-  input  logic               pick_det4,
-  input  logic               pick_fit,
-  input  logic               pick_gradient,
-  input  logic               pick_gram,
-  input  logic               pick_grid_0,
-  input  logic               pick_grid_1,
-  input  logic               pick_grid_2,
-  input  logic               pick_grid_3,
-  input  logic               pick_grid_01,
-  input  logic               pick_grid_23,
-  input  logic               pick_half,
-  input  logic               pick_lag_1,
-  input  logic               pick_lag_2,
-  input  logic               pick_lag_3,
-  input  logic               pick_lag,
-  input  logic               pick_numerator,
-  input  logic               pick_pivot,
-  input  logic               pick_pivot_2,
-  input  logic               pick_raw_1,
-  input  logic               pick_raw_2,
-  input  logic               pick_raw,
+  input  logic               pick_amplitude_a,
+  input  logic               pick_amplitude_b,
+  input  logic               pick_b_1_a,
+  input  logic               pick_compare_a,
+  input  logic               pick_compare_b,
+  input  logic               pick_cube_a,
+  input  logic               pick_cube_b,
+  input  logic               pick_det_a,
+  input  logic               pick_det_b,
+  input  logic               pick_det4_a,
+  input  logic               pick_fit_a,
+  input  logic               pick_gradient_a,
+  input  logic               pick_gradient_b,
+  input  logic               pick_gram_a,
+  input  logic               pick_gram_b,
+  input  logic               pick_grid_0_a,
+  input  logic               pick_grid_0_b,
+  input  logic               pick_grid_1_a,
+  input  logic               pick_grid_1_b,
+  input  logic               pick_grid_2_a,
+  input  logic               pick_grid_2_b,
+  input  logic               pick_grid_3_a,
+  input  logic               pick_grid_3_b,
+  input  logic               pick_grid_01_a,
+  input  logic               pick_grid_23_a,
+  input  logic               pick_half_a,
+  input  logic               pick_half_b,
+  input  logic               pick_lag_1_a,
+  input  logic               pick_lag_1_b,
+  input  logic               pick_lag_2_a,
+  input  logic               pick_lag_2_b,
+  input  logic               pick_lag_3_a,
+  input  logic               pick_lag_3_b,
+  input  logic               pick_lag_a,
+  input  logic               pick_lag_b,
+  input  logic               pick_numerator_a,
+  input  logic               pick_numerator_b,
+  input  logic               pick_pivot_a,
+  input  logic               pick_pivot_2_b,
+  input  logic               pick_raw_1_a,
+  input  logic               pick_raw_2_a,
+  input  logic               pick_raw_a,
   input  logic               pick_shared,
-  input  logic               pick_square,
-  input  logic               pick_t,
-  input  logic               pick_u,
-  input  logic               pick_third,
+  input  logic               pick_square_a,
+  input  logic               pick_square_b,
+  input  logic               pick_t_a,
+  input  logic               pick_u_b,
+  input  logic               pick_third_a,
+  input  logic               pick_third_b,
   input  logic               signed [17:0] a_poly,
   input  logic               signed [17:0] alpha,
   input  logic               signed [17:0] b_1,
@@ -103,114 +122,122 @@ module ulrx_solver_operands (
     pick18 = select ? value : '0;
   endfunction
 
-  logic signed [17:0] rho_re_pick;
-  logic signed [17:0] rho_im_pick;
-  logic signed [17:0] raw_numerator;
+  logic signed [17:0] rho_re_pick_a;
+  logic signed [17:0] rho_im_pick_a;
+  logic signed [17:0] raw_numerator_a;
 
-  assign rho_re_pick   = pick18(pick_lag_1, 18'(rho_re[1])) | pick18(pick_lag_2, 18'(rho_re[2]))
-                       | pick18(pick_lag_3, 18'(rho_re[3]));
-  assign rho_im_pick   = pick18(pick_lag_1, 18'(rho_im[1])) | pick18(pick_lag_2, 18'(rho_im[2]))
-                       | pick18(pick_lag_3, 18'(rho_im[3]));
-  assign raw_numerator = pick18(pick_raw_1, 18'(sum_a >>> 16)) | pick18(pick_raw_2, numerator_2);
+  assign rho_re_pick_a   = pick18(pick_lag_1_a, 18'(rho_re[1])) | pick18(pick_lag_2_a, 18'(rho_re[2]))
+                       | pick18(pick_lag_3_a, 18'(rho_re[3]));
+  assign rho_im_pick_a   = pick18(pick_lag_1_a, 18'(rho_im[1])) | pick18(pick_lag_2_a, 18'(rho_im[2]))
+                       | pick18(pick_lag_3_a, 18'(rho_im[3]));
+  assign raw_numerator_a = pick18(pick_raw_1_a, 18'(sum_a >>> 16)) | pick18(pick_raw_2_a, numerator_2);
+
+  logic signed [17:0] rho_re_pick_b;
+  logic signed [17:0] rho_im_pick_b;
+
+  assign rho_re_pick_b   = pick18(pick_lag_1_b, 18'(rho_re[1])) | pick18(pick_lag_2_b, 18'(rho_re[2]))
+                       | pick18(pick_lag_3_b, 18'(rho_re[3]));
+  assign rho_im_pick_b   = pick18(pick_lag_1_b, 18'(rho_im[1])) | pick18(pick_lag_2_b, 18'(rho_im[2]))
+                       | pick18(pick_lag_3_b, 18'(rho_im[3]));
 
   // lane a
-  assign dot_a[0] = pick18(pick_grid_0, 18'(rho_re[1]))
-                  | pick18(pick_grid_1, 18'(rho_re[3]))
-                  | pick18(pick_grid_2, grid_late)
-                  | pick18(pick_grid_3, cb_k)
-                  | pick18(pick_half, 18'(phasor_sin))
-                  | rho_re_pick
-                  | pick18(pick_square, t)
-                  | pick18(pick_cube, t_2)
-                  | pick18(pick_gram, t_plus)
-                  | pick18(pick_det, u_a)
-                  | pick18(pick_det4, u)
-                  | pick18(pick_b_1, b_1)
-                  | pick18(pick_gradient, det)
-                  | pick18(pick_pivot, u_2_norm)
-                  | pick18(pick_compare, fit_now)
-                  | pick18(pick_numerator, alpha)
-                  | pick18(pick_third, 18'(result_theta_1))
+  assign dot_a[0] = pick18(pick_grid_0_a, 18'(rho_re[1]))
+                  | pick18(pick_grid_1_a, 18'(rho_re[3]))
+                  | pick18(pick_grid_2_a, grid_late)
+                  | pick18(pick_grid_3_a, cb_k)
+                  | pick18(pick_half_a, 18'(phasor_sin))
+                  | rho_re_pick_a
+                  | pick18(pick_square_a, t)
+                  | pick18(pick_cube_a, t_2)
+                  | pick18(pick_gram_a, t_plus)
+                  | pick18(pick_det_a, u_a)
+                  | pick18(pick_det4_a, u)
+                  | pick18(pick_b_1_a, b_1)
+                  | pick18(pick_gradient_a, det)
+                  | pick18(pick_pivot_a, u_2_norm)
+                  | pick18(pick_compare_a, fit_now)
+                  | pick18(pick_numerator_a, alpha)
+                  | pick18(pick_third_a, 18'(result_theta_1))
                   | pick18(pick_shared, shared_a);
-  assign dot_b[0] = pick18(pick_grid_01, grid_cos_a)
-                  | pick18(pick_grid_23, b_inner)
-                  | pick18(pick_half, 18'(phasor_sin))
-                  | pick18(pick_lag, 18'(phasor_cos))
-                  | pick18(pick_t, t)
-                  | pick18(pick_gram, t_2_minus)
-                  | pick18(pick_det, p_poly)
-                  | pick18(pick_det4, d4_poly)
-                  | pick18(pick_amplitude, THREE_ONE)
-                  | pick18(pick_gradient, beta_1)
-                  | pick18(pick_pivot, n_abs_1)
-                  | pick18(pick_fit, n_1)
-                  | pick18(pick_compare, kept_det)
-                  | pick18(pick_numerator, e_sum)
-                  | pick18(pick_third, THIRD)
+  assign dot_b[0] = pick18(pick_grid_01_a, grid_cos_a)
+                  | pick18(pick_grid_23_a, b_inner)
+                  | pick18(pick_half_a, 18'(phasor_sin))
+                  | pick18(pick_lag_a, 18'(phasor_cos))
+                  | pick18(pick_t_a, t)
+                  | pick18(pick_gram_a, t_2_minus)
+                  | pick18(pick_det_a, p_poly)
+                  | pick18(pick_det4_a, d4_poly)
+                  | pick18(pick_amplitude_a, THREE_ONE)
+                  | pick18(pick_gradient_a, beta_1)
+                  | pick18(pick_pivot_a, n_abs_1)
+                  | pick18(pick_fit_a, n_1)
+                  | pick18(pick_compare_a, kept_det)
+                  | pick18(pick_numerator_a, e_sum)
+                  | pick18(pick_third_a, THIRD)
                   | pick18(pick_shared, shared_b);
-  assign dot_a[1] = pick18(pick_grid_0, 18'(rho_im[1]))
-                  | pick18(pick_grid_1, 18'(rho_im[3]))
-                  | rho_im_pick
-                  | pick18(pick_amplitude, c)
-                  | pick18(pick_gradient, s1)
-                  | pick18(pick_fit, b_2)
-                  | pick18(pick_numerator, w_minus)
-                  | raw_numerator
-                  | pick18(pick_third, 18'sd2);
-  assign dot_b[1] = pick18(pick_grid_01, grid_sin_a)
-                  | pick18(pick_lag, 18'(phasor_sin))
-                  | pick18(pick_amplitude, b_2)
-                  | pick18(pick_gradient, n_2_now)
-                  | pick18(pick_fit, n_2)
-                  | pick18(pick_numerator, e_difference)
-                  | pick18(pick_raw, 18'(inverse))
-                  | pick18(pick_third, ONE);
+  assign dot_a[1] = pick18(pick_grid_0_a, 18'(rho_im[1]))
+                  | pick18(pick_grid_1_a, 18'(rho_im[3]))
+                  | rho_im_pick_a
+                  | pick18(pick_amplitude_a, c)
+                  | pick18(pick_gradient_a, s1)
+                  | pick18(pick_fit_a, b_2)
+                  | pick18(pick_numerator_a, w_minus)
+                  | raw_numerator_a
+                  | pick18(pick_third_a, 18'sd2);
+  assign dot_b[1] = pick18(pick_grid_01_a, grid_sin_a)
+                  | pick18(pick_lag_a, 18'(phasor_sin))
+                  | pick18(pick_amplitude_a, b_2)
+                  | pick18(pick_gradient_a, n_2_now)
+                  | pick18(pick_fit_a, n_2)
+                  | pick18(pick_numerator_a, e_difference)
+                  | pick18(pick_raw_a, 18'(inverse))
+                  | pick18(pick_third_a, ONE);
 
   // lane b
-  assign dot_a[2] = pick18(pick_grid_0, 18'(rho_re[2]))
-                  | pick18(pick_grid_1, grid_cos_b)
-                  | pick18(pick_grid_2, b_k_2)
-                  | pick18(pick_grid_3, grid_power)
-                  | pick18(pick_half, 18'(phasor_sin))
-                  | rho_im_pick
-                  | pick18(pick_u, u)
-                  | pick18(pick_gram, sine)
-                  | pick18(pick_amplitude, b_2)
-                  | pick18(pick_gradient, det)
-                  | pick18(pick_pivot_2, u_2_norm)
-                  | pick18(pick_compare, kept_fit)
-                  | pick18(pick_numerator, alpha)
-                  | pick18(pick_third, 18'(result_theta_2));
-  assign dot_b[2] = pick18(pick_grid_0, grid_cos_b)
-                  | pick18(pick_grid_1, b_outer)
-                  | pick18(pick_grid_2, b_k_2)
-                  | pick18(pick_grid_3, grid_late)
-                  | pick18(pick_half, 18'(phasor_cos))
-                  | pick18(pick_lag, 18'(phasor_cos))
-                  | pick18(pick_square, u)
-                  | pick18(pick_cube, a_poly)
-                  | pick18(pick_gram, s_poly)
-                  | pick18(pick_det, beta_weight)
-                  | pick18(pick_amplitude, THREE_ONE)
-                  | pick18(pick_gradient, beta_2)
-                  | pick18(pick_pivot_2, n_abs_2)
-                  | pick18(pick_compare, det)
-                  | pick18(pick_numerator, e_sum)
-                  | pick18(pick_third, THIRD);
-  assign dot_a[3] = pick18(pick_grid_0, 18'(rho_im[2]))
-                  | pick18(pick_grid_2, b_inner)
-                  | rho_re_pick
-                  | pick18(pick_amplitude, c)
-                  | pick18(pick_gradient, s1)
-                  | pick18(pick_numerator, w_minus)
-                  | pick18(pick_third, 18'sd2);
-  assign dot_b[3] = pick18(pick_grid_0, grid_sin_b)
-                  | pick18(pick_grid_2, b_inner)
-                  | pick18(pick_lag, 18'(phasor_sin))
-                  | pick18(pick_amplitude, b_1)
-                  | pick18(pick_gradient, n_1_now)
-                  | pick18(pick_numerator, e_difference)
-                  | pick18(pick_third, ONE);
+  assign dot_a[2] = pick18(pick_grid_0_b, 18'(rho_re[2]))
+                  | pick18(pick_grid_1_b, grid_cos_b)
+                  | pick18(pick_grid_2_b, b_k_2)
+                  | pick18(pick_grid_3_b, grid_power)
+                  | pick18(pick_half_b, 18'(phasor_sin))
+                  | rho_im_pick_b
+                  | pick18(pick_u_b, u)
+                  | pick18(pick_gram_b, sine)
+                  | pick18(pick_amplitude_b, b_2)
+                  | pick18(pick_gradient_b, det)
+                  | pick18(pick_pivot_2_b, u_2_norm)
+                  | pick18(pick_compare_b, kept_fit)
+                  | pick18(pick_numerator_b, alpha)
+                  | pick18(pick_third_b, 18'(result_theta_2));
+  assign dot_b[2] = pick18(pick_grid_0_b, grid_cos_b)
+                  | pick18(pick_grid_1_b, b_outer)
+                  | pick18(pick_grid_2_b, b_k_2)
+                  | pick18(pick_grid_3_b, grid_late)
+                  | pick18(pick_half_b, 18'(phasor_cos))
+                  | pick18(pick_lag_b, 18'(phasor_cos))
+                  | pick18(pick_square_b, u)
+                  | pick18(pick_cube_b, a_poly)
+                  | pick18(pick_gram_b, s_poly)
+                  | pick18(pick_det_b, beta_weight)
+                  | pick18(pick_amplitude_b, THREE_ONE)
+                  | pick18(pick_gradient_b, beta_2)
+                  | pick18(pick_pivot_2_b, n_abs_2)
+                  | pick18(pick_compare_b, det)
+                  | pick18(pick_numerator_b, e_sum)
+                  | pick18(pick_third_b, THIRD);
+  assign dot_a[3] = pick18(pick_grid_0_b, 18'(rho_im[2]))
+                  | pick18(pick_grid_2_b, b_inner)
+                  | rho_re_pick_b
+                  | pick18(pick_amplitude_b, c)
+                  | pick18(pick_gradient_b, s1)
+                  | pick18(pick_numerator_b, w_minus)
+                  | pick18(pick_third_b, 18'sd2);
+  assign dot_b[3] = pick18(pick_grid_0_b, grid_sin_b)
+                  | pick18(pick_grid_2_b, b_inner)
+                  | pick18(pick_lag_b, 18'(phasor_sin))
+                  | pick18(pick_amplitude_b, b_1)
+                  | pick18(pick_gradient_b, n_1_now)
+                  | pick18(pick_numerator_b, e_difference)
+                  | pick18(pick_third_b, ONE);
 
 
 endmodule

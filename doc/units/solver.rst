@@ -556,9 +556,10 @@ lines are:
 During the work on this RTL a throwaway generator of the same kinds of
 vectors gave 480 more solves, all equal to the model. A copy of the vectors
 with the expected ``omega_1`` of solve 5 raised by one LSB made the bench
-report that solve and FAIL. On the previous RTL, a coefficient changed by one
-LSB made the bench FAIL in the same way, and a copy of the multiplier with
-bit 13 of its sign constant set made ``tb_solver_mult`` report mismatches.
+report that solve and FAIL, and a copy of the multiplier with bit 13 of its
+sign constant set made ``tb_solver_mult`` report 199,998 mismatches and
+FAIL. On the previous RTL, a coefficient changed by one LSB made the bench
+FAIL in the same way.
 
 The top-level case ``solver`` (``model/gen_cases.py``) runs the determinant
 cases, the floor one LSB either side, stopped and departing trains, small and
@@ -577,16 +578,16 @@ per-offset steps, synthesized the same way.
 ===============================  ================  ========================
 Module                           Previous design   This design (buffers)
 ===============================  ================  ========================
-``ulrx_solver``                  14,349            19,022 (1,375)
-``ulrx_solver_mult``             7,771             7,442 (288)
-``ulrx_solver_operands``         in the solver     1,834 (145)
-``ulrx_solver_phasor``           none              3,711 (172)
+``ulrx_solver``                  14,349            19,208 (1,366)
+``ulrx_solver_mult``             7,771             7,662 (294)
+``ulrx_solver_operands``         in the solver     1,776 (172)
+``ulrx_solver_phasor``           none              3,723 (167)
 ``ulrx_cordic``                  5,543             none
-``ulrx_reciprocal``, solver      none              1,053 (50)
-``ulrx_coef_gen``                6,264             6,438 (326)
+``ulrx_reciprocal``, solver      none              1,294 (46)
+``ulrx_coef_gen``                6,264             6,263 (329)
 ``ulrx_reciprocal``, generator   1,220             none
-total                            35,147            39,500 (2,356)
-top, all own logic               52,843            57,158
+total                            35,147            39,926 (2,374)
+top, all own logic               52,843            57,584
 ===============================  ================  ========================
 
 The solve itself needs more logic than before: the start grid (about 440
@@ -596,8 +597,8 @@ rule. Part of it is paid by the phasor unit, which is smaller than the
 two-stage CORDIC it replaces in the loop, by the one-offset phase found on
 the phasor unit and the multiplier in place of a CORDIC of its own, by the
 reciprocal that the generator now borrows from the solver, and by the lags
-formed one term at a time on one 27-bit adder. The top stays 4,315 cells
-above the previous count and 15,158 above its ceiling of 42,000.
+formed one term at a time on one 27-bit adder. The top stays 4,741 cells
+above the previous count and 15,584 above its ceiling of 42,000.
 
 Savings not yet taken are listed below, with estimates from the unit's own
 synthesis rather than from a run.
@@ -622,33 +623,42 @@ cells not to use. OpenSTA then reported the worst arrival at every register
 group, ideal clock, no wires, no derate and no uncertainty, with no sizing
 or buffering after ABC. The worst groups of each module are listed below.
 
-===============================================  ============
-Register group                                   Arrival (ps)
-===============================================  ============
-``u_dot`` first stage, from the selects          771 to 854
-``u_reciprocal`` output, Q5.11 and mantissa      780 to 830
-``ulrx_solver`` own, worst (A, the polynomials)  632
-``u_phasor``, worst (the cosine table)           620
-``ulrx_solver`` step shift and saturation        604
-``ulrx_solver`` lag accumulator                  603
-===============================================  ============
+==================================================  ============
+Register group                                      Arrival (ps)
+==================================================  ============
+``u_reciprocal`` Q5.11 output, for the generator    694
+``u_dot`` first stage, from the operand selects     610 to 661
+``u_phasor`` correction products                    639 to 646
+``u_reciprocal`` mantissa output, for the solver    645
+``ulrx_solver`` own, worst (step shift)             621
+``u_dot`` second stage                              613 to 620
+==================================================  ============
 
-The goal of about 700 ps in this check, which leaves room for wires, fanout
-buffers and the 5 % derate of the placed top, is met everywhere except in two
-places. The multiplier's first stage starts at the operand selects, whose
-registers Yosys merges with the iteration ring's identical flops, so a select
-drives both its operands and the ring's register enables and reaches the
-AND-OR through a buffer tree of about 230 ps. The reciprocal's second stage
-forms the product of the step and the fraction with its own carry chain
-before the subtraction. With the previous list of cells, which allowed the
-weak xp cells, the same RTL gave 687 to 733 ps for the first and 690 ps for
-the second, so the figures move by up to 100 ps with the mapping.
+Every register-to-register path is below the goal of about 700 ps, which
+leaves room for wires, fanout buffers and the 5 % derate of the placed top.
+The measurement moves by up to about 100 ps with the mapping: with the weak
+xp cells allowed, the first version of this RTL gave 687 to 733 ps at the
+multiplier's first stage, and without them 771 to 854 ps.
 
-The other changes against the previous design are the ones that took the
-CORDIC and the 48-bit lag sums off the critical list. The loop has no CORDIC,
-since its phasors come from a table and two small correction products in
-four stages. The lags are added 27 bits at a time. The multiplier forms a
-subtracted product by negating its Booth digits, which removes two levels of
-inversion and a fanout of 74 from its second stage, and it carries the ones
-of the last Booth row and the sign constants to the second stage, which has
-room for them, so its first stage has four carry-save levels instead of five.
+Four changes brought the multiplier and the reciprocal within the goal.
+
+- Each lane of the multiplier has its own copy of every operand select, one
+  qualified by ``busy`` and one by the phase. A select that only repeats a
+  bit of the iteration ring is merged with it by Yosys, and then drives the
+  ring's register enables as well as its operands, through a buffer tree of
+  about 230 ps.
+- A subtracted product takes its Booth digits with the opposite sign, which
+  removes two levels of inversion and a fanout of 74 from the second stage.
+- The first stage reduces the nine Booth rows of a product to three words in
+  three carry-save levels, the ones of each negative row sitting in the free
+  bits below the next row. The second stage takes the six words of a lane,
+  the ones of the last rows and the sign constants in four carry-save levels
+  before its carry chain, which still leaves it the faster stage.
+- The reciprocal forms base - ((step x fraction) >> 8) as (base 2^8 + 255 -
+  step x fraction) >> 8, the same integer, in one carry-save tree and one
+  carry chain.
+
+The changes against the previous design that took the CORDIC and the 48-bit
+lag sums off the critical list are the phasor unit, whose table read,
+products, correction and rounding take one stage each, and the lags added
+27 bits at a time.
