@@ -422,14 +422,17 @@ entries 8 to 49 written                                102 to 184
 leakage products, entries 50 and 51 written            181 to 186
 =====================================================  ==========
 
-The reciprocal takes a Q5.11 value x, raised to 1.0 if smaller, and returns
-1/x in Q1.15. The value is normalized to a mantissa in [1, 2), the top 6 bits
-of the fraction address a table of round(2^15 / (1 + i/64)) for i = 0 to 64,
-and the next 8 bits interpolate linearly between two entries. The result is
-shifted right by the exponent. The error is below 1.4 LSB of Q1.15 over [2, 16].
-The table is written out in ``rtl/ulrx_reciprocal.sv`` and generated in the
-model as ``RECIP_TABLE``. The sine table is written out in
-``rtl/ulrx_coef_gen.sv`` and generated in the model as ``SINE_TABLE``.
+The reciprocal, the solver's unit, takes a Q5.11 value x, raised to 1.0 if
+smaller, and returns 1/x in Q1.15. The value is normalized to a mantissa in
+[1, 2) by the solver, the top 6 bits of the fraction address a table of
+round(2^15 / (1 + i/64)) for i = 0 to 64, and the next 8 bits interpolate
+linearly between two entries, whose differences are a second table. The
+result is shifted right by the exponent. The error is below 1.4 LSB of Q1.15
+over [2, 16]. The tables are written out in ``rtl/ulrx_reciprocal.sv`` and
+generated in the model as ``RECIP_TABLE``. The sine table is written out in
+``rtl/ulrx_coef_gen.sv`` and ``rtl/ulrx_solver_phasor.sv`` and generated in
+the model as ``SINE_TABLE``. The constant tables of the solver are printed by
+``model/solver_tables.py`` for comparison with the RTL.
 
 Leakage coefficients
 --------------------------------------------------------------------------------
