@@ -230,7 +230,31 @@ DR43   A pass one that fails while an earlier solved   minor     Fixed. The inte
                                                                  follows it.                                     dealt
 DR44   The select of the tile-word bank on the first   minor     Fixed. The select is removed, and a closing     ``test=banks`` and the coverage
        word of a pass-two tile can never take its                tile takes its bank from the register loaded    run, with no exclusion left
-       first arm, since such a word is never the last.           at its first word.
+       first arm, since such a word is never the                 at its first word.
+       last.
+DR45   The first-order term s1 of the step is written  serious   Open. The specification, model and RTL are to   Open
+       with a shift of 12, which gives Q13 where the             agree on the Q14 term, with a model case at
+       step needs Q14. Worked as written, +1,600 /               each of the two failing pairs.
+       -800 Hz stops 101 and 69 Hz off, and both
+       offsets at 0 Hz end as two offsets.
+DR46   The start grid loses a second component 8 dB    serious   Open. The start takes the best single phase     Open
+       or more below the first: 12 % of solves fail              with a parabolic refinement, then scans 32
+       at -8 dB and 77 % at -14 dB, and +1,600 Hz                phases for the second with the first held, and
+       with -1,600 Hz at -10 dB falls back 131 Hz                keeps pairs with det4 at or above the floor
+       off.                                                      only (64 evaluations). The fallback offset is
+                                                                 the peak of the one-component fit.
+DR47   One offset alone at low SNR is given a          minor     Open. The fallback also compares the smaller    Open
+       spurious second offset, since the amplitude               amplitude with an estimate of the lag noise.
+       ratio alone decides the fallback.
+DR48   For a narrow carrier (8 PRB) the coefficients   minor     Open. Pass two is to wait on the bank valid     Open
+       are ready 2,479 cycles after pass one ends,               tag, and a bench run is to send back-to-back 8
+       while pass two can ask for them after 1,730.              PRB carriers.
+DR49   The solve time is given three ways in the       minor     Open. One figure, 2,276 cycles for the solve    Open
+       specification and unit notes.                             and 2,465 with the coefficients, is to stand
+                                                                 in one place.
+DR50   The step-weight table index is not stated;      minor     Open. The unit notes are to state the index.    Open
+       only j = abs(delta) >> 9 matches the table
+       size.
 =====  ==============================================  ========  ==============================================  ===============================
 
 The reviewer also found the partition 2.8 times the requirement's size
@@ -240,3 +264,10 @@ notes. The floorplan figures, the inner-corner crossing (655 signals against
 820 M4 and M6 tracks at 60 %), the 275 partition ports on a 135.3 um edge,
 the macro columns, the IR split and the coefficient deadline were recomputed
 without a fault.
+
+Rows DR45 to DR50 come from a further review of the reworked solver, again
+given only the requirements and the specification. The reviewer modelled the
+update rule in floating point and in the specification's fixed-point steps,
+and swept the power ratio of the two components from 0 to -14 dB at the
+offsets of the table. The rows stay open until the specification, the model
+and the RTL change together.
