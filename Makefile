@@ -90,7 +90,7 @@ stage_inputs.views          = $(SETUP) flow/scripts/views.tcl flow/scripts/parti
 
 level_inputs.ulrx_part.synth        = $(PART_RTL) flow/ulrx_part/config.mk
 level_inputs.ulrx.synth             = $(TOP_RTL) flow/ulrx/config.mk
-level_inputs.ulrx.floorplan         = $(BUILD)/ulrx_part/abstract/ulrx_part.lef
+level_inputs.ulrx.floorplan         = $(BUILD)/ulrx_part/abstract/ulrx_part.lef flow/ulrx/plan.tcl
 level_inputs.floorplan              = flow/$(1)/floorplan.tcl flow/$(1)/constraints/func.sdc
 level_inputs.macros                 = flow/$(1)/macros.tcl
 level_inputs.pdn                    = flow/$(1)/pdn.tcl

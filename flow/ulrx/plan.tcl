@@ -28,7 +28,11 @@ set slot_pitch [expr {$part_w + $channel}]
 # The 4:3 box sets the height, and the spine takes what the rows leave
 set width      [top_width $strap_pitch]
 set height     [top_height $width]
-set south_y    [on_rows $top_margin_y]
+
+# The rows stand exactly on the 10 um margins, as the partition outline is
+# sized for. Rounding them onto the top's row grid took 0.52 um from the
+# spine. A partition is a block and needs no row alignment.
+set south_y    $top_margin_y
 set north_y    [expr {$height - $south_y - $part_h}]
 set spine_west [expr {$north_y - $south_y - $part_h}]
 set spine_east [expr {$spine_west / 2}]
