@@ -27,11 +27,11 @@ The following table gives the outline derived from the current netlist.
 ==============================  ===================  ==========================
 Item                            Value                Note
 ==============================  ===================  ==========================
-cell area, scan flops counted   10,090.6 um2         75,626 cells, 7,234 flops
+cell area, scan flops counted   10,284.4 um2         81,031 cells, 7,490 flops
 macro area                      9,831.4 um2          six 256x128, two 256x64
 strap pitch, channel            9.666 um             179 sites
-partition die                   135.324 x 282.15 um  38,182 um2
-partition core                  134.892 x 281.07 um  0.216 and 0.54 um margins
+partition die                   135.324 x 284.85 um  38,547 um2
+partition core                  134.892 x 283.77 um  0.216 and 0.54 um margins
 ==============================  ===================  ==========================
 
 2. Top outline
@@ -46,7 +46,9 @@ its port edge.
 The width is two margins, six slots and five channels, 91 strap pitches in
 all. The height is three quarters of the width on whole rows. The rows
 take 10 um margins at the north and south edges, and the spine takes the
-rest of the height, at least 70 um west of the inner corner. East of the
+rest of the height, at least 70 um west of the inner corner. The rows stand
+exactly 10 um from the edges, off the top's row grid, since a partition is
+a block that needs no row alignment. East of the
 corner the spine is half as tall, so the corner lies at half the height and
 half the width, and the notch is the northeast quarter.
 
@@ -58,7 +60,7 @@ Item                            Value                Note
 bounding box                    879.606 x 659.88 um  1.3330 to 1
 inner corner                    439.83, 329.94 um
 slot pitch                      144.99 um            15 strap pitches
-spine, west and east            75.06 and 37.53 um
+spine, west and east            70.18 and 35.09 um
 L area                          435,335 um2          box 580,434 um2
 ==============================  ===================  ==========================
 
