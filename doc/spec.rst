@@ -92,8 +92,10 @@ tile time at 2 lanes (goal)                             6,000 cycles  62 %
 ingress words, pass one (6 x 13,104 + headers)          78,630        16 %
 ingress words, pass two (6 x 45,864 + headers)          275,190       55 %
 egress words (6 x 32,760)                               196,560       39 %
-solver and coefficients, per carrier                    2,697         under 1 %
 ======================================================  ============  ===========
+
+The solve and the coefficients of one carrier take well under 1 % of a slot
+(Joint offset solver, Iteration).
 
 Lane budget
 --------------------------------------------------------------------------------
@@ -182,17 +184,36 @@ and c = cos Delta + cos 2 Delta + cos 3 Delta for Delta = theta_2 - theta_1.
 A complex amplitude would fit every equal-power pair (psi, -psi) exactly at
 +-1,167 Hz, which is why the amplitudes are real.
 
-Start grid
+Start
 --------------------------------------------------------------------------------
 
-The solve starts from the data, not from fixed offsets. The fit power is
-evaluated on every pair of the 32 phases theta_k = k x 2^11 (a grid step of
-1/32 turn of theta, 292 Hz of offset), which is 496 pairs. A pair whose
-amplitudes are not both positive is skipped. The pair with the largest fit
-power, the first in (k, l) order on a tie, gives the starting phases. When no
-pair has two positive amplitudes the solve falls back to one offset (cause
-"no fit") but still runs its iterations, so its time does not depend on the
-data.
+The solve starts from the data, not from fixed offsets, and finds the
+stronger component first. A search over pairs alone loses a second
+component 8 dB or more below the first, because two grid phases either side
+of a strong component fit better than the strong and the weak one together.
+The start therefore takes three steps.
+
+1. The one-component fit b(theta) = Re(sum of rho_d exp(-j d theta)) is
+   evaluated at the 32 grid phases theta_k = k x 2^11 (a grid step of 1/32
+   turn of theta, 292 Hz of offset). The largest, the first on a tie, gives
+   grid point k.
+2. The peak of b within one grid step either side of theta_k is found to 1
+   LSB by successive approximation on the sign of its slope
+   Im(sum of d rho_d exp(-j d theta)), 12 trials. This peak is the offset of
+   a fallback.
+3. The lags are rotated by the peak, so the stronger component sits at
+   phase 0, and the fit power is evaluated on the grid pairs (0, l) for l = 2
+   to 30 and on the pair (1, 31), which lies one step either side of the
+   peak, where two close components of equal power put it. A pair whose
+   amplitudes are not both positive is skipped. Pairs one grid step apart are
+   not tried, since their det4 of 0.76 is below the smallest floor. The pair
+   of the largest fit power, the first in that order on a tie, gives the
+   starting phases.
+
+The iterations run on the rotated lags, and the peak is added back to their
+result. When no pair has two positive amplitudes the solve falls back to one
+offset (cause "no fit") but still runs its iterations, so its time does not
+depend on the data.
 
 Iteration
 --------------------------------------------------------------------------------
@@ -223,10 +244,16 @@ pipelined against each other. The steps are:
 The phasors come from a quarter-wave sine table with a first-order
 correction, the same form as the coefficient generator's, rather than from
 a CORDIC, which keeps the iteration's dependency chain within 32 cycles at
-1 GHz. A solve takes 2,508 cycles, of which 1,996 are the start grid and
-256 the iterations. With the coefficient generator's 189 cycles a carrier's
-coefficients are ready 2,697 cycles after its summed matrix, well within the
-51,750 cycles before pass two needs them.
+1 GHz.
+
+A solve takes 807 cycles from its start to its result, and 996 cycles with
+its coefficients written, when the partitions take every coefficient word at
+once. The phases of the solve are listed in the unit notes. A full carrier's
+pass two asks for its coefficients no earlier than 51,750 cycles after its
+summed matrix, but a narrow carrier's pass two can follow its own pass one at
+once. Its header then waits at ``in_ready`` until the bank's tag is written,
+so pass two never starts on a bank whose coefficients are not complete
+(interface datasheet, Order of passes).
 
 The bit-exact formats, the schedule with each step's cycle count and the
 accuracy are given in the unit notes (*Solver and coefficient generator*).
@@ -240,9 +267,9 @@ cases, tested in this order:
 =============  ==================================================  ==================================
 Cause          Test at the kept phases                             Offset used
 =============  ==================================================  ==================================
-no fit         no grid pair or no iterate had two positive         one third of the angle of rho_1
+no fit         no grid pair or no iterate had two positive         peak of the one-component fit
                amplitudes
-det            det4 below ``DET_FLOOR`` (taken as 2.0 when the     one third of the angle of rho_1
+det            det4 below ``DET_FLOOR`` (taken as 2.0 when the     peak of the one-component fit
                register holds less, on the scale where 16 is
                the largest)
 ratio          smaller amplitude below ``AMP_RATIO`` / 2^16 of     phase of the larger amplitude

@@ -519,7 +519,7 @@ def case_solver():
     runs.append((scaled_slot(small, 9), None))
 
     # One offset alone and a second component 20 dB down, which fall back by
-    # the determinant to the one-offset phase of rho_1
+    # the amplitude test to the stronger offset
     runs.append((make_slot(1, 1600.0, -1600.0, seed=901, slot=5, dmrs_id=7, power_2=0.0), None))
     runs.append((make_slot(1, 900.0, -900.0, seed=900, slot=5, dmrs_id=7, power_2=0.01), None))
 

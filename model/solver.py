@@ -36,6 +36,7 @@ TWO_PI_Q8         = 1608            # round(2 pi 2^8)
 
 GRID_POINTS       = 32              # start grid, theta_k = 2048 k
 GRID_STEP         = TURN // GRID_POINTS
+PEAK_BITS         = 12              # peak search over two grid steps
 HESSIAN_POINTS    = 64              # step weights over |Delta|, 512 phase units a bin
 HESSIAN_SHIFT     = 9
 
@@ -51,8 +52,14 @@ def _grid_c(m):
     return sum(math.cos(2 * math.pi * d * m / GRID_POINTS) for d in (1, 2, 3))
 
 
+def _grid_det4(m):
+    angle = 2 * math.pi * m / GRID_POINTS
+    return 12 - 6 * math.cos(angle) - 4 * math.cos(2 * angle) - 2 * math.cos(3 * angle)
+
+
 C_GRID    = [round(_grid_c(m) * (1 << 15)) for m in range(GRID_POINTS)]
 INVD_GRID = [0] + [round((1 << 17) / (9 - _grid_c(m) ** 2)) for m in range(1, GRID_POINTS)]
+DET4_GRID = [round(_grid_det4(m) * 2048) for m in range(GRID_POINTS)]
 
 
 # The Newton step's weights A/B and P/C at the middle of each bin of |Delta|,
@@ -80,6 +87,7 @@ BETA_TABLE  = [_hessian_weights(i)[1] for i in range(HESSIAN_POINTS)]
 FORMATS = {
     # name            bits  signed
     "rho":           (15,   True),
+    "rho_rotated":   (16,   True),
     "grid_b":        (18,   True),
     "grid_cb":       (18,   True),
     "grid_n":        (20,   True),
@@ -236,24 +244,6 @@ def omega_from_hz(hz):
 
 
 # -----------------------------------------------------------------------------
-# Vector angle
-# -----------------------------------------------------------------------------
-# Successive approximation on the phasor: bit k of the angle is set when the
-# vector turned back by the angle so far plus 2^k still has a non-negative
-# imaginary part. The result is the angle rounded down, within about one
-# LSB.
-
-def vector_angle(vector):
-    theta = 0
-    for k in range(15, -1, -1):
-        trial = theta | (1 << k)
-        cosine, sine = phasor(trial)
-        if vector[1] * cosine - vector[0] * sine >= 0:
-            theta = trial
-    return wrap(theta, 16)
-
-
-# -----------------------------------------------------------------------------
 # Lags
 # -----------------------------------------------------------------------------
 # Lags 1 to 3 in 54-bit arithmetic, all shifted by the amount that brings the
@@ -274,11 +264,20 @@ def lags(corr_sum):
 
 
 # -----------------------------------------------------------------------------
-# Start grid
+# Start
 # -----------------------------------------------------------------------------
-# The LS fit with real, non-negative amplitudes at every pair of 32 grid
-# phases. The pair of the largest fit, the first in (k, l) order on a tie,
-# is the start.
+# The stronger component first: the grid phase of the largest one-component
+# projection b_k, then the peak of the one-component fit within one grid step
+# either side, by successive approximation on the sign of its slope. The
+# lags are turned back by that peak, so the stronger component sits at phase
+# 0. The start is the best of the grid pairs (0, l) and (1, 31) with both
+# amplitudes positive. The pair (1, 31) lies one step either side of the
+# peak, where two close components of equal power put it. Pairs one grid step
+# apart are skipped, since their det4 (0.76) is below the smallest floor.
+
+START_PAIRS = [(k, l) for k, l in [(0, l) for l in range(1, GRID_POINTS)] + [(1, GRID_POINTS - 1)]
+               if DET4_GRID[(l - k) % GRID_POINTS] >= DET_FLOOR_MIN]
+
 
 def grid_projection(rho, k):
     total = 0
@@ -288,26 +287,53 @@ def grid_projection(rho, k):
     return fmt("grid_b", total >> 14)
 
 
-def grid_start(rho):
+def slope(rho, theta):
+    """Im(sum of d rho_d exp(-j d theta)), the slope of the one-component fit."""
+    total = 0
+    for d in (1, 2, 3):
+        cosine, sine = phasor(d * theta)
+        total += d * (rho[d - 1][1] * cosine - rho[d - 1][0] * sine)
+    return total
+
+
+def peak_phase(rho):
+    b = [grid_projection(rho, k) for k in range(GRID_POINTS)]
+    first = max(range(GRID_POINTS), key=lambda k: (b[k], -k))
+    base = wrap((first - 1) * GRID_STEP, 16)
+    offset = 0
+    for bit in range(PEAK_BITS - 1, -1, -1):
+        trial = offset | (1 << bit)
+        if slope(rho, base + trial) >= 0:
+            offset = trial
+    return wrap(base + offset, 16), first
+
+
+def rotate(rho, theta):
+    rotated = []
+    for d in (1, 2, 3):
+        cosine, sine = phasor(d * theta)
+        rotated.append((fmt("rho_rotated", (rho[d - 1][0] * cosine + rho[d - 1][1] * sine) >> 15),
+                        fmt("rho_rotated", (rho[d - 1][1] * cosine - rho[d - 1][0] * sine) >> 15)))
+    return rotated
+
+
+def pair_start(rho):
+    """Grid points (k, l) of the best start pair on the rotated lags, or None."""
     b = [grid_projection(rho, k) for k in range(GRID_POINTS)]
     best = None
-    for k in range(GRID_POINTS):
-        for l in range(k + 1, GRID_POINTS):
-            m = l - k
-            cb_k = fmt("grid_cb", (C_GRID[m] * b[k]) >> 16)
-            cb_l = fmt("grid_cb", (C_GRID[m] * b[l]) >> 16)
-            n_k = fmt("grid_n", 3 * b[k] - 2 * cb_l)
-            n_l = fmt("grid_n", 3 * b[l] - 2 * cb_k)
-            squares = b[k] * b[k] + b[l] * b[l]
-            power = fmt("grid_power", (3 * squares - 4 * cb_k * b[l]) >> 17)
-            fit = power * INVD_GRID[m]
-            if n_k <= 0 or n_l <= 0:
-                continue
-            if best is None or fit > best[0]:
-                best = (fit, k, l)
-    if best is None:
-        return None
-    return best[1], best[2]
+    for k, l in START_PAIRS:
+        m = (l - k) % GRID_POINTS
+        cb_k = fmt("grid_cb", (C_GRID[m] * b[k]) >> 16)
+        cb_l = fmt("grid_cb", (C_GRID[m] * b[l]) >> 16)
+        n_k = fmt("grid_n", 3 * b[k] - 2 * cb_l)
+        n_l = fmt("grid_n", 3 * b[l] - 2 * cb_k)
+        power = fmt("grid_power", (3 * (b[k] * b[k] + b[l] * b[l]) - 4 * cb_k * b[l]) >> 17)
+        fit = power * INVD_GRID[m]
+        if n_k <= 0 or n_l <= 0:
+            continue
+        if best is None or fit > best[0]:
+            best = (fit, k, l)
+    return None if best is None else best[1:]
 
 
 # -----------------------------------------------------------------------------
@@ -394,7 +420,7 @@ def iterate(rho, theta_1, theta_2):
     limit_shift = max(0, max(bit_length(v) for v in steps) - (STEP_BITS - 1))
     steps = [v >> limit_shift for v in steps]
 
-    record = dict(theta_1=theta_1, theta_2=theta_2, fit=fit, det=det, det4=det4, n=n, steps=steps)
+    record = dict(theta_1=theta_1, theta_2=theta_2, fit=fit, det=det, det4=det4, s1=s1, n=n, steps=steps)
     return wrap(theta_1 + steps[0], 16), wrap(theta_2 + steps[1], 16), record
 
 
@@ -410,14 +436,15 @@ def keeps(new, best):
 def solve(corr_sum, det_floor=DET_FLOOR_DEFAULT):
     det_floor = max(det_floor, DET_FLOOR_MIN)
     rho, amount = lags(corr_sum)
-    single = vector_angle(rho[0])
-    start = grid_start(rho)
+    peak, first = peak_phase(rho)
+    rotated = rotate(rho, peak)
+    start = pair_start(rotated)
     theta_1, theta_2 = (0, 0) if start is None else (wrap(start[0] * GRID_STEP, 16),
                                                        wrap(start[1] * GRID_STEP, 16))
     best = None
     trace = []
     for _ in range(ITERATIONS):
-        theta_1, theta_2, record = iterate(rho, theta_1, theta_2)
+        theta_1, theta_2, record = iterate(rotated, theta_1, theta_2)
         trace.append(record)
         n = record["n"]
         if n[0] > 0 and n[1] > 0:
@@ -433,15 +460,16 @@ def solve(corr_sum, det_floor=DET_FLOOR_DEFAULT):
         cause = "ratio"
 
     if cause == "":
-        omega = (omega_from_theta(best["theta_1"]), omega_from_theta(best["theta_2"]))
+        omega = (omega_from_theta(wrap(best["theta_1"] + peak, 16)),
+                 omega_from_theta(wrap(best["theta_2"] + peak, 16)))
     elif cause == "ratio":
         strong = best["theta_1"] if best["n"][0] >= best["n"][1] else best["theta_2"]
-        omega = (omega_from_theta(strong), 0)
+        omega = (omega_from_theta(wrap(strong + peak, 16)), 0)
     else:
-        omega = (omega_from_theta(single), 0)
+        omega = (omega_from_theta(peak), 0)
     return dict(omega_1=omega[0], omega_2=omega[1], fallback=int(cause != ""), cause=cause,
-                det=best["det4"] if best else 0, start=start, rho=rho, shift=amount,
-                single=single, trace=trace)
+                det=best["det4"] if best else 0, peak=peak, first=first, start=start, rho=rho,
+                shift=amount, trace=trace)
 
 
 def floor_next_to(corr_sum, below):
@@ -456,8 +484,8 @@ def floor_next_to(corr_sum, below):
 # -----------------------------------------------------------------------------
 # Float reference of the same algorithm
 # -----------------------------------------------------------------------------
-# Exact Gauss-Newton weights, a step scaled to exactly the limit, and the
-# same grid, keep rule and fallback tests.
+# Exact Gauss-Newton weights, a step scaled to exactly the limit, a peak
+# found by bisection, and the same start, keep rule and fallback tests.
 
 D_INDEX = np.arange(1, 4)
 
@@ -472,23 +500,34 @@ def solve_float(corr_sum, det_floor=DET_FLOOR_DEFAULT):
         cosine = np.cos(D_INDEX * delta)
         return cosine.sum(), (D_INDEX * np.sin(D_INDEX * delta)).sum(), (D_INDEX ** 2 * cosine).sum()
 
-    # grid
-    grid = 2 * np.pi * np.arange(GRID_POINTS) / GRID_POINTS
-    b = np.array([(lag * np.exp(-1j * D_INDEX * t)).sum().real for t in grid])
+    def projection(theta):
+        return (lag * np.exp(-1j * D_INDEX * theta)).sum().real
+
+    def slope(theta):
+        return (D_INDEX * lag * np.exp(-1j * D_INDEX * theta)).sum().imag
+
+    # stronger component, then the second on the grid with the first held
+    grid_step = 2 * np.pi / GRID_POINTS
+    first = max(range(GRID_POINTS), key=lambda k: (projection(k * grid_step), -k))
+    low, high = (first - 1) * grid_step, (first + 1) * grid_step
+    for _ in range(40):
+        middle = (low + high) / 2
+        low, high = (middle, high) if slope(middle) >= 0 else (low, middle)
+    peak = (low + np.pi) % (2 * np.pi) - np.pi
     start = None
-    for k in range(GRID_POINTS):
-        for l in range(k + 1, GRID_POINTS):
-            c = geometry(grid[l] - grid[k])[0]
-            n_k, n_l = 3 * b[k] - c * b[l], 3 * b[l] - c * b[k]
-            if n_k <= 0 or n_l <= 0:
-                continue
-            fit = (b[k] * n_k + b[l] * n_l) / (9 - c * c)
-            if start is None or fit > start[0]:
-                start = (fit, k, l)
+    for k, l in START_PAIRS:
+        b_k, b_l = projection(peak + k * grid_step), projection(peak + l * grid_step)
+        c = geometry((l - k) * grid_step)[0]
+        n_k, n_l = 3 * b_k - c * b_l, 3 * b_l - c * b_k
+        if n_k <= 0 or n_l <= 0:
+            continue
+        fit = (b_k * n_k + b_l * n_l) / (9 - c * c)
+        if start is None or fit > start[0]:
+            start = (fit, k, l)
 
     best = None
     if start is not None:
-        theta = np.array([grid[start[1]], grid[start[2]]])
+        theta = (peak + np.array(start[1:]) * grid_step + np.pi) % (2 * np.pi) - np.pi
         for _ in range(ITERATIONS):
             rotated = [lag * np.exp(-1j * D_INDEX * t) for t in theta]
             b_i = np.array([y.sum().real for y in rotated])
@@ -512,7 +551,7 @@ def solve_float(corr_sum, det_floor=DET_FLOOR_DEFAULT):
                 step *= limit / np.max(np.abs(step))
             theta = (theta + step + np.pi) % (2 * np.pi) - np.pi
 
-    single = np.angle(lag[0]) / 3
+    single = peak / 3
     if best is None:
         return dict(omega_hz=[single / (2 * np.pi * SYMBOL_S), 0.0], fallback=1, cause="no fit")
     _, _, theta, n = best
@@ -676,13 +715,16 @@ def main():
     print("\n1. Iterations on the synthetic channel, +-1600 Hz, 273 PRB, 20 dB")
     _, corr = _slot_corr(273, 1600.0, -1600.0, 20, 1)
     result = solve(corr)
-    print("  start %+.0f / %+.0f Hz (grid pair %d, %d)" % (
-        hz_from_omega(omega_from_theta(result["start"][0] * GRID_STEP)),
-        hz_from_omega(omega_from_theta(wrap(result["start"][1] * GRID_STEP, 16))), *result["start"]))
+    peak = result["peak"]
+    print("  peak %+.0f Hz (grid point %d), start %+.0f / %+.0f Hz (pair %d, %d from the peak)" % (
+        hz_from_omega(omega_from_theta(peak)), result["first"],
+        *[hz_from_omega(omega_from_theta(wrap(peak + k * GRID_STEP, 16))) for k in result["start"]],
+        *result["start"]))
     print("  iteration  offset_1 Hz  offset_2 Hz  det4 Q5.11  fit     step_1  step_2")
     for k, step in enumerate(result["trace"]):
         print("  %9d  %11.1f  %11.1f  %10d  %6d  %6d  %6d" % (
-            k, hz_from_omega(omega_from_theta(step["theta_1"])), hz_from_omega(omega_from_theta(step["theta_2"])),
+            k, hz_from_omega(omega_from_theta(wrap(step["theta_1"] + peak, 16))),
+            hz_from_omega(omega_from_theta(wrap(step["theta_2"] + peak, 16))),
             step["det4"], step["fit"], step["steps"][0], step["steps"][1]))
     reference = solve_float(corr)
     print("  result     %11.1f  %11.1f  fallback %d" % (*offsets_hz(result), result["fallback"]))
@@ -690,7 +732,7 @@ def main():
 
     print("\n2. Determinant cases (offset difference, 100 PRB, 20 dB) and review cases")
     print("   (exact two-offset matrix, then 273 PRB at 20 dB)")
-    print("  case                      true Hz          det4   cause   result Hz        slot result Hz   cause")
+    print("  case                       true Hz          det4   cause   result Hz        slot result Hz   cause")
     cases = [("difference 0 Hz",          0.0,     0.0,     1.0),
              ("difference 6.5 Hz",        3.25,    -3.25,   1.0),
              ("difference 2,268 Hz",      1134.0,  -1134.0, 1.0),
@@ -698,6 +740,8 @@ def main():
              ("equal power +-1,167 Hz",   1167.0,  -1167.0, 1.0),
              ("+1,600 / -800 Hz",         1600.0,  -800.0,  1.0),
              ("+-2,269 Hz",               2269.0,  -2269.0, 1.0),
+             ("+1,600 / -1,600 at -10 dB", 1600.0, -1600.0, 0.1),
+             ("+1,600 / -800 at -14 dB",  1600.0,  -800.0,  10 ** -1.4),
              ("+1,600 Hz alone",          1600.0,  -1600.0, 0.0),
              ("second at -20 dB",         1600.0,  -1600.0, 0.01),
              ("both at 0 Hz",             0.0,     0.0,     1.0)]
@@ -705,7 +749,7 @@ def main():
         ideal = solve(ideal_corr(f1, f2, power_2))
         slot_result = solve(_slot_corr(273 if not name.startswith("difference") else 100,
                                        f1, f2, 20, 5, power_2=power_2)[1])
-        print("  %-24s  %+6.0f/%+6.0f  %6d  %-6s  %+6.0f/%+6.0f  %+6.0f/%+6.0f  %s" % (
+        print("  %-25s  %+6.0f/%+6.0f  %6d  %-6s  %+6.0f/%+6.0f  %+6.0f/%+6.0f  %s" % (
             name, f1, f2, ideal["det"], _mark(ideal), *offsets_hz(ideal), *offsets_hz(slot_result),
             _mark(slot_result)))
     _, corr = _slot_corr(24, 600.0, -600.0, 20, 12)
@@ -713,7 +757,7 @@ def main():
     for name, floor in (("floor one LSB below det4", kept - 1), ("floor equal to det4", kept),
                         ("floor one LSB above det4", kept + 1)):
         result = solve(corr, floor)
-        print("  %-24s  floor %5d    %6d  %-6s  %+6.0f/%+6.0f" % (
+        print("  %-25s  floor %5d    %6d  %-6s  %+6.0f/%+6.0f" % (
             name, floor, result["det"], _mark(result), *offsets_hz(result)))
 
     print("\n3. Equal-power sweep on exact matrices, +-250 to +-2,500 Hz in 25 Hz steps")
@@ -730,7 +774,26 @@ def main():
         print("    " + text)
     print("  median error %.1f Hz, rows within 1 Hz %d" % (np.median(errors), sum(e <= 1 for e in errors)))
 
-    print("\n4. Fixed point against the float reference, 40 random slots (offsets within")
+    print("\n4. Power-ratio sweep on exact matrices, 100 random pairs (offsets within")
+    print("   +-4 kHz and at least 1 kHz apart), fallback or more than 50 Hz off")
+    rng = np.random.default_rng(7)
+    pairs = []
+    while len(pairs) < 100:
+        f1, f2 = rng.uniform(-4000, 4000, 2)
+        if abs(f1 - f2) >= 1000:
+            pairs.append((f1, f2))
+    print("  second component  misses  fallbacks")
+    sweep_misses = 0
+    for level in (0, -4, -8, -10, -12, -14):
+        missed = fallbacks = 0
+        for f1, f2 in pairs:
+            result = solve(ideal_corr(f1, f2, 10 ** (level / 10)))
+            fallbacks += result["fallback"]
+            missed += result["fallback"] or pair_error(offsets_hz(result), f1, f2) > 50
+        sweep_misses += missed
+        print("  %+10d dB      %6d  %9d" % (level, missed, fallbacks))
+
+    print("\n5. Fixed point against the float reference, 40 random slots (offsets within")
     print("   +-4 kHz and 1 kHz apart, 8 to 273 PRB, 0 to 30 dB)")
     rng = np.random.default_rng(2027)
     agree = 0
@@ -755,7 +818,7 @@ def main():
     print("  against float, median/p90  %.1f / %.1f Hz" % (np.median(differences), np.percentile(differences, 90)))
     print("  against truth, median/p90  %.1f / %.1f Hz" % (np.median(truth), np.percentile(truth, 90)))
 
-    print("\n5. Float equalizer EVM with the generated coefficients (100 PRB, 16QAM, 30 dB)")
+    print("\n6. Float equalizer EVM with the generated coefficients (100 PRB, 16QAM, 30 dB)")
     print("  true Hz         solved Hz              two offsets   one offset   leakage on")
     for f1, f2 in ((1600.0, -1600.0), (1600.0, -800.0), (1167.0, -1167.0), (2269.0, -2269.0)):
         slot, corr = _slot_corr(100, f1, f2, 30, 3, modulation=4)
@@ -766,7 +829,7 @@ def main():
         print("  %+5.0f/%+5.0f    %+6.0f/%+6.0f %-8s  %8.1f dB  %8.1f dB  %8.1f dB" % (
             f1, f2, *offsets_hz(result), "fallback" if result["fallback"] else "", *values))
 
-    print("\n6. Largest magnitude of each format over this run")
+    print("\n7. Largest magnitude of each format over this run")
     print("  value          bits  sign  largest      limit        overflows")
     for name, (bits, signed) in FORMATS.items():
         limit = (1 << (bits - 1)) if signed else (1 << bits)
@@ -782,8 +845,17 @@ def main():
     LAG_TOP = keep
     overflow.update(saved)
     print("  check on lags normalized below 2^17: %s" % ("overflows in " + ", ".join(bad) if bad else "none found"))
-    if any(saved.values()) or not bad:
-        sys.exit("format check failed")
+
+    # s1 must be Q14 like c, or the step's gradient terms mix scales
+    s1_error = 0
+    for delta in range(-32768, 32768, 64):
+        term = iterate([(0, 0)] * 3, 0, delta)[2]["s1"]
+        exact = sum(d * math.sin(2 * math.pi * d * delta / TURN) for d in (1, 2, 3)) * ONE
+        s1_error = max(s1_error, abs(term - exact))
+    print("  s1 against 2^14 (sin Delta + 2 sin 2 Delta + 3 sin 3 Delta), 1,024 values of Delta: "
+          "largest error %.1f LSB" % s1_error)
+    if any(saved.values()) or not bad or s1_error > 64 or sweep_misses > 2:
+        sys.exit("format, s1 or power-ratio check failed")
 
 
 if __name__ == "__main__":

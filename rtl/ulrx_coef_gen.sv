@@ -433,7 +433,7 @@ module ulrx_coef_gen
     end
   end
 
-  // The solver's reciprocal unit returns 1/det three cycles after det, well
+  // The solver's reciprocal unit returns 1/det four cycles after det, well
   // before the weights use it.
   assign recip_value = det;
   assign recip       = {1'b0, recip_result};

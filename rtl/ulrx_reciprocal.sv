@@ -186,10 +186,16 @@ module ulrx_reciprocal (
   assign scaled       = (24'(base) << 8) + 24'd255 - 24'(step) * 24'(fraction);
   assign interpolated = 16'(scaled >> 8);
 
-  // For a mantissa of 2^15 to 2^16 - 1 the interpolated value is 2^30 over it
+  // For a mantissa of 2^15 to 2^16 - 1 the interpolated value is 2^30 over it.
+  // The generator's copy is shifted by the exponent one cycle later, which
+  // keeps the shifter off the interpolation path. The generator holds its
+  // value for six steps, so the extra cycle costs it nothing.
+  logic [2:0] exponent_late;
+
   always_ff @(posedge clk) begin
-    reciprocal <= 17'(interpolated) >> exponent_hold;
-    inverse    <= interpolated;
+    inverse       <= interpolated;
+    exponent_late <= exponent_hold;
+    reciprocal    <= 17'(inverse) >> exponent_late;
   end
 
 endmodule

@@ -31,12 +31,12 @@ module ulrx_solver
   localparam logic signed [17:0] THIRD       = 18'sd21845;
   localparam logic signed [21:0] STEP_CAP    = 22'sd1048576;
   localparam int                 LAST_CYCLE  = 31;
-  localparam int                 LAST_GRID   = 1995;
-  localparam int                 LAST_PAIR   = 495;
-  localparam int                 LAST_ANGLE  = 127;
+  localparam int                 LAST_ROUND  = 10;
+  localparam int                 LAST_GRID   = 139;
+  localparam int                 LAST_PAIR   = 31;
   localparam int                 LAST_RESULT = 5;
 
-  typedef enum logic [2:0] {IDLE, LAGS, GRID, ITERATE, ANGLE, RESULT} phase_t;
+  typedef enum logic [2:0] {IDLE, LAGS, GRID, PEAK, ROTATE, ITERATE, RESULT} phase_t;
 
   phase_t      phase;
   logic [10:0] count;
@@ -51,21 +51,31 @@ module ulrx_solver
   // ---------------------------------------------------------------------------
   // Sequencer
   // ---------------------------------------------------------------------------
-  // The grid takes counts 0 to 1995 of its phase, the last of which loads the
-  // start phases. The iteration cycle is a registered one-hot ring, and every multiplexer
-  // select below is a register loaded from the ring one cycle ahead, so no
-  // counter decode sits in front of the shared units.
+  // Each grid pass takes counts 0 to 139 of its phase, the last of which loads
+  // the next phases. The iteration cycle is a registered one-hot ring, and
+  // every multiplexer select below is a register loaded from the ring one
+  // cycle ahead, so no counter decode sits in front of the shared units. The
+  // peak search and the rotation run the ring's first 11 cycles only, which
+  // project the lags onto theta_1.
   logic [31:0] at_cycle;
   logic [31:0] ring_next;
+  logic        short_round;
+  logic        round_end;
   logic        grid_last;
+  logic        grid_second;
   logic        iteration_begin;
   logic        last_iteration;
   logic        lags_done;
+  logic        rotate_done;
+  logic [11:0] peak_bit;
 
+  assign short_round     = phase == PEAK || phase == ROTATE;
+  assign round_end       = at_cycle[LAST_ROUND] && short_round;
+  assign rotate_done     = round_end && phase == ROTATE;
   assign grid_last       = phase == GRID && count == 11'(LAST_GRID);
   assign last_iteration  = iteration == 3'(ITERATIONS - 1);
-  assign iteration_begin = grid_last || (at_cycle[LAST_CYCLE] && !last_iteration);
-  assign ring_next       = {at_cycle[30:0], iteration_begin};
+  assign iteration_begin = grid_last || (round_end && phase == PEAK) || (at_cycle[LAST_CYCLE] && !last_iteration);
+  assign ring_next       = {at_cycle[30:11], at_cycle[10] && !short_round, at_cycle[9:0], iteration_begin};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -101,10 +111,23 @@ module ulrx_solver
           end
         end
         GRID: begin
-          if (grid_last) begin
+          if (grid_last && !grid_second) begin
+            phase <= PEAK;
+          end else if (grid_last) begin
             phase      <= ITERATE;
             iteration  <= '0;
             loop_count <= '0;
+          end
+        end
+        PEAK: begin
+          if (round_end && peak_bit[0]) begin
+            phase <= ROTATE;
+          end
+        end
+        ROTATE: begin
+          if (round_end) begin
+            phase <= GRID;
+            count <= '0;
           end
         end
         ITERATE: begin
@@ -113,14 +136,8 @@ module ulrx_solver
           if (at_cycle[LAST_CYCLE]) begin
             iteration <= iteration + 3'd1;
             if (last_iteration) begin
-              phase <= ANGLE;
+              phase <= RESULT;
             end
-          end
-        end
-        ANGLE: begin
-          if (count == 11'(LAST_ANGLE)) begin
-            phase <= RESULT;
-            count <= '0;
           end
         end
         RESULT: begin
@@ -218,8 +235,8 @@ module ulrx_solver
   logic [6:0]         lag_largest;
   logic signed [7:0]  lag_amount;
   logic signed [14:0] lag_normalized;
-  logic signed [14:0] rho_re [1:3];
-  logic signed [14:0] rho_im [1:3];
+  logic signed [15:0] rho_re [1:3];
+  logic signed [15:0] rho_im [1:3];
 
   // word and shift of term t of part p
   always_comb begin
@@ -313,33 +330,27 @@ module ulrx_solver
     end
     if (phase == LAGS && lag_sub == 2'd3 && lag_pass) begin
       case (lag_part)
-        3'd0:    rho_re[1] <= lag_normalized;
-        3'd1:    rho_im[1] <= lag_normalized;
-        3'd2:    rho_re[2] <= lag_normalized;
-        3'd3:    rho_im[2] <= lag_normalized;
-        3'd4:    rho_re[3] <= lag_normalized;
-        default: rho_im[3] <= lag_normalized;
+        3'd0:    rho_re[1] <= 16'(lag_normalized);
+        3'd1:    rho_im[1] <= 16'(lag_normalized);
+        3'd2:    rho_re[2] <= 16'(lag_normalized);
+        3'd3:    rho_im[2] <= 16'(lag_normalized);
+        3'd4:    rho_re[3] <= 16'(lag_normalized);
+        default: rho_im[3] <= 16'(lag_normalized);
       endcase
     end
-  end
 
-  // ---------------------------------------------------------------------------
-  // One-offset phase, the angle of rho_1
-  // ---------------------------------------------------------------------------
-  // Found after the iterations by successive approximation, 8 cycles a bit
-  // from bit 15 down: the trial angle goes to the phasor unit at count 0 of
-  // the bit, Im(rho_1 exp(-j trial)) to the multiplier at count 5, and the
-  // bit is kept at count 7 when that is not negative.
-  logic signed [15:0] single_theta;
-  logic [15:0]        angle_trial;
-
-  assign angle_trial = single_theta | (16'd1 << (4'd15 - 4'(count[6:3])));
-
-  always_ff @(posedge clk) begin
-    if (phase == ITERATE) begin
-      single_theta <= '0;
-    end else if (phase == ANGLE && count[2:0] == 3'd7 && !sum_b[36]) begin
-      single_theta <= angle_trial;
+    // rotation by the peak, lag d two cycles after its projection
+    if (phase == ROTATE && at_cycle[7]) begin
+      rho_re[1] <= 16'(sum_a >>> 15);
+      rho_im[1] <= 16'(sum_b >>> 15);
+    end
+    if (phase == ROTATE && at_cycle[8]) begin
+      rho_re[2] <= 16'(sum_a >>> 15);
+      rho_im[2] <= 16'(sum_b >>> 15);
+    end
+    if (phase == ROTATE && at_cycle[10]) begin
+      rho_re[3] <= 16'(sum_a >>> 15);
+      rho_im[3] <= 16'(sum_b >>> 15);
     end
   end
 
@@ -465,11 +476,16 @@ module ulrx_solver
   // ---------------------------------------------------------------------------
   // Start grid
   // ---------------------------------------------------------------------------
+  // Both passes run the pairs (0, 1) to (0, 31) and then (1, 31). The first
+  // pass, on the lags as formed, keeps the grid point of the largest b. The
+  // second, on the lags rotated by the peak, keeps the pair of the largest
+  // fit, skipping pairs one grid step apart.
+  //
   // Pair p = (k, l) enters every 4 cycles and leaves 14 cycles later, so a
   // frame of 4 cycles holds four pairs at different steps. Slot s of the
   // frame is step s, s + 4, s + 8 and s + 12 of the pairs entered in this
   // frame and the three before it:
-  //   slot 0: Re rho_1 and rho_2 projections of b_l; n_k and n_l
+  //   slot 0: Re rho_1 and rho_2 projections of b_l; n_k and n_l; peak
   //   slot 1: Re rho_3 projection and C_m b_k; power; fit and the best pair
   //   slot 2: C_m b_l and b_k^2 + b_l^2; partial b_l
   //   slot 3: cb_k b_l and power x INVD_m; b_l and cb_k
@@ -482,6 +498,7 @@ module ulrx_solver
   logic [4:0]         pair_k;
   logic [4:0]         pair_l;
   logic [4:0]         pair_m;
+  logic               pair_live;
   logic               pair_valid;
   logic [8:0]         pairs_left;
   logic [4:0]         follow_k;
@@ -502,6 +519,7 @@ module ulrx_solver
   logic [9:0]         kl_1;
   logic [9:0]         kl_2;
   logic [9:0]         kl_3;
+  logic               live_1;
   logic               valid_1;
   logic               valid_2;
   logic               positive_1;
@@ -523,7 +541,10 @@ module ulrx_solver
   logic signed [36:0] best_grid;
   logic [4:0]         best_k;
   logic [4:0]         best_l;
-
+  logic signed [17:0] peak_b;
+  logic [4:0]         peak_index;
+  logic               grid_init;
+  logic signed [17:0] real_parts;
 
   assign grid_setup = phase == GRID && count == 11'd0;
   assign slot_next  = grid_setup ? 4'b0001 : {slot[2:0], slot[3]};
@@ -536,30 +557,46 @@ module ulrx_solver
     end
   end
 
-  // next pair in (k, l) order
+  // next pair, (1, 31) after (0, 31)
   always_comb begin
     if (next_l == 5'd31) begin
       follow_k = next_k + 5'd1;
-      follow_l = next_k + 5'd2;
+      follow_l = 5'd31;
     end else begin
       follow_k = next_k;
       follow_l = next_l + 5'd1;
     end
   end
 
-  // b_0 is the sum of the real parts, since COS[0] is exactly 2^14
+  assign grid_init = lags_done || rotate_done;
+
   always_ff @(posedge clk) begin
-    if (lags_done) begin
+    if (!rst_n || lags_done) begin
+      grid_second <= 1'b0;
+    end else if (rotate_done) begin
+      grid_second <= 1'b1;
+    end
+  end
+
+  // b_0 is the sum of the real parts, since COS[0] is exactly 2^14
+  assign real_parts = 18'(rho_re[1]) + 18'(rho_re[2]) + 18'(rho_re[3]);
+
+  always_ff @(posedge clk) begin
+    if (grid_init) begin
       next_k     <= 5'd0;
       next_l     <= 5'd1;
       pairs_left <= 9'(LAST_PAIR + 1);
-      b_outer    <= 18'(rho_re[1]) + 18'(rho_re[2]) + 18'(rho_re[3]);
+    end
+    if (grid_setup) begin
+      b_outer <= real_parts;
     end
     if (grid_setup || slot[3]) begin
       pair_k     <= next_k;
       pair_l     <= next_l;
       pair_m     <= next_l - next_k;
-      pair_valid <= pairs_left != 9'd0;
+      pair_live  <= pairs_left != 9'd0;
+      pair_valid <= pairs_left != 9'd0 && grid_second
+                    && next_l - next_k != 5'd1 && next_l - next_k != 5'd31;
       if (pairs_left != 9'd0) begin
         pairs_left <= pairs_left - 9'd1;
         next_k     <= follow_k;
@@ -597,9 +634,11 @@ module ulrx_solver
   // chains, moved once a frame in slot 1
   always_ff @(posedge clk) begin
     if (grid_setup) begin
+      live_1  <= 1'b0;
       valid_1 <= 1'b0;
       valid_2 <= 1'b0;
     end else if (slot[1]) begin
+      live_1  <= pair_live;
       b_k_1   <= b_outer;
       b_k_2   <= b_k_1;
       m_1     <= pair_m;
@@ -626,6 +665,17 @@ module ulrx_solver
       if (pair_l == pair_k + 5'd1) begin
         b_next <= 18'((grid_partial + sum_a) >>> 14);
       end
+    end
+  end
+
+  // slot 0: largest b of the first pass, from the pair entered a frame ago
+  always_ff @(posedge clk) begin
+    if (grid_setup) begin
+      peak_b     <= real_parts;
+      peak_index <= '0;
+    end else if (slot[0] && live_1 && !grid_second && b_inner > peak_b) begin
+      peak_b     <= b_inner;
+      peak_index <= kl_1[4:0];
     end
   end
 
@@ -809,6 +859,41 @@ module ulrx_solver
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Peak of the one-component fit
+  // ---------------------------------------------------------------------------
+  // Successive approximation from one grid step below the largest b: each
+  // round projects the lags onto theta_1 = base + offset + bit and keeps the
+  // bit when the slope, the d-weighted imaginary sum, is not negative.
+  logic signed [15:0] peak_base;
+  logic [11:0]        peak_offset;
+  logic [11:0]        peak_kept;
+  logic signed [15:0] peak_start;
+  logic signed [15:0] peak_trial;
+  logic signed [15:0] peak_theta;
+  logic               peak_step;
+  logic               slope_up;
+
+  assign peak_start = signed'({peak_index, 11'd0});
+  assign peak_step  = round_end && phase == PEAK;
+  assign peak_kept  = slope_up ? (peak_offset | peak_bit) : peak_offset;
+  assign peak_trial = peak_base + signed'({4'd0, peak_kept | (peak_bit >> 1)});
+
+  always_ff @(posedge clk) begin
+    if (grid_last && !grid_second) begin
+      peak_base   <= signed'({peak_index - 5'd1, 11'd0});
+      peak_offset <= '0;
+      peak_bit    <= 12'h800;
+    end
+    if (peak_step) begin
+      peak_offset <= peak_kept;
+      peak_bit    <= peak_bit >> 1;
+    end
+    if (peak_step && peak_bit[0]) begin
+      peak_theta <= peak_base + signed'({4'd0, peak_kept});
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Phases and phasors
   // ---------------------------------------------------------------------------
   // The phasor unit reads its table in cycles 0, 1, 2, 4, 5, 8 and 9 for the
@@ -829,7 +914,13 @@ module ulrx_solver
   assign delta_magnitude = delta[15] ? ~delta[14:0] : delta[14:0];
 
   always_ff @(posedge clk) begin
-    if (grid_last) begin
+    if (grid_last && !grid_second) begin
+      theta_1 <= peak_start;
+    end
+    if (peak_step) begin
+      theta_1 <= peak_trial;
+    end
+    if (grid_last && grid_second) begin
       theta_1      <= signed'({best_k, 11'd0});
       theta_2      <= signed'({best_l, 11'd0});
       delta        <= signed'({best_l - best_k, 11'd0});
@@ -852,9 +943,6 @@ module ulrx_solver
     end
     if (at_cycle[8]) begin
       phasor_angle <= theta_2 + (theta_2 <<< 1);
-    end
-    if (phase == ANGLE && count[2:0] == 3'd0) begin
-      phasor_angle <= angle_trial;
     end
     if (at_cycle[31]) begin
       theta_1      <= theta_1 + 16'(limited_1);
@@ -954,6 +1042,7 @@ module ulrx_solver
 
   assign real_total = real_sum + sum_a;
   assign imag_total = 39'(imag_sum) + 39'(sum_b) + (39'(sum_b) <<< 1);
+  assign slope_up   = !imag_total[38];
 
   always_ff @(posedge clk) begin
     if (at_cycle[7] || at_cycle[11]) begin
@@ -1227,12 +1316,15 @@ module ulrx_solver
   // ---------------------------------------------------------------------------
   // Result and fallback
   // ---------------------------------------------------------------------------
-  // Count 0 orders the kept amplitudes, count 1 tests the floor and the
-  // amplitude ratio, count 2 picks the phases, counts 3 to 4 divide them by
-  // three on the multiplier and count 5 writes the offsets.
+  // Count 0 orders the kept amplitudes and turns the kept phases back by the
+  // peak, count 1 tests the floor and the amplitude ratio, count 2 picks the
+  // phases, counts 3 to 4 divide them by three on the multiplier and count 5
+  // writes the offsets.
   logic signed [17:0] smaller;
   logic signed [17:0] larger;
   logic signed [15:0] larger_theta;
+  logic signed [15:0] final_theta_1;
+  logic signed [15:0] final_theta_2;
   logic               below_floor;
   logic               below_ratio;
   logic               fallback_next;
@@ -1244,17 +1336,19 @@ module ulrx_solver
 
   always_ff @(posedge clk) begin
     if (phase == RESULT && count == 11'd0) begin
-      smaller      <= (kept_n_1 >= kept_n_2) ? kept_n_2 : kept_n_1;
-      larger       <= (kept_n_1 >= kept_n_2) ? kept_n_1 : kept_n_2;
-      larger_theta <= (kept_n_1 >= kept_n_2) ? kept_theta_1 : kept_theta_2;
-      below_floor  <= kept_det4 < floor_hold;
+      smaller       <= (kept_n_1 >= kept_n_2) ? kept_n_2 : kept_n_1;
+      larger        <= (kept_n_1 >= kept_n_2) ? kept_n_1 : kept_n_2;
+      larger_theta  <= ((kept_n_1 >= kept_n_2) ? kept_theta_1 : kept_theta_2) + peak_theta;
+      below_floor   <= kept_det4 < floor_hold;
+      final_theta_1 <= kept_theta_1 + peak_theta;
+      final_theta_2 <= kept_theta_2 + peak_theta;
     end
     if (phase == RESULT && count == 11'd1) begin
       below_ratio <= ratio_margin < 37'sd0;
     end
     if (phase == RESULT && count == 11'd2) begin
       if (!found || !have_best || below_floor) begin
-        result_theta_1 <= single_theta;
+        result_theta_1 <= peak_theta;
         result_theta_2 <= '0;
         fallback_next  <= 1'b1;
       end else if (below_ratio) begin
@@ -1262,8 +1356,8 @@ module ulrx_solver
         result_theta_2 <= '0;
         fallback_next  <= 1'b1;
       end else begin
-        result_theta_1 <= kept_theta_1;
-        result_theta_2 <= kept_theta_2;
+        result_theta_1 <= final_theta_1;
+        result_theta_2 <= final_theta_2;
         fallback_next  <= 1'b0;
       end
     end
@@ -1367,9 +1461,6 @@ module ulrx_solver
   logic pick_third_b;
   logic minus_a;
   logic minus_b;
-  logic angle_pick;
-
-  assign angle_pick = phase == ANGLE && count[2:0] == 3'd4;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1450,16 +1541,16 @@ module ulrx_solver
       pick_grid_23_a   <= (phase == GRID && !grid_last && (slot_next[2] || slot_next[3])) && busy;
       pick_half_a      <= ring_next[4] && busy;
       pick_half_b      <= ring_next[4] && phase != IDLE;
-      pick_lag_1_a     <= (ring_next[5] || ring_next[9] || angle_pick) && busy;
-      pick_lag_1_b     <= (ring_next[5] || ring_next[9] || angle_pick) && phase != IDLE;
+      pick_lag_1_a     <= (ring_next[5] || ring_next[9]) && busy;
+      pick_lag_1_b     <= (ring_next[5] || ring_next[9]) && phase != IDLE;
       pick_lag_2_a     <= (ring_next[6] || ring_next[12]) && busy;
       pick_lag_2_b     <= (ring_next[6] || ring_next[12]) && phase != IDLE;
       pick_lag_3_a     <= (ring_next[8] || ring_next[13]) && busy;
       pick_lag_3_b     <= (ring_next[8] || ring_next[13]) && phase != IDLE;
       pick_lag_a       <= (ring_next[5] || ring_next[6] || ring_next[8] || ring_next[9]
-                           || ring_next[12] || ring_next[13] || angle_pick) && busy;
+                           || ring_next[12] || ring_next[13]) && busy;
       pick_lag_b       <= (ring_next[5] || ring_next[6] || ring_next[8] || ring_next[9]
-                           || ring_next[12] || ring_next[13] || angle_pick) && phase != IDLE;
+                           || ring_next[12] || ring_next[13]) && phase != IDLE;
       pick_numerator_a <= ring_next[23] && busy;
       pick_numerator_b <= ring_next[23] && phase != IDLE;
       pick_pivot_a     <= ring_next[19] && busy;
@@ -1487,7 +1578,7 @@ module ulrx_solver
       minus_a <= ring_next[16] || ring_next[18]
               || (ring_next[25] && n_1[17]) || (ring_next[26] && n_2[17]);
       minus_b <= ring_next[5] || ring_next[6] || ring_next[8] || ring_next[9] || ring_next[12]
-              || ring_next[13] || ring_next[16] || ring_next[23] || angle_pick;
+              || ring_next[13] || ring_next[16] || ring_next[23];
     end
   end
 

@@ -14,12 +14,23 @@ coefficient entries of the interface datasheet (*Drywall-ULRX interface*,
 Coefficient transfers). Both are bit-exact to the model ``model/solver.py``,
 which also holds a float reference of the solve.
 
-A solve runs in 2,508 cycles from ``start`` to ``done``: the cycle that takes
-``start``, 121 cycles to form and normalize the lags, 1,996 cycles for the
-start grid, 8 iterations of 32 cycles, 128 cycles for the one-offset phase
-and 6 cycles for the result. The coefficient generator takes 189 cycles from
-``start`` to ``done`` when ``coef_ready`` stays high, so a solve and its
-coefficients take 2,697 cycles.
+A solve runs from ``start`` to ``done`` in the phases listed below. The
+coefficient generator takes 189 cycles from ``start`` to ``done`` when
+``coef_ready`` stays high. The totals of both are given once, in the
+specification (Joint offset solver, Iteration).
+
+==========================================================  ======
+Phase                                                       Cycles
+==========================================================  ======
+the cycle that takes ``start``                              1
+lags, formed and normalized                                 121
+first grid pass, the largest one-component projection       140
+peak search, 12 rounds                                      132
+rotation of the lags by the peak                            11
+second grid pass, the start pair                            140
+iterations, 8 of 32 cycles                                  256
+result                                                      6
+==========================================================  ======
 
 Both modules are built around a few shared arithmetic units that a fixed
 schedule reuses every cycle. They are listed below, each in its own file.
@@ -53,16 +64,17 @@ Solver port         Direction  Bits  Function
 ``shared_b``        in         18    second operand of product 0
 ``shared_product``  out        37    product 0, two enabled cycles after its operands
 ``shared_value``    in         16    Q5.11 value, raised to 1.0, for the reciprocal
-``shared_recip``    out        17    its reciprocal in Q1.15, three cycles later
+``shared_recip``    out        17    its reciprocal in Q1.15, four cycles later
 ==================  =========  ====  ===============================================
 
 The generator's ports ``mult_enable``, ``mult_a``, ``mult_b``,
 ``mult_product``, ``recip_value`` and ``recip_result`` are joined to them in
 ``ulrx_hub``. While the solver is busy the units serve the solver alone and
 the shared inputs are not used. An idle solver normalizes ``shared_value``
-into the reciprocal's mantissa register every cycle. The generator holds its
-determinant from step 19 and first uses the reciprocal in step 25, so the
-extra cycle of the normalization costs it nothing.
+into the reciprocal's mantissa register every cycle, and the reciprocal
+unit shifts the generator's result by the exponent in a cycle of its own.
+The generator holds its determinant from step 19 and first uses the
+reciprocal in step 25, so these two extra cycles cost it nothing.
 
 Formats
 ================================================================================
@@ -74,7 +86,7 @@ theta_i = 3 Omega_i, the phase step between DMRS symbols. Every multiplier
 operand is at most 18 bits wide. A shift written ``>> n`` is arithmetic and
 rounds toward minus infinity. The formats at the unit's boundary and in the
 solve are listed in the following table, with the largest magnitude that the
-model's report run met (``python3 model/solver.py``, section 6 of its
+model's report run met (``python3 model/solver.py``, section 7 of its
 output). No value overflowed.
 
 ============================  ====  ========================================  ============
@@ -84,41 +96,43 @@ Value                         Bits  Definition                                La
 ``omega_1``, ``omega_2``      16    phase step per symbol
 theta_i, Delta                16    2^16 a turn
 rho_d, re and im              15    lags 1 to 3, below 2^14                   16,371
+rotated rho_d, re and im      16    lags rotated by the peak                  21,422
 phasor, re and im             16    Q1.15, saturated to 32,767                32,768
 grid b_k                      18    section 4                                 44,141
-grid cb_k, cb_l               18    section 4                                 60,388
-grid n_k, n_l                 20    section 4, sign only                      132,423
-grid power                    18    section 4                                 44,851
+grid cb_k, cb_l               18    section 4                                 44,439
+grid n_k, n_l                 20    section 4, sign only                      132,414
+grid power                    18    section 4                                 53,642
 u, t, sin Delta, t^2, t^3     16    Q14, u unsigned up to 2.0                 32,768
 u^2 normalized                17    unsigned, below 2^17                      131,056
-A, t^2 + 2t + 2               18    Q14                                       114,688
-12t^2 + 4t - 2                18    Q13                                       114,688
-P, c                          17    Q14                                       49,152
-s1, uA                        18    Q14                                       87,687
-D                             18    9 - c^2 = 4 u A P, Q13                    73,724
+A, t^2 + 2t + 2               18    Q14                                       114,646
+s_poly                        18    (12t^2 + 4t - 2) in Q13                   114,604
+P, c                          17    Q14                                       49,110
+s1, uA                        18    Q14                                       87,684
+D                             18    9 - c^2 = 4 u A P, Q13                    73,725
 det4                          16    16 - abs(s)^2, Q5.11 unsigned             32,768
 w                             17    unsigned                                  30,404
-b_i, beta_i                   18    iteration step 3                          22,069
+b_i, beta_i                   18    iteration step 3                          22,068
 n_i                           18    amplitude times D                         16,551
-e_i                           17    gradient term, normalized below 2^16      65,503
-e_1 + e_2, e_1 - e_2          18                                              130,073
-numerator                     18    iteration step 6                          61,252
-pivot u^2 abs(n_i)            35    unsigned                                  1.8 x 10^9
-mantissa, reciprocal          16    unsigned, 2^15 to 2^16 and 2^30 over it   65,468
-raw step                      36    numerator times reciprocal                1.6 x 10^9
-F                             18    (b_1 n_1 + b_2 n_2) >> 15                 11,232
+e_i                           17    gradient term, normalized below 2^16      65,514
+e_1 + e_2, e_1 - e_2          18                                              129,867
+numerator                     18    iteration step 6                          68,613
+pivot u^2 abs(n_i)            35    unsigned                                  2.1 x 10^9
+mantissa, reciprocal          16    unsigned, 2^15 to 2^16 and 2^30 over it   65,534
+raw step                      36    numerator times reciprocal                1.8 x 10^9
+F                             18    (b_1 n_1 + b_2 n_2) >> 15                 13,848
 ``det_floor``                 16    Q5.11 unsigned, 16.0 is 16'h8000
 coefficient entries           32    Q3.13 and Q1.15, interface datasheet
 ============================  ====  ========================================  ============
 
 The bounds behind these widths hold for any input. The lags are below 2^14
-per part, so a phasor projection is below 3 x 2^14.5 and b_i, beta_i and n_i
-stay below 2^16.7. F and the grid power are below the lag energy. u is at
+per part, so each lag's magnitude is below 2^14.5, which the rotation keeps
+within 16 bits per part. A phasor projection is below 3 x 2^14.5 and b_i,
+beta_i and n_i stay below 2^16.7. F and the grid power are below the lag energy. u is at
 most 2.0 and every polynomial in t is bounded on [-1, 1]. The gradient terms
 are normalized before use, so the numerators stay below 116,690 with the
 tables as generated. The model checks every value against its width as it is
 formed, and a run with the lags normalized below 2^17 instead of 2^14
-reports overflows in six values, so the check fires on a bad input.
+reports overflows in seven values, so the check fires on a bad input.
 
 Lags
 ================================================================================
@@ -148,24 +162,18 @@ passes forms that amount. A pass is 60 cycles and the lag phase 121.
 ``corr_sum`` must stay stable from ``start`` until ``done``, and the hub
 holds it for the whole solve.
 
-The one-offset phase theta_s, the angle of rho_1, is found after the
-iterations by successive approximation on the phasor unit and the
-multiplier. From bit 15 down, bit k is set when Im(rho_1 exp(-j t)) is not
-negative for the trial angle t, the phase so far with bit k set. A bit takes
-8 cycles: the trial angle goes to the phasor unit in the first, the
-imaginary part to the multiplier when its phasor appears, and the bit is
-decided two cycles later. The result is the angle rounded down, within 1.3
-LSB of the exact angle over 20,000 random vectors in the model.
-
-Start grid
+Start
 ================================================================================
+
+Grid passes
+--------------------------------------------------------------------------------
 
 For the 32 grid phases theta_k = 2048 k the projections are
 
     b_k = (sum over d of Re(rho_d) COS[dk mod 32] + Im(rho_d) SIN[dk mod 32]) >> 14
 
 with COS[j] and SIN[j] = round(2^14 cos(2 pi j / 32)) and the same for the
-sine. For every pair k < l, with m = l - k,
+sine. For a pair (k, l), with m = l - k mod 32,
 
     cb_k = (C_m b_k) >> 16,  cb_l = (C_m b_l) >> 16,
     n_k = 3 b_k - 2 cb_l,  n_l = 3 b_l - 2 cb_k,
@@ -173,30 +181,61 @@ sine. For every pair k < l, with m = l - k,
 
 where C_m = round(2^15 (cos(2 pi m/32) + cos(4 pi m/32) + cos(6 pi m/32)))
 and INVD_m = round(2^17 / (9 - (C_m / 2^15)^2)), both exact in the model's
-tables. A pair with n_k <= 0 or n_l <= 0 is skipped. The largest fit wins,
-the earlier pair on a tie, and the start is theta_1 = 2048 k and theta_2 =
-2048 l.
+tables.
 
-The pairs run in (k, l) order through a pipeline of 14 cycles that takes a
-new pair every 4 cycles. Each pair forms b_l again from the lags (three sums
-of two products) rather than reading it from a store, so only b_k is held.
-b_0 is the sum of the real parts, since COS[0] is exactly 2^14. The
-multiplier unit's two sums a cycle are all used, in the slots of a frame of
-4 cycles listed below. Each slot serves the pairs entered 0, 4, 8 and 12
-cycles earlier.
+Two passes run the same pairs in the same order, (0, 1) to (0, 31) and then
+(1, 31), 32 pairs. The first pass works on the lags as formed and keeps the
+grid point of the largest b_k, the lower k on a tie. It uses only the b of
+each pair. The second works on the lags rotated by the peak of the next
+section. It skips the pairs (0, 1) and (0, 31), a pair with n_k <= 0 or n_l
+<= 0, and keeps the largest fit, the earlier pair on a tie. That pair (k,
+l) gives the start theta_1 = 2048 k and theta_2 = 2048 l in the rotated
+frame.
+
+The pairs run through a pipeline of 14 cycles that takes a new pair every 4
+cycles. Each pair forms b_l again from the lags (three sums of two
+products) rather than reading it from a store, so only b_k is held. b_0 is
+the sum of the real parts, since COS[0] is exactly 2^14, and b_1 is kept
+from the pair (0, 1) for the pair (1, 31). The multiplier unit's two sums a
+cycle are all used, in the slots of a frame of 4 cycles listed below. Each
+slot serves the pairs entered 0, 4, 8 and 12 cycles earlier.
 
 ====  ====================================================  ===============================
 Slot  Sums on the multiplier                                Other steps
 ====  ====================================================  ===============================
-0     Re projections of rho_1 and rho_2 for b_l             signs of n_k and n_l
+0     Re projections of rho_1 and rho_2 for b_l             signs of n_k and n_l, largest b
 1     Re projection of rho_3, C_m b_k                       power, fit compared with the best
 2     C_m b_l, b_k^2 + b_l^2                                partial sum of b_l
 3     cb_k b_l, power x INVD_m                              b_l and cb_k
 ====  ====================================================  ===============================
 
-Pair p enters in count 1 + 4p of the grid phase, after one count that loads
-the first pair. The last pair's fit is compared in count 1,994, and count
-1,995 writes the start phases, so the grid phase is 1,996 cycles.
+Pair p enters in count 1 + 4p of a pass, after one count that loads the
+first pair. The last pair's fit is compared in count 138, and count 139
+starts the peak search or writes the start phases, so a pass is 140 cycles.
+
+Peak and rotation
+--------------------------------------------------------------------------------
+
+The peak of the one-component fit lies within one grid step of the grid
+point k of the first pass. With base = 2048 (k - 1), the search keeps an
+offset o of 12 bits, zero at first. From bit 11 down, bit i is set when the
+slope
+
+    Im(sum over d of d rho_d exp(-j d (base + (o | 2^i))))
+
+is not negative, and the peak is base + o. A round runs the first 11 cycles
+of the iteration schedule with theta_1 set to the trial phase: the phasors
+of theta_1, 2 theta_1 and 3 theta_1 and their projections appear as in
+cycles 0 to 10 of an iteration, and the sign of the weighted imaginary sum
+is decided in cycle 10, which also writes the next trial phase. The other
+steps of those cycles run on stale values and are not used. The 12 rounds
+take 132 cycles.
+
+One more round of 11 cycles at the peak rotates the lags. The projections
+of lag d in cycles 7, 8 and 10 are the parts of rho_d exp(-j d peak) in
+Q1.15, and each is written back shifted right by 15, so the rotated lags
+replace the lags. The second grid pass and the iterations then work on
+them, and the result adds the peak to the kept phases (Result below).
 
 Iteration
 ================================================================================
@@ -211,13 +250,24 @@ Delta = theta_2 - theta_1, Q14 values and ONE = 2^14, its steps are:
    1 - cos Delta, t = ONE - u, and sin Delta = (sh ch) >> 15.
 2. t^2 = (t t) >> 14, t^3 = (t^2 t) >> 14, and u^2 shifted right by its bit
    length less 17 (at least 0). The Gram terms follow as products of
-   polynomials, with no difference of nearly equal numbers::
+   polynomials, with no difference of nearly equal numbers. Every term is an
+   integer formed from the Q14 integers t, t^2, t^3 and u::
 
-       A  = 2t^2 + 3t + 2            P  = 2t^3 + t^2 - t + 1
-       c  = ((2t + 1)(2t^2 - 1)) >> 14                 (sum cos d Delta)
-       s1 = (sin Delta ((12t^2 + 4t - 2) >> 1)) >> 13  (sum d sin d Delta)
-       D  = (((u A) >> 14) P) >> 13                    (9 - c^2, Q13)
-       det4 = (u (t^2 + 2t + 2)) >> 14                 (16 - |s|^2, Q5.11)
+       A      = 2 t^2 + 3 t + 2 ONE                  Q14
+       P      = 2 t^3 + t^2 - t + ONE                Q14
+       c      = ((2 t + ONE) (2 t^2 - ONE)) >> 14    sum of cos d Delta, Q14
+       s_poly = (12 t^2 + 4 t - 2 ONE) >> 1          12t^2 + 4t - 2, Q13
+       s1     = (sin Delta s_poly) >> 13             sum of d sin d Delta, Q14
+       D      = (((u A) >> 14) P) >> 13              9 - c^2, Q13
+       det4   = (u (t^2 + 2 t + 2 ONE)) >> 14        16 - |s|^2, Q5.11
+
+   s1 must be Q14 like c. In step 5, D beta_i and s1 n_j then both carry 2^11
+   times their exact values. A Q13 s1 (a shift of 14 in place of 13) halves
+   the cross term, and the step stops on a false zero of the gradient:
+   +1,600 / -800 Hz ends 101 and 69 Hz off, and two offsets at 0 Hz end as
+   two separate offsets. The model compares s1 with 2^14 (sin Delta + 2 sin
+   2 Delta + 3 sin 3 Delta) on 1,024 values of Delta, where it is within 26
+   LSB, and fails its report above 64.
 
 3. The phasors of d theta_i for d = 1 to 3 and the projections
 
@@ -233,8 +283,9 @@ Delta = theta_2 - theta_1, Q14 values and ONE = 2^14, its steps are:
    both shifted right by their larger bit length less 16 (at least 0) as e_1
    and e_2. The cost gradient along theta_i is -2 n_i e_i / D^2.
 6. The Newton step. With the weights alpha = ALPHA[j] and w = (u BETA[j]) >>
-   16 from two 64-entry tables indexed by j, the bit length of abs(Delta)
-   less 9 (Delta or -Delta - 1 shifted right by 9),
+   16 from two 64-entry tables indexed by j = Delta >> 9 for Delta >= 0
+   and j = (-Delta - 1) >> 9 otherwise (bits 14 to 9 of Delta or of its
+   complement, 0 to 63),
 
        numerator_1 = (alpha (e_1 + e_2) + w (e_1 - e_2)) >> 16
        numerator_2 = (alpha (e_1 + e_2) - w (e_1 - e_2)) >> 16
@@ -323,7 +374,8 @@ Result
 --------------------------------------------------------------------------------
 
 After the last iteration the kept values give the outcome in the order of the
-following table. The amplitude test compares min(n_1, n_2) x 2^16 with
+following table. The kept phases are those of the rotated frame, and the
+peak is added to them. The amplitude test compares min(n_1, n_2) x 2^16 with
 ``AMP_RATIO`` x max(n_1, n_2), where ``AMP_RATIO`` is the package constant
 2,072 (10^-1.5 x 2^16, -15 dB in power, since the amplitudes are the powers
 12 P_i).
@@ -331,11 +383,11 @@ following table. The amplitude test compares min(n_1, n_2) x 2^16 with
 =========  ===============================================  =====================================
 Cause      Test                                             ``omega_1``, ``omega_2``
 =========  ===============================================  =====================================
-no fit     no grid pair, or no iterate with n_1 > 0 and     theta_s / 3, 0
+no fit     no grid pair, or no iterate with n_1 > 0 and     peak / 3, 0
            n_2 > 0
-det        det4 of the kept iterate below the floor         theta_s / 3, 0
-ratio      min(n) x 2^16 < ``AMP_RATIO`` x max(n)           theta of the larger n_i / 3, 0
-none       two offsets                                      theta_1 / 3, theta_2 / 3
+det        det4 of the kept iterate below the floor         peak / 3, 0
+ratio      min(n) x 2^16 < ``AMP_RATIO`` x max(n)           (theta of the larger n_i + peak) / 3, 0
+none       two offsets                                      (theta_i + peak) / 3
 =========  ===============================================  =====================================
 
 The floor is ``det_floor``, taken as 2.0 when it holds less. ``fallback`` is
@@ -343,13 +395,15 @@ The floor is ``det_floor``, taken as 2.0 when it holds less. ``fallback`` is
 32768) >> 16. ``omega_2`` is then zero in every fallback.
 
 The default floor stays at the package value ``DET_FLOOR_DEFAULT`` =
-16'h1000 (2.0). With no clamp of D in the loop the kept determinant does not
-depend on the floor, so the floor comparison is exact to one LSB either
-side. The model's determinant cases (section 7) fall back for coinciding
-offsets, 6.5 Hz and 9,343 Hz apart, one offset alone and a second component
-at -20 dB, some by the determinant and some by the amplitude test, because
-the iteration pulls an unused phase onto the used one or leaves it with a
-negligible amplitude. Both tests are needed.
+16'h1000 (2.0). The start skips pairs by the smallest floor, not by the
+register, and D is never clamped in the loop, so the kept determinant does
+not depend on the floor and the floor comparison is exact to one LSB either
+side. The model's determinant cases (section 2 of its output) fall back for
+coinciding offsets, 6.5 Hz and 9,343 Hz apart, one offset alone and a
+second component at -20 dB, some for want of a fit, some by the determinant
+and some by the amplitude test, because the iteration pulls an unused phase
+onto the used one or leaves it with a negligible amplitude. All three tests
+are needed.
 
 Pairs closer than the floor allows (below about 480 Hz apart) can end on a
 separated pair just above the floor rather than falling back. The floor thus
@@ -476,9 +530,9 @@ two-offset matrices, without noise or the cross term of the two channels, and
 on slots of the synthetic channel ``model/channel.py`` at 20 dB, 273 PRB for
 the review cases and 100 PRB for the three determinant cases (+-1,134 Hz,
 6.5 Hz and 9,343 Hz apart). The offsets in Hz and the cause of each fallback
-are listed below. An exact matrix ends within 1 Hz of the true offsets in 76 of
+are listed below. An exact matrix ends within 1 Hz of the true offsets in 75 of
 the 91 equal-power pairs from +-250 to +-2,500 Hz (25 Hz steps), with a
-median error of 0.3 Hz. Two rows miss by more than 50 Hz, +-250 Hz (93 Hz)
+median error of 0.3 Hz. Two rows miss by more than 50 Hz, +-250 Hz (68 Hz)
 and +-275 Hz (75 Hz), both just above the floor.
 
 ==============================  =============  ========  =============  ========
@@ -488,17 +542,28 @@ Case                            Exact matrix   Fallback  Slot           Fallback
 +1,600 / -800 Hz                +1600 / -800             +1596 / -796
 +-2,269 Hz (500 km/h, 4.9 GHz)  +2269 / -2269            +2266 / -2267
 +-1,134 Hz (2,268 Hz apart)     +1134 / -1134            +1104 / -1105
-+1,600 Hz alone                 +1600          det       +1598          ratio
-second component at -20 dB      +1588          det       +1586          det
-both at 0 Hz                    0              ratio     0              ratio
-6.5 Hz apart                    0              no fit    0              ratio
-9,343 Hz apart                  -4666          det       +4664          ratio
++1,600 / -1,600 Hz, at -10 dB   +1600 / -1601            +1598 / -1595
++1,600 / -800 Hz, at -14 dB     +1600 / -801             +1598 / -771
++1,600 Hz alone                 +1600          ratio     +1598          ratio
+second component at -20 dB      +1600          ratio     +1598          ratio
+both at 0 Hz                    0              no fit    0              ratio
+6.5 Hz apart                    0              det       0              ratio
+9,343 Hz apart                  -4666          no fit    +4665          ratio
 ==============================  =============  ========  =============  ========
+
+The model's section 4 sweeps the power of the second component on 100
+random exact pairs, with offsets within +-4 kHz and at least 1 kHz apart. A
+solve that falls back or ends more than 50 Hz off counts as a miss. With the
+start of the previous design, a search over all 496 grid pairs, 13 pairs
+missed at -8 dB, 38 at -10 dB and 73 at -14 dB, because two grid phases
+either side of the stronger component fit better than the true pair. The
+present start misses none from 0 dB to -12 dB and one at -14 dB. A
+second component below -15 dB falls back by the amplitude test.
 
 On 40 random slots (offsets within +-4 kHz and at least 1 kHz apart, 8 to
 273 PRB, 0 to 30 dB) the fixed-point solve and the float reference take the
 same fallback decision in all 40, and their offsets differ by 0.2 Hz in
-median and 0.4 Hz at the 90th percentile. Against the true offsets the
+median and 0.5 Hz at the 90th percentile. Against the true offsets the
 errors are 38 Hz in median and 108 Hz at the 90th percentile. Most of that
 error is a bias of the lag model, which keeps the cross term h_1 conj(h_2)
 of the two components' channels in the Toeplitz averages. It does not
@@ -509,21 +574,24 @@ would remove most of it but was not designed.
 The float equalizer of the model (100 PRB, 16QAM, 30 dB, leakage cancellation
 off) gives the EVM listed below with the coefficients of the solved offsets,
 with one-offset coefficients at the first solved offset, and with leakage
-cancellation on. Cancelling the second component lowers the EVM by 16 to
-21 dB.
+cancellation on. Cancelling the second component lowers the EVM by 13 to
+18 dB.
 
 =============  ===============  ============  ============  ============
 True (Hz)      Solved (Hz)      Two offsets   One offset    Leakage on
 =============  ===============  ============  ============  ============
-+1600 / -1600  +1612 / -1609    -22.7 dB      -3.1 dB       -21.3 dB
-+1600 / -800   +1582 / -786     -25.0 dB      -3.7 dB       -23.5 dB
-+1167 / -1167  +1138 / -1146    -24.7 dB      -3.8 dB       -23.5 dB
-+2269 / -2269  +2274 / -2272    -19.4 dB      -3.6 dB       -18.1 dB
++1600 / -1600  -1609 / +1612    -22.7 dB      -7.0 dB       -21.3 dB
++1600 / -800   -787 / +1582     -25.0 dB      -7.4 dB       -23.5 dB
++1167 / -1167  -1146 / +1138    -24.7 dB      -7.2 dB       -23.5 dB
++2269 / -2269  -2272 / +2274    -19.4 dB      -6.7 dB       -18.1 dB
 =============  ===============  ============  ============  ============
 
-At 8 PRB and -10 dB no solve gives usable offsets and none falls back. A test
-of the fit power against the noise in rho_0 would be needed there and was
-not designed.
+One offset alone falls back by the amplitude test at 10 dB and above. At 0
+dB and 8 PRB, and at -5 dB and -10 dB on every width, most such solves keep
+a spurious second offset, and at 8 PRB and -10 dB no solve gives usable
+offsets. A test of the smaller amplitude against the lag noise, estimated
+from rho_0 and the number of DMRS samples, would be needed there and was not
+designed (design review, DR47).
 
 Verification
 ================================================================================

@@ -33,6 +33,8 @@ def solve_cases():
                                   ("difference 9343 Hz", 4671.5, -4671.5, 1.0),
                                   ("equal power 1167 Hz", 1167.0, -1167.0, 1.0),
                                   ("1600 and -800 Hz", 1600.0, -800.0, 1.0),
+                                  ("second at -10 dB", 1600.0, -1600.0, 0.1),
+                                  ("-800 Hz at -14 dB", 1600.0, -800.0, 10 ** -1.4),
                                   ("one offset alone", 1600.0, -1600.0, 0.0),
                                   ("second at -20 dB", 1600.0, -1600.0, 0.01)):
         cases.append((name + ", exact", solver.ideal_corr(f1, f2, power_2), solver.DET_FLOOR_DEFAULT))
