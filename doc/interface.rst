@@ -115,8 +115,11 @@ The block accepts any order, with these outcomes:
 - A pass two is dealt with the bank whose tag equals its (carrier, slot). A
   pass two whose tag belongs to the carrier in the solver, or to a solved
   carrier waiting for a bank, waits at ``in_ready`` until its coefficients are
-  written into every partition. Any other pass two is consumed at full rate,
-  nothing is dealt, and ``ORPHAN_PASSES`` counts it.
+  written into every partition and the bank's tag is set. A narrow carrier's
+  pass two that follows its own pass one at once therefore waits for the
+  solve and the coefficients, however short its pass one was. Any other pass
+  two is consumed at full rate, nothing is dealt, and ``ORPHAN_PASSES``
+  counts it.
 
 Length errors
 --------------------------------------------------------------------------------

@@ -203,8 +203,8 @@ The start therefore takes three steps.
    a fallback.
 3. The lags are rotated by the peak, so the stronger component sits at
    phase 0, and the fit power is evaluated on the grid pairs (0, l) for l = 2
-   to 30 and on the pair (1, 31), which lies one step either side of the
-   peak, where two close components of equal power put it. A pair whose
+   to 30 and on the pair (1, 31), one step either side of the peak, since
+   two close components of equal power put the peak between them. A pair whose
    amplitudes are not both positive is skipped. Pairs one grid step apart are
    not tried, since their det4 of 0.76 is below the smallest floor. The pair
    of the largest fit power, the first in that order on a tie, gives the
@@ -246,7 +246,7 @@ correction, the same form as the coefficient generator's, rather than from
 a CORDIC, which keeps the iteration's dependency chain within 32 cycles at
 1 GHz.
 
-A solve takes 807 cycles from its start to its result, and 996 cycles with
+A solve takes 820 cycles from its start to its result, and 1,009 cycles with
 its coefficients written, when the partitions take every coefficient word at
 once. The phases of the solve are listed in the unit notes. A full carrier's
 pass two asks for its coefficients no earlier than 51,750 cycles after its

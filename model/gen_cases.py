@@ -550,6 +550,13 @@ def case_banks():
     case.pass_one(5, fifth)
     case.pass_two(4, fourth)
     case.pass_two(5, fifth)
+
+    # Narrow carriers back to back: each pass two follows its own pass one
+    # at once and waits at in_ready until its bank's tag is written
+    sixth = make_slot(8, 1200.0, -1500.0, seed=704, slot=5)
+    seventh = make_slot(8, -400.0, 1900.0, seed=705, slot=5)
+    case.pair(0, sixth)
+    case.pair(1, seventh)
     case.drain()
     case.read_model(REG_SOLVE_RESULT, REG_SOLVE_OFFSETS, REG_FALLBACK, REG_ORPHAN_PASSES, REG_TILE_COUNT)
     return case

@@ -31,7 +31,7 @@ module ulrx_solver
   localparam logic signed [17:0] THIRD       = 18'sd21845;
   localparam logic signed [21:0] STEP_CAP    = 22'sd1048576;
   localparam int                 LAST_CYCLE  = 31;
-  localparam int                 LAST_ROUND  = 10;
+  localparam int                 LAST_ROUND  = 11;
   localparam int                 LAST_GRID   = 139;
   localparam int                 LAST_PAIR   = 31;
   localparam int                 LAST_RESULT = 5;
@@ -39,7 +39,7 @@ module ulrx_solver
   typedef enum logic [2:0] {IDLE, LAGS, GRID, PEAK, ROTATE, ITERATE, RESULT} phase_t;
 
   phase_t      phase;
-  logic [10:0] count;
+  logic [7:0]  count;
   logic [2:0]  iteration;
   logic [8:0]  loop_count;
   logic [15:0] floor_hold;
@@ -55,7 +55,7 @@ module ulrx_solver
   // the next phases. The iteration cycle is a registered one-hot ring, and
   // every multiplexer select below is a register loaded from the ring one
   // cycle ahead, so no counter decode sits in front of the shared units. The
-  // peak search and the rotation run the ring's first 11 cycles only, which
+  // peak search and the rotation run the ring's first 12 cycles only, which
   // project the lags onto theta_1.
   logic [31:0] at_cycle;
   logic [31:0] ring_next;
@@ -72,10 +72,10 @@ module ulrx_solver
   assign short_round     = phase == PEAK || phase == ROTATE;
   assign round_end       = at_cycle[LAST_ROUND] && short_round;
   assign rotate_done     = round_end && phase == ROTATE;
-  assign grid_last       = phase == GRID && count == 11'(LAST_GRID);
+  assign grid_last       = phase == GRID && count == 8'(LAST_GRID);
   assign last_iteration  = iteration == 3'(ITERATIONS - 1);
   assign iteration_begin = grid_last || (round_end && phase == PEAK) || (at_cycle[LAST_CYCLE] && !last_iteration);
-  assign ring_next       = {at_cycle[30:11], at_cycle[10] && !short_round, at_cycle[9:0], iteration_begin};
+  assign ring_next       = {at_cycle[30:12], at_cycle[11] && !short_round, at_cycle[10:0], iteration_begin};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -95,7 +95,7 @@ module ulrx_solver
       done       <= 1'b0;
     end else begin
       done  <= 1'b0;
-      count <= count + 11'd1;
+      count <= count + 8'd1;
       case (phase)
         IDLE: begin
           count <= '0;
@@ -141,7 +141,7 @@ module ulrx_solver
           end
         end
         RESULT: begin
-          if (count == 11'(LAST_RESULT)) begin
+          if (count == 8'(LAST_RESULT)) begin
             phase <= IDLE;
             busy  <= 1'b0;
             done  <= 1'b1;
@@ -500,7 +500,7 @@ module ulrx_solver
   logic [4:0]         pair_m;
   logic               pair_live;
   logic               pair_valid;
-  logic [8:0]         pairs_left;
+  logic [5:0]         pairs_left;
   logic [4:0]         follow_k;
   logic [4:0]         follow_l;
   logic [4:0]         table_l;
@@ -516,9 +516,9 @@ module ulrx_solver
   logic [4:0]         m_1;
   logic [4:0]         m_2;
   logic [4:0]         m_3;
-  logic [9:0]         kl_1;
-  logic [9:0]         kl_2;
-  logic [9:0]         kl_3;
+  logic [5:0]         kl_1;
+  logic [5:0]         kl_2;
+  logic [5:0]         kl_3;
   logic               live_1;
   logic               valid_1;
   logic               valid_2;
@@ -546,7 +546,7 @@ module ulrx_solver
   logic               grid_init;
   logic signed [17:0] real_parts;
 
-  assign grid_setup = phase == GRID && count == 11'd0;
+  assign grid_setup = phase == GRID && count == 8'd0;
   assign slot_next  = grid_setup ? 4'b0001 : {slot[2:0], slot[3]};
 
   always_ff @(posedge clk) begin
@@ -585,7 +585,7 @@ module ulrx_solver
     if (grid_init) begin
       next_k     <= 5'd0;
       next_l     <= 5'd1;
-      pairs_left <= 9'(LAST_PAIR + 1);
+      pairs_left <= 6'(LAST_PAIR + 1);
     end
     if (grid_setup) begin
       b_outer <= real_parts;
@@ -594,11 +594,11 @@ module ulrx_solver
       pair_k     <= next_k;
       pair_l     <= next_l;
       pair_m     <= next_l - next_k;
-      pair_live  <= pairs_left != 9'd0;
-      pair_valid <= pairs_left != 9'd0 && grid_second
+      pair_live  <= pairs_left != 6'd0;
+      pair_valid <= pairs_left != 6'd0 && grid_second
                     && next_l - next_k != 5'd1 && next_l - next_k != 5'd31;
-      if (pairs_left != 9'd0) begin
-        pairs_left <= pairs_left - 9'd1;
+      if (pairs_left != 6'd0) begin
+        pairs_left <= pairs_left - 6'd1;
         next_k     <= follow_k;
         next_l     <= follow_l;
       end
@@ -644,7 +644,7 @@ module ulrx_solver
       m_1     <= pair_m;
       m_2     <= m_1;
       m_3     <= m_2;
-      kl_1    <= {pair_k, pair_l};
+      kl_1    <= {pair_k[0], pair_l};
       kl_2    <= kl_1;
       kl_3    <= kl_2;
       valid_1 <= pair_valid;
@@ -707,7 +707,7 @@ module ulrx_solver
       if (positive_2 && (!found || sum_b > best_grid)) begin
         found     <= 1'b1;
         best_grid <= sum_b;
-        best_k    <= kl_3[9:5];
+        best_k    <= {4'd0, kl_3[5]};
         best_l    <= kl_3[4:0];
       end
     end
@@ -862,34 +862,30 @@ module ulrx_solver
   // Peak of the one-component fit
   // ---------------------------------------------------------------------------
   // Successive approximation from one grid step below the largest b: each
-  // round projects the lags onto theta_1 = base + offset + bit and keeps the
-  // bit when the slope, the d-weighted imaginary sum, is not negative.
-  logic signed [15:0] peak_base;
-  logic [11:0]        peak_offset;
-  logic [11:0]        peak_kept;
+  // round projects the lags onto the trial theta_1 = peak_theta + bit and
+  // keeps the trial when the slope, the d-weighted imaginary sum, is not
+  // negative.
+  logic signed [15:0] theta_1;
+  logic signed [15:0] peak_theta;
+  logic signed [15:0] peak_kept;
   logic signed [15:0] peak_start;
   logic signed [15:0] peak_trial;
-  logic signed [15:0] peak_theta;
   logic               peak_step;
   logic               slope_up;
 
   assign peak_start = signed'({peak_index, 11'd0});
   assign peak_step  = round_end && phase == PEAK;
-  assign peak_kept  = slope_up ? (peak_offset | peak_bit) : peak_offset;
-  assign peak_trial = peak_base + signed'({4'd0, peak_kept | (peak_bit >> 1)});
+  assign peak_kept  = slope_up ? theta_1 : peak_theta;
+  assign peak_trial = peak_kept + signed'({4'd0, peak_bit >> 1});
 
   always_ff @(posedge clk) begin
     if (grid_last && !grid_second) begin
-      peak_base   <= signed'({peak_index - 5'd1, 11'd0});
-      peak_offset <= '0;
-      peak_bit    <= 12'h800;
+      peak_theta <= signed'({peak_index - 5'd1, 11'd0});
+      peak_bit   <= 12'h800;
     end
     if (peak_step) begin
-      peak_offset <= peak_kept;
-      peak_bit    <= peak_bit >> 1;
-    end
-    if (peak_step && peak_bit[0]) begin
-      peak_theta <= peak_base + signed'({4'd0, peak_kept});
+      peak_theta <= peak_kept;
+      peak_bit   <= peak_bit >> 1;
     end
   end
 
@@ -899,7 +895,6 @@ module ulrx_solver
   // The phasor unit reads its table in cycles 0, 1, 2, 4, 5, 8 and 9 for the
   // angles Delta >> 1, theta_1, 2 theta_1, 3 theta_1, theta_2, 2 theta_2 and
   // 3 theta_2, and each phasor is used in the cycle it appears, 4 later.
-  logic signed [15:0] theta_1;
   logic signed [15:0] theta_2;
   logic signed [15:0] delta;
   logic [15:0]        phasor_angle;
@@ -1042,7 +1037,13 @@ module ulrx_solver
 
   assign real_total = real_sum + sum_a;
   assign imag_total = 39'(imag_sum) + 39'(sum_b) + (39'(sum_b) <<< 1);
-  assign slope_up   = !imag_total[38];
+
+  // slope sign for the peak search, used in the next cycle
+  always_ff @(posedge clk) begin
+    if (at_cycle[10]) begin
+      slope_up <= !imag_total[38];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (at_cycle[7] || at_cycle[11]) begin
@@ -1316,15 +1317,13 @@ module ulrx_solver
   // ---------------------------------------------------------------------------
   // Result and fallback
   // ---------------------------------------------------------------------------
-  // Count 0 orders the kept amplitudes and turns the kept phases back by the
-  // peak, count 1 tests the floor and the amplitude ratio, count 2 picks the
-  // phases, counts 3 to 4 divide them by three on the multiplier and count 5
-  // writes the offsets.
+  // Count 0 orders the kept amplitudes, count 1 tests the floor and the
+  // amplitude ratio, count 2 picks the phases and adds the peak to them,
+  // counts 3 to 4 divide them by three on the multiplier and count 5 writes
+  // the offsets.
   logic signed [17:0] smaller;
   logic signed [17:0] larger;
   logic signed [15:0] larger_theta;
-  logic signed [15:0] final_theta_1;
-  logic signed [15:0] final_theta_2;
   logic               below_floor;
   logic               below_ratio;
   logic               fallback_next;
@@ -1335,18 +1334,16 @@ module ulrx_solver
   assign ratio_margin = (37'(smaller) <<< 16) - 37'(larger) * 37'(AMP_RATIO);
 
   always_ff @(posedge clk) begin
-    if (phase == RESULT && count == 11'd0) begin
+    if (phase == RESULT && count == 8'd0) begin
       smaller       <= (kept_n_1 >= kept_n_2) ? kept_n_2 : kept_n_1;
       larger        <= (kept_n_1 >= kept_n_2) ? kept_n_1 : kept_n_2;
       larger_theta  <= ((kept_n_1 >= kept_n_2) ? kept_theta_1 : kept_theta_2) + peak_theta;
       below_floor   <= kept_det4 < floor_hold;
-      final_theta_1 <= kept_theta_1 + peak_theta;
-      final_theta_2 <= kept_theta_2 + peak_theta;
     end
-    if (phase == RESULT && count == 11'd1) begin
+    if (phase == RESULT && count == 8'd1) begin
       below_ratio <= ratio_margin < 37'sd0;
     end
-    if (phase == RESULT && count == 11'd2) begin
+    if (phase == RESULT && count == 8'd2) begin
       if (!found || !have_best || below_floor) begin
         result_theta_1 <= peak_theta;
         result_theta_2 <= '0;
@@ -1356,8 +1353,8 @@ module ulrx_solver
         result_theta_2 <= '0;
         fallback_next  <= 1'b1;
       end else begin
-        result_theta_1 <= final_theta_1;
-        result_theta_2 <= final_theta_2;
+        result_theta_1 <= kept_theta_1 + peak_theta;
+        result_theta_2 <= kept_theta_2 + peak_theta;
         fallback_next  <= 1'b0;
       end
     end
@@ -1368,7 +1365,7 @@ module ulrx_solver
       omega_1  <= '0;
       omega_2  <= '0;
       fallback <= 1'b0;
-    end else if (phase == RESULT && count == 11'(LAST_RESULT)) begin
+    end else if (phase == RESULT && count == 8'(LAST_RESULT)) begin
       omega_1  <= 16'(sum_a >>> 16);
       omega_2  <= 16'(sum_b >>> 16);
       fallback <= fallback_next;
@@ -1558,13 +1555,13 @@ module ulrx_solver
       pick_raw_1_a     <= ring_next[25] && busy;
       pick_raw_2_a     <= ring_next[26] && busy;
       pick_raw_a       <= (ring_next[25] || ring_next[26]) && busy;
-      pick_shared      <= (phase == IDLE && !start) || (phase == RESULT && count == 11'(LAST_RESULT));
+      pick_shared      <= (phase == IDLE && !start) || (phase == RESULT && count == 8'(LAST_RESULT));
       pick_square_a    <= ring_next[7] && busy;
       pick_square_b    <= ring_next[7] && phase != IDLE;
       pick_t_a         <= (ring_next[7] || ring_next[10]) && busy;
       pick_u_b         <= (ring_next[7] || ring_next[10] || ring_next[14]) && phase != IDLE;
-      pick_third_a     <= (phase == RESULT && count == 11'd2) && busy;
-      pick_third_b     <= (phase == RESULT && count == 11'd2) && phase != IDLE;
+      pick_third_a     <= (phase == RESULT && count == 8'd2) && busy;
+      pick_third_b     <= (phase == RESULT && count == 8'd2) && phase != IDLE;
     end
   end
 

@@ -25,8 +25,8 @@ Phase                                                       Cycles
 the cycle that takes ``start``                              1
 lags, formed and normalized                                 121
 first grid pass, the largest one-component projection       140
-peak search, 12 rounds                                      132
-rotation of the lags by the peak                            11
+peak search, 12 rounds                                      144
+rotation of the lags by the peak                            12
 second grid pass, the start pair                            140
 iterations, 8 of 32 cycles                                  256
 result                                                      6
@@ -223,15 +223,15 @@ slope
 
     Im(sum over d of d rho_d exp(-j d (base + (o | 2^i))))
 
-is not negative, and the peak is base + o. A round runs the first 11 cycles
+is not negative, and the peak is base + o. A round runs the first 12 cycles
 of the iteration schedule with theta_1 set to the trial phase: the phasors
 of theta_1, 2 theta_1 and 3 theta_1 and their projections appear as in
-cycles 0 to 10 of an iteration, and the sign of the weighted imaginary sum
-is decided in cycle 10, which also writes the next trial phase. The other
-steps of those cycles run on stale values and are not used. The 12 rounds
-take 132 cycles.
+cycles 0 to 10 of an iteration, the sign of the weighted imaginary sum is
+registered in cycle 10, and cycle 11 keeps or drops the trial and writes the
+next trial phase. The other steps of those cycles run on stale values and
+are not used.
 
-One more round of 11 cycles at the peak rotates the lags. The projections
+One more round of 12 cycles at the peak rotates the lags. The projections
 of lag d in cycles 7, 8 and 10 are the parts of rho_d exp(-j d peak) in
 Q1.15, and each is written back shifted right by 15, so the rotated lags
 replace the lags. The second grid pass and the iterations then work on
@@ -591,21 +591,26 @@ dB and 8 PRB, and at -5 dB and -10 dB on every width, most such solves keep
 a spurious second offset, and at 8 PRB and -10 dB no solve gives usable
 offsets. A test of the smaller amplitude against the lag noise, estimated
 from rho_0 and the number of DMRS samples, would be needed there and was not
-designed (design review, DR47).
+designed (design review, DR47). The spread of the correlation words within
+each lag diagonal, tried in the model as an estimate that needs neither, also
+holds the cross term of the two channels and does not separate a spurious
+second amplitude from a true one at -10 dB.
 
 Verification
 ================================================================================
 
 The unit bench in ``tests/unit/solver`` runs both modules under Verilator
 against vectors that ``tests/unit/solver/make_vectors.py`` writes from the
-model into ``tests/cases/solver_unit``. It checks 74 solves and 16
+model into ``tests/cases/solver_unit``. It checks 78 solves and 16
 coefficient sets. The solves are the review and determinant cases on exact
-matrices and on slots, the floor on the kept determinant and one LSB above
-it, a floor below 2.0, 20 random slots, 10 random exact matrices (some with
-random floors), 10 exact matrices of close offsets, 10 sets of random words
-of 2 to 47 bits, full-range words, small lags that are shifted left, a zero
-matrix and a lag on 2^30 and one step below it. 26 of them fall back: 15 by
-the determinant, 9 by the amplitude ratio and 2 for want of a fit. The first
+matrices and on slots, among them +1,600 / -800 Hz and both offsets at 0 Hz
+(DR45) and a second component at -10 dB and -14 dB (DR46), the floor on the
+kept determinant and one LSB above it, a floor below 2.0, 20 random slots,
+10 random exact matrices (some with random floors), 10 exact matrices of
+close offsets, 10 sets of random words of 2 to 47 bits, full-range words,
+small lags that are shifted left, a zero matrix and a lag on 2^30 and one
+step below it. 22 of them fall back: 5 by the determinant, 13 by the
+amplitude ratio and 4 for want of a fit. The first
 coefficient set runs with ``coef_ready`` held high and the others with
 random stalls. The generator borrows the solver's multiplier and reciprocal
 as in the hub, so the stalls also hold the multiplier. Before it,
@@ -617,7 +622,7 @@ lines are:
 .. code-block:: text
 
    PASS solver multiplier, 200000 vectors
-   solves 74 (fallbacks 26), solve time 2508 cycles
+   solves 78 (fallbacks 22), solve time 820 cycles
    FIGURE iteration_cycles 32
    FIGURE loop_cycles 256
    coefficient set time 189 cycles with coef_ready high
@@ -625,17 +630,18 @@ lines are:
    PASS solver unit bench
 
 During the work on this RTL a throwaway generator of the same kinds of
-vectors gave 480 more solves, all equal to the model. A copy of the vectors
-with the expected ``omega_1`` of solve 5 raised by one LSB made the bench
-report that solve and FAIL, and a copy of the multiplier with bit 13 of its
-sign constant set made ``tb_solver_mult`` report 199,998 mismatches and
-FAIL. On the previous RTL, a coefficient changed by one LSB made the bench
-FAIL in the same way.
+vectors (150 exact matrices, 60 slots from -10 to 30 dB, 60 sets of random
+words and 30 close pairs) gave 300 more solves, all equal to the model. A
+copy of the vectors with the expected ``omega_1`` of solve 5 raised by one
+LSB made the bench report that solve and FAIL. On earlier RTL, a copy of the
+multiplier with bit 13 of its sign constant set made ``tb_solver_mult``
+report 199,998 mismatches and FAIL, and a coefficient changed by one LSB
+made the bench FAIL in the same way.
 
 The top-level case ``solver`` (``model/gen_cases.py``) runs the determinant
 cases, the floor one LSB either side, stopped and departing trains, small and
 tiny correlation sums, one offset alone and a second component 20 dB down,
-the last two falling back by the determinant to the one-offset phase.
+the last two falling back by the amplitude test to the stronger offset.
 
 Size
 ================================================================================
@@ -643,40 +649,38 @@ Size
 The counts below come from the top's synthesis (``make synth-top``), which
 keeps every module of the hub as its own hierarchy and maps with the ORFS
 area script to the ASAP7 LVT cells. They include the buffers that ABC adds,
-listed beside them. The previous design is the solver of the fixed start and
-per-offset steps, synthesized the same way.
+listed beside them. The previous design is the solver with the start grid of
+all 496 pairs and the one-offset phase of rho_1, synthesized the same way.
 
-===============================  ================  ========================
-Module                           Previous design   This design (buffers)
-===============================  ================  ========================
-``ulrx_solver``                  14,349            19,208 (1,366)
-``ulrx_solver_mult``             7,771             7,662 (294)
-``ulrx_solver_operands``         in the solver     1,776 (172)
-``ulrx_solver_phasor``           none              3,723 (167)
-``ulrx_cordic``                  5,543             none
-``ulrx_reciprocal``, solver      none              1,294 (46)
-``ulrx_coef_gen``                6,264             6,263 (329)
-``ulrx_reciprocal``, generator   1,220             none
-total                            35,147            39,926 (2,374)
-top, all own logic               52,843            57,584
-===============================  ================  ========================
+===============================  =====================  ========================
+Module                           Previous (buffers)     This design (buffers)
+===============================  =====================  ========================
+``ulrx_solver``                  19,208 (1,366)         19,897 (1,408)
+``ulrx_solver_mult``             7,662 (294)            7,707 (298)
+``ulrx_solver_operands``         1,776 (172)            1,792 (176)
+``ulrx_solver_phasor``           3,723 (167)            3,691 (168)
+``ulrx_reciprocal``              1,294 (46)             1,222 (47)
+``ulrx_coef_gen``                6,263 (329)            6,306 (335)
+total                            39,926 (2,374)         40,615 (2,432)
+top, all own logic               57,584                 58,265
+===============================  =====================  ========================
 
-The solve itself needs more logic than before: the start grid (about 440
-flops of pipeline and a sixth of the operand selects), the normalizations of
-the gradient terms, the pivots and the steps, the step limit and the keep
-rule. Part of it is paid by the phasor unit, which is smaller than the
-two-stage CORDIC it replaces in the loop, by the one-offset phase found on
-the phasor unit and the multiplier in place of a CORDIC of its own, by the
-reciprocal that the generator now borrows from the solver, and by the lags
-formed one term at a time on one 27-bit adder. The top stays 4,741 cells
-above the previous count and 15,584 above its ceiling of 42,000.
+The start of the stronger component adds the peak search, the rotation of
+the lags, which widens them to 16 bits, the second grid pass's controls and
+the addition of the peak to the result, about 100 flops in all. The grid of
+496 pairs kept its pipeline, and the one-offset phase of rho_1 that the peak
+replaces was only a 16-bit register and its trial angle, so the solver grows
+by 689 cells. The other modules did not change in function, and their counts
+move by up to 72 cells with the mapping. The top is 16,265 cells above its
+ceiling of 42,000.
 
 Savings not yet taken are listed below, with estimates from the unit's own
 synthesis rather than from a run.
 
 - The partitions' diagonal squarers and the hub's four diagonal sums no
-  longer serve any function (design review, DR45). In the hub alone they are
-  about a quarter of ``ulrx_corr_sum``'s 3,250 cells.
+  longer serve any function (design review, open findings from the
+  implementation, DR45). In the hub alone they are about a quarter of
+  ``ulrx_corr_sum``'s 3,250 cells.
 - The generator's sine table and correction products could use the solver's
   phasor unit, if that unit took the generator's stalls.
 - The five leading-one searches (lags, u^2, gradient, pivots, steps) could
@@ -697,21 +701,28 @@ or buffering after ABC. The worst groups of each module are listed below.
 ==================================================  ============
 Register group                                      Arrival (ps)
 ==================================================  ============
-``u_reciprocal`` Q5.11 output, for the generator    694
-``u_dot`` first stage, from the operand selects     610 to 661
-``u_phasor`` correction products                    639 to 646
-``u_reciprocal`` mantissa output, for the solver    645
-``ulrx_solver`` own, worst (step shift)             621
-``u_dot`` second stage                              613 to 620
+``u_dot`` second stage                              666 to 674
+``u_dot`` first stage, from the operand selects     611 to 650
+``u_reciprocal`` mantissa output, for the solver    654
+``u_phasor`` correction products                    643 to 655
+``ulrx_solver`` own, worst (``imag_sum``)           608
+``ulrx_solver`` peak search (``peak_b``, theta_1)   577 to 590
+``u_reciprocal`` Q5.11 output, for the generator    239
 ==================================================  ============
 
 Every register-to-register path is below the goal of about 700 ps, which
 leaves room for wires, fanout buffers and the 5 % derate of the placed top.
-The measurement moves by up to about 100 ps with the mapping: with the weak
-xp cells allowed, the first version of this RTL gave 687 to 733 ps at the
+The measurement moves with the mapping even where the logic is unchanged.
+The previous RTL, mapped again beside this one, gave 708 ps at the
+reciprocal's Q5.11 output where its own record gave 694 ps, and the
+multiplier's second stage moved from 613 to 620 ps to 649 to 656 ps. A
+version of the peak search that took the slope's sign and wrote the next
+trial phase in one cycle mapped at 589 ps once and at 752 ps after small
+changes elsewhere, so the sign is registered first. With the weak xp cells
+allowed, the first version of this RTL gave 687 to 733 ps at the
 multiplier's first stage, and without them 771 to 854 ps.
 
-Four changes brought the multiplier and the reciprocal within the goal.
+Five changes brought the multiplier and the reciprocal within the goal.
 
 - Each lane of the multiplier has its own copy of every operand select, one
   qualified by ``busy`` and one by the phase. A select that only repeats a
@@ -728,6 +739,9 @@ Four changes brought the multiplier and the reciprocal within the goal.
 - The reciprocal forms base - ((step x fraction) >> 8) as (base 2^8 + 255 -
   step x fraction) >> 8, the same integer, in one carry-save tree and one
   carry chain.
+- The generator's copy of the reciprocal is shifted by the exponent one
+  cycle after the interpolation, from the solver's registered copy, which
+  takes the shifter off the interpolation path (708 ps before).
 
 The changes against the previous design that took the CORDIC and the 48-bit
 lag sums off the critical list are the phasor unit, whose table read,

@@ -168,8 +168,11 @@ Run                            Drives                           Checks          
                                rho_0 one step below the lag     fallback coefficients
                                normalization boundary and on
                                it with quarter-scale samples
-``test=banks``                 P1(3), P2(3), P1(4), P1(5),      every RE of carriers 4 and 5     DR18
-                               P2(4), P2(5)                     with their own coefficients
+``test=banks``                 P1(3), P2(3), P1(4), P1(5),      every RE of carriers 4, 5, 0     DR18, DR48
+                               P2(4), P2(5), then P1(0),        and 1 with their own
+                               P2(0), P1(1), P2(1) of 8 PRB     coefficients, no orphan pass
+                               back to back, each pass two
+                               waiting for its own solve
 ``test=registers``             slots of one PRB: every          reset values, read and write,    DR6, DR16
                                register, back-to-back           RC clearing, ERROR responses,
                                accesses, bad sizes and          ``STATUS`` bits, BIST refused
@@ -292,6 +295,11 @@ about 10 on the 15-core machine, with the Verilator build excluded
 (workload 7.4 s, ``test=egress_resets`` and ``test=truncate`` 2.5 s each).
 The same runs before this revision took 29.1 s on a lighter load, and
 39.5 s on a loaded machine.
+
+The two narrow carriers that ``test=banks`` later gained for DR48 take it
+from 16,619 to 31,294 cycles. In the sign-off runs of that change the run
+took 1.6 s before and 3.0 s after, the second on a more heavily loaded
+machine, and all twelve runs took 30.5 s before and 45.7 s after.
 
 The interface datasheet does not fix where a tile closed by a length error
 ends, so the words of such a tile are checked for their tags and order
