@@ -193,7 +193,7 @@ DR34   Equal-power offsets near +-1,167 Hz: complex    serious   Real, non-negat
        (psi, -psi), so the cost is zero along a line             an amplitude of 0 or less is neither a start    -1,167 Hz on the exact matrix,
        and the solve stays at +-1,500 Hz (error 333              nor kept.                                       +1,163 / -1,162 Hz at 273 PRB.
        Hz). Every value from 950 to 1,325 Hz ends                                                                Unit bench: the RTL matches the
-       more than 50 Hz off.                                                                                      model on 74 solves
+       more than 50 Hz off.                                                                                      model on 78 solves
 DR35   From the fixed +-1,500 Hz start only 475 to     serious   The start is the best pair of a 32-phase grid   Model section 3: 2 of 91
        925 Hz and 1,350 to 1,925 Hz converge; 58 of              (292 Hz steps, 496 pairs). The step is the      equal-power rows from +-250 to
        101 equal-power offsets from 0 to 2,500 Hz                full 2x2 Gauss-Newton step, limited to 1/32     +-2,500 Hz miss by more than
@@ -203,7 +203,7 @@ DR35   From the fixed +-1,500 Hz start only 475 to     serious   The start is th
                                                                                                                  bench and ``test=solver``
 DR36   Both offsets at 0 Hz: inside the clamp the      serious   D is never clamped. Fits are compared by        Model section 2: both at 0 Hz
        computed cost rises toward the signal energy,             cross products, and the loop's step is          and 6.5 Hz apart fall back
-       so the solve keeps +-632 Hz (determinant 10.2)            limited instead. The fallback is decided as     (amplitude ratio, no fit).
+       so the solve keeps +-632 Hz (determinant 10.2)            limited instead. The fallback is decided as     (no fit, determinant).
        and never reaches the fallback.                           in DR37.                                        Unit bench and ``test=solver``
 DR37   One offset alone, or a second component at -20  serious   Also fall back when the smaller amplitude is    Model section 2: one offset
        dB: the cost is zero for any second offset,               below -15 dB of the larger (``AMP_RATIO``,      alone and -20 dB fall back
