@@ -232,20 +232,20 @@ DR44   The select of the tile-word bank on the first   minor     Fixed. The sele
        word of a pass-two tile can never take its                tile takes its bank from the register loaded    run, with no exclusion left
        first arm, since such a word is never the                 at its first word.
        last.
-DR45   The first-order term s1 of the step is written  serious   Fixed. The model and the RTL already formed s1  Model section 2: +1,600 / -800
+DR46   The first-order term s1 of the step is written  serious   Fixed. The model and the RTL already formed s1  Model section 2: +1,600 / -800
        with a shift of 12, which gives Q13 where the             in Q14 (s_poly in Q13, shifted right by 13);    Hz ends exact, both at 0 Hz
        step needs Q14. Worked as written, +1,600 /               a Q13 s1 in the model reproduces both           falls back (no fit). Model
        -800 Hz stops 101 and 69 Hz off, and both                 failures. The unit notes now give every Gram    section 7: s1 within 26 LSB of
        offsets at 0 Hz end as two offsets.                       term with its format, and the model checks s1   2^14 sum d sin d Delta. Unit
                                                                  against the float sum.                          bench, 78 solves
-DR46   The start grid loses a second component 8 dB    serious   Fixed. The start takes the largest of 32        Model section 4: misses 0, 0,
+DR47   The start grid loses a second component 8 dB    serious   Fixed. The start takes the largest of 32        Model section 4: misses 0, 0,
        or more below the first: 12 % of solves fail              one-component projections, finds the peak of    0, 0, 0 and 1 of 100 from 0 to
        at -8 dB and 77 % at -14 dB, and +1,600 Hz                that fit to 1 LSB by 12 slope signs, rotates    -14 dB (13, 38 and 73 at -8,
        with -1,600 Hz at -10 dB falls back 131 Hz                the lags by it and scans 30 pairs with the      -10 and -14 dB before). Model
        off.                                                      first held, skipping det4 below 2.0. A          section 2: -10 dB and -14 dB
                                                                  fallback takes the peak. The start is 436       pairs end within 1 Hz. Unit
                                                                  cycles and the solve 820.                       bench and ``test=solver``
-DR47   One offset alone at low SNR is given a          minor     Open. The spread within the lag diagonals was   Open. Unit notes, Accuracy,
+DR48   One offset alone at low SNR is given a          minor     Open. The spread within the lag diagonals was   Open. Unit notes, Accuracy,
        spurious second offset, since the amplitude               tried in the model as the noise estimate and    give the cases that keep a
        ratio alone decides the fallback.                         fails: a spurious amplitude reaches 14 times    spurious offset
                                                                  its root, a true one at -10 dB falls to 4.5
@@ -253,14 +253,14 @@ DR47   One offset alone at low SNR is given a          minor     Open. The sprea
                                                                  channels adds to the spread. A test on rho_0
                                                                  needs the number of DMRS samples, which the
                                                                  solver does not take.
-DR48   For a narrow carrier (8 PRB) the coefficients   minor     Fixed. The RTL already holds a pass-two header  ``test=banks``: P1(0), P2(0),
+DR49   For a narrow carrier (8 PRB) the coefficients   minor     Fixed. The RTL already holds a pass-two header  ``test=banks``: P1(0), P2(0),
        are ready 2,479 cycles after pass one ends,               at ``in_ready`` until its bank's tag is         P1(1), P2(1) of 8 PRB back to
        while pass two can ask for them after 1,730.              written. The specification and the interface    back, every RE checked, no
                                                                  datasheet state it.                             orphan pass
-DR49   The solve time is given three ways in the       minor     Fixed. The specification gives 820 cycles for   Specification, Joint offset
+DR50   The solve time is given three ways in the       minor     Fixed. The specification gives 820 cycles for   Specification, Joint offset
        specification and unit notes.                             the solve and 1,009 with the coefficients,      solver, Iteration. Unit bench
                                                                  once. The unit notes list the phases.           prints the solve time
-DR50   The step-weight table index is not stated;      minor     Fixed. The unit notes state j = Delta >> 9,     Unit notes, Iteration, step 6.
+DR51   The step-weight table index is not stated;      minor     Fixed. The unit notes state j = Delta >> 9,     Unit notes, Iteration, step 6.
        only j = abs(delta) >> 9 matches the table                or (-Delta - 1) >> 9 for a negative Delta, as   Unit bench, 78 solves
        size.                                                     the RTL forms it.                               bit-exact
 =====  ==============================================  ========  ==============================================  ===============================
@@ -273,9 +273,9 @@ notes. The floorplan figures, the inner-corner crossing (655 signals against
 the macro columns, the IR split and the coefficient deadline were recomputed
 without a fault.
 
-Rows DR45 to DR50 come from a further review of the reworked solver, again
+Rows DR46 to DR51 come from a further review of the reworked solver, again
 given only the requirements and the specification. The reviewer modelled the
 update rule in floating point and in the specification's fixed-point steps,
 and swept the power ratio of the two components from 0 to -14 dB at the
 offsets of the table. The specification, the model and the RTL were changed
-together for them, and DR47 stays open.
+together for them, and DR48 stays open.

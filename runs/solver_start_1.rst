@@ -4,10 +4,10 @@ Solver start from the stronger component
 
 The second review of the reworked solver found that the start grid of 496
 pairs loses a second component 8 dB or more below the first (design review,
-DR46). Two grid phases either side of the stronger component fit the lags
+DR47). Two grid phases either side of the stronger component fit the lags
 better than the stronger and the weaker component together, and the
 iterations cannot move a phase that far. The same review reported the
-first-order term s1 of the step as Q13 (DR45). The model and the RTL already
+first-order term s1 of the step as Q13 (DR46). The model and the RTL already
 formed it in Q14, and a Q13 s1 in the model gives exactly the reported
 failures, so only the unit notes were rewritten, with each Gram term's
 format, and the model now checks s1 against the float sum.
@@ -67,7 +67,7 @@ top's own cells                            57,584          58,265
 
 The worst path before is the previous RTL mapped again beside this one, not
 the figure of its own record (694 ps). No placed timing was run. One offset
-alone at low SNR still keeps a spurious second offset (DR47), and a noise
+alone at low SNR still keeps a spurious second offset (DR48), and a noise
 estimate from the spread within the lag diagonals, tried in the model, did
 not separate a spurious amplitude from a true one. The twelve bench runs
 took 45.7 s on a loaded machine, against 30.5 s for the same runs without

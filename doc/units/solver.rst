@@ -591,7 +591,7 @@ dB and 8 PRB, and at -5 dB and -10 dB on every width, most such solves keep
 a spurious second offset, and at 8 PRB and -10 dB no solve gives usable
 offsets. A test of the smaller amplitude against the lag noise, estimated
 from rho_0 and the number of DMRS samples, would be needed there and was not
-designed (design review, DR47). The spread of the correlation words within
+designed (design review, DR48). The spread of the correlation words within
 each lag diagonal, tried in the model as an estimate that needs neither, also
 holds the cross term of the two channels and does not separate a spurious
 second amplitude from a true one at -10 dB.
@@ -604,7 +604,7 @@ against vectors that ``tests/unit/solver/make_vectors.py`` writes from the
 model into ``tests/cases/solver_unit``. It checks 78 solves and 16
 coefficient sets. The solves are the review and determinant cases on exact
 matrices and on slots, among them +1,600 / -800 Hz and both offsets at 0 Hz
-(DR45) and a second component at -10 dB and -14 dB (DR46), the floor on the
+(DR46) and a second component at -10 dB and -14 dB (DR47), the floor on the
 kept determinant and one LSB above it, a floor below 2.0, 20 random slots,
 10 random exact matrices (some with random floors), 10 exact matrices of
 close offsets, 10 sets of random words of 2 to 47 bits, full-range words,

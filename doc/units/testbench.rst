@@ -168,7 +168,7 @@ Run                            Drives                           Checks          
                                rho_0 one step below the lag     fallback coefficients
                                normalization boundary and on
                                it with quarter-scale samples
-``test=banks``                 P1(3), P2(3), P1(4), P1(5),      every RE of carriers 4, 5, 0     DR18, DR48
+``test=banks``                 P1(3), P2(3), P1(4), P1(5),      every RE of carriers 4, 5, 0     DR18, DR49
                                P2(4), P2(5), then P1(0),        and 1 with their own
                                P2(0), P1(1), P2(1) of 8 PRB     coefficients, no orphan pass
                                back to back, each pass two
@@ -296,7 +296,7 @@ about 10 on the 15-core machine, with the Verilator build excluded
 The same runs before this revision took 29.1 s on a lighter load, and
 39.5 s on a loaded machine.
 
-The two narrow carriers that ``test=banks`` later gained for DR48 take it
+The two narrow carriers that ``test=banks`` later gained for DR49 take it
 from 16,619 to 31,294 cycles. In the sign-off runs of that change the run
 took 1.6 s before and 3.0 s after, the second on a more heavily loaded
 machine, and all twelve runs took 30.5 s before and 45.7 s after.
