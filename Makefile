@@ -67,7 +67,7 @@ PART_RTL = rtl/ulrx_pkg.sv $(filter-out rtl/ulrx_pkg.sv,$(sort $(wildcard rtl/ul
 TOP_RTL  = rtl/ulrx_pkg.sv $(filter-out rtl/ulrx_pkg.sv,$(sort $(RTL)))
 SETUP    = flow/scripts/setup.tcl
 
-stage_inputs.synth          = flow/scripts/synth.tcl
+stage_inputs.synth          = flow/scripts/synth.tcl flow/scripts/canonicalize.tcl
 stage_inputs.floorplan      = $(SETUP) flow/scripts/floorplan.tcl flow/scripts/slots.tcl
 stage_inputs.scan_swap      = $(SETUP) flow/scripts/scan_swap.tcl
 stage_inputs.macros         = $(SETUP) flow/scripts/macros.tcl

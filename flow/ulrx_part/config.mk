@@ -16,10 +16,10 @@ export SDC_FILE           = $(PROJECT_DIR)/flow/ulrx_part/constraints/func.sdc
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
-export SYNTH_HDL_FRONTEND    = slang
-export SYNTH_SCRIPT          = $(PROJECT_DIR)/flow/scripts/synth.tcl
-export CORNER                = WC
-export ASAP7_USE_VT          = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_SCRIPT           = $(PROJECT_DIR)/flow/scripts/synth.tcl
+export CORNER                 = WC
+export ASAP7_USE_VT           = LVT RVT SLVT
 
 # Flat synthesis with Yosys's own Brent-Kung carry logic, no generic ABC
 # pass ahead of mapping (-noabc) and ABC's area script for the mapping.
@@ -29,11 +29,12 @@ export ASAP7_USE_VT          = LVT RVT SLVT
 # RTL's multipliers. See runs/part_synth_2.rst. State registers keep their
 # RTL encoding (-nofsm), since the sign-off proof against the RTL pairs
 # registers by name and found no partner for re-encoded ones.
-export SYNTH_HIERARCHICAL    = 0
-export SYNTH_OPERATIONS_ARGS = -booth
-export SYNTH_ARGS            = -noabc -nofsm
-export ADDER_MAP_FILE        =
-export ABC_AREA              = 1
+export SYNTH_HIERARCHICAL     = 0
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/scripts/canonicalize.tcl
+export SYNTH_OPERATIONS_ARGS  = -booth
+export SYNTH_ARGS             = -noabc -nofsm
+export ADDER_MAP_FILE         =
+export ABC_AREA               = 1
 
 # ------------------------------------------------------------------------------
 # Macros
