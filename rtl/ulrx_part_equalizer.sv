@@ -82,6 +82,7 @@ module ulrx_part_equalizer
   // ---------------------------------------------------------------------------
   state_t     state;
   logic [5:0] subcarriers;
+  logic [5:2] subcarriers_high;
   logic [7:0] total_res;
   logic       coef_bank;
   logic [7:0] coef_base;
@@ -95,6 +96,9 @@ module ulrx_part_equalizer
   logic       estimate_done;
   logic       equalize_done;
 
+  // The RE count is five times the subcarrier count, so its two low bits
+  // are those of the subcarrier count and are stored once
+  assign subcarriers      = {subcarriers_high, total_res[1:0]};
   assign coef_base        = {2'b11, coef_bank, 5'b0};
   assign last_period      = period == subcarriers + 6'd2;
   assign estimate_closing = state == ESTIMATE && last_period && cycle == 5'd6;
@@ -136,9 +140,9 @@ module ulrx_part_equalizer
 
   always_ff @(posedge clk) begin
     if (state == IDLE && tile_available) begin
-      subcarriers <= tile_subcarriers;
-      total_res   <= {tile_subcarriers, 2'b0} + 8'(tile_subcarriers);
-      coef_bank   <= tile_coef_bank;
+      subcarriers_high <= tile_subcarriers[5:2];
+      total_res        <= {tile_subcarriers, 2'b0} + 8'(tile_subcarriers);
+      coef_bank        <= tile_coef_bank;
     end
   end
 
@@ -587,9 +591,9 @@ module ulrx_part_equalizer
   op_t                lane_op [2];
   logic               lane_component [2];
   logic [1:0]         lane_antenna [2];
-  logic               lane_first [2];
-  logic               lane_flag [2];
   logic               lane_last [2];
+  logic               issue_first;
+  logic               issue_flag;
   logic signed [15:0] operand_a_re [2];
   logic signed [15:0] operand_a_im [2];
   logic signed [23:0] operand_b_re [2];
@@ -601,6 +605,20 @@ module ulrx_part_equalizer
   logic signed [15:0] cleaned_re [2][2][4];
   logic signed [15:0] cleaned_im [2][2][4];
 
+  // Both lanes estimate and form cross terms in step, so one pair of flags
+  // marks the first and last term of their sums
+  always_comb begin
+    issue_first = 1'b0;
+    issue_flag  = 1'b0;
+    if (estimating && cycle >= 5'd2) begin
+      issue_first = estimate_m == 2'd0;
+      issue_flag  = estimate_m == 2'd3;
+    end else if (cross_issue) begin
+      issue_first = cycle == 5'd0;
+      issue_flag  = cycle == 5'd1;
+    end
+  end
+
   for (genvar j = 0; j < 2; j++) begin : g_issue
     logic [4:0] step;
 
@@ -610,20 +628,14 @@ module ulrx_part_equalizer
       lane_op[j]        = OP_NONE;
       lane_component[j] = 1'(j);
       lane_antenna[j]   = '0;
-      lane_first[j]     = 1'b0;
-      lane_flag[j]      = 1'b0;
       lane_last[j]      = 1'b0;
 
       if (estimating && cycle >= 5'd2) begin
         lane_op[j]      = OP_ESTIMATE;
         lane_antenna[j] = estimate_antenna;
-        lane_first[j]   = estimate_m == 2'd0;
-        lane_flag[j]    = estimate_m == 2'd3;
       end else if (cross_issue) begin
         lane_op[j]      = OP_CROSS;
         lane_antenna[j] = 2'(2 * j) + 2'(cycle);
-        lane_first[j]   = cycle == 5'd0;
-        lane_flag[j]    = cycle == 5'd1;
       end else if (lane_active[j] && !stall) begin
         if (re_valid[j] && (step <= 5'd3 || step >= 5'd6 && step <= 5'd9)) begin
           lane_op[j]        = OP_LEAK;
@@ -707,9 +719,9 @@ module ulrx_part_equalizer
   op_t                tag_op [2][3];
   logic               tag_component [2][3];
   logic [1:0]         tag_antenna [2][3];
-  logic               tag_first [2][3];
-  logic               tag_flag [2][3];
   logic               tag_last [2][3];
+  logic [2:0]         tag_first;
+  logic [2:0]         tag_flag;
 
   for (genvar j = 0; j < LANES; j++) begin : g_lane
     ulrx_part_cmul #(
@@ -741,24 +753,25 @@ module ulrx_part_equalizer
     always_ff @(posedge clk) begin
       tag_component[j][0] <= lane_component[j];
       tag_antenna[j][0]   <= lane_antenna[j];
-      tag_first[j][0]     <= lane_first[j];
-      tag_flag[j][0]      <= lane_flag[j];
       tag_last[j][0]      <= lane_last[j];
       for (int s = 1; s < 3; s++) begin
         tag_component[j][s] <= tag_component[j][s - 1];
         tag_antenna[j][s]   <= tag_antenna[j][s - 1];
-        tag_first[j][s]     <= tag_first[j][s - 1];
-        tag_flag[j][s]      <= tag_flag[j][s - 1];
         tag_last[j][s]      <= tag_last[j][s - 1];
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    tag_first <= {tag_first[1:0], issue_first};
+    tag_flag  <= {tag_flag[1:0], issue_flag};
+  end
+
   // ---------------------------------------------------------------------------
   // Estimation results
   // ---------------------------------------------------------------------------
-  logic               estimate_final [2];
-  logic [1:0]         estimate_final_antenna [2];
+  logic               estimate_final;
+  logic [1:0]         estimate_final_antenna;
   logic signed [34:0] cross_part_re [2];
   logic signed [34:0] cross_part_im [2];
   logic               cross_final;
@@ -783,14 +796,14 @@ module ulrx_part_equalizer
       logic signed [34:0] total_im;
 
       always_ff @(posedge sum_clk) begin
-        total_re <= tag_first[j][2] ? 35'(product_re[j]) : total_re + 35'(product_re[j]);
-        total_im <= tag_first[j][2] ? 35'(product_im[j]) : total_im + 35'(product_im[j]);
+        total_re <= tag_first[2] ? 35'(product_re[j]) : total_re + 35'(product_re[j]);
+        total_im <= tag_first[2] ? 35'(product_im[j]) : total_im + 35'(product_im[j]);
       end
 
 
       ulrx_icg u_estimate_gate (
         .clk         (clk),
-        .enable      (estimate_final[j] && estimate_final_antenna[j] == k),
+        .enable      (estimate_final && estimate_final_antenna == k),
         .test_enable (scan_en),
         .gated_clk   (estimate_clk)
       );
@@ -806,28 +819,23 @@ module ulrx_part_equalizer
 
     always_ff @(posedge clk) begin
       if (tag_op[j][2] == OP_CROSS) begin
-        cross_part_re[j] <= tag_first[j][2] ? 35'(product_re[j]) : cross_part_re[j] + 35'(product_re[j]);
-        cross_part_im[j] <= tag_first[j][2] ? 35'(product_im[j]) : cross_part_im[j] + 35'(product_im[j]);
+        cross_part_re[j] <= tag_first[2] ? 35'(product_re[j]) : cross_part_re[j] + 35'(product_re[j]);
+        cross_part_im[j] <= tag_first[2] ? 35'(product_im[j]) : cross_part_im[j] + 35'(product_im[j]);
       end
-    end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        estimate_final[j] <= 1'b0;
-      end else begin
-        estimate_final[j] <= tag_op[j][2] == OP_ESTIMATE && tag_flag[j][2];
-      end
-      estimate_final_antenna[j] <= a;
     end
   end
 
-  // The shifted sums fit 24 bits, so no saturation is needed
+  // Lane 0's tags stand for both lanes, which estimate in step. The shifted
+  // cross sums fit 24 bits, so no saturation is needed.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cross_final <= 1'b0;
+      estimate_final <= 1'b0;
+      cross_final    <= 1'b0;
     end else begin
-      cross_final <= tag_op[0][2] == OP_CROSS && tag_flag[0][2];
+      estimate_final <= tag_op[0][2] == OP_ESTIMATE && tag_flag[2];
+      cross_final    <= tag_op[0][2] == OP_CROSS && tag_flag[2];
     end
+    estimate_final_antenna <= tag_antenna[0][2];
     if (cross_final) begin
       cross_sum <= {24'((cross_part_im[0] + cross_part_im[1]) >>> 11), 24'((cross_part_re[0] + cross_part_re[1]) >>> 11)};
     end
@@ -879,7 +887,7 @@ module ulrx_part_equalizer
   logic               q_valid [2];
   logic               q_last [2];
   logic [33:0]        lane_power [2];
-  logic signed [36:0] gain_full [2];
+  logic signed [32:0] gain_full [2];
   logic               gain_full_valid [2];
   logic [31:0]        gain [2];
 
@@ -890,6 +898,7 @@ module ulrx_part_equalizer
     logic signed [26:0] sample_im;
     logic signed [41:0] q_sum_re;
     logic signed [41:0] q_sum_im;
+    logic signed [36:0] gain_sum;
 
     assign a         = tag_antenna[j][2];
     assign i         = tag_component[j][2];
@@ -897,6 +906,7 @@ module ulrx_part_equalizer
     assign sample_im = 27'($signed(sample_word[j][32 * a + 16 +: 16])) - 27'(product_im[j] >>> 15);
     assign q_sum_re  = 42'(rotated_re[j]) + 42'(product_re[j]);
     assign q_sum_im  = 42'(rotated_im[j]) + 42'(product_im[j]);
+    assign gain_sum  = $signed({3'b0, lane_power[j]}) + 37'(product_re[j] >>> 3);
 
     for (genvar c = 0; c < 2; c++) begin : g_component
       logic combine_clk;
@@ -955,11 +965,13 @@ module ulrx_part_equalizer
       if (lane_op[j] == OP_GAIN) begin
         lane_power[j] <= power_current;
       end
+      // The sum's four fraction bits only carry into the gain, so they are
+      // not stored
       if (tag_op[j][2] == OP_GAIN) begin
-        gain_full[j] <= $signed({3'b0, lane_power[j]}) + 37'(product_re[j] >>> 3);
+        gain_full[j] <= gain_sum[36:4];
       end
       if (gain_full_valid[j]) begin
-        gain[j] <= gain_full[j] < 0 ? 32'd0 : 32'(gain_full[j] >>> 4);
+        gain[j] <= gain_full[j] < 0 ? 32'd0 : 32'(gain_full[j]);
       end
     end
 
