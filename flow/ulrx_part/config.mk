@@ -26,13 +26,11 @@ export ASAP7_USE_VT           = LVT RVT SLVT
 # The generic pass turns the parallel carry trees into ripple chains, and
 # the stock Kogge-Stone map doubles the adders' cells. SYNTH_OPERATIONS_ARGS
 # must be set to leave the stock map out, and -booth mapped none of this
-# RTL's multipliers. See runs/part_synth_2.rst. State registers keep their
-# RTL encoding (-nofsm), since the sign-off proof against the RTL pairs
-# registers by name and found no partner for re-encoded ones.
+# RTL's multipliers. See runs/part_synth_2.rst.
 export SYNTH_HIERARCHICAL     = 0
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/scripts/canonicalize.tcl
 export SYNTH_OPERATIONS_ARGS  = -booth
-export SYNTH_ARGS             = -noabc -nofsm
+export SYNTH_ARGS             = -noabc
 export ADDER_MAP_FILE         =
 export ABC_AREA               = 1
 
