@@ -17,3 +17,4 @@ part_route_1,ulrx_part,detailed route and final,-97.1,not read,-2.4,0,4,22074,64
 top_route_1,ulrx,detailed route,not timed,not timed,not timed,0,20137,not routed,stopped in the second iteration for lack of memory while the partition routed
 signoff_1,ulrx_part,whole sign-off,-97.1,-10420,-2.4,0,0,22074,first whole run; fails slack, electrical (scan_en unbuffered), structure (test_mode) and gatesim (stuck-bit run)
 ci_2,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,7 passed 0 failed in 864 s on 12 threads; coverage on at both levels
+part_proof_1,ulrx_part,synthesis and RTL proof,not timed,not timed,not timed,not routed,not routed,19273,rtl check passes on the synthesized netlist (7085 of 7486 registers proved; 401 on random runs); arrays mapped word by word; duplicate equalizer registers removed; -nofsm dropped; 75975 logic cells
