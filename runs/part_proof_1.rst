@@ -100,10 +100,12 @@ and squarers.
 The RTL change passed ``signoff run signoff/ulrx.toml --only
 lock,design,bench,mutants``, since the partition is tested inside the top's
 bench. Lock, design and bench (16 of 16 items) pass. The mutants pass
-with 26 of 30 caught over all modules and 18 of 20 in control logic, where
-the last recorded run caught 19. The control survivors are
-``estimate_closing``'s ``cycle == 5'd6`` inverted in ``u_part0`` and
-``request_seen_low`` inverted in the hub's core registers.
+with 26 of 30 caught over all modules and 18 of 20 in control logic. The
+control survivors are ``estimate_closing``'s ``cycle == 5'd6`` inverted in
+``u_part0`` and ``request_seen_low`` inverted in the hub's core registers.
+The same command on the branch's start drew the same mutants and gave the
+same verdicts, so the 19 of 20 of earlier records no longer holds for
+either.
 
 ::
 
