@@ -3,7 +3,7 @@
 // =============================================================================
 
 // The product leaves three cycles after the operands are presented: operand
-// register, half products of b's low and high halves, and the sum.
+// register, the eight products of a with the halves of b, and the sum.
 
 module ulrx_part_cmul #(
   parameter int B_WIDTH = 24,
@@ -39,7 +39,7 @@ module ulrx_part_cmul #(
   end
 
   // ---------------------------------------------------------------------------
-  // Half products
+  // Products
   // ---------------------------------------------------------------------------
   // The low half of b is unsigned, the high half carries the sign.
   logic signed [LO:0]   b_re_lo;
@@ -52,24 +52,37 @@ module ulrx_part_cmul #(
   assign b_re_hi = b_re_q[B_WIDTH-1:LO];
   assign b_im_hi = b_im_q[B_WIDTH-1:LO];
 
-  logic signed [18+LO:0] re_lo;
-  logic signed [18+LO:0] im_lo;
-  logic signed [17+HI:0] re_hi;
-  logic signed [17+HI:0] im_hi;
+  // Every product has a register of its own, so that the stage ends in one
+  // carry chain. Two Booth products and their sum in one stage missed the
+  // 1.0 GHz period at SS.
+  logic signed [16+LO:0] re_re_lo;
+  logic signed [17+LO:0] im_im_lo;
+  logic signed [16+LO:0] re_im_lo;
+  logic signed [17+LO:0] im_re_lo;
+  logic signed [15+HI:0] re_re_hi;
+  logic signed [16+HI:0] im_im_hi;
+  logic signed [15+HI:0] re_im_hi;
+  logic signed [16+HI:0] im_re_hi;
 
   always_ff @(posedge clk) begin
-    re_lo <= a_re_q * b_re_lo - a_im_q * b_im_lo;
-    im_lo <= a_re_q * b_im_lo + a_im_q * b_re_lo;
-    re_hi <= a_re_q * b_re_hi - a_im_q * b_im_hi;
-    im_hi <= a_re_q * b_im_hi + a_im_q * b_re_hi;
+    re_re_lo <= a_re_q * b_re_lo;
+    im_im_lo <= a_im_q * b_im_lo;
+    re_im_lo <= a_re_q * b_im_lo;
+    im_re_lo <= a_im_q * b_re_lo;
+    re_re_hi <= a_re_q * b_re_hi;
+    im_im_hi <= a_im_q * b_im_hi;
+    re_im_hi <= a_re_q * b_im_hi;
+    im_re_hi <= a_im_q * b_re_hi;
   end
 
   // ---------------------------------------------------------------------------
   // Sum
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    p_re <= P_WIDTH'(re_hi <<< LO) + P_WIDTH'(re_lo);
-    p_im <= P_WIDTH'(im_hi <<< LO) + P_WIDTH'(im_lo);
+    p_re <= P_WIDTH'(re_re_hi <<< LO) - P_WIDTH'(im_im_hi <<< LO)
+          + P_WIDTH'(re_re_lo) - P_WIDTH'(im_im_lo);
+    p_im <= P_WIDTH'(re_im_hi <<< LO) + P_WIDTH'(im_re_hi <<< LO)
+          + P_WIDTH'(re_im_lo) + P_WIDTH'(im_re_lo);
   end
 
 endmodule

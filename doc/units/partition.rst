@@ -87,6 +87,32 @@ Here d[a] = y[k+1][a] - y[k-1][a] (17 bits). The sums before the 11-bit
 shifts are at most 2^33 in magnitude, so X and u fit 24 bits without
 saturation.
 
+Complex multiplier lane
+--------------------------------------------------------------------------------
+
+A lane starts a product in every cycle and returns it three cycles later,
+with no stall or enable. Operand b of w bits is split into a low half of
+w/2 bits, taken as unsigned, and a signed high half. The stages are listed
+in the following table.
+
+=====  ============================================  ========================
+Stage  Registers                                     Width
+=====  ============================================  ========================
+1      a, with its imaginary part negated for        16 + 17 + 2 x w bits
+       conj(a), and b
+2      the eight products of a part of a with a      w/2 + 16 to w/2 + 18 bits
+       half of a part of b
+3      each result part, a sum of four products,     w + 17 bits
+       with those of the high halves shifted left
+       by w/2
+=====  ============================================  ========================
+
+Each product, a radix-4 Booth multiplier in synthesis, has a register of
+its own, so that stage 2 ends in one carry chain and the four-term sums
+wait for stage 3.
+The equalizer's lanes have w = 24, and the correlation accumulator's
+multiplier has w = 16.
+
 Gain and soft symbol
 --------------------------------------------------------------------------------
 

@@ -25,9 +25,10 @@ export ASAP7_USE_VT          = LVT RVT SLVT
 # pass ahead of mapping (-noabc) and ABC's area script for the mapping.
 # The generic pass turns the parallel carry trees into ripple chains, and
 # the stock Kogge-Stone map doubles the adders' cells. SYNTH_OPERATIONS_ARGS
-# must be set to leave the stock map out, and -booth mapped none of this
-# RTL's multipliers. See runs/part_synth_2.rst. State registers keep their
-# RTL encoding (-nofsm), since the sign-off proof against the RTL pairs
+# must be set to leave the stock map out (runs/part_synth_2.rst). -booth
+# maps the complex multipliers' products, which take a quarter fewer cells
+# than without it (runs/part_place_4.rst). State registers keep their RTL
+# encoding (-nofsm), since the sign-off proof against the RTL pairs
 # registers by name and found no partner for re-encoded ones.
 export SYNTH_HIERARCHICAL    = 0
 export SYNTH_OPERATIONS_ARGS = -booth
