@@ -18,3 +18,4 @@ top_route_1,ulrx,detailed route,not timed,not timed,not timed,0,20137,not routed
 signoff_1,ulrx_part,whole sign-off,-97.1,-10420,-2.4,0,0,22074,first whole run; fails slack, electrical (scan_en unbuffered), structure (test_mode) and gatesim (stuck-bit run)
 ci_2,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,7 passed 0 failed in 864 s on 12 threads; coverage on at both levels
 top_route_2,ulrx,detailed route (stopped),-679.7,not read,10.0,0,29635,314490,old solver against the routed partition of route_1; clock arrival 346 to 758 ps; first DRT iteration 60 min on 12 threads at 18.8 GB; stopped in the second
+part_place_4,ulrx_part,repair after global placement,-4.5,-64.1,-6.2,not routed,not routed,20730,a register for each of the eight products in every multiplier lane; 80244 synthesized cells with 7810 flops (was 81031 and 7490 at -65.6 ps); ideal clocks; worst in lane 0 from a_im_q to im_re_hi
