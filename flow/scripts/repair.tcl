@@ -37,17 +37,22 @@ proc port_unbuffered {bterm} {
   return 0
 }
 
-# The port moves to a new net that holds only the buffer
+# A buffer between the port and its cells
 proc buffer_port {bterm} {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set name   [string map {[ _ ] _} [$bterm getName]]
-  set inner  [$bterm getNet]
-  set outer  [odb::dbNet_create $block port_net_$name]
+  set outer  [$bterm getNet]
+  set inner  [odb::dbNet_create $block ${name}_buffered]
   set buffer [odb::dbInst_create $block $master port_buffer_$name]
 
-  $bterm disconnect
-  $bterm connect $outer
+  # The port keeps its own net, and the cells move to the new one. The
+  # netlist writer names a port's net after the port, so a second net of
+  # that name would short the buffer's input and output in the netlist.
+  foreach iterm [$outer getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
   if {[$bterm getIoType] eq "INPUT"} {
     [$buffer findITerm A] connect $outer
     [$buffer findITerm Y] connect $inner
