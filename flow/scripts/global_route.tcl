@@ -35,7 +35,10 @@ report_worst_slack -min -digits 1
 # ------------------------------------------------------------------------------
 # Repair on global-route parasitics
 # ------------------------------------------------------------------------------
-repair_design
+set held_ports [get_ports -quiet {scan_en test_mode bist_sel}]
+unset_case_analysis $held_ports
+repair_design -slew_margin 10
+set_case_analysis 0 $held_ports
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt

@@ -20,10 +20,9 @@ restrict_cells
 # ------------------------------------------------------------------------------
 # Port buffers
 # ------------------------------------------------------------------------------
-# Every port meets a buffer first. The chains join the scan outputs to flops
-# after global placement, and repair_design skips the nets of scan_en,
-# test_mode and bist_sel while case analysis holds them, so those ports get
-# their buffer here and their case analysis is lifted for the repair.
+# Every port meets a buffer first. buffer_ports skips the inputs that case
+# analysis holds (scan_en, test_mode, bist_sel), so those get their buffer
+# here, and their case analysis is lifted for the repair of their trees.
 proc port_unbuffered {bterm} {
   set net [$bterm getNet]
   if {$net eq "NULL"} {
@@ -66,6 +65,8 @@ proc buffer_port {bterm} {
   $buffer setPlacementStatus PLACED
 }
 
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+
 set held_ports [get_ports -quiet {scan_en test_mode bist_sel}]
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {![regexp {^(scan_en|test_mode|bist_sel|scan_out\[\d+\])$} [$bterm getName]]} continue
@@ -77,9 +78,11 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
+# The margin keeps the scan-enable trees under the 320 ps pin limit after
+# routing, which the last routed partition missed by 3.4 ps at SS.
 unset_case_analysis $held_ports
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 10
 set_case_analysis 0 $held_ports
 
 estimate_parasitics -placement
