@@ -7,6 +7,7 @@ module ulrx_coef_gen
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               start,
   input  logic signed [15:0] omega_1,
   input  logic signed [15:0] omega_2,
@@ -344,29 +345,52 @@ module ulrx_coef_gen
     end
   end
 
+  // Each stage loads through its own clock gate, the issue stage included
+  logic [5:0] stage_load;
+  logic [5:0] stage_clk;
+
+  assign stage_load = {stage[5:1] & {5{advance}}, issue};
+
+  for (genvar k = 0; k < 6; k++) begin : gen_stage_gate
+    ulrx_icg u_gate (
+      .clk         (clk),
+      .enable      (stage_load[k]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[k])
+    );
+  end
+
+  always_ff @(posedge stage_clk[0]) begin
+    sine_hold     <= table_value;
+    index_hold    <= index;
+    offset_scaled <= 18'(offset) * TWO_PI_Q8;
+  end
+
+  always_ff @(posedge stage_clk[1]) begin
+    cosine_hold <= table_value;
+  end
+
+  always_ff @(posedge stage_clk[2]) begin
+    sine_keep <= sine_hold;
+  end
+
+  always_ff @(posedge stage_clk[3]) begin
+    x_hold <= 18'(cosine_hold) - 18'(product >>> 24);
+  end
+
+  always_ff @(posedge stage_clk[4]) begin
+    y_hold <= 18'(sine_keep) + 18'(product >>> 24);
+  end
+
+  always_ff @(posedge stage_clk[5]) begin
+    result_re <= to_q15(quadrant[5][0] ? y_hold : x_hold, quadrant[5] == 2'd1 || quadrant[5] == 2'd2);
+    result_im <= to_q15(quadrant[5][0] ? x_hold : y_hold, quadrant[5][1]);
+  end
+
   always_ff @(posedge clk) begin
     if (advance) begin
       if (issue) begin
-        sine_hold     <= table_value;
-        index_hold    <= index;
-        offset_scaled <= 18'(offset) * TWO_PI_Q8;
-        quadrant[1]   <= issue_phase[15:14];
-      end
-      if (stage[1]) begin
-        cosine_hold <= table_value;
-      end
-      if (stage[2]) begin
-        sine_keep <= sine_hold;
-      end
-      if (stage[3]) begin
-        x_hold <= 18'(cosine_hold) - 18'(product >>> 24);
-      end
-      if (stage[4]) begin
-        y_hold <= 18'(sine_keep) + 18'(product >>> 24);
-      end
-      if (stage[5]) begin
-        result_re <= to_q15(quadrant[5][0] ? y_hold : x_hold, quadrant[5] == 2'd1 || quadrant[5] == 2'd2);
-        result_im <= to_q15(quadrant[5][0] ? x_hold : y_hold, quadrant[5][1]);
+        quadrant[1] <= issue_phase[15:14];
       end
       for (int k = 2; k <= 5; k++) begin
         quadrant[k] <= quadrant[k-1];
@@ -481,60 +505,95 @@ module ulrx_coef_gen
 
   assign weight_value = saturate(product >>> 15);
 
+  // Each register loads through a clock gate enabled in its slots
+  localparam int MIX_RE      = 0;
+  localparam int MIX_IM      = 1;
+  localparam int ADJUGATE_RE = 2;
+  localparam int ADJUGATE_IM = 3;
+  localparam int OTHER       = 4;
+  localparam int OWN         = 5;
+  localparam int WEIGHT_RE   = 6;
+  localparam int WEIGHT_IM   = 7;
+
+  logic       weight_step;
+  logic       closing;
+  logic [7:0] weight_load;
+  logic [7:0] weight_clk;
+
+  assign weight_step = advance && in_weights;
+  assign closing     = weight_step && finishing;
+
+  assign weight_load[MIX_RE]      = (closing && slot == 4'd0) || (weight_step && slot == 4'd9);
+  assign weight_load[MIX_IM]      = closing && (slot == 4'd1 || slot == 4'd2);
+  assign weight_load[ADJUGATE_RE] = closing && slot == 4'd1;
+  assign weight_load[ADJUGATE_IM] = closing && slot == 4'd3;
+  assign weight_load[OTHER]       = weight_step && slot == 4'd6;
+  assign weight_load[OWN]         = weight_step && slot == 4'd8;
+  assign weight_load[WEIGHT_RE]   = closing && slot == 4'd7;
+  assign weight_load[WEIGHT_IM]   = closing && slot == 4'd8;
+
+  for (genvar k = 0; k < 8; k++) begin : gen_weight_gate
+    ulrx_icg u_gate (
+      .clk         (clk),
+      .enable      (weight_load[k]),
+      .test_enable (scan_en),
+      .gated_clk   (weight_clk[k])
+    );
+  end
+
+  always_ff @(posedge weight_clk[MIX_RE]) begin
+    if (slot == 4'd9) begin
+      mix_re <= mix_product;
+    end else begin
+      mix_re <= pattern ? mix_re - mix_product : mix_re + mix_product;
+    end
+  end
+
+  always_ff @(posedge weight_clk[MIX_IM]) begin
+    if (slot == 4'd1) begin
+      mix_im <= -mix_product;
+    end else begin
+      mix_im <= pattern ? mix_im - mix_product : mix_im + mix_product;
+    end
+  end
+
+  always_ff @(posedge weight_clk[ADJUGATE_RE]) begin
+    adjugate_re <= (20'(own_re) <<< 2) - 20'(mix_re >>> 11);
+  end
+
+  always_ff @(posedge weight_clk[ADJUGATE_IM]) begin
+    adjugate_im <= -(20'(own_im) <<< 2) - 20'(mix_im >>> 11);
+  end
+
+  always_ff @(posedge weight_clk[OTHER]) begin
+    other_re <= result_re;
+    other_im <= result_im;
+  end
+
+  always_ff @(posedge weight_clk[OWN]) begin
+    own_re <= result_re;
+    own_im <= result_im;
+  end
+
+  always_ff @(posedge weight_clk[WEIGHT_RE]) begin
+    if (!one_offset) begin
+      weight_re <= weight_value;
+    end else begin
+      weight_re <= pattern ? 16'sd0 : 16'(one_re);
+    end
+  end
+
+  always_ff @(posedge weight_clk[WEIGHT_IM]) begin
+    if (!one_offset) begin
+      weight_im <= weight_value;
+    end else begin
+      weight_im <= pattern ? 16'sd0 : 16'(one_im);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (advance && in_weights) begin
-      case (slot)
-        4'd0: begin
-          if (finishing) begin
-            mix_re <= pattern ? mix_re - mix_product : mix_re + mix_product;
-          end
-        end
-        4'd1: begin
-          if (finishing) begin
-            mix_im      <= -mix_product;
-            adjugate_re <= (20'(own_re) <<< 2) - 20'(mix_re >>> 11);
-          end
-        end
-        4'd2: begin
-          if (finishing) begin
-            mix_im <= pattern ? mix_im - mix_product : mix_im + mix_product;
-          end
-        end
-        4'd3: begin
-          if (finishing) begin
-            adjugate_im <= -(20'(own_im) <<< 2) - 20'(mix_im >>> 11);
-          end
-        end
-        4'd6: begin
-          other_re <= result_re;
-          other_im <= result_im;
-        end
-        4'd7: begin
-          if (finishing) begin
-            if (!one_offset) begin
-              weight_re <= weight_value;
-            end else begin
-              weight_re <= pattern ? 16'sd0 : 16'(one_re);
-            end
-          end
-        end
-        4'd8: begin
-          own_re <= result_re;
-          own_im <= result_im;
-          if (finishing) begin
-            if (!one_offset) begin
-              weight_im <= weight_value;
-            end else begin
-              weight_im <= pattern ? 16'sd0 : 16'(one_im);
-            end
-          end
-        end
-        4'd9: begin
-          mix_re  <= mix_product;
-          pattern <= second;
-        end
-        default: ;
-      endcase
+    if (weight_step && slot == 4'd9) begin
+      pattern <= second;
     end
   end
 

@@ -300,6 +300,7 @@ module ulrx_hub
   ulrx_solver u_solver (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .start            (solver_start),
     .corr_sum         (corr_sums),
     .det_floor        (solver_det_floor),
@@ -395,6 +396,7 @@ module ulrx_hub
   ulrx_coef_gen u_coef_gen (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .start        (coef_start),
     .omega_1      (result_omega_1),
     .omega_2      (result_omega_2),

@@ -7,6 +7,7 @@ module ulrx_solver
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic                start,
   input  logic [15:0][47:0]   corr_sum,
   input  logic [15:0]         det_floor,
@@ -82,6 +83,25 @@ module ulrx_solver
       at_cycle <= '0;
     end else begin
       at_cycle <= ring_next;
+    end
+  end
+
+  // Registers written in one cycle of the ring load through a clock gate
+  // enabled by that cycle, which saves a hold multiplexer on every bit.
+  localparam logic [31:0] CYCLE_GATES = 32'h5A77_B641;
+
+  logic [31:0] cycle_clk;
+
+  for (genvar i = 0; i < 32; i++) begin : gen_cycle_gate
+    if (CYCLE_GATES[i]) begin : gen_gate
+      ulrx_icg u_gate (
+        .clk         (clk),
+        .enable      (at_cycle[i]),
+        .test_enable (scan_en),
+        .gated_clk   (cycle_clk[i])
+      );
+    end else begin : gen_none
+      assign cycle_clk[i] = 1'b0;
     end
   end
 
@@ -297,10 +317,20 @@ module ulrx_solver
   // The high half takes the carry of the low half from the cycle before
   assign lag_low = 28'(lag_sum[26:0]) + 28'(lag_operand[26:0]);
 
+  logic operand_load_clk;
+
+  ulrx_icg u_lag_gate (
+    .clk         (clk),
+    .enable      (phase == LAGS && lag_sub == 2'd0),
+    .test_enable (scan_en),
+    .gated_clk   (operand_load_clk)
+  );
+
+  always_ff @(posedge operand_load_clk) begin
+    lag_operand <= 54'(word(int'(term_word))) <<< term_shift;
+  end
+
   always_ff @(posedge clk) begin
-    if (phase == LAGS && lag_sub == 2'd0) begin
-      lag_operand <= 54'(word(int'(term_word))) <<< term_shift;
-    end
     if (phase != LAGS || lag_sub == 2'd3) begin
       lag_sum <= '0;
     end else if (lag_sub == 2'd1) begin
@@ -328,30 +358,53 @@ module ulrx_solver
     if (lag_between) begin
       lag_amount <= 8'(lag_largest) - 8'sd14;
     end
-    if (phase == LAGS && lag_sub == 2'd3 && lag_pass) begin
-      case (lag_part)
-        3'd0:    rho_re[1] <= 16'(lag_normalized);
-        3'd1:    rho_im[1] <= 16'(lag_normalized);
-        3'd2:    rho_re[2] <= 16'(lag_normalized);
-        3'd3:    rho_im[2] <= 16'(lag_normalized);
-        3'd4:    rho_re[3] <= 16'(lag_normalized);
-        default: rho_im[3] <= 16'(lag_normalized);
-      endcase
+  end
+
+  // Each part loads through its own gate, in the second pass or in the
+  // rotation by the peak, lag d two cycles after its projection.
+  logic       rotating;
+  logic [3:1] rotate_write;
+  logic [5:0] part_write;
+
+  assign rotating        = phase == ROTATE;
+  assign rotate_write[1] = rotating && at_cycle[7];
+  assign rotate_write[2] = rotating && at_cycle[8];
+  assign rotate_write[3] = rotating && at_cycle[10];
+
+  for (genvar i = 0; i < 6; i++) begin : gen_part_write
+    assign part_write[i] = phase == LAGS && lag_sub == 2'd3 && lag_pass && lag_part == 3'(i);
+  end
+
+  for (genvar d = 1; d <= 3; d++) begin : gen_lag
+    logic               re_clk;
+    logic               im_clk;
+    logic signed [15:0] re_value;
+    logic signed [15:0] im_value;
+
+    ulrx_icg u_re_gate (
+      .clk         (clk),
+      .enable      (part_write[2*d-2] || rotate_write[d]),
+      .test_enable (scan_en),
+      .gated_clk   (re_clk)
+    );
+
+    ulrx_icg u_im_gate (
+      .clk         (clk),
+      .enable      (part_write[2*d-1] || rotate_write[d]),
+      .test_enable (scan_en),
+      .gated_clk   (im_clk)
+    );
+
+    always_ff @(posedge re_clk) begin
+      re_value <= rotating ? 16'(sum_a >>> 15) : 16'(lag_normalized);
     end
 
-    // rotation by the peak, lag d two cycles after its projection
-    if (phase == ROTATE && at_cycle[7]) begin
-      rho_re[1] <= 16'(sum_a >>> 15);
-      rho_im[1] <= 16'(sum_b >>> 15);
+    always_ff @(posedge im_clk) begin
+      im_value <= rotating ? 16'(sum_b >>> 15) : 16'(lag_normalized);
     end
-    if (phase == ROTATE && at_cycle[8]) begin
-      rho_re[2] <= 16'(sum_a >>> 15);
-      rho_im[2] <= 16'(sum_b >>> 15);
-    end
-    if (phase == ROTATE && at_cycle[10]) begin
-      rho_re[3] <= 16'(sum_a >>> 15);
-      rho_im[3] <= 16'(sum_b >>> 15);
-    end
+
+    assign rho_re[d] = re_value;
+    assign rho_im[d] = im_value;
   end
 
   // ---------------------------------------------------------------------------
@@ -557,6 +610,18 @@ module ulrx_solver
     end
   end
 
+  // registers written in one slot of the frame, each slot behind a gate
+  logic [3:0] slot_clk;
+
+  for (genvar i = 0; i < 4; i++) begin : gen_slot_gate
+    ulrx_icg u_gate (
+      .clk         (clk),
+      .enable      (slot[i]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk[i])
+    );
+  end
+
   // next pair, (1, 31) after (0, 31)
   always_comb begin
     if (next_l == 5'd31) begin
@@ -608,28 +673,54 @@ module ulrx_solver
     end
   end
 
-  // operand registers, loaded the cycle before their use
-  always_ff @(posedge clk) begin
-    if (grid_setup || slot[3]) begin
-      grid_cos_a <= grid_cosine(next_l);
-      grid_sin_a <= grid_cosine(next_l - 5'd8);
-      grid_cos_b <= grid_cosine(next_l <<< 1);
-      grid_sin_b <= grid_cosine((next_l <<< 1) - 5'd8);
-    end
-    if (slot[0]) begin
-      grid_cos_a <= grid_cosine(table_l);
-      grid_sin_a <= grid_cosine(table_l - 5'd8);
-      grid_cos_b <= grid_c(pair_m);
-    end
-    if (slot[1]) begin
-      grid_late <= grid_c(m_1);
-    end
-    if (slot[2]) begin
-      grid_late <= grid_inverse(m_3);
-    end
+  // Operand registers, loaded the cycle before their use. Each table is read
+  // once a cycle, its index chosen by the slot.
+  logic [4:0]         lookup_l;
+  logic [4:0]         lookup_m;
+  logic signed [17:0] lookup_c;
+  logic               operand_clk;
+  logic               sine_clk;
+  logic               late_clk;
+
+  assign table_l  = pair_l + (pair_l <<< 1);
+  assign lookup_l = slot[0] ? table_l : next_l;
+  assign lookup_m = slot[0] ? pair_m : m_1;
+  assign lookup_c = grid_c(lookup_m);
+
+  ulrx_icg u_operand_gate (
+    .clk         (clk),
+    .enable      (grid_setup || slot[0] || slot[3]),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  ulrx_icg u_sine_gate (
+    .clk         (clk),
+    .enable      (grid_setup || slot[3]),
+    .test_enable (scan_en),
+    .gated_clk   (sine_clk)
+  );
+
+  ulrx_icg u_late_gate (
+    .clk         (clk),
+    .enable      (slot[1] || slot[2]),
+    .test_enable (scan_en),
+    .gated_clk   (late_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    grid_cos_a <= grid_cosine(lookup_l);
+    grid_sin_a <= grid_cosine(lookup_l - 5'd8);
+    grid_cos_b <= slot[0] ? lookup_c : grid_cosine(next_l <<< 1);
   end
 
-  assign table_l = pair_l + (pair_l <<< 1);
+  always_ff @(posedge sine_clk) begin
+    grid_sin_b <= grid_cosine((next_l <<< 1) - 5'd8);
+  end
+
+  always_ff @(posedge late_clk) begin
+    grid_late <= slot[1] ? lookup_c : grid_inverse(m_3);
+  end
 
   // chains, moved once a frame in slot 1
   always_ff @(posedge clk) begin
@@ -639,33 +730,45 @@ module ulrx_solver
       valid_2 <= 1'b0;
     end else if (slot[1]) begin
       live_1  <= pair_live;
-      b_k_1   <= b_outer;
-      b_k_2   <= b_k_1;
-      m_1     <= pair_m;
-      m_2     <= m_1;
-      m_3     <= m_2;
-      kl_1    <= {pair_k[0], pair_l};
-      kl_2    <= kl_1;
-      kl_3    <= kl_2;
       valid_1 <= pair_valid;
       valid_2 <= valid_1;
     end
   end
 
+  always_ff @(posedge slot_clk[1]) begin
+    b_k_1 <= b_outer;
+    b_k_2 <= b_k_1;
+    m_1   <= pair_m;
+    m_2   <= m_1;
+    m_3   <= m_2;
+    kl_1  <= {pair_k[0], pair_l};
+    kl_2  <= kl_1;
+    kl_3  <= kl_2;
+  end
+
   // slot 2: partial b_l; slot 3: b_l and cb_k, their copies for step 8
-  always_ff @(posedge clk) begin
-    if (slot[2]) begin
-      grid_partial <= sum_a + sum_b;
-    end
-    if (slot[3]) begin
-      b_inner      <= 18'((grid_partial + sum_a) >>> 14);
-      cb_k         <= 18'(sum_b >>> 16);
-      b_inner_late <= b_inner;
-      cb_k_late    <= cb_k;
-      if (pair_l == pair_k + 5'd1) begin
-        b_next <= 18'((grid_partial + sum_a) >>> 14);
-      end
-    end
+  logic next_clk;
+
+  ulrx_icg u_next_gate (
+    .clk         (clk),
+    .enable      (slot[3] && pair_l == pair_k + 5'd1),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge slot_clk[2]) begin
+    grid_partial <= sum_a + sum_b;
+  end
+
+  always_ff @(posedge slot_clk[3]) begin
+    b_inner      <= 18'((grid_partial + sum_a) >>> 14);
+    cb_k         <= 18'(sum_b >>> 16);
+    b_inner_late <= b_inner;
+    cb_k_late    <= cb_k;
+  end
+
+  always_ff @(posedge next_clk) begin
+    b_next <= 18'((grid_partial + sum_a) >>> 14);
   end
 
   // slot 0: largest b of the first pass, from the pair entered a frame ago
@@ -689,13 +792,20 @@ module ulrx_solver
       positive_1 <= 1'b0;
       positive_2 <= 1'b0;
     end else if (slot[0]) begin
-      grid_squares <= sum_b;
-      positive_1   <= valid_2 && grid_n_k > 20'sd0 && grid_n_l > 20'sd0;
-      positive_2   <= positive_1;
+      positive_1 <= valid_2 && grid_n_k > 20'sd0 && grid_n_l > 20'sd0;
+      positive_2 <= positive_1;
     end
   end
 
+  always_ff @(posedge slot_clk[0]) begin
+    grid_squares <= sum_b;
+  end
+
   // slot 1: power of the pair entered two frames ago, fit of the one before
+  always_ff @(posedge slot_clk[1]) begin
+    grid_power <= 18'(((grid_squares <<< 1) + grid_squares - (sum_a <<< 2)) >>> 17);
+  end
+
   always_ff @(posedge clk) begin
     if (grid_setup) begin
       found     <= 1'b0;
@@ -703,7 +813,6 @@ module ulrx_solver
       best_k    <= '0;
       best_l    <= '0;
     end else if (slot[1]) begin
-      grid_power <= 18'(((grid_squares <<< 1) + grid_squares - (sum_a <<< 2)) >>> 17);
       if (positive_2 && (!found || sum_b > best_grid)) begin
         found     <= 1'b1;
         best_grid <= sum_b;
@@ -983,42 +1092,46 @@ module ulrx_solver
   assign t_2_now    = 18'(sum_a >>> 14);
   assign u_2_length = length_64(64'(sum_b[31:0]));
 
-  always_ff @(posedge clk) begin
-    if (at_cycle[0]) begin
-      alpha       <= alpha_entry(delta_magnitude[14:9]);
-      beta_weight <= beta_entry(delta_magnitude[14:9]);
-    end
-    if (at_cycle[6]) begin
-      u    <= 18'(sum_a >>> 15);
-      t    <= ONE - 18'(sum_a >>> 15);
-      sine <= 18'(sum_b >>> 15);
-    end
-    if (at_cycle[9]) begin
-      t_2       <= t_2_now;
-      u_2_shift <= (u_2_length > 7'd17) ? 5'(u_2_length - 7'd17) : 5'd0;
-      u_2_norm  <= 18'(sum_b[31:0] >> ((u_2_length > 7'd17) ? 5'(u_2_length - 7'd17) : 5'd0));
-      a_poly    <= (t_2_now <<< 1) + t + (t <<< 1) + (ONE <<< 1);
-      s_poly    <= 18'(((20'(t_2_now) <<< 3) + (20'(t_2_now) <<< 2) + (20'(t) <<< 2)
-                        - (20'(ONE) <<< 1)) >>> 1);
-      d4_poly   <= t_2_now + (t <<< 1) + (ONE <<< 1);
-      t_plus    <= (t <<< 1) + ONE;
-      t_2_minus <= (t_2_now <<< 1) - ONE;
-    end
-    if (at_cycle[12]) begin
-      p_poly <= 18'(sum_a >>> 14) + 18'(sum_a >>> 14) + t_2 - t + ONE;
-      u_a    <= 18'(sum_b >>> 14);
-    end
-    if (at_cycle[13]) begin
-      c  <= 18'(sum_a >>> 14);
-      s1 <= 18'(sum_b >>> 13);
-    end
-    if (at_cycle[16]) begin
-      det     <= 18'(sum_a >>> 13);
-      w_minus <= 18'(sum_b >>> 16);
-    end
-    if (at_cycle[17]) begin
-      det4 <= 16'(sum_a >>> 14);
-    end
+  always_ff @(posedge cycle_clk[0]) begin
+    alpha       <= alpha_entry(delta_magnitude[14:9]);
+    beta_weight <= beta_entry(delta_magnitude[14:9]);
+  end
+
+  always_ff @(posedge cycle_clk[6]) begin
+    u    <= 18'(sum_a >>> 15);
+    t    <= ONE - 18'(sum_a >>> 15);
+    sine <= 18'(sum_b >>> 15);
+  end
+
+  always_ff @(posedge cycle_clk[9]) begin
+    t_2       <= t_2_now;
+    u_2_shift <= (u_2_length > 7'd17) ? 5'(u_2_length - 7'd17) : 5'd0;
+    u_2_norm  <= 18'(sum_b[31:0] >> ((u_2_length > 7'd17) ? 5'(u_2_length - 7'd17) : 5'd0));
+    a_poly    <= (t_2_now <<< 1) + t + (t <<< 1) + (ONE <<< 1);
+    s_poly    <= 18'(((20'(t_2_now) <<< 3) + (20'(t_2_now) <<< 2) + (20'(t) <<< 2)
+                      - (20'(ONE) <<< 1)) >>> 1);
+    d4_poly   <= t_2_now + (t <<< 1) + (ONE <<< 1);
+    t_plus    <= (t <<< 1) + ONE;
+    t_2_minus <= (t_2_now <<< 1) - ONE;
+  end
+
+  always_ff @(posedge cycle_clk[12]) begin
+    p_poly <= 18'(sum_a >>> 14) + 18'(sum_a >>> 14) + t_2 - t + ONE;
+    u_a    <= 18'(sum_b >>> 14);
+  end
+
+  always_ff @(posedge cycle_clk[13]) begin
+    c  <= 18'(sum_a >>> 14);
+    s1 <= 18'(sum_b >>> 13);
+  end
+
+  always_ff @(posedge cycle_clk[16]) begin
+    det     <= 18'(sum_a >>> 13);
+    w_minus <= 18'(sum_b >>> 16);
+  end
+
+  always_ff @(posedge cycle_clk[17]) begin
+    det4 <= 16'(sum_a >>> 14);
   end
 
   // ---------------------------------------------------------------------------
@@ -1038,30 +1151,34 @@ module ulrx_solver
   assign real_total = real_sum + sum_a;
   assign imag_total = 39'(imag_sum) + 39'(sum_b) + (39'(sum_b) <<< 1);
 
-  // slope sign for the peak search, used in the next cycle
-  always_ff @(posedge clk) begin
-    if (at_cycle[10]) begin
-      slope_up <= !imag_total[38];
-    end
+  // The sums start in cycles 7 and 11 and take the next lag in cycles 8 and
+  // 14. The slope sign for the peak search is used in the next cycle.
+  logic partial_clk;
+  logic partial_first;
+
+  assign partial_first = at_cycle[7] || at_cycle[11];
+
+  ulrx_icg u_partial_gate (
+    .clk         (clk),
+    .enable      (partial_first || at_cycle[8] || at_cycle[14]),
+    .test_enable (scan_en),
+    .gated_clk   (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
+    real_sum <= partial_first ? sum_a : real_sum + sum_a;
+    imag_sum <= partial_first ? sum_b : imag_sum + (sum_b <<< 1);
   end
 
-  always_ff @(posedge clk) begin
-    if (at_cycle[7] || at_cycle[11]) begin
-      real_sum <= sum_a;
-      imag_sum <= sum_b;
-    end
-    if (at_cycle[8] || at_cycle[14]) begin
-      real_sum <= real_sum + sum_a;
-      imag_sum <= imag_sum + (sum_b <<< 1);
-    end
-    if (at_cycle[10]) begin
-      b_1    <= 18'(real_total >>> 16);
-      beta_1 <= 18'(imag_total >>> 17);
-    end
-    if (at_cycle[15]) begin
-      b_2    <= 18'(real_total >>> 16);
-      beta_2 <= 18'(imag_total >>> 17);
-    end
+  always_ff @(posedge cycle_clk[10]) begin
+    slope_up <= !imag_total[38];
+    b_1      <= 18'(real_total >>> 16);
+    beta_1   <= 18'(imag_total >>> 17);
+  end
+
+  always_ff @(posedge cycle_clk[15]) begin
+    b_2    <= 18'(real_total >>> 16);
+    beta_2 <= 18'(imag_total >>> 17);
   end
 
   // ---------------------------------------------------------------------------
@@ -1093,27 +1210,28 @@ module ulrx_solver
   assign gradient_length = length_64(64'(gradient_bits));
   assign fit_now         = 18'(sum_a >>> 15);
 
-  always_ff @(posedge clk) begin
-    if (at_cycle[18]) begin
-      n_1     <= n_1_now;
-      n_2     <= n_2_now;
-      n_abs_1 <= n_1_now[17] ? -n_1_now : n_1_now;
-      n_abs_2 <= n_2_now[17] ? -n_2_now : n_2_now;
-    end
-    if (at_cycle[20]) begin
-      gradient_1 <= sum_a;
-      gradient_2 <= sum_b;
-      e_shift    <= (gradient_length > 7'd16) ? 5'(gradient_length - 7'd16) : 5'd0;
-    end
-    if (at_cycle[21]) begin
-      e_1 <= 17'(gradient_1 >>> e_shift);
-      e_2 <= 17'(gradient_2 >>> e_shift);
-    end
-    if (at_cycle[22]) begin
-      e_sum        <= 18'(e_1) + 18'(e_2);
-      e_difference <= 18'(e_1) - 18'(e_2);
-      fit          <= fit_now;
-    end
+  always_ff @(posedge cycle_clk[18]) begin
+    n_1     <= n_1_now;
+    n_2     <= n_2_now;
+    n_abs_1 <= n_1_now[17] ? -n_1_now : n_1_now;
+    n_abs_2 <= n_2_now[17] ? -n_2_now : n_2_now;
+  end
+
+  always_ff @(posedge cycle_clk[20]) begin
+    gradient_1 <= sum_a;
+    gradient_2 <= sum_b;
+    e_shift    <= (gradient_length > 7'd16) ? 5'(gradient_length - 7'd16) : 5'd0;
+  end
+
+  always_ff @(posedge cycle_clk[21]) begin
+    e_1 <= 17'(gradient_1 >>> e_shift);
+    e_2 <= 17'(gradient_2 >>> e_shift);
+  end
+
+  always_ff @(posedge cycle_clk[22]) begin
+    e_sum        <= 18'(e_1) + 18'(e_2);
+    e_difference <= 18'(e_1) - 18'(e_2);
+    fit          <= fit_now;
   end
 
   // ---------------------------------------------------------------------------
@@ -1166,20 +1284,40 @@ module ulrx_solver
     end
   end
 
+  logic pivot_clk;
+  logic mantissa_clk;
+
+  ulrx_icg u_pivot_gate (
+    .clk         (clk),
+    .enable      (at_cycle[21] || at_cycle[22]),
+    .test_enable (scan_en),
+    .gated_clk   (pivot_clk)
+  );
+
+  ulrx_icg u_mantissa_gate (
+    .clk         (clk),
+    .enable      (!busy || at_cycle[22] || at_cycle[23]),
+    .test_enable (scan_en),
+    .gated_clk   (mantissa_clk)
+  );
+
+  always_ff @(posedge pivot_clk) begin
+    pivot        <= pivot_in;
+    pivot_length <= length_64(64'(pivot_in));
+  end
+
+  always_ff @(posedge mantissa_clk) begin
+    mantissa <= busy ? 16'(pivot_raised >> pivot_length) : shared_mantissa;
+  end
+
+  always_ff @(posedge cycle_clk[22]) begin
+    pivot_zero_1 <= pivot_length == 7'd0;
+    amount_1     <= amount_now;
+  end
+
   always_ff @(posedge clk) begin
-    if (at_cycle[21] || at_cycle[22]) begin
-      pivot        <= pivot_in;
-      pivot_length <= length_64(64'(pivot_in));
-    end
     if (!busy) begin
-      mantissa <= shared_mantissa;
       exponent <= shared_exponent;
-    end else if (at_cycle[22] || at_cycle[23]) begin
-      mantissa <= 16'(pivot_raised >> pivot_length);
-    end
-    if (at_cycle[22]) begin
-      pivot_zero_1 <= pivot_length == 7'd0;
-      amount_1     <= amount_now;
     end
     if (at_cycle[23]) begin
       pivot_zero_2 <= pivot_length == 7'd0;
@@ -1252,32 +1390,46 @@ module ulrx_solver
 
   // A zero pivot steps by +-2^20 with the sign of the numerator after the
   // negation by n_i.
+  logic scale_clk;
+
+  ulrx_icg u_scale_gate (
+    .clk         (clk),
+    .enable      (at_cycle[26] || at_cycle[27]),
+    .test_enable (scan_en),
+    .gated_clk   (scale_clk)
+  );
+
+  always_ff @(posedge cycle_clk[25]) begin
+    numerator_2 <= 18'(sum_b >>> 16);
+    sign_up_1   <= n_1[17] ? (sum_a >>> 16) <= 37'sd0 : (sum_a >>> 16) >= 37'sd0;
+    sign_up_2   <= n_2[17] ? (sum_b >>> 16) <= 37'sd0 : (sum_b >>> 16) >= 37'sd0;
+  end
+
+  always_ff @(posedge scale_clk) begin
+    scale_distance <= (scale_amount > 8'sd40) ? 7'd0 : 7'(8'sd40 - scale_amount);
+    scale_mask     <= overflow_mask(scale_amount);
+    scale_wide     <= scale_amount > 8'sd20;
+    scale_zero     <= at_cycle[26] ? pivot_zero_1 : pivot_zero_2;
+    scale_up       <= at_cycle[26] ? sign_up_1 : sign_up_2;
+  end
+
+  always_ff @(posedge cycle_clk[27]) begin
+    step_1 <= scaled_step;
+  end
+
+  always_ff @(posedge cycle_clk[28]) begin
+    step_2 <= scaled_step;
+  end
+
   always_ff @(posedge clk) begin
-    if (at_cycle[25]) begin
-      numerator_2 <= 18'(sum_b >>> 16);
-      sign_up_1   <= n_1[17] ? (sum_a >>> 16) <= 37'sd0 : (sum_a >>> 16) >= 37'sd0;
-      sign_up_2   <= n_2[17] ? (sum_b >>> 16) <= 37'sd0 : (sum_b >>> 16) >= 37'sd0;
-    end
-    if (at_cycle[26] || at_cycle[27]) begin
-      scale_distance <= (scale_amount > 8'sd40) ? 7'd0 : 7'(8'sd40 - scale_amount);
-      scale_mask     <= overflow_mask(scale_amount);
-      scale_wide     <= scale_amount > 8'sd20;
-      scale_zero     <= at_cycle[26] ? pivot_zero_1 : pivot_zero_2;
-      scale_up       <= at_cycle[26] ? sign_up_1 : sign_up_2;
-    end
-    if (at_cycle[27]) begin
-      step_1 <= scaled_step;
-    end
-    if (at_cycle[28]) begin
-      step_2 <= scaled_step;
-    end
     if (at_cycle[29]) begin
       limit_shift <= (step_length > 7'd11) ? 5'(step_length - 7'd11) : 5'd0;
     end
-    if (at_cycle[30]) begin
-      limited_1 <= 12'(step_1 >>> limit_shift);
-      limited_2 <= 12'(step_2 >>> limit_shift);
-    end
+  end
+
+  always_ff @(posedge cycle_clk[30]) begin
+    limited_1 <= 12'(step_1 >>> limit_shift);
+    limited_2 <= 12'(step_2 >>> limit_shift);
   end
 
   // ---------------------------------------------------------------------------
@@ -1295,6 +1447,18 @@ module ulrx_solver
   logic signed [17:0] kept_n_1;
   logic signed [17:0] kept_n_2;
 
+  logic keep;
+  logic kept_clk;
+
+  assign keep = at_cycle[25] && n_1 > 18'sd0 && n_2 > 18'sd0 && (better || !have_best);
+
+  ulrx_icg u_kept_gate (
+    .clk         (clk),
+    .enable      (keep),
+    .test_enable (scan_en),
+    .gated_clk   (kept_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (grid_last) begin
       have_best <= 1'b0;
@@ -1302,16 +1466,19 @@ module ulrx_solver
     if (at_cycle[24]) begin
       better <= 39'(sum_a) - 39'(sum_b) + 39'(sum_b >>> 10) >= 39'sd0;
     end
-    if (at_cycle[25] && n_1 > 18'sd0 && n_2 > 18'sd0 && (better || !have_best)) begin
-      have_best    <= 1'b1;
-      kept_theta_1 <= theta_1;
-      kept_theta_2 <= theta_2;
-      kept_fit     <= fit;
-      kept_det     <= det;
-      kept_det4    <= det4;
-      kept_n_1     <= n_1;
-      kept_n_2     <= n_2;
+    if (keep) begin
+      have_best <= 1'b1;
     end
+  end
+
+  always_ff @(posedge kept_clk) begin
+    kept_theta_1 <= theta_1;
+    kept_theta_2 <= theta_2;
+    kept_fit     <= fit;
+    kept_det     <= det;
+    kept_det4    <= det4;
+    kept_n_1     <= n_1;
+    kept_n_2     <= n_2;
   end
 
   // ---------------------------------------------------------------------------
@@ -1333,30 +1500,49 @@ module ulrx_solver
 
   assign ratio_margin = (37'(smaller) <<< 16) - 37'(larger) * 37'(AMP_RATIO);
 
+  logic order_clk;
+  logic pick_clk;
+
+  ulrx_icg u_order_gate (
+    .clk         (clk),
+    .enable      (phase == RESULT && count == 8'd0),
+    .test_enable (scan_en),
+    .gated_clk   (order_clk)
+  );
+
+  ulrx_icg u_pick_gate (
+    .clk         (clk),
+    .enable      (phase == RESULT && count == 8'd2),
+    .test_enable (scan_en),
+    .gated_clk   (pick_clk)
+  );
+
+  always_ff @(posedge order_clk) begin
+    smaller      <= (kept_n_1 >= kept_n_2) ? kept_n_2 : kept_n_1;
+    larger       <= (kept_n_1 >= kept_n_2) ? kept_n_1 : kept_n_2;
+    larger_theta <= ((kept_n_1 >= kept_n_2) ? kept_theta_1 : kept_theta_2) + peak_theta;
+    below_floor  <= kept_det4 < floor_hold;
+  end
+
   always_ff @(posedge clk) begin
-    if (phase == RESULT && count == 8'd0) begin
-      smaller       <= (kept_n_1 >= kept_n_2) ? kept_n_2 : kept_n_1;
-      larger        <= (kept_n_1 >= kept_n_2) ? kept_n_1 : kept_n_2;
-      larger_theta  <= ((kept_n_1 >= kept_n_2) ? kept_theta_1 : kept_theta_2) + peak_theta;
-      below_floor   <= kept_det4 < floor_hold;
-    end
     if (phase == RESULT && count == 8'd1) begin
       below_ratio <= ratio_margin < 37'sd0;
     end
-    if (phase == RESULT && count == 8'd2) begin
-      if (!found || !have_best || below_floor) begin
-        result_theta_1 <= peak_theta;
-        result_theta_2 <= '0;
-        fallback_next  <= 1'b1;
-      end else if (below_ratio) begin
-        result_theta_1 <= larger_theta;
-        result_theta_2 <= '0;
-        fallback_next  <= 1'b1;
-      end else begin
-        result_theta_1 <= kept_theta_1 + peak_theta;
-        result_theta_2 <= kept_theta_2 + peak_theta;
-        fallback_next  <= 1'b0;
-      end
+  end
+
+  always_ff @(posedge pick_clk) begin
+    if (!found || !have_best || below_floor) begin
+      result_theta_1 <= peak_theta;
+      result_theta_2 <= '0;
+      fallback_next  <= 1'b1;
+    end else if (below_ratio) begin
+      result_theta_1 <= larger_theta;
+      result_theta_2 <= '0;
+      fallback_next  <= 1'b1;
+    end else begin
+      result_theta_1 <= kept_theta_1 + peak_theta;
+      result_theta_2 <= kept_theta_2 + peak_theta;
+      fallback_next  <= 1'b0;
     end
   end
 
@@ -1384,20 +1570,21 @@ module ulrx_solver
   logic               subtract_b;
 
   ulrx_solver_mult u_dot (
-    .clk        (clk),
-    .enable     (busy || shared_enable),
-    .a_0        (dot_a[0]),
-    .b_0        (dot_b[0]),
-    .a_1        (dot_a[1]),
-    .b_1        (dot_b[1]),
-    .subtract_a (subtract_a),
-    .a_2        (dot_a[2]),
-    .b_2        (dot_b[2]),
-    .a_3        (dot_a[3]),
-    .b_3        (dot_b[3]),
-    .subtract_b (subtract_b),
-    .sum_a      (sum_a),
-    .sum_b      (sum_b)
+    .clk         (clk),
+    .enable      (busy || shared_enable),
+    .test_enable (scan_en),
+    .a_0         (dot_a[0]),
+    .b_0         (dot_b[0]),
+    .a_1         (dot_a[1]),
+    .b_1         (dot_b[1]),
+    .subtract_a  (subtract_a),
+    .a_2         (dot_a[2]),
+    .b_2         (dot_b[2]),
+    .a_3         (dot_a[3]),
+    .b_3         (dot_b[3]),
+    .subtract_b  (subtract_b),
+    .sum_a       (sum_a),
+    .sum_b       (sum_b)
   );
 
   assign shared_product = sum_a;

@@ -5,6 +5,7 @@
 module ulrx_solver_mult (
   input  logic               clk,
   input  logic               enable,
+  input  logic               test_enable,
   input  logic signed [17:0] a_0,
   input  logic signed [17:0] b_0,
   input  logic signed [17:0] a_1,
@@ -37,6 +38,17 @@ module ulrx_solver_mult (
   // stage reduces nine rows to three words in three carry-save levels. The
   // one of row 8 and the sign constants of both products join in the second
   // stage, which reduces seven words to two before its carry chain.
+  // Both stages load through one clock gate, so holding the unit costs no
+  // multiplexer in front of the pipeline flops.
+  logic gated_clk;
+
+  ulrx_icg u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
+
   localparam logic [36:0] SIGN_CONSTANT = 37'h1A_AAAC_0000;
   localparam logic [36:0] PAIR_CONSTANT = 37'(SIGN_CONSTANT << 1);
 
@@ -136,14 +148,12 @@ module ulrx_solver_mult (
            reduced_negative[3]);
   end
 
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      for (int k = 0; k < 4; k++) begin
-        saved_sum[k]      <= reduced_sum[k];
-        saved_carry[k]    <= reduced_carry[k];
-        saved_rest[k]     <= reduced_rest[k];
-        saved_negative[k] <= reduced_negative[k];
-      end
+  always_ff @(posedge gated_clk) begin
+    for (int k = 0; k < 4; k++) begin
+      saved_sum[k]      <= reduced_sum[k];
+      saved_carry[k]    <= reduced_carry[k];
+      saved_rest[k]     <= reduced_rest[k];
+      saved_negative[k] <= reduced_negative[k];
     end
   end
 
@@ -184,13 +194,11 @@ module ulrx_solver_mult (
     combine = fifth_sum + fifth_carry;
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      sum_a <= combine(saved_sum[0], saved_carry[0], saved_rest[0], saved_sum[1], saved_carry[1],
-                       saved_rest[1], saved_negative[0], saved_negative[1]);
-      sum_b <= combine(saved_sum[2], saved_carry[2], saved_rest[2], saved_sum[3], saved_carry[3],
-                       saved_rest[3], saved_negative[2], saved_negative[3]);
-    end
+  always_ff @(posedge gated_clk) begin
+    sum_a <= combine(saved_sum[0], saved_carry[0], saved_rest[0], saved_sum[1], saved_carry[1],
+                     saved_rest[1], saved_negative[0], saved_negative[1]);
+    sum_b <= combine(saved_sum[2], saved_carry[2], saved_rest[2], saved_sum[3], saved_carry[3],
+                     saved_rest[3], saved_negative[2], saved_negative[3]);
   end
 
 endmodule

@@ -26,6 +26,9 @@ done
 cp "$nldm"/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib "$out/SEQ.lib"
 libs="$libs $out/SEQ.lib"
 
+# the clock gate of ulrx_icg, an RVT cell read as a black box for mapping
+cp "$nldm"/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib "$out/GATE.lib"
+
 liberty=""
 for lib in $libs; do
   liberty="$liberty -liberty $lib"
@@ -43,6 +46,7 @@ done
 printf "set_driving_cell BUFx2_ASAP7_75t_L\nset_load 3.898\n" > "$out/abc.constr"
 
 cat > "$out/synth.ys" <<YOSYS
+read_liberty -lib $out/GATE.lib
 read_slang --keep-hierarchy $*
 hierarchy -top $top
 synth -top $top -extra-map $FLOW_HOME/platforms/common/lcu_kogge_stone.v
@@ -62,7 +66,7 @@ yosys -q -l "$out/yosys.log" -s "$out/synth.ys" > /dev/null
 # Timing
 # ------------------------------------------------------------------------------
 cat > "$out/sta.tcl" <<TCL
-foreach lib {$libs} { read_liberty \$lib }
+foreach lib {$libs $out/GATE.lib} { read_liberty \$lib }
 read_verilog $out/netlist.v
 link_design $top
 create_clock -name clk -period 1000 [get_ports clk]

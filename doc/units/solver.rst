@@ -76,6 +76,17 @@ unit shifts the generator's result by the exponent in a cycle of its own.
 The generator holds its determinant from step 19 and first uses the
 reciprocal in step 25, so these two extra cycles cost it nothing.
 
+A register that loads only in some cycles takes its clock through an
+``ulrx_icg`` enabled by its load condition, so holding it costs no
+multiplexer. In the solver these are both stages of the multiplier unit,
+which are enabled with the unit, the lags, the grid's operand and slot
+registers, every iteration value written in one cycle of the ring, the
+pivots, the steps, the kept iterate and the result, behind 40 gates. In the
+generator the phasor stages and the weight registers load the same way,
+behind 14 gates. Registers with a reset, the sequencers and the operand
+selects stay on the free-running clock. The test enable of every gate is
+the port ``scan_en``, as for the hub's other gates.
+
 Formats
 ================================================================================
 

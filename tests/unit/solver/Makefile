@@ -4,8 +4,9 @@
 
 ROOT    := $(abspath ../../..)
 BUILD   ?= $(ROOT)/build/solver
+GATE    := $(ROOT)/rtl/ulrx_icg.sv $(ROOT)/tb/models/ICGx1_ASAP7_75t_R.sv
 SOURCES := $(addprefix $(ROOT)/rtl/, ulrx_pkg.sv ulrx_solver_mult.sv ulrx_solver_operands.sv \
-             ulrx_solver_phasor.sv ulrx_reciprocal.sv ulrx_solver.sv ulrx_coef_gen.sv)
+             ulrx_solver_phasor.sv ulrx_reciprocal.sv ulrx_solver.sv ulrx_coef_gen.sv) $(GATE)
 
 .PHONY: run vectors clean
 
@@ -22,9 +23,9 @@ $(BUILD)/Vtb_solver: $(SOURCES) tb_solver.sv
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTH --top-module tb_solver \
 	  --Mdir $(BUILD) -o Vtb_solver $(SOURCES) tb_solver.sv
 
-$(BUILD)/Vtb_solver_mult: $(ROOT)/rtl/ulrx_solver_mult.sv tb_solver_mult.sv
+$(BUILD)/Vtb_solver_mult: $(ROOT)/rtl/ulrx_solver_mult.sv $(GATE) tb_solver_mult.sv
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTH --top-module tb_solver_mult \
-	  --Mdir $(BUILD)/mult -o ../Vtb_solver_mult $(ROOT)/rtl/ulrx_solver_mult.sv tb_solver_mult.sv
+	  --Mdir $(BUILD)/mult -o ../Vtb_solver_mult $(ROOT)/rtl/ulrx_solver_mult.sv $(GATE) tb_solver_mult.sv
 
 clean:
 	rm -rf $(BUILD)

@@ -28,6 +28,7 @@ module tb_solver;
   ulrx_solver dut (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (1'b0),
     .start            (start),
     .corr_sum         (corr_sum),
     .det_floor        (det_floor),
@@ -61,6 +62,7 @@ module tb_solver;
   ulrx_coef_gen coef (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .start        (coef_start),
     .omega_1      (coef_omega_1),
     .omega_2      (coef_omega_2),

@@ -14,20 +14,21 @@ module tb_solver_mult;
   logic signed [36:0] sum_b;
 
   ulrx_solver_mult dut (
-    .clk        (clk),
-    .enable     (enable),
-    .a_0        (a[0]),
-    .b_0        (b[0]),
-    .a_1        (a[1]),
-    .b_1        (b[1]),
-    .subtract_a (subtract_a),
-    .a_2        (a[2]),
-    .b_2        (b[2]),
-    .a_3        (a[3]),
-    .b_3        (b[3]),
-    .subtract_b (subtract_b),
-    .sum_a      (sum_a),
-    .sum_b      (sum_b)
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (1'b0),
+    .a_0         (a[0]),
+    .b_0         (b[0]),
+    .a_1         (a[1]),
+    .b_1         (b[1]),
+    .subtract_a  (subtract_a),
+    .a_2         (a[2]),
+    .b_2         (b[2]),
+    .a_3         (a[3]),
+    .b_3         (b[3]),
+    .subtract_b  (subtract_b),
+    .sum_a       (sum_a),
+    .sum_b       (sum_b)
   );
 
   localparam int VECTORS = 200000;
