@@ -164,8 +164,12 @@ DR32   Offsets 0 Hz, 6.5 Hz and 9,343 Hz apart settle  serious   Met by the corr
        determinant near 6.3, so the fallback bit of              test, by the determinant or for want of a fit.
        DR4 is not set.
 DR33   The partition synthesizes to 75,626 cells and   serious   Open. The outline is derived again from the     Synthesis and placement records
-       the top's own logic to 62,220, against 27,000             real area, and the top's bounding box is kept   in runs/
-       and 14,000 planned.                                       at 4:3. The top is over its ceiling.
+       the top's own logic to 62,220, against 27,000             real area, and the top's bounding box is kept   in runs/, the latest the solver
+       and 14,000 planned.                                       at 4:3. Clock gates in the solver and the       area record
+                                                                 generator and the generator's use of the
+                                                                 solver's phasor unit take the top's own logic
+                                                                 from 58,265 to 52,241 cells, 10,241 over its
+                                                                 ceiling of 42,000.
 DR45   The corrected solve does not use rho_0, so the  minor     Open. The diagonal accumulation is to be        Top-level mutants in the
        partitions' diagonal squarers and sums and                removed from the partition and the hub with     diagonal logic survive
        the hub's four diagonal sums serve no                     their next change, or used for a noise test

@@ -242,9 +242,9 @@ pipelined against each other. The steps are:
    clamped.
 
 The phasors come from a quarter-wave sine table with a first-order
-correction, the same form as the coefficient generator's, rather than from
-a CORDIC, which keeps the iteration's dependency chain within 32 cycles at
-1 GHz.
+correction rather than from a CORDIC, which keeps the iteration's dependency
+chain within 32 cycles at 1 GHz. The coefficient generator uses the same
+phasor unit, multiplier and reciprocal while the solver is idle.
 
 A solve takes 820 cycles from its start to its result, and 1,009 cycles with
 its coefficients written, when the partitions take every coefficient word at

@@ -24,16 +24,17 @@ module ulrx_coef_gen
   output logic signed [17:0] mult_b,
   input  logic signed [36:0] mult_product,
   output logic [15:0]        recip_value,
-  input  logic [16:0]        recip_result
+  input  logic [16:0]        recip_result,
+  output logic [15:0]        phasor_angle,
+  input  logic signed [15:0] phasor_cosine,
+  input  logic signed [15:0] phasor_sine
 );
 
   // ---------------------------------------------------------------------------
   // Program steps
   // ---------------------------------------------------------------------------
-  // A phasor issued at step k uses the multiplier at k + 1 and k + 2 and is
-  // ready at k + 6. Weight m takes the period of 10 steps from WEIGHT_FIRST +
-  // 10 m and finishes in the next period, so the multiplier is busy in all
-  // ten slots of a period.
+  // A phasor issued at step k is ready at k + 6. Weight m takes the period of
+  // 10 steps from WEIGHT_FIRST + 10 m and finishes in the next period.
   localparam int                 GATHER_FIRST = 2;
   localparam int                 GATHER_LAST  = 8;
   localparam int                 SQUARE_STEP  = 15;
@@ -45,7 +46,6 @@ module ulrx_coef_gen
   localparam int                 LEAK_ENTRY   = 185;
   localparam int                 LAST_STEP    = 187;
   localparam logic signed [17:0] LEAK_SCALE   = 18'sd15308;   // 2^15 x (4096 / 4384) / 2
-  localparam logic signed [17:0] TWO_PI_Q8    = 18'sd1608;    // round(2 pi 2^8)
 
   logic               running;
   logic [7:0]         step;
@@ -59,144 +59,6 @@ module ulrx_coef_gen
 
   assign hold    = coef_valid && !coef_ready;
   assign advance = running && !hold;
-
-  // ---------------------------------------------------------------------------
-  // Quarter-wave sine table, round(sin(i pi / 256) 2^16)
-  // ---------------------------------------------------------------------------
-  function automatic logic [16:0] sine_entry(input logic [7:0] i);
-    case (i)
-      8'd0:   sine_entry = 17'd0;
-      8'd1:   sine_entry = 17'd804;
-      8'd2:   sine_entry = 17'd1608;
-      8'd3:   sine_entry = 17'd2412;
-      8'd4:   sine_entry = 17'd3216;
-      8'd5:   sine_entry = 17'd4019;
-      8'd6:   sine_entry = 17'd4821;
-      8'd7:   sine_entry = 17'd5623;
-      8'd8:   sine_entry = 17'd6424;
-      8'd9:   sine_entry = 17'd7224;
-      8'd10:  sine_entry = 17'd8022;
-      8'd11:  sine_entry = 17'd8820;
-      8'd12:  sine_entry = 17'd9616;
-      8'd13:  sine_entry = 17'd10411;
-      8'd14:  sine_entry = 17'd11204;
-      8'd15:  sine_entry = 17'd11996;
-      8'd16:  sine_entry = 17'd12785;
-      8'd17:  sine_entry = 17'd13573;
-      8'd18:  sine_entry = 17'd14359;
-      8'd19:  sine_entry = 17'd15143;
-      8'd20:  sine_entry = 17'd15924;
-      8'd21:  sine_entry = 17'd16703;
-      8'd22:  sine_entry = 17'd17479;
-      8'd23:  sine_entry = 17'd18253;
-      8'd24:  sine_entry = 17'd19024;
-      8'd25:  sine_entry = 17'd19792;
-      8'd26:  sine_entry = 17'd20557;
-      8'd27:  sine_entry = 17'd21320;
-      8'd28:  sine_entry = 17'd22078;
-      8'd29:  sine_entry = 17'd22834;
-      8'd30:  sine_entry = 17'd23586;
-      8'd31:  sine_entry = 17'd24335;
-      8'd32:  sine_entry = 17'd25080;
-      8'd33:  sine_entry = 17'd25821;
-      8'd34:  sine_entry = 17'd26558;
-      8'd35:  sine_entry = 17'd27291;
-      8'd36:  sine_entry = 17'd28020;
-      8'd37:  sine_entry = 17'd28745;
-      8'd38:  sine_entry = 17'd29466;
-      8'd39:  sine_entry = 17'd30182;
-      8'd40:  sine_entry = 17'd30893;
-      8'd41:  sine_entry = 17'd31600;
-      8'd42:  sine_entry = 17'd32303;
-      8'd43:  sine_entry = 17'd33000;
-      8'd44:  sine_entry = 17'd33692;
-      8'd45:  sine_entry = 17'd34380;
-      8'd46:  sine_entry = 17'd35062;
-      8'd47:  sine_entry = 17'd35738;
-      8'd48:  sine_entry = 17'd36410;
-      8'd49:  sine_entry = 17'd37076;
-      8'd50:  sine_entry = 17'd37736;
-      8'd51:  sine_entry = 17'd38391;
-      8'd52:  sine_entry = 17'd39040;
-      8'd53:  sine_entry = 17'd39683;
-      8'd54:  sine_entry = 17'd40320;
-      8'd55:  sine_entry = 17'd40951;
-      8'd56:  sine_entry = 17'd41576;
-      8'd57:  sine_entry = 17'd42194;
-      8'd58:  sine_entry = 17'd42806;
-      8'd59:  sine_entry = 17'd43412;
-      8'd60:  sine_entry = 17'd44011;
-      8'd61:  sine_entry = 17'd44604;
-      8'd62:  sine_entry = 17'd45190;
-      8'd63:  sine_entry = 17'd45769;
-      8'd64:  sine_entry = 17'd46341;
-      8'd65:  sine_entry = 17'd46906;
-      8'd66:  sine_entry = 17'd47464;
-      8'd67:  sine_entry = 17'd48015;
-      8'd68:  sine_entry = 17'd48559;
-      8'd69:  sine_entry = 17'd49095;
-      8'd70:  sine_entry = 17'd49624;
-      8'd71:  sine_entry = 17'd50146;
-      8'd72:  sine_entry = 17'd50660;
-      8'd73:  sine_entry = 17'd51166;
-      8'd74:  sine_entry = 17'd51665;
-      8'd75:  sine_entry = 17'd52156;
-      8'd76:  sine_entry = 17'd52639;
-      8'd77:  sine_entry = 17'd53114;
-      8'd78:  sine_entry = 17'd53581;
-      8'd79:  sine_entry = 17'd54040;
-      8'd80:  sine_entry = 17'd54491;
-      8'd81:  sine_entry = 17'd54934;
-      8'd82:  sine_entry = 17'd55368;
-      8'd83:  sine_entry = 17'd55794;
-      8'd84:  sine_entry = 17'd56212;
-      8'd85:  sine_entry = 17'd56621;
-      8'd86:  sine_entry = 17'd57022;
-      8'd87:  sine_entry = 17'd57414;
-      8'd88:  sine_entry = 17'd57798;
-      8'd89:  sine_entry = 17'd58172;
-      8'd90:  sine_entry = 17'd58538;
-      8'd91:  sine_entry = 17'd58896;
-      8'd92:  sine_entry = 17'd59244;
-      8'd93:  sine_entry = 17'd59583;
-      8'd94:  sine_entry = 17'd59914;
-      8'd95:  sine_entry = 17'd60235;
-      8'd96:  sine_entry = 17'd60547;
-      8'd97:  sine_entry = 17'd60851;
-      8'd98:  sine_entry = 17'd61145;
-      8'd99:  sine_entry = 17'd61429;
-      8'd100: sine_entry = 17'd61705;
-      8'd101: sine_entry = 17'd61971;
-      8'd102: sine_entry = 17'd62228;
-      8'd103: sine_entry = 17'd62476;
-      8'd104: sine_entry = 17'd62714;
-      8'd105: sine_entry = 17'd62943;
-      8'd106: sine_entry = 17'd63162;
-      8'd107: sine_entry = 17'd63372;
-      8'd108: sine_entry = 17'd63572;
-      8'd109: sine_entry = 17'd63763;
-      8'd110: sine_entry = 17'd63944;
-      8'd111: sine_entry = 17'd64115;
-      8'd112: sine_entry = 17'd64277;
-      8'd113: sine_entry = 17'd64429;
-      8'd114: sine_entry = 17'd64571;
-      8'd115: sine_entry = 17'd64704;
-      8'd116: sine_entry = 17'd64827;
-      8'd117: sine_entry = 17'd64940;
-      8'd118: sine_entry = 17'd65043;
-      8'd119: sine_entry = 17'd65137;
-      8'd120: sine_entry = 17'd65220;
-      8'd121: sine_entry = 17'd65294;
-      8'd122: sine_entry = 17'd65358;
-      8'd123: sine_entry = 17'd65413;
-      8'd124: sine_entry = 17'd65457;
-      8'd125: sine_entry = 17'd65492;
-      8'd126: sine_entry = 17'd65516;
-      8'd127: sine_entry = 17'd65531;
-      8'd128: sine_entry = 17'd65536;
-      default: sine_entry = 17'd0;
-    endcase
-  endfunction
 
   // ---------------------------------------------------------------------------
   // Multiplier
@@ -296,46 +158,15 @@ module ulrx_coef_gen
   end
 
   // ---------------------------------------------------------------------------
-  // Phasor pipeline
+  // Phasors
   // ---------------------------------------------------------------------------
-  // The table gives sin a and cos a at the nearest of 128 points a quarter
-  // turn, and one product each corrects them to the exact phase:
-  // cos(a + d) = cos a - d sin a, sin(a + d) = sin a + d cos a.
+  // The solver's phasor unit, lent with the multiplier, registers the issued
+  // angle and returns exp(j angle) four enabled cycles later, so the phasor
+  // is written in stage 5 and used from stage 6.
   logic [6:1]         stage;
-  logic [1:0]         quadrant [1:5];
-  logic [7:0]         index;
-  logic [7:0]         index_hold;
-  logic signed [6:0]  offset;
-  logic signed [17:0] offset_scaled;
-  logic [16:0]        sine_hold;
-  logic [16:0]        sine_keep;
-  logic [16:0]        cosine_hold;
-  logic [16:0]        table_value;
-  logic signed [17:0] x_hold;
-  logic signed [17:0] y_hold;
+  logic               result_clk;
   logic signed [15:0] result_re;
   logic signed [15:0] result_im;
-
-  assign index       = 8'((15'(issue_phase[13:0]) + 15'd64) >> 7);
-  assign offset      = issue_phase[6:0];
-  assign table_value = sine_entry(stage[1] ? 8'd128 - index_hold : index);
-
-  function automatic logic signed [15:0] to_q15(input logic signed [17:0] value,
-                                               input logic              negate);
-    logic signed [18:0] rounded;
-    if (negate) begin
-      rounded = (19'(~value) + 19'sd2) >>> 1;
-    end else begin
-      rounded = (19'(value) + 19'sd1) >>> 1;
-    end
-    if (rounded > 19'sd32767) begin
-      to_q15 = 16'sh7FFF;
-    end else if (rounded < -19'sd32768) begin
-      to_q15 = 16'sh8000;
-    end else begin
-      to_q15 = 16'(rounded);
-    end
-  endfunction
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -345,57 +176,18 @@ module ulrx_coef_gen
     end
   end
 
-  // Each stage loads through its own clock gate, the issue stage included
-  logic [5:0] stage_load;
-  logic [5:0] stage_clk;
+  ulrx_icg u_result_gate (
+    .clk         (clk),
+    .enable      (advance && stage[5]),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
 
-  assign stage_load = {stage[5:1] & {5{advance}}, issue};
+  assign phasor_angle = issue_phase;
 
-  for (genvar k = 0; k < 6; k++) begin : gen_stage_gate
-    ulrx_icg u_gate (
-      .clk         (clk),
-      .enable      (stage_load[k]),
-      .test_enable (scan_en),
-      .gated_clk   (stage_clk[k])
-    );
-  end
-
-  always_ff @(posedge stage_clk[0]) begin
-    sine_hold     <= table_value;
-    index_hold    <= index;
-    offset_scaled <= 18'(offset) * TWO_PI_Q8;
-  end
-
-  always_ff @(posedge stage_clk[1]) begin
-    cosine_hold <= table_value;
-  end
-
-  always_ff @(posedge stage_clk[2]) begin
-    sine_keep <= sine_hold;
-  end
-
-  always_ff @(posedge stage_clk[3]) begin
-    x_hold <= 18'(cosine_hold) - 18'(product >>> 24);
-  end
-
-  always_ff @(posedge stage_clk[4]) begin
-    y_hold <= 18'(sine_keep) + 18'(product >>> 24);
-  end
-
-  always_ff @(posedge stage_clk[5]) begin
-    result_re <= to_q15(quadrant[5][0] ? y_hold : x_hold, quadrant[5] == 2'd1 || quadrant[5] == 2'd2);
-    result_im <= to_q15(quadrant[5][0] ? x_hold : y_hold, quadrant[5][1]);
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      if (issue) begin
-        quadrant[1] <= issue_phase[15:14];
-      end
-      for (int k = 2; k <= 5; k++) begin
-        quadrant[k] <= quadrant[k-1];
-      end
-    end
+  always_ff @(posedge result_clk) begin
+    result_re <= phasor_cosine;
+    result_im <= phasor_sine;
   end
 
   // ---------------------------------------------------------------------------
@@ -440,9 +232,9 @@ module ulrx_coef_gen
         magnitude <= 21'((32'(square_hold) + 32'(product)) >>> 11);
       end
       if (step == 8'(SQUARE_STEP + 4)) begin
-        if (det_full < 33'sd4096) begin
+        if (magnitude > 21'sd28672) begin
           det <= 16'd4096;
-        end else if (det_full > 33'sd65535) begin
+        end else if (magnitude < -21'sd32767) begin
           det <= 16'hFFFF;
         end else begin
           det <= 16'(det_full);
@@ -600,15 +392,12 @@ module ulrx_coef_gen
   // ---------------------------------------------------------------------------
   // Multiplier operands
   // ---------------------------------------------------------------------------
-  // The selects are registered from the next step, slot and phasor stage, so
-  // only a one-hot AND-OR sits in front of the multiplier. A phasor product
-  // takes priority over the step and weight products, as in the schedule.
+  // The selects are registered from the next step and slot, so only a
+  // one-hot AND-OR sits in front of the multiplier.
   logic [7:0] step_next;
   logic [3:0] slot_next;
-  logic [2:1] stage_next;
   logic       running_next;
   logic       weights_next;
-  logic       phasor_next;
   logic       pick_square_re;
   logic       pick_square_im;
   logic       pick_leak_1;
@@ -619,7 +408,6 @@ module ulrx_coef_gen
     running_next = running;
     step_next    = step;
     slot_next    = slot;
-    stage_next   = stage[2:1];
     if (!running) begin
       running_next = start;
       step_next    = '0;
@@ -632,7 +420,6 @@ module ulrx_coef_gen
       end
     end
     if (advance) begin
-      stage_next = {stage[1], issue};
       if (step == 8'(WEIGHT_FIRST - 1) || slot == 4'd9) begin
         slot_next = '0;
       end else begin
@@ -642,7 +429,6 @@ module ulrx_coef_gen
   end
 
   assign weights_next = step_next >= 8'(WEIGHT_FIRST) && step_next <= 8'(WEIGHT_LAST);
-  assign phasor_next  = stage_next[1] || stage_next[2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -654,12 +440,12 @@ module ulrx_coef_gen
         pick_slot[k] <= 1'b0;
       end
     end else begin
-      pick_square_re <= running_next && !phasor_next && step_next == 8'(SQUARE_STEP);
-      pick_square_im <= running_next && !phasor_next && step_next == 8'(SQUARE_STEP + 1);
-      pick_leak_1    <= running_next && !phasor_next && step_next == 8'(LEAK_STEP);
-      pick_leak_2    <= running_next && !phasor_next && step_next == 8'(LEAK_STEP + 1);
+      pick_square_re <= running_next && step_next == 8'(SQUARE_STEP);
+      pick_square_im <= running_next && step_next == 8'(SQUARE_STEP + 1);
+      pick_leak_1    <= running_next && step_next == 8'(LEAK_STEP);
+      pick_leak_2    <= running_next && step_next == 8'(LEAK_STEP + 1);
       for (int k = 0; k < 10; k++) begin
-        pick_slot[k] <= running_next && !phasor_next && weights_next && slot_next == 4'(k)
+        pick_slot[k] <= running_next && weights_next && slot_next == 4'(k)
                      && step_next != 8'(SQUARE_STEP) && step_next != 8'(SQUARE_STEP + 1);
       end
     end
@@ -669,9 +455,7 @@ module ulrx_coef_gen
     pick18 = select ? value : '0;
   endfunction
 
-  assign mult_a = pick18(stage[1], 18'(sine_hold))
-                | pick18(stage[2], 18'(cosine_hold))
-                | pick18(pick_square_re, gram_q_re)
+  assign mult_a = pick18(pick_square_re, gram_q_re)
                 | pick18(pick_square_im, gram_q_im)
                 | pick18(pick_leak_1, 18'(step_1))
                 | pick18(pick_leak_2, 18'(step_2))
@@ -679,8 +463,7 @@ module ulrx_coef_gen
                 | pick18(pick_slot[5], 18'(adjugate_re >>> 2))
                 | pick18(pick_slot[6], 18'(adjugate_im >>> 2))
                 | pick18(pick_slot[8] || pick_slot[9], 18'(other_im));
-  assign mult_b = pick18(stage[1] || stage[2], offset_scaled)
-                | pick18(pick_square_re, gram_q_re)
+  assign mult_b = pick18(pick_square_re, gram_q_re)
                 | pick18(pick_square_im, gram_q_im)
                 | pick18(pick_leak_1 || pick_leak_2, LEAK_SCALE)
                 | pick18(pick_slot[0] || pick_slot[8], gram_q_im)

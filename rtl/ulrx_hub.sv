@@ -284,6 +284,9 @@ module ulrx_hub
   logic signed [36:0]  coef_mult_product;
   logic [15:0]         coef_recip_value;
   logic [16:0]         coef_recip_result;
+  logic [15:0]         coef_phasor_angle;
+  logic signed [15:0]  coef_phasor_cosine;
+  logic signed [15:0]  coef_phasor_sine;
 
   ulrx_corr_sum u_corr_sum (
     .clk            (clk),
@@ -316,7 +319,10 @@ module ulrx_hub
     .shared_b         (coef_mult_b),
     .shared_product   (coef_mult_product),
     .shared_value     (coef_recip_value),
-    .shared_recip     (coef_recip_result)
+    .shared_recip     (coef_recip_result),
+    .shared_angle     (coef_phasor_angle),
+    .shared_cosine    (coef_phasor_cosine),
+    .shared_sine      (coef_phasor_sine)
   );
 
   // ---------------------------------------------------------------------------
@@ -394,26 +400,29 @@ module ulrx_hub
   );
 
   ulrx_coef_gen u_coef_gen (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .start        (coef_start),
-    .omega_1      (result_omega_1),
-    .omega_2      (result_omega_2),
-    .fallback     (result_fallback),
-    .leak_enable  (coef_leak_enable),
-    .busy         (coef_busy),
-    .coef_valid   (coef_valid),
-    .coef_ready   (coef_ready),
-    .coef_addr    (coef_addr),
-    .coef_data    (coef_data),
-    .done         (coef_done),
-    .mult_enable  (coef_mult_enable),
-    .mult_a       (coef_mult_a),
-    .mult_b       (coef_mult_b),
-    .mult_product (coef_mult_product),
-    .recip_value  (coef_recip_value),
-    .recip_result (coef_recip_result)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .start         (coef_start),
+    .omega_1       (result_omega_1),
+    .omega_2       (result_omega_2),
+    .fallback      (result_fallback),
+    .leak_enable   (coef_leak_enable),
+    .busy          (coef_busy),
+    .coef_valid    (coef_valid),
+    .coef_ready    (coef_ready),
+    .coef_addr     (coef_addr),
+    .coef_data     (coef_data),
+    .done          (coef_done),
+    .mult_enable   (coef_mult_enable),
+    .mult_a        (coef_mult_a),
+    .mult_b        (coef_mult_b),
+    .mult_product  (coef_mult_product),
+    .recip_value   (coef_recip_value),
+    .recip_result  (coef_recip_result),
+    .phasor_angle  (coef_phasor_angle),
+    .phasor_cosine (coef_phasor_cosine),
+    .phasor_sine   (coef_phasor_sine)
   );
 
   assign coef_bank = write_bank;

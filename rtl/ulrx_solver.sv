@@ -23,7 +23,10 @@ module ulrx_solver
   input  logic signed [17:0]  shared_b,
   output logic signed [36:0]  shared_product,
   input  logic [15:0]         shared_value,
-  output logic [16:0]         shared_recip
+  output logic [16:0]         shared_recip,
+  input  logic [15:0]         shared_angle,
+  output logic signed [15:0]  shared_cosine,
+  output logic signed [15:0]  shared_sine
 );
 
   localparam logic [15:0]        FLOOR_MIN   = 16'h1000;       // 2.0, keeps every weight below 4
@@ -1054,14 +1057,25 @@ module ulrx_solver
       delta        <= delta_next;
       phasor_angle <= 16'(delta_next >>> 1);
     end
+    if (!busy && shared_enable) begin
+      phasor_angle <= shared_angle;
+    end
   end
 
+  // While the solver is idle the unit serves the coefficient generator. The
+  // angle register then takes the generator's angle, and the unit advances
+  // with the multiplier.
   ulrx_solver_phasor u_phasor (
-    .clk    (clk),
-    .angle  (phasor_angle),
-    .cosine (phasor_cos),
-    .sine   (phasor_sin)
+    .clk         (clk),
+    .enable      (busy || shared_enable),
+    .test_enable (scan_en),
+    .angle       (phasor_angle),
+    .cosine      (phasor_cos),
+    .sine        (phasor_sin)
   );
+
+  assign shared_cosine = phasor_cos;
+  assign shared_sine   = phasor_sin;
 
   // ---------------------------------------------------------------------------
   // Terms of the offset difference, Q14

@@ -4,10 +4,23 @@
 
 module ulrx_solver_phasor (
   input  logic               clk,
+  input  logic               enable,
+  input  logic               test_enable,
   input  logic [15:0]        angle,
   output logic signed [15:0] cosine,
   output logic signed [15:0] sine
 );
+
+  // Every stage advances through one clock gate, so that the coefficient
+  // generator can hold the unit in a stalled cycle.
+  logic gated_clk;
+
+  ulrx_icg u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
 
   // ---------------------------------------------------------------------------
   // Quarter-wave sine table, round(sin(i pi / 256) 2^16)
@@ -212,17 +225,27 @@ module ulrx_solver_phasor (
   // ---------------------------------------------------------------------------
   // The point nearest to the angle within its quarter turn is i = within / 128
   // rounded, and the offset from it is the low seven bits taken as signed.
+  // Past the middle of the quarter the point 128 - i gives the same two
+  // values swapped, so each read covers 65 points.
   logic [7:0]         index;
+  logic               upper;
+  logic [6:0]         folded;
+  logic [16:0]        octant_sine;
+  logic [16:0]        octant_cosine;
   logic [16:0]        table_sine;
   logic [16:0]        table_cosine;
   logic signed [6:0]  table_offset;
   logic [1:0]         table_quadrant;
 
-  assign index = 8'(angle[13:7]) + 8'(angle[6]);
+  assign index         = 8'(angle[13:7]) + 8'(angle[6]);
+  assign upper         = index > 8'd64;
+  assign folded        = upper ? 7'(8'd128 - index) : index[6:0];
+  assign octant_sine   = sine_entry({1'b0, folded});
+  assign octant_cosine = sine_entry(8'd128 - {1'b0, folded});
 
-  always_ff @(posedge clk) begin
-    table_sine     <= sine_entry(index);
-    table_cosine   <= sine_entry(8'd128 - index);
+  always_ff @(posedge gated_clk) begin
+    table_sine     <= upper ? octant_cosine : octant_sine;
+    table_cosine   <= upper ? octant_sine : octant_cosine;
     table_offset   <= angle[6:0];
     table_quadrant <= angle[15:14];
   end
@@ -239,7 +262,7 @@ module ulrx_solver_phasor (
   logic [16:0]        held_cosine;
   logic [1:0]         held_quadrant;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     product_sine   <= offset_product(table_offset, table_sine);
     product_cosine <= offset_product(table_offset, table_cosine);
     held_sine      <= table_sine;
@@ -270,7 +293,7 @@ module ulrx_solver_phasor (
   logic signed [17:0] corrected_y;
   logic [1:0]         corrected_quadrant;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     corrected_x        <= corrected(held_cosine, product_sine, 1'b1);
     corrected_y        <= corrected(held_sine, product_cosine, 1'b0);
     corrected_quadrant <= held_quadrant;
@@ -298,7 +321,7 @@ module ulrx_solver_phasor (
     end
   endfunction
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     case (corrected_quadrant)
       2'd0: begin
         cosine <= to_q15(corrected_x, 1'b0);

@@ -49,28 +49,36 @@ Module                     Function
 
 The solver has one of each. The operand selects are a module of their own
 so that synthesis maps them as a plain AND-OR of registered selects in front
-of the multiplier. The coefficient generator has no multiplier and no
-reciprocal of its own. It uses product 0 of the solver's multiplier unit and
-the solver's reciprocal unit while the solver is idle, through the ports
-listed below. The hub starts a solve only from its idle state, which it
-reaches after the coefficients of the previous solve are written, so the two
-modules never need a unit in the same cycle.
+of the multiplier. The coefficient generator has no multiplier, phasor unit
+or reciprocal of its own. It uses product 0 of the solver's multiplier unit,
+the solver's phasor unit and the solver's reciprocal unit while the solver
+is idle, through the ports listed below. The hub starts a solve only from
+its idle state, which it reaches after the coefficients of the previous
+solve are written, so the two modules never need a unit in the same cycle.
 
 ==================  =========  ====  ===============================================
 Solver port         Direction  Bits  Function
 ==================  =========  ====  ===============================================
-``shared_enable``   in         1     advances the multiplier while the solver is idle
+``shared_enable``   in         1     advances the multiplier and the phasor unit while
+                                     the solver is idle
 ``shared_a``        in         18    first operand of product 0
 ``shared_b``        in         18    second operand of product 0
 ``shared_product``  out        37    product 0, two enabled cycles after its operands
 ``shared_value``    in         16    Q5.11 value, raised to 1.0, for the reciprocal
 ``shared_recip``    out        17    its reciprocal in Q1.15, four cycles later
+``shared_angle``    in         16    angle for the phasor unit, taken in an enabled
+                                     cycle
+``shared_cosine``   out        16    cosine of that angle in Q1.15, four enabled cycles
+                                     later
+``shared_sine``     out        16    its sine, with the cosine
 ==================  =========  ====  ===============================================
 
 The generator's ports ``mult_enable``, ``mult_a``, ``mult_b``,
-``mult_product``, ``recip_value`` and ``recip_result`` are joined to them in
-``ulrx_hub``. While the solver is busy the units serve the solver alone and
-the shared inputs are not used. An idle solver normalizes ``shared_value``
+``mult_product``, ``recip_value``, ``recip_result``, ``phasor_angle``,
+``phasor_cosine`` and ``phasor_sine`` are joined to them in ``ulrx_hub``.
+While the solver is busy the units serve the solver alone and the shared
+inputs are not used. An idle solver loads ``shared_angle`` into the phasor
+unit's angle register in every enabled cycle. An idle solver normalizes ``shared_value``
 into the reciprocal's mantissa register every cycle, and the reciprocal
 unit shifts the generator's result by the exponent in a cycle of its own.
 The generator holds its determinant from step 19 and first uses the
@@ -81,10 +89,11 @@ A register that loads only in some cycles takes its clock through an
 multiplexer. In the solver these are both stages of the multiplier unit,
 which are enabled with the unit, the lags, the grid's operand and slot
 registers, every iteration value written in one cycle of the ring, the
-pivots, the steps, the kept iterate and the result, behind 40 gates. In the
-generator the phasor stages and the weight registers load the same way,
-behind 14 gates. Registers with a reset, the sequencers and the operand
-selects stay on the free-running clock. The test enable of every gate is
+pivots, the steps, the kept iterate and the result, behind 40 gates. The
+phasor unit advances through one gate, enabled while the solver is busy or
+``shared_enable`` is high. In the generator the phasor result and the weight
+registers load the same way, behind 9 gates. Registers with a reset, the
+sequencers and the operand selects stay on the free-running clock. The test enable of every gate is
 the port ``scan_en``, as for the hub's other gates.
 
 Formats
@@ -441,13 +450,17 @@ Address    Value                                                      Format
 50, 51     c_1, c_2, real                                             Q1.15
 =========  =========================================================  ========
 
-Every phasor comes from a quarter-wave table of 129 points,
+Every phasor comes from the solver's phasor unit, the same function as the
+solver's own phasors. It uses a quarter-wave table of 129 points,
 round(sin(i pi / 256) 2^16), and one first-order correction. For a phase p
 the point i nearest to p within its quarter turn gives sin a and cos a, the
 offset d = p - 128 i (-64 to 63) is turned into radians as d x 1608 / 2^24,
 and cos(a + d) = cos a - d sin a and sin(a + d) = sin a + d cos a. The
 result is mapped to the quarter of p, rounded to Q1.15 and saturated, so
-exp(j0) is 32767. Its error is below 1.8 LSB over every phase. The cross
+exp(j0) is 32767. Its error is below 1.8 LSB over every phase. The unit
+reads sin a and cos a as the points i and 128 - i of the table. Past the
+middle of the quarter it reads the points 128 - i and i and swaps the two
+values, so each read covers only the points 0 to 64. The cross
 term psi[l] is taken from (Omega_1 - Omega_2) l directly rather than
 multiplied from phi_1 and phi_2.
 
@@ -461,19 +474,19 @@ conj(phi_1[l_m]) / 16 and entries 4 to 7 and 22 to 49 and c_2 are zero.
 Schedule
 --------------------------------------------------------------------------------
 
-The generator is a sequencer over one multiplier, the sine table and the
-reciprocal. A phasor takes the table at its issue step and the next one, and
-the multiplier in the two steps after it, so a phasor can be issued every
-second step and is ready 6 steps after its issue. The phasors at the DMRS
-symbols are not stored. Each weight computes its two phasors again, so a
-weight occupies the multiplier in all ten steps of a period: two phasors,
-four products with s and, in the next period, two products of n_i with r.
-A cycle in which ``coef_valid`` is high and ``coef_ready`` low holds every
-register of the generator and, through ``mult_enable``, the borrowed
-multiplier, so a stalled entry stays on the port and the schedule resumes
-where it stopped. The multiplier's operand selects are flops loaded from the
-next step, slot and phasor stage, with a phasor product taking priority over
-a step or weight product in the same step. The steps are listed below.
+The generator is a sequencer over the solver's multiplier, phasor unit and
+reciprocal. The angle of a phasor goes to the phasor unit's angle register
+at its issue step, and the phasor unit returns the phasor four steps later.
+The generator writes it in the next step, so a phasor is ready 6 steps after
+its issue, and a phasor is issued at most every second step. The phasors at
+the DMRS symbols are not stored. Each weight computes its two phasors
+again, and uses the multiplier in six steps of a period: four products with
+s and, in the next period, two products of n_i with r. A cycle in which
+``coef_valid`` is high and ``coef_ready`` low holds every register of the
+generator and, through ``mult_enable``, the borrowed multiplier and phasor
+unit, so a stalled entry stays on the port and the schedule resumes where it
+stopped. The multiplier's operand selects are flops loaded from the next
+step and slot. The steps are listed below.
 
 =====================================================  ==========
 Step                                                   Steps
@@ -495,8 +508,7 @@ linearly between two entries, whose differences are a second table. The
 result is shifted right by the exponent. The error is below 1.4 LSB of Q1.15
 over [2, 16]. The tables are written out in ``rtl/ulrx_reciprocal.sv`` and
 generated in the model as ``RECIP_TABLE``. The sine table is written out in
-``rtl/ulrx_coef_gen.sv`` and ``rtl/ulrx_solver_phasor.sv`` and generated in
-the model as ``SINE_TABLE``. The constant tables of the solver are printed by
+``rtl/ulrx_solver_phasor.sv`` and generated in the model as ``SINE_TABLE``. The constant tables of the solver are printed by
 ``model/solver_tables.py`` for comparison with the RTL.
 
 Leakage coefficients
@@ -623,8 +635,9 @@ small lags that are shifted left, a zero matrix and a lag on 2^30 and one
 step below it. 22 of them fall back: 5 by the determinant, 13 by the
 amplitude ratio and 4 for want of a fit. The first
 coefficient set runs with ``coef_ready`` held high and the others with
-random stalls. The generator borrows the solver's multiplier and reciprocal
-as in the hub, so the stalls also hold the multiplier. Before it,
+random stalls. The generator borrows the solver's multiplier, phasor unit
+and reciprocal as in the hub, so the stalls also hold the multiplier and the
+phasor unit. Before it,
 ``tb_solver_mult`` compares ``ulrx_solver_mult`` with direct products on
 200,000 random operand sets, four in ten operands being -2^17, 2^17 - 1, 0
 or -1, with random subtraction. The run builds in about a minute. Its result
@@ -660,69 +673,101 @@ Size
 The counts below come from the top's synthesis (``make synth-top``), which
 keeps every module of the hub as its own hierarchy and maps with the ORFS
 area script to the ASAP7 LVT cells. They include the buffers that ABC adds,
-listed beside them. The previous design is the solver with the start grid of
-all 496 pairs and the one-offset phase of rho_1, synthesized the same way.
+listed beside them. The previous design is the solver of the start from the
+stronger component, without clock gates, with the generator's own phasor
+pipeline, synthesized the same way. Each clock gate is a module of one cell,
+counted in its own row.
 
 ===============================  =====================  ========================
 Module                           Previous (buffers)     This design (buffers)
 ===============================  =====================  ========================
-``ulrx_solver``                  19,208 (1,366)         19,897 (1,408)
-``ulrx_solver_mult``             7,662 (294)            7,707 (298)
-``ulrx_solver_operands``         1,776 (172)            1,792 (176)
-``ulrx_solver_phasor``           3,723 (167)            3,691 (168)
-``ulrx_reciprocal``              1,294 (46)             1,222 (47)
-``ulrx_coef_gen``                6,263 (329)            6,306 (335)
-total                            39,926 (2,374)         40,615 (2,432)
-top, all own logic               57,584                 58,265
+``ulrx_solver``                  19,897 (1,408)         16,296 (913)
+``ulrx_solver_mult``             7,707 (298)            6,989 (208)
+``ulrx_solver_operands``         1,792 (176)            1,796 (174)
+``ulrx_solver_phasor``           3,691 (168)            3,649 (144)
+``ulrx_reciprocal``              1,222 (47)             1,175 (47)
+``ulrx_coef_gen``                6,306 (335)            4,590 (215)
+clock gates                      0                      50
+total                            40,615 (2,432)         34,545 (1,701)
+top, all own logic               58,265                 52,241
 ===============================  =====================  ========================
 
-The start of the stronger component adds the peak search, the rotation of
-the lags, which widens them to 16 bits, the second grid pass's controls and
-the addition of the peak to the result, about 100 flops in all. The grid of
-496 pairs kept its pipeline, and the one-offset phase of rho_1 that the peak
-replaces was only a 16-bit register and its trial angle, so the solver grows
-by 689 cells. The other modules did not change in function, and their counts
-move by up to 72 cells with the mapping. The top is 16,265 cells above its
-ceiling of 42,000.
+Three changes give the 6,070 cells, none of which changes a result, a cycle
+count or the model.
 
-Savings not yet taken are listed below, with estimates from the unit's own
-synthesis rather than from a run.
+- The clock gates of the Design section remove the hold multiplexer of
+  2,339 flops, 2,003 of them in the solver and its multiplier unit.
+  ASAP7 has no flop with an enable, so each such flop had one or two
+  multiplexer cells in front of it, and the buffers of the enables go with
+  them.
+- The generator uses the solver's phasor unit. Its own sine table of 129
+  points, its five phasor stages and the two correction products on the
+  multiplier are gone, and the phasor unit gains one clock gate.
+- The phasor unit reads each table value from the points 0 to 64 only and
+  swaps the two values past the middle of the quarter, which halves the
+  table logic of its two reads.
+
+The top is 10,241 cells above its ceiling of 42,000. Most of what remains is
+arithmetic that the 32-cycle iteration uses in every cycle: the four
+multipliers (6,989 cells), the phasor unit, the operand selects and the
+solver's shifters, leading-one searches and tables. Savings not yet taken
+are listed below, with estimates from the unit's own synthesis rather than
+from a run.
 
 - The partitions' diagonal squarers and the hub's four diagonal sums no
   longer serve any function (design review, open findings from the
   implementation, DR45). In the hub alone they are about a quarter of
-  ``ulrx_corr_sum``'s 3,250 cells.
-- The generator's sine table and correction products could use the solver's
-  phasor unit, if that unit took the generator's stalls.
-- The five leading-one searches (lags, u^2, gradient, pivots, steps) could
-  share two, at a cost in the pivot path's timing.
+  ``ulrx_corr_sum``'s 3,275 cells. They stay until DR48 is decided, since a
+  noise test on rho_0 would use them (Accuracy).
+- The normalizing shifts of the solver are about 2,000 cells in the
+  standalone mapping: the lag normalization, u^2, the two gradient terms,
+  the pivot mantissa, the raw step and the step limit. The five leading-one
+  searches (lags, u^2, gradient, pivots, steps) could share two, at a cost
+  in the pivot path's timing.
+- The grid tables take about 1,300 cells and the step weight tables about
+  650. Reading the grid's cosine and sine from one quarter table would
+  save part of the first.
+- A multiplier unit of two products instead of four does not fit the 36
+  sums of an iteration into 32 cycles without a new schedule.
 
 Timing
 ================================================================================
 
-No placed timing analysis was run on this design. The solver was mapped
-alone by ``scripts/unit_timing.sh``, as the top's synthesis maps it: Yosys
-with ``read_slang --keep-hierarchy`` so that each module is mapped on its
-own, ``synth`` with the Kogge-Stone carry map, ``dfflibmap`` and ``abc`` with
-the ORFS area script on the ASAP7 LVT SS libraries, with the top's list of
-cells not to use. OpenSTA then reported the worst arrival at every register
-group, ideal clock, no wires, no derate and no uncertainty, with no sizing
-or buffering after ABC. The worst groups of each module are listed below.
+No placed timing analysis was run on this design. The solver and the
+generator were each mapped alone by ``scripts/unit_timing.sh``, as the top's
+synthesis maps them: Yosys with ``read_slang --keep-hierarchy`` so that each
+module is mapped on its own, ``synth`` with the Kogge-Stone carry map,
+``dfflibmap`` and ``abc`` with the ORFS area script on the ASAP7 LVT SS
+libraries, with the top's list of cells not to use. The clock gate cell is
+read from the RVT library as a black box for the mapping and as a cell for
+the timing. OpenSTA then reported the worst arrival at every register group,
+ideal clock through the gates, no wires, no derate and no uncertainty, with
+no sizing or buffering after ABC. The worst groups of each module are listed
+below.
 
 ==================================================  ============
 Register group                                      Arrival (ps)
 ==================================================  ============
-``u_dot`` second stage                              666 to 674
-``u_dot`` first stage, from the operand selects     611 to 650
-``u_reciprocal`` mantissa output, for the solver    654
-``u_phasor`` correction products                    643 to 655
-``ulrx_solver`` own, worst (``imag_sum``)           608
-``ulrx_solver`` peak search (``peak_b``, theta_1)   577 to 590
+``u_dot`` second stage                              611 to 620
+``u_dot`` first stage, from the operand selects     597 to 650
+``u_reciprocal`` mantissa output, for the solver    630
+``u_phasor`` correction products                    642 to 651
+``u_phasor`` table read, from the angle register    645
+``ulrx_solver`` own, worst (``step_1``)             624
+``ulrx_solver`` peak search (``peak_b``, theta_1)   576 to 577
 ``u_reciprocal`` Q5.11 output, for the generator    239
+``ulrx_coef_gen``, worst (``dmrs_phase_1``)         679
 ==================================================  ============
 
 Every register-to-register path is below the goal of about 700 ps, which
 leaves room for wires, fanout buffers and the 5 % derate of the placed top.
+The generator, mapped alone before this design, reached 756 ps at its
+table's hold registers. It now compares the Gram magnitude with the two
+bounds of the determinant directly instead of comparing the difference,
+which took its worst path from 708 to 679 ps. The phasor unit's halved table
+read mapped at 775 ps while its angle came through a multiplexer selected by
+``busy``. The generator's angle therefore goes to the solver's angle
+register, and the table read starts at that register (645 ps).
 The measurement moves with the mapping even where the logic is unchanged.
 The previous RTL, mapped again beside this one, gave 708 ps at the
 reciprocal's Q5.11 output where its own record gave 694 ps, and the

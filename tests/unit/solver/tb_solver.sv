@@ -22,6 +22,9 @@ module tb_solver;
   logic signed [36:0] mult_product;
   logic [15:0]        recip_value;
   logic [16:0]        recip_result;
+  logic [15:0]        phasor_angle;
+  logic signed [15:0] phasor_cosine;
+  logic signed [15:0] phasor_sine;
 
   always #1 clk = ~clk;
 
@@ -44,7 +47,10 @@ module tb_solver;
     .shared_b         (mult_b),
     .shared_product   (mult_product),
     .shared_value     (recip_value),
-    .shared_recip     (recip_result)
+    .shared_recip     (recip_result),
+    .shared_angle     (phasor_angle),
+    .shared_cosine    (phasor_cosine),
+    .shared_sine      (phasor_sine)
   );
 
   logic               coef_start;
@@ -60,26 +66,29 @@ module tb_solver;
   logic               coef_done;
 
   ulrx_coef_gen coef (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (1'b0),
-    .start        (coef_start),
-    .omega_1      (coef_omega_1),
-    .omega_2      (coef_omega_2),
-    .fallback     (coef_fallback),
-    .leak_enable  (coef_leak),
-    .busy         (coef_busy),
-    .coef_valid   (coef_valid),
-    .coef_ready   (coef_ready),
-    .coef_addr    (coef_addr),
-    .coef_data    (coef_data),
-    .done         (coef_done),
-    .mult_enable  (mult_enable),
-    .mult_a       (mult_a),
-    .mult_b       (mult_b),
-    .mult_product (mult_product),
-    .recip_value  (recip_value),
-    .recip_result (recip_result)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (1'b0),
+    .start         (coef_start),
+    .omega_1       (coef_omega_1),
+    .omega_2       (coef_omega_2),
+    .fallback      (coef_fallback),
+    .leak_enable   (coef_leak),
+    .busy          (coef_busy),
+    .coef_valid    (coef_valid),
+    .coef_ready    (coef_ready),
+    .coef_addr     (coef_addr),
+    .coef_data     (coef_data),
+    .done          (coef_done),
+    .mult_enable   (mult_enable),
+    .mult_a        (mult_a),
+    .mult_b        (mult_b),
+    .mult_product  (mult_product),
+    .recip_value   (recip_value),
+    .recip_result  (recip_result),
+    .phasor_angle  (phasor_angle),
+    .phasor_cosine (phasor_cosine),
+    .phasor_sine   (phasor_sine)
   );
 
   int errors = 0;
