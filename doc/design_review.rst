@@ -251,12 +251,15 @@ DR47   The start grid loses a second component 8 dB    serious   Fixed. The star
                                                                  cycles and the solve 820.                       bench and ``test=solver``
 DR48   One offset alone at low SNR is given a          minor     Open. The spread within the lag diagonals was   Open. Unit notes, Accuracy,
        spurious second offset, since the amplitude               tried in the model as the noise estimate and    give the cases that keep a
-       ratio alone decides the fallback.                         fails: a spurious amplitude reaches 14 times    spurious offset
-                                                                 its root, a true one at -10 dB falls to 4.5
+       ratio alone decides the fallback.                         fails: a spurious amplitude reaches 14 times    spurious offset and T from the
+                                                                 its root, a true one at -10 dB falls to 4.5     model's section 8
                                                                  times, since the cross term of the two
-                                                                 channels adds to the spread. A test on rho_0
-                                                                 needs the number of DMRS samples, which the
-                                                                 solver does not take.
+                                                                 channels adds to the spread. rho_0 with the
+                                                                 number N of DMRS samples works in the model: T
+                                                                 = p_min sqrt(N) / rho_0 is at most 2.2 for the
+                                                                 27 spurious solves and at least 6 for equal
+                                                                 powers from -5 dB. It is not yet in the solve,
+                                                                 which needs rho_0, N and a threshold.
 DR49   For a narrow carrier (8 PRB) the coefficients   minor     Fixed. The RTL already holds a pass-two header  ``test=banks``: P1(0), P2(0),
        are ready 2,479 cycles after pass one ends,               at ``in_ready`` until its bank's tag is         P1(1), P2(1) of 8 PRB back to
        while pass two can ask for them after 1,730.              written. The specification and the interface    back, every RE checked, no

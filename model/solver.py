@@ -699,6 +699,21 @@ def offsets_hz(result):
     return (hz_from_omega(result["omega_1"]), hz_from_omega(result["omega_2"]))
 
 
+DMRS_PER_PRB = 48                   # de-spread samples per PRB and DMRS symbol, 4 antennas
+
+
+def noise_ratio(corr_sum, result, num_prb):
+    """p_min sqrt(N) / rho_0 of a two-offset solve, in float at its offsets."""
+    r = [float(v) for v in corr_sum]
+    rho_0 = sum(r[0:4])
+    r10, r20, r30, r21, r31, r32 = [complex(r[4 + 2 * i], r[5 + 2 * i]) for i in range(6)]
+    rho = np.array([4 * (r10 + r21 + r32), 6 * (r20 + r31), 12 * r30])
+    theta = [3 * 2 * math.pi * result[name] / TURN for name in ("omega_1", "omega_2")]
+    v = np.array([[np.exp(1j * d * t) for t in theta] for d in (1, 2, 3)])
+    amplitude = np.linalg.solve(np.real(v.conj().T @ v), np.real(v.conj().T @ rho))
+    return min(amplitude) * math.sqrt(DMRS_PER_PRB * num_prb) / rho_0
+
+
 def pair_error(found, f1, f2):
     return min(max(abs(found[0] - f1), abs(found[1] - f2)), max(abs(found[0] - f2), abs(found[1] - f1)))
 
@@ -856,6 +871,38 @@ def main():
           "largest error %.1f LSB" % s1_error)
     if any(saved.values()) or not bad or s1_error > 64 or sweep_misses > 2:
         sys.exit("format, s1 or power-ratio check failed")
+
+    # A candidate noise test for DR48, not part of the solve
+    print("\n8. Smaller amplitude against the lag noise, T = p_min sqrt(N) / rho_0 at the")
+    print("   solved offsets, N = %d samples per PRB (float, two-offset solves only)" % DMRS_PER_PRB)
+    print("  exact matrices of section 4, smallest T of the 100 pairs")
+    print("  second component  8 PRB  273 PRB")
+    for level in (0, -4, -8, -10, -12, -14):
+        values = {8: [], 273: []}
+        for f1, f2 in pairs:
+            words = ideal_corr(f1, f2, 10 ** (level / 10))
+            result = solve(words)
+            if result["fallback"]:
+                continue
+            for num_prb in values:
+                values[num_prb].append(noise_ratio(words, result, num_prb))
+        print("  %+10d dB      %5.1f  %7.1f" % (level, min(values[8]), min(values[273])))
+    print("  synthetic slots, 4 seeds, T from lowest to highest and the two-offset solves")
+    print("  case             PRB    +10 dB             0 dB               -5 dB              -10 dB")
+    for name, f1, f2, power_2 in (("one offset", 1600.0, 0.0, 0.0), ("+-1600 Hz", 1600.0, -1600.0, 1.0),
+                                  ("second -10 dB", 1600.0, -800.0, 0.1)):
+        for num_prb in (8, 25, 100, 273):
+            cells = []
+            for snr in (10, 0, -5, -10):
+                values = []
+                for seed in range(4):
+                    _, words = _slot_corr(num_prb, f1, f2, snr, 1000 + seed, power_2=power_2)
+                    result = solve(words)
+                    if not result["fallback"]:
+                        values.append(noise_ratio(words, result, num_prb))
+                cells.append("%5.1f to %5.1f (%d)" % (min(values), max(values), len(values)) if values
+                             else "%-18s" % "none (0)")
+            print("  %-14s %5d  %s" % (name, num_prb, "  ".join(cells)))
 
 
 if __name__ == "__main__":

@@ -612,12 +612,45 @@ True (Hz)      Solved (Hz)      Two offsets   One offset    Leakage on
 One offset alone falls back by the amplitude test at 10 dB and above. At 0
 dB and 8 PRB, and at -5 dB and -10 dB on every width, most such solves keep
 a spurious second offset, and at 8 PRB and -10 dB no solve gives usable
-offsets. A test of the smaller amplitude against the lag noise, estimated
-from rho_0 and the number of DMRS samples, would be needed there and was not
-designed (design review, DR48). The spread of the correlation words within
-each lag diagonal, tried in the model as an estimate that needs neither, also
-holds the cross term of the two channels and does not separate a spurious
-second amplitude from a true one at -10 dB.
+offsets (design review, DR48). The spread of the correlation words within
+each lag diagonal, tried in the model as a noise estimate, also holds the
+cross term of the two channels and does not separate a spurious second
+amplitude from a true one at -10 dB.
+
+The lag noise can instead be estimated from rho_0, the sum of the four
+diagonal words, and the number N of de-spread DMRS samples per symbol, 48
+per PRB, which the hub knows from the pass-one header. A lag sums N products
+of samples whose power rho_0 / 4 N includes signal and noise, so its spread
+is about rho_0 / sqrt(N) on the scale of the amplitudes. Section 8 of the
+model's report evaluates T = p_min sqrt(N) / rho_0, with p_min the smaller
+of the float amplitudes fitted at the solved offsets, for the solves that
+keep two offsets. Its figures for some widths are listed below, for 4 seeds
+a case.
+
+==========================  =====  ============  ============  ============
+Case, two-offset solves     PRB    0 dB          -5 dB         -10 dB
+==========================  =====  ============  ============  ============
+one offset alone            8      1.3 to 1.9    0.6 to 2.0    0.9 to 2.2
+one offset alone            25     1.6           1.1 to 1.4    1.2 to 1.3
+one offset alone            100    none          2.0           0.9 to 1.8
+one offset alone            273    none          none          0.9 to 1.9
++-1,600 Hz, equal power     8      12.4 to 14.3  6.0 to 7.4    2.0 to 2.9
++-1,600 Hz, equal power     25     21.5 to 25.4  9.5 to 11.8   2.9 to 4.2
+second component at -10 dB  8      2.3 to 3.3    1.5 to 2.0    1.0 to 2.3
+second component at -10 dB  25     3.8 to 5.5    1.5 to 2.7    0.8 to 1.4
+second component at -10 dB  273    13.2 to 22.5  7.0 to 10.1   2.7 to 3.7
+==========================  =====  ============  ============  ============
+
+All 27 spurious solves stay at or below 2.2, and every equal-power pair from
+-5 dB up lies at 6 or above. A further fallback for T below about 2.5 would
+remove every spurious offset seen, and would also drop a true second
+component whose amplitude lies within the lag noise: some equal-power pairs
+at 8 PRB and -10 dB, most -10 dB components at 8 and 25 PRB below 0 dB, and
+a -14 dB component on an exact 8 PRB matrix, whose smallest T is 2.1 (3.4 at
+-12 dB). The estimate therefore works in the model. It is not part of the
+solve. It needs rho_0 and N in the solver, a square root or a table of
+sqrt(N) over the carrier widths, and a threshold chosen against the loss of
+weak true components, and DR48 stays open for it.
 
 Verification
 ================================================================================
