@@ -21,3 +21,8 @@ top_route_2,ulrx,detailed route (stopped),-679.7,not read,10.0,0,29635,314490,ol
 part_proof_1,ulrx_part,synthesis and RTL proof,not timed,not timed,not timed,not routed,not routed,19273,rtl check passes on the synthesized netlist (7085 of 7486 registers proved; 401 on random runs); arrays mapped word by word; duplicate equalizer registers removed; -nofsm dropped; 75975 logic cells
 part_place_4,ulrx_part,repair after global placement,-4.5,-64.1,-6.2,not routed,not routed,20730,a register for each of the eight products in every multiplier lane; 80244 synthesized cells with 7810 flops (was 81031 and 7490 at -65.6 ps); ideal clocks; worst in lane 0 from a_im_q to im_re_hi
 solver_area_1,ulrx,synthesis,not timed,not timed,not timed,not routed,not routed,6401,clock gates on 2339 flops of the solver and the coefficient generator and the generator on the solver's phasor unit; 52241 own cells (was 58265); worst standalone arrival 651 ps (solver) and 679 ps (generator)
+part_place_5,ulrx_part,repair after global placement,-65.6,-11091.9,-7.6,not routed,not routed,21385,commit 96c3c25 (before the registered products); 81031 cells; outline 135.324 x 284.85 um with the stacked-macro gap
+part_cts_2,ulrx_part,clock tree and repair at SS and FF,-76.7,-6863.7,-21.5,not routed,not routed,22179,SRAM clock pins on leaves 4.0 to 29.8 um away; no SRAM moved to an earlier tap; 1429 hold buffers
+part_grt_3,ulrx_part,global route and hold repair,-118.6,-31063.9,8.5,0,not routed,not read,no overflow (23.8 % of resources); worst paths in the multiplier lanes
+part_route_2,ulrx_part,detailed route and final,-95.9,-13070,9.4,0,0,22228,converged to 0 markers in 3223 s on 8 threads (27.8 GB); slack from signoff_2
+signoff_2,ulrx_part,whole sign-off,-95.9,-13070,9.4,0,0,22228,22 passed; fails structure (port buffer short) and record; open slack (multiplier lanes) and electrical (3 SE pins over 320 ps and tile_pass); routing and IR (0.600 %) pass
