@@ -220,16 +220,21 @@ Level and run       Power     VDD       VSS        Worst place
 ==================  ========  ========  =========  ==========================
 partition,          78.1 mW   0.772 %   0.842 %    clock buffer at the north
 ``signoff_1``                                      edge, (32.5, 280.5) um
+partition,          78.1 mW   0.600 %   0.590 %    hold buffer and clock
+``signoff_2``                                      buffer at the north edge,
+                                                   (52.0, 282.7) um
 ==================  ========  ========  =========  ==========================
 
-The maps below show the worst drop in each 1 um square of the partition,
+The M6 pair 0.5 um inside the north edge, which run ``signoff_2`` was the
+first to carry, took the worst drop from 0.842 to 0.600 %. The maps below,
+from that run, show the worst drop in each 1 um square of the partition,
 from blue at none to red at the net's worst. The macros are white.
 
 .. image:: ../runs/ulrx_part_ir_VDD.png
-   :alt: Partition VDD drop map of signoff_1
+   :alt: Partition VDD drop map of signoff_2
 
 .. image:: ../runs/ulrx_part_ir_VSS.png
-   :alt: Partition VSS drop map of signoff_1
+   :alt: Partition VSS drop map of signoff_2
 
 The pictures are drawn by ``make ir-maps`` (``scripts/ir_map.py``) from the
 pin voltages of each level's last sign-off run.
