@@ -27,11 +27,11 @@ The following table gives the outline derived from the current netlist.
 ==============================  ===================  ==========================
 Item                            Value                Note
 ==============================  ===================  ==========================
-cell area, scan flops counted   10,284.4 um2         81,031 cells, 7,490 flops
+cell area, scan flops counted   10,344.5 um2         80,323 cells, 7,809 flops
 macro area                      9,831.4 um2          six 256x128, two 256x64
-strap pitch, channel            9.666 um             179 sites
-partition die                   135.324 x 284.85 um  38,547 um2
-partition core                  134.892 x 283.77 um  0.216 and 0.54 um margins
+strap pitch, channel            9.720 um             180 sites
+partition die                   136.080 x 284.04 um  38,652 um2
+partition core                  135.648 x 282.96 um  0.216 and 0.54 um margins
 ==============================  ===================  ==========================
 
 2. Top outline
@@ -57,11 +57,11 @@ The following table gives the top's outline for the partition of section 1.
 ==============================  ===================  ==========================
 Item                            Value                Note
 ==============================  ===================  ==========================
-bounding box                    879.606 x 659.88 um  1.3330 to 1
-inner corner                    439.83, 329.94 um
-slot pitch                      144.99 um            15 strap pitches
-spine, west and east            70.18 and 35.09 um
-L area                          435,335 um2          box 580,434 um2
+bounding box                    884.52 x 663.39 um   1.3333 to 1
+inner corner                    442.26, 331.83 um
+slot pitch                      145.80 um            15 strap pitches
+spine, west and east            75.31 and 37.66 um
+L area                          440,146 um2          box 586,782 um2
 ==============================  ===================  ==========================
 
 3. Scan
@@ -190,14 +190,15 @@ that edge.
 
 Bumps lie on a 50 um pitch over the L, VDD and VSS alternating like a
 checkerboard, each with a 16 um pad. A bump is kept only where its whole pad
-lies on the die and clear of the notch, which leaves 165 bumps. The bump
-map is doc/bump_map.csv, written by ``make bump-map`` from the grid stage
-and compared with a fresh one at every sign-off run.
+lies on the die and clear of the notch, which leaves 171 bumps on the box
+of section 2. The bump map is doc/bump_map.csv, written by ``make
+bump-map`` from the grid stage and compared with a fresh one at every
+sign-off run.
 
 M8 and M9 carry power alone. Each VDD and VSS pair of 1.6 um straps is
 centred on a row (M8) or column (M9) of bumps, so that every pad lies over
 a strap of its own net. M7 straps of 0.544 um run north-south at the
-9.666 um strap pitch of section 1, starting at the first slot's edge, so
+9.720 um strap pitch of section 1, starting at the first slot's edge, so
 they cross every partition's M6 pins the same way in both orientations. The
 top's own rows have the partition's M1, M2, M5 and M6 pattern. The via
 arrays between M6 and M7 and between M8 and M9 use cut pitches of 0.078 um

@@ -450,7 +450,7 @@ Power
 
 Supply enters from bumps on a 50 um pitch, alternating VDD and VSS, with none
 over the notch. A bump is placed only where its 16 um pad lies wholly on the
-die and clear of the notch, which leaves 165 bumps. The bump map is a
+die and clear of the notch, which leaves 171 bumps. The bump map is a
 generated file of the repository (``doc/bump_map.csv``). The static drop limit of 3 % per rail at 1.25 times peak
 power is 2.4 % at peak power, shared as 0.7 % in the partition and 1.7 % at
 the top. The power figure is composed from windows of the sustained workload
