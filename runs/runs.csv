@@ -26,3 +26,9 @@ part_cts_2,ulrx_part,clock tree and repair at SS and FF,-76.7,-6863.7,-21.5,not 
 part_grt_3,ulrx_part,global route and hold repair,-118.6,-31063.9,8.5,0,not routed,not read,no overflow (23.8 % of resources); worst paths in the multiplier lanes
 part_route_2,ulrx_part,detailed route and final,-95.9,-13070,9.4,0,0,22228,converged to 0 markers in 3223 s on 8 threads (27.8 GB); slack from signoff_2
 signoff_2,ulrx_part,whole sign-off,-95.9,-13070,9.4,0,0,22228,22 passed; fails structure (port buffer short) and record; open slack (multiplier lanes) and electrical (3 SE pins over 320 ps and tile_pass); routing and IR (0.600 %) pass
+ci_3,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,7 passed 0 failed in 922 s on a loaded machine; coverage and mutants pass at both levels
+top_place_5,ulrx,repair after global placement,-5.7,-16.1,-5.8,not routed,not routed,317580,commit 388b55e with the reworked solver against the partition of part_route_2; no solver path fails
+top_cts_2,ulrx,clock tree and repair at SS and FF,-200.5,-7789.7,14.8,not routed,not routed,not read,register clock arrival 364 to 845 ps; 9674 hold buffers; failures at the partition boundary and in hub stage registers
+top_grt_2,ulrx,global route and hold repair,-160.5,-23157.3,9.7,0,not routed,not read,no overflow (9.6 % of resources); 1195464 um of wire
+part_place_6,ulrx_part,repair after global placement,-4.9,-20.3,-7.6,not routed,not routed,20867,commit 08d4b1d with registered products and proof fixes; 80323 cells; outline 136.080 x 284.04 um
+top_place_6,ulrx,repair after global placement,-274.4,-431.2,-5.6,not routed,not routed,318637,commit 08d4b1d against part_place_6; worst at u_part4 scan_in from the west edge; solver -1.6 ps

@@ -14,13 +14,16 @@ lanes. The design has 64 SRAM macros.
 
 ![Placed top: eight partitions, the hub slot west of the notch and the spine](runs/ulrx_placed.png)
 
-The design is **not signed off**. RTL freeze has not been declared: the
-review of the solver's update rule found four serious faults (design review
-DR34 to DR37), which need an RTL change. The partition is routed and
-has had its first whole sign-off run, which misses setup by 97 ps, leaves
-`scan_en` unbuffered and has one failing gate-level run. The top is placed,
-clocked and globally routed; its detailed routing was stopped for lack of
-memory, so it has no GDS and no sign-off run yet.
+The design is **not signed off**, and RTL freeze has not been declared. The
+partition has been routed to GDS and signed off whole (run `signoff_2`):
+routing, DRC, LVS, every gate-level run, hold and static IR pass, and setup
+misses by 95.9 ps in the multiplier lanes of the RTL of that run, which
+registers each product now. The current RTL places within 5 ps of the
+period at the partition and within 2 ps in the solver at the top, where the
+top's scan ports, which cross the die, still miss. The top has been
+through its clock tree and global routing, but not yet through detailed
+routing, so it has no GDS and no sign-off run. The top's own logic is over
+its cell ceiling.
 
 ## Targets and results
 
@@ -30,31 +33,34 @@ are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile time x lanes (partition goal) | at most 12,000 | 5,496 x 2 = 10,992 | `signoff --only bench`, run `test=workload` |
+| Tile time x lanes (partition goal) | at most 12,000 | 5,496 x 2 = 10,992 | `signoff_2`, run `test=workload` |
 | Solver iteration (top goal) | at most 32 cycles | 32 | same run |
-| Bench runs, both levels | all pass | 12 of 12 | runs/signoff_1.rst |
-| Coverage, partition and top | 90 % of lines and branches | 100 % and 99.7 %; 97.5 % and 95.3 % | `signoff --only coverage` |
-| Mutants, both levels | 26 of 30 and 14 of 20 | partition 29 and 20, top 28 and 19 | `signoff --only mutants` |
-| Partition cells (synthesis, planned 54,000) | at most 81,000 | 75,626 | runs/signoff_1.rst |
-| Top's own cells (planned 28,000) | at most 42,000 | 52,843 with 5,284 buffers | runs/top_place_4.rst |
-| Partition setup, routed, SS | not negative | -97.1 ps (func and mbist) | runs/signoff_1.rst |
-| Partition hold, routed, FF | not negative | -2.4 ps (2 endpoints) | runs/signoff_1.rst |
-| Partition DRC and LVS | clean | DRC pass (82 of 406 windows), LVS pass, 4 router markers | runs/signoff_1.rst, runs/route_1.rst |
-| Top setup after global routing, SS | not negative | -316.5 ps in the solver | runs/route_1.rst |
-| Partition outline at 54 % | top box 4:3 | 135.3 x 282.2 um, 52.9 % at the floorplan | doc/floorplan.rst |
-| Top bounding box | 4:3, L-shaped | 879.6 x 659.9 um (1.333), L of 435,335 um2 | doc/floorplan.rst |
-| Channels between partitions | at most 12 um | 9.67 um | doc/floorplan.rst |
-| Bumps | 50 um pitch, none over the notch | 165, pads clear of the notch | doc/bump_map.csv |
-| Scan shift, partition final netlist | every chain | 8 chains of 904 and 905 pass | `scripts/scan_shift.py` |
+| Bench runs, both levels | all pass | 12 of 12 | `signoff_2`, `ci_3` |
+| Coverage, partition and top | 90 % of lines and branches | 100 % and 100 %; 98.3 % and 97.0 % | `ci_3` |
+| Mutants, partition and top | 26 of 30 and 14 of 20 | 27 and 19; 26 and 18 | `ci_3` |
+| Partition cells (synthesis, planned 54,000) | at most 81,000 | 80,323 | runs/place_6.rst |
+| Top's own cells (planned 28,000) | at most 42,000 | 52,241 | runs/solver_area_1.rst |
+| Partition setup, placed, SS | -50 ps or better | -4.9 ps | runs/place_6.rst |
+| Partition setup, routed, SS | not negative | -95.9 ps (RTL before the registered products) | runs/part_route_2.rst |
+| Partition hold, routed, FF | not negative | +9.4 ps | runs/part_route_2.rst |
+| Partition routing, DRC and LVS | clean | 0 router markers, DRC and LVS pass | runs/part_route_2.rst |
+| Top setup, placed, SS | -50 ps or better | -274.4 ps at a scan port, -1.6 ps in the solver | runs/place_6.rst |
+| Top setup after the tree and after global routing, SS | not negative | -220.2 and -160.5 ps at the partition boundary | runs/top_route_3.rst |
+| Partition outline at 54 % | top box 4:3 | 136.08 x 284.04 um, 54 % at placement | doc/floorplan.rst |
+| Top bounding box | 4:3, L-shaped | 884.52 x 663.39 um, L of 440,146 um2 | doc/floorplan.rst |
+| Channels between partitions | at most 12 um | 9.72 um | doc/floorplan.rst |
+| Bumps | 50 um pitch, none over the notch | 171, pads clear of the notch | doc/bump_map.csv |
+| Scan shift, partition final netlist | every chain | fails on `signoff_2`'s netlist (port buffer short, since fixed) | runs/part_route_2.rst |
 | Four-state reset | no unknown control output | pass (79,160 checks) | `make reset-x` |
-| SLVT share | at most 35 % | partition 8.4 % (routed), top 4.4 % (placed) | `scripts/vt_mix.py` |
-| Partition static IR at peak power (78.1 mW, estimate) | 0.7 % a rail | VDD 0.772 %, VSS 0.842 % | runs/signoff_1.rst |
+| SLVT share | at most 35 % | partition 0.0 %, top 4.0 % (placed) | `scripts/vt_mix.py` on runs/place_6.rst |
+| Partition static IR at peak power (78.1 mW, estimate) | 0.7 % a rail | VDD 0.600 %, VSS 0.590 % | runs/part_route_2.rst |
 | Top IR, flat timing, per-instance IR | specification | not run (top not routed) | signoff/pending |
 
 ## Status
 
 Open items are listed in `signoff/pending`, and the design review table
-(doc/design_review.rst) lists the open faults DR31 to DR42.
+(doc/design_review.rst) lists the open faults, among them DR33 (size) and
+DR48 (a spurious second offset at low SNR).
 
 ## Using the repository
 
