@@ -32,3 +32,6 @@ top_cts_2,ulrx,clock tree and repair at SS and FF,-200.5,-7789.7,14.8,not routed
 top_grt_2,ulrx,global route and hold repair,-160.5,-23157.3,9.7,0,not routed,not read,no overflow (9.6 % of resources); 1195464 um of wire
 part_place_6,ulrx_part,repair after global placement,-4.9,-20.3,-7.6,not routed,not routed,20867,commit 08d4b1d with registered products and proof fixes; 80323 cells; outline 136.080 x 284.04 um
 top_place_6,ulrx,repair after global placement,-274.4,-431.2,-5.6,not routed,not routed,318637,commit 08d4b1d against part_place_6; worst at u_part4 scan_in from the west edge; solver -1.6 ps
+part_place_7,ulrx_part,repair after global placement,-4.9,-20.6,20.4,not routed,not routed,not read,commit 2a3c02d; 185 input and 86 output port buffers; repaired from the synthesis and placement of part_place_6
+part_cts_3,ulrx_part,clock tree and repair at SS and FF,-34.4,-126.4,14.9,not routed,not routed,not read,hold passes with the port buffers; tile_data port registers clocked 56 ps ahead of the mean at SS
+top_place_7,ulrx,repair after global placement,-8.7,-21.9,21.1,not routed,not routed,317957,commit 2a3c02d with the solver's clock gates and shared phasor (52241 cells); worst at two west-edge scan outputs; solver -1.5 ps

@@ -18,9 +18,9 @@ The design is **not signed off**, and RTL freeze has not been declared. The
 partition has been routed to GDS and signed off whole (run `signoff_2`):
 routing, DRC, LVS, every gate-level run, hold and static IR pass, and setup
 misses by 95.9 ps in the multiplier lanes of the RTL of that run, which
-registers each product now. The current RTL places within 5 ps of the
-period at the partition and within 2 ps in the solver at the top, where the
-top's scan ports, which cross the die, still miss. The top has been
+registers each product now. The current RTL places within 9 ps of the
+period at both levels (run `place_7`), but after its clock tree the top
+misses at the partition boundary. The top has been
 through its clock tree and global routing, but not yet through detailed
 routing, so it has no GDS and no sign-off run. The top's own logic is over
 its cell ceiling.
@@ -40,11 +40,11 @@ are estimates.
 | Mutants, partition and top | 26 of 30 and 14 of 20 | 27 and 19; 26 and 18 | `ci_3` |
 | Partition cells (synthesis, planned 54,000) | at most 81,000 | 80,323 | runs/place_6.rst |
 | Top's own cells (planned 28,000) | at most 42,000 | 52,241 | runs/solver_area_1.rst |
-| Partition setup, placed, SS | -50 ps or better | -4.9 ps | runs/place_6.rst |
+| Partition setup, placed, SS | -50 ps or better | -4.9 ps | runs/place_7.rst |
 | Partition setup, routed, SS | not negative | -95.9 ps (RTL before the registered products) | runs/part_route_2.rst |
 | Partition hold, routed, FF | not negative | +9.4 ps | runs/part_route_2.rst |
 | Partition routing, DRC and LVS | clean | 0 router markers, DRC and LVS pass | runs/part_route_2.rst |
-| Top setup, placed, SS | -50 ps or better | -274.4 ps at a scan port, -1.6 ps in the solver | runs/place_6.rst |
+| Top setup, placed, SS | -50 ps or better | -8.7 ps at a scan output, -1.5 ps in the solver | runs/place_7.rst |
 | Top setup after the tree and after global routing, SS | not negative | -220.2 and -160.5 ps at the partition boundary | runs/top_route_3.rst |
 | Partition outline at 54 % | top box 4:3 | 136.08 x 284.04 um, 54 % at placement | doc/floorplan.rst |
 | Top bounding box | 4:3, L-shaped | 884.52 x 663.39 um, L of 440,146 um2 | doc/floorplan.rst |
