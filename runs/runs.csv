@@ -35,3 +35,4 @@ top_place_6,ulrx,repair after global placement,-274.4,-431.2,-5.6,not routed,not
 part_place_7,ulrx_part,repair after global placement,-4.9,-20.6,20.4,not routed,not routed,not read,commit 2a3c02d; 185 input and 86 output port buffers; repaired from the synthesis and placement of part_place_6
 part_cts_3,ulrx_part,clock tree and repair at SS and FF,-34.4,-126.4,14.9,not routed,not routed,not read,hold passes with the port buffers; tile_data port registers clocked 56 ps ahead of the mean at SS
 top_place_7,ulrx,repair after global placement,-8.7,-21.9,21.1,not routed,not routed,317957,commit 2a3c02d with the solver's clock gates and shared phasor (52241 cells); worst at two west-edge scan outputs; solver -1.5 ps
+ci_4,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,commit e31656d with the solver clock gates; 7 passed 0 failed in 1140 s beside a detailed route and two placements; coverage 98.3 and 96.6 % at the top
