@@ -598,19 +598,13 @@ prints whether each is known at the end.
 Results
 --------------------------------------------------------------------------------
 
-The check was run on the RTL of this revision. It made 79,160 checks in 776
-``clk`` and 312 ``hclk`` cycles and took 18 s (5 s for the conversion). It
-ends with ``RESET X FAIL``, because ``out_last`` is unknown in every checked
-cycle, from the first check after the power-up release (16.0 ns) to the end,
-through the reset of ``rst_n`` alone. Every other signal of the table was
-known in every check.
-
-``out_last`` leaves the hub as a bit of the egress stage's data register
-(``u_hub.u_egress_stage``, an ``ulrx_spine_stage``), which has no reset and
-is clocked only when a word enters. It therefore stays unknown until the
-first egress word, while ``out_valid`` is low. No consumer should take it
-then, but ``out_last`` counts as a control output here, so the result stands
-as an open design finding. The RTL was not changed.
+The check was run on the RTL of this revision (``make reset-x``). It made
+79,160 checks in 776 ``clk`` and 312 ``hclk`` cycles, found no control
+output unknown and ended with ``RESET X PASS`` in 17 s (5 s for the
+conversion). An earlier revision ended with ``RESET X FAIL``, because
+``out_last``, a bit of the egress stage's data register without a reset,
+stayed unknown until the first egress word. The line is known in every
+check of this revision.
 
 At the end ``out_data``, ``out_carrier``, ``out_symbol``, ``out_subcarrier``
 and ``u_part0``'s ``sym_data`` are unknown and ``ahb_hrdata`` is known, none
