@@ -66,4 +66,18 @@ ended without overflow, at 9.6 % of the resources and 1,195,464 um of wire.
 The first detailed route was killed by the kernel for lack of memory at
 80 % of its first iteration (18.1 GB resident, 15,188 markers at that
 point), while the partition's sign-off run and three other jobs shared the
-machine. It was started again on ten threads with fewer jobs beside it.
+machine. It was started again on ten threads with fewer jobs beside it,
+peaked at 21.0 GB and reached a plateau after its fourth iteration:
+
+::
+
+    iteration   0      1     2     3     4     5     6     7     8     9    10    11    12
+    markers     23920  5079  3942  1562  1434  1430  1427  1420  1420  1420  1415  1414  1414
+
+With about three minutes an iteration and 64 iterations allowed, the run
+would have ended near the close of the working window with the same
+markers, so it was stopped in its thirteenth iteration. The partition's
+router, by contrast, went from 979 markers to 10 in one iteration. A
+diagnostic route of the same database, ended after four iterations so that
+it writes its markers, was started to find what the 1,414 markers are; no
+routed database of the top exists yet.
