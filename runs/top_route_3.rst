@@ -75,8 +75,8 @@ peaked at 21.0 GB and reached a plateau after its fourth iteration:
     markers     23920  5079  3942  1562  1434  1430  1427  1420  1420  1420  1415  1414  1414
 
 With about three minutes an iteration and 64 iterations allowed, the run
-would have ended near the close of the working window with the same
-markers, so it was stopped in its thirteenth iteration. The partition's
+would have taken close to three more hours for the same markers, so it was
+stopped in its thirteenth iteration. The partition's
 router, by contrast, went from 979 markers to 10 in one iteration. A
 diagnostic route of the same database, ended after four iterations so that
 it writes its markers, was started to find what the 1,414 markers are; no
