@@ -523,6 +523,12 @@ def case_solver():
     runs.append((make_slot(1, 1600.0, -1600.0, seed=901, slot=5, dmrs_id=7, power_2=0.0), None))
     runs.append((make_slot(1, 900.0, -900.0, seed=900, slot=5, dmrs_id=7, power_2=0.01), None))
 
+    # Low SNR: one offset alone and a second component 10 dB down fall back by
+    # the noise test, and an equal pair at 0 dB (T of 4.2) keeps both
+    runs.append((make_slot(1, 1600.0, -1600.0, seed=913, slot=6, dmrs_id=9, snr_db=0.0, power_2=0.0), None))
+    runs.append((make_slot(1, 1600.0, -800.0, seed=911, slot=6, dmrs_id=9, snr_db=20.0, power_2=0.1), None))
+    runs.append((make_slot(1, 1200.0, -900.0, seed=915, slot=6, dmrs_id=9, snr_db=0.0), None))
+
     for number, (data, floor) in enumerate(runs):
         carrier = number % 6
         if floor is not None:

@@ -22,6 +22,12 @@ SYMBOLS           = 14
 DET_FLOOR_MIN     = 0x1000          # 2.0 in Q5.11
 DET_FLOOR_DEFAULT = 0x1000          # 2.0 in Q5.11
 AMP_RATIO         = 2072            # 10^(-15/10) x 2^16, smaller over larger amplitude
+NOISE_FACTOR      = 11              # noise scale 11 isqrt(P 2^16) = 2^10 sqrt(48 P) / NOISE_LIMIT
+NOISE_LIMIT       = math.sqrt(48) * 4 / 11   # fallback below T = p_min sqrt(N) / rho_0 of 2.52
+RHO_ZERO_SHIFT    = 6               # rho_0 >> (lag shift + 6) meets n_i x 2^-16 / D
+RHO_ZERO_CAP      = (1 << 17) - 1
+DMRS_PER_PRB      = 48              # de-spread samples per PRB and DMRS symbol, 4 antennas
+MAX_PRB           = 273
 KEEP_SLACK        = 10              # a later iterate is kept unless 2^-10 worse
 STEP_BITS         = 12              # joint step limit, each step within 12 bits signed
 STEP_CAP          = 1 << 20         # saturation of a step before the limit
@@ -121,6 +127,10 @@ FORMATS = {
     "raw_step":      (36,   True),
     "fit":           (18,   True),
     "det4":          (16,   False),
+    "rho_zero":      (50,   True),
+    "rho_scaled":    (17,   False),
+    "noise_scale":   (16,   False),
+    "noise_margin":  (37,   True),
 }
 
 seen = {name: 0 for name in FORMATS}
@@ -247,8 +257,7 @@ def omega_from_hz(hz):
 # Lags
 # -----------------------------------------------------------------------------
 # Lags 1 to 3 in 54-bit arithmetic, all shifted by the amount that brings the
-# largest component below 2^14 (a left shift for small lags). rho_0 holds the
-# noise power and is not used.
+# largest component below 2^14 (a left shift for small lags).
 
 def lags(corr_sum):
     r = [int(v) for v in corr_sum]
@@ -425,6 +434,32 @@ def iterate(rho, theta_1, theta_2):
 
 
 # -----------------------------------------------------------------------------
+# Noise test
+# -----------------------------------------------------------------------------
+# A kept amplitude is n_i 2^(16 + shift) / D on the scale of the raw lags.
+# It falls back when T = p_min sqrt(N) / rho_0 <= NOISE_LIMIT, tested without
+# a division as n_i x noise_scale(P) <= rho_scaled x D for either i.
+
+def rho_scaled(corr_sum, amount):
+    rho_zero = fmt("rho_zero", sum(int(v) for v in corr_sum[0:4]))
+    if rho_zero <= 0:
+        return 0
+    return fmt("rho_scaled", min(shift(rho_zero, amount + RHO_ZERO_SHIFT), RHO_ZERO_CAP))
+
+
+def noise_scale(num_prb):
+    """2^10 sqrt(48 P) / NOISE_LIMIT as 11 floor(256 sqrt(P)), for any 9-bit P."""
+    return fmt("noise_scale", NOISE_FACTOR * math.isqrt((num_prb & 0x1FF) << 16))
+
+
+def below_noise(corr_sum, amount, kept, num_prb):
+    scale = noise_scale(num_prb)
+    rho = rho_scaled(corr_sum, amount)
+    margins = [fmt("noise_margin", rho * kept["det"] - n * scale) for n in kept["n"]]
+    return max(margins) >= 0
+
+
+# -----------------------------------------------------------------------------
 # Solve
 # -----------------------------------------------------------------------------
 
@@ -433,7 +468,7 @@ def keeps(new, best):
     return new >= best - (best >> KEEP_SLACK)
 
 
-def solve(corr_sum, det_floor=DET_FLOOR_DEFAULT):
+def solve(corr_sum, det_floor=DET_FLOOR_DEFAULT, num_prb=MAX_PRB):
     det_floor = max(det_floor, DET_FLOOR_MIN)
     rho, amount = lags(corr_sum)
     peak, first = peak_phase(rho)
@@ -458,23 +493,27 @@ def solve(corr_sum, det_floor=DET_FLOOR_DEFAULT):
         cause = "det"
     elif min(best["n"]) << 16 < AMP_RATIO * max(best["n"]):
         cause = "ratio"
+    elif below_noise(corr_sum, amount, best, num_prb):
+        cause = "noise"
 
     if cause == "":
         omega = (omega_from_theta(wrap(best["theta_1"] + peak, 16)),
                  omega_from_theta(wrap(best["theta_2"] + peak, 16)))
-    elif cause == "ratio":
+    elif cause in ("ratio", "noise"):
         strong = best["theta_1"] if best["n"][0] >= best["n"][1] else best["theta_2"]
         omega = (omega_from_theta(wrap(strong + peak, 16)), 0)
     else:
         omega = (omega_from_theta(peak), 0)
-    return dict(omega_1=omega[0], omega_2=omega[1], fallback=int(cause != ""), cause=cause,
+    kept = None if best is None else (omega_from_theta(wrap(best["theta_1"] + peak, 16)),
+                                      omega_from_theta(wrap(best["theta_2"] + peak, 16)))
+    return dict(omega_1=omega[0], omega_2=omega[1], fallback=int(cause != ""), cause=cause, kept=kept,
                 det=best["det4"] if best else 0, peak=peak, first=first, start=start, rho=rho,
                 shift=amount, trace=trace)
 
 
-def floor_next_to(corr_sum, below):
+def floor_next_to(corr_sum, below, num_prb=MAX_PRB):
     """A floor one LSB above the kept determinant (below=True) or equal to it."""
-    det = solve(corr_sum)["det"]
+    det = solve(corr_sum, num_prb=num_prb)["det"]
     floor = det + 1 if below else det
     if floor <= DET_FLOOR_MIN:
         raise ValueError("determinant too small for a floor case")
@@ -490,7 +529,7 @@ def floor_next_to(corr_sum, below):
 D_INDEX = np.arange(1, 4)
 
 
-def solve_float(corr_sum, det_floor=DET_FLOOR_DEFAULT):
+def solve_float(corr_sum, det_floor=DET_FLOOR_DEFAULT, num_prb=MAX_PRB):
     r = [float(v) for v in corr_sum]
     pairs = [complex(r[4 + 2 * i], r[5 + 2 * i]) for i in range(6)]
     lag = np.array([4 * (pairs[0] + pairs[3] + pairs[5]), 6 * (pairs[1] + pairs[4]), 12 * pairs[2]])
@@ -562,6 +601,11 @@ def solve_float(corr_sum, det_floor=DET_FLOOR_DEFAULT):
     if n.min() * TURN < AMP_RATIO * n.max():
         strong = theta[int(np.argmax(n))] / 3
         return dict(omega_hz=[strong / (2 * np.pi * SYMBOL_S), 0.0], fallback=1, cause="ratio")
+    rho_zero = sum(r[0:4])
+    c = geometry(delta)[0]
+    if rho_zero > 0 and n.min() / (9 - c * c) * math.sqrt(DMRS_PER_PRB * num_prb) <= NOISE_LIMIT * rho_zero:
+        strong = theta[int(np.argmax(n))] / 3
+        return dict(omega_hz=[strong / (2 * np.pi * SYMBOL_S), 0.0], fallback=1, cause="noise")
     return dict(omega_hz=list(theta / 3 / (2 * np.pi * SYMBOL_S)), fallback=0, cause="")
 
 
@@ -699,16 +743,13 @@ def offsets_hz(result):
     return (hz_from_omega(result["omega_1"]), hz_from_omega(result["omega_2"]))
 
 
-DMRS_PER_PRB = 48                   # de-spread samples per PRB and DMRS symbol, 4 antennas
-
-
 def noise_ratio(corr_sum, result, num_prb):
-    """p_min sqrt(N) / rho_0 of a two-offset solve, in float at its offsets."""
+    """p_min sqrt(N) / rho_0 in float at the kept offsets of a solve."""
     r = [float(v) for v in corr_sum]
     rho_0 = sum(r[0:4])
     r10, r20, r30, r21, r31, r32 = [complex(r[4 + 2 * i], r[5 + 2 * i]) for i in range(6)]
     rho = np.array([4 * (r10 + r21 + r32), 6 * (r20 + r31), 12 * r30])
-    theta = [3 * 2 * math.pi * result[name] / TURN for name in ("omega_1", "omega_2")]
+    theta = [3 * 2 * math.pi * omega / TURN for omega in result["kept"]]
     v = np.array([[np.exp(1j * d * t) for t in theta] for d in (1, 2, 3)])
     amplitude = np.linalg.solve(np.real(v.conj().T @ v), np.real(v.conj().T @ rho))
     return min(amplitude) * math.sqrt(DMRS_PER_PRB * num_prb) / rho_0
@@ -719,7 +760,7 @@ def pair_error(found, f1, f2):
 
 
 def _mark(result):
-    return {"": "", "det": "det", "ratio": "ratio", "no fit": "no fit"}[result["cause"]]
+    return {"": "", "det": "det", "ratio": "ratio", "noise": "noise", "no fit": "no fit"}[result["cause"]]
 
 
 def main():
@@ -729,7 +770,7 @@ def main():
 
     print("\n1. Iterations on the synthetic channel, +-1600 Hz, 273 PRB, 20 dB")
     _, corr = _slot_corr(273, 1600.0, -1600.0, 20, 1)
-    result = solve(corr)
+    result = solve(corr, num_prb=273)
     peak = result["peak"]
     print("  peak %+.0f Hz (grid point %d), start %+.0f / %+.0f Hz (pair %d, %d from the peak)" % (
         hz_from_omega(omega_from_theta(peak)), result["first"],
@@ -741,7 +782,7 @@ def main():
             k, hz_from_omega(omega_from_theta(wrap(step["theta_1"] + peak, 16))),
             hz_from_omega(omega_from_theta(wrap(step["theta_2"] + peak, 16))),
             step["det4"], step["fit"], step["steps"][0], step["steps"][1]))
-    reference = solve_float(corr)
+    reference = solve_float(corr, num_prb=273)
     print("  result     %11.1f  %11.1f  fallback %d" % (*offsets_hz(result), result["fallback"]))
     print("  float      %11.1f  %11.1f  fallback %d" % (*reference["omega_hz"], reference["fallback"]))
 
@@ -762,16 +803,16 @@ def main():
              ("both at 0 Hz",             0.0,     0.0,     1.0)]
     for name, f1, f2, power_2 in cases:
         ideal = solve(ideal_corr(f1, f2, power_2))
-        slot_result = solve(_slot_corr(273 if not name.startswith("difference") else 100,
-                                       f1, f2, 20, 5, power_2=power_2)[1])
+        width = 273 if not name.startswith("difference") else 100
+        slot_result = solve(_slot_corr(width, f1, f2, 20, 5, power_2=power_2)[1], num_prb=width)
         print("  %-25s  %+6.0f/%+6.0f  %6d  %-6s  %+6.0f/%+6.0f  %+6.0f/%+6.0f  %s" % (
             name, f1, f2, ideal["det"], _mark(ideal), *offsets_hz(ideal), *offsets_hz(slot_result),
             _mark(slot_result)))
     _, corr = _slot_corr(24, 600.0, -600.0, 20, 12)
-    kept = solve(corr)["det"]
+    kept = solve(corr, num_prb=24)["det"]
     for name, floor in (("floor one LSB below det4", kept - 1), ("floor equal to det4", kept),
                         ("floor one LSB above det4", kept + 1)):
-        result = solve(corr, floor)
+        result = solve(corr, floor, 24)
         print("  %-25s  floor %5d    %6d  %-6s  %+6.0f/%+6.0f" % (
             name, floor, result["det"], _mark(result), *offsets_hz(result)))
 
@@ -819,9 +860,10 @@ def main():
             f1, f2 = rng.uniform(-4000, 4000, 2)
             if abs(f1 - f2) >= 1000:
                 break
-        _, corr = _slot_corr(int(rng.integers(8, 274)), f1, f2, rng.uniform(0, 30), 300 + run)
-        result = solve(corr)
-        reference = solve_float(corr)
+        width = int(rng.integers(8, 274))
+        _, corr = _slot_corr(width, f1, f2, rng.uniform(0, 30), 300 + run)
+        result = solve(corr, num_prb=width)
+        reference = solve_float(corr, num_prb=width)
         agree += int(result["fallback"] == reference["fallback"])
         if result["fallback"] or reference["fallback"]:
             continue
@@ -837,7 +879,7 @@ def main():
     print("  true Hz         solved Hz              two offsets   one offset   leakage on")
     for f1, f2 in ((1600.0, -1600.0), (1600.0, -800.0), (1167.0, -1167.0), (2269.0, -2269.0)):
         slot, corr = _slot_corr(100, f1, f2, 30, 3, modulation=4)
-        result = solve(corr)
+        result = solve(corr, num_prb=100)
         values = [equalizer_evm(slot, coefficients(result["omega_1"], result["omega_2"], result["fallback"], 0)),
                   equalizer_evm(slot, coefficients(result["omega_1"], 0, 1, 0)),
                   equalizer_evm(slot, coefficients(result["omega_1"], result["omega_2"], result["fallback"], 1))]
@@ -872,37 +914,48 @@ def main():
     if any(saved.values()) or not bad or s1_error > 64 or sweep_misses > 2:
         sys.exit("format, s1 or power-ratio check failed")
 
-    # A candidate noise test for DR48, not part of the solve
     print("\n8. Smaller amplitude against the lag noise, T = p_min sqrt(N) / rho_0 at the")
-    print("   solved offsets, N = %d samples per PRB (float, two-offset solves only)" % DMRS_PER_PRB)
-    print("  exact matrices of section 4, smallest T of the 100 pairs")
-    print("  second component  8 PRB  273 PRB")
+    print("   kept offsets, N = %d samples per PRB, noise fallback below %.3f" % (DMRS_PER_PRB, NOISE_LIMIT))
+    print("  exact matrices of section 4, smallest T of the solves that pass the other tests")
+    print("  second component  8 PRB  273 PRB  noise fallbacks at 8 PRB")
     for level in (0, -4, -8, -10, -12, -14):
         values = {8: [], 273: []}
+        dropped = 0
         for f1, f2 in pairs:
             words = ideal_corr(f1, f2, 10 ** (level / 10))
-            result = solve(words)
-            if result["fallback"]:
-                continue
             for num_prb in values:
-                values[num_prb].append(noise_ratio(words, result, num_prb))
-        print("  %+10d dB      %5.1f  %7.1f" % (level, min(values[8]), min(values[273])))
-    print("  synthetic slots, 4 seeds, T from lowest to highest and the two-offset solves")
-    print("  case             PRB    +10 dB             0 dB               -5 dB              -10 dB")
+                result = solve(words, num_prb=num_prb)
+                if result["cause"] in ("", "noise"):
+                    values[num_prb].append(noise_ratio(words, result, num_prb))
+                dropped += num_prb == 8 and result["cause"] == "noise"
+        print("  %+10d dB      %5.1f  %7.1f  %5d" % (level, min(values[8]), min(values[273]), dropped))
+    print("  synthetic slots, 4 seeds: T from lowest to highest of the solves that pass the")
+    print("  other tests, their count, and how many keep two offsets")
+    print("  case             PRB    +10 dB                 0 dB                   -5 dB                  -10 dB")
+    spurious = kept_equal = 0
     for name, f1, f2, power_2 in (("one offset", 1600.0, 0.0, 0.0), ("+-1600 Hz", 1600.0, -1600.0, 1.0),
                                   ("second -10 dB", 1600.0, -800.0, 0.1)):
         for num_prb in (8, 25, 100, 273):
             cells = []
             for snr in (10, 0, -5, -10):
                 values = []
+                kept = 0
                 for seed in range(4):
                     _, words = _slot_corr(num_prb, f1, f2, snr, 1000 + seed, power_2=power_2)
-                    result = solve(words)
-                    if not result["fallback"]:
+                    result = solve(words, num_prb=num_prb)
+                    if result["cause"] in ("", "noise"):
                         values.append(noise_ratio(words, result, num_prb))
-                cells.append("%5.1f to %5.1f (%d)" % (min(values), max(values), len(values)) if values
-                             else "%-18s" % "none (0)")
+                    kept += not result["fallback"]
+                if name == "one offset":
+                    spurious += kept
+                elif name == "+-1600 Hz" and snr >= -5:
+                    kept_equal += 4 - kept
+                cells.append("%5.1f to %5.1f (%d, %d)" % (min(values), max(values), len(values), kept) if values
+                             else "%-22s" % "none (0, 0)")
             print("  %-14s %5d  %s" % (name, num_prb, "  ".join(cells)))
+    print("  one offset alone kept as two: %d, equal powers from -5 dB lost: %d" % (spurious, kept_equal))
+    if spurious or kept_equal:
+        sys.exit("noise test check failed")
 
 
 if __name__ == "__main__":

@@ -116,7 +116,7 @@ def solve_pass_one(header, words, det_floor, leak_enable):
         if share:
             total = [a + b for a, b in zip(total, partition.correlate(share))]
 
-    result = solver.solve(total, det_floor)
+    result = solver.solve(total, det_floor, header["num_prb"])
     coefficients = solver.coefficients(result["omega_1"], result["omega_2"], result["fallback"],
                                        leak_enable=leak_enable)
     return {

@@ -272,6 +272,7 @@ module ulrx_hub
   logic                corr_complete;
   logic                solver_start;
   logic [15:0]         solver_det_floor;
+  logic [8:0]          solver_prb;
   logic                solver_done;
   logic signed [15:0]  solver_omega_1;
   logic signed [15:0]  solver_omega_2;
@@ -300,6 +301,16 @@ module ulrx_hub
     .complete       (corr_complete)
   );
 
+  // The next header can replace pass_prb before the solve starts, so the
+  // solver takes the PRB count of the pass one that closed.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      solver_prb <= '0;
+    end else if (pass_one_closed) begin
+      solver_prb <= pass_prb;
+    end
+  end
+
   ulrx_solver u_solver (
     .clk              (clk),
     .rst_n            (rst_n),
@@ -307,6 +318,7 @@ module ulrx_hub
     .start            (solver_start),
     .corr_sum         (corr_sums),
     .det_floor        (solver_det_floor),
+    .num_prb          (solver_prb),
     .busy             (),
     .done             (solver_done),
     .omega_1          (solver_omega_1),

@@ -11,6 +11,7 @@ module ulrx_solver
   input  logic                start,
   input  logic [15:0][47:0]   corr_sum,
   input  logic [15:0]         det_floor,
+  input  logic [8:0]          num_prb,
   output logic                busy,
   output logic                done,
   output logic signed [15:0]  omega_1,
@@ -1496,23 +1497,124 @@ module ulrx_solver
   end
 
   // ---------------------------------------------------------------------------
+  // Noise test operands
+  // ---------------------------------------------------------------------------
+  // The noise scale 11 floor(sqrt(P 2^16)) is 2^10 sqrt(48 P) / 2.52. The
+  // root is taken one bit a round in lag counts 1 to 13, from the two bits
+  // of P 2^16 that each round brings down.
+  logic [9:0]  root_source;
+  logic [12:0] root;
+  logic [15:0] root_remainder;
+  logic [15:0] root_next;
+  logic [15:0] root_trial;
+  logic        root_clk;
+
+  assign root_next  = {root_remainder[13:0], root_source[9:8]};
+  assign root_trial = {1'b0, root, 2'b01};
+
+  ulrx_icg u_root_gate (
+    .clk         (clk),
+    .enable      (phase == LAGS && count < 8'd14),
+    .test_enable (scan_en),
+    .gated_clk   (root_clk)
+  );
+
+  always_ff @(posedge root_clk) begin
+    if (count == 8'd0) begin
+      root_source    <= {1'b0, num_prb};
+      root           <= '0;
+      root_remainder <= '0;
+    end else begin
+      root_source <= {root_source[7:0], 2'b00};
+      if (root_next >= root_trial) begin
+        root           <= {root[11:0], 1'b1};
+        root_remainder <= root_next - root_trial;
+      end else begin
+        root           <= {root[11:0], 1'b0};
+        root_remainder <= root_next;
+      end
+    end
+  end
+
+  // rho_0 << 8 is summed from the diagonal words in the first four lag
+  // counts and then shifted right one bit a cycle in the first grid pass, by
+  // the largest lag bit length (s + 14), which replaces an adder of four
+  // words and a barrel shifter.
+  logic [57:0] rho_work;
+  logic [57:0] rho_addend;
+  logic [5:0]  rho_steps;
+  logic        rho_summing;
+  logic        rho_shifting;
+  logic [16:0] rho_scaled;
+  logic [15:0] noise_scale;
+  logic        rho_clk;
+
+  assign rho_summing  = phase == LAGS && count < 8'd4;
+  assign rho_shifting = phase == GRID && rho_steps != '0;
+  assign rho_addend   = (count == 8'd0) ? '0 : rho_work;
+
+  ulrx_icg u_rho_gate (
+    .clk         (clk),
+    .enable      (rho_summing || rho_shifting),
+    .test_enable (scan_en),
+    .gated_clk   (rho_clk)
+  );
+
+  always_ff @(posedge rho_clk) begin
+    if (rho_summing) begin
+      rho_work[57:8] <= rho_addend[57:8] + 50'(word(int'(count[1:0])));
+      rho_work[7:0]  <= '0;
+    end else begin
+      rho_work <= {rho_work[57], rho_work[57:1]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lag_between) begin
+      rho_steps <= 6'(lag_largest);
+    end else if (rho_shifting) begin
+      rho_steps <= rho_steps - 6'd1;
+    end
+  end
+
+  // The scaled rho_0 and the noise scale follow their inputs on the
+  // free-running clock, since rho_work and root hold still from the first
+  // grid pass until done.
+  always_ff @(posedge clk) begin
+    noise_scale <= 16'({root, 3'b000}) + 16'({root, 1'b0}) + 16'(root);
+    if (rho_work[57]) begin
+      rho_scaled <= '0;
+    end else if (rho_work[56:17] != '0) begin
+      rho_scaled <= '1;
+    end else begin
+      rho_scaled <= rho_work[16:0];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Result and fallback
   // ---------------------------------------------------------------------------
-  // Count 0 orders the kept amplitudes, count 1 tests the floor and the
-  // amplitude ratio, count 2 picks the phases and adds the peak to them,
-  // counts 3 to 4 divide them by three on the multiplier and count 5 writes
-  // the offsets.
+  // Count 0 orders the kept amplitudes and puts the noise test on the
+  // multiplier, count 1 tests the floor and the amplitude ratio, count 2
+  // takes the noise test's signs, picks the phases and adds the peak to
+  // them, counts 3 to 4 divide them by three on the multiplier and count 5
+  // writes the offsets.
   logic signed [17:0] smaller;
   logic signed [17:0] larger;
   logic signed [15:0] larger_theta;
   logic               below_floor;
   logic               below_ratio;
+  logic               below_noise;
   logic               fallback_next;
   logic signed [15:0] result_theta_1;
   logic signed [15:0] result_theta_2;
   logic signed [36:0] ratio_margin;
 
   assign ratio_margin = (37'(smaller) <<< 16) - 37'(larger) * 37'(AMP_RATIO);
+
+  // rho_scaled D - n_i noise_scale on lanes a and b. A margin of zero or
+  // more fails the test, so only the sign bits load the multiplier's sums.
+  assign below_noise = !sum_a[36] || !sum_b[36];
 
   logic order_clk;
   logic pick_clk;
@@ -1549,7 +1651,7 @@ module ulrx_solver
       result_theta_1 <= peak_theta;
       result_theta_2 <= '0;
       fallback_next  <= 1'b1;
-    end else if (below_ratio) begin
+    end else if (below_ratio || below_noise) begin
       result_theta_1 <= larger_theta;
       result_theta_2 <= '0;
       fallback_next  <= 1'b1;
@@ -1657,6 +1759,11 @@ module ulrx_solver
   logic pick_u_b;
   logic pick_third_a;                      // theta / 3, result count 3
   logic pick_third_b;
+  logic pick_noise_a;                      // noise margins, result count 0
+  logic pick_noise_b;
+  logic result_next;
+
+  assign result_next = phase == ITERATE && at_cycle[LAST_CYCLE] && last_iteration;
   logic minus_a;
   logic minus_b;
 
@@ -1711,6 +1818,8 @@ module ulrx_solver
       pick_u_b         <= 1'b0;
       pick_third_a     <= 1'b0;
       pick_third_b     <= 1'b0;
+      pick_noise_a     <= 1'b0;
+      pick_noise_b     <= 1'b0;
     end else begin
       pick_amplitude_a <= ring_next[16] && busy;
       pick_amplitude_b <= ring_next[16] && phase != IDLE;
@@ -1763,6 +1872,8 @@ module ulrx_solver
       pick_u_b         <= (ring_next[7] || ring_next[10] || ring_next[14]) && phase != IDLE;
       pick_third_a     <= (phase == RESULT && count == 8'd2) && busy;
       pick_third_b     <= (phase == RESULT && count == 8'd2) && phase != IDLE;
+      pick_noise_a     <= result_next && busy;
+      pick_noise_b     <= result_next && phase != IDLE;
     end
   end
 
@@ -1774,9 +1885,9 @@ module ulrx_solver
       minus_b <= 1'b0;
     end else begin
       minus_a <= ring_next[16] || ring_next[18]
-              || (ring_next[25] && n_1[17]) || (ring_next[26] && n_2[17]);
+              || (ring_next[25] && n_1[17]) || (ring_next[26] && n_2[17]) || result_next;
       minus_b <= ring_next[5] || ring_next[6] || ring_next[8] || ring_next[9] || ring_next[12]
-              || ring_next[13] || ring_next[16] || ring_next[23];
+              || ring_next[13] || ring_next[16] || ring_next[23] || result_next;
     end
   end
 
@@ -1833,6 +1944,8 @@ module ulrx_solver
     .pick_u_b         (pick_u_b),
     .pick_third_a     (pick_third_a),
     .pick_third_b     (pick_third_b),
+    .pick_noise_a     (pick_noise_a),
+    .pick_noise_b     (pick_noise_b),
     .a_poly           (a_poly),
     .alpha            (alpha),
     .b_1              (b_1),
@@ -1859,18 +1972,22 @@ module ulrx_solver
     .inverse          (inverse),
     .kept_det         (kept_det),
     .kept_fit         (kept_fit),
+    .kept_n_1         (kept_n_1),
+    .kept_n_2         (kept_n_2),
     .n_1              (n_1),
     .n_1_now          (n_1_now),
     .n_2              (n_2),
     .n_2_now          (n_2_now),
     .n_abs_1          (n_abs_1),
     .n_abs_2          (n_abs_2),
+    .noise_scale      (noise_scale),
     .numerator_2      (numerator_2),
     .p_poly           (p_poly),
     .phasor_cos       (phasor_cos),
     .phasor_sin       (phasor_sin),
     .result_theta_1   (result_theta_1),
     .result_theta_2   (result_theta_2),
+    .rho_scaled       (rho_scaled),
     .rho_im           (rho_im),
     .rho_re           (rho_re),
     .s1               (s1),

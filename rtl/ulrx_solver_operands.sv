@@ -56,6 +56,8 @@ module ulrx_solver_operands (
   input  logic               pick_u_b,
   input  logic               pick_third_a,
   input  logic               pick_third_b,
+  input  logic               pick_noise_a,
+  input  logic               pick_noise_b,
   input  logic               signed [17:0] a_poly,
   input  logic               signed [17:0] alpha,
   input  logic               signed [17:0] b_1,
@@ -81,6 +83,8 @@ module ulrx_solver_operands (
   input  logic               signed [17:0] grid_sin_b,
   input  logic [15:0]        inverse,
   input  logic               signed [17:0] kept_det,
+  input  logic               signed [17:0] kept_n_1,
+  input  logic               signed [17:0] kept_n_2,
   input  logic               signed [17:0] kept_fit,
   input  logic               signed [17:0] n_1,
   input  logic               signed [17:0] n_1_now,
@@ -88,12 +92,14 @@ module ulrx_solver_operands (
   input  logic               signed [17:0] n_2_now,
   input  logic               signed [17:0] n_abs_1,
   input  logic               signed [17:0] n_abs_2,
+  input  logic                      [15:0] noise_scale,
   input  logic               signed [17:0] numerator_2,
   input  logic               signed [17:0] p_poly,
   input  logic               signed [15:0] phasor_cos,
   input  logic               signed [15:0] phasor_sin,
   input  logic               signed [15:0] result_theta_1,
   input  logic               signed [15:0] result_theta_2,
+  input  logic                      [16:0] rho_scaled,
   input  logic               signed [15:0] rho_im [1:3],
   input  logic               signed [15:0] rho_re [1:3],
   input  logic               signed [17:0] s1,
@@ -158,6 +164,7 @@ module ulrx_solver_operands (
                   | pick18(pick_compare_a, fit_now)
                   | pick18(pick_numerator_a, alpha)
                   | pick18(pick_third_a, 18'(result_theta_1))
+                  | pick18(pick_noise_a, 18'(rho_scaled))
                   | pick18(pick_shared, shared_a);
   assign dot_b[0] = pick18(pick_grid_01_a, grid_cos_a)
                   | pick18(pick_grid_23_a, b_inner)
@@ -174,6 +181,7 @@ module ulrx_solver_operands (
                   | pick18(pick_compare_a, kept_det)
                   | pick18(pick_numerator_a, e_sum)
                   | pick18(pick_third_a, THIRD)
+                  | pick18(pick_noise_a, kept_det)
                   | pick18(pick_shared, shared_b);
   assign dot_a[1] = pick18(pick_grid_0_a, 18'(rho_im[1]))
                   | pick18(pick_grid_1_a, 18'(rho_im[3]))
@@ -183,7 +191,8 @@ module ulrx_solver_operands (
                   | pick18(pick_fit_a, b_2)
                   | pick18(pick_numerator_a, w_minus)
                   | raw_numerator_a
-                  | pick18(pick_third_a, 18'sd2);
+                  | pick18(pick_third_a, 18'sd2)
+                  | pick18(pick_noise_a, kept_n_1);
   assign dot_b[1] = pick18(pick_grid_01_a, grid_sin_a)
                   | pick18(pick_lag_a, 18'(phasor_sin))
                   | pick18(pick_amplitude_a, b_2)
@@ -191,7 +200,8 @@ module ulrx_solver_operands (
                   | pick18(pick_fit_a, n_2)
                   | pick18(pick_numerator_a, e_difference)
                   | pick18(pick_raw_a, 18'(inverse))
-                  | pick18(pick_third_a, ONE);
+                  | pick18(pick_third_a, ONE)
+                  | pick18(pick_noise_a, 18'(noise_scale));
 
   // lane b
   assign dot_a[2] = pick18(pick_grid_0_b, 18'(rho_re[2]))
@@ -207,7 +217,8 @@ module ulrx_solver_operands (
                   | pick18(pick_pivot_2_b, u_2_norm)
                   | pick18(pick_compare_b, kept_fit)
                   | pick18(pick_numerator_b, alpha)
-                  | pick18(pick_third_b, 18'(result_theta_2));
+                  | pick18(pick_third_b, 18'(result_theta_2))
+                  | pick18(pick_noise_b, 18'(rho_scaled));
   assign dot_b[2] = pick18(pick_grid_0_b, grid_cos_b)
                   | pick18(pick_grid_1_b, b_outer)
                   | pick18(pick_grid_2_b, b_k_2)
@@ -223,21 +234,24 @@ module ulrx_solver_operands (
                   | pick18(pick_pivot_2_b, n_abs_2)
                   | pick18(pick_compare_b, det)
                   | pick18(pick_numerator_b, e_sum)
-                  | pick18(pick_third_b, THIRD);
+                  | pick18(pick_third_b, THIRD)
+                  | pick18(pick_noise_b, kept_det);
   assign dot_a[3] = pick18(pick_grid_0_b, 18'(rho_im[2]))
                   | pick18(pick_grid_2_b, b_inner)
                   | rho_re_pick_b
                   | pick18(pick_amplitude_b, c)
                   | pick18(pick_gradient_b, s1)
                   | pick18(pick_numerator_b, w_minus)
-                  | pick18(pick_third_b, 18'sd2);
+                  | pick18(pick_third_b, 18'sd2)
+                  | pick18(pick_noise_b, kept_n_2);
   assign dot_b[3] = pick18(pick_grid_0_b, grid_sin_b)
                   | pick18(pick_grid_2_b, b_inner)
                   | pick18(pick_lag_b, 18'(phasor_sin))
                   | pick18(pick_amplitude_b, b_1)
                   | pick18(pick_gradient_b, n_1_now)
                   | pick18(pick_numerator_b, e_difference)
-                  | pick18(pick_third_b, ONE);
+                  | pick18(pick_third_b, ONE)
+                  | pick18(pick_noise_b, 18'(noise_scale));
 
 
 endmodule

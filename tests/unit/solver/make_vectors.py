@@ -37,11 +37,29 @@ def solve_cases():
                                   ("-800 Hz at -14 dB", 1600.0, -800.0, 10 ** -1.4),
                                   ("one offset alone", 1600.0, -1600.0, 0.0),
                                   ("second at -20 dB", 1600.0, -1600.0, 0.01)):
-        cases.append((name + ", exact", solver.ideal_corr(f1, f2, power_2), solver.DET_FLOOR_DEFAULT))
-        cases.append((name, corr_for(24, f1, f2, 20, 11, power_2), solver.DET_FLOOR_DEFAULT))
+        cases.append((name + ", exact", solver.ideal_corr(f1, f2, power_2), solver.DET_FLOOR_DEFAULT, 273))
+        cases.append((name, corr_for(24, f1, f2, 20, 11, power_2), solver.DET_FLOOR_DEFAULT, 24))
     corr = corr_for(24, 600.0, -600.0, 20, 12)
-    cases.append(("floor one LSB above", corr, solver.floor_next_to(corr, True)))
-    cases.append(("floor on the determinant", corr, solver.floor_next_to(corr, False)))
+    cases.append(("floor one LSB above", corr, solver.floor_next_to(corr, True, 24), 24))
+    cases.append(("floor on the determinant", corr, solver.floor_next_to(corr, False, 24), 24))
+
+    # Noise test: low SNR slots either side of the limit, and an exact
+    # -14 dB component whose T crosses 2.5 between 9 and 10 PRB
+    for name, num_prb, f1, f2, snr, power_2, seed in (
+            ("one offset, 8 PRB, -5 dB", 8, 1600.0, 0.0, -5, 0.0, 1000),
+            ("one offset, 25 PRB, -10 dB", 25, 1600.0, 0.0, -10, 0.0, 1001),
+            ("one offset, 273 PRB, -10 dB", 273, -900.0, 0.0, -10, 0.0, 1001),
+            ("equal, 8 PRB, -10 dB", 8, 1600.0, -1600.0, -10, 1.0, 1000),
+            ("equal, 8 PRB, -10 dB, low T", 8, 1600.0, -1600.0, -10, 1.0, 1002),
+            ("second -10 dB, 8 PRB, 0 dB", 8, 1600.0, -800.0, 0, 0.1, 1000),
+            ("second -10 dB, 8 PRB, 0 dB, kept", 8, 1600.0, -800.0, 0, 0.1, 1001),
+            ("second -10 dB, 25 PRB, -5 dB", 25, 1600.0, -800.0, -5, 0.1, 1000),
+            ("second -10 dB, 100 PRB, -5 dB", 100, 1600.0, -800.0, -5, 0.1, 1000)):
+        cases.append((name, corr_for(num_prb, f1, f2, snr, seed, power_2), solver.DET_FLOOR_DEFAULT, num_prb))
+    for num_prb in (9, 10):
+        cases.append((f"-800 Hz at -14 dB, exact, {num_prb} PRB", solver.ideal_corr(1600.0, -800.0, 10 ** -1.4),
+                      solver.DET_FLOOR_DEFAULT, num_prb))
+    cases.append(("one PRB, exact", solver.ideal_corr(1600.0, -800.0, 1.0), solver.DET_FLOOR_DEFAULT, 1))
     for run in range(RANDOM_RUNS):
         f1 = rng.uniform(-4600, 4600)
         f2 = rng.uniform(-4600, 4600)
@@ -49,53 +67,56 @@ def solve_cases():
         power = rng.uniform(0.1, 1.0)
         prb = int(rng.integers(1, 60))
         cases.append((f"random {run}", corr_for(prb, f1, f2, snr, 100 + run, power),
-                      solver.DET_FLOOR_DEFAULT))
+                      solver.DET_FLOOR_DEFAULT, prb))
     for run in range(RANDOM_RUNS // 2):
         f1, f2 = rng.uniform(-4600, 4600, 2)
         cases.append((f"exact {run}", solver.ideal_corr(f1, f2, rng.uniform(0.0, 1.0)),
-                      int(rng.integers(0, 0x8000)) if run % 3 == 0 else solver.DET_FLOOR_DEFAULT))
+                      int(rng.integers(0, 0x8000)) if run % 3 == 0 else solver.DET_FLOOR_DEFAULT, 273))
     for run in range(RANDOM_RUNS // 2):
         f1, f2 = rng.uniform(-300, 300, 2)
         cases.append((f"exact close {run}", solver.ideal_corr(f1, f2, rng.uniform(0.0, 1.0)),
-                      solver.DET_FLOOR_DEFAULT))
+                      solver.DET_FLOOR_DEFAULT, 273))
     for run in range(RANDOM_RUNS // 2):
         bits = int(rng.integers(2, 47))
         cases.append((f"random bits {run}", [int(v) for v in rng.integers(-(1 << bits), 1 << bits, 16)],
-                      solver.DET_FLOOR_DEFAULT))
-    cases.append(("floor below 2.0", corr_for(24, 100.0, -120.0, 25, 13), 0x0800))
+                      solver.DET_FLOOR_DEFAULT, 1 + 27 * run))
+    cases.append(("floor below 2.0", corr_for(24, 100.0, -120.0, 25, 13), 0x0800, 24))
     full = [int(v) for v in rng.integers(-(1 << 40), 1 << 40, 16)]
     full[0:4] = [int(v) for v in rng.integers(1 << 44, 1 << 46, 4)]
-    cases.append(("wide words", full, solver.DET_FLOOR_DEFAULT))
+    cases.append(("wide words", full, solver.DET_FLOOR_DEFAULT, 273))
     cases.append(("small lags, left shift", [1 << 20] * 4 + [int(v) for v in rng.integers(-500, 500, 12)],
-                  solver.DET_FLOOR_DEFAULT))
-    cases.append(("zero matrix", [0] * 16, solver.DET_FLOOR_DEFAULT))
+                  solver.DET_FLOOR_DEFAULT, 273))
+    cases.append(("zero matrix", [0] * 16, solver.DET_FLOOR_DEFAULT, 273))
 
     # Re(rho_1) = 4 R10 on 2^30 and one step of 4 below it, so the lag shift
-    # differs by one between the two
+    # differs by one between the two. The diagonal is low enough to pass the
+    # noise test.
     for name, value in (("lag on 2^30", 1 << 28), ("lag below 2^30", (1 << 28) - 1)):
-        words = [1 << 40] * 4 + [0] * 12
+        words = [1 << 26] * 4 + [0] * 12
         words[4] = value
         words[9] = -(1 << 20)
         words[12] = 3 << 24
-        cases.append((name, words, solver.DET_FLOOR_DEFAULT))
+        cases.append((name, words, solver.DET_FLOOR_DEFAULT, 273))
     return cases
 
 
 def main():
     os.makedirs(CASES_DIR, exist_ok=True)
-    fallbacks = 0
+    causes = {}
     with open(os.path.join(CASES_DIR, "solve.txt"), "w") as out:
         out.write(HEADER)
-        for name, corr, floor in solve_cases():
-            result = solver.solve(corr, floor)
-            fallbacks += result["fallback"]
+        for name, corr, floor, num_prb in solve_cases():
+            result = solver.solve(corr, floor, num_prb)
+            causes[result["cause"]] = causes.get(result["cause"], 0) + 1
             words = " ".join(f"{v & ((1 << 48) - 1):012x}" for v in corr)
-            out.write(f"{words} {floor:04x} {result['omega_1'] & 0xFFFF:04x} "
+            out.write(f"{words} {floor:04x} {num_prb:03x} {result['omega_1'] & 0xFFFF:04x} "
                       f"{result['omega_2'] & 0xFFFF:04x} {result['fallback']} {result['det']:04x}\n")
-            print(f"{name:30s} omega {result['omega_1']:6d} {result['omega_2']:6d} "
-                  f"det {result['det']:5d} floor {floor:5d} fallback {result['fallback']} {result['cause']}")
-    if fallbacks == 0:
-        raise SystemExit("vector set holds no fallback")
+            print(f"{name:34s} omega {result['omega_1']:6d} {result['omega_2']:6d} "
+                  f"det {result['det']:5d} floor {floor:5d} PRB {num_prb:3d} fallback {result['fallback']} "
+                  f"{result['cause']}")
+    print("causes " + ", ".join(f"{cause or 'none'} {count}" for cause, count in sorted(causes.items())))
+    if len(causes) < 5:
+        raise SystemExit("vector set misses a fallback cause")
 
     rng = np.random.default_rng(7)
     with open(os.path.join(CASES_DIR, "coef.txt"), "w") as out:

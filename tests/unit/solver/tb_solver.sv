@@ -9,6 +9,7 @@ module tb_solver;
   logic               start;
   logic [15:0][47:0]  corr_sum;
   logic [15:0]        det_floor;
+  logic [8:0]         num_prb;
   logic               busy;
   logic               done;
   logic signed [15:0] omega_1;
@@ -35,6 +36,7 @@ module tb_solver;
     .start            (start),
     .corr_sum         (corr_sum),
     .det_floor        (det_floor),
+    .num_prb          (num_prb),
     .busy             (busy),
     .done             (done),
     .omega_1          (omega_1),
@@ -104,6 +106,7 @@ module tb_solver;
     string       line;
     logic [47:0] words [16];
     logic [15:0] floor_value;
+    logic [8:0]  prb_value;
     logic [15:0] expect_1;
     logic [15:0] expect_2;
     int          expect_fallback;
@@ -116,13 +119,14 @@ module tb_solver;
     end
     while ($fgets(line, file) > 0) begin
       if (line.len() < 10 || line[0] == "#") continue;
-      void'($sscanf(line, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %d %h",
+      void'($sscanf(line, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %d %h",
                     words[0], words[1], words[2], words[3], words[4], words[5], words[6],
                     words[7], words[8], words[9], words[10], words[11], words[12], words[13],
-                    words[14], words[15], floor_value, expect_1, expect_2, expect_fallback,
-                    expect_det));
+                    words[14], words[15], floor_value, prb_value, expect_1, expect_2,
+                    expect_fallback, expect_det));
       for (int i = 0; i < 16; i++) corr_sum[i] = words[i];
       det_floor = floor_value;
+      num_prb   = prb_value;
       @(negedge clk);
       start = 1'b1;
       @(negedge clk);
@@ -244,6 +248,7 @@ module tb_solver;
     coef_ready = 1'b0;
     corr_sum   = '0;
     det_floor  = '0;
+    num_prb    = '0;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     run_solves({cases, "/solve.txt"});
