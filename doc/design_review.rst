@@ -150,7 +150,8 @@ Open findings from the implementation
 ================================================================================
 
 The model and the first syntheses found the following faults. DR32 is met by
-the corrected solve of the next section, and DR45 follows from it.
+the corrected solve of the next section, and DR45 follows from it. The noise
+test of DR48 gives the diagonal sums of DR45 their function.
 
 =====  ==============================================  ========  ==============================================  ===============================
 Id     Failing case                                    Severity  State                                           Covered by
@@ -170,10 +171,11 @@ DR33   The partition synthesizes to 75,626 cells and   serious   Open. The outli
                                                                  solver's phasor unit take the top's own logic
                                                                  from 58,265 to 52,241 cells, 10,241 over its
                                                                  ceiling of 42,000.
-DR45   The corrected solve does not use rho_0, so the  minor     Open. The diagonal accumulation is to be        Top-level mutants in the
-       partitions' diagonal squarers and sums and                removed from the partition and the hub with     diagonal logic survive
-       the hub's four diagonal sums serve no                     their next change, or used for a noise test
-       function, and no test can observe them.                   of the fit at low SNR.
+DR45   The corrected solve does not use rho_0, so the  minor     Fixed. The noise test of DR48 forms rho_0 from  ``test=solver``: one offset
+       partitions' diagonal squarers and sums and                the four diagonal sums, so the partitions'      alone at 0 dB on 1 PRB falls
+       the hub's four diagonal sums serve no                     squarers and the hub's sums decide a            back by the noise test. Unit
+       function, and no test can observe them.                   fallback, which the top-level bench sees at     bench, 8 noise fallbacks
+                                                                 ``FALLBACK`` and ``SOLVE_OFFSETS``.
 =====  ==============================================  ========  ==============================================  ===============================
 
 Review of the solver update rule and the new outlines
@@ -249,17 +251,17 @@ DR47   The start grid loses a second component 8 dB    serious   Fixed. The star
        off.                                                      first held, skipping det4 below 2.0. A          section 2: -10 dB and -14 dB
                                                                  fallback takes the peak. The start is 436       pairs end within 1 Hz. Unit
                                                                  cycles and the solve 820.                       bench and ``test=solver``
-DR48   One offset alone at low SNR is given a          minor     Open. The spread within the lag diagonals was   Open. Unit notes, Accuracy,
-       spurious second offset, since the amplitude               tried in the model as the noise estimate and    give the cases that keep a
-       ratio alone decides the fallback.                         fails: a spurious amplitude reaches 14 times    spurious offset and T from the
-                                                                 its root, a true one at -10 dB falls to 4.5     model's section 8
-                                                                 times, since the cross term of the two
-                                                                 channels adds to the spread. rho_0 with the
-                                                                 number N of DMRS samples works in the model: T
-                                                                 = p_min sqrt(N) / rho_0 is at most 2.2 for the
-                                                                 27 spurious solves and at least 6 for equal
-                                                                 powers from -5 dB. It is not yet in the solve,
-                                                                 which needs rho_0, N and a threshold.
+DR48   One offset alone at low SNR is given a          minor     Fixed. A fourth fallback test, after the        Model section 8 (fails on a
+       spurious second offset, since the amplitude               amplitude ratio, drops the second offset when   spurious or lost solve), unit
+       ratio alone decides the fallback.                         T = p_min sqrt(N) / rho_0 <= 2.52, with N = 48  bench (12 noise solves, 9 and
+                                                                 samples per PRB of the pass one. T is at most   10 PRB either side of the
+                                                                 2.2 for the 27 spurious solves of the model     limit), ``test=solver``
+                                                                 and at least 6 for equal powers from -5 dB.
+                                                                 The test compares two products on the solver's
+                                                                 multiplier with an integer root of N, so the
+                                                                 solve stays 820 cycles. It also drops most
+                                                                 components 10 dB down at -5 dB SNR on 8 and 25
+                                                                 PRB (unit notes, Accuracy).
 DR49   For a narrow carrier (8 PRB) the coefficients   minor     Fixed. The RTL already holds a pass-two header  ``test=banks``: P1(0), P2(0),
        are ready 2,479 cycles after pass one ends,               at ``in_ready`` until its bank's tag is         P1(1), P2(1) of 8 PRB back to
        while pass two can ask for them after 1,730.              written. The specification and the interface    back, every RE checked, no
@@ -285,4 +287,4 @@ given only the requirements and the specification. The reviewer modelled the
 update rule in floating point and in the specification's fixed-point steps,
 and swept the power ratio of the two components from 0 to -14 dB at the
 offsets of the table. The specification, the model and the RTL were changed
-together for them, and DR48 stays open.
+together for them. DR48 was fixed later by the noise test.

@@ -170,9 +170,10 @@ is Toeplitz. The solver works on its lags
     rho_d = (12 / (4 - d)) * sum over m of R[m + d][m],   d = 1 .. 3
 
 which for two components are 12 (P_1 u_1^d + P_2 u_2^d). The weights 4, 6
-and 12 are exact integers. The noise power of the slot lies in the lag
-rho_0 alone, so rho_0 is not formed. The three lags are shifted by one
-common amount that brings their largest real or imaginary part below 2^14.
+and 12 are exact integers. The three lags are shifted by one common amount
+that brings their largest real or imaginary part below 2^14. The noise power
+of the slot lies in rho_0 = R[0][0] + R[1][1] + R[2][2] + R[3][3], which is
+used only by the noise test of the fallback rules.
 
 The solve fits the model rho_d = p_1 u_1^d + p_2 u_2^d with real,
 non-negative amplitudes p_i, which are the powers 12 P_i. For two phases
@@ -261,7 +262,7 @@ accuracy are given in the unit notes (*Solver and coefficient generator*).
 Fallback to one offset
 --------------------------------------------------------------------------------
 
-At the kept phases the solve falls back to a one-offset model in three
+At the kept phases the solve falls back to a one-offset model in four
 cases, tested in this order:
 
 =============  ==================================================  ==================================
@@ -274,6 +275,9 @@ det            det4 below ``DET_FLOOR`` (taken as 2.0 when the     peak of the o
                the largest)
 ratio          smaller amplitude below ``AMP_RATIO`` / 2^16 of     phase of the larger amplitude
                the larger, 2,072 / 65,536 (-15 dB in power)
+noise          T = p_min sqrt(N) / rho_0 at or below 4 sqrt(48)    phase of the larger amplitude
+               / 11 (2.52), with N = 48 ``num_prb`` de-spread
+               samples per DMRS symbol
 =============  ==================================================  ==================================
 
 The determinant reaches zero when the offsets coincide (a train at a
@@ -284,6 +288,20 @@ component, whose second estimate would only add noise, as well as
 coinciding offsets, where the iteration can stop on a separated pair with a
 negligible second amplitude. In a fallback the second component's weights,
 phases and leakage are zero and the carrier's bit in ``FALLBACK`` is set.
+
+The noise test catches a second amplitude that lies within the noise of the
+lags. A lag sums N products of samples whose power includes the noise, so
+its spread on the scale of the amplitudes is about rho_0 / sqrt(N). At low
+SNR the amplitude ratio alone keeps a spurious second offset for one offset
+alone. With the limit of 2.52 every such solve of the model falls back, and
+every equal-power pair from -5 dB SNR keeps both offsets. The limit also drops
+a true second component whose amplitude lies within the lag noise, mostly
+one 10 dB or more below the first on carriers of 25 PRB or less (unit notes,
+Accuracy). ``num_prb`` is that of the pass one whose matrix is solved. With
+this limit 2^10 sqrt(N) / T is 11 times an integer square root (unit notes,
+Result), so the test needs no division and is exact in integers. It is a
+comparison of two products on the solver's multiplier in the result phase,
+and the solve time does not change.
 
 Coefficients
 --------------------------------------------------------------------------------

@@ -216,7 +216,10 @@ A failed pass one leaves COLLECT for IDLE once all 128 words have arrived,
 without a solve or a tag. The solver's ``done`` and the generator's ``done``
 are taken as one-cycle pulses. ``CONTROL`` bit 0 and ``DET_FLOOR`` are
 sampled at the last word of the pass one, so a write after that word
-reaches the next solve only, as in the reference model. The solver counts as
+reaches the next solve only, as in the reference model. The pass one's
+``num_prb`` is held at its last word for the solver's noise test, since a
+pass-two header can replace the parser's copy before the solve ends. The
+solver counts as
 busy (``STATUS`` bit 3) in every state but IDLE, so from the pass-one header
 until its bank is written or the failed pass is dropped. The next pass one
 waits at ``in_ready`` in HEADER until the sequence is back in IDLE.

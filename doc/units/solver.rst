@@ -73,6 +73,10 @@ Solver port         Direction  Bits  Function
 ``shared_sine``     out        16    its sine, with the cosine
 ==================  =========  ====  ===============================================
 
+The solver's port ``num_prb`` (9 bits) carries the PRB count of the pass one
+whose matrix is solved, which the hub holds from the end of that pass. It
+must stay stable from ``start`` until ``done``, like ``corr_sum``.
+
 The generator's ports ``mult_enable``, ``mult_a``, ``mult_b``,
 ``mult_product``, ``recip_value``, ``recip_result``, ``phasor_angle``,
 ``phasor_cosine`` and ``phasor_sine`` are joined to them in ``ulrx_hub``.
@@ -89,7 +93,8 @@ A register that loads only in some cycles takes its clock through an
 multiplexer. In the solver these are both stages of the multiplier unit,
 which are enabled with the unit, the lags, the grid's operand and slot
 registers, every iteration value written in one cycle of the ring, the
-pivots, the steps, the kept iterate and the result, behind 40 gates. The
+pivots, the steps, the kept iterate, the result and the rho_0 and root
+registers of the noise test, behind 42 gates. The
 phasor unit advances through one gate, enabled while the solver is busy or
 ``shared_enable`` is high. In the generator the phasor result and the weight
 registers load the same way, behind 9 gates. Registers with a reset, the
@@ -141,6 +146,10 @@ mantissa, reciprocal          16    unsigned, 2^15 to 2^16 and 2^30 over it   65
 raw step                      36    numerator times reciprocal                1.8 x 10^9
 F                             18    (b_1 n_1 + b_2 n_2) >> 15                 13,848
 ``det_floor``                 16    Q5.11 unsigned, 16.0 is 16'h8000
+rho_0                         50    sum of the four diagonal words            1.9 x 10^12
+rho_scaled                    17    unsigned, Result                          148
+noise scale                   16    unsigned, Result                          46,519
+noise margins                 37    Result                                    6.4 x 10^8
 coefficient entries           32    Q3.13 and Q1.15, interface datasheet
 ============================  ====  ========================================  ============
 
@@ -164,7 +173,8 @@ and R[3][2]. The lags are
 
     rho_1 = 4 (R10 + R21 + R32),  rho_2 = 6 (R20 + R31),  rho_3 = 12 R30
 
-in 54-bit arithmetic. The diagonal words are not used. All six parts are
+in 54-bit arithmetic. The diagonal words are used only by the noise test
+(Result). All six parts are
 shifted by one amount, their largest bit length less 14, to the right when it
 is positive and to the left otherwise, and kept to 15 bits. A bit length here
 and below is that of the value with its sign bits removed, so a negative
@@ -407,8 +417,48 @@ no fit     no grid pair, or no iterate with n_1 > 0 and     peak / 3, 0
            n_2 > 0
 det        det4 of the kept iterate below the floor         peak / 3, 0
 ratio      min(n) x 2^16 < ``AMP_RATIO`` x max(n)           (theta of the larger n_i + peak) / 3, 0
+noise      rho_scaled D >= n_i x noise scale, i = 1 or 2    (theta of the larger n_i + peak) / 3, 0
 none       two offsets                                      (theta_i + peak) / 3
 =========  ===============================================  =====================================
+
+The noise test is the specification's T = p_min sqrt(N) / rho_0 <= 4
+sqrt(48) / 11 (2.52) in integers. A kept amplitude on the scale of the raw
+lags is n_i 2^(16 + s) / D, where s is the lag shift (Lags), so with N = 48
+``num_prb`` the test reads n_i 2^10 sqrt(48 P) 11 / (4 sqrt(48)) <= rho_0
+2^-(s + 6) D for P = ``num_prb``. The left factor is the noise scale 11
+floor(sqrt(P 2^16)), which is 2^10 x 2.75 sqrt(P) with the root truncated.
+The limit was chosen near 2.5 so that the scale is this exact integer. The
+root is taken by the digit method, one bit a round in counts 1 to 13 of the
+lag phase, each round bringing down two bits of P 2^16, and it equals
+floor(sqrt(P 2^16)) for every 9-bit P. The right factor is
+
+    rho_scaled = min((rho_0 << 8) >> (s + 14), 2^17 - 1), or 0 when rho_0 <= 0
+
+where s + 14 is the largest lag bit length, 0 to 54, so a left shift for
+small lags needs no second shifter. A saturated rho_scaled always fails the
+test, since it stands for a threshold amplitude above 2^(17.4 + s), beyond
+any amplitude of lags below 2^14.5. No root, division or rounding of a
+product is formed, so the model and the RTL take the same decision for any
+input. On the slots of the model's section 8 the integer test and the float
+T agree to within 1 %.
+
+rho_0 << 8 is summed in one 58-bit register from the four diagonal words
+in the first four counts of the lag phase, one word a cycle. The register
+is then shifted right by one bit a cycle, s + 14 times, in the first grid
+pass, which is longer than the largest count of 54. This replaces an adder
+of four words and a barrel shifter. rho_scaled and the noise scale are
+registers on the free-running clock that follow that register and
+``num_prb``, both stable from the first grid pass to ``done``.
+
+Result count 0 puts both margins rho_scaled D - n_1 noise_scale and
+rho_scaled D - n_2 noise_scale on lanes a and b of the multiplier, which is
+idle between the last iteration and the division by three. Their signs are
+taken in count 2, with the phase choice, so the result still takes 6 cycles
+and the solve 820. A margin of zero fails the test, so that only the sign
+bits of the two sums feed the phase choice. The first test, which failed
+only a positive margin, loaded all 74 bits of the sums and moved the grid's
+sign and partial sum registers, which also start at the sums, to 725 and 707
+ps in the standalone mapping.
 
 The floor is ``det_floor``, taken as 2.0 when it holds less. ``fallback`` is
 1 for every cause. A phase is turned into an offset as (theta x 21845 +
@@ -423,7 +473,7 @@ coinciding offsets, 6.5 Hz and 9,343 Hz apart, one offset alone and a
 second component at -20 dB, some for want of a fit, some by the determinant
 and some by the amplitude test, because the iteration pulls an unused phase
 onto the used one or leaves it with a negligible amplitude. All three tests
-are needed.
+are needed at 20 dB, and the noise test at low SNR (Accuracy).
 
 Pairs closer than the floor allows (below about 480 Hz apart) can end on a
 separated pair just above the floor rather than falling back. The floor thus
@@ -610,63 +660,72 @@ True (Hz)      Solved (Hz)      Two offsets   One offset    Leakage on
 =============  ===============  ============  ============  ============
 
 One offset alone falls back by the amplitude test at 10 dB and above. At 0
-dB and 8 PRB, and at -5 dB and -10 dB on every width, most such solves keep
-a spurious second offset, and at 8 PRB and -10 dB no solve gives usable
-offsets (design review, DR48). The spread of the correlation words within
-each lag diagonal, tried in the model as a noise estimate, also holds the
-cross term of the two channels and does not separate a spurious second
-amplitude from a true one at -10 dB.
+dB and 8 PRB, and at -5 dB and -10 dB on every width, the amplitude test
+alone keeps a spurious second offset in most such solves (design review,
+DR48). The spread of the correlation words within each lag diagonal, tried
+in the model as a noise estimate, also holds the cross term of the two
+channels and does not separate a spurious second amplitude from a true one
+at -10 dB. The noise test of the Result section uses rho_0 and N instead.
 
-The lag noise can instead be estimated from rho_0, the sum of the four
-diagonal words, and the number N of de-spread DMRS samples per symbol, 48
-per PRB, which the hub knows from the pass-one header. A lag sums N products
-of samples whose power rho_0 / 4 N includes signal and noise, so its spread
-is about rho_0 / sqrt(N) on the scale of the amplitudes. Section 8 of the
-model's report evaluates T = p_min sqrt(N) / rho_0, with p_min the smaller
-of the float amplitudes fitted at the solved offsets, for the solves that
-keep two offsets. Its figures for some widths are listed below, for 4 seeds
-a case.
+Section 8 of the model's report evaluates T = p_min sqrt(N) / rho_0 in float
+at the kept offsets of every solve that passes the other three tests, for 4
+seeds a case. The table below gives the range of T and, in parentheses, how
+many of the 4 solves keep two offsets with the limit of 2.52.
 
-==========================  =====  ============  ============  ============
-Case, two-offset solves     PRB    0 dB          -5 dB         -10 dB
-==========================  =====  ============  ============  ============
-one offset alone            8      1.3 to 1.9    0.6 to 2.0    0.9 to 2.2
-one offset alone            25     1.6           1.1 to 1.4    1.2 to 1.3
-one offset alone            100    none          2.0           0.9 to 1.8
-one offset alone            273    none          none          0.9 to 1.9
-+-1,600 Hz, equal power     8      12.4 to 14.3  6.0 to 7.4    2.0 to 2.9
-+-1,600 Hz, equal power     25     21.5 to 25.4  9.5 to 11.8   2.9 to 4.2
-second component at -10 dB  8      2.3 to 3.3    1.5 to 2.0    1.0 to 2.3
-second component at -10 dB  25     3.8 to 5.5    1.5 to 2.7    0.8 to 1.4
-second component at -10 dB  273    13.2 to 22.5  7.0 to 10.1   2.7 to 3.7
-==========================  =====  ============  ============  ============
+==========================  =====  ==================  ==================  ==================
+Case                        PRB    0 dB                -5 dB               -10 dB
+==========================  =====  ==================  ==================  ==================
+one offset alone            8      1.3 to 1.9 (0)      0.6 to 2.0 (0)      0.9 to 2.2 (0)
+one offset alone            25     1.6 (0)             1.1 to 1.4 (0)      1.2 to 1.3 (0)
+one offset alone            100    none                2.0 (0)             0.9 to 1.8 (0)
+one offset alone            273    none                none                0.9 to 1.9 (0)
++-1,600 Hz, equal power     8      12.4 to 14.3 (4)    6.0 to 7.4 (4)      2.0 to 2.9 (3)
++-1,600 Hz, equal power     25     21.5 to 25.4 (4)    9.5 to 11.8 (4)     2.9 to 4.2 (4)
+second component at -10 dB  8      2.3 to 3.3 (3)      1.5 to 2.0 (0)      1.0 to 2.3 (0)
+second component at -10 dB  25     3.8 to 5.5 (4)      1.5 to 2.7 (1)      0.8 to 1.4 (0)
+second component at -10 dB  100    8.2 to 10.7 (4)     4.0 to 5.6 (4)      1.6 to 2.9 (1)
+second component at -10 dB  273    13.2 to 22.5 (4)    7.0 to 10.1 (4)     2.7 to 3.7 (4)
+==========================  =====  ==================  ==================  ==================
 
-All 27 spurious solves stay at or below 2.2, and every equal-power pair from
--5 dB up lies at 6 or above. A further fallback for T below about 2.5 would
-remove every spurious offset seen, and would also drop a true second
-component whose amplitude lies within the lag noise: some equal-power pairs
-at 8 PRB and -10 dB, most -10 dB components at 8 and 25 PRB below 0 dB, and
-a -14 dB component on an exact 8 PRB matrix, whose smallest T is 2.1 (3.4 at
--12 dB). The estimate therefore works in the model. It is not part of the
-solve. It needs rho_0 and N in the solver, a square root or a table of
-sqrt(N) over the carrier widths, and a threshold chosen against the loss of
-weak true components, and DR48 stays open for it.
+The limit of 2.52 lies above the largest T of the 27 spurious solves (2.2)
+and far below the smallest T of an equal-power pair from -5 dB (6.0), so
+every spurious second offset of the model falls back and no equal-power
+pair from -5 dB is lost. The report fails when either count is not zero.
+
+The cost is the weak true second component. A component 10 dB below the
+first is kept at 0 dB SNR in 3 of 4 solves at 8 PRB and all at 25 PRB, but
+at -5 dB only in 1 of 4 at 25 PRB and none at 8 PRB, and at -10 dB in none
+at either width. On exact matrices without noise rho_0 still holds the
+signal power, so a -14 dB component falls back at 8 PRB in all 100 pairs of
+section 4 (smallest T 2.1). It is kept in all 100 from 12 PRB (14 fall back
+at 10 PRB and 1 at 11 PRB), and a -12 dB component is kept at 8 PRB
+(smallest T 3.4). A lower limit of 2.3 would keep a few more of these at 8
+PRB with a margin of only 0.1 over the spurious solves. At these levels the
+dropped component carries less than a tenth of the received power and its
+estimate lies within the lag noise, so the one-offset coefficients of the
+fallback lose little against a second estimate that would mostly add noise.
 
 Verification
 ================================================================================
 
 The unit bench in ``tests/unit/solver`` runs both modules under Verilator
 against vectors that ``tests/unit/solver/make_vectors.py`` writes from the
-model into ``tests/cases/solver_unit``. It checks 78 solves and 16
-coefficient sets. The solves are the review and determinant cases on exact
-matrices and on slots, among them +1,600 / -800 Hz and both offsets at 0 Hz
-(DR46) and a second component at -10 dB and -14 dB (DR47), the floor on the
-kept determinant and one LSB above it, a floor below 2.0, 20 random slots,
-10 random exact matrices (some with random floors), 10 exact matrices of
-close offsets, 10 sets of random words of 2 to 47 bits, full-range words,
-small lags that are shifted left, a zero matrix and a lag on 2^30 and one
-step below it. 22 of them fall back: 5 by the determinant, 13 by the
-amplitude ratio and 4 for want of a fit. The first
+model into ``tests/cases/solver_unit``. It checks 90 solves and 16
+coefficient sets. Each solve carries its ``num_prb``, the slot's width for a
+slot and 273 for an exact matrix unless stated. The solves are the review
+and determinant cases on exact matrices and on slots, among them +1,600 /
+-800 Hz and both offsets at 0 Hz (DR46) and a second component at -10 dB and
+-14 dB (DR47), the floor on the kept determinant and one LSB above it, a
+floor below 2.0, 20 random slots, 10 random exact matrices (some with random
+floors), 10 exact matrices of close offsets, 10 sets of random words of 2 to
+47 bits, full-range words, small lags that are shifted left, a zero matrix
+and a lag on 2^30 and one step below it. The noise test has 12 solves of its
+own: one offset alone at 8, 25 and 273 PRB and low SNR, equal powers at 8
+PRB and -10 dB either side of the limit, a -10 dB component at 8, 25 and 100
+PRB, an exact -14 dB component at 9 PRB (falls back) and 10 PRB (kept), and
+an exact pair at 1 PRB. 30 of the 90 fall back: 5 by the determinant, 13 by
+the amplitude ratio, 8 by the noise test and 4 for want of a fit. The small
+lags shifted left saturate rho_scaled and fall back by the noise test. The first
 coefficient set runs with ``coef_ready`` held high and the others with
 random stalls. The generator borrows the solver's multiplier, phasor unit
 and reciprocal as in the hub, so the stalls also hold the multiplier and the
@@ -679,7 +738,7 @@ lines are:
 .. code-block:: text
 
    PASS solver multiplier, 200000 vectors
-   solves 78 (fallbacks 22), solve time 820 cycles
+   solves 90 (fallbacks 30), solve time 820 cycles
    FIGURE iteration_cycles 32
    FIGURE loop_cycles 256
    coefficient set time 189 cycles with coef_ready high
@@ -690,15 +749,19 @@ During the work on this RTL a throwaway generator of the same kinds of
 vectors (150 exact matrices, 60 slots from -10 to 30 dB, 60 sets of random
 words and 30 close pairs) gave 300 more solves, all equal to the model. A
 copy of the vectors with the expected ``omega_1`` of solve 5 raised by one
-LSB made the bench report that solve and FAIL. On earlier RTL, a copy of the
-multiplier with bit 13 of its sign constant set made ``tb_solver_mult``
-report 199,998 mismatches and FAIL, and a coefficient changed by one LSB
-made the bench FAIL in the same way.
+LSB made the bench report that solve and FAIL, and so did a copy in which
+the first noise fallback (one offset alone, 8 PRB, -5 dB) was changed. On
+earlier RTL, a copy of the multiplier with bit 13 of its sign constant set
+made ``tb_solver_mult`` report 199,998 mismatches and FAIL, and a
+coefficient changed by one LSB made the bench FAIL in the same way.
 
 The top-level case ``solver`` (``model/gen_cases.py``) runs the determinant
 cases, the floor one LSB either side, stopped and departing trains, small and
 tiny correlation sums, one offset alone and a second component 20 dB down,
-the last two falling back by the amplitude test to the stronger offset.
+the last two falling back by the amplitude test to the stronger offset. At
+low SNR on 1 PRB it adds one offset alone at 0 dB and a second component 10
+dB down at 20 dB, both falling back by the noise test, and an equal pair at
+0 dB (T of 4.2) that keeps both offsets.
 
 Size
 ================================================================================
@@ -747,11 +810,6 @@ solver's shifters, leading-one searches and tables. Savings not yet taken
 are listed below, with estimates from the unit's own synthesis rather than
 from a run.
 
-- The partitions' diagonal squarers and the hub's four diagonal sums no
-  longer serve any function (design review, open findings from the
-  implementation, DR45). In the hub alone they are about a quarter of
-  ``ulrx_corr_sum``'s 3,275 cells. They stay until DR48 is decided, since a
-  noise test on rho_0 would use them (Accuracy).
 - The normalizing shifts of the solver are about 2,000 cells in the
   standalone mapping: the lag normalization, u^2, the two gradient terms,
   the pivot mantissa, the raw step and the step limit. The five leading-one
@@ -810,6 +868,19 @@ trial phase in one cycle mapped at 589 ps once and at 752 ps after small
 changes elsewhere, so the sign is registered first. With the weak xp cells
 allowed, the first version of this RTL gave 687 to 733 ps at the
 multiplier's first stage, and without them 771 to 854 ps.
+
+The noise test was mapped the same way with the solver and its units. Its
+registers arrive at 651 ps (the rho_0 register, through the word select and
+its 50-bit adder), 632 ps (the root's remainder), 552 ps (the noise scale)
+and 284 ps (rho_scaled), and the phase choice that takes the two sign bits
+at 636 ps. The worst group of the solver moved to ``p_poly`` at 678 ps, a
+path the change does not touch, where the previous RTL mapped again beside
+it gave 606 ps. The first form of the test, a table of the noise scale for
+every PRB count, an adder of the four diagonal words and a barrel shifter,
+took 2,317 more cells in the solver's own module than the previous RTL.
+The root and the serial sum and shift take 1,092 more, and the operand
+selects 313 more (17,387 and 2,115 cells against 16,295 and 1,802 in the
+standalone mapping).
 
 Five changes brought the multiplier and the reciprocal within the goal.
 

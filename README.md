@@ -59,8 +59,7 @@ are estimates.
 ## Status
 
 Open items are listed in `signoff/pending`, and the design review table
-(doc/design_review.rst) lists the open faults, among them DR33 (size) and
-DR48 (a spurious second offset at low SNR).
+(doc/design_review.rst) lists the open faults, among them DR33 (size).
 
 ## Using the repository
 
