@@ -37,3 +37,4 @@ part_cts_3,ulrx_part,clock tree and repair at SS and FF,-34.4,-126.4,14.9,not ro
 top_place_7,ulrx,repair after global placement,-8.7,-21.9,21.1,not routed,not routed,317957,commit 2a3c02d with the solver's clock gates and shared phasor (52241 cells); worst at two west-edge scan outputs; solver -1.5 ps
 ci_4,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,commit e31656d with the solver clock gates; 7 passed 0 failed in 1140 s beside a detailed route and two placements; coverage 98.3 and 96.6 % at the top
 top_cts_3,ulrx,clock tree and repair,-48.8,-15775.3,-43.9,not routed,not routed,319903,partition pins driven in the spine and delayed to the flops' mean less the insertion midpoint (538 to 554 ps against flops at 790 to 920 ps); slice registers on flop enables; east scan ports for u_part2 to u_part4; hold at FF left at the scan inputs of u_part4 (121 hold buffers); slice and reset RTL not merged (mutant draw 25 of 30)
+solver_noise_1,ulrx,RTL unit bench and sign-off function checks,not timed,not timed,not timed,not routed,not routed,not placed,noise fallback of DR48 (T at or below 2.52); 820-cycle solve kept; both levels pass lock design bench coverage mutants (top 27 of 30 and 18 of 20; partition 29 of 30 and 20 of 20); 53632 synthesized top cells; standalone solver mapping 678 ps worst

@@ -774,22 +774,30 @@ stronger component, without clock gates, with the generator's own phasor
 pipeline, synthesized the same way. Each clock gate is a module of one cell,
 counted in its own row.
 
-===============================  =====================  ========================
-Module                           Previous (buffers)     This design (buffers)
-===============================  =====================  ========================
-``ulrx_solver``                  19,897 (1,408)         16,296 (913)
-``ulrx_solver_mult``             7,707 (298)            6,989 (208)
-``ulrx_solver_operands``         1,792 (176)            1,796 (174)
-``ulrx_solver_phasor``           3,691 (168)            3,649 (144)
-``ulrx_reciprocal``              1,222 (47)             1,175 (47)
-``ulrx_coef_gen``                6,306 (335)            4,590 (215)
-clock gates                      0                      50
-total                            40,615 (2,432)         34,545 (1,701)
-top, all own logic               58,265                 52,241
-===============================  =====================  ========================
+===============================  ==================  ==================  ==================
+Module                           Previous (buffers)  Gated (buffers)     This design
+                                                                         (buffers)
+===============================  ==================  ==================  ==================
+``ulrx_solver``                  19,897 (1,408)      16,296 (913)        17,437 (996)
+``ulrx_solver_mult``             7,707 (298)         6,989 (208)         6,989 (208)
+``ulrx_solver_operands``         1,792 (176)         1,796 (174)         2,105 (190)
+``ulrx_solver_phasor``           3,691 (168)         3,649 (144)         3,526 (140)
+``ulrx_reciprocal``              1,222 (47)          1,175 (47)          1,175 (47)
+``ulrx_coef_gen``                6,306 (335)         4,590 (215)         4,590 (215)
+clock gates                      0                   50                  52
+total                            40,615 (2,432)      34,545 (1,701)      35,874 (1,796)
+top, all own logic               58,265              52,241              53,632
+===============================  ==================  ==================  ==================
 
-Three changes give the 6,070 cells, none of which changes a result, a cycle
-count or the model.
+The noise test of the Result section (design review, DR48) adds 1,391 cells
+to the top: 1,141 in the solver (the root, the rho_0 register with its word
+select and adder, the noise scale, rho_scaled and their selects), 309 in
+the operand selects and the rest in the hub, which holds the PRB count,
+while the mapping took 123 cells off the phasor unit. The gated column is
+the design before it.
+
+Three changes gave the 6,070 cells of the gated column, none of which
+changed a result, a cycle count or the model.
 
 - The clock gates of the Design section remove the hold multiplexer of
   2,339 flops, 2,003 of them in the solver and its multiplier unit.
@@ -803,7 +811,7 @@ count or the model.
   swaps the two values past the middle of the quarter, which halves the
   table logic of its two reads.
 
-The top is 10,241 cells above its ceiling of 42,000. Most of what remains is
+The top is 11,632 cells above its ceiling of 42,000. Most of what remains is
 arithmetic that the 32-cycle iteration uses in every cycle: the four
 multipliers (6,989 cells), the phasor unit, the operand selects and the
 solver's shifters, leading-one searches and tables. Savings not yet taken
