@@ -18,12 +18,12 @@ The design is **not signed off**, and RTL freeze has not been declared. The
 partition has been routed to GDS and signed off whole (run `signoff_2`):
 routing, DRC, LVS, every gate-level run, hold and static IR pass, and setup
 misses by 95.9 ps in the multiplier lanes of the RTL of that run, which
-registers each product now. The current RTL places within 9 ps of the
-period at both levels (run `place_7`), but after its clock tree the top
-misses at the partition boundary. The top has been
-through its clock tree and global routing, but not yet through detailed
-routing, so it has no GDS and no sign-off run. The top's own logic is over
-its cell ceiling.
+registers each product now. The RTL before the solver's noise fallback
+places within 9 ps of the period at both levels (run `place_7`), but after
+its clock tree the top misses at the partition boundary. The top has been
+through its clock tree and global routing; its detailed routing stops at a
+plateau of 1,414 markers, so it has no GDS and no sign-off run. The top's
+own logic is over its cell ceiling.
 
 ## Targets and results
 
@@ -39,7 +39,7 @@ are estimates.
 | Coverage, partition and top | 90 % of lines and branches | 100 % and 100 %; 98.3 % and 97.0 % | `ci_3` |
 | Mutants, partition and top | 26 of 30 and 14 of 20 | 27 and 19; 26 and 18 | `ci_3` |
 | Partition cells (synthesis, planned 54,000) | at most 81,000 | 80,323 | runs/place_6.rst |
-| Top's own cells (planned 28,000) | at most 42,000 | 52,241 | runs/solver_area_1.rst |
+| Top's own cells (planned 28,000) | at most 42,000 | 53,632 | runs/solver_noise_1.rst |
 | Partition setup, placed, SS | -50 ps or better | -4.9 ps | runs/place_7.rst |
 | Partition setup, routed, SS | not negative | -95.9 ps (RTL before the registered products) | runs/part_route_2.rst |
 | Partition hold, routed, FF | not negative | +9.4 ps | runs/part_route_2.rst |
