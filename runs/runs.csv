@@ -39,3 +39,4 @@ ci_4,both,CI from a clean clone,not timed,not timed,not timed,not routed,not rou
 top_cts_3,ulrx,clock tree and repair,-48.8,-15775.3,-43.9,not routed,not routed,319903,partition pins driven in the spine and delayed to the flops' mean less the insertion midpoint (538 to 554 ps against flops at 790 to 920 ps); slice registers on flop enables; east scan ports for u_part2 to u_part4; hold at FF left at the scan inputs of u_part4 (121 hold buffers); slice and reset RTL not merged (mutant draw 25 of 30)
 top_route_3,ulrx,detailed route (stopped),-160.5,-23157.3,9.7,0,1414,not read,markers 23920 to 1414 in 12 iterations and flat from the fourth; stopped; the first attempt was killed for lack of memory
 solver_noise_1,ulrx,RTL unit bench and sign-off function checks,not timed,not timed,not timed,not routed,not routed,not placed,noise fallback of DR48 (T at or below 2.52); 820-cycle solve kept; both levels pass lock design bench coverage mutants (top 27 of 30 and 18 of 20; partition 29 of 30 and 20 of 20); 53632 synthesized top cells; standalone solver mapping 678 ps worst
+ci_5,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,commit 827a2c2 with the noise fallback; 7 passed 0 failed in 961 s beside a detailed route and a clock tree run
