@@ -40,3 +40,5 @@ top_cts_3,ulrx,clock tree and repair,-48.8,-15775.3,-43.9,not routed,not routed,
 top_route_3,ulrx,detailed route (stopped),-160.5,-23157.3,9.7,0,1414,not read,markers 23920 to 1414 in 12 iterations and flat from the fourth; stopped; the first attempt was killed for lack of memory
 solver_noise_1,ulrx,RTL unit bench and sign-off function checks,not timed,not timed,not timed,not routed,not routed,not placed,noise fallback of DR48 (T at or below 2.52); 820-cycle solve kept; both levels pass lock design bench coverage mutants (top 27 of 30 and 18 of 20; partition 29 of 30 and 20 of 20); 53632 synthesized top cells; standalone solver mapping 678 ps worst
 ci_5,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,commit 827a2c2 with the noise fallback; 7 passed 0 failed in 961 s beside a detailed route and a clock tree run
+top_place_8,ulrx,repair after global placement,-1.3,-3.0,22.4,not routed,not routed,not read,commit ab3148e with east-edge scan ports for u_part2 to u_part4
+top_cts_4,ulrx,clock tree and repair at SS and FF,-171.3,-56889.3,14.3,not routed,not routed,not read,tree corrections without the slice RTL; worst at the tile slice's clock gate enable; 8211 hold buffers

@@ -79,5 +79,24 @@ would have taken close to three more hours for the same markers, so it was
 stopped in its thirteenth iteration. The partition's
 router, by contrast, went from 979 markers to 10 in one iteration. A
 diagnostic route of the same database, ended after four iterations so that
-it writes its markers, was started to find what the 1,414 markers are; no
-routed database of the top exists yet.
+it writes its markers, was then run outside the flow (12 threads, 76
+minutes, 21.8 GB). It ended with 1,434 markers, which its report sorts as
+follows.
+
+=========================  =====  ==============================================
+Marker                     Count  Where
+=========================  =====  ==============================================
+Rect Only, M4              1,107  705 at the west edge pins, 402 at the notch's
+                                  west edge pins (about three a pin)
+Rect Only, M5              81     notch's south edge pins
+Metal Spacing, M3 and M4   121    the notch corner, against the partitions'
+                                  obstructions
+Via cut spacing, V3, V4    119    the same corner
+other                      6      end of line, two shorts
+=========================  =====  ==============================================
+
+The pin stage places every top pin as a 0.048 um square (``place_pin
+-pin_size {0.048 0.048}``), twice the width of an M4 or M5 wire, so the wire
+that joins a pin likely leaves a shape that is not a rectangle, which the
+router did not repair in twelve iterations. The next pin stage is to draw
+each pin at the wire width. No routed database of the top exists yet.
