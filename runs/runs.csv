@@ -15,7 +15,7 @@ part_grt_2,ulrx_part,global route and hold repair,-119.8,-28115.9,10.0,0,not rou
 top_grt_1,ulrx,global route,-316.5,-184763.4,10.1,0,not routed,315393,no overflow (8.4 % of resources); hold repair only
 part_route_1,ulrx_part,detailed route and final,-97.1,not read,-2.4,0,4,22074,64 iterations in 8591 s; 4 M4 markers at stacked SRAM pins; slack from signoff_1
 top_route_1,ulrx,detailed route,not timed,not timed,not timed,0,20137,not routed,stopped in the second iteration for lack of memory while the partition routed
-signoff_1,ulrx_part,whole sign-off,-97.1,-10420,-2.4,0,0,22074,first whole run; fails slack, electrical (scan_en unbuffered), structure (test_mode) and gatesim (stuck-bit run)
+signoff_1,ulrx_part,whole sign-off,-97.1,-10420,-2.4,0,0,22074,"first whole run; fails slack, electrical (scan_en unbuffered), structure (test_mode) and gatesim (stuck-bit run)"
 ci_2,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,7 passed 0 failed in 864 s on 12 threads; coverage on at both levels
 top_route_2,ulrx,detailed route (stopped),-679.7,not read,10.0,0,29635,314490,old solver against the routed partition of route_1; clock arrival 346 to 758 ps; first DRT iteration 60 min on 12 threads at 18.8 GB; stopped in the second
 part_proof_1,ulrx_part,synthesis and RTL proof,not timed,not timed,not timed,not routed,not routed,19273,rtl check passes on the synthesized netlist (7085 of 7486 registers proved; 401 on random runs); arrays mapped word by word; duplicate equalizer registers removed; -nofsm dropped; 75975 logic cells
