@@ -21,17 +21,18 @@ proc snap_top_pins {} {
         set y1 [$box yMin]
         set x2 [$box xMax]
         set y2 [$box yMax]
-        set half [expr {($x2 - $x1) / 2}]
+        set half_x [expr {($x2 - $x1) / 2}]
+        set half_y [expr {($y2 - $y1) / 2}]
         set xc [expr {($x1 + $x2) / 2}]
         set yc [expr {($y1 + $y2) / 2}]
         if {[$layer getDirection] eq "HORIZONTAL"} {
           set yc [expr {$offset + round(double($yc - $offset) / $pitch) * $pitch}]
-          set xc [inward $xc $yc $half x]
+          set xc [inward $xc $yc $half_x x]
         } else {
           set xc [expr {$offset + round(double($xc - $offset) / $pitch) * $pitch}]
-          set yc [inward $xc $yc $half y]
+          set yc [inward $xc $yc $half_y y]
         }
-        set new [list [expr {$xc - $half}] [expr {$yc - $half}] [expr {$xc + $half}] [expr {$yc + $half}]]
+        set new [list [expr {$xc - $half_x}] [expr {$yc - $half_y}] [expr {$xc + $half_x}] [expr {$yc + $half_y}]]
         if {$new ne [list $x1 $y1 $x2 $y2]} {
           odb::dbBox_destroy $box
           odb::dbBox_create $bpin $layer {*}$new
@@ -43,7 +44,7 @@ proc snap_top_pins {} {
   utl::info FLW 80 "$moved pins moved onto tracks inside the die"
 }
 
-# The pin's centre along the axis, kept or moved by half its size to the
+# The pin's centre along the axis, kept or moved by half its length to the
 # side on which the whole pin lies inside the die
 proc inward {xc yc half axis} {
   foreach step [list 0 $half [expr {-$half}]] {

@@ -12,6 +12,12 @@ source [file join [file dirname [info script]] plan.tcl]
 
 set pitch 0.192
 
+# Pins are drawn at the wire width, 0.024 um, and 0.096 um long for the
+# layer's minimum area of 0.002 um2. Square pins 0.048 um wide fall between
+# the widths that the M4 and M5 width table allows, and the router marked
+# each as a Rect Only violation.
+set pin_sizes [dict create M4 {0.096 0.024} M5 {0.024 0.096}]
+
 proc place_group {ports layer edge start step} {
   set index 0
   foreach port [lsort -dictionary [lmap object $ports {get_full_name $object}]] {
@@ -22,7 +28,7 @@ proc place_group {ports layer edge start step} {
       notch_west  { set location [list $::corner_x $offset] }
       notch_south { set location [list $offset $::corner_y] }
     }
-    place_pin -pin_name $port -layer $layer -location $location -pin_size {0.048 0.048}
+    place_pin -pin_name $port -layer $layer -location $location -pin_size [dict get $::pin_sizes $layer]
     incr index
   }
   return [expr {$start + $index * $step}]

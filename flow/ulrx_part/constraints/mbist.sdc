@@ -57,10 +57,19 @@ set sym_out   [get_ports {sym_valid sym_kind sym_last sym_data[*]}]
 set bist_out  [get_ports {bist_done bist_fail[*]}]
 set scan_out  [get_ports scan_out[*]]
 
-foreach group [list $reset_in $tile_in $coef_in $sym_in $bist_in $scan_in] {
+# Hold on the functional inputs counts from 100 ps after the mean arrival.
+# Each is launched by a spine register across the spine, whose clock-to-output
+# and wire took more than 300 ps at FF to u_part0/tile_data[5] in run
+# top_cts_4. From the mean itself, hold repair put up to five buffers on each
+# tile_data input, which cost 190 ps of the 300 ps setup budget at SS. The
+# top's hold check at the partition pins and flat timing cover the sum.
+foreach group [list $reset_in $tile_in $coef_in $sym_in $bist_in] {
   set_input_delay {*}$outside -max 700 $group
-  set_input_delay {*}$outside -min 0   $group
+  set_input_delay {*}$outside -min 100 $group
 }
+
+set_input_delay {*}$outside -max 700 $scan_in
+set_input_delay {*}$outside -min 0   $scan_in
 
 foreach group [list $tile_out $coef_out $sym_out $bist_out $scan_out] {
   set_output_delay {*}$outside -max 700 $group
