@@ -248,10 +248,11 @@ ci-flow:
 # ------------------------------------------------------------------------------
 # Partition abstract for the top
 # ------------------------------------------------------------------------------
-# Until the partition is routed, the top is placed against an abstract and a
-# timing model of the placed partition.
+# Until the partition is routed, the top is placed against an abstract and
+# slow and fast timing models of the placed partition.
 $(BUILD)/ulrx_part/abstract/ulrx_part.lef: $(BUILD)/ulrx_part/10_modes.odb $(call stamp,ulrx_part,abstract)
-	$(call stage,ulrx_part,abstract)
+	$(call stage_as,ulrx_part,abstract_slow,abstract,CORNER=slow)
+	$(call stage_as,ulrx_part,abstract_fast,abstract,CORNER=fast)
 
 .PHONY: abstract-part place-top
 abstract-part: $(BUILD)/ulrx_part/abstract/ulrx_part.lef

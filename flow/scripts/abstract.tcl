@@ -7,8 +7,16 @@ source [file join [file dirname [info script]] partition_lef.tcl]
 
 # Taken after the clock tree and the test-mode repair, so that the top is
 # placed against the partition's real insertion delay while the partition
-# is routed. Slow corner alone, in a session of its own.
-load_stage 10_modes
+# is routed. One corner a session: with several loaded, the fast model would
+# take the slow corner's clock-to-output and hide hold misses at the top.
+set corner $::env(CORNER)
+
+read_db $build/10_modes.odb
+source $platform/liberty_suppressions.tcl
+foreach lib [corner_libraries $corner] {
+  read_liberty $lib
+}
+
 set ::timing_model 1
 set ::clock_tree_built 1
 read_constraints
@@ -18,5 +26,7 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 file mkdir $build/abstract
-write_partition_lef $build/abstract/ulrx_part.lef
-write_timing_model -library_name ulrx_part $build/abstract/ulrx_part.lib
+write_timing_model -library_name ulrx_part $build/abstract/ulrx_part_$corner.lib
+if {$corner eq "slow"} {
+  write_partition_lef $build/abstract/ulrx_part.lef
+}

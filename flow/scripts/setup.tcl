@@ -54,34 +54,39 @@ proc corner_libraries {corner} {
 }
 
 # OpenSTA keeps one library of each name and skips a second reading, which
-# left the fast corner without the macros' arcs. Corners other than the slow
-# one read a copy of the view under a library name of their own.
-proc macro_view {macro corner} {
-  global libdir build
-  set view $libdir/$macro.lib
+# left the fast corner without the macros' arcs and gave the top the slow
+# partition view at FF. Corners other than the slow one read a copy of the
+# view under a library name of their own.
+proc corner_copy {view name corner} {
+  global build
   if {$corner eq "slow"} {
     return $view
   }
-  set copy $build/libs/${macro}_$corner.lib
+  set copy $build/libs/${name}_$corner.lib
   file mkdir $build/libs
   set in [open $view]
   set text [read $in]
   close $in
-  regsub {library\s*\(\s*\w+\s*\)} $text "library(${macro}_$corner)" text
+  regsub {library\s*\(\s*\w+\s*\)} $text "library(${name}_$corner)" text
   set out [open $copy w]
   puts -nonewline $out $text
   close $out
   return $copy
 }
 
-# The routed partition's view of the corner, else the early placed abstract
+proc macro_view {macro corner} {
+  global libdir
+  return [corner_copy $libdir/$macro.lib $macro $corner]
+}
+
+# The routed partition's view of the corner, else the early abstract's
 proc partition_view {corner} {
   global build
-  set routed $build/../ulrx_part/views/ulrx_part_$corner.lib
-  if {[file exists $routed]} {
-    return $routed
+  set view $build/../ulrx_part/views/ulrx_part_$corner.lib
+  if {![file exists $view]} {
+    set view $build/../ulrx_part/abstract/ulrx_part_$corner.lib
   }
-  return $build/../ulrx_part/abstract/ulrx_part.lib
+  return [corner_copy $view ulrx_part $corner]
 }
 
 proc read_timing {} {
