@@ -129,6 +129,17 @@ loaded together (15 ps hold margin). The functional constraints hold
 in shift mode and setup and hold in memory BIST mode, each with its own
 constraints.
 
+Inside the partition, every input is captured by a flop within 300 ps of
+its pin, and setup counts from the registers' mean arrival plus 700 ps. The
+functional inputs are timed for hold from 100 ps after that mean, because a
+spine register launches each of them across the spine at the top. Its
+clock-to-output and wire took more than 300 ps at FF to
+``u_part0/tile_data[5]`` in run ``top_cts_4``. Counted from the mean itself,
+hold repair put up to five buffers on each ``tile_data`` input, which cost
+190 ps of the 300 ps at SS. The scan inputs keep a hold budget of 0 ps. The
+top checks hold at the partition pins against the partition's timing view,
+and flat timing checks the sum.
+
 5. Routing and hand-off
 ================================================================================
 
@@ -140,8 +151,16 @@ detailed routing. The final stage fills the rows with filler cells alone,
 since decap cells placed after routing can break spacing to the wires, and
 extracts the parasitics.
 
+The top's pins are drawn at the wire width of their layer, 0.024 um, and
+0.096 um long for the minimum area of 0.002 um2, on M4 at the west, east and
+notch west edges and on M5 at the notch south edge. Square pins of 0.048 um
+fall between the widths of the M4 and M5 width table, and the router marked
+1,188 of them as Rect Only violations (run ``top_route_3``).
+
 The top is placed, clocked and routed against an abstract of the partition
 taken after its clock tree, so that both levels are routed at the same time.
+The abstract has a timing model for the slow and for the fast corner, each
+written in a session of its own.
 The abstract obstructs M1 to M6 over the partition's whole core, as the
 routed partition's LEF does, and the view stage fails unless the two LEFs
 are equal. The top's final timing and sign-off use the routed partition's
