@@ -34,6 +34,7 @@
   "rtl/ulrx_solver_phasor.sv",
   "rtl/ulrx_spine.sv",
   "rtl/ulrx_spine_fanout.sv",
+  "rtl/ulrx_spine_reset.sv",
   "rtl/ulrx_spine_stage.sv",
   "rtl/ulrx_sram_256x128.sv",
   "rtl/ulrx_sram_256x64.sv",

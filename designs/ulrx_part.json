@@ -53,6 +53,7 @@
    "rtl/ulrx_solver_phasor.sv",
    "rtl/ulrx_spine.sv",
    "rtl/ulrx_spine_fanout.sv",
+   "rtl/ulrx_spine_reset.sv",
    "rtl/ulrx_spine_stage.sv",
    "rtl/ulrx_sync.sv",
    "tb/ulrx_tb.sv"

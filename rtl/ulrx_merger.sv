@@ -126,7 +126,6 @@ module ulrx_merger
     ) u_record (
       .clk       (clk),
       .rst_n     (rst_n),
-      .scan_en   (scan_en),
       .push      (record_push && record_partition == 3'(p)),
       .push_data ({record_bank, record_carrier, record_first[11:4]}),
       .pop       (leave && held_last && held_partition == 3'(p)),

@@ -8,7 +8,6 @@ module ulrx_record_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -52,20 +51,15 @@ module ulrx_record_fifo #(
   // ---------------------------------------------------------------------------
   // Entries
   // ---------------------------------------------------------------------------
+  // Each entry loads through an enable rather than a clock gate, since the
+  // push comes from the dealer's transfer decision late in the cycle.
   for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
-    logic entry_clk;
-
-    ulrx_icg u_entry_gate (
-      .clk         (clk),
-      .enable      (push && write_pointer == POINTER_BITS'(i)),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
     logic [WIDTH-1:0] entry;
 
-    always_ff @(posedge entry_clk) begin
-      entry <= push_data;
+    always_ff @(posedge clk) begin
+      if (push && write_pointer == POINTER_BITS'(i)) begin
+        entry <= push_data;
+      end
     end
 
     assign entries[i] = entry;

@@ -7,7 +7,6 @@ module ulrx_spine
 (
   input  logic                            clk,
   input  logic                            rst_n,
-  input  logic                            scan_en,
 
   // ---------------------------------------------------------------------------
   // Hub side
@@ -72,8 +71,15 @@ module ulrx_spine
   // ---------------------------------------------------------------------------
   // Partition resets
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    part_rst_n <= {PARTITIONS{rst_n}};
+  // One flop per partition, each in a module of its own so that synthesis
+  // keeps all eight and placement puts each next to its partition. Merged
+  // into one, the flop drove all eight pins across the die.
+  for (genvar p = 0; p < PARTITIONS; p++) begin : gen_reset
+    ulrx_spine_reset u_reset_stage (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .part_rst_n (part_rst_n[p])
+    );
   end
 
   // ---------------------------------------------------------------------------
@@ -87,7 +93,6 @@ module ulrx_spine
   ) u_tile_stage (
     .clk       (clk),
     .rst_n     (rst_n),
-    .scan_en   (scan_en),
     .in_valid  (tile_valid),
     .in_ready  (tile_ready),
     .in_data   ({tile_pass, tile_bank, tile_first, tile_last, tile_data}),
@@ -106,7 +111,6 @@ module ulrx_spine
   ) u_coef_stage (
     .clk       (clk),
     .rst_n     (rst_n),
-    .scan_en   (scan_en),
     .in_valid  ({PARTITIONS{coef_valid}}),
     .in_ready  (coef_ready),
     .in_data   ({coef_bank, coef_addr, coef_data}),
@@ -128,7 +132,6 @@ module ulrx_spine
     ) u_result_stage (
       .clk       (clk),
       .rst_n     (rst_n),
-      .scan_en   (scan_en),
       .in_valid  (part_sym_valid[p]),
       .in_ready  (part_sym_ready[p]),
       .in_data   ({part_sym_kind[p], part_sym_last[p], part_sym_data[p]}),

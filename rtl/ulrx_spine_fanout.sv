@@ -8,7 +8,6 @@ module ulrx_spine_fanout #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_en,
   input  logic [PORTS-1:0] in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -48,17 +47,20 @@ module ulrx_spine_fanout #(
     end
   end
 
-  logic main_clk;
+  // The data registers load through an enable rather than a clock gate. A
+  // gate is clocked about 200 ps ahead of its registers, and the load
+  // condition comes from the dealer's valid and the partitions' ready, too
+  // late for it.
+  logic main_load;
+  logic skid_load;
 
-  ulrx_icg u_main_gate (
-    .clk         (clk),
-    .enable      (main_free && (skid_full || in_any)),
-    .test_enable (scan_en),
-    .gated_clk   (main_clk)
-  );
+  assign main_load = main_free && (skid_full || in_any);
+  assign skid_load = !main_free && in_any && !skid_full;
 
-  always_ff @(posedge main_clk) begin
-    out_data <= skid_full ? skid_data : in_data;
+  always_ff @(posedge clk) begin
+    if (main_load) begin
+      out_data <= skid_full ? skid_data : in_data;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -74,17 +76,10 @@ module ulrx_spine_fanout #(
     end
   end
 
-  logic skid_clk;
-
-  ulrx_icg u_skid_gate (
-    .clk         (clk),
-    .enable      (!main_free && in_any && !skid_full),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_data <= in_data;
+  always_ff @(posedge clk) begin
+    if (skid_load) begin
+      skid_data <= in_data;
+    end
   end
 
 endmodule

@@ -8,7 +8,6 @@ module ulrx_spine_stage #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_en,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -37,17 +36,17 @@ module ulrx_spine_stage #(
     end
   end
 
-  logic main_clk;
+  // The data registers load through an enable rather than a clock gate. A
+  // gate is clocked about 200 ps ahead of its registers, and the load
+  // condition comes from the ready of the next unit, too late for it.
+  logic main_load;
 
-  ulrx_icg u_main_gate (
-    .clk         (clk),
-    .enable      (main_free && (skid_valid || (in_valid && in_ready))),
-    .test_enable (scan_en),
-    .gated_clk   (main_clk)
-  );
+  assign main_load = main_free && (skid_valid || (in_valid && in_ready));
 
-  always_ff @(posedge main_clk) begin
-    out_data <= skid_valid ? skid_data : in_data;
+  always_ff @(posedge clk) begin
+    if (main_load) begin
+      out_data <= skid_valid ? skid_data : in_data;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -64,17 +63,10 @@ module ulrx_spine_stage #(
       end
     end
 
-    logic skid_clk;
-
-    ulrx_icg u_skid_gate (
-      .clk         (clk),
-      .enable      (!main_free && in_valid && !skid_valid),
-      .test_enable (scan_en),
-      .gated_clk   (skid_clk)
-    );
-
-    always_ff @(posedge skid_clk) begin
-      skid_data <= in_data;
+    always_ff @(posedge clk) begin
+      if (!main_free && in_valid && !skid_valid) begin
+        skid_data <= in_data;
+      end
     end
   end else begin : gen_single
     assign skid_valid = 1'b0;

@@ -33,6 +33,7 @@ Module                      Function
 ``ulrx_spine``              register slices between hub and partitions
 ``ulrx_spine_stage``        valid/ready register slice
 ``ulrx_spine_fanout``       shared-word register slice with one valid per port
+``ulrx_spine_reset``        registered reset of one partition
 ``ulrx_sync``               two-flop synchronizer
 ==========================  =====================================================
 
@@ -54,7 +55,8 @@ The module tree is as follows.
        u_coef_gen                           ulrx_coef_gen
        u_mbist_seq                          ulrx_mbist_seq
        u_core_regs                          ulrx_core_regs (u_request_sync)
-     u_spine        ulrx_spine (u_tile_stage, u_coef_stage, gen_result[0..7])
+     u_spine        ulrx_spine (u_tile_stage, u_coef_stage, gen_result[0..7],
+                    gen_reset[0..7])
      u_part0 .. u_part7                     ulrx_part
 
 Ingress
@@ -343,9 +345,18 @@ when empty, which gives one word every two cycles per partition against an
 average of one in twelve.
 
 The data registers of every slice, in the spine and in the hub's ingress and
-egress slices, load through an ``ulrx_icg`` whose enable is the register's
-load condition, and the record FIFO entries and the parser's and merger's
-word registers do the same. The clock gates' test enable is ``scan_en``.
+egress slices, and the record FIFO entries load through a flop enable that
+is the register's load condition. These conditions come from the next
+unit's ready or from the dealer's transfer decision late in the cycle. A
+clock gate is clocked about 200 ps ahead of its registers, so as gate
+enables they missed the gates' setup by up to 160 ps after the clock tree.
+The parser's and merger's word registers and the correlation sums load
+through an ``ulrx_icg`` whose enable is the register's load condition. The
+clock gates' test enable is ``scan_en``.
+
+Each partition's ``rst_n`` flop is an ``ulrx_spine_reset`` of its own. In
+one module synthesis merged the eight flops into one, which then drove all
+eight pins across the die.
 
 Memory BIST
 ================================================================================
@@ -499,7 +510,8 @@ The cell counts below come from Yosys with ``read_slang``, ``synth``, ``dfflibma
 and ``abc`` on the ASAP7 RVT SS libraries, with the partition, the solver and
 the coefficient generator as black boxes. They are mapped cells, not placed
 instances, and include the 148 clock gates. They are listed by module
-below.
+below. They predate the flop enables of the slices and record FIFO entries,
+which replaced 40 clock gates with a multiplexer ahead of each data flop.
 
 =========================  ========
 Module                     Cells
