@@ -85,7 +85,11 @@ ulrx       clk       scan_in/out 64 to 71    the hub's and the spine's
 ulrx       hclk      scan_in/out 72          the fabric registers
 =========  ========  ======================  ==================================
 
-Ports 0 to 63 of the top pass through to the partitions' chains.
+Ports 0 to 63 of the top pass through to the partitions' chains. The
+chains of ``u_part2``, ``u_part3`` and ``u_part4``, east of the inner corner,
+have their ports on the east edge at the spine, and all other scan ports are
+on the west edge. The functional mode gives the scan ports a 100 ps budget,
+and from the west edge the chains of ``u_part4`` needed about 600 ps of wire.
 
 4. Clock trees
 ================================================================================
