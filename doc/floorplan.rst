@@ -108,7 +108,23 @@ a clock gate is never used, since the SRAM would stop with the gate.
 At the top, the tree reaches the hub's and the spine's registers, the
 fabric's registers on ``hclk`` and the clock pins of the eight partitions.
 The partition's timing view gives its insertion delay as a clock tree path,
-and the tree builder balances each partition's clock pin against it.
+and the tree builder balances each partition's clock pin against it. It
+counts the largest insertion delay and reaches the pin over a long wire
+from a leaf buffer, so the pins came 250 to 400 ps ahead of the registers at
+up to 340 ps of slew. Two corrections follow the tree, with delay buffers
+(BUFx4) that are added one at a time until the branch is within 8 ps of its
+target.
+
+- Each clock gate whose registers arrive early on average is delayed to the
+  mean latency of the top's flops on ``clk``.
+- Each partition clock pin gets a BUFx12f driver in the spine next to the
+  pin, and is delayed to that mean less the middle of the partition's
+  shortest and longest insertion delay.
+
+The registers of the slices between hub and partitions, and of the hub's
+ingress and egress slices, load through flop enables rather than clock
+gates, since a gate is clocked about 200 ps ahead of its registers and
+their load conditions arrive late in the cycle.
 
 After the tree, the constraints are read again with ``clock_tree_built``
 set, so that every port budget counts from the registers' mean clock

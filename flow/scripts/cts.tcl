@@ -196,6 +196,157 @@ foreach {iterm net_name} $sram_clocks {
 }
 estimate_parasitics -placement
 
+# ------------------------------------------------------------------------------
+# Gate branches and partition clock pins
+# ------------------------------------------------------------------------------
+# At the top the tree builder left the registers behind clock gates about
+# 80 ps ahead of the ungated ones, and each partition's clock pin 250 to
+# 400 ps ahead of the registers, at up to 340 ps of slew over the wire from
+# a leaf buffer outside the spine. Delay buffers ahead of each gate bring the
+# mean of its registers to the registers' mean latency. Each partition pin
+# then gets a driver of its own in the spine next to it, and delay buffers
+# ahead of the driver bring the pin to that mean less the middle of the
+# partition's insertion delays, as its timing view gives them.
+proc insertion_delays {} {
+  set in [open [partition_view slow]]
+  set text [read $in]
+  close $in
+  set delays {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set start [string first "timing_type : $kind;" $text]
+    if {$start < 0 || ![regexp -start $start {values\("([0-9.]+)"} $text -> delay]} {
+      utl::error FLW 64 "no $kind in the partition's timing view"
+    }
+    lappend delays $delay
+  }
+  return $delays
+}
+
+proc buffer_ahead {iterm master name x y} {
+  set block [ord::get_db_block]
+  set net   [$iterm getNet]
+  set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set out   [odb::dbNet_create $block ${name}_clk]
+  $out setSigType CLOCK
+  $iterm disconnect
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $out
+  $iterm connect $out
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc gated_clock_pins {gate} {
+  set pins {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins [$inst getName]/CLK
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Mean late arrival at the top's own flops on clk
+proc register_latency {} {
+  set sum   0.0
+  set count 0
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "ulrx_part"} continue
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+# Each branch is {name iterm pins x y}. A round puts one delay buffer ahead
+# of every branch whose pins are still more than half a buffer early.
+proc delay_branches {branches target} {
+  set counts {}
+  for {set round 0} {$round < 16} {incr round} {
+    estimate_parasitics -placement
+    set added 0
+    foreach branch $branches {
+      lassign $branch name iterm pins x y
+      if {$target - [mean_arrival $pins] < 8.0} continue
+      dict incr counts $name
+      buffer_ahead $iterm BUFx4_ASAP7_75t_L clock_${name}_delay[dict get $counts $name] $x $y
+      incr added
+    }
+    if {!$added} break
+  }
+  estimate_parasitics -placement
+  return $counts
+}
+
+set partition_pins {}
+set gates          {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && ![string match fakeram_* [$master getName]]} {
+    lappend partition_pins [$inst findITerm clk]
+  }
+  if {[string match ICG* [$master getName]]} {
+    lappend gates $inst
+  }
+}
+
+if {[llength $partition_pins]} {
+  set target   [register_latency]
+  set branches {}
+  foreach gate $gates {
+    lassign [$gate getLocation] x y
+    set name [string map {/ _ . _ [ _ ] _} [$gate getName]]
+    lappend branches [list $name [$gate findITerm CLK] [gated_clock_pins $gate] $x $y]
+  }
+  set counts [delay_branches $branches $target]
+  utl::info FLW 65 [format "%d of %d clock gates delayed by %d buffers toward %.1f ps" \
+    [dict size $counts] [llength $gates] [tcl::mathop::+ 0 {*}[dict values $counts]] $target]
+
+  lassign [insertion_delays] insertion_min insertion_max
+  set target   [expr {[register_latency] - ($insertion_min + $insertion_max) / 2.0}]
+  set step     [ord::microns_to_dbu 2.0]
+  set branches {}
+  set before   {}
+  foreach iterm $partition_pins {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    lassign [$iterm getAvgXY] found x y
+    set box [$inst getBBox]
+    set y [expr {$y > ([$box yMin] + [$box yMax]) / 2 ? [$box yMax] + $step : [$box yMin] - $step}]
+    dict set before $name [get_property [get_pins $name/clk] arrival_max_rise]
+    set driver [buffer_ahead $iterm BUFx12f_ASAP7_75t_L clock_${name}_driver $x $y]
+    lappend branches [list $name [$driver findITerm A] [list $name/clk] $x $y]
+  }
+  set counts [delay_branches $branches $target]
+  foreach iterm $partition_pins {
+    set name [[$iterm getInst] getName]
+    set pin  [get_pins $name/clk]
+    utl::info FLW 66 [format "%s clock pin %.1f ps, was %.1f, target %.1f, %d delay buffers, slew %.1f ps" \
+      $name [get_property $pin arrival_max_rise] [dict get $before $name] $target \
+      [expr {[dict exists $counts $name] ? [dict get $counts $name] : 0}] [get_property $pin slew_max_rise]]
+  }
+
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 set reports $build/reports
 file mkdir $reports
 report_clock_skew -digits 1
