@@ -20,3 +20,4 @@ ci_2,both,CI from a clean clone,not timed,not timed,not timed,not routed,not rou
 top_route_2,ulrx,detailed route (stopped),-679.7,not read,10.0,0,29635,314490,old solver against the routed partition of route_1; clock arrival 346 to 758 ps; first DRT iteration 60 min on 12 threads at 18.8 GB; stopped in the second
 part_proof_1,ulrx_part,synthesis and RTL proof,not timed,not timed,not timed,not routed,not routed,19273,rtl check passes on the synthesized netlist (7085 of 7486 registers proved; 401 on random runs); arrays mapped word by word; duplicate equalizer registers removed; -nofsm dropped; 75975 logic cells
 part_place_4,ulrx_part,repair after global placement,-4.5,-64.1,-6.2,not routed,not routed,20730,a register for each of the eight products in every multiplier lane; 80244 synthesized cells with 7810 flops (was 81031 and 7490 at -65.6 ps); ideal clocks; worst in lane 0 from a_im_q to im_re_hi
+top_cts_2,ulrx,clock tree and repair,-48.8,-15775.3,-43.9,not routed,not routed,319903,partition pins driven in the spine and delayed to the flops' mean less the insertion midpoint (538 to 554 ps against flops at 790 to 920 ps); slice registers on flop enables; east scan ports for u_part2 to u_part4; hold at FF left at the scan inputs of u_part4 (121 hold buffers)
