@@ -164,8 +164,12 @@ DR32   Offsets 0 Hz, 6.5 Hz and 9,343 Hz apart settle  serious   Met by the corr
        determinant near 6.3, so the fallback bit of              test, by the determinant or for want of a fit.
        DR4 is not set.
 DR33   The partition synthesizes to 75,626 cells and   serious   Open. The outline is derived again from the     Synthesis and placement records
-       the top's own logic to 62,220, against 27,000             real area, and the top's bounding box is kept   in runs/
-       and 14,000 planned.                                       at 4:3. The top is over its ceiling.
+       the top's own logic to 62,220, against 27,000             real area, and the top's bounding box is kept   in runs/, the latest the solver
+       and 14,000 planned.                                       at 4:3. Clock gates in the solver and the       area record
+                                                                 generator and the generator's use of the
+                                                                 solver's phasor unit take the top's own logic
+                                                                 from 58,265 to 52,241 cells, 10,241 over its
+                                                                 ceiling of 42,000.
 DR45   The corrected solve does not use rho_0, so the  minor     Open. The diagonal accumulation is to be        Top-level mutants in the
        partitions' diagonal squarers and sums and                removed from the partition and the hub with     diagonal logic survive
        the hub's four diagonal sums serve no                     their next change, or used for a noise test
@@ -247,12 +251,15 @@ DR47   The start grid loses a second component 8 dB    serious   Fixed. The star
                                                                  cycles and the solve 820.                       bench and ``test=solver``
 DR48   One offset alone at low SNR is given a          minor     Open. The spread within the lag diagonals was   Open. Unit notes, Accuracy,
        spurious second offset, since the amplitude               tried in the model as the noise estimate and    give the cases that keep a
-       ratio alone decides the fallback.                         fails: a spurious amplitude reaches 14 times    spurious offset
-                                                                 its root, a true one at -10 dB falls to 4.5
+       ratio alone decides the fallback.                         fails: a spurious amplitude reaches 14 times    spurious offset and T from the
+                                                                 its root, a true one at -10 dB falls to 4.5     model's section 8
                                                                  times, since the cross term of the two
-                                                                 channels adds to the spread. A test on rho_0
-                                                                 needs the number of DMRS samples, which the
-                                                                 solver does not take.
+                                                                 channels adds to the spread. rho_0 with the
+                                                                 number N of DMRS samples works in the model: T
+                                                                 = p_min sqrt(N) / rho_0 is at most 2.2 for the
+                                                                 27 spurious solves and at least 6 for equal
+                                                                 powers from -5 dB. It is not yet in the solve,
+                                                                 which needs rho_0, N and a threshold.
 DR49   For a narrow carrier (8 PRB) the coefficients   minor     Fixed. The RTL already holds a pass-two header  ``test=banks``: P1(0), P2(0),
        are ready 2,479 cycles after pass one ends,               at ``in_ready`` until its bank's tag is         P1(1), P2(1) of 8 PRB back to
        while pass two can ask for them after 1,730.              written. The specification and the interface    back, every RE checked, no

@@ -242,9 +242,9 @@ pipelined against each other. The steps are:
    clamped.
 
 The phasors come from a quarter-wave sine table with a first-order
-correction, the same form as the coefficient generator's, rather than from
-a CORDIC, which keeps the iteration's dependency chain within 32 cycles at
-1 GHz.
+correction rather than from a CORDIC, which keeps the iteration's dependency
+chain within 32 cycles at 1 GHz. The coefficient generator uses the same
+phasor unit, multiplier and reciprocal while the solver is idle.
 
 A solve takes 820 cycles from its start to its result, and 1,009 cycles with
 its coefficients written, when the partitions take every coefficient word at
@@ -450,7 +450,7 @@ Power
 
 Supply enters from bumps on a 50 um pitch, alternating VDD and VSS, with none
 over the notch. A bump is placed only where its 16 um pad lies wholly on the
-die and clear of the notch, which leaves 165 bumps. The bump map is a
+die and clear of the notch, which leaves 171 bumps. The bump map is a
 generated file of the repository (``doc/bump_map.csv``). The static drop limit of 3 % per rail at 1.25 times peak
 power is 2.4 % at peak power, shared as 0.7 % in the partition and 1.7 % at
 the top. The power figure is composed from windows of the sustained workload

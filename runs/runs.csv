@@ -20,4 +20,16 @@ ci_2,both,CI from a clean clone,not timed,not timed,not timed,not routed,not rou
 top_route_2,ulrx,detailed route (stopped),-679.7,not read,10.0,0,29635,314490,old solver against the routed partition of route_1; clock arrival 346 to 758 ps; first DRT iteration 60 min on 12 threads at 18.8 GB; stopped in the second
 part_proof_1,ulrx_part,synthesis and RTL proof,not timed,not timed,not timed,not routed,not routed,19273,rtl check passes on the synthesized netlist (7085 of 7486 registers proved; 401 on random runs); arrays mapped word by word; duplicate equalizer registers removed; -nofsm dropped; 75975 logic cells
 part_place_4,ulrx_part,repair after global placement,-4.5,-64.1,-6.2,not routed,not routed,20730,a register for each of the eight products in every multiplier lane; 80244 synthesized cells with 7810 flops (was 81031 and 7490 at -65.6 ps); ideal clocks; worst in lane 0 from a_im_q to im_re_hi
-top_cts_2,ulrx,clock tree and repair,-48.8,-15775.3,-43.9,not routed,not routed,319903,partition pins driven in the spine and delayed to the flops' mean less the insertion midpoint (538 to 554 ps against flops at 790 to 920 ps); slice registers on flop enables; east scan ports for u_part2 to u_part4; hold at FF left at the scan inputs of u_part4 (121 hold buffers)
+solver_area_1,ulrx,synthesis,not timed,not timed,not timed,not routed,not routed,6401,clock gates on 2339 flops of the solver and the coefficient generator and the generator on the solver's phasor unit; 52241 own cells (was 58265); worst standalone arrival 651 ps (solver) and 679 ps (generator)
+part_place_5,ulrx_part,repair after global placement,-65.6,-11091.9,-7.6,not routed,not routed,21385,commit 96c3c25 (before the registered products); 81031 cells; outline 135.324 x 284.85 um with the stacked-macro gap
+part_cts_2,ulrx_part,clock tree and repair at SS and FF,-76.7,-6863.7,-21.5,not routed,not routed,22179,SRAM clock pins on leaves 4.0 to 29.8 um away; no SRAM moved to an earlier tap; 1429 hold buffers
+part_grt_3,ulrx_part,global route and hold repair,-118.6,-31063.9,8.5,0,not routed,not read,no overflow (23.8 % of resources); worst paths in the multiplier lanes
+part_route_2,ulrx_part,detailed route and final,-95.9,-13070,9.4,0,0,22228,converged to 0 markers in 3223 s on 8 threads (27.8 GB); slack from signoff_2
+signoff_2,ulrx_part,whole sign-off,-95.9,-13070,9.4,0,0,22228,22 passed; fails structure (port buffer short) and record; open slack (multiplier lanes) and electrical (3 SE pins over 320 ps and tile_pass); routing and IR (0.600 %) pass
+ci_3,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,7 passed 0 failed in 922 s on a loaded machine; coverage and mutants pass at both levels
+top_place_5,ulrx,repair after global placement,-5.7,-16.1,-5.8,not routed,not routed,317580,commit 388b55e with the reworked solver against the partition of part_route_2; no solver path fails
+top_cts_2,ulrx,clock tree and repair at SS and FF,-200.5,-7789.7,14.8,not routed,not routed,not read,register clock arrival 364 to 845 ps; 9674 hold buffers; failures at the partition boundary and in hub stage registers
+top_grt_2,ulrx,global route and hold repair,-160.5,-23157.3,9.7,0,not routed,not read,no overflow (9.6 % of resources); 1195464 um of wire
+part_place_6,ulrx_part,repair after global placement,-4.9,-20.3,-7.6,not routed,not routed,20867,commit 08d4b1d with registered products and proof fixes; 80323 cells; outline 136.080 x 284.04 um
+top_place_6,ulrx,repair after global placement,-274.4,-431.2,-5.6,not routed,not routed,318637,commit 08d4b1d against part_place_6; worst at u_part4 scan_in from the west edge; solver -1.6 ps
+top_cts_3,ulrx,clock tree and repair,-48.8,-15775.3,-43.9,not routed,not routed,319903,partition pins driven in the spine and delayed to the flops' mean less the insertion midpoint (538 to 554 ps against flops at 790 to 920 ps); slice registers on flop enables; east scan ports for u_part2 to u_part4; hold at FF left at the scan inputs of u_part4 (121 hold buffers)

@@ -20,10 +20,9 @@ restrict_cells
 # ------------------------------------------------------------------------------
 # Port buffers
 # ------------------------------------------------------------------------------
-# Every port meets a buffer first. The chains join the scan outputs to flops
-# after global placement, and repair_design skips the nets of scan_en,
-# test_mode and bist_sel while case analysis holds them, so those ports get
-# their buffer here and their case analysis is lifted for the repair.
+# Every port meets a buffer first. buffer_ports skips the inputs that case
+# analysis holds (scan_en, test_mode, bist_sel), so those get their buffer
+# here, and their case analysis is lifted for the repair of their trees.
 proc port_unbuffered {bterm} {
   set net [$bterm getNet]
   if {$net eq "NULL"} {
@@ -37,17 +36,22 @@ proc port_unbuffered {bterm} {
   return 0
 }
 
-# The port moves to a new net that holds only the buffer
+# A buffer between the port and its cells
 proc buffer_port {bterm} {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set name   [string map {[ _ ] _} [$bterm getName]]
-  set inner  [$bterm getNet]
-  set outer  [odb::dbNet_create $block port_net_$name]
+  set outer  [$bterm getNet]
+  set inner  [odb::dbNet_create $block ${name}_buffered]
   set buffer [odb::dbInst_create $block $master port_buffer_$name]
 
-  $bterm disconnect
-  $bterm connect $outer
+  # The port keeps its own net, and the cells move to the new one. The
+  # netlist writer names a port's net after the port, so a second net of
+  # that name would short the buffer's input and output in the netlist.
+  foreach iterm [$outer getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
   if {[$bterm getIoType] eq "INPUT"} {
     [$buffer findITerm A] connect $outer
     [$buffer findITerm Y] connect $inner
@@ -61,6 +65,8 @@ proc buffer_port {bterm} {
   $buffer setPlacementStatus PLACED
 }
 
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+
 set held_ports [get_ports -quiet {scan_en test_mode bist_sel}]
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {![regexp {^(scan_en|test_mode|bist_sel|scan_out\[\d+\])$} [$bterm getName]]} continue
@@ -72,9 +78,11 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
+# The margin keeps the scan-enable trees under the 320 ps pin limit after
+# routing, which the last routed partition missed by 3.4 ps at SS.
 unset_case_analysis $held_ports
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 10
 set_case_analysis 0 $held_ports
 
 estimate_parasitics -placement

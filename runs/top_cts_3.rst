@@ -5,7 +5,7 @@ Top clock tree with balanced partition pins and slice enables
 1. Starting point
 ================================================================================
 
-The top of the previous run placed at -5.7 ps of setup slack with ideal
+The top of run ``top_route_3`` placed at -5.7 ps of setup slack with ideal
 clocks (SS, func), but after its clock tree and repair the worst endpoint
 was ``u_part4/scan_in[0]`` at -220.2 ps, and global routing left -160 ps.
 The tree put the top's registers between 364 and 845 ps on ``clk`` and the
@@ -24,7 +24,7 @@ Group  Endpoints                                                    Worst
 2. Causes
 ================================================================================
 
-The paths of the previous run were read again in a session of our own on
+The paths of run ``top_route_3`` were read again in a session of our own on
 its clock tree database (estimated parasitics, SS, func), and the tree
 stage was repeated on its placed database with the stage's own settings.
 
