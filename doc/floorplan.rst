@@ -121,10 +121,11 @@ target.
   pin, and is delayed to that mean less the middle of the partition's
   shortest and longest insertion delay.
 
-The registers of the slices between hub and partitions, and of the hub's
-ingress and egress slices, load through flop enables rather than clock
-gates, since a gate is clocked about 200 ps ahead of its registers and
-their load conditions arrive late in the cycle.
+The registers of the tile and coefficient slices between hub and
+partitions, and of the hub's ingress slice, load through flop enables
+rather than clock gates, since a gate is clocked about 200 ps ahead of its
+registers and their load conditions arrive late in the cycle. The result
+slices and the egress slice keep their clock gates.
 
 After the tree, the constraints are read again with ``clock_tree_built``
 set, so that every port budget counts from the registers' mean clock

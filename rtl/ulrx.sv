@@ -196,6 +196,7 @@ module ulrx
   ulrx_spine u_spine (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .tile_valid      (tile_valid),
     .tile_ready      (tile_ready),
     .tile_pass       (tile_pass),

@@ -80,6 +80,7 @@ module ulrx_hub
   ) u_ingress_stage (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (in_valid && in_ready),
     .in_ready  (ingress_ready),
     .in_data   ({in_first, in_last, in_data}),
@@ -250,10 +251,12 @@ module ulrx_hub
   assign out_last  = out_valid && egress_out_last;
 
   ulrx_spine_stage #(
-    .WIDTH (84)
+    .WIDTH (84),
+    .GATED (1'b1)
   ) u_egress_stage (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (egress_valid),
     .in_ready  (egress_ready),
     .in_data   ({egress_last, egress_carrier, egress_symbol, egress_subcarrier, egress_data}),

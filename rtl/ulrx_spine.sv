@@ -7,6 +7,7 @@ module ulrx_spine
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            scan_en,
 
   // ---------------------------------------------------------------------------
   // Hub side
@@ -128,10 +129,12 @@ module ulrx_spine
   for (genvar p = 0; p < PARTITIONS; p++) begin : gen_result
     ulrx_spine_stage #(
       .WIDTH (66),
-      .SKID  (1'b0)
+      .SKID  (1'b0),
+      .GATED (1'b1)
     ) u_result_stage (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .in_valid  (part_sym_valid[p]),
       .in_ready  (part_sym_ready[p]),
       .in_data   ({part_sym_kind[p], part_sym_last[p], part_sym_data[p]}),

@@ -4,10 +4,12 @@
 
 module ulrx_spine_stage #(
   parameter int WIDTH = 64,
-  parameter bit SKID  = 1'b1
+  parameter bit SKID  = 1'b1,
+  parameter bit GATED = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -36,16 +38,31 @@ module ulrx_spine_stage #(
     end
   end
 
-  // The data registers load through an enable rather than a clock gate. A
-  // gate is clocked about 200 ps ahead of its registers, and the load
-  // condition comes from the ready of the next unit, too late for it.
+  // Slices whose ready comes late load through an enable rather than a clock
+  // gate. A gate is clocked about 200 ps ahead of its registers, too early for
+  // a load condition that follows the next unit's ready.
   logic main_load;
 
   assign main_load = main_free && (skid_valid || (in_valid && in_ready));
 
-  always_ff @(posedge clk) begin
-    if (main_load) begin
+  if (GATED) begin : gen_main_gated
+    logic main_clk;
+
+    ulrx_icg u_main_gate (
+      .clk         (clk),
+      .enable      (main_load),
+      .test_enable (scan_en),
+      .gated_clk   (main_clk)
+    );
+
+    always_ff @(posedge main_clk) begin
       out_data <= skid_valid ? skid_data : in_data;
+    end
+  end else begin : gen_main_enabled
+    always_ff @(posedge clk) begin
+      if (main_load) begin
+        out_data <= skid_valid ? skid_data : in_data;
+      end
     end
   end
 
@@ -63,9 +80,28 @@ module ulrx_spine_stage #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (!main_free && in_valid && !skid_valid) begin
+    logic skid_load;
+
+    assign skid_load = !main_free && in_valid && !skid_valid;
+
+    if (GATED) begin : gen_skid_gated
+      logic skid_clk;
+
+      ulrx_icg u_skid_gate (
+        .clk         (clk),
+        .enable      (skid_load),
+        .test_enable (scan_en),
+        .gated_clk   (skid_clk)
+      );
+
+      always_ff @(posedge skid_clk) begin
         skid_data <= in_data;
+      end
+    end else begin : gen_skid_enabled
+      always_ff @(posedge clk) begin
+        if (skid_load) begin
+          skid_data <= in_data;
+        end
       end
     end
   end else begin : gen_single

@@ -344,14 +344,17 @@ from a partition to the hub in one cycle. The result slices take a word only
 when empty, which gives one word every two cycles per partition against an
 average of one in twelve.
 
-The data registers of every slice, in the spine and in the hub's ingress and
-egress slices, and the record FIFO entries load through a flop enable that
-is the register's load condition. These conditions come from the next
+The data registers of the tile and coefficient slices, of the hub's
+ingress slice and of the record FIFO entries load through a flop enable
+that is the register's load condition. These conditions come from the next
 unit's ready or from the dealer's transfer decision late in the cycle. A
 clock gate is clocked about 200 ps ahead of its registers, so as gate
 enables they missed the gates' setup by up to 160 ps after the clock tree.
-The parser's and merger's word registers and the correlation sums load
-through an ``ulrx_icg`` whose enable is the register's load condition. The
+The eight result slices and the egress slice (``GATED`` set on
+``ulrx_spine_stage``), the parser's and merger's word registers and the
+correlation sums load through an ``ulrx_icg`` whose enable is the
+register's load condition. None of these was on a failing path of the
+clock tree run, and a flop enable costs about three cells per bit. The
 clock gates' test enable is ``scan_en``.
 
 Each partition's ``rst_n`` flop is an ``ulrx_spine_reset`` of its own. In
@@ -510,8 +513,9 @@ The cell counts below come from Yosys with ``read_slang``, ``synth``, ``dfflibma
 and ``abc`` on the ASAP7 RVT SS libraries, with the partition, the solver and
 the coefficient generator as black boxes. They are mapped cells, not placed
 instances, and include the 148 clock gates. They are listed by module
-below. They predate the flop enables of the slices and record FIFO entries,
-which replaced 40 clock gates with a multiplexer ahead of each data flop.
+below. They predate the flop enables of the tile, coefficient and ingress
+slices and of the record FIFO entries, which replaced 30 clock gates with a
+multiplexer ahead of each data flop.
 
 =========================  ========
 Module                     Cells
