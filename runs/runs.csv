@@ -33,3 +33,4 @@ top_grt_2,ulrx,global route and hold repair,-160.5,-23157.3,9.7,0,not routed,not
 part_place_6,ulrx_part,repair after global placement,-4.9,-20.3,-7.6,not routed,not routed,20867,commit 08d4b1d with registered products and proof fixes; 80323 cells; outline 136.080 x 284.04 um
 top_place_6,ulrx,repair after global placement,-274.4,-431.2,-5.6,not routed,not routed,318637,commit 08d4b1d against part_place_6; worst at u_part4 scan_in from the west edge; solver -1.6 ps
 top_cts_3,ulrx,clock tree and repair,-48.8,-15775.3,-43.9,not routed,not routed,319903,partition pins driven in the spine and delayed to the flops' mean less the insertion midpoint (538 to 554 ps against flops at 790 to 920 ps); slice registers on flop enables; east scan ports for u_part2 to u_part4; hold at FF left at the scan inputs of u_part4 (121 hold buffers)
+top_slices_1,ulrx,synthesis,not timed,not timed,not timed,not routed,not routed,6732,result and egress slices back on clock gates (10 gates); 55291 cells against 58342 with flop enables in every slice; area of the top's own cells without the partitions; record FIFO survivor shown to be invisible at the ports

@@ -446,6 +446,35 @@ of them changes a port of ``ulrx`` in a way that the documents fix.
   the egress words changes. The order rule of the partition's result port
   is visible at the partition's ports only, which this bench does not see.
 
+Survivors after the slice changes
+--------------------------------------------------------------------------------
+
+The flop enables of the spine and hub slices moved the draw, and the clock
+gates returned to the result and egress slices keep it where it moved. On
+this RTL the top catches 25 of 30 against the 26 it needs, and 18 of 20 of
+the control draw. No run was added, because none of the five survivors of
+the main draw can be seen at the ports.
+
+- The Gold generators advancing during an orphan pass, and an estimate
+  macro enabled in every idle cycle, as described above.
+- Bit 15 of a diagonal sum inverted in ``u_part4``, and a squarer's high
+  byte with bit 0 stuck at 1 in ``u_part0``. The solver does not read the
+  diagonal words, as the design review states (DR45).
+- Bit 0 of the count of ``u_part5``'s record FIFO inverted at the adder.
+  The FIFO then reports room while it holds three records, which would
+  let a fourth record overwrite the oldest. A record is pushed only when
+  the last word of its tile enters the spine, and the partition takes that
+  word only into a bank freed by the end of an equalization. With three
+  records held, the two banks belong to the second and third tiles, and
+  the second tile's equalization cannot end before its soft symbols leave,
+  which follow the last soft symbol of the first tile. That symbol pops
+  the oldest record first, so the FIFO never holds a fourth. What remains
+  is the cycle in which a fourth tile's first words are taken at
+  ``in_ready``, which the interface datasheet leaves free.
+
+The last survivor was argued from the design and was not simulated with a
+full FIFO.
+
 Gate-level runs were not repeated for this revision of the bench.
 
 Scan shift simulation

@@ -36,10 +36,10 @@ are estimates.
 | Tile time x lanes (partition goal) | at most 12,000 | 5,496 x 2 = 10,992 | `signoff_2`, run `test=workload` |
 | Solver iteration (top goal) | at most 32 cycles | 32 | same run |
 | Bench runs, both levels | all pass | 12 of 12 | `signoff_2`, `ci_3` |
-| Coverage, partition and top | 90 % of lines and branches | 100 % and 100 %; 98.3 % and 97.0 % | `ci_3` |
-| Mutants, partition and top | 26 of 30 and 14 of 20 | 27 and 19; 26 and 18 | `ci_3` |
+| Coverage, partition and top | 90 % of lines and branches | 100 % and 100 %; 98.3 % and 96.7 % | runs/top_slices_1.rst |
+| Mutants, partition and top | 26 of 30 and 14 of 20 | 27 and 19; 25 and 18 (top open) | runs/top_slices_1.rst |
 | Partition cells (synthesis, planned 54,000) | at most 81,000 | 80,323 | runs/place_6.rst |
-| Top's own cells (planned 28,000) | at most 42,000 | 52,241 | runs/solver_area_1.rst |
+| Top's own cells (planned 28,000) | at most 42,000 | 55,291 | runs/top_slices_1.rst |
 | Partition setup, placed, SS | -50 ps or better | -4.9 ps | runs/place_6.rst |
 | Partition setup, routed, SS | not negative | -95.9 ps (RTL before the registered products) | runs/part_route_2.rst |
 | Partition hold, routed, FF | not negative | +9.4 ps | runs/part_route_2.rst |
