@@ -118,5 +118,6 @@ cycle, and of the control draw an inverted end of the estimate phase in
   follows ``out_ready`` with its input budget of 450 ps, and the result
   slices' enables follow the merger's grant. Both are to be checked at the
   next clock tree run.
-- Gate-level runs, the scan shift simulation and the four-state reset
-  check were not repeated on this RTL.
+- Gate-level runs and the scan shift simulation were not repeated on this
+  RTL. The four-state reset check (``make reset-x``) was, and passes with
+  79,160 checks and no unknown control signal.

@@ -641,6 +641,10 @@ first egress word, while ``out_valid`` is low. No consumer should take it
 then, but ``out_last`` counts as a control output here, so the result stands
 as an open design finding. The RTL was not changed.
 
+The hub now qualifies ``out_last`` with ``out_valid``. On the RTL of run
+``top_slices_1`` the check (``make reset-x``) made the same 79,160 checks,
+found no unknown control signal and ended with ``RESET X PASS`` in 20 s.
+
 At the end ``out_data``, ``out_carrier``, ``out_symbol``, ``out_subcarrier``
 and ``u_part0``'s ``sym_data`` are unknown and ``ahb_hrdata`` is known, none
 of them checked.
