@@ -4,7 +4,8 @@
 
 module ulrx_spine_stage #(
   parameter int WIDTH = 64,
-  parameter bit SKID  = 1'b1
+  parameter bit SKID  = 1'b1,
+  parameter bit GATED = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -37,17 +38,32 @@ module ulrx_spine_stage #(
     end
   end
 
-  logic main_clk;
+  // Slices whose ready comes late load through an enable rather than a clock
+  // gate. A gate is clocked about 200 ps ahead of its registers, too early for
+  // a load condition that follows the next unit's ready.
+  logic main_load;
 
-  ulrx_icg u_main_gate (
-    .clk         (clk),
-    .enable      (main_free && (skid_valid || (in_valid && in_ready))),
-    .test_enable (scan_en),
-    .gated_clk   (main_clk)
-  );
+  assign main_load = main_free && (skid_valid || (in_valid && in_ready));
 
-  always_ff @(posedge main_clk) begin
-    out_data <= skid_valid ? skid_data : in_data;
+  if (GATED) begin : gen_main_gated
+    logic main_clk;
+
+    ulrx_icg u_main_gate (
+      .clk         (clk),
+      .enable      (main_load),
+      .test_enable (scan_en),
+      .gated_clk   (main_clk)
+    );
+
+    always_ff @(posedge main_clk) begin
+      out_data <= skid_valid ? skid_data : in_data;
+    end
+  end else begin : gen_main_enabled
+    always_ff @(posedge clk) begin
+      if (main_load) begin
+        out_data <= skid_valid ? skid_data : in_data;
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -64,17 +80,29 @@ module ulrx_spine_stage #(
       end
     end
 
-    logic skid_clk;
+    logic skid_load;
 
-    ulrx_icg u_skid_gate (
-      .clk         (clk),
-      .enable      (!main_free && in_valid && !skid_valid),
-      .test_enable (scan_en),
-      .gated_clk   (skid_clk)
-    );
+    assign skid_load = !main_free && in_valid && !skid_valid;
 
-    always_ff @(posedge skid_clk) begin
-      skid_data <= in_data;
+    if (GATED) begin : gen_skid_gated
+      logic skid_clk;
+
+      ulrx_icg u_skid_gate (
+        .clk         (clk),
+        .enable      (skid_load),
+        .test_enable (scan_en),
+        .gated_clk   (skid_clk)
+      );
+
+      always_ff @(posedge skid_clk) begin
+        skid_data <= in_data;
+      end
+    end else begin : gen_skid_enabled
+      always_ff @(posedge clk) begin
+        if (skid_load) begin
+          skid_data <= in_data;
+        end
+      end
     end
   end else begin : gen_single
     assign skid_valid = 1'b0;
