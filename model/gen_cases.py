@@ -465,6 +465,29 @@ def floor_boundary(data):
     return low
 
 
+def noise_boundary(seed, shift):
+    """The slot just below and just above the SNR at which the noise test stops falling back."""
+    def slot(snr_db):
+        data = make_slot(1, 1200.0, -900.0, seed=seed, slot=6, dmrs_id=9, snr_db=snr_db)
+        return scaled_slot(data, shift)
+
+    def falls_back(data):
+        header = model.parse_header(header_word(0, data["slot"], 0, data["num_prb"], data["dmrs_id"]))
+        words = data["pass_one"][:4 * 12 * data["num_prb"]]
+        return model.solve_pass_one(header, words, model.DET_FLOOR_DEFAULT, 1)["fallback"]
+
+    low, high = -15.0, 6.0
+    if not falls_back(slot(low)) or falls_back(slot(high)):
+        raise ValueError("no noise fallback boundary for this slot")
+    for _ in range(40):
+        middle = (low + high) / 2
+        if falls_back(slot(middle)):
+            low = middle
+        else:
+            high = middle
+    return slot(low), slot(high)
+
+
 def scaled_slot(data, shift):
     """The slot with every sample shifted right by `shift` bits."""
     def scaled(word):
@@ -528,6 +551,11 @@ def case_solver():
     runs.append((make_slot(1, 1600.0, -1600.0, seed=913, slot=6, dmrs_id=9, snr_db=0.0, power_2=0.0), None))
     runs.append((make_slot(1, 1600.0, -800.0, seed=911, slot=6, dmrs_id=9, snr_db=20.0, power_2=0.1), None))
     runs.append((make_slot(1, 1200.0, -900.0, seed=915, slot=6, dmrs_id=9, snr_db=0.0), None))
+
+    # The noise test at its limit, a pair each side at 1/8 and 1/64 scale,
+    # where a few LSBs of one diagonal sum decide the fallback
+    for seed, shift in ((916, 3), (915, 6)):
+        runs.extend((data, None) for data in noise_boundary(seed, shift))
 
     for number, (data, floor) in enumerate(runs):
         carrier = number % 6
