@@ -43,3 +43,4 @@ ci_5,both,CI from a clean clone,not timed,not timed,not timed,not routed,not rou
 top_place_8,ulrx,repair after global placement,-1.3,-3.0,22.4,not routed,not routed,not read,commit ab3148e with east-edge scan ports for u_part2 to u_part4
 top_cts_4,ulrx,clock tree and repair at SS and FF,-171.3,-56889.3,14.3,not routed,not routed,not read,tree corrections without the slice RTL; worst at the tile slice's clock gate enable; 8211 hold buffers
 top_slices_1,ulrx,synthesis,not timed,not timed,not timed,not routed,not routed,6732,result and egress slices back on clock gates (10 gates); 55291 cells against 58342 with flop enables in every slice; area of the top's own cells without the partitions; record FIFO survivor shown to be invisible at the ports
+top_slices_2,ulrx,synthesis,not timed,not timed,not timed,not routed,not routed,6889,slice and reset RTL of top_cts_3 merged with the noise fallback; 56721 cells; mutants 27 of 30 and 18 of 20 with the noise-limit slots of test=solver (26 of 30 before); partition 29 of 30 and 20 of 20; coverage 98.4 and 96.9 %

@@ -160,14 +160,16 @@ Run                            Drives                           Checks          
                                slots and DMRS identities up     pilot sequence, gains clamped
                                to 19 and 65,535, then one PRB   to zero
                                at 1/256 scale
-``test=solver``                14 slots of one PRB: offset      ``SOLVE_RESULT``,                DR4, DR17
-                               differences 0, 6.5, 2,268 and    ``SOLVE_OFFSETS``,
+``test=solver``                23 slots of one PRB: offset      ``SOLVE_RESULT``,                DR4, DR17,
+                               differences 0, 6.5, 2,268 and    ``SOLVE_OFFSETS``,               DR45, DR48
                                9,343 Hz, the determinant        ``FALLBACK`` and
                                boundary minus one LSB, at it    ``SOLVE_CYCLES`` after each
                                and plus one, stop and depart,   solve, every RE with the
-                               rho_0 one step below the lag     fallback coefficients
-                               normalization boundary and on
-                               it with quarter-scale samples
+                               small and tiny correlation       fallback coefficients
+                               sums, the amplitude and noise
+                               fallbacks, and a pair each side
+                               of the noise limit at 1/8 and
+                               1/64 scale
 ``test=banks``                 P1(3), P2(3), P1(4), P1(5),      every RE of carriers 4, 5, 0     DR18, DR49
                                P2(4), P2(5), then P1(0),        and 1 with their own
                                P2(0), P1(1), P2(1) of 8 PRB     coefficients, no orphan pass
@@ -201,11 +203,17 @@ every word of P2(4) is checked against it.
 At 1/256 scale the combined gain of many REs rounds below zero and is
 clamped, and the divider meets a zero gain.
 
-The last two slots of ``test=solver`` have one DMRS word rebuilt so that
-rho_0 lies one step below the boundary of the solver's lag normalization and
-then on it. An error of either sign in any diagonal sum of the correlation
-matrix then changes the lag shift and with it ``SOLVE_OFFSETS`` and the soft
-symbols.
+Two slots of ``test=solver`` have small correlation sums, one at quarter
+scale, whose lags are shifted right by a few bits, and one at 1/2048 scale,
+whose lags are shifted left.
+
+The last four slots of ``test=solver`` sit at the limit of the noise test
+(T = p_min sqrt(N) / rho_0 of 2.52). For each of two seeds the model halves
+the SNR interval 40 times between a slot that falls back and one that keeps
+both offsets, and the run takes the last pair, at 1/8 and at 1/64 of the
+channel model's scale. The two slots of a pair then differ by about one LSB
+in the test's comparison, and an error of a few LSBs in any diagonal sum
+changes ``FALLBACK``, ``SOLVE_OFFSETS`` and the soft symbols.
 
 Workload figures
 ================================================================================
@@ -260,7 +268,7 @@ Run                            Outcome   Figures or cause
 ``test=stall``                 PASS
 ``test=truncate``              PASS
 ``test=edges``                 PASS
-``test=solver``                PASS      ``SOLVE_CYCLES`` 0x0001_0020 after all 14 solves
+``test=solver``                PASS      ``SOLVE_CYCLES`` 0x0001_0020 after all 23 solves
 ``test=banks``                 PASS
 ``test=registers``             PASS
 ``test=mbist``                 PASS      no fail bit in either run
@@ -450,30 +458,43 @@ Survivors after the slice changes
 --------------------------------------------------------------------------------
 
 The flop enables of the spine and hub slices moved the draw, and the clock
-gates returned to the result and egress slices keep it where it moved. On
-this RTL the top catches 25 of 30 against the 26 it needs, and 18 of 20 of
-the control draw. No run was added, because none of the five survivors of
-the main draw can be seen at the ports.
+gates returned to the result and egress slices keep it where it moved. With
+the solver's noise test the top caught 26 of 30 of the main draw and 18 of
+20 of the control draw. The pairs at the noise limit in ``test=solver``
+then caught bit 15 of ``u_part4``'s first diagonal sum inverted at its
+register, which moves rho_0 by a few LSBs of the noise test's comparison,
+and the top catches 27 of 30. The three survivors of the main draw and the
+two of the control draw are listed below.
 
 - The Gold generators advancing during an orphan pass, and an estimate
-  macro enabled in every idle cycle, as described above.
-- Bit 15 of a diagonal sum inverted in ``u_part4``, and a squarer's high
-  byte with bit 0 stuck at 1 in ``u_part0``. The solver does not read the
-  diagonal words, as the design review states (DR45).
+  macro of ``u_part7`` enabled in every idle cycle, as described above.
 - Bit 0 of the count of ``u_part5``'s record FIFO inverted at the adder.
-  The FIFO then reports room while it holds three records, which would
-  let a fourth record overwrite the oldest. A record is pushed only when
-  the last word of its tile enters the spine, and the partition takes that
-  word only into a bank freed by the end of an equalization. With three
-  records held, the two banks belong to the second and third tiles, and
-  the second tile's equalization cannot end before its soft symbols leave,
-  which follow the last soft symbol of the first tile. That symbol pops
-  the oldest record first, so the FIFO never holds a fourth. What remains
-  is the cycle in which a fourth tile's first words are taken at
-  ``in_ready``, which the interface datasheet leaves free.
+  The count then steps by one in every cycle without a push or a pop, so
+  the FIFO can report no room while it holds one or two records and room
+  while it holds three. No room only delays the opening of the next tile
+  by a cycle. Room with three records would let a fourth record overwrite
+  the oldest, but a record is pushed only when the last word of its tile
+  enters the spine, and the partition takes that word only into a bank
+  freed by the end of an equalization. With three records held, the two
+  banks belong to the second and third tiles, and the second tile's
+  equalization cannot end before its 120 or more soft symbols leave, which
+  follow the last soft symbol of the first tile. That symbol pops the
+  oldest record first. What remains is the cycle in which a fourth tile's
+  first words are taken at ``in_ready``, which the interface datasheet
+  leaves free.
+- The end of the estimation phase inverted in ``u_part0``. Lane 0 is then
+  started in every cycle of the last estimation period but the seventh, so
+  its last start comes one cycle after the designed one, and every soft
+  symbol stays right. Only the partition's result timing moves.
+- The core side's seen-low flag inverted, as described above.
 
-The last survivor was argued from the design and was not simulated with a
-full FIFO.
+The record FIFO survivor was also run against a case made for it: two
+carriers of 96 PRB (24 tiles a pass) and one of 8 PRB, with ``out_ready``
+low in 40 % of the cycles at random and held low for 6,000 and 4,000
+cycles in the middle of the two long passes two. The mutant passed it, with 24,000
+egress words right, and ended 47 cycles earlier than the design. The case
+was not added to the runs, since it cannot fail on this mutant and the
+twelve runs are the bench's limit.
 
 Gate-level runs were not repeated for this revision of the bench.
 

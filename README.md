@@ -36,10 +36,10 @@ are estimates.
 | Tile time x lanes (partition goal) | at most 12,000 | 5,496 x 2 = 10,992 | `signoff_2`, run `test=workload` |
 | Solver iteration (top goal) | at most 32 cycles | 32 | same run |
 | Bench runs, both levels | all pass | 12 of 12 | `signoff_2`, `ci_3` |
-| Coverage, partition and top | 90 % of lines and branches | 100 % and 100 %; 98.3 % and 96.7 % | runs/top_slices_1.rst |
-| Mutants, partition and top | 26 of 30 and 14 of 20 | 27 and 19; 25 and 18 (top open) | runs/top_slices_1.rst |
+| Coverage, partition and top | 90 % of lines and branches | 100 % and 100 %; 98.4 % and 96.9 % | runs/top_slices_2.rst |
+| Mutants, partition and top | 26 of 30 and 14 of 20 | 29 and 20; 27 and 18 | runs/top_slices_2.rst |
 | Partition cells (synthesis, planned 54,000) | at most 81,000 | 80,323 | runs/place_6.rst |
-| Top's own cells (planned 28,000) | at most 42,000 | 53,632 | runs/solver_noise_1.rst |
+| Top's own cells (planned 28,000) | at most 42,000 | 56,721 | runs/top_slices_2.rst |
 | Partition setup, placed, SS | -50 ps or better | -4.9 ps | runs/place_7.rst |
 | Partition setup, routed, SS | not negative | -95.9 ps (RTL before the registered products) | runs/part_route_2.rst |
 | Partition hold, routed, FF | not negative | +9.4 ps | runs/part_route_2.rst |
