@@ -251,7 +251,8 @@ module ulrx_hub
   assign out_last  = out_valid && egress_out_last;
 
   ulrx_spine_stage #(
-    .WIDTH (84)
+    .WIDTH (84),
+    .GATED (1'b1)
   ) u_egress_stage (
     .clk       (clk),
     .rst_n     (rst_n),

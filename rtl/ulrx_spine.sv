@@ -72,8 +72,15 @@ module ulrx_spine
   // ---------------------------------------------------------------------------
   // Partition resets
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    part_rst_n <= {PARTITIONS{rst_n}};
+  // One flop per partition, each in a module of its own so that synthesis
+  // keeps all eight and placement puts each next to its partition. Merged
+  // into one, the flop drove all eight pins across the die.
+  for (genvar p = 0; p < PARTITIONS; p++) begin : gen_reset
+    ulrx_spine_reset u_reset_stage (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .part_rst_n (part_rst_n[p])
+    );
   end
 
   // ---------------------------------------------------------------------------
@@ -87,7 +94,6 @@ module ulrx_spine
   ) u_tile_stage (
     .clk       (clk),
     .rst_n     (rst_n),
-    .scan_en   (scan_en),
     .in_valid  (tile_valid),
     .in_ready  (tile_ready),
     .in_data   ({tile_pass, tile_bank, tile_first, tile_last, tile_data}),
@@ -106,7 +112,6 @@ module ulrx_spine
   ) u_coef_stage (
     .clk       (clk),
     .rst_n     (rst_n),
-    .scan_en   (scan_en),
     .in_valid  ({PARTITIONS{coef_valid}}),
     .in_ready  (coef_ready),
     .in_data   ({coef_bank, coef_addr, coef_data}),
@@ -124,7 +129,8 @@ module ulrx_spine
   for (genvar p = 0; p < PARTITIONS; p++) begin : gen_result
     ulrx_spine_stage #(
       .WIDTH (66),
-      .SKID  (1'b0)
+      .SKID  (1'b0),
+      .GATED (1'b1)
     ) u_result_stage (
       .clk       (clk),
       .rst_n     (rst_n),
