@@ -85,6 +85,7 @@ stage_inputs.modes_shift    = $(SETUP) flow/scripts/modes.tcl
 stage_inputs.modes_mbist    = $(SETUP) flow/scripts/modes.tcl
 stage_inputs.global_route   = $(SETUP) flow/scripts/global_route.tcl
 stage_inputs.detail_route   = $(SETUP) flow/scripts/detail_route.tcl flow/scripts/pin_tracks.tcl
+stage_inputs.eco            = $(SETUP) flow/scripts/eco.tcl flow/scripts/extract.tcl
 stage_inputs.final          = $(SETUP) flow/scripts/final.tcl
 stage_inputs.views          = $(SETUP) flow/scripts/views.tcl flow/scripts/partition_lef.tcl
 
@@ -99,11 +100,12 @@ level_inputs.cts                    = flow/$(1)/constraints/func.sdc
 level_inputs.modes_shift            = flow/$(1)/constraints/shift.sdc
 level_inputs.modes_mbist            = flow/$(1)/constraints/mbist.sdc
 level_inputs.global_route           = flow/$(1)/constraints/func.sdc
+level_inputs.eco                    = flow/$(1)/constraints/func.sdc
 level_inputs.final                  = flow/$(1)/constraints/func.sdc
 level_inputs.views                  = flow/$(1)/constraints/func.sdc
 
 STAGES = synth floorplan scan_swap macros taps pdn pins global_place scan_chains legalize \
-         repair abstract cts modes_shift modes_mbist global_route detail_route final views
+         repair abstract cts modes_shift modes_mbist global_route detail_route eco final views
 
 $(foreach level,ulrx_part ulrx,$(foreach step,$(STAGES), \
   $(eval $(call stamp_rule,$(level),$(step),$(stage_inputs.$(step)) \
@@ -186,7 +188,12 @@ $(BUILD)/%/11_global_route.odb: $(BUILD)/%/10_modes.odb $(call stamp,%,global_ro
 $(BUILD)/%/12_route.odb: $(BUILD)/%/11_global_route.odb $(call stamp,%,detail_route)
 	$(call stage,$*,detail_route)
 
-$(BUILD)/%/final.odb: $(BUILD)/%/12_route.odb $(call stamp,%,final)
+# Timing repair on the extracted routed database, with the changed nets
+# routed again
+$(BUILD)/%/12_eco.odb: $(BUILD)/%/12_route.odb $(call stamp,%,eco)
+	$(call stage,$*,eco)
+
+$(BUILD)/%/final.odb: $(BUILD)/%/12_eco.odb $(call stamp,%,final)
 	$(call stage,$*,final)
 
 # ------------------------------------------------------------------------------

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage_corners 12_route
+load_stage_corners 12_eco
 
 # ------------------------------------------------------------------------------
 # Fill

@@ -1,0 +1,258 @@
+# ==============================================================================
+# eco.tcl : timing repair on the routed database
+# ==============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set scripts [file dirname [info script]]
+set reports $build/reports
+file mkdir $reports $build/logs
+
+# ------------------------------------------------------------------------------
+# Extraction and timing at SS and FF
+# ------------------------------------------------------------------------------
+# extract_parasitics drops the router's patches from the database it works
+# on (157,000 in the partition), so each database is extracted in a session
+# of its own and this session reads the SPEF.
+proc extract_stage {stage} {
+  global build scripts
+  set ::env(EXTRACT_STAGE) $stage
+  exec openroad -no_init -exit -threads $::env(NUM_CORES) $scripts/extract.tcl \
+    > $build/logs/extract_$stage.log 2>@1
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/$stage.spef
+  }
+}
+
+proc timing_summary {} {
+  set summary {}
+  foreach corner {slow fast} {
+    foreach check {max min} {
+      lappend summary [sta::worst_slack -corner $corner -$check] \
+        [sta::total_negative_slack -corner $corner -$check]
+    }
+  }
+  return $summary
+}
+
+load_stage_corners 12_route
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_wire_parasitics
+restrict_cells
+
+extract_stage 12_route
+set before [timing_summary]
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout capacitance slew} -digits 1 -corner slow > $reports/eco_setup_before.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 -corner fast > $reports/eco_hold_before.txt
+
+# ------------------------------------------------------------------------------
+# Cells and nets before repair
+# ------------------------------------------------------------------------------
+# A Vt swap keeps the cell's layout, so a cell is compared by its master
+# without the Vt suffix, and a swapped cell keeps its wires.
+proc footprint {inst} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} name
+  return $name
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+
+set block [ord::get_db_block]
+array set cell_before {}
+foreach inst [$block getInsts] {
+  set cell_before([$inst getName]) [list [footprint $inst] [$inst getLocation] [$inst getOrient]]
+}
+array set pins_before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set pins_before([$net getName]) [net_pins $net]
+}
+
+# ------------------------------------------------------------------------------
+# Setup and hold repair at SS and FF
+# ------------------------------------------------------------------------------
+set top_layer [dict get {ulrx_part M6 ulrx M7} $level]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+
+# repair_timing takes the changed nets of a routed database from their
+# global routes, which the routed database holds only as guides, and stopped
+# on a net that its guides do not take to every pin (RSZ-0074 on the
+# partition's _022492_). The resizer's own commands are called instead, with
+# each changed net estimated from its placement and every other net kept at
+# its extraction. Incremental global routing stopped on the same guides
+# (GRT-0703), so the changed nets get their guides from a full global route
+# after the repair.
+est::set_parasitics_src placement
+rsz::set_max_utilization 0.0
+
+# Setup is repaired by Vt swap and sizing alone, along the worst paths, and
+# for at most 100 passes. With every move open, the first ten passes had not
+# ended after nine minutes on the partition.
+# Arguments: margin, TNS share, passes, iterations, repairs a pass, footprint,
+# verbose, sequence, phases, then skips of pin swap, cloning, size down,
+# buffering, buffer removal, last gasp, Vt swap and critical Vt swap
+set setup_margin [sta::time_ui_sta 5]
+rsz::repair_setup $setup_margin 0.0 10000 100 1 0 1 "vt_swap,sizeup" "" 0 0 0 0 0 1 0 0
+
+# Arguments: setup margin, hold margin, setup misses allowed, buffer share,
+# passes, iterations, footprint, verbose
+rsz::repair_hold 0.0 0.0 0 0.10 10000 -1 0 0
+
+# Only new and resized cells move
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists cell_before($name)] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[lindex $cell_before($name) 0] eq [footprint $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# ------------------------------------------------------------------------------
+# Changed cells and nets
+# ------------------------------------------------------------------------------
+set added   0
+set resized 0
+set moved   0
+set swapped 0
+set changed_nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists cell_before($name)]} {
+    lassign $cell_before($name) cell location orient
+    set same_place [expr {[$inst getLocation] eq $location && [$inst getOrient] eq $orient}]
+    if {$cell eq [footprint $inst] && $same_place} {
+      unset cell_before($name)
+      continue
+    }
+    if {$cell ne [footprint $inst]} {
+      incr resized
+    } else {
+      incr moved
+    }
+    unset cell_before($name)
+  } else {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed_nets [$net getName] 1
+    }
+  }
+}
+set removed [array size cell_before]
+
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
+    dict set changed_nets $name 1
+  }
+}
+
+set rewired 0
+foreach name [dict keys $changed_nets] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rewired
+  }
+}
+utl::info FLW 90 "ECO: $added cells added, $removed removed, $resized resized, $moved moved;\
+  [dict size $changed_nets] nets changed, $rewired of them lose their wires"
+
+# ------------------------------------------------------------------------------
+# Detailed routing
+# ------------------------------------------------------------------------------
+# DRT-1231 can stop the router on a pin of a net that was not touched, which
+# then has no access point beside the changed cells. The nets of that pin's
+# cell lose their wires too and the router starts again.
+proc route_changes {reports} {
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route \
+        -output_drc $reports/eco_drc.rpt \
+        -droute_end_iter 64 \
+        -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {![regexp {No access point for (\S+)/([^/\s]+)} $log -> inst_name pin_name]} {
+      error $message
+    }
+    set inst [[ord::get_db_block] findInst $inst_name]
+    utl::warn FLW 91 "DRT-1231 at $inst_name/$pin_name, attempt $attempt: its nets are routed again"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::error FLW 92 "detailed routing stopped on DRT-1231 four times"
+}
+
+set markers "not routed again"
+if {[dict size $changed_nets]} {
+  global_route \
+    -congestion_iterations 30 \
+    -congestion_report_file $reports/congestion_eco.rpt \
+    -verbose
+
+  set_thread_count $::env(NUM_CORES)
+  route_changes $reports
+  set in [open $reports/eco_drc.rpt]
+  set markers [regexp -all {violation type} [read $in]]
+  close $in
+}
+
+save_stage 12_eco
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+extract_stage 12_eco
+set after [timing_summary]
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout capacitance slew} -digits 1 -corner slow > $reports/eco_setup_after.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 -corner fast > $reports/eco_hold_after.txt
+
+set out [open $reports/eco_timing.txt w]
+puts $out [format "%-6s %-6s %12s %12s %12s %12s" corner check "WNS before" "TNS before" "WNS after" "TNS after"]
+set row 0
+foreach corner {slow fast} {
+  foreach check {setup hold} {
+    set columns [list $corner $check]
+    foreach summary [list $before $after] {
+      lappend columns {*}[lrange $summary $row [expr {$row + 1}]]
+    }
+    puts $out [format "%-6s %-6s %12.1f %12.1f %12.1f %12.1f" {*}$columns]
+    incr row 2
+  }
+}
+puts $out ""
+puts $out "cells added $added, removed $removed, resized $resized, moved $moved"
+puts $out "nets changed [dict size $changed_nets], wires removed $rewired"
+puts $out "router markers $markers"
+close $out
+report_design_area
