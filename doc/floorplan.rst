@@ -136,9 +136,21 @@ The partition routes signals on M2 to M6 and its clocks on M4 to M6. The top
 routes signals on M2 to M7 and its clocks on M4 to M7; over the partitions
 only M7 is free. Global routing uses a 0.25 capacity adjustment on every
 layer, and setup and hold are repaired again on its parasitics before
-detailed routing. The final stage fills the rows with filler cells alone,
-since decap cells placed after routing can break spacing to the wires, and
-extracts the parasitics.
+detailed routing.
+
+An ECO stage then repairs the timing that detailed routing leaves. It
+extracts the routed database and repairs setup at SS and hold at FF on those
+parasitics, with both corners loaded. Setup is repaired along the worst
+paths by Vt swap and sizing, for at most 100 passes. Only new and resized
+cells are placed again. Each net whose pins changed or moved loses its
+wires, gets its guide from a new global route and is routed again, while
+every other wire stays. A database that needs no repair is written
+unchanged. The stage reports setup and hold WNS and TNS at SS and FF before
+and after, with the router's marker count, in ``reports/eco_timing.txt``.
+
+The final stage fills the rows with filler cells alone, since decap cells
+placed after routing can break spacing to the wires, and extracts the
+parasitics.
 
 The top is placed, clocked and routed against an abstract of the partition
 taken after its clock tree, so that both levels are routed at the same time.

@@ -84,20 +84,20 @@ set top_layer [dict get {ulrx_part M6 ulrx M7} $level]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 
-# repair_timing takes the changed nets of a routed database from their
-# global routes, which the routed database holds only as guides, and stopped
-# on a net that its guides do not take to every pin (RSZ-0074 on the
-# partition's _022492_). The resizer's own commands are called instead, with
-# each changed net estimated from its placement and every other net kept at
-# its extraction. Incremental global routing stopped on the same guides
-# (GRT-0703), so the changed nets get their guides from a full global route
-# after the repair.
+# repair_timing estimates the changed nets of a routed database from global
+# routes, and stopped on a net whose route did not reach every pin (RSZ-0074
+# on the partition's _022492_), with the routes from the database's guides
+# and with fresh ones alike. The resizer's own commands are called instead,
+# with each changed net estimated from its placement and every other net
+# kept at its extraction. Incremental global routing stopped on the same
+# routes (GRT-0703), so the changed nets get their guides from a full global
+# route after the repair.
 est::set_parasitics_src placement
 rsz::set_max_utilization 0.0
 
 # Setup is repaired by Vt swap and sizing alone, along the worst paths, and
-# for at most 100 passes. With every move open, the first ten passes had not
-# ended after nine minutes on the partition.
+# for at most 100 passes. With buffering, pin swaps and cloning as well, the
+# partition's worst slack ended at -99.2 ps after 40 passes, against -88.0.
 # Arguments: margin, TNS share, passes, iterations, repairs a pass, footprint,
 # verbose, sequence, phases, then skips of pin swap, cloning, size down,
 # buffering, buffer removal, last gasp, Vt swap and critical Vt swap
@@ -131,7 +131,6 @@ global_connect
 set added   0
 set resized 0
 set moved   0
-set swapped 0
 set changed_nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -221,9 +220,12 @@ if {[dict size $changed_nets]} {
 
   set_thread_count $::env(NUM_CORES)
   route_changes $reports
-  set in [open $reports/eco_drc.rpt]
-  set markers [regexp -all {violation type} [read $in]]
-  close $in
+  set markers 0
+  if {[file exists $reports/eco_drc.rpt]} {
+    set in [open $reports/eco_drc.rpt]
+    set markers [regexp -all {violation type} [read $in]]
+    close $in
+  }
 }
 
 save_stage 12_eco

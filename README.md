@@ -76,14 +76,14 @@ A clean run took 14.5 minutes (runs/ci_2.rst).
 
 `make signoff` rebuilds both levels from their sources to GDS (synthesis,
 floorplan, scan, macros, taps, grid, pins, placement, scan chains, repair,
-clock tree, test-mode hold repair, global and detailed routing, fill,
-extraction, GDS and the partition's views), runs `signoff` on the partition
-and then on the top, and runs the project's own checks (`make own-checks`):
-the scan shift simulation through every chain, the four-state reset
-simulation, flat timing across both levels, per-instance IR, and the
-utilization, channel, Vt, clock-slew and bump targets. Each own check has a
-`-selftest` target that feeds it faulty inputs (`make own-checks-selftest`).
-Other targets are `make place-part`, `make place-top`, `make route-part`,
+clock tree, test-mode hold repair, global and detailed routing, the timing
+ECO on the routed database, fill, extraction, GDS and the partition's
+views), runs `signoff` on the partition and then on the top, and runs the
+project's own checks (`make own-checks`): the scan shift simulation through
+every chain, the four-state reset simulation, flat timing across both
+levels, per-instance IR, and the utilization, channel, Vt, clock-slew and
+bump targets. Each own check has a `-selftest` target that feeds it faulty
+inputs (`make own-checks-selftest`). Other targets are `make place-part`, `make place-top`, `make route-part`,
 `make final-part`, `make views-part`, `make final-top`, `make bump-map` and
 `make check-floorplan`. Every stage is redone when the content of its inputs
 changes. Outputs go to `build/`.
