@@ -83,10 +83,10 @@ project's own checks (`make own-checks`): the scan shift simulation through
 every chain, the four-state reset simulation, flat timing across both
 levels, per-instance IR, and the utilization, channel, Vt, clock-slew and
 bump targets. Each own check has a `-selftest` target that feeds it faulty
-inputs (`make own-checks-selftest`). Other targets are `make place-part`, `make place-top`, `make route-part`,
-`make final-part`, `make views-part`, `make final-top`, `make bump-map` and
-`make check-floorplan`. Every stage is redone when the content of its inputs
-changes. Outputs go to `build/`.
+inputs (`make own-checks-selftest`). Other targets are `make place-part`,
+`make place-top`, `make route-part`, `make final-part`, `make views-part`,
+`make final-top`, `make bump-map` and `make check-floorplan`. Every stage is
+redone when the content of its inputs changes. Outputs go to `build/`.
 
 The project needs these tools installed: `signoff` (the sign-off command),
 OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`, `PDK_ROOT`),
