@@ -141,12 +141,13 @@ detailed routing.
 An ECO stage then repairs the timing that detailed routing leaves. It
 extracts the routed database and repairs setup at SS and hold at FF on those
 parasitics, with both corners loaded. Setup is repaired along the worst
-paths by Vt swap and sizing, for at most 100 passes. Only new and resized
-cells are placed again. Each net whose pins changed or moved loses its
-wires, gets its guide from a new global route and is routed again, while
-every other wire stays. A database that needs no repair is written
-unchanged. The stage reports setup and hold WNS and TNS at SS and FF before
-and after, with the router's marker count, in ``reports/eco_timing.txt``.
+paths by Vt swap alone, for at most 100 passes, since a swap keeps every
+wire. Hold is repaired by buffers. Only new and resized cells are placed
+again. Each net whose pins changed or moved loses its wires, gets its guide
+from a new global route and is routed again, while every other wire stays.
+A database that needs no repair is written unchanged. The stage reports
+setup and hold WNS and TNS at SS and FF before and after, with the router's
+marker count, in ``reports/eco_timing.txt``.
 
 The final stage fills the rows with filler cells alone, since decap cells
 placed after routing can break spacing to the wires, and extracts the

@@ -42,3 +42,4 @@ solver_noise_1,ulrx,RTL unit bench and sign-off function checks,not timed,not ti
 ci_5,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,commit 827a2c2 with the noise fallback; 7 passed 0 failed in 961 s beside a detailed route and a clock tree run
 top_place_8,ulrx,repair after global placement,-1.3,-3.0,22.4,not routed,not routed,not read,commit ab3148e with east-edge scan ports for u_part2 to u_part4
 top_cts_4,ulrx,clock tree and repair at SS and FF,-171.3,-56889.3,14.3,not routed,not routed,not read,tree corrections without the slice RTL; worst at the tile slice's clock gate enable; 8211 hold buffers
+eco_1,ulrx_part,ECO on the routed database,-87.6,-6068.1,9.4,0,0,22228,"part_route_2 database; 955 Vt swaps and no rerouted net; from -95.9 and -13695.3 ps; 264 s on 4 threads (4.0 GB); a run with sizing stopped in detailed route at 29.7 GB"

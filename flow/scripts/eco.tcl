@@ -69,7 +69,8 @@ proc net_pins {net} {
 set block [ord::get_db_block]
 array set cell_before {}
 foreach inst [$block getInsts] {
-  set cell_before([$inst getName]) [list [footprint $inst] [$inst getLocation] [$inst getOrient]]
+  set cell_before([$inst getName]) [list [footprint $inst] [$inst getLocation] [$inst getOrient] \
+    [[$inst getMaster] getName]]
 }
 array set pins_before {}
 foreach net [$block getNets] {
@@ -95,14 +96,16 @@ set_global_routing_layer_adjustment M2-$top_layer 0.25
 est::set_parasitics_src placement
 rsz::set_max_utilization 0.0
 
-# Setup is repaired by Vt swap and sizing alone, along the worst paths, and
-# for at most 100 passes. With buffering, pin swaps and cloning as well, the
-# partition's worst slack ended at -99.2 ps after 40 passes, against -88.0.
+# Setup is repaired by Vt swap alone, along the worst paths, and for at most
+# 100 passes. A swap keeps the cell's layout and every wire. With sizing as
+# well, two resized cells sent the partition to a detailed route that held
+# 30 GB on four threads in its first pass, as much as a full route. With
+# buffering, pin swaps and cloning, its worst slack ended at -99.2 ps.
 # Arguments: margin, TNS share, passes, iterations, repairs a pass, footprint,
 # verbose, sequence, phases, then skips of pin swap, cloning, size down,
 # buffering, buffer removal, last gasp, Vt swap and critical Vt swap
 set setup_margin [sta::time_ui_sta 5]
-rsz::repair_setup $setup_margin 0.0 10000 100 1 0 1 "vt_swap,sizeup" "" 0 0 0 0 0 1 0 0
+rsz::repair_setup $setup_margin 0.0 10000 100 1 0 1 "vt_swap" "" 0 0 0 0 0 1 0 0
 
 # Arguments: setup margin, hold margin, setup misses allowed, buffer share,
 # passes, iterations, footprint, verbose
@@ -131,13 +134,17 @@ global_connect
 set added   0
 set resized 0
 set moved   0
+set swapped 0
 set changed_nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[info exists cell_before($name)]} {
-    lassign $cell_before($name) cell location orient
+    lassign $cell_before($name) cell location orient master
     set same_place [expr {[$inst getLocation] eq $location && [$inst getOrient] eq $orient}]
     if {$cell eq [footprint $inst] && $same_place} {
+      if {$master ne [[$inst getMaster] getName]} {
+        incr swapped
+      }
       unset cell_before($name)
       continue
     }
@@ -175,7 +182,8 @@ foreach name [dict keys $changed_nets] {
     incr rewired
   }
 }
-utl::info FLW 90 "ECO: $added cells added, $removed removed, $resized resized, $moved moved;\
+utl::info FLW 90 "ECO: $swapped Vt swaps, $added cells added, $removed removed, $resized resized,\
+  $moved moved;\
   [dict size $changed_nets] nets changed, $rewired of them lose their wires"
 
 # ------------------------------------------------------------------------------
@@ -253,7 +261,7 @@ foreach corner {slow fast} {
   }
 }
 puts $out ""
-puts $out "cells added $added, removed $removed, resized $resized, moved $moved"
+puts $out "Vt swaps $swapped, cells added $added, removed $removed, resized $resized, moved $moved"
 puts $out "nets changed [dict size $changed_nets], wires removed $rewired"
 puts $out "router markers $markers"
 close $out
