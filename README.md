@@ -41,7 +41,7 @@ are estimates.
 | Partition cells (synthesis, planned 54,000) | at most 81,000 | 80,323 | runs/place_6.rst |
 | Top's own cells (planned 28,000) | at most 42,000 | 53,632 | runs/solver_noise_1.rst |
 | Partition setup, placed, SS | -50 ps or better | -4.9 ps | runs/place_7.rst |
-| Partition setup, routed, SS | not negative | -95.9 ps (RTL before the registered products) | runs/part_route_2.rst |
+| Partition setup, routed, SS | not negative | -95.9 ps (RTL before the registered products); -87.6 ps after the ECO stage's Vt swaps, stage timing only | runs/part_route_2.rst, runs/eco_1.rst |
 | Partition hold, routed, FF | not negative | +9.4 ps | runs/part_route_2.rst |
 | Partition routing, DRC and LVS | clean | 0 router markers, DRC and LVS pass | runs/part_route_2.rst |
 | Top setup, placed, SS | -50 ps or better | -8.7 ps at a scan output, -1.5 ps in the solver | runs/place_7.rst |
