@@ -41,7 +41,7 @@ are estimates.
 | Partition cells (synthesis, planned 54,000) | at most 81,000 | 80,323 | runs/place_6.rst |
 | Top's own cells (planned 28,000) | at most 42,000 | 56,721 | runs/top_slices_2.rst |
 | Partition setup, placed, SS | -50 ps or better | -4.9 ps | runs/place_7.rst |
-| Partition setup, routed, SS | not negative | -95.9 ps (RTL before the registered products) | runs/part_route_2.rst |
+| Partition setup, routed, SS | not negative | -95.9 ps (RTL before the registered products); -87.6 ps after the ECO stage's Vt swaps, stage timing only | runs/part_route_2.rst, runs/eco_1.rst |
 | Partition hold, routed, FF | not negative | +9.4 ps | runs/part_route_2.rst |
 | Partition routing, DRC and LVS | clean | 0 router markers, DRC and LVS pass | runs/part_route_2.rst |
 | Top setup, placed, SS | -50 ps or better | -8.7 ps at a scan output, -1.5 ps in the solver | runs/place_7.rst |
@@ -76,17 +76,17 @@ A clean run took 14.5 minutes (runs/ci_2.rst).
 
 `make signoff` rebuilds both levels from their sources to GDS (synthesis,
 floorplan, scan, macros, taps, grid, pins, placement, scan chains, repair,
-clock tree, test-mode hold repair, global and detailed routing, fill,
-extraction, GDS and the partition's views), runs `signoff` on the partition
-and then on the top, and runs the project's own checks (`make own-checks`):
-the scan shift simulation through every chain, the four-state reset
-simulation, flat timing across both levels, per-instance IR, and the
-utilization, channel, Vt, clock-slew and bump targets. Each own check has a
-`-selftest` target that feeds it faulty inputs (`make own-checks-selftest`).
-Other targets are `make place-part`, `make place-top`, `make route-part`,
-`make final-part`, `make views-part`, `make final-top`, `make bump-map` and
-`make check-floorplan`. Every stage is redone when the content of its inputs
-changes. Outputs go to `build/`.
+clock tree, test-mode hold repair, global and detailed routing, the timing
+ECO on the routed database, fill, extraction, GDS and the partition's
+views), runs `signoff` on the partition and then on the top, and runs the
+project's own checks (`make own-checks`): the scan shift simulation through
+every chain, the four-state reset simulation, flat timing across both
+levels, per-instance IR, and the utilization, channel, Vt, clock-slew and
+bump targets. Each own check has a `-selftest` target that feeds it faulty
+inputs (`make own-checks-selftest`). Other targets are `make place-part`,
+`make place-top`, `make route-part`, `make final-part`, `make views-part`,
+`make final-top`, `make bump-map` and `make check-floorplan`. Every stage is
+redone when the content of its inputs changes. Outputs go to `build/`.
 
 The project needs these tools installed: `signoff` (the sign-off command),
 OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`, `PDK_ROOT`),
