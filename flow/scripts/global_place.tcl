@@ -19,10 +19,14 @@ check_macros
 set top_layer [dict get {ulrx_part M6 ulrx M7} $level]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
-# The logic strips beside the macros hold about a third of the cell area at
-# the starting utilization, so a target density of 0.6 keeps the logic
-# close together without crowding the pins of the macros.
-set density [dict get {ulrx_part 0.60 ulrx 0.60} $level]
+# The logic strips beside the macros hold about a third of the partition's
+# cell area at the starting utilization, so a target density of 0.6 keeps
+# the logic close together without crowding the pins of the macros. The
+# top's own logic fills a seventh of its free area, and at 0.6 the hub's
+# units spread into each other: a chain of the coefficient generator took
+# 436 um of wire and the top placed at -164.8 ps. At 0.8 it placed at -4.8 ps
+# (run top_place_5).
+set density [dict get {ulrx_part 0.60 ulrx 0.80} $level]
 
 # CI places without timing, which takes a fraction of the time and checks
 # the same database
