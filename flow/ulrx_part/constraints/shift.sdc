@@ -56,10 +56,17 @@ set sym_out   [get_ports {sym_valid sym_kind sym_last sym_data[*]}]
 set bist_out  [get_ports {bist_done bist_fail[*]}]
 set scan_out  [get_ports scan_out[*]]
 
-foreach group [list $reset_in $tile_in $coef_in $sym_in $bist_in $scan_in] {
+# Hold on the functional inputs counts from 100 ps after the mean arrival,
+# as in func.sdc. In shift mode the spine registers that launch them shift
+# too, and their data still crosses the spine. From the mean itself, 132
+# tile_data inputs missed hold by up to 30 ps in run signoff_part3.
+foreach group [list $reset_in $tile_in $coef_in $sym_in $bist_in] {
   set_input_delay {*}$outside -max 7000 $group
-  set_input_delay {*}$outside -min 0    $group
+  set_input_delay {*}$outside -min 100  $group
 }
+
+set_input_delay {*}$outside -max 7000 $scan_in
+set_input_delay {*}$outside -min 0    $scan_in
 
 foreach group [list $tile_out $coef_out $sym_out $bist_out $scan_out] {
   set_output_delay {*}$outside -max 7000 $group
