@@ -30,19 +30,36 @@ sdc  = ["flow/ulrx_part/constraints/mbist.sdc"]
 # -----------------------------------------------------------------------------
 # Every partition input is captured, and every output launched, by a flop
 # within 300 ps of its pin, which leaves the spine 700 ps of the period.
+# A spine register launches each functional input across the spine, more
+# than 300 ps away at FF, so those inputs change no earlier than 100 ps
+# after the mean clock arrival. Scan inputs may change at the mean itself.
 [[timing.port]]
 name      = "*"
 modes     = ["func", "mbist"]
-input_ns  = [0.0, 0.7]
+input_ns  = [0.1, 0.7]
 output_ns = [0.0, 0.7]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.7]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
-input_ns  = [0.0, 7.0]
+input_ns  = [0.1, 7.0]
 output_ns = [0.0, 7.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 7.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
