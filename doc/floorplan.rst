@@ -277,18 +277,24 @@ partition,          78.1 mW   0.772 %   0.842 %    clock buffer at the north
 partition,          78.1 mW   0.600 %   0.590 %    hold buffer and clock
 ``signoff_2``                                      buffer at the north edge,
                                                    (52.0, 282.7) um
+partition,          76.6 mW   0.548 %   0.542 %    VDD at a clock buffer at
+``signoff_part3``                                  the north edge, (59.9,
+                                                   280.0) um, VSS at (115.4,
+                                                   88.0) um
 ==================  ========  ========  =========  ==========================
 
 The M6 pair 0.5 um inside the north edge, which run ``signoff_2`` was the
 first to carry, took the worst drop from 0.842 to 0.600 %. The maps below,
-from that run, show the worst drop in each 1 um square of the partition,
-from blue at none to red at the net's worst. The macros are white.
+from run ``signoff_part3``, show the worst drop in each 1 um square of the
+partition, from blue at none to red at the net's worst. The macros are
+white. The power of the SRAMs is their full-access estimate, so these
+figures are estimates.
 
 .. image:: ../runs/ulrx_part_ir_VDD.png
-   :alt: Partition VDD drop map of signoff_2
+   :alt: Partition VDD drop map of signoff_part3
 
 .. image:: ../runs/ulrx_part_ir_VSS.png
-   :alt: Partition VSS drop map of signoff_2
+   :alt: Partition VSS drop map of signoff_part3
 
 The pictures are drawn by ``make ir-maps`` (``scripts/ir_map.py``) from the
 pin voltages of each level's last sign-off run.
