@@ -46,3 +46,4 @@ top_slices_1,ulrx,synthesis,not timed,not timed,not timed,not routed,not routed,
 top_slices_2,ulrx,synthesis,not timed,not timed,not timed,not routed,not routed,6889,slice and reset RTL of top_cts_3 merged with the noise fallback; 56721 cells; mutants 27 of 30 and 18 of 20 with the noise-limit slots of test=solver (26 of 30 before); partition 29 of 30 and 20 of 20; coverage 98.4 and 96.9 %
 eco_1,ulrx_part,ECO on the routed database,-87.6,-6068.1,9.4,0,0,22228,"part_route_2 database; 955 Vt swaps and no rerouted net; from -95.9 and -13695.3 ps; 264 s on 4 threads (4.0 GB); a run with sizing stopped in detailed route at 29.7 GB"
 part_route_3,ulrx_part,sign-off of the final database,-67.4,-1289.0,-30.2,0,0,11767,"signoff_part3: 23 checks pass; hold budget of 100 ps on functional inputs; setup miss in the lane compare and operand select; hold -6.3 ps at FF on one SRAM input and -30.2 ps in shift (constraints since moved); 0 router markers, IR 0.55 and 0.54 % at 76.6 mW"
+ci_6,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,commit 1fb0450 with the slice RTL and the partition port budgets; 7 passed 0 failed in 926 s beside a top detailed route and a top clock tree run
