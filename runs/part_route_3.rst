@@ -115,5 +115,15 @@ checks passed                   22               23
   it by a buffer, which needs a detailed route of the changed nets; that
   stage was not run on this database.
 - The recorded figures are renewed from a whole run that passes.
-- The scan shift simulation and the top's flat timing were not run on this
+- Flat timing across both levels was not run, since the top has no final
   netlist.
+
+The scan shift simulation (``scripts/scan_shift.py --part`` on this run's
+``final.v``) passes through all eight chains:
+
+::
+
+    ulrx_part: 8 chains, 7809 scan flops, 7809 on chains, 0 left out, 0 on two chains, 0 flops without scan
+    ulrx_part: shifted 2082 cycles at 10 ns, Verilator build 110 s, run 0.3 s
+    ulrx_part  scan_out[ 7]  977 flops, inverting      returned after 977, inverted PASS
+    SCAN SHIFT PASS

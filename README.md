@@ -33,27 +33,27 @@ are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile time x lanes (partition goal) | at most 12,000 | 5,496 x 2 = 10,992 | `signoff_2`, run `test=workload` |
+| Tile time x lanes (partition goal) | at most 12,000 | 5,496 x 2 = 10,992 | `signoff_part3`, run `test=workload` |
 | Solver iteration (top goal) | at most 32 cycles | 32 | same run |
-| Bench runs, both levels | all pass | 12 of 12 | `signoff_2`, `ci_3` |
+| Bench runs, both levels | all pass | 15 of 15 items and 16 of 16 | `signoff_part3`, runs/top_slices_2.rst |
 | Coverage, partition and top | 90 % of lines and branches | 100 % and 100 %; 98.4 % and 96.9 % | runs/top_slices_2.rst |
 | Mutants, partition and top | 26 of 30 and 14 of 20 | 29 and 20; 27 and 18 | runs/top_slices_2.rst |
-| Partition cells (synthesis, planned 54,000) | at most 81,000 | 80,323 | runs/place_6.rst |
+| Partition cells (synthesis, planned 54,000) | at most 81,000 | 80,315 | `signoff_part3` |
 | Top's own cells (planned 28,000) | at most 42,000 | 56,721 | runs/top_slices_2.rst |
 | Partition setup, placed, SS | -50 ps or better | -4.9 ps | runs/place_7.rst |
-| Partition setup, routed, SS | not negative | -95.9 ps (RTL before the registered products); -87.6 ps after the ECO stage's Vt swaps, stage timing only | runs/part_route_2.rst, runs/eco_1.rst |
-| Partition hold, routed, FF | not negative | +9.4 ps | runs/part_route_2.rst |
-| Partition routing, DRC and LVS | clean | 0 router markers, DRC and LVS pass | runs/part_route_2.rst |
+| Partition setup, routed, SS | not negative | -67.4 ps in the lane compare and operand selects (100 endpoints) | runs/part_route_3.rst |
+| Partition hold, routed, FF and shift | not negative | -6.3 ps at FF on one SRAM input; -30.2 ps in shift on tile_data inputs (constraints since moved) | runs/part_route_3.rst |
+| Partition routing, DRC and LVS | clean | 0 router markers, DRC and LVS pass | runs/part_route_3.rst |
 | Top setup, placed, SS | -50 ps or better | -8.7 ps at a scan output, -1.5 ps in the solver | runs/place_7.rst |
 | Top setup after the tree and after global routing, SS | not negative | -220.2 and -160.5 ps at the partition boundary | runs/top_route_3.rst |
 | Partition outline at 54 % | top box 4:3 | 136.08 x 284.04 um, 54 % at placement | doc/floorplan.rst |
 | Top bounding box | 4:3, L-shaped | 884.52 x 663.39 um, L of 440,146 um2 | doc/floorplan.rst |
 | Channels between partitions | at most 12 um | 9.72 um | doc/floorplan.rst |
 | Bumps | 50 um pitch, none over the notch | 171, pads clear of the notch | doc/bump_map.csv |
-| Scan shift, partition final netlist | every chain | fails on `signoff_2`'s netlist (port buffer short, since fixed) | runs/part_route_2.rst |
+| Scan shift, partition final netlist | every chain | pass, 8 chains of 976 and 977 flops (7,809 flops) | runs/part_route_3.rst |
 | Four-state reset | no unknown control output | pass (79,160 checks) | `make reset-x` |
 | SLVT share | at most 35 % | partition 0.0 %, top 4.0 % (placed) | `scripts/vt_mix.py` on runs/place_6.rst |
-| Partition static IR at peak power (78.1 mW, estimate) | 0.7 % a rail | VDD 0.600 %, VSS 0.590 % | runs/part_route_2.rst |
+| Partition static IR at peak power (76.6 mW, estimate) | 0.7 % a rail | VDD 0.548 %, VSS 0.542 % | runs/part_route_3.rst |
 | Top IR, flat timing, per-instance IR | specification | not run (top not routed) | signoff/pending |
 
 ## Status
