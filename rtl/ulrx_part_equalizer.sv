@@ -173,21 +173,26 @@ module ulrx_part_equalizer
 
   logic       estimating;
   logic [1:0] estimate_m;
-  logic [1:0] estimate_antenna;
   logic       cross_issue;
   logic       square_issue;
   logic [3:0] square_index;
   logic [7:0] written_slot;
   logic [7:0] crossed_slot;
 
-  assign estimating       = state == ESTIMATE && period <= subcarriers + 6'd1;
-  assign estimate_m       = 2'((cycle - 5'd2) >> 2);
-  assign estimate_antenna = 2'(cycle - 5'd2);
-  assign cross_issue      = state == ESTIMATE && period >= 6'd3 && cycle < 5'd2;
-  assign square_issue     = state == ESTIMATE && period >= 6'd2 && period <= subcarriers + 6'd1 && cycle >= 5'd2;
-  assign square_index     = 4'(cycle - 5'd2);
-  assign written_slot     = 8'(period) - 8'd1;
-  assign crossed_slot     = 8'(period) - 8'd2;
+  assign estimating   = state == ESTIMATE && period <= subcarriers + 6'd1;
+  assign estimate_m   = 2'((cycle - 5'd2) >> 2);
+  assign cross_issue  = state == ESTIMATE && period >= 6'd3 && cycle < 5'd2;
+  assign square_issue = state == ESTIMATE && period >= 6'd2 && period <= subcarriers + 6'd1 && cycle >= 5'd2;
+  assign square_index = 4'(cycle - 5'd2);
+  assign written_slot = 8'(period) - 8'd1;
+  assign crossed_slot = 8'(period) - 8'd2;
+
+  // Estimate and cross issue of the next cycle
+  logic estimate_issue_next;
+  logic cross_issue_next;
+
+  assign estimate_issue_next = state == ESTIMATE && period <= subcarriers + 6'd1 && cycle >= 5'd1 && cycle <= 5'd16;
+  assign cross_issue_next    = state == ESTIMATE && (cycle == 5'd17 && period >= 6'd2 || cycle == 5'd0 && period >= 6'd3);
 
   // ---------------------------------------------------------------------------
   // Lane timing
@@ -208,12 +213,14 @@ module ulrx_part_equalizer
   logic [3:0]        lane_symbol [2];
   logic [3:0]        start_delay;
   logic [4:0]        inflight;
+  op_t               select_op [2];
+  logic              select_component [2];
+  logic [1:0]        select_antenna [2];
+  logic              select_last [2];
 
   for (genvar j = 0; j < 2; j++) begin : g_lane_timing
-    assign re_valid[j]       = lane_re[j] >= 9'sd0 && lane_re[j] < $signed({1'b0, total_res});
-    assign previous_valid[j] = lane_re[j] >= 9'sd1 && lane_re[j] <= $signed({1'b0, total_res});
-    assign re_start[j]       = lane_active[j] && lane_step[j] == 5'd0 && re_valid[j];
-    assign lane_symbol[j]    = 4'(3 * lane_group[j] + j);
+    assign re_start[j]    = lane_active[j] && lane_step[j] == 5'd0 && re_valid[j];
+    assign lane_symbol[j] = 4'(3 * lane_group[j] + j);
   end
 
   assign stall = (re_start[0] || re_start[1]) && 5'(queue_count) + inflight >= 5'(QUEUE_DEPTH);
@@ -221,16 +228,20 @@ module ulrx_part_equalizer
   // Each lane starts at step 16 so that the tile store read for its first RE
   // is two cycles ahead of step 0, lane 0 in the last cycle of estimation.
   for (genvar j = 0; j < 2; j++) begin : g_lane_counter
-    logic start;
+    logic       start;
+    logic       advance;
+    logic [4:0] step_next;
+    logic       valid_next;
+    logic       previous_next;
 
-    assign start = estimate_closing && j == 0 || state == EQUALIZE && j == 1 && start_delay == 4'd8 && !stall;
+    assign start   = estimate_closing && j == 0 || state == EQUALIZE && j == 1 && start_delay == 4'd8 && !stall;
+    assign advance = lane_active[j] && !stall;
 
     always_ff @(posedge clk) begin
       if (!rst_n || state == IDLE) begin
         lane_active[j] <= 1'b0;
       end else if (start) begin
         lane_active[j]     <= 1'b1;
-        lane_step[j]       <= 5'd16;
         lane_re[j]         <= -9'sd1;
         lane_more[j]       <= total_res != 8'd0;
         lane_group[j]      <= 3'd4;
@@ -238,12 +249,11 @@ module ulrx_part_equalizer
         next_group[j]      <= 3'd0;
         next_row[j]        <= 5'd0;
         next_phase[j]      <= 2'd1;
-      end else if (lane_active[j] && !stall) begin
+      end else if (advance) begin
         if (lane_step[j] == 5'd5 && lane_re[j] == $signed({1'b0, total_res})) begin
           lane_active[j] <= 1'b0;
         end
         if (lane_step[j] == 5'd18) begin
-          lane_step[j]  <= 5'd0;
           lane_re[j]    <= lane_re[j] + 9'sd1;
           lane_more[j]  <= lane_re[j] + 9'sd2 < $signed({1'b0, total_res});
           lane_group[j] <= next_group[j];
@@ -261,10 +271,88 @@ module ulrx_part_equalizer
           end else begin
             next_group[j] <= next_group[j] + 3'd1;
           end
-        end else begin
-          lane_step[j] <= lane_step[j] + 5'd1;
         end
       end
+    end
+
+    // While a lane is active, re_valid holds 0 <= lane_re < total_res and
+    // previous_valid holds 1 <= lane_re <= total_res. They are set as lane_re
+    // advances, from lane_more (lane_re + 1 < total_res) and re_valid, so no
+    // RE count compare feeds the lane issue. total_res is loaded only in
+    // IDLE, where every lane is stopped.
+    always_comb begin
+      step_next     = lane_step[j];
+      valid_next    = re_valid[j];
+      previous_next = previous_valid[j];
+      if (!rst_n || state == IDLE) begin
+        valid_next    = 1'b0;
+        previous_next = 1'b0;
+      end else if (start) begin
+        step_next     = 5'd16;
+        valid_next    = 1'b0;
+        previous_next = 1'b0;
+      end else if (advance && lane_step[j] == 5'd18) begin
+        step_next     = 5'd0;
+        valid_next    = lane_more[j];
+        previous_next = re_valid[j];
+      end else if (advance) begin
+        step_next = lane_step[j] + 5'd1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      lane_step[j]      <= step_next;
+      re_valid[j]       <= valid_next;
+      previous_valid[j] <= previous_next;
+    end
+
+    // The operand selects are decoded from the next step and registered, so
+    // the operand multiplexers see flops only. They ignore the stall, which
+    // gates lane_op alone, because a stalled lane's products are never used.
+    // With previous_valid set, a clear re_valid marks the tile's last RE.
+    op_t        op_next;
+    logic       component_next;
+    logic [1:0] antenna_next;
+    logic       last_next;
+
+    always_comb begin
+      op_next        = OP_NONE;
+      component_next = 1'(j);
+      antenna_next   = '0;
+      last_next      = 1'b0;
+
+      if (estimate_issue_next) begin
+        op_next      = OP_ESTIMATE;
+        antenna_next = 2'(cycle - 5'd1);
+      end else if (cross_issue_next) begin
+        op_next      = OP_CROSS;
+        antenna_next = 2'(2 * j) + 2'(cycle == 5'd0);
+      end else if (valid_next && (step_next <= 5'd3 || step_next >= 5'd6 && step_next <= 5'd9)) begin
+        op_next        = OP_LEAK;
+        component_next = step_next >= 5'd6;
+        antenna_next   = step_next >= 5'd6 ? 2'(step_next - 5'd6) : 2'(step_next);
+      end else if (previous_next && (step_next == 5'd4 || step_next == 5'd5)) begin
+        op_next        = OP_ROTATE;
+        component_next = step_next == 5'd5;
+        last_next      = j == 1 && !valid_next;
+      end else if (valid_next && step_next >= 5'd10 && step_next <= 5'd17) begin
+        op_next        = OP_COMBINE;
+        component_next = step_next >= 5'd14;
+        antenna_next   = 2'(step_next - 5'd10);
+      end else if (valid_next && step_next == 5'd18) begin
+        op_next = OP_GAIN;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        select_op[j] <= OP_NONE;
+      end else begin
+        select_op[j] <= op_next;
+      end
+      select_component[j] <= component_next;
+      select_antenna[j]   <= antenna_next;
+      select_last[j]      <= last_next;
     end
   end
 
@@ -619,39 +707,19 @@ module ulrx_part_equalizer
     end
   end
 
+  // A stall can only meet the lane programs, never estimation
   for (genvar j = 0; j < 2; j++) begin : g_issue
-    logic [4:0] step;
-
-    assign step = lane_step[j];
-
     always_comb begin
-      lane_op[j]        = OP_NONE;
-      lane_component[j] = 1'(j);
-      lane_antenna[j]   = '0;
-      lane_last[j]      = 1'b0;
+      lane_op[j]        = select_op[j];
+      lane_component[j] = select_component[j];
+      lane_antenna[j]   = select_antenna[j];
+      lane_last[j]      = select_last[j];
 
-      if (estimating && cycle >= 5'd2) begin
-        lane_op[j]      = OP_ESTIMATE;
-        lane_antenna[j] = estimate_antenna;
-      end else if (cross_issue) begin
-        lane_op[j]      = OP_CROSS;
-        lane_antenna[j] = 2'(2 * j) + 2'(cycle);
-      end else if (lane_active[j] && !stall) begin
-        if (re_valid[j] && (step <= 5'd3 || step >= 5'd6 && step <= 5'd9)) begin
-          lane_op[j]        = OP_LEAK;
-          lane_component[j] = step >= 5'd6;
-          lane_antenna[j]   = step >= 5'd6 ? 2'(step - 5'd6) : 2'(step);
-        end else if (previous_valid[j] && (step == 5'd4 || step == 5'd5)) begin
-          lane_op[j]        = OP_ROTATE;
-          lane_component[j] = step == 5'd5;
-          lane_last[j]      = j == 1 && lane_re[j] == $signed({1'b0, total_res});
-        end else if (re_valid[j] && step >= 5'd10 && step <= 5'd17) begin
-          lane_op[j]        = OP_COMBINE;
-          lane_component[j] = step >= 5'd14;
-          lane_antenna[j]   = 2'(step - 5'd10);
-        end else if (re_valid[j] && step == 5'd18) begin
-          lane_op[j] = OP_GAIN;
-        end
+      if (stall) begin
+        lane_op[j]        = OP_NONE;
+        lane_component[j] = 1'(j);
+        lane_antenna[j]   = '0;
+        lane_last[j]      = 1'b0;
       end
     end
 
@@ -666,35 +734,35 @@ module ulrx_part_equalizer
       operand_b_im[j] = '0;
       operand_conj[j] = 1'b0;
 
-      case (lane_op[j])
+      case (select_op[j])
         OP_ESTIMATE: begin
           a_word          = weight[j][estimate_m];
-          b_word          = sample_word[0][32 * lane_antenna[j] +: 32];
+          b_word          = sample_word[0][32 * select_antenna[j] +: 32];
           operand_b_re[j] = 24'($signed(b_word[15:0]));
           operand_b_im[j] = 24'($signed(b_word[31:16]));
         end
         OP_CROSS: begin
-          a_word          = estimate[1][lane_antenna[j]];
-          b_word          = estimate[0][lane_antenna[j]];
+          a_word          = estimate[1][select_antenna[j]];
+          b_word          = estimate[0][select_antenna[j]];
           operand_b_re[j] = 24'($signed(b_word[15:0]));
           operand_b_im[j] = 24'($signed(b_word[31:16]));
           operand_conj[j] = 1'b1;
         end
         OP_LEAK: begin
-          a_word          = leak[lane_component[j]];
-          operand_b_re[j] = 24'(difference_re[j][lane_antenna[j]]);
-          operand_b_im[j] = 24'(difference_im[j][lane_antenna[j]]);
+          a_word          = leak[select_component[j]];
+          operand_b_re[j] = 24'(difference_re[j][select_antenna[j]]);
+          operand_b_im[j] = 24'(difference_im[j][select_antenna[j]]);
         end
         OP_COMBINE: begin
-          a_word          = channel[lane_component[j]][lane_antenna[j]];
-          operand_b_re[j] = 24'(cleaned_re[j][lane_component[j]][lane_antenna[j]]);
-          operand_b_im[j] = 24'(cleaned_im[j][lane_component[j]][lane_antenna[j]]);
+          a_word          = channel[select_component[j]][select_antenna[j]];
+          operand_b_re[j] = 24'(cleaned_re[j][select_component[j]][select_antenna[j]]);
+          operand_b_im[j] = 24'(cleaned_im[j][select_component[j]][select_antenna[j]]);
           operand_conj[j] = 1'b1;
         end
         OP_ROTATE: begin
-          a_word          = phase[j][lane_component[j]];
-          operand_b_re[j] = 24'(sum_re[j][lane_component[j]] >>> 11);
-          operand_b_im[j] = 24'(sum_im[j][lane_component[j]] >>> 11);
+          a_word          = phase[j][select_component[j]];
+          operand_b_re[j] = 24'(sum_re[j][select_component[j]] >>> 11);
+          operand_b_im[j] = 24'(sum_im[j][select_component[j]] >>> 11);
           operand_conj[j] = 1'b1;
         end
         OP_GAIN: begin
