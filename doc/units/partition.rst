@@ -201,6 +201,39 @@ has room for it and for every RE already in flight, and both lanes stop for
 that cycle otherwise. Nothing is lost under back-pressure, and the lanes are
 never held while ``sym_ready`` stays high.
 
+Lane issue timing
+--------------------------------------------------------------------------------
+
+The operand multiplexers of both lanes are driven from flops alone. Each
+lane's operation, component, antenna and last-RE flag are decoded one cycle
+ahead, from the lane's next step and the estimation counters, and
+registered. A lane also keeps two RE flags as flops, so no RE count compare
+lies before the multiplexers. The registers are listed below, with the value
+that each holds while its lane is active.
+
+======================  ===========================================  ==========================================
+Register                Value                                        Loaded from
+======================  ===========================================  ==========================================
+``re_valid``            0 <= RE index < RE count                     ``lane_more`` when the lane takes its next RE
+``previous_valid``      1 <= RE index <= RE count                    ``re_valid`` when the lane takes its next RE
+``lane_more``           RE index + 1 < RE count                      a compare as the lane takes its next RE
+``select_op``           operation of the cycle, stall ignored        next step, RE flags and estimation counters
+``select_component``    component of that operation                  as ``select_op``
+``select_antenna``      antenna of that operation                    as ``select_op``
+``select_last``         rotation of the tile's last RE (lane 1)      ``previous_valid`` set and ``re_valid`` clear
+======================  ===========================================  ==========================================
+
+Both flags are cleared while the equalizer is idle and when a lane starts at
+RE index -1. The RE count is loaded only in the idle state, with both lanes
+stopped, so it never changes under an active lane.
+
+A stall removes the lane's operation from its tags, the estimate macro reads
+and the result credit for that cycle. The operands are still presented, and
+the product, tagged as no operation, is never used. A stall can only meet
+the lane programs, since a lane's first step 0 comes after estimation ends.
+The soft symbols, their order and the tile time are those of the
+combinational decode that the registers replace.
+
 Tile store
 ================================================================================
 
