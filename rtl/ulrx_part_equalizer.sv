@@ -187,12 +187,20 @@ module ulrx_part_equalizer
   assign written_slot = 8'(period) - 8'd1;
   assign crossed_slot = 8'(period) - 8'd2;
 
-  // Estimate and cross issue of the next cycle
-  logic estimate_issue_next;
-  logic cross_issue_next;
+  // Estimate and cross issue of the next cycle. Estimation ends in the last
+  // period, so !last_period stands for the estimating compare, which the
+  // tile store address already loads.
+  logic       estimate_issue_next;
+  logic       cross_issue_next;
+  logic [1:0] select_m;
 
-  assign estimate_issue_next = state == ESTIMATE && period <= subcarriers + 6'd1 && cycle >= 5'd1 && cycle <= 5'd16;
+  assign estimate_issue_next = state == ESTIMATE && !last_period && cycle >= 5'd1 && cycle <= 5'd16;
   assign cross_issue_next    = state == ESTIMATE && (cycle == 5'd17 && period >= 6'd2 || cycle == 5'd0 && period >= 6'd3);
+
+  // DMRS index of the weight operand, one register for both lanes
+  always_ff @(posedge clk) begin
+    select_m <= 2'((cycle - 5'd1) >> 2);
+  end
 
   // ---------------------------------------------------------------------------
   // Lane timing
@@ -736,7 +744,7 @@ module ulrx_part_equalizer
 
       case (select_op[j])
         OP_ESTIMATE: begin
-          a_word          = weight[j][estimate_m];
+          a_word          = weight[j][select_m];
           b_word          = sample_word[0][32 * select_antenna[j] +: 32];
           operand_b_re[j] = 24'($signed(b_word[15:0]));
           operand_b_im[j] = 24'($signed(b_word[31:16]));
