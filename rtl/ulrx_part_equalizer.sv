@@ -188,8 +188,8 @@ module ulrx_part_equalizer
   assign crossed_slot = 8'(period) - 8'd2;
 
   // Estimate and cross issue of the next cycle. Estimation ends in the last
-  // period, so !last_period stands for the estimating compare, which the
-  // tile store address already loads.
+  // period, so !last_period replaces the estimating compare, which feeds the
+  // tile store address and is given no further load.
   logic       estimate_issue_next;
   logic       cross_issue_next;
   logic [1:0] select_m;

@@ -205,11 +205,12 @@ Lane issue timing
 --------------------------------------------------------------------------------
 
 The operand multiplexers of both lanes are driven from flops alone. Each
-lane's operation, component, antenna and last-RE flag are decoded one cycle
-ahead, from the lane's next step and the estimation counters, and
-registered. A lane also keeps two RE flags as flops, so no RE count compare
-lies before the multiplexers. The registers are listed below, with the value
-that each holds while its lane is active.
+lane's operation, component, antenna and last-RE flag, and the DMRS index of
+the estimation weight, are decoded one cycle ahead, from the lane's next
+step and the estimation counters, and registered. A lane also keeps two RE
+flags as flops, so no RE count compare lies before the multiplexers. The
+registers are listed below, with the value that each holds while its lane is
+active.
 
 ======================  ===========================================  ==========================================
 Register                Value                                        Loaded from
@@ -221,6 +222,7 @@ Register                Value                                        Loaded from
 ``select_component``    component of that operation                  as ``select_op``
 ``select_antenna``      antenna of that operation                    as ``select_op``
 ``select_last``         rotation of the tile's last RE (lane 1)      ``previous_valid`` set and ``re_valid`` clear
+``select_m``            DMRS index of the weight, both lanes         estimation cycle counter
 ======================  ===========================================  ==========================================
 
 Both flags are cleared while the equalizer is idle and when a lane starts at
