@@ -45,3 +45,4 @@ top_cts_4,ulrx,clock tree and repair at SS and FF,-171.3,-56889.3,14.3,not route
 top_slices_1,ulrx,synthesis,not timed,not timed,not timed,not routed,not routed,6732,result and egress slices back on clock gates (10 gates); 55291 cells against 58342 with flop enables in every slice; area of the top's own cells without the partitions; record FIFO survivor shown to be invisible at the ports
 top_slices_2,ulrx,synthesis,not timed,not timed,not timed,not routed,not routed,6889,slice and reset RTL of top_cts_3 merged with the noise fallback; 56721 cells; mutants 27 of 30 and 18 of 20 with the noise-limit slots of test=solver (26 of 30 before); partition 29 of 30 and 20 of 20; coverage 98.4 and 96.9 %
 eco_1,ulrx_part,ECO on the routed database,-87.6,-6068.1,9.4,0,0,22228,"part_route_2 database; 955 Vt swaps and no rerouted net; from -95.9 and -13695.3 ps; 264 s on 4 threads (4.0 GB); a run with sizing stopped in detailed route at 29.7 GB"
+part_lanes_1,ulrx_part,synthesis,118.9,0.0,not timed,not routed,not routed,19354,"registered RE flags and operand selects in the equalizer; netlist slack without wires, operand registers 346.1 ps against 153.0; 79676 cells against 80323; tile_cycles 5496 unchanged; mutants 29 of 30 and 20 of 20, top 27 of 30 and 18 of 20; coverage 100.0 and 100.0 %; not placed or routed"
