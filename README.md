@@ -38,7 +38,7 @@ are estimates.
 | Bench runs, both levels | all pass | 15 of 15 items and 16 of 16 | `signoff_part3`, runs/top_slices_2.rst |
 | Coverage, partition and top | 90 % of lines and branches | 100 % and 100 %; 98.4 % and 96.9 % | runs/top_slices_2.rst |
 | Mutants, partition and top | 26 of 30 and 14 of 20 | 29 and 20; 27 and 18 | runs/top_slices_2.rst |
-| Partition cells (synthesis, planned 54,000) | at most 81,000 | 80,315 | `signoff_part3` |
+| Partition cells (synthesis, planned 54,000) | at most 81,000 | 79,676 | runs/part_lanes_1.rst |
 | Top's own cells (planned 28,000) | at most 42,000 | 56,721 | runs/top_slices_2.rst |
 | Partition setup, placed, SS | -50 ps or better | -4.9 ps | runs/place_7.rst |
 | Partition setup, routed, SS | not negative | -67.4 ps in the lane compare and operand selects (100 endpoints) | runs/part_route_3.rst |
