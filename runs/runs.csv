@@ -48,3 +48,4 @@ eco_1,ulrx_part,ECO on the routed database,-87.6,-6068.1,9.4,0,0,22228,"part_rou
 part_route_3,ulrx_part,sign-off of the final database,-67.4,-1289.0,-30.2,0,0,11767,"signoff_part3: 23 checks pass; hold budget of 100 ps on functional inputs; setup miss in the lane compare and operand select; hold -6.3 ps at FF on one SRAM input and -30.2 ps in shift (constraints since moved); 0 router markers, IR 0.55 and 0.54 % at 76.6 mW"
 ci_6,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,commit 1fb0450 with the slice RTL and the partition port budgets; 7 passed 0 failed in 926 s beside a top detailed route and a top clock tree run
 part_lanes_1,ulrx_part,synthesis,118.9,0.0,not timed,not routed,not routed,19354,"registered RE flags and operand selects in the equalizer; netlist slack without wires, operand registers 346.1 ps against 153.0; 79676 cells against 80323; tile_cycles 5496 unchanged; mutants 29 of 30 and 20 of 20, top 27 of 30 and 18 of 20; coverage 100.0 and 100.0 %; not placed or routed"
+ci_7,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,commit 2570f0b with the registered lane selects; 7 passed 0 failed in 834 s beside a top detailed route and a top clock tree run
