@@ -46,5 +46,5 @@ hold                           +26.5 ps        +34.1 ps
 
 The flow now places the top at 0.8 and the partition at 0.6 as before. The
 database at 0.6 was taken on through its clock tree and routing (run
-``top_route_4``) to try the new pin shapes. Routing congestion at 0.8 was
-not known when this was written and is read from that run's global route.
+``top_route_4``) to try the new pin shapes, and the database at 0.8 through
+its clock tree (run ``top_cts_5``: -4.3 ps after repair, hold +14.5 ps).

@@ -312,7 +312,9 @@ if {[llength $partition_pins]} {
   set branches {}
   foreach gate $gates {
     lassign [$gate getLocation] x y
-    set name [string map {/ _ . _ [ _ ] _} [$gate getName]]
+    # An escaped bracket kept its backslash in the net name, which the
+    # SPEF reader of sta then refused (syntax error at the first such net).
+    set name [string map {/ _ . _ [ _ ] _ \\ {}} [$gate getName]]
     lappend branches [list $name [$gate findITerm CLK] [gated_clock_pins $gate] $x $y]
   }
   set counts [delay_branches $branches $target]
