@@ -15,15 +15,18 @@ lanes. The design has 64 SRAM macros.
 ![Placed top: eight partitions, the hub slot west of the notch and the spine](runs/ulrx_placed.png)
 
 The design is **not signed off**, and RTL freeze has not been declared. The
-partition has been routed to GDS and signed off whole (run `signoff_2`):
-routing, DRC, LVS, every gate-level run, hold and static IR pass, and setup
-misses by 95.9 ps in the multiplier lanes of the RTL of that run, which
-registers each product now. The RTL before the solver's noise fallback
-places within 9 ps of the period at both levels (run `place_7`), but after
-its clock tree the top misses at the partition boundary. The top has been
-through its clock tree and global routing; its detailed routing stops at a
-plateau of 1,414 markers, so it has no GDS and no sign-off run. The top's
-own logic is over its cell ceiling.
+partition has been routed to GDS and signed off whole (run `signoff_part3`):
+routing, DRC, LVS, every gate-level run, static IR and 23 checks in all pass,
+and scan shift passes through all eight chains of its final netlist. It
+misses setup by 67.4 ps in the lane compare ahead of the multipliers'
+operand selects, which the RTL now registers (not yet routed), and hold by
+6.3 ps on one SRAM input. The top has been routed for the first time with 0
+markers and written to GDS (run `top_route_4`), from a placement whose
+timing the denser placement of the flow replaces: placed at a target
+density of 0.8 the top is within 5 ps after its clock tree (run
+`top_cts_5`) and 177 ps short after global routing, where setup is not yet
+repaired. The top has no sign-off run, and its own logic is over its cell
+ceiling.
 
 ## Targets and results
 
@@ -44,8 +47,9 @@ are estimates.
 | Partition setup, routed, SS | not negative | -67.4 ps in the lane compare and operand selects (100 endpoints) | runs/part_route_3.rst |
 | Partition hold, routed, FF and shift | not negative | -6.3 ps at FF on one SRAM input; -30.2 ps in shift on tile_data inputs (constraints since moved) | runs/part_route_3.rst |
 | Partition routing, DRC and LVS | clean | 0 router markers, DRC and LVS pass | runs/part_route_3.rst |
-| Top setup, placed, SS | -50 ps or better | -8.7 ps at a scan output, -1.5 ps in the solver | runs/place_7.rst |
-| Top setup after the tree and after global routing, SS | not negative | -220.2 and -160.5 ps at the partition boundary | runs/top_route_3.rst |
+| Top setup, placed, SS | -50 ps or better | -4.8 ps (density 0.8) | runs/top_place_5.rst |
+| Top setup after the tree and after global routing, SS | not negative | -4.3 ps (hold +14.5 ps) and -177.3 ps at in_valid and u_part4's pins | runs/top_cts_5.rst |
+| Top routing | clean | 0 router markers (density 0.6 placement), GDS written | runs/top_route_4.rst |
 | Partition outline at 54 % | top box 4:3 | 136.08 x 284.04 um, 54 % at placement | doc/floorplan.rst |
 | Top bounding box | 4:3, L-shaped | 884.52 x 663.39 um, L of 440,146 um2 | doc/floorplan.rst |
 | Channels between partitions | at most 12 um | 9.72 um | doc/floorplan.rst |
