@@ -81,7 +81,34 @@ The placement check passes, and its pending row was removed. Sign-off
 reports the die area as the bounding box, 586,780 um2, where the L measures
 440,146 um2.
 
-4. Not checked
+4. Flat timing
+================================================================================
+
+The project's flat timing (``scripts/flat_timing.py --jobs 1``) read the
+top's and the partition's final netlists with each instance's SPEF. The
+top's SPEF of this run named the gate delay buffers' nets with a backslash,
+which sta's SPEF reader refused (``final.spef line 35434, syntax error``),
+so every session failed. The run was repeated on a copy of the SPEF with
+those backslashes removed, and the clock tree stage now names the nets
+without them. The figures below come from that copy (ps).
+
+==========  =========  ==============  ==========  ==============
+Mode        Corner     Setup WNS       Hold WNS    Hold TNS
+==========  =========  ==============  ==========  ==============
+func        SS         -401.2          -18.6       -115.4
+func        FF         +127.6          -16.1       -400.2
+mbist       SS         -401.2          -18.6       -115.4
+shift       SS         +2,159.7        +13.4       0
+==========  =========  ==============  ==========  ==============
+
+The setup miss is the hub's, as in global routing of this placement
+(``u_hub/u_parser/deal_data[46]``). The hold misses lie on the partitions'
+result outputs into the spine's result slices
+(``u_spine/gen_result[3].u_result_stage/out_data[64]``), a boundary that
+only flat timing sees. The sessions of shift and mbist at FF had not ended
+when this was written.
+
+5. Not checked
 ================================================================================
 
 This database is the top at density 0.6, whose timing the placement at 0.8

@@ -58,7 +58,8 @@ are estimates.
 | Four-state reset | no unknown control output | pass (79,160 checks) | `make reset-x` |
 | SLVT share | at most 35 % | partition 0.0 %, top 4.0 % (placed) | `scripts/vt_mix.py` on runs/place_6.rst |
 | Partition static IR at peak power (76.6 mW, estimate) | 0.7 % a rail | VDD 0.548 %, VSS 0.542 % | runs/part_route_3.rst |
-| Top IR, flat timing, per-instance IR | specification | not run (top not routed) | signoff/pending |
+| Flat timing across both levels | not negative | setup -401.2 ps (hub, density 0.6 top), hold -18.6 ps at the partitions' result outputs | runs/top_route_4.rst |
+| Top IR, per-instance IR | specification | not run (no top sign-off run) | signoff/pending |
 
 ## Status
 
