@@ -49,3 +49,6 @@ part_route_3,ulrx_part,sign-off of the final database,-67.4,-1289.0,-30.2,0,0,11
 ci_6,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,commit 1fb0450 with the slice RTL and the partition port budgets; 7 passed 0 failed in 926 s beside a top detailed route and a top clock tree run
 part_lanes_1,ulrx_part,synthesis,118.9,0.0,not timed,not routed,not routed,19354,"registered RE flags and operand selects in the equalizer; netlist slack without wires, operand registers 346.1 ps against 153.0; 79676 cells against 80323; tile_cycles 5496 unchanged; mutants 29 of 30 and 20 of 20, top 27 of 30 and 18 of 20; coverage 100.0 and 100.0 %; not placed or routed"
 ci_7,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,commit 2570f0b with the registered lane selects; 7 passed 0 failed in 834 s beside a top detailed route and a top clock tree run
+top_place_5,ulrx,repair after global placement,-4.8,-69.6,34.1,not routed,not routed,not read,"target density 0.8 against 0.6 (-164.8 ps, TNS -126255.2 ps, 2975 failing endpoints before repair); stage scripts run by hand in a scratch folder"
+top_cts_5,ulrx,clock tree and repair at SS and FF,-4.3,-13.0,14.5,0,not routed,319983,"density 0.8; 6616 hold buffers; -177.3 ps after global routing (TNS -27789.0 ps, hold +4.6 ps, no overflow), where setup is not repaired"
+top_route_4,ulrx,detailed route and final,-301.6,-358429.8,-1.1,0,0,not read,"density 0.6; pins at the wire width; 0 markers after 20 iterations (41447 at the first) in 9714 s; WNS, TNS and hold from global routing; GDS written; flat timing -401.2 ps setup and -18.6 ps hold"
