@@ -98,15 +98,17 @@ Mode        Corner     Setup WNS       Hold WNS    Hold TNS
 func        SS         -401.2          -18.6       -115.4
 func        FF         +127.6          -16.1       -400.2
 mbist       SS         -401.2          -18.6       -115.4
+mbist       FF         +127.6          -16.1       -400.2
 shift       SS         +2,159.7        +13.4       0
+shift       FF         +2,380.3        +2.1        0
 ==========  =========  ==============  ==========  ==============
 
-The setup miss is the hub's, as in global routing of this placement
-(``u_hub/u_parser/deal_data[46]``). The hold misses lie on the partitions'
-result outputs into the spine's result slices
+Every session also failed on 179 drivers without parasitics, which were
+not traced before the stop. The setup miss is the hub's, as in global
+routing of this placement (``u_hub/u_parser/deal_data[46]``). The hold
+misses lie on the partitions' result outputs into the spine's result slices
 (``u_spine/gen_result[3].u_result_stage/out_data[64]``), a boundary that
-only flat timing sees. The sessions of shift and mbist at FF had not ended
-when this was written.
+only flat timing sees.
 
 5. Not checked
 ================================================================================
