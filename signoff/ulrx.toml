@@ -82,6 +82,13 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are stitched after global placement"
 
+# The slave treats NONSEQ and SEQ alike and ignores IDLE and BUSY, so only
+# bit 1 of the transfer type is read.
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "AHB-Lite transfer type bit 0 separates NONSEQ from SEQ and IDLE from BUSY, which the slave handles alike"
+
 # -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------

@@ -43,10 +43,16 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
-# Setup is not repaired here. With both corners loaded, repair of the
-# worst fifth of the partition's failing endpoints took 80 minutes and
-# moved its worst slack from -119.8 to -119.2 ps, and the top's failing
-# endpoints are the solver's, which sizing cannot close.
+# Setup is repaired on a tenth of the failing endpoints and a bounded
+# number of moves. At the top, routed wires took the spine's long buses and
+# the ingress fan-out from -4.3 to -102.5 ps, which sizing and buffering
+# brought back to -29.4 ps in about 200 moves.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 10 -max_iterations 600 -skip_last_gasp
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_setup.rpt
+
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 global_route -start_incremental
