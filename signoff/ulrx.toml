@@ -90,6 +90,38 @@ names  = ["ahb_htrans[0]"]
 reason = "AHB-Lite transfer type bit 0 separates NONSEQ from SEQ and IDLE from BUSY, which the slave handles alike"
 
 # -----------------------------------------------------------------------------
+# Clock-domain crossings
+# -----------------------------------------------------------------------------
+# A register access crosses between hclk and clk as a request toggle and an
+# acknowledge toggle, each through a two-flop synchronizer. The request's
+# fields and the core's response are held while the other side reads them.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset.u_reset_sync.first_stage_reg"]
+reason = "rst_n is asserted asynchronously and released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fabric.request_reg", "u_hub.u_core_regs.acknowledge_reg"]
+reason = "request toggle into clk and acknowledge toggle into hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset.core_in_reset_reg"]
+reason = "core reset status, a level read by the fabric slave after its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fabric.request_address[*]_reg", "u_fabric.request_data[*]_reg", "u_fabric.request_write_reg"]
+reason = "request fields are held from before the request toggles until the acknowledge returns, and the core reads them only after the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_hub.u_core_regs.response_data[*]_reg", "u_hub.u_core_regs.response_error_reg"]
+reason = "the response is held from before the acknowledge toggles until the next request, and the slave reads it only after the synchronized acknowledge"
+
+# -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------
 # The supply enters at the bumps' landing points on M9, three points along
