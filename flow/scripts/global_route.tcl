@@ -45,16 +45,19 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 
 # Setup is repaired on a tenth of the failing endpoints and a bounded
 # number of moves. At the top, routed wires took the spine's long buses and
-# the ingress fan-out from -4.3 to -102.5 ps, which sizing and buffering
-# brought back to -29.4 ps in about 200 moves.
+# the ingress fan-out from -4.3 to -146.2 ps, and repair_design and this
+# repair brought it back to -29.1 ps in 14 minutes.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 10 -max_iterations 600 -skip_last_gasp
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_setup.rpt
 
+# Hold buffers keep 30 ps of setup slack. Without it, two buffers that the
+# top's hold repair put on the in_valid fan-out cost 65 ps once the nets were
+# routed again, and the top fell back from -29.1 to -109.0 ps.
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+repair_timing -hold -hold_margin 10 -setup_margin 30 -max_buffer_percent 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
