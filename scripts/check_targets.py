@@ -303,12 +303,14 @@ def check_bumps(top, path, pad):
             if neighbour and neighbour[1] == net:
                 miss("beside a bump of their own net", f"{name} and {neighbour[0]} both {net}")
 
-    # Every grid site over the L carries a bump
+    # Every grid site whose whole pad lies over the L carries a bump
     site_y = origin_y
     while site_y < die[3]:
         site_x = origin_x
         while site_x < die[2]:
-            over_l = inside(site_x, site_y, die) and (site_x < notch[0] or site_y < notch[1])
+            on_die = (die[0] <= site_x - half and site_x + half <= die[2]
+                      and die[1] <= site_y - half and site_y + half <= die[3])
+            over_l = on_die and not (site_x + half > notch[0] and site_y + half > notch[1])
             key = (round(site_x / BUMP_PITCH, 6), round(site_y / BUMP_PITCH, 6))
             if over_l and key not in where:
                 miss("missing from sites of the grid over the L", f"{site_x:.0f} {site_y:.0f}")
