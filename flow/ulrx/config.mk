@@ -14,11 +14,16 @@ export SDC_FILE           = $(PROJECT_DIR)/flow/ulrx/constraints/func.sdc
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
-export SYNTH_HDL_FRONTEND = slang
-export SYNTH_HIERARCHICAL = 1
-export SYNTH_SCRIPT       = $(PROJECT_DIR)/flow/scripts/synth.tcl
-export CORNER             = WC
-export ASAP7_USE_VT       = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_HIERARCHICAL     = 1
+export SYNTH_SCRIPT           = $(PROJECT_DIR)/flow/scripts/synth.tcl
+export CORNER                 = WC
+export ASAP7_USE_VT           = LVT RVT SLVT
+
+# Register arrays become flops before the memory passes. Left as memories,
+# the dot-product unit's carry words lost their constant bit 0 and every
+# flop took the name of the bit below it (runs/top_rtl_check_1.rst).
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/scripts/canonicalize.tcl
 
 # The partitions are hardened once and placed as blocks. A blackbox has no
 # size for the keep threshold, so every module of the top keeps its hierarchy.
