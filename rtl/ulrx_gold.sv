@@ -60,14 +60,16 @@ module ulrx_gold (
   // ---------------------------------------------------------------------------
   // c_init = 2^17 (14 slot + l + 1)(2 id + 1) + 2 id mod 2^31, so only the low
   // 14 bits of the product count. The product for l = 2 is formed by shift and
-  // add over nine cycles, and each later symbol adds 3 (2 id + 1).
+  // add over nine cycles, and each later symbol adds 3 (2 id + 1). That step
+  // is odd, so its bit 0 is not stored. Synthesis removes a flop of constant
+  // input and no reset, and the RTL proof then finds it without a partner.
   logic [3:0]  setup_count;
   logic        multiplying;
   logic        loading;
   logic [8:0]  multiplier;
   logic [13:0] multiplicand;
   logic [13:0] product;
-  logic [13:0] product_step;
+  logic [13:1] product_step;
   logic [1:0]  load_count;
   logic [15:0] id_held;
   logic [30:0] c_init;
@@ -97,7 +99,7 @@ module ulrx_gold (
       load_count   <= '0;
       multiplier   <= 9'(slot) * 9'd14 + 9'd3;
       multiplicand <= {dmrs_id[12:0], 1'b1};
-      product_step <= {dmrs_id[11:0], 2'b10} + {dmrs_id[12:0], 1'b1};
+      product_step <= {dmrs_id[11:0], 1'b1} + dmrs_id[12:0];
       product      <= '0;
       id_held      <= dmrs_id;
     end else if (multiplying) begin
@@ -109,7 +111,7 @@ module ulrx_gold (
       end
     end else if (loading) begin
       load_count <= load_count + 2'd1;
-      product    <= product + product_step;
+      product    <= product + {product_step, 1'b1};
     end
   end
 

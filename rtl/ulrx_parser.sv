@@ -57,7 +57,7 @@ module ulrx_parser
   logic        cut_to_header;
   logic [11:0] subcarrier;
   logic [3:0]  symbol;
-  logic [11:0] last_subcarrier;
+  logic [11:2] last_subcarrier;
   logic        setup_done;
 
   // ---------------------------------------------------------------------------
@@ -163,7 +163,7 @@ module ulrx_parser
   logic header_fault;
 
   assign deal_free     = !deal_valid || deal_ready;
-  assign position_last = subcarrier == last_subcarrier
+  assign position_last = subcarrier == {last_subcarrier, 2'b11}
                       && symbol == (pass_two ? 4'd13 : 4'd3);
 
   always_comb begin
@@ -295,9 +295,12 @@ module ulrx_parser
     end
   end
 
+  // The last subcarrier, 12 prb - 1, always ends in binary 11, so those two
+  // bits are not stored. Synthesis removes flops of constant input and no
+  // reset, and the RTL proof then finds them without a partner.
   always_ff @(posedge clk) begin
     if (state == SETUP) begin
-      last_subcarrier <= {pass_prb, 3'b000} + {1'b0, pass_prb, 2'b00} - 12'd1;
+      last_subcarrier <= {pass_prb, 1'b0} + {1'b0, pass_prb} - 10'd1;
     end
   end
 
