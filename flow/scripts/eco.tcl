@@ -111,43 +111,6 @@ rsz::repair_setup $setup_margin 0.0 10000 100 1 0 1 "vt_swap" "" 0 0 0 0 0 1 0 0
 # passes, iterations, footprint, verbose
 rsz::repair_hold 0.0 0.0 0 0.10 10000 -1 0 0
 
-# ------------------------------------------------------------------------------
-# Slew repair by Vt swap
-# ------------------------------------------------------------------------------
-# The driver of each pin over its slew limit takes the SLVT cell of its
-# footprint, which keeps its layout and wires. Routed, the partition's
-# scan_en fan-out from an RVT BUFx24 reached 346.5 ps at SS against 320.
-# The scan ports are freed as in the global routing stage, since their
-# nets carry the slew limit in every mode.
-proc slew_violators {} {
-  with_output_to_variable report { report_check_types -max_slew -violators -no_line_splits }
-  set pins {}
-  foreach line [split $report "\n"] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  return [lsort -unique $pins]
-}
-
-set held_ports [get_ports -quiet {scan_en test_mode bist_sel}]
-unset_case_analysis $held_ports
-set slew_swaps 0
-foreach pin_name [slew_violators] {
-  set pin [get_pins -quiet $pin_name]
-  if {$pin eq ""} continue
-  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-    set cell   [get_cells -of_objects $driver]
-    set master [get_property $cell ref_name]
-    if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} fastest]} continue
-    if {[get_lib_cells -quiet */$fastest] eq ""} continue
-    replace_cell $cell [lindex [get_lib_cells */$fastest] 0]
-    incr slew_swaps
-  }
-}
-set_case_analysis 0 $held_ports
-utl::info FLW 93 "slew repair: $slew_swaps drivers swapped to SLVT, [llength [slew_violators]] pins still over"
-
 # Only new and resized cells move
 set held {}
 foreach inst [$block getInsts] {
