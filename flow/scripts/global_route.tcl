@@ -35,9 +35,13 @@ report_worst_slack -min -digits 1
 # ------------------------------------------------------------------------------
 # Repair on global-route parasitics
 # ------------------------------------------------------------------------------
+# Slew is repaired with a quarter of margin. Routed, the partition's scan_en
+# fan-out of 66 pins reached 346.5 ps at SS against 320 after a margin of a
+# tenth (run signoff_part4), and a Vt swap of its driver alone left 13 pins
+# over.
 set held_ports [get_ports -quiet {scan_en test_mode bist_sel}]
 unset_case_analysis $held_ports
-repair_design -slew_margin 10
+repair_design -slew_margin 25
 set_case_analysis 0 $held_ports
 global_route -start_incremental
 detailed_placement
