@@ -54,3 +54,4 @@ top_cts_5,ulrx,clock tree and repair at SS and FF,-4.3,-13.0,14.5,0,not routed,3
 top_route_4,ulrx,detailed route and final,-301.6,-358429.8,-1.1,0,0,not read,"density 0.6; pins at the wire width; 0 markers after 20 iterations (41447 at the first) in 9714 s; WNS, TNS and hold from global routing; GDS written; flat timing -401.2 ps setup and -18.6 ps hold"
 top_grt_repair_1,ulrx,global route and repair,-109.0,-4458.2,8.8,0,not routed,not read,"trial on the tree database of top_cts_5 in a scratch session; setup repair took -102.5 to -29.1 ps (TNS -268.9 ps) in 823 s, then two hold buffers on in_valid made -109.0 ps; not saved"
 top_rtl_check_1,ulrx,synthesis and RTL proof,not timed,not timed,not timed,not routed,not routed,6860,"rtl check passes on a fresh top synthesis (7387 of 7404 registers proved, 17 on random runs) with arrays mapped to flops first and three constant RTL bits dropped; the routed top of top_route_4 fails 362 of 7400; 56427 synthesized cells"
+part_route_4,ulrx_part,sign-off of the final database,11.8,0.0,3.8,0,0,11349,"signoff_part4 on commit c7b1f60: 25 checks pass incl. slack in every mode; setup repair at global routing (-45.6 to -6.2 ps); 0 router markers after 5 iterations in 4319 s on six threads; misses: slew on one scan-enable net (346.5 ps against 320, 10 pins) and one clock pin at TT (63.4 ps against 60); IR 0.523 and 0.660 %; 75.4 mW"
