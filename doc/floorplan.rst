@@ -281,20 +281,27 @@ partition,          76.6 mW   0.548 %   0.542 %    VDD at a clock buffer at
 ``signoff_part3``                                  the north edge, (59.9,
                                                    280.0) um, VSS at (115.4,
                                                    88.0) um
+partition,          75.4 mW   0.523 %   0.660 %    VDD at a register clock
+``signoff_part4``                                  buffer, (84.7, 217.9) um,
+                                                   VSS at the tile port's
+                                                   clock buffer at the north
+                                                   edge, (39.9, 279.7) um
 ==================  ========  ========  =========  ==========================
 
 The M6 pair 0.5 um inside the north edge, which run ``signoff_2`` was the
-first to carry, took the worst drop from 0.842 to 0.600 %. The maps below,
-from run ``signoff_part3``, show the worst drop in each 1 um square of the
+first to carry, took the worst drop from 0.842 to 0.600 %. In run
+``signoff_part4`` the VSS drop rose to 0.660 % at the tile port's clock
+buffer, 0.04 points inside the partition's share. The maps below, from run
+``signoff_part4``, show the worst drop in each 1 um square of the
 partition, from blue at none to red at the net's worst. The macros are
 white. The power of the SRAMs is their full-access estimate, so these
 figures are estimates.
 
 .. image:: ../runs/ulrx_part_ir_VDD.png
-   :alt: Partition VDD drop map of signoff_part3
+   :alt: Partition VDD drop map of signoff_part4
 
 .. image:: ../runs/ulrx_part_ir_VSS.png
-   :alt: Partition VSS drop map of signoff_part3
+   :alt: Partition VSS drop map of signoff_part4
 
 The pictures are drawn by ``make ir-maps`` (``scripts/ir_map.py``) from the
 pin voltages of each level's last sign-off run.
