@@ -55,3 +55,6 @@ top_route_4,ulrx,detailed route and final,-301.6,-358429.8,-1.1,0,0,not read,"de
 top_grt_repair_1,ulrx,global route and repair,-109.0,-4458.2,8.8,0,not routed,not read,"trial on the tree database of top_cts_5 in a scratch session; setup repair took -102.5 to -29.1 ps (TNS -268.9 ps) in 823 s, then two hold buffers on in_valid made -109.0 ps; not saved"
 top_rtl_check_1,ulrx,synthesis and RTL proof,not timed,not timed,not timed,not routed,not routed,6860,"rtl check passes on a fresh top synthesis (7387 of 7404 registers proved, 17 on random runs) with arrays mapped to flops first and three constant RTL bits dropped; the routed top of top_route_4 fails 362 of 7400; 56427 synthesized cells"
 part_route_4,ulrx_part,sign-off of the final database,11.8,0.0,3.8,0,0,11349,"signoff_part4 on commit c7b1f60: 25 checks pass incl. slack in every mode; setup repair at global routing (-45.6 to -6.2 ps); 0 router markers after 5 iterations in 4319 s on six threads; misses: slew on one scan-enable net (346.5 ps against 320, 10 pins) and one clock pin at TT (63.4 ps against 60); IR 0.523 and 0.660 %; 75.4 mW"
+top_signoff_1,ulrx,sign-off checks in groups on the routed top,-401.2,-571200.0,-10.2,0,not judged,not read,"top_route_4 database (density 0.6) with 44 clock-gate delay nets and buffers renamed; function, equiv, structure, crossings (5 entries), placement, grid, macros, power, parasitics, corners pass; slack fails (3461 endpoints at SS; hold -10.2 ps FF, -64.9 ps shift); 241 pins over the slew limit; rtl fails on synthesis naming (fixed since); DRC, LVS and the routing check not run (memory)"
+ci_8,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,commit c7b1f60 with setup repair at global routing; 7 passed 0 failed in 860 s beside a partition detailed route
+ci_9,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,"commit fe6afcc with the top synthesis mapping register arrays first and the gold and parser RTL change; 7 passed 0 failed in 943 s beside the top sign-off timing run"

@@ -15,18 +15,18 @@ lanes. The design has 64 SRAM macros.
 ![Placed top: eight partitions, the hub slot west of the notch and the spine](runs/ulrx_placed.png)
 
 The design is **not signed off**, and RTL freeze has not been declared. The
-partition has been routed to GDS and signed off whole (run `signoff_part3`):
-routing, DRC, LVS, every gate-level run, static IR and 23 checks in all pass,
-and scan shift passes through all eight chains of its final netlist. It
-misses setup by 67.4 ps in the lane compare ahead of the multipliers'
-operand selects, which the RTL now registers (not yet routed), and hold by
-6.3 ps on one SRAM input. The top has been routed for the first time with 0
-markers and written to GDS (run `top_route_4`), from a placement whose
-timing the denser placement of the flow replaces: placed at a target
-density of 0.8 the top is within 5 ps after its clock tree (run
-`top_cts_5`) and 177 ps short after global routing, where setup is not yet
-repaired. The top has no sign-off run, and its own logic is over its cell
-ceiling.
+partition has been rebuilt with registered lane selects and signed off whole
+(run `signoff_part4`): slack passes in every mode at SS, TT and FF (setup
++11.8 ps, hold +3.8 ps), and routing, DRC, LVS, every gate-level run and
+static IR are among the 25 checks that pass. Its misses are the slew of one
+scan-enable net (346.5 ps against 320) and one clock pin at TT (63.4 ps
+against 60). The top has been routed once with 0 markers (run
+`top_route_4`, placed at density 0.6) and judged by sign-off in groups of
+checks (run `top_signoff_1`): function, equivalence, structure, crossings,
+placement, grid, macros and power pass, and it misses setup by 401.2 ps in
+the hub, hold at FF and in shift, and its cell ceiling. Its DRC, LVS and
+routing check have not run. The top is to be rebuilt from the placement at
+density 0.8 with setup repair at global routing (runs/top_grt_repair_1.rst).
 
 ## Targets and results
 
@@ -36,30 +36,32 @@ are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile time x lanes (partition goal) | at most 12,000 | 5,496 x 2 = 10,992 | `signoff_part3`, run `test=workload` |
+| Tile time x lanes (partition goal) | at most 12,000 | 5,496 x 2 = 10,992 | `signoff_part4`, run `test=workload` |
 | Solver iteration (top goal) | at most 32 cycles | 32 | same run |
-| Bench runs, both levels | all pass | 15 of 15 items and 16 of 16 | `signoff_part3`, runs/top_slices_2.rst |
-| Coverage, partition and top | 90 % of lines and branches | 100 % and 100 %; 98.4 % and 96.9 % | runs/top_slices_2.rst |
-| Mutants, partition and top | 26 of 30 and 14 of 20 | 29 and 20; 27 and 18 | runs/top_slices_2.rst |
-| Partition cells (synthesis, planned 54,000) | at most 81,000 | 79,676 | runs/part_lanes_1.rst |
-| Top's own cells (planned 28,000) | at most 42,000 | 56,721 | runs/top_slices_2.rst |
-| Partition setup, placed, SS | -50 ps or better | -4.9 ps | runs/place_7.rst |
-| Partition setup, routed, SS | not negative | -67.4 ps in the lane compare and operand selects (100 endpoints) | runs/part_route_3.rst |
-| Partition hold, routed, FF and shift | not negative | -6.3 ps at FF on one SRAM input; -30.2 ps in shift on tile_data inputs (constraints since moved) | runs/part_route_3.rst |
-| Partition routing, DRC and LVS | clean | 0 router markers, DRC and LVS pass | runs/part_route_3.rst |
+| Bench runs, both levels | all pass | 15 of 15 items and 16 of 16 | `signoff_part4`, runs/top_rtl_check_1.rst |
+| Coverage, partition and top | 90 % of lines and branches | 100 % and 100 %; 98.4 % and 96.9 % | `signoff_part4`, runs/top_rtl_check_1.rst |
+| Mutants, partition and top | 26 of 30 and 14 of 20 | 29 and 20; 27 and 17 | `signoff_part4`, runs/top_rtl_check_1.rst |
+| Partition cells (planned 54,000) | at most 81,000 | 75,639 as sign-off counts them (79,668 synthesized) | runs/part_route_4.rst |
+| Top's own cells (planned 28,000) | at most 42,000 | 53,715 as sign-off counts them | runs/top_signoff_1.rst |
+| Partition setup, routed, every mode | not negative | +11.8 ps at SS | runs/part_route_4.rst |
+| Partition hold, routed, every mode | not negative | +3.8 ps at FF on one SRAM write-data input | runs/part_route_4.rst |
+| Partition slew and clock slew | Liberty's 320 ps; 60 ps at TT | 346.5 ps on one scan-enable net (10 pins); 63.4 ps on one clock pin | runs/part_route_4.rst |
+| Partition routing, DRC and LVS | clean | 0 router markers, DRC and LVS pass | runs/part_route_4.rst |
 | Top setup, placed, SS | -50 ps or better | -4.8 ps (density 0.8) | runs/top_place_5.rst |
-| Top setup after the tree and after global routing, SS | not negative | -4.3 ps (hold +14.5 ps) and -177.3 ps at in_valid and u_part4's pins | runs/top_cts_5.rst |
-| Top routing | clean | 0 router markers (density 0.6 placement), GDS written | runs/top_route_4.rst |
-| Partition outline at 54 % | top box 4:3 | 136.08 x 284.04 um, 54 % at placement | doc/floorplan.rst |
+| Top setup after the tree and after global routing, SS | not negative | -4.3 ps (hold +14.5 ps); -29.1 ps with setup repair at global routing, -109.0 ps after hold repair (trial) | runs/top_cts_5.rst, runs/top_grt_repair_1.rst |
+| Top setup and hold, routed, every mode | not negative | setup -401.2 ps at SS in the hub (3,461 endpoints); hold -10.2 ps at FF and -64.9 ps in shift; 241 pins over the slew limit (density 0.6 placement) | runs/top_signoff_1.rst |
+| Top routing | clean | 0 router markers (density 0.6 placement), GDS written; sign-off's routing, DRC and LVS not run | runs/top_route_4.rst |
+| Partition outline at 54 % | top box 4:3 | 136.08 x 284.04 um, 52.9 % at the floorplan, 55.6 % final | doc/floorplan.rst, `make check-targets` |
 | Top bounding box | 4:3, L-shaped | 884.52 x 663.39 um, L of 440,146 um2 | doc/floorplan.rst |
-| Channels between partitions | at most 12 um | 9.72 um | doc/floorplan.rst |
-| Bumps | 50 um pitch, none over the notch | 171, pads clear of the notch | doc/bump_map.csv |
-| Scan shift, partition final netlist | every chain | pass, 8 chains of 976 and 977 flops (7,809 flops) | runs/part_route_3.rst |
+| Channels between partitions | at most 12 um | 9.72 um | `make check-targets` on top_route_4 |
+| Bumps | 50 um pitch, none over the notch | 171, pads clear of the notch by 9.26 um | doc/bump_map.csv, `make check-targets` |
+| Scan shift, partition final netlist | every chain | pass, 8 chains of 978 and 979 flops (7,828 flops) | runs/part_route_4.rst |
 | Four-state reset | no unknown control output | pass (79,160 checks) | `make reset-x` |
-| SLVT share | at most 35 % | partition 0.0 %, top 4.0 % (placed) | `scripts/vt_mix.py` on runs/place_6.rst |
-| Partition static IR at peak power (76.6 mW, estimate) | 0.7 % a rail | VDD 0.548 %, VSS 0.542 % | runs/part_route_3.rst |
+| SLVT share, final | at most 35 % | partition 1.3 %, top 9.4 % | `make check-targets` on part_route_4 and top_route_4 |
+| Partition static IR at peak power (75.4 mW, estimate) | 0.7 % a rail | VDD 0.523 %, VSS 0.660 % | runs/part_route_4.rst |
+| Top static IR at peak power (estimate) | 1.7 % a rail | not measured: the IR check of the grouped run had not ended | runs/top_signoff_1.rst |
+| Per-instance IR, partition and top together | 2.4 % a rail | not run (needs the top IR) | runs/top_signoff_1.rst |
 | Flat timing across both levels | not negative | setup -401.2 ps (hub, density 0.6 top), hold -18.6 ps at the partitions' result outputs | runs/top_route_4.rst |
-| Top IR, per-instance IR | specification | not run (no top sign-off run) | signoff/pending |
 
 ## Status
 
