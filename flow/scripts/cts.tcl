@@ -35,6 +35,84 @@ utl::info FLW 60 "[expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off 
 # ------------------------------------------------------------------------------
 repair_clock_inverters
 
+# The tree builder spreads the register tree over the box of all its
+# registers. At the top about 50 of them lie at the spine's far ends, which
+# stretched the tree over 680 um for a middle of 280 um. Its east half then
+# fell into the notch, legalization moved those buffers up to 72.5 um, and
+# neighbouring hub registers were clocked up to 160 ps apart after global
+# routing. The top's registers lie along the spine, so they are split where
+# two neighbours in x stand more than 20 um apart. Every group but the
+# largest gets a buffer of its own, which the tree builder treats like a
+# clock gate.
+set group_buffers {}
+if {$level eq "ulrx"} {
+  set clock_net [[$block findBTerm clk] getNet]
+  set sinks     {}
+  foreach iterm [$clock_net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+    if {[[$iterm getMTerm] getName] ne "CLK"} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+  }
+
+  set gap    [ord::microns_to_dbu 20.0]
+  set groups {}
+  set group  {}
+  set last   ""
+  foreach sink [lsort -integer -index 1 $sinks] {
+    set x [lindex $sink 1]
+    if {$last ne "" && $x - $last > $gap} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $sink
+    set last $x
+  }
+  lappend groups $group
+
+  set largest 0
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    if {[llength [lindex $groups $index]] > [llength [lindex $groups $largest]]} {
+      set largest $index
+    }
+  }
+
+  set number 0
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    if {$index == $largest} continue
+    set group [lindex $groups $index]
+    incr number
+    set x_sum 0
+    set y_sum 0
+    foreach sink $group {
+      lassign $sink iterm x y
+      incr x_sum $x
+      incr y_sum $y
+    }
+    set count  [llength $group]
+    set name   clock_group_$number
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+    set net    [odb::dbNet_create $block ${name}_clk]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $clock_net
+    [$buffer findITerm Y] connect $net
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation [expr {$x_sum / $count}] [expr {$y_sum / $count}]
+    $buffer setPlacementStatus PLACED
+    lappend group_buffers $buffer
+    utl::info FLW 67 [format "%s drives %d registers from x %.1f to %.1f um" $name $count \
+      [ord::dbu_to_microns [lindex $group 0 1]] [ord::dbu_to_microns [lindex $group end 1]]]
+  }
+  set middle [lindex $groups $largest]
+  utl::info FLW 68 [format "%d registers stay on the register tree, from x %.1f to %.1f um" \
+    [llength $middle] [ord::dbu_to_microns [lindex $middle 0 1]] [ord::dbu_to_microns [lindex $middle end 1]]]
+}
+
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set root_buffer   BUFx16f_ASAP7_75t_L
 
@@ -199,14 +277,22 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 # Gate branches and partition clock pins
 # ------------------------------------------------------------------------------
-# At the top the tree builder left the registers behind clock gates about
-# 80 ps ahead of the ungated ones, and each partition's clock pin 250 to
-# 400 ps ahead of the registers, at up to 340 ps of slew over the wire from
-# a leaf buffer outside the spine. Delay buffers ahead of each gate bring the
-# mean of its registers to the registers' mean latency. Each partition pin
-# then gets a driver of its own in the spine next to it, and delay buffers
-# ahead of the driver bring the pin to that mean less the middle of the
-# partition's insertion delays, as its timing view gives them.
+# At the top the tree builder hangs the clock gates on its macro tree with
+# the partitions, which parts from the register tree at the clock port. A
+# gated register and its ungated neighbour then shared no clock path, and
+# hold between them carried the whole derate of their latency (85 ps at SS)
+# with no pessimism removed. Each gate within the register tree's span moves
+# onto that tree's trunk, the buffers that all its registers share, at the
+# buffer whose arrival with the gate's own insertion added lies closest below
+# the mean of the tree's registers. The buffers that fed the gate alone are
+# removed. Delay buffers ahead of each gate then bring the mean of its
+# registers to that mean.
+#
+# Each partition's clock pin was left 250 to 400 ps ahead of the registers,
+# at up to 340 ps of slew over the wire from a leaf buffer outside the spine.
+# It gets a driver of its own in the spine next to it, and delay buffers
+# ahead of the driver bring the pin to the registers' mean latency less the
+# middle of the partition's insertion delays, as its timing view gives them.
 proc insertion_delays {} {
   set in [open [partition_view slow]]
   set text [read $in]
@@ -237,9 +323,9 @@ proc buffer_ahead {iterm master name x y} {
   return $inst
 }
 
-proc gated_clock_pins {gate} {
+proc clock_pins_below {output} {
   set pins {}
-  set nets [list [[$gate findITerm GCLK] getNet]]
+  set nets [list [$output getNet]]
   while {[llength $nets]} {
     set nets [lassign $nets net]
     foreach iterm [$net getITerms] {
@@ -295,6 +381,73 @@ proc delay_branches {branches target} {
   return $counts
 }
 
+# An escaped bracket kept its backslash in the net name, which the SPEF
+# reader of sta then refused (syntax error at the first such net).
+proc branch_name {gate} {
+  return [string map {/ _ . _ [ _ ] _ \\ {}} [$gate getName]]
+}
+
+# Buffers that every one of the given register clock pins has between it
+# and the clock port
+proc trunk_buffers {iterms} {
+  set counts {}
+  foreach iterm $iterms {
+    set net [$iterm getNet]
+    while {1} {
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+      dict incr counts $driver
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  set trunk {}
+  dict for {buffer count} $counts {
+    if {$count == [llength $iterms]} {
+      lappend trunk $buffer
+    }
+  }
+  return $trunk
+}
+
+# A tap past the target costs four times as much as one ahead of it, since
+# delay buffers can only make a branch later.
+proc gate_tap {taps arrivals target x y} {
+  set best      ""
+  set best_cost 1e30
+  foreach tap $taps arrival $arrivals {
+    lassign [$tap getLocation] tx ty
+    set distance [ord::dbu_to_microns [expr {abs($tx - $x) + abs($ty - $y)}]]
+    set early    [expr {$target - $arrival}]
+    set cost     [expr {($early < 0 ? -4.0 * $early : $early) + 0.5 * $distance}]
+    if {$cost < $best_cost} {
+      set best      $tap
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+# Buffers left without a load, from the net upward
+proc remove_unloaded {net} {
+  set removed 0
+  while {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+    set output [lindex [$net getITerms] 0]
+    set driver [$output getInst]
+    if {![$output isOutputSignal] || ![string match BUF* [[$driver getMaster] getName]]} break
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    set net $input
+  }
+  return $removed
+}
+
 set partition_pins {}
 set gates          {}
 foreach inst [$block getInsts] {
@@ -308,18 +461,53 @@ foreach inst [$block getInsts] {
 }
 
 if {[llength $partition_pins]} {
-  set target   [register_latency]
+  set middle_iterms [lmap sink $middle {lindex $sink 0}]
+  set middle_pins   [lmap iterm $middle_iterms {format %s/CLK [[$iterm getInst] getName]}]
+  set target        [mean_arrival $middle_pins]
+  set taps          [trunk_buffers $middle_iterms]
+  set arrivals      [lmap tap $taps {get_property [get_pins [$tap getName]/Y] arrival_max_rise}]
+  set west          [lindex $middle 0 1]
+  set east          [lindex $middle end 1]
+  set moves         {}
+
+  # Each gate is fed by a buffer next to its tap, so that the gate's wire
+  # does not load the trunk. That buffer and its wire take about 45 ps at SS.
+  set tap_delay 45.0
+  foreach gate $gates {
+    lassign [$gate getLocation] x y
+    if {$x < $west || $x > $east} continue
+    set registers [mean_arrival [clock_pins_below [$gate findITerm GCLK]]]
+    set clock     [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]
+    set goal      [expr {$target - ($registers - $clock) - $tap_delay}]
+    lappend moves $gate [gate_tap $taps $arrivals $goal $x $y]
+  }
+  set removed 0
+  foreach {gate tap} $moves {
+    set clock [$gate findITerm CLK]
+    set old   [$clock getNet]
+    $clock disconnect
+    $clock connect [[$tap findITerm Y] getNet]
+    incr removed [remove_unloaded $old]
+    lassign [$tap getLocation] x y
+    buffer_ahead $clock BUFx8_ASAP7_75t_L clock_[branch_name $gate]_tap $x $y
+  }
+  estimate_parasitics -placement
+  utl::info FLW 69 [format "%d of %d clock gates moved onto the register tree, %d buffers removed" \
+    [expr {[llength $moves] / 2}] [llength $gates] $removed]
+
+  set target   [mean_arrival $middle_pins]
   set branches {}
   foreach gate $gates {
     lassign [$gate getLocation] x y
-    # An escaped bracket kept its backslash in the net name, which the
-    # SPEF reader of sta then refused (syntax error at the first such net).
-    set name [string map {/ _ . _ [ _ ] _ \\ {}} [$gate getName]]
-    lappend branches [list $name [$gate findITerm CLK] [gated_clock_pins $gate] $x $y]
+    lappend branches [list [branch_name $gate] [$gate findITerm CLK] [clock_pins_below [$gate findITerm GCLK]] $x $y]
+  }
+  foreach buffer $group_buffers {
+    lassign [$buffer getLocation] x y
+    lappend branches [list [$buffer getName] [$buffer findITerm A] [clock_pins_below [$buffer findITerm Y]] $x $y]
   }
   set counts [delay_branches $branches $target]
-  utl::info FLW 65 [format "%d of %d clock gates delayed by %d buffers toward %.1f ps" \
-    [dict size $counts] [llength $gates] [tcl::mathop::+ 0 {*}[dict values $counts]] $target]
+  utl::info FLW 65 [format "%d of %d clock gates and register groups delayed by %d buffers toward %.1f ps" \
+    [dict size $counts] [llength $branches] [tcl::mathop::+ 0 {*}[dict values $counts]] $target]
 
   lassign [insertion_delays] insertion_min insertion_max
   set target   [expr {[register_latency] - ($insertion_min + $insertion_max) / 2.0}]
