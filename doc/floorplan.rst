@@ -107,19 +107,36 @@ a clock gate is never used, since the SRAM would stop with the gate.
 
 At the top, the tree reaches the hub's and the spine's registers, the
 fabric's registers on ``hclk`` and the clock pins of the eight partitions.
-The partition's timing view gives its insertion delay as a clock tree path,
-and the tree builder balances each partition's clock pin against it. It
-counts the largest insertion delay and reaches the pin over a long wire
-from a leaf buffer, so the pins came 250 to 400 ps ahead of the registers at
-up to 340 ps of slew. Two corrections follow the tree, with delay buffers
-(BUFx4) that are added one at a time until the branch is within 8 ps of its
+The tree builder spreads its register tree over the box of all the
+registers on ``clk``. About 50 of them lie at the spine's ends, away from
+the 280 um middle that holds the rest, so before the tree is built the
+registers are split along x wherever two neighbours stand more than 20 um
+apart. The largest group stays on the register tree, and every other group
+gets a BUFx4 of its own, which the tree builder treats like a clock gate.
+
+The tree builder hangs the clock gates, these group buffers and the
+partition clock pins on a macro tree that parts from the register tree at
+the clock port. The partition's timing view gives its insertion delay as a
+clock tree path, and the tree builder balances each partition's clock pin
+against it. It counts the largest insertion delay and reaches the pin over a
+long wire from a leaf buffer, so the pins came 250 to 400 ps ahead of the
+registers at up to 340 ps of slew. Three corrections follow the tree. Delay
+buffers (BUFx4) are added one at a time until a branch is within 8 ps of its
 target.
 
-- Each clock gate whose registers arrive early on average is delayed to the
-  mean latency of the top's flops on ``clk``.
+- Each clock gate within the register tree's span moves onto the tree's
+  trunk, the buffers that all of its registers share. A BUFx8 next to the
+  chosen trunk buffer feeds the gate, so that the gate's wire does not load
+  the trunk. The trunk buffer is the one whose arrival, with the gate's own
+  insertion and 45 ps for the BUFx8 and its wire added, lies closest below
+  the mean latency of the register tree's registers. Gated and ungated
+  registers then share their clock path down to the trunk, and hold between
+  them keeps the pessimism removal of that path.
+- Each clock gate and register group whose registers arrive early on average
+  is delayed to that mean.
 - Each partition clock pin gets a BUFx12f driver in the spine next to the
-  pin, and is delayed to that mean less the middle of the partition's
-  shortest and longest insertion delay.
+  pin, and is delayed to the mean latency of the top's flops on ``clk`` less
+  the middle of the partition's shortest and longest insertion delay.
 
 The registers of the tile and coefficient slices between hub and
 partitions, and of the hub's ingress slice, load through flop enables

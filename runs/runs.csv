@@ -53,3 +53,4 @@ top_place_5,ulrx,repair after global placement,-4.8,-69.6,34.1,not routed,not ro
 top_cts_5,ulrx,clock tree and repair at SS and FF,-4.3,-13.0,14.5,0,not routed,319983,"density 0.8; 6616 hold buffers; -177.3 ps after global routing (TNS -27789.0 ps, hold +4.6 ps, no overflow), where setup is not repaired"
 top_route_4,ulrx,detailed route and final,-301.6,-358429.8,-1.1,0,0,not read,"density 0.6; pins at the wire width; 0 markers after 20 iterations (41447 at the first) in 9714 s; WNS, TNS and hold from global routing; GDS written; flat timing -401.2 ps setup and -18.6 ps hold"
 top_grt_repair_1,ulrx,global route and repair,-109.0,-4458.2,8.8,0,not routed,not read,"trial on the tree database of top_cts_5 in a scratch session; setup repair took -102.5 to -29.1 ps (TNS -268.9 ps) in 823 s, then two hold buffers on in_valid made -109.0 ps; not saved"
+top_tree_skew_1,ulrx,clock tree and repair at SS and FF,-38.2,-645.6,13.2,not read,not routed,319408,"register groups at the spine's ends and clock gates on the register tree's trunk; hub skew 48.8 ps at SS and 33.0 ps at FF after the stage (85.0 and 57.0 in top_cts_5) and 53.3 and 39.0 ps after a scratch global route (150.3 and 108.7); 6461 hold buffers (13821 in the database of top_cts_5); that route without repair at -93.2 ps setup and -6.1 ps hold on 9 endpoints; partition stage unchanged"
