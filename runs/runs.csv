@@ -58,3 +58,4 @@ part_route_4,ulrx_part,sign-off of the final database,11.8,0.0,3.8,0,0,11349,"si
 top_signoff_1,ulrx,sign-off checks in groups on the routed top,-401.2,-571200.0,-10.2,0,not judged,not read,"top_route_4 database (density 0.6) with 44 clock-gate delay nets and buffers renamed; function, equiv, structure, crossings (5 entries), placement, grid, macros, power, parasitics, corners pass; slack fails (3461 endpoints at SS; hold -10.2 ps FF, -64.9 ps shift); 241 pins over the slew limit; rtl fails on synthesis naming (fixed since); DRC, LVS and the routing check not run (memory)"
 ci_8,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,commit c7b1f60 with setup repair at global routing; 7 passed 0 failed in 860 s beside a partition detailed route
 ci_9,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,"commit fe6afcc with the top synthesis mapping register arrays first and the gold and parser RTL change; 7 passed 0 failed in 943 s beside the top sign-off timing run"
+top_tree_skew_1,ulrx,clock tree and repair at SS and FF,-38.2,-645.6,13.2,not read,not routed,319408,"register groups at the spine's ends and clock gates on the register tree's trunk; hub skew 48.8 ps at SS and 33.0 ps at FF after the stage (85.0 and 57.0 in top_cts_5) and 53.3 and 39.0 ps after a scratch global route (150.3 and 108.7); 6461 hold buffers (13821 in the database of top_cts_5); that route without repair at -93.2 ps setup and -6.1 ps hold on 9 endpoints; partition stage unchanged"
