@@ -537,6 +537,46 @@ if {[llength $partition_pins]} {
   estimate_parasitics -placement
 }
 
+# ------------------------------------------------------------------------------
+# Clock pin slew
+# ------------------------------------------------------------------------------
+# Sign-off holds every clock pin to 60 ps at TT, which is 77 to 80 ps at SS.
+# A leaf whose wire reaches a far register or an SRAM's clock pin came to
+# 63.4 ps at TT in run part_route_4, so a buffer driving a pin estimated over
+# 65 ps at SS is sized up, up to three times.
+set slew_target  65.0
+set buffer_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_pins   [all_registers -clock_pins]
+foreach inst [$block getInsts] {
+  if {[string match fakeram_* [[$inst getMaster] getName]]} {
+    lappend clock_pins [get_pins [$inst getName]/clk]
+  }
+}
+set resized 0
+for {set round 0} {$round < 3} {incr round} {
+  set drivers {}
+  foreach pin $clock_pins {
+    if {[get_property $pin slew_max] <= $slew_target} continue
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [get_cells -of_objects $driver]
+      set size [lsearch $buffer_sizes [get_property $inst ref_name]]
+      if {$size < 0 || $size == [llength $buffer_sizes] - 1} {
+        utl::warn FLW 72 [format "%s at %.1f ps, driven by %s, is not sized" \
+          [get_full_name $pin] [get_property $pin slew_max] [get_full_name $driver]]
+        continue
+      }
+      dict set drivers [get_full_name $inst] [lindex $buffer_sizes [expr {$size + 1}]]
+    }
+  }
+  if {![dict size $drivers]} break
+  dict for {name master} $drivers {
+    replace_cell [get_cells $name] $master
+    incr resized
+  }
+  estimate_parasitics -placement
+}
+utl::info FLW 73 "$resized clock buffers sized up for clock pin slew"
+
 set reports $build/reports
 file mkdir $reports
 report_clock_skew -digits 1

@@ -59,9 +59,12 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 
 # Hold buffers keep 30 ps of setup slack. Without it, two buffers that the
 # top's hold repair put on the in_valid fan-out cost 65 ps once the nets were
-# routed again, and the top fell back from -29.1 to -109.0 ps.
+# routed again, and the top fell back from -29.1 to -109.0 ps. The hold
+# margin of 16 ps covers the 6 ps that the partition's worst hold path lost
+# from this estimate to sign-off in run part_route_4, and the 4 to 6 ps that
+# flat timing reads worse inside a block than alone.
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 10 -setup_margin 30 -max_buffer_percent 10
+repair_timing -hold -hold_margin 16 -setup_margin 30 -max_buffer_percent 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
