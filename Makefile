@@ -77,13 +77,13 @@ stage_inputs.pins           = $(SETUP) flow/scripts/pins.tcl flow/scripts/pin_tr
 stage_inputs.global_place   = $(SETUP) flow/scripts/global_place.tcl
 stage_inputs.scan_chains    = $(SETUP) flow/scripts/scan_chains.tcl
 stage_inputs.legalize       = $(SETUP) flow/scripts/legalize.tcl
-stage_inputs.repair         = $(SETUP) flow/scripts/repair.tcl
+stage_inputs.repair         = $(SETUP) flow/scripts/repair.tcl flow/scripts/case_analysis.tcl
 stage_inputs.abstract       = $(SETUP) flow/scripts/abstract.tcl flow/scripts/partition_lef.tcl \
                               flow/ulrx_part/constraints/func.sdc
 stage_inputs.cts            = $(SETUP) flow/scripts/cts.tcl
 stage_inputs.modes_shift    = $(SETUP) flow/scripts/modes.tcl
 stage_inputs.modes_mbist    = $(SETUP) flow/scripts/modes.tcl
-stage_inputs.global_route   = $(SETUP) flow/scripts/global_route.tcl
+stage_inputs.global_route   = $(SETUP) flow/scripts/global_route.tcl flow/scripts/case_analysis.tcl
 stage_inputs.detail_route   = $(SETUP) flow/scripts/detail_route.tcl flow/scripts/pin_tracks.tcl
 stage_inputs.eco            = $(SETUP) flow/scripts/eco.tcl flow/scripts/extract.tcl
 stage_inputs.final          = $(SETUP) flow/scripts/final.tcl

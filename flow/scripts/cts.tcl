@@ -542,9 +542,27 @@ if {[llength $partition_pins]} {
 # ------------------------------------------------------------------------------
 # Sign-off holds every clock pin to 60 ps at TT, which is 77 to 80 ps at SS.
 # A leaf whose wire reaches a far register or an SRAM's clock pin came to
-# 63.4 ps at TT in run part_route_4, so a buffer driving a pin estimated over
-# 65 ps at SS is sized up, up to three times.
+# 63.4 ps at TT in run part_route_4, and a leaf of the top's hclk tree stood
+# 60 to 87 um from its registers (130.4 ps at TT in run top_signoff_1). A
+# buffer driving a pin estimated over 65 ps at SS moves to the middle of its
+# loads when it stands more than 20 um from it, and is sized up otherwise,
+# for up to three rounds.
+proc load_centre {net} {
+  set x_sum 0
+  set y_sum 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    incr x_sum $x
+    incr y_sum $y
+    incr count
+  }
+  return [list [expr {$x_sum / $count}] [expr {$y_sum / $count}]]
+}
+
 set slew_target  65.0
+set centre_limit [ord::microns_to_dbu 20.0]
 set buffer_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_pins   [all_registers -clock_pins]
 foreach inst [$block getInsts] {
@@ -553,29 +571,45 @@ foreach inst [$block getInsts] {
   }
 }
 set resized 0
+set moved   0
 for {set round 0} {$round < 3} {incr round} {
   set drivers {}
   foreach pin $clock_pins {
     if {[get_property $pin slew_max] <= $slew_target} continue
     foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      set inst [get_cells -of_objects $driver]
-      set size [lsearch $buffer_sizes [get_property $inst ref_name]]
-      if {$size < 0 || $size == [llength $buffer_sizes] - 1} {
-        utl::warn FLW 72 [format "%s at %.1f ps, driven by %s, is not sized" \
+      set name [get_full_name [get_cells -of_objects $driver]]
+      if {[lsearch $buffer_sizes [get_property [get_cells $name] ref_name]] < 0} {
+        utl::warn FLW 72 [format "%s at %.1f ps is driven by %s, which is not a clock buffer" \
           [get_full_name $pin] [get_property $pin slew_max] [get_full_name $driver]]
         continue
       }
-      dict set drivers [get_full_name $inst] [lindex $buffer_sizes [expr {$size + 1}]]
+      dict set drivers $name 1
     }
   }
   if {![dict size $drivers]} break
-  dict for {name master} $drivers {
-    replace_cell [get_cells $name] $master
-    incr resized
+
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    set net  [[$inst findITerm Y] getNet]
+    lassign [load_centre $net] x y
+    lassign [$inst getLocation] bx by
+    set master [$inst getMaster]
+    set x [expr {$x - [$master getWidth] / 2}]
+    set y [expr {$y - [$master getHeight] / 2}]
+    set size [lsearch $buffer_sizes [$master getName]]
+    if {abs($x - $bx) + abs($y - $by) > $centre_limit} {
+      $inst setLocation $x $y
+      incr moved
+    } elseif {$size < [llength $buffer_sizes] - 1} {
+      replace_cell [get_cells $name] [lindex $buffer_sizes [expr {$size + 1}]]
+      incr resized
+    } else {
+      utl::warn FLW 72 "$name drives a clock pin over the target at its largest size"
+    }
   }
   estimate_parasitics -placement
 }
-utl::info FLW 73 "$resized clock buffers sized up for clock pin slew"
+utl::info FLW 73 "$moved clock buffers moved to their loads and $resized sized up for clock pin slew"
 
 set reports $build/reports
 file mkdir $reports

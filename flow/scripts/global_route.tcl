@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] case_analysis.tcl]
 
 load_stage_corners 10_modes
 set ::clock_tree_built 1
@@ -39,10 +40,9 @@ report_worst_slack -min -digits 1
 # fan-out of 66 pins reached 346.5 ps at SS against 320 after a margin of a
 # tenth (run signoff_part4), and a Vt swap of its driver alone left 13 pins
 # over.
-set held_ports [get_ports -quiet {scan_en test_mode bist_sel}]
-unset_case_analysis $held_ports
+lift_case_analysis
 repair_design -slew_margin 25
-set_case_analysis 0 $held_ports
+restore_case_analysis
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt

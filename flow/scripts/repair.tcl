@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] case_analysis.tcl]
 
 load_stage 8_scan_chains
 
@@ -67,7 +68,6 @@ proc buffer_port {bterm} {
 
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 
-set held_ports [get_ports -quiet {scan_en test_mode bist_sel}]
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {![regexp {^(scan_en|test_mode|bist_sel|scan_out\[\d+\])$} [$bterm getName]]} continue
   if {[port_unbuffered $bterm]} {
@@ -80,10 +80,10 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 # ------------------------------------------------------------------------------
 # The margin keeps the scan-enable trees under the 320 ps pin limit after
 # routing, which the last routed partition missed by 3.4 ps at SS.
-unset_case_analysis $held_ports
+lift_case_analysis
 estimate_parasitics -placement
 repair_design -slew_margin 10
-set_case_analysis 0 $held_ports
+restore_case_analysis
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100
