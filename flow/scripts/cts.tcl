@@ -545,8 +545,10 @@ if {[llength $partition_pins]} {
 # 63.4 ps at TT in run part_route_4, and a leaf of the top's hclk tree stood
 # 60 to 87 um from its registers (130.4 ps at TT in run top_signoff_1). A
 # buffer driving a pin estimated over 65 ps at SS moves to the middle of its
-# loads when it stands more than 20 um from it, and is sized up otherwise,
-# for up to three rounds.
+# loads when it stands more than 20 um from it, and is sized up otherwise.
+# At its largest size, a second buffer beside it takes the loads over the
+# target, or the farther half when every load is over. This is done for up
+# to three rounds.
 proc load_centre {net} {
   set x_sum 0
   set y_sum 0
@@ -561,6 +563,24 @@ proc load_centre {net} {
   return [list [expr {$x_sum / $count}] [expr {$y_sum / $count}]]
 }
 
+# A buffer of the same stage next to the given loads takes them over
+proc split_loads {inst iterms number} {
+  set block  [ord::get_db_block]
+  set name   clock_split_$number
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+  set net    [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lassign [load_centre $net] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 set slew_target  65.0
 set centre_limit [ord::microns_to_dbu 20.0]
 set buffer_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
@@ -572,24 +592,30 @@ foreach inst [$block getInsts] {
 }
 set resized 0
 set moved   0
+set split   0
 for {set round 0} {$round < 3} {incr round} {
   set drivers {}
+  set cells   {}
   foreach pin $clock_pins {
     if {[get_property $pin slew_max] <= $slew_target} continue
     foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      set name [get_full_name [get_cells -of_objects $driver]]
-      if {[lsearch $buffer_sizes [get_property [get_cells $name] ref_name]] < 0} {
-        utl::warn FLW 72 [format "%s at %.1f ps is driven by %s, which is not a clock buffer" \
+      set cell [get_cells -of_objects $driver]
+      if {![string match BUF* [get_property $cell ref_name]]} {
+        utl::warn FLW 72 [format "%s at %.1f ps is driven by %s, which is not a buffer" \
           [get_full_name $pin] [get_property $pin slew_max] [get_full_name $driver]]
         continue
       }
-      dict set drivers $name 1
+      dict set     cells   [get_full_name $cell] $cell
+      dict lappend drivers [get_full_name $cell] [sta::sta_to_db_pin $pin]
     }
   }
   if {![dict size $drivers]} break
 
+  # The repair of long clock wires adds buffers of other sizes, which are
+  # replaced by a BUFx12f.
   foreach name [dict keys $drivers] {
-    set inst [$block findInst $name]
+    set cell [dict get $cells $name]
+    set inst [sta::sta_to_db_inst $cell]
     set net  [[$inst findITerm Y] getNet]
     lassign [load_centre $net] x y
     lassign [$inst getLocation] bx by
@@ -600,16 +626,38 @@ for {set round 0} {$round < 3} {incr round} {
     if {abs($x - $bx) + abs($y - $by) > $centre_limit} {
       $inst setLocation $x $y
       incr moved
+    } elseif {$size < 0} {
+      replace_cell $cell BUFx12f_ASAP7_75t_L
+      incr resized
     } elseif {$size < [llength $buffer_sizes] - 1} {
-      replace_cell [get_cells $name] [lindex $buffer_sizes [expr {$size + 1}]]
+      replace_cell $cell [lindex $buffer_sizes [expr {$size + 1}]]
       incr resized
     } else {
-      utl::warn FLW 72 "$name drives a clock pin over the target at its largest size"
+      set over  [dict get $drivers $name]
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+      if {[llength $over] == [llength $loads]} {
+        set distances {}
+        foreach iterm $loads {
+          lassign [$iterm getAvgXY] found lx ly
+          lappend distances [list $iterm [expr {abs($lx - $bx) + abs($ly - $by)}]]
+        }
+        set distances [lsort -integer -decreasing -index 1 $distances]
+        set over [lmap entry [lrange $distances 0 [expr {[llength $loads] / 2 - 1}]] {lindex $entry 0}]
+      }
+      if {[llength $over]} {
+        split_loads $inst $over [incr split]
+      }
     }
   }
   estimate_parasitics -placement
 }
-utl::info FLW 73 "$moved clock buffers moved to their loads and $resized sized up for clock pin slew"
+set over 0
+foreach pin $clock_pins {
+  if {[get_property $pin slew_max] > $slew_target} {
+    incr over
+  }
+}
+utl::info FLW 73 "$moved clock buffers moved to their loads, $resized sized up and $split split for clock pin slew, $over pins left over the target"
 
 set reports $build/reports
 file mkdir $reports
