@@ -79,7 +79,8 @@ def judge(mode, corner, code, result, log, dry):
         elif word == "clocks" and (int(values[0]) == 0 or int(values[2]) == 0):
             problems.append(f"{values[0]} clocks and {values[2]} registers")
         elif word == "parasitics" and values[0] != "none":
-            unannotated, partial = int(values[0]), int(values[1])
+            unannotated, partial, unloaded = int(values[0]), int(values[1]), int(values[2])
+            row["unloaded"] = unloaded
             if unannotated or partial:
                 problems.append(f"{unannotated} unannotated and {partial} partly annotated drivers")
         elif word == "parasitics" and not dry:
@@ -130,6 +131,9 @@ def main():
         print(f"{row['mode']:<7}{row['corner']:<8}{show(row['setup']):>11}{show(row['setup_tns']):>15}"
               f"{show(row['hold']):>11}{show(row['hold_tns']):>15}  {verdict}")
     print("slack in ps; logs under", args.out)
+    unloaded = max((row.get("unloaded", 0) for row in rows), default=0)
+    if unloaded:
+        print(f"{unloaded} drivers without loads have no parasitics and are not counted")
     if args.no_spef:
         print("flat timing FAILED: dry run without parasitics, not a result")
         return 1

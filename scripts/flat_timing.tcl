@@ -79,13 +79,44 @@ if {$top_spef eq ""} {
   foreach instance $instances {
     read_spef -path $instance [need $part_spef]
   }
-  with_output_to_variable annotation { report_parasitic_annotation }
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
       ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     record error "report_parasitic_annotation gave no counts"
     error "unreadable annotation report"
   }
-  record parasitics $unannotated $partial
+
+  # A driver whose net has no load has no parasitics in the SPEF, and no
+  # path runs through it (178 repair buffers left without loads and the
+  # unread ahb_htrans[0] in run top_route_4). Only loaded drivers count.
+  set loaded   0
+  set unloaded 0
+  set section ""
+  foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $name -> section]} continue
+    if {$name eq "" || $section ne "unannotated"} continue
+    set driver [get_pins -quiet $name]
+    if {$driver ne ""} {
+      set net [get_nets -quiet -of_objects $driver]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+    } else {
+      record error "unannotated driver $name not found"
+      error "unreadable annotation report"
+    }
+    set loads [expr {$net eq "" ? 0 : [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]}]
+    if {$loads} {
+      incr loaded
+    } else {
+      incr unloaded
+    }
+  }
+  if {$loaded + $unloaded != $unannotated} {
+    record error "$unannotated unannotated drivers reported, [expr {$loaded + $unloaded}] listed"
+    error "unreadable annotation report"
+  }
+  record parasitics $loaded $partial $unloaded
 }
 
 # ------------------------------------------------------------------------------
