@@ -66,6 +66,28 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 16 -setup_margin 30 -max_buffer_percent 10
 global_route -start_incremental
+
+# Repair had left buffers whose outputs drive nothing (178 at the top and 3
+# in the partition in run top_route_4). They are removed with their nets.
+set block   [ord::get_db_block]
+set removed 0
+set found   1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+    set found 1
+  }
+}
+utl::info FLW 74 "$removed buffers without loads removed"
+
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
 
