@@ -12,7 +12,9 @@ module ulrx_corr_sum
   input  logic                  word_valid,
   input  logic [2:0]            word_partition,
   input  logic [47:0]           word_data,
-  output logic [15:0][47:0]     sums,
+  input  logic                  read_enable,
+  input  logic [3:0]            read_index,
+  output logic [47:0]           read_word,
   output logic                  complete
 );
 
@@ -39,8 +41,11 @@ module ulrx_corr_sum
   end
 
   // Pipeline registers load every cycle and are qualified by their valid.
+  // While the solver forms its lags no word arrives, and the index
+  // registers take the solver's read index instead, so the sums are read
+  // through the same selects one cycle later.
   always_ff @(posedge clk) begin
-    low_index <= word_index[word_partition];
+    low_index <= read_enable ? read_index : word_index[word_partition];
     low_word  <= word_data;
   end
 
@@ -68,6 +73,7 @@ module ulrx_corr_sum
   // no reset of their own.
   assign low_sum     = low_written[low_index] ? sum_low[low_index] : '0;
   assign high_sum    = high_written[high_index] ? sum_high[high_index] : '0;
+  assign read_word   = {high_sum, low_sum};
   assign low_result  = {1'b0, low_sum} + {1'b0, low_word[23:0]};
   assign high_result = high_sum + high_word + 24'(high_carry);
 
@@ -88,7 +94,7 @@ module ulrx_corr_sum
   end
 
   always_ff @(posedge clk) begin
-    high_index <= low_index;
+    high_index <= read_enable ? read_index : low_index;
     high_word  <= low_word[47:24];
     high_carry <= low_result[24];
   end
@@ -127,7 +133,6 @@ module ulrx_corr_sum
 
     assign sum_low[i]  = low_value;
     assign sum_high[i] = high_value;
-    assign sums[i]     = {high_value, low_value};
   end
 
   // ---------------------------------------------------------------------------

@@ -269,7 +269,9 @@ module ulrx_hub
   // Correlation sum and solver
   // ---------------------------------------------------------------------------
   logic                corr_clear;
-  logic [15:0][47:0]   corr_sums;
+  logic                corr_read;
+  logic [3:0]          corr_index;
+  logic [47:0]         corr_word;
   logic                corr_complete;
   logic                solver_start;
   logic [15:0]         solver_det_floor;
@@ -298,7 +300,9 @@ module ulrx_hub
     .word_valid     (corr_valid),
     .word_partition (corr_partition),
     .word_data      (corr_data),
-    .sums           (corr_sums),
+    .read_enable    (corr_read),
+    .read_index     (corr_index),
+    .read_word      (corr_word),
     .complete       (corr_complete)
   );
 
@@ -317,7 +321,9 @@ module ulrx_hub
     .rst_n            (rst_n),
     .scan_en          (scan_en),
     .start            (solver_start),
-    .corr_sum         (corr_sums),
+    .corr_read        (corr_read),
+    .corr_index       (corr_index),
+    .corr_word        (corr_word),
     .det_floor        (solver_det_floor),
     .num_prb          (solver_prb),
     .busy             (),

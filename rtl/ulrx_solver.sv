@@ -9,7 +9,9 @@ module ulrx_solver
   input  logic                rst_n,
   input  logic                scan_en,
   input  logic                start,
-  input  logic [15:0][47:0]   corr_sum,
+  output logic                corr_read,
+  output logic [3:0]          corr_index,
+  input  logic [47:0]         corr_word,
   input  logic [15:0]         det_floor,
   input  logic [8:0]          num_prb,
   output logic                busy,
@@ -52,6 +54,10 @@ module ulrx_solver
   // sums of the multiplier unit, lanes a and b
   logic signed [36:0] sum_a;
   logic signed [36:0] sum_b;
+
+  // results of the two shared shifters
+  logic signed [21:0] shift_result;
+  logic signed [16:0] shift_b_result;
 
   // ---------------------------------------------------------------------------
   // Sequencer
@@ -239,17 +245,36 @@ module ulrx_solver
   // bits. After the last term of a part one cycle takes its bit length
   // (first pass) or shifts it by the common amount (second pass), and one
   // cycle between the passes forms that amount.
-  function automatic logic signed [47:0] word(input int i);
-    word = signed'(corr_sum[i]);
-  endfunction
+  //
+  // The words are read through the correlation summer's own read select,
+  // which is idle while the lags are formed. Its index is a register, so
+  // each index is given one cycle ahead: a term's word for the cycle that
+  // loads it and diagonal words 0 to 3 for lag counts 1, 2, 4 and 5, where
+  // no term is loaded.
+  logic               rho_summing;
+  logic signed [47:0] word_value;
 
+  assign word_value = signed'(corr_word);
+
+  function automatic logic [3:0] term_index(input logic [2:0] part, input logic [1:0] term);
+    case (part)
+      3'd0, 3'd1: begin
+        case (term)
+          2'd0:    term_index = 4'(part) + 4'd4;
+          2'd1:    term_index = 4'(part) + 4'd10;
+          default: term_index = 4'(part) + 4'd14;
+        endcase
+      end
+      3'd2, 3'd3: term_index = 4'(part) + 4'd4 + (term[1] ? 4'd6 : 4'd0);
+      default:    term_index = 4'(part) + 4'd4;
+    endcase
+  endfunction
   logic [2:0]         lag_part;
   logic [1:0]         lag_term;
   logic [1:0]         lag_sub;
   logic               lag_pass;
   logic               lag_between;
   logic               lag_last_term;
-  logic [3:0]         term_word;
   logic [1:0]         term_shift;
   logic signed [53:0] lag_operand;
   logic [53:0]        lag_sum;
@@ -257,31 +282,22 @@ module ulrx_solver
   logic [27:0]        lag_low;
   logic [6:0]         lag_length;
   logic [6:0]         lag_largest;
-  logic signed [7:0]  lag_amount;
-  logic signed [14:0] lag_normalized;
   logic signed [15:0] rho_re [1:3];
   logic signed [15:0] rho_im [1:3];
 
-  // word and shift of term t of part p
+  // shift and last term of part p
   always_comb begin
     term_shift    = 2'd2;
     lag_last_term = 1'b0;
     case (lag_part)
       3'd0, 3'd1: begin
-        case (lag_term)
-          2'd0:    term_word = 4'(lag_part) + 4'd4;
-          2'd1:    term_word = 4'(lag_part) + 4'd10;
-          default: term_word = 4'(lag_part) + 4'd14;
-        endcase
         lag_last_term = lag_term == 2'd2;
       end
       3'd2, 3'd3: begin
-        term_word     = 4'(lag_part) + 4'd4 + (lag_term[1] ? 4'd6 : 4'd0);
         term_shift    = lag_term[0] ? 2'd1 : 2'd2;
         lag_last_term = lag_term == 2'd3;
       end
       default: begin
-        term_word     = 4'(lag_part) + 4'd4;
         term_shift    = lag_term[0] ? 2'd2 : 2'd3;
         lag_last_term = lag_term == 2'd1;
       end
@@ -289,6 +305,28 @@ module ulrx_solver
   end
 
   assign lags_done = lag_pass && lag_part == 3'd5 && lag_sub == 2'd3;
+
+  // Index for the next cycle: the next term after lag_sub 2, the next part's
+  // first term after lag_sub 3, the first term before each pass and the
+  // diagonal words in counts 0, 1, 3 and 4.
+  logic [2:0] next_part;
+  logic       first_term;
+
+  assign next_part  = (lag_part == 3'd5) ? 3'd0 : lag_part + 3'd1;
+  assign first_term = phase != LAGS || lag_between;
+  assign corr_read  = (phase == IDLE && start) || phase == LAGS;
+
+  always_comb begin
+    if (lag_sub == 2'd2) begin
+      corr_index = term_index(lag_part, lag_term + 2'd1);
+    end else if (lag_sub == 2'd3) begin
+      corr_index = term_index(next_part, 2'd0);
+    end else if (first_term) begin
+      corr_index = term_index(lag_part, lag_term);
+    end else begin
+      corr_index = {2'b00, count >= 8'd3, lag_sub[0]};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (phase != LAGS) begin
@@ -331,7 +369,7 @@ module ulrx_solver
   );
 
   always_ff @(posedge operand_load_clk) begin
-    lag_operand <= 54'(word(int'(term_word))) <<< term_shift;
+    lag_operand <= 54'(word_value) <<< term_shift;
   end
 
   always_ff @(posedge clk) begin
@@ -345,22 +383,13 @@ module ulrx_solver
     end
   end
 
-  // The shift is taken on the value moved up by 14, so a left shift of up to
-  // 14 and a right shift of up to 40 are one right shift.
-  logic signed [67:0] lag_raised;
-
-  assign lag_raised     = 68'(signed'(lag_sum)) <<< 14;
-  assign lag_normalized = 15'(lag_raised >>> 7'(lag_amount + 8'sd14));
-  assign lag_length     = signed_length(64'(signed'(lag_sum)));
+  assign lag_length = signed_length(64'(signed'(lag_sum)));
 
   always_ff @(posedge clk) begin
     if (phase == IDLE) begin
       lag_largest <= '0;
     end else if (phase == LAGS && lag_sub == 2'd3 && !lag_pass && lag_length > lag_largest) begin
       lag_largest <= lag_length;
-    end
-    if (lag_between) begin
-      lag_amount <= 8'(lag_largest) - 8'sd14;
     end
   end
 
@@ -400,11 +429,11 @@ module ulrx_solver
     );
 
     always_ff @(posedge re_clk) begin
-      re_value <= rotating ? 16'(sum_a >>> 15) : 16'(lag_normalized);
+      re_value <= rotating ? 16'(sum_a >>> 15) : 16'(signed'(shift_result[14:0]));
     end
 
     always_ff @(posedge im_clk) begin
-      im_value <= rotating ? 16'(sum_b >>> 15) : 16'(lag_normalized);
+      im_value <= rotating ? 16'(sum_b >>> 15) : 16'(signed'(shift_result[14:0]));
     end
 
     assign rho_re[d] = re_value;
@@ -1090,6 +1119,7 @@ module ulrx_solver
   logic signed [17:0] t_2_now;
   logic signed [17:0] u_2_norm;
   logic [4:0]         u_2_shift;
+  logic [4:0]         u_2_amount;
   logic [6:0]         u_2_length;
   logic signed [17:0] a_poly;
   logic signed [17:0] s_poly;
@@ -1106,6 +1136,7 @@ module ulrx_solver
 
   assign t_2_now    = 18'(sum_a >>> 14);
   assign u_2_length = length_64(64'(sum_b[31:0]));
+  assign u_2_amount = (u_2_length > 7'd17) ? 5'(u_2_length - 7'd17) : 5'd0;
 
   always_ff @(posedge cycle_clk[0]) begin
     alpha       <= alpha_entry(delta_magnitude[14:9]);
@@ -1120,8 +1151,8 @@ module ulrx_solver
 
   always_ff @(posedge cycle_clk[9]) begin
     t_2       <= t_2_now;
-    u_2_shift <= (u_2_length > 7'd17) ? 5'(u_2_length - 7'd17) : 5'd0;
-    u_2_norm  <= 18'(sum_b[31:0] >> ((u_2_length > 7'd17) ? 5'(u_2_length - 7'd17) : 5'd0));
+    u_2_shift <= u_2_amount;
+    u_2_norm  <= 18'(shift_result);
     a_poly    <= (t_2_now <<< 1) + t + (t <<< 1) + (ONE <<< 1);
     s_poly    <= 18'(((20'(t_2_now) <<< 3) + (20'(t_2_now) <<< 2) + (20'(t) <<< 2)
                       - (20'(ONE) <<< 1)) >>> 1);
@@ -1239,8 +1270,8 @@ module ulrx_solver
   end
 
   always_ff @(posedge cycle_clk[21]) begin
-    e_1 <= 17'(gradient_1 >>> e_shift);
-    e_2 <= 17'(gradient_2 >>> e_shift);
+    e_1 <= 17'(shift_result);
+    e_2 <= shift_b_result;
   end
 
   always_ff @(posedge cycle_clk[22]) begin
@@ -1265,10 +1296,8 @@ module ulrx_solver
   logic signed [7:0] amount_now;
   logic [15:0]       inverse;
   logic [34:0]       pivot_in;
-  logic [50:0]       pivot_raised;
 
   assign pivot_in     = at_cycle[21] ? sum_a[34:0] : sum_b[34:0];
-  assign pivot_raised = 51'(pivot) << 16;
   assign amount_now   = 8'(e_shift) - 8'(u_2_shift) - 8'(pivot_length) + 8'sd12;
 
   // While the solver is idle the unit serves the coefficient generator. Its
@@ -1322,7 +1351,7 @@ module ulrx_solver
   end
 
   always_ff @(posedge mantissa_clk) begin
-    mantissa <= busy ? 16'(pivot_raised >> pivot_length) : shared_mantissa;
+    mantissa <= busy ? 16'(shift_result) : shared_mantissa;
   end
 
   always_ff @(posedge cycle_clk[22]) begin
@@ -1364,14 +1393,13 @@ module ulrx_solver
   logic signed [21:0] step_2;
   logic [4:0]         limit_shift;
   logic [6:0]         step_length;
-  logic [6:0]         scale_distance;
+  logic [5:0]         scale_shift;
   logic [36:0]        scale_mask;
   logic               scale_zero;
   logic               scale_up;
   logic               scale_wide;
   logic signed [7:0]  scale_amount;
   logic               scale_overflow;
-  logic signed [76:0] scale_shifted;
   logic signed [21:0] scaled_step;
 
   // bits 20 - amount and up, for an amount of at most 20
@@ -1384,7 +1412,6 @@ module ulrx_solver
   assign scale_amount   = at_cycle[26] ? amount_1 : amount_2;
   // Beyond a left shift of 20 every nonzero raw step saturates, -1 included
   assign scale_overflow = scale_wide ? sum_a != 37'sd0 : |((sum_a[36] ? ~sum_a : sum_a) & scale_mask);
-  assign scale_shifted  = (77'(sum_a) <<< 40) >>> scale_distance;
 
   always_comb begin
     if (scale_zero) begin
@@ -1392,7 +1419,7 @@ module ulrx_solver
     end else if (scale_overflow) begin
       scaled_step = sum_a[36] ? -STEP_CAP : STEP_CAP;
     end else begin
-      scaled_step = 22'(scale_shifted);
+      scaled_step = shift_result;
     end
   end
 
@@ -1421,7 +1448,7 @@ module ulrx_solver
   end
 
   always_ff @(posedge scale_clk) begin
-    scale_distance <= (scale_amount > 8'sd40) ? 7'd0 : 7'(8'sd40 - scale_amount);
+    scale_shift    <= (scale_amount > 8'sd20) ? 6'd0 : 6'(8'sd20 - scale_amount);
     scale_mask     <= overflow_mask(scale_amount);
     scale_wide     <= scale_amount > 8'sd20;
     scale_zero     <= at_cycle[26] ? pivot_zero_1 : pivot_zero_2;
@@ -1443,9 +1470,77 @@ module ulrx_solver
   end
 
   always_ff @(posedge cycle_clk[30]) begin
-    limited_1 <= 12'(step_1 >>> limit_shift);
-    limited_2 <= 12'(step_2 >>> limit_shift);
+    limited_1 <= 12'(shift_result);
+    limited_2 <= 12'(shift_b_result);
   end
+
+  // ---------------------------------------------------------------------------
+  // Shared shifters
+  // ---------------------------------------------------------------------------
+  // Every normalizing shift of the solve is one right shift of a value placed
+  // in a 68-bit word, and no two fall in one cycle but e_i and the limited
+  // steps, whose second halves take the smaller shifter b. The sources and
+  // their cycles:
+  //   lag part << 14 by its largest bit length    lags, second pass
+  //   u^2 by its bit length less 17               cycle 9
+  //   g_1 and g_2 by e_shift                      cycle 21
+  //   pivot << 16 by its bit length               cycles 22 and 23
+  //   raw step << 20 by 20 less its amount        cycles 27 and 28
+  //   step_1 and step_2 by limit_shift            cycle 30
+  // The selects are registered from the ring one cycle ahead.
+  logic               shift_pick_lag;
+  logic               shift_pick_square;
+  logic               shift_pick_gradient;
+  logic               shift_pick_pivot;
+  logic               shift_pick_step;
+  logic               shift_pick_limit;
+  logic               shift_b_pick_limit;
+  logic signed [67:0] shift_value;
+  logic [5:0]         shift_amount;
+  logic signed [36:0] shift_b_value;
+  logic [4:0]         shift_b_amount;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shift_pick_lag      <= 1'b0;
+      shift_pick_square   <= 1'b0;
+      shift_pick_gradient <= 1'b0;
+      shift_pick_pivot    <= 1'b0;
+      shift_pick_step     <= 1'b0;
+      shift_pick_limit    <= 1'b0;
+      shift_b_pick_limit  <= 1'b0;
+    end else begin
+      shift_pick_lag      <= phase == LAGS;
+      shift_pick_square   <= ring_next[9];
+      shift_pick_gradient <= ring_next[21];
+      shift_pick_pivot    <= ring_next[22] || ring_next[23];
+      shift_pick_step     <= ring_next[27] || ring_next[28];
+      shift_pick_limit    <= ring_next[30];
+      shift_b_pick_limit  <= ring_next[30];
+    end
+  end
+
+  function automatic logic signed [67:0] pick68(input logic select, input logic signed [67:0] value);
+    pick68 = select ? value : '0;
+  endfunction
+
+  assign shift_value  = pick68(shift_pick_lag, 68'(signed'(lag_sum)) <<< 14)
+                      | pick68(shift_pick_square, 68'(sum_b[31:0]))
+                      | pick68(shift_pick_gradient, 68'(gradient_1))
+                      | pick68(shift_pick_pivot, 68'(pivot) <<< 16)
+                      | pick68(shift_pick_step, 68'(sum_a) <<< 20)
+                      | pick68(shift_pick_limit, 68'(step_1));
+  assign shift_amount = (shift_pick_lag ? 6'(lag_largest) : 6'd0)
+                      | (shift_pick_square ? 6'(u_2_amount) : 6'd0)
+                      | (shift_pick_gradient ? 6'(e_shift) : 6'd0)
+                      | (shift_pick_pivot ? 6'(pivot_length) : 6'd0)
+                      | (shift_pick_step ? scale_shift : 6'd0)
+                      | (shift_pick_limit ? 6'(limit_shift) : 6'd0);
+  assign shift_result = 22'(shift_value >>> shift_amount);
+
+  assign shift_b_value  = shift_b_pick_limit ? 37'(step_2) : gradient_2;
+  assign shift_b_amount = shift_b_pick_limit ? limit_shift : e_shift;
+  assign shift_b_result = 17'(shift_b_value >>> shift_b_amount);
 
   // ---------------------------------------------------------------------------
   // Keep rule
@@ -1543,15 +1638,14 @@ module ulrx_solver
   logic [57:0] rho_work;
   logic [57:0] rho_addend;
   logic [5:0]  rho_steps;
-  logic        rho_summing;
   logic        rho_shifting;
   logic [16:0] rho_scaled;
   logic [15:0] noise_scale;
   logic        rho_clk;
 
-  assign rho_summing  = phase == LAGS && count < 8'd4;
+  assign rho_summing  = phase == LAGS && (count == 8'd1 || count == 8'd2 || count == 8'd4 || count == 8'd5);
   assign rho_shifting = phase == GRID && rho_steps != '0;
-  assign rho_addend   = (count == 8'd0) ? '0 : rho_work;
+  assign rho_addend   = (count == 8'd1) ? '0 : rho_work;
 
   ulrx_icg u_rho_gate (
     .clk         (clk),
@@ -1562,7 +1656,7 @@ module ulrx_solver
 
   always_ff @(posedge rho_clk) begin
     if (rho_summing) begin
-      rho_work[57:8] <= rho_addend[57:8] + 50'(word(int'(count[1:0])));
+      rho_work[57:8] <= rho_addend[57:8] + 50'(word_value);
       rho_work[7:0]  <= '0;
     end else begin
       rho_work <= {rho_work[57], rho_work[57:1]};

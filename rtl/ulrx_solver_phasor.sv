@@ -302,16 +302,14 @@ module ulrx_solver_phasor (
   // ---------------------------------------------------------------------------
   // Quarter map, rounding to Q1.15 and saturation
   // ---------------------------------------------------------------------------
-  // A negated value v is rounded as (~v + 2) >> 1, which equals (-v + 1) >> 1
-  // without a negation.
+  // Quarters 1 and 3 swap x and y, and the cosine is negated in quarters 1
+  // and 2 and the sine in 2 and 3. A negated value v is rounded as
+  // (~v + 2) >> 1, which equals (-v + 1) >> 1 without a negation, so each
+  // output takes one adder.
   function automatic logic signed [15:0] to_q15(input logic signed [17:0] value,
                                                input logic              negate);
     logic signed [18:0] rounded;
-    if (negate) begin
-      rounded = (19'(~value) + 19'sd2) >>> 1;
-    end else begin
-      rounded = (19'(value) + 19'sd1) >>> 1;
-    end
+    rounded = (signed'(19'(value) ^ {19{negate}}) + (negate ? 19'sd2 : 19'sd1)) >>> 1;
     if (rounded > 19'sd32767) begin
       to_q15 = 16'sh7FFF;
     end else if (rounded < -19'sd32768) begin
@@ -321,25 +319,17 @@ module ulrx_solver_phasor (
     end
   endfunction
 
+  logic               swap;
+  logic signed [17:0] cosine_value;
+  logic signed [17:0] sine_value;
+
+  assign swap         = corrected_quadrant[0];
+  assign cosine_value = swap ? corrected_y : corrected_x;
+  assign sine_value   = swap ? corrected_x : corrected_y;
+
   always_ff @(posedge gated_clk) begin
-    case (corrected_quadrant)
-      2'd0: begin
-        cosine <= to_q15(corrected_x, 1'b0);
-        sine   <= to_q15(corrected_y, 1'b0);
-      end
-      2'd1: begin
-        cosine <= to_q15(corrected_y, 1'b1);
-        sine   <= to_q15(corrected_x, 1'b0);
-      end
-      2'd2: begin
-        cosine <= to_q15(corrected_x, 1'b1);
-        sine   <= to_q15(corrected_y, 1'b1);
-      end
-      default: begin
-        cosine <= to_q15(corrected_y, 1'b0);
-        sine   <= to_q15(corrected_x, 1'b1);
-      end
-    endcase
+    cosine <= to_q15(cosine_value, corrected_quadrant[1] ^ corrected_quadrant[0]);
+    sine   <= to_q15(sine_value, corrected_quadrant[1]);
   end
 
 endmodule

@@ -8,6 +8,8 @@ module tb_solver;
   logic               rst_n;
   logic               start;
   logic [15:0][47:0]  corr_sum;
+  logic [3:0]         corr_index;
+  logic [47:0]        corr_word;
   logic [15:0]        det_floor;
   logic [8:0]         num_prb;
   logic               busy;
@@ -29,12 +31,23 @@ module tb_solver;
 
   always #1 clk = ~clk;
 
+  // the correlation summer's read select, behind its index register
+  logic [3:0] corr_index_held;
+
+  always_ff @(posedge clk) begin
+    corr_index_held <= corr_index;
+  end
+
+  assign corr_word = corr_sum[corr_index_held];
+
   ulrx_solver dut (
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (1'b0),
     .start            (start),
-    .corr_sum         (corr_sum),
+    .corr_read        (),
+    .corr_index       (corr_index),
+    .corr_word        (corr_word),
     .det_floor        (det_floor),
     .num_prb          (num_prb),
     .busy             (busy),
