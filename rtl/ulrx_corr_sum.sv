@@ -14,11 +14,16 @@ module ulrx_corr_sum
   input  logic [47:0]           word_data,
   input  logic                  read_enable,
   input  logic [3:0]            read_index,
-  output logic [47:0]           read_word,
+  output logic [49:0]           read_word,
   output logic                  complete
 );
 
   localparam int TOTAL_WORDS = PARTITIONS * CORR_WORDS;
+
+  // Words 0 to 3 of every partition, the diagonal R[0][0] to R[3][3], are
+  // used only as their total rho_0, so they are added into sum 0, which has
+  // two more bits. Sums 1 to 3 are not kept.
+  localparam int DIAGONAL_WORDS = 4;
 
   // ---------------------------------------------------------------------------
   // Word index per partition
@@ -45,7 +50,13 @@ module ulrx_corr_sum
   // registers take the solver's read index instead, so the sums are read
   // through the same selects one cycle later.
   always_ff @(posedge clk) begin
-    low_index <= read_enable ? read_index : word_index[word_partition];
+    if (read_enable) begin
+      low_index <= read_index;
+    end else if (word_index[word_partition] < 4'(DIAGONAL_WORDS)) begin
+      low_index <= '0;
+    end else begin
+      low_index <= word_index[word_partition];
+    end
     low_word  <= word_data;
   end
 
@@ -56,16 +67,16 @@ module ulrx_corr_sum
   // follows one cycle later with the carry, so back-to-back words to one sum
   // never see a stale half.
   logic [15:0][23:0] sum_low;
-  logic [15:0][23:0] sum_high;
+  logic [15:0][25:0] sum_high;
   logic [15:0]       low_written;
   logic [15:0]       high_written;
   logic [23:0]       low_sum;
-  logic [23:0]       high_sum;
+  logic [25:0]       high_sum;
   logic [24:0]       low_result;
-  logic [23:0]       high_result;
+  logic [25:0]       high_result;
   logic              high_valid;
   logic [3:0]        high_index;
-  logic [23:0]       high_word;
+  logic [25:0]       high_word;
   logic              high_carry;
   logic [7:0]        words_summed;
 
@@ -75,7 +86,7 @@ module ulrx_corr_sum
   assign high_sum    = high_written[high_index] ? sum_high[high_index] : '0;
   assign read_word   = {high_sum, low_sum};
   assign low_result  = {1'b0, low_sum} + {1'b0, low_word[23:0]};
-  assign high_result = high_sum + high_word + 24'(high_carry);
+  assign high_result = high_sum + high_word + 26'(high_carry);
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -95,7 +106,7 @@ module ulrx_corr_sum
 
   always_ff @(posedge clk) begin
     high_index <= read_enable ? read_index : low_index;
-    high_word  <= low_word[47:24];
+    high_word  <= 26'(signed'(low_word[47:24]));
     high_carry <= low_result[24];
   end
 
@@ -103,36 +114,42 @@ module ulrx_corr_sum
   // Sum registers
   // ---------------------------------------------------------------------------
   for (genvar i = 0; i < 16; i++) begin : gen_sum
-    logic low_clk;
-    logic high_clk;
+    if (i == 0 || i >= DIAGONAL_WORDS) begin : gen_kept
+      localparam int HIGH_BITS = (i == 0) ? 26 : 24;
 
-    ulrx_icg u_low_gate (
-      .clk         (clk),
-      .enable      (low_valid && low_index == 4'(i)),
-      .test_enable (scan_en),
-      .gated_clk   (low_clk)
-    );
+      logic                 low_clk;
+      logic                 high_clk;
+      logic [23:0]          low_value;
+      logic [HIGH_BITS-1:0] high_value;
 
-    ulrx_icg u_high_gate (
-      .clk         (clk),
-      .enable      (high_valid && high_index == 4'(i)),
-      .test_enable (scan_en),
-      .gated_clk   (high_clk)
-    );
+      ulrx_icg u_low_gate (
+        .clk         (clk),
+        .enable      (low_valid && low_index == 4'(i)),
+        .test_enable (scan_en),
+        .gated_clk   (low_clk)
+      );
 
-    logic [23:0] low_value;
-    logic [23:0] high_value;
+      ulrx_icg u_high_gate (
+        .clk         (clk),
+        .enable      (high_valid && high_index == 4'(i)),
+        .test_enable (scan_en),
+        .gated_clk   (high_clk)
+      );
 
-    always_ff @(posedge low_clk) begin
-      low_value <= low_result[23:0];
+      always_ff @(posedge low_clk) begin
+        low_value <= low_result[23:0];
+      end
+
+      always_ff @(posedge high_clk) begin
+        high_value <= high_result[HIGH_BITS-1:0];
+      end
+
+      assign sum_low[i]  = low_value;
+      assign sum_high[i] = 26'(signed'(high_value));
+    end else begin : gen_folded
+      assign sum_low[i]  = '0;
+      assign sum_high[i] = '0;
     end
-
-    always_ff @(posedge high_clk) begin
-      high_value <= high_result;
-    end
-
-    assign sum_low[i]  = low_value;
-    assign sum_high[i] = high_value;
   end
 
   // ---------------------------------------------------------------------------

@@ -271,7 +271,7 @@ module ulrx_hub
   logic                corr_clear;
   logic                corr_read;
   logic [3:0]          corr_index;
-  logic [47:0]         corr_word;
+  logic [49:0]         corr_word;
   logic                corr_complete;
   logic                solver_start;
   logic [15:0]         solver_det_floor;

@@ -11,7 +11,7 @@ module ulrx_solver
   input  logic                start,
   output logic                corr_read,
   output logic [3:0]          corr_index,
-  input  logic [47:0]         corr_word,
+  input  logic [49:0]         corr_word,
   input  logic [15:0]         det_floor,
   input  logic [8:0]          num_prb,
   output logic                busy,
@@ -249,12 +249,12 @@ module ulrx_solver
   // The words are read through the correlation summer's own read select,
   // which is idle while the lags are formed. Its index is a register, so
   // each index is given one cycle ahead: a term's word for the cycle that
-  // loads it and diagonal words 0 to 3 for lag counts 1, 2, 4 and 5, where
-  // no term is loaded.
+  // loads it and word 0, the summer's 50-bit total of the diagonal words,
+  // for lag count 1, where no term is loaded.
   logic               rho_summing;
   logic signed [47:0] word_value;
 
-  assign word_value = signed'(corr_word);
+  assign word_value = signed'(corr_word[47:0]);
 
   function automatic logic [3:0] term_index(input logic [2:0] part, input logic [1:0] term);
     case (part)
@@ -308,7 +308,7 @@ module ulrx_solver
 
   // Index for the next cycle: the next term after lag_sub 2, the next part's
   // first term after lag_sub 3, the first term before each pass and the
-  // diagonal words in counts 0, 1, 3 and 4.
+  // diagonal total otherwise.
   logic [2:0] next_part;
   logic       first_term;
 
@@ -324,7 +324,7 @@ module ulrx_solver
     end else if (first_term) begin
       corr_index = term_index(lag_part, lag_term);
     end else begin
-      corr_index = {2'b00, count >= 8'd3, lag_sub[0]};
+      corr_index = 4'd0;
     end
   end
 
@@ -1631,21 +1631,18 @@ module ulrx_solver
     end
   end
 
-  // rho_0 << 8 is summed from the diagonal words in the first four lag
-  // counts and then shifted right one bit a cycle in the first grid pass, by
-  // the largest lag bit length (s + 14), which replaces an adder of four
-  // words and a barrel shifter.
+  // rho_0 << 8 is loaded from the summer's diagonal total in lag count 1 and
+  // then shifted right one bit a cycle in the first grid pass, by the
+  // largest lag bit length (s + 14), which replaces a barrel shifter.
   logic [57:0] rho_work;
-  logic [57:0] rho_addend;
   logic [5:0]  rho_steps;
   logic        rho_shifting;
   logic [16:0] rho_scaled;
   logic [15:0] noise_scale;
   logic        rho_clk;
 
-  assign rho_summing  = phase == LAGS && (count == 8'd1 || count == 8'd2 || count == 8'd4 || count == 8'd5);
+  assign rho_summing  = phase == LAGS && count == 8'd1;
   assign rho_shifting = phase == GRID && rho_steps != '0;
-  assign rho_addend   = (count == 8'd1) ? '0 : rho_work;
 
   ulrx_icg u_rho_gate (
     .clk         (clk),
@@ -1656,7 +1653,7 @@ module ulrx_solver
 
   always_ff @(posedge rho_clk) begin
     if (rho_summing) begin
-      rho_work[57:8] <= rho_addend[57:8] + 50'(word_value);
+      rho_work[57:8] <= corr_word;
       rho_work[7:0]  <= '0;
     end else begin
       rho_work <= {rho_work[57], rho_work[57:1]};

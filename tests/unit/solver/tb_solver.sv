@@ -9,7 +9,7 @@ module tb_solver;
   logic               start;
   logic [15:0][47:0]  corr_sum;
   logic [3:0]         corr_index;
-  logic [47:0]        corr_word;
+  logic [49:0]        corr_word;
   logic [15:0]        det_floor;
   logic [8:0]         num_prb;
   logic               busy;
@@ -31,14 +31,23 @@ module tb_solver;
 
   always #1 clk = ~clk;
 
-  // the correlation summer's read select, behind its index register
-  logic [3:0] corr_index_held;
+  // The correlation summer's read select, behind its index register. Word 0
+  // is the summer's 50-bit total of the four diagonal words.
+  logic [3:0]  corr_index_held;
+  logic [49:0] diagonal_total;
 
   always_ff @(posedge clk) begin
     corr_index_held <= corr_index;
   end
 
-  assign corr_word = corr_sum[corr_index_held];
+  always_comb begin
+    diagonal_total = '0;
+    for (int i = 0; i < 4; i++) begin
+      diagonal_total = diagonal_total + 50'(signed'(corr_sum[i]));
+    end
+  end
+
+  assign corr_word = (corr_index_held == 4'd0) ? diagonal_total : 50'(signed'(corr_sum[corr_index_held]));
 
   ulrx_solver dut (
     .clk              (clk),
