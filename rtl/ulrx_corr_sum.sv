@@ -20,10 +20,24 @@ module ulrx_corr_sum
 
   localparam int TOTAL_WORDS = PARTITIONS * CORR_WORDS;
 
-  // Words 0 to 3 of every partition, the diagonal R[0][0] to R[3][3], are
-  // used only as their total rho_0, so they are added into sum 0, which has
-  // two more bits. Sums 1 to 3 are not kept.
-  localparam int DIAGONAL_WORDS = 4;
+  // The solver uses the words only as the sums below, so each word is added
+  // into the sum it belongs to: the diagonal R[0][0] to R[3][3] (words 0 to
+  // 3) into sum 0, the parts of R10, R21 and R32 (words 4 and 5, 10 and 11,
+  // 14 and 15) into sums 4 and 5, those of R20 and R31 (words 6 and 7, 12
+  // and 13) into sums 6 and 7, and R30 (words 8 and 9) into sums 8 and 9.
+  // Each sum has 50 bits, enough for three 48-bit totals. Sums 1 to 3 are
+  // not kept and read as zero.
+  function automatic logic [3:0] sum_of(input logic [3:0] word);
+    if (word < 4'd4) begin
+      sum_of = 4'd0;
+    end else if (word < 4'd10) begin
+      sum_of = word;
+    end else if (word < 4'd14) begin
+      sum_of = word - 4'd6;
+    end else begin
+      sum_of = word - 4'd10;
+    end
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Word index per partition
@@ -50,13 +64,7 @@ module ulrx_corr_sum
   // registers take the solver's read index instead, so the sums are read
   // through the same selects one cycle later.
   always_ff @(posedge clk) begin
-    if (read_enable) begin
-      low_index <= read_index;
-    end else if (word_index[word_partition] < 4'(DIAGONAL_WORDS)) begin
-      low_index <= '0;
-    end else begin
-      low_index <= word_index[word_partition];
-    end
+    low_index <= read_enable ? read_index : sum_of(word_index[word_partition]);
     low_word  <= word_data;
   end
 
@@ -114,13 +122,11 @@ module ulrx_corr_sum
   // Sum registers
   // ---------------------------------------------------------------------------
   for (genvar i = 0; i < 16; i++) begin : gen_sum
-    if (i == 0 || i >= DIAGONAL_WORDS) begin : gen_kept
-      localparam int HIGH_BITS = (i == 0) ? 26 : 24;
-
-      logic                 low_clk;
-      logic                 high_clk;
-      logic [23:0]          low_value;
-      logic [HIGH_BITS-1:0] high_value;
+    if (i == 0 || (i >= 4 && i < 10)) begin : gen_kept
+      logic        low_clk;
+      logic        high_clk;
+      logic [23:0] low_value;
+      logic [25:0] high_value;
 
       ulrx_icg u_low_gate (
         .clk         (clk),
@@ -141,11 +147,11 @@ module ulrx_corr_sum
       end
 
       always_ff @(posedge high_clk) begin
-        high_value <= high_result[HIGH_BITS-1:0];
+        high_value <= high_result;
       end
 
       assign sum_low[i]  = low_value;
-      assign sum_high[i] = 26'(signed'(high_value));
+      assign sum_high[i] = high_value;
     end else begin : gen_folded
       assign sum_low[i]  = '0;
       assign sum_high[i] = '0;

@@ -247,27 +247,26 @@ module ulrx_solver
   // cycle between the passes forms that amount.
   //
   // The words are read through the correlation summer's own read select,
-  // which is idle while the lags are formed. Its index is a register, so
-  // each index is given one cycle ahead: a term's word for the cycle that
-  // loads it and word 0, the summer's 50-bit total of the diagonal words,
-  // for lag count 1, where no term is loaded.
+  // which is idle while the lags are formed. The summer adds the words of
+  // each part into one 50-bit sum as they arrive: sum 0 holds rho_0, and
+  // sums 4 to 9 the words of parts 0 to 5 before their weights. A part
+  // therefore takes its sum as its first term (and for rho_2 and rho_3 its
+  // second), and its other terms read sum 1, which is always zero, so the
+  // schedule and the lag values are those of the word-by-word form. The
+  // summer's index is a register, so each index is given one cycle ahead:
+  // a term's sum for the cycle that loads it and sum 0 for lag count 1,
+  // where no term is loaded.
   logic               rho_summing;
-  logic signed [47:0] word_value;
+  logic signed [49:0] word_value;
 
-  assign word_value = signed'(corr_word[47:0]);
+  assign word_value = signed'(corr_word);
 
   function automatic logic [3:0] term_index(input logic [2:0] part, input logic [1:0] term);
-    case (part)
-      3'd0, 3'd1: begin
-        case (term)
-          2'd0:    term_index = 4'(part) + 4'd4;
-          2'd1:    term_index = 4'(part) + 4'd10;
-          default: term_index = 4'(part) + 4'd14;
-        endcase
-      end
-      3'd2, 3'd3: term_index = 4'(part) + 4'd4 + (term[1] ? 4'd6 : 4'd0);
-      default:    term_index = 4'(part) + 4'd4;
-    endcase
+    if ((part < 3'd2 && term != 2'd0) || (part < 3'd4 && term[1])) begin
+      term_index = 4'd1;
+    end else begin
+      term_index = 4'(part) + 4'd4;
+    end
   endfunction
   logic [2:0]         lag_part;
   logic [1:0]         lag_term;

@@ -31,23 +31,33 @@ module tb_solver;
 
   always #1 clk = ~clk;
 
-  // The correlation summer's read select, behind its index register. Word 0
-  // is the summer's 50-bit total of the four diagonal words.
-  logic [3:0]  corr_index_held;
-  logic [49:0] diagonal_total;
+  // The correlation summer's read select, behind its index register. Sum 0
+  // is the total of the four diagonal words, sums 4 to 9 add the words of
+  // each lag part and sums 1 to 3 read as zero.
+  logic [3:0]         corr_index_held;
+  logic [15:0][49:0]  folded;
 
   always_ff @(posedge clk) begin
     corr_index_held <= corr_index;
   end
 
+  function automatic logic [49:0] widened(input logic [47:0] value);
+    widened = 50'(signed'(value));
+  endfunction
+
   always_comb begin
-    diagonal_total = '0;
-    for (int i = 0; i < 4; i++) begin
-      diagonal_total = diagonal_total + 50'(signed'(corr_sum[i]));
-    end
+    folded    = '0;
+    folded[0] = widened(corr_sum[0]) + widened(corr_sum[1]) + widened(corr_sum[2])
+              + widened(corr_sum[3]);
+    folded[4] = widened(corr_sum[4]) + widened(corr_sum[10]) + widened(corr_sum[14]);
+    folded[5] = widened(corr_sum[5]) + widened(corr_sum[11]) + widened(corr_sum[15]);
+    folded[6] = widened(corr_sum[6]) + widened(corr_sum[12]);
+    folded[7] = widened(corr_sum[7]) + widened(corr_sum[13]);
+    folded[8] = widened(corr_sum[8]);
+    folded[9] = widened(corr_sum[9]);
   end
 
-  assign corr_word = (corr_index_held == 4'd0) ? diagonal_total : 50'(signed'(corr_sum[corr_index_held]));
+  assign corr_word = folded[corr_index_held];
 
   ulrx_solver dut (
     .clk              (clk),
