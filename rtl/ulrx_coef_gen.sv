@@ -22,6 +22,9 @@ module ulrx_coef_gen
   output logic               mult_enable,
   output logic signed [17:0] mult_a,
   output logic signed [17:0] mult_b,
+  output logic signed [17:0] mult_c,
+  output logic signed [17:0] mult_d,
+  output logic               mult_subtract,
   input  logic signed [36:0] mult_product,
   output logic [15:0]        recip_value,
   input  logic [16:0]        recip_result,
@@ -63,8 +66,8 @@ module ulrx_coef_gen
   // ---------------------------------------------------------------------------
   // Multiplier
   // ---------------------------------------------------------------------------
-  // Product 0 of the solver's dot-product unit, lent while the solver is
-  // idle. A product is ready two enabled cycles after its operands.
+  // Lane a of the solver's dot-product unit, a b +- c d, lent while the
+  // solver is idle. A sum is ready two enabled cycles after its operands.
   logic signed [36:0] product;
 
   assign mult_enable = advance;
@@ -211,8 +214,8 @@ module ulrx_coef_gen
   // ---------------------------------------------------------------------------
   // Gram determinant, its reciprocal and the leakage coefficients
   // ---------------------------------------------------------------------------
-  logic signed [30:0] square_hold;
   logic signed [20:0] magnitude;
+  logic signed [17:0] gram_negated_im;     // -s_im, Q.11
   logic signed [22:0] leak_full;
   logic [15:0]        det;
   logic signed [17:0] recip;
@@ -226,10 +229,10 @@ module ulrx_coef_gen
   always_ff @(posedge clk) begin
     if (advance) begin
       if (step == 8'(SQUARE_STEP + 2)) begin
-        square_hold <= 31'(product);
+        magnitude <= 21'(product >>> 11);
       end
       if (step == 8'(SQUARE_STEP + 3)) begin
-        magnitude <= 21'((32'(square_hold) + 32'(product)) >>> 11);
+        gram_negated_im <= 18'(product);
       end
       if (step == 8'(SQUARE_STEP + 4)) begin
         if (magnitude > 21'sd28672) begin
@@ -261,16 +264,16 @@ module ulrx_coef_gen
   // w_2[m - 4] = (4 conj(phi_2) - conj(s) conj(phi_1)) r, at l = l_m. In its
   // own period a weight issues its two phasors (slots 0 and 2), keeps the
   // other one (slot 6) and its own one (slot 8) and multiplies the other one
-  // with s (slots 7 to 9 and 0). The next period forms n (slots 1 and 3),
-  // multiplies it with r (slots 5 and 6) and writes the entry (slot 9).
+  // with s or conj(s) on both products of the lane (slots 7 and 8), which
+  // gives the real and the imaginary part of the mix. n follows from each
+  // part when it arrives (slot 9 and the next period's slot 0). The next
+  // period multiplies n with r (slots 5 and 6) and writes the entry (slot 9).
   logic signed [15:0] own_re;
   logic signed [15:0] own_im;
   logic signed [15:0] other_re;
   logic signed [15:0] other_im;
   logic               pattern;
   logic               finishing;
-  logic signed [33:0] mix_re;
-  logic signed [33:0] mix_im;
   logic signed [19:0] adjugate_re;
   logic signed [19:0] adjugate_im;
   logic signed [15:0] weight_re;
@@ -298,33 +301,29 @@ module ulrx_coef_gen
   assign weight_value = saturate(product >>> 15);
 
   // Each register loads through a clock gate enabled in its slots
-  localparam int MIX_RE      = 0;
-  localparam int MIX_IM      = 1;
-  localparam int ADJUGATE_RE = 2;
-  localparam int ADJUGATE_IM = 3;
-  localparam int OTHER       = 4;
-  localparam int OWN         = 5;
-  localparam int WEIGHT_RE   = 6;
-  localparam int WEIGHT_IM   = 7;
+  localparam int ADJUGATE_RE = 0;
+  localparam int ADJUGATE_IM = 1;
+  localparam int OTHER       = 2;
+  localparam int OWN         = 3;
+  localparam int WEIGHT_RE   = 4;
+  localparam int WEIGHT_IM   = 5;
 
   logic       weight_step;
   logic       closing;
-  logic [7:0] weight_load;
-  logic [7:0] weight_clk;
+  logic [5:0] weight_load;
+  logic [5:0] weight_clk;
 
   assign weight_step = advance && in_weights;
   assign closing     = weight_step && finishing;
 
-  assign weight_load[MIX_RE]      = (closing && slot == 4'd0) || (weight_step && slot == 4'd9);
-  assign weight_load[MIX_IM]      = closing && (slot == 4'd1 || slot == 4'd2);
-  assign weight_load[ADJUGATE_RE] = closing && slot == 4'd1;
-  assign weight_load[ADJUGATE_IM] = closing && slot == 4'd3;
+  assign weight_load[ADJUGATE_RE] = weight_step && slot == 4'd9;
+  assign weight_load[ADJUGATE_IM] = closing && slot == 4'd0;
   assign weight_load[OTHER]       = weight_step && slot == 4'd6;
   assign weight_load[OWN]         = weight_step && slot == 4'd8;
   assign weight_load[WEIGHT_RE]   = closing && slot == 4'd7;
   assign weight_load[WEIGHT_IM]   = closing && slot == 4'd8;
 
-  for (genvar k = 0; k < 8; k++) begin : gen_weight_gate
+  for (genvar k = 0; k < 6; k++) begin : gen_weight_gate
     ulrx_icg u_gate (
       .clk         (clk),
       .enable      (weight_load[k]),
@@ -333,28 +332,12 @@ module ulrx_coef_gen
     );
   end
 
-  always_ff @(posedge weight_clk[MIX_RE]) begin
-    if (slot == 4'd9) begin
-      mix_re <= mix_product;
-    end else begin
-      mix_re <= pattern ? mix_re - mix_product : mix_re + mix_product;
-    end
-  end
-
-  always_ff @(posedge weight_clk[MIX_IM]) begin
-    if (slot == 4'd1) begin
-      mix_im <= -mix_product;
-    end else begin
-      mix_im <= pattern ? mix_im - mix_product : mix_im + mix_product;
-    end
-  end
-
   always_ff @(posedge weight_clk[ADJUGATE_RE]) begin
-    adjugate_re <= (20'(own_re) <<< 2) - 20'(mix_re >>> 11);
+    adjugate_re <= (20'(own_re) <<< 2) - 20'(mix_product >>> 11);
   end
 
   always_ff @(posedge weight_clk[ADJUGATE_IM]) begin
-    adjugate_im <= -(20'(own_im) <<< 2) - 20'(mix_im >>> 11);
+    adjugate_im <= -(20'(own_im) <<< 2) - 20'(mix_product >>> 11);
   end
 
   always_ff @(posedge weight_clk[OTHER]) begin
@@ -398,11 +381,12 @@ module ulrx_coef_gen
   logic [3:0] slot_next;
   logic       running_next;
   logic       weights_next;
-  logic       pick_square_re;
-  logic       pick_square_im;
+  logic       pick_square;
+  logic       pick_negate;
   logic       pick_leak_1;
   logic       pick_leak_2;
-  logic       pick_slot [0:9];
+  logic       pick_slot [5:8];
+  logic       pick_conjugate;
 
   always_comb begin
     running_next = running;
@@ -430,21 +414,33 @@ module ulrx_coef_gen
 
   assign weights_next = step_next >= 8'(WEIGHT_FIRST) && step_next <= 8'(WEIGHT_LAST);
 
+  // Step 15 forms |s|^2 on both products and step 16 negates s_im for
+  // conj(s). Slot 7 gives the real part of the mix, with the second product
+  // subtracted for conj(s), and slot 8 the imaginary part, whose first
+  // product takes -s_im for conj(s). A slot 7 always follows a slot 6 of the
+  // same period, so period[2] is already that of the next step.
+  assign mult_subtract = running_next
+                      && (step_next == 8'(SQUARE_STEP + 1)
+                       || (weights_next && slot_next == 4'd7 && period[2])
+                       || (weights_next && slot_next == 4'd8));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pick_square_re <= 1'b0;
-      pick_square_im <= 1'b0;
+      pick_square    <= 1'b0;
+      pick_negate    <= 1'b0;
       pick_leak_1    <= 1'b0;
       pick_leak_2    <= 1'b0;
-      for (int k = 0; k < 10; k++) begin
+      pick_conjugate <= 1'b0;
+      for (int k = 5; k <= 8; k++) begin
         pick_slot[k] <= 1'b0;
       end
     end else begin
-      pick_square_re <= running_next && step_next == 8'(SQUARE_STEP);
-      pick_square_im <= running_next && step_next == 8'(SQUARE_STEP + 1);
+      pick_square    <= running_next && step_next == 8'(SQUARE_STEP);
+      pick_negate    <= running_next && step_next == 8'(SQUARE_STEP + 1);
       pick_leak_1    <= running_next && step_next == 8'(LEAK_STEP);
       pick_leak_2    <= running_next && step_next == 8'(LEAK_STEP + 1);
-      for (int k = 0; k < 10; k++) begin
+      pick_conjugate <= period[2];
+      for (int k = 5; k <= 8; k++) begin
         pick_slot[k] <= running_next && weights_next && slot_next == 4'(k)
                      && step_next != 8'(SQUARE_STEP) && step_next != 8'(SQUARE_STEP + 1);
       end
@@ -455,20 +451,22 @@ module ulrx_coef_gen
     pick18 = select ? value : '0;
   endfunction
 
-  assign mult_a = pick18(pick_square_re, gram_q_re)
-                | pick18(pick_square_im, gram_q_im)
+  assign mult_a = pick18(pick_square, gram_q_re)
                 | pick18(pick_leak_1, 18'(step_1))
                 | pick18(pick_leak_2, 18'(step_2))
-                | pick18(pick_slot[0] || pick_slot[7], 18'(other_re))
                 | pick18(pick_slot[5], 18'(adjugate_re >>> 2))
                 | pick18(pick_slot[6], 18'(adjugate_im >>> 2))
-                | pick18(pick_slot[8] || pick_slot[9], 18'(other_im));
-  assign mult_b = pick18(pick_square_re, gram_q_re)
-                | pick18(pick_square_im, gram_q_im)
+                | pick18(pick_slot[7] || pick_slot[8], 18'(other_re));
+  assign mult_b = pick18(pick_square || pick_slot[7], gram_q_re)
                 | pick18(pick_leak_1 || pick_leak_2, LEAK_SCALE)
-                | pick18(pick_slot[0] || pick_slot[8], gram_q_im)
                 | pick18(pick_slot[5] || pick_slot[6], recip)
-                | pick18(pick_slot[7] || pick_slot[9], gram_q_re);
+                | pick18(pick_slot[8] && !pick_conjugate, gram_q_im)
+                | pick18(pick_slot[8] && pick_conjugate, gram_negated_im);
+  assign mult_c = pick18(pick_square || pick_negate, gram_q_im)
+                | pick18(pick_slot[7] || pick_slot[8], 18'(other_im));
+  assign mult_d = pick18(pick_square || pick_slot[7], gram_q_im)
+                | pick18(pick_negate, 18'sd1)
+                | pick18(pick_slot[8], gram_q_re);
 
   // ---------------------------------------------------------------------------
   // Entries 0 to 51

@@ -285,6 +285,9 @@ module ulrx_hub
   logic                coef_mult_enable;
   logic signed [17:0]  coef_mult_a;
   logic signed [17:0]  coef_mult_b;
+  logic signed [17:0]  coef_mult_c;
+  logic signed [17:0]  coef_mult_d;
+  logic                coef_mult_subtract;
   logic signed [36:0]  coef_mult_product;
   logic [15:0]         coef_recip_value;
   logic [16:0]         coef_recip_result;
@@ -336,6 +339,9 @@ module ulrx_hub
     .shared_enable    (coef_mult_enable),
     .shared_a         (coef_mult_a),
     .shared_b         (coef_mult_b),
+    .shared_c         (coef_mult_c),
+    .shared_d         (coef_mult_d),
+    .shared_subtract  (coef_mult_subtract),
     .shared_product   (coef_mult_product),
     .shared_value     (coef_recip_value),
     .shared_recip     (coef_recip_result),
@@ -436,6 +442,9 @@ module ulrx_hub
     .mult_enable   (coef_mult_enable),
     .mult_a        (coef_mult_a),
     .mult_b        (coef_mult_b),
+    .mult_c        (coef_mult_c),
+    .mult_d        (coef_mult_d),
+    .mult_subtract (coef_mult_subtract),
     .mult_product  (coef_mult_product),
     .recip_value   (coef_recip_value),
     .recip_result  (coef_recip_result),

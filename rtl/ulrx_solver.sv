@@ -24,6 +24,9 @@ module ulrx_solver
   input  logic                shared_enable,
   input  logic signed [17:0]  shared_a,
   input  logic signed [17:0]  shared_b,
+  input  logic signed [17:0]  shared_c,
+  input  logic signed [17:0]  shared_d,
+  input  logic                shared_subtract,
   output logic signed [36:0]  shared_product,
   input  logic [15:0]         shared_value,
   output logic [16:0]         shared_recip,
@@ -1768,7 +1771,7 @@ module ulrx_solver
   // Multiplier unit
   // ---------------------------------------------------------------------------
   // Lane a is a_0 b_0 +- a_1 b_1 and lane b is a_2 b_2 +- a_3 b_3, both two
-  // cycles after their operands. The coefficient generator uses product 0
+  // cycles after their operands. The coefficient generator uses lane a
   // while the solver is idle.
   logic signed [17:0] dot_a [0:3];
   logic signed [17:0] dot_b [0:3];
@@ -1843,6 +1846,7 @@ module ulrx_solver
   logic pick_raw_2_a;                      // raw step 2, 26
   logic pick_raw_a;
   logic pick_shared;                       // coefficient generator, solver idle
+  logic shared_next;
   logic pick_square_a;                     // t t and u u, 7
   logic pick_square_b;
   logic pick_t_a;
@@ -1854,6 +1858,7 @@ module ulrx_solver
   logic result_next;
 
   assign result_next = phase == ITERATE && at_cycle[LAST_CYCLE] && last_iteration;
+  assign shared_next = (phase == IDLE && !start) || (phase == RESULT && count == 8'(LAST_RESULT));
   logic minus_a;
   logic minus_b;
 
@@ -1955,7 +1960,7 @@ module ulrx_solver
       pick_raw_1_a     <= ring_next[25] && busy;
       pick_raw_2_a     <= ring_next[26] && busy;
       pick_raw_a       <= (ring_next[25] || ring_next[26]) && busy;
-      pick_shared      <= (phase == IDLE && !start) || (phase == RESULT && count == 8'(LAST_RESULT));
+      pick_shared      <= shared_next;
       pick_square_a    <= ring_next[7] && busy;
       pick_square_b    <= ring_next[7] && phase != IDLE;
       pick_t_a         <= (ring_next[7] || ring_next[10]) && busy;
@@ -1967,15 +1972,16 @@ module ulrx_solver
     end
   end
 
-  // The subtractions of the projections, n_i, g_1, the second numerator and
-  // a negative n_i in the raw steps
+  // The subtractions of the projections, n_i, g_1, the second numerator, a
+  // negative n_i in the raw steps and those of the coefficient generator
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       minus_a <= 1'b0;
       minus_b <= 1'b0;
     end else begin
       minus_a <= ring_next[16] || ring_next[18]
-              || (ring_next[25] && n_1[17]) || (ring_next[26] && n_2[17]) || result_next;
+              || (ring_next[25] && n_1[17]) || (ring_next[26] && n_2[17]) || result_next
+              || (shared_next && shared_subtract);
       minus_b <= ring_next[5] || ring_next[6] || ring_next[8] || ring_next[9] || ring_next[12]
               || ring_next[13] || ring_next[16] || ring_next[23] || result_next;
     end
@@ -2084,6 +2090,8 @@ module ulrx_solver
     .s_poly           (s_poly),
     .shared_a         (shared_a),
     .shared_b         (shared_b),
+    .shared_c         (shared_c),
+    .shared_d         (shared_d),
     .sine             (sine),
     .sum_a            (sum_a),
     .t                (t),

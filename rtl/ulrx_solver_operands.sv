@@ -106,6 +106,8 @@ module ulrx_solver_operands (
   input  logic               signed [17:0] s_poly,
   input  logic               signed [17:0] shared_a,
   input  logic               signed [17:0] shared_b,
+  input  logic               signed [17:0] shared_c,
+  input  logic               signed [17:0] shared_d,
   input  logic               signed [17:0] sine,
   input  logic               signed [36:0] sum_a,
   input  logic               signed [17:0] t,
@@ -192,7 +194,8 @@ module ulrx_solver_operands (
                   | pick18(pick_numerator_a, w_minus)
                   | raw_numerator_a
                   | pick18(pick_third_a, 18'sd2)
-                  | pick18(pick_noise_a, kept_n_1);
+                  | pick18(pick_noise_a, kept_n_1)
+                  | pick18(pick_shared, shared_c);
   assign dot_b[1] = pick18(pick_grid_01_a, grid_sin_a)
                   | pick18(pick_lag_a, 18'(phasor_sin))
                   | pick18(pick_amplitude_a, b_2)
@@ -201,7 +204,8 @@ module ulrx_solver_operands (
                   | pick18(pick_numerator_a, e_difference)
                   | pick18(pick_raw_a, 18'(inverse))
                   | pick18(pick_third_a, ONE)
-                  | pick18(pick_noise_a, 18'(noise_scale));
+                  | pick18(pick_noise_a, 18'(noise_scale))
+                  | pick18(pick_shared, shared_d);
 
   // lane b
   assign dot_a[2] = pick18(pick_grid_0_b, 18'(rho_re[2]))

@@ -22,6 +22,9 @@ module tb_solver;
   logic               mult_enable;
   logic signed [17:0] mult_a;
   logic signed [17:0] mult_b;
+  logic signed [17:0] mult_c;
+  logic signed [17:0] mult_d;
+  logic               mult_subtract;
   logic signed [36:0] mult_product;
   logic [15:0]        recip_value;
   logic [16:0]        recip_result;
@@ -79,6 +82,9 @@ module tb_solver;
     .shared_enable    (mult_enable),
     .shared_a         (mult_a),
     .shared_b         (mult_b),
+    .shared_c         (mult_c),
+    .shared_d         (mult_d),
+    .shared_subtract  (mult_subtract),
     .shared_product   (mult_product),
     .shared_value     (recip_value),
     .shared_recip     (recip_result),
@@ -117,6 +123,9 @@ module tb_solver;
     .mult_enable   (mult_enable),
     .mult_a        (mult_a),
     .mult_b        (mult_b),
+    .mult_c        (mult_c),
+    .mult_d        (mult_d),
+    .mult_subtract (mult_subtract),
     .mult_product  (mult_product),
     .recip_value   (recip_value),
     .recip_result  (recip_result),
