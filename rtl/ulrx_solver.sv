@@ -1687,13 +1687,15 @@ module ulrx_solver
   // ---------------------------------------------------------------------------
   // Result and fallback
   // ---------------------------------------------------------------------------
-  // Count 0 orders the kept amplitudes and puts the noise test on the
-  // multiplier, count 1 tests the floor and the amplitude ratio, count 2
-  // takes the noise test's signs, picks the phases and adds the peak to
-  // them, counts 3 to 4 divide them by three on the multiplier and count 5
-  // writes the offsets.
-  logic signed [17:0] smaller;
-  logic signed [17:0] larger;
+  // The amplitude ratio is tested on the multiplier in the last iteration,
+  // which leaves it idle from cycle 27, once the kept amplitudes are final:
+  // lanes a and b form n_2 2^16 - n_1 AMP_RATIO and n_1 2^16 - n_2 AMP_RATIO
+  // in cycle 27, and the sign of the lane with the smaller amplitude first
+  // is taken in cycle 29. Result count 0 orders the kept amplitudes, tests
+  // the floor and puts the noise test on the multiplier, count 2 takes the
+  // noise test's signs, picks the phases and adds the peak to them, counts 3
+  // to 4 divide them by three on the multiplier and count 5 writes the
+  // offsets.
   logic signed [15:0] larger_theta;
   logic               below_floor;
   logic               below_ratio;
@@ -1701,9 +1703,6 @@ module ulrx_solver
   logic               fallback_next;
   logic signed [15:0] result_theta_1;
   logic signed [15:0] result_theta_2;
-  logic signed [36:0] ratio_margin;
-
-  assign ratio_margin = (37'(smaller) <<< 16) - 37'(larger) * 37'(AMP_RATIO);
 
   // rho_scaled D - n_i noise_scale on lanes a and b. A margin of zero or
   // more fails the test, so only the sign bits load the multiplier's sums.
@@ -1727,15 +1726,13 @@ module ulrx_solver
   );
 
   always_ff @(posedge order_clk) begin
-    smaller      <= (kept_n_1 >= kept_n_2) ? kept_n_2 : kept_n_1;
-    larger       <= (kept_n_1 >= kept_n_2) ? kept_n_1 : kept_n_2;
     larger_theta <= ((kept_n_1 >= kept_n_2) ? kept_theta_1 : kept_theta_2) + peak_theta;
     below_floor  <= kept_det4 < floor_hold;
   end
 
   always_ff @(posedge clk) begin
-    if (phase == RESULT && count == 8'd1) begin
-      below_ratio <= ratio_margin < 37'sd0;
+    if (phase == ITERATE && last_iteration && at_cycle[29]) begin
+      below_ratio <= (kept_n_1 >= kept_n_2) ? sum_a[36] : sum_b[36];
     end
   end
 
@@ -1855,10 +1852,14 @@ module ulrx_solver
   logic pick_third_b;
   logic pick_noise_a;                      // noise margins, result count 0
   logic pick_noise_b;
+  logic pick_ratio_a;                      // ratio margins, last cycle 27
+  logic pick_ratio_b;
+  logic ratio_next;
   logic result_next;
 
   assign result_next = phase == ITERATE && at_cycle[LAST_CYCLE] && last_iteration;
   assign shared_next = (phase == IDLE && !start) || (phase == RESULT && count == 8'(LAST_RESULT));
+  assign ratio_next  = phase == ITERATE && ring_next[27] && last_iteration;
   logic minus_a;
   logic minus_b;
 
@@ -1915,6 +1916,8 @@ module ulrx_solver
       pick_third_b     <= 1'b0;
       pick_noise_a     <= 1'b0;
       pick_noise_b     <= 1'b0;
+      pick_ratio_a     <= 1'b0;
+      pick_ratio_b     <= 1'b0;
     end else begin
       pick_amplitude_a <= ring_next[16] && busy;
       pick_amplitude_b <= ring_next[16] && phase != IDLE;
@@ -1969,6 +1972,8 @@ module ulrx_solver
       pick_third_b     <= (phase == RESULT && count == 8'd2) && phase != IDLE;
       pick_noise_a     <= result_next && busy;
       pick_noise_b     <= result_next && phase != IDLE;
+      pick_ratio_a     <= ratio_next && busy;
+      pick_ratio_b     <= ratio_next;
     end
   end
 
@@ -1981,9 +1986,9 @@ module ulrx_solver
     end else begin
       minus_a <= ring_next[16] || ring_next[18]
               || (ring_next[25] && n_1[17]) || (ring_next[26] && n_2[17]) || result_next
-              || (shared_next && shared_subtract);
+              || ratio_next || (shared_next && shared_subtract);
       minus_b <= ring_next[5] || ring_next[6] || ring_next[8] || ring_next[9] || ring_next[12]
-              || ring_next[13] || ring_next[16] || ring_next[23] || result_next;
+              || ring_next[13] || ring_next[16] || ring_next[23] || result_next || ratio_next;
     end
   end
 
@@ -2042,6 +2047,8 @@ module ulrx_solver
     .pick_third_b     (pick_third_b),
     .pick_noise_a     (pick_noise_a),
     .pick_noise_b     (pick_noise_b),
+    .pick_ratio_a     (pick_ratio_a),
+    .pick_ratio_b     (pick_ratio_b),
     .a_poly           (a_poly),
     .alpha            (alpha),
     .b_1              (b_1),

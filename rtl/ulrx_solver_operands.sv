@@ -6,7 +6,9 @@
 // module of its own so that synthesis maps it as a plain AND-OR in front of
 // the multiplier, apart from the register enables of the solver. Each lane
 // has its own copy of the selects, which halves their fanout.
-module ulrx_solver_operands (
+module ulrx_solver_operands
+  import ulrx_pkg::*;
+(
   input  logic               pick_amplitude_a,
   input  logic               pick_amplitude_b,
   input  logic               pick_b_1_a,
@@ -58,6 +60,8 @@ module ulrx_solver_operands (
   input  logic               pick_third_b,
   input  logic               pick_noise_a,
   input  logic               pick_noise_b,
+  input  logic               pick_ratio_a,
+  input  logic               pick_ratio_b,
   input  logic               signed [17:0] a_poly,
   input  logic               signed [17:0] alpha,
   input  logic               signed [17:0] b_1,
@@ -125,6 +129,8 @@ module ulrx_solver_operands (
   localparam logic signed [17:0] ONE       = 18'sd16384;
   localparam logic signed [17:0] THREE_ONE = 18'sd49152;
   localparam logic signed [17:0] THIRD     = 18'sd21845;
+  localparam logic signed [17:0] UNIT_16   = 18'sd65536;
+  localparam logic signed [17:0] RATIO     = 18'(AMP_RATIO);
 
   function automatic logic signed [17:0] pick18(input logic select, input logic signed [17:0] value);
     pick18 = select ? value : '0;
@@ -167,6 +173,7 @@ module ulrx_solver_operands (
                   | pick18(pick_numerator_a, alpha)
                   | pick18(pick_third_a, 18'(result_theta_1))
                   | pick18(pick_noise_a, 18'(rho_scaled))
+                  | pick18(pick_ratio_a, kept_n_2)
                   | pick18(pick_shared, shared_a);
   assign dot_b[0] = pick18(pick_grid_01_a, grid_cos_a)
                   | pick18(pick_grid_23_a, b_inner)
@@ -184,6 +191,7 @@ module ulrx_solver_operands (
                   | pick18(pick_numerator_a, e_sum)
                   | pick18(pick_third_a, THIRD)
                   | pick18(pick_noise_a, kept_det)
+                  | pick18(pick_ratio_a, UNIT_16)
                   | pick18(pick_shared, shared_b);
   assign dot_a[1] = pick18(pick_grid_0_a, 18'(rho_im[1]))
                   | pick18(pick_grid_1_a, 18'(rho_im[3]))
@@ -194,7 +202,7 @@ module ulrx_solver_operands (
                   | pick18(pick_numerator_a, w_minus)
                   | raw_numerator_a
                   | pick18(pick_third_a, 18'sd2)
-                  | pick18(pick_noise_a, kept_n_1)
+                  | pick18(pick_noise_a || pick_ratio_a, kept_n_1)
                   | pick18(pick_shared, shared_c);
   assign dot_b[1] = pick18(pick_grid_01_a, grid_sin_a)
                   | pick18(pick_lag_a, 18'(phasor_sin))
@@ -205,6 +213,7 @@ module ulrx_solver_operands (
                   | pick18(pick_raw_a, 18'(inverse))
                   | pick18(pick_third_a, ONE)
                   | pick18(pick_noise_a, 18'(noise_scale))
+                  | pick18(pick_ratio_a, RATIO)
                   | pick18(pick_shared, shared_d);
 
   // lane b
@@ -222,7 +231,8 @@ module ulrx_solver_operands (
                   | pick18(pick_compare_b, kept_fit)
                   | pick18(pick_numerator_b, alpha)
                   | pick18(pick_third_b, 18'(result_theta_2))
-                  | pick18(pick_noise_b, 18'(rho_scaled));
+                  | pick18(pick_noise_b, 18'(rho_scaled))
+                  | pick18(pick_ratio_b, kept_n_1);
   assign dot_b[2] = pick18(pick_grid_0_b, grid_cos_b)
                   | pick18(pick_grid_1_b, b_outer)
                   | pick18(pick_grid_2_b, b_k_2)
@@ -239,7 +249,8 @@ module ulrx_solver_operands (
                   | pick18(pick_compare_b, det)
                   | pick18(pick_numerator_b, e_sum)
                   | pick18(pick_third_b, THIRD)
-                  | pick18(pick_noise_b, kept_det);
+                  | pick18(pick_noise_b, kept_det)
+                  | pick18(pick_ratio_b, UNIT_16);
   assign dot_a[3] = pick18(pick_grid_0_b, 18'(rho_im[2]))
                   | pick18(pick_grid_2_b, b_inner)
                   | rho_re_pick_b
@@ -247,7 +258,7 @@ module ulrx_solver_operands (
                   | pick18(pick_gradient_b, s1)
                   | pick18(pick_numerator_b, w_minus)
                   | pick18(pick_third_b, 18'sd2)
-                  | pick18(pick_noise_b, kept_n_2);
+                  | pick18(pick_noise_b || pick_ratio_b, kept_n_2);
   assign dot_b[3] = pick18(pick_grid_0_b, grid_sin_b)
                   | pick18(pick_grid_2_b, b_inner)
                   | pick18(pick_lag_b, 18'(phasor_sin))
@@ -255,7 +266,7 @@ module ulrx_solver_operands (
                   | pick18(pick_gradient_b, n_1_now)
                   | pick18(pick_numerator_b, e_difference)
                   | pick18(pick_third_b, ONE)
-                  | pick18(pick_noise_b, 18'(noise_scale));
-
+                  | pick18(pick_noise_b, 18'(noise_scale))
+                  | pick18(pick_ratio_b, RATIO);
 
 endmodule
