@@ -165,17 +165,23 @@ DR32   Offsets 0 Hz, 6.5 Hz and 9,343 Hz apart settle  serious   Met by the corr
        determinant near 6.3, so the fallback bit of              test, by the determinant or for want of a fit.
        DR4 is not set.
 DR33   The partition synthesizes to 75,626 cells and   serious   Open. The outline is derived again from the     Synthesis and placement records
-       the top's own logic to 62,220, against 27,000             real area, and the top's bounding box is kept   in runs/, the latest the solver
-       and 14,000 planned.                                       at 4:3. Clock gates in the solver and the       area record
+       the top's own logic to 62,220, against 27,000             real area, and the top's bounding box is kept   in runs/, the latest the top
+       and 14,000 planned.                                       at 4:3. Clock gates in the solver and the       size record
                                                                  generator and the generator's use of the
-                                                                 solver's phasor unit take the top's own logic
-                                                                 from 58,265 to 52,241 cells, 10,241 over its
-                                                                 ceiling of 42,000.
+                                                                 solver's phasor unit took the top's own logic
+                                                                 from 58,265 to 52,241 cells. Two shared
+                                                                 shifters in the solver, seven correlation sums
+                                                                 read through the summer's own selects, the
+                                                                 generator on both products of a multiplier
+                                                                 lane and the ratio test on the multiplier take
+                                                                 it from 53,412 to 48,581 cells as sign-off
+                                                                 counts them, 6,581 over its ceiling of 42,000.
 DR45   The corrected solve does not use rho_0, so the  minor     Fixed. The noise test of DR48 forms rho_0 from  ``test=solver``: one offset
-       partitions' diagonal squarers and sums and                the four diagonal sums, so the partitions'      alone at 0 dB on 1 PRB falls
-       the hub's four diagonal sums serve no                     squarers and the hub's sums decide a            back by the noise test. Unit
-       function, and no test can observe them.                   fallback, which the top-level bench sees at     bench, 8 noise fallbacks
-                                                                 ``FALLBACK`` and ``SOLVE_OFFSETS``.
+       partitions' diagonal squarers and sums and                the diagonal sums, so the partitions' squarers  alone at 0 dB on 1 PRB falls
+       the hub's four diagonal sums serve no                     and the hub's sum decide a fallback, which the  back by the noise test. Unit
+       function, and no test can observe them.                   top-level bench sees at ``FALLBACK`` and        bench, 8 noise fallbacks
+                                                                 ``SOLVE_OFFSETS``. The hub adds all diagonal
+                                                                 words into one sum, rho_0.
 =====  ==============================================  ========  ==============================================  ===============================
 
 Review of the solver update rule and the new outlines

@@ -157,7 +157,9 @@ For DMRS index m = 0 to 3 (symbol l_m = 2 + 3m) each partition forms
 
     R[m][n] = sum over its subcarriers k and antennas a of z[k][m][a] * conj(z[k][n][a])
 
-exactly, in integers. The hub adds the eight matrices.
+exactly, in integers. The hub adds the eight matrices. It keeps only the
+sums that the solver uses, each added as its words arrive: the trace rho_0
+and the sum of the words of each lag below (unit notes, Lags).
 
 Model and lags
 --------------------------------------------------------------------------------
@@ -301,7 +303,9 @@ Accuracy). ``num_prb`` is that of the pass one whose matrix is solved. With
 this limit 2^10 sqrt(N) / T is 11 times an integer square root (unit notes,
 Result), so the test needs no division and is exact in integers. It is a
 comparison of two products on the solver's multiplier in the result phase,
-and the solve time does not change.
+and the solve time does not change. The ratio test is likewise the sign of
+a sum of two products, formed on the multiplier in the idle cycles at the
+end of the last iteration.
 
 Coefficients
 --------------------------------------------------------------------------------

@@ -26,7 +26,7 @@ Module                      Function
 ``ulrx_dealer``             pass-one shares and pass-two tiles, tile records
 ``ulrx_merger``             round-robin result merger and egress tags
 ``ulrx_record_fifo``        record FIFO of the tiles dealt to one partition
-``ulrx_corr_sum``           sum of the eight correlation matrices
+``ulrx_corr_sum``           the eight correlation matrices, summed as the solver reads them
 ``ulrx_bank_manager``       solve sequence, bank tags, pass-two matching
 ``ulrx_mbist_seq``          memory BIST start and result collection
 ``ulrx_core_regs``          core registers, core side of the crossing
@@ -230,14 +230,25 @@ Correlation sum
 --------------------------------------------------------------------------------
 
 The merger passes every correlation word to ``ulrx_corr_sum`` with its
-partition number. A counter per partition gives the word index. Each 48-bit
-sum is kept as two 24-bit halves. The low half is read, added and written in
-one cycle, and the high half follows one cycle later with the carry, so two
-words to the same sum in consecutive cycles are both counted. Each half of
-each sum is a plain register behind its own ``ulrx_icg``, enabled by the
-write of that index, so the 768 sum flops need no hold multiplexers. The
-first word of each sum is written rather than added, and the sums are valid
-after the 128th word. They are held until the next pass one opens.
+partition number. A counter per partition gives the word index, and the
+word is added into the sum that the solver reads it in: the diagonal words
+0 to 3 into sum 0 (rho_0), and the words of each lag part into one of sums 4
+to 9 (solver unit notes, Lags). Each of the seven sums has 50 bits, kept as
+a low half of 24 bits and a high half of 26. The low half is read, added and
+written in one cycle, and the high half follows one cycle later with the
+carry and the word's sign, so two words to the same sum in consecutive
+cycles are both counted. Each half of each sum is a plain register behind
+its own ``ulrx_icg``, enabled by the write of that sum, so the 350 sum flops
+need no hold multiplexers. The first word of each sum is written rather
+than added, and the sums are valid after the 128th word. They are held
+until the next pass one opens.
+
+The solver reads the sums through the same index registers and selects.
+While its ``corr_read`` is high, from the cycle that takes ``start`` to the
+end of its lag phase, both index registers load the solver's ``corr_index``
+instead of the arriving word's sum, and ``read_word`` gives that sum one
+cycle later. No correlation word arrives then, since the next pass one
+waits in HEADER.
 
 Banks
 --------------------------------------------------------------------------------
@@ -518,7 +529,9 @@ the coefficient generator as black boxes. They are mapped cells, not placed
 instances, and include the 148 clock gates. They are listed by module
 below. They predate the flop enables of the tile, coefficient and ingress
 slices and of the record FIFO entries, which replaced 30 clock gates with a
-multiplexer ahead of each data flop.
+multiplexer ahead of each data flop, and the summer's seven sums of run
+``top_size_1``, which took it from 3,234 to 1,808 cells in the top's
+synthesis.
 
 =========================  ========
 Module                     Cells

@@ -50,7 +50,7 @@ Module                     Function
 The solver has one of each. The operand selects are a module of their own
 so that synthesis maps them as a plain AND-OR of registered selects in front
 of the multiplier. The coefficient generator has no multiplier, phasor unit
-or reciprocal of its own. It uses product 0 of the solver's multiplier unit,
+or reciprocal of its own. It uses lane a of the solver's multiplier unit,
 the solver's phasor unit and the solver's reciprocal unit while the solver
 is idle, through the ports listed below. The hub starts a solve only from
 its idle state, which it reaches after the coefficients of the previous
@@ -63,7 +63,11 @@ Solver port         Direction  Bits  Function
                                      the solver is idle
 ``shared_a``        in         18    first operand of product 0
 ``shared_b``        in         18    second operand of product 0
-``shared_product``  out        37    product 0, two enabled cycles after its operands
+``shared_c``        in         18    first operand of product 1
+``shared_d``        in         18    second operand of product 1
+``shared_subtract`` in         1     product 1 subtracted, given one cycle ahead of
+                                     the operands
+``shared_product``  out        37    lane a, two enabled cycles after its operands
 ``shared_value``    in         16    Q5.11 value, raised to 1.0, for the reciprocal
 ``shared_recip``    out        17    its reciprocal in Q1.15, four cycles later
 ``shared_angle``    in         16    angle for the phasor unit, taken in an enabled
@@ -75,9 +79,23 @@ Solver port         Direction  Bits  Function
 
 The solver's port ``num_prb`` (9 bits) carries the PRB count of the pass one
 whose matrix is solved, which the hub holds from the end of that pass. It
-must stay stable from ``start`` until ``done``, like ``corr_sum``.
+must stay stable from ``start`` until ``done``.
 
-The generator's ports ``mult_enable``, ``mult_a``, ``mult_b``,
+The solver reads the correlation sums through the summer's own read select
+(Lags), with the ports listed below. The summer holds its sums from the
+last word of the pass one until the next pass one opens.
+
+==================  =========  ====  ===============================================
+Solver port         Direction  Bits  Function
+==================  =========  ====  ===============================================
+``corr_read``       out        1     the summer's index registers take
+                                     ``corr_index``
+``corr_index``      out        4     sum to read in the next cycle
+``corr_word``       in         50    that sum, one cycle after its index
+==================  =========  ====  ===============================================
+
+The generator's ports ``mult_enable``, ``mult_a``, ``mult_b``, ``mult_c``,
+``mult_d``, ``mult_subtract``,
 ``mult_product``, ``recip_value``, ``recip_result``, ``phasor_angle``,
 ``phasor_cosine`` and ``phasor_sine`` are joined to them in ``ulrx_hub``.
 While the solver is busy the units serve the solver alone and the shared
@@ -97,7 +115,7 @@ pivots, the steps, the kept iterate, the result and the rho_0 and root
 registers of the noise test, behind 42 gates. The
 phasor unit advances through one gate, enabled while the solver is busy or
 ``shared_enable`` is high. In the generator the phasor result and the weight
-registers load the same way, behind 9 gates. Registers with a reset, the
+registers load the same way, behind 7 gates. Registers with a reset, the
 sequencers and the operand selects stay on the free-running clock. The test enable of every gate is
 the port ``scan_en``, as for the hub's other gates.
 
@@ -117,7 +135,7 @@ output). No value overflowed.
 ============================  ====  ========================================  ============
 Value                         Bits  Definition                                Largest seen
 ============================  ====  ========================================  ============
-``corr_sum`` words            48    word order of section 3
+correlation sums              50    sums 0 and 4 to 9 of section 3
 ``omega_1``, ``omega_2``      16    phase step per symbol
 theta_i, Delta                16    2^16 a turn
 rho_d, re and im              15    lags 1 to 3, below 2^14                   16,371
@@ -166,7 +184,7 @@ reports overflows in seven values, so the check fires on a bad input.
 Lags
 ================================================================================
 
-The correlation words are read in the partition's order: R[0][0] to R[3][3]
+A partition returns its correlation words in this order: R[0][0] to R[3][3]
 in words 0 to 3, then the real and the imaginary part of R[1][0] in words 4
 and 5, of R[2][0] in words 6 and 7, and so on for R[3][0], R[2][1], R[3][1]
 and R[3][2]. The lags are
@@ -174,23 +192,68 @@ and R[3][2]. The lags are
     rho_1 = 4 (R10 + R21 + R32),  rho_2 = 6 (R20 + R31),  rho_3 = 12 R30
 
 in 54-bit arithmetic. The diagonal words are used only by the noise test
-(Result). All six parts are
+(Result), as their total rho_0.
+
+The correlation summer ``ulrx_corr_sum`` therefore adds every word into the
+sum it belongs to as it arrives, and keeps the seven 50-bit sums listed
+below. 50 bits hold any total of three 48-bit word sums, so each sum equals
+the total of the 48-bit sums of its words. Sums 1 to 3 are not kept and read
+as zero.
+
+=====  ===========================  ==========================================
+Sum    Words of every partition     Value
+=====  ===========================  ==========================================
+0      0 to 3                       rho_0, the trace
+4, 5   4 and 5, 10 and 11, 14, 15   real and imaginary part of R10 + R21 + R32
+6, 7   6 and 7, 12 and 13           real and imaginary part of R20 + R31
+8, 9   8 and 9                      real and imaginary part of R30
+=====  ===========================  ==========================================
+
+All six parts are
 shifted by one amount, their largest bit length less 14, to the right when it
 is positive and to the left otherwise, and kept to 15 bits. A bit length here
 and below is that of the value with its sign bits removed, so a negative
 value v counts as -v - 1 and no negation is needed.
 
 The lags are formed in two passes over the six parts, one term at a time,
-so the 54-bit parts are never stored. A part is a sum of shifted words, 4 x
-for each word of rho_1, 4 x + 2 x for each word of rho_2 and 8 x + 4 x for
-rho_3, so parts have 3, 3, 4, 4, 2 and 2 terms. A term takes three cycles:
-its shifted word is loaded, then added to the accumulator in a low and a
+so the 54-bit parts are never stored. A part is a sum of shifted terms, 4 x
+for rho_1, 4 x + 2 x for rho_2 and 8 x + 4 x for rho_3, where x is the part's
+sum. The parts keep 3, 3, 4, 4, 2 and 2 terms, as when each word was a term
+of its own, and the terms that had read words 10 to 15 read sum 1, so the
+schedule and every lag value are unchanged. A term takes three cycles:
+its shifted sum is loaded, then added to the accumulator in a low and a
 high half of 27 bits, the high half taking the carry of the low one. One
 cycle after the last term of a part takes its bit length in the first pass
 or shifts it by the common amount in the second, and one cycle between the
 passes forms that amount. A pass is 60 cycles and the lag phase 121.
-``corr_sum`` must stay stable from ``start`` until ``done``, and the hub
-holds it for the whole solve.
+
+The solver reads the sums through the summer's own index registers and
+select, which no word uses while the lags are formed, since the next pass
+one waits at ``in_ready`` until the solve and its coefficients are done.
+``corr_read`` is high from the cycle that takes ``start`` to the end of the
+lag phase, and the index registers then load ``corr_index`` instead of the
+arriving word's sum. The index is given one cycle ahead of its use: the next
+term's sum in the cycle before a term is loaded, and sum 0 for lag count 1,
+which loads rho_0 (Result).
+
+Every normalizing shift of the solve goes through one of two shared
+shifters. Shifter a takes a value placed in a 68-bit word and shifts it
+right by up to 63, and shifter b takes 37 bits and up to 31. No two shifts
+fall in one cycle but those of the two gradient terms and of the two
+limited steps, whose second halves take shifter b. The shifts and their
+cycles are listed below. Each source is selected by a register loaded from
+the iteration ring one cycle ahead, as for the operand selects.
+
+=============================================  ==========================  =======
+Shift                                          Cycle                       Shifter
+=============================================  ==========================  =======
+lag part << 14, by its largest bit length      lag phase, second pass      a
+u^2, by its bit length less 17                 9                           a
+g_1 and g_2, by ``e_shift``                    21                          a and b
+pivot << 16, by its bit length                 22 and 23                   a
+raw step << 20, by 20 less its amount          27 and 28                   a
+step_1 and step_2, by the limit shift          30                          a and b
+=============================================  ==========================  =======
 
 Start
 ================================================================================
@@ -388,12 +451,15 @@ numerators                                                      23            2 
 reciprocals                                                     23, 24
 raw steps                                                       25, 26        2
 step 1, then step 2 shifted and saturated                       27, 28
+amplitude ratio margins, last iteration only                    27            2 sums
 step bit lengths, then step limit                               29, 30
+ratio sign, last iteration only                                 29
 new theta_i and Delta >> 1 written                              31
 ==============================================================  ============  =========
 
 The multiplier unit gives 36 sums an iteration, two in every cycle from 4 to
-14, and none in cycles 0 to 3, 17, 21, 24 and 27 to 31. The path that sets
+14, and none in cycles 0 to 3, 17, 21, 24 and 27 to 31, but for the two
+ratio margins in cycle 27 of the last iteration (Result). The path that sets
 the length runs from the half-angle phasor through u, t^2, the polynomials,
 c, n_i, g_i, its normalization, the numerators, the second reciprocal and raw
 step, the step shift and limit to the new phases, with no spare cycle.
@@ -442,11 +508,10 @@ product is formed, so the model and the RTL take the same decision for any
 input. On the slots of the model's section 8 the integer test and the float
 T agree to within 1 %.
 
-rho_0 << 8 is summed in one 58-bit register from the four diagonal words
-in the first four counts of the lag phase, one word a cycle. The register
-is then shifted right by one bit a cycle, s + 14 times, in the first grid
-pass, which is longer than the largest count of 54. This replaces an adder
-of four words and a barrel shifter. rho_scaled and the noise scale are
+rho_0 << 8 is loaded into one 58-bit register from the summer's sum 0 in
+count 1 of the lag phase. The register is then shifted right by one bit a
+cycle, s + 14 times, in the first grid pass, which is longer than the
+largest count of 54. This replaces a barrel shifter. rho_scaled and the noise scale are
 registers on the free-running clock that follow that register and
 ``num_prb``, both stable from the first grid pass to ``done``.
 
@@ -459,6 +524,16 @@ bits of the two sums feed the phase choice. The first test, which failed
 only a positive margin, loaded all 74 bits of the sums and moved the grid's
 sign and partial sum registers, which also start at the sums, to 725 and 707
 ps in the standalone mapping.
+
+The amplitude test is also formed on the multiplier. The kept amplitudes
+are final after cycle 25 of the last iteration, and the multiplier is idle
+from its cycle 27, so that cycle puts n_2 2^16 - n_1 ``AMP_RATIO`` on lane a
+and n_1 2^16 - n_2 ``AMP_RATIO`` on lane b. Cycle 29 keeps the sign of lane a
+when n_1 >= n_2 and that of lane b otherwise, which is the sign of
+min(n) x 2^16 - ``AMP_RATIO`` x max(n). Both amplitudes are below 2^17, so
+neither sum wraps. Result count 0 orders the kept phases and tests the
+floor, count 2 takes the noise signs and picks the phases, and the result
+still takes 6 cycles.
 
 The floor is ``det_floor``, taken as 2.0 when it holds less. ``fallback`` is
 1 for every cause. A phase is turned into an offset as (theta x 21845 +
@@ -530,8 +605,16 @@ at its issue step, and the phasor unit returns the phasor four steps later.
 The generator writes it in the next step, so a phasor is ready 6 steps after
 its issue, and a phasor is issued at most every second step. The phasors at
 the DMRS symbols are not stored. Each weight computes its two phasors
-again, and uses the multiplier in six steps of a period: four products with
-s and, in the next period, two products of n_i with r. A cycle in which
+again, and uses lane a of the multiplier in four steps of a period. The
+other component's phasor times s, or conj(s) for w_2, takes two steps of
+its own period, each a sum of two products: the real part in slot 7, with
+the second product subtracted for conj(s), and the imaginary part in slot
+8, whose first product takes the stored -s_im for conj(s). Each n_i part is
+formed in the step its sum arrives (slot 9 and the next period's slot 0),
+and the next period multiplies n_i with r in slots 5 and 6. |s|^2 is one sum
+of two squares in step 15, and step 16 forms -s_im as 0 - s_im x 1 for the
+weights of w_2. The generator gives the product's subtraction one step
+ahead on ``mult_subtract``, which the solver registers with its own. A cycle in which
 ``coef_valid`` is high and ``coef_ready`` low holds every register of the
 generator and, through ``mult_enable``, the borrowed multiplier and phasor
 unit, so a stalled entry stays on the port and the schedule resumes where it
@@ -542,7 +625,7 @@ step and slot. The steps are listed below.
 Step                                                   Steps
 =====================================================  ==========
 phasors psi[l_m] issued, s summed                      2 to 14
-squares of s, determinant and reciprocal               15 to 21
+|s|^2, -s_im, determinant and reciprocal              15 to 21
 weight m: phasors, products with s                     10 + 10 m
 weight m: n_i, products with r, entry m written        20 + 10 m
 phasors of entries 8 to 49 issued                      96 to 178
@@ -711,7 +794,10 @@ Verification
 The unit bench in ``tests/unit/solver`` runs both modules under Verilator
 against vectors that ``tests/unit/solver/make_vectors.py`` writes from the
 model into ``tests/cases/solver_unit``. It checks 90 solves and 16
-coefficient sets. Each solve carries its ``num_prb``, the slot's width for a
+coefficient sets. The vectors hold the 16 summed words of a matrix, and the
+bench stands in for the correlation summer: it forms the seven sums of the
+Lags section from them, each as the total of its 48-bit words in 50 bits,
+and returns the sum one cycle after ``corr_index``. Each solve carries its ``num_prb``, the slot's width for a
 slot and 273 for an exact matrix unless stated. The solves are the review
 and determinant cases on exact matrices and on slots, among them +1,600 /
 -800 Hz and both offsets at 0 Hz (DR46) and a second component at -10 dB and
@@ -766,68 +852,57 @@ dB down at 20 dB, both falling back by the noise test, and an equal pair at
 Size
 ================================================================================
 
-The counts below come from the top's synthesis (``make synth-top``), which
-keeps every module of the hub as its own hierarchy and maps with the ORFS
-area script to the ASAP7 LVT cells. They include the buffers that ABC adds,
-listed beside them. The previous design is the solver of the start from the
-stronger component, without clock gates, with the generator's own phasor
-pipeline, synthesized the same way. Each clock gate is a module of one cell,
-counted in its own row.
+The counts below come from the top's synthesis (``make NUM_CORES=3
+synth-top``), which keeps every module of the hub as its own hierarchy and
+maps with the ORFS area script to the ASAP7 LVT cells. They include the
+buffers that ABC adds, listed beside them. Each clock gate is a module of
+one cell, counted in its own row. The previous design is that of the noise
+test, on which the run ``top_size_1`` started, synthesized the same way.
 
-===============================  ==================  ==================  ==================
-Module                           Previous (buffers)  Gated (buffers)     This design
-                                                                         (buffers)
-===============================  ==================  ==================  ==================
-``ulrx_solver``                  19,897 (1,408)      16,296 (913)        17,437 (996)
-``ulrx_solver_mult``             7,707 (298)         6,989 (208)         6,989 (208)
-``ulrx_solver_operands``         1,792 (176)         1,796 (174)         2,105 (190)
-``ulrx_solver_phasor``           3,691 (168)         3,649 (144)         3,526 (140)
-``ulrx_reciprocal``              1,222 (47)          1,175 (47)          1,175 (47)
-``ulrx_coef_gen``                6,306 (335)         4,590 (215)         4,590 (215)
-clock gates                      0                   50                  52
-total                            40,615 (2,432)      34,545 (1,701)      35,874 (1,796)
-top, all own logic               58,265              52,241              53,632
-===============================  ==================  ==================  ==================
+===============================  ==================  ==================
+Module                           Previous (buffers)  This design
+                                                     (buffers)
+===============================  ==================  ==================
+``ulrx_solver``                  17,253 (981)        14,209 (763)
+``ulrx_solver_mult``             6,893 (209)         7,004 (207)
+``ulrx_solver_operands``         2,105 (190)         2,325 (191)
+``ulrx_solver_phasor``           3,554 (159)         3,540 (150)
+``ulrx_reciprocal``              1,230 (46)          1,230 (46)
+``ulrx_coef_gen``                4,452 (207)         3,520 (187)
+clock gates                      52                  50
+total                            35,539 (1,792)      31,878 (1,544)
+``ulrx_corr_sum``                3,234 (125)         1,808 (70)
+top, all own logic               56,419              51,277
+top, as sign-off counts it       53,412              48,581
+===============================  ==================  ==================
 
-The noise test of the Result section (design review, DR48) adds 1,391 cells
-to the top: 1,141 in the solver (the root, the rho_0 register with its word
-select and adder, the noise scale, rho_scaled and their selects), 309 in
-the operand selects and the rest in the hub, which holds the PRB count,
-while the mapping took 123 cells off the phasor unit. The gated column is
-the design before it.
+Five changes gave the difference, none of which changed a result, a cycle
+count or the model.
 
-Three changes gave the 6,070 cells of the gated column, none of which
-changed a result, a cycle count or the model.
+- The two shared shifters of the Lags section replace eight shifters of
+  their own, among them a 68-bit and a 77-bit barrel shifter.
+- The solver reads the correlation sums through the summer's index
+  registers and select, so its own 16-way word select is gone.
+- The summer keeps seven 50-bit sums instead of sixteen 48-bit words, and
+  rho_0 is its sum 0, which removes 418 flops, their gates and the solver's
+  four-word adder.
+- The generator takes both products of lane a, which removes its two 34-bit
+  mix accumulators and the hold register of |s|^2.
+- The amplitude test is formed on the multiplier, which removes a 37-bit
+  product by a constant, its subtraction and the ordered amplitudes.
 
-- The clock gates of the Design section remove the hold multiplexer of
-  2,339 flops, 2,003 of them in the solver and its multiplier unit.
-  ASAP7 has no flop with an enable, so each such flop had one or two
-  multiplexer cells in front of it, and the buffers of the enables go with
-  them.
-- The generator uses the solver's phasor unit. Its own sine table of 129
-  points, its five phasor stages and the two correction products on the
-  multiplier are gone, and the phasor unit gains one clock gate.
-- The phasor unit reads each table value from the points 0 to 64 only and
-  swaps the two values past the middle of the quarter, which halves the
-  table logic of its two reads.
+The multiplier unit, the phasor unit and the reciprocal are unchanged. Their
+counts move by up to about 400 cells between syntheses of the same RTL, as
+ABC maps the surrounding modules differently.
 
-The top is 11,632 cells above its ceiling of 42,000. Most of what remains is
-arithmetic that the 32-cycle iteration uses in every cycle: the four
-multipliers (6,989 cells), the phasor unit, the operand selects and the
-solver's shifters, leading-one searches and tables. Savings not yet taken
-are listed below, with estimates from the unit's own synthesis rather than
-from a run.
-
-- The normalizing shifts of the solver are about 2,000 cells in the
-  standalone mapping: the lag normalization, u^2, the two gradient terms,
-  the pivot mantissa, the raw step and the step limit. The five leading-one
-  searches (lags, u^2, gradient, pivots, steps) could share two, at a cost
-  in the pivot path's timing.
-- The grid tables take about 1,300 cells and the step weight tables about
-  650. Reading the grid's cosine and sine from one quarter table would
-  save part of the first.
-- A multiplier unit of two products instead of four does not fit the 36
-  sums of an iteration into 32 cycles without a new schedule.
+The top is 6,581 cells above its ceiling of 42,000. The four multipliers
+(about 7,000 cells) are what remains of the iteration's arithmetic, and a
+unit of two products does not fit the 36 sums of an iteration into 32
+cycles. Removal trials in the standalone mapping put 955 cells in all the
+solver's tables and their registers and 369 in its five leading-one
+searches, so neither holds a large saving. The smaller savings that remain
+in the solver and the generator are listed in the run record of
+``top_size_1``.
 
 Timing
 ================================================================================
@@ -847,19 +922,35 @@ below.
 ==================================================  ============
 Register group                                      Arrival (ps)
 ==================================================  ============
-``u_dot`` second stage                              611 to 620
-``u_dot`` first stage, from the operand selects     597 to 650
-``u_reciprocal`` mantissa output, for the solver    630
-``u_phasor`` correction products                    642 to 651
-``u_phasor`` table read, from the angle register    645
-``ulrx_solver`` own, worst (``step_1``)             624
-``ulrx_solver`` peak search (``peak_b``, theta_1)   576 to 577
+``u_dot`` second stage                              590 to 610
+``u_dot`` first stage, from the operand selects     618 to 642
+``u_reciprocal`` mantissa output, for the solver    635
+``u_phasor`` correction products                    640 to 648
+``u_phasor`` table read, from the angle register    660
+``ulrx_solver`` own, worst (``s_poly``)             633
+``ulrx_solver`` lags, through shifter a             625
+``ulrx_solver`` steps, through shifter a            615
+``ulrx_solver`` peak search (``peak_b``, theta_1)   583 to 587
 ``u_reciprocal`` Q5.11 output, for the generator    239
-``ulrx_coef_gen``, worst (``dmrs_phase_1``)         679
+``ulrx_coef_gen``, worst (``dmrs_phase_2``)         511
+``ulrx_corr_sum``, worst (the sums)                 600
 ==================================================  ============
 
 Every register-to-register path is below the goal of about 700 ps, which
 leaves room for wires, fanout buffers and the 5 % derate of the placed top.
+A shift through a shared shifter adds its source select and amount select
+to the path, and the destinations of shifter a arrive at 591 to 625 ps. The
+normalization of u^2 takes its bit length and shift in one cycle, as
+before, at 591 ps. The summer's index registers load the solver's index
+rather than select between it and their own, since a select in front of
+the 16-way read took the summer's sums from 624 to 695 ps. The hub, mapped
+whole in the same way, has its worst path at 756 ps from the dealer's state
+into the parser's subcarrier count, logic that this design does not change
+and that mapped at 691 ps from the previous RTL. Its worst path through
+the changed modules, 738 ps, runs from the generator's operand selects
+through the solver's into the multiplier's first stage, 733 ps from the
+previous RTL, whose generator's mix accumulators had reached 770 ps.
+
 The generator, mapped alone before this design, reached 756 ps at its
 table's hold registers. It now compares the Gram magnitude with the two
 bounds of the determinant directly instead of comparing the difference,

@@ -42,7 +42,7 @@ are estimates.
 | Coverage, partition and top | 90 % of lines and branches | 100 % and 100 %; 98.4 % and 96.9 % | `signoff_part4`, runs/top_rtl_check_1.rst |
 | Mutants, partition and top | 26 of 30 and 14 of 20 | 29 and 20; 27 and 17 | `signoff_part4`, runs/top_rtl_check_1.rst |
 | Partition cells (planned 54,000) | at most 81,000 | 75,639 as sign-off counts them (79,668 synthesized) | runs/part_route_4.rst |
-| Top's own cells (planned 28,000) | at most 42,000 | 53,715 as sign-off counts them | runs/top_signoff_1.rst |
+| Top's own cells (planned 28,000) | at most 42,000 | 48,581 as sign-off counts them (51,277 synthesized), from the RTL; not yet placed | run `top_size_1` |
 | Partition setup, routed, every mode | not negative | +11.8 ps at SS | runs/part_route_4.rst |
 | Partition hold, routed, every mode | not negative | +3.8 ps at FF on one SRAM write-data input | runs/part_route_4.rst |
 | Partition slew and clock slew | Liberty's 320 ps; 60 ps at TT | 346.5 ps on one scan-enable net (10 pins); 63.4 ps on one clock pin | runs/part_route_4.rst |
