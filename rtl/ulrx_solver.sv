@@ -242,14 +242,14 @@ module ulrx_solver
   // Lags 1 to 3, one term at a time
   // ---------------------------------------------------------------------------
   // Parts 0 to 5 are the real and imaginary parts of rho_1, rho_2 and rho_3,
-  // each a sum of shifted words: 4 x for rho_1, 4 x + 2 x for rho_2 and
-  // 8 x + 4 x for rho_3. A term takes three cycles: its shifted word is
+  // each a sum of shifted terms: 4 x for rho_1, 4 x + 2 x for rho_2 and
+  // 8 x + 4 x for rho_3. A term takes three cycles: its shifted value is
   // loaded, then added to the accumulator in a low and a high half of 27
   // bits. After the last term of a part one cycle takes its bit length
   // (first pass) or shifts it by the common amount (second pass), and one
   // cycle between the passes forms that amount.
   //
-  // The words are read through the correlation summer's own read select,
+  // The values are read through the correlation summer's own read select,
   // which is idle while the lags are formed. The summer adds the words of
   // each part into one 50-bit sum as they arrive: sum 0 holds rho_0, and
   // sums 4 to 9 the words of parts 0 to 5 before their weights. A part
@@ -259,11 +259,6 @@ module ulrx_solver
   // summer's index is a register, so each index is given one cycle ahead:
   // a term's sum for the cycle that loads it and sum 0 for lag count 1,
   // where no term is loaded.
-  logic               rho_summing;
-  logic signed [49:0] word_value;
-
-  assign word_value = signed'(corr_word);
-
   function automatic logic [3:0] term_index(input logic [2:0] part, input logic [1:0] term);
     if ((part < 3'd2 && term != 2'd0) || (part < 3'd4 && term[1])) begin
       term_index = 4'd1;
@@ -271,6 +266,8 @@ module ulrx_solver
       term_index = 4'(part) + 4'd4;
     end
   endfunction
+
+  logic signed [49:0] word_value;
   logic [2:0]         lag_part;
   logic [1:0]         lag_term;
   logic [1:0]         lag_sub;
@@ -286,6 +283,8 @@ module ulrx_solver
   logic [6:0]         lag_largest;
   logic signed [15:0] rho_re [1:3];
   logic signed [15:0] rho_im [1:3];
+
+  assign word_value = signed'(corr_word);
 
   // shift and last term of part p
   always_comb begin
@@ -1638,23 +1637,24 @@ module ulrx_solver
   // largest lag bit length (s + 14), which replaces a barrel shifter.
   logic [57:0] rho_work;
   logic [5:0]  rho_steps;
+  logic        rho_loading;
   logic        rho_shifting;
   logic [16:0] rho_scaled;
   logic [15:0] noise_scale;
   logic        rho_clk;
 
-  assign rho_summing  = phase == LAGS && count == 8'd1;
+  assign rho_loading  = phase == LAGS && count == 8'd1;
   assign rho_shifting = phase == GRID && rho_steps != '0;
 
   ulrx_icg u_rho_gate (
     .clk         (clk),
-    .enable      (rho_summing || rho_shifting),
+    .enable      (rho_loading || rho_shifting),
     .test_enable (scan_en),
     .gated_clk   (rho_clk)
   );
 
   always_ff @(posedge rho_clk) begin
-    if (rho_summing) begin
+    if (rho_loading) begin
       rho_work[57:8] <= corr_word;
       rho_work[7:0]  <= '0;
     end else begin
