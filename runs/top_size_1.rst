@@ -57,7 +57,7 @@ generated cases are unchanged.
    the lag schedule and values stay those of the word-by-word form. The
    solver's four-word rho_0 adder is gone.
 4. The coefficient generator takes both products of the solver's lane a.
-   Each part of a weight's mix with s is one sum, |s|^2 is one sum, and
+   Each part of a weight's mix with s is one sum, abs(s)^2 is one sum, and
    -s_im for conj(s) is formed once as 0 - s_im x 1, which removes the two
    34-bit mix accumulators and the square's hold register. The solver gains
    the ports ``shared_c``, ``shared_d`` and ``shared_subtract``.
@@ -97,7 +97,7 @@ and ``iteration_cycles`` 32, and counted the cells listed below.
 Commit   Change                                                      Cells
 =======  ==========================================================  ======
 a35db6c  starting point                                              53,412
-85e84a7  shared shifters, sums read through the summer, phasor round 51,117
+85e84a7  shared shifters, sums read by the summer, phasor rounding    51,117
 e7393b4  one diagonal sum                                            50,553
 f36b6fb  seven folded sums                                           49,604
 1cc98d3  generator on both products of lane a                        49,077

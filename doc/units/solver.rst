@@ -56,26 +56,26 @@ is idle, through the ports listed below. The hub starts a solve only from
 its idle state, which it reaches after the coefficients of the previous
 solve are written, so the two modules never need a unit in the same cycle.
 
-==================  =========  ====  ===============================================
-Solver port         Direction  Bits  Function
-==================  =========  ====  ===============================================
-``shared_enable``   in         1     advances the multiplier and the phasor unit while
-                                     the solver is idle
-``shared_a``        in         18    first operand of product 0
-``shared_b``        in         18    second operand of product 0
-``shared_c``        in         18    first operand of product 1
-``shared_d``        in         18    second operand of product 1
-``shared_subtract`` in         1     product 1 subtracted, given one cycle ahead of
-                                     the operands
-``shared_product``  out        37    lane a, two enabled cycles after its operands
-``shared_value``    in         16    Q5.11 value, raised to 1.0, for the reciprocal
-``shared_recip``    out        17    its reciprocal in Q1.15, four cycles later
-``shared_angle``    in         16    angle for the phasor unit, taken in an enabled
-                                     cycle
-``shared_cosine``   out        16    cosine of that angle in Q1.15, four enabled cycles
-                                     later
-``shared_sine``     out        16    its sine, with the cosine
-==================  =========  ====  ===============================================
+===================  =========  ====  ===============================================
+Solver port          Direction  Bits  Function
+===================  =========  ====  ===============================================
+``shared_enable``    in         1     advances the multiplier and the phasor unit while
+                                      the solver is idle
+``shared_a``         in         18    first operand of product 0
+``shared_b``         in         18    second operand of product 0
+``shared_c``         in         18    first operand of product 1
+``shared_d``         in         18    second operand of product 1
+``shared_subtract``  in         1     product 1 subtracted, given one cycle ahead of
+                                      the operands
+``shared_product``   out        37    lane a, two enabled cycles after its operands
+``shared_value``     in         16    Q5.11 value, raised to 1.0, for the reciprocal
+``shared_recip``     out        17    its reciprocal in Q1.15, four cycles later
+``shared_angle``     in         16    angle for the phasor unit, taken in an enabled
+                                      cycle
+``shared_cosine``    out        16    cosine of that angle in Q1.15, four enabled cycles
+                                      later
+``shared_sine``      out        16    its sine, with the cosine
+===================  =========  ====  ===============================================
 
 The solver's port ``num_prb`` (9 bits) carries the PRB count of the pass one
 whose matrix is solved, which the hub holds from the end of that pass. It
@@ -611,7 +611,7 @@ its own period, each a sum of two products: the real part in slot 7, with
 the second product subtracted for conj(s), and the imaginary part in slot
 8, whose first product takes the stored -s_im for conj(s). Each n_i part is
 formed in the step its sum arrives (slot 9 and the next period's slot 0),
-and the next period multiplies n_i with r in slots 5 and 6. |s|^2 is one sum
+and the next period multiplies n_i with r in slots 5 and 6. abs(s)^2 is one sum
 of two squares in step 15, and step 16 forms -s_im as 0 - s_im x 1 for the
 weights of w_2. The generator gives the product's subtraction one step
 ahead on ``mult_subtract``, which the solver registers with its own. A cycle in which
@@ -625,7 +625,7 @@ step and slot. The steps are listed below.
 Step                                                   Steps
 =====================================================  ==========
 phasors psi[l_m] issued, s summed                      2 to 14
-|s|^2, -s_im, determinant and reciprocal              15 to 21
+abs(s)^2, -s_im, determinant and reciprocal            15 to 21
 weight m: phasors, products with s                     10 + 10 m
 weight m: n_i, products with r, entry m written        20 + 10 m
 phasors of entries 8 to 49 issued                      96 to 178
@@ -887,7 +887,7 @@ count or the model.
   rho_0 is its sum 0, which removes 418 flops, their gates and the solver's
   four-word adder.
 - The generator takes both products of lane a, which removes its two 34-bit
-  mix accumulators and the hold register of |s|^2.
+  mix accumulators and the hold register of abs(s)^2.
 - The amplitude test is formed on the multiplier, which removes a 37-bit
   product by a constant, its subtraction and the ordered amplitudes.
 
