@@ -856,8 +856,8 @@ The counts below come from the top's synthesis (``make NUM_CORES=3
 synth-top``), which keeps every module of the hub as its own hierarchy and
 maps with the ORFS area script to the ASAP7 LVT cells. They include the
 buffers that ABC adds, listed beside them. Each clock gate is a module of
-one cell, counted in its own row. The previous design is that of the noise
-test, on which the run ``top_size_1`` started, synthesized the same way.
+one cell, counted in its own row. The previous design is the RTL on which
+run ``top_size_1`` started, synthesized the same way.
 
 ===============================  ==================  ==================
 Module                           Previous (buffers)  This design
