@@ -269,7 +269,9 @@ module ulrx_hub
   // Correlation sum and solver
   // ---------------------------------------------------------------------------
   logic                corr_clear;
-  logic [15:0][47:0]   corr_sums;
+  logic                corr_read;
+  logic [3:0]          corr_index;
+  logic [49:0]         corr_word;
   logic                corr_complete;
   logic                solver_start;
   logic [15:0]         solver_det_floor;
@@ -283,6 +285,9 @@ module ulrx_hub
   logic                coef_mult_enable;
   logic signed [17:0]  coef_mult_a;
   logic signed [17:0]  coef_mult_b;
+  logic signed [17:0]  coef_mult_c;
+  logic signed [17:0]  coef_mult_d;
+  logic                coef_mult_subtract;
   logic signed [36:0]  coef_mult_product;
   logic [15:0]         coef_recip_value;
   logic [16:0]         coef_recip_result;
@@ -298,7 +303,9 @@ module ulrx_hub
     .word_valid     (corr_valid),
     .word_partition (corr_partition),
     .word_data      (corr_data),
-    .sums           (corr_sums),
+    .read_enable    (corr_read),
+    .read_index     (corr_index),
+    .read_word      (corr_word),
     .complete       (corr_complete)
   );
 
@@ -317,7 +324,9 @@ module ulrx_hub
     .rst_n            (rst_n),
     .scan_en          (scan_en),
     .start            (solver_start),
-    .corr_sum         (corr_sums),
+    .corr_read        (corr_read),
+    .corr_index       (corr_index),
+    .corr_word        (corr_word),
     .det_floor        (solver_det_floor),
     .num_prb          (solver_prb),
     .busy             (),
@@ -330,6 +339,9 @@ module ulrx_hub
     .shared_enable    (coef_mult_enable),
     .shared_a         (coef_mult_a),
     .shared_b         (coef_mult_b),
+    .shared_c         (coef_mult_c),
+    .shared_d         (coef_mult_d),
+    .shared_subtract  (coef_mult_subtract),
     .shared_product   (coef_mult_product),
     .shared_value     (coef_recip_value),
     .shared_recip     (coef_recip_result),
@@ -430,6 +442,9 @@ module ulrx_hub
     .mult_enable   (coef_mult_enable),
     .mult_a        (coef_mult_a),
     .mult_b        (coef_mult_b),
+    .mult_c        (coef_mult_c),
+    .mult_d        (coef_mult_d),
+    .mult_subtract (coef_mult_subtract),
     .mult_product  (coef_mult_product),
     .recip_value   (coef_recip_value),
     .recip_result  (coef_recip_result),

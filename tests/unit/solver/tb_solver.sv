@@ -8,6 +8,8 @@ module tb_solver;
   logic               rst_n;
   logic               start;
   logic [15:0][47:0]  corr_sum;
+  logic [3:0]         corr_index;
+  logic [49:0]        corr_word;
   logic [15:0]        det_floor;
   logic [8:0]         num_prb;
   logic               busy;
@@ -20,6 +22,9 @@ module tb_solver;
   logic               mult_enable;
   logic signed [17:0] mult_a;
   logic signed [17:0] mult_b;
+  logic signed [17:0] mult_c;
+  logic signed [17:0] mult_d;
+  logic               mult_subtract;
   logic signed [36:0] mult_product;
   logic [15:0]        recip_value;
   logic [16:0]        recip_result;
@@ -29,12 +34,42 @@ module tb_solver;
 
   always #1 clk = ~clk;
 
+  // The correlation summer's read select, behind its index register. Sum 0
+  // is the total of the four diagonal words, sums 4 to 9 add the words of
+  // each lag part and sums 1 to 3 read as zero.
+  logic [3:0]         corr_index_held;
+  logic [15:0][49:0]  folded;
+
+  always_ff @(posedge clk) begin
+    corr_index_held <= corr_index;
+  end
+
+  function automatic logic [49:0] widened(input logic [47:0] value);
+    widened = 50'(signed'(value));
+  endfunction
+
+  always_comb begin
+    folded    = '0;
+    folded[0] = widened(corr_sum[0]) + widened(corr_sum[1]) + widened(corr_sum[2])
+              + widened(corr_sum[3]);
+    folded[4] = widened(corr_sum[4]) + widened(corr_sum[10]) + widened(corr_sum[14]);
+    folded[5] = widened(corr_sum[5]) + widened(corr_sum[11]) + widened(corr_sum[15]);
+    folded[6] = widened(corr_sum[6]) + widened(corr_sum[12]);
+    folded[7] = widened(corr_sum[7]) + widened(corr_sum[13]);
+    folded[8] = widened(corr_sum[8]);
+    folded[9] = widened(corr_sum[9]);
+  end
+
+  assign corr_word = folded[corr_index_held];
+
   ulrx_solver dut (
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (1'b0),
     .start            (start),
-    .corr_sum         (corr_sum),
+    .corr_read        (),
+    .corr_index       (corr_index),
+    .corr_word        (corr_word),
     .det_floor        (det_floor),
     .num_prb          (num_prb),
     .busy             (busy),
@@ -47,6 +82,9 @@ module tb_solver;
     .shared_enable    (mult_enable),
     .shared_a         (mult_a),
     .shared_b         (mult_b),
+    .shared_c         (mult_c),
+    .shared_d         (mult_d),
+    .shared_subtract  (mult_subtract),
     .shared_product   (mult_product),
     .shared_value     (recip_value),
     .shared_recip     (recip_result),
@@ -85,6 +123,9 @@ module tb_solver;
     .mult_enable   (mult_enable),
     .mult_a        (mult_a),
     .mult_b        (mult_b),
+    .mult_c        (mult_c),
+    .mult_d        (mult_d),
+    .mult_subtract (mult_subtract),
     .mult_product  (mult_product),
     .recip_value   (recip_value),
     .recip_result  (recip_result),
