@@ -39,6 +39,13 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
 
+# The extraction annotates one corner only, so the SPEF is read back for
+# each. Without it this report read -50.5 ps of hold on the partition's
+# SRAM write data in run part_route_5, and +5.7 ps with it.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/final.spef
+}
+
 set reports $build/reports
 file mkdir $reports
 report_worst_slack -max -digits 1
