@@ -303,22 +303,24 @@ partition,          75.4 mW   0.523 %   0.660 %    VDD at a register clock
                                                    VSS at the tile port's
                                                    clock buffer at the north
                                                    edge, (39.9, 279.7) um
+partition,          75.5 mW   0.521 %   0.648 %    the same two places
+``signoff_part5``
 ==================  ========  ========  =========  ==========================
 
 The M6 pair 0.5 um inside the north edge, which run ``signoff_2`` was the
 first to carry, took the worst drop from 0.842 to 0.600 %. In run
 ``signoff_part4`` the VSS drop rose to 0.660 % at the tile port's clock
-buffer, 0.04 points inside the partition's share. The maps below, from run
-``signoff_part4``, show the worst drop in each 1 um square of the
+buffer, 0.04 points inside the partition's share, and it was 0.648 % in
+run ``signoff_part5``. The maps below, from run ``signoff_part5``, show the worst drop in each 1 um square of the
 partition, from blue at none to red at the net's worst. The macros are
 white. The power of the SRAMs is their full-access estimate, so these
 figures are estimates.
 
 .. image:: ../runs/ulrx_part_ir_VDD.png
-   :alt: Partition VDD drop map of signoff_part4
+   :alt: Partition VDD drop map of signoff_part5
 
 .. image:: ../runs/ulrx_part_ir_VSS.png
-   :alt: Partition VSS drop map of signoff_part4
+   :alt: Partition VSS drop map of signoff_part5
 
 The pictures are drawn by ``make ir-maps`` (``scripts/ir_map.py``) from the
 pin voltages of each level's last sign-off run.

@@ -36,29 +36,29 @@ are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile time x lanes (partition goal) | at most 12,000 | 5,496 x 2 = 10,992 | `signoff_part4`, run `test=workload` |
+| Tile time x lanes (partition goal) | at most 12,000 | 5,496 x 2 = 10,992 | `signoff_part5`, run `test=workload` |
 | Solver iteration (top goal) | at most 32 cycles | 32 | same run |
-| Bench runs, both levels | all pass | 15 of 15 items and 16 of 16 | `signoff_part4`, runs/top_rtl_check_1.rst |
-| Coverage, partition and top | 90 % of lines and branches | 100 % and 100 %; 98.4 % and 96.9 % | `signoff_part4`, runs/top_rtl_check_1.rst |
-| Mutants, partition and top | 26 of 30 and 14 of 20 | 29 and 20; 27 and 17 | `signoff_part4`, runs/top_rtl_check_1.rst |
-| Partition cells (planned 54,000) | at most 81,000 | 75,639 as sign-off counts them (79,668 synthesized) | runs/part_route_4.rst |
+| Bench runs, both levels | all pass | 15 of 15 items and 16 of 16 | `signoff_part5`, runs/top_size_1.rst |
+| Coverage, partition and top | 90 % of lines and branches | 100 % and 100 %; 98.5 % and 96.9 % | `signoff_part5`, runs/top_size_1.rst |
+| Mutants, partition and top | 26 of 30 and 14 of 20 | 29 and 20; 27 and 17 | `signoff_part5`, runs/top_size_1.rst |
+| Partition cells (planned 54,000) | at most 81,000 | 75,639 as sign-off counts them (79,668 synthesized) | runs/part_route_5.rst |
 | Top's own cells (planned 28,000) | at most 42,000 | 48,581 as sign-off counts them (51,277 synthesized), from the RTL; not yet placed | run `top_size_1` |
-| Partition setup, routed, every mode | not negative | +11.8 ps at SS | runs/part_route_4.rst |
-| Partition hold, routed, every mode | not negative | +3.8 ps at FF on one SRAM write-data input | runs/part_route_4.rst |
-| Partition slew and clock slew | Liberty's 320 ps; 60 ps at TT | 346.5 ps on one scan-enable net (10 pins); 63.4 ps on one clock pin | runs/part_route_4.rst |
-| Partition routing, DRC and LVS | clean | 0 router markers, DRC and LVS pass | runs/part_route_4.rst |
+| Partition setup, routed, every mode | not negative | +20.6 ps at SS in func (+15.6 ps lowest of every mode and corner) | runs/part_route_5.rst |
+| Partition hold, routed, every mode | not negative | +5.7 ps at FF on a scan input | runs/part_route_5.rst |
+| Partition slew and clock slew | Liberty's 320 ps; 60 ps at TT | 270.4 ps at SS; 50.4 ps at TT | runs/part_route_5.rst |
+| Partition routing, DRC and LVS | clean | 0 router markers, routing, DRC and LVS pass | runs/part_route_5.rst |
 | Top setup, placed, SS | -50 ps or better | -4.8 ps (density 0.8) | runs/top_place_5.rst |
 | Top setup after the tree and after global routing, SS | not negative | -4.3 ps (hold +14.5 ps); -29.1 ps with setup repair at global routing, -109.0 ps after hold repair (trial) | runs/top_cts_5.rst, runs/top_grt_repair_1.rst |
 | Top setup and hold, routed, every mode | not negative | setup -401.2 ps at SS in the hub (3,461 endpoints); hold -10.2 ps at FF and -64.9 ps in shift; 241 pins over the slew limit (density 0.6 placement) | runs/top_signoff_1.rst |
 | Top routing | clean | 0 router markers (density 0.6 placement), GDS written; sign-off's routing, DRC and LVS not run | runs/top_route_4.rst |
-| Partition outline at 54 % | top box 4:3 | 136.08 x 284.04 um, 52.9 % at the floorplan, 55.6 % final | doc/floorplan.rst, `make check-targets` |
+| Partition outline at 54 % | top box 4:3 | 136.08 x 284.04 um, 52.9 % at the floorplan, 55.8 % final | doc/floorplan.rst, runs/part_route_5.rst |
 | Top bounding box | 4:3, L-shaped | 884.52 x 663.39 um, L of 440,146 um2 | doc/floorplan.rst |
 | Channels between partitions | at most 12 um | 9.72 um | `make check-targets` on top_route_4 |
 | Bumps | 50 um pitch, none over the notch | 171, pads clear of the notch by 9.26 um | doc/bump_map.csv, `make check-targets` |
-| Scan shift, partition final netlist | every chain | pass, 8 chains of 978 and 979 flops (7,828 flops) | runs/part_route_4.rst |
+| Scan shift, partition final netlist | every chain | pass, 8 chains of 978 and 979 flops (7,828 flops) | runs/part_route_5.rst |
 | Four-state reset | no unknown control output | pass (79,160 checks) | `make reset-x` |
 | SLVT share, final | at most 35 % | partition 1.3 %, top 9.4 % | `make check-targets` on part_route_4 and top_route_4 |
-| Partition static IR at peak power (75.4 mW, estimate) | 0.7 % a rail | VDD 0.523 %, VSS 0.660 % | runs/part_route_4.rst |
+| Partition static IR at peak power (75.5 mW, estimate) | 0.7 % a rail | VDD 0.521 %, VSS 0.648 % | runs/part_route_5.rst |
 | Top static IR at peak power (estimate) | 1.7 % a rail | not measured: the IR check of the grouped run had not ended | runs/top_signoff_1.rst |
 | Per-instance IR, partition and top together | 2.4 % a rail | not run (needs the top IR) | runs/top_signoff_1.rst |
 | Flat timing across both levels | not negative | setup -401.2 ps (hub, density 0.6 top), hold -18.6 ps at the partitions' result outputs | runs/top_route_4.rst |
