@@ -144,13 +144,24 @@ rather than clock gates, since a gate is clocked about 200 ps ahead of its
 registers and their load conditions arrive late in the cycle. The result
 slices and the egress slice keep their clock gates.
 
+Sign-off holds every clock pin to 60 ps at TT, which is 77 to 80 ps at SS.
+Once the SRAM and gate taps are made, each buffer that drives a clock pin
+estimated over 65 ps at SS moves to the middle of its loads if it stands
+more than 20 um from it, and is otherwise sized up to the next of BUFx4,
+BUFx8, BUFx12f and BUFx16f. A BUFx16f still over the target gets a BUFx12f
+of the same stage beside the loads over it. The pass repeats up to three
+times.
+
 After the tree, the constraints are read again with ``clock_tree_built``
 set, so that every port budget counts from the registers' mean clock
 arrival. Setup and hold are then repaired with the slow and fast corners
 loaded together (15 ps hold margin). The functional constraints hold
 ``scan_en`` and the BIST select at 0, so two further sessions repair hold
-in shift mode and setup and hold in memory BIST mode, each with its own
-constraints.
+in shift mode and in memory BIST mode, each with its own constraints. repair_design leaves alone a net that case analysis holds, so
+the electrical repair after placement and after global routing lifts every
+case analysis of the functional SDC (``flow/scripts/case_analysis.tcl``).
+The scan enable, the test mode and the two BIST select registers of the
+top then get their buffer trees.
 
 Inside the partition, every input is captured by a flop within 300 ps of
 its pin, and setup counts from the registers' mean arrival plus 700 ps. The

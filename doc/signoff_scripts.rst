@@ -46,6 +46,11 @@ which the top drives. The script confirms in every session that the cells
 behind these pins of each instance see the mode's values (``bist_sel`` is
 free in the shift mode).
 
+A driver whose net has no load has no entry in a SPEF, and no path runs
+through it. Such drivers are counted apart and named in the summary. On the
+top of run ``top_route_4`` they were all 179 unannotated drivers (178 repair
+buffers left without loads and the unread ``ahb_htrans[0]``).
+
 The following table gives what fails a session.
 
 ==============================  ================================================
@@ -55,7 +60,8 @@ files                           a netlist, SPEF, SDC or Liberty file is missing
 link                            a cell or module other than a tap, filler or
                                 decap is unresolved, or an instance is missing
 parasitics                      ``report_parasitic_annotation`` finds an
-                                unannotated or partly annotated driver
+                                unannotated driver whose net has a load, or a
+                                partly annotated driver
 constraints                     the SDC stops or names an object that is absent
 case analysis                   a partition's test or BIST pin is not constant
 clocks                          the SDC defines no clock, or no register is found

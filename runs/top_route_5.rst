@@ -1,0 +1,101 @@
+================================================================================
+Top rebuilt with the register-tree gates, routed against the signed-off partition
+================================================================================
+
+1. Cause and fix
+================================================================================
+
+Run ``top_signoff_1`` judged the top of ``top_route_4`` (placed at density
+0.6) and found, besides the setup and hold misses of its old clock tree, two
+electrical faults that the flow itself had caused.
+
+- The partitions' BIST select ``part_bist_sel`` was driven by one INVx1 over
+  149.5 fF of wire (1.907 ns at SS). The functional SDC holds the select's
+  register by case analysis, and repair_design leaves a held net alone. The
+  placement and global routing stages had lifted the case analysis of the
+  ports ``scan_en``, ``test_mode`` and ``bist_sel`` only, which served the
+  partition but not the two held register pins of the top.
+- 26 register clock pins of the hclk tree were over the 60 ps limit at TT,
+  worst ``u_fabric/request_reg/CLK`` at 130.4 ps. The leaf buffer
+  ``clkbuf_3_6_0_hclk`` stood at x = 120.2 um and drove nine registers at
+  x = 33.4 to 59.6 um over 127.6 um of wire.
+
+The flow was changed as follows (commits b6af97c to f7c4303).
+
+- ``flow/scripts/case_analysis.tcl`` reads every ``set_case_analysis`` of
+  the functional SDC, and the repair of the placement and global routing
+  stages lifts all of them around repair_design.
+- The clock tree stage's clock pin slew pass, which had sized up leaf
+  buffers in the partition of run ``part_route_5``, also moves a buffer to
+  the middle of its loads when it stands more than 20 um from it, replaces
+  the clock-wire repair's own buffers by a BUFx12f, and gives a buffer at
+  the largest size a second buffer of the same stage for its loads over the
+  target.
+- The global routing stage removes buffers without loads (139 here), which
+  repair had left and which a SPEF leaves without parasitics.
+
+The RTL is that of commit a35db6c, before the size changes of runs
+``top_size_1`` and ``top_size_2``. The top was built from its synthesis
+through the clock tree against the views of ``part_route_4``, whose LEF
+equals that of ``part_route_5`` and whose insertion delays differ from it by
+at most 6.6 ps, and from the modes stage on against the views of
+``part_route_5``. It ran with ``make NUM_CORES=4`` through the modes and
+``make NUM_CORES=8`` from global routing, in build folder
+``/var/cache/ulrx_build10t``.
+
+2. Stages
+================================================================================
+
+The stages ran as follows.
+
+=================  ===========  ==============================================
+Stage              Time         Result
+=================  ===========  ==============================================
+synthesis          84 s         RTL of commit a35db6c
+global place       585 s        density 0.8
+repair             653 s        377 slew and 2 capacitance misses repaired,
+                                setup -12.0 ps, hold +33.3 ps
+clock tree         3,153 s      8 register groups at the spine's ends, 90 of
+                                96 gates on the register tree, partition
+                                clock pins 544.8 to 562.4 ps against a target
+                                of 550.6 ps, 9 clock buffers moved, sized or
+                                split for slew, 103 hold buffers, setup
+                                -19.9 ps, hold -26.9 ps
+modes              249 s        14 hold buffers in shift, 418 in mbist,
+                                hold +15.0 ps in both
+global route       about 1,500  -71.8 ps before repair, -10.3 ps and TNS
+                   s            -28.6 ps after, hold +11.6 ps, 916 hold
+                                buffers, no overflow
+=================  ===========  ==============================================
+
+The global routing stage's repairs printed:
+
+::
+
+    [INFO RSZ-0034] Found 279 slew violations.
+    [INFO RSZ-0051] Resized 1257 instances: 98 up, 0 up match, 0 down, 1159 VT
+    [INFO RSZ-0040] Inserted 35 buffers.
+    [INFO RSZ-0032] Inserted 916 hold buffers.
+    [INFO FLW-0074] 139 buffers without loads removed
+    worst slack max -10.3
+    tns max -28.6
+    worst slack min 11.6
+
+A fresh session on the global-routed database, with the clock on M5 and
+the placement's wire estimate, read setup +20.0 ps and hold +10.4 ps in func
+and hold +12.4 ps in shift, where ``top_signoff_1`` had read -64.9 ps.
+
+The following table compares the stages with those of the trial
+``top_tree_skew_1`` and of ``top_route_4``.
+
+=============================  ================  ================  ================
+Figure                         ``top_route_4``   ``top_tree_skew_1``  this run
+=============================  ================  ================  ================
+placement density              0.6               0.8               0.8
+setup after the tree           -206.4 ps         -38.2 ps          -19.9 ps
+hold buffers at the tree       not read          6,461             103
+setup at global route, before  -301.6 ps         -93.2 ps          -71.8 ps
+  repair
+setup at global route, after   not repaired      not run           -10.3 ps
+hold at global route           not read          -6.1 ps           +11.6 ps
+=============================  ================  ================  ================
