@@ -157,11 +157,12 @@ set, so that every port budget counts from the registers' mean clock
 arrival. Setup and hold are then repaired with the slow and fast corners
 loaded together (15 ps hold margin). The functional constraints hold
 ``scan_en`` and the BIST select at 0, so two further sessions repair hold
-in shift mode and in memory BIST mode, each with its own constraints. repair_design leaves alone a net that case analysis holds, so
-the electrical repair after placement and after global routing lifts every
-case analysis of the functional SDC (``flow/scripts/case_analysis.tcl``).
-The scan enable, the test mode and the two BIST select registers of the
-top then get their buffer trees.
+in shift mode and in memory BIST mode, each with its own constraints.
+repair_design leaves alone a net that case analysis holds, so the
+electrical repair after placement and after global routing lifts every case
+analysis of the functional SDC (``flow/scripts/case_analysis.tcl``). The
+scan enable, the test mode and the two BIST select registers of the top
+then get their buffer trees.
 
 Inside the partition, every input is captured by a flop within 300 ps of
 its pin, and setup counts from the registers' mean arrival plus 700 ps. The
