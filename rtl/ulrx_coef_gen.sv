@@ -77,9 +77,9 @@ module ulrx_coef_gen
   // Phase sequence
   // ---------------------------------------------------------------------------
   // Gathering walks (Omega_1 - Omega_2) l over the DMRS symbols l = 2, 5, 8,
-  // 11. Each weight takes Omega_1 l_m and Omega_2 l_m from its own pair of
-  // registers. Streaming walks Omega_1 l, Omega_2 l and (Omega_1 - Omega_2) l
-  // over l = 0 to 13.
+  // 11. Weight m forms Omega_i l_m directly as (8 or 2) Omega_i + (3 or 0)
+  // Omega_i, with l_m = 2 + 3m. Streaming walks Omega_1 l, Omega_2 l and
+  // (Omega_1 - Omega_2) l over l = 0 to 13.
   logic               issue;
   logic               in_weights;
   logic [3:0]         slot;
@@ -90,8 +90,8 @@ module ulrx_coef_gen
   logic [5:0]         next_item;
   logic signed [15:0] phase;
   logic signed [15:0] stride;
-  logic signed [15:0] dmrs_phase_1;        // Omega_1 l_m
-  logic signed [15:0] dmrs_phase_2;        // Omega_2 l_m
+  logic signed [15:0] dmrs_step;
+  logic signed [15:0] dmrs_phase;          // Omega_i l_m
   logic signed [15:0] issue_phase;
 
   assign in_weights   = step >= 8'(WEIGHT_FIRST) && step <= 8'(WEIGHT_LAST);
@@ -104,29 +104,23 @@ module ulrx_coef_gen
   assign next_item    = item + 6'd1;
 
   // slot 0 issues the phasor multiplied with s, slot 2 the weight's own one
+  assign dmrs_step  = (second ^ slot[1]) ? step_1 : step_2;
+  assign dmrs_phase = (period[1] ? dmrs_step <<< 3 : dmrs_step <<< 1)
+                    + (period[0] ? dmrs_step + (dmrs_step <<< 1) : 16'sd0);
+
   always_comb begin
     issue_phase = phase;
     if (weight_issue) begin
-      issue_phase = (second ^ slot[1]) ? dmrs_phase_1 : dmrs_phase_2;
+      issue_phase = dmrs_phase;
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance && step == 8'd0) begin
-      item         <= '0;
-      phase        <= step_cross <<< 1;
-      stride       <= step_cross + (step_cross <<< 1);
-      dmrs_phase_1 <= step_1 <<< 1;
-      dmrs_phase_2 <= step_2 <<< 1;
-    end else if (issue && weight_issue) begin
-      if (slot == 4'd2 && period == 4'd3) begin
-        dmrs_phase_1 <= step_1 <<< 1;
-        dmrs_phase_2 <= step_2 <<< 1;
-      end else if (slot == 4'd2) begin
-        dmrs_phase_1 <= dmrs_phase_1 + step_1 + (step_1 <<< 1);
-        dmrs_phase_2 <= dmrs_phase_2 + step_2 + (step_2 <<< 1);
-      end
-    end else if (issue) begin
+      item   <= '0;
+      phase  <= step_cross <<< 1;
+      stride <= step_cross + (step_cross <<< 1);
+    end else if (issue && !weight_issue) begin
       item <= next_item;
       case (next_item)
         6'd4: begin

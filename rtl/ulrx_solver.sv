@@ -1047,9 +1047,14 @@ module ulrx_solver
   logic signed [11:0] limited_2;
   logic signed [15:0] delta_next;
   logic [14:0]        delta_magnitude;
+  logic [15:0]        tripled_angle;
 
   assign delta_next      = delta + 16'(limited_2) - 16'(limited_1);
   assign delta_magnitude = delta[15] ? ~delta[14:0] : delta[14:0];
+
+  // The angle register holds 2 theta_i in cycles 3 and 8, so one adder
+  // forms both 3 theta_1 and 3 theta_2.
+  assign tripled_angle   = phasor_angle + (at_cycle[3] ? theta_1 : theta_2);
 
   always_ff @(posedge clk) begin
     if (grid_last && !grid_second) begin
@@ -1071,7 +1076,7 @@ module ulrx_solver
       phasor_angle <= theta_1 <<< 1;
     end
     if (at_cycle[3]) begin
-      phasor_angle <= theta_1 + (theta_1 <<< 1);
+      phasor_angle <= tripled_angle;
     end
     if (at_cycle[4]) begin
       phasor_angle <= theta_2;
@@ -1080,7 +1085,7 @@ module ulrx_solver
       phasor_angle <= theta_2 <<< 1;
     end
     if (at_cycle[8]) begin
-      phasor_angle <= theta_2 + (theta_2 <<< 1);
+      phasor_angle <= tripled_angle;
     end
     if (at_cycle[31]) begin
       theta_1      <= theta_1 + 16'(limited_1);
