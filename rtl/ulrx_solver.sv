@@ -54,9 +54,10 @@ module ulrx_solver
   logic [8:0]  loop_count;
   logic [15:0] floor_hold;
 
-  // sums of the multiplier unit, lanes a and b
+  // sums of the multiplier unit, lanes a and b, and the real projection sum
   logic signed [36:0] sum_a;
   logic signed [36:0] sum_b;
+  logic signed [36:0] real_total;
 
   // results of the two shared shifters
   logic signed [21:0] shift_result;
@@ -101,7 +102,7 @@ module ulrx_solver
 
   // Registers written in one cycle of the ring load through a clock gate
   // enabled by that cycle, which saves a hold multiplexer on every bit.
-  localparam logic [31:0] CYCLE_GATES = 32'h5A77_B641;
+  localparam logic [31:0] CYCLE_GATES = 32'h5E7F_FE41;
 
   logic [31:0] cycle_clk;
 
@@ -395,15 +396,26 @@ module ulrx_solver
   end
 
   // Each part loads through its own gate, in the second pass or in the
-  // rotation by the peak, lag d two cycles after its projection.
-  logic       rotating;
-  logic [3:1] rotate_write;
-  logic [5:0] part_write;
+  // rotation by the peak, once its projection has arrived. The imaginary
+  // parts come from lane a in cycles 7, 8 and 10, the real parts of lags 1
+  // and 3 from the two lane b halves in cycles 8 and 11 and that of lag 2
+  // from lane a in cycle 9.
+  logic               rotating;
+  logic [3:1]         rotate_re;
+  logic [3:1]         rotate_im;
+  logic [5:0]         part_write;
+  logic signed [36:0] rotated_re [1:3];
 
-  assign rotating        = phase == ROTATE;
-  assign rotate_write[1] = rotating && at_cycle[7];
-  assign rotate_write[2] = rotating && at_cycle[8];
-  assign rotate_write[3] = rotating && at_cycle[10];
+  assign rotating      = phase == ROTATE;
+  assign rotate_re[1]  = rotating && at_cycle[8];
+  assign rotate_re[2]  = rotating && at_cycle[9];
+  assign rotate_re[3]  = rotating && at_cycle[11];
+  assign rotate_im[1]  = rotating && at_cycle[7];
+  assign rotate_im[2]  = rotating && at_cycle[8];
+  assign rotate_im[3]  = rotating && at_cycle[10];
+  assign rotated_re[1] = real_total;
+  assign rotated_re[2] = sum_a;
+  assign rotated_re[3] = real_total;
 
   for (genvar i = 0; i < 6; i++) begin : gen_part_write
     assign part_write[i] = phase == LAGS && lag_sub == 2'd3 && lag_pass && lag_part == 3'(i);
@@ -417,24 +429,24 @@ module ulrx_solver
 
     ulrx_icg u_re_gate (
       .clk         (clk),
-      .enable      (part_write[2*d-2] || rotate_write[d]),
+      .enable      (part_write[2*d-2] || rotate_re[d]),
       .test_enable (scan_en),
       .gated_clk   (re_clk)
     );
 
     ulrx_icg u_im_gate (
       .clk         (clk),
-      .enable      (part_write[2*d-1] || rotate_write[d]),
+      .enable      (part_write[2*d-1] || rotate_im[d]),
       .test_enable (scan_en),
       .gated_clk   (im_clk)
     );
 
     always_ff @(posedge re_clk) begin
-      re_value <= rotating ? 16'(sum_a >>> 15) : 16'(signed'(shift_result[14:0]));
+      re_value <= rotating ? 16'(rotated_re[d] >>> 15) : 16'(signed'(shift_result[14:0]));
     end
 
     always_ff @(posedge im_clk) begin
-      im_value <= rotating ? 16'(sum_b >>> 15) : 16'(signed'(shift_result[14:0]));
+      im_value <= rotating ? 16'(sum_a >>> 15) : 16'(signed'(shift_result[14:0]));
     end
 
     assign rho_re[d] = re_value;
@@ -571,11 +583,12 @@ module ulrx_solver
   // Pair p = (k, l) enters every 4 cycles and leaves 14 cycles later, so a
   // frame of 4 cycles holds four pairs at different steps. Slot s of the
   // frame is step s, s + 4, s + 8 and s + 12 of the pairs entered in this
-  // frame and the three before it:
-  //   slot 0: Re rho_1 and rho_2 projections of b_l; n_k and n_l; peak
-  //   slot 1: Re rho_3 projection and C_m b_k; power; fit and the best pair
-  //   slot 2: C_m b_l and b_k^2 + b_l^2; partial b_l
-  //   slot 3: cb_k b_l and power x INVD_m; b_l and cb_k
+  // frame and the three before it. Lane a takes the sums of two products and
+  // lane b the single products:
+  //   slot 0: Re rho_1 projection and cb_k b_l; n_k and n_l
+  //   slot 1: Re rho_3 projection and C_m b_k; b_l; fit and the best pair
+  //   slot 2: b_k^2 + b_l^2 and C_m b_l; partial b_l, power, peak
+  //   slot 3: Re rho_2 projection and power x INVD_m; partial b_l, cb_k
   // Values that outlive a frame move down a register chain once a frame.
   logic [3:0]         slot;
   logic [3:0]         slot_next;
@@ -595,7 +608,6 @@ module ulrx_solver
   logic signed [17:0] b_outer;
   logic signed [17:0] b_next;
   logic signed [17:0] b_inner;
-  logic signed [17:0] b_inner_late;
   logic signed [17:0] cb_k;
   logic signed [17:0] cb_k_late;
   logic signed [17:0] b_k_1;
@@ -607,6 +619,7 @@ module ulrx_solver
   logic [5:0]         kl_2;
   logic [5:0]         kl_3;
   logic               live_1;
+  logic               live_2;
   logic               valid_1;
   logic               valid_2;
   logic               positive_1;
@@ -621,7 +634,6 @@ module ulrx_solver
   logic signed [17:0] grid_cos_a;
   logic signed [17:0] grid_sin_a;
   logic signed [17:0] grid_cos_b;
-  logic signed [17:0] grid_sin_b;
   logic signed [17:0] grid_late;
 
   logic               found;
@@ -713,26 +725,19 @@ module ulrx_solver
   logic [4:0]         lookup_m;
   logic signed [17:0] lookup_c;
   logic               operand_clk;
-  logic               sine_clk;
   logic               late_clk;
 
+  // lane a reads l for slot 0, 3 l for slot 1 and 2 l for slot 3
   assign table_l  = pair_l + (pair_l <<< 1);
-  assign lookup_l = slot[0] ? table_l : next_l;
+  assign lookup_l = slot[0] ? table_l : slot[2] ? pair_l <<< 1 : next_l;
   assign lookup_m = slot[0] ? pair_m : m_1;
   assign lookup_c = grid_c(lookup_m);
 
   ulrx_icg u_operand_gate (
     .clk         (clk),
-    .enable      (grid_setup || slot[0] || slot[3]),
+    .enable      (grid_setup || slot[0] || slot[2] || slot[3]),
     .test_enable (scan_en),
     .gated_clk   (operand_clk)
-  );
-
-  ulrx_icg u_sine_gate (
-    .clk         (clk),
-    .enable      (grid_setup || slot[3]),
-    .test_enable (scan_en),
-    .gated_clk   (sine_clk)
   );
 
   ulrx_icg u_late_gate (
@@ -745,11 +750,10 @@ module ulrx_solver
   always_ff @(posedge operand_clk) begin
     grid_cos_a <= grid_cosine(lookup_l);
     grid_sin_a <= grid_cosine(lookup_l - 5'd8);
-    grid_cos_b <= slot[0] ? lookup_c : grid_cosine(next_l <<< 1);
   end
 
-  always_ff @(posedge sine_clk) begin
-    grid_sin_b <= grid_cosine((next_l <<< 1) - 5'd8);
+  always_ff @(posedge slot_clk[0]) begin
+    grid_cos_b <= lookup_c;
   end
 
   always_ff @(posedge late_clk) begin
@@ -760,10 +764,12 @@ module ulrx_solver
   always_ff @(posedge clk) begin
     if (grid_setup) begin
       live_1  <= 1'b0;
+      live_2  <= 1'b0;
       valid_1 <= 1'b0;
       valid_2 <= 1'b0;
     end else if (slot[1]) begin
       live_1  <= pair_live;
+      live_2  <= live_1;
       valid_1 <= pair_valid;
       valid_2 <= valid_1;
     end
@@ -780,46 +786,63 @@ module ulrx_solver
     kl_3  <= kl_2;
   end
 
-  // slot 2: partial b_l; slot 3: b_l and cb_k, their copies for step 8
+  // slots 2 and 3: partial b_l and cb_k; slot 1: b_l of the pair entered a
+  // frame ago, kept for the next k when l = k + 1
+  logic next_pair;
   logic next_clk;
+
+  always_ff @(posedge slot_clk[3]) begin
+    next_pair <= pair_l == pair_k + 5'd1;
+  end
 
   ulrx_icg u_next_gate (
     .clk         (clk),
-    .enable      (slot[3] && pair_l == pair_k + 5'd1),
+    .enable      (slot[1] && next_pair),
     .test_enable (scan_en),
     .gated_clk   (next_clk)
   );
 
-  always_ff @(posedge slot_clk[2]) begin
-    grid_partial <= sum_a + sum_b;
+  logic partial_clk;
+
+  ulrx_icg u_partial_gate (
+    .clk         (clk),
+    .enable      (slot[2] || slot[3]),
+    .test_enable (scan_en),
+    .gated_clk   (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
+    grid_partial <= slot[2] ? sum_a : grid_partial + sum_a;
   end
 
   always_ff @(posedge slot_clk[3]) begin
-    b_inner      <= 18'((grid_partial + sum_a) >>> 14);
-    cb_k         <= 18'(sum_b >>> 16);
-    b_inner_late <= b_inner;
-    cb_k_late    <= cb_k;
+    cb_k      <= 18'(sum_b >>> 16);
+    cb_k_late <= cb_k;
+  end
+
+  always_ff @(posedge slot_clk[1]) begin
+    b_inner <= 18'((grid_partial + sum_a) >>> 14);
   end
 
   always_ff @(posedge next_clk) begin
     b_next <= 18'((grid_partial + sum_a) >>> 14);
   end
 
-  // slot 0: largest b of the first pass, from the pair entered a frame ago
+  // slot 2: largest b of the first pass, from the pair entered a frame ago
   always_ff @(posedge clk) begin
     if (grid_setup) begin
       peak_b     <= real_parts;
       peak_index <= '0;
-    end else if (slot[0] && live_1 && !grid_second && b_inner > peak_b) begin
+    end else if (slot[2] && live_2 && !grid_second && b_inner > peak_b) begin
       peak_b     <= b_inner;
-      peak_index <= kl_1[4:0];
+      peak_index <= kl_2[4:0];
     end
   end
 
   // slot 0: amplitude signs of the pair entered two frames ago
-  assign grid_cb_l = 18'(sum_a >>> 16);
+  assign grid_cb_l = 18'(sum_b >>> 16);
   assign grid_n_k  = 20'(b_k_2) + 20'(b_k_2 <<< 1) - 20'(grid_cb_l <<< 1);
-  assign grid_n_l  = 20'(b_inner_late) + 20'(b_inner_late <<< 1) - 20'(cb_k_late <<< 1);
+  assign grid_n_l  = 20'(b_inner) + 20'(b_inner <<< 1) - 20'(cb_k_late <<< 1);
 
   always_ff @(posedge clk) begin
     if (grid_setup) begin
@@ -832,12 +855,13 @@ module ulrx_solver
   end
 
   always_ff @(posedge slot_clk[0]) begin
-    grid_squares <= sum_b;
+    grid_squares <= sum_a;
   end
 
-  // slot 1: power of the pair entered two frames ago, fit of the one before
-  always_ff @(posedge slot_clk[1]) begin
-    grid_power <= 18'(((grid_squares <<< 1) + grid_squares - (sum_a <<< 2)) >>> 17);
+  // slot 2: power of the pair entered two frames ago; slot 1: fit of the
+  // pair entered three frames ago
+  always_ff @(posedge slot_clk[2]) begin
+    grid_power <= 18'(((grid_squares <<< 1) + grid_squares - (sum_b <<< 2)) >>> 17);
   end
 
   always_ff @(posedge clk) begin
@@ -1035,9 +1059,12 @@ module ulrx_solver
   // ---------------------------------------------------------------------------
   // Phases and phasors
   // ---------------------------------------------------------------------------
-  // The phasor unit reads its table in cycles 0, 1, 2, 4, 5, 8 and 9 for the
+  // The phasor unit reads its table in cycles 0, 1, 2, 4, 5, 7 and 8 for the
   // angles Delta >> 1, theta_1, 2 theta_1, 3 theta_1, theta_2, 2 theta_2 and
-  // 3 theta_2, and each phasor is used in the cycle it appears, 4 later.
+  // 3 theta_2, and each phasor appears 4 cycles later. An angle held for more
+  // than one cycle gives its phasor again, so 2 theta_1 appears in cycles 6
+  // and 7, theta_2 in 9 and 10 and 3 theta_2 from 12. The hold register keeps
+  // theta_1, 3 theta_1 and 2 theta_2 for their last products.
   logic signed [15:0] theta_2;
   logic signed [15:0] delta;
   logic [15:0]        phasor_angle;
@@ -1052,7 +1079,7 @@ module ulrx_solver
   assign delta_next      = delta + 16'(limited_2) - 16'(limited_1);
   assign delta_magnitude = delta[15] ? ~delta[14:0] : delta[14:0];
 
-  // The angle register holds 2 theta_i in cycles 3 and 8, so one adder
+  // The angle register holds 2 theta_i in cycles 3 and 7, so one adder
   // forms both 3 theta_1 and 3 theta_2.
   assign tripled_angle   = phasor_angle + (at_cycle[3] ? theta_1 : theta_2);
 
@@ -1081,10 +1108,10 @@ module ulrx_solver
     if (at_cycle[4]) begin
       phasor_angle <= theta_2;
     end
-    if (at_cycle[7]) begin
+    if (at_cycle[6]) begin
       phasor_angle <= theta_2 <<< 1;
     end
-    if (at_cycle[8]) begin
+    if (at_cycle[7]) begin
       phasor_angle <= tripled_angle;
     end
     if (at_cycle[31]) begin
@@ -1113,6 +1140,22 @@ module ulrx_solver
   assign shared_cosine = phasor_cos;
   assign shared_sine   = phasor_sin;
 
+  logic signed [15:0] hold_cos;
+  logic signed [15:0] hold_sin;
+  logic               hold_clk;
+
+  ulrx_icg u_hold_gate (
+    .clk         (clk),
+    .enable      (at_cycle[5] || at_cycle[8] || at_cycle[11]),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_cos <= phasor_cos;
+    hold_sin <= phasor_sin;
+  end
+
   // ---------------------------------------------------------------------------
   // Terms of the offset difference, Q14
   // ---------------------------------------------------------------------------
@@ -1140,7 +1183,7 @@ module ulrx_solver
   logic [15:0]        det4;
   logic signed [17:0] w_minus;
 
-  assign t_2_now    = 18'(sum_a >>> 14);
+  assign t_2_now    = 18'(sum_b >>> 14);
   assign u_2_length = length_64(64'(sum_b[31:0]));
   assign u_2_amount = (u_2_length > 7'd17) ? 5'(u_2_length - 7'd17) : 5'd0;
 
@@ -1155,10 +1198,18 @@ module ulrx_solver
     sine <= 18'(sum_b >>> 15);
   end
 
+  // u u is formed in cycles 15 and 16, so its bit length is taken in cycle
+  // 17 and its shift in cycle 18, off the multiplier's output path.
+  always_ff @(posedge cycle_clk[17]) begin
+    u_2_shift <= u_2_amount;
+  end
+
+  always_ff @(posedge cycle_clk[18]) begin
+    u_2_norm <= 18'(shift_result);
+  end
+
   always_ff @(posedge cycle_clk[9]) begin
     t_2       <= t_2_now;
-    u_2_shift <= u_2_amount;
-    u_2_norm  <= 18'(shift_result);
     a_poly    <= (t_2_now <<< 1) + t + (t <<< 1) + (ONE <<< 1);
     s_poly    <= 18'(((20'(t_2_now) <<< 3) + (20'(t_2_now) <<< 2) + (20'(t) <<< 2)
                       - (20'(ONE) <<< 1)) >>> 1);
@@ -1168,76 +1219,109 @@ module ulrx_solver
   end
 
   always_ff @(posedge cycle_clk[12]) begin
-    p_poly <= 18'(sum_a >>> 14) + 18'(sum_a >>> 14) + t_2 - t + ONE;
-    u_a    <= 18'(sum_b >>> 14);
+    p_poly <= 18'(sum_b >>> 14) + 18'(sum_b >>> 14) + t_2 - t + ONE;
   end
 
   always_ff @(posedge cycle_clk[13]) begin
-    c  <= 18'(sum_a >>> 14);
+    u_a <= 18'(sum_b >>> 14);
+  end
+
+  always_ff @(posedge cycle_clk[14]) begin
+    c <= 18'(sum_b >>> 14);
+  end
+
+  always_ff @(posedge cycle_clk[15]) begin
     s1 <= 18'(sum_b >>> 13);
   end
 
   always_ff @(posedge cycle_clk[16]) begin
-    det     <= 18'(sum_a >>> 13);
+    det <= 18'(sum_b >>> 13);
+  end
+
+  always_ff @(posedge cycle_clk[20]) begin
     w_minus <= 18'(sum_b >>> 16);
   end
 
-  always_ff @(posedge cycle_clk[17]) begin
-    det4 <= 16'(sum_a >>> 14);
+  always_ff @(posedge cycle_clk[19]) begin
+    det4 <= 16'(sum_b >>> 14);
   end
 
   // ---------------------------------------------------------------------------
   // Projections of the rotated lags
   // ---------------------------------------------------------------------------
-  // The products of cycles 5, 6 and 8 (theta_1) and 9, 12 and 13 (theta_2)
-  // arrive two cycles later. The imaginary sums are weighted by d.
+  // The imaginary projections are sums of lane a, those of theta_1 arriving
+  // in cycles 7, 8 and 10 and those of theta_2 in 12, 15 and 16, weighted by
+  // d. The real projection of theta_1 arrives in five parts, from lane b in
+  // cycles 7, 8, 10 and 11 and from lane a in cycle 9, and that of theta_2
+  // from lane a in cycles 11, 13 and 14. The slope sign for the peak search
+  // is used in the next cycle.
   logic signed [36:0] real_sum;
   logic signed [36:0] imag_sum;
   logic signed [17:0] b_1;
   logic signed [17:0] b_2;
   logic signed [17:0] beta_1;
   logic signed [17:0] beta_2;
-  logic signed [36:0] real_total;
+  logic signed [36:0] real_part;
   logic signed [38:0] imag_total;
+  logic               real_first;
+  logic               imag_first;
+  logic               real_clk;
+  logic               imag_clk;
 
-  assign real_total = real_sum + sum_a;
-  assign imag_total = 39'(imag_sum) + 39'(sum_b) + (39'(sum_b) <<< 1);
+  assign real_part  = (at_cycle[9] || at_cycle[13] || at_cycle[14]) ? sum_a : sum_b;
+  assign real_total = real_sum + real_part;
+  assign imag_total = 39'(imag_sum) + 39'(sum_a) + (39'(sum_a) <<< 1);
+  assign real_first = at_cycle[7] || at_cycle[11];
+  assign imag_first = at_cycle[7] || at_cycle[12];
 
-  // The sums start in cycles 7 and 11 and take the next lag in cycles 8 and
-  // 14. The slope sign for the peak search is used in the next cycle.
-  logic partial_clk;
-  logic partial_first;
-
-  assign partial_first = at_cycle[7] || at_cycle[11];
-
-  ulrx_icg u_partial_gate (
+  ulrx_icg u_real_gate (
     .clk         (clk),
-    .enable      (partial_first || at_cycle[8] || at_cycle[14]),
+    .enable      (real_first || at_cycle[8] || at_cycle[9] || at_cycle[10] || at_cycle[13]),
     .test_enable (scan_en),
-    .gated_clk   (partial_clk)
+    .gated_clk   (real_clk)
   );
 
-  always_ff @(posedge partial_clk) begin
-    real_sum <= partial_first ? sum_a : real_sum + sum_a;
-    imag_sum <= partial_first ? sum_b : imag_sum + (sum_b <<< 1);
+  ulrx_icg u_imag_gate (
+    .clk         (clk),
+    .enable      (imag_first || at_cycle[8] || at_cycle[15]),
+    .test_enable (scan_en),
+    .gated_clk   (imag_clk)
+  );
+
+  // Cycle 11 closes b_1 with lane b and opens b_2 with lane a. The rotation
+  // takes the real part of lag 3 alone, from cycle 10.
+  always_ff @(posedge real_clk) begin
+    real_sum <= real_first ? sum_a : real_total;
+    if (at_cycle[7] || (rotating && at_cycle[10])) begin
+      real_sum <= sum_b;
+    end
+  end
+
+  always_ff @(posedge imag_clk) begin
+    imag_sum <= imag_first ? sum_a : imag_sum + (sum_a <<< 1);
   end
 
   always_ff @(posedge cycle_clk[10]) begin
     slope_up <= !imag_total[38];
-    b_1      <= 18'(real_total >>> 16);
     beta_1   <= 18'(imag_total >>> 17);
   end
 
-  always_ff @(posedge cycle_clk[15]) begin
-    b_2    <= 18'(real_total >>> 16);
+  always_ff @(posedge cycle_clk[11]) begin
+    b_1 <= 18'(real_total >>> 16);
+  end
+
+  always_ff @(posedge cycle_clk[14]) begin
+    b_2 <= 18'(real_total >>> 16);
+  end
+
+  always_ff @(posedge cycle_clk[16]) begin
     beta_2 <= 18'(imag_total >>> 17);
   end
 
   // ---------------------------------------------------------------------------
   // Amplitudes, gradient terms and fit
   // ---------------------------------------------------------------------------
-  logic signed [17:0] n_1_now;
-  logic signed [17:0] n_2_now;
+  logic signed [17:0] n_now;
   logic signed [17:0] n_1;
   logic signed [17:0] n_2;
   logic signed [17:0] n_abs_1;
@@ -1253,25 +1337,31 @@ module ulrx_solver
   logic signed [17:0] fit_now;
   logic signed [17:0] fit;
 
-  assign n_1_now         = 18'(sum_a >>> 16);
-  assign n_2_now         = 18'(sum_b >>> 16);
+  // n_2 arrives in cycle 17 and n_1 in cycle 18, g_1 in 19 and g_2 in 20
+  assign n_now           = 18'(sum_a >>> 16);
   // The larger bit length of the two is that of the OR of their magnitudes
   logic [36:0] gradient_bits;
 
-  assign gradient_bits   = (sum_a[36] ? ~sum_a : sum_a) | (sum_b[36] ? ~sum_b : sum_b);
+  assign gradient_bits   = (gradient_1[36] ? ~gradient_1 : gradient_1) | (sum_a[36] ? ~sum_a : sum_a);
   assign gradient_length = length_64(64'(gradient_bits));
   assign fit_now         = 18'(sum_a >>> 15);
 
+  always_ff @(posedge cycle_clk[17]) begin
+    n_2     <= n_now;
+    n_abs_2 <= n_now[17] ? -n_now : n_now;
+  end
+
   always_ff @(posedge cycle_clk[18]) begin
-    n_1     <= n_1_now;
-    n_2     <= n_2_now;
-    n_abs_1 <= n_1_now[17] ? -n_1_now : n_1_now;
-    n_abs_2 <= n_2_now[17] ? -n_2_now : n_2_now;
+    n_1     <= n_now;
+    n_abs_1 <= n_now[17] ? -n_now : n_now;
+  end
+
+  always_ff @(posedge cycle_clk[19]) begin
+    gradient_1 <= sum_a;
   end
 
   always_ff @(posedge cycle_clk[20]) begin
-    gradient_1 <= sum_a;
-    gradient_2 <= sum_b;
+    gradient_2 <= sum_a;
     e_shift    <= (gradient_length > 7'd16) ? 5'(gradient_length - 7'd16) : 5'd0;
   end
 
@@ -1303,7 +1393,7 @@ module ulrx_solver
   logic [15:0]       inverse;
   logic [34:0]       pivot_in;
 
-  assign pivot_in     = at_cycle[21] ? sum_a[34:0] : sum_b[34:0];
+  assign pivot_in     = sum_b[34:0];
   assign amount_now   = 8'(e_shift) - 8'(u_2_shift) - 8'(pivot_length) + 8'sd12;
 
   // While the solver is idle the unit serves the coefficient generator. Its
@@ -1392,7 +1482,6 @@ module ulrx_solver
   // the step saturates at +-2^20 when any raw bit above position 20 - amount
   // differs from the sign, and the shift is one right shift of the value
   // moved up by 40.
-  logic signed [17:0] numerator_2;
   logic               sign_up_1;
   logic               sign_up_2;
   logic signed [21:0] step_1;
@@ -1447,10 +1536,13 @@ module ulrx_solver
     .gated_clk   (scale_clk)
   );
 
+  // The numerators arrive in cycles 25 and 26
   always_ff @(posedge cycle_clk[25]) begin
-    numerator_2 <= 18'(sum_b >>> 16);
-    sign_up_1   <= n_1[17] ? (sum_a >>> 16) <= 37'sd0 : (sum_a >>> 16) >= 37'sd0;
-    sign_up_2   <= n_2[17] ? (sum_b >>> 16) <= 37'sd0 : (sum_b >>> 16) >= 37'sd0;
+    sign_up_1 <= n_1[17] ? (sum_a >>> 16) <= 37'sd0 : (sum_a >>> 16) >= 37'sd0;
+  end
+
+  always_ff @(posedge cycle_clk[26]) begin
+    sign_up_2 <= n_2[17] ? (sum_a >>> 16) <= 37'sd0 : (sum_a >>> 16) >= 37'sd0;
   end
 
   always_ff @(posedge scale_clk) begin
@@ -1488,7 +1580,7 @@ module ulrx_solver
   // steps, whose second halves take the smaller shifter b. The sources and
   // their cycles:
   //   lag part << 14 by its largest bit length    lags, second pass
-  //   u^2 by its bit length less 17               cycle 9
+  //   u^2 by its bit length less 17               cycle 18
   //   g_1 and g_2 by e_shift                      cycle 21
   //   pivot << 16 by its bit length               cycles 22 and 23
   //   raw step << 20 by 20 less its amount        cycles 27 and 28
@@ -1517,7 +1609,7 @@ module ulrx_solver
       shift_b_pick_limit  <= 1'b0;
     end else begin
       shift_pick_lag      <= phase == LAGS;
-      shift_pick_square   <= ring_next[9];
+      shift_pick_square   <= ring_next[18];
       shift_pick_gradient <= ring_next[21];
       shift_pick_pivot    <= ring_next[22] || ring_next[23];
       shift_pick_step     <= ring_next[27] || ring_next[28];
@@ -1537,7 +1629,7 @@ module ulrx_solver
                       | pick68(shift_pick_step, 68'(sum_a) <<< 20)
                       | pick68(shift_pick_limit, 68'(step_1));
   assign shift_amount = (shift_pick_lag ? 6'(lag_largest) : 6'd0)
-                      | (shift_pick_square ? 6'(u_2_amount) : 6'd0)
+                      | (shift_pick_square ? 6'(u_2_shift) : 6'd0)
                       | (shift_pick_gradient ? 6'(e_shift) : 6'd0)
                       | (shift_pick_pivot ? 6'(pivot_length) : 6'd0)
                       | (shift_pick_step ? scale_shift : 6'd0)
@@ -1692,15 +1784,15 @@ module ulrx_solver
   // ---------------------------------------------------------------------------
   // Result and fallback
   // ---------------------------------------------------------------------------
-  // The amplitude ratio is tested on the multiplier in the last iteration,
-  // which leaves it idle from cycle 27, once the kept amplitudes are final:
-  // lanes a and b form n_2 2^16 - n_1 AMP_RATIO and n_1 2^16 - n_2 AMP_RATIO
-  // in cycle 27, and the sign of the lane with the smaller amplitude first
-  // is taken in cycle 29. Result count 0 orders the kept amplitudes, tests
-  // the floor and puts the noise test on the multiplier, count 2 takes the
-  // noise test's signs, picks the phases and adds the peak to them, counts 3
-  // to 4 divide them by three on the multiplier and count 5 writes the
-  // offsets.
+  // The amplitude ratio and the noise test are formed on lane a in the last
+  // iteration, which leaves it idle from cycle 27, once the kept amplitudes
+  // are final. Cycles 27 and 28 form n_2 2^16 - n_1 AMP_RATIO and n_1 2^16 -
+  // n_2 AMP_RATIO, and cycle 30 keeps the sign of the one with the smaller
+  // amplitude first. Cycles 29 and 30 form rho_scaled D - n_i noise_scale,
+  // whose signs arrive in cycle 31 and result count 0. Result count 0 orders
+  // the kept amplitudes and tests the floor, count 2 picks the phases and adds
+  // the peak to them, counts 3 to 4 divide them by three on both lanes and
+  // count 5 writes the offsets.
   logic signed [15:0] larger_theta;
   logic               below_floor;
   logic               below_ratio;
@@ -1709,9 +1801,10 @@ module ulrx_solver
   logic signed [15:0] result_theta_1;
   logic signed [15:0] result_theta_2;
 
-  // rho_scaled D - n_i noise_scale on lanes a and b. A margin of zero or
-  // more fails the test, so only the sign bits load the multiplier's sums.
-  assign below_noise = !sum_a[36] || !sum_b[36];
+  // A noise margin of zero or more fails the test, so only the sign bits
+  // of the multiplier's sums are kept.
+  logic ratio_sign;
+  logic noise_fail;
 
   logic order_clk;
   logic pick_clk;
@@ -1733,11 +1826,18 @@ module ulrx_solver
   always_ff @(posedge order_clk) begin
     larger_theta <= ((kept_n_1 >= kept_n_2) ? kept_theta_1 : kept_theta_2) + peak_theta;
     below_floor  <= kept_det4 < floor_hold;
+    below_noise  <= noise_fail || !sum_a[36];
   end
 
   always_ff @(posedge clk) begin
     if (phase == ITERATE && last_iteration && at_cycle[29]) begin
-      below_ratio <= (kept_n_1 >= kept_n_2) ? sum_a[36] : sum_b[36];
+      ratio_sign <= sum_a[36];
+    end
+    if (phase == ITERATE && last_iteration && at_cycle[30]) begin
+      below_ratio <= (kept_n_1 >= kept_n_2) ? ratio_sign : sum_a[36];
+    end
+    if (phase == ITERATE && last_iteration && at_cycle[31]) begin
+      noise_fail <= !sum_a[36];
     end
   end
 
@@ -1772,13 +1872,13 @@ module ulrx_solver
   // ---------------------------------------------------------------------------
   // Multiplier unit
   // ---------------------------------------------------------------------------
-  // Lane a is a_0 b_0 +- a_1 b_1 and lane b is a_2 b_2 +- a_3 b_3, both two
-  // cycles after their operands. The coefficient generator uses lane a
-  // while the solver is idle.
-  logic signed [17:0] dot_a [0:3];
-  logic signed [17:0] dot_b [0:3];
+  // Lane a is a_0 b_0 +- a_1 b_1 and lane b is a_2 b_2, both two cycles after
+  // their operands. The coefficient generator uses lane a while the solver
+  // is idle.
+  logic signed [17:0] dot_a [0:2];
+  logic signed [17:0] dot_b [0:2];
   logic               subtract_a;
-  logic               subtract_b;
+  logic               round_b;
 
   ulrx_solver_mult u_dot (
     .clk         (clk),
@@ -1791,9 +1891,7 @@ module ulrx_solver
     .subtract_a  (subtract_a),
     .a_2         (dot_a[2]),
     .b_2         (dot_b[2]),
-    .a_3         (dot_a[3]),
-    .b_3         (dot_b[3]),
-    .subtract_b  (subtract_b),
+    .round_b     (round_b),
     .sum_a       (sum_a),
     .sum_b       (sum_b)
   );
@@ -1805,317 +1903,319 @@ module ulrx_solver
   // Each lane has its own copy of a select, one qualified by busy and one by
   // the phase, so that synthesis keeps them apart from each other and from
   // the ring, and each drives half the operands.
-  logic pick_amplitude_a;                  // n_1 and n_2, 16
-  logic pick_amplitude_b;
-  logic pick_b_1_a;                        // unions of the selects above
+  logic pick_amplitude_a;                  // n_2 and n_1, 15 and 16
+  logic pick_amplitude_1_a;
+  logic pick_amplitude_2_a;
+  logic pick_b_1_a;
   logic pick_compare_a;                    // F D_kept and F_kept D, 22
-  logic pick_compare_b;
-  logic pick_cube_a;                       // t^2 t and u A, 10
-  logic pick_cube_b;
-  logic pick_det_a;                        // uA P and u beta, 14
-  logic pick_det_b;
-  logic pick_det4_a;                       // u (t^2 + 2t + 2), 15
   logic pick_fit_a;                        // F, 20
-  logic pick_gradient_a;                   // g_1 and g_2, 18
-  logic pick_gradient_b;
-  logic pick_gram_a;                       // c and s1, 11
-  logic pick_gram_b;
-  logic pick_grid_0_a;                     // Re rho_1 and rho_2 projections
-  logic pick_grid_0_b;
-  logic pick_grid_1_a;                     // Re rho_3 projection, C_m b_k
-  logic pick_grid_1_b;
-  logic pick_grid_2_a;                     // C_m b_l, b_k^2 + b_l^2
-  logic pick_grid_2_b;
-  logic pick_grid_3_a;                     // cb_k b_l, power x INVD_m
-  logic pick_grid_3_b;
-  logic pick_grid_01_a;
-  logic pick_grid_23_a;
+  logic pick_gradient_a;                   // g_1 and g_2, 17 and 18
+  logic pick_gradient_1_a;
+  logic pick_gradient_2_a;
   logic pick_half_a;                       // sh sh and sh ch, 4
-  logic pick_half_b;
-  logic pick_lag_1_a;                      // rho_1 projections, 5 and 9
-  logic pick_lag_1_b;
-  logic pick_lag_2_a;                      // rho_2 projections, 6 and 12
-  logic pick_lag_2_b;
-  logic pick_lag_3_a;                      // rho_3 projections, 8 and 13
-  logic pick_lag_3_b;
-  logic pick_lag_a;
-  logic pick_lag_b;
-  logic pick_numerator_a;                  // numerators, 23
-  logic pick_numerator_b;
-  logic pick_pivot_a;                      // u^2 abs(n_1), 19
-  logic pick_pivot_2_b;
-  logic pick_raw_1_a;                      // raw step 1, 25
-  logic pick_raw_2_a;                      // raw step 2, 26
-  logic pick_raw_a;
+  logic pick_held_a;                       // projections on the held phasor
+  logic pick_imag_1_a;                     // imaginary projections
+  logic pick_imag_2_a;
+  logic pick_imag_3_a;
+  logic pick_live_a;                       // projections on the live phasor
+  logic pick_noise_a;                      // noise margins, last 29 and 30
+  logic pick_noise_1_a;
+  logic pick_noise_2_a;
+  logic pick_numerator_a;                  // numerators, 23 and 24
+  logic pick_ratio_a;                      // ratio margins, last 27 and 28
+  logic pick_ratio_1_a;
+  logic pick_ratio_2_a;
+  logic pick_raw_a;                        // raw steps, 25 and 26
+  logic pick_real_1_a;                     // real projections, grid and ring
+  logic pick_real_2_a;
+  logic pick_real_3_a;
   logic pick_shared;                       // coefficient generator, solver idle
-  logic shared_next;
-  logic pick_square_a;                     // t t and u u, 7
-  logic pick_square_b;
-  logic pick_t_a;
-  logic pick_u_b;
+  logic pick_squares_a;                    // b_k^2 + b_l^2, grid slot 2
+  logic pick_table_a;                      // grid slots 0, 1 and 3
   logic pick_third_a;                      // theta / 3, result count 3
+  logic pick_compare_b;
+  logic pick_cos_1_b;                      // real projection halves, 5 and 8
+  logic pick_cos_3_b;
+  logic pick_cube_b;                       // t^2 t, 10
+  logic pick_det_b;                        // uA P, 14
+  logic pick_det4_b;                       // u (t^2 + 2t + 2), 17
+  logic pick_gram_b;                       // c, 12
+  logic pick_grid_0_b;                     // cb_k b_l
+  logic pick_grid_1_b;                     // C_m b_k
+  logic pick_grid_2_b;                     // C_m b_l
+  logic pick_grid_3_b;                     // power x INVD_m
+  logic pick_half_b;
+  logic pick_pivot_1_b;                    // u^2 abs(n_i), 19 and 20
+  logic pick_pivot_2_b;
+  logic pick_sin_1_b;                      // real projection halves, 6 and 9
+  logic pick_sin_3_b;
+  logic pick_sine_b;                       // s1, 13
+  logic pick_square_b;                     // t t, 7
   logic pick_third_b;
-  logic pick_noise_a;                      // noise margins, result count 0
-  logic pick_noise_b;
-  logic pick_ratio_a;                      // ratio margins, last cycle 27
-  logic pick_ratio_b;
-  logic ratio_next;
-  logic result_next;
+  logic pick_u_b;
+  logic pick_ua_b;                         // u A, 11
+  logic pick_uu_b;                         // u u, 15
+  logic pick_w_b;                          // u beta, 16
+  logic grid_next;
+  logic last_next;
+  logic shared_next;
+  logic third_next;
 
-  assign result_next = phase == ITERATE && at_cycle[LAST_CYCLE] && last_iteration;
+  assign grid_next   = phase == GRID && !grid_last;
+  assign last_next   = phase == ITERATE && last_iteration;
   assign shared_next = (phase == IDLE && !start) || (phase == RESULT && count == 8'(LAST_RESULT));
-  assign ratio_next  = phase == ITERATE && ring_next[27] && last_iteration;
-  logic minus_a;
-  logic minus_b;
+  assign third_next  = phase == RESULT && count == 8'd2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pick_amplitude_a <= 1'b0;
-      pick_amplitude_b <= 1'b0;
-      pick_b_1_a       <= 1'b0;
-      pick_compare_a   <= 1'b0;
-      pick_compare_b   <= 1'b0;
-      pick_cube_a      <= 1'b0;
-      pick_cube_b      <= 1'b0;
-      pick_det_a       <= 1'b0;
-      pick_det_b       <= 1'b0;
-      pick_det4_a      <= 1'b0;
-      pick_fit_a       <= 1'b0;
-      pick_gradient_a  <= 1'b0;
-      pick_gradient_b  <= 1'b0;
-      pick_gram_a      <= 1'b0;
-      pick_gram_b      <= 1'b0;
-      pick_grid_0_a    <= 1'b0;
-      pick_grid_0_b    <= 1'b0;
-      pick_grid_1_a    <= 1'b0;
-      pick_grid_1_b    <= 1'b0;
-      pick_grid_2_a    <= 1'b0;
-      pick_grid_2_b    <= 1'b0;
-      pick_grid_3_a    <= 1'b0;
-      pick_grid_3_b    <= 1'b0;
-      pick_grid_01_a   <= 1'b0;
-      pick_grid_23_a   <= 1'b0;
-      pick_half_a      <= 1'b0;
-      pick_half_b      <= 1'b0;
-      pick_lag_1_a     <= 1'b0;
-      pick_lag_1_b     <= 1'b0;
-      pick_lag_2_a     <= 1'b0;
-      pick_lag_2_b     <= 1'b0;
-      pick_lag_3_a     <= 1'b0;
-      pick_lag_3_b     <= 1'b0;
-      pick_lag_a       <= 1'b0;
-      pick_lag_b       <= 1'b0;
-      pick_numerator_a <= 1'b0;
-      pick_numerator_b <= 1'b0;
-      pick_pivot_a     <= 1'b0;
-      pick_pivot_2_b   <= 1'b0;
-      pick_raw_1_a     <= 1'b0;
-      pick_raw_2_a     <= 1'b0;
-      pick_raw_a       <= 1'b0;
-      pick_shared      <= 1'b1;
-      pick_square_a    <= 1'b0;
-      pick_square_b    <= 1'b0;
-      pick_t_a         <= 1'b0;
-      pick_u_b         <= 1'b0;
-      pick_third_a     <= 1'b0;
-      pick_third_b     <= 1'b0;
-      pick_noise_a     <= 1'b0;
-      pick_noise_b     <= 1'b0;
-      pick_ratio_a     <= 1'b0;
-      pick_ratio_b     <= 1'b0;
+      pick_amplitude_a   <= 1'b0;
+      pick_amplitude_1_a <= 1'b0;
+      pick_amplitude_2_a <= 1'b0;
+      pick_b_1_a         <= 1'b0;
+      pick_compare_a     <= 1'b0;
+      pick_fit_a         <= 1'b0;
+      pick_gradient_a    <= 1'b0;
+      pick_gradient_1_a  <= 1'b0;
+      pick_gradient_2_a  <= 1'b0;
+      pick_half_a        <= 1'b0;
+      pick_held_a        <= 1'b0;
+      pick_imag_1_a      <= 1'b0;
+      pick_imag_2_a      <= 1'b0;
+      pick_imag_3_a      <= 1'b0;
+      pick_live_a        <= 1'b0;
+      pick_noise_a       <= 1'b0;
+      pick_noise_1_a     <= 1'b0;
+      pick_noise_2_a     <= 1'b0;
+      pick_numerator_a   <= 1'b0;
+      pick_ratio_a       <= 1'b0;
+      pick_ratio_1_a     <= 1'b0;
+      pick_ratio_2_a     <= 1'b0;
+      pick_raw_a         <= 1'b0;
+      pick_real_1_a      <= 1'b0;
+      pick_real_2_a      <= 1'b0;
+      pick_real_3_a      <= 1'b0;
+      pick_shared        <= 1'b1;
+      pick_squares_a     <= 1'b0;
+      pick_table_a       <= 1'b0;
+      pick_third_a       <= 1'b0;
+      pick_compare_b     <= 1'b0;
+      pick_cos_1_b       <= 1'b0;
+      pick_cos_3_b       <= 1'b0;
+      pick_cube_b        <= 1'b0;
+      pick_det_b         <= 1'b0;
+      pick_det4_b        <= 1'b0;
+      pick_gram_b        <= 1'b0;
+      pick_grid_0_b      <= 1'b0;
+      pick_grid_1_b      <= 1'b0;
+      pick_grid_2_b      <= 1'b0;
+      pick_grid_3_b      <= 1'b0;
+      pick_half_b        <= 1'b0;
+      pick_pivot_1_b     <= 1'b0;
+      pick_pivot_2_b     <= 1'b0;
+      pick_sin_1_b       <= 1'b0;
+      pick_sin_3_b       <= 1'b0;
+      pick_sine_b        <= 1'b0;
+      pick_square_b      <= 1'b0;
+      pick_third_b       <= 1'b0;
+      pick_u_b           <= 1'b0;
+      pick_ua_b          <= 1'b0;
+      pick_uu_b          <= 1'b0;
+      pick_w_b           <= 1'b0;
+      round_b            <= 1'b0;
     end else begin
-      pick_amplitude_a <= ring_next[16] && busy;
-      pick_amplitude_b <= ring_next[16] && phase != IDLE;
-      pick_b_1_a       <= (ring_next[16] || ring_next[20]) && busy;
-      pick_compare_a   <= ring_next[22] && busy;
-      pick_compare_b   <= ring_next[22] && phase != IDLE;
-      pick_cube_a      <= ring_next[10] && busy;
-      pick_cube_b      <= ring_next[10] && phase != IDLE;
-      pick_det_a       <= ring_next[14] && busy;
-      pick_det_b       <= ring_next[14] && phase != IDLE;
-      pick_det4_a      <= ring_next[15] && busy;
-      pick_fit_a       <= ring_next[20] && busy;
-      pick_gradient_a  <= ring_next[18] && busy;
-      pick_gradient_b  <= ring_next[18] && phase != IDLE;
-      pick_gram_a      <= ring_next[11] && busy;
-      pick_gram_b      <= ring_next[11] && phase != IDLE;
-      pick_grid_0_a    <= (phase == GRID && !grid_last && slot_next[0]) && busy;
-      pick_grid_0_b    <= (phase == GRID && !grid_last && slot_next[0]) && phase != IDLE;
-      pick_grid_1_a    <= (phase == GRID && !grid_last && slot_next[1]) && busy;
-      pick_grid_1_b    <= (phase == GRID && !grid_last && slot_next[1]) && phase != IDLE;
-      pick_grid_2_a    <= (phase == GRID && !grid_last && slot_next[2]) && busy;
-      pick_grid_2_b    <= (phase == GRID && !grid_last && slot_next[2]) && phase != IDLE;
-      pick_grid_3_a    <= (phase == GRID && !grid_last && slot_next[3]) && busy;
-      pick_grid_3_b    <= (phase == GRID && !grid_last && slot_next[3]) && phase != IDLE;
-      pick_grid_01_a   <= (phase == GRID && !grid_last && (slot_next[0] || slot_next[1])) && busy;
-      pick_grid_23_a   <= (phase == GRID && !grid_last && (slot_next[2] || slot_next[3])) && busy;
-      pick_half_a      <= ring_next[4] && busy;
-      pick_half_b      <= ring_next[4] && phase != IDLE;
-      pick_lag_1_a     <= (ring_next[5] || ring_next[9]) && busy;
-      pick_lag_1_b     <= (ring_next[5] || ring_next[9]) && phase != IDLE;
-      pick_lag_2_a     <= (ring_next[6] || ring_next[12]) && busy;
-      pick_lag_2_b     <= (ring_next[6] || ring_next[12]) && phase != IDLE;
-      pick_lag_3_a     <= (ring_next[8] || ring_next[13]) && busy;
-      pick_lag_3_b     <= (ring_next[8] || ring_next[13]) && phase != IDLE;
-      pick_lag_a       <= (ring_next[5] || ring_next[6] || ring_next[8] || ring_next[9]
-                           || ring_next[12] || ring_next[13]) && busy;
-      pick_lag_b       <= (ring_next[5] || ring_next[6] || ring_next[8] || ring_next[9]
-                           || ring_next[12] || ring_next[13]) && phase != IDLE;
-      pick_numerator_a <= ring_next[23] && busy;
-      pick_numerator_b <= ring_next[23] && phase != IDLE;
-      pick_pivot_a     <= ring_next[19] && busy;
-      pick_pivot_2_b   <= ring_next[20] && phase != IDLE;
-      pick_raw_1_a     <= ring_next[25] && busy;
-      pick_raw_2_a     <= ring_next[26] && busy;
-      pick_raw_a       <= (ring_next[25] || ring_next[26]) && busy;
-      pick_shared      <= shared_next;
-      pick_square_a    <= ring_next[7] && busy;
-      pick_square_b    <= ring_next[7] && phase != IDLE;
-      pick_t_a         <= (ring_next[7] || ring_next[10]) && busy;
-      pick_u_b         <= (ring_next[7] || ring_next[10] || ring_next[14]) && phase != IDLE;
-      pick_third_a     <= (phase == RESULT && count == 8'd2) && busy;
-      pick_third_b     <= (phase == RESULT && count == 8'd2) && phase != IDLE;
-      pick_noise_a     <= result_next && busy;
-      pick_noise_b     <= result_next && phase != IDLE;
-      pick_ratio_a     <= ratio_next && busy;
-      pick_ratio_b     <= ratio_next;
+      pick_amplitude_a   <= (ring_next[15] || ring_next[16]) && busy;
+      pick_amplitude_1_a <= ring_next[16] && busy;
+      pick_amplitude_2_a <= ring_next[15] && busy;
+      pick_b_1_a         <= (ring_next[16] || ring_next[20]) && busy;
+      pick_compare_a     <= ring_next[22] && busy;
+      pick_fit_a         <= ring_next[20] && busy;
+      pick_gradient_a    <= (ring_next[17] || ring_next[18]) && busy;
+      pick_gradient_1_a  <= ring_next[17] && busy;
+      pick_gradient_2_a  <= ring_next[18] && busy;
+      pick_half_a        <= ring_next[4] && busy;
+      pick_held_a        <= ring_next[13] && busy;
+      pick_imag_1_a      <= (ring_next[5] || ring_next[10]) && busy;
+      pick_imag_2_a      <= (ring_next[6] || ring_next[13]) && busy;
+      pick_imag_3_a      <= (ring_next[8] || ring_next[14]) && busy;
+      pick_live_a        <= (|ring_next[12:5] || ring_next[14]) && busy;
+      pick_noise_a       <= last_next && (ring_next[29] || ring_next[30]) && busy;
+      pick_noise_1_a     <= last_next && ring_next[29] && busy;
+      pick_noise_2_a     <= last_next && ring_next[30] && busy;
+      pick_numerator_a   <= (ring_next[23] || ring_next[24]) && busy;
+      pick_ratio_a       <= last_next && (ring_next[27] || ring_next[28]) && busy;
+      pick_ratio_1_a     <= last_next && ring_next[27] && busy;
+      pick_ratio_2_a     <= last_next && ring_next[28] && busy;
+      pick_raw_a         <= (ring_next[25] || ring_next[26]) && busy;
+      pick_real_1_a      <= ((grid_next && slot_next[0]) || ring_next[9]) && busy;
+      pick_real_2_a      <= ((grid_next && slot_next[3]) || ring_next[7] || ring_next[11]) && busy;
+      pick_real_3_a      <= ((grid_next && slot_next[1]) || ring_next[12]) && busy;
+      pick_shared        <= shared_next;
+      pick_squares_a     <= grid_next && slot_next[2] && busy;
+      pick_table_a       <= grid_next && (slot_next[0] || slot_next[1] || slot_next[3]) && busy;
+      pick_third_a       <= third_next && busy;
+      pick_compare_b     <= ring_next[22] && phase != IDLE;
+      pick_cos_1_b       <= ring_next[5] && phase != IDLE;
+      pick_cos_3_b       <= ring_next[8] && phase != IDLE;
+      pick_cube_b        <= ring_next[10] && phase != IDLE;
+      pick_det_b         <= ring_next[14] && phase != IDLE;
+      pick_det4_b        <= ring_next[17] && phase != IDLE;
+      pick_gram_b        <= ring_next[12] && phase != IDLE;
+      pick_grid_0_b      <= grid_next && slot_next[0] && phase != IDLE;
+      pick_grid_1_b      <= grid_next && slot_next[1] && phase != IDLE;
+      pick_grid_2_b      <= grid_next && slot_next[2] && phase != IDLE;
+      pick_grid_3_b      <= grid_next && slot_next[3] && phase != IDLE;
+      pick_half_b        <= ring_next[4] && phase != IDLE;
+      pick_pivot_1_b     <= ring_next[19] && phase != IDLE;
+      pick_pivot_2_b     <= ring_next[20] && phase != IDLE;
+      pick_sin_1_b       <= ring_next[6] && phase != IDLE;
+      pick_sin_3_b       <= ring_next[9] && phase != IDLE;
+      pick_sine_b        <= ring_next[13] && phase != IDLE;
+      pick_square_b      <= ring_next[7] && phase != IDLE;
+      pick_third_b       <= third_next && phase != IDLE;
+      pick_u_b           <= (ring_next[11] || ring_next[15] || ring_next[16] || ring_next[17]
+                             || ring_next[18])
+                            && phase != IDLE;
+      pick_ua_b          <= ring_next[11] && phase != IDLE;
+      pick_uu_b          <= (ring_next[15] || ring_next[16]) && phase != IDLE;
+      pick_w_b           <= ring_next[18] && phase != IDLE;
+      round_b            <= third_next;
     end
   end
 
-  // The subtractions of the projections, n_i, g_1, the second numerator, a
-  // negative n_i in the raw steps and those of the coefficient generator
+  // The subtractions of the imaginary projections, n_i, g_1, the second
+  // numerator, a negative n_i in the raw steps, the margins and those of the
+  // coefficient generator
+  logic minus_a;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       minus_a <= 1'b0;
-      minus_b <= 1'b0;
     end else begin
-      minus_a <= ring_next[16] || ring_next[18]
-              || (ring_next[25] && n_1[17]) || (ring_next[26] && n_2[17]) || result_next
-              || ratio_next || (shared_next && shared_subtract);
-      minus_b <= ring_next[5] || ring_next[6] || ring_next[8] || ring_next[9] || ring_next[12]
-              || ring_next[13] || ring_next[16] || ring_next[23] || result_next || ratio_next;
+      minus_a <= ring_next[5] || ring_next[6] || ring_next[8] || ring_next[10] || ring_next[13]
+              || ring_next[14] || ring_next[15] || ring_next[16] || ring_next[17] || ring_next[24]
+              || (ring_next[25] && n_1[17]) || (ring_next[26] && n_2[17])
+              || (last_next && (ring_next[27] || ring_next[28] || ring_next[29] || ring_next[30]))
+              || (shared_next && shared_subtract);
     end
   end
 
   assign subtract_a = minus_a;
-  assign subtract_b = minus_b;
 
   ulrx_solver_operands u_operands (
-    .pick_amplitude_a (pick_amplitude_a),
-    .pick_amplitude_b (pick_amplitude_b),
-    .pick_b_1_a       (pick_b_1_a),
-    .pick_compare_a   (pick_compare_a),
-    .pick_compare_b   (pick_compare_b),
-    .pick_cube_a      (pick_cube_a),
-    .pick_cube_b      (pick_cube_b),
-    .pick_det_a       (pick_det_a),
-    .pick_det_b       (pick_det_b),
-    .pick_det4_a      (pick_det4_a),
-    .pick_fit_a       (pick_fit_a),
-    .pick_gradient_a  (pick_gradient_a),
-    .pick_gradient_b  (pick_gradient_b),
-    .pick_gram_a      (pick_gram_a),
-    .pick_gram_b      (pick_gram_b),
-    .pick_grid_0_a    (pick_grid_0_a),
-    .pick_grid_0_b    (pick_grid_0_b),
-    .pick_grid_1_a    (pick_grid_1_a),
-    .pick_grid_1_b    (pick_grid_1_b),
-    .pick_grid_2_a    (pick_grid_2_a),
-    .pick_grid_2_b    (pick_grid_2_b),
-    .pick_grid_3_a    (pick_grid_3_a),
-    .pick_grid_3_b    (pick_grid_3_b),
-    .pick_grid_01_a   (pick_grid_01_a),
-    .pick_grid_23_a   (pick_grid_23_a),
-    .pick_half_a      (pick_half_a),
-    .pick_half_b      (pick_half_b),
-    .pick_lag_1_a     (pick_lag_1_a),
-    .pick_lag_1_b     (pick_lag_1_b),
-    .pick_lag_2_a     (pick_lag_2_a),
-    .pick_lag_2_b     (pick_lag_2_b),
-    .pick_lag_3_a     (pick_lag_3_a),
-    .pick_lag_3_b     (pick_lag_3_b),
-    .pick_lag_a       (pick_lag_a),
-    .pick_lag_b       (pick_lag_b),
-    .pick_numerator_a (pick_numerator_a),
-    .pick_numerator_b (pick_numerator_b),
-    .pick_pivot_a     (pick_pivot_a),
-    .pick_pivot_2_b   (pick_pivot_2_b),
-    .pick_raw_1_a     (pick_raw_1_a),
-    .pick_raw_2_a     (pick_raw_2_a),
-    .pick_raw_a       (pick_raw_a),
-    .pick_shared      (pick_shared),
-    .pick_square_a    (pick_square_a),
-    .pick_square_b    (pick_square_b),
-    .pick_t_a         (pick_t_a),
-    .pick_u_b         (pick_u_b),
-    .pick_third_a     (pick_third_a),
-    .pick_third_b     (pick_third_b),
-    .pick_noise_a     (pick_noise_a),
-    .pick_noise_b     (pick_noise_b),
-    .pick_ratio_a     (pick_ratio_a),
-    .pick_ratio_b     (pick_ratio_b),
-    .a_poly           (a_poly),
-    .alpha            (alpha),
-    .b_1              (b_1),
-    .b_2              (b_2),
-    .b_inner          (b_inner),
-    .b_k_2            (b_k_2),
-    .b_outer          (b_outer),
-    .beta_1           (beta_1),
-    .beta_2           (beta_2),
-    .beta_weight      (beta_weight),
-    .c                (c),
-    .cb_k             (cb_k),
-    .d4_poly          (d4_poly),
-    .det              (det),
-    .e_difference     (e_difference),
-    .e_sum            (e_sum),
-    .fit_now          (fit_now),
-    .grid_cos_a       (grid_cos_a),
-    .grid_cos_b       (grid_cos_b),
-    .grid_late        (grid_late),
-    .grid_power       (grid_power),
-    .grid_sin_a       (grid_sin_a),
-    .grid_sin_b       (grid_sin_b),
-    .inverse          (inverse),
-    .kept_det         (kept_det),
-    .kept_fit         (kept_fit),
-    .kept_n_1         (kept_n_1),
-    .kept_n_2         (kept_n_2),
-    .n_1              (n_1),
-    .n_1_now          (n_1_now),
-    .n_2              (n_2),
-    .n_2_now          (n_2_now),
-    .n_abs_1          (n_abs_1),
-    .n_abs_2          (n_abs_2),
-    .noise_scale      (noise_scale),
-    .numerator_2      (numerator_2),
-    .p_poly           (p_poly),
-    .phasor_cos       (phasor_cos),
-    .phasor_sin       (phasor_sin),
-    .result_theta_1   (result_theta_1),
-    .result_theta_2   (result_theta_2),
-    .rho_scaled       (rho_scaled),
-    .rho_im           (rho_im),
-    .rho_re           (rho_re),
-    .s1               (s1),
-    .s_poly           (s_poly),
-    .shared_a         (shared_a),
-    .shared_b         (shared_b),
-    .shared_c         (shared_c),
-    .shared_d         (shared_d),
-    .sine             (sine),
-    .sum_a            (sum_a),
-    .t                (t),
-    .t_2              (t_2),
-    .t_2_minus        (t_2_minus),
-    .t_plus           (t_plus),
-    .u                (u),
-    .u_2_norm         (u_2_norm),
-    .u_a              (u_a),
-    .w_minus          (w_minus),
-    .dot_a            (dot_a),
-    .dot_b            (dot_b)
+    .pick_amplitude_a   (pick_amplitude_a),
+    .pick_amplitude_1_a (pick_amplitude_1_a),
+    .pick_amplitude_2_a (pick_amplitude_2_a),
+    .pick_b_1_a         (pick_b_1_a),
+    .pick_compare_a     (pick_compare_a),
+    .pick_fit_a         (pick_fit_a),
+    .pick_gradient_a    (pick_gradient_a),
+    .pick_gradient_1_a  (pick_gradient_1_a),
+    .pick_gradient_2_a  (pick_gradient_2_a),
+    .pick_half_a        (pick_half_a),
+    .pick_held_a        (pick_held_a),
+    .pick_imag_1_a      (pick_imag_1_a),
+    .pick_imag_2_a      (pick_imag_2_a),
+    .pick_imag_3_a      (pick_imag_3_a),
+    .pick_live_a        (pick_live_a),
+    .pick_noise_a       (pick_noise_a),
+    .pick_noise_1_a     (pick_noise_1_a),
+    .pick_noise_2_a     (pick_noise_2_a),
+    .pick_numerator_a   (pick_numerator_a),
+    .pick_ratio_a       (pick_ratio_a),
+    .pick_ratio_1_a     (pick_ratio_1_a),
+    .pick_ratio_2_a     (pick_ratio_2_a),
+    .pick_raw_a         (pick_raw_a),
+    .pick_real_1_a      (pick_real_1_a),
+    .pick_real_2_a      (pick_real_2_a),
+    .pick_real_3_a      (pick_real_3_a),
+    .pick_shared        (pick_shared),
+    .pick_squares_a     (pick_squares_a),
+    .pick_table_a       (pick_table_a),
+    .pick_third_a       (pick_third_a),
+    .pick_compare_b     (pick_compare_b),
+    .pick_cos_1_b       (pick_cos_1_b),
+    .pick_cos_3_b       (pick_cos_3_b),
+    .pick_cube_b        (pick_cube_b),
+    .pick_det_b         (pick_det_b),
+    .pick_det4_b        (pick_det4_b),
+    .pick_gram_b        (pick_gram_b),
+    .pick_grid_0_b      (pick_grid_0_b),
+    .pick_grid_1_b      (pick_grid_1_b),
+    .pick_grid_2_b      (pick_grid_2_b),
+    .pick_grid_3_b      (pick_grid_3_b),
+    .pick_half_b        (pick_half_b),
+    .pick_pivot_1_b     (pick_pivot_1_b),
+    .pick_pivot_2_b     (pick_pivot_2_b),
+    .pick_sin_1_b       (pick_sin_1_b),
+    .pick_sin_3_b       (pick_sin_3_b),
+    .pick_sine_b        (pick_sine_b),
+    .pick_square_b      (pick_square_b),
+    .pick_third_b       (pick_third_b),
+    .pick_u_b           (pick_u_b),
+    .pick_ua_b          (pick_ua_b),
+    .pick_uu_b          (pick_uu_b),
+    .pick_w_b           (pick_w_b),
+    .a_poly             (a_poly),
+    .alpha              (alpha),
+    .b_1                (b_1),
+    .b_2                (b_2),
+    .b_inner            (b_inner),
+    .b_k_2              (b_k_2),
+    .b_outer            (b_outer),
+    .beta_1             (beta_1),
+    .beta_2             (beta_2),
+    .beta_weight        (beta_weight),
+    .c                  (c),
+    .cb_k_late          (cb_k_late),
+    .d4_poly            (d4_poly),
+    .det                (det),
+    .e_difference       (e_difference),
+    .e_sum              (e_sum),
+    .fit_now            (fit_now),
+    .grid_cos_a         (grid_cos_a),
+    .grid_cos_b         (grid_cos_b),
+    .grid_late          (grid_late),
+    .grid_power         (grid_power),
+    .grid_sin_a         (grid_sin_a),
+    .hold_cos           (hold_cos),
+    .hold_sin           (hold_sin),
+    .inverse            (inverse),
+    .kept_det           (kept_det),
+    .kept_fit           (kept_fit),
+    .kept_n_1           (kept_n_1),
+    .kept_n_2           (kept_n_2),
+    .n_1                (n_1),
+    .n_2                (n_2),
+    .n_abs_1            (n_abs_1),
+    .n_abs_2            (n_abs_2),
+    .n_now              (n_now),
+    .noise_scale        (noise_scale),
+    .p_poly             (p_poly),
+    .phasor_cos         (phasor_cos),
+    .phasor_sin         (phasor_sin),
+    .result_theta_1     (result_theta_1),
+    .result_theta_2     (result_theta_2),
+    .rho_scaled         (rho_scaled),
+    .rho_im             (rho_im),
+    .rho_re             (rho_re),
+    .s1                 (s1),
+    .s_poly             (s_poly),
+    .shared_a           (shared_a),
+    .shared_b           (shared_b),
+    .shared_c           (shared_c),
+    .shared_d           (shared_d),
+    .sine               (sine),
+    .sum_a              (sum_a),
+    .t                  (t),
+    .t_2                (t_2),
+    .t_2_minus          (t_2_minus),
+    .t_plus             (t_plus),
+    .u                  (u),
+    .u_2_norm           (u_2_norm),
+    .u_a                (u_a),
+    .w_minus            (w_minus),
+    .dot_a              (dot_a),
+    .dot_b              (dot_b)
   );
 
 endmodule

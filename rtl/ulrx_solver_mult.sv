@@ -1,5 +1,5 @@
 // =============================================================================
-// ulrx_solver_mult.sv : two pipelined dot products of two terms
+// ulrx_solver_mult.sv : pipelined sum of two products and one product
 // =============================================================================
 
 module ulrx_solver_mult (
@@ -13,9 +13,7 @@ module ulrx_solver_mult (
   input  logic               subtract_a,
   input  logic signed [17:0] a_2,
   input  logic signed [17:0] b_2,
-  input  logic signed [17:0] a_3,
-  input  logic signed [17:0] b_3,
-  input  logic               subtract_b,
+  input  logic               round_b,
   output logic signed [36:0] sum_a,
   output logic signed [36:0] sum_b
 );
@@ -36,8 +34,8 @@ module ulrx_solver_mult (
   //
   // The one of row k - 1 sits in the free bits below row k, so the first
   // stage reduces nine rows to three words in three carry-save levels. The
-  // one of row 8 and the sign constants of both products join in the second
-  // stage, which reduces seven words to two before its carry chain.
+  // one of row 8 and the sign constants join in the second stage. Lane a
+  // reduces seven words to two before its carry chain, lane b four.
   // Both stages load through one clock gate, so holding the unit costs no
   // multiplexer in front of the pipeline flops.
   logic gated_clk;
@@ -116,8 +114,8 @@ module ulrx_solver_mult (
     rest = level_2[3];
   endfunction
 
-  logic signed [17:0] left  [0:3];
-  logic signed [17:0] right [0:3];
+  logic signed [17:0] left  [0:2];
+  logic signed [17:0] right [0:2];
 
   assign left[0]  = a_0;
   assign right[0] = b_0;
@@ -125,17 +123,16 @@ module ulrx_solver_mult (
   assign right[1] = b_1;
   assign left[2]  = a_2;
   assign right[2] = b_2;
-  assign left[3]  = a_3;
-  assign right[3] = b_3;
 
-  word_t reduced_sum      [0:3];
-  word_t reduced_carry    [0:3];
-  word_t reduced_rest     [0:3];
-  logic  reduced_negative [0:3];
-  word_t saved_sum        [0:3];
-  word_t saved_carry      [0:3];
-  word_t saved_rest       [0:3];
-  logic  saved_negative   [0:3];
+  word_t reduced_sum      [0:2];
+  word_t reduced_carry    [0:2];
+  word_t reduced_rest     [0:2];
+  logic  reduced_negative [0:2];
+  word_t saved_sum        [0:2];
+  word_t saved_carry      [0:2];
+  word_t saved_rest       [0:2];
+  logic  saved_negative   [0:2];
+  logic  saved_round;
 
   always_comb begin
     reduce(left[0], right[0], 1'b0, reduced_sum[0], reduced_carry[0], reduced_rest[0],
@@ -144,24 +141,24 @@ module ulrx_solver_mult (
            reduced_negative[1]);
     reduce(left[2], right[2], 1'b0, reduced_sum[2], reduced_carry[2], reduced_rest[2],
            reduced_negative[2]);
-    reduce(left[3], right[3], subtract_b, reduced_sum[3], reduced_carry[3], reduced_rest[3],
-           reduced_negative[3]);
   end
 
   always_ff @(posedge gated_clk) begin
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 3; k++) begin
       saved_sum[k]      <= reduced_sum[k];
       saved_carry[k]    <= reduced_carry[k];
       saved_rest[k]     <= reduced_rest[k];
       saved_negative[k] <= reduced_negative[k];
     end
+    saved_round <= round_b;
   end
 
   // ---------------------------------------------------------------------------
   // Sums
   // ---------------------------------------------------------------------------
   // The two last-row ones add to a two-bit value at bit 16, where the pair's
-  // constant has no bits.
+  // constant has no bits. Lane b adds its rounding bit 2^15 in the free bit
+  // below its one.
   function automatic word_t combine(input word_t sum_0,
                                     input word_t carry_0,
                                     input word_t rest_0,
@@ -194,11 +191,30 @@ module ulrx_solver_mult (
     combine = fifth_sum + fifth_carry;
   endfunction
 
+  function automatic word_t single(input word_t sum_0,
+                                   input word_t carry_0,
+                                   input word_t rest_0,
+                                   input logic  negative_0,
+                                   input logic  round);
+    word_t extra;
+    word_t first_sum;
+    word_t first_carry;
+    word_t second_sum;
+    word_t second_carry;
+    extra     = SIGN_CONSTANT;
+    extra[15] = round;
+    extra[16] = negative_0;
+
+    // 4, 3, 2 words
+    compress(sum_0, carry_0, rest_0, first_sum, first_carry);
+    compress(first_sum, first_carry, extra, second_sum, second_carry);
+    single = second_sum + second_carry;
+  endfunction
+
   always_ff @(posedge gated_clk) begin
     sum_a <= combine(saved_sum[0], saved_carry[0], saved_rest[0], saved_sum[1], saved_carry[1],
                      saved_rest[1], saved_negative[0], saved_negative[1]);
-    sum_b <= combine(saved_sum[2], saved_carry[2], saved_rest[2], saved_sum[3], saved_carry[3],
-                     saved_rest[3], saved_negative[2], saved_negative[3]);
+    sum_b <= single(saved_sum[2], saved_carry[2], saved_rest[2], saved_negative[2], saved_round);
   end
 
 endmodule

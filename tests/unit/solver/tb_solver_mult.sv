@@ -1,15 +1,15 @@
 // =============================================================================
-// tb_solver_mult.sv : dot-product unit against direct products
+// tb_solver_mult.sv : multiplier unit against direct products
 // =============================================================================
 
 module tb_solver_mult;
 
   logic               clk = 1'b0;
   logic               enable;
-  logic signed [17:0] a [0:3];
-  logic signed [17:0] b [0:3];
+  logic signed [17:0] a [0:2];
+  logic signed [17:0] b [0:2];
   logic               subtract_a;
-  logic               subtract_b;
+  logic               round_b;
   logic signed [36:0] sum_a;
   logic signed [36:0] sum_b;
 
@@ -24,9 +24,7 @@ module tb_solver_mult;
     .subtract_a  (subtract_a),
     .a_2         (a[2]),
     .b_2         (b[2]),
-    .a_3         (a[3]),
-    .b_3         (b[3]),
-    .subtract_b  (subtract_b),
+    .round_b     (round_b),
     .sum_a       (sum_a),
     .sum_b       (sum_b)
   );
@@ -51,16 +49,15 @@ module tb_solver_mult;
   initial begin
     enable = 1'b1;
     for (int n = 0; n < VECTORS; n++) begin
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < 3; k++) begin
         a[k] = operand();
         b[k] = operand();
       end
       subtract_a  = 1'($urandom);
-      subtract_b  = 1'($urandom);
+      round_b     = 1'($urandom);
       expect_a[0] = subtract_a ? 37'(a[0] * b[0]) - 37'(a[1] * b[1])
                                : 37'(a[0] * b[0]) + 37'(a[1] * b[1]);
-      expect_b[0] = subtract_b ? 37'(a[2] * b[2]) - 37'(a[3] * b[3])
-                               : 37'(a[2] * b[2]) + 37'(a[3] * b[3]);
+      expect_b[0] = 37'(a[2] * b[2]) + (round_b ? 37'sd32768 : 37'sd0);
       #1 clk = 1'b1;
       #1 clk = 1'b0;
       if (n >= 2 && (sum_a !== expect_a[1] || sum_b !== expect_b[1])) begin
