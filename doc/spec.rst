@@ -301,11 +301,10 @@ a true second component whose amplitude lies within the lag noise, mostly
 one 10 dB or more below the first on carriers of 25 PRB or less (unit notes,
 Accuracy). ``num_prb`` is that of the pass one whose matrix is solved. With
 this limit 2^10 sqrt(N) / T is 11 times an integer square root (unit notes,
-Result), so the test needs no division and is exact in integers. It is a
-comparison of two products on the solver's multiplier in the result phase,
-and the solve time does not change. The ratio test is likewise the sign of
-a sum of two products, formed on the multiplier in the idle cycles at the
-end of the last iteration.
+Result), so the test needs no division and is exact in integers. It is the
+sign of a sum of two products, formed on the solver's multiplier in the idle
+cycles at the end of the last iteration, so the solve time does not change.
+The ratio test is formed the same way.
 
 Coefficients
 --------------------------------------------------------------------------------

@@ -364,6 +364,9 @@ that is the register's load condition. These conditions come from the next
 unit's ready or from the dealer's transfer decision late in the cycle. A
 clock gate is clocked about 200 ps ahead of its registers, so as gate
 enables they missed the gates' setup by up to 160 ps after the clock tree.
+The clock tree stage now hangs each gate on the register tree's trunk, but
+the gate still clocks its branch's insertion delay ahead of its registers,
+so the reason stands (run ``top_size_2``).
 The eight result slices and the egress slice (``GATED`` set on
 ``ulrx_spine_stage``), the parser's and merger's word registers and the
 correlation sums load through an ``ulrx_icg`` whose enable is the

@@ -38,8 +38,9 @@ schedule reuses every cycle. They are listed below, each in its own file.
 =========================  =====================================================
 Module                     Function
 =========================  =====================================================
-``ulrx_solver_mult``       four 18 x 18 radix-4 Booth multipliers in carry-save
-                           form giving two sums of two products
+``ulrx_solver_mult``       three 18 x 18 radix-4 Booth multipliers in carry-save
+                           form giving a sum of two products on lane a and one
+                           product on lane b
 ``ulrx_solver_operands``   operand selects of the multiplier unit
 ``ulrx_solver_phasor``     exp(j angle) in Q1.15 from a quarter-wave table and
                            a first-order correction, one issue a cycle
@@ -112,8 +113,8 @@ multiplexer. In the solver these are both stages of the multiplier unit,
 which are enabled with the unit, the lags, the grid's operand and slot
 registers, every iteration value written in one cycle of the ring, the
 pivots, the steps, the kept iterate, the result and the rho_0 and root
-registers of the noise test, behind 42 gates. The
-phasor unit advances through one gate, enabled while the solver is busy or
+registers of the noise test and the phasor hold register, behind 48 gates.
+The phasor unit advances through one gate, enabled while the solver is busy or
 ``shared_enable`` is high. In the generator the phasor result and the weight
 registers load the same way, behind 7 gates. Registers with a reset, the
 sequencers and the operand selects stay on the free-running clock. The test enable of every gate is
@@ -248,7 +249,7 @@ the iteration ring one cycle ahead, as for the operand selects.
 Shift                                          Cycle                       Shifter
 =============================================  ==========================  =======
 lag part << 14, by its largest bit length      lag phase, second pass      a
-u^2, by its bit length less 17                 9                           a
+u^2, by its bit length less 17                 18                          a
 g_1 and g_2, by ``e_shift``                    21                          a and b
 pivot << 16, by its bit length                 22 and 23                   a
 raw step << 20, by 20 less its amount          27 and 28                   a
@@ -289,18 +290,21 @@ The pairs run through a pipeline of 14 cycles that takes a new pair every 4
 cycles. Each pair forms b_l again from the lags (three sums of two
 products) rather than reading it from a store, so only b_k is held. b_0 is
 the sum of the real parts, since COS[0] is exactly 2^14, and b_1 is kept
-from the pair (0, 1) for the pair (1, 31). The multiplier unit's two sums a
-cycle are all used, in the slots of a frame of 4 cycles listed below. Each
-slot serves the pairs entered 0, 4, 8 and 12 cycles earlier.
+from the pair (0, 1) for the pair (1, 31). A pair takes 12 products, four
+sums of two on lane a and four single products on lane b, so all three
+multipliers are used in every cycle, in the slots of a frame of 4 cycles
+listed below. Each slot serves the pairs entered 0, 4, 8 and 12 cycles
+earlier. The step of each product within its pair is given in brackets.
 
-====  ====================================================  ===============================
-Slot  Sums on the multiplier                                Other steps
-====  ====================================================  ===============================
-0     Re projections of rho_1 and rho_2 for b_l             signs of n_k and n_l, largest b
-1     Re projection of rho_3, C_m b_k                       power, fit compared with the best
-2     C_m b_l, b_k^2 + b_l^2                                partial sum of b_l
-3     cb_k b_l, power x INVD_m                              b_l and cb_k
-====  ====================================================  ===============================
+====  ==============================  ==========================  ===============================
+Slot  Lane a                          Lane b                      Other steps
+====  ==============================  ==========================  ===============================
+0     Re projection of rho_1 (0)      cb_k b_l (8)                signs of n_k and n_l
+1     Re projection of rho_3 (1)      C_m b_k (1)                 b_l, fit compared with the best
+2     b_k^2 + b_l^2 (6)               C_m b_l (6)                 partial sum of b_l, power,
+                                                                  largest b
+3     Re projection of rho_2 (3)      power x INVD_m (11)         partial sum of b_l, cb_k
+====  ==============================  ==========================  ===============================
 
 Pair p enters in count 1 + 4p of a pass, after one count that loads the
 first pair. The last pair's fit is compared in count 138, and count 139
@@ -325,10 +329,13 @@ next trial phase. The other steps of those cycles run on stale values and
 are not used.
 
 One more round of 12 cycles at the peak rotates the lags. The projections
-of lag d in cycles 7, 8 and 10 are the parts of rho_d exp(-j d peak) in
-Q1.15, and each is written back shifted right by 15, so the rotated lags
-replace the lags. The second grid pass and the iterations then work on
-them, and the result adds the peak to the kept phases (Result below).
+of lag d are the parts of rho_d exp(-j d peak) in Q1.15, and each is
+written back shifted right by 15, so the rotated lags replace the lags. The
+imaginary parts arrive from lane a in cycles 7, 8 and 10. The real part of
+lag 2 arrives from lane a in cycle 9, and those of lags 1 and 3 are the sums
+of their two lane b halves, complete in cycles 8 and 11. The second grid
+pass and the iterations then work on them, and the result adds the peak to
+the kept phases (Result below).
 
 Iteration
 ================================================================================
@@ -415,56 +422,162 @@ Schedule
 
 The iteration is one fixed schedule of 32 cycles, and the next iteration
 starts in the cycle after the new phases are written. The phasor unit takes a
-new angle every cycle and returns its phasor 4 cycles later. A sum of
-products appears 2 cycles after its operands, and the reciprocal 2 cycles
-after its mantissa. Every other step is one register stage. Cycle 0 is the
-first of the iteration, in which the phasor of Delta >> 1 reads the table,
-its angle having been written in the previous iteration's cycle 31. The
-steps and their cycles are listed below.
+new angle every cycle and returns its phasor 4 cycles later, and an angle held
+for two cycles gives its phasor twice. A sum of products appears 2 cycles
+after its operands, and the reciprocal 2 cycles after its mantissa. Every
+other step is one register stage. Cycle 0 is the first of the iteration, in
+which the phasor of Delta >> 1 reads the table, its angle having been
+written in the previous iteration's cycle 31.
 
-==============================================================  ============  =========
-Step                                                            Cycles        Products
-==============================================================  ============  =========
-phasor of Delta >> 1, theta_1, 2 theta_1, 3 theta_1, theta_2,   0, 1, 2, 4,
-2 theta_2 and 3 theta_2, table read                             5, 8, 9
+The multiplier unit takes a sum of two products or one product on lane a
+and one product on lane b in every cycle. Their operands by cycle are
+listed below. A real
+projection of lag d is Re(rho_d) cos + Im(rho_d) sin at a multiple of theta_i
+and an imaginary one Im(rho_d) cos - Re(rho_d) sin, and held marks the
+phasor of the hold register.
+
+=====  ==========================================  ==========================================
+Cycle  Lane a                                      Lane b
+=====  ==========================================  ==========================================
+4      sh sh                                       sh ch
+5      imaginary projection, theta_1               Re(rho_1) cos theta_1
+6      imaginary projection, 2 theta_1             Im(rho_1) sin theta_1, held
+7      real projection, 2 theta_1                  t t
+8      imaginary projection, 3 theta_1             Re(rho_3) cos 3 theta_1
+9      real projection, theta_2                    Im(rho_3) sin 3 theta_1, held
+10     imaginary projection, theta_2               t^2 t
+11     real projection, 2 theta_2                  u A
+12     real projection, 3 theta_2                  (2 t + ONE) (2 t^2 - ONE) for c
+13     imaginary projection, 2 theta_2, held       sin Delta s_poly for s1
+14     imaginary projection, 3 theta_2             uA P for D
+15     n_2                                         u u
+16     n_1                                         u u
+17     g_1                                         u (t^2 + 2 t + 2 ONE) for det4
+18     g_2                                         u beta for w
+19                                                 u^2 abs(n_1)
+20     F                                           u^2 abs(n_2)
+22     F D_kept                                    F_kept D
+23     numerator 1
+24     numerator 2
+25     raw step 1
+26     raw step 2
+27     n_2 2^16 - n_1 AMP_RATIO, last iteration
+28     n_1 2^16 - n_2 AMP_RATIO, last iteration
+29     noise margin of n_1, last iteration
+30     noise margin of n_2, last iteration
+=====  ==========================================  ==========================================
+
+The other steps and their cycles are listed in the following table.
+
+==============================================================  ==============
+Step                                                            Cycles
+==============================================================  ==============
+phasor of Delta >> 1, table read                                0
+phasor of theta_1, table read                                   1
+phasor of 2 theta_1, table read twice                           2, 3
+phasor of 3 theta_1, table read                                 4
+phasor of theta_2, table read twice                             5, 6
+phasor of 2 theta_2, table read                                 7
+phasor of 3 theta_2, table read from                            8
+phasors of theta_1, 3 theta_1 and 2 theta_2 held                5, 8, 11
 step weight tables read                                         0
-sh sh and sh ch                                                 4             2
 u, t and sin Delta                                              6
-projections of theta_1, d = 1, 2, 3                             5, 6, 8       6 sums
-t t and u u                                                     7             2
-polynomials, u^2 normalized                                     9
-projections of theta_2, d = 1, 2, 3                             9, 12, 13     6 sums
-t^2 t and u A, then c and s1                                    10, 11        4
-b_1 and beta_1, then b_2 and beta_2                             10, 15
-P and uA                                                        12
-D and w                                                         14            2
-det4                                                            15            1
-n_1 and n_2                                                     16            2
-abs(n_i)                                                        18
-g_1 and g_2                                                     18            2 sums
-pivots u^2 abs(n_1), then u^2 abs(n_2)                          19, 20        2
-F                                                               20            1 sum
+t^2 and the polynomials                                         9
+beta_1, then b_1                                                10, 11
+P, then uA                                                      12, 13
+c, then s1                                                      14, 15
+b_2, then beta_2 and D                                          14, 16
+n_2 and abs(n_2), then n_1 and abs(n_1)                         17, 18
+bit length of u^2, then u^2 normalized                          17, 18
+g_1, then g_2                                                   19, 20
+det4, then w                                                    19, 20
 bit length of g_i, then e_i, then e_1 + e_2 and e_1 - e_2       20 to 22
 bit length, then mantissa, of pivot 1, then of pivot 2          21 to 23
-F D_kept and F_kept D, keep rule, kept values written           22 to 25      2
-numerators                                                      23            2 sums
 reciprocals                                                     23, 24
-raw steps                                                       25, 26        2
+F D_kept against F_kept D, then kept values written             24, 25
 step 1, then step 2 shifted and saturated                       27, 28
-amplitude ratio margins, last iteration only                    27            2 sums
 step bit lengths, then step limit                               29, 30
-ratio sign, last iteration only                                 29
+ratio sign, last iteration only                                 30
+sign of the first noise margin, last iteration only             31
 new theta_i and Delta >> 1 written                              31
-==============================================================  ============  =========
+==============================================================  ==============
 
-The multiplier unit gives 36 sums an iteration, two in every cycle from 4 to
-14, and none in cycles 0 to 3, 17, 21, 24 and 27 to 31, but for the two
-ratio margins in cycle 27 of the last iteration (Result). The path that sets
-the length runs from the half-angle phasor through u, t^2, the polynomials,
-c, n_i, g_i, its normalization, the numerators, the second reciprocal and raw
-step, the step shift and limit to the new phases, with no spare cycle.
+The real projection of theta_1 is formed in five parts, Re(rho_1) cos and
+Im(rho_1) sin of lag 1 and those of lag 3 as single products on lane b and
+lag 2 as a sum on lane a. Its accumulator takes lane b in cycles 7, 8, 10 and
+11 and lane a in cycle 9, and in cycle 11 it closes b_1 and opens b_2 with
+lane a. The imaginary projections are sums on lane a, so beta_1 and the
+slope of the peak search arrive in cycle 10 as before. The accumulators
+weight the imaginary parts by d.
+
+n_2 is formed before n_1, so that g_1, which needs n_2 alone, starts in
+cycle 17 and g_2 in cycle 18 on n_1 straight from the sum. The second
+numerator is a sum of its own in cycle 24 and, like the first, is read
+straight from the sum by its raw step. u u is formed twice, so that its bit
+length is taken in cycle 17 and its shift in cycle 18 on the same product.
+A first form that took both in cycle 17 reached 682 ps at the shared
+shifter's destinations in the standalone mapping.
+
+The cycles from 4 to 14 hold the 32 products that n_i, g_i and D need, the
+two of the half-angle phasor, the 24 of the projections and t t, t^2 t, u A,
+c, s1 and D, in the 32 slots they offer after the idle multiplier of cycle
+4. The path that sets the length runs from the half-angle phasor through u,
+t^2 and the products of lane b to c and D, with the projections on lane a
+beside them, then from n_1 through g_2, its normalization, the numerators,
+the second reciprocal and raw step, the step shift and limit to the new
+phases, with no spare cycle and no spare product slot before cycle 15.
 ``iteration_cycles`` reports the measured length (32) and ``loop_cycles`` the
 eight iterations (256).
+
+Products a cycle
+--------------------------------------------------------------------------------
+
+An iteration forms the 51 products of two variables listed below. The
+schedule also forms 3 b_i ONE as a product by a constant in each n_i, the
+products of the two numerators twice and u u twice.
+
+=====================================================  ========
+Products                                               Count
+=====================================================  ========
+sh sh and sh ch                                        2
+projections of six phasors, four each                  24
+t t, u u, t^2 t, u A                                   4
+c, s1, D, w, det4                                      5
+c b_2 and c b_1 in n_1 and n_2                         2
+g_1 and g_2                                            4
+pivots                                                 2
+F                                                      2
+F D_kept and F_kept D                                  2
+alpha (e_1 + e_2) and w (e_1 - e_2)                    2
+raw steps                                              2
+total                                                  51
+=====================================================  ========
+
+Two products a cycle cannot carry them in 32 cycles, whatever their order.
+No product can start before cycle 4, since the phases are written in cycle
+31 of the iteration before and the phasor unit takes 4 cycles. After the
+second raw step starts in cycle x, its sum, the step shift, the bit lengths,
+the limit and the new phases take cycles x + 2 to x + 5, so the last raw
+step must start by cycle 26. Cycles 4 to 26 offer 46 products at two a
+cycle, five fewer than the 51 of an iteration. The gradient terms need 34
+products formed before them, the 24 projections, the two half-angle
+products, t t, t^2 t, u A, c, s1, D and c b_j of both n_i. At two a cycle
+these fill cycles 4 to 20, so g_2 could not start before cycle 22, and with
+the 14 cycles that follow it the iteration would take at least 36.
+
+Multipliers of narrower operands do not remove one either. The gradient
+terms D beta_i and s1 n_j on lane a and the pivots u^2 abs(n_i) on lane b
+have two operands of 18 bits each by the bounds of the Formats table, since
+abs(n_i) reaches 2^17 and the normalized u^2 lies just below it, both beyond
+17 signed bits. Each of the three multipliers therefore stays 18 x 18.
+
+Three products a cycle fit, as one sum of two and one single product, in the
+schedule above. The cycles from 4 to 14 are then full, and the schedule
+needs a hold register for the three phasors whose four products do not fall
+in the cycles where the unit returns them, n_2 before n_1, the second
+numerator as a sum of its own, and the ratio and noise margins in the idle
+cycles 27 to 30 of the last iteration. The grid passes fit the same way,
+four sums and four single products a frame.
 
 Result
 --------------------------------------------------------------------------------
@@ -515,29 +628,31 @@ largest count of 54. This replaces a barrel shifter. rho_scaled and the noise sc
 registers on the free-running clock that follow that register and
 ``num_prb``, both stable from the first grid pass to ``done``.
 
-Result count 0 puts both margins rho_scaled D - n_1 noise_scale and
-rho_scaled D - n_2 noise_scale on lanes a and b of the multiplier, which is
-idle between the last iteration and the division by three. Their signs are
-taken in count 2, with the phase choice, so the result still takes 6 cycles
-and the solve 820. A margin of zero fails the test, so that only the sign
-bits of the two sums feed the phase choice. The first test, which failed
+Cycles 29 and 30 of the last iteration put the margins rho_scaled D - n_1
+noise_scale and rho_scaled D - n_2 noise_scale on lane a, which is idle
+there, once the kept values are final. The sign of the first is kept in
+cycle 31 and joined by that of the second in result count 0, so the phase
+choice in count 2 has both, the result still takes 6 cycles and the solve
+820. A margin of zero fails the test, so that only the sign bits of the two
+sums are kept. The first test, which failed
 only a positive margin, loaded all 74 bits of the sums and moved the grid's
 sign and partial sum registers, which also start at the sums, to 725 and 707
 ps in the standalone mapping.
 
 The amplitude test is also formed on the multiplier. The kept amplitudes
-are final after cycle 25 of the last iteration, and the multiplier is idle
-from its cycle 27, so that cycle puts n_2 2^16 - n_1 ``AMP_RATIO`` on lane a
-and n_1 2^16 - n_2 ``AMP_RATIO`` on lane b. Cycle 29 keeps the sign of lane a
-when n_1 >= n_2 and that of lane b otherwise, which is the sign of
-min(n) x 2^16 - ``AMP_RATIO`` x max(n). Both amplitudes are below 2^17, so
-neither sum wraps. Result count 0 orders the kept phases and tests the
-floor, count 2 takes the noise signs and picks the phases, and the result
-still takes 6 cycles.
+are final after cycle 25 of the last iteration, and lane a is idle from its
+cycle 27, so cycles 27 and 28 put n_2 2^16 - n_1 ``AMP_RATIO`` and n_1 2^16 -
+n_2 ``AMP_RATIO`` on it. Cycle 30 keeps the sign of the first when n_1 >= n_2
+and that of the second otherwise, which is the sign of min(n) x 2^16 -
+``AMP_RATIO`` x max(n). Both amplitudes are below 2^17, so neither sum
+wraps. Result count 0 orders the kept phases and tests the floor, count 2
+picks the phases, and the result still takes 6 cycles.
 
 The floor is ``det_floor``, taken as 2.0 when it holds less. ``fallback`` is
 1 for every cause. A phase is turned into an offset as (theta x 21845 +
-32768) >> 16. ``omega_2`` is then zero in every fallback.
+32768) >> 16, on lane a as the sum theta_1 x 21845 + 2 x 2^14 and on lane b
+as the product theta_2 x 21845 with the lane's rounding bit 2^15.
+``omega_2`` is then zero in every fallback.
 
 The default floor stays at the package value ``DET_FLOOR_DEFAULT`` =
 16'h1000 (2.0). The start skips pairs by the smallest floor, not by the
@@ -605,7 +720,10 @@ at its issue step, and the phasor unit returns the phasor four steps later.
 The generator writes it in the next step, so a phasor is ready 6 steps after
 its issue, and a phasor is issued at most every second step. The phasors at
 the DMRS symbols are not stored. Each weight computes its two phasors
-again, and uses lane a of the multiplier in four steps of a period. The
+again from the angles Omega_i l_m, which are formed from the weight's
+number m as (8 or 2) Omega_i + (3 or 0) Omega_i with l_m = 2 + 3m, so no
+DMRS phase is stepped or held. Each weight uses lane a of the multiplier in
+four steps of a period. The
 other component's phasor times s, or conj(s) for w_2, takes two steps of
 its own period, each a sum of two products: the real part in slot 7, with
 the second product subtracted for conj(s), and the imaginary part in slot
@@ -818,7 +936,8 @@ and reciprocal as in the hub, so the stalls also hold the multiplier and the
 phasor unit. Before it,
 ``tb_solver_mult`` compares ``ulrx_solver_mult`` with direct products on
 200,000 random operand sets, four in ten operands being -2^17, 2^17 - 1, 0
-or -1, with random subtraction. The run builds in about a minute. Its result
+or -1, with random subtraction on lane a and a random rounding bit on lane
+b. The run builds in about a minute. Its result
 lines are:
 
 .. code-block:: text
@@ -857,52 +976,61 @@ synth-top``), which keeps every module of the hub as its own hierarchy and
 maps with the ORFS area script to the ASAP7 LVT cells. They include the
 buffers that ABC adds, listed beside them. Each clock gate is a module of
 one cell, counted in its own row. The previous design is the RTL on which
-run ``top_size_1`` started, synthesized the same way.
+run ``top_size_2`` started, synthesized the same way in that run.
 
 ===============================  ==================  ==================
 Module                           Previous (buffers)  This design
                                                      (buffers)
 ===============================  ==================  ==================
-``ulrx_solver``                  17,253 (981)        14,209 (763)
-``ulrx_solver_mult``             6,893 (209)         7,004 (207)
-``ulrx_solver_operands``         2,105 (190)         2,325 (191)
-``ulrx_solver_phasor``           3,554 (159)         3,540 (150)
-``ulrx_reciprocal``              1,230 (46)          1,230 (46)
-``ulrx_coef_gen``                4,452 (207)         3,520 (187)
-clock gates                      52                  50
-total                            35,539 (1,792)      31,878 (1,544)
-``ulrx_corr_sum``                3,234 (125)         1,808 (70)
-top, all own logic               56,419              51,277
-top, as sign-off counts it       53,412              48,581
+``ulrx_solver``                  14,209 (762)        14,136 (796)
+``ulrx_solver_mult``             7,004 (207)         5,297 (159)
+``ulrx_solver_operands``         2,325 (191)         2,171 (169)
+``ulrx_solver_phasor``           3,540 (150)         3,694 (147)
+``ulrx_reciprocal``              1,230 (45)          1,230 (45)
+``ulrx_coef_gen``                3,520 (187)         3,317 (156)
+clock gates                      50                  56
+total                            31,878 (1,542)      29,901 (1,472)
+``ulrx_corr_sum``                1,808 (70)          1,808 (75)
+top, all own logic               51,277              49,307
+top, as sign-off counts it       48,581              46,671
 ===============================  ==================  ==================
 
-Five changes gave the difference, none of which changed a result, a cycle
-count or the model.
+Three changes gave the difference. None changed a result, the solve time,
+the iteration's 32 cycles, the coefficient set time or the model.
 
-- The two shared shifters of the Lags section replace eight shifters of
-  their own, among them a 68-bit and a 77-bit barrel shifter.
-- The solver reads the correlation sums through the summer's index
-  registers and select, so its own 16-way word select is gone.
-- The summer keeps seven 50-bit sums instead of sixteen 48-bit words, and
-  rho_0 is its sum 0, which removes 418 flops, their gates and the solver's
-  four-word adder.
-- The generator takes both products of lane a, which removes its two 34-bit
-  mix accumulators and the hold register of abs(s)^2.
-- The amplitude test is formed on the multiplier, which removes a 37-bit
-  product by a constant, its subtraction and the ordered amplitudes.
+- The multiplier unit has three multipliers instead of four. Lane b forms
+  one product, so its second multiplier, the first-stage registers of that
+  product and half of its second stage are gone, and the iteration, the
+  grid passes, the rotation and the result take the schedules of this
+  datasheet.
+- The generator forms each DMRS angle from the weight's number, which
+  removes its two stepped phase registers and their adders.
+- One adder forms 3 theta_1 and 3 theta_2 from the angle register.
 
-The multiplier unit, the phasor unit and the reciprocal are unchanged. Their
-counts move by up to about 400 cells between syntheses of the same RTL, as
-ABC maps the surrounding modules differently.
+The standalone mapping of ``scripts/unit_timing.sh``, without buffers, gave
+the solver's modules the counts below. It is steadier than the top's
+synthesis, whose counts for the unchanged phasor unit moved by 265 cells
+between two syntheses in this run.
 
-The top is 6,581 cells above its ceiling of 42,000. The four multipliers
-(about 7,000 cells) are what remains of the iteration's arithmetic, and a
-unit of two products does not fit the 36 sums of an iteration into 32
-cycles. Removal trials in the standalone mapping put 955 cells in all the
-solver's tables and their registers and 369 in its five leading-one
-searches, so neither holds a large saving. The smaller savings that remain
-in the solver and the generator are listed in the run record of
-``top_size_1``.
+===============================  ==========  ==========
+Module                           Previous    This design
+===============================  ==========  ==========
+``ulrx_solver``                  12,844      12,515
+``ulrx_solver_mult``             7,858       5,857
+``ulrx_solver_operands``         3,433       3,009
+``ulrx_solver_phasor``           3,440       3,446
+===============================  ==========  ==========
+
+The same variance moves the sign-off count. The design before its last
+change, which only forms u u twice and splits the normalization of u^2 over
+two cycles and maps 19 cells apart, was counted at 46,174.
+
+The top is 4,671 cells above its ceiling of 42,000. A unit of two products
+cannot carry an iteration (Products a cycle), so the multiplier unit has no
+further saving of this kind. Removal trials in the standalone mapping put
+955 cells in all the solver's tables and their registers and 369 in its
+five leading-one searches. The smaller savings that remain are listed in the
+run record of ``top_size_2``.
 
 Timing
 ================================================================================
@@ -922,34 +1050,43 @@ below.
 ==================================================  ============
 Register group                                      Arrival (ps)
 ==================================================  ============
-``u_dot`` second stage                              590 to 610
-``u_dot`` first stage, from the operand selects     618 to 642
-``u_reciprocal`` mantissa output, for the solver    635
-``u_phasor`` correction products                    640 to 648
-``u_phasor`` table read, from the angle register    660
-``ulrx_solver`` own, worst (``s_poly``)             633
-``ulrx_solver`` lags, through shifter a             625
-``ulrx_solver`` steps, through shifter a            615
-``ulrx_solver`` peak search (``peak_b``, theta_1)   583 to 587
-``u_reciprocal`` Q5.11 output, for the generator    239
-``ulrx_coef_gen``, worst (``dmrs_phase_2``)         511
-``ulrx_corr_sum``, worst (the sums)                 600
+``u_dot`` second stage                              619 to 636
+``u_dot`` first stage, from the operand selects     604 to 647
+``u_reciprocal`` mantissa output, for the solver    636
+``u_phasor`` correction products                    632
+``u_phasor`` table read, from the angle register    667
+``ulrx_solver`` own, worst (imaginary projections)  676
+``ulrx_solver`` real projections                    661
+``ulrx_solver`` grid's b_l and its partial sum      659
+``ulrx_solver`` peak search (slope, ``peak_b``)     654
+``ulrx_solver`` lags, through shifter a and the     612 to 651
+rotation's sums
+``ulrx_solver`` steps, through shifter a            627
+``ulrx_solver`` u^2 normalized, through shifter a   571
+``ulrx_coef_gen``, worst (``det``)                  539
 ==================================================  ============
 
-Every register-to-register path is below the goal of about 700 ps, which
+Every register-to-register path is below the goal of about 680 ps, which
 leaves room for wires, fanout buffers and the 5 % derate of the placed top.
-A shift through a shared shifter adds its source select and amount select
-to the path, and the destinations of shifter a arrive at 591 to 625 ps. The
-normalization of u^2 takes its bit length and shift in one cycle, as
-before, at 591 ps. The summer's index registers load the solver's index
-rather than select between it and their own, since a select in front of
-the 16-way read took the summer's sums from 624 to 695 ps. The hub, mapped
-whole in the same way, has its worst path at 756 ps from the dealer's state
-into the parser's subcarrier count, logic that this design does not change
-and that mapped at 691 ps from the previous RTL. Its worst path through
-the changed modules, 738 ps, runs from the generator's operand selects
-through the solver's into the multiplier's first stage, 733 ps from the
-previous RTL, whose generator's mix accumulators had reached 770 ps.
+The previous RTL, mapped beside this one, reached 660 ps at the phasor
+unit's table read, 642 ps at the multiplier's first stage and 625 ps at the
+lags. Lane b's sum now feeds the chain of the iteration, the grid and the
+real projections, and its fanout adds about 70 ps to a path that starts
+there. The first form of the schedule took the bit length of u^2 and its
+shift in one cycle from that sum, which reached 682 ps at every destination
+of shifter a, so u u is formed twice and the shift takes its own cycle
+(571 ps). The imaginary projections add twice lane a's sum into their
+accumulator at 676 ps. The correlation summer did not change and was not
+mapped again.
+
+The hub, mapped whole in the same way, has its worst path at 750 ps from
+the generator's operand selects through the solver's into the multiplier's
+first stage, against 738 ps for the same path from the previous RTL mapped
+beside it, and 715 ps from the RTL of the generator's change alone, whose
+multiplier was unchanged. The parser's subcarrier count, the previous
+worst at 756 ps, maps at 745 ps. The phasor angle register, which now takes
+3 theta_2 from the shared adder and the generator's DMRS angles from their
+adders, arrives at 623 ps against 568 ps.
 
 The generator, mapped alone before this design, reached 756 ps at its
 table's hold registers. It now compares the Gram magnitude with the two
@@ -992,9 +1129,10 @@ Five changes brought the multiplier and the reciprocal within the goal.
   removes two levels of inversion and a fanout of 74 from the second stage.
 - The first stage reduces the nine Booth rows of a product to three words in
   three carry-save levels, the ones of each negative row sitting in the free
-  bits below the next row. The second stage takes the six words of a lane,
+  bits below the next row. The second stage takes the six words of lane a,
   the ones of the last rows and the sign constants in four carry-save levels
-  before its carry chain, which still leaves it the faster stage.
+  before its carry chain, which still leaves it the faster stage. Lane b
+  takes its three words, its one, its constant and its rounding bit in two.
 - The reciprocal forms base - ((step x fraction) >> 8) as (base 2^8 + 255 -
   step x fraction) >> 8, the same integer, in one carry-save tree and one
   carry chain.
