@@ -243,9 +243,11 @@ that. The parser's subcarrier count, the hub's previous worst, maps at
 8. Not run, and what remains
 ================================================================================
 
-No placement, clock tree or routing was run, and no gate-level simulation,
-scan shift simulation, equivalence, RTL check or four-state reset check.
-The timing figures are standalone mappings without wires. The clock gate
+``make reset-x`` on the final RTL made 79,160 checks, found no unknown
+control signal and ended with ``RESET X PASS``. No placement, clock tree or
+routing was run, and no gate-level simulation, scan shift simulation,
+equivalence or RTL check. The timing figures are standalone mappings
+without wires. The clock gate
 evaluation of section 4 rests on the records of the tree runs, not on a new
 tree.
 
