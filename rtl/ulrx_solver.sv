@@ -624,7 +624,6 @@ module ulrx_solver
   logic               valid_2;
   logic               positive_1;
   logic               positive_2;
-  logic signed [36:0] grid_partial;
   logic signed [36:0] grid_squares;
   logic signed [17:0] grid_power;
   logic signed [17:0] grid_cb_l;
@@ -802,30 +801,19 @@ module ulrx_solver
     .gated_clk   (next_clk)
   );
 
-  logic partial_clk;
-
-  ulrx_icg u_partial_gate (
-    .clk         (clk),
-    .enable      (slot[2] || slot[3]),
-    .test_enable (scan_en),
-    .gated_clk   (partial_clk)
-  );
-
-  always_ff @(posedge partial_clk) begin
-    grid_partial <= slot[2] ? sum_a : grid_partial + sum_a;
-  end
-
   always_ff @(posedge slot_clk[3]) begin
     cb_k      <= 18'(sum_b >>> 16);
     cb_k_late <= cb_k;
   end
 
+  // The partial sums of b_l use the accumulator of the iteration's real
+  // projections, which is idle in the grid passes.
   always_ff @(posedge slot_clk[1]) begin
-    b_inner <= 18'((grid_partial + sum_a) >>> 14);
+    b_inner <= 18'(real_total >>> 14);
   end
 
   always_ff @(posedge next_clk) begin
-    b_next <= 18'((grid_partial + sum_a) >>> 14);
+    b_next <= 18'(real_total >>> 14);
   end
 
   // slot 2: largest b of the first pass, from the pair entered a frame ago
@@ -1268,15 +1256,16 @@ module ulrx_solver
   logic               real_clk;
   logic               imag_clk;
 
-  assign real_part  = (at_cycle[9] || at_cycle[13] || at_cycle[14]) ? sum_a : sum_b;
+  assign real_part  = (at_cycle[9] || at_cycle[13] || at_cycle[14] || slot[1] || slot[3]) ? sum_a : sum_b;
   assign real_total = real_sum + real_part;
   assign imag_total = 39'(imag_sum) + 39'(sum_a) + (39'(sum_a) <<< 1);
-  assign real_first = at_cycle[7] || at_cycle[11];
+  assign real_first = at_cycle[7] || at_cycle[11] || slot[2];
   assign imag_first = at_cycle[7] || at_cycle[12];
 
   ulrx_icg u_real_gate (
     .clk         (clk),
-    .enable      (real_first || at_cycle[8] || at_cycle[9] || at_cycle[10] || at_cycle[13]),
+    .enable      (real_first || at_cycle[8] || at_cycle[9] || at_cycle[10] || at_cycle[13]
+                  || slot[3]),
     .test_enable (scan_en),
     .gated_clk   (real_clk)
   );
