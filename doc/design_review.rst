@@ -176,10 +176,11 @@ DR33   The partition synthesizes to 75,626 cells and   serious   Open. The outli
                                                                  lane and the ratio test on the multiplier took
                                                                  it from 53,412 to 48,581 cells as sign-off
                                                                  counts them. A multiplier unit of three
-                                                                 products under a new iteration schedule and
-                                                                 DMRS angles formed from the weight's number
-                                                                 take it to 46,671, 4,671 over its ceiling of
-                                                                 42,000.
+                                                                 products under a new iteration schedule, DMRS
+                                                                 angles formed from the weight's number and the
+                                                                 grid's partial sums in the iteration's
+                                                                 accumulator take it to 45,948, 3,948 over its
+                                                                 ceiling of 42,000.
 DR45   The corrected solve does not use rho_0, so the  minor     Fixed. The noise test of DR48 forms rho_0 from  ``test=solver``: one offset
        partitions' diagonal squarers and sums and                the diagonal sums, so the partitions' squarers  alone at 0 dB on 1 PRB falls
        the hub's four diagonal sums serve no                     and the hub's sum decide a fallback, which the  back by the noise test. Unit

@@ -60,4 +60,4 @@ ci_8,both,CI from a clean clone,not timed,not timed,not timed,not routed,not rou
 ci_9,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,"commit fe6afcc with the top synthesis mapping register arrays first and the gold and parser RTL change; 7 passed 0 failed in 943 s beside the top sign-off timing run"
 top_tree_skew_1,ulrx,clock tree and repair at SS and FF,-38.2,-645.6,13.2,not read,not routed,319408,"register groups at the spine's ends and clock gates on the register tree's trunk; hub skew 48.8 ps at SS and 33.0 ps at FF after the stage (85.0 and 57.0 in top_cts_5) and 53.3 and 39.0 ps after a scratch global route (150.3 and 108.7); 6461 hold buffers (13821 in the database of top_cts_5); that route without repair at -93.2 ps setup and -6.1 ps hold on 9 endpoints; partition stage unchanged"
 top_size_1,ulrx,synthesis,not timed,not timed,not timed,not routed,not routed,6281,"two shared shifters in the solver, seven folded correlation sums read through the summer's own selects, the generator on both products of a lane, the ratio test on the multiplier; 48581 cells as sign-off counts them (53412 on a fresh synthesis before); bench 16 of 16, mutants 27 of 30 and 17 of 20, coverage 98.45 and 96.92 %; worst standalone arrival 660 ps (solver), 511 ps (generator); results, solve time and model unchanged"
-top_size_2,ulrx,synthesis,not timed,not timed,not timed,not routed,not routed,6044,"solver multiplier unit of three products under a new iteration schedule (architecture change), grid frame reslotted, generator DMRS angles from the weight's number, one adder for 3 theta_i; 46671 cells as sign-off counts them (48581 before); bench 16 of 16, mutants 27 of 30 and 18 of 20, coverage 98.46 and 96.92 %; worst standalone arrival 675.7 ps (solver), 539.3 ps (generator), hub 749.8 ps; results, solve time, iteration length and model unchanged; spine slice clock gates evaluated and not taken"
+top_size_2,ulrx,synthesis,not timed,not timed,not timed,not routed,not routed,5966,"solver multiplier unit of three products under a new iteration schedule (architecture change), grid frame reslotted, grid's partial sums in the iteration's accumulator, generator DMRS angles from the weight's number, one adder for 3 theta_i; 45948 cells as sign-off counts them (48581 before); bench 16 of 16, mutants 27 of 30 and 18 of 20, coverage 98.46 and 96.92 %; worst standalone arrival 661.3 ps (solver), 539.3 ps (generator), hub 747.2 ps; results, solve time, iteration length and model unchanged; spine slice clock gates evaluated and not taken"

@@ -62,7 +62,7 @@ The solve still takes 820 cycles, the iteration 32 and the coefficient set
 3. Changes
 ================================================================================
 
-Two RTL commits were made, each passing the unit bench and the top bench.
+Three RTL commits were made, each passing the unit bench and the top bench.
 
 1. The generator forms each DMRS angle Omega_i l_m from the weight's number
    m as (8 or 2) Omega_i + (3 or 0) Omega_i, which removes its two stepped
@@ -77,6 +77,9 @@ Two RTL commits were made, each passing the unit bench and the top bench.
    The rotation writes the imaginary parts from lane a and the real parts of
    lags 1 and 3 from the sums of their lane b halves. The ratio and noise
    margins are formed on lane a in cycles 27 to 30 of the last iteration.
+3. The grid passes keep the partial sums of b_l in the accumulator of the
+   iteration's real projections, which is idle in the grid passes, so their
+   own 37-bit register and adder are gone.
 
 The first form of the second commit took the bit length of u^2 and its
 shift in one cycle from lane b's sum, whose fanout has grown. It mapped at
@@ -133,8 +136,9 @@ DMRS phases of the generator                           taken, generator 3,520 to
 one adder for 3 theta_1 and 3 theta_2                  taken, about 20 cells
 overflow mask of the raw step by a bit-length compare  not tried, a 37-bit leading-one search costs
                                                        about what the mask and its flops cost
-registers shared between the grid and the iteration    not tried, they sit on the critical
-                                                       registers that the new schedule fills
+registers shared between the grid and the iteration    the partial sum of b_l taken, 91 cells in
+                                                       the standalone mapping, the others not
+                                                       tried
 =====================================================  ===========================================
 
 6. Results
@@ -163,12 +167,15 @@ Commit   Change                                                            Cells
 0b192ab  starting point                                                    48,581
 697b24c  DMRS angles from the weight's number, one adder for 3 theta_i     48,375
 71d2206  multiplier unit of three products, new schedules                  46,671
+add8801  grid's partial sums of b_l in the real projections' accumulator   45,948
 =======  ================================================================  ======
 
-The same RTL varies between syntheses. The second commit's first form,
-whose logic maps 19 cells apart from the final one in the standalone
-mapping, was counted at 46,174, and the unchanged phasor unit moved from
-3,429 to 3,694 cells between these two syntheses.
+The same RTL varies between syntheses by several hundred cells. The second
+commit's first form, whose logic maps 19 cells apart from the final one in
+the standalone mapping, was counted at 46,174, and the unchanged phasor
+unit ranged from 3,429 to 3,694 cells over the syntheses of this run. The
+third commit saved 91 cells in the standalone mapping of the solver, so
+most of its 723 cells in the count is variance.
 
 The final run, ``--only lock,design,bench,mutants,coverage,size -j 3``,
 printed the lines below.
@@ -177,40 +184,41 @@ printed the lines below.
 
     PASS  lock         2 of 2 items passed, 0 s
     OPEN  size         1 of 2 items passed, 12 s
-            fail cells: 46671 cells (at most 42000), buffers and ties aside; 28000 planned
+            fail cells: 45948 cells (at most 42000), buffers and ties aside; 28000 planned
     PASS  design       14 of 14 items passed, 14 s
-    PASS  bench        16 of 16 items passed, 142 s
-    PASS  coverage     5 of 5 items passed, 161 s
-    PASS  mutants      2 of 2 items passed, 1004 s
-    figures: synth_cells=49307 logic_cells=46671 lines_percent=98.46
+    PASS  coverage     5 of 5 items passed, 159 s
+    PASS  bench        16 of 16 items passed, 160 s
+    PASS  mutants      2 of 2 items passed, 1138 s
+    figures: synth_cells=48491 logic_cells=45948 lines_percent=98.46
              branches_percent=96.92 mutants_percent=90.0
-             control_mutants_percent=90.0 registers=6577
+             control_mutants_percent=90.0 registers=6545
 
 The mutant check caught 27 of 30 of its main draw and 18 of 20 of its
-control draw, against 27 and 17 in run ``top_size_1``. The survivors lie in
-the parser's orphan flag, a coefficient bank of ``u_part7``, a record FIFO's
-count, the end of the estimation phase in ``u_part0`` and the core
-registers' seen-low flag, none in a module that this run changed. Coverage
-reached 2,946 of 2,992 lines and 1,512 of 1,560 branches. The points left
-uncovered in the solver are those of run ``top_size_1``, among them the
-negative n_1 at its absolute value, which is now written in cycle 18.
+control draw, against 27 and 17 in run ``top_size_1``, and the same on
+commit 71d2206. The survivors lie in the parser's orphan flag, a
+coefficient bank of ``u_part7``, a record FIFO's count, the end of the
+estimation phase in ``u_part0`` and the core registers' seen-low flag, none
+in a module that this run changed. Coverage reached 2,944 of 2,990 lines
+and 1,510 of 1,558 branches. The points left uncovered in the solver are
+those of run ``top_size_1``, among them the negative n_1 at its absolute
+value, which is now written in cycle 18.
 
 The cells of each module with their buffers, from the hierarchy report of
 the first and the last synthesis, are listed below.
 
 ==============================  ===========  ==========
-Module                          0b192ab      71d2206
+Module                          0b192ab      add8801
 ==============================  ===========  ==========
-``ulrx_solver``                 14,209       14,136
-``ulrx_solver_mult``            7,004        5,297
+``ulrx_solver``                 14,209       13,624
+``ulrx_solver_mult``            7,004        5,237
 ``ulrx_solver_operands``        2,325        2,171
-``ulrx_solver_phasor``          3,540        3,694
+``ulrx_solver_phasor``          3,540        3,451
 ``ulrx_reciprocal``             1,230        1,230
 ``ulrx_coef_gen``               3,520        3,317
-clock gates of both             50           56
-top, all own logic              51,277       49,307
-top, as sign-off counts it      48,581       46,671
-top area of own cells, um2      6,281.2      6,043.5
+clock gates of both             50           55
+top, all own logic              51,277       48,491
+top, as sign-off counts it      48,581       45,948
+top area of own cells, um2      6,281.2      5,965.9
 ==============================  ===========  ==========
 
 7. Timing
@@ -221,20 +229,23 @@ alone and the hub whole, ideal clock and no wires. The worst arrivals are
 listed below, the previous RTL mapped beside the new one.
 
 ==================================================  ==========  ==========
-Mapping                                             0b192ab     71d2206
+Mapping                                             0b192ab     add8801
 ==================================================  ==========  ==========
-solver with its units, worst                        660.4 ps    675.7 ps
-solver's own module, worst                          632.8 ps    675.7 ps
-multiplier's first stage, in the solver mapping     641.6 ps    647.2 ps
+solver with its units, worst                        660.4 ps    661.3 ps
+solver's own module, worst                          632.8 ps    658.5 ps
+multiplier's first stage, in the solver mapping     641.6 ps    650.5 ps
 coefficient generator, worst                        510.5 ps    539.3 ps
-hub, worst                                          756.2 ps    749.8 ps
-hub, multiplier's first stage                       738.4 ps    749.8 ps
+hub, worst                                          756.2 ps    747.2 ps
+hub, multiplier's first stage                       738.4 ps    747.2 ps
 ==================================================  ==========  ==========
 
-The solver's worst group is now the imaginary projections' accumulator,
-which adds twice lane a's sum, at 675.7 ps. The hub's worst path runs from
-the generator's operand selects through the solver's into the multiplier's
-first stage, 11.4 ps later than from the previous RTL. The same path mapped
+The solver's worst group is the phasor unit's table read, whose logic did
+not change, and its own module's is the real projections' accumulator,
+which the grid passes now share, at 658.5 ps. At commit 71d2206 the same
+mapping put the imaginary projections' accumulator at 675.7 ps, against
+635.3 ps now for the same logic. The hub's worst path runs from the
+generator's operand selects through the solver's into the multiplier's
+first stage, 8.8 ps later than from the previous RTL. The same path mapped
 at 714.6 ps from the RTL of the first commit, whose selects and multiplier
 were those of the previous RTL, so the mapping alone moves it by more than
 that. The parser's subcarrier count, the hub's previous worst, maps at
@@ -251,9 +262,9 @@ without wires. The clock gate
 evaluation of section 4 rests on the records of the tree runs, not on a new
 tree.
 
-The top is 4,671 cells above its ceiling. The multiplier unit has no
+The top is 3,948 cells above its ceiling. The multiplier unit has no
 further saving of its kind, since two products a cycle cannot carry an
 iteration. The flop enables stay for their timing. The last synthesis
-maps the top's own logic to 6,577 ``DFFHQNx1`` flops, whose only output is
-inverted, and 8,635 ``INVx1`` inverters. How many of the inverters only
+maps the top's own logic to 6,545 ``DFFHQNx1`` flops, whose only output is
+inverted, and 8,443 ``INVx1`` inverters. How many of the inverters only
 restore a flop's output was not counted.

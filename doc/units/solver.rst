@@ -295,6 +295,8 @@ sums of two on lane a and four single products on lane b, so all three
 multipliers are used in every cycle, in the slots of a frame of 4 cycles
 listed below. Each slot serves the pairs entered 0, 4, 8 and 12 cycles
 earlier. The step of each product within its pair is given in brackets.
+The partial sums of b_l are kept in the accumulator of the iteration's real
+projections, which is idle in the grid passes.
 
 ====  ==============================  ==========================  ===============================
 Slot  Lane a                          Lane b                      Other steps
@@ -982,20 +984,20 @@ run ``top_size_2`` started, synthesized the same way in that run.
 Module                           Previous (buffers)  This design
                                                      (buffers)
 ===============================  ==================  ==================
-``ulrx_solver``                  14,209 (762)        14,136 (796)
-``ulrx_solver_mult``             7,004 (207)         5,297 (159)
+``ulrx_solver``                  14,209 (762)        13,624 (699)
+``ulrx_solver_mult``             7,004 (207)         5,237 (160)
 ``ulrx_solver_operands``         2,325 (191)         2,171 (169)
-``ulrx_solver_phasor``           3,540 (150)         3,694 (147)
+``ulrx_solver_phasor``           3,540 (150)         3,451 (150)
 ``ulrx_reciprocal``              1,230 (45)          1,230 (45)
 ``ulrx_coef_gen``                3,520 (187)         3,317 (156)
-clock gates                      50                  56
-total                            31,878 (1,542)      29,901 (1,472)
+clock gates                      50                  55
+total                            31,878 (1,542)      29,085 (1,379)
 ``ulrx_corr_sum``                1,808 (70)          1,808 (75)
-top, all own logic               51,277              49,307
-top, as sign-off counts it       48,581              46,671
+top, all own logic               51,277              48,491
+top, as sign-off counts it       48,581              45,948
 ===============================  ==================  ==================
 
-Three changes gave the difference. None changed a result, the solve time,
+Four changes gave the difference. None changed a result, the solve time,
 the iteration's 32 cycles, the coefficient set time or the model.
 
 - The multiplier unit has three multipliers instead of four. Lane b forms
@@ -1006,26 +1008,30 @@ the iteration's 32 cycles, the coefficient set time or the model.
 - The generator forms each DMRS angle from the weight's number, which
   removes its two stepped phase registers and their adders.
 - One adder forms 3 theta_1 and 3 theta_2 from the angle register.
+- The grid passes keep the partial sums of b_l in the accumulator of the
+  real projections, which removes a 37-bit register and its adder.
 
 The standalone mapping of ``scripts/unit_timing.sh``, without buffers, gave
 the solver's modules the counts below. It is steadier than the top's
-synthesis, whose counts for the unchanged phasor unit moved by 265 cells
-between two syntheses in this run.
+synthesis, whose counts for the unchanged phasor unit ranged from 3,429 to
+3,694 cells over the syntheses of this run.
 
 ===============================  ==========  ==========
 Module                           Previous    This design
 ===============================  ==========  ==========
-``ulrx_solver``                  12,844      12,515
-``ulrx_solver_mult``             7,858       5,857
+``ulrx_solver``                  12,844      12,424
+``ulrx_solver_mult``             7,858       5,861
 ``ulrx_solver_operands``         3,433       3,009
-``ulrx_solver_phasor``           3,440       3,446
+``ulrx_solver_phasor``           3,440       3,419
 ===============================  ==========  ==========
 
-The same variance moves the sign-off count. The design before its last
-change, which only forms u u twice and splits the normalization of u^2 over
-two cycles and maps 19 cells apart, was counted at 46,174.
+The same variance moves the sign-off count by several hundred cells. The
+shared accumulator took 91 cells off the solver's own module in the
+standalone mapping, and the sign-off count fell from 46,671 to 45,948 with
+it. The design before the split normalization of u^2, which maps 19 cells
+apart from the one after it, was counted at 46,174.
 
-The top is 4,671 cells above its ceiling of 42,000. A unit of two products
+The top is 3,948 cells above its ceiling of 42,000. A unit of two products
 cannot carry an iteration (Products a cycle), so the multiplier unit has no
 further saving of this kind. Removal trials in the standalone mapping put
 955 cells in all the solver's tables and their registers and 369 in its
@@ -1050,19 +1056,20 @@ below.
 ==================================================  ============
 Register group                                      Arrival (ps)
 ==================================================  ============
-``u_dot`` second stage                              619 to 636
-``u_dot`` first stage, from the operand selects     604 to 647
+``u_dot`` second stage                              630
+``u_dot`` first stage, from the operand selects     548 to 651
 ``u_reciprocal`` mantissa output, for the solver    636
-``u_phasor`` correction products                    632
-``u_phasor`` table read, from the angle register    667
-``ulrx_solver`` own, worst (imaginary projections)  676
-``ulrx_solver`` real projections                    661
-``ulrx_solver`` grid's b_l and its partial sum      659
-``ulrx_solver`` peak search (slope, ``peak_b``)     654
-``ulrx_solver`` lags, through shifter a and the     612 to 651
+``u_phasor`` correction products                    628 to 638
+``u_phasor`` table read, from the angle register    661
+``ulrx_solver`` own, worst (real projections and    659
+grid's partial sums of b_l)
+``ulrx_solver`` grid's amplitude signs              652
+``ulrx_solver`` imaginary projections               635
+``ulrx_solver`` peak search (``peak_b``)            623
+``ulrx_solver`` lags, through shifter a and the     612 to 644
 rotation's sums
-``ulrx_solver`` steps, through shifter a            627
-``ulrx_solver`` u^2 normalized, through shifter a   571
+``ulrx_solver`` steps, through shifter a            586
+``ulrx_solver`` u^2 normalized, through shifter a   568
 ``ulrx_coef_gen``, worst (``det``)                  539
 ==================================================  ============
 
@@ -1074,19 +1081,19 @@ lags. Lane b's sum now feeds the chain of the iteration, the grid and the
 real projections, and its fanout adds about 70 ps to a path that starts
 there. The first form of the schedule took the bit length of u^2 and its
 shift in one cycle from that sum, which reached 682 ps at every destination
-of shifter a, so u u is formed twice and the shift takes its own cycle
-(571 ps). The imaginary projections add twice lane a's sum into their
-accumulator at 676 ps. The correlation summer did not change and was not
-mapped again.
+of shifter a, so u u is formed twice and the shift takes its own cycle. The
+same mapping before the shared accumulator put the imaginary projections at
+676 ps, 41 ps above this one for unchanged logic. The correlation summer
+did not change and was not mapped again.
 
-The hub, mapped whole in the same way, has its worst path at 750 ps from
+The hub, mapped whole in the same way, has its worst path at 747 ps from
 the generator's operand selects through the solver's into the multiplier's
 first stage, against 738 ps for the same path from the previous RTL mapped
 beside it, and 715 ps from the RTL of the generator's change alone, whose
 multiplier was unchanged. The parser's subcarrier count, the previous
 worst at 756 ps, maps at 745 ps. The phasor angle register, which now takes
 3 theta_2 from the shared adder and the generator's DMRS angles from their
-adders, arrives at 623 ps against 568 ps.
+adders, arrives at 638 ps against 568 ps.
 
 The generator, mapped alone before this design, reached 756 ps at its
 table's hold registers. It now compares the Gram magnitude with the two

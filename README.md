@@ -42,7 +42,7 @@ are estimates.
 | Coverage, partition and top | 90 % of lines and branches | 100 % and 100 %; 98.5 % and 96.9 % | `signoff_part4`, runs/top_size_2.rst |
 | Mutants, partition and top | 26 of 30 and 14 of 20 | 29 and 20; 27 and 18 | `signoff_part4`, runs/top_size_2.rst |
 | Partition cells (planned 54,000) | at most 81,000 | 75,639 as sign-off counts them (79,668 synthesized) | runs/part_route_4.rst |
-| Top's own cells (planned 28,000) | at most 42,000 | 46,671 as sign-off counts them (49,307 synthesized), from the RTL; not yet placed | run `top_size_2` |
+| Top's own cells (planned 28,000) | at most 42,000 | 45,948 as sign-off counts them (48,491 synthesized), from the RTL; not yet placed | run `top_size_2` |
 | Partition setup, routed, every mode | not negative | +11.8 ps at SS | runs/part_route_4.rst |
 | Partition hold, routed, every mode | not negative | +3.8 ps at FF on one SRAM write-data input | runs/part_route_4.rst |
 | Partition slew and clock slew | Liberty's 320 ps; 60 ps at TT | 346.5 ps on one scan-enable net (10 pins); 63.4 ps on one clock pin | runs/part_route_4.rst |
