@@ -299,3 +299,36 @@ update rule in floating point and in the specification's fixed-point steps,
 and swept the power ratio of the two components from 0 to -14 dB at the
 offsets of the table. The specification, the model and the RTL were changed
 together for them. DR48 was fixed later by the noise test.
+
+Review of the three-product multiplier unit
+================================================================================
+
+The solver's multiplier unit went from four multipliers to three under a new
+iteration schedule (run ``top_size_2``). The change was reviewed by a
+reviewer given only the requirements, the plan and the solver's unit notes.
+Every cycle of the 32-cycle schedule was checked against the RTL for the
+products of each lane, the order of every write and read, the lanes' and
+the phasor unit's latencies, the phasor hold register's lifetime, the
+iteration boundary and the last iteration's margins, and no fault was found
+there. The unit bench passed again, and 4,400 further model vectors (exact
+pairs, random words, offsets 0, 6.5 and 9,343 Hz apart with the floor one
+LSB either side, 400 noisy slots with 120 noise fallbacks, and 28 solves
+with a negative n_1 or n_2 in an iteration) were bit-equal. The three
+findings below concern the documents and the timing evidence.
+
+=====  ==============================================  ========  ==============================================  ===============================
+Id     Failing case                                    Severity  Fix                                             Covered by
+=====  ==============================================  ========  ==============================================  ===============================
+DR52   The unit notes proved that two products a       minor     Fixed. The notes say that the count decides     Unit notes, Products a cycle
+       cycle cannot fit by counting 46 slots against             nothing and rest the proof on the order, 34
+       51 products, but five products serve only the            products before the later gradient term, which
+       keep rule and could follow in cycles 27 to 31.           takes the iteration to at least 36 cycles.
+DR53   The unit notes gave every path under the        minor     Open. The notes give the hub figure against     Placed timing of the top on
+       680 ps goal, but the hub mapped whole reaches             the budget (about 165 ps left for wires, 235    this RTL, not yet run
+       747 ps from the generator's operand selects               by the goal). Loading the generator's operands
+       into lane a's first stage, a path the                     into the solver's own operand registers would
+       standalone mappings leave out.                            take it back under the goal.
+DR54   The noise test's arrivals in the unit notes     minor     Fixed. The paragraph names the RTL it was       ``scripts/unit_timing.sh
+       described an earlier RTL (rho_0 through an                mapped on and gives the present arrivals.       ulrx_solver``
+       adder at 651 ps) but read as this design.
+=====  ==============================================  ========  ==============================================  ===============================

@@ -560,8 +560,11 @@ No product can start before cycle 4, since the phases are written in cycle
 31 of the iteration before and the phasor unit takes 4 cycles. After the
 second raw step starts in cycle x, its sum, the step shift, the bit lengths,
 the limit and the new phases take cycles x + 2 to x + 5, so the last raw
-step must start by cycle 26. Cycles 4 to 26 offer 46 products at two a
-cycle, five fewer than the 51 of an iteration. The gradient terms need 34
+step must start by cycle 26. Five of the 51 products (F, F D_kept, F_kept
+D and the two products of u (t^2 + 2t + 2)) serve only the keep rule and
+could follow in cycles 27 to 31, so the other 46 would exactly fill the 46
+slots of cycles 4 to 26, and the count alone decides nothing. The order
+does. The gradient terms need 34
 products formed before them, the 24 projections, the two half-angle
 products, t t, t^2 t, u A, c, s1, D and c b_j of both n_i. At two a cycle
 these fill cycles 4 to 20, so g_2 could not start before cycle 22, and with
@@ -1073,8 +1076,10 @@ rotation's sums
 ``ulrx_coef_gen``, worst (``det``)                  539
 ==================================================  ============
 
-Every register-to-register path is below the goal of about 680 ps, which
-leaves room for wires, fanout buffers and the 5 % derate of the placed top.
+Every register-to-register path of the solver and its units mapped alone is
+below the goal of about 680 ps, which leaves room for wires, fanout buffers
+and the 5 % derate of the placed top. The hub mapped whole is not, as the
+next paragraphs give.
 The previous RTL, mapped beside this one, reached 660 ps at the phasor
 unit's table read, 642 ps at the multiplier's first stage and 625 ps at the
 lags. Lane b's sum now feeds the chain of the iteration, the grid and the
@@ -1090,7 +1095,14 @@ The hub, mapped whole in the same way, has its worst path at 747 ps from
 the generator's operand selects through the solver's into the multiplier's
 first stage, against 738 ps for the same path from the previous RTL mapped
 beside it, and 715 ps from the RTL of the generator's change alone, whose
-multiplier was unchanged. The parser's subcarrier count, the previous
+multiplier was unchanged. The standalone mappings leave that path out,
+since the generator's operands enter the solver through its ports. Against
+the 1 GHz budget at SS (about 950 ps after 30 ps of uncertainty, and 785 ps
+for the 747 ps with the 5 % derate), about 165 ps are left for wires and
+buffers, against the 235 ps that the goal leaves. Loading the generator's
+operands into the solver's own operand registers, as was done for the
+phasor angle register, would take the path back under the goal. Placed
+timing of the top on this RTL has not been run (design review, DR53). The parser's subcarrier count, the previous
 worst at 756 ps, maps at 745 ps. The phasor angle register, which now takes
 3 theta_2 from the shared adder and the generator's DMRS angles from their
 adders, arrives at 638 ps against 568 ps.
@@ -1112,13 +1124,16 @@ changes elsewhere, so the sign is registered first. With the weak xp cells
 allowed, the first version of this RTL gave 687 to 733 ps at the
 multiplier's first stage, and without them 771 to 854 ps.
 
-The noise test was mapped the same way with the solver and its units. Its
-registers arrive at 651 ps (the rho_0 register, through the word select and
-its 50-bit adder), 632 ps (the root's remainder), 552 ps (the noise scale)
-and 284 ps (rho_scaled), and the phase choice that takes the two sign bits
-at 636 ps. The worst group of the solver moved to ``p_poly`` at 678 ps, a
-path the change does not touch, where the previous RTL mapped again beside
-it gave 606 ps. The first form of the test, a table of the noise scale for
+The noise test was mapped the same way with the solver and its units, on
+the RTL before runs ``top_size_1`` and ``top_size_2``. Its registers arrived
+at 651 ps (the rho_0 register, then through the word select and its 50-bit
+adder), 632 ps (the root's remainder), 552 ps (the noise scale) and 284 ps
+(rho_scaled), and the phase choice that takes the two sign bits at 636 ps.
+The worst group of the solver moved to ``p_poly`` at 678 ps, a path the
+change did not touch, where the RTL before it mapped again beside it gave
+606 ps. On the RTL of run ``top_size_2``, where rho_0 loads straight from
+sum 0, ``scripts/unit_timing.sh ulrx_solver`` gives ``rho_work`` 343 ps, ``p_poly`` 619 ps, the root's remainder
+619 ps, the noise scale 604 ps and ``rho_scaled`` 276 ps. The first form of the test, a table of the noise scale for
 every PRB count, an adder of the four diagonal words and a barrel shifter,
 took 2,317 more cells in the solver's own module than the previous RTL.
 The root and the serial sum and shift take 1,092 more, and the operand
