@@ -115,6 +115,13 @@ coverage, lines and branches   100 and 100 %        100 and 100 %
 ``top_route_4`` passed (52.9 % at the floorplan, 55.8 % final, SLVT 1.3 %).
 The IR maps of the grid plan were drawn again from this run.
 
+The partition's bench runs through the top's testbench and RTL. After the
+top's size changes of runs ``top_size_1`` and ``top_size_2`` were merged,
+``signoff run signoff/ulrx_part.toml --only lock,design,bench,gatesim`` on
+this final netlist (run ``signoff_part5_rtl``) passed the bench (15 of 15)
+and every gate-level run (24 of 24), with the same workload windows. Its
+coverage and mutants were not run again on that RTL.
+
 5. Open
 ================================================================================
 
