@@ -111,8 +111,20 @@ activity of the solver window from 33,329 to 33,585 ns of the workload.
 The parasitics and corners checks passed but for their pending rows.
 
 The IR check and the clocks, sdc, constrained and exceptions checks of run
-``so_top5t2`` had not ended when this record was written, 80 minutes into
-the run, so their results are not in it.
+``so_top5t2`` had not ended when this record was first written, 80 minutes
+into the run. The run went on after it. Sdc (30 of 30), constrained (26 of
+26) and exceptions (3 of 3) passed, and clocks failed on clock pin slew at
+TT alone:
+
+::
+
+    OPEN  clocks       21 of 24 items passed, 7268 s
+            fail slew/func/TT: 130.42 ps (at most 60), u_fabric/request_reg/CLK; 26 of 7257 pins over
+
+The leaf buffer of that pin, ``clkbuf_3_6_0_hclk`` at x = 120.2 um, drove
+nine fabric registers at x = 33.4 to 59.6 um over 127.6 um of wire. The run
+was stopped at the end of its session while its IR check had solved VDD but
+not VSS, so the top has no IR figure from it.
 
 4. Not run
 ================================================================================
