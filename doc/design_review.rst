@@ -323,11 +323,11 @@ DR52   The unit notes proved that two products a       minor     Fixed. The note
        cycle cannot fit by counting 46 slots against             nothing and rest the proof on the order, 34
        51 products, but five products serve only the            products before the later gradient term, which
        keep rule and could follow in cycles 27 to 31.           takes the iteration to at least 36 cycles.
-DR53   The unit notes gave every path under the        minor     Open. The notes give the hub figure against     Placed timing of the top on
-       680 ps goal, but the hub mapped whole reaches             the budget (about 165 ps left for wires, 235    this RTL, not yet run
-       747 ps from the generator's operand selects               by the goal). Loading the generator's operands
-       into lane a's first stage, a path the                     into the solver's own operand registers would
-       standalone mappings leave out.                            take it back under the goal.
+DR53   The unit notes gave every path under the        minor     Open. The notes give the hub figure against     Run ``top_place_6``: placed on
+       680 ps goal, but the hub mapped whole reaches             the budget (about 165 ps left for wires, 235    this RTL at -1.6 ps, worst in
+       747 ps from the generator's operand selects               by the goal). Loading the generator's operands  the multiplier's second stage,
+       into lane a's first stage, a path the                     into the solver's own operand registers would   the path not among the worst;
+       standalone mappings leave out.                            take it back under the goal.                    tree and routing not run
 DR54   The noise test's arrivals in the unit notes     minor     Fixed. The paragraph names the RTL it was       ``scripts/unit_timing.sh
        described an earlier RTL (rho_0 through an                mapped on and gives the present arrivals.       ulrx_solver``
        adder at 651 ps) but read as this design.
