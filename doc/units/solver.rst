@@ -1044,7 +1044,8 @@ run record of ``top_size_2``.
 Timing
 ================================================================================
 
-No placed timing analysis was run on this design. The solver and the
+Apart from run ``top_place_6``, no placed timing analysis was run on this
+design. The solver and the
 generator were each mapped alone by ``scripts/unit_timing.sh``, as the top's
 synthesis maps them: Yosys with ``read_slang --keep-hierarchy`` so that each
 module is mapped on its own, ``synth`` with the Kogge-Stone carry map,
@@ -1102,8 +1103,11 @@ for the 747 ps with the 5 % derate), about 165 ps are left for wires and
 buffers, against the 235 ps that the goal leaves. Loading the generator's
 operands into the solver's own operand registers, as was done for the
 phasor angle register, would take the path back under the goal. Placed
-timing of the top on this RTL has not been run (design review, DR53). The parser's subcarrier count, the previous
-worst at 756 ps, maps at 745 ps. The phasor angle register, which now takes
+with ideal clocks, the top on this RTL reads -1.6 ps at worst, in the
+multiplier's second stage, and this path is not among its worst (run
+``top_place_6``). Its clock tree and routing have not been run (design
+review, DR53). The parser's subcarrier count, the previous worst at 756 ps,
+maps at 745 ps. The phasor angle register, which now takes
 3 theta_2 from the shared adder and the generator's DMRS angles from their
 adders, arrives at 638 ps against 568 ps.
 
