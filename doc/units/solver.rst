@@ -1045,8 +1045,8 @@ Timing
 ================================================================================
 
 Apart from run ``top_place_6``, no placed timing analysis was run on this
-design. The solver and the
-generator were each mapped alone by ``scripts/unit_timing.sh``, as the top's
+design. The solver and the generator were each mapped alone by
+``scripts/unit_timing.sh``, as the top's
 synthesis maps them: Yosys with ``read_slang --keep-hierarchy`` so that each
 module is mapped on its own, ``synth`` with the Kogge-Stone carry map,
 ``dfflibmap`` and ``abc`` with the ORFS area script on the ASAP7 LVT SS
