@@ -15,18 +15,18 @@ lanes. The design has 64 SRAM macros.
 ![Placed top: eight partitions, the hub slot west of the notch and the spine](runs/ulrx_placed.png)
 
 The design is **not signed off**, and RTL freeze has not been declared. The
-partition has been rebuilt with registered lane selects and signed off whole
-(run `signoff_part4`): slack passes in every mode at SS, TT and FF (setup
-+11.8 ps, hold +3.8 ps), and routing, DRC, LVS, every gate-level run and
-static IR are among the 25 checks that pass. Its misses are the slew of one
-scan-enable net (346.5 ps against 320) and one clock pin at TT (63.4 ps
-against 60). The top has been routed once with 0 markers (run
-`top_route_4`, placed at density 0.6) and judged by sign-off in groups of
-checks (run `top_signoff_1`): function, equivalence, structure, crossings,
-placement, grid, macros and power pass, and it misses setup by 401.2 ps in
-the hub, hold at FF and in shift, and its cell ceiling. Its DRC, LVS and
-routing check have not run. The top is to be rebuilt from the placement at
-density 0.8 with setup repair at global routing (runs/top_grt_repair_1.rst).
+partition is signed off: its whole run (`signoff_part5`) gives SIGNOFF PASS
+with 28 checks, among them slack in every mode at SS, TT and FF (setup
++20.6 ps, hold +5.7 ps), clock and pin slew, routing, DRC, LVS, every
+gate-level run and static IR (0.521 % and 0.648 % of a 0.7 % share). The top
+is not signed off. Its own logic is 45,948 cells against a ceiling of
+42,000 after the size changes of runs `top_size_1` and `top_size_2`. Its
+last whole sign-off (`top_signoff_1`, on the routed top of `top_route_4`)
+missed setup by 401.2 ps and the slew limits, and its DRC, LVS, routing and
+IR checks have not run. A rebuild with the present clock tree and repair
+stages, on the RTL before the size changes, reached global routing at
+-10.3 ps of setup and +11.6 ps of hold without overflow (run `top_route_5`),
+and the top placed on the present RTL reads -1.6 ps (run `top_place_6`).
 
 ## Targets and results
 
@@ -47,8 +47,8 @@ are estimates.
 | Partition hold, routed, every mode | not negative | +5.7 ps at FF on a scan input | runs/part_route_5.rst |
 | Partition slew and clock slew | Liberty's 320 ps; 60 ps at TT | 270.4 ps at SS; 50.4 ps at TT | runs/part_route_5.rst |
 | Partition routing, DRC and LVS | clean | 0 router markers, routing, DRC and LVS pass | runs/part_route_5.rst |
-| Top setup, placed, SS | -50 ps or better | -4.8 ps (density 0.8) | runs/top_place_5.rst |
-| Top setup after the tree and after global routing, SS | not negative | -4.3 ps (hold +14.5 ps); -29.1 ps with setup repair at global routing, -109.0 ps after hold repair (trial) | runs/top_cts_5.rst, runs/top_grt_repair_1.rst |
+| Top setup, placed, SS | -50 ps or better | -1.6 ps on the present RTL (density 0.8) | runs/top_place_6.rst |
+| Top setup after the tree and after global routing, SS | not negative | -19.9 ps after the tree; -10.3 ps and TNS -28.6 ps after global routing and its repairs, hold +11.6 ps, no overflow (RTL before the size changes) | runs/top_route_5.rst |
 | Top setup and hold, routed, every mode | not negative | setup -401.2 ps at SS in the hub (3,461 endpoints); hold -10.2 ps at FF and -64.9 ps in shift; 241 pins over the slew limit (density 0.6 placement) | runs/top_signoff_1.rst |
 | Top routing | clean | 0 router markers (density 0.6 placement), GDS written; sign-off's routing, DRC and LVS not run | runs/top_route_4.rst |
 | Partition outline at 54 % | top box 4:3 | 136.08 x 284.04 um, 52.9 % at the floorplan, 55.8 % final | doc/floorplan.rst, runs/part_route_5.rst |
