@@ -53,3 +53,15 @@ The worst paths end in the second stage of the multiplier (``saved_sum``),
 the result slice's valid and the merger, within 1.6 ps. The path of DR53
 into lane a's first stage is not among them. The run was not taken past
 placement, so the clock tree, routing and sign-off of this RTL are open.
+
+The rtl check of sign-off was run on this placed database standing in for
+the final one, from a scratch build folder, with ``signoff run
+signoff/ulrx.toml --only lock,design,rtl -j 3`` (run ``so_top_rtl11``). It
+passed but for the pending row of the routed top:
+
+::
+
+    FAIL  rtl          7 of 8 items passed, 202 s
+            fail pending/*: nothing fails under the pending row ulrx:rtl: remove the row
+            note: not a full proof: 15 of 21452 compare points rest on 20000 random cycles
+                  (u_hub.u_solver.u_phasor.corrected_y[4], ... and 12 more)
