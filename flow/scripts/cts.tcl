@@ -544,8 +544,10 @@ if {[llength $partition_pins]} {
 # A leaf whose wire reaches a far register or an SRAM's clock pin came to
 # 63.4 ps at TT in run part_route_4, and a leaf of the top's hclk tree stood
 # 60 to 87 um from its registers (130.4 ps at TT in run top_signoff_1). A
-# buffer driving a pin estimated over 65 ps at SS moves to the middle of its
-# loads when it stands more than 20 um from it, and is sized up otherwise.
+# buffer driving a pin estimated over 65 ps at SS gives such pins that lie
+# more than 40 um from the middle of its loads a second buffer of the same
+# stage beside them. Otherwise it moves to that middle when it stands more
+# than 20 um from it, and is sized up when it does not.
 # At its largest size, a second buffer beside it takes the loads over the
 # target, or the farther half when every load is over. This is done for up
 # to three rounds.
@@ -565,7 +567,10 @@ proc load_centre {net} {
 
 # A buffer of the same stage next to the given loads takes them over
 proc split_loads {inst iterms number} {
-  set block  [ord::get_db_block]
+  set block [ord::get_db_block]
+  while {[$block findInst clock_split_$number] ne "NULL" || [$block findNet clock_split_${number}_clk] ne "NULL"} {
+    incr number
+  }
   set name   clock_split_$number
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
   set net    [odb::dbNet_create $block ${name}_clk]
@@ -582,7 +587,8 @@ proc split_loads {inst iterms number} {
 }
 
 set slew_target  65.0
-set centre_limit [ord::microns_to_dbu 20.0]
+set centre_limit  [ord::microns_to_dbu 20.0]
+set outlier_limit [ord::microns_to_dbu 40.0]
 set buffer_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_pins   [all_registers -clock_pins]
 foreach inst [$block getInsts] {
@@ -623,7 +629,17 @@ for {set round 0} {$round < 3} {incr round} {
     set x [expr {$x - [$master getWidth] / 2}]
     set y [expr {$y - [$master getHeight] / 2}]
     set size [lsearch $buffer_sizes [$master getName]]
-    if {abs($x - $bx) + abs($y - $by) > $centre_limit} {
+    set far  {}
+    foreach iterm [dict get $drivers $name] {
+      lassign [$iterm getAvgXY] found lx ly
+      if {abs($lx - $x) + abs($ly - $y) > $outlier_limit} {
+        lappend far $iterm
+      }
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    if {[llength $far] && [llength $far] < [llength $loads]} {
+      split_loads $inst $far [incr split]
+    } elseif {abs($x - $bx) + abs($y - $by) > $centre_limit} {
       $inst setLocation $x $y
       incr moved
     } elseif {$size < 0} {
@@ -633,8 +649,7 @@ for {set round 0} {$round < 3} {incr round} {
       replace_cell $cell [lindex $buffer_sizes [expr {$size + 1}]]
       incr resized
     } else {
-      set over  [dict get $drivers $name]
-      set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+      set over [dict get $drivers $name]
       if {[llength $over] == [llength $loads]} {
         set distances {}
         foreach iterm $loads {
