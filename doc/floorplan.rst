@@ -146,9 +146,11 @@ slices and the egress slice keep their clock gates.
 
 Sign-off holds every clock pin to 60 ps at TT, which is 77 to 80 ps at SS.
 Once the SRAM and gate taps are made, each buffer that drives a clock pin
-estimated over 65 ps at SS moves to the middle of its loads if it stands
-more than 20 um from it, and is otherwise sized up to the next of BUFx4,
-BUFx8, BUFx12f and BUFx16f. A BUFx16f still over the target gets a BUFx12f
+estimated over 65 ps at SS is corrected. Such pins that lie more than 40 um
+from the middle of the buffer's loads get a BUFx12f of the same stage
+beside them. Otherwise the buffer moves to the middle of its loads if it
+stands more than 20 um from it, and is sized up to the next of BUFx4,
+BUFx8, BUFx12f and BUFx16f if it does not. A BUFx16f still over the target gets a BUFx12f
 of the same stage beside the loads over it. The pass repeats up to three
 times.
 
