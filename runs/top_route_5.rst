@@ -63,10 +63,14 @@ clock tree         3,153 s      8 register groups at the spine's ends, 90 of
                                 -19.9 ps, hold -26.9 ps
 modes              249 s        14 hold buffers in shift, 418 in mbist,
                                 hold +15.0 ps in both
-global route       about 1,500  -71.8 ps before repair, -10.3 ps and TNS
-                   s            -28.6 ps after, hold +11.6 ps, 916 hold
+global route       2,009 s      -71.8 ps before repair, -10.3 ps and TNS
+                                -28.6 ps after, hold +11.6 ps, 916 hold
                                 buffers, no overflow
+detailed route     6,324 s      0 markers after 6 iterations on eight
+                                threads, peak 16.7 GB
 =================  ===========  ==============================================
+
+The router's violations fell 25,209, 4,953, 4,122, 132, 5 and 0.
 
 The global routing stage's repairs printed:
 
