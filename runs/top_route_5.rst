@@ -72,6 +72,26 @@ detailed route     6,324 s      0 markers after 6 iterations on eight
 
 The router's violations fell 25,209, 4,953, 4,122, 132, 5 and 0.
 
+The ECO stage read the routed database with its own extraction. Setup was
+-51.6 ps on 67 endpoints, worst at the solver's ratio-test register
+(``u_hub/u_solver/below_ratio_reg``, logic that run ``top_size_1`` has
+since moved onto the multiplier), and hold -10.9 ps at ``u_part4/rst_n``.
+Its Vt swaps and hold buffers printed:
+
+::
+
+           0* | ... |  -51.634 |    -2535.3 |     -476.3 |     67 | u_hub/u_solver/below_ratio_reg/D
+        final | ... |  -23.755 |    -1657.3 |      -35.7 |      5 | u_hub/u_solver/below_ratio_reg/D
+    [INFO RSZ-0051] Resized 811 instances: 0 up, 0 up match, 0 down, 811 VT
+            0 |       0 |       0 |            0 |    +0.0% | -10.854 | -64.796 | u_part4/rst_n
+        final |       0 |      23 |            0 |    +0.0% |   0.253 |   0.000 | u_spine/gen_result[4]...
+    [INFO RSZ-0032] Inserted 23 hold buffers.
+    [INFO FLW-0090] ECO: 811 Vt swaps, 23 cells added, 0 removed, 0 resized, 0 moved; 46 nets
+                    changed, 23 of them lose their wires
+
+Routing the 23 changed nets again took the detailed router through a full
+first iteration at about 20 GB, with 692 violations after it.
+
 The global routing stage's repairs printed:
 
 ::
