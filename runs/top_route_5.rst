@@ -123,3 +123,20 @@ setup at global route, before  -301.6 ps         -93.2 ps          -71.8 ps
 setup at global route, after   not repaired      not run           -10.3 ps
 hold at global route           not read          -6.1 ps           +11.6 ps
 =============================  ================  ================  ================
+
+3. Open
+================================================================================
+
+When this record was written, the ECO stage's detailed route was still
+running, so the final database, its SPEF and GDS, flat timing with the
+partition of ``part_route_5``, scan shift on its netlist and a sign-off run
+of this top did not exist yet. The top was built on the RTL before the size
+changes, so it is a run of the flow and not a candidate for sign-off. In
+the clock tree stage the hold repair inserted 103 buffers and stopped at
+-26.9 ps (RSZ-0064), which the memory BIST mode's session then repaired
+with 418. A fresh session at TT on the global-routed database found one
+clock pin over 60 ps, ``u_fabric/request_address[2]_reg/CLK`` at 84.3 ps,
+112 um from the seven other loads of its hclk buffer. The clock pin slew
+pass now splits off such a pin first (commit 0bd4dd8); run on this tree's
+database it left no pin over 65 ps at SS. That change has not been built
+into a top yet.

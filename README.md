@@ -50,7 +50,7 @@ are estimates.
 | Top setup, placed, SS | -50 ps or better | -1.6 ps on the present RTL (density 0.8) | runs/top_place_6.rst |
 | Top setup after the tree and after global routing, SS | not negative | -19.9 ps after the tree; -10.3 ps and TNS -28.6 ps after global routing and its repairs, hold +11.6 ps, no overflow (RTL before the size changes) | runs/top_route_5.rst |
 | Top setup and hold, routed, every mode | not negative | setup -401.2 ps at SS in the hub (3,461 endpoints); hold -10.2 ps at FF and -64.9 ps in shift; 241 pins over the slew limit (density 0.6 placement) | runs/top_signoff_1.rst |
-| Top routing | clean | 0 router markers (density 0.6 placement), GDS written; sign-off's routing, DRC and LVS not run | runs/top_route_4.rst |
+| Top routing | clean | 0 router markers (run `top_route_5`, RTL before the size changes, density 0.8; `top_route_4` at density 0.6 wrote a GDS); sign-off's routing, DRC and LVS not run | runs/top_route_5.rst, runs/top_route_4.rst |
 | Partition outline at 54 % | top box 4:3 | 136.08 x 284.04 um, 52.9 % at the floorplan, 55.8 % final | doc/floorplan.rst, runs/part_route_5.rst |
 | Top bounding box | 4:3, L-shaped | 884.52 x 663.39 um, L of 440,146 um2 | doc/floorplan.rst |
 | Channels between partitions | at most 12 um | 9.72 um | `make check-targets` on top_route_4 |
