@@ -64,5 +64,5 @@ top_size_2,ulrx,synthesis,not timed,not timed,not timed,not routed,not routed,59
 part_route_5,ulrx_part,sign-off of the final database,20.6,0.0,5.7,0,0,11393,"signoff_part5 on commit a35db6c: SIGNOFF PASS, 28 checks; clock buffers over 65 ps at SS sized up at the tree (3), slew repair margin 25 % and hold margin 16 ps at global routing (-4.1 ps, hold +12.9 ps there); 0 router markers after 5 iterations in 3587 s on six threads; clock pin slew 50.4 ps at TT; IR 0.521 and 0.648 %; 75.5 mW"
 top_place_6,ulrx,repair after global placement,-1.6,-6.4,30.2,not routed,not routed,316905,"RTL of the size changes (commit dae5118) placed at density 0.8 against the views of part_route_5; worst in the multiplier's second stage (saved_sum), the hub path of DR53 not among the worst; ideal clocks"
 ci_10,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,"commit d739b97 with the size changes of top_size_1 and top_size_2 and the clock slew, case analysis and buffer removal changes of the flow; 7 passed 0 failed in 926 s beside a top detailed route on eight threads"
-top_route_5,ulrx,detailed route and ECO,-23.8,-1657.3,0.3,0,0,not read,"RTL of commit a35db6c with the flow of f7c4303 (clock pin slew pass, all case analysis lifted for repair, buffers without loads removed); global route -10.3 ps, TNS -28.6 ps, hold +11.6 ps, no overflow; 0 router markers after 6 iterations in 6324 s on eight threads (16.7 GB); ECO on its own extraction -51.6 to -23.8 ps by 811 Vt swaps, 23 hold buffers; final not reached at the time of the record"
+top_route_5,ulrx,detailed route (ECO failed),-51.6,-2535.3,-10.9,0,0,not read,"RTL of commit a35db6c with the flow of f7c4303 (clock pin slew pass, all case analysis lifted for repair, buffers without loads removed); global route -10.3 ps, TNS -28.6 ps, hold +11.6 ps, no overflow; 0 router markers after 6 iterations in 6324 s on eight threads (16.7 GB); ECO on its own extraction -51.6 to -23.8 ps by 811 Vt swaps and 23 hold buffers, then its reroute stopped on DRT-1231 (u_hub/u_bank_manager/solver_start_reg/SI) after 59 minutes; no ECO database"
 ci_11,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,"commit b0d7dbb, the session's landing candidate; 7 passed 0 failed in 871 s beside the top's ECO reroute on eight threads"

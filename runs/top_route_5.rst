@@ -89,8 +89,17 @@ Its Vt swaps and hold buffers printed:
     [INFO FLW-0090] ECO: 811 Vt swaps, 23 cells added, 0 removed, 0 resized, 0 moved; 46 nets
                     changed, 23 of them lose their wires
 
-Routing the 23 changed nets again took the detailed router through a full
-first iteration at about 20 GB, with 692 violations after it.
+Routing the 23 changed nets again took the detailed router through full
+iterations at about 21 GB, with 692 and 654 violations after the first two.
+Eight minutes into the third, it stopped on a pin that none of the changed
+nets reaches:
+
+::
+
+    [ERROR DRT-1231] Pin u_hub/u_bank_manager/solver_start_reg/SI does not have access point
+    Error: eco.tcl, 237 DRT-1231
+
+The stage took 59 minutes to fail, and no ECO database was written.
 
 The global routing stage's repairs printed:
 
@@ -127,10 +136,12 @@ hold at global route           not read          -6.1 ps           +11.6 ps
 3. Open
 ================================================================================
 
-When this record was written, the ECO stage's detailed route was still
-running, so the final database, its SPEF and GDS, flat timing with the
-partition of ``part_route_5``, scan shift on its netlist and a sign-off run
-of this top did not exist yet. The top was built on the RTL before the size
+The ECO stage failed, so the flow's final database of this top, its GDS
+and a sign-off run do not exist. The ECO stage needs to destroy the wires of
+a pin's net that DRT-1231 names and route again, or to leave the hold
+buffers to the stages before detailed routing. The final stage's script was
+then run by hand on a copy of the routed database in place of the ECO's,
+to read flat timing with the partition of ``part_route_5`` (section 4). The top was built on the RTL before the size
 changes, so it is a run of the flow and not a candidate for sign-off. In
 the clock tree stage the hold repair inserted 103 buffers and stopped at
 -26.9 ps (RSZ-0064), which the memory BIST mode's session then repaired
