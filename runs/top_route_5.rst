@@ -151,3 +151,11 @@ clock pin over 60 ps, ``u_fabric/request_address[2]_reg/CLK`` at 84.3 ps,
 pass now splits off such a pin first (commit 0bd4dd8); run on this tree's
 database it left no pin over 65 ps at SS. That change has not been built
 into a top yet.
+
+4. Final stage on the routed database
+================================================================================
+
+The final stage's script (``flow/scripts/final.tcl`` of the run's commit)
+was started on the routed database copied as ``12_eco.odb``, with flat
+timing, scan shift and the targets script to follow on its outputs. They
+had not ended when this record was written.
