@@ -156,6 +156,37 @@ into a top yet.
 ================================================================================
 
 The final stage's script (``flow/scripts/final.tcl`` of the run's commit)
-was started on the routed database copied as ``12_eco.odb``, with flat
-timing, scan shift and the targets script to follow on its outputs. They
-had not ended when this record was written.
+ran by hand on the routed database copied as ``12_eco.odb``, so the
+figures below are those of the top before the ECO's Vt swaps and hold
+buffers. Its own report, with the SPEF read back for each corner, read
+setup -51.6 ps and hold -10.9 ps, as the ECO stage had.
+
+``scripts/check_targets.py`` on this final database and the partition of
+``part_route_5`` passed (top 72.7 % with the partitions as macros, channels
+9.72 um, SLVT 5.2 % of 75,623 top cells). ``scripts/flat_timing.py --jobs 3``
+with the final netlists and SPEFs of both levels printed:
+
+::
+
+    mode   corner    setup WNS      setup TNS   hold WNS       hold TNS  verdict
+    func   slow          -86.8         -835.3        6.9            0.0  FAIL  setup slack negative
+    shift  slow         2181.7            0.0        6.9            0.0  PASS
+    mbist  slow              -              -          -              -  FAIL  sta exit -9; session did not finish
+    func   fast          187.3            0.0      -20.9          -78.1  FAIL  hold slack negative
+    shift  fast         2390.3            0.0      -20.9          -34.5  FAIL  hold slack negative
+    mbist  fast          187.3            0.0      -20.9          -78.1  FAIL  hold slack negative
+    70 drivers without loads have no parasitics and are not counted
+
+Every loaded driver was annotated. The worst setup paths end inside
+``u_part4``, the easternmost partition, at its coefficient word registers
+(``coef_word_addr[1]_reg`` -86.8 ps, ``coef_word_data[13]_reg`` -80.8 ps),
+which the top's timing against the partition's view did not show, and then
+at the solver's ratio-test register (-51.6 ps). The worst hold path at FF
+ends at ``u_part4/reset_n_reg`` (-20.9 ps), the partition's reset input,
+where the ECO stage had read -10.9 ps at the pin, followed by the memory
+BIST fail flags in the hub (-8.1 ps). The mbist session at SS was killed by
+the kernel for memory (three sessions of about 12 GB beside an 11 GB
+Verilator build of the scan shift bench), so that mode and corner were not
+judged. The scan shift simulation of this netlist was stopped for the same
+reason, after it had traced all 73 chains (69,858 flops, none left out)
+and before it shifted them.
