@@ -61,7 +61,7 @@ are estimates.
 | Partition static IR at peak power (75.5 mW, estimate) | 0.7 % a rail | VDD 0.521 %, VSS 0.648 % | runs/part_route_5.rst |
 | Top static IR at peak power (estimate) | 1.7 % a rail | not measured: the IR check of the grouped run had not ended | runs/top_signoff_1.rst |
 | Per-instance IR, partition and top together | 2.4 % a rail | not run (needs the top IR) | runs/top_signoff_1.rst |
-| Flat timing across both levels | not negative | setup -401.2 ps (hub, density 0.6 top), hold -18.6 ps at the partitions' result outputs | runs/top_route_4.rst |
+| Flat timing across both levels | not negative | setup -86.8 ps inside `u_part4` at SS, hold -20.9 ps at its reset input at FF (routed top of `top_route_5` without its ECO, partition of `part_route_5`) | runs/top_route_5.rst |
 
 ## Status
 
