@@ -205,7 +205,8 @@ proc route_changes {reports} {
     if {!$failed} {
       return
     }
-    if {![regexp {No access point for (\S+)/([^/\s]+)} $log -> inst_name pin_name]} {
+    if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} $log -> inst_name pin_name] &&
+        ![regexp {No access point for (\S+)/([^/\s]+)} $log -> inst_name pin_name]} {
       error $message
     }
     set inst [[ord::get_db_block] findInst $inst_name]
