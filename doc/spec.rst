@@ -479,3 +479,20 @@ run of the testbench: the back-to-back tile window for the partitions and the
 solver window for the top. Every SRAM counts at the estimated full-access
 power of 3.0 mW per 256x128 and 1.8 mW per 256x64, so a partition carries
 6 x 3.0 + 2 x 1.8 = 21.6 mW of SRAM power and the block 172.8 mW.
+
+RTL freeze
+================================================================================
+
+The RTL is frozen at commit ``add8801``. From then on an RTL change needs a
+reason from a report, a design review finding or a failing test, and its
+commit names that reason. The partition outline and the top's bounding box
+in the floorplan notes (*Drywall-ULRX floorplan*, sections 1 and 2) are those
+of the frozen RTL.
+
+The top's own logic stays over its cell ceiling at freeze. Three reductions
+took it from 58,265 synthesized cells to 48,491 (45,948 as sign-off counts
+them, against 42,000), each with results and cycle counts unchanged: clock
+gates and a shared phasor unit in the solver, then shared shifters and
+folded sums, then a multiplier unit of three products under a new iteration
+schedule. The run records ``solver_area_1``, ``top_size_1`` and
+``top_size_2`` give the figures and what remains.

@@ -14,7 +14,8 @@ lanes. The design has 64 SRAM macros.
 
 ![Placed top: eight partitions, the hub slot west of the notch and the spine](runs/ulrx_placed.png)
 
-The design is **not signed off**, and RTL freeze has not been declared. The
+The design is **not signed off**. The RTL is frozen at commit `add8801`
+(specification, section RTL freeze). The
 partition is signed off: its whole run (`signoff_part5`) gives SIGNOFF PASS
 with 28 checks, among them slack in every mode at SS, TT and FF (setup
 +20.6 ps, hold +5.7 ps), clock and pin slew, routing, DRC, LVS, every
