@@ -221,6 +221,20 @@ the LEF abstract, a Liberty timing view for each of the slow, fast and
 typical corners (each in an OpenROAD session of its own, from constraints
 without a driving cell on the clock), the netlist, the SPEF and the GDS.
 
+Two corrections are written into each timing view after it is generated.
+The generator leaves the 5 % derates out of the setup and hold values of the
+inputs, so every input check is timed again with the derates, from an input
+delay of zero and without uncertainty, and the larger value is kept. This
+raised 740 checks, by at most 22.7 ps at SS and 13.5 ps at FF (the hold
+value of ``rst_n`` from 152.2 to 162.4 ps at FF). The values are also
+scalars, taken at the slew that the partition's BUFx4 input driver gives,
+so every input but the clock carries a slew limit of 80 ps, which the
+top's repair then meets. At 80 ps the partition's input buffer is about
+10 ps slower at SS than the view assumes. Without the limit, the top of
+run ``top_route_5`` left 1,036 ps on ``u_part4/coef_addr[1]``, a net that
+ran 285 um on M2, and flat timing read -86.8 ps where the view read
++82.2 ps.
+
 6. Power grid
 ================================================================================
 
