@@ -91,8 +91,8 @@ set_global_routing_layer_adjustment M2-$top_layer 0.25
 # and with fresh ones alike. The resizer's own commands are called instead,
 # with each changed net estimated from its placement and every other net
 # kept at its extraction. Incremental global routing stopped on the same
-# routes (GRT-0703), so the changed nets get their guides from a full global
-# route after the repair.
+# routes (GRT-0703), so the changed nets get their guides from a plain global
+# route after the repair, which routes only the nets without wires.
 est::set_parasitics_src placement
 rsz::set_max_utilization 0.0
 
@@ -111,14 +111,18 @@ rsz::repair_setup $setup_margin 0.0 10000 100 1 0 1 "vt_swap" "" 0 0 0 0 0 1 0 0
 # passes, iterations, footprint, verbose
 rsz::repair_hold 0.0 0.0 0 0.10 10000 -1 0 0
 
-# Only new and resized cells move
+# Only new and resized cells move, each with a site kept clear on either
+# side. No untouched cell then gets a new neighbour in its row, which would
+# change the access points that the router finds for its pins.
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![info exists cell_before($name)] || [$inst getPlacementStatus] ne "PLACED"} continue
-  if {[lindex $cell_before($name) 0] eq [footprint $inst]} {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[info exists cell_before($name)] && [lindex $cell_before($name) 0] eq [footprint $inst]} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
+  } else {
+    dpl::set_padding_inst $inst 1 1
   }
 }
 detailed_placement
@@ -136,6 +140,7 @@ set resized 0
 set moved   0
 set swapped 0
 set changed_nets {}
+set placed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[info exists cell_before($name)]} {
@@ -157,6 +162,7 @@ foreach inst [$block getInsts] {
   } else {
     incr added
   }
+  lappend placed $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -176,9 +182,7 @@ foreach net [$block getNets] {
 
 set rewired 0
 foreach name [dict keys $changed_nets] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  if {[[$block findNet $name] getWire] ne "NULL"} {
     incr rewired
   }
 }
@@ -187,57 +191,100 @@ utl::info FLW 90 "ECO: $swapped Vt swaps, $added cells added, $removed removed, 
   [dict size $changed_nets] nets changed, $rewired of them lose their wires"
 
 # ------------------------------------------------------------------------------
-# Detailed routing
+# Routing of the changed nets
 # ------------------------------------------------------------------------------
-# DRT-1231 can stop the router on a pin of a net that was not touched, which
-# then has no access point beside the changed cells. The nets of that pin's
-# cell lose their wires too and the router starts again.
-proc route_changes {reports} {
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route \
-        -output_drc $reports/eco_drc.rpt \
-        -droute_end_iter 64 \
-        -verbose 1
-    } message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
+# Each attempt routes the listed nets in a session of its own
+# (eco_route.tcl), which reads 12_eco_placed.odb and writes the nets' new
+# wires and guides to eco_wires.txt. Every attempt thus starts from a fresh
+# reading of the database. A last session (eco_restore.tcl) copies them into
+# 12_eco_placed.odb and writes 12_eco.odb.
+#
+# DRT-1231 (a pin without access point) stopped run top_route_5 at a pin
+# whose cell, neighbours and nets the ECO had not touched, in the third pass
+# of a whole-die reroute. Should it name a pin here, the new or resized cells
+# within 2 um of that pin's cell move away with a wider keep-clear. The
+# unchanged nets whose wires meet a marker that remains after an attempt
+# (eco_beside.txt) are routed again in the next. Four attempts at most.
+set route_nets $changed_nets
+set markers    "not routed again"
+set attempts   0
+set near       [ord::microns_to_dbu 2.0]
+for {set attempt 1} {$attempt <= 4 && [dict size $route_nets]} {incr attempt} {
+  set attempts $attempt
+  set out [open $build/eco_nets.txt w]
+  puts $out [join [dict keys $route_nets] \n]
+  close $out
+  save_stage 12_eco_placed
+  set failed [catch {
+    exec openroad -no_init -exit -threads $::env(NUM_CORES) $scripts/eco_route.tcl \
+      > $build/logs/eco_route_$attempt.log 2>@1
+  }]
+  set in [open $build/logs/eco_route_$attempt.log]
+  set log [read $in]
+  close $in
+
+  if {$failed} {
     if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} $log -> inst_name pin_name] &&
         ![regexp {No access point for (\S+)/([^/\s]+)} $log -> inst_name pin_name]} {
-      error $message
+      utl::error FLW 94 "routing of the changed nets failed, see logs/eco_route_$attempt.log"
     }
-    set inst [[ord::get_db_block] findInst $inst_name]
-    utl::warn FLW 91 "DRT-1231 at $inst_name/$pin_name, attempt $attempt: its nets are routed again"
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
+    if {$attempt == 4} {
+      utl::error FLW 92 "detailed routing stopped on DRT-1231 four times, last at $inst_name/$pin_name"
     }
+    set box [[$block findInst $inst_name] getBBox]
+    set movers {}
+    foreach inst $placed {
+      set other [$inst getBBox]
+      if {[$other xMin] <= [$box xMax] + $near && [$box xMin] - $near <= [$other xMax] &&
+          [$other yMin] <= [$box yMax] + $near && [$box yMin] - $near <= [$other yMax]} {
+        lappend movers $inst
+      }
+    }
+    if {![llength $movers]} {
+      utl::error FLW 96 "DRT-1231 at $inst_name/$pin_name with no new or resized cell within 2 um"
+    }
+    utl::warn FLW 91 "DRT-1231 at $inst_name/$pin_name, attempt $attempt:\
+      [llength $movers] cells move with [expr {$attempt + 1}] sites kept clear"
+
+    set held {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $movers} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+    foreach inst $movers {
+      dpl::set_padding_inst $inst [expr {$attempt + 1}] [expr {$attempt + 1}]
+    }
+    detailed_placement
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+    continue
   }
-  utl::error FLW 92 "detailed routing stopped on DRT-1231 four times"
-}
 
-set markers "not routed again"
-if {[dict size $changed_nets]} {
-  global_route \
-    -congestion_iterations 30 \
-    -congestion_report_file $reports/congestion_eco.rpt \
-    -verbose
-
-  set_thread_count $::env(NUM_CORES)
-  route_changes $reports
   set markers 0
   if {[file exists $reports/eco_drc.rpt]} {
     set in [open $reports/eco_drc.rpt]
     set markers [regexp -all {violation type} [read $in]]
     close $in
   }
+  set beside {}
+  set in [open $build/eco_beside.txt]
+  foreach name [split [string trim [read $in]] \n] {
+    dict set beside $name 1
+  }
+  close $in
+  if {$markers == 0 || ![dict size $beside]} break
+  utl::warn FLW 97 "$markers markers after attempt $attempt,\
+    [dict size $beside] unchanged nets beside them are routed again"
+  set route_nets [dict merge $route_nets $beside]
 }
-
-save_stage 12_eco
+if {[dict size $changed_nets]} {
+  exec openroad -no_init -exit $scripts/eco_restore.tcl > $build/logs/eco_restore.log 2>@1
+} else {
+  save_stage 12_eco
+}
 
 # ------------------------------------------------------------------------------
 # Reports
@@ -263,7 +310,7 @@ foreach corner {slow fast} {
 }
 puts $out ""
 puts $out "Vt swaps $swapped, cells added $added, removed $removed, resized $resized, moved $moved"
-puts $out "nets changed [dict size $changed_nets], wires removed $rewired"
-puts $out "router markers $markers"
+puts $out "nets changed [dict size $changed_nets], of which $rewired had wires"
+puts $out "nets routed again [dict size $route_nets] in $attempts attempts, router markers $markers"
 close $out
 report_design_area
