@@ -66,3 +66,4 @@ top_place_6,ulrx,repair after global placement,-1.6,-6.4,30.2,not routed,not rou
 ci_10,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,"commit d739b97 with the size changes of top_size_1 and top_size_2 and the clock slew, case analysis and buffer removal changes of the flow; 7 passed 0 failed in 926 s beside a top detailed route on eight threads"
 top_route_5,ulrx,detailed route (ECO failed),-51.6,-2535.3,-10.9,0,0,not read,"RTL of commit a35db6c with the flow of f7c4303 (clock pin slew pass, all case analysis lifted for repair, buffers without loads removed); global route -10.3 ps, TNS -28.6 ps, hold +11.6 ps, no overflow; 0 router markers after 6 iterations in 6324 s on eight threads (16.7 GB); ECO on its own extraction -51.6 to -23.8 ps by 811 Vt swaps and 23 hold buffers, then its reroute stopped on DRT-1231 (u_hub/u_bank_manager/solver_start_reg/SI) after 59 minutes; no ECO database"
 ci_11,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,"commit b0d7dbb, the session's landing candidate; 7 passed 0 failed in 871 s beside the top's ECO reroute on eight threads"
+eco_2,ulrx,ECO on the routed top of top_route_5,-32.6,-53.8,0.0,0,0,not read,"ECO stage alone on the routed database of top_route_5 (RTL of commit a35db6c) with the views of part_route_5, on four threads in 1243 s and 14.6 GB; 811 Vt swaps and 23 hold buffers as before, 46 changed nets routed with all other nets deleted and their wires within 5 um as obstructions, 3 markers left, then 49 nets routed to 0 markers; the other 76548 nets keep their wires and guides; setup -51.6 to -32.6 ps at SS, hold -10.9 to 0.0 ps at FF, from the stage's own extraction"
