@@ -112,8 +112,8 @@ rsz::repair_setup $setup_margin 0.0 10000 100 1 0 1 "vt_swap" "" 0 0 0 0 0 1 0 0
 rsz::repair_hold 0.0 0.0 0 0.10 10000 -1 0 0
 
 # Only new and resized cells move, each with a site kept clear on either
-# side. No untouched cell then gets a new neighbour in its row, which would
-# change the access points that the router finds for its pins.
+# side. The router chooses access points for a row of abutting cells
+# together, and a new neighbour could take those of an untouched cell.
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
