@@ -180,6 +180,19 @@ foreach net [$block getNets] {
   }
 }
 
+# Nets under the markers that detailed routing left are routed again too.
+# Run top_route_6 ended with one M2 spacing marker between net30652 and the
+# notch's obstruction after 49 passes.
+if {[file exists $reports/route_drc.rpt]} {
+  set in [open $reports/route_drc.rpt]
+  foreach {-> name} [regexp -all -inline {net:(\S+)} [read $in]] {
+    if {[$block findNet $name] ne "NULL"} {
+      dict set changed_nets $name 1
+    }
+  }
+  close $in
+}
+
 set rewired 0
 foreach name [dict keys $changed_nets] {
   if {[[$block findNet $name] getWire] ne "NULL"} {
