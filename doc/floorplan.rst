@@ -293,14 +293,29 @@ of section 2. The bump map is doc/bump_map.csv, written by ``make
 bump-map`` from the grid stage and compared with a fresh one at every
 sign-off run.
 
-M8 and M9 carry power alone. Each VDD and VSS pair of 1.6 um straps is
-centred on a row (M8) or column (M9) of bumps, so that every pad lies over
-a strap of its own net. M7 straps of 0.544 um run north-south at the
-9.720 um strap pitch of section 1, starting at the first slot's edge, so
-they cross every partition's M6 pins the same way in both orientations. The
-top's own rows have the partition's M1, M2, M5 and M6 pattern. The via
-arrays between M6 and M7 and between M8 and M9 use cut pitches of 0.078 um
-and 0.114 um to meet the spacing rules.
+M8 and M9 carry power alone. In ASAP7 they have 0.401 ohm a square, as M7
+has, and no strap may be wider than 2 um on M8 and M9 or 0.544 um on M7.
+The top therefore carries dense pairs on all three layers, as the following
+table gives.
+
+=========  ================================================  ========================================
+Layer      Shapes                                            Note
+=========  ================================================  ========================================
+M1, M2     rails on every row, 0.018 um                      the top's own rows
+M5         VDD and VSS straps, 0.12 um wide, 5.4 um pitch    twice as dense as the partition's
+M6         VDD and VSS straps, 0.288 um wide, 5.4 um pitch   the top's own rows
+M7         VDD and VSS straps, 0.544 um wide, 2.43 um pitch  a quarter of the strap pitch
+M8, M9     VDD and VSS straps, 2 um wide, 6.25 um pitch      a pair under each row or column of bumps
+=========  ================================================  ========================================
+
+The M7 pairs start at the first slot's edge and their pitch divides the
+slot pitch, so they cross every partition's M6 pins the same way in both
+orientations. Each 16 um pad lies over an M9 strap of its own net within
+2.5 um of its centre. The via arrays between M6 and M7 and between M8 and
+M9 use cut pitches of 0.078 um and 0.114 um to meet the spacing rules. With
+one pair of 1.6 um M8 and M9 straps every 25 um and one M7 pair every
+9.72 um, the partitions' 604 mW dropped VDD by 32.1 mV at the top (run
+``top_ir_1``).
 
 Sign-off feeds the top at the bumps' landing points on M9 alone. Each bump
 gives three points along its M9 strap under the pad
