@@ -348,6 +348,9 @@ partition,          75.4 mW   0.523 %   0.660 %    VDD at a register clock
                                                    edge, (39.9, 279.7) um
 partition,          75.5 mW   0.521 %   0.648 %    the same two places
 ``signoff_part5``
+top, old grid,      626.7 mW  4.58 %    5.52 %     a bank of spine repeaters
+``top_ir_1``                                       east of the corner,
+                                                   (505.9, 300.5) um
 ==================  ========  ========  =========  ==========================
 
 The M6 pair 0.5 um inside the north edge, which run ``signoff_2`` was the
@@ -364,6 +367,18 @@ figures are estimates.
 
 .. image:: ../runs/ulrx_part_ir_VSS.png
    :alt: Partition VSS drop map of signoff_part5
+
+The top's run ``top_ir_1`` judged the routed top of ``top_route_5``,
+whose grid had one pair of M8 and M9 straps every 25 um and one M7 pair
+every 9.72 um, with each partition at its own run's power. It failed by
+far, and the grid of section 6.3 replaced it. The maps below are from that
+run, in 4 um squares, and show the old grid.
+
+.. image:: ../runs/ulrx_ir_VDD.png
+   :alt: Top VDD drop map of top_ir_1, old grid
+
+.. image:: ../runs/ulrx_ir_VSS.png
+   :alt: Top VSS drop map of top_ir_1, old grid
 
 The pictures are drawn by ``make ir-maps`` (``scripts/ir_map.py``) from the
 pin voltages of each level's last sign-off run.
