@@ -106,3 +106,59 @@ lines are its report (``reports/eco_timing.txt``), from its own extraction.
 The worst hold before the ECO was at the spine's BIST fail registers
 (``u_spine/bist_fail[7]_reg``, -27.4 ps). After it, hold at FF misses by
 1.8 ps from ``scan_in[28]`` into ``u_part3`` and at ``bist_fail[7]``.
+
+4. Final database and checks
+================================================================================
+
+The final stage read its own SPEF back per corner and reported setup
++7.9 ps and hold -1.8 ps, and the GDS was written with ``make
+final.gds``. The own checks were run on the final netlist and SPEF of both
+levels, the partition being that of ``part_route_5``.
+
+Flat timing (``scripts/flat_timing.py``, one session at a time) gave the
+following worst slacks, against -86.8 ps of setup and -20.9 ps of hold on
+the routed top of ``top_route_5``.
+
+======  ======  ==========  ==========
+Mode    Corner  Setup       Hold
+======  ======  ==========  ==========
+func    SS      +1.8 ps     -2.1 ps
+func    FF      +166.9 ps   -3.5 ps
+shift   SS      +2,290 ps   +32.9 ps
+mbist   SS      +1.8 ps     -2.1 ps
+======  ======  ==========  ==========
+
+Every loaded driver was annotated, and 70 drivers without loads were set
+aside. Both hold misses lie on one path, from ``u_part1``'s result register
+``u_result.sym_data[35]`` to the spine's result slice
+``u_spine/gen_result[1].u_result_stage/out_data[35]_reg``. The top's own
+report through the views did not list it among its worst hold paths, so
+the views' clock-to-output arcs still read some outputs better than flat
+timing does.
+
+The targets script passed: the channels are 9.72 um, the partitions all face
+the spine, SLVT is 3.8 % of the top's 67,839 cells and 1.3 % of the
+partition's, and the 171 bumps are in place.
+
+Sign-off was run on this top for the groups that do not need the bench,
+the GDS decks or the IR (``--only timing,routing,placement,macros,grid,equiv,
+structure,crossings``, run ``so_top6a``). Equivalence, structure,
+placement, crossings and grid passed:
+
+::
+
+    PASS  equiv        6 of 6 items passed, 108 s
+    PASS  structure    7 of 7 items passed, 118 s
+    PASS  placement    4 of 4 items passed, 397 s
+    PASS  crossings    9 of 9 items passed, 1632 s
+    PASS  grid         7 of 7 items passed, 2962 s
+
+5. Not run or not judged
+================================================================================
+
+The top's grid in this run is the old one, which failed IR (run
+``top_ir_1``), so its IR, DRC and LVS were not run; the denser grid is
+being built in a run of its own. Scan shift simulation was not run on this
+netlist. Flat timing of shift and mbist at FF had not ended, and sign-off's
+routing, macros and timing checks of ``so_top6a`` were still running when
+this record was written.
