@@ -50,7 +50,7 @@ are estimates.
 | Partition routing, DRC and LVS | clean | 0 router markers, routing, DRC and LVS pass | runs/part_route_5.rst |
 | Top setup, placed, SS | -50 ps or better | -1.6 ps on the present RTL (density 0.8) | runs/top_place_6.rst |
 | Top setup after the tree and after global routing, SS | not negative | -20.6 ps after the tree; -0.4 ps and TNS -0.4 ps after global routing and its repairs, hold +11.8 ps, no overflow | runs/top_route_6.rst |
-| Top setup and hold, routed, every mode | not negative | setup -401.2 ps at SS in the hub (3,461 endpoints); hold -10.2 ps at FF and -64.9 ps in shift; 241 pins over the slew limit (density 0.6 placement) | runs/top_signoff_1.rst |
+| Top setup and hold, routed, every mode | not negative | setup +7.9 ps at SS and hold -1.8 ps at FF after the ECO stage by the flow's own extraction (`top_route_6`); sign-off's timing of it not ended; the last whole sign-off (`top_signoff_1`, older top) missed setup by 401.2 ps | runs/top_route_6.rst, runs/top_signoff_1.rst |
 | Top routing | clean | 0 router markers after the ECO stage (run `top_route_6`); sign-off's DRC and LVS of the top not run | runs/top_route_6.rst |
 | Partition outline at 54 % | top box 4:3 | 136.08 x 284.04 um, 52.9 % at the floorplan, 55.8 % final | doc/floorplan.rst, runs/part_route_5.rst |
 | Top bounding box | 4:3, L-shaped | 884.52 x 663.39 um, L of 440,146 um2 | doc/floorplan.rst |
@@ -62,7 +62,7 @@ are estimates.
 | Partition static IR at peak power (75.5 mW, estimate) | 0.7 % a rail | VDD 0.521 %, VSS 0.648 % | runs/part_route_5.rst |
 | Top static IR at peak power (estimate) | 1.7 % a rail | VDD 4.58 %, VSS 5.52 % on the old grid at 626.7 mW; 0.99 % and 1.17 % for the new grid in OpenROAD's solver, not yet signed off | runs/top_ir_1.rst |
 | Per-instance IR, partition and top together | 2.4 % a rail | 3.54 to 5.50 % on the old grid, all eight instances over | runs/top_ir_1.rst |
-| Flat timing across both levels | not negative | setup -86.8 ps inside `u_part4` at SS, hold -20.9 ps at its reset input at FF (routed top of `top_route_5` without its ECO, partition of `part_route_5`) | runs/top_route_5.rst |
+| Flat timing across both levels | not negative | setup +1.8 ps at SS; hold -2.1 ps at SS and -3.5 ps at FF on one partition output path (routed top of `top_route_6` after its ECO, partition of `part_route_5`) | runs/top_route_6.rst |
 
 ## Status
 
