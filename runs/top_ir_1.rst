@@ -115,8 +115,8 @@ partition's 0.648 % the sum at the worst instance would be about 1.8 %.
 
 The top's own cells were left out of the comparison, so the repeater bank
 with the denser M5 straps was not measured. The new grid has been placed
-once (run ``top_place_7``: setup -0.4 ps, hold +29.3 ps with ideal clocks,
-against -1.6 ps on the old grid) but not routed or signed off, and the routing cost of its M7
-pairs, which take two thirds of M7, has not been measured; global routing
-of run ``top_route_6`` used 0.03 % of M7. The drop of the partition's own grid (0.648 %) was not
-run again.
+once (run ``top_place_7``: setup -0.4 ps and hold +29.3 ps with ideal
+clocks, against -1.6 ps on the old grid) but not routed or signed off. Its
+M7 pairs take two thirds of M7, whose routing cost has not been measured.
+Global routing of run ``top_route_6`` used 0.03 % of M7. The drop of the
+partition's own grid (0.648 %) was not run again.
