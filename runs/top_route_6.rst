@@ -125,7 +125,9 @@ Mode    Corner  Setup       Hold
 func    SS      +1.8 ps     -2.1 ps
 func    FF      +166.9 ps   -3.5 ps
 shift   SS      +2,290 ps   +32.9 ps
+shift   FF      +2,543 ps   +1.6 ps
 mbist   SS      +1.8 ps     -2.1 ps
+mbist   FF      +166.9 ps   -3.5 ps
 ======  ======  ==========  ==========
 
 Every loaded driver was annotated, and 70 drivers without loads were set
@@ -159,6 +161,6 @@ placement, crossings and grid passed:
 The top's grid in this run is the old one, which failed IR (run
 ``top_ir_1``), so its IR, DRC and LVS were not run; the denser grid is
 being built in a run of its own. Scan shift simulation was not run on this
-netlist. Flat timing of shift and mbist at FF had not ended, and sign-off's
-routing, macros and timing checks of ``so_top6a`` were still running when
-this record was written.
+netlist. Sign-off's macros check passed after 3,288 s, and its routing and
+timing checks of ``so_top6a`` were still running when this record was
+written.
