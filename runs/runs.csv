@@ -70,3 +70,5 @@ eco_2,ulrx,ECO on the routed top of top_route_5,-32.6,-53.8,0.0,0,0,not read,"EC
 top_ir_1,ulrx,IR check of the routed top of top_route_5,not timed,not timed,not timed,0,not read,not read,"sign-off's ir check alone with each partition at its own run's 75.46 mW (626.7 mW, estimate): VDD 4.58 %, VSS 5.52 % against 1.7 %; per-instance sums 3.54 to 5.50 % against 2.4 %; top cells alone 2.97 and 3.16 % at a spine repeater bank; new grid (M5 5.4 um, M7 pairs 2.43 um, M8 and M9 2 um pairs 6.25 um) 7.0 and 8.2 mV at the partitions in OpenROAD's solver after the grid stage"
 top_route_6,ulrx,final after the ECO stage,7.9,0.0,-1.8,0,0,318076,"frozen RTL (add8801), views with derated input checks and an 80 ps input slew limit from global routing on, old grid; tree -20.6 ps and 5361 hold buffers; global route -0.4 ps, TNS -0.4 ps, hold +11.8 ps, 2550 slew buffers at the partition pins, no overflow; detailed route 6510 s on eight threads (18.5 GB) with one marker left at the notch; ECO of commit 4aaae05: 231 Vt swaps, 17 hold buffers, 34 nets routed to 0 markers in 614 s; figures of the final stage's own extraction"
 top_place_7,ulrx,repair after global placement,-0.4,-0.4,29.3,not routed,not routed,317172,"frozen RTL with the denser top grid of commit 6882bce (M5 5.4 um, M7 pairs 2.43 um, M8 and M9 2 um pairs 6.25 um) and the corrected partition views from the start; 788 slew misses mended with 1232 buffers at placement (271 nets on the old views); grid stage 928 s; ideal clocks; tree stage still running at the end of the session"
+ci_12,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,"commit 74e3a72 with the corrected partition views, the ECO stage that routes only its changes, the denser top grid and the RTL freeze; 7 passed 0 failed in 956 s beside the top's sign-off and flat timing"
+ci_13,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,"commit 947596b, the session's landing candidate; 7 passed 0 failed in 943 s beside the top's sign-off and a top placement"
