@@ -162,5 +162,8 @@ The top's grid in this run is the old one, which failed IR (run
 ``top_ir_1``), so its IR, DRC and LVS were not run; the denser grid is
 being built in a run of its own. Scan shift simulation was not run on this
 netlist. Sign-off's macros check passed after 3,288 s, and its routing and
-timing checks of ``so_top6a`` were still running when this record was
-written.
+timing checks of ``so_top6a`` had not ended when this record was written.
+One tile of the routing check had by then reported ten markers on
+``net22304`` at (275.94, 355.92) um on M3 (metal spacing and end-of-line
+rules), a net that the ECO stage did not touch and where the router had
+reported none. The check's verdict on it is not known.
