@@ -79,7 +79,7 @@ stage_inputs.scan_chains    = $(SETUP) flow/scripts/scan_chains.tcl
 stage_inputs.legalize       = $(SETUP) flow/scripts/legalize.tcl
 stage_inputs.repair         = $(SETUP) flow/scripts/repair.tcl flow/scripts/case_analysis.tcl
 stage_inputs.abstract       = $(SETUP) flow/scripts/abstract.tcl flow/scripts/partition_lef.tcl \
-                              flow/ulrx_part/constraints/func.sdc
+                              flow/scripts/view_checks.tcl flow/ulrx_part/constraints/func.sdc
 stage_inputs.cts            = $(SETUP) flow/scripts/cts.tcl
 stage_inputs.modes_shift    = $(SETUP) flow/scripts/modes.tcl
 stage_inputs.modes_mbist    = $(SETUP) flow/scripts/modes.tcl
@@ -88,7 +88,8 @@ stage_inputs.detail_route   = $(SETUP) flow/scripts/detail_route.tcl flow/script
 stage_inputs.eco            = $(SETUP) flow/scripts/eco.tcl flow/scripts/eco_route.tcl \
                               flow/scripts/eco_restore.tcl flow/scripts/extract.tcl
 stage_inputs.final          = $(SETUP) flow/scripts/final.tcl
-stage_inputs.views          = $(SETUP) flow/scripts/views.tcl flow/scripts/partition_lef.tcl
+stage_inputs.views          = $(SETUP) flow/scripts/views.tcl flow/scripts/partition_lef.tcl \
+                              flow/scripts/view_checks.tcl
 
 level_inputs.ulrx_part.synth        = $(PART_RTL) flow/ulrx_part/config.mk
 level_inputs.ulrx.synth             = $(TOP_RTL) flow/ulrx/config.mk

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] partition_lef.tcl]
+source [file join [file dirname [info script]] view_checks.tcl]
 
 # Taken after the clock tree and the test-mode repair, so that the top is
 # placed against the partition's real insertion delay while the partition
@@ -26,7 +27,14 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 file mkdir $build/abstract
-write_timing_model -library_name ulrx_part $build/abstract/ulrx_part_$corner.lib
+set view $build/abstract/ulrx_part_$corner.lib
+write_timing_model -library_name ulrx_part $view
+
+# The top's tree and its repair read these checks until the routed views
+# exist, so the abstract takes the same corrections as the views.
+derate_input_checks $view
+limit_input_slew $view
+
 if {$corner eq "slow"} {
   write_partition_lef $build/abstract/ulrx_part.lef
 }
