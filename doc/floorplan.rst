@@ -233,7 +233,9 @@ top's repair then meets. At 80 ps the partition's input buffer is about
 10 ps slower at SS than the view assumes. Without the limit, the top of
 run ``top_route_5`` left 1,036 ps on ``u_part4/coef_addr[1]``, a net that
 ran 285 um on M2, and flat timing read -86.8 ps where the view read
-+82.2 ps.
++82.2 ps. The abstract's timing models take the same two corrections, so
+that the top's tree and its repair see the checks that the routed views
+will give.
 
 6. Power grid
 ================================================================================
