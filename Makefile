@@ -93,7 +93,10 @@ stage_inputs.views          = $(SETUP) flow/scripts/views.tcl flow/scripts/parti
 
 level_inputs.ulrx_part.synth        = $(PART_RTL) flow/ulrx_part/config.mk
 level_inputs.ulrx.synth             = $(TOP_RTL) flow/ulrx/config.mk
-level_inputs.ulrx.floorplan         = $(BUILD)/ulrx_part/abstract/ulrx_part.lef flow/ulrx/plan.tcl
+level_inputs.ulrx.floorplan         = $(BUILD)/ulrx_part/abstract/ulrx_part.lef \
+                                      $(BUILD)/ulrx_part/abstract/ulrx_part_slow.lib \
+                                      $(BUILD)/ulrx_part/abstract/ulrx_part_fast.lib flow/ulrx/plan.tcl
+level_inputs.ulrx.global_route      = $(views_dir)/ulrx_part_slow.lib $(views_dir)/ulrx_part_fast.lib
 level_inputs.floorplan              = flow/$(1)/floorplan.tcl flow/$(1)/constraints/func.sdc
 level_inputs.macros                 = flow/$(1)/macros.tcl
 level_inputs.pdn                    = flow/$(1)/pdn.tcl
@@ -113,6 +116,10 @@ $(foreach level,ulrx_part ulrx,$(foreach step,$(STAGES), \
   $(eval $(call stamp_rule,$(level),$(step),$(stage_inputs.$(step)) \
     $(level_inputs.$(level).$(step)) $(call level_inputs.$(step),$(level))))))
 
+# The top's stamps read the partition's models, which must be made first
+$(call stamp,ulrx,floorplan):    $(BUILD)/ulrx_part/abstract/ulrx_part.lef
+$(call stamp,ulrx,global_route): $(part_views)
+
 .PHONY: synth-part synth-top
 synth-part: $(BUILD)/ulrx_part/synth.v
 synth-top:  $(BUILD)/ulrx/synth.v
@@ -129,9 +136,15 @@ $(BUILD)/%/synth.v: $(call stamp,%,synth)
 # ------------------------------------------------------------------------------
 # OpenROAD stages through placement
 # ------------------------------------------------------------------------------
+# The top reads the partition's abstract models through its test-mode
+# stages and the routed views from global routing on (setup.tcl).
+routed_view_stages = global_route detail_route eco final
+views_of           = $(if $(filter $(1),$(routed_view_stages)),routed,abstract)
+
 # Each stage reads the previous database and writes build/LEVEL/STAGE.odb
 stage = mkdir -p $(BUILD)/$(1)/logs; \
-        $(call timed,$(2),LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(OPENROAD) flow/scripts/$(2).tcl \
+        $(call timed,$(2),LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PARTITION_VIEWS=$(call views_of,$(2)) \
+          $(OPENROAD) flow/scripts/$(2).tcl \
           > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; exit 1; },$(1))
 
 $(BUILD)/%/1_floorplan.odb: $(BUILD)/%/synth.v $(call stamp,%,floorplan)
@@ -172,7 +185,8 @@ place-part: $(BUILD)/ulrx_part/9_repair.odb
 # ------------------------------------------------------------------------------
 # A stage run with extra settings, logged under its own name
 stage_as = mkdir -p $(BUILD)/$(1)/logs; \
-           $(call timed,$(2),LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(4) $(OPENROAD) flow/scripts/$(3).tcl \
+           $(call timed,$(2),LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PARTITION_VIEWS=$(call views_of,$(3)) $(4) \
+             $(OPENROAD) flow/scripts/$(3).tcl \
              > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; exit 1; },$(1))
 
 $(BUILD)/%/10_cts.odb: $(BUILD)/%/9_repair.odb $(call stamp,%,cts)
@@ -525,11 +539,17 @@ verdict        = signoff run signoff/$(1).toml > $(BUILD)/signoff_$(1).log 2>&1;
                  tail -n 1 $(BUILD)/signoff_$(1).log; \
                  tail -n 1 $(BUILD)/signoff_$(1).log | grep -q "SIGNOFF PASS" || echo "$(1)" >> $(signoff_misses)
 
+# The partition's sign-off runs beside the top's build, two recipes at a
+# time. The top's own sign-off reads the partition's report for its power,
+# so it comes after both.
+.PHONY: signoff-part
+signoff-part: final-part views-part
+	$(call verdict,ulrx_part)
+
 signoff:
 	rm -f $(signoff_misses)
-	$(MAKE) final-part views-part abstract-part
-	$(call verdict,ulrx_part)
-	$(MAKE) final-top bump-map-check
+	$(MAKE) abstract-part
+	$(MAKE) -j2 signoff-part final-top bump-map-check
 	$(call verdict,ulrx)
 	$(MAKE) own-checks || echo "own checks" >> $(signoff_misses)
 	@if [ -s $(signoff_misses) ]; then echo "not signed off:"; cat $(signoff_misses); exit 1; fi

@@ -207,10 +207,13 @@ notch west edges and on M5 at the notch south edge. Square pins of 0.048 um
 fall between the widths of the M4 and M5 width table, and the router marked
 1,188 of them as Rect Only violations (run ``top_route_3``).
 
-The top is placed, clocked and routed against an abstract of the partition
-taken after its clock tree, so that both levels are routed at the same time.
-The abstract has a timing model for the slow and for the fast corner, each
-written in a session of its own.
+The top is placed and clocked against an abstract of the partition taken
+after its clock tree, so that both levels are built at the same time. The
+abstract has a timing model for the slow and for the fast corner, each
+written in a session of its own. The top's stages through the test-mode
+repair read the abstract's models, and global routing and every later stage
+read the routed partition's views. The choice is fixed by stage, so the top
+comes out the same whichever level finishes first.
 The abstract obstructs M1 to M6 over the partition's whole core, as the
 routed partition's LEF does, and the view stage fails unless the two LEFs
 are equal. The top's final timing and sign-off use the routed partition's

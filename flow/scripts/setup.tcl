@@ -79,12 +79,20 @@ proc macro_view {macro corner} {
   return [corner_copy $libdir/$macro.lib $macro $corner]
 }
 
-# The routed partition's view of the corner, else the early abstract's
+# The top's stages through the test-mode repair read the abstract's models,
+# so that the top is placed and clocked while the partition is routed.
+# Make sets PARTITION_VIEWS to routed from global routing on. The choice is
+# fixed by stage, not by which files exist, so that a run gives the same
+# top whichever level finishes first.
 proc partition_view {corner} {
   global build
-  set view $build/../ulrx_part/views/ulrx_part_$corner.lib
-  if {![file exists $view]} {
+  if {[info exists ::env(PARTITION_VIEWS)] && $::env(PARTITION_VIEWS) eq "routed"} {
+    set view $build/../ulrx_part/views/ulrx_part_$corner.lib
+  } else {
     set view $build/../ulrx_part/abstract/ulrx_part_$corner.lib
+  }
+  if {![file exists $view]} {
+    utl::error FLW 79 "partition timing view $view is missing"
   }
   return [corner_copy $view ulrx_part $corner]
 }

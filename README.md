@@ -86,11 +86,13 @@ A clean run took 14.5 minutes (runs/ci_2.rst).
 floorplan, scan, macros, taps, grid, pins, placement, scan chains, repair,
 clock tree, test-mode hold repair, global and detailed routing, the timing
 ECO on the routed database, fill, extraction, GDS and the partition's
-views), runs `signoff` on the partition and then on the top, and runs the
-project's own checks (`make own-checks`): the scan shift simulation through
-every chain, the four-state reset simulation, flat timing across both
-levels, per-instance IR, and the utilization, channel, Vt, clock-slew and
-bump targets. Each own check has a `-selftest` target that feeds it faulty
+views), runs `signoff` on the partition beside the top's build and then on
+the top, and runs the project's own checks (`make own-checks`): the scan
+shift simulation through every chain, the four-state reset simulation, flat
+timing across both levels, per-instance IR, and the utilization, channel,
+Vt, clock-slew and bump targets. The top is placed and clocked against the
+partition's abstract while the partition is routed, and reads the routed
+views from global routing on. Each own check has a `-selftest` target that feeds it faulty
 inputs (`make own-checks-selftest`). Other targets are `make place-part`,
 `make place-top`, `make route-part`, `make final-part`, `make views-part`,
 `make final-top`, `make bump-map` and `make check-floorplan`. Every stage is
