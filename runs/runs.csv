@@ -72,3 +72,5 @@ top_route_6,ulrx,final after the ECO stage,7.9,0.0,-1.8,0,0,318076,"frozen RTL (
 top_place_7,ulrx,repair after global placement,-0.4,-0.4,29.3,not routed,not routed,317172,"frozen RTL with the denser top grid of commit 6882bce (M5 5.4 um, M7 pairs 2.43 um, M8 and M9 2 um pairs 6.25 um) and the corrected partition views from the start; 788 slew misses mended with 1232 buffers at placement (271 nets on the old views); grid stage 928 s; ideal clocks; tree stage still running at the end of the session"
 ci_12,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,"commit 74e3a72 with the corrected partition views, the ECO stage that routes only its changes, the denser top grid and the RTL freeze; 7 passed 0 failed in 956 s beside the top's sign-off and flat timing"
 ci_13,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,"commit 947596b, the session's landing candidate; 7 passed 0 failed in 943 s beside the top's sign-off and a top placement"
+part_route_6,ulrx_part,sign-off of the final database,21.6,0.0,6.1,0,0,11393,"signoff_part6: the partition rebuilt from a clean checkout of commit d4a62f5 in an empty build folder, SIGNOFF PASS with 29 checks in 49 minutes; figures through global routing equal part_route_5; detailed route 0 markers after 5 iterations on seven threads in 4158 s (29.0 GB); ECO nothing to repair; IR 0.523 and 0.648 %"
+scan_order_1,ulrx_part,clock tree,10.2,0.0,15.0,not routed,not routed,not read,"trial: chains ordered by clock net, from the global placement of part_route_6 on two threads; 1432 hold buffers at the tree against 6661, links across clock nets 4181 to 200, chain length 21673 to 32720 um; not in the flow"
