@@ -84,7 +84,17 @@ power, workload window     75.5 mW           75.5 mW
 4. Not run or not judged
 ================================================================================
 
-Sign-off's DRC ran on 82 of the 406 windows, as it draws them. The scan
-shift simulation was run on this netlist with the project's own checks
-(runs/top_route_7.rst). Sign-off reports the antenna, rebuilt, levels,
-frozen and faults checks as not applicable to this configuration.
+Sign-off's DRC ran on 82 of the 406 windows, as it draws them. Sign-off
+reports the antenna, rebuilt, levels, frozen and faults checks as not
+applicable to this configuration.
+
+The scan shift simulation (``scripts/scan_shift.py --part``) passed on the
+final netlist, every chain returning its pattern after its own length:
+
+::
+
+    ulrx_part: 8 chains, 7828 scan flops, 7828 on chains, 0 left out, 0 on two chains, 0 flops without scan
+    ulrx_part: shifted 2086 cycles at 10 ns, Verilator build 130 s, run 0.6 s
+    ulrx_part  scan_out[ 0]  978 flops, non-inverting  returned after 978           PASS
+    ulrx_part  scan_out[ 1]  979 flops, inverting      returned after 979, inverted PASS
+    SCAN SHIFT PASS

@@ -57,7 +57,7 @@ are estimates.
 | Top bounding box | 4:3, L-shaped | 884.52 x 663.39 um, L of 440,146 um2 | doc/floorplan.rst |
 | Channels between partitions | at most 12 um | 9.72 um | `make check-targets` on top_route_6 |
 | Bumps | 50 um pitch, none over the notch | 171, pads clear of the notch by 9.26 um | doc/bump_map.csv, `make check-targets` |
-| Scan shift, partition final netlist | every chain | pass, 8 chains of 978 and 979 flops (7,828 flops) | runs/part_route_5.rst |
+| Scan shift, partition final netlist | every chain | pass, 8 chains of 978 and 979 flops (7,828 flops) | runs/part_route_6.rst |
 | Four-state reset | no unknown control output | pass (79,160 checks) | `make reset-x` |
 | SLVT share, final | at most 35 % | partition 1.3 %, top 3.8 % | `make check-targets` on part_route_5 and top_route_6 |
 | Partition static IR at peak power (75.5 mW, estimate) | 0.7 % a rail | VDD 0.523 %, VSS 0.648 % | runs/part_route_6.rst |
