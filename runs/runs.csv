@@ -74,3 +74,5 @@ ci_12,both,CI from a clean clone,not timed,not timed,not timed,not routed,not ro
 ci_13,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,"commit 947596b, the session's landing candidate; 7 passed 0 failed in 943 s beside the top's sign-off and a top placement"
 part_route_6,ulrx_part,sign-off of the final database,21.6,0.0,6.1,0,0,11393,"signoff_part6: the partition rebuilt from a clean checkout of commit d4a62f5 in an empty build folder, SIGNOFF PASS with 29 checks in 49 minutes; figures through global routing equal part_route_5; detailed route 0 markers after 5 iterations on seven threads in 4158 s (29.0 GB); ECO nothing to repair; IR 0.523 and 0.648 %"
 scan_order_1,ulrx_part,clock tree,10.2,0.0,15.0,not routed,not routed,not read,"trial: chains ordered by clock net, from the global placement of part_route_6 on two threads; 1432 hold buffers at the tree against 6661, links across clock nets 4181 to 200, chain length 21673 to 32720 um; not in the flow"
+ci_14,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,"commit bb7bb75 (abstract with the views' input corrections, partition views chosen by stage, make signoff with the partition's sign-off beside the top's build); 7 passed 0 failed in 1003 s beside the top's detailed route"
+scan_order_1,ulrx,clock tree,-23.4,-125.5,13.2,not routed,not routed,not read,"trial: chains ordered by clock net, from the global placement of top_route_7 on six threads against the abstract; 2252 hold buffers at the tree against 5959, hold +13.2 ps against -8.3 ps, links across clock nets 2841 to 160, chain length 50014 to 42117 um; tree stage 2231 s; not in the flow"

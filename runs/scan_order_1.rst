@@ -1,5 +1,5 @@
 ================================================================================
-Scan chains ordered by clock net, trial on the partition
+Scan chains ordered by clock net, trial on both levels
 ================================================================================
 
 1. Cause
@@ -29,7 +29,7 @@ consecutive flops are neighbours but often sit behind different gates,
 whose latencies the tree balances only coarsely. A scan link has no logic,
 so some 30 ps of skew at FF needs a hold buffer or two.
 
-2. Trial
+2. Trial on the partition
 ================================================================================
 
 The chain order was changed so that each chain visits the flops of one
@@ -51,7 +51,8 @@ the clock port. The change in ``ordered_chain`` was the following.
 
 The partition's stages from the chains through the tree were run again on
 two threads from the global placement of run ``part_route_6``, in a scratch
-folder (``scan_chains.tcl``, ``repair.tcl``, ``cts.tcl``).
+folder (``scan_chains.tcl``, ``repair.tcl``, ``cts.tcl``), with the flow of
+commit eabf46e and this change.
 
 =============================  ================  ================
 Figure                         part_route_6      chains by net
@@ -70,12 +71,39 @@ The chains grew by half in length and the tree stage inserted 5,229 fewer
 hold buffers, about 7 % of the partition's 75,639 cells, with the same
 slack. The chain counts and lengths of 978 and 979 flops stay as they were.
 
-3. Not run
+3. Trial on the top
 ================================================================================
 
-The trial stopped after the tree. Global and detailed routing, the scan
-shift simulation and sign-off were not run on it, and the top was not tried,
-where 2,841 of the 6,536 links cross clock nets. The change is not in the
-flow: both levels would have to be built and signed off again, and the
-partition's route (about 28 GB) could not share the machine with the top's
+The same stages were run for the top on six threads from the global
+placement of run ``top_route_7``, against the partition's abstract.
+
+=============================  ================  ================
+Figure                         top_route_7       chains by net
+=============================  ================  ================
+links across clock nets        2,841             160
+scan link length (Manhattan)   50,014 um         42,117 um
+slew buffers at repair         1,254             1,206
+hold endpoints after the tree  3,401             1,272
+hold buffers at the tree       5,959             2,252
+buffers on different gates     4,206             177
+buffers within one gate        460               661
+setup after the tree, SS       -18.3 ps          -23.4 ps
+TNS after the tree, SS         -442.8 ps         -125.5 ps
+hold after the tree, FF        -8.3 ps           +13.2 ps
+tree stage                     3,888 s, 8 thr    2,231 s, 6 thr
+=============================  ================  ================
+
+At the top the chains came out shorter, since the location walk already
+crosses each gate's cluster once, and the tree stage inserted 3,707 fewer
+hold buffers and reached hold, which it missed by 8.3 ps before. The
+partitions' clock pins were balanced as before (531.4 to 554.1 ps against
+538.1 ps).
+
+4. Not run
+================================================================================
+
+Both trials stopped after the tree. Global and detailed routing, the scan
+shift simulation and sign-off were not run on them. The change is not in
+the flow: both levels would have to be built and signed off again, and the
+partition's route (about 29 GB) could not share the machine with the top's
 detailed route of this session.
