@@ -353,37 +353,48 @@ partition,          75.4 mW   0.523 %   0.660 %    VDD at a register clock
                                                    edge, (39.9, 279.7) um
 partition,          75.5 mW   0.521 %   0.648 %    the same two places
 ``signoff_part5``
+partition,          75.5 mW   0.523 %   0.648 %    the same two places
+``signoff_part6``
 top, old grid,      626.7 mW  4.58 %    5.52 %     a bank of spine repeaters
 ``top_ir_1``                                       east of the corner,
                                                    (505.9, 300.5) um
+top, new grid,      626 mW    1.20 %    1.42 %     the register tree's root
+``top_route_7``                                    buffer in the hub,
+                                                   (324.9, 321.6) um
 ==================  ========  ========  =========  ==========================
 
 The M6 pair 0.5 um inside the north edge, which run ``signoff_2`` was the
 first to carry, took the worst drop from 0.842 to 0.600 %. In run
 ``signoff_part4`` the VSS drop rose to 0.660 % at the tile port's clock
 buffer, 0.04 points inside the partition's share, and it was 0.648 % in
-run ``signoff_part5``. The maps below, from run ``signoff_part5``, show the worst drop in each 1 um square of the
+run ``signoff_part5`` and ``signoff_part6``. The maps below, from run ``signoff_part6``, show the worst drop in each 1 um square of the
 partition, from blue at none to red at the net's worst. The macros are
 white. The power of the SRAMs is their full-access estimate, so these
 figures are estimates.
 
 .. image:: ../runs/ulrx_part_ir_VDD.png
-   :alt: Partition VDD drop map of signoff_part5
+   :alt: Partition VDD drop map of signoff_part6
 
 .. image:: ../runs/ulrx_part_ir_VSS.png
-   :alt: Partition VSS drop map of signoff_part5
+   :alt: Partition VSS drop map of signoff_part6
 
 The top's run ``top_ir_1`` judged the routed top of ``top_route_5``,
 whose grid had one pair of M8 and M9 straps every 25 um and one M7 pair
 every 9.72 um, with each partition at its own run's power. It failed by
-far, and the grid of section 6.3 replaced it. The maps below are from that
-run, in 4 um squares, and show the old grid.
+far, and the grid of section 6.3 replaced it. Sign-off's IR check on the
+routed top of ``top_route_7``, with that grid, passes on both rails. It
+was run alone on the routed database before the ECO stage, whose 237 Vt
+swaps and 2 added cells leave the supply network as it was. Added to the
+partition's own 0.648 %, the top's drop at the eight instances comes to
+1.18 to 1.79 %, against 2.4 %. The maps below are from that run, in 4 um
+squares. Each partition is drawn at the one node where sign-off reports
+its voltage.
 
 .. image:: ../runs/ulrx_ir_VDD.png
-   :alt: Top VDD drop map of top_ir_1, old grid
+   :alt: Top VDD drop map of top_route_7
 
 .. image:: ../runs/ulrx_ir_VSS.png
-   :alt: Top VSS drop map of top_ir_1, old grid
+   :alt: Top VSS drop map of top_route_7
 
 The pictures are drawn by ``make ir-maps`` (``scripts/ir_map.py``) from the
 pin voltages of each level's last sign-off run.

@@ -76,3 +76,93 @@ top routes its signals on M2 to M6 (M2 15.4 %, M3 8.6 %, M4 8.4 %, M5
 
 The tree stage's hold buffers lie mostly on scan links between flops
 behind different clock gates (run record ``scan_order_1``).
+
+3. Detailed routing and ECO
+================================================================================
+
+Detailed routing took 8,715 s on eight threads with a peak of 23.4 GB,
+beside the tree stage of a trial and one CI run. Its violations fell
+20,810, 3,593, 2,804, 70, 12, 12 and 0 in seven passes.
+
+The ECO stage swapped 237 cells' Vt and added 2 cells, and routed 4 nets in
+one attempt to no marker, in 569 s. The following lines are its report
+(``reports/eco_timing.txt``), from its own extraction.
+
+::
+
+    corner check    WNS before   TNS before    WNS after    TNS after
+    slow   setup         -28.0       -106.8          3.1          0.0
+    slow   hold            5.7          0.0          4.2          0.0
+    fast   setup         248.7          0.0        248.7          0.0
+    fast   hold           -3.0         -5.4          0.1          0.0
+
+    Vt swaps 237, cells added 2, removed 0, resized 0, moved 0
+    nets changed 4, of which 2 had wires
+    nets routed again 4 in 1 attempts, router markers 0
+
+The worst setup path before the ECO ran in the solver, from
+``u_hub/u_solver/pick_numerator_a_reg`` to
+``u_hub/u_solver/u_dot/saved_sum[0][19]_reg`` (-28.0 ps). The worst hold
+path at FF ran from the spine's result slice ``gen_result[5]`` into the
+core registers (-3.0 ps).
+
+4. Final database, IR and own checks
+================================================================================
+
+The final stage placed 3,728,300 filler cells, read its own SPEF back per
+corner and reported setup +3.1 ps at SS and hold +0.1 ps at FF, in
+2,044 s. The design area is 318,010 um2 and the top has 68,461 cells.
+
+Sign-off's IR check was run alone (``signoff run signoff/ulrx.toml --only
+ir -j 4``) in a scratch root whose ``build/ulrx/final.odb`` was the routed
+database before the ECO stage (``12_route.odb``), with the partition's
+sign-off report of ``signoff_part6`` in ``build/signoff/ulrx_part``, so that
+each partition carries its own run's 75.46 mW. It took 36.5 minutes with
+its largest process at 8.7 GB. Both rails pass, and the command asks for
+the pending row to be removed.
+
+::
+
+    FAIL  ir           2 of 3 items passed, 2188 s
+            fail pending/*: nothing fails under the pending row ulrx:ir: remove the row
+            note: static, with ideal supplies: VDD at the 258 points of power.sources; VSS at the 255 points of power.sources
+    drop/VDD pass 1.2033 % (at most 1.7), 8.42 mV at clkbuf_0_clk_regs (324.864, 321.57)
+    drop/VSS pass 1.4209 % (at most 1.7), 9.95 mV at clkbuf_0_clk_regs (324.864, 321.84)
+
+The worst point is the root buffer of the register tree in the hub. The
+following table compares the grids. The figures are estimates, since the
+partitions' power rests on the fakeram macros' typical view.
+
+=============================  ==================  ==================
+Figure                         old grid            new grid
+=============================  ==================  ==================
+run                            ``top_ir_1``        ``top_route_7``
+database                       top_route_5 routed  top_route_7 routed
+VDD drop                       4.58 %              1.20 %
+VSS drop                       5.52 %              1.42 %
+worst per-instance sum         5.50 %              1.79 %
+=============================  ==================  ==================
+
+The per-instance check (``scripts/instance_ir.py``) adds the top's drop at
+each partition's pins to the partition's own 0.648 %, and all sixteen sums
+pass:
+
+::
+
+    instance  net     top %   own %   sum %  x1.25 %  verdict
+    u_part0   VDD     0.545   0.648   1.193    1.491  PASS
+    u_part4   VDD     0.989   0.648   1.637    2.046  PASS
+    u_part4   VSS     1.146   0.648   1.794    2.243  PASS
+    u_part7   VSS     0.858   0.648   1.506    1.883  PASS
+    limit 2.4 % at peak power, 3.0 % at 1.25 times
+    instance IR check passed
+
+The targets script passed on the final databases of both levels:
+
+::
+
+    PASS  channels         5 channels of 9.720 to 9.720 um, limit 12 um, slot of 155.520 um between u_part1 and u_part2
+    PASS  vt ulrx_part     SLVT 1.3 % of 89845 cells (LVT 81215, RVT 7418, SLVT 1212), limit 35 %
+    PASS  vt ulrx          SLVT 4.2 % of 68461 cells (LVT 57836, RVT 7726, SLVT 2899), limit 35 %
+    PASS  bumps            171 bumps (86 VDD, 85 VSS) on a 50 um pitch, alternating, 16 um pads, nearest 9.26 um from the notch
+    targets check passed

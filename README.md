@@ -20,15 +20,14 @@ run after a rebuild from a clean checkout (`signoff_part6`) gives SIGNOFF
 PASS with 29 checks, among them slack in every mode at SS, TT and FF
 (setup +21.6 ps, hold +6.1 ps), clock and pin slew, routing, DRC, LVS,
 every gate-level run and static IR (0.523 % and 0.648 % of a 0.7 %
-share). The top is not signed off. Its own logic is
-45,948 cells against a ceiling of 42,000, a miss that stands at freeze. The
-top of the frozen RTL was routed against partition views that now carry
-derated input checks and an input slew limit (run `top_route_6`): after the
-ECO stage, setup +7.9 ps at SS and hold -1.8 ps at FF by its own
-extraction, and no router marker. Its sign-off has run in part. The top's
-first IR check with the partitions' power, on the older `top_route_5`,
-found 4.58 % and 5.52 % against 1.7 % (run `top_ir_1`), and the top's grid
-was made denser after it. No top with the new grid has been routed yet.
+share). The top is not signed off. Its own logic is 45,948 cells against a
+ceiling of 42,000, a miss that stands at freeze. The top of the frozen RTL
+was rebuilt from a clean checkout with the denser grid (run
+`top_route_7`): after the ECO stage, setup +3.1 ps at SS and hold +0.1 ps at
+FF by its own extraction, and no router marker. Sign-off's IR check on its
+routed database passes at 1.20 % on VDD and 1.42 % on VSS against 1.7 %,
+where the old grid gave 4.58 % and 5.52 % (run `top_ir_1`). The top's whole
+sign-off has not been run on it.
 
 ## Targets and results
 
@@ -44,25 +43,25 @@ are estimates.
 | Coverage, partition and top | 90 % of lines and branches | 100 % and 100 %; 98.5 % and 96.9 % | `signoff_part6`, runs/top_size_2.rst |
 | Mutants, partition and top | 26 of 30 and 14 of 20 | 29 and 20; 27 and 18 | `signoff_part6`, runs/top_size_2.rst |
 | Partition cells (planned 54,000) | at most 81,000 | 75,639 as sign-off counts them (79,668 synthesized) | runs/part_route_6.rst |
-| Top's own cells (planned 28,000) | at most 42,000 | 45,948 as sign-off counts them (48,491 synthesized); 67,839 cells placed and routed with buffers and hold cells | run `top_size_2`, runs/top_route_6.rst |
+| Top's own cells (planned 28,000) | at most 42,000 | 45,948 as sign-off counts them (48,491 synthesized); 68,461 cells placed and routed with buffers and hold cells | run `top_size_2`, runs/top_route_7.rst |
 | Partition setup, routed, every mode | not negative | +21.6 ps at SS, the lowest of every mode and corner | runs/part_route_6.rst |
 | Partition hold, routed, every mode | not negative | +6.1 ps at FF on a scan input | runs/part_route_6.rst |
 | Partition slew and clock slew | Liberty's 320 ps; 60 ps at TT | 277.8 ps at FF, 266.2 ps at SS; 50.3 ps at TT | runs/part_route_6.rst |
 | Partition routing, DRC and LVS | clean | 0 router markers, routing, DRC and LVS pass | runs/part_route_6.rst |
-| Top setup, placed, SS | -50 ps or better | -1.6 ps on the present RTL (density 0.8) | runs/top_place_6.rst |
-| Top setup after the tree and after global routing, SS | not negative | -20.6 ps after the tree; -0.4 ps and TNS -0.4 ps after global routing and its repairs, hold +11.8 ps, no overflow | runs/top_route_6.rst |
-| Top setup and hold, routed, every mode | not negative | setup +7.9 ps at SS and hold -1.8 ps at FF after the ECO stage by the flow's own extraction (`top_route_6`); sign-off's timing of it not ended; the last whole sign-off (`top_signoff_1`, older top) missed setup by 401.2 ps | runs/top_route_6.rst, runs/top_signoff_1.rst |
-| Top routing | clean | 0 router markers after the ECO stage (run `top_route_6`); sign-off's DRC and LVS of the top not run | runs/top_route_6.rst |
+| Top setup, placed, SS | -50 ps or better | -1.0 ps, TNS -3.5 ps, on the frozen RTL with the denser grid (ideal clocks) | runs/top_route_7.rst |
+| Top setup after the tree and after global routing, SS | not negative | -18.3 ps after the tree; +0.7 ps and TNS 0 after global routing and its repairs, hold +12.6 ps, no overflow | runs/top_route_7.rst |
+| Top setup and hold, routed, every mode | not negative | setup +3.1 ps at SS and hold +0.1 ps at FF after the ECO stage by the flow's own extraction (`top_route_7`); sign-off's timing of it not run; the last whole sign-off (`top_signoff_1`, older top) missed setup by 401.2 ps | runs/top_route_7.rst, runs/top_signoff_1.rst |
+| Top routing | clean | 0 router markers after detailed routing and after the ECO stage (run `top_route_7`); sign-off's routing, DRC and LVS of the top not run | runs/top_route_7.rst |
 | Partition outline at 54 % | top box 4:3 | 136.08 x 284.04 um, 52.9 % at the floorplan, 55.8 % final | doc/floorplan.rst, runs/part_route_6.rst |
 | Top bounding box | 4:3, L-shaped | 884.52 x 663.39 um, L of 440,146 um2 | doc/floorplan.rst |
-| Channels between partitions | at most 12 um | 9.72 um | `make check-targets` on top_route_6 |
+| Channels between partitions | at most 12 um | 9.72 um | `make check-targets` on top_route_7 |
 | Bumps | 50 um pitch, none over the notch | 171, pads clear of the notch by 9.26 um | doc/bump_map.csv, `make check-targets` |
 | Scan shift, partition final netlist | every chain | pass, 8 chains of 978 and 979 flops (7,828 flops) | runs/part_route_6.rst |
 | Four-state reset | no unknown control output | pass (79,160 checks) | `make reset-x` |
-| SLVT share, final | at most 35 % | partition 1.3 %, top 3.8 % | `make check-targets` on part_route_5 and top_route_6 |
+| SLVT share, final | at most 35 % | partition 1.3 %, top 4.2 % | `make check-targets` on part_route_6 and top_route_7 |
 | Partition static IR at peak power (75.5 mW, estimate) | 0.7 % a rail | VDD 0.523 %, VSS 0.648 % | runs/part_route_6.rst |
-| Top static IR at peak power (estimate) | 1.7 % a rail | VDD 4.58 %, VSS 5.52 % on the old grid at 626.7 mW; 0.99 % and 1.17 % for the new grid in OpenROAD's solver, not yet signed off | runs/top_ir_1.rst |
-| Per-instance IR, partition and top together | 2.4 % a rail | 3.54 to 5.50 % on the old grid, all eight instances over | runs/top_ir_1.rst |
+| Top static IR at peak power (estimate) | 1.7 % a rail | VDD 1.20 %, VSS 1.42 % (sign-off's IR check alone on the routed top before its ECO, partitions at 75.46 mW each); 4.58 % and 5.52 % on the old grid | runs/top_route_7.rst, runs/top_ir_1.rst |
+| Per-instance IR, partition and top together | 2.4 % a rail | 1.18 to 1.79 % at peak, 2.24 % at 1.25 times, worst u_part4 on VSS; all sixteen pass | runs/top_route_7.rst |
 | Flat timing across both levels | not negative | setup +1.8 ps at SS; hold -2.1 ps at SS and -3.5 ps at FF on one partition output path (routed top of `top_route_6` after its ECO, partition of `part_route_5`) | runs/top_route_6.rst |
 
 ## Status
