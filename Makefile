@@ -330,16 +330,10 @@ picture = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE=$(2) $(OPENROAD) flow/scripts
             > $(BUILD)/$(1)/logs/picture.log 2>&1; \
           $(PYTHON_EXE) flow/scripts/picture.py $(BUILD)/$(1)/$(2).def runs/$(3) $(4) $(picture_lefs) $(5)
 
-.PHONY: pictures pictures-final
+.PHONY: pictures
 pictures: $(BUILD)/ulrx_part/9_repair.odb $(BUILD)/ulrx/9_repair.odb
 	$(call picture,ulrx_part,9_repair,ulrx_part_placed.png,300)
 	$(call picture,ulrx,9_repair,ulrx_placed.png,600,$(BUILD)/ulrx_part/abstract/ulrx_part.lef)
-
-# The final stage writes final.def beside final.odb
-pictures-final: $(BUILD)/ulrx_part/final.odb $(BUILD)/ulrx/final.odb
-	$(PYTHON_EXE) flow/scripts/picture.py $(BUILD)/ulrx_part/final.def runs/ulrx_part_routed.png 300 $(picture_lefs)
-	$(PYTHON_EXE) flow/scripts/picture.py $(BUILD)/ulrx/final.def runs/ulrx_routed.png 600 $(picture_lefs) \
-	  $(views_dir)/ulrx_part.lef
 
 # ------------------------------------------------------------------------------
 # IR maps for the grid plan
