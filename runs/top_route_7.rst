@@ -166,3 +166,58 @@ The targets script passed on the final databases of both levels:
     PASS  vt ulrx          SLVT 4.2 % of 68461 cells (LVT 57836, RVT 7726, SLVT 2899), limit 35 %
     PASS  bumps            171 bumps (86 VDD, 85 VSS) on a 50 um pitch, alternating, 16 um pads, nearest 9.26 um from the notch
     targets check passed
+
+5. Flat timing and scan shift
+================================================================================
+
+Flat timing (``scripts/flat_timing.py --jobs 2``) read both levels' final
+netlists and SPEF in one sta session a mode and corner, every loaded driver
+annotated. The following table gives its worst slacks, against those of
+``top_route_6`` with the partition of ``part_route_5``.
+
+======  ======  ==================  ==================
+Mode    Corner  top_route_6         top_route_7
+======  ======  ==================  ==================
+func    SS      +1.8 / -2.1 ps      +3.1 / +4.2 ps
+func    FF      +166.9 / -3.5 ps    +252.8 / -3.3 ps
+shift   SS      +2,290 / +32.9 ps   +2,227 / +31.5 ps
+shift   FF      +2,543 / +1.6 ps    +2,508 / -1.0 ps
+mbist   SS      +1.8 / -2.1 ps      +3.1 / +4.2 ps
+mbist   FF      +166.9 / -3.5 ps    +252.8 / -3.3 ps
+======  ======  ==================  ==================
+
+Setup at SS equals the top's own +3.1 ps. The hold misses at FF lie on
+partition outputs into the spine, from ``u_part3/u_result.sym_data[32]``
+to the result slice ``gen_result[3]`` (-3.3 ps) and in shift from
+``u_part0/u_mbist.fail[7]`` to ``u_spine/bist_fail[7]`` (-1.0 ps). The
+launch clock reaches the partition's register at 437.9 ps and the capture
+clock the spine's at 548.4 ps, 110 ps later, and the data path takes
+118.3 ps. The tree stage balances the spine's registers to the partitions'
+registers at SS, where the partition's own tree takes 298.6 ps on average.
+At FF it takes 181.0 ps, and the balance does not carry over. Flat timing reports
+no clock reconvergence credit on these paths (0.0 ps), where the top's own
+reports through the views credit about 42 ps at FF, and the cause was not
+traced.
+
+The scan shift simulation (``scripts/scan_shift.py``) passed on both final
+netlists, the top's 73 chains with 69,169 flops in 16 minutes at 13.3 GB.
+
+::
+
+    ulrx: 73 chains, 69169 scan flops, 69169 on chains, 0 left out, 0 on two chains, 0 flops without scan
+    ulrx: shifted 2086 cycles at 10 ns, Verilator build 776 s, run 8.2 s
+    ulrx       scan_out[ 0]  u_part0 scan_out[0]    978 flops, non-inverting  returned after 978           PASS
+    ulrx       scan_out[71]  u_hub,u_spine          808 flops, non-inverting  returned after 808           PASS
+    ulrx       scan_out[72]  u_fabric               88 flops, non-inverting   returned after 88            PASS
+    SCAN SHIFT PASS
+
+6. Not run or not judged
+================================================================================
+
+The top's whole sign-off was not run on this database: its DRC alone took
+about four hours at 30 GB in run ``top_signoff_1``, and the rebuild left
+too little of the session. Sign-off's IR check ran alone on the routed
+database before the ECO stage. No layout picture of this run was committed,
+since the picture script drew the partitions of this top as solid cells.
+The sign-off report of the partition that the top's IR check read is that
+of ``signoff_part6``.

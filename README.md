@@ -57,12 +57,13 @@ are estimates.
 | Channels between partitions | at most 12 um | 9.72 um | `make check-targets` on top_route_7 |
 | Bumps | 50 um pitch, none over the notch | 171, pads clear of the notch by 9.26 um | doc/bump_map.csv, `make check-targets` |
 | Scan shift, partition final netlist | every chain | pass, 8 chains of 978 and 979 flops (7,828 flops) | runs/part_route_6.rst |
+| Scan shift, top final netlist | every chain | pass, 73 chains with 69,169 flops | runs/top_route_7.rst |
 | Four-state reset | no unknown control output | pass (79,160 checks) | `make reset-x` |
 | SLVT share, final | at most 35 % | partition 1.3 %, top 4.2 % | `make check-targets` on part_route_6 and top_route_7 |
 | Partition static IR at peak power (75.5 mW, estimate) | 0.7 % a rail | VDD 0.523 %, VSS 0.648 % | runs/part_route_6.rst |
 | Top static IR at peak power (estimate) | 1.7 % a rail | VDD 1.20 %, VSS 1.42 % (sign-off's IR check alone on the routed top before its ECO, partitions at 75.46 mW each); 4.58 % and 5.52 % on the old grid | runs/top_route_7.rst, runs/top_ir_1.rst |
 | Per-instance IR, partition and top together | 2.4 % a rail | 1.18 to 1.79 % at peak, 2.24 % at 1.25 times, worst u_part4 on VSS; all sixteen pass | runs/top_route_7.rst |
-| Flat timing across both levels | not negative | setup +1.8 ps at SS; hold -2.1 ps at SS and -3.5 ps at FF on one partition output path (routed top of `top_route_6` after its ECO, partition of `part_route_5`) | runs/top_route_6.rst |
+| Flat timing across both levels | not negative | setup +3.1 ps at SS; hold +4.2 ps at SS, -3.3 ps at FF on a partition output path into the spine and -1.0 ps at FF in shift (routed top of `top_route_7` after its ECO, partition of `part_route_6`) | runs/top_route_7.rst |
 
 ## Status
 
