@@ -8,7 +8,7 @@ Top on the denser grid, rebuilt from a clean checkout
 The top's sign-off IR of run ``top_ir_1`` read 4.58 % on VDD and 5.52 % on
 VSS against 1.7 % on the old grid, and the grid was made denser on M5, M7,
 M8 and M9 (commit 6882bce). The placement of that grid in run
-``top_place_7`` was lost with the machine before its tree stage ended. This
+``top_place_7`` was lost when the machine was replaced. This
 run builds the frozen RTL with the new grid from a clean checkout of commit
 d4a62f5 in an empty build folder (``/var/cache/ulrx_build14``), beside the
 partition of run ``part_route_6``.
