@@ -78,3 +78,4 @@ ci_14,both,CI from a clean clone,not timed,not timed,not timed,not routed,not ro
 scan_order_1,ulrx,clock tree,-23.4,-125.5,13.2,not routed,not routed,not read,"trial: chains ordered by clock net, from the global placement of top_route_7 on six threads against the abstract; 2252 hold buffers at the tree against 5959, hold +13.2 ps against -8.3 ps, links across clock nets 2841 to 160, chain length 50014 to 42117 um; tree stage 2231 s; not in the flow"
 top_route_7,ulrx,final after the ECO stage,3.1,0.0,0.1,0,0,318010,"frozen RTL with the denser grid rebuilt from a clean checkout of commit d4a62f5 (abstract with the views' corrections through the test-mode stages, routed views from global routing on); placed -1.0 ps; tree -18.3 ps and 5959 hold buffers; global route +0.7 ps, TNS 0, hold +12.6 ps, 453 slew buffers, no overflow, 1425 s; detailed route 8715 s on eight threads (23.4 GB), 0 markers after 7 passes; ECO 237 Vt swaps, 2 cells, 4 nets, 0 markers; figures of the final stage's own extraction; 68461 cells"
 top_route_7,ulrx,sign-off IR alone on the routed top,not timed,not timed,not timed,0,not run,not read,"signoff --only ir on 12_route.odb with the partition report of signoff_part6 (626 mW, estimate): VDD 1.203 %, VSS 1.421 % against 1.7 %, worst at the register tree's root buffer; per-instance sums 1.18 to 1.79 % against 2.4 %"
+ci_15,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,"commit 7957bab, the landing candidate (code as bb7bb75, records, README, grid plan and pending rows after it); 7 passed 0 failed in 944 s"
