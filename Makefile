@@ -323,17 +323,19 @@ vt-mix: $(BUILD)/ulrx_part/9_repair.odb
 # ------------------------------------------------------------------------------
 # Pictures for the run records
 # ------------------------------------------------------------------------------
-picture_lefs = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, asap7_tech_1x_201209.lef \
-                 asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
-                 asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef)
-picture = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE=$(2) $(OPENROAD) flow/scripts/picture.tcl \
-            > $(BUILD)/$(1)/logs/picture.log 2>&1; \
-          $(PYTHON_EXE) flow/scripts/picture.py $(BUILD)/$(1)/$(2).def runs/$(3) $(4) $(picture_lefs) $(5)
+picture = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE=$(2) PICTURE_BOXES=$(BUILD)/$(1)/$(2)_picture.txt \
+            $(OPENROAD) flow/scripts/picture.tcl > $(BUILD)/$(1)/logs/picture_$(2).log 2>&1 \
+            || { tail -n 5 $(BUILD)/$(1)/logs/picture_$(2).log; exit 1; }; \
+          $(PYTHON_EXE) flow/scripts/picture.py $(BUILD)/$(1)/$(2)_picture.txt runs/$(3) $(4)
 
-.PHONY: pictures
+.PHONY: pictures pictures-final
 pictures: $(BUILD)/ulrx_part/9_repair.odb $(BUILD)/ulrx/9_repair.odb
 	$(call picture,ulrx_part,9_repair,ulrx_part_placed.png,300)
-	$(call picture,ulrx,9_repair,ulrx_placed.png,600,$(BUILD)/ulrx_part/abstract/ulrx_part.lef)
+	$(call picture,ulrx,9_repair,ulrx_placed.png,600)
+
+pictures-final: $(BUILD)/ulrx_part/final.odb $(BUILD)/ulrx/final.odb
+	$(call picture,ulrx_part,final,ulrx_part_routed.png,300)
+	$(call picture,ulrx,final,ulrx_routed.png,600)
 
 # ------------------------------------------------------------------------------
 # IR maps for the grid plan

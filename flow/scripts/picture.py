@@ -1,5 +1,5 @@
 # ==============================================================================
-# picture.py : placement picture from a DEF, drawn by KLayout
+# picture.py : layout picture from instance outlines, drawn by KLayout
 # ==============================================================================
 
 import sys
@@ -7,44 +7,54 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-definition, image, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
-lefs = sys.argv[4:]
+boxes, image, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
 
-options = db.LoadLayoutOptions()
-options.lefdef_config.lef_files = lefs
-options.lefdef_config.read_lef_with_def = False
-
-layout = db.Layout()
-layout.read(definition, options)
-top = layout.top_cell()
-
-# Standard cells in grey, macros and partitions in blue, the die as a frame
 picture = db.Layout()
-picture.dbu = layout.dbu
-cell = picture.create_cell("placement")
-layers = {name: picture.layer(number, 0) for number, name in enumerate(["cells", "macros", "die"], 1)}
-macro_height = 10.0 / layout.dbu
-for instance in top.each_inst():
-    box = instance.bbox()
-    kind = "macros" if box.height() > macro_height else "cells"
-    cell.shapes(layers[kind]).insert(box)
-cell.shapes(layers["die"]).insert(db.Polygon(top.bbox()))
+picture.dbu = 0.001
+cell = picture.create_cell("layout")
+kinds = ["cell", "block", "die"]
+layers = {kind: picture.layer(number, 0) for number, kind in enumerate(kinds, 1)}
 
+# ------------------------------------------------------------------------------
+# Outlines
+# ------------------------------------------------------------------------------
+counts = dict.fromkeys(kinds, 0)
+with open(boxes) as lines:
+    for number, line in enumerate(lines, 1):
+        fields = line.split()
+        if not fields or fields[0] not in layers:
+            sys.exit(f"{boxes}:{number}: unreadable line")
+        values = [round(float(value) / picture.dbu) for value in fields[1:]]
+        if fields[0] == "die":
+            points = [db.Point(x, y) for x, y in zip(values[0::2], values[1::2])]
+            shape = db.Polygon(points)
+        else:
+            shape = db.Box(*values)
+        cell.shapes(layers[fields[0]]).insert(shape)
+        counts[fields[0]] += 1
+if counts["die"] != 1 or counts["cell"] + counts["block"] == 0:
+    sys.exit(f"{boxes}: {counts['die']} die outlines and {counts['cell'] + counts['block']} instances")
+
+# ------------------------------------------------------------------------------
+# Drawing
+# ------------------------------------------------------------------------------
+# Logic cells in grey over partitions and macros in blue, the die as a frame
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
 view.show_layout(picture, False)
-colours = {"cells": 0x808080, "macros": 0x3060c0, "die": 0x000000}
-for number, name in enumerate(["cells", "macros", "die"], 1):
+colours = {"cell": 0x707070, "block": 0x3060c0, "die": 0xa0a0a0}
+for number, kind in enumerate(kinds, 1):
     node = lay.LayerProperties()
     node.source = f"{number}/0"
-    node.fill_color = colours[name]
-    node.frame_color = colours[name]
-    node.dither_pattern = 1 if name == "die" else 0
+    node.fill_color = colours[kind]
+    node.frame_color = 0x000000 if kind == "die" else colours[kind]
+    node.dither_pattern = 1 if kind == "die" else 0
     view.insert_layer(view.end_layers(), node)
 view.max_hier()
 view.zoom_fit()
 
-box = top.dbbox()
+box = cell.dbbox()
 height = int(width * box.height() / box.width())
 view.save_image(image, width, height)
-print(f"{image}: {width} x {height} pixels")
+print(f"{image}: {width} x {height} pixels, {counts['block']} blocks and macros, {counts['cell']} cells")

@@ -12,7 +12,7 @@ AHB-Lite registers) and eight instances of the hardened partition
 leakage cancellation and a four-antenna combiner on two complex-multiplier
 lanes. The design has 64 SRAM macros.
 
-![Placed top: eight partitions, the hub slot west of the notch and the spine](runs/ulrx_placed.png)
+![Routed top of run top_route_7: eight partitions in blue, the hub's cells west of the notch and the spine between the rows](runs/ulrx_routed.png)
 
 The design is **not signed off**. The RTL is frozen at commit `add8801`
 (specification, section RTL freeze). The partition is signed off: its whole
