@@ -458,8 +458,12 @@ module ulrx_tb;
   bit      core_reset_seen = 0;
   realtime bist_ready_seen = 0.0;
 
-  always @(negedge rst_n)
+  int core_resets = 0;
+
+  always @(negedge rst_n) begin
     core_reset_seen = 1'b1;
+    core_resets     = core_resets + 1;
+  end
 
   // No port takes a transfer while the logic behind it is in reset. The
   // ports are forced low by flops after the two-flop synchronizer, so the
@@ -708,6 +712,7 @@ module ulrx_tb;
     end
     stream_time[index] = $realtime;
     ingress_taken      = ingress_taken + 1;
+    note_pass_word(index);
     in_valid           = 1'b0;
     in_first           = 1'b0;
     in_last            = 1'b0;
@@ -779,6 +784,7 @@ module ulrx_tb;
       report_error($sformatf("out_last %b on carrier %0d symbol %0d subcarrier %0d with %0d words of its pass left",
                              out_last, out_carrier, out_symbol, out_subcarrier, group_left[group]));
     note_tile_end(group, int'(out_symbol), int'(out_subcarrier));
+    note_open_tile(group, int'(out_symbol), int'(out_subcarrier));
   endtask
 
   // Within a tile the words come in order of subcarrier and data symbol
@@ -813,6 +819,7 @@ module ulrx_tb;
 
   task automatic take_loose_word(int group);
     check_tile_order(group, int'(out_symbol), int'(out_subcarrier));
+    loose_tiles[group * 1024 + int'(out_subcarrier) / TILE_SUBCARRIERS] = 1'b1;
     if (out_last === 1'b1) begin
       group_done[group] = 1'b1;
       if (group_left[group] != 0)
@@ -946,6 +953,120 @@ module ulrx_tb;
         window_start = common_start[i];
         window_end   = common_end[i];
       end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Correlation matrices between tiles
+  // ---------------------------------------------------------------------------
+  // A partition returns its matrix between two tiles, never inside one, so a
+  // solve cannot end before every tile whose soft symbols were leaving when
+  // its pass one ended has returned its last word. The next pass-one header,
+  // and a pass two that follows its own pass one, wait for that solve. The
+  // ingress slice still takes the header and the word after it, so the
+  // second word after the header is the first held at in_ready. A core reset
+  // or an out_ready hold in between skips the check, since a held last word
+  // can leave after the solve.
+  bit open_tiles  [int];
+  bit loose_tiles [int];
+  int stall_holds = 0;
+
+  int solve_header  = -1;
+  int solve_last    = -1;
+  int solve_carrier = 0;
+  int solve_slot    = 0;
+  int solve_resets  = 0;
+  int solve_stalls  = 0;
+  int solve_tiles   [$];
+
+  int solve_waits_checked = 0;
+  int solve_tiles_checked = 0;
+
+  task automatic note_open_tile(int group, int symbol, int subcarrier);
+    int tile;
+    int key;
+    int last_subcarrier;
+
+    tile            = subcarrier / TILE_SUBCARRIERS;
+    key             = group * 1024 + tile;
+    last_subcarrier = TILE_SUBCARRIERS * tile + TILE_SUBCARRIERS - 1;
+    if (last_subcarrier > group_subcarriers[group] - 1)
+      last_subcarrier = group_subcarriers[group] - 1;
+    if (symbol == 13 && subcarrier == last_subcarrier)
+      open_tiles.delete(key);
+    else
+      open_tiles[key] = 1'b1;
+  endtask
+
+  function automatic bit header_valid(logic [127:0] header);
+    return header[HDR_CARRIER_LSB +: 3] < CARRIERS
+        && header[HDR_NUM_PRB_LSB +: 9] != 0
+        && header[HDR_NUM_PRB_LSB +: 9] <= MAX_PRB;
+  endfunction
+
+  function automatic bit group_at(int header_index);
+    for (int g = 0; g < group_count; g++)
+      if (group_header[g] == header_index && !group_cancelled[g])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Called as each ingress word is taken
+  task automatic note_pass_word(int index);
+    logic [127:0] header;
+    int           length;
+
+    if (index >= 2 && stream_first[index - 2] && !stream_first[index - 1] && !stream_first[index])
+      check_solve_wait(index - 2);
+
+    header = stream_data[pass_header];
+    length = DMRS_SYMBOLS * 12 * int'(header[HDR_NUM_PRB_LSB +: 9]);
+    if (stream_last[index] && !stream_first[index] && !header[HDR_PASS_BIT] && header_valid(header)
+        && index == pass_header + length && stall_hold == 0) begin
+      solve_header  = pass_header;
+      solve_last    = index;
+      solve_carrier = int'(header[HDR_CARRIER_LSB +: 3]);
+      solve_slot    = int'(header[HDR_SLOT_LSB +: 5]);
+      solve_resets  = core_resets;
+      solve_stalls  = stall_holds;
+      solve_tiles   = {};
+      foreach (open_tiles[key])
+        solve_tiles.push_back(key);
+    end
+  endtask
+
+  task automatic check_solve_wait(int index);
+    logic [127:0] header;
+    bit           pass_two;
+    bit           own_pass;
+
+    if (solve_header < 0)
+      return;
+    header   = stream_data[index];
+    pass_two = header[HDR_PASS_BIT];
+    own_pass = index == solve_last + 1
+            && int'(header[HDR_CARRIER_LSB +: 3]) == solve_carrier
+            && int'(header[HDR_SLOT_LSB +: 5]) == solve_slot
+            && group_at(index);
+    if (!header_valid(header) || (pass_two && !own_pass))
+      return;
+
+    if (core_resets == solve_resets && stall_holds == solve_stalls) begin
+      solve_waits_checked = solve_waits_checked + 1;
+      foreach (solve_tiles[i]) begin
+        int key;
+
+        key = solve_tiles[i];
+        if (loose_tiles.exists(key) || group_cancelled[key / 1024])
+          continue;
+        solve_tiles_checked = solve_tiles_checked + 1;
+        if (open_tiles.exists(key))
+          report_error($sformatf("second word after the %s header at stream word %0d taken while tile %0d of carrier %0d, open when pass one of carrier %0d slot %0d ended, has not returned its last soft symbol",
+                                 pass_two ? "pass-two" : "pass-one", index, key % 1024,
+                                 group_carrier[key / 1024], solve_carrier, solve_slot));
+      end
+    end
+    if (!pass_two)
+      solve_header = -1;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1324,7 +1445,10 @@ module ulrx_tb;
       EV_READ:        checked_access(1'b0, argument_0, argument_1, argument_2);
       EV_WAIT_SOLVE:  wait_solve(argument_0, argument_1);
       EV_DRAIN:       wait_drain(argument_0);
-      EV_STALL_OUT:   stall_hold = argument_0;
+      EV_STALL_OUT: begin
+        stall_hold  = argument_0;
+        stall_holds = stall_holds + 1;
+      end
       EV_WAIT_CYCLES: repeat (argument_0) @(posedge clk);
       EV_WAIT_IDLE:   wait_idle();
       EV_BIST:        run_bist(argument_1, argument_2);
@@ -1494,6 +1618,8 @@ module ulrx_tb;
       end
     end
 
+    $display("solve waits checked at %0d headers, against %0d tiles open at the end of their pass one",
+             solve_waits_checked, solve_tiles_checked);
     $display("%0d ingress words, %0d egress words, %0d mismatches, %0d AHB-Lite transfers, %0d cycles",
              ingress_taken, egress_taken, mismatches, ahb_done, clk_cycles);
     finish_bench();
