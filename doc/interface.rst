@@ -121,6 +121,10 @@ The block accepts any order, with these outcomes:
   two is consumed at full rate, nothing is dealt, and ``ORPHAN_PASSES``
   counts it.
 
+A waiting pass of either kind enters the ingress register slice with its
+header and the word after it, so the second word after the header is the
+first one held at ``in_ready``.
+
 Length errors
 --------------------------------------------------------------------------------
 

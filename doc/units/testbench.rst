@@ -88,6 +88,23 @@ The following checks run in every run.
   and the lower limit ends a hung mutant run after a fifth of the time it
   took before.
 
+Solves between tiles
+--------------------------------------------------------------------------------
+
+A partition returns its correlation matrix between two tiles, never inside
+one, so a solve cannot end before every tile that was still sending soft
+symbols at the last word of its pass one has sent its last word. The bench
+records the open tiles at the last word of each well-formed pass one. The
+next pass-one header, and a pass two that follows its own pass one at once,
+wait for that solve. The ingress slice takes the header and the word after
+it before ``in_ready`` falls, so the check runs when the second word after
+the header is taken, and fails if a recorded tile is still open then. A core
+reset or an ``out_ready`` hold between the two skips the check, since a held
+last word can leave after the solve. Each run prints the number of headers
+and tiles checked. On the present RTL such a header waits about 820 cycles
+longer than the check needs. The check catches an inverted reset of the
+result unit's ``in_tile`` flag, which let a matrix leave inside a tile.
+
 Resets
 --------------------------------------------------------------------------------
 
