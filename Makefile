@@ -86,7 +86,8 @@ stage_inputs.modes_mbist    = $(SETUP) flow/scripts/modes.tcl
 stage_inputs.global_route   = $(SETUP) flow/scripts/global_route.tcl flow/scripts/case_analysis.tcl
 stage_inputs.detail_route   = $(SETUP) flow/scripts/detail_route.tcl flow/scripts/pin_tracks.tcl
 stage_inputs.eco            = $(SETUP) flow/scripts/eco.tcl flow/scripts/eco_route.tcl \
-                              flow/scripts/eco_restore.tcl flow/scripts/extract.tcl
+                              flow/scripts/eco_restore.tcl flow/scripts/extract.tcl \
+                              flow/scripts/case_analysis.tcl
 stage_inputs.final          = $(SETUP) flow/scripts/final.tcl
 stage_inputs.views          = $(SETUP) flow/scripts/views.tcl flow/scripts/partition_lef.tcl \
                               flow/scripts/view_checks.tcl

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] case_analysis.tcl]
 
 set scripts [file dirname [info script]]
 set reports $build/reports
@@ -107,9 +108,43 @@ rsz::set_max_utilization 0.0
 set setup_margin [sta::time_ui_sta 5]
 rsz::repair_setup $setup_margin 0.0 10000 100 1 0 1 "vt_swap" "" 0 0 0 0 0 1 0 0
 
+# write_timing_model gives each partition output the clock-to-output of its
+# slowest path, which the top's early derate then scales. At FF that read
+# u_part3/sym_data[32] 10.0 ps later than flat timing did, whose hold was
+# -3.3 ps (run top_route_7). The registers that partition outputs reach are
+# therefore repaired with 12 ps more hold uncertainty in this session.
+# Sign-off keeps the SDC's 8 ps.
+if {$level eq "ulrx"} {
+  set partitions   [get_cells -filter "ref_name == ulrx_part"]
+  set part_outputs [get_pins -of_objects $partitions -filter "direction == output"]
+  set part_loads   {}
+  foreach path [find_timing_paths -through $part_outputs -path_delay min -slack_max 20 \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+    if {$cell eq "" || [get_property $cell ref_name] eq "ulrx_part"} continue
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$clock_pin ne ""} {
+      lappend part_loads [get_full_name $clock_pin]
+    }
+  }
+  set part_loads [get_pins [lsort -unique $part_loads]]
+  set_clock_uncertainty -hold 20 $part_loads
+  utl::info FLW 98 "[llength $part_loads] registers behind partition outputs take 20 ps of hold uncertainty"
+}
+
 # Arguments: setup margin, hold margin, setup misses allowed, buffer share,
 # passes, iterations, footprint, verbose
 rsz::repair_hold 0.0 0.0 0 0.10 10000 -1 0 0
+if {$level eq "ulrx"} {
+  unset_clock_uncertainty -hold $part_loads
+}
+
+# Slew and capacitance over their limits, with the margins of the stage
+# after global routing. Sign-off read 86.1 ps at SS on a partition input
+# that a 66 um M3 wire feeds (limit 80 ps, run top_route_7).
+lift_case_analysis
+repair_design -slew_margin 10 -cap_margin 10
+restore_case_analysis
 
 # Only new and resized cells move, each with a site kept clear on either
 # side. The router chooses access points for a row of abutting cells
@@ -307,6 +342,7 @@ set after [timing_summary]
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
   -fields {fanout capacitance slew} -digits 1 -corner slow > $reports/eco_setup_after.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 -corner fast > $reports/eco_hold_after.txt
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $reports/eco_electrical.txt
 
 set out [open $reports/eco_timing.txt w]
 puts $out [format "%-6s %-6s %12s %12s %12s %12s" corner check "WNS before" "TNS before" "WNS after" "TNS after"]
