@@ -79,3 +79,7 @@ scan_order_1,ulrx,clock tree,-23.4,-125.5,13.2,not routed,not routed,not read,"t
 top_route_7,ulrx,final after the ECO stage,3.1,0.0,0.1,0,0,318010,"frozen RTL with the denser grid rebuilt from a clean checkout of commit d4a62f5 (abstract with the views' corrections through the test-mode stages, routed views from global routing on); placed -1.0 ps; tree -18.3 ps and 5959 hold buffers; global route +0.7 ps, TNS 0, hold +12.6 ps, 453 slew buffers, no overflow, 1425 s; detailed route 8715 s on eight threads (23.4 GB), 0 markers after 7 passes; ECO 237 Vt swaps, 2 cells, 4 nets, 0 markers; figures of the final stage's own extraction; 68461 cells"
 top_route_7,ulrx,sign-off IR alone on the routed top,not timed,not timed,not timed,0,not run,not read,"signoff --only ir on 12_route.odb with the partition report of signoff_part6 (626 mW, estimate): VDD 1.203 %, VSS 1.421 % against 1.7 %, worst at the register tree's root buffer; per-instance sums 1.18 to 1.79 % against 2.4 %"
 ci_15,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,"commit 7957bab, the landing candidate (code as bb7bb75, records, README, grid plan and pending rows after it); 7 passed 0 failed in 944 s"
+so_top8,ulrx,sign-off groups on the routed top,3.1,0.0,0.1,0,not run,318010,"signoff --only on top_route_7 before its ECO round, commit d25697a: function, logic, placement, macros, grid and routing pass (rtl 21452 points, 15 on random cycles), size open at 45948 cells; slack passes in every mode at SS TT FF (setup +3.1 ps SS, hold +0.1 ps FF), clocks pass (clock pin slew 55.1 ps at TT), IR 1.177 and 1.423 %, power 626.2 mW (estimate); electrical fails on u_part0/coef_data[9] at 86.1 ps against 80 ps; DRC and LVS not run"
+top_eco_1,ulrx,final after a second ECO round,3.5,0.0,0.1,0,0,318012,"the ECO stage of commit d07a729 on the routed database of top_route_7: 59 registers behind partition outputs repaired with 20 ps of hold uncertainty, 11 hold buffers, 5 slew buffers on 6 nets, 237 Vt swaps, 32 nets routed again in one attempt, 0 markers; ECO 1216 s and final 2225 s on six threads; figures of the final stage's own extraction"
+mutants_1,both,function checks,not timed,not timed,not timed,not routed,not routed,not placed,"bench check that a solve waits for the tiles open at the end of its pass one (commit 510dcd9): partition mutants 30 of 30 and 20 of 20 (29 before), top 27 of 30 and 18 of 20 unchanged, coverage unchanged; five top survivors read as not visible at the ports"
+ci_16,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,"commit d07a729 (layout pictures from OpenROAD's outlines, bench check of solves between tiles, ECO stage with hold margin behind partition outputs and slew repair); 7 passed 0 failed in 1620 s beside the top's DRC on ten threads and sign-off timing on four"
