@@ -21,13 +21,17 @@ PASS with 29 checks, among them slack in every mode at SS, TT and FF
 (setup +21.6 ps, hold +6.1 ps), clock and pin slew, routing, DRC, LVS,
 every gate-level run and static IR (0.523 % and 0.648 % of a 0.7 %
 share). The top is not signed off. Its own logic is 45,948 cells against a
-ceiling of 42,000, a miss that stands at freeze. The top of the frozen RTL
-was rebuilt from a clean checkout with the denser grid (run
-`top_route_7`): after the ECO stage, setup +3.1 ps at SS and hold +0.1 ps at
-FF by its own extraction, and no router marker. Sign-off's IR check on its
-routed database passes at 1.20 % on VDD and 1.42 % on VSS against 1.7 %,
-where the old grid gave 4.58 % and 5.52 % (run `top_ir_1`). The top's whole
-sign-off has not been run on it.
+ceiling of 42,000, a miss that stands at freeze, and its DRC finds 68
+markers at the ends of M9 straps, where the GDS's supply pin shapes stand a
+few nanometres off the straps. The top of the frozen RTL, rebuilt from a
+clean checkout with the denser grid and given a second ECO round (run
+`top_eco_1`), passes every other check that sign-off ran on it in groups:
+slack in every mode at SS, TT and FF (setup +3.5 ps, hold +0.1 ps), clocks,
+electrical, LVS and the levels check, and, on the database before that
+round, function, logic, routing, power and IR (1.18 % and 1.42 % against
+1.7 %). Flat timing across both levels passes in every mode and corner. A
+whole sign-off run of the top, with DRC on every window, has not been made
+(runs/top_signoff_2.rst).
 
 ## Targets and results
 
@@ -41,29 +45,29 @@ are estimates.
 | Solver iteration (top goal) | at most 32 cycles | 32 | same run |
 | Bench runs, both levels | all pass | 15 of 15 items and 16 of 16 | `signoff_part6`, runs/top_size_2.rst |
 | Coverage, partition and top | 90 % of lines and branches | 100 % and 100 %; 98.5 % and 96.9 % | `signoff_part6`, runs/top_size_2.rst |
-| Mutants, partition and top | 26 of 30 and 14 of 20 | 29 and 20; 27 and 18 | `signoff_part6`, runs/top_size_2.rst |
+| Mutants, partition and top | 26 of 30 and 14 of 20 | 30 and 20; 27 and 18 | runs/mutants_1.rst |
 | Partition cells (planned 54,000) | at most 81,000 | 75,639 as sign-off counts them (79,668 synthesized) | runs/part_route_6.rst |
-| Top's own cells (planned 28,000) | at most 42,000 | 45,948 as sign-off counts them (48,491 synthesized); 68,461 cells placed and routed with buffers and hold cells | run `top_size_2`, runs/top_route_7.rst |
+| Top's own cells (planned 28,000) | at most 42,000 | 45,948 as sign-off counts them (48,491 synthesized); 68,475 cells placed and routed with buffers and hold cells | run `top_size_2`, runs/top_signoff_2.rst |
 | Partition setup, routed, every mode | not negative | +21.6 ps at SS, the lowest of every mode and corner | runs/part_route_6.rst |
 | Partition hold, routed, every mode | not negative | +6.1 ps at FF on a scan input | runs/part_route_6.rst |
 | Partition slew and clock slew | Liberty's 320 ps; 60 ps at TT | 277.8 ps at FF, 266.2 ps at SS; 50.3 ps at TT | runs/part_route_6.rst |
 | Partition routing, DRC and LVS | clean | 0 router markers, routing, DRC and LVS pass | runs/part_route_6.rst |
 | Top setup, placed, SS | -50 ps or better | -1.0 ps, TNS -3.5 ps, on the frozen RTL with the denser grid (ideal clocks) | runs/top_route_7.rst |
 | Top setup after the tree and after global routing, SS | not negative | -18.3 ps after the tree; +0.7 ps and TNS 0 after global routing and its repairs, hold +12.6 ps, no overflow | runs/top_route_7.rst |
-| Top setup and hold, routed, every mode | not negative | setup +3.1 ps at SS and hold +0.1 ps at FF after the ECO stage by the flow's own extraction (`top_route_7`); sign-off's timing of it not run; the last whole sign-off (`top_signoff_1`, older top) missed setup by 401.2 ps | runs/top_route_7.rst, runs/top_signoff_1.rst |
-| Top routing | clean | 0 router markers after detailed routing and after the ECO stage (run `top_route_7`); sign-off's routing, DRC and LVS of the top not run | runs/top_route_7.rst |
+| Top setup and hold, routed, every mode | not negative | setup +3.5 ps at SS and hold +0.1 ps at FF, the lowest of every mode and corner in sign-off's timing of run `top_eco_1`; electrical and clocks pass (clock pin slew 55.1 ps at TT) | runs/top_signoff_2.rst |
+| Top routing, DRC and LVS | clean | 0 router markers (run `top_eco_1`); sign-off's routing check passes on `top_route_7` and LVS on `top_eco_1`; DRC finds 68 M9.L.1 markers at M9 strap ends in the 1,193 of 5,963 windows it drew | runs/top_signoff_2.rst |
 | Partition outline at 54 % | top box 4:3 | 136.08 x 284.04 um, 52.9 % at the floorplan, 55.8 % final | doc/floorplan.rst, runs/part_route_6.rst |
 | Top bounding box | 4:3, L-shaped | 884.52 x 663.39 um, L of 440,146 um2 | doc/floorplan.rst |
-| Channels between partitions | at most 12 um | 9.72 um | `make check-targets` on top_route_7 |
+| Channels between partitions | at most 12 um | 9.72 um | `make check-targets` on top_eco_1 |
 | Bumps | 50 um pitch, none over the notch | 171, pads clear of the notch by 9.26 um | doc/bump_map.csv, `make check-targets` |
 | Scan shift, partition final netlist | every chain | pass, 8 chains of 978 and 979 flops (7,828 flops) | runs/part_route_6.rst |
-| Scan shift, top final netlist | every chain | pass, 73 chains with 69,169 flops | runs/top_route_7.rst |
+| Scan shift, top final netlist | every chain | pass, 73 chains with 69,169 flops | runs/top_signoff_2.rst |
 | Four-state reset | no unknown control output | pass (79,160 checks) | `make reset-x` |
-| SLVT share, final | at most 35 % | partition 1.3 %, top 4.2 % | `make check-targets` on part_route_6 and top_route_7 |
+| SLVT share, final | at most 35 % | partition 1.3 %, top 4.2 % | `make check-targets` on part_route_6 and top_eco_1 |
 | Partition static IR at peak power (75.5 mW, estimate) | 0.7 % a rail | VDD 0.523 %, VSS 0.648 % | runs/part_route_6.rst |
-| Top static IR at peak power (estimate) | 1.7 % a rail | VDD 1.20 %, VSS 1.42 % (sign-off's IR check alone on the routed top before its ECO, partitions at 75.46 mW each); 4.58 % and 5.52 % on the old grid | runs/top_route_7.rst, runs/top_ir_1.rst |
-| Per-instance IR, partition and top together | 2.4 % a rail | 1.18 to 1.79 % at peak, 2.24 % at 1.25 times, worst u_part4 on VSS; all sixteen pass | runs/top_route_7.rst |
-| Flat timing across both levels | not negative | setup +3.1 ps at SS; hold +4.2 ps at SS, -3.3 ps at FF on a partition output path into the spine and -1.0 ps at FF in shift (routed top of `top_route_7` after its ECO, partition of `part_route_6`) | runs/top_route_7.rst |
+| Top static IR at peak power (estimate) | 1.7 % a rail | VDD 1.18 %, VSS 1.42 % (sign-off's IR check on the final database of `top_route_7`, partitions at 75.46 mW each, 626.2 mW in all); 4.58 % and 5.52 % on the old grid | runs/top_signoff_2.rst, runs/top_ir_1.rst |
+| Per-instance IR, partition and top together | 2.4 % a rail | 1.18 to 1.79 % at peak, 2.24 % at 1.25 times, worst u_part4 on VSS; all sixteen pass (from the IR run of the row above) | runs/top_signoff_2.rst |
+| Flat timing across both levels | not negative | setup +3.5 ps at SS, hold +4.2 ps at SS and +0.1 ps at FF in func and mbist, +6.0 ps at FF in shift (routed top of `top_eco_1`, partition of `part_route_6`) | runs/top_signoff_2.rst |
 
 ## Status
 
