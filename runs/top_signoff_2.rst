@@ -189,7 +189,9 @@ mbist    +3.5 ps     +4.2 ps     +253.9 ps   +0.1 ps
 =======  ==========  ==========  ==========  ==========
 
 Before the round, hold at FF was -3.3 ps in func and mbist and -1.0 ps in
-shift. The targets check passes on the new database (SLVT 4.2 % of 68,475
+shift. Scan shift (``scripts/scan_shift.py``) passes through all 73 chains
+of the new final netlist (69,169 flops) and the partition's 8. The targets
+check passes on the new database (SLVT 4.2 % of 68,475
 cells, channels 9.72 um, 171 bumps). Per-instance IR, from the IR run of
 section 2 on the database before the round, passes at 1.18 to 1.79 %
 (2.24 % at 1.25 times).
