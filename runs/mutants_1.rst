@@ -88,8 +88,11 @@ Top bench, longest run      5.9 s               6.8 s (workload)
 
 The partition's figure before is that of run ``signoff_part6``. Sign-off
 allows a bench twelve runs, and both lists hold twelve, so the check runs
-inside the existing runs. Gate-level simulation was not run with the new
-check before this record.
+inside the existing runs. The partition's whole sign-off was then run again
+with the new bench on the build of ``part_route_6`` (``signoff_part7``, 48.5
+minutes on six cores, 13.7 GB at most) and gave SIGNOFF PASS with 29 checks,
+gate-level simulation on its synthesized and final netlists among them (24
+of 24 runs). The top's gate-level runs were not repeated with the new check.
 
 4. Datasheet
 ================================================================================

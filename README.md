@@ -16,8 +16,8 @@ lanes. The design has 64 SRAM macros.
 
 The design is **not signed off**. The RTL is frozen at commit `add8801`
 (specification, section RTL freeze). The partition is signed off: its whole
-run after a rebuild from a clean checkout (`signoff_part6`) gives SIGNOFF
-PASS with 29 checks, among them slack in every mode at SS, TT and FF
+run on the build of `part_route_6` with the present bench (`signoff_part7`)
+gives SIGNOFF PASS with 29 checks, among them slack in every mode at SS, TT and FF
 (setup +21.6 ps, hold +6.1 ps), clock and pin slew, routing, DRC, LVS,
 every gate-level run and static IR (0.523 % and 0.648 % of a 0.7 %
 share). The top is not signed off. Its own logic is 45,948 cells against a
@@ -45,7 +45,7 @@ are estimates.
 | Solver iteration (top goal) | at most 32 cycles | 32 | same run |
 | Bench runs, both levels | all pass | 15 of 15 items and 16 of 16 | `signoff_part6`, runs/top_size_2.rst |
 | Coverage, partition and top | 90 % of lines and branches | 100 % and 100 %; 98.5 % and 96.9 % | `signoff_part6`, runs/top_size_2.rst |
-| Mutants, partition and top | 26 of 30 and 14 of 20 | 30 and 20; 27 and 18 | runs/mutants_1.rst |
+| Mutants, partition and top | 26 of 30 and 14 of 20 | 30 and 20; 27 and 18 | `signoff_part7`, runs/mutants_1.rst |
 | Partition cells (planned 54,000) | at most 81,000 | 75,639 as sign-off counts them (79,668 synthesized) | runs/part_route_6.rst |
 | Top's own cells (planned 28,000) | at most 42,000 | 45,948 as sign-off counts them (48,491 synthesized); 68,475 cells placed and routed with buffers and hold cells | run `top_size_2`, runs/top_signoff_2.rst |
 | Partition setup, routed, every mode | not negative | +21.6 ps at SS, the lowest of every mode and corner | runs/part_route_6.rst |
