@@ -41,10 +41,10 @@ are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile time x lanes (partition goal) | at most 12,000 | 5,496 x 2 = 10,992 | `signoff_part6`, run `test=workload` |
+| Tile time x lanes (partition goal) | at most 12,000 | 5,496 x 2 = 10,992 | `signoff_part7`, run `test=workload` |
 | Solver iteration (top goal) | at most 32 cycles | 32 | same run |
-| Bench runs, both levels | all pass | 15 of 15 items and 16 of 16 | `signoff_part6`, runs/top_size_2.rst |
-| Coverage, partition and top | 90 % of lines and branches | 100 % and 100 %; 98.5 % and 96.9 % | `signoff_part6`, runs/top_size_2.rst |
+| Bench runs, both levels | all pass | 15 of 15 items and 16 of 16 | `signoff_part7`, runs/top_size_2.rst |
+| Coverage, partition and top | 90 % of lines and branches | 100 % and 100 %; 98.5 % and 96.9 % | `signoff_part7`, runs/top_size_2.rst |
 | Mutants, partition and top | 26 of 30 and 14 of 20 | 30 and 20; 27 and 18 | `signoff_part7`, runs/mutants_1.rst |
 | Partition cells (planned 54,000) | at most 81,000 | 75,639 as sign-off counts them (79,668 synthesized) | runs/part_route_6.rst |
 | Top's own cells (planned 28,000) | at most 42,000 | 45,948 as sign-off counts them (48,491 synthesized); 68,475 cells placed and routed with buffers and hold cells | run `top_size_2`, runs/top_signoff_2.rst |
