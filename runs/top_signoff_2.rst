@@ -10,8 +10,8 @@ a clean checkout, partition of ``part_route_6``) was signed off in groups
 with ``signoff run signoff/ulrx.toml --only ...`` from commit d25697a. Two
 runs went side by side, one on eight cores and one on six. Their folders
 are named ``so_top8`` below. DRC and LVS were left out of them, since the
-deck holds about 30 GB for four hours. The largest process of the logic run
-held 26.8 GB and that of the timing run 14.6 GB.
+deck holds about 30 GB for more than two hours (section 5). The largest
+process of the logic run held 26.8 GB and that of the timing run 14.6 GB.
 
 =================  ========================================  ==========  =====================
 Run                Checks                                    Time        Outcome
