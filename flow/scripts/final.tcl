@@ -24,6 +24,9 @@ check_supplies
 # Final database
 # ------------------------------------------------------------------------------
 # Written before extraction, which drops the router's patches
+source $project/flow/scripts/supply_pins.tcl
+check_supply_pins
+
 save_stage final
 write_def $build/final.def
 write_verilog $build/final.v

@@ -7,6 +7,11 @@
 # track. The detailed router then found no access to ahb_haddr[5]. Each pin
 # is moved onto the nearest track of its layer (M4 and M5 tracks lie at
 # 0.012 um plus multiples of 0.048 um) and just inside the die.
+#
+# Supply pins are left where the grid drew them, on its M9 straps. Moved
+# onto the signal grid, they stood 1 to 22 nm off the straps in the GDS,
+# and sign-off's DRC found 68 M9.L.1 markers at the strap ends (run record
+# top_signoff_2).
 proc snap_top_pins {} {
   set block  [ord::get_db_block]
   set dbu    [$block getDbUnitsPerMicron]
@@ -14,6 +19,7 @@ proc snap_top_pins {} {
   set pitch  [expr {round(0.048 * $dbu)}]
   set moved  0
   foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
         set layer [$box getTechLayer]
