@@ -66,12 +66,17 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
-# Order by location
+# Order by location and clock net
 # ------------------------------------------------------------------------------
 # The domain's flops are cut into one vertical stripe per chain, of equal
 # counts from west to east. A chain runs down the west half of its stripe
 # and back up the east half, so that both of its ends lie near the ports on
 # the north edge.
+#
+# Along that walk a chain then visits the flops of each clock net together,
+# the nets in the order the walk first meets them. Links between flops
+# behind different clock gates carried about nine tenths of the hold
+# buffers that the tree stage inserted (run record scan_order_1).
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -90,7 +95,16 @@ proc ordered_chain {flops} {
   set half  [expr {[llength $flops] / 2}]
   set down  [lreverse [lsort -command by_y [lrange $flops 0 [expr {$half - 1}]]]]
   set up    [lsort -command by_y [lrange $flops $half end]]
-  return [concat $down $up]
+
+  set groups [dict create]
+  foreach flop [concat $down $up] {
+    dict lappend groups [[$flop findITerm CLK] getNet] $flop
+  }
+  set order {}
+  dict for {net members} $groups {
+    lappend order {*}$members
+  }
+  return $order
 }
 
 # A chain must not end on a synchronizer's first stage, whose output would
