@@ -7,15 +7,17 @@ SHELL       := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:
 
-NUM_CORES   ?= 8
-BUILD       := $(CURDIR)/build
-PYTHON      ?= python3
-PYTHON_EXE  ?= /opt/eda/bin/python3
-OPENROAD    := openroad -no_init -exit -threads $(NUM_CORES)
-RTL         := $(wildcard rtl/*.sv)
+NUM_CORES       ?= 8
+TOP_ROUTE_CORES ?= 12
+BUILD           := $(CURDIR)/build
+PYTHON          ?= python3
+PYTHON_EXE      ?= /opt/eda/bin/python3
+OPENROAD        := openroad -no_init -exit -threads $(NUM_CORES)
+RTL             := $(wildcard rtl/*.sv)
 
 export PROJECT_DIR := $(CURDIR)
 export NUM_CORES
+export TOP_ROUTE_CORES
 export TIMING_DRIVEN ?= 1
 
 # ------------------------------------------------------------------------------
@@ -73,7 +75,8 @@ stage_inputs.scan_swap      = $(SETUP) flow/scripts/scan_swap.tcl
 stage_inputs.macros         = $(SETUP) flow/scripts/macros.tcl
 stage_inputs.taps           = $(SETUP) flow/scripts/taps.tcl
 stage_inputs.pdn            = $(SETUP) flow/scripts/pdn.tcl flow/scripts/bumps.tcl
-stage_inputs.pins           = $(SETUP) flow/scripts/pins.tcl flow/scripts/pin_tracks.tcl
+stage_inputs.pins           = $(SETUP) flow/scripts/pins.tcl flow/scripts/pin_tracks.tcl \
+                              flow/scripts/supply_pins.tcl
 stage_inputs.global_place   = $(SETUP) flow/scripts/global_place.tcl
 stage_inputs.scan_chains    = $(SETUP) flow/scripts/scan_chains.tcl
 stage_inputs.legalize       = $(SETUP) flow/scripts/legalize.tcl
@@ -88,7 +91,7 @@ stage_inputs.detail_route   = $(SETUP) flow/scripts/detail_route.tcl flow/script
 stage_inputs.eco            = $(SETUP) flow/scripts/eco.tcl flow/scripts/eco_route.tcl \
                               flow/scripts/eco_restore.tcl flow/scripts/extract.tcl \
                               flow/scripts/case_analysis.tcl
-stage_inputs.final          = $(SETUP) flow/scripts/final.tcl
+stage_inputs.final          = $(SETUP) flow/scripts/final.tcl flow/scripts/supply_pins.tcl
 stage_inputs.views          = $(SETUP) flow/scripts/views.tcl flow/scripts/partition_lef.tcl \
                               flow/scripts/view_checks.tcl
 
@@ -538,7 +541,7 @@ route-top: $(BUILD)/ulrx/12_route.odb
 final-top: $(BUILD)/ulrx/final.odb $(BUILD)/ulrx/final.gds
 
 signoff_misses = $(BUILD)/signoff_misses.txt
-verdict        = signoff run signoff/$(1).toml > $(BUILD)/signoff_$(1).log 2>&1; \
+verdict        = signoff run signoff/$(1).toml --record > $(BUILD)/signoff_$(1).log 2>&1; \
                  tail -n 1 $(BUILD)/signoff_$(1).log; \
                  tail -n 1 $(BUILD)/signoff_$(1).log | grep -q "SIGNOFF PASS" || echo "$(1)" >> $(signoff_misses)
 

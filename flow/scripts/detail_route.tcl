@@ -17,7 +17,10 @@ set top_layer [dict get {ulrx_part M6 ulrx M7} $level]
 set reports $build/reports
 file mkdir $reports
 
-set_thread_count $::env(NUM_CORES)
+# The top routes after the partition's build has ended, so it takes more
+# threads than the stages that share the machine with it.
+set threads [dict get [list ulrx_part $::env(NUM_CORES) ulrx $::env(TOP_ROUTE_CORES)] $level]
+set_thread_count $threads
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 detailed_route \
   -output_drc $reports/route_drc.rpt \
