@@ -163,14 +163,14 @@ of the east arm and under the notch, between x = 440.2 and 864.0 um. The
 GDS holds each such strap on M9 drawing (90/0) and the supply pin on the
 strap on M9 pin (90/251). The pin shapes stand 1 to 22 nm off their straps,
 for example VSS at 440.228 to 442.228 um and up to 330.829 um on a strap
-at 440.25 to 442.25 um and up to 330.83 um. The database holds the pins
-exactly on the straps. The DEF that the final stage writes, from which
-the GDS is streamed, already has the offsets (the first VSS strap at 2.756
-to 4.756 um, in the database at 2.750 to 4.750 um). At a strap end the pin
-shape leaves edges of 1 to 22 nm, which M9.L.1 flags. The pins are those
-that ``define_pdn_grid -pins M9`` makes on every M9 strap of the top. The
-windows that the deck did not draw hold more strap ends, and were not run.
-The cause in the DEF writer was not traced further.
+at 440.25 to 442.25 um and up to 330.83 um. The DEF that the final stage
+writes, from which the GDS is streamed, already has the offsets (the first
+VSS strap at 2.756 to 4.756 um, its wire at 2.750 to 4.750 um). At a strap
+end the pin shape leaves edges of 1 to 22 nm, which M9.L.1 flags. The pins
+are those that ``define_pdn_grid -pins M9`` makes on every M9 strap of the
+top. The windows that the deck did not draw hold more strap ends, and were
+not run. The cause lies in the pin stage, not in the DEF writer, and is
+given in run record top_pins_1.
 
 6. Own checks on the ECO round
 ================================================================================
