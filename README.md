@@ -21,9 +21,11 @@ gives SIGNOFF PASS with 29 checks, among them slack in every mode at SS, TT and 
 (setup +21.6 ps, hold +6.1 ps), clock and pin slew, routing, DRC, LVS,
 every gate-level run and static IR (0.523 % and 0.648 % of a 0.7 %
 share). The top is not signed off. Its own logic is 45,948 cells against a
-ceiling of 42,000, a miss that stands at freeze, and its DRC finds 68
-markers at the ends of M9 straps, where the GDS's supply pin shapes stand a
-few nanometres off the straps. The top of the frozen RTL, rebuilt from a
+ceiling of 42,000, a miss that stands at freeze. Its DRC found 68 markers
+at the ends of M9 straps in the build of run `top_eco_1`, whose pin stage
+had moved the supply pins a few nanometres off the straps. The flow now
+keeps them on the straps and checks them (runs/top_pins_1.rst), and a top
+built with that fix has not yet been through DRC. The top of the frozen RTL, rebuilt from a
 clean checkout with the denser grid and given a second ECO round (run
 `top_eco_1`), passes every other check that sign-off ran on it in groups:
 slack in every mode at SS, TT and FF (setup +3.5 ps, hold +0.1 ps), clocks,
