@@ -72,8 +72,10 @@ swaps each for SDFH of the same drive and Vt and ties its SE to
 ``scan_en``, so that placement and timing count the scan flops. Each clock
 domain gets its own chains, stitched by location after global placement,
 with at most 1,000 flops a chain and no chain ending on a synchronizer's
-first stage. SDFH has an inverting output alone, so each flop inverts the
-shifted data.
+first stage. Along its walk a chain visits the flops of each clock net
+together, since a link between flops behind different clock gates needs
+hold buffers for the skew between them. SDFH has an inverting output alone,
+so each flop inverts the shifted data.
 
 The following table gives the chains of each level.
 

@@ -86,3 +86,4 @@ ci_16,both,CI from a clean clone,not timed,not timed,not timed,not routed,not ro
 top_signoff_2,ulrx,sign-off groups after the ECO round,3.5,0.0,0.1,0,68,318012,"on top_eco_1 from commit d07a729: timing group passes in every mode at SS TT FF (setup +3.5 ps SS, hold +0.1 ps FF), electrical and clocks pass; LVS and levels pass; DRC 68 M9.L.1 markers at the north ends of the east arm's M9 straps (supply pin shapes 1 to 22 nm off their straps in the written DEF) in 1193 of 5963 windows, 8193 s; flat timing passes in every mode and corner (hold +0.1 ps FF func, +6.0 ps FF shift)"
 signoff_part7,ulrx_part,whole sign-off with the present bench,21.6,0.0,6.1,0,0,38579,"signoff run signoff/ulrx_part.toml on the build of part_route_6 from commit 24812a5 (bench check of solves between tiles): SIGNOFF PASS with 29 checks in 48.5 minutes on six cores; mutants 30 of 30 and 20 of 20, gatesim 24 of 24, IR 0.523 and 0.648 %"
 ci_17,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,"commit 6500048, the landing candidate (code as d07a729, records, README and pending rows after it); 7 passed 0 failed in 921 s"
+ci_18,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,"commit cf83c40 (top supply pins kept on their straps and checked, chains ordered by clock net, top routing on 12 threads); 7 passed 0 failed in 953 s beside the partition build of the release run on eight threads"
