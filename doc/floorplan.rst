@@ -22,16 +22,17 @@ whole number of placement sites and at most 12 um, the channel limit. The
 flow takes the narrowest partition whose two rows, the 70 um spine and two
 10 um margins fit the height of the top's 4:3 box.
 
-The following table gives the outline derived from the current netlist.
+The following table gives the outline that the floorplan stage derived
+from the frozen netlist in the release build (run ``release_1``).
 
 ==============================  ===================  ==========================
 Item                            Value                Note
 ==============================  ===================  ==========================
-cell area, scan flops counted   10,344.5 um2         80,323 cells, 7,809 flops
+cell area, scan flops counted   10,293.1 um2         79,668 cells, 7,828 flops
 macro area                      9,831.4 um2          six 256x128, two 256x64
 strap pitch, channel            9.720 um             180 sites
-partition die                   136.080 x 284.04 um  38,652 um2
-partition core                  135.648 x 282.96 um  0.216 and 0.54 um margins
+partition die                   136.080 x 283.50 um  38,579 um2
+partition core                  135.648 x 282.42 um  0.216 and 0.54 um margins
 ==============================  ===================  ==========================
 
 2. Top outline
