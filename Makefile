@@ -91,6 +91,7 @@ stage_inputs.detail_route   = $(SETUP) flow/scripts/detail_route.tcl flow/script
 stage_inputs.eco            = $(SETUP) flow/scripts/eco.tcl flow/scripts/eco_route.tcl \
                               flow/scripts/eco_restore.tcl flow/scripts/extract.tcl \
                               flow/scripts/case_analysis.tcl
+stage_inputs.eco_swap       = $(SETUP) flow/scripts/eco_swap.tcl
 stage_inputs.final          = $(SETUP) flow/scripts/final.tcl flow/scripts/supply_pins.tcl
 stage_inputs.views          = $(SETUP) flow/scripts/views.tcl flow/scripts/partition_lef.tcl \
                               flow/scripts/view_checks.tcl
@@ -110,11 +111,12 @@ level_inputs.modes_shift            = flow/$(1)/constraints/shift.sdc
 level_inputs.modes_mbist            = flow/$(1)/constraints/mbist.sdc
 level_inputs.global_route           = flow/$(1)/constraints/func.sdc
 level_inputs.eco                    = flow/$(1)/constraints/func.sdc
+level_inputs.eco_swap               = flow/$(1)/constraints/func.sdc
 level_inputs.final                  = flow/$(1)/constraints/func.sdc
 level_inputs.views                  = flow/$(1)/constraints/func.sdc
 
 STAGES = synth floorplan scan_swap macros taps pdn pins global_place scan_chains legalize \
-         repair abstract cts modes_shift modes_mbist global_route detail_route eco final views
+         repair abstract cts modes_shift modes_mbist global_route detail_route eco eco_swap final views
 
 $(foreach level,ulrx_part ulrx,$(foreach step,$(STAGES), \
   $(eval $(call stamp_rule,$(level),$(step),$(stage_inputs.$(step)) \
@@ -142,7 +144,7 @@ $(BUILD)/%/synth.v: $(call stamp,%,synth)
 # ------------------------------------------------------------------------------
 # The top reads the partition's abstract models through its test-mode
 # stages and the routed views from global routing on (setup.tcl).
-routed_view_stages = global_route detail_route eco final
+routed_view_stages = global_route detail_route eco eco_swap final
 views_of           = $(if $(filter $(1),$(routed_view_stages)),routed,abstract)
 
 # Each stage reads the previous database and writes build/LEVEL/STAGE.odb
@@ -213,7 +215,11 @@ $(BUILD)/%/12_route.odb: $(BUILD)/%/11_global_route.odb $(call stamp,%,detail_ro
 $(BUILD)/%/12_eco.odb: $(BUILD)/%/12_route.odb $(call stamp,%,eco)
 	$(call stage,$*,eco)
 
-$(BUILD)/%/final.odb: $(BUILD)/%/12_eco.odb $(call stamp,%,final)
+# Vt swaps on the extracted ECO database, which keep every wire
+$(BUILD)/%/12_eco_swap.odb: $(BUILD)/%/12_eco.odb $(call stamp,%,eco_swap)
+	$(call stage,$*,eco_swap)
+
+$(BUILD)/%/final.odb: $(BUILD)/%/12_eco_swap.odb $(call stamp,%,final)
 	$(call stage,$*,final)
 
 # ------------------------------------------------------------------------------

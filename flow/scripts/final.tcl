@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage_corners 12_eco
+load_stage_corners 12_eco_swap
 
 # ------------------------------------------------------------------------------
 # Fill
