@@ -62,6 +62,66 @@ run in the clone with the lock folder beside it and gave LOCK PASS. The
 record check wrote 20 figures to runs/signoff.csv. DRC ran on 82 of the
 die's 406 windows, as sign-off draws them.
 
+After the flow gained stage ``eco_swap`` (section 3), ``make signoff`` ran
+the partition's sign-off again in the same clone, now with the lock folder
+beside it, on a final DEF and timing views byte for byte equal to those
+above. It gave SIGNOFF PASS with 28 checks, lock included, and the same
+figures.
+
 The scan shift simulation (``scripts/scan_shift.py --part``) on the final
 partition netlist passes through all 8 chains of 978 and 979 flops
 (7,828 flops, Verilator build 164 s).
+
+3. Top
+================================================================================
+
+The top's stages ran beside the partition's and waited at global routing
+for the partition's routed views. The following table compares the top's
+stages with those of run ``top_route_7``, the previous build from a clean
+checkout.
+
+=================================  ================  ================
+Figure                             top_route_7       release_1
+=================================  ================  ================
+hold endpoints after the tree      3,401             1,244
+hold buffers at the tree           5,959             1,195
+tree stage                         3,888 s           2,040 s
+setup after the tree, SS           -18.3 ps          +3.5 ps
+hold after the tree, FF            -8.3 ps           +14.1 ps
+setup after global routing, SS     +0.7 ps           -6.7 ps
+hold after global routing, FF      +12.6 ps          +12.9 ps
+global routing overflow            0                 0
+detailed routing                   8,715 s, 8 thr    5,573 s, 12 thr
+router markers                     0                 0
+=================================  ================  ================
+
+The ECO stage read -19.4 ps of setup at SS on 52 endpoints and -21.4 ps of
+hold at FF after extraction. It made 510 Vt swaps, inserted 147 hold
+buffers and 12 slew buffers, and routed 246 nets again in two attempts
+with 0 markers. Extracted again, the top then read -1.3 ps of setup at SS
+on one endpoint, from ``u_spine/gen_result[6].u_result_stage/out_valid_reg``
+through the egress merger to ``u_spine/gen_result[0].u_result_stage/out_valid_reg``,
+which the Vt swap had left at +5.0 ps before the buffers and routes.
+
+The release build was stopped in the final stage, and stage ``eco_swap``
+was added to the flow (commit 7399a4a). It reads the ECO stage's SPEF and
+swaps Vt along the paths under 5 ps, which keeps every wire. A trial on a
+scratch copy of the ECO database gave +5.0 ps after a new extraction, with
+hold unchanged. ``make signoff`` was then started again in the same clone
+at that commit. The partition's ``eco_swap`` made no swap, and its final
+DEF and timing views came out byte for byte as before, so the top kept its
+stages. The top's made one.
+
+::
+
+                 setup SS      hold SS     setup FF      hold FF
+    before           -1.3         15.5        254.9          0.2
+    after             5.0         15.5        254.9          0.2
+
+    Vt swaps 1, the changed cells' nets estimated from placement
+
+The final stage placed 3,737,367 fillers, found all 282 supply pin boxes
+on straps of their nets and read setup +5.0 ps at SS and hold +0.2 ps at FF
+after extraction. The GDS was streamed from its DEF. The release build was
+then stopped before the top's sign-off, which needs more time than the
+session had left.

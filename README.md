@@ -15,25 +15,22 @@ lanes. The design has 64 SRAM macros.
 ![Routed top of run top_route_7: eight partitions in blue, the hub's cells west of the notch and the spine between the rows](runs/ulrx_routed.png)
 
 The design is **not signed off**. The RTL is frozen at commit `add8801`
-(specification, section RTL freeze). The partition is signed off: its whole
-run on the build of `part_route_6` with the present bench (`signoff_part7`)
-gives SIGNOFF PASS with 29 checks, among them slack in every mode at SS, TT and FF
-(setup +21.6 ps, hold +6.1 ps), clock and pin slew, routing, DRC, LVS,
-every gate-level run and static IR (0.523 % and 0.648 % of a 0.7 %
-share). The top is not signed off. Its own logic is 45,948 cells against a
-ceiling of 42,000, a miss that stands at freeze. Its DRC found 68 markers
-at the ends of M9 straps in the build of run `top_eco_1`, whose pin stage
-had moved the supply pins a few nanometres off the straps. The flow now
-keeps them on the straps and checks them (runs/top_pins_1.rst), and a top
-built with that fix has not yet been through DRC. The top of the frozen RTL, rebuilt from a
-clean checkout with the denser grid and given a second ECO round (run
-`top_eco_1`), passes every other check that sign-off ran on it in groups:
-slack in every mode at SS, TT and FF (setup +3.5 ps, hold +0.1 ps), clocks,
-electrical, LVS and the levels check, and, on the database before that
-round, function, logic, routing, power and IR (1.18 % and 1.42 % against
-1.7 %). Flat timing across both levels passes in every mode and corner. A
-whole sign-off run of the top, with DRC on every window, has not been made
-(runs/top_signoff_2.rst).
+(specification, section RTL freeze). Both levels were rebuilt to GDS from a
+clean checkout by `make signoff` in the release build (run `release_1`,
+runs/release_1.rst). The partition of that build is signed off: SIGNOFF
+PASS with 28 checks, among them slack in every mode at SS, TT and FF (setup
++12.4 ps, hold +6.0 ps), clock and pin slew, routing, DRC, LVS, every
+gate-level run and static IR (0.523 % and 0.660 % of a 0.7 % share).
+
+The top is not signed off. Its own logic is 45,948 cells against a ceiling
+of 42,000, a miss that stands at freeze. The top of the release build
+reads setup +5.0 ps at SS and hold +0.2 ps at FF in the flow's final
+report, with its supply pins on their M9 straps, but sign-off has not yet
+been run on it. The previous build of the top (run `top_eco_1`) passed
+every check that sign-off ran on it in groups except DRC, which found 68
+markers where its pin stage had moved the supply pins a few nanometres off
+the M9 straps (runs/top_pins_1.rst, runs/top_signoff_2.rst). A whole
+sign-off run of the top has not been made.
 
 ## Targets and results
 
@@ -43,17 +40,17 @@ are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile time x lanes (partition goal) | at most 12,000 | 5,496 x 2 = 10,992 | `signoff_part7`, run `test=workload` |
+| Tile time x lanes (partition goal) | at most 12,000 | 5,496 x 2 = 10,992 | `release_1`, run `test=workload` |
 | Solver iteration (top goal) | at most 32 cycles | 32 | same run |
-| Bench runs, both levels | all pass | 15 of 15 items and 16 of 16 | `signoff_part7`, runs/top_size_2.rst |
-| Coverage, partition and top | 90 % of lines and branches | 100 % and 100 %; 98.5 % and 96.9 % | `signoff_part7`, runs/top_size_2.rst |
-| Mutants, partition and top | 26 of 30 and 14 of 20 | 30 and 20; 27 and 18 | `signoff_part7`, runs/mutants_1.rst |
-| Partition cells (planned 54,000) | at most 81,000 | 75,639 as sign-off counts them (79,668 synthesized) | runs/part_route_6.rst |
+| Bench runs, both levels | all pass | 15 of 15 items and 16 of 16 | `release_1`, runs/top_size_2.rst |
+| Coverage, partition and top | 90 % of lines and branches | 100 % and 100 %; 98.5 % and 96.9 % | `release_1`, runs/top_size_2.rst |
+| Mutants, partition and top | 26 of 30 and 14 of 20 | 30 and 20; 27 and 18 | `release_1`, runs/mutants_1.rst |
+| Partition cells (planned 54,000) | at most 81,000 | 75,639 as sign-off counts them (79,668 synthesized); 84,586 placed | runs/release_1.rst |
 | Top's own cells (planned 28,000) | at most 42,000 | 45,948 as sign-off counts them (48,491 synthesized); 68,475 cells placed and routed with buffers and hold cells | run `top_size_2`, runs/top_signoff_2.rst |
-| Partition setup, routed, every mode | not negative | +21.6 ps at SS, the lowest of every mode and corner | runs/part_route_6.rst |
-| Partition hold, routed, every mode | not negative | +6.1 ps at FF on a scan input | runs/part_route_6.rst |
-| Partition slew and clock slew | Liberty's 320 ps; 60 ps at TT | 277.8 ps at FF, 266.2 ps at SS; 50.3 ps at TT | runs/part_route_6.rst |
-| Partition routing, DRC and LVS | clean | 0 router markers, routing, DRC and LVS pass | runs/part_route_6.rst |
+| Partition setup, routed, every mode | not negative | +12.4 ps at SS, the lowest of every mode and corner | runs/release_1.rst |
+| Partition hold, routed, every mode | not negative | +6.0 ps at FF on an SRAM write data input | runs/release_1.rst |
+| Partition slew and clock slew | Liberty's 320 ps; 60 ps at TT | 306.3 ps at FF, 292.4 ps at SS; 51.7 ps at TT | runs/release_1.rst |
+| Partition routing, DRC and LVS | clean | 0 router markers, routing, DRC (82 of 406 windows) and LVS pass | runs/release_1.rst |
 | Top setup, placed, SS | -50 ps or better | -1.0 ps, TNS -3.5 ps, on the frozen RTL with the denser grid (ideal clocks) | runs/top_route_7.rst |
 | Top setup after the tree and after global routing, SS | not negative | -18.3 ps after the tree; +0.7 ps and TNS 0 after global routing and its repairs, hold +12.6 ps, no overflow | runs/top_route_7.rst |
 | Top setup and hold, routed, every mode | not negative | setup +3.5 ps at SS and hold +0.1 ps at FF, the lowest of every mode and corner in sign-off's timing of run `top_eco_1`; electrical and clocks pass (clock pin slew 55.1 ps at TT) | runs/top_signoff_2.rst |
@@ -66,7 +63,7 @@ are estimates.
 | Scan shift, top final netlist | every chain | pass, 73 chains with 69,169 flops | runs/top_signoff_2.rst |
 | Four-state reset | no unknown control output | pass (79,160 checks) | `make reset-x` |
 | SLVT share, final | at most 35 % | partition 1.3 %, top 4.2 % | `make check-targets` on part_route_6 and top_eco_1 |
-| Partition static IR at peak power (75.5 mW, estimate) | 0.7 % a rail | VDD 0.523 %, VSS 0.648 % | runs/part_route_6.rst |
+| Partition static IR at peak power (75.4 mW, estimate) | 0.7 % a rail | VDD 0.523 %, VSS 0.660 % | runs/release_1.rst |
 | Top static IR at peak power (estimate) | 1.7 % a rail | VDD 1.18 %, VSS 1.42 % (sign-off's IR check on the final database of `top_route_7`, partitions at 75.46 mW each, 626.2 mW in all); 4.58 % and 5.52 % on the old grid | runs/top_signoff_2.rst, runs/top_ir_1.rst |
 | Per-instance IR, partition and top together | 2.4 % a rail | 1.18 to 1.79 % at peak, 2.24 % at 1.25 times, worst u_part4 on VSS; all sixteen pass (from the IR run of the row above) | runs/top_signoff_2.rst |
 | Flat timing across both levels | not negative | setup +3.5 ps at SS, hold +4.2 ps at SS and +0.1 ps at FF in func and mbist, +6.0 ps at FF in shift (routed top of `top_eco_1`, partition of `part_route_6`) | runs/top_signoff_2.rst |
