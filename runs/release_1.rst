@@ -125,3 +125,46 @@ on straps of their nets and read setup +5.0 ps at SS and hold +0.2 ps at FF
 after extraction. The GDS was streamed from its DEF. The release build was
 then stopped before the top's sign-off, which needs more time than the
 session had left.
+
+4. Own checks on the release build
+================================================================================
+
+The project's own checks ran by hand in the clone on the final databases
+and netlists of both levels. Instance IR was not run, since it reads the
+top's sign-off IR run, which was not made.
+
+=====================  =====================================================
+Check                  Result
+=====================  =====================================================
+scan shift             pass, 8 partition chains and 73 top chains with
+                       69,169 flops
+four-state reset       pass, 79,160 checks, 0 control outputs unknown
+targets                pass, partition 52.9 % at the floorplan and 54.8 %
+                       final, channels 9.72 um, SLVT 1.8 % of 84,586 and
+                       5.3 % of 64,649 cells, 171 bumps
+flat timing            fails hold at FF in func and mbist by 1.5 ps
+=====================  =====================================================
+
+Flat timing read the following slack in ps.
+
+::
+
+    shift  slow         2244.6            0.0        9.4            0.0  PASS
+    mbist  slow            5.0            0.0        2.3            0.0  PASS
+    func   fast          255.3            0.0       -1.5           -2.1  FAIL  hold slack negative
+    shift  fast         2531.9            0.0        0.2            0.0  PASS
+    mbist  fast          255.3            0.0       -1.5           -2.1  FAIL  hold slack negative
+
+The three misses run from ``u_part2/u_result.sym_data`` bits 62, 19 and 17
+into ``u_spine/gen_result[2].u_result_stage/out_data`` (-1.47, -0.35 and
+-0.21 ps). These are the registers behind partition outputs that the ECO
+stage repaired with 12 ps more hold uncertainty, and the views read the
+partition's outputs later still. The view-based report of the final stage
+reads hold +0.2 ps at FF.
+
+5. Not run
+================================================================================
+
+Sign-off of the top was not run on the release build, nor instance IR,
+the layout pictures of the top and a DRC of its GDS. The top's flat hold
+misses are not repaired.
