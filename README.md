@@ -90,9 +90,9 @@ A clean run took 14.5 minutes (runs/ci_2.rst).
 `make signoff` rebuilds both levels from their sources to GDS (synthesis,
 floorplan, scan, macros, taps, grid, pins, placement, scan chains, repair,
 clock tree, test-mode hold repair, global and detailed routing, the timing
-ECO on the routed database, fill, extraction, GDS and the partition's
-views), runs `signoff` on the partition beside the top's build and then on
-the top, and runs the project's own checks (`make own-checks`): the scan
+ECO on the routed database, a last Vt swap on its extraction, fill,
+extraction, GDS and the partition's views), runs `signoff --record` on the
+partition beside the top's build and then on the top, and runs the project's own checks (`make own-checks`): the scan
 shift simulation through every chain, the four-state reset simulation, flat
 timing across both levels, per-instance IR, and the utilization, channel,
 Vt, clock-slew and bump targets. The top is placed and clocked against the
