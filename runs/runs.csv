@@ -90,3 +90,4 @@ ci_18,both,CI from a clean clone,not timed,not timed,not timed,not routed,not ro
 release_1,ulrx_part,whole sign-off of the release build,12.4,0.0,6.0,0,0,38579,"make signoff from a clean clone of commit cf83c40, then 7399a4a with the same final DEF and views; SIGNOFF PASS with 27 checks (lock N/A, clone without the lock folder beside it) and again with 28 (lock passes); 1432 hold buffers at the tree, 84586 placed cells, IR 0.523 and 0.660 %, scan shift passes 8 chains"
 release_1,ulrx,final stage of the release build,5.0,0.0,0.2,0,not run,317740,"make signoff from commit cf83c40 and, after eco_swap, 7399a4a: 1195 hold buffers at the tree (5959 before), 0 router markers, ECO -1.3 ps SS on one endpoint, eco_swap one Vt swap to +5.0 ps; flow figures after extraction; 282 supply pin boxes on straps; sign-off not run on the top"
 ci_19,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,"commit 7399a4a (stage eco_swap); 7 passed 0 failed in 726 s beside the release build"
+ci_20,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,"commit 4460fd6, the landing candidate (flow as 7399a4a; records, README and pending rows after it); 7 passed 0 failed in 709 s"
