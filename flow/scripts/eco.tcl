@@ -111,14 +111,16 @@ rsz::repair_setup $setup_margin 0.0 10000 100 1 0 1 "vt_swap" "" 0 0 0 0 0 1 0 0
 # write_timing_model gives each partition output the clock-to-output of its
 # slowest path, which the top's early derate then scales. At FF that read
 # u_part3/sym_data[32] 10.0 ps later than flat timing did, whose hold was
-# -3.3 ps (run top_route_7). The registers that partition outputs reach are
-# therefore repaired with 12 ps more hold uncertainty in this session.
-# Sign-off keeps the SDC's 8 ps.
+# -3.3 ps (run top_route_7). With 12 ps more hold uncertainty, flat timing
+# still read -1.5 ps on u_part2/sym_data[62], a difference of 13.5 ps (run
+# release_1). The registers that partition outputs reach are therefore
+# repaired with 18 ps more hold uncertainty in this session. Sign-off keeps
+# the SDC's 8 ps.
 if {$level eq "ulrx"} {
   set partitions   [get_cells -filter "ref_name == ulrx_part"]
   set part_outputs [get_pins -of_objects $partitions -filter "direction == output"]
   set part_loads   {}
-  foreach path [find_timing_paths -through $part_outputs -path_delay min -slack_max 20 \
+  foreach path [find_timing_paths -through $part_outputs -path_delay min -slack_max 26 \
                   -group_path_count 100000 -endpoint_path_count 1] {
     set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
     if {$cell eq "" || [get_property $cell ref_name] eq "ulrx_part"} continue
@@ -128,8 +130,8 @@ if {$level eq "ulrx"} {
     }
   }
   set part_loads [get_pins [lsort -unique $part_loads]]
-  set_clock_uncertainty -hold 20 $part_loads
-  utl::info FLW 98 "[llength $part_loads] registers behind partition outputs take 20 ps of hold uncertainty"
+  set_clock_uncertainty -hold 26 $part_loads
+  utl::info FLW 98 "[llength $part_loads] registers behind partition outputs take 26 ps of hold uncertainty"
 }
 
 # Arguments: setup margin, hold margin, setup misses allowed, buffer share,
