@@ -227,16 +227,18 @@ $(BUILD)/%/final.odb: $(BUILD)/%/12_eco_swap.odb $(call stamp,%,final)
 # ------------------------------------------------------------------------------
 # The layer file's LEF paths count from the DEF's folder, so it is written
 # beside the DEF. The fakeram macros have no layout, hence the empty cells.
+# The GDS is written again without dates, so that a rebuild of one DEF gives
+# the same file, which the top's levels check compares.
 klayout_lefs = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
                $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, asap7sc7p5t_28_L_1x_220121a.lef \
                  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
                  fakeram_256x128.lef fakeram_256x64.lef)
 cell_gds     = $(addprefix $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_, L_220121a.gds R_220121a.gds SL_220121a.gds)
 
-$(BUILD)/ulrx_part/final.gds: $(BUILD)/ulrx_part/final.odb
+$(BUILD)/ulrx_part/final.gds: $(BUILD)/ulrx_part/final.odb flow/scripts/gds_dates.py
 	$(call gds,ulrx_part,$(klayout_lefs),$(cell_gds))
 
-$(BUILD)/ulrx/final.gds: $(BUILD)/ulrx/final.odb $(BUILD)/ulrx_part/final.gds
+$(BUILD)/ulrx/final.gds: $(BUILD)/ulrx/final.odb $(BUILD)/ulrx_part/final.gds flow/scripts/gds_dates.py
 	$(call gds,ulrx,$(klayout_lefs) $(BUILD)/ulrx_part/views/ulrx_part.lef,$(cell_gds) $(BUILD)/ulrx_part/final.gds)
 
 gds = $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
@@ -247,6 +249,7 @@ gds = $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
         -rd in_files="$(3)" -rd seal_file="" -rd out_file=$@ \
         -rd tech_file=$(BUILD)/$(1)/klayout.lyt -rd layer_map="" \
         -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD)/$(1)/logs/gds.log 2>&1 \
+        && klayout -zz -rd gds_file=$@ -r flow/scripts/gds_dates.py >> $(BUILD)/$(1)/logs/gds.log 2>&1 \
         || { tail -n 20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
 
 # ------------------------------------------------------------------------------
