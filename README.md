@@ -12,26 +12,31 @@ AHB-Lite registers) and eight instances of the hardened partition
 leakage cancellation and a four-antenna combiner on two complex-multiplier
 lanes. The design has 64 SRAM macros.
 
-![Routed top of run top_route_7: eight partitions in blue, the hub's cells west of the notch and the spine between the rows](runs/ulrx_routed.png)
+![Routed top of the release build (run release_2): eight partitions in blue, the hub's cells west of the notch and the spine between the rows](runs/ulrx_routed.png)
 
 The design is **not signed off**. The RTL is frozen at commit `add8801`
 (specification, section RTL freeze). Both levels were rebuilt to GDS from a
-clean checkout by `make signoff` in the release build (run `release_1`,
-runs/release_1.rst). The partition of that build is signed off: SIGNOFF
-PASS with 28 checks, among them slack in every mode at SS, TT and FF (setup
-+12.4 ps, hold +6.0 ps), clock and pin slew, routing, DRC, LVS, every
-gate-level run and static IR (0.523 % and 0.660 % of a 0.7 % share).
+clean checkout by `make signoff` in the release build (run `release_1`),
+and the top's ECO, Vt swap and final stages were run again in that build
+after the ECO's hold margin behind partition outputs was raised (run
+`release_2`, runs/release_2.rst). The partition of that build is signed
+off: SIGNOFF PASS with 28 checks on its final GDS, among them slack in
+every mode at SS, TT and FF (setup +12.4 ps, hold +6.0 ps), clock and pin
+slew, routing, DRC, LVS, every gate-level run and static IR (0.523 % and
+0.660 % of a 0.7 % share).
 
 The top is not signed off. Its own logic is 45,948 cells against a ceiling
-of 42,000, a miss that stands at freeze. The top of the release build
-reads setup +5.0 ps at SS and hold +0.2 ps at FF in the flow's final
-report, with its supply pins on their M9 straps, but sign-off has not yet
-been run on it, and flat timing across both levels fails hold at FF by
-1.5 ps on three partition output paths. The previous build of the top (run `top_eco_1`) passed
-every check that sign-off ran on it in groups except DRC, which found 68
+of 42,000, a miss that stands at freeze. Every check but DRC and LVS was
+run on the top of run `release_2`, and all of them pass but size and the
+two that the partition's rewritten GDS failed (levels, and power and IR
+without the partitions, runs/release_2.rst, sections 4 and 5): setup
++5.0 ps at SS and hold +0.2 ps at FF in every mode, clock pin slew
+50.67 ps at TT, routing, grid, crossings, every gate-level run. Flat
+timing across both levels passes. DRC and LVS have not been run on the
+top of the release build. The previous top (run `top_eco_1`) had 68 DRC
 markers where its pin stage had moved the supply pins a few nanometres off
-the M9 straps (runs/top_pins_1.rst, runs/top_signoff_2.rst). A whole
-sign-off run of the top has not been made.
+the M9 straps (runs/top_pins_1.rst), and all 282 supply pin boxes of the
+release build lie on their straps.
 
 ## Targets and results
 
@@ -47,27 +52,27 @@ are estimates.
 | Coverage, partition and top | 90 % of lines and branches | 100 % and 100 %; 98.5 % and 96.9 % | `release_1`, runs/top_size_2.rst |
 | Mutants, partition and top | 26 of 30 and 14 of 20 | 30 and 20; 27 and 18 | `release_1`, runs/mutants_1.rst |
 | Partition cells (planned 54,000) | at most 81,000 | 75,639 as sign-off counts them (79,668 synthesized); 84,586 placed | runs/release_1.rst |
-| Top's own cells (planned 28,000) | at most 42,000 | 45,948 as sign-off counts them (48,491 synthesized); 64,649 cells placed and routed with buffers and hold cells in the release build | run `top_size_2`, runs/release_1.rst |
+| Top's own cells (planned 28,000) | at most 42,000 | 45,948 as sign-off counts them (48,491 synthesized); 64,704 cells placed and routed with buffers and hold cells in the release build | run `top_size_2`, runs/release_2.rst |
 | Partition setup, routed, every mode | not negative | +12.4 ps at SS, the lowest of every mode and corner | runs/release_1.rst |
 | Partition hold, routed, every mode | not negative | +6.0 ps at FF on an SRAM write data input | runs/release_1.rst |
 | Partition slew and clock slew | Liberty's 320 ps; 60 ps at TT | 306.3 ps at FF, 292.4 ps at SS; 51.7 ps at TT | runs/release_1.rst |
 | Partition routing, DRC and LVS | clean | 0 router markers, routing, DRC (82 of 406 windows) and LVS pass | runs/release_1.rst |
 | Top setup, placed, SS | -50 ps or better | -1.0 ps, TNS -3.5 ps, on the frozen RTL with the denser grid (ideal clocks) | runs/top_route_7.rst |
 | Top setup after the tree and after global routing, SS | not negative | +3.5 ps after the tree (hold +14.1 ps, 1,195 hold buffers); -6.7 ps on one endpoint after global routing and its repairs, hold +12.9 ps, no overflow | runs/release_1.rst |
-| Top setup and hold, routed, every mode | not negative | release build: setup +5.0 ps at SS and hold +0.2 ps at FF in the flow's final report, sign-off not run; `top_eco_1`: +3.5 ps and +0.1 ps in sign-off's timing, electrical and clocks pass (clock pin slew 55.1 ps at TT) | runs/release_1.rst, runs/top_signoff_2.rst |
-| Top routing, DRC and LVS | clean | 0 router markers (run `top_eco_1`); sign-off's routing check passes on `top_route_7` and LVS on `top_eco_1`; DRC finds 68 M9.L.1 markers at M9 strap ends in the 1,193 of 5,963 windows it drew | runs/top_signoff_2.rst |
+| Top setup and hold, routed, every mode | not negative | +5.0 ps at SS and +0.2 ps at FF in every mode; electrical and clocks pass (clock pin slew 50.67 ps at TT) | runs/release_2.rst |
+| Top routing, DRC and LVS | clean | 0 router markers and sign-off's routing check passes (release build); DRC and LVS not run on the release build; on `top_eco_1` LVS passed and DRC found 68 M9.L.1 markers at M9 strap ends in the 1,193 of 5,963 windows it drew | runs/release_2.rst, runs/top_signoff_2.rst |
 | Partition outline at 54 % | top box 4:3 | 136.08 x 283.50 um, 52.9 % at the floorplan, 54.8 % final | doc/floorplan.rst, runs/release_1.rst |
 | Top bounding box | 4:3, L-shaped | 884.52 x 663.39 um, L of 440,146 um2 | doc/floorplan.rst |
-| Channels between partitions | at most 12 um | 9.72 um | `make check-targets` on release_1 |
+| Channels between partitions | at most 12 um | 9.72 um | `make check-targets` on release_2 |
 | Bumps | 50 um pitch, none over the notch | 171, pads clear of the notch by 9.26 um | doc/bump_map.csv, `make check-targets` |
 | Scan shift, partition final netlist | every chain | pass, 8 chains of 978 and 979 flops (7,828 flops) | runs/release_1.rst |
-| Scan shift, top final netlist | every chain | pass, 73 chains with 69,169 flops | runs/release_1.rst |
+| Scan shift, top final netlist | every chain | pass, 73 chains with 69,169 flops | runs/release_2.rst |
 | Four-state reset | no unknown control output | pass (79,160 checks) | `make reset-x` |
-| SLVT share, final | at most 35 % | partition 1.8 %, top 5.3 % | `make check-targets` on release_1 |
+| SLVT share, final | at most 35 % | partition 1.8 %, top 5.3 % | `make check-targets` on release_2 |
 | Partition static IR at peak power (75.4 mW, estimate) | 0.7 % a rail | VDD 0.523 %, VSS 0.660 % | runs/release_1.rst |
 | Top static IR at peak power (estimate) | 1.7 % a rail | VDD 1.18 %, VSS 1.42 % (sign-off's IR check on the final database of `top_route_7`, partitions at 75.46 mW each, 626.2 mW in all); 4.58 % and 5.52 % on the old grid | runs/top_signoff_2.rst, runs/top_ir_1.rst |
 | Per-instance IR, partition and top together | 2.4 % a rail | 1.18 to 1.79 % at peak, 2.24 % at 1.25 times, worst u_part4 on VSS; all sixteen pass (from the IR run of the row above) | runs/top_signoff_2.rst |
-| Flat timing across both levels | not negative | fails: hold -1.5 ps at FF in func and mbist on three partition output paths; setup +5.0 ps at SS, hold +2.3 ps at SS and +0.2 ps at FF in shift (release build) | runs/release_1.rst |
+| Flat timing across both levels | not negative | pass: setup +5.0 ps at SS, hold +0.2 ps at FF in every mode | runs/release_2.rst |
 
 ## Status
 
