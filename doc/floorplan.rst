@@ -193,16 +193,22 @@ An ECO stage then repairs the timing that detailed routing leaves. It
 extracts the routed database and repairs setup at SS and hold at FF on those
 parasitics, with both corners loaded. Setup is repaired along the worst
 paths by Vt swap alone, for at most 100 passes, since a swap keeps every
-wire. Hold is repaired by buffers. Only new and resized cells are placed
-again. Each net whose pins changed or moved loses its wires, gets its guide
-from a new global route and is routed again, while every other wire stays.
-A database that needs no repair is written unchanged. The stage reports
-setup and hold WNS and TNS at SS and FF before and after, with the router's
-marker count, in ``reports/eco_timing.txt``.
+wire. Hold is repaired by buffers. At the top, the registers that partition
+outputs reach are repaired with 18 ps more hold uncertainty than the SDC's,
+because the partition's fast view reads those outputs up to 13.5 ps later
+than flat timing does (run ``release_2``). Only new and resized cells are
+placed again. Each net whose pins changed or moved loses its wires, gets its
+guide from a new global route and is routed again, while every other wire
+stays. A database that needs no repair is written unchanged. The stage
+reports setup and hold WNS and TNS at SS and FF before and after, with the
+router's marker count, in ``reports/eco_timing.txt``.
 
 The final stage fills the rows with filler cells alone, since decap cells
 placed after routing can break spacing to the wires, and extracts the
 parasitics.
+
+The GDS is streamed from the final DEF and written again without dates, so
+that a rebuild of an unchanged layout gives the same file.
 
 The top's pins are drawn at the wire width of their layer, 0.024 um, and
 0.096 um long for the minimum area of 0.002 um2, on M4 at the west, east and
