@@ -387,23 +387,24 @@ figures are estimates.
 .. image:: ../runs/ulrx_part_ir_VSS.png
    :alt: Partition VSS drop map of signoff_part6
 
-The top's run ``top_ir_1`` judged the routed top of ``top_route_5``,
-whose grid had one pair of M8 and M9 straps every 25 um and one M7 pair
-every 9.72 um, with each partition at its own run's power. It failed by
-far, and the grid of section 6.3 replaced it. Sign-off's IR check on the
-routed top of ``top_route_7``, with that grid, passes on both rails. It
-was run alone on the routed database before the ECO stage, whose 237 Vt
-swaps and 2 added cells leave the supply network as it was. Added to the
-partition's own 0.648 %, the top's drop at the eight instances comes to
-1.18 to 1.79 %, against 2.4 %. The maps below are from that run, in 4 um
-squares. Each partition is drawn at the one node where sign-off reports
-its voltage.
+The top's run ``top_ir_1`` judged the routed top of ``top_route_5``, whose
+grid had one pair of M8 and M9 straps every 25 um and one M7 pair every
+9.72 um, with each partition at its own run's power. It failed by far, and
+the grid of section 6.3 replaced it. Sign-off's IR check on the routed top
+of ``top_route_7``, with that grid, passed on both rails. On the top of the
+release build (run ``release_2``), with each partition at the 75.41 mW of
+its own run and 626.5 mW in all, the worst drop is 1.193 % on VDD and
+1.524 % on VSS, both at the hub's clock root next to the inner corner,
+against 1.7 %. Added to the partition's own 0.660 %, the top's drop at the
+eight instances comes to 1.20 to 1.81 %, against 2.4 %. The maps below are
+from that run, in 4 um squares. Each partition is drawn at the one node
+where sign-off reports its voltage.
 
 .. image:: ../runs/ulrx_ir_VDD.png
-   :alt: Top VDD drop map of top_route_7
+   :alt: Top VDD drop map of release_2
 
 .. image:: ../runs/ulrx_ir_VSS.png
-   :alt: Top VSS drop map of top_route_7
+   :alt: Top VSS drop map of release_2
 
 The pictures are drawn by ``make ir-maps`` (``scripts/ir_map.py``) from the
 pin voltages of each level's last sign-off run.

@@ -176,3 +176,63 @@ figures that it recorded equal those of ``release_1``.
     PASS  power        3 of 3 items passed, 1676 s
     PASS  ir           2 of 2 items passed, 1847 s
     SIGNOFF PASS ulrx_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+6. Power, IR and levels of the top again
+================================================================================
+
+With the partition's run on the new GDS, ``signoff run signoff/ulrx.toml
+--only power,ir,levels --record -j 8`` (run ``so_B``) counted each
+partition instance at its own run's power and passed the levels check.
+
+::
+
+    PASS  power        4 of 4 items passed, 577 s
+            note: each ulrx_part counts with the 75.41 mW of its own run
+    PASS  ir           2 of 2 items passed, 2876 s
+    PASS  levels       1 of 1 items passed, 0 s
+
+The following table compares the two runs of the top.
+
+=================================  ================  ================
+Figure                             so_A              so_B
+=================================  ================  ================
+power at TT (estimate)             23.18 mW          626.46 mW
+of which the eight partitions      0 mW              603.28 mW
+static IR, VDD                     1.130 %           1.193 %
+static IR, VSS                     1.418 %           1.524 %
+levels                             fail              pass
+=================================  ================  ================
+
+Both worst points lie at the hub's clock root ``clkbuf_0_clk_regs``
+(398.79, 327.51 um), next to the inner corner, which is fed from one side
+only. The power figure rests on the fakeram macros' full-access estimates
+and is an estimate. The IR maps (runs/ulrx_ir_VDD.png and
+runs/ulrx_ir_VSS.png) were drawn from this run.
+
+The per-instance IR script (``scripts/instance_ir.py``) on this run and the
+partition's 0.660 % passes on all sixteen instance and net pairs.
+
+::
+
+    instance  net     top %   own %   sum %  x1.25 %  verdict
+    u_part0   VDD     0.546   0.660   1.206    1.507  PASS
+    u_part2   VSS     1.007   0.660   1.668    2.085  PASS
+    u_part3   VSS     1.104   0.660   1.765    2.206  PASS
+    u_part4   VDD     0.991   0.660   1.651    2.064  PASS
+    u_part4   VSS     1.146   0.660   1.807    2.258  PASS
+    u_part6   VDD     0.537   0.660   1.198    1.497  PASS
+    limit 2.4 % at peak power, 3.0 % at 1.25 times
+    instance IR check passed
+
+runs/signoff.csv now holds the top's figures, those of ``so_A`` with the
+power of ``so_B``, each written by ``--record``. The two runs together are
+not a whole run, so the record check has compared no figure of the top
+yet.
+
+7. Not run
+================================================================================
+
+DRC and LVS were not run on the top of the release build, whose GDS is now
+written without dates. A decks run alone needs about two and a half hours.
+No whole sign-off run of the top has been made, and the top's sign-off is
+the sum of the runs ``so_A`` and ``so_B`` on the same database.

@@ -26,17 +26,19 @@ slew, routing, DRC, LVS, every gate-level run and static IR (0.523 % and
 0.660 % of a 0.7 % share).
 
 The top is not signed off. Its own logic is 45,948 cells against a ceiling
-of 42,000, a miss that stands at freeze. Every check but DRC and LVS was
-run on the top of run `release_2`, and all of them pass but size and the
-two that the partition's rewritten GDS failed (levels, and power and IR
-without the partitions, runs/release_2.rst, sections 4 and 5): setup
-+5.0 ps at SS and hold +0.2 ps at FF in every mode, clock pin slew
-50.67 ps at TT, routing, grid, crossings, every gate-level run. Flat
-timing across both levels passes. DRC and LVS have not been run on the
-top of the release build. The previous top (run `top_eco_1`) had 68 DRC
-markers where its pin stage had moved the supply pins a few nanometres off
-the M9 straps (runs/top_pins_1.rst), and all 282 supply pin boxes of the
-release build lie on their straps.
+of 42,000, a miss that stands at freeze. Every check but DRC and LVS was run
+on the top of run `release_2`, levels, power and IR a second time after the
+partition's GDS was written without dates, and every one of them passes but
+size: setup +5.0 ps at SS and hold +0.2 ps at FF in every mode, clock pin
+slew 50.67 ps at TT, routing, grid, crossings, every gate-level run, and
+static IR at 1.193 % and 1.524 % with the partitions at their own run's
+power. Flat timing across both levels and per-instance IR pass. DRC and LVS
+have not been run on the top of the release build, since the deck needs
+about 30 GB for two hours and did not fit beside the rest of its sign-off.
+The previous top (run `top_eco_1`) had 68 DRC markers where its pin stage
+had moved the supply pins a few nanometres off the M9 straps
+(runs/top_pins_1.rst), and all 282 supply pin boxes of the release build lie
+on their straps.
 
 ## Targets and results
 
@@ -70,8 +72,8 @@ are estimates.
 | Four-state reset | no unknown control output | pass (79,160 checks) | `make reset-x` |
 | SLVT share, final | at most 35 % | partition 1.8 %, top 5.3 % | `make check-targets` on release_2 |
 | Partition static IR at peak power (75.4 mW, estimate) | 0.7 % a rail | VDD 0.523 %, VSS 0.660 % | runs/release_1.rst |
-| Top static IR at peak power (estimate) | 1.7 % a rail | VDD 1.18 %, VSS 1.42 % (sign-off's IR check on the final database of `top_route_7`, partitions at 75.46 mW each, 626.2 mW in all); 4.58 % and 5.52 % on the old grid | runs/top_signoff_2.rst, runs/top_ir_1.rst |
-| Per-instance IR, partition and top together | 2.4 % a rail | 1.18 to 1.79 % at peak, 2.24 % at 1.25 times, worst u_part4 on VSS; all sixteen pass (from the IR run of the row above) | runs/top_signoff_2.rst |
+| Top static IR at peak power (estimate) | 1.7 % a rail | VDD 1.193 %, VSS 1.524 % (sign-off's IR check on the release build, partitions at 75.41 mW each, 626.5 mW in all); 4.58 % and 5.52 % on the old grid | runs/release_2.rst, runs/top_ir_1.rst |
+| Per-instance IR, partition and top together | 2.4 % a rail | 1.20 to 1.81 % at peak, 2.26 % at 1.25 times, worst u_part4 on VSS; all sixteen pass (from the IR run of the row above) | runs/release_2.rst |
 | Flat timing across both levels | not negative | pass: setup +5.0 ps at SS, hold +0.2 ps at FF in every mode | runs/release_2.rst |
 
 ## Status
