@@ -229,10 +229,25 @@ power of ``so_B``, each written by ``--record``. The two runs together are
 not a whole run, so the record check has compared no figure of the top
 yet.
 
-7. Not run
+7. DRC and LVS of the top
 ================================================================================
 
-DRC and LVS were not run on the top of the release build, whose GDS is now
-written without dates. A decks run alone needs about two and a half hours.
-No whole sign-off run of the top has been made, and the top's sign-off is
-the sum of the runs ``so_A`` and ``so_B`` on the same database.
+The decks were then run alone on the top's GDS without dates, with
+``signoff run signoff/ulrx.toml --only decks --record -j 15`` (run
+``so_D``). LVS passes.
+
+::
+
+    PASS  lvs          7 of 7 items passed, 1674 s
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+            note: traced to their pins, and not checked inside: ulrx_part
+
+DRC had run 60 of its 1,193 windows when this record was written, at
+about 13 windows a minute.
+
+8. Not run
+================================================================================
+
+DRC of the release top has no result in this record. No whole sign-off
+run of the top has been made, and the top's sign-off is the sum of the runs
+``so_A``, ``so_B`` and ``so_D`` on the same database.
