@@ -242,12 +242,24 @@ The decks were then run alone on the top's GDS without dates, with
             note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
             note: traced to their pins, and not checked inside: ulrx_part
 
-DRC had run 60 of its 1,193 windows when this record was written, at
-about 13 windows a minute.
+DRC finds no marker beyond the rule classes that stock blocks break too
+(4,898 s, 34.9 GB at most). The 68 M9.L.1 markers of run ``top_eco_1`` are
+gone, and the pending row ``ulrx:drc`` was removed, as the check asked.
+
+::
+
+    FAIL  drc          3 of 4 items passed, 4898 s
+            fail pending/*: nothing fails under the pending row ulrx:drc: remove the row
+            note: the deck ran on 1193 of the die's 5963 windows; --seed draws others
+            note: 2764052 markers lie in 16 rules that stock blocks break too, and are not judged
+
+The record check of this run gave an error, since decks give no figure to
+record. The deck ran on the 1,193 windows that sign-off drew, and the
+other 4,770 were not run.
 
 8. Not run
 ================================================================================
 
-DRC of the release top has no result in this record. No whole sign-off
-run of the top has been made, and the top's sign-off is the sum of the runs
-``so_A``, ``so_B`` and ``so_D`` on the same database.
+No whole sign-off run of the top has been made. The top's sign-off is the
+sum of the runs ``so_A``, ``so_B`` and ``so_D`` on the same database, so
+no run has compared the top's figures with runs/signoff.csv.
