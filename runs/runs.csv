@@ -95,3 +95,4 @@ ci_21,both,CI from a clean clone,not timed,not timed,not timed,not routed,not ro
 release_2,ulrx_part,whole sign-off again on the GDS without dates,12.4,0.0,6.0,0,0,38579,"release build at commit 457f7cb; eco to views rerun by the ECO script change with the same final DEF and views; GDS written again without dates; SIGNOFF PASS with 28 checks, recorded figures equal to release_1"
 release_2,ulrx,sign-off of the top after the second ECO round,5.0,0.0,0.2,0,0,317744,"release build at commit a828ab8: ECO with 26 ps hold uncertainty on 124 registers behind partition outputs, 214 cells added (159 before); flat timing passes (hold -1.5 ps before); sign-off in three runs: every check passes but size (levels, power and IR again after the GDS without dates; DRC 0 markers beyond stock classes in 1193 of 5963 windows, LVS passes)"
 ci_22,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,"commit 457f7cb (GDS written again without dates); 7 passed 0 failed in 769 s beside the top's power and IR sign-off"
+ci_23,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,"commit 9eaa791, the landing candidate (flow as 457f7cb; records, README and pending rows after it); 7 passed 0 failed in 782 s"
