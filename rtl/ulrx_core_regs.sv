@@ -174,11 +174,10 @@ module ulrx_core_regs
     endcase
   end
 
+  // The response has no reset. The fabric may take it behind an acknowledge
+  // that a core reset has just cleared, so it holds until the next access.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      response_data  <= '0;
-      response_error <= 1'b0;
-    end else if (access) begin
+    if (access) begin
       response_data  <= request_write ? '0 : read_data;
       response_error <= bist_refused;
     end

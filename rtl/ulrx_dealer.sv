@@ -77,6 +77,7 @@ module ulrx_dealer
   logic       tile_end;
   logic       shares_next;
   logic       shares_previous;
+  logic       prb_boundary;
   logic [2:0] next_partition;
   logic [2:0] previous_partition;
 
@@ -85,22 +86,25 @@ module ulrx_dealer
   assign tile_end           = tile_offset == 6'd47;
   assign shares_next        = state == TWO_BODY && tile_end && !last_subcarrier;
   assign shares_previous    = state == TWO_BODY && tile_offset == '0 && first_subcarrier != '0;
+  assign prb_boundary       = symbol == '0 && prb_subcarrier == '0 && tile_offset != '0;
   assign next_partition     = partition + 3'd1;
   assign previous_partition = partition - 3'd1;
 
   // ---------------------------------------------------------------------------
   // Transfer
   // ---------------------------------------------------------------------------
-  logic need_input;
-  logic cut_now;
-  logic opens_tile;
-  logic [2:0] open_partition;
-  logic emit;
+  logic        need_input;
+  logic        cut_now;
+  logic        opens_tile;
+  logic [2:0]  open_partition;
+  logic        emit;
+  logic [11:0] closing_round_end;
 
-  assign need_input     = (state == ONE || state == TWO_BODY) && !closing;
-  assign cut_now        = need_input && in_valid && in_cut;
-  assign opens_tile     = symbol == '0 && (state == TWO_LEAD || shares_next);
-  assign open_partition = state == TWO_LEAD ? partition : next_partition;
+  assign need_input        = (state == ONE || state == TWO_BODY) && !closing;
+  assign cut_now           = need_input && in_valid && in_cut;
+  assign opens_tile        = symbol == '0 && (state == TWO_LEAD || shares_next);
+  assign open_partition    = state == TWO_LEAD ? partition : next_partition;
+  assign closing_round_end = subcarrier + 12'd7;
 
   assign emit = state != IDLE
              && tile_ready
@@ -183,6 +187,9 @@ module ulrx_dealer
       if (cut_now) begin
         closing <= 1'b1;
       end
+      if (cut_now && state == TWO_BODY && prb_boundary) begin
+        state <= TWO_TRAIL;
+      end
       if (emit && symbol_end) begin
         case (state)
           ONE: begin
@@ -237,11 +244,14 @@ module ulrx_dealer
       previous_first   <= '0;
       last_prb         <= pass_prb - 9'd1;
     end else if (cut_now) begin
-      // A cut pass one still ends every share, one zero subcarrier each.
+      // A cut pass one ends each share still open with one zero subcarrier.
+      // The round stops at the pass's last subcarrier, since a share whose
+      // last subcarrier has gone is closed already.
       // A cut pass two ends with its current PRB, or with the next one when
-      // the shared subcarrier has already opened the next tile.
+      // the shared subcarrier has already opened the next tile. At a PRB
+      // boundary inside a tile it goes straight to the upper guard.
       last_round       <= subcarrier;
-      final_subcarrier <= subcarrier + 12'd7;
+      final_subcarrier <= closing_round_end < final_subcarrier ? closing_round_end : final_subcarrier;
       last_prb         <= shares_next && symbol != '0 ? prb + 9'd1 : prb;
     end else if (emit) begin
       if (!symbol_end) begin

@@ -92,9 +92,10 @@ reason = "AHB-Lite transfer type bit 0 separates NONSEQ from SEQ and IDLE from B
 # -----------------------------------------------------------------------------
 # Clock-domain crossings
 # -----------------------------------------------------------------------------
-# A register access crosses between hclk and clk as a request toggle and an
-# acknowledge toggle, each through a two-flop synchronizer. The request's
-# fields and the core's response are held while the other side reads them.
+# A register access crosses between hclk and clk as a four-phase handshake of
+# request and acknowledge levels, each through a two-flop synchronizer. The
+# request's fields and the core's response are held while the other side
+# reads them.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
@@ -104,7 +105,7 @@ reason = "rst_n is asserted asynchronously and released through the core reset s
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_fabric.request_reg", "u_hub.u_core_regs.acknowledge_reg"]
-reason = "request toggle into clk and acknowledge toggle into hclk"
+reason = "request level into clk and acknowledge level into hclk, a four-phase handshake"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -114,12 +115,12 @@ reason = "core reset status, a level read by the fabric slave after its synchron
 [[crossing]]
 scheme = "qualified"
 from   = ["u_fabric.request_address[*]_reg", "u_fabric.request_data[*]_reg", "u_fabric.request_write_reg"]
-reason = "request fields are held from before the request toggles until the acknowledge returns, and the core reads them only after the synchronized toggle"
+reason = "request fields change no later than the edge that raises the request and hold until the acknowledge has been seen, and the core reads them only after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_hub.u_core_regs.response_data[*]_reg", "u_hub.u_core_regs.response_error_reg"]
-reason = "the response is held from before the acknowledge toggles until the next request, and the slave reads it only after the synchronized acknowledge"
+reason = "the response changes only at the edge that raises the acknowledge and holds until the core serves the next request, across a core reset too, and the slave reads it only after the synchronized acknowledge"
 
 # -----------------------------------------------------------------------------
 # Power

@@ -2,11 +2,10 @@
 # case_analysis.tcl : lifting the SDC's case analysis for repair
 # ==============================================================================
 
-# repair_design leaves alone a net that case analysis holds. The functional
-# SDC holds the scan enable, the test mode and the BIST selects, which
-# switch in the test modes, so their trees are repaired with its case
-# analysis lifted. Held at the top, the partitions' BIST select stayed on
-# one INVx1 with 149.5 fF of wire (1.907 ns at SS in run top_signoff_1).
+# repair_design leaves alone a net that case analysis holds, whatever its
+# load. The functional SDC holds the scan enable, the test mode and, in the
+# partition, the registered BIST select, which all switch in use or in the
+# test modes, so their trees are repaired with its case analysis lifted.
 proc case_analysis_objects {} {
   global project level
   set in [open $project/flow/$level/constraints/func.sdc]

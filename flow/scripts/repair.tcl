@@ -22,8 +22,8 @@ restrict_cells
 # Port buffers
 # ------------------------------------------------------------------------------
 # Every port meets a buffer first. buffer_ports skips the inputs that case
-# analysis holds (scan_en, test_mode, bist_sel), so those get their buffer
-# here, and their case analysis is lifted for the repair of their trees.
+# analysis holds (scan_en, test_mode), so those get their buffer here, and
+# their case analysis is lifted for the repair of their trees.
 proc port_unbuffered {bterm} {
   set net [$bterm getNet]
   if {$net eq "NULL"} {
@@ -69,7 +69,7 @@ proc buffer_port {bterm} {
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 
 foreach bterm [[ord::get_db_block] getBTerms] {
-  if {![regexp {^(scan_en|test_mode|bist_sel|scan_out\[\d+\])$} [$bterm getName]]} continue
+  if {![regexp {^(scan_en|test_mode|scan_out\[\d+\])$} [$bterm getName]]} continue
   if {[port_unbuffered $bterm]} {
     buffer_port $bterm
   }

@@ -14,9 +14,6 @@ set_clock_uncertainty -hold  8  [get_clocks {clk hclk}]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
-# The hub's BIST select register and its spine copy hand the partitions'
-# macros to BIST. Both flops store the inverse on QN, so QN is 0.
-set_case_analysis 0 [get_pins {u_hub/u_mbist_seq/bist_sel_reg/QN u_spine/part_bist_sel_reg/QN}]
 
 # ------------------------------------------------------------------------------
 # On-chip variation
@@ -104,7 +101,8 @@ set_input_delay {*}$core_outside 0 [get_ports rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to $reset_sync
 set_false_path -hold -from [get_ports rst_n] -to $reset_sync
 
-# The request toggle reaches the core through its synchronizer. One clk
+# A register access is a four-phase handshake of request and acknowledge
+# levels. The request reaches the core through its synchronizer. One clk
 # period bounds the wire to the first stage; hold across the two unrelated
 # clocks is not checked.
 set core_sync [get_pins u_hub/u_core_regs/u_request_sync/first_stage_reg/D]
@@ -117,16 +115,19 @@ set fabric_sync [get_pins {u_fabric/u_acknowledge_sync/first_stage_reg/D u_fabri
 set_max_delay 2500 -ignore_clock_latency -from [get_clocks clk] -to $fabric_sync
 set_false_path -hold -from [get_clocks clk] -to $fabric_sync
 
-# The request's address, data and direction are held from before the
-# request toggles until the acknowledge returns, so the core reads them
-# settled. Their paths into clk are bounded by one clk period.
+# The request's address, data and direction change no later than the edge
+# that raises the request and hold until the acknowledge has been seen, so
+# the core reads them settled behind the request's synchronizer. Their paths
+# into clk are bounded by one clk period.
 set request_regs [get_cells {u_fabric/request_write_reg u_fabric/request_address*_reg u_fabric/request_data*_reg}]
 set_max_delay 1000 -ignore_clock_latency -from $request_regs -to [get_clocks clk]
 set_false_path -hold -from $request_regs -to [get_clocks clk]
 
-# The response is held from before the acknowledge until the next request,
-# so the fabric reads it settled. Its paths into hclk are bounded by one hclk
-# period.
+# The response changes only at the edge that raises the acknowledge and
+# holds until the core serves the next request. The core reset leaves it
+# alone, so the fabric reads it settled behind the acknowledge's
+# synchronizer even when a core reset has cleared the acknowledge. Its paths
+# into hclk are bounded by one hclk period.
 set response_regs [get_cells {u_hub/u_core_regs/response_data*_reg u_hub/u_core_regs/response_error_reg}]
 set_max_delay 2500 -ignore_clock_latency -from $response_regs -to [get_clocks hclk]
 set_false_path -hold -from $response_regs -to [get_clocks hclk]

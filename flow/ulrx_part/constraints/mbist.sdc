@@ -9,10 +9,16 @@ create_clock -name clk -period 1000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
 
-# Memory BIST mode holds scan off and the macros under BIST
+# Memory BIST mode holds scan off
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 1 [get_ports bist_sel]
+
+# The registered BIST select hands the macros to BIST. It is held at its
+# output only, so the bist_sel port and its path into the register are timed
+# at speed. The flop stores the inverse on QN, so QN is 0. A new select
+# reaches the macro multiplexers at least three cycles before the first
+# March access, which the bench asserts in every partition.
+set_case_analysis 0 [get_pins bist_sel_q_reg/QN]
 
 # ------------------------------------------------------------------------------
 # On-chip variation
@@ -48,7 +54,7 @@ set reset_in  [get_ports rst_n]
 set tile_in   [get_ports {tile_valid tile_first tile_pass tile_last tile_bank tile_data[*]}]
 set coef_in   [get_ports {coef_valid coef_bank coef_addr[*] coef_data[*]}]
 set sym_in    [get_ports sym_ready]
-set bist_in   [get_ports bist_start]
+set bist_in   [get_ports {bist_sel bist_start}]
 set scan_in   [get_ports scan_in[*]]
 
 set tile_out  [get_ports tile_ready]
