@@ -452,7 +452,7 @@ flat-timing: $(BUILD)/ulrx/final.odb $(BUILD)/ulrx_part/final.odb
 
 flat_stub = $(flat_timing) --top-netlist tests/cases/flat_timing/linked_top.v \
               --part-netlist tests/cases/flat_timing/part_stub.v --sdc-dir tests/cases/flat_timing \
-              --out $(SELFTEST_OUT)/flat
+              --part-sdc-dir tests/cases/flat_timing/part --out $(SELFTEST_OUT)/flat
 stub_spef = --top-spef $(SELFTEST_OUT)/stub/linked_top.spef --part-spef $(SELFTEST_OUT)/stub/part_stub.spef
 
 flat-timing-selftest:
@@ -468,6 +468,12 @@ flat-timing-selftest:
 	$(call expect_fail,flat_missing,$(flat_stub) --top-spef $(SELFTEST_OUT)/none.spef \
 	  --part-spef $(SELFTEST_OUT)/none.spef --modes mbist,missing .*none.spef)
 	$(call expect_fail,flat_dry,$(flat_stub) --no-spef --modes mbist,dry run without parasitics)
+	$(call expect_fail,flat_part_pin,$(flat_stub) $(stub_spef) --modes mbist \
+	  --part-sdc-dir tests/cases/flat_timing/part_missing_pin,bist_sel_reg/QN .*matches no pin in u_part0)
+	$(call expect_fail,flat_part_line,$(flat_stub) $(stub_spef) --modes mbist \
+	  --part-sdc-dir tests/cases/flat_timing/part_unparsed,mbist.sdc line 7 cannot be parsed)
+	$(call expect_fail,flat_part_load,$(flat_stub) $(stub_spef) --modes mbist \
+	  --part-sdc-dir tests/cases/flat_timing/part_conflict,test_hold/C on u_part0/bist_sel_q_reg/QN is 1. not 0)
 
 instance-ir: $(BUILD)/ulrx/final.odb
 	$(instance_ir) --top-odb $<

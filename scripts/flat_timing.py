@@ -37,6 +37,7 @@ def run_session(mode, corner, args):
                FLAT_TOP_NETLIST=args.top_netlist,
                FLAT_PART_NETLIST=args.part_netlist,
                FLAT_SDC_DIR=args.sdc_dir,
+               FLAT_PART_SDC_DIR=args.part_sdc_dir,
                FLAT_TOP_SPEF="" if args.no_spef else args.top_spef,
                FLAT_PART_SPEF="" if args.no_spef else args.part_spef)
     command = ["sta", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit",
@@ -65,8 +66,6 @@ def judge(mode, corner, code, result, log, dry):
                 problems.append(f"log: {line.strip()[:120]}")
                 break
     lines = result.read_text().splitlines() if result.exists() else []
-    if "done" not in lines:
-        problems.append("session did not finish")
     for line in lines:
         word, _, rest = line.partition(" ")
         values = rest.split()
@@ -85,6 +84,8 @@ def judge(mode, corner, code, result, log, dry):
                 problems.append(f"{unannotated} unannotated and {partial} partly annotated drivers")
         elif word == "parasitics" and not dry:
             problems.append("no SPEF read")
+    if "done" not in lines:
+        problems.append("session did not finish")
     for check in ("setup", "hold"):
         if row[check] is None or row[check] > 1e20:
             problems.append(f"no {check} path")
@@ -109,6 +110,8 @@ def main():
                         help="dry run without parasitics; always ends in FAIL")
     parser.add_argument("--sdc-dir", default=str(PROJECT / "flow" / "ulrx" / "constraints"),
                         help="folder of MODE.sdc")
+    parser.add_argument("--part-sdc-dir", default=str(PROJECT / "flow" / "ulrx_part" / "constraints"),
+                        help="folder of the partition's MODE.sdc, whose holds on pins apply to every instance")
     parser.add_argument("--modes", nargs="+", default=MODES, choices=MODES)
     parser.add_argument("--corners", nargs="+", default=CORNERS, choices=CORNERS)
     parser.add_argument("--out", default=str(build / "physscripts" / "flat_timing"))

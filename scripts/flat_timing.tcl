@@ -12,6 +12,7 @@ set part_v    $::env(FLAT_PART_NETLIST)
 set top_spef  $::env(FLAT_TOP_SPEF)
 set part_spef $::env(FLAT_PART_SPEF)
 set sdc_dir   $::env(FLAT_SDC_DIR)
+set part_dir  $::env(FLAT_PART_SDC_DIR)
 
 set instances {u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7}
 set libdir    $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -120,11 +121,74 @@ if {$top_spef eq ""} {
 }
 
 # ------------------------------------------------------------------------------
+# Partition case analysis
+# ------------------------------------------------------------------------------
+# The partition's SDC for the mode holds internal pins, such as the registered
+# BIST select at bist_sel_q_reg/QN, and each hold is applied to all eight
+# instances. Its case analysis on ports is left to the top, which drives them.
+# Any other form of set_case_analysis fails the session, because a hold that
+# is skipped here leaves a held path timed as live.
+set part_sdc  [need $part_dir/$mode.sdc]
+set case_form {^set_case_analysis\s+(0|1|zero|one)\s+\[get_(pins|ports)\s+(\{[^{}]*\}|(?:[^\s{}\[\]\\]|\\.)+)\]$}
+set held_pins {}
+set faults    0
+
+set file  [open $part_sdc]
+set lines [split [read $file] "\n"]
+close $file
+
+# A braced list of patterns is unwrapped and a bare pattern has its escapes
+# resolved, as Tcl reads them when the partition's flow sources the SDC.
+set number 0
+foreach line $lines {
+  incr number
+  set line [string trim $line]
+  if {[string index $line 0] eq "#" || ![regexp {\mset_case_analysis\M} $line]} continue
+  set where "[file tail $part_sdc] line $number"
+  if {![regexp $case_form $line -> value kind word] || [catch {lrange [lindex $word 0] 0 end} patterns]} {
+    record error "partition $where cannot be parsed"
+    incr faults
+    continue
+  }
+  if {$kind eq "ports"} continue
+  if {$patterns eq ""} {
+    record error "partition $where names no pin"
+    incr faults
+    continue
+  }
+
+  set value [string map {zero 0 one 1} $value]
+  foreach pattern $patterns {
+    set missing {}
+    foreach instance $instances {
+      set pins [get_pins -quiet $instance/$pattern]
+      if {$pins eq ""} {
+        lappend missing $instance
+        continue
+      }
+      set_case_analysis $value $pins
+      foreach pin $pins {
+        lappend held_pins $pin $value
+      }
+    }
+    if {$missing ne ""} {
+      record error "$pattern of partition $where matches no pin in $missing"
+      incr faults
+    }
+  }
+}
+record held_pins [expr {[llength $held_pins] / 2}]
+if {$faults} {
+  error "partition case analysis failed"
+}
+
+# ------------------------------------------------------------------------------
 # Constraints
 # ------------------------------------------------------------------------------
-# The top's SDC covers the partitions' internals, since theirs holds only
-# port delays and case analysis on ports that the top drives. The clocks are
-# propagated before the SDC asks for the mean clock arrival.
+# The top's SDC covers the paths through the partitions' ports. It is read
+# after the partition's holds, so the mean clock arrival that it asks for
+# sees them as the partition's sign-off does. The clocks are propagated
+# before the SDC asks for that arrival.
 set ::clock_tree_built 1
 set sdc [need $sdc_dir/$mode.sdc]
 if {[catch {read_sdc $sdc} message]} {
@@ -141,11 +205,11 @@ record setup [worst_slack -max] [total_negative_slack -max]
 record hold  [worst_slack -min] [total_negative_slack -min]
 
 # ------------------------------------------------------------------------------
-# Partition test and BIST inputs held by the top's case analysis
+# Held partition inputs and pins
 # ------------------------------------------------------------------------------
 set held [dict get {
-  func  {scan_en 0 test_mode 0 bist_sel 0}
-  mbist {scan_en 0 test_mode 0 bist_sel 1}
+  func  {scan_en 0 test_mode 0}
+  mbist {scan_en 0 test_mode 0}
   shift {scan_en 1 test_mode 1}
 } $mode]
 foreach instance $instances {
@@ -157,6 +221,35 @@ foreach instance $instances {
         record error "[get_full_name $load] on $instance/$port is $logic, not $value, in $mode"
         break
       }
+    }
+  }
+}
+
+# A held driver is checked at every leaf load of its net across both levels
+foreach {pin value} $held_pins {
+  set loads {}
+  if {[$pin is_leaf] && [$pin is_load]} {
+    lappend loads $pin
+  } else {
+    set connected [$pin connected_pin_iterator]
+    while {[$connected has_next]} {
+      set other [$connected next]
+      if {[$other is_leaf] && [$other is_load]} {
+        lappend loads $other
+      }
+    }
+    $connected finish
+  }
+
+  if {$loads eq ""} {
+    record error "[get_full_name $pin] held by the partition SDC has no load"
+    continue
+  }
+  foreach load $loads {
+    set logic [sta::pin_sim_logic_value $load]
+    if {$logic ne $value} {
+      record error "[get_full_name $load] on [get_full_name $pin] is $logic, not $value, in $mode"
+      break
     }
   }
 }

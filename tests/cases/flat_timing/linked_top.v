@@ -1,5 +1,5 @@
 // ==============================================================================
-// linked_top.v : top netlist of eight two-flop partitions
+// linked_top.v : top netlist of eight three-flop partitions
 // ==============================================================================
 
 module ulrx (clk, scan_en, test_mode, bist_sel, clock_out);

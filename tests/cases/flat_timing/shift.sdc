@@ -3,4 +3,4 @@
 # ==============================================================================
 
 create_clock -name clk -period 10000 [get_ports clk]
-set_case_analysis 0 [get_ports {scan_en test_mode bist_sel}]
+set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# stub_spef.py : parasitics for the two-flop test netlists
+# stub_spef.py : parasitics for the three-flop test netlists
 # ==============================================================================
 #
 # Run as: python3 tests/cases/flat_timing/stub_spef.py OUTDIR
@@ -27,7 +27,8 @@ HEADER = """*SPEF "IEEE 1481-1998"
 {ports}
 """
 PARTITIONS = [f"u_part{index}" for index in range(8)]
-TEST_PORTS = ("scan_en", "test_mode", "bist_sel")
+PORT_LOADS = {"scan_en": "test_hold:A", "test_mode": "test_hold:B", "bist_sel": "bist_sel_q_reg:D"}
+TEST_PORTS = tuple(PORT_LOADS)
 
 
 # A star: every connection reaches one inner node through 0.1 kohm
@@ -49,9 +50,10 @@ top += net("clock_out", ["*P clock_out O", "*I u_clock_out:Y O"])
 (outdir / "linked_top.spef").write_text(top)
 
 part = HEADER.format(design="ulrx_part", ports="\n".join(["clk I", *(f"{port} I" for port in TEST_PORTS)]))
-part += net("clk", ["*P clk I", "*I first_reg:CLK I", "*I second_reg:CLK I"])
-for port, pin in zip(TEST_PORTS, "ABC"):
-    part += net(port, [f"*P {port} I", f"*I test_hold:{pin} I"])
+part += net("clk", ["*P clk I", "*I first_reg:CLK I", "*I second_reg:CLK I", "*I bist_sel_q_reg:CLK I"])
+for port, load in PORT_LOADS.items():
+    part += net(port, [f"*P {port} I", f"*I {load} I"])
+part += net("bist_sel_q", ["*I bist_sel_q_reg:QN O", "*I test_hold:C I"])
 part += net("held", ["*I test_hold:Y O"])
 part += net("first_q", ["*I first_reg:QN O", "*I delay_buffer:A I"])
 part += net("delayed", ["*I delay_buffer:Y O", "*I second_reg:D I"])
