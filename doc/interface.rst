@@ -80,7 +80,7 @@ Field             Bits      Meaning
 ================  ========  =====================================================
 
 A header with ``carrier`` above 5 or ``num_prb`` of 0 or above 273 is a header
-error.
+error. A ``slot`` of 20 to 31 is not checked and seeds the pilots as given.
 
 RE words
 --------------------------------------------------------------------------------
@@ -118,8 +118,9 @@ The block accepts any order, with these outcomes:
   written into every partition and the bank's tag is set. A narrow carrier's
   pass two that follows its own pass one at once therefore waits for the
   solve and the coefficients, however short its pass one was. Any other pass
-  two is consumed at full rate, nothing is dealt, and ``ORPHAN_PASSES``
-  counts it.
+  two is consumed, nothing is dealt, and ``ORPHAN_PASSES`` counts it. The
+  header's evaluation holds its RE words 1 to 4 until 1, 3, 6 and 7 cycles
+  after the header, and the later words are taken at full rate.
 
 A waiting pass of either kind enters the ingress register slice with its
 header and the word after it, so the second word after the header is the
@@ -138,17 +139,21 @@ pass one becomes an orphan as well. Solved banks of other tags, the same
 carrier's other slots included, and banks in use are kept. A pass two with an
 error has its open tiles closed with zero words, so every partition ends its
 tile and its soft symbols still leave with their tags, and no further tile of
-that pass is dealt. A pass one with an error has every share closed by one
-zero subcarrier (four zero words, the last with ``tile_last``), and the
-matrices that come back are discarded. A partition also restarts its accumulator at every pass-one
-``tile_first``. After a core reset the parser drops words until the next
-``in_first`` as well.
+that pass is dealt. A pass one with an error has its current subcarrier
+completed with zero words and marked with ``tile_last``, and every other share
+still open closed by one zero subcarrier (four zero words, the last with
+``tile_last``). Exactly eight matrices come back, and they are discarded. A
+partition also restarts its accumulator at every pass-one ``tile_first``.
+After a core reset the parser drops words until the next ``in_first`` as
+well.
 
 Egress stream
 ================================================================================
 
 A word leaves on a ``clk`` edge at which ``out_valid`` and ``out_ready`` are
-both high. The data word is laid out as follows.
+both high. Once ``out_valid`` is high, it, ``out_data``, ``out_last`` and the
+tags stay unchanged until the word is taken. A core reset drops
+``out_valid``. The data word is laid out as follows.
 
 ================  ========  =====================================================
 Field             Bits      Meaning
@@ -182,12 +187,13 @@ the core as a request with a four-phase handshake, and ``ahb_hreadyout`` stays
 low for the round trip, about 8 ``hclk`` cycles. An access gets ERROR when
 the core-in-reset flag (``FABRIC_STATUS`` bit 0, the core reset synchronized
 to ``hclk``) is high at its start or while it waits. The flag follows
-``rst_n`` with a lag of two to three ``hclk`` cycles on each edge, so an
-access in the first cycles after a core reset ends can still get ERROR. An
-access that the core completed before its reset took effect is answered OKAY,
-and the reset then restores the reset values. After a core reset ends, the
-core side ignores a request that was already raised until it has seen the
-request low.
+``rst_n`` with a lag of about 4 ``clk`` plus 2 to 3 ``hclk`` cycles on each
+edge, so an access in the first cycles after a core reset ends can still get
+ERROR. An access that the core completed before its reset took effect keeps
+the core's response, so a read returns its data and a refused BIST start
+gets ERROR, and the reset then restores the reset values. After a core reset
+ends, the core side ignores a request that was already raised until it has
+seen the request low.
 
 Register map
 --------------------------------------------------------------------------------
@@ -199,7 +205,9 @@ read-write, RC read-only with every read clearing it.
 Offset   Name                Domain  Access  Content
 =======  ==================  ======  ======  ========================================
 0x000    ``ID``              fabric  RO      0x554C_0100
-0x004    ``FABRIC_STATUS``   fabric  RO      bit 0 core in reset, bit 1 request busy
+0x004    ``FABRIC_STATUS``   fabric  RO      bit 0 core in reset, bit 1 request busy,
+                                             high from a core request until its
+                                             handshake has returned to zero
 0x010    ``CONTROL``         core    RW      bit 0 leakage cancellation enable (1),
                                              taken at the next solve
 0x014    ``DET_FLOOR``       core    RW      determinant floor, bits 15:0, Q5.11,
@@ -215,19 +223,22 @@ Offset   Name                Domain  Access  Content
                                              back to one offset
 0x02C    ``SOLVE_CYCLES``    core    RO      last solve: bits 7:0 cycles of one
                                              iteration, bits 23:8 cycles of the loop
-0x030    ``HEADER_ERRORS``   core    RC      count of header and length errors
-0x034    ``ORPHAN_PASSES``   core    RC      count of pass twos without coefficients
-0x038    ``TILE_COUNT``      core    RO      tiles dealt since reset, wraps
+0x030    ``HEADER_ERRORS``   core    RC      bits 15:0 count of header and length
+                                             errors
+0x034    ``ORPHAN_PASSES``   core    RC      bits 15:0 count of pass twos without
+                                             coefficients
+0x038    ``TILE_COUNT``      core    RO      bits 15:0 tiles dealt since reset, wraps
 0x040    ``BIST_CONTROL``    core    RW      write bit 0 to start; read bit 0 running,
                                              bit 1 done, bit 2 any fail
 0x044    ``BIST_FAIL_LO``    core    RO      fail bits of macros 0 to 31
 0x048    ``BIST_FAIL_HI``    core    RO      fail bits of macros 32 to 63
 =======  ==================  ======  ======  ========================================
 
-Fail bit 8p + j belongs to macro j of partition p: j = 0 to 2 are A0 to A2,
-3 to 5 are B0 to B2, 6 is the component-1 estimate macro and 7 the
-component-2 one. The reset values are zero except ``CONTROL`` (1) and
-``DET_FLOOR`` (the default of the unit notes).
+Bits not listed read as zero, and writes to them are ignored. Fail bit 8p + j
+belongs to macro j of partition p: j = 0 to 2 are A0 to A2, 3 to 5 are B0 to
+B2, 6 is the component-1 estimate macro and 7 the component-2 one. The
+reset values are zero except ``CONTROL`` (1) and ``DET_FLOOR`` (the default
+of the unit notes).
 
 Memory BIST start
 --------------------------------------------------------------------------------
@@ -236,10 +247,11 @@ A write of 1 to bit 0 of ``BIST_CONTROL`` starts memory BIST only when the
 block is idle: no pass open, no tile outstanding in any partition, no solved
 carrier waiting for its pass two or a bank, the solver idle in the sense of
 section 3.3, and BIST not running. Otherwise,
-and while the core is in reset, the write gets ERROR and changes nothing. An
-accepted start clears the done and fail bits in the same transfer, holds
-``in_ready`` low until BIST is done, and clears both banks' tags, since March
-C- overwrites every macro.
+and while the core is in reset, the write gets ERROR and changes nothing. A
+write with bit 0 low changes nothing and, outside a core reset, is answered
+OKAY. An accepted start clears the done and fail bits in the same transfer,
+holds ``in_ready`` low until BIST is done, and clears both banks' tags, since
+March C- overwrites every macro.
 
 Cases where requests meet
 --------------------------------------------------------------------------------

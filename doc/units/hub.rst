@@ -152,15 +152,16 @@ Pass one
 Subcarrier k goes to partition k mod 8 as four words. ``tile_first`` is set
 on word 0 of the subcarriers 0 to 7, and ``tile_last`` on word 3 of each
 partition's last subcarrier. After a cut the dealer fills the current
-subcarrier with zero words and sends one zero subcarrier of four words to
-each partition, the last with ``tile_last``, so all eight partitions return
-a matrix, which the solve sequence discards. Zero words add nothing to a
-correlation matrix.
+subcarrier with zero words and marks it with ``tile_last``, and then sends
+one zero subcarrier of four words, the last with ``tile_last``, to every other
+share still open. A cut in the last round therefore sends nothing past the
+pass's last subcarrier. Exactly eight matrices come back, and the solve
+sequence discards them. Zero words add nothing to a correlation matrix.
 
-The interface datasheet closes a share with one zero word. The dealer sends
-four, because the partition's correlation accumulator ends a share only on a
-whole subcarrier, and a share that ended on a partial one would never return
-its matrix.
+The interface datasheet (Length errors) closes a share with one zero
+subcarrier rather than one zero word, because the partition's correlation
+accumulator ends a share only on a whole subcarrier, and a share that ended
+on a partial one would never return its matrix.
 
 Pass two
 --------------------------------------------------------------------------------
@@ -179,9 +180,11 @@ words close the last tile as its upper guard. A pass of N subcarriers takes
 
 A cut pass two is closed as if its header had named fewer PRBs. The dealer
 fills the rest of the current PRB with zero words and then sends the upper
-guard. When the cut falls inside subcarrier 48t + 47, which has already
-opened tile t + 1, one more zero PRB is sent so that tile t + 1 holds 12
-subcarriers. No tile is opened after a cut otherwise.
+guard, so a cut right after the last word of a PRB sends no further PRB.
+Subcarrier 48t + 47 is the exception, since it has already opened tile
+t + 1. When the cut falls inside subcarrier 48t + 47 or right after it, one
+more zero PRB is sent so that tile t + 1 holds 12 subcarriers. No tile is
+opened after a cut otherwise.
 
 Tile records
 --------------------------------------------------------------------------------
@@ -414,7 +417,10 @@ request falls. The core side synchronizes ``request`` with ``ulrx_sync``,
 serves it in one cycle and raises ``acknowledge`` with the read data and an
 error flag. The slave ends the transfer when its synchronized acknowledge is
 high and drops the request, and the core drops the acknowledge when it sees
-the request low.
+the request low. The read data and error flag have no reset and hold from
+the access until the next request. An access whose acknowledge reaches the
+fabric ahead of the core-in-reset status therefore ends with its own
+response, even when a core reset clears the acknowledge just after.
 
 The round trip is listed below in cycles of each clock.
 
@@ -462,8 +468,9 @@ Reset timing at the ports
 ``rst_n`` falls, the core is reset from the fourth edge and the partitions
 from the fifth. After ``rst_n`` rises, ``in_ready`` rises at the fourth
 ``clk`` edge, give or take one edge of synchronizer uncertainty. A core
-access gets ERROR until the fabric has seen the core leave reset, about
-4 ``clk`` plus 3 ``hclk`` cycles after ``rst_n`` rises.
+access gets ERROR until the fabric has seen the core leave reset. The
+core-in-reset flag follows ``rst_n`` with a lag of about 4 ``clk`` plus 2 to
+3 ``hclk`` cycles on each edge.
 
 Register implementation
 --------------------------------------------------------------------------------

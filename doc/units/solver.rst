@@ -698,23 +698,42 @@ Address    Value                                                      Format
 Every phasor comes from the solver's phasor unit, the same function as the
 solver's own phasors. It uses a quarter-wave table of 129 points,
 round(sin(i pi / 256) 2^16), and one first-order correction. For a phase p
-the point i nearest to p within its quarter turn gives sin a and cos a, the
-offset d = p - 128 i (-64 to 63) is turned into radians as d x 1608 / 2^24,
-and cos(a + d) = cos a - d sin a and sin(a + d) = sin a + d cos a. The
-result is mapped to the quarter of p, rounded to Q1.15 and saturated, so
-exp(j0) is 32767. Its error is below 1.8 LSB over every phase. The unit
+with h = p mod 2^14 within its quarter q = p >> 14, the nearest point
+i = (h + 64) >> 7 gives sin a and cos a on the table's scale of 2^16, and
+the offset d = h - 128 i (-64 to 63) corrects them with 1608 = round(2 pi
+2^8) as
+
+    x = cos a - ((d x 1608 x sin a) >> 24),
+    y = sin a + ((d x 1608 x cos a) >> 24)
+
+The quarter q = 0 to 3 takes (x, y), (-y, x), (-x, -y) or (y, -x) as the
+cosine and the sine. Each of the two values v, after the quarter's negation,
+is rounded half up to Q1.15 as (v + 1) >> 1 and then saturated to 16 bits,
+so exp(j0) is 32767. Its error is below 1.8 LSB over every phase. The unit
 reads sin a and cos a as the points i and 128 - i of the table. Past the
 middle of the quarter it reads the points 128 - i and i and swaps the two
-values, so each read covers only the points 0 to 64. The cross
-term psi[l] is taken from (Omega_1 - Omega_2) l directly rather than
-multiplied from phi_1 and phi_2.
+values, so each read covers only the points 0 to 64. The cross term psi[l]
+is taken from (Omega_1 - Omega_2) l directly rather than multiplied from
+phi_1 and phi_2.
 
-The weights use the Gram sum s = sum over m of conj(psi[l_m]) in Q.11. The
-determinant is ``16 - |s|^2`` in Q5.11, raised to 2.0, and r is its
-reciprocal. With n_1 = 4 conj(phi_1[l_m]) - s conj(phi_2[l_m]) and
-n_2 = 4 conj(phi_2[l_m]) - conj(s) conj(phi_1[l_m]), the weights are
-w_i[m] = (n_i / 4) r / 2^15, saturated to 16 bits. In a fallback w_1[m] is
-conj(phi_1[l_m]) / 16 and entries 4 to 7 and 22 to 49 and c_2 are zero.
+The weights are formed from the phasors of the entries at the DMRS symbols
+l_m. The Gram sum s is the sum of conj(psi[l_m]) over m in Q1.15, shifted
+into Q.11, and the determinant det is 16 - abs(s)^2 in Q5.11, raised to
+2.0. ::
+
+    s        = (sum over m of conj(psi[l_m])) >> 4                        Q.11
+    abs(s)^2 = (Re(s)^2 + Im(s)^2) >> 11                                  Q5.11
+    det      = max(32768 - abs(s)^2, 4096)                                Q5.11
+    n_1      = 4 conj(phi_1[l_m]) - ((s conj(phi_2[l_m])) >> 11)          Q.15
+    n_2      = 4 conj(phi_2[l_m]) - ((conj(s) conj(phi_1[l_m])) >> 11)    Q.15
+    w_i[m]   = ((n_i >> 2) r) >> 15, saturated to 16 bits                 Q3.13
+
+A shift of a complex value shifts its real and imaginary part alone, each
+complex product is formed exactly before its shift, and every shift rounds
+toward minus infinity, as in Formats. Since abs(s)^2 is never negative, det
+is at most 32768 (16.0) and takes no other clamp. r is the reciprocal of det
+in Q1.15, below. In a fallback w_1[m] is conj(phi_1[l_m]) >> 4, each part
+shifted, and entries 4 to 7 and 22 to 49 and c_2 are zero.
 
 Schedule
 --------------------------------------------------------------------------------
@@ -756,16 +775,23 @@ entries 8 to 49 written                                102 to 184
 leakage products, entries 50 and 51 written            181 to 186
 =====================================================  ==========
 
-The reciprocal, the solver's unit, takes a Q5.11 value x, raised to 1.0 if
-smaller, and returns 1/x in Q1.15. The value is normalized to a mantissa in
-[1, 2) by the solver, the top 6 bits of the fraction address a table of
-round(2^15 / (1 + i/64)) for i = 0 to 64, and the next 8 bits interpolate
-linearly between two entries, whose differences are a second table. The
-result is shifted right by the exponent. The error is below 1.4 LSB of Q1.15
-over [2, 16]. The tables are written out in ``rtl/ulrx_reciprocal.sv`` and
-generated in the model as ``RECIP_TABLE``. The sine table is written out in
-``rtl/ulrx_solver_phasor.sv`` and generated in the model as ``SINE_TABLE``. The constant tables of the solver are printed by
-``model/solver_tables.py`` for comparison with the RTL.
+The reciprocal, the solver's unit, takes a Q5.11 value x, raised to 2048
+(1.0) if smaller, and returns r = 1/x in Q1.15. The solver normalizes x,
+whose leading one is at bit b (11 to 15), to the mantissa M = x << (15 - b)
+of 2^15 to 2^16 - 1 and the exponent e = b - 11. Bits 14 to 9 of M give the
+index i and bits 8 to 1 the fraction f. With the table T[i] = round(2^15 /
+(1 + i/64)) for i = 0 to 64 and its differences T[i] - T[i + 1], held as a
+second table,
+
+    r = (T[i] - (((T[i] - T[i + 1]) f) >> 8)) >> e
+
+where the value before the shift by e is close to 2^30 / M. The determinant
+lies between 2.0 and 16.0, so b is 12 to 15 and the raise to 1.0 never acts.
+The error is below 1.4 LSB of Q1.15 over [2, 16]. The tables are written out
+in ``rtl/ulrx_reciprocal.sv`` and generated in the model as ``RECIP_TABLE``.
+The sine table is written out in ``rtl/ulrx_solver_phasor.sv`` and generated
+in the model as ``SINE_TABLE``. The constant tables of the solver are printed
+by ``model/solver_tables.py`` for comparison with the RTL.
 
 Leakage coefficients
 --------------------------------------------------------------------------------
