@@ -156,6 +156,9 @@ class Case:
     def wait_idle(self):
         self.event(model.EV_WAIT_IDLE)
 
+    def wait_solver(self):
+        self.event(model.EV_WAIT_SOLVER)
+
     def reset_core(self, hold_stream=False, probe=False, cycles=0, egress_words=None, delay=0):
         after_egress = egress_words is not None
         self.event(model.EV_RESET_CORE, a0=int(hold_stream) | (int(probe) << 1) | (int(after_egress) << 2),
@@ -194,8 +197,7 @@ class Case:
                 for symbol, subcarrier, data in content:
                     expect_lines.append(f"{subcarrier:04x}{symbol:04x}{data:016x}")
             group_lines.append(f"{group['carrier']:08x}{known[content]:08x}{len(content):08x}"
-                               f"{group['index']:08x}{group['subcarriers']:08x}"
-                               f"{group['loose'][0]:08x}{group['loose'][1]:08x}")
+                               f"{group['index']:08x}{group['subcarriers']:08x}")
 
         block_lines = [f"{word:032x}" for words in self.blocks for word in words]
         segment_lines = []
@@ -419,6 +421,46 @@ def case_truncate():
     case.pass_two(2, later)
     case.drain()
     case.read_model(REG_HEADER_ERRORS, REG_ORPHAN_PASSES, REG_TILE_COUNT, REG_SOLVE_RESULT)
+
+    # Pass twos cut at a PRB boundary end with that PRB, by in_last or by a
+    # header. A cut right after subcarrier 47 and a cut before the first RE
+    # word each still send one zero PRB, as P2(0) above does for a cut inside
+    # subcarrier 47.
+    wide = make_slot(5, 1000.0, -1400.0, seed=405, slot=11, dmrs_id=31)
+    wider = make_slot(6, -700.0, 1600.0, seed=406, slot=11, dmrs_id=32)
+    prb_words = 14 * 12
+    cuts = [
+        (0, wide,  prb_words,          True),
+        (1, wide,  prb_words,          False),
+        (2, wide,  3 * prb_words,      True),
+        (3, wide,  0,                  False),
+        (4, wider, 5 * prb_words,      False),
+        (5, wide,  14 * 48,            True),
+    ]
+    for carrier, data_cut, length, last in cuts:
+        case.pass_one(carrier, data_cut)
+        case.pass_two(carrier, data_cut, length=length, last=last)
+    case.drain()
+    case.read_model(REG_HEADER_ERRORS, REG_TILE_COUNT)
+
+    # Pass ones cut from the end of subcarrier N - 8 on, where some shares
+    # have ended, by in_last and by a header. The pass one before and after
+    # each must solve alike.
+    first = make_slot(2, 1500.0, -900.0, seed=407, slot=7, dmrs_id=33)
+    second = make_slot(2, 600.0, -1700.0, seed=408, slot=4, dmrs_id=34)
+    single = make_slot(1, -800.0, 1200.0, seed=409, slot=4, dmrs_id=35)
+    case.pass_one(2, first)
+    case.wait_solver()
+    case.read_model(REG_SOLVE_RESULT, REG_SOLVE_OFFSETS)
+    for carrier, data_cut, length, last in ((3, second, 80, True), (3, second, 80, False), (3, second, 68, True),
+                                            (3, second, 95, False), (4, single, 28, True)):
+        case.pass_one(carrier, data_cut, length=length, last=last)
+        case.pass_one(2, first)
+        case.wait_solver()
+        case.read_model(REG_SOLVE_RESULT, REG_SOLVE_OFFSETS)
+    case.pass_two(2, first)
+    case.drain()
+    case.read_model(REG_HEADER_ERRORS, REG_ORPHAN_PASSES, REG_TILE_COUNT)
     return case
 
 

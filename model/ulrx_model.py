@@ -59,6 +59,7 @@ EV_BIST         = 10
 EV_SWEEP        = 11
 EV_TRAFFIC      = 12
 EV_WAIT_IDLE    = 13
+EV_WAIT_SOLVER  = 14
 
 
 # -----------------------------------------------------------------------------
@@ -141,11 +142,20 @@ def tile_size(subcarriers, tile):
     return min(TILE_SUBCARRIERS, subcarriers - TILE_SUBCARRIERS * tile)
 
 
-def tile_opens_at(tile):
-    """Pass-two word index at which the dealer starts a tile."""
-    if tile == 0:
-        return 0
-    return SYMBOLS * (TILE_SUBCARRIERS * tile - 1)
+def dealt_subcarriers(header, received):
+    """Subcarriers that the dealer sends of a pass two after `received` RE words."""
+    subcarriers = header["subcarriers"]
+    if received >= SYMBOLS * subcarriers:
+        return subcarriers
+
+    # A cut pass ends with the PRB of its last word, and tile 0 is one PRB
+    # when no RE word came. A last word in subcarrier 48t + 47 has opened tile
+    # t + 1 as its lower guard, so that tile gets one more PRB of zero words.
+    last = max(received - 1, 0) // SYMBOLS
+    prbs = last // 12 + 1
+    if received > 0 and last % TILE_SUBCARRIERS == TILE_SUBCARRIERS - 1 and last + 1 < subcarriers:
+        prbs += 1
+    return 12 * prbs
 
 
 def pass_two_grid(header, words, received):
@@ -162,25 +172,15 @@ def pass_two_grid(header, words, received):
     return grid
 
 
-def tile_complete(subcarriers, tile, received):
-    """True when the first `received` words hold the tile and its upper guard."""
-    last = TILE_SUBCARRIERS * tile + tile_size(subcarriers, tile)
-    return received >= SYMBOLS * min(last + 1, subcarriers)
-
-
 def equalize_pass(header, words, received, coefficients):
-    """Soft symbols of every tile opened by the first `received` words, as
-    (tile, symbol, subcarrier, data). An open tile is closed with zero words
-    up to its full size, which is one reading of the interface datasheet."""
-    subcarriers = header["subcarriers"]
+    """Soft symbols of the tiles dealt after `received` words, as (tile, symbol,
+    subcarrier, data), and the number of subcarriers dealt. Words past the
+    cut of a cut pass are zero."""
+    subcarriers = dealt_subcarriers(header, received)
     grid = pass_two_grid(header, words, received)
     zero_row = [0] * SYMBOLS
     results = []
-    opened = 0
     for tile in range(tile_count(subcarriers)):
-        if tile_opens_at(tile) >= received and tile > 0:
-            break
-        opened += 1
         size = tile_size(subcarriers, tile)
         first = TILE_SUBCARRIERS * tile - 1
         tile_words = []
@@ -197,7 +197,7 @@ def equalize_pass(header, words, received, coefficients):
                 s_i, s_q, gain = symbols[position]
                 position += 1
                 results.append((tile, symbol, first + local, partition.pack_sym(s_i, s_q, gain)))
-    return results, opened
+    return results, subcarriers
 
 
 # -----------------------------------------------------------------------------
@@ -318,24 +318,14 @@ class Block:
         if entry["orphan"]:
             return
         received = min(len(entry["words"]), pass_length(header))
-        words, opened = equalize_pass(header, entry["words"], received, entry["coefficients"])
-        self.tiles_dealt += opened
-
-        # The datasheet does not fix where a tile closed early ends, so its
-        # words are only known to carry tags inside the tile
-        closed = [t for t in range(opened) if not tile_complete(header["subcarriers"], t, received)]
-        loose = (0, 0)
-        if closed:
-            loose = (TILE_SUBCARRIERS * closed[0],
-                     TILE_SUBCARRIERS * closed[-1] + tile_size(header["subcarriers"], closed[-1]))
-            words = [word for word in words if word[0] not in closed]
+        words, subcarriers = equalize_pass(header, entry["words"], received, entry["coefficients"])
+        self.tiles_dealt += tile_count(subcarriers)
         self.groups.append({
             "carrier":     header["carrier"],
             "slot":        header["slot"],
             "index":       entry["index"],
-            "subcarriers": header["subcarriers"],
+            "subcarriers": subcarriers,
             "words":       words,
-            "loose":       loose,
         })
 
     def word(self, data, first, last, index):

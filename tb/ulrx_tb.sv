@@ -36,6 +36,7 @@ module ulrx_tb;
   localparam int EV_SWEEP        = 11;
   localparam int EV_TRAFFIC      = 12;
   localparam int EV_WAIT_IDLE    = 13;
+  localparam int EV_WAIT_SOLVER  = 14;
 
   // Access flags, bits 31:24 of the first argument
   localparam int ACC_ERROR   = 1;
@@ -54,6 +55,12 @@ module ulrx_tb;
   localparam int MINIMUM_CORE_RESET   = 16;
   localparam int MINIMUM_FABRIC_RESET = 4;
   localparam int WATCHDOG_CYCLES      = 20000;
+
+  // Response sweep
+  localparam int          SWEEP_CYCLES     = 12;
+  localparam int          SWEEP_PHASES     = 5;
+  localparam int          SWEEP_CORE_RESET = MINIMUM_CORE_RESET + 1;
+  localparam logic [31:0] SWEEP_FLOOR      = 32'h0000_3000;
 
   // ---------------------------------------------------------------------------
   // Design under test
@@ -263,7 +270,7 @@ module ulrx_tb;
   logic [255:0] segments   [0:MAX_SEGMENTS-1];
   logic [159:0] events     [0:MAX_EVENTS-1];
   logic [95:0]  expect_mem [0:MAX_EXPECT-1];
-  logic [223:0] groups     [0:MAX_GROUPS-1];
+  logic [159:0] groups     [0:MAX_GROUPS-1];
 
   int block_words;
   int segment_count;
@@ -287,14 +294,11 @@ module ulrx_tb;
   int key_head     [0:KEYS-1];
   int key_tail     [0:KEYS-1];
 
-  int group_carrier   [0:MAX_GROUPS-1];
-  int group_header    [0:MAX_GROUPS-1];
+  int group_carrier     [0:MAX_GROUPS-1];
+  int group_header      [0:MAX_GROUPS-1];
   int group_subcarriers [0:MAX_GROUPS-1];
-  int group_left      [0:MAX_GROUPS-1];
-  bit group_cancelled [0:MAX_GROUPS-1];
-  int group_loose_first [0:MAX_GROUPS-1];
-  int group_loose_end   [0:MAX_GROUPS-1];
-  bit group_done        [0:MAX_GROUPS-1];
+  int group_left        [0:MAX_GROUPS-1];
+  bit group_cancelled   [0:MAX_GROUPS-1];
 
   function automatic int tag_key(int carrier, int symbol, int subcarrier);
     return (carrier << 16) | (symbol << 12) | subcarrier;
@@ -370,15 +374,12 @@ module ulrx_tb;
     end
     entry_count = 0;
     for (int g = 0; g < group_count; g++) begin
-      group_carrier[g]     = groups[g][223:192];
-      first_entry          = groups[g][191:160];
-      group_left[g]        = groups[g][159:128];
-      group_header[g]      = groups[g][127:96];
-      group_subcarriers[g] = groups[g][95:64];
-      group_loose_first[g] = groups[g][63:32];
-      group_loose_end[g]   = groups[g][31:0];
+      group_carrier[g]     = groups[g][159:128];
+      first_entry          = groups[g][127:96];
+      group_left[g]        = groups[g][95:64];
+      group_header[g]      = groups[g][63:32];
+      group_subcarriers[g] = groups[g][31:0];
       group_cancelled[g]   = 1'b0;
-      group_done[g]        = 1'b0;
       for (int e = 0; e < group_left[g]; e++) begin
         int key;
 
@@ -591,10 +592,13 @@ module ulrx_tb;
           break;
         end
         if (ready === 1'b1) begin
-          if (error === 1'b0) begin
+          if (error === 1'b0 && !error_first) begin
             response = RESP_OKAY;
           end else if (error === 1'b1 && error_first) begin
             response = RESP_ERROR;
+          end else if (error === 1'b0) begin
+            report_error($sformatf("AHB-Lite ERROR at 0x%03h without its second cycle", address));
+            response = RESP_BROKEN;
           end else begin
             report_error($sformatf("AHB-Lite ERROR at 0x%03h without its first cycle", address));
             response = RESP_BROKEN;
@@ -754,11 +758,6 @@ module ulrx_tb;
     entry = key_current[key];
     while (entry >= 0 && group_cancelled[entry_group[entry]])
       entry = entry_next[entry];
-    group = loose_group(int'(out_carrier), int'(out_subcarrier));
-    if (group >= 0 && (entry < 0 || group < entry_group[entry])) begin
-      take_loose_word(group);
-      return;
-    end
     if (entry < 0) begin
       report_error($sformatf("unexpected egress word carrier %0d symbol %0d subcarrier %0d data 0x%016h",
                              out_carrier, out_symbol, out_subcarrier, out_data));
@@ -774,13 +773,7 @@ module ulrx_tb;
     end
     check_tile_order(group, int'(out_symbol), int'(out_subcarrier));
     group_left[group] = group_left[group] - 1;
-    if (group_loose_end[group] > group_loose_first[group]) begin
-      if (out_last === 1'b1) begin
-        group_done[group] = 1'b1;
-        if (group_left[group] != 0)
-          report_error($sformatf("out_last on carrier %0d with %0d words of its pass left", out_carrier, group_left[group]));
-      end
-    end else if (out_last !== (group_left[group] == 0))
+    if (out_last !== (group_left[group] == 0))
       report_error($sformatf("out_last %b on carrier %0d symbol %0d subcarrier %0d with %0d words of its pass left",
                              out_last, out_carrier, out_symbol, out_subcarrier, group_left[group]));
     note_tile_end(group, int'(out_symbol), int'(out_subcarrier));
@@ -806,34 +799,13 @@ module ulrx_tb;
     tile_next[key] = position + 1;
   endtask
 
-  // A tile closed early by a length error has words of unknown number and
-  // value, so they are checked for their tags and order alone, and out_last
-  // ends their pass
-  function automatic int loose_group(int carrier, int subcarrier);
-    for (int g = 0; g < group_count; g++)
-      if (!group_cancelled[g] && !group_done[g] && group_header[g] < stream_position
-          && group_carrier[g] == carrier && subcarrier >= group_loose_first[g] && subcarrier < group_loose_end[g])
-        return g;
-    return -1;
-  endfunction
-
-  task automatic take_loose_word(int group);
-    check_tile_order(group, int'(out_symbol), int'(out_subcarrier));
-    loose_tiles[group * 1024 + int'(out_subcarrier) / TILE_SUBCARRIERS] = 1'b1;
-    if (out_last === 1'b1) begin
-      group_done[group] = 1'b1;
-      if (group_left[group] != 0)
-        report_error($sformatf("out_last on carrier %0d with %0d words of its pass left", out_carrier, group_left[group]));
-    end
-  endtask
-
   function automatic int words_outstanding();
     int count;
 
     count = 0;
     for (int g = 0; g < group_count; g++)
       if (!group_cancelled[g] && group_header[g] < stream_position)
-        count = count + group_left[g] + ((group_loose_end[g] > group_loose_first[g] && !group_done[g]) ? 1 : 0);
+        count = count + group_left[g];
     return count;
   endfunction
 
@@ -966,8 +938,7 @@ module ulrx_tb;
   // second word after the header is the first held at in_ready. A core reset
   // or an out_ready hold in between skips the check, since a held last word
   // can leave after the solve.
-  bit open_tiles  [int];
-  bit loose_tiles [int];
+  bit open_tiles [int];
   int stall_holds = 0;
 
   int solve_header  = -1;
@@ -1056,7 +1027,7 @@ module ulrx_tb;
         int key;
 
         key = solve_tiles[i];
-        if (loose_tiles.exists(key) || group_cancelled[key / 1024])
+        if (group_cancelled[key / 1024])
           continue;
         solve_tiles_checked = solve_tiles_checked + 1;
         if (open_tiles.exists(key))
@@ -1292,10 +1263,93 @@ module ulrx_tb;
     for (int kind = 0; kind < 3; kind++)
       $display("sweep of %s: %0d OKAY, %0d ERROR, %0d aborted", kind == 0 ? "rst_n" : kind == 1 ? "hresetn" : "both",
                answers[kind][RESP_OKAY], answers[kind][RESP_ERROR], answers[kind][RESP_ABORTED]);
+    response_sweep();
 
     // Default floor for the rest of the run
     ahb_write(REG_DET_FLOOR, {16'h0, DET_FLOOR_DEFAULT}, response);
     background_ahb = sweep_background;
+  endtask
+
+  // A core reset falls in each hclk cycle of a DET_FLOOR read and of a
+  // refused BIST start, once in each half clk period of the cycle. The fabric
+  // takes the response behind its synchronized acknowledge, which can still be
+  // high after the reset has reached the core, so the response must hold
+  // through the reset.
+  task automatic response_sweep();
+    logic [31:0] read_data;
+    logic [31:0] reset_value;
+    logic [11:0] reset_address;
+    int          response;
+    int          setup_response;
+    int          answers [2][4];
+    string       name;
+    string       register_name;
+
+    foreach (answers[i, j])
+      answers[i][j] = 0;
+
+    for (int kind = 0; kind < 2; kind++) begin
+      if (kind == 0) begin
+        name          = "DET_FLOOR read";
+        register_name = "DET_FLOOR";
+        reset_address = REG_DET_FLOOR;
+        reset_value   = {16'h0, DET_FLOOR_DEFAULT};
+      end else begin
+        name          = "refused BIST start";
+        register_name = "BIST_CONTROL";
+        reset_address = REG_BIST_CONTROL;
+        reset_value   = 32'h0;
+      end
+      for (int offset = 0; offset < SWEEP_CYCLES; offset++) begin
+        for (int phase = 0; phase < SWEEP_PHASES; phase++) begin
+
+          // Floor written, or BIST started so that the next start is refused
+          if (kind == 0)
+            ahb_write(REG_DET_FLOOR, SWEEP_FLOOR, setup_response);
+          else
+            ahb_write(REG_BIST_CONTROL, 32'h1, setup_response);
+          if (setup_response != RESP_OKAY)
+            report_error($sformatf("%s sweep offset %0d phase %0d: %s before the access", name, offset, phase,
+                                   response_name(setup_response)));
+
+          fork
+            begin
+              if (kind == 0)
+                ahb_read(REG_DET_FLOOR, read_data, response);
+              else
+                ahb_write(REG_BIST_CONTROL, 32'h1, response);
+            end
+            begin
+              hclk_step();
+              repeat (offset) hclk_step();
+              #(hclk_period * (phase + random_unit()) / SWEEP_PHASES);
+              rst_n = 1'b0;
+              #(clk_period * SWEEP_CORE_RESET);
+              rst_n = 1'b1;
+              cancel_groups(stream_position);
+            end
+          join
+
+          answers[kind][response] = answers[kind][response] + 1;
+          if (kind == 0 && !(response == RESP_ERROR || (response == RESP_OKAY && read_data === SWEEP_FLOOR)))
+            report_error($sformatf("%s sweep offset %0d phase %0d: %s 0x%08h, expected ERROR or OKAY 0x%08h",
+                                   name, offset, phase, response_name(response), read_data, SWEEP_FLOOR));
+          if (kind == 1 && response != RESP_ERROR)
+            report_error($sformatf("%s sweep offset %0d phase %0d: %s, expected ERROR", name, offset, phase,
+                                   response_name(response)));
+
+          // Reset value back
+          wait_core_ready();
+          ahb_read(reset_address, read_data, response);
+          if (response != RESP_OKAY || read_data !== reset_value)
+            report_error($sformatf("%s sweep offset %0d phase %0d: %s after the core reset %s 0x%08h", name, offset,
+                                   phase, register_name, response_name(response), read_data));
+        end
+      end
+    end
+
+    $display("sweep of a DET_FLOOR read: %0d OKAY, %0d ERROR", answers[0][RESP_OKAY], answers[0][RESP_ERROR]);
+    $display("sweep of a refused BIST start: %0d OKAY, %0d ERROR", answers[1][RESP_OKAY], answers[1][RESP_ERROR]);
   endtask
 
   // A write at the first hclk edge after hresetn rises, core running
@@ -1414,6 +1468,22 @@ module ulrx_tb;
       report_error($sformatf("solve of carrier %0d slot %0d never reported", carrier, slot));
   endtask
 
+  // Run after the last word of a pass one, whose header has made the solver
+  // busy, so an idle solver means that its solve has ended
+  task automatic wait_solver();
+    logic [31:0] read_data;
+    int          response;
+    int          polls;
+
+    polls = 0;
+    do begin
+      ahb_read(REG_STATUS, read_data, response);
+      polls = polls + 1;
+    end while ((response != RESP_OKAY || read_data[3]) && polls < 5000);
+    if (polls >= 5000)
+      report_error("STATUS never showed the solver idle");
+  endtask
+
   task automatic wait_idle();
     logic [31:0] read_data;
     int          response;
@@ -1451,6 +1521,7 @@ module ulrx_tb;
       end
       EV_WAIT_CYCLES: repeat (argument_0) @(posedge clk);
       EV_WAIT_IDLE:   wait_idle();
+      EV_WAIT_SOLVER: wait_solver();
       EV_BIST:        run_bist(argument_1, argument_2);
       EV_SWEEP:       reset_sweep();
 
