@@ -441,10 +441,11 @@ own-checks:
 	$(call own_check,flat-timing)
 	$(call own_check,check-targets)
 	$(call own_check,instance-ir)
+	$(call own_check,select-check)
 	@if [ -s $(CHECKS_OUT)/own_misses.txt ]; then echo "own checks failed:"; cat $(CHECKS_OUT)/own_misses.txt; exit 1; fi
 
 own-checks-selftest: flat-timing-selftest check-targets-selftest instance-ir-selftest bump-map-selftest \
-                     scan-shift-selftest reset-x-selftest
+                     scan-shift-selftest reset-x-selftest select-check-selftest
 
 # The final stage writes final.v and final.spef beside final.odb
 flat-timing: $(BUILD)/ulrx/final.odb $(BUILD)/ulrx_part/final.odb
@@ -544,6 +545,31 @@ bump-map-selftest: $(BUILD)/ulrx/5_pdn.odb $(BUILD)/ulrx_part/5_pdn.odb
 	diff doc/bump_map.csv $(SELFTEST_OUT)/bump_map.csv
 	$(call expect_fail,bump_map_part,BUMP_DB=$(BUILD)/ulrx_part/5_pdn.odb \
 	  BUMP_MAP=$(SELFTEST_OUT)/bump_map_part.csv $(OPENROAD) scripts/bump_map.tcl,not an L)
+
+# ------------------------------------------------------------------------------
+# BIST select window
+# ------------------------------------------------------------------------------
+# The partition SDCs hold bist_sel_q by case analysis. The top bench, with a
+# checker bound into every partition, shows that no macro samples its enable
+# at the edge of a select change or at the two edges after it.
+SELECT_OUT   ?= $(BUILD)/select
+SELECT_JOBS  ?= 2
+select_check  = $(PYTHON) tests/unit/select/run.py --jobs $(SELECT_JOBS)
+
+.PHONY: select-check select-check-selftest
+select-check:
+	$(select_check) --work $(SELECT_OUT)/check
+
+# u_part3's March enable one cycle early must fail, and so must a run that
+# never moves the select. Both cases share one build, since the forced
+# enable waits for a select rise.
+select-check-selftest: SELFTEST_OUT := $(SELECT_OUT)/selftest
+select-check-selftest:
+	mkdir -p $(SELFTEST_OUT)
+	$(call expect_fail,select_early,$(select_check) --work $(SELFTEST_OUT)/bench \
+	  --extra tests/unit/select/select_early.sv --run +test=mbist,u_part3: macro enable 1+ at edge 2 after bist_sel_q changed to 1)
+	$(call expect_fail,select_idle,$(select_check) --work $(SELFTEST_OUT)/bench \
+	  --extra tests/unit/select/select_early.sv --run +test=workload,u_part0: no select change seen)
 
 # ------------------------------------------------------------------------------
 # Sign-off

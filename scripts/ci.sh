@@ -60,13 +60,17 @@ step top-function signoff run signoff/ulrx.toml -j "$top_function_threads" \
 ) &
 
 # -----------------------------------------------------------------------------
-# Top constraints on its synthesized netlist
+# Top constraints on its synthesized netlist, then the BIST select window
 # -----------------------------------------------------------------------------
+# This chain is the shortest, so the select check and its selftest follow it
+# on the same threads.
 (
   step top-synth make synth-top NUM_CORES="$top_synth_threads"
 
   step top-early signoff run signoff/ulrx.toml -j "$top_synth_threads" \
     --early build/ulrx/synth.v --out "$out/top_early"
+
+  step select-check make select-check select-check-selftest SELECT_JOBS="$top_synth_threads"
 ) &
 
 wait
@@ -76,7 +80,8 @@ wait
 # -----------------------------------------------------------------------------
 passed=0
 failed=0
-for name in part-function top-function part-flow part-early part-floorplan top-synth top-early; do
+for name in part-function top-function part-flow part-early part-floorplan top-synth top-early \
+            select-check; do
   echo "=== $name"
   outcome=FAILED
   seconds=0

@@ -26,6 +26,15 @@ high on exactly the word that completes the count. A core reset drops the
 expected words of every pass two whose header came before it. The words
 that left before the reset are still checked.
 
+A pass two cut by a length error is expected as the dealer closes it (Hub,
+spine and fabric, section 3.2). The model deals it to the end of the PRB
+that holds its last RE word and takes every word after the cut as zero.
+When that last word lies in subcarrier 48t + 47 and the header names more
+subcarriers, tile t + 1 gets one more PRB of zero words. A pass two cut
+before its first RE word sends tile 0 as one PRB of zero words. The words of
+a cut pass two, their count and ``out_last`` are checked as exactly as those
+of a whole pass.
+
 Stimulus
 ================================================================================
 
@@ -43,19 +52,27 @@ File               Content per line
 ``events.hex``     stream position, action and three arguments
 ``expect.hex``     subcarrier, symbol and 64-bit egress word
 ``groups.hex``     one pass two: carrier, its words in ``expect.hex``,
-                   header position and subcarrier count
+                   header position and the number of subcarriers dealt
 =================  ============================================================
 
 An event runs before the ingress word at its stream position is offered. The
 actions are AHB-Lite reads and writes with an expected response and value,
-waits for a solve, for the egress to drain or for the block to go idle,
-``out_ready`` held low for a number of cycles, the resets, a core reset a
-given number of ``clk`` cycles after a count of egress words, memory BIST,
-the crossing sweep of section 4.2 and the traffic settings. An access
-normally starts one ``hclk`` cycle after the previous one ends. An access
-marked to start at once has its address phase in the first cycle after the
-previous transfer, while that transfer's acknowledge is still crossing back
-to the fabric.
+waits for a solve, for the solver to be idle, for the egress to drain, for
+the block to go idle or for a number of ``clk`` cycles, ``out_ready`` held
+low for a number of cycles, the resets, a core reset a given number of
+``clk`` cycles after a count of egress words, memory BIST, the crossing
+sweep of section 3.3 and the traffic settings. An access normally starts
+one ``hclk`` cycle after the previous one ends. An access marked to start at
+once has its address phase in the first cycle after the previous transfer,
+while that transfer's acknowledge is still crossing back to the fabric.
+
+A wait for a solve polls ``SOLVE_RESULT`` until it names the expected
+carrier and slot. A wait for the solver polls ``STATUS`` until bit 3, solver
+busy, reads low. It is placed after the last word of a pass one, whose
+header has already set the bit, so it ends when that pass one's solve has
+ended. It serves a repeated solve of the same carrier and slot, which
+``SOLVE_RESULT`` does not tell from the earlier one. Both waits end the run
+with an error after 5,000 polls.
 
 The slots come from the channel model at 30 dB SNR with inter-carrier
 interference. Runs that do not test the coefficients reuse one slot for
@@ -113,15 +130,38 @@ rises just after an ``hclk`` edge, as AHB-Lite releases it. Both are held for
 the minimum lengths of the specification (16 ``clk`` and 4 ``hclk`` cycles)
 unless a run says otherwise.
 
-The crossing sweep writes ``DET_FLOOR`` and starts a reset in each of the
-first 12 ``hclk`` cycles of the transfer, for ``rst_n`` alone, ``hresetn``
-alone and both together. After a core reset ``DET_FLOOR`` must read its
-default, or the value of a write started at the next ``hclk`` edge after
-``rst_n`` rises if that write was answered OKAY. After a fabric reset a write
-at the first ``hclk`` edge after the release must have its address phase
-taken at that edge, complete with OKAY and read back. With both resets, a core
-register write at the first edge after ``hresetn`` rises gets ERROR because
-the core is still in reset, and ``ID`` reads correctly.
+The crossing sweep has two parts. The first writes ``DET_FLOOR`` and starts
+a reset in each of the first 12 ``hclk`` cycles of the transfer, for
+``rst_n`` alone, ``hresetn`` alone and both together. After a core reset
+``DET_FLOOR`` must read its default, or the value of a write started at the
+next ``hclk`` edge after ``rst_n`` rises if that write was answered OKAY.
+After a fabric reset a write at the first ``hclk`` edge after the release
+must have its address phase taken at that edge, complete with OKAY and read
+back. With both resets, a core register write at the first edge after
+``hresetn`` rises gets ERROR because the core is still in reset, and ``ID``
+reads correctly.
+
+The second part meets a ``DET_FLOOR`` read and a refused BIST start with a
+core reset of 17 ``clk`` cycles (17 ns). The reset falls in each of the 12
+``hclk`` cycles of the transfer at five phases, one at a random point in
+each fifth of the cycle, a span of half a ``clk`` period. Each access thus
+meets 60 resets. Before each read ``DET_FLOOR`` is written with
+0x0000_3000, and before each start an accepted BIST start makes the next
+one refused. Both writes must be answered OKAY. An access that the core
+completed before the reset keeps the core's response (Drywall-ULRX
+interface, section 5), so the responses in the following table pass.
+
+======================  ====================================================
+Access                  Passing responses
+======================  ====================================================
+``DET_FLOOR`` read      ERROR, or OKAY with 0x0000_3000
+refused BIST start      ERROR
+======================  ====================================================
+
+The port checks of section 3.1 hold every ERROR to its two cycles here as
+well. After each reset ``DET_FLOOR`` must read its default and
+``BIST_CONTROL`` zero, both with OKAY. The run prints the count of each
+response for both accesses.
 
 The egress sweep of ``test=egress_resets`` resets the core while a partition
 returns soft symbols. A pair of passes of one PRB puts one tile into
@@ -147,11 +187,13 @@ Run                            Drives                           Checks          
                                stalls 2 %, ``STATUS`` polled    and the figures of section 5
 ``test=resets``                slots of one PRB: ``hresetn``    port checks in reset, dropped    DR5, DR6,
                                alone, ``rst_n`` alone in pass   words to the next ``in_first``,  DR7, DR14,
-                               one and in pass two, both        orphans, counters after each     DR15
-                               together, a header offered from  reset, registers in reset, the
-                               the release on, accesses in      crossing sweep
-                               core reset, the crossing sweep,
-                               background AHB-Lite reads
+                               one and in pass two, both        orphans, counters after each     DR15, DR27,
+                               together, a header offered from  reset, registers in reset, the   DR28
+                               the release on, accesses in      responses of the crossing sweep
+                               core reset, the crossing sweep
+                               with a write, a read and a
+                               refused BIST start, background
+                               AHB-Lite reads
 ``test=resets`` with           the same with other phases of    as above                         as above
 ``+seed=2``                    ``hclk`` and of the resets
 ``test=egress_resets``         the egress sweep: 24 pairs of    port checks in reset, the        DR15
@@ -161,17 +203,20 @@ Run                            Drives                           Checks          
 ``test=stall``                 ``out_ready`` low for 3,000      every RE of carrier 0 with its   DR3
                                cycles at the end of P2(0),      own coefficients
                                while P1(2) is solved
-``test=truncate``              early, late and cut passes of    ``HEADER_ERRORS``,               DR5, DR14
-                               both kinds, an early end inside  ``ORPHAN_PASSES`` and their
-                               a shared subcarrier, a pass two  clearing, ``TILE_COUNT``, open
-                               cut after its first word, an     tiles closed with zero words
-                               orphan cut by a bad header,
-                               bad headers, P1(1), P2(0),
-                               P1(2), P2(1) with a core reset
-                               in P1(1), then P1(4), P1(3),
+``test=truncate``              early, late and cut passes of    ``HEADER_ERRORS``,               DR5, DR14,
+                               both kinds, an early end inside  ``ORPHAN_PASSES`` and their      DR24
+                               a shared subcarrier, a pass two  clearing, ``TILE_COUNT``, every
+                               cut after its first word, an     word and count of the cut pass
+                               orphan cut by a bad header,      twos, ``SOLVE_RESULT`` and
+                               bad headers, P1(1), P2(0),       ``SOLVE_OFFSETS`` of the
+                               P1(2), P2(1) with a core reset   repeated solve equal to the
+                               in P1(1), then P1(4), P1(3),     first, every RE of its pass two
                                P1(3) ended early, P2(3), P1(4)
                                of another slot ended early,
-                               P2(4)
+                               P2(4), pass twos cut at PRB
+                               boundaries, pass ones cut in
+                               their last round, each followed
+                               by one pass one solved again
 ``test=edges``                 4 carriers of 9, 1, 2 and 11     every RE, band edges, tiles of   DR2
                                PRBs, full-scale samples,        12, 24 and 36 subcarriers,
                                slots and DMRS identities up     pilot sequence, gains clamped
@@ -215,7 +260,46 @@ In ``test=truncate`` the second P1(3) ends early and frees the bank that
 the first P1(3) solved, as the interface datasheet states, so P2(3) is an
 orphan. It is counted in ``ORPHAN_PASSES`` and none of its words leave the
 block. The early end of P1(4) in another slot keeps carrier 4's bank, and
-every word of P2(4) is checked against it.
+every word of P2(4) is checked against it. P2(0) ends inside subcarrier 47,
+so tile 1 is closed after one more PRB, 12 of its 48 subcarriers.
+
+The second part of ``test=truncate`` cuts pass twos at PRB boundaries and in
+the cases that keep one more PRB. Each follows its own pass one, and
+``HEADER_ERRORS`` and ``TILE_COUNT`` are read after the last. The cuts are
+listed in the following table with the subcarriers that the dealer must
+send. A cut by ``in_last`` ends the pass on the word named, and a cut by
+``in_first`` is the next header.
+
+=======  ====  ============================================  ============
+Carrier  PRBs  Cut                                           Subcarriers
+=======  ====  ============================================  ============
+0        5     ``in_last`` at the end of PRB 0               12
+1        5     ``in_first`` after PRB 0                      12
+2        5     ``in_last`` at the end of PRB 2               36
+3        5     ``in_first`` before the first RE word         12, all zero
+4        6     ``in_first`` after PRB 4, inside tile 1       60
+5        5     ``in_last`` at the end of subcarrier 47       60
+=======  ====  ============================================  ============
+
+The third part checks that a pass one cut in its last round leaves nothing
+in a partition's accumulator. The last round of a pass one of N subcarriers
+starts at subcarrier N - 8, and each share ends with its partition's last
+subcarrier, so a cut from there on meets some shares ended and others open.
+Pass one of carrier 2 in slot 7 (2 PRB) is solved first. Each of the cut
+passes below is followed by the same pass one of carrier 2 and a wait for
+the solver, and every one of these solves must give the ``SOLVE_RESULT`` and
+``SOLVE_OFFSETS`` of the first. Every RE of the final P2(2) is then checked
+with the first solve's coefficients.
+
+=======  ====  ==============================  ============
+Carrier  PRBs  Words taken                     Cut
+=======  ====  ==============================  ============
+3        2     80, subcarriers 0 to 19         ``in_last``
+3        2     80, subcarriers 0 to 19         ``in_first``
+3        2     68, subcarriers 0 to 16         ``in_last``
+3        2     95, inside subcarrier 23        ``in_first``
+4        1     28, subcarriers 0 to 6          ``in_last``
+=======  ====  ==============================  ============
 
 At 1/256 scale the combined gain of many REs rounds below zero and is
 clamped, and the divider meets a zero gain.
@@ -268,22 +352,24 @@ be free and for the dealer's first transfer.
 Results
 ================================================================================
 
-The bench was run by the sign-off tool (design and bench groups) against the
-RTL of this revision. It builds with Verilator 5.046 (``--binary
---timing``) from the design's files, the macro models in ``tb/models/`` and
-``tb/ulrx_tb.sv``, and starts each run with ``+period_ns=1.0``. The outcome
-is listed below.
+The bench was run by the sign-off tool (design and bench groups) on commit
+3a6fade. It builds with Verilator 5.046 (``--binary --timing``) from the
+design's files, the macro models in ``tb/models/`` and ``tb/ulrx_tb.sv``,
+and starts each run with ``+period_ns=1.0``. All 14 design items and all 16
+bench items passed. The outcome of each run is listed below.
 
 =============================  ========  ==============================================================
 Run                            Outcome   Figures or cause
 =============================  ========  ==============================================================
 ``test=workload``              PASS      ``tile_cycles`` 5,496, ``iteration_cycles`` 32, loop 256 cycles,
                                          every RE right, no pass-one word held at ``in_ready``
-``test=resets``                PASS      sweep answers for ``rst_n`` alone 10 OKAY and 2 ERROR
-``test=resets`` seed 2         PASS
+``test=resets``                PASS      write sweep for ``rst_n`` alone 10 OKAY and 2 ERROR, read
+                                         sweep 47 OKAY and 13 ERROR, refused starts 60 ERROR
+``test=resets`` seed 2         PASS      write sweep for ``rst_n`` alone 10 OKAY and 2 ERROR, read
+                                         sweep 48 OKAY and 12 ERROR, refused starts 60 ERROR
 ``test=egress_resets``         PASS      268 words before the 24 resets and 120 after, all right
 ``test=stall``                 PASS
-``test=truncate``              PASS
+``test=truncate``              PASS      4,920 words of 12 pass twos, all right
 ``test=edges``                 PASS
 ``test=solver``                PASS      ``SOLVE_CYCLES`` 0x0001_0020 after all 23 solves
 ``test=banks``                 PASS
@@ -292,77 +378,53 @@ Run                            Outcome   Figures or cause
 ``test=mbist`` stuck bit       PASS      fail bit 43 alone (``u_part5``, macro B0)
 =============================  ========  ==============================================================
 
-The runs of this revision simulate 271,787 ``clk`` cycles together, against
-341,122 before. Slots of one PRB in ``test=resets`` and ``test=registers``
-and the shorter egress stalls of ``test=stall`` and ``test=registers`` took
-out more than the stimulus added for coverage. The cycles of each run are
-listed below.
+In both seeds of ``test=resets`` the write sweep with ``hresetn`` alone and
+with both resets ended 5 writes with OKAY and aborted 7.
 
-======================  ==========  ==========
-Run                     Before      After
-======================  ==========  ==========
-``test=workload``       70,444      70,444
-``test=resets``         38,629      15,999
-``test=resets`` seed 2  38,603      15,968
-``test=egress_resets``  35,104      35,104
-``test=stall``          22,609      17,609
-``test=truncate``       30,274      34,039
-``test=edges``          20,604      22,059
-``test=solver``         17,284      17,284
-``test=banks``          15,554      15,554
-``test=registers``      37,999      17,284
-``test=mbist``          11,289      11,289
-``test=mbist`` stuck    2,729       2,729
-======================  ==========  ==========
+The runs simulate 391,872 ``clk`` cycles together. The cycles of each run
+in the same sign-off run are listed below.
 
-The twelve runs took 23.7 s of run time together with a load average of
-about 10 on the 15-core machine, with the Verilator build excluded
-(workload 7.4 s, ``test=egress_resets`` and ``test=truncate`` 2.5 s each).
-The same runs before this revision took 29.1 s on a lighter load, and
-39.5 s on a loaded machine.
+======================  ==========
+Run                     Cycles
+======================  ==========
+``test=workload``       70,944
+``test=resets``         29,254
+``test=resets`` seed 2  29,213
+``test=egress_resets``  48,854
+``test=stall``          18,154
+``test=truncate``       68,679
+``test=edges``          24,769
+``test=solver``         35,569
+``test=banks``          31,294
+``test=registers``      20,024
+``test=mbist``          12,389
+``test=mbist`` stuck    2,729
+======================  ==========
 
-The two narrow carriers that ``test=banks`` later gained for DR49 take it
-from 16,619 to 31,294 cycles. In the sign-off runs of that change the run
-took 1.6 s before and 3.0 s after, the second on a more heavily loaded
-machine, and all twelve runs took 30.5 s before and 45.7 s after.
-
-The interface datasheet does not fix where a tile closed by a length error
-ends, so the words of such a tile are checked for their tags and order
-alone. The model fills the tile to its full size with zero words, and the
-RTL closes it at the end of the PRB of the cut, or of the next PRB when the
-shared subcarrier has already opened the next tile. In ``test=truncate``
-P2(0) ends inside subcarrier 47, so tile 1 closes after 12 of its 48
-subcarriers.
+The twelve runs took 31.9 s of simulation together, with the Verilator build
+excluded, on the 15-core machine at a load average of about 9. The longest
+were ``test=workload`` (6.4 s) and ``test=truncate`` (6.3 s). The bench
+group took 41 s in all.
 
 Coverage
 --------------------------------------------------------------------------------
 
-The coverage check of the sign-off tool was run at both levels with the
-present bench (lock, design, bench and coverage groups). It counts the lines
-and branches of the RTL over all twelve runs, with the instances of a module
-counted as one. Neither level has emitted Verilog, so no toggle figure
-applies. The figures are listed below, with those of the bench before this
-revision. Both levels need 90 % of each.
+The coverage check of the sign-off tool was run at both levels on commit
+3a6fade (design, bench and coverage groups). It counts the lines and
+branches of the RTL over all twelve runs, with the instances of a module
+counted as one. The partition level takes its counts from the eight
+instances of the same runs. Neither level has emitted Verilog, so no toggle
+figure applies. Both levels need 90 % of each. The figures are listed below.
 
-==============  =========================  =========================
-Level           Before                     After
-==============  =========================  =========================
-``ulrx``        lines 97.2 % (2,270 of     lines 97.5 % (2,267 of
-                2,336), branches 94.6 %    2,325), branches 95.3 %
-                (1,159 of 1,225)           (1,145 of 1,201)
-``ulrx_part``   lines 100 % (749 of 749),  lines 100 % (749 of 749),
-                branches 99.1 % (346 of    branches 99.7 % (346 of
-                349)                       347)
-==============  =========================  =========================
+==============  ===================================  ===================================
+Level           Lines                                Branches
+==============  ===================================  ===================================
+``ulrx``        98.5 % (2,943 of 2,989)              96.9 % (1,512 of 1,561)
+``ulrx_part``   100 % (798 of 798)                   99.7 % (354 of 355)
+==============  ===================================  ===================================
 
-The solver's RTL changed between the two runs of ``ulrx``, which moves its
-totals. Outside the solver, coefficient generator, CORDIC and reciprocal,
-ten branches of the top level were open before and two are open now. Five
-of the other eight are reached by the new stimulus and three are left out
-as unreachable.
-
-The stimulus added for coverage reaches the following paths, each of which
-was seen in the counts of its own run.
+The runs reach the following paths through stimulus made for them, each of
+which was seen in the counts of its own run.
 
 - A pass two that ends inside the subcarrier that two tiles share, which
   makes the dealer close the next tile after one more PRB.
@@ -377,24 +439,24 @@ was seen in the counts of its own run.
 - A second carrier written into a bank while the first waits in the other
   bank and no bank is in use.
 
-Three entries of ``[[coverage.exclude]]`` leave out points that no input
-can reach. They are listed below. An entry matches whole lines, so the
-parser's entry also takes the default of its word decode, which is reached
-and does nothing, and the partition's entry takes both arms of its select.
+Two entries of ``[[coverage.exclude]]`` at the top level leave out points
+that no input can reach, three points in all. They are listed below. An
+entry matches whole lines, so the parser's entry also takes the default of
+its word decode, which is reached and does nothing. The partition level has
+no entry.
 
 =====================  ========================================  =================================================
 Module                 Point                                     Reason
 =====================  ========================================  =================================================
 ``ulrx_bank_manager``  default of the solve state                the state register holds the six listed codes
 ``ulrx_parser``        default of the parser state               the state register holds the five listed codes
-``ulrx_part``          bank tag taken from a word that is both   a pass-two tile is 14 words for each of at least
-                       the first and the last of a tile          three subcarriers (interface datasheet, tile
-                                                                 transfers)
 =====================  ========================================  =================================================
 
-The points below outside the solver are reachable and stay open. The
-solver, coefficient generator, CORDIC and reciprocal hold the rest of the
-open points of ``ulrx``, which are listed in the coverage report.
+The two branches below are the only open points outside the solver,
+coefficient generator, CORDIC and reciprocal. Both are reachable. The
+second is also the one open branch of the partition level. The four solver
+modules hold the other 47 open branches of ``ulrx``, which the coverage
+report lists with its 46 open lines.
 
 - The parser in its header state with the ingress held by BIST. A header
   reaches the parser in the cycle in which a BIST start is accepted. The
@@ -693,3 +755,11 @@ covered by the top-level bench (``test=resets`` and ``test=egress_resets``).
 Resets shorter than the minimum, the partition on its own and the netlists
 are not simulated in four states.
 
+BIST select window
+================================================================================
+
+No macro of a partition may be enabled in the cycle in which the
+partition's registered BIST select changes, nor in the two cycles after it.
+The project's own bench in ``tests/unit/select`` checks this window. It
+binds a checker into every partition and runs ``test=mbist``, the
+``test=mbist`` run with a stuck macro bit and ``test=resets``.
