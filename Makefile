@@ -91,7 +91,7 @@ stage_inputs.detail_route   = $(SETUP) flow/scripts/detail_route.tcl flow/script
 stage_inputs.eco            = $(SETUP) flow/scripts/eco.tcl flow/scripts/eco_route.tcl \
                               flow/scripts/eco_restore.tcl flow/scripts/extract.tcl \
                               flow/scripts/case_analysis.tcl
-stage_inputs.eco_swap       = $(SETUP) flow/scripts/eco_swap.tcl
+stage_inputs.eco_swap       = $(SETUP) flow/scripts/eco_swap.tcl flow/scripts/case_analysis.tcl
 stage_inputs.final          = $(SETUP) flow/scripts/final.tcl flow/scripts/supply_pins.tcl
 stage_inputs.views          = $(SETUP) flow/scripts/views.tcl flow/scripts/partition_lef.tcl \
                               flow/scripts/view_checks.tcl

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] case_analysis.tcl]
 
 load_stage_corners 12_eco
 set ::clock_tree_built 1
@@ -18,6 +19,18 @@ restrict_cells
 # paths under 5 ps. A swap keeps every wire, so nothing is routed again.
 foreach corner {slow fast} {
   read_spef -corner $corner $build/12_eco.spef
+}
+
+# The partition's registered BIST select is unheld here, so the BIST paths to
+# the SRAMs, which only mbist times, are swapped with the functional ones.
+# Run release_3's partition missed mbist setup by 6.8 ps at SS on a BIST write
+# data pin. The top holds no BIST select, and its scan ports stay held.
+foreach {value objects} [case_analysis_objects] {
+  foreach pin $objects {
+    if {[string match bist_sel* [get_full_name $pin]]} {
+      unset_case_analysis $pin
+    }
+  }
 }
 
 proc slack_table {} {
