@@ -262,5 +262,11 @@ report_checks -path_delay min -group_path_count 3 -format end
 report_checks -path_delay max -fields {slew cap input_pins} -digits 1
 report_checks -path_delay min -fields {slew cap input_pins} -digits 1
 
+# BIST select into the partitions
+set select [get_pins -quiet u_part*/bist_sel]
+if {$select ne ""} {
+  report_checks -through $select -path_delay min_max -fields {slew cap} -digits 1
+}
+
 record done
 close $out
