@@ -469,28 +469,25 @@ report lists with its 46 open lines.
 Mutants
 --------------------------------------------------------------------------------
 
-The mutant runs of the sign-off tool were repeated at both levels with the
-present bench, on the default draw. The counts are listed below, with the
-two earlier revisions of the bench for comparison.
+The mutant check of the sign-off tool was run with the default draw at the
+top level on commit 3a6fade, beside the design, bench and coverage groups,
+and at the partition level in the sign-off of release build release_3 on
+commit 2615d82, whose bench is the same. The counts below leave out mutants
+that the tool finds equivalent.
 
-==============  ====================  ====================  ====================
-Level           First bench           Previous revision     This revision
-==============  ====================  ====================  ====================
-``ulrx``        26 of 30, 17 of 20    28 of 30, 19 of 20    28 of 30, 19 of 20
-``ulrx_part``   28 of 30, 18 of 20    29 of 30, 20 of 20    29 of 30, 20 of 20
-==============  ====================  ====================  ====================
+==============  ====================  ====================
+Level           Main draw             Control draw
+==============  ====================  ====================
+``ulrx``        27 of 30              19 of 20
+``ulrx_part``   30 of 30              20 of 20
+==============  ====================  ====================
 
-The survivors are the four described below. With three threads the mutant
-check took 945 s at the top level and 401 s at the partition level, build
-included, before the watchdog limit was lowered. With the lower limit a
-hung run of ``test=mbist`` ends after 29 us of simulated time and 3.1 s of
-run time, where it took 11 s to 14 s before. The last runs, with two
-threads for the top and one for the partition beside it, took 1,207 s and
-844 s.
+With the lower watchdog limit a hung run of ``test=mbist`` ends after 29 us
+of simulated time and 3.1 s of run time. The top level's run of the four
+groups ended after 826 s.
 
-Each survivor of the earlier revisions was repeated from its command file.
-The following checks were added for them, and each was seen to fail on its
-mutant.
+The following checks of the bench were added for survivors of earlier
+draws, and each was seen to fail on its mutant.
 
 - ``SOLVE_CYCLES`` compared with 32 and 256 after every solve. An
   iteration count that was loaded in every cycle of iteration 0 read 1.
@@ -506,76 +503,55 @@ mutant.
 - The egress sweep. A lane's soft-symbol start pulse that kept its value
   through a core reset started a division of stale data at the release, and
   the next pass then left a stray word.
+- The pairs at the noise limit in ``test=solver``. Bit 15 of ``u_part4``'s
+  first diagonal sum inverted at its register moves rho_0 by a few LSBs of
+  the noise test's comparison.
+- A solve that waits for every tile open at the end of its pass one.
 
-Three mutants of the top level and one of the partition level survive. None
-of them changes a port of ``ulrx`` in a way that the documents fix.
+Three mutants of the main draw and one of the control draw survive at the
+top level. None of them changes a port of ``ulrx`` in a way that the
+documents fix. The tool's number for each is given in brackets.
 
-- The Gold generators advancing during an orphan pass. The generator state
-  reaches only the dealer's data register, whose clock is enabled for the
-  body words of a pass that is not an orphan, and every such pass reloads
-  both generators and the ``c_init`` product at its header. The dealer
-  starts only when the reload is ready.
-- An estimate macro enabled in every idle cycle. The extra enables are reads
-  of a coefficient word, since the write enable is unchanged. The equalizer
-  captures the macro output only in the cycle after its own read of the same
-  macro, so no output uses the extra reads.
-- The core side's seen-low flag inverted. The flag guards a request that is
-  already high when the core leaves reset. The fabric drops its request when
-  it sees ``FABRIC_STATUS`` bit 0 high, 2 to 3 ``hclk`` cycles after the core
-  enters reset, and raises a new one only after the flag falls 2 to 3
-  ``hclk`` cycles after the core has left it. With the minimum reset of 16
-  ``clk`` cycles no request is high at the release. What remains is one
-  extra ``clk`` cycle in every crossing, within the round trip of about 8
-  ``hclk`` cycles that the interface datasheet gives.
-- The partition's in-tile flag held low, which lets a correlation matrix
-  leave inside a tile. The hub's merger routes correlation words by
-  ``sym_kind`` and counts tags on soft symbols alone, so only the timing of
-  the egress words changes. The order rule of the partition's result port
-  is visible at the partition's ports only, which this bench does not see.
-
-Survivors after the slice changes
---------------------------------------------------------------------------------
-
-The flop enables of the spine and hub slices moved the draw, and the clock
-gates returned to the result and egress slices keep it where it moved. With
-the solver's noise test the top caught 26 of 30 of the main draw and 18 of
-20 of the control draw. The pairs at the noise limit in ``test=solver``
-then caught bit 15 of ``u_part4``'s first diagonal sum inverted at its
-register, which moves rho_0 by a few LSBs of the noise test's comparison,
-and the top catches 27 of 30. The three survivors of the main draw and the
-two of the control draw are listed below.
-
-- The Gold generators advancing during an orphan pass, and an estimate
-  macro of ``u_part7`` enabled in every idle cycle, as described above.
-- Bit 0 of the count of ``u_part5``'s record FIFO inverted at the adder.
-  The count then steps by one in every cycle without a push or a pop, so
-  the FIFO can report no room while it holds one or two records and room
-  while it holds three. No room only delays the opening of the next tile
-  by a cycle. Room with three records would let a fourth record overwrite
-  the oldest, but a record is pushed only when the last word of its tile
-  enters the spine, and the partition takes that word only into a bank
-  freed by the end of an equalization. With three records held, the two
-  banks belong to the second and third tiles, and the second tile's
-  equalization cannot end before its 120 or more soft symbols leave, which
-  follow the last soft symbol of the first tile. That symbol pops the
-  oldest record first. What remains is the cycle in which a fourth tile's
-  first words are taken at ``in_ready``, which the interface datasheet
-  leaves free.
-- The end of the estimation phase inverted in ``u_part0``. Lane 0 is then
+- The Gold generators advancing during an orphan pass (15, ``!orphan``
+  stuck at 1 in ``ulrx_parser``). The generator state reaches only the
+  dealer's data register, whose clock is enabled for the body words of a
+  pass that is not an orphan, and every such pass reloads both generators
+  and the ``c_init`` product at its header. The dealer starts only when the
+  reload is ready.
+- An estimate macro of ``u_part7`` enabled in every idle cycle (27,
+  ``coef_hit`` stuck at 1 in ``ulrx_part_coef_bank``). The extra enables are
+  reads of a coefficient word, since the write enable is unchanged. The
+  equalizer captures the macro output only in the cycle after its own read
+  of the same macro, so no output uses the extra reads.
+- Bit 0 of the count of ``u_part5``'s record FIFO inverted at the adder
+  (29, in ``ulrx_record_fifo``). The count then steps by one in every cycle
+  without a push or a pop, so the FIFO can report no room while it holds
+  one or two records and room while it holds three. No room only delays
+  the opening of the next tile by a cycle. Room with three records would
+  let a fourth record overwrite the oldest, but a record is pushed only
+  when the last word of its tile enters the spine, and the partition takes
+  that word only into a bank freed by the end of an equalization. With
+  three records held, the two banks belong to the second and third tiles,
+  and the second tile's equalization cannot end before its 120 or more soft
+  symbols leave, which follow the last soft symbol of the first tile. That
+  symbol pops the oldest record first. What remains is the cycle in which a
+  fourth tile's first words are taken at ``in_ready``, which the interface
+  datasheet leaves free.
+- The end of the estimation phase inverted in ``u_part0`` (91, control
+  draw, ``cycle == 5'd6`` in ``ulrx_part_equalizer``). Lane 0 is then
   started in every cycle of the last estimation period but the seventh, so
   its last start comes one cycle after the designed one, and every soft
   symbol stays right. Only the partition's result timing moves.
-- The core side's seen-low flag inverted, as described above.
 
 The record FIFO survivor was also run against a case made for it: two
 carriers of 96 PRB (24 tiles a pass) and one of 8 PRB, with ``out_ready``
 low in 40 % of the cycles at random and held low for 6,000 and 4,000
-cycles in the middle of the two long passes two. The mutant passed it, with 24,000
-egress words right, and ended 47 cycles earlier than the design. The case
-was not added to the runs, since it cannot fail on this mutant and the
-twelve runs are the bench's limit.
+cycles in the middle of the two long passes two. The mutant passed it,
+with 24,000 egress words right, and ended 47 cycles earlier than the
+design. The case was not added to the runs, since it cannot fail on this
+mutant and the twelve runs are the bench's limit.
 
-Gate-level runs were not repeated for this revision of the bench.
+The partition level has no survivor.
 
 Scan shift simulation
 ================================================================================
