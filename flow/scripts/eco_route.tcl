@@ -181,13 +181,16 @@ utl::info FLW 93 "$deleted unchanged nets deleted for routing, the wires of $fix
 # ------------------------------------------------------------------------------
 # Detailed routing
 # ------------------------------------------------------------------------------
-# Markers that remain after eight passes are left to the ECO stage, which
-# routes the unchanged nets they name in its next attempt.
+# Markers that remain after six passes are left to the ECO stage, which
+# routes the unchanged nets they name in its next attempt. The router's
+# seventh pass works on stubborn tiles, and on the top of release build
+# release_3 it grew past 44 GB with 76 markers left and was stopped by the
+# out-of-memory killer.
 file delete $reports/eco_drc.rpt
 set_thread_count $::env(NUM_CORES)
 detailed_route \
   -output_drc $reports/eco_drc.rpt \
-  -droute_end_iter 8 \
+  -droute_end_iter 6 \
   -verbose 1
 
 # The unchanged nets whose obstructions meet a marker
