@@ -181,16 +181,17 @@ utl::info FLW 93 "$deleted unchanged nets deleted for routing, the wires of $fix
 # ------------------------------------------------------------------------------
 # Detailed routing
 # ------------------------------------------------------------------------------
-# Markers that remain after six passes are left to the ECO stage, which
-# routes the unchanged nets they name in its next attempt. The router's
-# seventh pass works on stubborn tiles, and on the top of release build
+# Markers that remain after six passes (0 to 5) are left to the ECO stage,
+# which routes the unchanged nets they name in its next attempt. The
+# router's pass 6 works on stubborn tiles, and on the top of release build
 # release_3 it grew past 44 GB with 76 markers left and was stopped by the
-# out-of-memory killer.
+# out-of-memory killer. The router runs the pass that -droute_end_iter
+# names, so the limit is 5.
 file delete $reports/eco_drc.rpt
 set_thread_count $::env(NUM_CORES)
 detailed_route \
   -output_drc $reports/eco_drc.rpt \
-  -droute_end_iter 6 \
+  -droute_end_iter 5 \
   -verbose 1
 
 # The unchanged nets whose obstructions meet a marker
