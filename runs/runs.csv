@@ -96,3 +96,7 @@ release_2,ulrx_part,whole sign-off again on the GDS without dates,12.4,0.0,6.0,0
 release_2,ulrx,sign-off of the top after the second ECO round,5.0,0.0,0.2,0,0,317744,"release build at commit a828ab8: ECO with 26 ps hold uncertainty on 124 registers behind partition outputs, 214 cells added (159 before); flat timing passes (hold -1.5 ps before); sign-off in three runs: every check passes but size (levels, power and IR again after the GDS without dates; DRC 0 markers beyond stock classes in 1193 of 5963 windows, LVS passes)"
 ci_22,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,"commit 457f7cb (GDS written again without dates); 7 passed 0 failed in 769 s beside the top's power and IR sign-off"
 ci_23,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,"commit 9eaa791, the landing candidate (flow as 457f7cb; records, README and pending rows after it); 7 passed 0 failed in 782 s"
+ci_24,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,"commit 6f112ed (bench cases for the register response across a core reset and the pass cuts, own check of the BIST select window); 8 passed 0 failed in 835 s"
+release_3,ulrx_part,sign-off before the swap stage's change,-6.8,-9.1,8.8,0,0,38579,"release build of the mended RTL from a clean clone of commit 7ef3d53: 79668 synthesized cells, 1031 hold buffers at the tree, detailed route 3911 s with 0 markers; every check passes but slack, setup -6.8 ps at SS in mbist on 2 of 16696 endpoints (u_mbist.element[0]_reg to tile store wd_in[126]), which the swap stage did not time"
+release_3,ulrx_part,whole sign-off after the swap stage's change,9.5,0.0,2.3,0,0,38579,"eco_swap of commit 2615d82 times the BIST paths to the SRAMs: 314 Vt swaps, -176.4 to +9.5 ps on the union of func and mbist; LEF equal, Liberty views changed; SIGNOFF PASS with 28 checks in 4985 s at -j 3; hold +2.3 ps at FF on tile_word_data[118] to a tile store macro (+8.8 ps before); IR 0.519 and 0.502 %; power 75.44 mW (estimate); mutants 30 of 30 and 20 of 20"
+ci_25,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,"commit 25bfab9 (flat timing logs the BIST select paths, testbench notes, ECO routing after six passes); 8 passed 0 failed in 714 s"

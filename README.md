@@ -14,31 +14,36 @@ lanes. The design has 64 SRAM macros.
 
 ![Routed top of the release build (run release_2): eight partitions in blue, the hub's cells west of the notch and the spine between the rows](runs/ulrx_routed.png)
 
-The design is **not signed off**. The RTL is frozen at commit `add8801`
-(specification, section RTL freeze). Both levels were rebuilt to GDS from a
-clean checkout by `make signoff` in the release build (run `release_1`),
-and the top's ECO, Vt swap and final stages were run again in that build
-after the ECO's hold margin behind partition outputs was raised (run
-`release_2`, runs/release_2.rst). The partition of that build is signed
-off: SIGNOFF PASS with 28 checks on its final GDS, among them slack in
-every mode at SS, TT and FF (setup +12.4 ps, hold +6.0 ps), clock and pin
-slew, routing, DRC, LVS, every gate-level run and static IR (0.523 % and
-0.660 % of a 0.7 % share).
+The design is **not signed off**. The RTL was frozen at commit `add8801`
+(specification, section RTL freeze) and changed once after freeze, at
+commit `7ef3d53`, for three failing cases: a register read met by a core
+reset, a pass-two cut at a PRB boundary and a pass-one cut after some
+shares had ended. The same commit times the BIST select from the spine into
+the partitions at speed in the func and mbist modes. Both levels were then
+built again from a clean clone in release build `release_3`
+(runs/release_3.rst).
 
-The top is not signed off. Its own logic is 45,948 cells against a ceiling
-of 42,000, a miss that stands at freeze. Every check was run on the top of
-run `release_2`, in three runs on one database (levels, power and IR a
-second time after the partition's GDS was written without dates), and every
-one of them passes but size: setup +5.0 ps at SS and hold +0.2 ps at FF in
-every mode, clock pin slew 50.67 ps at TT, routing, DRC, LVS, grid,
-crossings, every gate-level run, and static IR at 1.193 % and 1.524 % with
-the partitions at their own run's power. Flat timing across both levels and
-per-instance IR pass. The 68 DRC markers of the previous top (run
-`top_eco_1`), where its pin stage had moved the supply pins a few nanometres
-off the M9 straps (runs/top_pins_1.rst), are gone. A whole sign-off run of
-the top, which would compare its figures with runs/signoff.csv, has not been
-made, since the DRC deck needs about 30 GB for over an hour and does not fit
-beside the other checks on this machine.
+The partition of that build is signed off: SIGNOFF PASS with 28 checks on
+its final GDS, among them slack in every mode at SS, TT and FF (setup
++9.5 ps, hold +2.3 ps), clock and pin slew, routing, DRC, LVS, every
+gate-level run, mutants and static IR (0.519 % and 0.502 % of a 0.7 %
+share).
+
+The top is not signed off. Its own logic is 46,260 cells against a ceiling
+of 42,000, a miss that stands at freeze. The top of `release_3` has 51
+router markers, 4 of them shorts, that the ECO stage's routing of its
+changed nets left after four attempts, and its hold at FF is -0.1 ps on one
+scan link from `u_spine/bist_fail[4]_reg` into the hub's register response,
+in the final stage's extraction and in flat timing. Sign-off of this top
+was run on its logic and function checks (equivalence, RTL match, structure,
+crossings, placement and every gate-level run pass). Routing, DRC, LVS,
+power and static IR were not run on it. The BIST select from the spine to
+each partition now meets a single cycle in func and mbist, with +42.4 ps of
+setup at SS and +82.2 ps of hold at FF in flat timing.
+
+Every ECO of the project is a stage of the flow (eco and eco_swap on the
+routed database), run again in each build. No ECO script or metal patch
+stands outside the flow.
 
 ## Targets and results
 
@@ -48,33 +53,35 @@ are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile time x lanes (partition goal) | at most 12,000 | 5,496 x 2 = 10,992 | `release_1`, run `test=workload` |
+| Tile time x lanes (partition goal) | at most 12,000 | 5,496 x 2 = 10,992 | partition sign-off of `release_3`, run `test=workload` |
 | Solver iteration (top goal) | at most 32 cycles | 32 | same run |
-| Bench runs, both levels | all pass | 15 of 15 items and 16 of 16 | `release_1`, runs/top_size_2.rst |
-| Coverage, partition and top | 90 % of lines and branches | 100 % and 100 %; 98.5 % and 96.9 % | `release_1`, runs/top_size_2.rst |
-| Mutants, partition and top | 26 of 30 and 14 of 20 | 30 and 20; 27 and 18 | `release_1`, runs/mutants_1.rst |
-| Partition cells (planned 54,000) | at most 81,000 | 75,639 as sign-off counts them (79,668 synthesized); 84,586 placed | runs/release_1.rst |
-| Top's own cells (planned 28,000) | at most 42,000 | 45,948 as sign-off counts them (48,491 synthesized); 64,704 cells placed and routed with buffers and hold cells in the release build | run `top_size_2`, runs/release_2.rst |
-| Partition setup, routed, every mode | not negative | +12.4 ps at SS, the lowest of every mode and corner | runs/release_1.rst |
-| Partition hold, routed, every mode | not negative | +6.0 ps at FF on an SRAM write data input | runs/release_1.rst |
-| Partition slew and clock slew | Liberty's 320 ps; 60 ps at TT | 306.3 ps at FF, 292.4 ps at SS; 51.7 ps at TT | runs/release_1.rst |
-| Partition routing, DRC and LVS | clean | 0 router markers, routing, DRC (82 of 406 windows) and LVS pass | runs/release_1.rst |
-| Top setup, placed, SS | -50 ps or better | -1.0 ps, TNS -3.5 ps, on the frozen RTL with the denser grid (ideal clocks) | runs/top_route_7.rst |
-| Top setup after the tree and after global routing, SS | not negative | +3.5 ps after the tree (hold +14.1 ps, 1,195 hold buffers); -6.7 ps on one endpoint after global routing and its repairs, hold +12.9 ps, no overflow | runs/release_1.rst |
-| Top setup and hold, routed, every mode | not negative | +5.0 ps at SS and +0.2 ps at FF in every mode; electrical and clocks pass (clock pin slew 50.67 ps at TT) | runs/release_2.rst |
-| Top routing, DRC and LVS | clean | 0 router markers; routing, LVS and DRC (1,193 of 5,963 windows) pass in sign-off on the release build | runs/release_2.rst |
+| Bench runs, both levels | all pass | 15 of 15 items (partition, `release_3`) and 16 of 16 (top, commit 3a6fade) | doc/units/testbench.rst, runs/release_3.rst |
+| Coverage, partition and top | 90 % of lines and branches | 100 % and 99.7 %; 98.5 % and 96.9 % | doc/units/testbench.rst |
+| Mutants, partition and top | 26 of 30 and 14 of 20 | 30 and 20; 27 and 19 | partition `release_3`, top commit 3a6fade |
+| Partition cells (planned 54,000) | at most 81,000 | 75,639 as sign-off counts them (79,668 synthesized) | runs/release_3.rst |
+| Top's own cells (planned 28,000) | at most 42,000 | 46,260 as sign-off counts them (48,762 synthesized) | runs/release_3.rst |
+| Partition setup, routed, every mode | not negative | +9.5 ps at SS, the lowest of every mode and corner | runs/release_3.rst |
+| Partition hold, routed, every mode | not negative | +2.3 ps at FF on an SRAM write data input | runs/release_3.rst |
+| Partition slew and clock slew | Liberty's 320 ps; 60 ps at TT | 275.0 ps at FF, 263.0 ps at SS; 44.7 ps at TT | runs/release_3.rst |
+| Partition routing, DRC and LVS | clean | 0 router markers, routing, DRC (82 of 406 windows) and LVS pass | runs/release_3.rst |
+| Top setup, placed, SS | -50 ps or better | -2.1 ps after placement repair (ideal clocks) | runs/release_3.rst |
+| Top setup after the tree and after global routing, SS | not negative | -20.7 ps after the tree (hold +12.9 ps, 2,441 hold buffers); +1.7 ps after global routing and its repairs, hold +12.1 ps, no overflow | runs/release_3.rst |
+| Top setup and hold, routed, every mode | not negative | **miss**: setup +3.5 ps at SS, hold -0.1 ps at FF on one scan link (final stage's extraction) | runs/release_3.rst |
+| Top routing, DRC and LVS | clean | **miss**: 51 router markers after the ECO stage; routing, DRC and LVS not run | runs/release_3.rst |
 | Partition outline at 54 % | top box 4:3 | 136.08 x 283.50 um, 52.9 % at the floorplan, 54.8 % final | doc/floorplan.rst, runs/release_1.rst |
 | Top bounding box | 4:3, L-shaped | 884.52 x 663.39 um, L of 440,146 um2 | doc/floorplan.rst |
 | Channels between partitions | at most 12 um | 9.72 um | `make check-targets` on release_2 |
 | Bumps | 50 um pitch, none over the notch | 171, pads clear of the notch by 9.26 um | doc/bump_map.csv, `make check-targets` |
 | Scan shift, partition final netlist | every chain | pass, 8 chains of 978 and 979 flops (7,828 flops) | runs/release_1.rst |
 | Scan shift, top final netlist | every chain | pass, 73 chains with 69,169 flops | runs/release_2.rst |
-| Four-state reset | no unknown control output | pass (79,160 checks) | `make reset-x` |
+| Four-state reset | no unknown control output | pass (79,160 checks) | `make reset-x` on commit 25bfab9 |
 | SLVT share, final | at most 35 % | partition 1.8 %, top 5.3 % | `make check-targets` on release_2 |
-| Partition static IR at peak power (75.4 mW, estimate) | 0.7 % a rail | VDD 0.523 %, VSS 0.660 % | runs/release_1.rst |
-| Top static IR at peak power (estimate) | 1.7 % a rail | VDD 1.193 %, VSS 1.524 % (sign-off's IR check on the release build, partitions at 75.41 mW each, 626.5 mW in all); 4.58 % and 5.52 % on the old grid | runs/release_2.rst, runs/top_ir_1.rst |
-| Per-instance IR, partition and top together | 2.4 % a rail | 1.20 to 1.81 % at peak, 2.26 % at 1.25 times, worst u_part4 on VSS; all sixteen pass (from the IR run of the row above) | runs/release_2.rst |
-| Flat timing across both levels | not negative | pass: setup +5.0 ps at SS, hold +0.2 ps at FF in every mode | runs/release_2.rst |
+| Partition static IR at peak power (75.44 mW, estimate) | 0.7 % a rail | VDD 0.519 %, VSS 0.502 % | runs/release_3.rst |
+| Top static IR at peak power (estimate) | 1.7 % a rail | not run on `release_3`; VDD 1.193 %, VSS 1.524 % on `release_2`, before the RTL change of commit 7ef3d53 | runs/release_2.rst |
+| Per-instance IR, partition and top together | 2.4 % a rail | not run on `release_3`; 1.20 to 1.81 % on `release_2` | runs/release_2.rst |
+| Flat timing across both levels | not negative | **miss**: setup +9.5 ps at SS, hold -0.1 ps at FF in every mode (u_spine/bist_fail[4]_reg to u_hub/u_core_regs/response_data[15]_reg) | runs/release_3.rst |
+| BIST select, spine to partitions, func and mbist | one cycle | setup +42.4 ps at SS, hold +82.2 ps at FF (flat timing) | runs/release_3.rst |
+| BIST select window at the macros | March enable after the select | pass, 1,008 select changes in 8 partitions | `make select-check` on commit 25bfab9 |
 
 ## Status
 
