@@ -187,5 +187,59 @@ single cycle, so the three cycles that the RTL allows are not used.
 The four-state reset simulation passes with 79,160 checks and no unknown
 control signal (``make reset-x``), and the BIST select window check passes
 with 1,008 select changes in the eight partitions (``make select-check``).
-Scan shift passes through the partition's 8 chains and traces the top's 73
-chains with 69,169 scan flops, 0 left out.
+Scan shift passes through the partition's 8 chains and the top's 73 chains
+with 69,169 scan flops, none left out (``make scan-shift``). The targets
+check passes (``make check-targets``): SLVT 2.2 % of 84,826 partition cells
+and 4.1 % of 65,678 top cells, utilization 52.9 % at the floorplan and
+54.8 % final, channels 9.72 um, 171 bumps.
+
+6. Sign-off of the top
+================================================================================
+
+The top was signed off on its logic, function and timing checks with
+``signoff run signoff/ulrx.toml --only
+timing,gatesim,equiv,rtl,structure,crossings,levels,size,placement --record
+-j 12``, beside flat timing, scan shift and a CI run. The layout, power and
+deck checks were left out, since the ECO's router markers fail routing
+already and the decks need the machine alone.
+
+::
+
+    OPEN  size         1 of 2 items passed, 86 s
+    PASS  equiv        6 of 6 items passed, 93 s
+    PASS  structure    7 of 7 items passed, 102 s
+    PASS  rtl          7 of 7 items passed, 292 s
+    PASS  gatesim      24 of 24 items passed, 303 s
+    PASS  crossings    9 of 9 items passed, 361 s
+    PASS  placement    4 of 4 items passed, 426 s
+    PASS  parasitics   3 of 3 items passed, 2954 s
+    FAIL  electrical   16 of 19 items passed, 2954 s
+            fail slew/func/FF: 12 pins over; worst u_hub/u_solver/gen_cycle_gate[11].gen_gate.u_gate/u_cell/SE 0.3276 ns (at most 0.32)
+    FAIL  slack        42 of 45 items passed, 2955 s
+            fail hold/func/FF: -0.000124 ns (at least 0), u_spine/bist_fail[4]_reg/QN to u_hub/u_core_regs/response_data[15]_reg/SI; 1 of 14653 endpoints miss
+    PASS  corners      14 of 14 items passed, 2955 s
+
+The worst slack of each mode and corner, read from the check's path
+reports, is listed below.
+
+=======  ==========  ==========  ==========  ==========  ==========  ==========
+Mode     Setup SS    Hold SS     Setup TT    Hold TT     Setup FF    Hold FF
+=======  ==========  ==========  ==========  ==========  ==========  ==========
+func     +10.1 ps    +26.6 ps    +145.6 ps   +13.3 ps    +188.8 ps   -0.1 ps
+shift    +2,228 ps   +26.6 ps    +2,416 ps   +13.3 ps    +2,517 ps   -0.1 ps
+mbist    +10.1 ps    +26.6 ps    +145.6 ps   +13.3 ps    +188.8 ps   -0.1 ps
+=======  ==========  ==========  ==========  ==========  ==========  ==========
+
+The 12 slew misses lie on the scan enable net of the solver's clock gates
+and registers, at FF alone. The ECO stage's own report lists the same 12
+pins after its ``repair_design``.
+
+7. Not run
+================================================================================
+
+The top's routing, grid, macros, power, IR, DRC and LVS checks and its
+bench, coverage and mutant checks were not run on this build. The function
+checks of both levels run in CI on the same RTL. The per-instance IR
+script reads the top's IR run and was not run either. The own checks and
+the top's sign-off ran on a top with 51 router markers, so their figures
+would change with a clean route.

@@ -100,3 +100,5 @@ ci_24,both,CI from a clean clone,not timed,not timed,not timed,not routed,not ro
 release_3,ulrx_part,sign-off before the swap stage's change,-6.8,-9.1,8.8,0,0,38579,"release build of the mended RTL from a clean clone of commit 7ef3d53: 79668 synthesized cells, 1031 hold buffers at the tree, detailed route 3911 s with 0 markers; every check passes but slack, setup -6.8 ps at SS in mbist on 2 of 16696 endpoints (u_mbist.element[0]_reg to tile store wd_in[126]), which the swap stage did not time"
 release_3,ulrx_part,whole sign-off after the swap stage's change,9.5,0.0,2.3,0,0,38579,"eco_swap of commit 2615d82 times the BIST paths to the SRAMs: 314 Vt swaps, -176.4 to +9.5 ps on the union of func and mbist; LEF equal, Liberty views changed; SIGNOFF PASS with 28 checks in 4985 s at -j 3; hold +2.3 ps at FF on tile_word_data[118] to a tile store macro (+8.8 ps before); IR 0.519 and 0.502 %; power 75.44 mW (estimate); mutants 30 of 30 and 20 of 20"
 ci_25,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,"commit 25bfab9 (flat timing logs the BIST select paths, testbench notes, ECO routing after six passes); 8 passed 0 failed in 714 s"
+release_3,ulrx,final and sign-off of the top,10.1,0.0,-0.1,0,51,317221,"top of the mended RTL: 48770 synthesized cells; placement repair -2.1 ps; tree -20.7 ps with 2441 hold buffers; global route +1.7 ps, hold +12.1 ps, no overflow, 1043 s; detailed route 4712 s, 0 markers; ECO 273 Vt swaps and 369 cells, its pass 6 killed three times for memory, 51 router markers after four attempts with a limit of five passes; eco_swap 10 swaps; sign-off of logic, function and timing: hold -0.124 ps at FF on one scan link, slew 327.6 ps at FF on 12 scan enable pins, the rest passes; routing, power, IR, DRC and LVS not run; flat timing hold -0.1 ps at FF; BIST select +42.4 ps setup and +82.2 ps hold"
+ci_26,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,"commit e2d2a53 (ECO router pass limit of five, records of release_3); 8 passed 0 failed in 703 s beside the top's sign-off"

@@ -32,14 +32,16 @@ share).
 The top is not signed off. Its own logic is 46,260 cells against a ceiling
 of 42,000, a miss that stands at freeze. The top of `release_3` has 51
 router markers, 4 of them shorts, that the ECO stage's routing of its
-changed nets left after four attempts, and its hold at FF is -0.1 ps on one
-scan link from `u_spine/bist_fail[4]_reg` into the hub's register response,
-in the final stage's extraction and in flat timing. Sign-off of this top
-was run on its logic and function checks (equivalence, RTL match, structure,
-crossings, placement and every gate-level run pass). Routing, DRC, LVS,
-power and static IR were not run on it. The BIST select from the spine to
-each partition now meets a single cycle in func and mbist, with +42.4 ps of
-setup at SS and +82.2 ps of hold at FF in flat timing.
+changed nets left after four attempts. Its sign-off was run on the logic,
+function and timing checks. Equivalence, RTL match, structure, crossings,
+placement, corners, parasitics and every gate-level run pass. Slack fails
+hold at FF by 0.124 ps on one scan link, from `u_spine/bist_fail[4]_reg`
+into the hub's register response, in every mode (setup passes at SS, TT
+and FF), and electrical fails slew at FF on 12 scan enable pins of the
+solver (327.6 ps against 320 ps). Routing, DRC, LVS, power and static IR
+were not run on this top. The BIST select from the spine to each partition
+now meets a single cycle in func and mbist, with +42.4 ps of setup at SS
+and +82.2 ps of hold at FF in flat timing.
 
 Every ECO of the project is a stage of the flow (eco and eco_swap on the
 routed database), run again in each build. No ECO script or metal patch
@@ -66,16 +68,16 @@ are estimates.
 | Partition routing, DRC and LVS | clean | 0 router markers, routing, DRC (82 of 406 windows) and LVS pass | runs/release_3.rst |
 | Top setup, placed, SS | -50 ps or better | -2.1 ps after placement repair (ideal clocks) | runs/release_3.rst |
 | Top setup after the tree and after global routing, SS | not negative | -20.7 ps after the tree (hold +12.9 ps, 2,441 hold buffers); +1.7 ps after global routing and its repairs, hold +12.1 ps, no overflow | runs/release_3.rst |
-| Top setup and hold, routed, every mode | not negative | **miss**: setup +3.5 ps at SS, hold -0.1 ps at FF on one scan link (final stage's extraction) | runs/release_3.rst |
+| Top setup and hold, routed, every mode | not negative | **miss**: hold -0.124 ps at FF on one scan link in every mode; setup passes at SS, TT and FF; electrical fails slew at FF on 12 pins (327.6 ps against 320 ps) | runs/release_3.rst |
 | Top routing, DRC and LVS | clean | **miss**: 51 router markers after the ECO stage; routing, DRC and LVS not run | runs/release_3.rst |
-| Partition outline at 54 % | top box 4:3 | 136.08 x 283.50 um, 52.9 % at the floorplan, 54.8 % final | doc/floorplan.rst, runs/release_1.rst |
+| Partition outline at 54 % | top box 4:3 | 136.08 x 283.50 um, 52.9 % at the floorplan, 54.8 % final | doc/floorplan.rst, `make check-targets` on release_3 |
 | Top bounding box | 4:3, L-shaped | 884.52 x 663.39 um, L of 440,146 um2 | doc/floorplan.rst |
-| Channels between partitions | at most 12 um | 9.72 um | `make check-targets` on release_2 |
+| Channels between partitions | at most 12 um | 9.72 um | `make check-targets` on release_3 |
 | Bumps | 50 um pitch, none over the notch | 171, pads clear of the notch by 9.26 um | doc/bump_map.csv, `make check-targets` |
-| Scan shift, partition final netlist | every chain | pass, 8 chains of 978 and 979 flops (7,828 flops) | runs/release_1.rst |
-| Scan shift, top final netlist | every chain | pass, 73 chains with 69,169 flops | runs/release_2.rst |
+| Scan shift, partition final netlist | every chain | pass, 8 chains of 978 and 979 flops (7,828 flops) | runs/release_3.rst |
+| Scan shift, top final netlist | every chain | pass, 73 chains with 69,169 flops | runs/release_3.rst |
 | Four-state reset | no unknown control output | pass (79,160 checks) | `make reset-x` on commit 25bfab9 |
-| SLVT share, final | at most 35 % | partition 1.8 %, top 5.3 % | `make check-targets` on release_2 |
+| SLVT share, final | at most 35 % | partition 2.2 %, top 4.1 % | `make check-targets` on release_3 |
 | Partition static IR at peak power (75.44 mW, estimate) | 0.7 % a rail | VDD 0.519 %, VSS 0.502 % | runs/release_3.rst |
 | Top static IR at peak power (estimate) | 1.7 % a rail | not run on `release_3`; VDD 1.193 %, VSS 1.524 % on `release_2`, before the RTL change of commit 7ef3d53 | runs/release_2.rst |
 | Per-instance IR, partition and top together | 2.4 % a rail | not run on `release_3`; 1.20 to 1.81 % on `release_2` | runs/release_2.rst |
