@@ -218,6 +218,19 @@ already and the decks need the machine alone.
     FAIL  slack        42 of 45 items passed, 2955 s
             fail hold/func/FF: -0.000124 ns (at least 0), u_spine/bist_fail[4]_reg/QN to u_hub/u_core_regs/response_data[15]_reg/SI; 1 of 14653 endpoints miss
     PASS  corners      14 of 14 items passed, 2955 s
+    PASS  clocks       24 of 24 items passed, 4397 s
+    PASS  constrained  26 of 26 items passed, 4397 s
+    PASS  sdc          30 of 30 items passed, 4397 s
+    PASS  exceptions   3 of 3 items passed, 4397 s
+    PASS  levels       1 of 1 items passed, 0 s
+    N/A   record       11 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL ulrx (not signed off): 13 passed; failed: slack, electrical; open: size; not applicable: record; not run: lock, design, bench, coverage, mutants, frozen, macros, grid, routing, antenna, power, ir, drc, lvs, rebuilt, goals, faults
+
+The run took 4,397 s. Clock pin slew is 58.4 ps at TT against 60 ps, on
+``u_fabric/request_address[3]_reg``, and the port register skew of ``clk``
+is 27.5 ps at SS against 50 ps. The worst setup path runs from
+``u_hub/u_coef_gen/pick_slot[8]_reg`` into the solver's dot product. The
+figures of this run were written to runs/signoff.csv.
 
 The worst slack of each mode and corner, read from the check's path
 reports, is listed below.

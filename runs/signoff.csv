@@ -6,18 +6,18 @@ ulrx,bench_solver_window_start_ns,33329
 ulrx,bench_tile_cycles,5496
 ulrx,bench_tile_window_end_ns,65242
 ulrx,bench_tile_window_start_ns,42519
-ulrx,cell_area_um2,8250.3
+ulrx,cell_area_um2,8357.85
 ulrx,core_area_um2,585540
 ulrx,die_area_um2,586782
 ulrx,excepted_endpoints,1176
-ulrx,exceptions,38
-ulrx,hold_slack_ns,0.000239
+ulrx,exceptions,36
+ulrx,hold_slack_ns,-0.000124
 ulrx,max_delays_ns,13.5
 ulrx,period_ns,1
 ulrx,power_mw,626.464
-ulrx,setup_slack_ns,0.005003
-ulrx,synth_cells,48491
-ulrx,timed_endpoints,44521
+ulrx,setup_slack_ns,0.010088
+ulrx,synth_cells,48762
+ulrx,timed_endpoints,44550
 ulrx,wire_length_um,844796
 ulrx_part,bench_iteration_cycles,32
 ulrx_part,bench_lanes,2

@@ -34,7 +34,8 @@ of 42,000, a miss that stands at freeze. The top of `release_3` has 51
 router markers, 4 of them shorts, that the ECO stage's routing of its
 changed nets left after four attempts. Its sign-off was run on the logic,
 function and timing checks. Equivalence, RTL match, structure, crossings,
-placement, corners, parasitics and every gate-level run pass. Slack fails
+placement, corners, parasitics, clocks (clock pin slew 58.4 ps at TT),
+constraints, exceptions, levels and every gate-level run pass. Slack fails
 hold at FF by 0.124 ps on one scan link, from `u_spine/bist_fail[4]_reg`
 into the hub's register response, in every mode (setup passes at SS, TT
 and FF), and electrical fails slew at FF on 12 scan enable pins of the
@@ -68,7 +69,7 @@ are estimates.
 | Partition routing, DRC and LVS | clean | 0 router markers, routing, DRC (82 of 406 windows) and LVS pass | runs/release_3.rst |
 | Top setup, placed, SS | -50 ps or better | -2.1 ps after placement repair (ideal clocks) | runs/release_3.rst |
 | Top setup after the tree and after global routing, SS | not negative | -20.7 ps after the tree (hold +12.9 ps, 2,441 hold buffers); +1.7 ps after global routing and its repairs, hold +12.1 ps, no overflow | runs/release_3.rst |
-| Top setup and hold, routed, every mode | not negative | **miss**: hold -0.124 ps at FF on one scan link in every mode; setup passes at SS, TT and FF; electrical fails slew at FF on 12 pins (327.6 ps against 320 ps) | runs/release_3.rst |
+| Top setup and hold, routed, every mode | not negative | **miss**: hold -0.124 ps at FF on one scan link in every mode; setup +10.1 ps at SS; electrical fails slew at FF on 12 pins (327.6 ps against 320 ps); clocks pass (clock pin slew 58.4 ps at TT) | runs/release_3.rst |
 | Top routing, DRC and LVS | clean | **miss**: 51 router markers after the ECO stage; routing, DRC and LVS not run | runs/release_3.rst |
 | Partition outline at 54 % | top box 4:3 | 136.08 x 283.50 um, 52.9 % at the floorplan, 54.8 % final | doc/floorplan.rst, `make check-targets` on release_3 |
 | Top bounding box | 4:3, L-shaped | 884.52 x 663.39 um, L of 440,146 um2 | doc/floorplan.rst |
