@@ -838,7 +838,13 @@ the review cases and 100 PRB for the three determinant cases (+-1,134 Hz,
 are listed below. An exact matrix ends within 1 Hz of the true offsets in 75 of
 the 91 equal-power pairs from +-250 to +-2,500 Hz (25 Hz steps), with a
 median error of 0.3 Hz. Two rows miss by more than 50 Hz, +-250 Hz (68 Hz)
-and +-275 Hz (75 Hz), both just above the floor.
+and +-275 Hz (75 Hz), both just above the floor. On other matrices of the
+same offsets, whose lags round differently, pairs up to about +-330 Hz can
+also end more than 50 Hz off. This was found with the model's solve on 1,000
+matrices of each pair at random scales between half and the whole 1-PRB
+level (7 misses at +-325 Hz, none from +-335 Hz). There the steps are coarse
+and the fits of the eight iterates lie within the keep rule's 2^-10 of each
+other, so the last iterate is kept wherever it ends.
 
 ==============================  =============  ========  =============  ========
 Case                            Exact matrix   Fallback  Slot           Fallback
