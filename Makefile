@@ -89,7 +89,7 @@ stage_inputs.modes_mbist    = $(SETUP) flow/scripts/modes.tcl
 stage_inputs.global_route   = $(SETUP) flow/scripts/global_route.tcl flow/scripts/case_analysis.tcl
 stage_inputs.detail_route   = $(SETUP) flow/scripts/detail_route.tcl flow/scripts/pin_tracks.tcl
 stage_inputs.eco            = $(SETUP) flow/scripts/eco.tcl flow/scripts/eco_route.tcl \
-                              flow/scripts/eco_restore.tcl flow/scripts/extract.tcl \
+                              flow/scripts/extract.tcl \
                               flow/scripts/case_analysis.tcl
 stage_inputs.eco_swap       = $(SETUP) flow/scripts/eco_swap.tcl flow/scripts/case_analysis.tcl
 stage_inputs.final          = $(SETUP) flow/scripts/final.tcl flow/scripts/supply_pins.tcl

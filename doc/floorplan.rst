@@ -196,10 +196,14 @@ paths by Vt swap alone, for at most 100 passes, since a swap keeps every
 wire. Hold is repaired by buffers. At the top, the registers that partition
 outputs reach are repaired with 18 ps more hold uncertainty than the SDC's,
 because the partition's fast view reads those outputs up to 13.5 ps later
-than flat timing does (run ``release_2``). Only new and resized cells are
-placed again. Each net whose pins changed or moved loses its wires, gets its
-guide from a new global route and is routed again, while every other wire
-stays. A database that needs no repair is written unchanged. The stage
+than flat timing does (run ``release_2``). Hold takes 2 ps of margin at
+every register, and the top's slew and capacitance repair takes a quarter of
+margin on slew, because the changed nets are judged by estimates from
+placement. Only new and resized cells are placed again. Each net whose pins
+changed or moved loses its wires and gets its guide from a new global route.
+The detailed router then routes those nets with every other wire in place
+and may move other wires where it must. A database that needs no repair is
+written unchanged. The stage
 reports setup and hold WNS and TNS at SS and FF before and after, with the
 router's marker count, in ``reports/eco_timing.txt``.
 

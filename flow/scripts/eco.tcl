@@ -134,18 +134,28 @@ if {$level eq "ulrx"} {
   utl::info FLW 98 "[llength $part_loads] registers behind partition outputs take 26 ps of hold uncertainty"
 }
 
+# Hold is repaired with 2 ps of margin. The changed nets' estimates from
+# placement gave +0.016 ps at FF on a scan link of release build release_3's
+# top, which extracted read -0.124 ps at sign-off.
 # Arguments: setup margin, hold margin, setup misses allowed, buffer share,
 # passes, iterations, footprint, verbose
-rsz::repair_hold 0.0 0.0 0 0.10 10000 -1 0 0
+set hold_margin [sta::time_ui_sta 2]
+rsz::repair_hold 0.0 $hold_margin 0 0.10 10000 -1 0 0
 if {$level eq "ulrx"} {
   unset_clock_uncertainty -hold $part_loads
 }
 
-# Slew and capacitance over their limits, with the margins of the stage
-# after global routing. Sign-off read 86.1 ps at SS on a partition input
-# that a 66 um M3 wire feeds (limit 80 ps, run top_route_7).
+# Slew and capacitance over their limits. Sign-off read 86.1 ps at SS on a
+# partition input that a 66 um M3 wire feeds (limit 80 ps, run top_route_7).
+# The top's slew takes a quarter of margin, as after global routing, because
+# repair_design judges a net by its estimate from placement. With a tenth it
+# left the top's scan_en net of 12 solver pins, which extracted read 327.6 ps
+# at FF (limit 320 ps, release build release_3). The partition keeps a tenth.
+# Its routed scan_en nets reach 275 ps, within the limit, and a quarter would
+# buffer them again after they have passed sign-off.
+set slew_margin [dict get {ulrx_part 10 ulrx 25} $level]
 lift_case_analysis
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $slew_margin -cap_margin 10
 restore_case_analysis
 
 # Only new and resized cells move, each with a site kept clear on either
@@ -243,96 +253,81 @@ utl::info FLW 90 "ECO: $swapped Vt swaps, $added cells added, $removed removed, 
 # ------------------------------------------------------------------------------
 # Routing of the changed nets
 # ------------------------------------------------------------------------------
-# Each attempt routes the listed nets in a session of its own
-# (eco_route.tcl), which reads 12_eco_placed.odb and writes the nets' new
-# wires and guides to eco_wires.txt. Every attempt thus starts from a fresh
-# reading of the database. A last session (eco_restore.tcl) copies them into
-# 12_eco_placed.odb and writes 12_eco.odb.
+# Each attempt routes in a session of its own (eco_route.tcl), which reads
+# 12_eco_placed.odb, drops the changed nets' wires, routes them with every
+# other net live and writes 12_eco.odb. The router may move unchanged wires
+# too. With unchanged wires held as obstructions instead, the 369 cells of
+# release build release_3's top ended with 51 markers after four attempts.
 #
 # DRT-1231 (a pin without access point) stopped run top_route_5 at a pin
 # whose cell, neighbours and nets the ECO had not touched, in the third pass
 # of a whole-die reroute. Should it name a pin here, the new or resized cells
-# within 2 um of that pin's cell move away with a wider keep-clear. The
-# unchanged nets whose wires meet a marker that remains after an attempt
-# (eco_beside.txt) are routed again in the next. Four attempts at most.
-set route_nets $changed_nets
-set markers    "not routed again"
-set attempts   0
-set near       [ord::microns_to_dbu 2.0]
-for {set attempt 1} {$attempt <= 4 && [dict size $route_nets]} {incr attempt} {
+# within 2 um of that pin's cell move away with a wider keep-clear, and the
+# next attempt starts from the new placement. Four attempts at most.
+set markers  "not routed again"
+set attempts 0
+set near     [ord::microns_to_dbu 2.0]
+for {set attempt 1} {$attempt <= 4 && [dict size $changed_nets]} {incr attempt} {
   set attempts $attempt
   set out [open $build/eco_nets.txt w]
-  puts $out [join [dict keys $route_nets] \n]
+  puts $out [join [dict keys $changed_nets] \n]
   close $out
   save_stage 12_eco_placed
   set failed [catch {
     exec openroad -no_init -exit -threads $::env(NUM_CORES) $scripts/eco_route.tcl \
       > $build/logs/eco_route_$attempt.log 2>@1
   }]
+  if {!$failed} {
+    set markers 0
+    if {[file exists $reports/eco_drc.rpt]} {
+      set in [open $reports/eco_drc.rpt]
+      set markers [regexp -all {violation type} [read $in]]
+      close $in
+    }
+    break
+  }
+
   set in [open $build/logs/eco_route_$attempt.log]
   set log [read $in]
   close $in
-
-  if {$failed} {
-    if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} $log -> inst_name pin_name] &&
-        ![regexp {No access point for (\S+)/([^/\s]+)} $log -> inst_name pin_name]} {
-      utl::error FLW 94 "routing of the changed nets failed, see logs/eco_route_$attempt.log"
-    }
-    if {$attempt == 4} {
-      utl::error FLW 92 "detailed routing stopped on DRT-1231 four times, last at $inst_name/$pin_name"
-    }
-    set box [[$block findInst $inst_name] getBBox]
-    set movers {}
-    foreach inst $placed {
-      set other [$inst getBBox]
-      if {[$other xMin] <= [$box xMax] + $near && [$box xMin] - $near <= [$other xMax] &&
-          [$other yMin] <= [$box yMax] + $near && [$box yMin] - $near <= [$other yMax]} {
-        lappend movers $inst
-      }
-    }
-    if {![llength $movers]} {
-      utl::error FLW 96 "DRT-1231 at $inst_name/$pin_name with no new or resized cell within 2 um"
-    }
-    utl::warn FLW 91 "DRT-1231 at $inst_name/$pin_name, attempt $attempt:\
-      [llength $movers] cells move with [expr {$attempt + 1}] sites kept clear"
-
-    set held {}
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $movers} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-      }
-    }
-    foreach inst $movers {
-      dpl::set_padding_inst $inst [expr {$attempt + 1}] [expr {$attempt + 1}]
-    }
-    detailed_placement
-    foreach inst $held {
-      $inst setPlacementStatus PLACED
-    }
-    continue
+  if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} $log -> inst_name pin_name] &&
+      ![regexp {No access point for (\S+)/([^/\s]+)} $log -> inst_name pin_name]} {
+    utl::error FLW 94 "routing of the changed nets failed, see logs/eco_route_$attempt.log"
   }
+  if {$attempt == 4} {
+    utl::error FLW 92 "detailed routing stopped on DRT-1231 four times, last at $inst_name/$pin_name"
+  }
+  set box [[$block findInst $inst_name] getBBox]
+  set movers {}
+  foreach inst $placed {
+    set other [$inst getBBox]
+    if {[$other xMin] <= [$box xMax] + $near && [$box xMin] - $near <= [$other xMax] &&
+        [$other yMin] <= [$box yMax] + $near && [$box yMin] - $near <= [$other yMax]} {
+      lappend movers $inst
+    }
+  }
+  if {![llength $movers]} {
+    utl::error FLW 96 "DRT-1231 at $inst_name/$pin_name with no new or resized cell within 2 um"
+  }
+  utl::warn FLW 91 "DRT-1231 at $inst_name/$pin_name, attempt $attempt:\
+    [llength $movers] cells move with [expr {$attempt + 1}] sites kept clear"
 
-  set markers 0
-  if {[file exists $reports/eco_drc.rpt]} {
-    set in [open $reports/eco_drc.rpt]
-    set markers [regexp -all {violation type} [read $in]]
-    close $in
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $movers} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
   }
-  set beside {}
-  set in [open $build/eco_beside.txt]
-  foreach name [split [string trim [read $in]] \n] {
-    dict set beside $name 1
+  foreach inst $movers {
+    dpl::set_padding_inst $inst [expr {$attempt + 1}] [expr {$attempt + 1}]
   }
-  close $in
-  if {$markers == 0 || ![dict size $beside]} break
-  utl::warn FLW 97 "$markers markers after attempt $attempt,\
-    [dict size $beside] unchanged nets beside them are routed again"
-  set route_nets [dict merge $route_nets $beside]
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
 }
-if {[dict size $changed_nets]} {
-  exec openroad -no_init -exit $scripts/eco_restore.tcl > $build/logs/eco_restore.log 2>@1
-} else {
+if {![dict size $changed_nets]} {
   save_stage 12_eco
 }
 
@@ -362,6 +357,6 @@ foreach corner {slow fast} {
 puts $out ""
 puts $out "Vt swaps $swapped, cells added $added, removed $removed, resized $resized, moved $moved"
 puts $out "nets changed [dict size $changed_nets], of which $rewired had wires"
-puts $out "nets routed again [dict size $route_nets] in $attempts attempts, router markers $markers"
+puts $out "nets routed again [dict size $changed_nets] in $attempts attempts, router markers $markers"
 close $out
 report_design_area
