@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco_swap.tcl : last setup repair by Vt swap, extracted
+# eco_swap.tcl : last hold and setup repair by Vt swap, extracted
 # ==============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -53,6 +53,60 @@ proc masters {} {
 }
 set masters_before [masters]
 
+# ------------------------------------------------------------------------------
+# Hold by Vt swap
+# ------------------------------------------------------------------------------
+# The ECO stage judges hold by its estimates. Extracted, release build
+# release_3's top read -3.1 ps at FF on the scan link from
+# u_spine/bist_fail[4]_reg, which three hold buffers already held, where the
+# ECO had estimated 2 ps or more. Each cell but the capturing register on a
+# path under 2 ps here takes the next slower Vt, from the start of the path,
+# until the path has 2 ps. A swap is kept only if the path gains and neither
+# the worst setup slack at SS nor the worst hold slack at FF falls.
+proc hold_slack {pin} {
+  return [get_property [find_timing_paths -to $pin -path_delay min -corner fast] slack]
+}
+
+set hold_margin 2.0
+set slower      {SL L L R}
+set misses      {}
+foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
+                -group_path_count 1000 -endpoint_path_count 1] {
+  set cells {}
+  foreach point [get_property $path points] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {$cell ne "" && [get_full_name $cell] ni $cells} {
+      lappend cells [get_full_name $cell]
+    }
+  }
+  lappend misses [get_full_name [get_property $path endpoint]] [lrange $cells 0 end-1]
+}
+
+set hold_swaps 0
+foreach {endpoint cells} $misses {
+  foreach cell $cells {
+    set slack [hold_slack [get_pins $endpoint]]
+    if {$slack >= $hold_margin} break
+    set master [get_property [get_cells $cell] ref_name]
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem vt]} continue
+    set setup_before [sta::worst_slack -corner slow -max]
+    set hold_before  [sta::worst_slack -corner fast -min]
+    replace_cell $cell $stem[dict get $slower $vt]
+    if {[hold_slack [get_pins $endpoint]] <= $slack ||
+        [sta::worst_slack -corner slow -max] < $setup_before ||
+        [sta::worst_slack -corner fast -min] < min($hold_before, $hold_margin)} {
+      replace_cell $cell $master
+    } else {
+      incr hold_swaps
+    }
+  }
+}
+set after_hold [slack_table]
+utl::info FLW 104 "$hold_swaps Vt swaps for hold; hold FF [lindex $before 3] to [lindex $after_hold 3] ps"
+
+# ------------------------------------------------------------------------------
+# Setup by Vt swap
+# ------------------------------------------------------------------------------
 est::set_parasitics_src placement
 rsz::set_max_utilization 0.0
 
@@ -75,12 +129,12 @@ if {[dict size [masters]] != [dict size $masters_before]} {
   utl::error FLW 101 "the Vt swap removed cells"
 }
 
-# A faster cell can take hold slack from the paths through it. Hold is
-# repaired only in the ECO stage, so a swap that breaks hold stops here.
+# A faster cell can take hold slack from the paths through it, so a setup
+# swap that breaks hold stops here.
 foreach corner {slow fast} index {1 3} {
   set hold [lindex $after $index]
-  if {$hold < 0 && $hold < [lindex $before $index]} {
-    utl::error FLW 102 "hold at $corner fell from [lindex $before $index] to $hold ps in the Vt swap"
+  if {$hold < 0 && $hold < [lindex $after_hold $index]} {
+    utl::error FLW 102 "hold at $corner fell from [lindex $after_hold $index] to $hold ps in the Vt swap"
   }
 }
 
@@ -89,9 +143,11 @@ file mkdir $reports
 set out [open $reports/eco_swap.txt w]
 puts $out [format "%-8s %12s %12s %12s %12s" "" "setup SS" "hold SS" "setup FF" "hold FF"]
 puts $out [format "%-8s %12s %12s %12s %12s" before {*}$before]
+puts $out [format "%-8s %12s %12s %12s %12s" hold {*}$after_hold]
 puts $out [format "%-8s %12s %12s %12s %12s" after {*}$after]
 puts $out ""
-puts $out "Vt swaps $swapped, the changed cells' nets estimated from placement"
+puts $out "Vt swaps $swapped, $hold_swaps of them for hold on extracted parasitics,\
+  the setup swaps' changed nets estimated from placement"
 close $out
 utl::info FLW 103 "$swapped Vt swaps; setup SS [lindex $before 0] to [lindex $after 0] ps"
 
