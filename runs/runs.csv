@@ -102,3 +102,6 @@ release_3,ulrx_part,whole sign-off after the swap stage's change,9.5,0.0,2.3,0,0
 ci_25,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,"commit 25bfab9 (flat timing logs the BIST select paths, testbench notes, ECO routing after six passes); 8 passed 0 failed in 714 s"
 release_3,ulrx,final and sign-off of the top,10.1,0.0,-0.1,0,51,317221,"top of the mended RTL: 48770 synthesized cells; placement repair -2.1 ps; tree -20.7 ps with 2441 hold buffers; global route +1.7 ps, hold +12.1 ps, no overflow, 1043 s; detailed route 4712 s, 0 markers; ECO 273 Vt swaps and 369 cells, its pass 6 killed three times for memory, 51 router markers after four attempts with a limit of five passes; eco_swap 10 swaps; sign-off of logic, function and timing: hold -0.124 ps at FF on one scan link, slew 327.6 ps at FF on 12 scan enable pins, the rest passes; routing, power, IR, DRC and LVS not run; flat timing hold -0.1 ps at FF; BIST select +42.4 ps setup and +82.2 ps hold"
 ci_26,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,"commit e2d2a53 (ECO router pass limit of five, records of release_3); 8 passed 0 failed in 703 s beside the top's sign-off"
+ci_27,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,"commit b2ebdb4 (ECO routing of the whole die, hold margin 2 ps, top slew margin a quarter); 8 passed 0 failed in 726 s"
+eco_3,ulrx,ECO on the routed top of release_3,2.0,0.0,-3.1,0,0,317875,"commit b2ebdb4 on release_3's 12_route.odb: 273 Vt swaps, 439 hold buffers, 94 slew buffers in 93 nets; 1052 nets routed again with every other net live in one attempt, 50 min, 3020 to 0 markers, 22.1 GB at most on 12 threads; stage 3590 s; no slew over the limit; extracted hold -3.1 ps at FF on the scan link from u_spine/bist_fail[4]_reg"
+eco_3,ulrx,Vt swap and final,5.1,0.0,2.3,0,0,317875,"commit 72b8521: 4 Vt swaps for hold on extracted parasitics (hold FF -3.1 to +2.3 ps), 1 for setup (SS +2.0 to +5.1 ps); final 1620 s; partition final DEF, netlist, GDS and views byte-identical to release_3"
