@@ -104,3 +104,133 @@ its hold at FF reads 8.8 ps, so its final DEF, netlist, GDS and views came
 out byte-identical and the top's global route was not redone. The top ran
 again from its Vt swap stage (``make -j2 final-top views-part`` at commit
 72b8521).
+
+The Vt swap stage swapped 4 cells for hold, which took hold at FF from
+-3.1 to +2.3 ps, and 1 for setup, which took setup at SS from +2.0 to
++5.1 ps. The final stage read setup +5.1 ps at SS and hold +2.3 ps at FF
+on its own extraction, in 1,620 s.
+
+4. Sign-off of the top
+================================================================================
+
+The top was signed off in groups with ``signoff run signoff/ulrx.toml
+--only ... --record``, each with its own output folder. The logic, function
+and timing group ran on eight jobs (4,121 s). It passes every check but
+size, which stays open at 46,260 cells against 42,000. Slack and
+electrical passed their items and failed only because their pending rows
+still stood. Those rows were removed.
+
+::
+
+    PASS  equiv        6 of 6 items passed, 77 s
+    PASS  structure    7 of 7 items passed, 85 s
+    PASS  rtl          7 of 7 items passed, 228 s
+    PASS  crossings    9 of 9 items passed, 296 s
+    PASS  gatesim      24 of 24 items passed, 298 s
+    PASS  placement    4 of 4 items passed, 315 s
+    PASS  parasitics   3 of 3 items passed, 2702 s
+    FAIL  electrical   19 of 20 items passed, 2702 s
+            fail pending/*: nothing fails under the pending row ulrx:electrical: remove the row
+    FAIL  slack        45 of 46 items passed, 2702 s
+            fail pending/*: nothing fails under the pending row ulrx:slack: remove the row
+    PASS  clocks       24 of 24 items passed, 4121 s
+    PASS  constrained  26 of 26 items passed, 4121 s
+    PASS  sdc          30 of 30 items passed, 4121 s
+    PASS  exceptions   3 of 3 items passed, 4121 s
+    PASS  levels       1 of 1 items passed, 0 s
+
+The worst slack of each mode and corner is listed below, from the check's
+figures.
+
+=======  ==========  ==========  ==========  ==========  ==========  ==========
+Mode     Setup SS    Hold SS     Setup TT    Hold TT     Setup FF    Hold FF
+=======  ==========  ==========  ==========  ==========  ==========  ==========
+func     +9.7 ps     +26.3 ps    +145.2 ps   +14.2 ps    +189.0 ps   +2.3 ps
+shift    +2,223 ps   +26.3 ps    +2,413 ps   +14.2 ps    +2,515 ps   +2.3 ps
+mbist    +9.7 ps     +26.3 ps    +145.2 ps   +14.2 ps    +189.0 ps   +2.3 ps
+=======  ==========  ==========  ==========  ==========  ==========  ==========
+
+The worst hold path at FF runs from ``u_hub/u_corr_sum/words_summed[3]_reg``
+to ``u_hub/u_corr_sum/word_index[24]_reg``, and the worst setup path at SS
+from ``u_hub/u_coef_gen/pick_slot[8]_reg`` into the solver's dot product.
+No pin is over its slew limit in any mode or corner. The worst against its
+limit is the partition input ``u_part0/tile_data[22]`` at 76.1 ps at SS
+against the view's 80 ps. Clock pin slew is 58.4 ps at TT against 60 ps,
+and the port register skew of ``clk`` is 27.2 ps at FF against 50 ps.
+
+The layout group ran beside it on four jobs, and parts of it had to run
+again. Its grid and IR runs of VSS and one tile of its routing rules were
+stopped by the out-of-memory killer, when the machine's 47 GB were taken
+by the two sign-off runs, flat timing and a Verilator build of the scan
+check. Grid, macros, power and IR ran again on two jobs (2,749 s) and
+routing on four (3,064 s), with nothing else large beside them.
+
+::
+
+    PASS  grid         7 of 7 items passed, 1010 s
+    PASS  macros       7 of 7 items passed, 1123 s
+    PASS  power        4 of 4 items passed, 1322 s
+    FAIL  ir           2 of 3 items passed, 2749 s
+            fail pending/*: nothing fails under the pending row ulrx:ir: remove the row
+    FAIL  routing      6 of 7 items passed, 3064 s
+            fail pending/*: nothing fails under the pending row ulrx:routing: remove the row
+
+Routing finds no open in 66,793 signal nets, no short and no rule
+violation. Static IR is 1.316 % on VDD and 1.316 % on VSS against 1.7 %,
+worst at the tap of a correlation summer clock gate in the hub, at
+626.3 mW (the partitions at 75.44 mW each, an estimate on the fakeram
+models). The rows ``ulrx:routing`` and ``ulrx:ir`` were removed.
+
+5. Own checks
+================================================================================
+
+The per-instance IR script adds each partition's own drop (0.519 %) to
+the top's drop at its pins. It passes, worst on ``u_part4`` VSS at 1.666 %
+(2.082 % at 1.25 times) against 2.4 % (3.0 %). The targets check passes:
+SLVT 2.2 % of 84,826 partition cells and 4.1 % of 65,842 top cells,
+channels 9.72 um, 171 bumps.
+
+Flat timing (``make flat-timing`` with one job, 69,233 registers) passes
+in every mode and corner. Its worst slacks are listed below.
+
+=======  ======  ============  ==========
+Mode     Corner  Setup         Hold
+=======  ======  ============  ==========
+func     SS      +9.5 ps       +14.7 ps
+shift    SS      +2,273.2 ps   +32.6 ps
+mbist    SS      +9.5 ps       +14.7 ps
+func     FF      +200.0 ps     +2.3 ps
+shift    FF      +2,551.9 ps   +2.3 ps
+mbist    FF      +200.0 ps     +2.3 ps
+=======  ======  ============  ==========
+
+The BIST select from ``u_spine/part_bist_sel_reg`` into each partition's
+``bist_sel_q_reg`` is among the paths that pass, but its own lines in the
+flat timing log were not read before the log was lost with the build
+folder (section 6).
+
+Scan shift passed through the partition's 8 chains. Its top half was
+stopped by the out-of-memory killer in the Verilator build, beside the
+sign-off runs above, and was not run again.
+
+6. Not run or unchecked
+================================================================================
+
+The machine that held the build folder of ``release_3`` was replaced
+before the following were finished, and every database, log and report of
+this run went with it. The figures above were read from those reports
+while they stood.
+
+- DRC and LVS of the top (``signoff run --only drc,lvs``) were started
+  alone after the other checks and had not ended when the machine was
+  replaced. No result of them exists for this top.
+- Scan shift through the top's 73 chains on the final netlists was not
+  run (above). The four-state reset simulation and the BIST select window
+  check read the RTL and were not run again here.
+- The bench, coverage and mutant checks of the top were not run in this
+  sign-off. They read the RTL and the bench, which this run did not
+  change.
+- The figures above were not entered in ``runs/signoff.csv``, since the
+  copy that ``--record`` wrote stood in the lost build's clone.
+- The ECO's hold estimates were about 5 ps more optimistic than the
+  extraction on the scan link of section 2, and the cause was not traced.
