@@ -59,8 +59,17 @@ module ulrx_tb;
   // Response sweep
   localparam int          SWEEP_CYCLES     = 12;
   localparam int          SWEEP_PHASES     = 5;
+  localparam int          SWEEP_EDGES      = 2;
   localparam int          SWEEP_CORE_RESET = MINIMUM_CORE_RESET + 1;
   localparam logic [31:0] SWEEP_FLOOR      = 32'h0000_3000;
+  localparam logic [31:0] SWEEP_RUNNING    = 32'h0000_0001;
+  localparam int          SWEEP_BIST_AGE   = 2000;
+
+  // Reset kinds and accesses of the response sweep
+  localparam int SWEEP_FABRIC = 0;
+  localparam int SWEEP_BOTH   = 1;
+  localparam int SWEEP_READ   = 0;
+  localparam int SWEEP_START  = 1;
 
   // ---------------------------------------------------------------------------
   // Design under test
@@ -409,6 +418,7 @@ module ulrx_tb;
   longint egress_taken  = 0;
   longint ahb_done      = 0;
   longint events_done   = 0;
+  longint sweep_done    = 0;
   bit     bench_ready   = 0;
 
   initial begin
@@ -418,9 +428,9 @@ module ulrx_tb;
     idle_cycles = 0;
     wait (bench_ready);
     forever begin
-      last_progress = ingress_taken + egress_taken + events_done;
+      last_progress = ingress_taken + egress_taken + events_done + sweep_done;
       repeat (1000) @(posedge clk);
-      if (ingress_taken + egress_taken + events_done == last_progress)
+      if (ingress_taken + egress_taken + events_done + sweep_done == last_progress)
         idle_cycles = idle_cycles + 1000;
       else
         idle_cycles = 0;
@@ -491,7 +501,15 @@ module ulrx_tb;
   end
 
   // AHB-Lite: the slave holds HREADYOUT high and OKAY while in reset
-  int fabric_edges_in_reset = 0;
+  int    fabric_edges_in_reset = 0;
+  string sweep_case            = "";
+
+  // Crossing sweep case under way, named in the port errors
+  function automatic string sweep_context();
+    if (sweep_case == "")
+      return "";
+    return {" in the ", sweep_case};
+  endfunction
 
   always @(posedge hclk) begin
     if (!hresetn)
@@ -502,7 +520,23 @@ module ulrx_tb;
 
   always @(negedge hclk) begin
     if (bench_ready && fabric_edges_in_reset >= 1 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
-      report_error("AHB-Lite slave not idle while hresetn is low");
+      report_error({"AHB-Lite slave not idle while hresetn is low", sweep_context()});
+  end
+
+  // ERROR takes two cycles, hresp high with hreadyout low and then both high.
+  // A cycle after an edge with hresetn low starts afresh.
+  logic hresp_before     = 1'b0;
+  logic hreadyout_before = 1'b1;
+
+  always @(negedge hclk) begin
+    if (bench_ready && fabric_edges_in_reset == 0) begin
+      if (ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1 && !(hresp_before === 1'b1 && hreadyout_before === 1'b0))
+        report_error({"ahb_hresp and ahb_hreadyout high without the first ERROR cycle before", sweep_context()});
+      if (hresp_before === 1'b1 && hreadyout_before === 1'b0 && !(ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1))
+        report_error({"first ERROR cycle not followed by the second", sweep_context()});
+    end
+    hresp_before     = fabric_edges_in_reset == 0 ? ahb_hresp : 1'b0;
+    hreadyout_before = fabric_edges_in_reset == 0 ? ahb_hreadyout : 1'b1;
   end
 
   // Read data holds through every wait state
@@ -510,7 +544,8 @@ module ulrx_tb;
 
   always @(negedge hclk) begin
     if (bench_ready && ahb_hreadyout !== 1'b1 && ahb_hrdata !== hrdata_before)
-      report_error($sformatf("ahb_hrdata changed from 0x%08h to 0x%08h in a wait state", hrdata_before, ahb_hrdata));
+      report_error($sformatf("ahb_hrdata changed from 0x%08h to 0x%08h in a wait state%s", hrdata_before, ahb_hrdata,
+                             sweep_context()));
     hrdata_before = ahb_hrdata;
   end
 
@@ -1244,6 +1279,7 @@ module ulrx_tb;
         join
 
         answers[kind][write_response] = answers[kind][write_response] + 1;
+        sweep_done                    = sweep_done + 1;
         if (write_response == RESP_BROKEN || (kind == 0 && write_response == RESP_ABORTED))
           report_error($sformatf("sweep kind %0d offset %0d: write response %s", kind, offset, response_name(write_response)));
         if (kind != 1) begin
@@ -1264,6 +1300,7 @@ module ulrx_tb;
       $display("sweep of %s: %0d OKAY, %0d ERROR, %0d aborted", kind == 0 ? "rst_n" : kind == 1 ? "hresetn" : "both",
                answers[kind][RESP_OKAY], answers[kind][RESP_ERROR], answers[kind][RESP_ABORTED]);
     response_sweep();
+    fabric_response_sweep();
 
     // Default floor for the rest of the run
     ahb_write(REG_DET_FLOOR, {16'h0, DET_FLOOR_DEFAULT}, response);
@@ -1331,6 +1368,7 @@ module ulrx_tb;
           join
 
           answers[kind][response] = answers[kind][response] + 1;
+          sweep_done              = sweep_done + 1;
           if (kind == 0 && !(response == RESP_ERROR || (response == RESP_OKAY && read_data === SWEEP_FLOOR)))
             report_error($sformatf("%s sweep offset %0d phase %0d: %s 0x%08h, expected ERROR or OKAY 0x%08h",
                                    name, offset, phase, response_name(response), read_data, SWEEP_FLOOR));
@@ -1381,6 +1419,207 @@ module ulrx_tb;
     ahb_read(REG_ID, read_data, response);
     if (response != RESP_OKAY || read_data !== ULRX_ID)
       report_error($sformatf("ID read after hresetn release: %s 0x%08h", response_name(response), read_data));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Response sweep with hresetn
+  // ---------------------------------------------------------------------------
+  // hresetn alone, then both resets, fall in each hclk cycle of a DET_FLOOR
+  // read and of a refused BIST start. hclk is 2.5 clk periods, so its edges
+  // take two positions against clk, and every cycle is met from both.
+  realtime sweep_bist_time = -1.0;
+
+  function automatic string access_name(int access);
+    if (access == SWEEP_READ)
+      return "DET_FLOOR read";
+    return "refused BIST start";
+  endfunction
+
+  function automatic string kind_name(int kind);
+    if (kind == SWEEP_FABRIC)
+      return "hresetn";
+    return "both resets";
+  endfunction
+
+  function automatic int hclk_edge_position();
+    realtime phase;
+
+    phase = last_hclk_rise - last_clk_rise;
+    while (phase < 0.0)
+      phase = phase + clk_period;
+    while (phase >= clk_period)
+      phase = phase - clk_period;
+    return phase < clk_period / 2.0 ? 0 : 1;
+  endfunction
+
+  // Ends just after an hclk edge of the given position
+  task automatic hclk_align(int position);
+    hclk_step();
+    for (int step = 0; step < 4 && hclk_edge_position() != position; step++)
+      hclk_step();
+  endtask
+
+  // March C- takes 10 x 256 clk cycles. A run older than SWEEP_BIST_AGE
+  // cycles is let finish and another started, so one case never outlives it.
+  task automatic sweep_bist_running(string name);
+    logic [31:0] read_data;
+    int          response;
+    int          polls;
+
+    if (sweep_bist_time >= 0.0 && $realtime - sweep_bist_time <= SWEEP_BIST_AGE * clk_period)
+      return;
+    if (sweep_bist_time >= 0.0) begin
+      polls = 0;
+      do begin
+        repeat (20) hclk_step();
+        ahb_read(REG_BIST_CONTROL, read_data, response);
+        polls = polls + 1;
+      end while ((response != RESP_OKAY || !read_data[1]) && polls < 200);
+      if (polls >= 200)
+        report_error($sformatf("%s: BIST never finished", name));
+    end
+    ahb_write(REG_BIST_CONTROL, 32'h1, response);
+    if (response != RESP_OKAY)
+      report_error($sformatf("%s: BIST start before the access %s", name, response_name(response)));
+    sweep_bist_time = $realtime;
+  endtask
+
+  // hresetn falls three tenths of an hclk period after the edge that starts
+  // the cycle, after the master's own drive point, and rises as far after the
+  // fourth edge. rst_n falls later in the same cycle.
+  task automatic sweep_resets(int kind, int offset);
+    if (kind == SWEEP_BOTH)
+      fork
+        begin
+          hclk_step();
+          repeat (offset) hclk_step();
+          #(hclk_period * (0.1 + 0.6 * random_unit()));
+          rst_n = 1'b0;
+          #(clk_period * MINIMUM_CORE_RESET);
+          rst_n = 1'b1;
+          cancel_groups(stream_position);
+        end
+      join_none
+
+    hclk_step();
+    repeat (offset) hclk_step();
+    #(hclk_period * 0.1);
+    hresetn = 1'b0;
+    repeat (MINIMUM_FABRIC_RESET) @(posedge hclk);
+    #(hclk_period * 0.3);
+    hresetn = 1'b1;
+  endtask
+
+  task automatic fabric_response_case(int kind, int access, int offset, int position, output int response);
+    logic [31:0] read_data;
+    logic [31:0] first_data;
+    int          first_response;
+    int          setup_response;
+    string       name;
+
+    name       = $sformatf("%s sweep with %s offset %0d edge %0d", access_name(access), kind_name(kind), offset, position);
+    sweep_case = name;
+
+    // Floor written, or BIST running so that every start is refused
+    if (access == SWEEP_READ) begin
+      ahb_write(REG_DET_FLOOR, SWEEP_FLOOR, setup_response);
+      if (setup_response != RESP_OKAY)
+        report_error($sformatf("%s: %s before the access", name, response_name(setup_response)));
+    end else begin
+      sweep_bist_running(name);
+    end
+    hclk_align(position);
+
+    // Access cut by the reset, then one at the first edge after the release.
+    // With the core running that one reads BIST_CONTROL after a start, since
+    // its OKAY differs from the cut start's ERROR and shows an old response.
+    fork
+      begin
+        if (access == SWEEP_READ)
+          ahb_read(REG_DET_FLOOR, read_data, response);
+        else
+          ahb_write(REG_BIST_CONTROL, 32'h1, response);
+      end
+      begin
+        sweep_resets(kind, offset);
+        if (access == SWEEP_READ)
+          ahb_read_now(REG_DET_FLOOR, first_data, first_response);
+        else if (kind == SWEEP_FABRIC)
+          ahb_read_now(REG_BIST_CONTROL, first_data, first_response);
+        else
+          ahb_write_now(REG_BIST_CONTROL, 32'h1, first_response);
+        if (ahb_address_wait != 0)
+          report_error($sformatf("%s: access at the first hclk edge after hresetn rises not taken at that edge", name));
+      end
+    join
+
+    // Cut access
+    if (access == SWEEP_READ && (response == RESP_BROKEN
+                                 || (response == RESP_OKAY && read_data !== SWEEP_FLOOR)
+                                 || (response == RESP_ERROR && kind == SWEEP_FABRIC)))
+      report_error($sformatf("%s: cut read %s 0x%08h, expected aborted%s or OKAY 0x%08h", name, response_name(response),
+                             read_data, kind == SWEEP_BOTH ? ", ERROR" : "", SWEEP_FLOOR));
+    if (access == SWEEP_START && (response == RESP_BROKEN || response == RESP_OKAY))
+      report_error($sformatf("%s: cut start %s, expected aborted or ERROR", name, response_name(response)));
+
+    // hresetn alone leaves the core running
+    if (kind == SWEEP_FABRIC && access == SWEEP_READ && (first_response != RESP_OKAY || first_data !== SWEEP_FLOOR))
+      report_error($sformatf("%s: DET_FLOOR after the release %s 0x%08h, expected OKAY 0x%08h", name,
+                             response_name(first_response), first_data, SWEEP_FLOOR));
+    if (kind == SWEEP_FABRIC && access == SWEEP_START) begin
+      if (first_response != RESP_OKAY || first_data !== SWEEP_RUNNING)
+        report_error($sformatf("%s: BIST_CONTROL after the release %s 0x%08h, expected OKAY 0x%08h", name,
+                               response_name(first_response), first_data, SWEEP_RUNNING));
+      ahb_write(REG_BIST_CONTROL, 32'h1, setup_response);
+      if (setup_response != RESP_ERROR)
+        report_error($sformatf("%s: second BIST start after the release %s, expected ERROR", name,
+                               response_name(setup_response)));
+    end
+
+    // Both resets: ERROR while the core is in reset, reset values after it
+    if (kind == SWEEP_BOTH) begin
+      if (first_response != RESP_ERROR)
+        report_error($sformatf("%s: %s after the release %s, expected ERROR", name, access_name(access),
+                               response_name(first_response)));
+      wait (rst_n === 1'b1);
+      sweep_bist_time = -1.0;
+      wait_core_ready();
+      if (access == SWEEP_READ) begin
+        ahb_read(REG_DET_FLOOR, read_data, setup_response);
+        if (setup_response != RESP_OKAY || read_data !== {16'h0, DET_FLOOR_DEFAULT})
+          report_error($sformatf("%s: DET_FLOOR after the resets %s 0x%08h", name, response_name(setup_response),
+                                 read_data));
+      end else begin
+        ahb_read(REG_BIST_CONTROL, read_data, setup_response);
+        if (setup_response != RESP_OKAY || read_data !== 32'h0)
+          report_error($sformatf("%s: BIST_CONTROL after the resets %s 0x%08h", name, response_name(setup_response),
+                                 read_data));
+      end
+    end
+    sweep_case = "";
+  endtask
+
+  task automatic fabric_response_sweep();
+    int answers [2][2][4];
+    int response;
+
+    foreach (answers[i, j, k])
+      answers[i][j][k] = 0;
+
+    for (int kind = SWEEP_FABRIC; kind <= SWEEP_BOTH; kind++)
+      for (int access = SWEEP_READ; access <= SWEEP_START; access++)
+        for (int offset = 0; offset < SWEEP_CYCLES; offset++)
+          for (int position = 0; position < SWEEP_EDGES; position++) begin
+            fabric_response_case(kind, access, offset, position, response);
+            answers[kind][access][response] = answers[kind][access][response] + 1;
+            sweep_done                      = sweep_done + 1;
+          end
+
+    for (int kind = SWEEP_FABRIC; kind <= SWEEP_BOTH; kind++)
+      for (int access = SWEEP_READ; access <= SWEEP_START; access++)
+        $display("sweep of a %s with %s: %0d OKAY, %0d ERROR, %0d aborted", access_name(access), kind_name(kind),
+                 answers[kind][access][RESP_OKAY], answers[kind][access][RESP_ERROR],
+                 answers[kind][access][RESP_ABORTED]);
   endtask
 
   // ---------------------------------------------------------------------------

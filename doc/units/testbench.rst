@@ -96,14 +96,17 @@ The following checks run in every run.
 - ``in_ready`` is low while memory BIST runs.
 - ``ahb_hreadyout`` is high and ``ahb_hresp`` low from the second ``hclk``
   edge with ``hresetn`` low.
-- Every ERROR response takes two cycles.
+- Every ERROR response takes two cycles, ``ahb_hresp`` high first with
+  ``ahb_hreadyout`` low and then with it high. The master checks its own
+  transfers, and the port is checked in every ``hclk`` cycle that does not
+  follow an edge with ``hresetn`` low.
 - ``ahb_hrdata`` changes only at an ``hclk`` edge after which
   ``ahb_hreadyout`` is high, so it holds through every wait state.
 - A watchdog ends the run with ``BENCH FAIL`` after 20,000 ``clk`` cycles
-  without an ingress word, an egress word or a finished event, and after
-  1 ms of simulated time. Every run passes with the limit at 6,000 cycles,
-  and the lower limit ends a hung mutant run after a fifth of the time it
-  took before.
+  without an ingress word, an egress word, a finished event or a finished
+  case of the crossing sweep, and after 1 ms of simulated time. Every run
+  passes with the limit at 6,000 cycles, and the lower limit ends a hung
+  mutant run after a fifth of the time it took before.
 
 Solves between tiles
 --------------------------------------------------------------------------------
@@ -141,27 +144,85 @@ back. With both resets, a core register write at the first edge after
 ``hresetn`` rises gets ERROR because the core is still in reset, and ``ID``
 reads correctly.
 
-The second part meets a ``DET_FLOOR`` read and a refused BIST start with a
-core reset of 17 ``clk`` cycles (17 ns). The reset falls in each of the 12
-``hclk`` cycles of the transfer at five phases, one at a random point in
-each fifth of the cycle, a span of half a ``clk`` period. Each access thus
-meets 60 resets. Before each read ``DET_FLOOR`` is written with
-0x0000_3000, and before each start an accepted BIST start makes the next
-one refused. Both writes must be answered OKAY. An access that the core
-completed before the reset keeps the core's response (Drywall-ULRX
-interface, section 5), so the responses in the following table pass.
+The second part meets a ``DET_FLOOR`` read and a refused BIST start with
+``rst_n`` alone, ``hresetn`` alone and both resets together, in each of the
+12 ``hclk`` cycles of the transfer. Cycle 0 is the one in which the master
+drives the address phase. Before each read ``DET_FLOOR`` is written with
+0x0000_3000, and the write must be answered OKAY. Before each start memory
+BIST must be running, so that the start is refused (Drywall-ULRX interface,
+section 5.2).
 
-======================  ====================================================
-Access                  Passing responses
-======================  ====================================================
-``DET_FLOOR`` read      ERROR, or OKAY with 0x0000_3000
-refused BIST start      ERROR
-======================  ====================================================
+With ``rst_n`` alone the core reset lasts 17 ``clk`` cycles (17 ns). It
+falls in each cycle at five phases, one at a random point in each fifth of
+the cycle, a span of half a ``clk`` period, so each access meets 60 resets.
+Before each start an accepted BIST start makes the next one refused, and it
+must be answered OKAY.
 
-The port checks of section 3.1 hold every ERROR to its two cycles here as
-well. After each reset ``DET_FLOOR`` must read its default and
-``BIST_CONTROL`` zero, both with OKAY. The run prints the count of each
-response for both accesses.
+``hresetn`` falls three tenths of an ``hclk`` period after the edge that
+starts the cycle, later than the master drives its signals, and rises as
+long after the fourth edge, so it is low for the minimum of 4 ``hclk``
+cycles. An ``hclk`` period is 2.5 ``clk`` periods, so the rising edges of
+``hclk`` take two positions against ``clk``. Each cycle is met twice, with
+the address phase taken at an edge of each position, so each access meets
+24 resets of each kind with ``hresetn``. With both resets ``rst_n`` falls at
+a random point later in the same ``hclk`` cycle and stays low for the
+minimum of 16 ``clk`` cycles, so the core is still in reset when ``hresetn``
+rises.
+
+With ``hresetn`` alone the core keeps running, so one BIST run serves many
+refused starts. March C- takes 2,560 ``clk`` cycles and one case at most
+about 110. A run started more than 2,000 cycles before a case is therefore
+let finish, and a new one is started and must be answered OKAY.
+
+The master abandons an access that ``hresetn`` meets, and the sweep counts
+it as aborted. An access at the first ``hclk`` edge after ``hresetn`` rises
+must have its address phase taken at that edge. With the core running it
+may wait with ``ahb_hreadyout`` low until the core's acknowledge of the cut
+access has fallen (specification, Fabric reset). After a refused start
+that access reads ``BIST_CONTROL``, since its OKAY differs from the cut
+start's ERROR, so an old response taken as its answer would show. With both
+resets every read after the core is ready follows a poll of
+``FABRIC_STATUS`` that shows the core out of reset.
+
+The expected outcomes follow the specification (Core reset, Fabric reset)
+and the interface datasheet (Drywall-ULRX interface, section 5). A fabric
+reset alone leaves the core running, so its registers and a BIST run keep
+their state. A core register access gets ERROR only while the core-in-reset flag
+is high, and an access that the core completed before its reset keeps the
+core's response. The responses in the following table pass.
+
+===========  ==================  ======================  =======================  ===================
+Reset        Access              Access met by the       Access at the first      After the reset
+                                 reset                   edge after ``hresetn``
+                                                         rises
+===========  ==================  ======================  =======================  ===================
+``rst_n``    ``DET_FLOOR`` read  ERROR, or OKAY with     none                     ``DET_FLOOR`` reads
+                                 0x0000_3000                                      its default
+``rst_n``    refused BIST start  ERROR                   none                     ``BIST_CONTROL``
+                                                                                  reads zero
+``hresetn``  ``DET_FLOOR`` read  aborted, or OKAY with   ``DET_FLOOR`` read,      none
+                                 0x0000_3000             OKAY with 0x0000_3000
+``hresetn``  refused BIST start  aborted or ERROR        ``BIST_CONTROL`` read,   none
+                                                         OKAY with 0x0000_0001
+                                                         (running), then a BIST
+                                                         start, ERROR
+both         ``DET_FLOOR`` read  aborted, ERROR, or      ``DET_FLOOR`` read,      ``DET_FLOOR`` reads
+                                 OKAY with 0x0000_3000   ERROR                    its default
+both         refused BIST start  aborted or ERROR        BIST start, ERROR        ``BIST_CONTROL``
+                                                                                  reads zero
+===========  ==================  ======================  =======================  ===================
+
+The reads after the reset are answered OKAY. The port checks of section
+3.1 hold here as well, and an error that they find during a case with
+``hresetn`` names the case. The run prints the count of each response of
+the access met by the reset, for each access and reset kind, in lines such
+as ``sweep of a DET_FLOOR read with hresetn: 11 OKAY, 0 ERROR, 13 aborted``.
+The lines of ``rst_n`` alone name no reset.
+
+At the minimum length of ``hresetn`` the core's acknowledge has already
+fallen when ``hresetn`` rises. A run that watched the acknowledge inside the
+design found it low at every release in both seeds, so the slave's wait for
+it after a fabric reset is not exercised by the sweep.
 
 The egress sweep of ``test=egress_resets`` resets the core while a partition
 returns soft symbols. A pair of passes of one PRB puts one tile into
@@ -353,9 +414,9 @@ Results
 ================================================================================
 
 The bench was run by the sign-off tool (design and bench groups) on commit
-3a6fade. It builds with Verilator 5.046 (``--binary --timing``) from the
-design's files, the macro models in ``tb/models/`` and ``tb/ulrx_tb.sv``,
-and starts each run with ``+period_ns=1.0``. All 14 design items and all 16
+COMMIT_PLACEHOLDER. It builds with Verilator 5.046 (``--binary --timing``)
+from the design's files, the macro models in ``tb/models/`` and
+``tb/ulrx_tb.sv``, and starts each run with ``+period_ns=1.0``. All 14 design items and all 16
 bench items passed. The outcome of each run is listed below.
 
 =============================  ========  ==============================================================
@@ -364,9 +425,13 @@ Run                            Outcome   Figures or cause
 ``test=workload``              PASS      ``tile_cycles`` 5,496, ``iteration_cycles`` 32, loop 256 cycles,
                                          every RE right, no pass-one word held at ``in_ready``
 ``test=resets``                PASS      write sweep for ``rst_n`` alone 10 OKAY and 2 ERROR, read
-                                         sweep 47 OKAY and 13 ERROR, refused starts 60 ERROR
+                                         sweep 47 OKAY and 13 ERROR, refused starts 60 ERROR, and
+                                         with ``hresetn`` alone and with both resets each, reads
+                                         11 OKAY and 13 aborted, refused starts 9 ERROR and 15 aborted
 ``test=resets`` seed 2         PASS      write sweep for ``rst_n`` alone 10 OKAY and 2 ERROR, read
-                                         sweep 48 OKAY and 12 ERROR, refused starts 60 ERROR
+                                         sweep 48 OKAY and 12 ERROR, refused starts 60 ERROR, and
+                                         with ``hresetn`` alone and with both resets each, reads
+                                         11 OKAY and 13 aborted, refused starts 9 ERROR and 15 aborted
 ``test=egress_resets``         PASS      268 words before the 24 resets and 120 after, all right
 ``test=stall``                 PASS
 ``test=truncate``              PASS      4,920 words of 12 pass twos, all right
@@ -379,17 +444,20 @@ Run                            Outcome   Figures or cause
 =============================  ========  ==============================================================
 
 In both seeds of ``test=resets`` the write sweep with ``hresetn`` alone and
-with both resets ended 5 writes with OKAY and aborted 7.
+with both resets ended 5 writes with OKAY and aborted 7. The response sweep
+gives the same counts with ``hresetn`` alone and with both resets, since
+``rst_n`` falls after ``hresetn`` in the same cycle and the fabric is reset
+before the core reset can reach it.
 
-The runs simulate 391,872 ``clk`` cycles together. The cycles of each run
+The runs simulate 407,393 ``clk`` cycles together. The cycles of each run
 in the same sign-off run are listed below.
 
 ======================  ==========
 Run                     Cycles
 ======================  ==========
-``test=workload``       70,944
-``test=resets``         29,254
-``test=resets`` seed 2  29,213
+``test=workload``       70,945
+``test=resets``         37,009
+``test=resets`` seed 2  36,978
 ``test=egress_resets``  48,854
 ``test=stall``          18,154
 ``test=truncate``       68,679
@@ -401,10 +469,10 @@ Run                     Cycles
 ``test=mbist`` stuck    2,729
 ======================  ==========
 
-The twelve runs took 31.9 s of simulation together, with the Verilator build
+The twelve runs took 29.5 s of simulation together, with the Verilator build
 excluded, on the 15-core machine at a load average of about 9. The longest
-were ``test=workload`` (6.4 s) and ``test=truncate`` (6.3 s). The bench
-group took 41 s in all.
+were ``test=workload`` (5.1 s) and ``test=truncate`` (4.2 s). The bench
+group took 82 s in all, with the build on three cores.
 
 Coverage
 --------------------------------------------------------------------------------
@@ -507,6 +575,48 @@ draws, and each was seen to fail on its mutant.
   first diagonal sum inverted at its register moves rho_0 by a few LSBs of
   the noise test's comparison.
 - A solve that waits for every tile open at the end of its pass one.
+
+The response sweep with ``hresetn`` was seen to fail on two of the three
+faulty copies of the RTL that ``tests/cases/sweep_faults.py`` makes. Each
+ended both seeds of ``test=resets`` with ``BENCH FAIL``, and every error came from the
+sweep with ``hresetn``. The copies and the failing lines of seed 1 are
+listed in the following table.
+
+=================  ===================================  ================================================
+Fault              Change                               Outcome
+=================  ===================================  ================================================
+``fabric_core``    ``hresetn``, synchronized to         ``hresetn`` alone, 72 errors, one for each of
+                   ``clk``, also resets                 the 24 reads, as in ``DET_FLOOR read sweep with
+                   ``ulrx_core_regs`` and               hresetn offset 0 edge 0: DET_FLOOR after the
+                   ``ulrx_mbist_seq``                   release OKAY 0x00001000, expected OKAY
+                                                        0x00003000``, and two for each of the 24 starts,
+                                                        ``BIST_CONTROL after the release OKAY 0x00000000,
+                                                        expected OKAY 0x00000001`` and ``second BIST
+                                                        start after the release OKAY, expected ERROR``
+``hresp_unreset``  ``ahb_hresp`` loses its fabric       ``hresetn`` alone and both resets, 32 errors,
+                   reset in ``ulrx_fabric``             ``AHB-Lite slave not idle while hresetn is low
+                                                        in the refused BIST start sweep with both resets
+                                                        offset 5 edge 0``, for the starts at offsets 5,
+                                                        6 and 7, where ``hresetn`` meets the first ERROR
+                                                        cycle
+=================  ===================================  ================================================
+
+The check of the two ERROR cycles at the port fails on the third copy,
+``state_unreset``, whose slave state loses its fabric reset. Its first
+errors are ``ahb_hresp and ahb_hreadyout high without the first ERROR cycle
+before`` at the run's first fabric reset, in traffic, before the sweep.
+
+The copy of ``rtl/ulrx_core_regs.sv`` whose response registers a core
+reset clears fails the part with ``rst_n`` alone (a read OKAY with
+0x0000_0000 and refused starts OKAY) and passes both parts with
+``hresetn``, since there the fabric is reset before the core can clear
+them. A slave that raises its request without waiting for the acknowledge
+to fall passes both seeds, and ``test=registers``, ``test=workload`` and
+``test=truncate`` as well. The acknowledge is low at every release of the
+sweep, and the bench's master drives an address phase no earlier than the
+cycle after the last cycle of the previous transfer, so by the time such a
+slave looks for its answer the previous acknowledge has fallen at the
+fabric.
 
 Three mutants of the main draw and one of the control draw survive at the
 top level. None of them changes a port of ``ulrx`` in a way that the
