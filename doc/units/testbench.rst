@@ -414,7 +414,7 @@ Results
 ================================================================================
 
 The bench was run by the sign-off tool (design and bench groups) on commit
-COMMIT_PLACEHOLDER. It builds with Verilator 5.046 (``--binary --timing``)
+dc6d0af. It builds with Verilator 5.046 (``--binary --timing``)
 from the design's files, the macro models in ``tb/models/`` and
 ``tb/ulrx_tb.sv``, and starts each run with ``+period_ns=1.0``. All 14 design items and all 16
 bench items passed. The outcome of each run is listed below.
