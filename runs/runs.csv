@@ -105,3 +105,6 @@ ci_26,both,CI from a clean clone,not timed,not timed,not timed,not routed,not ro
 ci_27,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,"commit b2ebdb4 (ECO routing of the whole die, hold margin 2 ps, top slew margin a quarter); 8 passed 0 failed in 726 s"
 eco_3,ulrx,ECO on the routed top of release_3,2.0,0.0,-3.1,0,0,317875,"commit b2ebdb4 on release_3's 12_route.odb: 273 Vt swaps, 439 hold buffers, 94 slew buffers in 93 nets; 1052 nets routed again with every other net live in one attempt, 50 min, 3020 to 0 markers, 22.1 GB at most on 12 threads; stage 3590 s; no slew over the limit; extracted hold -3.1 ps at FF on the scan link from u_spine/bist_fail[4]_reg"
 eco_3,ulrx,Vt swap and final,5.1,0.0,2.3,0,0,317875,"commit 72b8521: 4 Vt swaps for hold on extracted parasitics (hold FF -3.1 to +2.3 ps), 1 for setup (SS +2.0 to +5.1 ps); final 1620 s; partition final DEF, netlist, GDS and views byte-identical to release_3"
+eco_3,ulrx,sign-off of the top by groups,9.7,0.0,2.3,0,not run,317875,"signoff --only by groups on the top of eco_3: slack, electrical, clocks, sdc, constrained, exceptions, gatesim 24 of 24, equiv, rtl, structure, crossings, placement, levels, routing (0 opens of 66793 nets, 0 shorts), grid, macros, power 626.3 mW (estimate), IR 1.316 and 1.316 % pass; size open; DRC and LVS started and lost with the build folder; flat timing +9.5 / +2.3 ps, instance IR 1.666 %, targets pass; top scan shift not run"
+ci_28,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,"commit 23543d5 (code of 72b8521, Vt swap stage's hold step); 8 passed 0 failed in 762 s"
+ci_29,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,"commit 5eea532 (response sweep with hresetn alone and both resets); 8 passed 0 failed in 800 s; top mutant survivors 15, 27, 29 and 91 as before"
