@@ -108,3 +108,5 @@ eco_3,ulrx,Vt swap and final,5.1,0.0,2.3,0,0,317875,"commit 72b8521: 4 Vt swaps 
 eco_3,ulrx,sign-off of the top by groups,9.7,0.0,2.3,0,not run,317875,"signoff --only by groups on the top of eco_3: slack, electrical, clocks, sdc, constrained, exceptions, gatesim 24 of 24, equiv, rtl, structure, crossings, placement, levels, routing (0 opens of 66793 nets, 0 shorts), grid, macros, power 626.3 mW (estimate), IR 1.316 and 1.316 % pass; size open; DRC and LVS started and lost with the build folder; flat timing +9.5 / +2.3 ps, instance IR 1.666 %, targets pass; top scan shift not run"
 ci_28,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,"commit 23543d5 (code of 72b8521, Vt swap stage's hold step); 8 passed 0 failed in 762 s"
 ci_29,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,"commit 5eea532 (response sweep with hresetn alone and both resets); 8 passed 0 failed in 800 s; top mutant survivors 15, 27, 29 and 91 as before"
+release_4,ulrx_part,whole sign-off of a clean build,9.5,0.0,2.3,0,0,38579,"release build from a clean clone on the flow of commit 72b8521: every stage figure equals release_3 (79668 cells, 1031 hold buffers, detailed route 3249 s with 0 markers, 314 setup swaps); SIGNOFF PASS with 28 checks in 4142 s at -j 3, figures equal to runs/signoff.csv; scan shift through 8 chains passes"
+release_4,ulrx,final of a clean build and its decks,5.1,0.0,2.3,0,0,317875,"every stage figure equals release_3 with eco_3: detailed route 3940 s with 0 markers, ECO 3113 s with 273 swaps and 533 cells, 3020 to 0 markers; final +5.1 ps at SS and +2.3 ps at FF; LVS passes (7 of 8 items, the eighth the stale pending row); DRC did not end; other sign-off groups not run; flat timing 4 of 6 runs ended and passed, BIST select +42.1 ps setup and +83.5 ps hold in func; scan shift 73 chains passes; targets, reset-x and select-check pass; build folder lost with the machine"

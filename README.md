@@ -12,41 +12,40 @@ AHB-Lite registers) and eight instances of the hardened partition
 leakage cancellation and a four-antenna combiner on two complex-multiplier
 lanes. The design has 64 SRAM macros.
 
-![Routed top of the release build (run release_2): eight partitions in blue, the hub's cells west of the notch and the spine between the rows](runs/ulrx_routed.png)
+![Routed top of release build release_4: eight partitions in blue, the hub's cells west of the notch and the spine between the rows](runs/ulrx_routed.png)
 
 The design is **not signed off**. The RTL was frozen at commit `add8801`
 (specification, section RTL freeze) and changed once after freeze, at
 commit `7ef3d53`, for three failing cases: a register read met by a core
 reset, a pass-two cut at a PRB boundary and a pass-one cut after some
 shares had ended. The same commit times the BIST select from the spine into
-the partitions at speed in the func and mbist modes. Both levels were then
-built again from a clean clone in release build `release_3`
-(runs/release_3.rst).
+the partitions at speed in the func and mbist modes. Both levels were built
+from a clean clone in release build `release_4` (runs/release_4.rst), on
+the flow of commit `72b8521`. Every stage figure of that build equals that
+of the earlier build `release_3` with its ECO round `eco_3`, whose build
+folder was lost before its top's sign-off had ended.
 
-The partition of that build is signed off: SIGNOFF PASS with 28 checks on
+The partition of `release_4` is signed off: SIGNOFF PASS with 28 checks on
 its final GDS, among them slack in every mode at SS, TT and FF (setup
 +9.5 ps, hold +2.3 ps), clock and pin slew, routing, DRC, LVS, every
 gate-level run, mutants and static IR (0.519 % and 0.502 % of a 0.7 %
 share).
 
 The top is not signed off. Its own logic is 46,260 cells against a ceiling
-of 42,000, a miss that stands at freeze. The top of `release_3` has 51
-router markers, 4 of them shorts, that the ECO stage's routing of its
-changed nets left after four attempts. Its sign-off was run on the logic,
-function and timing checks. Equivalence, RTL match, structure, crossings,
-placement, corners, parasitics, clocks (clock pin slew 58.4 ps at TT),
-constraints, exceptions, levels and every gate-level run pass. Slack fails
-hold at FF by 0.124 ps on one scan link, from `u_spine/bist_fail[4]_reg`
-into the hub's register response, in every mode (setup passes at SS, TT
-and FF), and electrical fails slew at FF on 12 scan enable pins of the
-solver (327.6 ps against 320 ps). Routing, DRC, LVS, power and static IR
-were not run on this top. The BIST select from the spine to each partition
-now meets a single cycle in func and mbist, with +42.4 ps of setup at SS
-and +82.2 ps of hold at FF in flat timing.
+of 42,000, a miss that stands at freeze. The top of `release_4` is routed
+to GDS with 0 router markers, and the flow's final report reads setup
++5.1 ps at SS and hold +2.3 ps at FF. LVS of its final GDS passed.
+Its DRC had not ended when the machine that held the build was replaced,
+and the other groups of the top's sign-off were not run on it
+(runs/release_4.rst). The last layout whose sign-off ended at both levels
+is release build `release_2` at commit `457f7cb`, on the RTL before commit
+`7ef3d53` (runs/release_2.rst).
 
 Every ECO of the project is a stage of the flow (eco and eco_swap on the
 routed database), run again in each build. No ECO script or metal patch
-stands outside the flow.
+stands outside the flow. The ECO stage's earlier routing of the changed
+nets alone, with the unchanged wires as obstructions, is that of commit
+`0c3daae`.
 
 ## Targets and results
 
@@ -56,35 +55,35 @@ are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile time x lanes (partition goal) | at most 12,000 | 5,496 x 2 = 10,992 | partition sign-off of `release_3`, run `test=workload` |
+| Tile time x lanes (partition goal) | at most 12,000 | 5,496 x 2 = 10,992 | partition sign-off of `release_4`, run `test=workload` |
 | Solver iteration (top goal) | at most 32 cycles | 32 | same run |
-| Bench runs, both levels | all pass | 15 of 15 items (partition, `release_3`) and 16 of 16 (top, commit 3a6fade) | doc/units/testbench.rst, runs/release_3.rst |
+| Bench runs, both levels | all pass | 15 of 15 items (partition, `release_4`) and 16 of 16 (top, commit dc6d0af) | doc/units/testbench.rst, runs/release_4.rst |
 | Coverage, partition and top | 90 % of lines and branches | 100 % and 99.7 %; 98.5 % and 96.9 % | doc/units/testbench.rst |
-| Mutants, partition and top | 26 of 30 and 14 of 20 | 30 and 20; 27 and 19 | partition `release_3`, top commit 3a6fade |
-| Partition cells (planned 54,000) | at most 81,000 | 75,639 as sign-off counts them (79,668 synthesized) | runs/release_3.rst |
-| Top's own cells (planned 28,000) | at most 42,000 | 46,260 as sign-off counts them (48,762 synthesized) | runs/release_3.rst |
-| Partition setup, routed, every mode | not negative | +9.5 ps at SS, the lowest of every mode and corner | runs/release_3.rst |
-| Partition hold, routed, every mode | not negative | +2.3 ps at FF on an SRAM write data input | runs/release_3.rst |
-| Partition slew and clock slew | Liberty's 320 ps; 60 ps at TT | 275.0 ps at FF, 263.0 ps at SS; 44.7 ps at TT | runs/release_3.rst |
-| Partition routing, DRC and LVS | clean | 0 router markers, routing, DRC (82 of 406 windows) and LVS pass | runs/release_3.rst |
-| Top setup, placed, SS | -50 ps or better | -2.1 ps after placement repair (ideal clocks) | runs/release_3.rst |
-| Top setup after the tree and after global routing, SS | not negative | -20.7 ps after the tree (hold +12.9 ps, 2,441 hold buffers); +1.7 ps after global routing and its repairs, hold +12.1 ps, no overflow | runs/release_3.rst |
-| Top setup and hold, routed, every mode | not negative | **miss**: hold -0.124 ps at FF on one scan link in every mode; setup +10.1 ps at SS; electrical fails slew at FF on 12 pins (327.6 ps against 320 ps); clocks pass (clock pin slew 58.4 ps at TT) | runs/release_3.rst |
-| Top routing, DRC and LVS | clean | **miss**: 51 router markers after the ECO stage; routing, DRC and LVS not run | runs/release_3.rst |
-| Partition outline at 54 % | top box 4:3 | 136.08 x 283.50 um, 52.9 % at the floorplan, 54.8 % final | doc/floorplan.rst, `make check-targets` on release_3 |
+| Mutants, partition and top | 26 of 30 and 14 of 20 | 30 and 20; 27 and 19 | partition `release_4`, top in CI on commit 5eea532 (run ci_29) |
+| Partition cells (planned 54,000) | at most 81,000 | 75,639 as sign-off counts them (79,668 synthesized) | runs/release_4.rst |
+| Top's own cells (planned 28,000) | at most 42,000 | **miss**: 46,260 as sign-off counts them on `release_3`, whose synthesis `release_4` repeats (48,762 cells and 8 partitions) | runs/release_3.rst |
+| Partition setup, routed, every mode | not negative | +9.5 ps at SS, the lowest of every mode and corner | runs/release_4.rst |
+| Partition hold, routed, every mode | not negative | +2.3 ps at FF on an SRAM write data input | runs/release_4.rst |
+| Partition slew and clock slew | Liberty's 320 ps; 60 ps at TT | 275.0 ps at FF, 263.0 ps at SS; 44.7 ps at TT | runs/release_4.rst |
+| Partition routing, DRC and LVS | clean | 0 router markers, routing, DRC (82 of 406 windows) and LVS pass | runs/release_4.rst |
+| Top setup, placed, SS | -50 ps or better | -2.1 ps after placement repair (ideal clocks) | runs/release_4.rst |
+| Top setup after the tree and after global routing, SS | not negative | -20.7 ps after the tree (hold +12.9 ps, 2,441 hold buffers); +1.7 ps after global routing and its repairs, hold +12.1 ps, no overflow | runs/release_4.rst |
+| Top setup and hold, routed, every mode | not negative | **not run** on `release_4`, whose final report reads setup +5.1 ps at SS and hold +2.3 ps at FF; sign-off on `eco_3` passed with setup +9.7 ps at SS, hold +2.3 ps at FF, no slew miss and clock pin slew 58.4 ps at TT | runs/release_4.rst, runs/eco_3.rst |
+| Top routing, DRC and LVS | clean | **not finished**: 0 router markers after the ECO stage and LVS passes; DRC did not end; the routing check was not run (it passed on `eco_3`, no open and no short) | runs/release_4.rst |
+| Partition outline at 54 % | top box 4:3 | 136.08 x 283.50 um, 52.9 % at the floorplan, 54.8 % final | doc/floorplan.rst, `make check-targets` on release_4 |
 | Top bounding box | 4:3, L-shaped | 884.52 x 663.39 um, L of 440,146 um2 | doc/floorplan.rst |
-| Channels between partitions | at most 12 um | 9.72 um | `make check-targets` on release_3 |
+| Channels between partitions | at most 12 um | 9.72 um | `make check-targets` on release_4 |
 | Bumps | 50 um pitch, none over the notch | 171, pads clear of the notch by 9.26 um | doc/bump_map.csv, `make check-targets` |
-| Scan shift, partition final netlist | every chain | pass, 8 chains of 978 and 979 flops (7,828 flops) | runs/release_3.rst |
-| Scan shift, top final netlist | every chain | pass, 73 chains with 69,169 flops | runs/release_3.rst |
-| Four-state reset | no unknown control output | pass (79,160 checks) | `make reset-x` on commit 25bfab9 |
-| SLVT share, final | at most 35 % | partition 2.2 %, top 4.1 % | `make check-targets` on release_3 |
-| Partition static IR at peak power (75.44 mW, estimate) | 0.7 % a rail | VDD 0.519 %, VSS 0.502 % | runs/release_3.rst |
-| Top static IR at peak power (estimate) | 1.7 % a rail | not run on `release_3`; VDD 1.193 %, VSS 1.524 % on `release_2`, before the RTL change of commit 7ef3d53 | runs/release_2.rst |
-| Per-instance IR, partition and top together | 2.4 % a rail | not run on `release_3`; 1.20 to 1.81 % on `release_2` | runs/release_2.rst |
-| Flat timing across both levels | not negative | **miss**: setup +9.5 ps at SS, hold -0.1 ps at FF in every mode (u_spine/bist_fail[4]_reg to u_hub/u_core_regs/response_data[15]_reg) | runs/release_3.rst |
-| BIST select, spine to partitions, func and mbist | one cycle | setup +42.4 ps at SS, hold +82.2 ps at FF (flat timing) | runs/release_3.rst |
-| BIST select window at the macros | March enable after the select | pass, 1,008 select changes in 8 partitions | `make select-check` on commit 25bfab9 |
+| Scan shift, partition final netlist | every chain | pass, 8 chains of 978 and 979 flops (7,828 flops) | `make scan-shift` on release_4 |
+| Scan shift, top final netlist | every chain | pass, 73 chains with 69,169 flops, none left out | `make scan-shift` on release_4 |
+| Four-state reset | no unknown control output | pass (79,160 checks) | `make reset-x` on commit 385cf47 |
+| SLVT share, final | at most 35 % | partition 2.2 % of 84,826 cells, top 4.1 % of 65,842 | `make check-targets` on release_4 |
+| Partition static IR at peak power (75.44 mW, estimate) | 0.7 % a rail | VDD 0.519 %, VSS 0.502 % | runs/release_4.rst |
+| Top static IR at peak power (626.3 mW, estimate) | 1.7 % a rail | **not run** on `release_4`; VDD 1.316 %, VSS 1.316 % on `eco_3` | runs/eco_3.rst |
+| Per-instance IR, partition and top together | 2.4 % a rail | **not run** on `release_4`; 1.06 to 1.67 % (u_part4, VSS) on `eco_3` | runs/eco_3.rst |
+| Flat timing across both levels | not negative | **not finished**: setup +9.5 ps at SS and hold +2.3 ps at FF in func; shift and mbist at SS pass; shift and mbist at FF did not end | runs/release_4.rst |
+| BIST select, spine to partitions, func and mbist | one cycle | setup +42.1 ps at SS, hold +83.5 ps at FF in func (flat timing); not read in mbist | runs/release_4.rst |
+| BIST select window at the macros | March enable after the select | pass, 1,408 select changes in 8 partitions | `make select-check` on commit 385cf47 |
 
 ## Status
 
