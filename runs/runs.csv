@@ -110,3 +110,4 @@ ci_28,both,CI from a clean clone,not timed,not timed,not timed,not routed,not ro
 ci_29,both,CI from a clean clone,not timed,not timed,not timed,not routed,not routed,not placed,"commit 5eea532 (response sweep with hresetn alone and both resets); 8 passed 0 failed in 800 s; top mutant survivors 15, 27, 29 and 91 as before"
 release_4,ulrx_part,whole sign-off of a clean build,9.5,0.0,2.3,0,0,38579,"release build from a clean clone on the flow of commit 72b8521: every stage figure equals release_3 (79668 cells, 1031 hold buffers, detailed route 3249 s with 0 markers, 314 setup swaps); SIGNOFF PASS with 28 checks in 4142 s at -j 3, figures equal to runs/signoff.csv; scan shift through 8 chains passes"
 release_4,ulrx,final of a clean build and its decks,5.1,0.0,2.3,0,0,317875,"every stage figure equals release_3 with eco_3: detailed route 3940 s with 0 markers, ECO 3113 s with 273 swaps and 533 cells, 3020 to 0 markers; final +5.1 ps at SS and +2.3 ps at FF; LVS passes (7 of 8 items, the eighth the stale pending row); DRC did not end; other sign-off groups not run; flat timing 4 of 6 runs ended and passed, BIST select +42.1 ps setup and +83.5 ps hold in func; scan shift 73 chains passes; targets, reset-x and select-check pass; build folder lost with the machine"
+release_5,ulrx_part,whole sign-off of a clean build,9.5,0.0,2.3,0,0,38579,"release build from a clean clone of commit 76c69ed (flow of 72b8521): every stage figure equals release_4; detailed route 5905 s beside the top's placement and tree; SIGNOFF PASS with 28 checks in 6523 s at -j 3, runs/signoff.csv written again unchanged; scan shift through 8 chains passes"
