@@ -56,7 +56,14 @@ came out unchanged.
 
 Scan shift through the partition's 8 chains on its final netlist passes,
 each chain returning its pattern after 978 or 979 flops
-(``scripts/scan_shift.py --part``, 247 s, 1.9 GB).
+(``scripts/scan_shift.py --part``, 247 s, 1.9 GB). The electrical and
+clock checks give the slew figures of ``release_4``.
+
+::
+
+    electrical  slew/func/FF  0 pins over; worst u_equalizer...value_re[13]_reg/SE 0.275 ns (at most 0.32)
+    electrical  slew/func/SS  0 pins over; worst _130617_/B 0.263 ns (at most 0.32)
+    clocks      slew/func/TT  44.716 ps (at most 60), u_equalizer.g_lane[0].u_cmul.p_im[28]_reg/CLK; 0 of 7828 pins over
 
 ::
 
@@ -67,9 +74,37 @@ each chain returning its pattern after 978 or 979 flops
 ================================================================================
 
 The top was synthesized to 48,762 cells and the 8 partition instances, as
-in ``release_4``. Its global routing gave setup +1.7 ps and hold +12.1 ps
-with no overflow, as before. Its detailed routing was still running when
-this record was written.
+in ``release_4``. Its placement repair, clock tree, global and detailed
+routing gave the figures of ``release_4`` again, in longer times.
+
+=================================  ====================================
+Stage                              Result
+=================================  ====================================
+placement repair (1,371 s)         -2.1 ps at SS, ideal clocks
+clock tree (2,399 s)               2,441 hold buffers
+global routing (1,339 s)           setup +1.7 ps, hold +12.1 ps,
+                                   no overflow
+detailed routing (8,823 s)         0 markers
+=================================  ====================================
+
+The function checks of the top's sign-off ran in the clone of this build,
+beside its detailed routing (``signoff run signoff/ulrx.toml --only
+lock,design,bench,mutants,coverage --record -j 4``, 1,011 s). They pass.
+The mutant survivors are the four of the testbench datasheet, and the
+figures written to ``runs/signoff.csv`` left it unchanged.
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 26 s
+    PASS  bench        16 of 16 items passed, 279 s
+    PASS  coverage     5 of 5 items passed, 296 s
+    PASS  mutants      2 of 2 items passed, 1008 s
+            note: survivor 15 (all): rtl/ulrx_parser.sv:226: '!orphan' stuck at 1, in the logic of u_hub.u_parser.gold_advance
+            note: survivor 27 (all): rtl/ulrx_part_coef_bank.sv:74: u_part7.u_coef_bank.g_macro[0].coef_hit stuck at 1 ...
+            note: survivor 29 (all): rtl/ulrx_record_fifo.sv:47: u_hub.u_merger.gen_record[5].u_record.count[0] inverted ...
+            note: survivor 91 (control): rtl/ulrx_part_equalizer.sv:104: 'cycle == 5'd6' inverted ...
+    SIGNOFF PARTIAL ulrx (not signed off): 5 passed; not applicable: record; not run: gatesim, size, ...
 
 4. Own checks
 ================================================================================
@@ -90,6 +125,22 @@ build, on the RTL of commit 7ef3d53 and the bench of commit dc6d0af.
 5. Not run or unchecked
 ================================================================================
 
-The top's sign-off, flat timing, per-instance IR, the targets check and
-scan shift through the top's chains need the top's final database, which
-did not yet exist when this record was written.
+The top's build was stopped in its ECO stage, three hours after its
+detailed routing had begun, when the runs ended. Its final database, GDS
+and netlist were never written, so no layout group of the top's sign-off
+(slack, electrical, clocks, corners, parasitics, sdc, constrained,
+exceptions, gatesim, equiv, rtl, structure, crossings, placement, levels,
+routing, grid, macros, power, ir, drc, lvs, size and record) was run on
+this build, nor flat timing, per-instance IR, the targets check or scan
+shift through the top's chains.
+
+Each stage ran 1.4 to 2.2 times longer than in ``release_4``. The
+partition's detailed routing took 5,905 s against 3,249 s with the top's
+placement and clock tree beside it, and the top's took 8,823 s against
+3,940 s. With the top's ECO and final stages (about 75 minutes in
+``release_4``) and its layout checks (about 3.5 hours, DRC alone 80 minutes
+with 35 GB), a clean build and the top's sign-off take longer than the
+machine's runs lasted.
+
+The build folder of this run is not kept, so the figures above were copied
+from its logs and reports while it stood.

@@ -111,3 +111,4 @@ ci_29,both,CI from a clean clone,not timed,not timed,not timed,not routed,not ro
 release_4,ulrx_part,whole sign-off of a clean build,9.5,0.0,2.3,0,0,38579,"release build from a clean clone on the flow of commit 72b8521: every stage figure equals release_3 (79668 cells, 1031 hold buffers, detailed route 3249 s with 0 markers, 314 setup swaps); SIGNOFF PASS with 28 checks in 4142 s at -j 3, figures equal to runs/signoff.csv; scan shift through 8 chains passes"
 release_4,ulrx,final of a clean build and its decks,5.1,0.0,2.3,0,0,317875,"every stage figure equals release_3 with eco_3: detailed route 3940 s with 0 markers, ECO 3113 s with 273 swaps and 533 cells, 3020 to 0 markers; final +5.1 ps at SS and +2.3 ps at FF; LVS passes (7 of 8 items, the eighth the stale pending row); DRC did not end; other sign-off groups not run; flat timing 4 of 6 runs ended and passed, BIST select +42.1 ps setup and +83.5 ps hold in func; scan shift 73 chains passes; targets, reset-x and select-check pass; build folder lost with the machine"
 release_5,ulrx_part,whole sign-off of a clean build,9.5,0.0,2.3,0,0,38579,"release build from a clean clone of commit 76c69ed (flow of 72b8521): every stage figure equals release_4; detailed route 5905 s beside the top's placement and tree; SIGNOFF PASS with 28 checks in 6523 s at -j 3, runs/signoff.csv written again unchanged; scan shift through 8 chains passes"
+release_5,ulrx,function checks and build to detailed routing,1.7,0.0,12.1,0,0,not placed,"clean build of commit 76c69ed: 48762 synthesized cells; placement repair -2.1 ps; tree 2441 hold buffers; global route +1.7 ps, hold +12.1 ps, no overflow; detailed route 8823 s with 0 markers (3940 s in release_4); stopped in the ECO stage, no final database; sign-off function checks lock, design, bench 16 of 16, coverage and mutants (survivors 15, 27, 29, 91) pass in 1011 s; no layout check run"

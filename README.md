@@ -20,26 +20,31 @@ commit `7ef3d53`, for three failing cases: a register read met by a core
 reset, a pass-two cut at a PRB boundary and a pass-one cut after some
 shares had ended. The same commit times the BIST select from the spine into
 the partitions at speed in the func and mbist modes. Both levels were built
-from a clean clone in release build `release_4` (runs/release_4.rst), on
-the flow of commit `72b8521`. Every stage figure of that build equals that
-of the earlier build `release_3` with its ECO round `eco_3`, whose build
-folder was lost before its top's sign-off had ended.
+on that RTL from a clean clone in release build `release_4`
+(runs/release_4.rst) and again in `release_5` (runs/release_5.rst), on the
+flow of commit `72b8521`. Every stage figure of both builds, as far as each
+ran, equals that of the earlier build `release_3` with its ECO round `eco_3`.
 
-The partition of `release_4` is signed off: SIGNOFF PASS with 28 checks on
+The partition of `release_5` is signed off: SIGNOFF PASS with 28 checks on
 its final GDS, among them slack in every mode at SS, TT and FF (setup
 +9.5 ps, hold +2.3 ps), clock and pin slew, routing, DRC, LVS, every
 gate-level run, mutants and static IR (0.519 % and 0.502 % of a 0.7 %
-share).
+share). Scan shift through its 8 chains passes on its final netlist.
 
 The top is not signed off. Its own logic is 46,260 cells against a ceiling
-of 42,000, a miss that stands at freeze. The top of `release_4` is routed
-to GDS with 0 router markers, and the flow's final report reads setup
-+5.1 ps at SS and hold +2.3 ps at FF. LVS of its final GDS passed.
-Its DRC had not ended when the machine that held the build was replaced,
-and the other groups of the top's sign-off were not run on it
-(runs/release_4.rst). The last layout whose sign-off ended at both levels
-is release build `release_2` at commit `457f7cb`, on the RTL before commit
-`7ef3d53` (runs/release_2.rst).
+of 42,000, a miss that stands at freeze. The last top routed on the mended
+RTL to GDS is that of `release_4`, with 0 router markers and a final report
+of setup +5.1 ps at SS and hold +2.3 ps at FF. Its LVS passed and scan shift
+through its 73 chains passed. Its DRC had not ended when the machine that
+held the build was replaced, and the other groups of its sign-off were not
+run. The top of `release_5` passed the function checks of its sign-off
+(lock, design, bench, coverage and mutants). Its build was routed with 0
+markers and stopped in the ECO stage, so no layout check of it exists. A
+clean build of both levels took 4.3 hours in `release_4` and longer in
+`release_5`, and the top's layout checks take about 3.5 hours more, DRC
+alone 80 minutes with 35 GB. The last layout whose sign-off ended at both
+levels is release build `release_2` at commit `457f7cb`, on the RTL before
+commit `7ef3d53` (runs/release_2.rst).
 
 Every ECO of the project is a stage of the flow (eco and eco_swap on the
 routed database), run again in each build. No ECO script or metal patch
@@ -55,17 +60,17 @@ are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile time x lanes (partition goal) | at most 12,000 | 5,496 x 2 = 10,992 | partition sign-off of `release_4`, run `test=workload` |
+| Tile time x lanes (partition goal) | at most 12,000 | 5,496 x 2 = 10,992 | partition sign-off of `release_5`, run `test=workload` |
 | Solver iteration (top goal) | at most 32 cycles | 32 | same run |
-| Bench runs, both levels | all pass | 15 of 15 items (partition, `release_4`) and 16 of 16 (top, commit dc6d0af) | doc/units/testbench.rst, runs/release_4.rst |
+| Bench runs, both levels | all pass | 15 of 15 items (partition) and 16 of 16 (top), both in `release_5` | doc/units/testbench.rst, runs/release_5.rst |
 | Coverage, partition and top | 90 % of lines and branches | 100 % and 99.7 %; 98.5 % and 96.9 % | doc/units/testbench.rst |
-| Mutants, partition and top | 26 of 30 and 14 of 20 | 30 and 20; 27 and 19 | partition `release_4`, top in CI on commit 5eea532 (run ci_29) |
-| Partition cells (planned 54,000) | at most 81,000 | 75,639 as sign-off counts them (79,668 synthesized) | runs/release_4.rst |
+| Mutants, partition and top | 26 of 30 and 14 of 20 | 30 and 20; 27 and 19 | runs/release_5.rst |
+| Partition cells (planned 54,000) | at most 81,000 | 75,639 as sign-off counts them (79,668 synthesized) | runs/release_5.rst |
 | Top's own cells (planned 28,000) | at most 42,000 | **miss**: 46,260 as sign-off counts them on `release_3`, whose synthesis `release_4` repeats (48,762 cells and 8 partitions) | runs/release_3.rst |
-| Partition setup, routed, every mode | not negative | +9.5 ps at SS, the lowest of every mode and corner | runs/release_4.rst |
-| Partition hold, routed, every mode | not negative | +2.3 ps at FF on an SRAM write data input | runs/release_4.rst |
-| Partition slew and clock slew | Liberty's 320 ps; 60 ps at TT | 275.0 ps at FF, 263.0 ps at SS; 44.7 ps at TT | runs/release_4.rst |
-| Partition routing, DRC and LVS | clean | 0 router markers, routing, DRC (82 of 406 windows) and LVS pass | runs/release_4.rst |
+| Partition setup, routed, every mode | not negative | +9.5 ps at SS, the lowest of every mode and corner | runs/release_5.rst |
+| Partition hold, routed, every mode | not negative | +2.3 ps at FF on an SRAM write data input | runs/release_5.rst |
+| Partition slew and clock slew | Liberty's 320 ps; 60 ps at TT | 275.0 ps at FF, 263.0 ps at SS; 44.7 ps at TT | runs/release_5.rst |
+| Partition routing, DRC and LVS | clean | 0 router markers, routing, DRC (82 of 406 windows) and LVS pass | runs/release_5.rst |
 | Top setup, placed, SS | -50 ps or better | -2.1 ps after placement repair (ideal clocks) | runs/release_4.rst |
 | Top setup after the tree and after global routing, SS | not negative | -20.7 ps after the tree (hold +12.9 ps, 2,441 hold buffers); +1.7 ps after global routing and its repairs, hold +12.1 ps, no overflow | runs/release_4.rst |
 | Top setup and hold, routed, every mode | not negative | **not run** on `release_4`, whose final report reads setup +5.1 ps at SS and hold +2.3 ps at FF; sign-off on `eco_3` passed with setup +9.7 ps at SS, hold +2.3 ps at FF, no slew miss and clock pin slew 58.4 ps at TT | runs/release_4.rst, runs/eco_3.rst |
@@ -74,16 +79,16 @@ are estimates.
 | Top bounding box | 4:3, L-shaped | 884.52 x 663.39 um, L of 440,146 um2 | doc/floorplan.rst |
 | Channels between partitions | at most 12 um | 9.72 um | `make check-targets` on release_4 |
 | Bumps | 50 um pitch, none over the notch | 171, pads clear of the notch by 9.26 um | doc/bump_map.csv, `make check-targets` |
-| Scan shift, partition final netlist | every chain | pass, 8 chains of 978 and 979 flops (7,828 flops) | `make scan-shift` on release_4 |
+| Scan shift, partition final netlist | every chain | pass, 8 chains of 978 and 979 flops (7,828 flops) | runs/release_5.rst |
 | Scan shift, top final netlist | every chain | pass, 73 chains with 69,169 flops, none left out | `make scan-shift` on release_4 |
-| Four-state reset | no unknown control output | pass (79,160 checks) | `make reset-x` on commit 385cf47 |
+| Four-state reset | no unknown control output | pass (79,160 checks) | runs/release_5.rst |
 | SLVT share, final | at most 35 % | partition 2.2 % of 84,826 cells, top 4.1 % of 65,842 | `make check-targets` on release_4 |
-| Partition static IR at peak power (75.44 mW, estimate) | 0.7 % a rail | VDD 0.519 %, VSS 0.502 % | runs/release_4.rst |
+| Partition static IR at peak power (75.44 mW, estimate) | 0.7 % a rail | VDD 0.519 %, VSS 0.502 % | runs/release_5.rst |
 | Top static IR at peak power (626.3 mW, estimate) | 1.7 % a rail | **not run** on `release_4`; VDD 1.316 %, VSS 1.316 % on `eco_3` | runs/eco_3.rst |
 | Per-instance IR, partition and top together | 2.4 % a rail | **not run** on `release_4`; 1.06 to 1.67 % (u_part4, VSS) on `eco_3` | runs/eco_3.rst |
 | Flat timing across both levels | not negative | **not finished**: setup +9.5 ps at SS and hold +2.3 ps at FF in func; shift and mbist at SS pass; shift and mbist at FF did not end | runs/release_4.rst |
 | BIST select, spine to partitions, func and mbist | one cycle | setup +42.1 ps at SS, hold +83.5 ps at FF in func (flat timing); not read in mbist | runs/release_4.rst |
-| BIST select window at the macros | March enable after the select | pass, 1,408 select changes in 8 partitions | `make select-check` on commit 385cf47 |
+| BIST select window at the macros | March enable after the select | pass, 1,408 select changes in 8 partitions | runs/release_5.rst |
 
 ## Status
 
