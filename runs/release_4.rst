@@ -105,9 +105,9 @@ LVS ended after 1,951 s with seven of its eight items passed. The eighth
 item failed only because the pending row ``ulrx:lvs`` still stood, and the
 check asks that a row be removed once nothing fails under it. The report's
 own lines were not copied before the machine was lost, so the figures
-here are those read from the run's log during the session.
+here are those read from the run's log while it stood.
 
-DRC had not ended when the session's runs were stopped, about an hour
+DRC had not ended when the runs were stopped, about an hour
 after its start, and neither a result nor a marker count exists. No other
 group of the top's sign-off was run on this build.
 
